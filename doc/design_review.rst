@@ -1,0 +1,221 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed
+its budgets and reported only faults they could show with a failing case.
+Every finding below was fixed in the plan, and the *Specification* carries the
+fix. The last column names the testbench run (``+test=``) or the flow run that
+covers it.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 42 9 42 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - A reversed x4 link, or an x1 map from receive lane 2 to transmit lane 5,
+       leaves every scrambled bit wrong, because the transmit scrambler was
+       seeded with its own lane number.
+     - serious
+     - The top drives each transmit lane with the logical lane number of the
+       receive lane that the crossbar selects, and the scrambler is seeded
+       with it.
+     - ``+test=links``
+   * - DR-02
+     - Counted as lane words, throughput can reach only 8 x 128/130 = 7.88
+       per ns. Counted as transmit beats it is 8.0 whatever the core does.
+     - serious
+     - The figure counts raw receive words whose bits reach the transmit ports
+       unchanged, with every clock at 1.000 GHz. The bound is 7.99.
+     - ``+test=workload``
+   * - DR-03
+     - On a lane with P and N swapped the aligner reads the sync headers
+       inverted and misses every SKP that is not 16 symbols, so lock is lost.
+       Detection on symbol 0 alone flips a good lane after about 128 data
+       blocks.
+     - serious
+     - Polarity is applied to the raw word ahead of the aligner, by register.
+       Automatic detection acts only in training, after 4 inverted TS
+       identifiers in a row.
+     - ``+test=polarity``
+   * - DR-04
+     - With two lanes 30 ns apart, the early lane overwrites an entry 31.8 ns
+       after writing it, before the late lane's matching word is read 33.8 ns
+       after it.
+     - serious
+     - The tolerated skew is derived from the SRAM depth as 28 ns. A larger
+       skew raises the link's skew error.
+     - ``+test=skew``
+   * - DR-05
+     - Lanes of one link leave transmit reset or wake one ``tx_clk`` apart, so
+       the grouped SKP control lands on different words of the SKP.
+     - serious
+     - The west resets are synchronized once and piped with equal depth. The
+       top starts all member lanes on one edge after reset and every wake, and
+       opens the transmit gates per link.
+     - ``+test=resets``, ``+test=idle``
+   * - DR-06
+     - With lanes aligned at the pins, the same word still leaves the member
+       lanes' elastic buffers up to 3 core cycles apart, leaving 1 of the 4
+       spare latency cycles.
+     - minor
+     - The latency is planned as 10 + 3 of 14 cycles and measured from the
+       earliest member lane's elastic read.
+     - ``+test=workload``
+   * - DR-07
+     - A receive reset alone moves the write pointer to 0 while the read side
+       holds 45, so the fill reads 19 and stale words are forwarded. At
+       power-up with receive clocks stopped the pointers are unknown.
+     - serious
+     - Each buffer side sees the other's reset through a synchronizer. Both
+       pointers stay at zero until both sides are out of reset.
+     - ``+test=resets``, the four-state reset simulation
+   * - DR-08
+     - After electrical idle the top's branch for the lane is gated and the
+       tracker sees the lane only through it, so wake words are dropped and
+       the link never returns.
+     - serious
+     - The lane raises a wake flag from ungated core logic into the top's
+       branch enable and starts reading its buffer 8 core cycles later.
+     - ``+test=idle``
+   * - DR-09
+     - Lane number and polarity copied into the receive domain return to their
+       reset values at every idle, so lanes 1 to 7 descramble with lane 0's
+       seed after the first idle exit.
+     - serious
+     - Each domain takes its configuration again at every release of its
+       reset, and the aligner and descrambler wait until it is taken.
+     - ``+test=idle``
+   * - DR-10
+     - Aligning on TS starts aliases once the skew reaches one TS block (4
+       words). TS2 rewrites then land on TS1 and SKP changes on data.
+     - serious
+     - Deskew aligns only on SKP and after EIEOS, which are more than twice
+       the depth apart. TS starts only check the alignment.
+     - ``+test=training``
+   * - DR-11
+     - An EIOS still in the receive pipeline when the PHY stops the clock or
+       asserts reset is lost, so the link never goes idle.
+     - minor
+     - The PHY contract keeps the clock at least 16 cycles after the last
+       EIOS bit and holds reset 16 cycles after restart.
+     - ``+test=idle``
+   * - DR-12
+     - In mode ``scan`` the functional ports have no delays, so the
+       constrained check fails and every port register is reported as a
+       crossing.
+     - minor
+     - Every functional port gets a delay on ``scan_clk`` within the scan
+       budget, and scan-mode crossings are listed on their own.
+     - signoff run in mode scan
+   * - DR-13
+     - The top's interface registers on separate muxes near the pins clock
+       150 to 280 ps before the lanes' port registers, against 100 ps allowed.
+     - serious
+     - The top's branch for each lane taps the trunk at the lane's column
+       through a mux and gate like the lane's. The budget is 30 ps trunk,
+       30 ps OCV and 20 ps leaves.
+     - the project's skew script
+   * - DR-14
+     - Sized at 58% of synthesized cells, the lane ends at 65 to 68% after taps,
+       hold buffers, tree and repair.
+     - serious
+     - The 58% is the routed utilization. The outline is sized for about 50
+       to 52% of synthesized cells with scan.
+     - the floorplan script on the routed lane
+   * - DR-15
+     - The lane's IR run feeds its whole M5 pins, but the top injects current
+       only where M8 stripes drop, so about 1.8% goes unseen at a 50 um pitch.
+     - minor
+     - The M8 pitch over the lanes is at most 25 um, and the lane's IR run is
+       fed at the drop points.
+     - lane signoff ir with sources at the drop points
+   * - DR-16
+     - 368 crossbar source wires do not fit the band's 323 free M6 tracks, and
+       an unrepeated 336 um bus breaks the slew limit.
+     - minor
+     - The buses run on M6 over the north part of the lanes, with repeaters in
+       the band near lanes 3 and 4 and sparse M6 straps in the band.
+     - top global route
+   * - DR-17
+     - The lane read register drives the SRAM write pins directly and needs 27
+       to 127 ps of hold padding on about 52 pins per SRAM.
+     - minor
+     - A top input register stands ahead of each SRAM, within the 10-cycle
+       path.
+     - top hold at FF
+   * - DR-18
+     - The SKP loop is two cycles only if the lane's fill flag and control
+       registers are its port registers.
+     - minor
+     - Stated as a rule in the specification and the interface.
+     - ``+test=sris``
+
+Not changed: choosing the depth to reach a cell count was held to add storage
+without function. The requirements set the range, and the tolerated gap
+between usable SKP ordered sets grows with depth, so every depth in the range
+serves the function. A claim that sign-off reads only the cycle figure was
+not upheld, because it records every figure line that the testbench prints, so
+the throughput goal binds.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 14 42 14
+
+   * - case
+     - failing case
+     - verdict
+     - fix
+     - covered by
+   * - 1
+     - Lane 3 of an x8 link loses block lock. The member transmit buffers run
+       dry without a reset or a wake, each read side resumes one word apart,
+       and the next grouped SKP lands on different words.
+     - holds, serious
+     - Near empty (``skp_fill`` bit 2) stops every member read side on one
+       edge. The link re-forms and the top issues the common start again after
+       the refill.
+     - ``+test=errors``
+   * - 2
+     - At 32 GT/s EIEOS come in back-to-back pairs, so deskew can pair the
+       first EIEOS of one lane with the second of another.
+     - holds, serious
+     - Deskew aligns on the first block that is not an EIEOS after an EIEOS.
+     - ``+test=eieos_pair``
+   * - 3
+     - The PHY asserts ``rx_rst_n`` long after the lane's core gate closed, so
+       the receive reset cannot clear the elastic read pointer.
+     - holds, serious
+     - ``lane_idle_control`` opens the core gate while the synchronized
+       receive reset is seen, until the read side has cleared. The transmit
+       buffer keeps its gate open by the same rule.
+     - ``+test=idle``
+   * - 4
+     - An x8 link reduced to x4 at run time hangs, because the deskew, SKP
+       group and common start wait for the idle lanes.
+     - holds, serious
+     - Idle is tracked per lane. An idle lane leaves its link's deskew wait,
+       SKP group and common start, and rejoins at the next alignment point
+       after it wakes.
+     - ``+test=partial_idle``
+   * - 5
+     - The insertion caps leave no time for the transmit and management
+       output delays.
+     - does not hold as written
+     - Every port budget counts from the mean clock arrival at the port
+       registers, and the PHY's transmit clock and the management receiver
+       are matched to the 595 ps insertion, so insertion does not consume the
+       output budget. The rule is stated in the specification and the
+       interface, and sign-off port timing counts from the mean arrival.
+     - sign-off timing in mode func

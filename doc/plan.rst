@@ -1,0 +1,678 @@
+Aludra-RTMR lane-crosspoint core
+================================
+
+The core forwards one direction of eight PCIe 5.0 lanes at 32 GT/s inside a
+16-lane PCIe and CXL retimer. The chip holds four cores, one per direction and
+octet. Each lane arrives from its receive PHY as 32 raw bits per cycle on its
+own recovered clock. The lane finds the 128b/130b block boundaries, corrects
+polarity, descrambles, classifies ordered sets and passes the words into the
+core clock through an elastic buffer. The top deskews the lanes of each link,
+switches lanes through a registered 8x8 crossbar, follows each link's ordered
+sets, rewrites the retimer fields of TS1 and TS2, and hands every word to a
+transmit lane. The transmit lane crosses into the transmit clock through a
+second elastic buffer, adds or drops SKP words together with the other lanes of
+its link, scrambles again and serializes 130-bit blocks into 32-bit words.
+
+The design has two levels. The lane partition ``rtmr_lane`` is hardened once and
+placed eight times as ``u_lane0`` to ``u_lane7``. The top ``rtmr_top`` holds the
+deskew SRAMs, the crossbar, the trackers, the grouped SKP decision, the
+register ring entry and the clock trunks. The kit is ASAP7 at 1.0625 GHz. The
+ports, the lane word, the register ring and the registers are defined in the
+*Interface* document, and that document is the contract between the RTL and the
+testbench.
+
+Data flow
+---------
+
+Receive column
+~~~~~~~~~~~~~~
+
+The receive column occupies the west half of each lane and flows north.
+
+=======================  ====================================================
+unit                     function
+=======================  ====================================================
+``lane_rx_polarity``     inverts the raw word ahead of the aligner
+``lane_rx_align``        finds the sync headers, holds block lock, and
+                         delivers whole blocks of 8 to 24 symbols (SKP) or
+                         16 symbols (all others)
+``lane_rx_descramble``   23-bit LFSR of the 128b/130b code
+``lane_rx_parse``        classifies the block and builds the 46-bit lane word
+``lane_rx_elastic``      ``ELASTIC_DEPTH`` entries, written on ``rx_clk`` when
+                         the word is valid, read on ``core_clk``
+=======================  ====================================================
+
+The receive chain must deliver the last word of a block to its elastic buffer
+within 8 ``rx_clk`` cycles of the block's last bit at the pin. The receive PHY
+contract below depends on it.
+
+Elastic buffers
+~~~~~~~~~~~~~~~
+
+Both elastic buffers pass Gray-coded pointers through two-flop synchronizers.
+``ELASTIC_DEPTH`` is any even value from 16 to 48, so the pointers use a Gray
+sequence of even length rather than a power of two. Each side sees the other
+side's reset through a synchronizer. While either side is in reset both
+pointers are held at zero, the read side shows no word, the write side accepts
+none, and the two sides restart together once both are out of reset. The
+receive buffer is read whenever it holds a word. The transmit buffer is read
+one word per ``tx_clk`` cycle while its read side runs.
+
+Deskew
+~~~~~~
+
+``top_deskew`` registers each valid lane word on the top side and writes it into
+that lane's ``rtmr_sram_32x46`` (32 entries). Both SRAM ports run on
+``core_clk``. For every link, the deskew discards each member's words up to the
+member's next alignment point, holds the words from there, and reads all
+member lanes together in every cycle in which each member holds its next word.
+The alignment rule is given under `Protocol rules`_.
+
+Crossbar
+~~~~~~~~
+
+``top_crossbar`` is a registered 8x8 crossbar. Each transmit lane selects one
+receive lane according to the link map (see `Link forming`_). Each source is
+registered at its own lane's column, the 368 source wires run along the row on
+M6, and each destination is multiplexed and registered at its lane's column.
+The top also drives each transmit lane with the logical lane number of the
+receive lane it selects (``core_tx_lane``), which seeds the transmit scrambler.
+Unchanged bits therefore leave exactly as they arrived on any lane map.
+
+Tracker
+~~~~~~~
+
+``top_os_tracker`` (one per possible link) follows speed change, equalization
+and electrical idle, decides which lanes are idle, rewrites the retimer fields
+and drives the ``mgmt_`` outputs. It sits in the top's central logic, on a
+branch that is never gated.
+
+Grouped SKP
+~~~~~~~~~~~
+
+``top_skp_group`` runs on ``tx_clk`` at the centre of the north band. For every
+link it combines the fill flags of the member transmit lanes, registers the add
+or drop decision once, and sends it to every member. It also stops and starts
+all member read sides on one edge and drives the transmit gate enables.
+
+Transmit column
+~~~~~~~~~~~~~~~
+
+The transmit column occupies the east half of each lane and flows south.
+
+=======================  ====================================================
+unit                     function
+=======================  ====================================================
+``lane_tx_elastic``      ``ELASTIC_DEPTH`` entries, written on ``core_clk``,
+                         read on ``tx_clk``, adds or drops one SKP word
+``lane_tx_scramble``     same LFSR rules as receive, seeded with the logical
+                         lane number of the selected receive lane
+``lane_tx_serialize``    130-bit blocks into 32-bit words, one per cycle
+=======================  ====================================================
+
+The lane also holds ``lane_ring_station`` (its registers and status),
+``lane_idle_control`` (its root gate enables and the wake flag) and the clock
+and reset wrappers.
+
+Sizing
+------
+
+Both elastic buffers count lane words of four symbols. A 130-bit block carries
+four words in 4.0625 cycles of 32 bits, so a clock offset between two sides is
+the same offset in words.
+
+Receive elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock is faster than any receive clock. The write side delivers at
+most ``1.005 GHz x 4 / 4.0625 = 0.99`` words per ns, and the read side takes up
+to 1.0625 words per ns, so the read side keeps up with any receive clock below
+1.079 GHz and never needs to remove a SKP word. The buffer only holds the words
+written while the read side is not yet reading, which is the wake case. The
+first word written after a wake is seen by the ungated core logic 3 core
+cycles later, ``core_wake`` is registered one cycle after that, and the read
+side starts 8 core cycles after ``core_wake``. That is 12 core cycles (11.3 ns,
+at most 12 words). The write side sees the read pointer another 3 cycles late.
+The buffer must therefore hold ``3 + 1 + 8 + 3 = 15`` words, which every depth
+from 16 to 48 does.
+
+Transmit elastic buffer and clock offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under SRIS the receive clock can be 5,000 ppm off the transmit clock. Each SKP
+ordered set can take exactly one added or dropped word (four symbols). The
+fill is measured on the read side as the synchronized write pointer minus the
+read pointer. The lane reports it against three marks:
+
+==============  ======================  ==========================
+flag            condition               depth 32
+==============  ======================  ==========================
+above high      fill > D/2 + 2           fill > 18
+below low       fill < D/2 - 2           fill < 14
+near empty      fill <= 2                fill <= 2
+==============  ======================  ==========================
+
+Between two usable SKP ordered sets the fill drifts by ``e x 4.0625 x G``
+words, where ``e`` is the offset and ``G`` the gap in blocks. The headroom on
+either side of the marks is the half depth less the mark offset (2 words),
+the synchronizer view lag (3 words) and the correction quantum (1 word)::
+
+    headroom  H = D/2 - 6
+    tolerated e = H / (4.0625 x G)        over a gap of G blocks
+    sustained e <= 1 / (4.0625 x (I + 1)) one word per SKP, interval I
+
+With the SRIS schedule (a SKP ordered set after at most 37 other blocks) the
+sustained bound is ``1 / (4.0625 x 38) = 6,480 ppm``, so 5,000 ppm holds with a
+drift of 0.77 word per interval. Depth sets how long a gap between usable SKP
+ordered sets the buffer rides through. A SKP of 8 symbols cannot take a drop
+and one of 24 symbols cannot take an add, so such a SKP does not end a gap.
+
+=====  ========  ==================  ==================  ======================
+depth  headroom  offset, G = 37      offset, G = 370     longest gap at
+                                                         5,000 ppm
+=====  ========  ==================  ==================  ======================
+16     2 words   13,300 ppm          1,330 ppm           98 blocks
+32     10 words  66,500 ppm          6,650 ppm           492 blocks
+48     18 words  119,700 ppm         11,980 ppm          886 blocks
+=====  ========  ==================  ==================  ======================
+
+At both the SRIS interval and the 370-block interval of a common reference
+clock, the one-word-per-SKP rate binds before the depth does, so the tolerated
+sustained offset is 6,480 ppm and 663 ppm at every depth in the range.
+
+Deskew and tolerated lane-to-lane skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The early lane writes word ``k`` and, 32 words later, overwrites that entry
+with word ``k + 32``. At the fastest receive clock that happens
+``32 x 0.995 ns = 31.8 ns`` after word ``k``. The late lane's word ``k`` can
+reach the top one word later than its pin skew implies, because skew is seen in
+whole words (1.0 ns). The same word can also leave the member lanes' elastic
+buffers up to 3 core cycles apart, from the synchronizers and the read start,
+and the aligned read follows the last member's write (2.8 ns in all). The
+tolerated skew at the pins is therefore::
+
+    31.8 ns - 1.0 ns - 2.8 ns = 28.0 ns
+
+The deskew raises ``mgmt_skew_error`` for the link when a member's SRAM would
+overwrite a word that has not been read, or when the members do not reach an
+alignment point, or a TS start, in the same read. A skew up to 28 ns never
+raises it. Beyond 28 ns the result depends on word phase, and from 37 ns on the
+error is always raised. After the error the link re-forms (see
+`Stop, start and re-forming`_).
+
+Latency
+~~~~~~~
+
+The path from the receive elastic read to the transmit elastic write is 10
+``core_clk`` cycles.
+
+=====  ===============================================
+cycle  register
+=====  ===============================================
+1      lane elastic read register (``core_rx_word``)
+2      top input register
+3      SRAM write
+4      SRAM read
+5      deskew register, which is the crossbar source
+6      crossbar destination register
+7      rewrite register
+8      top output register
+9      lane input register (``core_tx_word``)
+10     transmit elastic write
+=====  ===============================================
+
+The same word can leave the member lanes' elastic buffers up to 3 cycles apart
+with the lanes aligned at the pins, and the deskew waits for the last one. The
+latency is measured from the earliest member lane's elastic read to the
+transmit elastic write, so it is ``10 + 3 = 13`` of the 14 cycles allowed (DR-06).
+The testbench measures it with every lane aligned at the pins.
+
+Protocol rules
+--------------
+
+The lane word, the ordered set table, the sync header encoding and the
+scrambler are defined in the *Interface* document. The rules below complete
+them.
+
+Block lock
+~~~~~~~~~~
+
+The aligner acquires block lock on an EIEOS only: an ordered set header
+followed by 32 zero bits, 32 one bits, 32 zero bits and 32 one bits, or the
+bitwise inverse of that 130-bit pattern. The EIEOS on which lock is acquired is
+delivered as the first block. The descrambler is loaded with its seed after
+that EIEOS, as after every EIEOS.
+
+While locked, a counter is incremented at every invalid sync header and cleared
+after 16 consecutive valid headers. Lock is lost when the counter reaches 4,
+and also when a SKP ordered set holds no ``E1`` in symbol 0 of its second to
+sixth word (a SKP longer than 24 symbols or with ``E1`` out of place). Lock is
+also dropped, without an error, after the last word of an EIOS. A block with an
+invalid header is delivered as a data block with error bit 0 set and its header
+as received. The first word delivered after lock is regained from an error
+carries error bit 1.
+
+An ordered set whose symbol 0 names a kind but whose fixed symbols do not match
+(SKP, EIEOS or EIOS) keeps its kind and carries error bit 2. The first word
+written after the receive elastic buffer dropped a word because it was full
+carries error bit 3.
+
+Polarity
+~~~~~~~~
+
+The applied inversion is ``POLARITY`` bit 0 exclusive-or the detected flip.
+Automatic detection is enabled by ``POLARITY`` bit 1 and acts only while the
+tracker reports training on the lane's link (``core_training``). An inverted TS
+identifier is a block whose header reads ``2'b10`` and whose raw symbol 0 reads
+``E1`` or ``D2`` (the inverse of ``1E`` and ``2D``). A counter is incremented at
+each block that starts with an inverted TS identifier and cleared by every
+other block and outside training. At 4 blocks in a row the detected flip
+toggles and the counter clears. A data stream never flips the lane, because
+training ends before it (see `Tracker outputs`_), and a scrambled symbol 0
+matches only 2 values in 256.
+
+The detected flip is held in the receive domain and shown in ``LANE_STATUS``
+bit 1 as part of the applied inversion. A receive reset and any write of
+``POLARITY`` clear it. The lane therefore detects again during the training
+that follows every electrical idle.
+
+TS1 and TS2 retimer fields
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``CONTROL`` bit 0 is set, every TS1 and TS2 is rewritten in the rewrite
+register. Symbol 5 lies in bits 15:8 of the block's second word. If symbol 5
+bit 4 (Retimer Present, word bit 12) is clear it is set. Otherwise symbol 5
+bit 5 (Two Retimers Present, word bit 13) is set. Nothing else in the block
+changes. Every member lane of a link is rewritten in the same cycle, because
+the deskew reads them together.
+
+Tracker outputs
+~~~~~~~~~~~~~~~
+
+Each link's tracker follows one source lane. This is the member receive lane
+whose logical lane number is 0, or the link's first receive lane when no member
+has number 0. The fields below are taken from the descrambled words of the
+source lane.
+
+=================  ==========================================================
+output             rule
+=================  ==========================================================
+training           set when the link is formed, by a TS1 or TS2 and by idle
+                   entry, cleared by the first data block that follows an
+                   ordered set of kind other (the SDS)
+rate               updated at the end of an EIOS when the last TS1 or TS2
+                   before it had the speed change bit (symbol 4 bit 7) set,
+                   to the highest set bit among symbol 4 bits 1 to 5 of that
+                   TS (1 for 2.5 GT/s to 5 for 32 GT/s, 0 when none)
+equalization       symbol 6 bits 1:0 of every TS1
+idle               the source lane is idle, by the per-lane rule below
+skew error         as under `Deskew and tolerated lane-to-lane skew`_
+=================  ==========================================================
+
+Every output resets to 0 and reads 0 for a lane that does not start a formed
+link. A rate change is reported only. The datapath does not depend on the rate.
+Training ends only at a data block after an SDS, so that an inverted source
+lane, whose ordered sets all read as data blocks, stays in training until its
+polarity is corrected.
+
+Idle is also tracked per lane. A receive lane is idle from the last word of an
+EIOS on that lane, or while its receive reset is asserted, until it wakes. An
+idle lane wakes in any cycle in which ``core_wake`` is high, and wins over an
+idle entry in the same cycle. An idle lane leaves its link's deskew
+wait, SKP group and common start. It rejoins at the next alignment point after
+it wakes, which re-forms the link. The link stays formed with its awake
+members, so an x8 link reduced to x4 at run time keeps forwarding on the four
+remaining lanes without a stop.
+
+Deskew alignment
+~~~~~~~~~~~~~~~~
+
+An alignment point is the first block that is not an EIEOS after one or more
+EIEOS, or the first word of a SKP ordered set. At 32 GT/s EIEOS come in
+back-to-back pairs, and aligning on an EIEOS itself could pair the first EIEOS
+of one lane with the second of another. Both kinds of point are further apart
+than twice the SRAM depth, so they cannot alias. TS starts only check the
+alignment. Every member must present the same kind of alignment point, or a
+TS1 or TS2 start, in the same read. A mismatch is a skew error.
+
+SKP grouping
+~~~~~~~~~~~~
+
+The lane's fill flag register is its output port register, and its SKP control
+register is its input port register. ``top_skp_group`` registers the decision
+once, so the loop from any member's flag to every member's control is exactly
+2 ``tx_clk`` cycles. For the awake members of a link:
+
+* ``skp_add`` is set when any member is below the low mark and none is above
+  the high mark.
+* ``skp_drop`` is set when any member is above the high mark and none is below
+  the low mark.
+* With members on both sides, neither is set.
+
+The lane samples ``skp_add`` and ``skp_drop`` in the cycle in which its read side
+reads the first word of a SKP ordered set. An add repeats one ``AA`` word if
+the SKP is shorter than 24 symbols. A drop removes one ``AA`` word if the SKP
+is longer than 8 symbols. The members read the same SKP in the same cycle and
+see the same control, so they change the same ordered set in the same cycle.
+
+Stop, start and re-forming
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transmit read side is stopped after reset. It stops on ``skp_stop``, after
+the last word of an EIOS, and when its buffer is empty when a word is due.
+While stopped it drives ``tx_idle`` high and first discards the words in its
+buffer until it sees the buffer empty, then keeps every word written. On
+``skp_start`` it loads the scrambler with the seed of ``core_tx_lane``, skips any
+word without the start flag, and transmits from the next block. Stop wins over
+start in the same cycle, and a start while running is ignored.
+
+``top_skp_group`` stops every awake member of a running link on one edge when
+any of them reports near empty, and when the core side asks for a re-form. It
+starts all members on one edge once the link is stopped, the drain period is
+over and no member reports below the low mark.
+
+A link re-forms after a near empty stop, a link map write, a skew error, a
+core or transmit reset, a receive reset of a member without an EIOS, and when
+an idle lane rejoins.
+The deskew then sends the link nothing for 64 core cycles (the drain period,
+which covers the crossing, the 2-cycle loop and 48 words of drain), discards
+each member's words up to its next alignment point, and forwards from there.
+All member transmit buffers are empty when that word is written into them in
+the same cycle, so the common start puts them in lockstep again. A lane that
+lost block lock in an x8 link is handled the same way. Its link runs dry, the
+near empty flag stops every member, and the link restarts together once the
+lane has locked again.
+
+After a re-form the transmitted bits are exact from the first alignment point
+when that point follows an EIEOS, because both scramblers were just seeded.
+When the point is a SKP ordered set they are exact again from the next EIEOS.
+The running lanes of a link send electrical idle for the drain period and the
+refill when an idle lane rejoins.
+
+Idle entry, exit and wake
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The EIOS is forwarded whole. After its last word the transmit read side stops
+by itself. The top closes a transmit lane's gate once its source lane is idle
+and the lane reports near empty. ``lane_idle_control`` closes the lane's core
+gate while ``core_link_idle`` is high. In electrical idle the receive PHY stops
+the recovered clock and asserts the receive reset. While the synchronized
+receive reset is seen, ``lane_idle_control`` opens the core gate until the read
+side of the receive buffer has cleared. The same rule keeps the transmit gate
+open while the transmit read side clears after a core reset.
+
+On exit the PHY restarts the clock and releases the reset. The first word
+written into the receive buffer raises ``core_wake`` from ungated core logic.
+The top opens its branch for the lane, the tracker clears the lane's idle, and
+the lane starts reading its buffer 8 core cycles after ``core_wake`` rises. The
+link's transmit gates open and the link is started once it is aligned and
+refilled. A wake that arrives while a gate is closing keeps it open or opens it
+again, and no word is lost because the receive buffer holds them (see
+`Receive elastic buffer`_).
+
+Link forming
+~~~~~~~~~~~~
+
+``LINK_START`` bit ``n`` marks receive lane ``n`` as the first lane of a link.
+Bit 0 is always set. A link spans from its first lane to the lane before the
+next set bit, or to lane 7. A link of width ``w`` that starts at lane ``s`` sends to transmit
+lanes ``d`` to ``d + w - 1``, where ``d`` is ``LINK_DEST_s``. Transmit lane
+``d + i`` selects receive lane ``s + i``, or ``s + w - 1 - i`` when
+``LINK_REVERSE`` bit ``s`` is set.
+
+A link is formed only when ``w`` is 1, 2, 4 or 8, ``s`` and ``d`` are multiples
+of ``w``, and its transmit lanes overlap no formed link with a lower first
+lane. Otherwise the link is not formed. Its receive lanes are discarded, its
+own transmit lanes stay in electrical idle, and every status bit of that link
+reads 0. Transmit lanes that no formed link selects stay in electrical idle.
+Any write of ``LINK_START``, ``LINK_REVERSE`` or a ``LINK_DEST_n`` re-forms every
+link with the new map.
+
+===============  ==========================================  ============================
+``LINK_START``   ``LINK_DEST_n``                             links
+===============  ==========================================  ============================
+0x01             reset values                                one x8 link, identity map
+0x55             ``LINK_DEST_n`` = n                         four x2 links
+0x11             ``LINK_DEST_0`` = 4, ``LINK_DEST_4`` = 0     two x4 links, swapped
+0x09             any                                         x3 and x5, neither formed
+===============  ==========================================  ============================
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring frame, its timing and every register are given in the *Interface*
+document, section Register ring. Ring registers reach the other domains
+through a request and acknowledge handshake, so a value is stable when it is
+taken.
+
+Clocking
+--------
+
+==============  ========================  ==========  ============================================
+clock           source                    SDC period  domain
+==============  ========================  ==========  ============================================
+``rx_clk_N``    receive PHY, south        0.995 ns    aligner, descrambler, parser, elastic write
+``core_clk``    local PLL, north centre   0.941 ns    elastic read, deskew, crossbar, trackers,
+                                                      transmit elastic write
+``tx_clk``      transmit PLL, north       1.000 ns    transmit elastic read, SKP group,
+                centre                                scrambler, serializer
+``ring_clk``    west edge                 10 ns       register ring
+``scan_clk``    west edge                 10 ns       every register in mode ``scan``
+==============  ========================  ==========  ============================================
+
+The receive period is 1.0 GHz plus 5,000 ppm. Every functional clock is
+asynchronous to the others. Setup uncertainty is 3% of each period (28 ps on
+``core_clk``, 30 ps on ``rx_clk`` and ``tx_clk``) and hold uncertainty is 10 ps,
+with 5% early and late derates and 10% on the SRAM, which has a typical view
+only. Every Gray pointer bus has a bit-to-bit arrival spread of at most 120 ps
+and a data-path delay of at most 700 ps at both corners.
+
+Each lane has four clock muxes (``rtmr_clock_mux``), at the roots of its
+receive, core, transmit and ring trees, that select ``scan_clk`` when
+``scan_mode`` is set. Root clock gates (``rtmr_clock_gate``) follow the mux on the
+core and transmit trees, with ``scan_mode`` as test enable. Their enables come
+from ungated logic on the same clock. The receive domain needs no gate because
+the PHY stops its clock in electrical idle.
+
+The core and transmit trunks run unmuxed from their pins at the centre of the
+north edge along the band to a tap at each lane's column, balanced to within
+30 ps. Each tap feeds the lane's north clock pin and the top's own branch for
+that lane. The branch has its own mux and gate of the same cells as the lane's
+root, so registers on both sides of every lane-to-top interface see the same
+insertion. The top's central logic has its own mux and a branch padded to the
+arrival at the lanes' interface registers.
+
+=================================  ==========
+skew across partitions             budget
+=================================  ==========
+trunk taps                         30 ps
+OCV on the unshared paths          30 ps
+interface registers on leaves      20 ps
+total, against the 100 ps target   80 ps
+=================================  ==========
+
+Within a partition the skew target is 80 ps. The insertion caps are 350 ps for
+each receive clock from the lane pin, and 595 ps for core and transmit from the
+block pin, root mux and gate included. The 595 ps matches the PHY's transmit
+timing. The split is an estimate from the outline, to be replaced after the
+first clock tree. It is about 250 ps of trunk to the farthest tap, 60 ps of
+root mux and gate, and 250 ps of lane tree.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean arrival of its clock at that
+interface's port registers, not from the clock pin. The PHY's transmit clock
+and the management receiver are matched to the 595 ps insertion, so insertion
+does not consume the output budgets. Sign-off port timing in mode ``func``
+counts from the same mean arrival.
+
+The lane budgets follow from the top budgets and the top's wires. The PHY pins
+of a lane sit directly over the block's pins, so the receive and transmit
+budgets pass through unchanged. The lane-to-top core and SKP interfaces are
+register to register, and the lane keeps about a third of the period.
+
+============================  =========  ===============  ============  ==================
+interface                     clock      top budget       top wire      lane budget
+============================  =========  ===============  ============  ==================
+``rx_data``                   rx_clk     input 400 ps     abutted       input 400 ps
+``tx_data``, ``tx_idle``      tx_clk     output 400 ps    abutted       output 400 ps
+``mgmt_``                     core_clk   output 470 ps    west edge     none
+``ring_``                     ring_clk   5 ns each way    up to 0.5 ns  5 ns each way
+``core_``, ``core_rst_n``     core_clk   register to      up to 60 ps   input and output
+                                         register                       600 ps
+``skp_``, ``tx_rst_n``        tx_clk     register to      up to 200 ps  input and output
+                                         register                       640 ps
+============================  =========  ===============  ============  ==================
+
+On ``core_clk`` the lane keeps ``941 - 600 - 28 = 313`` ps for its port register
+and wire, and on ``tx_clk`` ``1000 - 640 - 30 = 330`` ps. The top's share covers
+its wire, its register and the 100 ps skew across partitions. The longest
+``skp_`` wire runs from lane 0 to the centre of the band. The ``mgmt_`` output
+registers are placed near the west edge and keep ``941 - 470 - 28 = 443`` ps
+for clock to output and wire. Minimum external delays are 0. Hold across the
+boundary is checked by the flat timing of both levels. Every input is driven by
+``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
+
+Resets
+------
+
+``core_rst_n``, ``tx_rst_n`` and ``ring_rst_n`` enter on the west edge, are
+synchronized once by ``rtmr_reset_sync`` next to their pins, and reach the top's
+logic and every lane as synchronous resets through pipelines of equal depth
+(two stages in the top and the lane's input register), so all eight lanes leave
+reset on the same edge. Each lane synchronizes its own ``rx_rst_n``. The raw
+resets reach only the synchronizers, and every other flop has a synchronous
+reset because no ASAP7 scan flop has an asynchronous one. The release timing
+seen at the ports is given in the *Interface* document.
+
+Configuration that a domain copies from the ring is taken again at every
+release of that domain's reset (DR-09). The aligner and descrambler stay idle,
+and the core forms no link, until it is taken.
+
+=======  =====================================================================
+reset    effect when asserted alone, with the other domains running
+=======  =====================================================================
+rx       The lane's aligner, descrambler, parser and receive write side
+         reset, and its receive buffer empties. The lane counts as idle and
+         its link re-forms without it unless an EIOS came first. When the
+         reset ends the lane takes its configuration, locks on an EIEOS,
+         wakes and rejoins its link.
+core     Every receive buffer read side, the deskew, crossbar, trackers and
+         every transmit buffer write side reset. Both buffers of every lane
+         empty. The receive sides keep lock and their words are dropped. The
+         transmit read sides run dry and stop. ``mgmt_`` outputs read 0. After
+         the release the link map is taken again and every link re-forms.
+tx       Transmit read sides, scramblers, serializers and ``top_skp_group``
+         reset. ``tx_idle`` is high and ``tx_data`` is 0. Every transmit buffer
+         empties. Receive, deskew and trackers run on and words for the
+         transmit lanes are dropped. After the release every link re-forms.
+ring     Every ring register returns to its reset value and frames in the
+         ring are lost. The other domains keep the values they took and run
+         on. They take the reset values at their own next release, or a new
+         value when a register is written.
+=======  =====================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Receive PHY contract
+--------------------
+
+In electrical idle the PHY stops the recovered clock and holds ``rx_rst_n_N``
+low. It keeps the clock running for at least 16 ``rx_clk`` cycles after the
+last bit of an EIOS, and asserts the reset no earlier than that. After it
+restarts the clock, it holds the reset low for at least 16 cycles. The 16
+cycles cover the receive chain (8 cycles to the elastic write) and the
+synchronizer and read on the core side, so the EIOS reaches the tracker before
+the reset clears the buffer (DR-11).
+
+Modes
+-----
+
+There are two modes, named ``func`` and ``scan`` in every SDC and
+configuration. In ``func``, ``scan_mode`` and ``scan_en`` are held at 0 by case
+analysis. In ``scan`` (shift), both are held at 1 and ``scan_clk`` is the only
+clock. Capture is not a signed-off mode. The sign-off SDC holds ``scan_en`` and
+``scan_mode`` by case analysis, and the flow's SDC leaves them free so that
+shift paths get hold repair. In mode ``scan`` every functional port also has a
+delay on ``scan_clk`` within the 2.5 ns scan budget, and scan-mode crossings
+are listed on their own.
+
+Floorplan
+---------
+
+The block is a 2.5:1 rectangle, estimated at 405 um by 162 um. The eight lanes stand
+in a row along the south edge in lane order, lane 0 at the west, all in
+orientation R0, with 4 um channels that carry no rows and get placement
+blockages. The north band, about 24 um high, is set by the SRAM's 16.8 um
+height and its halo. Each lane's SRAM and deskew sit above that lane, the
+crossbar spreads along the band, and the SKP register and the trunk roots sit
+at its centre.
+
+==============================================  ==================================================
+pins                                            edge
+==============================================  ==================================================
+``rx_*_N``, ``tx_data_N``, ``tx_idle_N``        block south edge, under lane N over its PHY macro
+``core_clk``, ``tx_clk``                        block north edge, centre
+resets, ``ring_*``, ``mgmt_*``, ``scan_*``      block west edge
+lane ``rx_*``, ``tx_data``, ``tx_idle``         lane south edge
+lane ``core_*``, ``skp_*``, clocks, resets,     lane north edge
+``scan_*``
+lane ``ring_in_*`` and ``ring_out_*``           lane west and east edges, chained across the
+                                                channel
+==============================================  ==================================================
+
+Lanes route M1 to M5 and the top M1 to M7. M8 and M9 carry power. The
+crossbar's 368 source wires run east and west on M6 over the north part of the
+lanes, with M7 taps up into the band and repeaters in the band near lanes 3
+and 4. The band's own M6 straps are kept sparse for them.
+
+Utilization
+~~~~~~~~~~~
+
+The partition target of 58% is the routed lane's utilization (cells, taps,
+tree and repair buffers over the core, fill aside), measured by the project's
+floorplan script. Taps, shift hold buffers, the clock tree and fanout repair
+add 7 to 10 points after synthesis, so the outline is sized for about 50 to
+52% of the synthesized cells with scan (DR-14). The figures below are
+estimates and will be replaced from the first synthesis. The outline is fixed
+at RTL freeze.
+
+==============================  ==================================
+quantity                        estimate
+==============================  ==================================
+lane cells                      22,000
+lane cell area with scan        3,300 um2
+lane outline at 52%             ``3,300 / 0.52 = 6,350`` um2, about 46 um by 138 um
+top cells of its own            14,000
+block                           ``8 x 46 + 7 x 4 = 396`` um of lanes, about 405 um by 162 um
+==============================  ==================================
+
+Power grid
+~~~~~~~~~~
+
+The static IR drop of 3% per rail is shared as 1% in the lane and 2% in the
+top, because the two drops add. The lane grid is M1 and M2 rails with M5
+straps, and its supply pins are on M5. The top adds M5 and M6 straps in the
+band, ties the SRAMs' M4 supply pins, and lays an M8 and M9 mesh that drops
+onto the lane M5 pins. The top injects current into a lane only where an M8
+stripe drops onto it. At a 50 um M8 pitch the drop along the lane's M5 between
+those points is about 1.8%, and it grows with the square of the pitch, so the
+M8 pitch over the lanes is at most 25 um (about 0.45%). The lane's own IR run is
+fed at those drop points (DR-15). Each SRAM is counted at 2 mW.
+
+Cells are LVT by default. SLVT is used only where a path needs it, at most 25%
+of cells, because SLVT leakage counts against the idle budget (standard-cell
+power with every link in electrical idle at most 15% of full load).
+
+Scan
+----
+
+Every functional flop becomes ``SDFHx*`` after the floorplan. There are 36
+chains: ``4N`` to ``4N + 3`` in lane N and 32 to 35 in the top. Chains stay inside
+one lane or the top, are stitched by location after global placement, and hold
+at most about 1,500 flops (about 1,250 per lane chain, estimated). Reset
+synchronizers and the first stages of other synchronizers are not on chains.
+Clock gates are forced open by their test enable. Where a chain passes from one
+clock tree to another, a lockup latch is placed.
