@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] rtmr_top.func.sdc]
+
+# shift paths
+# the flow leaves scan_mode and scan_en free so that it repairs hold on the chains too
+unset_case_analysis [get_ports {scan_mode scan_en}]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# scan_clk meets the functional clocks only at the root muxes, whose select is static
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {rx_clk_* core_clk tx_clk ring_clk}]
+
+# tester
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+set edge [at_mean_arrival scan_clk]
+set inputs [get_ports {scan_in* scan_en scan_mode}]
+set_input_delay {*}$edge -max 2500 $inputs
+set_input_delay {*}$edge -min 0 $inputs
+set_output_delay {*}$edge -max 2500 [get_ports scan_out*]
+set_output_delay {*}$edge -min 0 [get_ports scan_out*]

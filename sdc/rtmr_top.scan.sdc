@@ -1,0 +1,43 @@
+set_units -time ps -capacitance fF
+
+# clocks
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# shift mode
+# every root mux selects scan_clk and every flop takes its scan input, so shift is the only path timed
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds the functional clocks still in shift. The lanes' timing views hide their root
+# muxes, so the lanes' clock pins would otherwise read as register clocks with no clock.
+set_case_analysis 0 [get_ports {rx_clk_* core_clk tx_clk ring_clk}]
+
+# drivers and loads
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the SRAM has a typical view only
+set sram [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -cell_delay -early 0.90 $sram
+set_timing_derate -cell_delay -late 1.10 $sram
+set_timing_derate -cell_check -early 1.10 $sram
+set_timing_derate -cell_check -late 1.10 $sram
+
+source /opt/signoff/sdc.tcl
+
+# tester
+# every port but the clocks moves on scan_clk in shift, the functional ones included
+set edge [at_mean_arrival scan_clk]
+set inputs [get_ports {rx_rst_n_* rx_data_* core_rst_n tx_rst_n ring_rst_n ring_in_* scan_in*}]
+set_input_delay {*}$edge -max 2500 $inputs
+set_input_delay {*}$edge -min 0 $inputs
+set_output_delay {*}$edge -max 2500 [all_outputs]
+set_output_delay {*}$edge -min 0 [all_outputs]

@@ -1,0 +1,122 @@
+include = "signoff/rtmr_lane.limits.toml"
+design = "designs/rtmr_lane.json"
+
+[files]
+synth = "build/synth/rtmr_lane/synth.v"
+def = "build/flow/rtmr_lane/final.def"
+gds = "build/flow/rtmr_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/rtmr_lane.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["sdc/rtmr_lane.scan.sdc"]
+
+# every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# the specification's lane budgets, from the top's budgets and wires
+[[timing.port]]
+name = ["rx_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["tx_data*", "tx_idle"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["core_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["skp_*", "tx_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# tester in shift, the top's budget
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_elastic.u_write_pointer.gray", "u_rx_elastic.u_read_pointer.gray", "u_tx_elastic.u_write_pointer.gray", "u_tx_elastic.u_read_pointer.gray"]
+reason = "elastic buffer pointers in Gray code, one bit changing per step, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_station.core_request", "u_ring_station.core_ack", "u_ring_station.rx_request", "u_ring_station.rx_ack", "u_ring_station.error_request", "u_ring_station.error_ack"]
+reason = "requests and acknowledges of the ring station's four-phase handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["training", "u_idle_control.rx_active", "u_rx_reset_sync.second", "u_rx_align.lock", "u_rx_polarity.polarity_inverted"]
+reason = "levels that are acted on one bit at a time: training, receive activity, receive reset and lane status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tx_lane"]
+reason = "the selected receive lane's number, which changes only while the link map is rewritten and the link is in reset or idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_elastic.entry", "u_tx_elastic.memory"]
+reason = "elastic buffer words, read only at addresses that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.core_offer", "u_ring_station.rx_offer", "u_ring_station.error_transfer"]
+reason = "values held by the sending side of a handshake and taken only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+modes = ["func"]
+reason = "the receive reset from the PHY is asynchronous and reaches only the lane's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n", "tx_reset_n", "u_rx_reset_sync.second", "u_rx_elastic.write_run", "u_tx_elastic.write_run"]
+to = ["u_rx_elastic.u_*_seen.*", "u_tx_elastic.u_*_seen.*"]
+modes = ["func"]
+reason = "each elastic buffer side sees the other side's reset and run state through a reset synchronizer, asserted at once and released through two flops"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["core_tx_word[34]", "core_tx_word[42]", "core_tx_word[43]", "core_tx_word[44]", "core_tx_word[45]"]
+reason = "the transmit side rebuilds block starts from the word index and does not forward the receive error flags"
+
+[[allow]]
+what = "unread_input"
+names = ["core_tx_lane[3]"]
+reason = "the scrambler seed depends on the logical lane number modulo 8"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after the floorplan and global placement"
+
+[power]
+workload = "test=workload"
