@@ -1,0 +1,88 @@
+.PHONY: lane-floorplan lane-place lane-views top-floorplan top-place place pictures check-floorplan check-floorplan-lane check-floorplan-top
+
+ifndef PNR
+$(error PNR is not set: the place-and-route tool comes from tools/tools.mk)
+endif
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+FLOW_BUILD ?= build/flow
+FLOW_LANE_NETLIST ?= build/synth/rtmr_lane/synth.v
+FLOW_TOP_NETLIST ?= build/synth/rtmr_top/synth.v
+LANE_BUILD := $(FLOW_BUILD)/rtmr_lane
+TOP_BUILD := $(FLOW_BUILD)/rtmr_top
+LANE_PLACED_DEF := $(LANE_BUILD)/3_place.def
+TOP_PLACED_DEF := $(TOP_BUILD)/3_place.def
+CLEAN_DIRS += $(FLOW_BUILD)/rtmr_lane $(FLOW_BUILD)/rtmr_top
+
+export FLOW_LANE_NETLIST FLOW_TOP_NETLIST LANE_BUILD TOP_BUILD
+export LANE_SDC := sdc/rtmr_lane.flow.sdc
+export TOP_SDC := sdc/rtmr_top.flow.sdc
+
+FLOW_COMMON := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+
+# lane
+lane-floorplan: $(LANE_BUILD)/2_pdn.odb
+lane-place: $(LANE_PLACED_DEF)
+LANE_VIEWS := $(LANE_BUILD)/rtmr_lane_slow.lib $(LANE_BUILD)/rtmr_lane_typical.lib $(LANE_BUILD)/rtmr_lane_fast.lib
+lane-views: $(LANE_VIEWS)
+
+$(LANE_BUILD)/1_floorplan.odb: $(FLOW_LANE_NETLIST) flow/lane/floorplan.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(PNR) flow/lane/floorplan.tcl > $(@D)/1_floorplan.log 2>&1 || { tail -20 $(@D)/1_floorplan.log; exit 1; }
+	@grep -h '^lane ' $(@D)/1_floorplan.log
+
+$(LANE_BUILD)/2_pdn.odb $(LANE_BUILD)/rtmr_lane.lef &: $(LANE_BUILD)/1_floorplan.odb flow/lane/pdn.tcl flow/common.tcl
+	$(PNR) flow/lane/pdn.tcl > $(@D)/2_pdn.log 2>&1 || { tail -20 $(@D)/2_pdn.log; exit 1; }
+
+$(LANE_PLACED_DEF) $(LANE_BUILD)/3_place.odb &: $(LANE_BUILD)/2_pdn.odb flow/lane/place.tcl $(FLOW_COMMON) sdc/rtmr_lane.flow.sdc sdc/rtmr_lane.func.sdc
+	$(PNR) flow/lane/place.tcl > $(@D)/3_place.log 2>&1 || { tail -20 $(@D)/3_place.log; exit 1; }
+	@cat $(@D)/3_place.slack
+
+# timing views of the placed lane, one corner a session
+$(LANE_BUILD)/rtmr_lane_%.lib: $(LANE_BUILD)/3_place.odb flow/views.tcl flow/common.tcl sdc/rtmr_lane.func.sdc
+	VIEW_LEVEL=rtmr_lane VIEW_NAME=$* FLOW_CORNER=$(VIEW_CORNER_$*) $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+VIEW_CORNER_slow := SS
+VIEW_CORNER_typical := TT
+VIEW_CORNER_fast := FF
+
+# top, on the lane's abstract and timing view
+top-floorplan: $(TOP_BUILD)/2_pdn.odb
+top-place: $(TOP_PLACED_DEF)
+
+$(TOP_BUILD)/1_floorplan.odb: $(FLOW_TOP_NETLIST) $(LANE_BUILD)/rtmr_lane.lef $(LANE_BUILD)/rtmr_lane_slow.lib flow/top/floorplan.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(PNR) flow/top/floorplan.tcl > $(@D)/1_floorplan.log 2>&1 || { tail -20 $(@D)/1_floorplan.log; exit 1; }
+	@grep -h '^top ' $(@D)/1_floorplan.log
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl flow/common.tcl
+	$(PNR) flow/top/pdn.tcl > $(@D)/2_pdn.log 2>&1 || { tail -20 $(@D)/2_pdn.log; exit 1; }
+
+$(TOP_PLACED_DEF) $(TOP_BUILD)/3_place.odb &: $(TOP_BUILD)/2_pdn.odb flow/top/place.tcl $(FLOW_COMMON) sdc/rtmr_top.flow.sdc sdc/rtmr_top.func.sdc
+	$(PNR) flow/top/place.tcl > $(@D)/3_place.log 2>&1 || { tail -20 $(@D)/3_place.log; exit 1; }
+	@cat $(@D)/3_place.slack
+
+place: lane-place top-place
+
+# pictures of the placed levels, drawn by OpenROAD from the DEF
+runs/rtmr_lane.png: $(LANE_PLACED_DEF) flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS= PICTURE_WIDTH=200 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+
+runs/rtmr_top.png: $(TOP_PLACED_DEF) $(LANE_BUILD)/rtmr_lane.lef flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS=$(LANE_BUILD)/rtmr_lane.lef PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+pictures: runs/rtmr_lane.png runs/rtmr_top.png
+
+# floorplan and scan targets on the placed levels; the kept bad case must fail
+check-floorplan: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane: $(LANE_PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py lane $(LANE_PLACED_DEF)
+	@if $(PYTHON) scripts/check_floorplan.py lane tests/cases/floorplan_bad_lane.def > $(LANE_BUILD)/check_bad_case.log 2>&1; then \
+	    echo "the check passed tests/cases/floorplan_bad_lane.def, which breaks the floorplan"; exit 1; \
+	else echo "tests/cases/floorplan_bad_lane.def rejected with $$(grep -c '^FAIL' $(LANE_BUILD)/check_bad_case.log) findings"; fi
+
+check-floorplan-top: $(TOP_PLACED_DEF) $(LANE_BUILD)/rtmr_lane.lef
+	$(PYTHON) scripts/check_floorplan.py top $(TOP_PLACED_DEF) --lane-lef $(LANE_BUILD)/rtmr_lane.lef

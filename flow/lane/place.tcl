@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+set out_dir $::env(LANE_BUILD)
+
+read_platform
+read_db $out_dir/2_pdn.odb
+read_constraints $::env(LANE_SDC) $out_dir/3_place.sdc.log
+
+global_placement -timing_driven -density $place_density
+
+# chains follow the placement, then the new latches and buffers are legalized with the rest
+source $flow_dir/scan_stitch.tcl
+global_placement -incremental -density $place_density
+detailed_placement
+connect_supplies
+check_placement
+check_supplies
+
+estimate_parasitics -placement
+check_constraints $out_dir/3_place.constraints
+report_clock_slack $out_dir/3_place.slack
+report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 > $out_dir/3_place.setup.rpt
+report_checks -path_delay min -group_path_count 1 -endpoint_path_count 1 > $out_dir/3_place.hold.rpt
+report_design_area
+
+save_stage $out_dir 3_place
