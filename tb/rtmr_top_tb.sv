@@ -1,0 +1,1453 @@
+module rtmr_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import rtmr_pkg::*;
+  import rtmr_model_pkg::*;
+
+  // ports
+
+  logic [LANES-1:0] rx_clk = '0;
+  logic [LANES-1:0] rx_rst_n = '0;
+  logic [31:0] rx_data [LANES] = '{default: '0};
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic tx_clk = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_frame = 1'b0;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+  wire [31:0] tx_data [LANES];
+  wire [LANES-1:0] tx_idle;
+  wire [7:0] ring_out_data;
+  wire ring_out_frame;
+  wire [7:0] mgmt_link_idle;
+  wire [7:0] mgmt_link_training;
+  wire [23:0] mgmt_link_rate;
+  wire [15:0] mgmt_eq_phase;
+  wire [7:0] mgmt_lane_lock;
+  wire [7:0] mgmt_skew_error;
+
+  rtmr_top dut (
+    .rx_clk_0(rx_clk[0]), .rx_rst_n_0(rx_rst_n[0]), .rx_data_0(rx_data[0]),
+    .rx_clk_1(rx_clk[1]), .rx_rst_n_1(rx_rst_n[1]), .rx_data_1(rx_data[1]),
+    .rx_clk_2(rx_clk[2]), .rx_rst_n_2(rx_rst_n[2]), .rx_data_2(rx_data[2]),
+    .rx_clk_3(rx_clk[3]), .rx_rst_n_3(rx_rst_n[3]), .rx_data_3(rx_data[3]),
+    .rx_clk_4(rx_clk[4]), .rx_rst_n_4(rx_rst_n[4]), .rx_data_4(rx_data[4]),
+    .rx_clk_5(rx_clk[5]), .rx_rst_n_5(rx_rst_n[5]), .rx_data_5(rx_data[5]),
+    .rx_clk_6(rx_clk[6]), .rx_rst_n_6(rx_rst_n[6]), .rx_data_6(rx_data[6]),
+    .rx_clk_7(rx_clk[7]), .rx_rst_n_7(rx_rst_n[7]), .rx_data_7(rx_data[7]),
+    .tx_data_0(tx_data[0]), .tx_idle_0(tx_idle[0]),
+    .tx_data_1(tx_data[1]), .tx_idle_1(tx_idle[1]),
+    .tx_data_2(tx_data[2]), .tx_idle_2(tx_idle[2]),
+    .tx_data_3(tx_data[3]), .tx_idle_3(tx_idle[3]),
+    .tx_data_4(tx_data[4]), .tx_idle_4(tx_idle[4]),
+    .tx_data_5(tx_data[5]), .tx_idle_5(tx_idle[5]),
+    .tx_data_6(tx_data[6]), .tx_idle_6(tx_idle[6]),
+    .tx_data_7(tx_data[7]), .tx_idle_7(tx_idle[7]),
+    .tx_clk(tx_clk),
+    .tx_rst_n(tx_rst_n),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .mgmt_link_idle(mgmt_link_idle),
+    .mgmt_link_training(mgmt_link_training),
+    .mgmt_link_rate(mgmt_link_rate),
+    .mgmt_eq_phase(mgmt_eq_phase),
+    .mgmt_lane_lock(mgmt_lane_lock),
+    .mgmt_skew_error(mgmt_skew_error),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+
+  string test_name = "workload";
+  real period_argument = 0.0;
+  real rx_period [LANES] = '{default: 0.0};
+  bit rx_running [LANES] = '{default: 1'b0};
+  real core_period = 0.941;
+  real tx_period = 1.000;
+  real ring_period = 10.0;
+  bit core_running = 1'b0;
+  bit tx_running = 1'b0;
+  bit ring_running = 1'b0;
+
+  // model state
+
+  lane_map map;
+  link_source links [LANES];
+  lane_source source [LANES];
+  transmit_checker monitor [LANES];
+  lockstep_group groups [LANES];
+  int lane_number [LANES] = '{default: 0};
+  bit [7:0] polarity_setting [LANES] = '{default: '0};
+  bit checking = 1'b0;
+  bit checking_ring = 1'b0;
+  bit debug_ring = 1'b0;
+  bit [7:0] debug_tx = '0;
+  bit [7:0] debug_rx = '0;
+  longint tx_cycle = 0;
+
+  // PHY behaviour per lane
+  bit wake_request [LANES] = '{default: 1'b0};
+  bit idle_pending [LANES] = '{default: 1'b0};
+  bit lane_idle [LANES] = '{default: 1'b0};
+  int phy_clock_hold [LANES] = '{default: 0};
+  int phy_reset_late [LANES] = '{default: 0};
+  int phy_reset_hold [LANES] = '{default: 0};
+  int phy_wake_delay [LANES] = '{default: 0};
+  int phy_skew_bits [LANES] = '{default: 0};
+  int phy_late_lock [LANES] = '{default: 0};
+
+  bit rx_phase_random = 1'b0;
+  int ring_gap_cycles = 0;
+  longint ring_cycle = 0;
+
+  // clocks
+
+  for (genvar n = 0; n < LANES; n++) begin : g_rx_clock
+    initial begin
+      forever begin
+        if (!rx_running[n]) begin
+          rx_clk[n] = 1'b0;
+          wait (rx_running[n]);
+          if (rx_phase_random) begin
+            #(rx_period[n] * $urandom_range(999, 0) / 1000.0);
+          end
+        end
+        #(rx_period[n] / 2.0) rx_clk[n] = 1'b1;
+        #(rx_period[n] / 2.0) rx_clk[n] = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    wait (core_running);
+    #(core_period * $urandom_range(999, 0) / 1000.0);
+    forever begin
+      #(core_period / 2.0) core_clk = 1'b1;
+      #(core_period / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (tx_running);
+    #(tx_period * $urandom_range(999, 0) / 1000.0);
+    forever begin
+      #(tx_period / 2.0) tx_clk = 1'b1;
+      #(tx_period / 2.0) tx_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (ring_running);
+    #(ring_period * $urandom_range(999, 0) / 1000.0);
+    forever begin
+      #(ring_period / 2.0) ring_clk = 1'b1;
+      #(ring_period / 2.0) ring_clk = 1'b0;
+    end
+  end
+
+  // receive PHY
+
+  for (genvar n = 0; n < LANES; n++) begin : g_phy
+    always @(posedge rx_clk[n]) begin
+      if (source[n] != null && !source[n].quiet) begin
+        rx_data[n] <= source[n].next_word($realtime);
+        if (source[n].eios_done()) begin
+          source[n].enter_idle();
+          idle_pending[n] = 1'b1;
+        end
+      end else begin
+        rx_data[n] <= 32'h0;
+      end
+    end
+
+    // idle entry and exit as the PHY contract states them
+    initial begin
+      lane_idle[n] = 1'b1;
+      forever begin
+        wait (wake_request[n]);
+        wake_request[n] = 1'b0;
+        #(phy_wake_delay[n] * rx_period[n]);
+        rx_running[n] = 1'b1;
+        repeat (phy_reset_hold[n]) @(posedge rx_clk[n]);
+        if (source[n] != null) begin
+          source[n].filler_bits += phy_skew_bits[n];
+          source[n].leave_idle();
+        end
+        repeat (phy_late_lock[n]) @(posedge rx_clk[n]);
+        #(rx_period[n] * $urandom_range(900, 50) / 1000.0);
+        rx_rst_n[n] = 1'b1;
+        lane_idle[n] = 1'b0;
+
+        // the clock runs on for phy_clock_hold cycles after the edge that takes the last EIOS word
+        wait (idle_pending[n]);
+        idle_pending[n] = 1'b0;
+        repeat (1 + phy_clock_hold[n]) @(posedge rx_clk[n]);
+        repeat (phy_reset_late[n]) @(posedge rx_clk[n]);
+        #(rx_period[n] * $urandom_range(400, 50) / 1000.0);
+        rx_rst_n[n] = 1'b0;
+        @(negedge rx_clk[n]);
+        rx_running[n] = 1'b0;
+        lane_idle[n] = 1'b1;
+      end
+    end
+  end
+
+  // transmit monitor
+
+  int tx_reset_cycles = 0;
+  bit [7:0] unused_reported = '0;
+  bit unknown_reported = 1'b0;
+
+  always @(posedge tx_clk) begin
+    tx_cycle <= tx_cycle + 1;
+    tx_reset_cycles <= tx_rst_n ? 0 : tx_reset_cycles + 1;
+    if (checking) begin
+      if (!$isunknown(tx_idle) && $isunknown({tx_data[0], tx_data[1], tx_data[2], tx_data[3],
+                                                tx_data[4], tx_data[5], tx_data[6], tx_data[7]}) && !unknown_reported) begin
+        bench_report::fail("unknown output", "tx_data holds X or Z bits");
+        unknown_reported = 1'b1;
+      end
+      if ($isunknown(tx_idle) && !unknown_reported) begin
+        bench_report::fail("unknown output", $sformatf("tx_idle %b after reset", tx_idle));
+        unknown_reported = 1'b1;
+      end
+      for (int t = 0; t < LANES; t++) begin
+        if (debug_tx[t]) begin
+          $display("%0.1f tx %0d idle %0d data %08h", $realtime, t, tx_idle[t], tx_data[t]);
+        end
+        monitor[t].sample(tx_data[t], tx_idle[t], tx_cycle);
+        if (monitor[t].source == null && (!tx_idle[t] || tx_data[t] != 0) && !unused_reported[t]) begin
+          bench_report::fail("unused transmit lane", $sformatf("tx lane %0d, which no formed link selects, leaves idle", t));
+          unused_reported[t] = 1'b1;
+        end
+      end
+      if (tx_reset_cycles > 4) begin
+        for (int t = 0; t < LANES; t++) begin
+          if (!tx_idle[t] || tx_data[t] != 0) begin
+            bench_report::fail("transmit reset", $sformatf("tx lane %0d sends %08h, idle %0d, while tx_rst_n is low",
+                                                         t, tx_data[t], tx_idle[t]));
+          end
+        end
+      end
+    end
+  end
+
+  // register ring master
+
+  class ring_frame;
+    int station = 0;
+    bit write = 1'b0;
+    int address = 0;
+    bit [7:0] data = '0;
+    bit [7:0] reply [4] = '{default: '0};
+    bit done = 1'b0;
+    bit discard = 1'b0;
+    longint entered = 0;
+    longint left = 0;
+  endclass
+
+  ring_frame ring_sending [$];
+  ring_frame ring_waiting [$];
+  ring_frame ring_current;
+  bit [7:0] ring_bytes [4] = '{default: '0};
+  int ring_byte = 0;
+  int ring_gap = 0;
+  bit [7:0] ring_collect [4] = '{default: '0};
+  int ring_collected = 0;
+
+  // frames follow one another with ring_gap_cycles low cycles between them
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    if (ring_byte == 0 && ring_gap == 0 && ring_sending.size() > 0) begin
+      ring_current = ring_sending.pop_front();
+      ring_current.entered = ring_cycle + 1;
+      if (!ring_current.discard) begin
+        ring_waiting.push_back(ring_current);
+      end
+      ring_bytes[0] = 8'(ring_current.station);
+      ring_bytes[1] = {ring_current.write, 7'(ring_current.address)};
+      ring_bytes[2] = ring_current.data;
+      ring_bytes[3] = 8'h00;
+      ring_in_frame <= 1'b1;
+      ring_in_data <= ring_bytes[0];
+      ring_byte = 1;
+    end else if (ring_byte > 0) begin
+      ring_in_frame <= 1'b1;
+      ring_in_data <= ring_bytes[ring_byte];
+      ring_byte = (ring_byte == 3) ? 0 : ring_byte + 1;
+      ring_gap = (ring_byte == 0) ? ring_gap_cycles : 0;
+    end else begin
+      ring_in_frame <= 1'b0;
+      ring_in_data <= 8'h00;
+      if (ring_gap > 0) begin
+        ring_gap--;
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (debug_ring && (ring_out_frame || ring_in_frame)) begin
+      $display("%0.1f ring in %b %02h out %b %02h", $realtime, ring_in_frame, ring_in_data, ring_out_frame, ring_out_data);
+    end
+    if (checking_ring) begin
+      if (ring_out_frame) begin
+        ring_collect[ring_collected % 4] = ring_out_data;
+        ring_collected++;
+        if (ring_collected % 4 == 0) begin
+          ring_returned();
+        end
+      end else begin
+        if (ring_collected % 4 != 0) begin
+          bench_report::fail("ring frame", $sformatf("frame of %0d bytes at the ring exit", ring_collected % 4));
+        end
+        ring_collected = 0;
+      end
+    end
+  end
+
+  function automatic void ring_returned();
+    ring_frame frame;
+    bit taken = 1'b0;
+    longint latency = ring_cycle - 3;
+    if (ring_waiting.size() == 0) begin
+      bench_report::fail("ring frame", "frame at the ring exit with none outstanding");
+      return;
+    end
+    frame = ring_waiting.pop_front();
+    frame.reply = ring_collect;
+    frame.done = 1'b1;
+    frame.left = ring_cycle - 3;
+    taken = (frame.station < STATIONS);
+    bench_report::expect_true(frame.left - frame.entered == 18, "ring latency",
+      $sformatf("station %0d frame leaves %0d ring_clk cycles after it entered", frame.station, frame.left - frame.entered));
+    bench_report::expect_true(ring_collect[0] == 8'(frame.station - STATIONS), "ring address",
+      $sformatf("station %0d frame leaves with address byte %02h", frame.station, ring_collect[0]));
+    bench_report::expect_true(ring_collect[1] == {frame.write, 7'(frame.address)}, "ring command",
+      $sformatf("station %0d command byte %02h comes back as %02h", frame.station, {frame.write, 7'(frame.address)}, ring_collect[1]));
+    bench_report::expect_true(ring_collect[3] == {7'h0, taken}, "ring status",
+      $sformatf("station %0d register %02h status %02h", frame.station, frame.address, ring_collect[3]));
+    if (frame.write || !taken) begin
+      bench_report::expect_true(ring_collect[2] == frame.data, "ring data",
+        $sformatf("station %0d register %02h data %02h comes back as %02h", frame.station, frame.address, frame.data, ring_collect[2]));
+    end
+  endfunction
+
+  function automatic ring_frame ring_post(int station, bit write, int address, bit [7:0] data);
+    ring_frame frame = new();
+    frame.station = station;
+    frame.write = write;
+    frame.address = address;
+    frame.data = data;
+    ring_sending.push_back(frame);
+    return frame;
+  endfunction
+
+  task automatic ring_wait(ring_frame frame);
+    realtime limit = $realtime + 3000.0;
+    while (!frame.done && $realtime < limit) begin
+      @(posedge ring_clk);
+    end
+    if (!frame.done) begin
+      bench_report::fail("ring frame", $sformatf("frame to station %0d register %02h never returns", frame.station, frame.address));
+      ring_sending.delete();
+      ring_waiting.delete();
+    end
+  endtask
+
+  task automatic ring_write(int station, int address, bit [7:0] value);
+    ring_frame frame = ring_post(station, 1'b1, address, value);
+    ring_wait(frame);
+  endtask
+
+  task automatic ring_read(int station, int address, output bit [7:0] value);
+    ring_frame frame = ring_post(station, 1'b0, address, 8'h00);
+    ring_wait(frame);
+    value = frame.reply[2];
+  endtask
+
+  task automatic ring_expect(int station, int address, bit [7:0] mask, bit [7:0] value, string check);
+    bit [7:0] read_value = '0;
+    ring_read(station, address, read_value);
+    bench_report::expect_true((read_value & mask) == (value & mask), check,
+      $sformatf("station %0d register %02h reads %02h, expected %02h under mask %02h", station, address, read_value, value, mask));
+  endtask
+
+  task automatic ring_drain();
+    ring_frame last;
+    if (ring_sending.size() > 0) begin
+      last = ring_sending[$];
+    end else if (ring_waiting.size() > 0) begin
+      last = ring_waiting[$];
+    end
+    if (last != null) begin
+      ring_wait(last);
+    end
+  endtask
+
+  // configuration through the ring
+
+  // registers as last written, so that only changes are written again
+  int written [STATIONS][16] = '{default: '{default: 0}};
+
+  function automatic void ring_post_change(int station, int address, bit [7:0] value);
+    if (written[station][address] != int'(value)) begin
+      void'(ring_post(station, 1'b1, address, value));
+      written[station][address] = value;
+    end
+  endfunction
+
+  function automatic void forget_written();
+    for (int station = 0; station < STATIONS; station++) begin
+      for (int address = 0; address < 16; address++) begin
+        written[station][address] = -1;
+      end
+    end
+  endfunction
+
+  task automatic configure(bit with_lanes);
+    ring_post_change(0, 8'h00, map.start | 8'h01);
+    ring_post_change(0, 8'h01, map.reverse);
+    for (int n = 0; n < LANES; n++) begin
+      ring_post_change(0, 8'h02 + n, 8'(map.dest[n]));
+    end
+    ring_post_change(0, 8'h0A, {7'h0, retimer_rules::rewrite_enable});
+    if (with_lanes) begin
+      for (int n = 0; n < LANES; n++) begin
+        ring_post_change(n + 1, 8'h00, 8'(lane_number[n]));
+        ring_post_change(n + 1, 8'h01, polarity_setting[n]);
+      end
+    end
+    ring_drain();
+    #100;
+  endtask
+
+  // links, sources and checkers from the lane map; every lane starts quiet
+
+  task automatic build_links(bit training_start);
+    map.resolve();
+    for (int n = 0; n < LANES; n++) begin
+      links[n] = null;
+      groups[n] = null;
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (map.is_start(n)) begin
+        links[n] = new(n, map.link_width[n]);
+        groups[n] = new();
+        groups[n].name = $sformatf("link of rx lane %0d", n);
+        links[n].add_wake_sequence(training_start);
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      source[n] = new(n, lane_number[n], links[map.link_first[n]]);
+      source[n].quiet = 1'b1;
+      source[n].trace = debug_rx[n];
+    end
+    for (int t = 0; t < LANES; t++) begin
+      int r = map.rx_of_tx[t];
+      if (r >= 0) begin
+        monitor[t].attach(source[r], groups[map.link_first[r]]);
+      end else begin
+        monitor[t].attach(null, null);
+      end
+    end
+    unused_reported = '0;
+  endtask
+
+  // power-up: core, transmit and ring out of reset with the receive clocks stopped
+
+  task automatic power_up();
+    for (int n = 0; n < LANES; n++) begin
+      rx_running[n] = 1'b0;
+      rx_rst_n[n] = 1'b0;
+    end
+    core_running = 1'b1;
+    tx_running = 1'b1;
+    ring_running = 1'b1;
+    #60;
+    fork
+      begin
+        #(core_period * $urandom_range(999, 0) / 1000.0);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(tx_period * $urandom_range(999, 0) / 1000.0);
+        tx_rst_n = 1'b1;
+      end
+      begin
+        #(ring_period * $urandom_range(999, 0) / 1000.0);
+        ring_rst_n = 1'b1;
+      end
+    join
+    checking_ring = 1'b1;
+    repeat (6) @(posedge ring_clk);
+  endtask
+
+  task automatic wake_lanes(bit [7:0] lanes);
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        wake_request[n] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic wait_lanes_idle(bit [7:0] lanes, real limit_ns);
+    realtime limit = $realtime + limit_ns;
+    bit all_idle = 1'b0;
+    while (!all_idle && $realtime < limit) begin
+      all_idle = 1'b1;
+      for (int n = 0; n < LANES; n++) begin
+        if (lanes[n] && !lane_idle[n]) begin
+          all_idle = 1'b0;
+        end
+      end
+      #10;
+    end
+    if (!all_idle) begin
+      bench_report::fail("bench", "receive lanes never reached electrical idle");
+    end
+  endtask
+
+  // every mapped transmit lane has delivered blocks
+  task automatic wait_delivery(int blocks, real limit_ns);
+    realtime limit = $realtime + limit_ns;
+    bit ready = 1'b0;
+    while (!ready && $realtime < limit) begin
+      ready = 1'b1;
+      for (int t = 0; t < LANES; t++) begin
+        if (monitor[t].source != null && monitor[t].delivered < blocks) begin
+          ready = 1'b0;
+        end
+      end
+      #20;
+    end
+    for (int t = 0; t < LANES; t++) begin
+      if (monitor[t].source != null && monitor[t].delivered < blocks) begin
+        bench_report::fail("no traffic", $sformatf("tx lane %0d delivered %0d blocks in %0.0f ns", t, monitor[t].delivered, limit_ns));
+      end
+    end
+  endtask
+
+  // +period_ns names the first clock of the design, core_clk
+  task automatic set_all_periods(real rx, real core, real tx);
+    for (int n = 0; n < LANES; n++) begin
+      rx_period[n] = rx;
+    end
+    core_period = (period_argument > 0.0) ? period_argument : core;
+    tx_period = tx;
+  endtask
+
+  function automatic bit [7:0] tx_lanes_of_link(int first);
+    bit [7:0] lanes = '0;
+    for (int n = first; n < first + map.link_width[first]; n++) begin
+      if (map.tx_of_rx[n] >= 0) begin
+        lanes[map.tx_of_rx[n]] = 1'b1;
+      end
+    end
+    return lanes;
+  endfunction
+
+  // a disturbance of the links that start at the marked lanes: blocks in flight and up to the
+  // recovery may be lost, and the transmit output is not judged until an exact block arrives
+  function automatic void disturb(bit [7:0] starts);
+    for (int n = 0; n < LANES; n++) begin
+      if (starts[n] && links[n] != null) begin
+        links[n].start_losing(60);
+        for (int t = 0; t < LANES; t++) begin
+          if (tx_lanes_of_link(n)[t]) begin
+            monitor[t].tolerate = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // EIEOS after gap blocks; the last one ends the lose window. A re-form has no stated duration, so
+  // runs give it two: the first may fall inside the drain, the second is exact
+  function automatic void recover(bit [7:0] starts, int gap, bit last);
+    for (int n = 0; n < LANES; n++) begin
+      if (starts[n] && links[n] != null) begin
+        if (last) begin
+          links[n].add_recovery(gap);
+        end else begin
+          links[n].add_data(gap);
+          links[n].add_kind(KIND_EIEOS);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void strict(bit [7:0] starts);
+    for (int n = 0; n < LANES; n++) begin
+      if (starts[n] && links[n] != null) begin
+        links[n].stop_losing();
+        for (int t = 0; t < LANES; t++) begin
+          if (tx_lanes_of_link(n)[t]) begin
+            monitor[t].tolerate = 1'b0;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // every checker has seen every block that must arrive and was sent drain_ns before the end
+  task automatic finish_checks(real drain_ns);
+    longint sent [LANES] = '{default: 0};
+    for (int n = 0; n < LANES; n++) begin
+      sent[n] = (source[n] != null) ? source[n].next_bit : 0;
+    end
+    #(drain_ns);
+    for (int t = 0; t < LANES; t++) begin
+      if (monitor[t].source != null) begin
+        monitor[t].check_complete(sent[monitor[t].source.lane]);
+      end
+    end
+  endtask
+
+  task automatic idle_links(bit [7:0] lanes);
+    for (int n = 0; n < LANES; n++) begin
+      if (map.is_start(n) && lanes[n]) begin
+        links[n].add_eios_idle();
+      end
+    end
+    wait_lanes_idle(lanes, 3000.0);
+  endtask
+
+  task automatic expect_lock(bit [7:0] lanes, string when);
+    bench_report::expect_true((mgmt_lane_lock & lanes) == lanes, "lane lock",
+      $sformatf("mgmt_lane_lock %02h %s", mgmt_lane_lock, when));
+  endtask
+
+  // training is cleared by the first data block after the SDS
+  task automatic expect_link_status(string when);
+    for (int n = 0; n < LANES; n++) begin
+      if (map.is_formed(n)) begin
+        bench_report::expect_true(mgmt_link_training[n] == 1'b0 && mgmt_link_idle[n] == 1'b0, "link status",
+          $sformatf("link %0d training %0d idle %0d %s", n, mgmt_link_training[n], mgmt_link_idle[n], when));
+      end else begin
+        bench_report::expect_true(mgmt_link_training[n] == 1'b0 && mgmt_link_idle[n] == 1'b0 && mgmt_skew_error[n] == 1'b0,
+          "link status", $sformatf("no formed link starts at lane %0d but its status bits are set %s", n, when));
+      end
+    end
+  endtask
+
+  task automatic report_lanes();
+    for (int t = 0; t < LANES; t++) begin
+      if (monitor[t].source != null) begin
+        $display("  tx lane %0d from rx lane %0d: %0d blocks, %0d SKP words added, %0d dropped, %0d restarts",
+                 t, monitor[t].source.lane, monitor[t].delivered, monitor[t].skp_added, monitor[t].skp_dropped, monitor[t].relocks);
+      end
+    end
+  endtask
+
+  task automatic bring_up(bit training_start);
+    power_up();
+    configure(1'b1);
+    build_links(training_start);
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+  endtask
+
+  // skew that the deskew tolerates at the pins, from the specification's derivation
+  localparam int SKEW_LIMIT_NS = 28;
+  localparam int SKEW_ALWAYS_NS = 37;
+
+  // sustained x8 workload, every receive clock and tx_clk at 1.000 GHz, core at 1.0625 GHz (DR-02);
+  // it also gives the switching activity for power
+  task automatic run_workload();
+    real window_ns = 3000.0;
+    realtime from_time = 0.0;
+    realtime to_time = 0.0;
+    int ok = 0;
+    int total = 0;
+    real figure = 0.0;
+    set_all_periods(1.000, 0.941, 1.000);
+    map.start = 8'h01;
+    bring_up(1'b0);
+    links[0].skp_interval = 128;
+    wait_delivery(20, 3000.0);
+    expect_lock(8'hFF, "under traffic");
+    expect_link_status("under traffic");
+    #200;
+    for (int t = 0; t < LANES; t++) begin
+      monitor[t].measure_throughput = 1'b1;
+    end
+    from_time = $realtime;
+    #(window_ns);
+    to_time = $realtime;
+    finish_checks(600.0);
+    for (int n = 0; n < LANES; n++) begin
+      int lane_total = 0;
+      ok += source[n].words_ok_between(from_time, to_time, lane_total);
+      total += lane_total;
+    end
+    figure = ok / (to_time - from_time);
+    report_lanes();
+    $display("  %0d of %0d received words reach the transmit ports unchanged in %0.0f ns", ok, total, to_time - from_time);
+    $display("FIGURE words_per_ns %0.4f", figure);
+    bench_report::expect_true(figure >= 7.99, "throughput", $sformatf("%0.4f words per ns, below 7.99", figure));
+  endtask
+
+  // every width with reversal and a non-identity x1 map, bit-exact at the transmit pins (DR-01);
+  // every clock at the period of the design's constraints
+  task automatic run_links();
+    set_all_periods(0.995, 0.941, 1.000);
+    power_up();
+    for (int step = 0; step < 7; step++) begin
+      case (step)
+        0: begin
+          map.start = 8'h01;
+          map.reverse = 8'h01;
+          map.dest = '{0, 1, 2, 3, 4, 5, 6, 7};
+        end
+        1: begin
+          map.start = 8'h11;
+          map.reverse = 8'h01;
+          map.dest = '{4, 1, 2, 3, 0, 5, 6, 7};
+        end
+        2: begin
+          map.start = 8'h55;
+          map.reverse = 8'h11;
+          map.dest = '{6, 1, 0, 3, 2, 5, 4, 7};
+        end
+        3: begin
+          // x1 links, receive lane 2 to transmit lane 5
+          map.start = 8'hFF;
+          map.reverse = 8'h00;
+          map.dest = '{3, 0, 5, 7, 1, 2, 4, 6};
+        end
+        4: begin
+          map.start = 8'hD1;
+          map.reverse = 8'h10;
+          map.dest = '{4, 1, 2, 3, 0, 5, 3, 2};
+        end
+        5: begin
+          // receive lane 5 claims transmit lane 0 of the x4 at lane 0, and the x2 at lane 6 an odd destination
+          map.start = 8'h71;
+          map.reverse = 8'h00;
+          map.dest = '{0, 1, 2, 3, 4, 0, 7, 7};
+        end
+        default: begin
+          // x3 and x5: neither is formed and every transmit lane stays idle
+          map.start = 8'h09;
+          map.reverse = 8'h00;
+          map.dest = '{0, 1, 2, 3, 4, 5, 6, 7};
+        end
+      endcase
+      map.resolve();
+      $display("  lane map%s", map.describe());
+      configure(step == 0);
+      build_links(1'b0);
+      checking = 1'b1;
+      wake_lanes(8'hFF);
+      if (step < 6) begin
+        wait_delivery(20, 3000.0);
+      end
+      #400;
+      expect_lock(8'hFF, "under traffic");
+      expect_link_status("under traffic");
+      idle_links(8'hFF);
+      finish_checks(300.0);
+      report_lanes();
+    end
+  endtask
+
+  // receive clocks 5,000 ppm fast on one link and 5,000 ppm slow on the other, SKP add and drop
+  // on every member in the same cycle (DR-05); the 2-cycle SKP loop itself (DR-18) is inside the
+  // design and is measured by the project's latency bench
+  task automatic run_sris();
+    int added [2] = '{default: 0};
+    int dropped [2] = '{default: 0};
+    set_all_periods(1.000, 0.941, 1.000);
+    for (int n = 0; n < 4; n++) begin
+      rx_period[n] = 0.995;
+      rx_period[n + 4] = 1.005;
+    end
+    map.start = 8'h11;
+    map.dest = '{4, 1, 2, 3, 0, 5, 6, 7};
+    power_up();
+    configure(1'b1);
+    build_links(1'b0);
+    links[0].skp_interval = 24;
+    links[4].skp_interval = 24;
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    #3000;
+    finish_checks(400.0);
+    report_lanes();
+    for (int side = 0; side < 2; side++) begin
+      for (int n = 4 * side; n < 4 * side + 4; n++) begin
+        added[side] += monitor[map.tx_of_rx[n]].skp_added;
+        dropped[side] += monitor[map.tx_of_rx[n]].skp_dropped;
+      end
+    end
+    // 3,000 ns at 5,000 ppm is 15 words on every lane
+    bench_report::expect_true(dropped[0] >= 4 * 8 && added[0] <= 4 * 2, "SKP drop",
+      $sformatf("fast link: %0d words dropped and %0d added over its four lanes", dropped[0], added[0]));
+    bench_report::expect_true(added[1] >= 4 * 8 && dropped[1] <= 4 * 2, "SKP add",
+      $sformatf("slow link: %0d words added and %0d dropped over its four lanes", added[1], dropped[1]));
+  endtask
+
+  // lane-to-lane skew: 5 to 20 words through a TS1 to TS2 change (DR-10), then the tolerated
+  // 28 ns and 37 ns, from which the error is always raised (DR-04)
+  task automatic run_skew();
+    training_fields fields = new();
+    bit [7:0] status = '0;
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    for (int n = 0; n < LANES; n++) begin
+      phy_skew_bits[n] = 32 * $urandom_range(20, 5) + $urandom_range(31, 0);
+    end
+    power_up();
+    configure(1'b1);
+    build_links(1'b1);
+    links[0].add_training(KIND_TS1, 16, fields);
+    links[0].add_training(KIND_TS2, 16, fields);
+    links[0].add_kind(KIND_OTHER);
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(40, 3000.0);
+    #300;
+    bench_report::expect_true(mgmt_skew_error[0] == 1'b0, "skew flag", "raised at 5 to 20 words of skew");
+    idle_links(8'hFF);
+    finish_checks(300.0);
+    report_lanes();
+
+    // every receive clock in phase, so the skew is exactly the words that lane 7 sends late
+    rx_phase_random = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      phy_skew_bits[n] = 0;
+      phy_wake_delay[n] = 0;
+      phy_late_lock[n] = 0;
+      phy_reset_hold[n] = 16;
+    end
+    phy_skew_bits[7] = int'(32.0 * SKEW_LIMIT_NS / rx_period[7]);
+    links[0].add_wake_sequence(1'b0);
+    wake_lanes(8'hFF);
+    wait_delivery(80, 3000.0);
+    #300;
+    $display("  lane 7 late by %0d words: mgmt_skew_error %02h", phy_skew_bits[7] / 32, mgmt_skew_error);
+    bench_report::expect_true(mgmt_skew_error[0] == 1'b0, "skew flag", $sformatf("raised at %0d ns of skew", SKEW_LIMIT_NS));
+    idle_links(8'hFF);
+    finish_checks(300.0);
+
+    // beyond: the flag must rise and stay up while the link cannot align; the output is not judged
+    phy_skew_bits[7] = 32 * (SKEW_ALWAYS_NS + 1) - phy_skew_bits[7];
+    links[0].add_wake_sequence(1'b0);
+    disturb(8'h01);
+    links[0].losing = 1'b1;
+    wake_lanes(8'hFF);
+    #800;
+    $display("  lane 7 late by %0d words: mgmt_skew_error %02h", SKEW_ALWAYS_NS + 1, mgmt_skew_error);
+    bench_report::expect_true(mgmt_skew_error[0] == 1'b1, "skew flag", $sformatf("not raised at %0d ns of skew", SKEW_ALWAYS_NS + 1));
+    ring_read(0, 8'h10, status);
+    bench_report::expect_true(status[5] == 1'b1, "skew status", $sformatf("LINK_STATUS_0 reads %02h", status));
+  endtask
+
+  // each domain's reset alone in mid-traffic, released at a random phase, with an access in the
+  // first cycle after it ends (DR-05, DR-07, DR-09)
+  task automatic run_resets();
+    ring_frame frame;
+    ring_frame discarded;
+    bit [7:0] value = '0;
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h11;
+    map.dest = '{4, 1, 2, 3, 0, 5, 6, 7};
+    power_up();
+    configure(1'b1);
+    build_links(1'b0);
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    #200;
+
+    // receive reset of lane 2 alone: its link re-forms without it and again when it rejoins, and
+    // the link of lanes 4 to 7 runs on untouched; the word in the first cycle after the release is
+    // taken into the block search
+    $display("  rx_rst_n_2 alone at %0.0f ns", $realtime);
+    disturb(8'h01);
+    @(posedge rx_clk[2]);
+    #(rx_period[2] * $urandom_range(900, 100) / 1000.0);
+    rx_rst_n[2] = 1'b0;
+    repeat (20) @(posedge rx_clk[2]);
+    #(rx_period[2] * $urandom_range(900, 100) / 1000.0);
+    rx_rst_n[2] = 1'b1;
+    recover(8'h01, 30, 1'b0);
+    recover(8'h01, 30, 1'b1);
+    #900;
+    strict(8'h01);
+    #300;
+    expect_lock(8'hFF, "after the receive reset");
+
+    // core reset alone: mgmt_ reads 0 and LINK_STATUS reads its reset value while it is held
+    $display("  core_rst_n alone at %0.0f ns", $realtime);
+    disturb(8'h11);
+    @(posedge core_clk);
+    #(core_period * $urandom_range(900, 100) / 1000.0);
+    core_rst_n = 1'b0;
+    frame = ring_post(0, 1'b0, 8'h10, 8'h00);
+    repeat (40) @(posedge core_clk);
+    bench_report::expect_true({mgmt_link_idle, mgmt_link_training, mgmt_link_rate, mgmt_eq_phase, mgmt_lane_lock, mgmt_skew_error} == '0,
+      "core reset", "a mgmt_ output is set while core_rst_n is low");
+    ring_wait(frame);
+    bench_report::expect_true(frame.reply[2] == 8'h00, "core reset", $sformatf("LINK_STATUS_0 reads %02h in core reset", frame.reply[2]));
+    #(core_period * $urandom_range(900, 100) / 1000.0);
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    bench_report::expect_true(mgmt_lane_lock == '0, "core reset", "mgmt_lane_lock set in the first cycle after core reset");
+    recover(8'h11, 30, 1'b0);
+    recover(8'h11, 30, 1'b1);
+    #1000;
+    strict(8'h11);
+    #300;
+    expect_lock(8'hFF, "after the core reset");
+
+    // transmit reset alone: idle and zero data while held and in the first cycles after the release
+    $display("  tx_rst_n alone at %0.0f ns", $realtime);
+    disturb(8'h11);
+    @(posedge tx_clk);
+    #(tx_period * $urandom_range(900, 100) / 1000.0);
+    tx_rst_n = 1'b0;
+    repeat (24) @(posedge tx_clk);
+    #(tx_period * $urandom_range(900, 100) / 1000.0);
+    tx_rst_n = 1'b1;
+    repeat (5) begin
+      @(posedge tx_clk);
+      bench_report::expect_true(tx_idle == 8'hFF, "transmit reset", $sformatf("tx_idle %02h right after tx_rst_n rises", tx_idle));
+    end
+    recover(8'h11, 30, 1'b0);
+    recover(8'h11, 30, 1'b1);
+    #1000;
+    strict(8'h11);
+    #300;
+
+    // ring reset alone: the other domains run on with the values they took; a frame in the first
+    // cycle after the release is discarded, and one from the 6th edge on is taken
+    $display("  ring_rst_n alone at %0.0f ns", $realtime);
+    ring_drain();
+    @(posedge ring_clk);
+    #(ring_period * $urandom_range(900, 100) / 1000.0);
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    ring_gap_cycles = 1;
+    #(ring_period * 0.2);
+    discarded = ring_post(1, 1'b1, 8'h00, 8'h05);
+    discarded.discard = 1'b1;
+    frame = ring_post(1, 1'b0, 8'h00, 8'h00);
+    @(posedge ring_clk);
+    #(ring_period * $urandom_range(900, 100) / 1000.0);
+    ring_rst_n = 1'b1;
+    ring_wait(frame);
+    ring_gap_cycles = 0;
+    bench_report::expect_true(frame.reply[2] == 8'h00, "ring reset", $sformatf("LANE_NUMBER of lane 0 reads %02h after ring reset", frame.reply[2]));
+    ring_expect(0, 8'h00, 8'hFF, 8'h01, "ring reset");
+    ring_expect(4, 8'h00, 8'hFF, 8'h00, "ring reset");
+    forget_written();
+    #400;
+
+    // the same numbers written again change nothing, and a map write re-forms every link
+    for (int n = 0; n < LANES; n++) begin
+      void'(ring_post(n + 1, 1'b1, 8'h00, 8'(lane_number[n])));
+    end
+    ring_drain();
+    #400;
+    disturb(8'h11);
+    configure(1'b0);
+    recover(8'h11, 30, 1'b0);
+    recover(8'h11, 30, 1'b1);
+    #1000;
+    strict(8'h11);
+    #300;
+    expect_lock(8'hFF, "at the end");
+    finish_checks(400.0);
+    report_lanes();
+  endtask
+
+  // electrical idle entry and exit on every width at the PHY contract's minimum, and a PHY that
+  // asserts its reset long after the link went idle (DR-08, DR-09, DR-11)
+  task automatic run_idle();
+    set_all_periods(0.995, 0.941, 1.000);
+    power_up();
+    for (int step = 0; step < 4; step++) begin
+      case (step)
+        0: begin
+          map.start = 8'h01;
+          map.dest = '{0, 1, 2, 3, 4, 5, 6, 7};
+        end
+        1: begin
+          map.start = 8'h11;
+          map.dest = '{4, 1, 2, 3, 0, 5, 6, 7};
+        end
+        2: begin
+          map.start = 8'h55;
+          map.dest = '{0, 1, 2, 3, 4, 5, 6, 7};
+        end
+        default: begin
+          map.start = 8'hFF;
+          map.dest = '{0, 1, 2, 3, 4, 5, 6, 7};
+        end
+      endcase
+      map.reverse = 8'h00;
+      for (int n = 0; n < LANES; n++) begin
+        phy_clock_hold[n] = 16;
+        phy_reset_hold[n] = 16;
+        phy_reset_late[n] = 0;
+      end
+      phy_reset_late[3] = (step == 0) ? 300 : 0;
+      map.resolve();
+      $display("  lane map%s", map.describe());
+      configure(step == 0);
+      build_links(1'b0);
+      checking = 1'b1;
+      wake_lanes(8'hFF);
+      wait_delivery(20, 3000.0);
+      #300;
+      idle_links(8'hFF);
+      #200;
+      for (int n = 0; n < LANES; n++) begin
+        if (map.is_start(n)) begin
+          bench_report::expect_true(mgmt_link_idle[n] == 1'b1, "link idle",
+            $sformatf("mgmt_link_idle %02h with every lane in electrical idle", mgmt_link_idle));
+        end
+      end
+      bench_report::expect_true(tx_idle == 8'hFF, "transmit idle", $sformatf("tx_idle %02h with every link idle", tx_idle));
+      ring_expect(4, 8'h08, 8'h05, 8'h04, "receive idle status");
+
+      // wake: every block after the lock EIEOS must arrive, bit-exact with the lanes' own seeds
+      for (int n = 0; n < LANES; n++) begin
+        if (map.is_start(n)) begin
+          links[n].add_wake_sequence(1'b0);
+        end
+      end
+      wake_lanes(8'hFF);
+      wait_delivery(60, 3000.0);
+      #300;
+      expect_link_status("after wake");
+      idle_links(8'hFF);
+      finish_checks(300.0);
+      report_lanes();
+    end
+  endtask
+
+  // equalization phases, speed change and the retimer field rewrite
+  task automatic run_training();
+    training_fields fields = new();
+    bit [7:0] status = '0;
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h11;
+    map.dest = '{4, 1, 2, 3, 0, 5, 6, 7};
+    bring_up(1'b1);
+    wait_delivery(20, 3000.0);
+    #200;
+    expect_link_status("after training");
+
+    // equalization phases 1 to 3 on the link of lanes 0 to 3, Retimer Present already set in phase 2
+    for (int phase = 1; phase <= 3; phase++) begin
+      fields.equalization[0] = 8'(phase);
+      fields.control = (phase == 2) ? 8'h10 : 8'h00;
+      links[0].add_training(KIND_TS1, 12, fields);
+      #100;
+      $display("  equalization phase %0d: mgmt_eq_phase %04h, training %02h", phase, mgmt_eq_phase, mgmt_link_training);
+      bench_report::expect_true(mgmt_link_training[0] == 1'b1, "training status", "link 0 not training during TS1");
+      bench_report::expect_true(mgmt_eq_phase[1:0] == 2'(phase), "equalization phase",
+        $sformatf("mgmt_eq_phase %04h during phase %0d", mgmt_eq_phase, phase));
+    end
+    fields.equalization[0] = 8'h00;
+    fields.control = 8'h00;
+    links[0].add_training(KIND_TS2, 8, fields);
+    links[0].add_kind(KIND_OTHER);
+    #400;
+    bench_report::expect_true(mgmt_link_training[0] == 1'b0, "training status", "link 0 still training after SDS and data");
+
+    // speed change on the link of lanes 4 to 7: TS1 and TS2 with the change bit, then idle
+    fields.rate = 8'hBE;
+    links[4].add_training(KIND_TS1, 16, fields);
+    links[4].add_training(KIND_TS2, 8, fields);
+    links[4].add_eios_idle();
+    wait_lanes_idle(8'hF0, 2000.0);
+    #200;
+    $display("  after the speed change: mgmt_link_rate %06h", mgmt_link_rate);
+    bench_report::expect_true(mgmt_link_rate[14:12] == 3'd5 && mgmt_link_rate[2:0] == 3'd0, "rate",
+      $sformatf("mgmt_link_rate %06h after a change to 32 GT/s on link 4", mgmt_link_rate));
+    bench_report::expect_true(mgmt_link_training[4] == 1'b1, "training status", "link 4 not training after idle entry");
+    ring_read(0, 8'h14, status);
+    bench_report::expect_true(status[4:2] == 3'd5 && status[0] == 1'b1, "rate status", $sformatf("LINK_STATUS_4 reads %02h", status));
+    fields.rate = 8'h3E;
+    links[4].add_wake_sequence(1'b1);
+    wake_lanes(8'hF0);
+    #700;
+
+    // rewrite off: TS1 and TS2 leave unchanged
+    retimer_rules::rewrite_enable = 1'b0;
+    ring_write(0, 8'h0A, 8'h00);
+    #150;
+    links[0].add_training(KIND_TS1, 8, fields);
+    links[0].add_training(KIND_TS2, 8, fields);
+    links[0].add_kind(KIND_OTHER);
+    #500;
+    retimer_rules::rewrite_enable = 1'b1;
+    ring_write(0, 8'h0A, 8'h01);
+    #150;
+    finish_checks(300.0);
+    report_lanes();
+  endtask
+
+  // bad sync headers and loss of block lock on one lane of an x8 link, then recovery; SKP changes
+  // afterwards must land on the same word of every lane
+  task automatic run_errors();
+    int next = 0;
+    bit lock_fell = 1'b0;
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    bring_up(1'b0);
+    links[0].skp_interval = 24;
+    wait_delivery(20, 3000.0);
+    #300;
+
+    // three single bad headers on data blocks, far enough apart to keep lock; the blocks pass as
+    // data with the header as received, so the output stays bit-exact
+    next = source[3].next_index + 30;
+    for (int i = 0; i < 3; i++) begin
+      int k = next + 20 * i;
+      while (links[0].get(k).kind != KIND_DATA) begin
+        k++;
+      end
+      source[3].header_errors[k] = (i == 1) ? 2'b11 : 2'b00;
+    end
+    #500;
+    expect_lock(8'hFF, "after single bad headers");
+    ring_expect(4, 8'h09, 8'hFF, 8'h03, "error count");
+    ring_write(4, 8'h09, 8'h00);
+    ring_expect(4, 8'h09, 8'hFF, 8'h00, "error count");
+
+    // a burst of bad headers costs block lock; the lane locks again on an EIEOS
+    disturb(8'h01);
+    next = source[3].next_index + 4;
+    for (int i = 0; i < 12; i++) begin
+      source[3].header_errors[next + i] = 2'b11;
+    end
+    recover(8'h01, 30, 1'b0);
+    recover(8'h01, 30, 1'b1);
+    lock_fell = 1'b0;
+    repeat (200) begin
+      #2;
+      lock_fell |= !mgmt_lane_lock[3];
+    end
+    bench_report::expect_true(lock_fell, "lock loss", "mgmt_lane_lock bit 3 never fell during 12 bad headers");
+    #600;
+    strict(8'h01);
+    #300;
+    expect_lock(8'hFF, "after the header burst");
+
+    // a slip of 7 bits on lane 3
+    disturb(8'h01);
+    source[3].filler_bits += 7;
+    recover(8'h01, 30, 1'b0);
+    recover(8'h01, 30, 1'b1);
+    #1000;
+    strict(8'h01);
+
+    #1200;
+    expect_lock(8'hFF, "after the slip");
+    finish_checks(400.0);
+    report_lanes();
+  endtask
+
+  // a data-only run that must not flip, then an inverted lane corrected by register and another
+  // found by detection in training, with SKP of every length (DR-03)
+  task automatic run_polarity();
+    training_fields fields = new();
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    for (int n = 0; n < LANES; n++) begin
+      polarity_setting[n] = 8'h02;
+    end
+    power_up();
+    configure(1'b1);
+    build_links(1'b0);
+
+    // after the SDS, runs of six data blocks whose symbol 0 reads as an inverted TS identifier on
+    // the wire; detection needs four in a row, so only the training gate keeps the lanes from flipping
+    for (int n = 0; n < LANES; n++) begin
+      for (int k = 80; k < 560; k += 20) begin
+        for (int j = 0; j < 6; j++) begin
+          source[n].planted[k + j] = (j % 2 == 0) ? 8'hE1 : 8'hD2;
+        end
+      end
+    end
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    #1800;
+    for (int n = 0; n < LANES; n++) begin
+      ring_expect(n + 1, 8'h08, 8'h03, 8'h01, "no polarity flip");
+    end
+    idle_links(8'hFF);
+    finish_checks(300.0);
+
+    // lane 2 inverted by register, lane 5 left to detection; lane 5 reads as data until it flips,
+    // so the link aligns only at a later point and is exact from the EIEOS after it
+    ring_write(3, 8'h01, 8'h01);
+    source[2].invert = 1'b1;
+    source[5].invert = 1'b1;
+    begin
+      block_plan last_eieos;
+      links[0].losing = 1'b1;
+      links[0].add_training(KIND_TS1, 28, fields);
+      links[0].add_kind(KIND_EIEOS);
+      links[0].add_training(KIND_TS1, 8, fields);
+      links[0].add_skp();
+      links[0].add_training(KIND_TS2, 4, fields);
+      last_eieos = links[0].make(KIND_EIEOS);
+      last_eieos.ends_losing = 1'b1;
+      links[0].script.push_back(last_eieos);
+      links[0].losing = 1'b0;
+      links[0].add_training(KIND_TS2, 4, fields);
+      links[0].add_skp();
+      links[0].add_kind(KIND_OTHER);
+    end
+    disturb(8'h01);
+    wake_lanes(8'hFF);
+    #1500;
+    strict(8'h01);
+    #300;
+    for (int n = 0; n < LANES; n++) begin
+      ring_expect(n + 1, 8'h08, 8'h03, (n == 2 || n == 5) ? 8'h03 : 8'h01, "polarity status");
+    end
+    finish_checks(300.0);
+    report_lanes();
+  endtask
+
+  // register access during traffic, every station, frames back to back, and frames no station takes
+  task automatic run_ring();
+    ring_frame frames [$];
+    set_all_periods(0.995, 0.941, 1.000);
+    power_up();
+
+    // reset values, with the receive lanes in reset
+    ring_expect(0, 8'h00, 8'hFF, 8'h01, "reset value");
+    ring_expect(0, 8'h01, 8'hFF, 8'h00, "reset value");
+    for (int n = 0; n < LANES; n++) begin
+      ring_expect(0, 8'h02 + n, 8'hFF, 8'(n), "reset value");
+    end
+    ring_expect(0, 8'h0A, 8'hFF, 8'h01, "reset value");
+    // link 0 is formed at reset and its source lane is held in receive reset: idle and training
+    ring_expect(0, 8'h10, 8'hFF, 8'h03, "reset value");
+    ring_expect(0, 8'h11, 8'hFF, 8'h00, "reset value");
+    for (int n = 0; n < LANES; n++) begin
+      ring_expect(n + 1, 8'h00, 8'hFF, 8'h00, "reset value");
+      ring_expect(n + 1, 8'h01, 8'hFF, 8'h02, "reset value");
+      ring_expect(n + 1, 8'h08, 8'hFF, 8'h04, "reset value");
+      ring_expect(n + 1, 8'h09, 8'hFF, 8'h00, "reset value");
+    end
+
+    // frames that no station takes, an address without a register, a read-only register and bit 0 of LINK_START
+    void'(ring_post(9, 1'b0, 8'h00, 8'h5A));
+    void'(ring_post(200, 1'b1, 8'h01, 8'hA5));
+    ring_write(0, 8'h00, 8'h10);
+    ring_expect(0, 8'h00, 8'hFF, 8'h11, "start bit 0");
+    ring_write(0, 8'h20, 8'hFF);
+    ring_expect(0, 8'h20, 8'hFF, 8'h00, "empty address");
+    ring_write(2, 8'h08, 8'hFF);
+    ring_expect(2, 8'h08, 8'hFF, 8'h04, "read-only register");
+    ring_write(2, 8'h01, 8'hFE);
+    ring_expect(2, 8'h01, 8'hFF, 8'h02, "unnamed bits");
+
+    map.start = 8'h11;
+    map.reverse = 8'h10;
+    map.dest = '{4, 1, 2, 3, 0, 5, 6, 7};
+    map.resolve();
+    configure(1'b1);
+    build_links(1'b0);
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+
+    // reads and unchanged writes of every station under traffic, without and with gaps
+    for (int round = 0; round < 2; round++) begin
+      ring_gap_cycles = round;
+      frames.delete();
+      for (int n = 0; n < LANES; n++) begin
+        frames.push_back(ring_post(n + 1, 1'b0, 8'h00, 8'h00));
+        frames.push_back(ring_post(n + 1, 1'b1, 8'h00, 8'(lane_number[n])));
+        frames.push_back(ring_post(n + 1, 1'b0, 8'h08, 8'h00));
+      end
+      frames.push_back(ring_post(0, 1'b0, 8'h00, 8'h00));
+      frames.push_back(ring_post(0, 1'b1, 8'h0A, 8'h01));
+      frames.push_back(ring_post(0, 1'b0, 8'h10, 8'h00));
+      frames.push_back(ring_post(0, 1'b0, 8'h14, 8'h00));
+      frames.push_back(ring_post(12, 1'b0, 8'h00, 8'h77));
+      frames.push_back(ring_post(0, 1'b0, 8'h11, 8'h00));
+      ring_drain();
+      for (int n = 0; n < LANES; n++) begin
+        bench_report::expect_true(frames[3 * n].reply[2] == 8'(lane_number[n]), "ring read",
+          $sformatf("LANE_NUMBER of lane %0d reads %02h", n, frames[3 * n].reply[2]));
+        bench_report::expect_true(frames[3 * n + 2].reply[2] == 8'h01, "ring read",
+          $sformatf("LANE_STATUS of lane %0d reads %02h under traffic", n, frames[3 * n + 2].reply[2]));
+      end
+      bench_report::expect_true(frames[24].reply[2] == 8'h11, "ring read", $sformatf("LINK_START reads %02h", frames[24].reply[2]));
+      bench_report::expect_true(frames[26].reply[2][1:0] == 2'b00 && frames[27].reply[2][1:0] == 2'b00, "ring read",
+        $sformatf("LINK_STATUS_0 %02h, LINK_STATUS_4 %02h with both links running", frames[26].reply[2], frames[27].reply[2]));
+      bench_report::expect_true(frames[29].reply[2] == 8'h00, "ring read",
+        $sformatf("LINK_STATUS_1 reads %02h, and no link starts at lane 1", frames[29].reply[2]));
+    end
+    ring_gap_cycles = 0;
+    #300;
+    finish_checks(300.0);
+    report_lanes();
+  endtask
+
+  // EIEOS in back-to-back pairs with one lane locking late: the deskew must pair the block after
+  // the last EIEOS on every lane, never one EIEOS with the other
+  task automatic run_eieos_pair();
+    training_fields fields = new();
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    power_up();
+    configure(1'b1);
+    build_links(1'b1);
+    links[0].script.delete();
+    checking = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < LANES; n++) begin
+        phy_wake_delay[n] = 0;
+        phy_late_lock[n] = 0;
+        phy_reset_hold[n] = 16;
+      end
+      // lane 6 leaves reset 4 to 40 cycles after its neighbours, so it locks on a later EIEOS
+      phy_late_lock[6] = 4 + 12 * round;
+      links[0].losing = 1'b1;
+      links[0].add_training(KIND_TS1, 28, fields);
+      for (int pair = 0; pair < 5; pair++) begin
+        links[0].add_kind(KIND_EIEOS, 2);
+        links[0].add_training(KIND_TS1, 6, fields);
+      end
+      links[0].losing = 1'b0;
+      links[0].add_kind(KIND_EIEOS, 2);
+      links[0].add_training(KIND_TS1, 4, fields);
+      links[0].add_training(KIND_TS2, 8, fields);
+      links[0].add_skp();
+      links[0].add_kind(KIND_OTHER);
+      if (round == 3) begin
+        // lane 6 also misses the first EIEOS of the last pair to a bad header
+        source[6].header_errors[links[0].schedule.size() + 28 + 5 * 8] = 2'b00;
+      end
+      disturb(8'h01);
+      links[0].losing = 1'b0;
+      wake_lanes(8'hFF);
+      wait_delivery(30, 3000.0);
+      #400;
+      idle_links(8'hFF);
+      finish_checks(300.0);
+    end
+    report_lanes();
+  endtask
+
+  // lanes 4 to 7 of an x8 link go idle while lanes 0 to 3 run on without a stop
+  task automatic run_partial_idle();
+    int earlier [LANES] = '{default: 0};
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    bring_up(1'b0);
+    wait_delivery(20, 3000.0);
+    #300;
+    links[0].partial_lanes = 8'hF0;
+    links[0].partial_index = links[0].schedule.size() + 8;
+    wait_lanes_idle(8'hF0, 2000.0);
+    #300;
+    for (int t = 0; t < LANES; t++) begin
+      earlier[t] = monitor[t].delivered;
+    end
+    #1200;
+    for (int t = 0; t < 4; t++) begin
+      bench_report::expect_true(monitor[t].delivered > earlier[t] + 250, "partial idle",
+        $sformatf("tx lane %0d sent %0d blocks in 1200 ns with lanes 4 to 7 idle", t, monitor[t].delivered - earlier[t]));
+      bench_report::expect_true(monitor[t].relocks == 0, "partial idle", $sformatf("tx lane %0d stopped and restarted", t));
+    end
+    bench_report::expect_true(tx_idle[7:4] == 4'hF, "partial idle", $sformatf("tx_idle %02h", tx_idle));
+    bench_report::expect_true(mgmt_link_idle[0] == 1'b0, "partial idle", "mgmt_link_idle 0 with lanes 0 to 3 running");
+    finish_checks(400.0);
+    report_lanes();
+  endtask
+
+  // run selection, watchdog and verdict
+
+  real watchdog_ns = 40000.0;
+
+  function automatic void verdict();
+    $display("%0d checks, %0d failures, %0.0f ns simulated", bench_report::checks, bench_report::errors, $realtime);
+    if (bench_report::errors == 0 && bench_report::checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    #(watchdog_ns);
+    bench_report::fail("watchdog", $sformatf("run %s still going at %0.0f ns", test_name, watchdog_ns));
+    verdict();
+  end
+
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug_ring = $test$plusargs("debug_ring");
+    void'($value$plusargs("debug_tx=%h", debug_tx));
+    void'($value$plusargs("debug_rx=%h", debug_rx));
+    void'($value$plusargs("period_ns=%f", period_argument));
+    void'($urandom(seed));
+    map = new();
+    for (int n = 0; n < LANES; n++) begin
+      monitor[n] = new(n);
+      lane_number[n] = n;
+      polarity_setting[n] = 8'h00;
+      rx_period[n] = 1.000;
+      phy_clock_hold[n] = 16 + $urandom_range(4, 0);
+      phy_reset_hold[n] = 16 + $urandom_range(4, 0);
+      phy_wake_delay[n] = $urandom_range(2, 0);
+    end
+    forget_written();
+    rx_phase_random = (test_name == "workload" || test_name == "sris" || test_name == "resets" || test_name == "errors");
+    $display("run %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload": run_workload();
+      "links": run_links();
+      "sris": run_sris();
+      "skew": run_skew();
+      "resets": run_resets();
+      "idle": run_idle();
+      "training": run_training();
+      "errors": run_errors();
+      "polarity": run_polarity();
+      "ring": run_ring();
+      "eieos_pair": run_eieos_pair();
+      "partial_idle": run_partial_idle();
+      default: bench_report::fail("bench", $sformatf("unknown run %s", test_name));
+    endcase
+    verdict();
+  end
+
+endmodule
