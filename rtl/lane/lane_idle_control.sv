@@ -1,0 +1,123 @@
+module lane_idle_control (
+  input  logic rx_clk,
+  input  logic rx_reset_n,
+  input  logic rx_word_valid,
+
+  input  logic core_clk,
+  input  logic core_reset_n,
+  input  logic link_idle,
+  input  logic rx_empty,
+  input  logic tx_write_hold,
+  output logic gate_enable,
+  output logic read_enable,
+  output logic wake,
+  output logic rx_idle
+);
+
+  localparam logic [1:0] ACTIVITY_CYCLES = 2'd3;
+  localparam logic [2:0] READ_DELAY_LAST = 3'd3;
+  localparam logic [1:0] DRAIN_LAST = 2'd3;
+  localparam logic [2:0] CLEAR_CYCLES = 3'd4;
+
+  // receive activity, stretched so that the core clock cannot miss a single word
+  logic [1:0] activity_count;
+  logic       rx_active;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n) begin
+      activity_count <= 2'd0;
+      rx_active <= 1'b0;
+    end else begin
+      rx_active <= rx_word_valid || (activity_count != 2'd0);
+      if (rx_word_valid) begin
+        activity_count <= ACTIVITY_CYCLES;
+      end else if (activity_count != 2'd0) begin
+        activity_count <= activity_count - 2'd1;
+      end
+    end
+  end
+
+  // receive reset and activity in ungated core logic
+  logic [1:0] rx_seen;
+  logic       rx_reset_seen;
+  logic       rx_active_seen;
+  logic       rx_activity;
+
+  rtmr_sync #(.WIDTH(2)) u_rx_sync (
+    .clk(core_clk),
+    .d({rx_active, rx_reset_n}),
+    .q(rx_seen)
+  );
+
+  assign rx_reset_seen = !rx_seen[0];
+  assign rx_active_seen = rx_seen[1];
+
+  // the activity flag freezes when the PHY stops the clock, and the reset, seen even then, masks it
+  assign rx_activity = rx_active_seen && !rx_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    rx_idle <= rx_reset_seen;
+  end
+
+  // awake from receive activity until the link is idle and the buffer has stayed empty
+  // the empty flag comes from gated logic and is only looked at while the gate is open
+  logic [1:0] drain_count;
+  logic       drained;
+
+  assign drained = link_idle && rx_empty && !rx_activity && (drain_count == DRAIN_LAST);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      wake <= 1'b0;
+    end else if (!wake) begin
+      wake <= rx_activity;
+    end else if (drained) begin
+      wake <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || !wake || !link_idle || !rx_empty || rx_activity) begin
+      drain_count <= 2'd0;
+    end else if (drain_count != DRAIN_LAST) begin
+      drain_count <= drain_count + 2'd1;
+    end
+  end
+
+  // the read starts 4 cycles after wake, and the top's branch for the lane runs from the second
+  logic [2:0] wake_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || !wake) begin
+      wake_count <= 3'd0;
+      read_enable <= 1'b0;
+    end else begin
+      if (wake_count != READ_DELAY_LAST) begin
+        wake_count <= wake_count + 3'd1;
+      end
+      read_enable <= wake_count == READ_DELAY_LAST;
+    end
+  end
+
+  // a gated read pointer cannot take its synchronous reset, so the gate opens for a few cycles
+  // each time the receive reset is first seen
+  logic       rx_reset_last;
+  logic [2:0] clear_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rx_reset_last <= 1'b0;
+      clear_count <= 3'd0;
+    end else begin
+      rx_reset_last <= rx_reset_seen;
+      if (rx_reset_seen && !rx_reset_last) begin
+        clear_count <= CLEAR_CYCLES;
+      end else if (clear_count != 3'd0) begin
+        clear_count <= clear_count - 3'd1;
+      end
+    end
+  end
+
+  assign gate_enable = !core_reset_n || wake || (clear_count != 3'd0) || tx_write_hold;
+
+endmodule

@@ -1,0 +1,294 @@
+module lane_ring_station (
+  input  logic       ring_clk,
+  input  logic       ring_reset_n,
+  input  logic [7:0] ring_in_data,
+  input  logic       ring_in_frame,
+  output logic [7:0] ring_out_data,
+  output logic       ring_out_frame,
+
+  input  logic       rx_clk,
+  input  logic       rx_reset_n,
+  output logic       rx_config_valid,
+  output logic [3:0] rx_lane_number,
+  output logic       rx_polarity_invert,
+  output logic       rx_polarity_auto,
+  input  logic       rx_block_lock,
+  input  logic       rx_polarity_inverted,
+  input  logic       rx_header_error,
+
+  input  logic       core_clk,
+  input  logic       core_reset_n,
+  output logic [3:0] core_lane_number
+);
+
+  localparam logic [6:0] ADDRESS_LANE_NUMBER = 7'h00;
+  localparam logic [6:0] ADDRESS_POLARITY = 7'h01;
+  localparam logic [6:0] ADDRESS_LANE_STATUS = 7'h08;
+  localparam logic [6:0] ADDRESS_ERROR_COUNT = 7'h09;
+
+  // ring input register
+  logic [7:0] in_data;
+  logic       in_frame;
+
+  always_ff @(posedge ring_clk) begin
+    in_data <= ring_in_data;
+    if (!ring_reset_n) begin
+      in_frame <= 1'b0;
+    end else begin
+      in_frame <= ring_in_frame;
+    end
+  end
+
+  // byte position and decode
+  logic [1:0] position;
+  logic       hit;
+  logic       command_write;
+  logic [6:0] command_address;
+  logic       register_write;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      position <= 2'd0;
+      hit <= 1'b0;
+      command_write <= 1'b0;
+      command_address <= 7'h0;
+    end else begin
+      position <= in_frame ? position + 2'd1 : 2'd0;
+      if (in_frame && (position == 2'd0)) begin
+        hit <= in_data == 8'h00;
+      end
+      if (in_frame && (position == 2'd1)) begin
+        command_write <= in_data[7];
+        command_address <= in_data[6:0];
+      end
+    end
+  end
+
+  assign register_write = in_frame && hit && command_write && (position == 2'd2);
+
+  // status from the receive domain
+  logic [2:0] status_seen;
+  logic       rx_idle_seen;
+  logic       block_lock_seen;
+  logic       inverted_seen;
+
+  rtmr_sync #(.WIDTH(3)) u_status_sync (
+    .clk(ring_clk),
+    .d({rx_reset_n, rx_polarity_inverted, rx_block_lock}),
+    .q(status_seen)
+  );
+
+  // lock and inversion are stale while the receive clock is stopped, so idle masks them
+  assign rx_idle_seen = !status_seen[2];
+  assign inverted_seen = status_seen[1] && !rx_idle_seen;
+  assign block_lock_seen = status_seen[0] && !rx_idle_seen;
+
+  // header errors, batched in the receive domain and handed over by toggle handshake
+  logic [7:0] error_pending;
+  logic [7:0] error_transfer;
+  logic       error_request;
+  logic       error_ack;
+  logic       error_ack_seen;
+  logic       error_request_seen;
+  logic       error_accept;
+  logic [7:0] error_arriving;
+  logic [8:0] error_sum;
+  logic [7:0] error_count;
+
+  rtmr_sync u_error_ack_sync (
+    .clk(rx_clk),
+    .d(error_ack),
+    .q(error_ack_seen)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n) begin
+      error_pending <= 8'h0;
+      error_transfer <= 8'h0;
+      error_request <= 1'b0;
+    end else if (error_request == error_ack_seen) begin
+      if ((error_pending != 8'h0) || rx_header_error) begin
+        error_transfer <= (error_pending == 8'hFF) ? 8'hFF : error_pending + {7'h0, rx_header_error};
+        error_pending <= 8'h0;
+        error_request <= !error_request;
+      end
+    end else if (rx_header_error && (error_pending != 8'hFF)) begin
+      error_pending <= error_pending + 8'h1;
+    end
+  end
+
+  rtmr_sync u_error_request_sync (
+    .clk(ring_clk),
+    .d(error_request),
+    .q(error_request_seen)
+  );
+
+  // the transfer register is stable while the toggles differ
+  assign error_accept = !rx_idle_seen && (error_request_seen != error_ack);
+  assign error_arriving = error_accept ? error_transfer : 8'h0;
+  assign error_sum = {1'b0, error_count} + {1'b0, error_arriving};
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      error_ack <= 1'b0;
+      error_count <= 8'h0;
+    end else begin
+      if (error_accept) begin
+        error_ack <= !error_ack;
+      end
+      if (register_write && (command_address == ADDRESS_ERROR_COUNT)) begin
+        error_count <= error_arriving;
+      end else begin
+        error_count <= error_sum[8] ? 8'hFF : error_sum[7:0];
+      end
+    end
+  end
+
+  // lane registers
+  logic [3:0] lane_number;
+  logic [1:0] polarity;
+  logic [7:0] read_value;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      lane_number <= 4'h0;
+      polarity <= 2'b10;
+    end else if (register_write) begin
+      if (command_address == ADDRESS_LANE_NUMBER) begin
+        lane_number <= in_data[3:0];
+      end
+      if (command_address == ADDRESS_POLARITY) begin
+        polarity <= in_data[1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    case (command_address)
+      ADDRESS_LANE_NUMBER: read_value = {4'h0, lane_number};
+      ADDRESS_POLARITY: read_value = {6'h0, polarity};
+      ADDRESS_LANE_STATUS: read_value = {5'h0, rx_idle_seen, inverted_seen, block_lock_seen};
+      ADDRESS_ERROR_COUNT: read_value = error_count;
+      default: read_value = 8'h00;
+    endcase
+  end
+
+  // ring output register
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      ring_out_frame <= 1'b0;
+      ring_out_data <= 8'h00;
+    end else begin
+      ring_out_frame <= in_frame;
+      if (!in_frame) begin
+        ring_out_data <= in_data;
+      end else if (position == 2'd0) begin
+        ring_out_data <= in_data - 8'h01;
+      end else if ((position == 2'd2) && hit && !command_write) begin
+        ring_out_data <= read_value;
+      end else if ((position == 2'd3) && hit) begin
+        ring_out_data <= in_data | 8'h01;
+      end else begin
+        ring_out_data <= in_data;
+      end
+    end
+  end
+
+  // configuration handshake to the receive domain
+  // the offer is frozen from the edge that raises the acknowledge until the request falls
+  logic [5:0] rx_offer;
+  logic       rx_request;
+  logic       rx_request_seen;
+  logic       rx_ack;
+  logic       rx_ack_seen;
+
+  rtmr_sync u_rx_request_sync (
+    .clk(ring_clk),
+    .d(rx_request),
+    .q(rx_request_seen)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n || rx_idle_seen) begin
+      rx_ack <= 1'b0;
+    end else begin
+      rx_ack <= rx_request_seen;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!rx_ack) begin
+      rx_offer <= {polarity, lane_number};
+    end
+  end
+
+  rtmr_sync u_rx_ack_sync (
+    .clk(rx_clk),
+    .d(rx_ack),
+    .q(rx_ack_seen)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n) begin
+      rx_request <= 1'b0;
+      rx_config_valid <= 1'b0;
+      rx_lane_number <= 4'h0;
+      rx_polarity_invert <= 1'b0;
+      rx_polarity_auto <= 1'b0;
+    end else if (!rx_request) begin
+      rx_request <= !rx_ack_seen;
+    end else if (rx_ack_seen) begin
+      rx_request <= 1'b0;
+      rx_config_valid <= 1'b1;
+      rx_lane_number <= rx_offer[3:0];
+      rx_polarity_invert <= rx_offer[4];
+      rx_polarity_auto <= rx_offer[5];
+    end
+  end
+
+  // configuration handshake to the core domain
+  logic [3:0] core_offer;
+  logic       core_request;
+  logic       core_request_seen;
+  logic       core_ack;
+  logic       core_ack_seen;
+
+  rtmr_sync u_core_request_sync (
+    .clk(ring_clk),
+    .d(core_request),
+    .q(core_request_seen)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      core_ack <= 1'b0;
+    end else begin
+      core_ack <= core_request_seen;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!core_ack) begin
+      core_offer <= lane_number;
+    end
+  end
+
+  rtmr_sync u_core_ack_sync (
+    .clk(core_clk),
+    .d(core_ack),
+    .q(core_ack_seen)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      core_request <= 1'b0;
+      core_lane_number <= 4'h0;
+    end else if (!core_request) begin
+      core_request <= !core_ack_seen;
+    end else if (core_ack_seen) begin
+      core_request <= 1'b0;
+      core_lane_number <= core_offer;
+    end
+  end
+
+endmodule

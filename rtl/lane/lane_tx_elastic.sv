@@ -1,0 +1,408 @@
+module lane_tx_elastic #(
+  parameter int ELASTIC_DEPTH = 32
+) (
+  input  logic        core_clk_free,
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        write_valid,
+  input  logic [31:0] write_data,
+  input  logic [1:0]  write_sync,
+  input  logic [2:0]  write_kind,
+  input  logic [2:0]  write_index,
+  output logic        write_hold,
+
+  input  logic        tx_clk_free,
+  input  logic        tx_clk,
+  input  logic        tx_reset_n,
+  input  logic        skp_add,
+  input  logic        skp_drop,
+  input  logic        skp_start,
+  input  logic        skp_stop,
+  input  logic        advance,
+  output logic        read_hold,
+  output logic [2:0]  fill_flags,
+  output logic        word_valid,
+  output logic [31:0] word_data,
+  output logic [1:0]  word_sync,
+  output logic        word_start,
+  output logic        word_skp,
+  output logic        word_reseed,
+  output logic        word_scramble_low,
+  output logic        word_scramble_high
+);
+
+  import rtmr_pkg::*;
+
+  localparam int ADDRESS_BITS = $clog2(ELASTIC_DEPTH);
+  localparam int POINTER_BITS = $clog2(2 * ELASTIC_DEPTH);
+
+  // pointer code of rtmr_gray_pointer, 2 * ELASTIC_DEPTH values centred on HALF and XORed so that
+  // the cleared pointer reads zero
+  localparam int HALF = 2 ** (POINTER_BITS - 1);
+  localparam logic [POINTER_BITS-1:0] FIRST = POINTER_BITS'(HALF - ELASTIC_DEPTH);
+  localparam logic [POINTER_BITS-1:0] GRAY_FIRST = FIRST ^ (FIRST >> 1);
+  localparam logic [POINTER_BITS:0] SPAN = (POINTER_BITS + 1)'(2 * ELASTIC_DEPTH);
+  localparam logic [POINTER_BITS:0] HIGH_MARK = (POINTER_BITS + 1)'(ELASTIC_DEPTH / 2 + 4);
+  localparam logic [POINTER_BITS:0] LOW_MARK = (POINTER_BITS + 1)'(ELASTIC_DEPTH / 2 - 4);
+  localparam logic [POINTER_BITS:0] NEAR_EMPTY_LEVEL = (POINTER_BITS + 1)'(2);
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic [1:0]  sync;
+    logic        start;
+    logic        skp;
+    logic        skp_add_point;
+    logic        skp_drop_point;
+    logic        reseed;
+    logic        eios_last;
+    logic        scramble_low;
+    logic        scramble_high;
+  } queue_entry_t;
+
+  function automatic logic [POINTER_BITS-1:0] to_binary(input logic [POINTER_BITS-1:0] gray);
+    logic [POINTER_BITS-1:0] code;
+    logic [POINTER_BITS-1:0] binary;
+    code = gray ^ GRAY_FIRST;
+    binary[POINTER_BITS-1] = code[POINTER_BITS-1];
+    for (int i = POINTER_BITS - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ code[i];
+    end
+    return binary;
+  endfunction
+
+  // the write side runs once the transmit reset is seen released and the read pointer seen cleared
+  logic                    tx_reset_seen_n;
+  logic                    write_run;
+  logic                    write_rst_n;
+  logic                    write_enable;
+  logic                    write_full;
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] write_gray_ahead;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] read_gray_seen;
+  logic                    write_idle;
+  logic                    write_eios_last;
+  logic                    write_eieos_first;
+
+  rtmr_reset_sync u_tx_reset_seen (
+    .clk(core_clk_free),
+    .rst_in_n(tx_reset_n),
+    .rst_out_n(tx_reset_seen_n)
+  );
+
+  rtmr_sync #(.WIDTH(POINTER_BITS)) u_read_gray_sync (
+    .clk(core_clk_free),
+    .d(read_gray),
+    .q(read_gray_seen)
+  );
+
+  always_ff @(posedge core_clk_free) begin
+    if (!core_reset_n) begin
+      write_run <= 1'b0;
+    end else begin
+      write_run <= tx_reset_seen_n && (write_run || (read_gray_seen == '0));
+    end
+  end
+
+  // the gate stays open while the write side does not run, so the gated pointer takes its reset
+  assign write_hold = !write_run;
+  assign write_rst_n = core_reset_n && write_run;
+  assign write_full = read_gray_seen == write_gray_ahead;
+  assign write_enable = write_run && write_valid && !write_full && (!write_idle || write_eieos_first);
+
+  // words after an EIOS differ from lane to lane until the receive clock stops, so they are dropped
+  // up to the EIEOS that leaves electrical idle and the buffers of a link stay in step
+  assign write_eios_last = (write_kind == KIND_EIOS) && (write_index == 3'd3);
+  assign write_eieos_first = (write_kind == KIND_EIEOS) && (write_index == 3'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (!write_rst_n) begin
+      write_idle <= 1'b0;
+    end else if (write_valid) begin
+      if (write_eieos_first) begin
+        write_idle <= 1'b0;
+      end else if (write_enable && write_eios_last) begin
+        write_idle <= 1'b1;
+      end
+    end
+  end
+
+  rtmr_gray_pointer #(.DEPTH(ELASTIC_DEPTH), .AHEAD(1'b1)) u_write_pointer (
+    .clk(core_clk),
+    .rst_n(write_rst_n),
+    .advance(write_enable),
+    .address(write_address),
+    .gray(write_gray),
+    .gray_ahead(write_gray_ahead)
+  );
+
+  // storage, with the word decoded on the way in so that the read path is a plain mux
+  queue_entry_t stored;
+  queue_entry_t memory [ELASTIC_DEPTH];
+  logic         write_ts;
+
+  assign write_ts = (write_kind == KIND_TS1) || (write_kind == KIND_TS2);
+
+  assign stored.data = write_data;
+  assign stored.sync = write_sync;
+  assign stored.start = write_index == 3'd0;
+  assign stored.skp = write_kind == KIND_SKP;
+  assign stored.skp_add_point = (write_kind == KIND_SKP) && (write_data[7:0] == SYM_SKP_END) && (write_index < 3'd5);
+  assign stored.skp_drop_point = (write_kind == KIND_SKP) && (write_index == 3'd1) && (write_data[7:0] != SYM_SKP_END);
+  assign stored.reseed = (write_kind == KIND_EIEOS) && (write_index == 3'd3);
+  assign stored.eios_last = write_eios_last;
+  assign stored.scramble_low = (write_kind == KIND_DATA) || (write_ts && (write_index != 3'd0));
+  assign stored.scramble_high = (write_kind == KIND_DATA) || write_ts;
+
+  always_ff @(posedge core_clk) begin
+    if (write_enable) begin
+      memory[write_address] <= stored;
+    end
+  end
+
+  // the read side runs once the core reset and the write side's run are both seen
+  logic                    core_reset_seen_n;
+  logic                    write_run_seen_n;
+  logic                    read_run;
+  logic                    read_rst_n;
+  logic                    read_empty;
+  logic                    fetch;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic [POINTER_BITS-1:0] write_gray_seen;
+  logic [POINTER_BITS:0]   read_fill;
+  logic [1:0]              queue_count;
+
+  rtmr_reset_sync u_core_reset_seen (
+    .clk(tx_clk_free),
+    .rst_in_n(core_reset_n),
+    .rst_out_n(core_reset_seen_n)
+  );
+
+  rtmr_reset_sync u_write_run_seen (
+    .clk(tx_clk_free),
+    .rst_in_n(write_run),
+    .rst_out_n(write_run_seen_n)
+  );
+
+  rtmr_sync #(.WIDTH(POINTER_BITS)) u_write_gray_sync (
+    .clk(tx_clk),
+    .d(write_gray),
+    .q(write_gray_seen)
+  );
+
+  always_ff @(posedge tx_clk_free) begin
+    if (!tx_reset_n) begin
+      read_run <= 1'b0;
+    end else begin
+      read_run <= core_reset_seen_n && write_run_seen_n;
+    end
+  end
+
+  assign read_hold = !read_run;
+  assign read_rst_n = tx_reset_n && read_run;
+  assign read_empty = read_gray == write_gray_seen;
+  assign fetch = read_run && !read_empty && (queue_count != 2'd3);
+
+  rtmr_gray_pointer #(.DEPTH(ELASTIC_DEPTH)) u_read_pointer (
+    .clk(tx_clk),
+    .rst_n(read_rst_n),
+    .advance(fetch),
+    .address(read_address),
+    .gray(read_gray),
+    .gray_ahead()
+  );
+
+  // fill for the flags, a cycle behind the pointers
+  logic [POINTER_BITS-1:0] write_count_seen;
+  logic [POINTER_BITS-1:0] read_count;
+
+  assign write_count_seen = to_binary(write_gray_seen);
+  assign read_count = to_binary(read_gray);
+
+  always_ff @(posedge tx_clk) begin
+    if (!read_rst_n) begin
+      read_fill <= '0;
+    end else if (write_count_seen >= read_count) begin
+      read_fill <= {1'b0, write_count_seen} - {1'b0, read_count};
+    end else begin
+      read_fill <= {1'b0, write_count_seen} + SPAN - {1'b0, read_count};
+    end
+  end
+
+  // flags read as near empty and low while the read side does not run
+  assign fill_flags[0] = read_run && (read_fill > HIGH_MARK);
+  assign fill_flags[1] = !read_run || (read_fill < LOW_MARK);
+  assign fill_flags[2] = !read_run || (read_fill <= NEAR_EMPTY_LEVEL);
+
+  queue_entry_t fetched;
+
+  assign fetched = memory[read_address];
+
+  // prefetch queue, three words so that a drop can pass two in one cycle
+  queue_entry_t queue [3];
+  queue_entry_t head;
+  queue_entry_t next;
+  logic         running;
+  logic         reading;
+  logic         started;
+  logic         stop_pending;
+  logic         stop;
+  logic         stop_request;
+  logic         add_pending;
+  logic         drop_pending;
+  logic [1:0]   consume;
+  logic [1:0]   remaining;
+  logic         emit_head;
+  logic         emit_next;
+  logic         emit_skp;
+  logic         underflow;
+
+  assign head = queue[0];
+  assign next = queue[1];
+
+  // a start request reads in its own cycle, to keep the fill at start low, and cancels a
+  // stop still waiting for the end of a block
+  assign reading = running || skp_start;
+  assign stop_request = skp_stop || (stop_pending && !skp_start);
+
+  always_comb begin
+    consume = 2'd0;
+    emit_head = 1'b0;
+    emit_next = 1'b0;
+    emit_skp = 1'b0;
+    underflow = 1'b0;
+    stop = 1'b0;
+    if (advance && reading && !read_hold) begin
+      if (!started) begin
+        if (stop_request) begin
+          stop = 1'b1;
+        end else if (queue_count != 2'd0) begin
+          consume = 2'd1;
+          emit_head = head.start;
+        end
+      end else if (queue_count == 2'd0) begin
+        underflow = 1'b1;
+      end else if (stop_request && head.start) begin
+        stop = 1'b1;
+      end else if (head.skp_drop_point && drop_pending && (queue_count >= 2'd2)) begin
+        consume = 2'd2;
+        emit_next = 1'b1;
+      end else if (head.skp_add_point && add_pending) begin
+        emit_skp = 1'b1;
+      end else begin
+        consume = 2'd1;
+        emit_head = 1'b1;
+      end
+    end
+  end
+
+  assign remaining = queue_count - consume;
+
+  always_ff @(posedge tx_clk) begin
+    if (read_hold) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= remaining + {1'b0, fetch};
+    end
+  end
+
+  // entries past the count are don't care, so the shift ignores them
+  always_ff @(posedge tx_clk) begin
+    if (fetch && (remaining == 2'd0)) begin
+      queue[0] <= fetched;
+    end else if (consume == 2'd1) begin
+      queue[0] <= queue[1];
+    end else if (consume == 2'd2) begin
+      queue[0] <= queue[2];
+    end
+
+    if (fetch && (remaining == 2'd1)) begin
+      queue[1] <= fetched;
+    end else if (consume == 2'd1) begin
+      queue[1] <= queue[2];
+    end
+
+    if (fetch && (remaining == 2'd2)) begin
+      queue[2] <= fetched;
+    end
+  end
+
+  // read control
+  // a stop waits for the end of the block being sent, so that the next start finds a block start
+  always_ff @(posedge tx_clk) begin
+    if (read_hold || stop || !running || skp_start) begin
+      stop_pending <= 1'b0;
+    end else if (skp_stop) begin
+      stop_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (read_hold) begin
+      running <= 1'b0;
+      started <= 1'b0;
+    end else if (stop || underflow || (emit_head && head.eios_last)) begin
+      running <= 1'b0;
+      started <= 1'b0;
+    end else if (skp_start && !running) begin
+      running <= 1'b1;
+      started <= emit_head;
+    end else if (emit_head) begin
+      started <= 1'b1;
+    end
+  end
+
+  // skp decision, taken once per ordered set at its first word
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      add_pending <= 1'b0;
+      drop_pending <= 1'b0;
+    end else if (emit_head && head.start && head.skp) begin
+      add_pending <= skp_add && !skp_drop;
+      drop_pending <= skp_drop && !skp_add;
+    end else if (emit_skp) begin
+      add_pending <= 1'b0;
+    end
+  end
+
+  // output word
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      word_valid <= 1'b0;
+    end else if (advance) begin
+      word_valid <= emit_head || emit_next || emit_skp;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (advance) begin
+      if (emit_skp) begin
+        word_data <= {4{SYM_SKP}};
+        word_sync <= SYNC_ORDERED_SET;
+        word_start <= 1'b0;
+        word_skp <= 1'b1;
+        word_reseed <= 1'b0;
+        word_scramble_low <= 1'b0;
+        word_scramble_high <= 1'b0;
+      end else if (emit_next) begin
+        word_data <= next.data;
+        word_sync <= next.sync;
+        word_start <= next.start;
+        word_skp <= next.skp;
+        word_reseed <= next.reseed;
+        word_scramble_low <= next.scramble_low;
+        word_scramble_high <= next.scramble_high;
+      end else begin
+        word_data <= head.data;
+        word_sync <= head.sync;
+        word_start <= head.start;
+        word_skp <= head.skp;
+        word_reseed <= head.reseed;
+        word_scramble_low <= head.scramble_low;
+        word_scramble_high <= head.scramble_high;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,200 @@
+module top_deskew
+  import rtmr_pkg::*;
+#(
+  parameter int FULL_LEVEL = 31
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [WORD_BITS-1:0] lane_word,
+  input  logic                 joined,
+  input  logic                 drop,
+  input  logic                 read,
+  output logic                 lock,
+  output logic                 push,
+  output logic                 keep_available,
+  output logic                 keep_at_marker,
+  output logic                 keep_full,
+  output logic                 step_available,
+  output logic                 step_at_marker,
+  output logic                 step_full,
+  output logic [WORD_BITS-1:0] source_word
+);
+
+  logic                 lane_valid;
+  logic                 lane_start;
+  logic [2:0]           lane_kind;
+  logic                 lane_marker;
+  logic                 after_eieos;
+  logic [WORD_BITS-1:0] input_word;
+  logic                 input_valid;
+  logic                 input_marker;
+  logic [2:0]           silence;
+
+  logic [4:0]           write_pointer;
+  logic [4:0]           read_pointer;
+  logic [5:0]           count;
+  logic [31:0]          marked;
+  logic                 holding;
+  logic                 discard;
+  logic [5:0]           total;
+  logic [1:0]           discard_total;
+  logic [2:0]           offset_marker;
+
+  logic [WORD_BITS-1:0] read_data;
+  logic                 read_done;
+  logic [WORD_BITS-1:0] source_data;
+  logic                 source_valid;
+
+  // alignment markers: every SKP, and the first block after an EIEOS that is not an EIEOS
+  assign lane_valid = lane_word[W_VALID];
+  assign lane_start = lane_word[W_START];
+  assign lane_kind = lane_word[W_KIND_LSB +: 3];
+  assign lane_marker = lane_valid && lane_start && (lane_kind == KIND_SKP || (after_eieos && lane_kind != KIND_EIEOS));
+
+  // top input register
+  always_ff @(posedge clk) begin
+    input_word <= lane_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_marker <= 1'b0;
+      after_eieos <= 1'b0;
+    end else begin
+      input_valid <= lane_valid;
+      input_marker <= lane_marker;
+      if (lane_valid && lane_start) begin
+        after_eieos <= lane_kind == KIND_EIEOS;
+      end
+    end
+  end
+
+  assign push = input_marker;
+
+  // block lock as seen from the top: a valid word within the last seven cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      silence <= 3'd7;
+    end else if (input_valid) begin
+      silence <= 3'd0;
+    end else if (silence != 3'd7) begin
+      silence <= silence + 3'd1;
+    end
+  end
+
+  assign lock = silence != 3'd7;
+
+  // buffer state. A lane that is not joined keeps its words only from a marker on.
+  assign discard = drop || (!joined && !holding);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 5'd0;
+      read_pointer <= 5'd0;
+      count <= 6'd0;
+      marked <= '0;
+    end else begin
+      write_pointer <= write_pointer + 5'(input_valid);
+      if (input_valid) begin
+        marked[write_pointer] <= input_marker;
+      end
+      if (read) begin
+        read_pointer <= read_pointer + 5'd1;
+        count <= count + 6'(input_valid) - 6'd1;
+      end else if (discard) begin
+        read_pointer <= push ? write_pointer : write_pointer + 5'(input_valid);
+        count <= {5'd0, push};
+      end else begin
+        count <= count + 6'(input_valid);
+      end
+    end
+  end
+
+  // words in order from the read pointer: the buffer, then the input register, then the lane word
+  assign total = count + 6'(input_valid) + 6'(lane_valid);
+  assign discard_total = 2'(push) + 2'(lane_valid);
+
+  always_comb begin
+    for (int offset = 0; offset < 3; offset++) begin
+      if (count > 6'(offset)) begin
+        offset_marker[offset] = marked[read_pointer + 5'(offset)];
+      end else if (count == 6'(offset)) begin
+        offset_marker[offset] = input_valid ? input_marker : lane_marker;
+      end else if (count + 6'd1 == 6'(offset)) begin
+        offset_marker[offset] = input_valid && lane_marker;
+      end else begin
+        offset_marker[offset] = 1'b0;
+      end
+    end
+  end
+
+  // Link flags one cycle ahead, for the next cycle's state with and without a read in it.
+  // The link controller registers its read decision from these, so that no lane flag
+  // crosses the row and then goes through the decision and back in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+      keep_available <= 1'b0;
+      keep_at_marker <= 1'b0;
+      keep_full <= 1'b0;
+      step_available <= 1'b0;
+      step_at_marker <= 1'b0;
+      step_full <= 1'b0;
+    end else if (read) begin
+      holding <= step_at_marker;
+      keep_available <= total >= 6'd2;
+      keep_at_marker <= total >= 6'd2 && offset_marker[1];
+      keep_full <= total >= 6'(FULL_LEVEL + 1);
+      step_available <= total >= 6'd3;
+      step_at_marker <= total >= 6'd3 && offset_marker[2];
+      step_full <= total >= 6'(FULL_LEVEL + 2);
+    end else if (discard) begin
+      holding <= push;
+      keep_available <= discard_total != 2'd0;
+      keep_at_marker <= push || lane_marker;
+      keep_full <= 1'b0;
+      step_available <= discard_total == 2'd2;
+      step_at_marker <= push && lane_marker;
+      step_full <= 1'b0;
+    end else begin
+      holding <= keep_at_marker;
+      keep_available <= total != 6'd0;
+      keep_at_marker <= total != 6'd0 && offset_marker[0];
+      keep_full <= total >= 6'(FULL_LEVEL);
+      step_available <= total >= 6'd2;
+      step_at_marker <= total >= 6'd2 && offset_marker[1];
+      step_full <= total >= 6'(FULL_LEVEL + 1);
+    end
+  end
+
+  // deskew memory, both ports on this lane's branch
+  rtmr_sram_32x46 u_memory (
+    .clk(clk),
+    .write_enable(input_valid),
+    .write_address(write_pointer),
+    .write_data(input_word),
+    .read_enable(read),
+    .read_address(read_pointer),
+    .read_data(read_data)
+  );
+
+  // deskew register, which is also the crossbar source register. Read data is only
+  // defined in the cycle after a read, so the valid bit comes from the read itself.
+  always_ff @(posedge clk) begin
+    source_data <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+      source_valid <= 1'b0;
+    end else begin
+      read_done <= read;
+      source_valid <= read_done;
+    end
+  end
+
+  assign source_word = {source_data[WORD_BITS-1:W_VALID+1], source_valid, source_data[W_VALID-1:0]};
+
+endmodule

@@ -1,0 +1,183 @@
+module top_deskew_link
+  import rtmr_pkg::*;
+#(
+  parameter int START = 0,
+  parameter int SPAN = 1
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      link_valid,
+  input  logic                      link_active,
+  input  logic                      restart,
+  input  logic [7:0]                member,
+  input  logic [7:0]                lane_idle,
+  input  logic [7:0]                lane_lock,
+  input  logic [7:0]                available,
+  input  logic [7:0]                at_marker,
+  input  logic [7:0]                full,
+  input  logic [7:0][WORD_BITS-1:0] source_word,
+  output logic [7:0]                read,
+  output logic [7:0]                joined,
+  output logic [7:0]                drop,
+  output logic                      skew_error
+);
+
+  localparam int LAST = START + SPAN - 1;
+
+  logic [1:0] settle;
+  logic       running;
+  logic [7:0] active;
+  logic [7:0] required;
+  logic [7:0] stepping;
+  logic [7:0] excluded;
+  logic [7:0] excluded_next;
+  logic [7:0] active_next;
+  logic [7:0] starved;
+  logic       any_joined;
+  logic       joined_ready;
+  logic       joined_at_marker;
+  logic       all_at_marker;
+  logic       waiting_full;
+  logic       joined_overflow;
+  logic [7:0] holder_late;
+  logic       normal_read;
+  logic       rendezvous;
+  logic       timeout;
+  logic       drop_all;
+  logic [7:0] joined_next;
+  logic [7:0] drop_next;
+  logic       any_start;
+  logic       all_start;
+  logic [2:0] kind_any;
+  logic [2:0] kind_all;
+  logic       mismatch;
+
+  // the link runs a few cycles after it becomes active, so that every member branch
+  // has been clocked with drop asserted after a wake
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_valid || !link_active || restart) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign running = settle == 2'd3;
+
+  // lane groups are registered, so only the lanes' flags lie before the read decision.
+  // A lane that once missed a rendezvous is no longer waited for, so a lane beyond the
+  // tolerance cannot stall the link at every marker. It joins again at a rendezvous where
+  // it holds its marker in time.
+  always_comb begin
+    active_next = '0;
+    for (int lane = START; lane <= LAST; lane++) begin
+      active_next[lane] = member[lane] && running && !lane_idle[lane] && !drop_next[lane] && (lane_lock[lane] || joined_next[lane]);
+    end
+  end
+
+  always_comb begin
+    any_joined = 1'b0;
+    joined_ready = 1'b1;
+    joined_at_marker = 1'b0;
+    all_at_marker = 1'b1;
+    waiting_full = 1'b0;
+    joined_overflow = 1'b0;
+    for (int lane = START; lane <= LAST; lane++) begin
+      any_joined = any_joined || stepping[lane];
+      joined_ready = joined_ready && (available[lane] || !stepping[lane]);
+      joined_at_marker = joined_at_marker || (stepping[lane] && at_marker[lane]);
+      all_at_marker = all_at_marker && (at_marker[lane] || !required[lane]);
+      joined_overflow = joined_overflow || (stepping[lane] && full[lane] && !at_marker[lane]);
+    end
+    joined_overflow = joined_overflow && !joined_ready;
+    for (int lane = START; lane <= LAST; lane++) begin
+      waiting_full = waiting_full || (at_marker[lane] && full[lane] && (any_joined ? stepping[lane] : required[lane]));
+    end
+  end
+
+  // lockstep read, rendezvous at a marker, or giving up on the lanes that did not arrive
+  assign normal_read = any_joined && joined_ready && !joined_at_marker;
+  assign rendezvous = (required != 8'd0) && all_at_marker;
+  assign timeout = waiting_full && !rendezvous;
+
+  always_comb begin
+    read = '0;
+    holder_late = '0;
+    for (int lane = START; lane <= LAST; lane++) begin
+      read[lane] = (normal_read && stepping[lane])
+                || (rendezvous && active[lane] && at_marker[lane] && (required[lane] || !full[lane]))
+                || (timeout && at_marker[lane] && (any_joined ? stepping[lane] : required[lane]));
+      holder_late[lane] = any_joined && !rendezvous && active[lane] && !stepping[lane] && at_marker[lane] && full[lane];
+    end
+  end
+
+  // when a joined lane fills up while another joined lane gives no word, the silent lanes
+  // leave the link, and with no silent lane the whole link starts again
+  always_comb begin
+    starved = '0;
+    for (int lane = START; lane <= LAST; lane++) begin
+      starved[lane] = joined_overflow && stepping[lane] && !available[lane];
+    end
+  end
+
+  assign drop_all = !running || mismatch || (joined_overflow && starved == 8'd0);
+
+  always_comb begin
+    joined_next = '0;
+    drop_next = '0;
+    excluded_next = '0;
+    for (int lane = START; lane <= LAST; lane++) begin
+      joined_next[lane] = !drop_all && member[lane] && !lane_idle[lane] && !starved[lane]
+                       && (read[lane] || (joined[lane] && !timeout));
+      drop_next[lane] = member[lane] && (drop_all || lane_idle[lane] || holder_late[lane] || starved[lane]
+                     || (timeout && active[lane] && !read[lane] && (at_marker[lane] || stepping[lane])));
+      excluded_next[lane] = member[lane] && running && !lane_idle[lane] && !read[lane]
+                         && (excluded[lane] || holder_late[lane] || starved[lane] || (timeout && active[lane] && !at_marker[lane]));
+    end
+  end
+
+  // words read together must agree on block start and kind
+  always_comb begin
+    any_start = 1'b0;
+    all_start = 1'b1;
+    kind_any = '0;
+    kind_all = '1;
+    for (int lane = START; lane <= LAST; lane++) begin
+      if (member[lane] && source_word[lane][W_VALID]) begin
+        any_start = any_start || source_word[lane][W_START];
+        all_start = all_start && source_word[lane][W_START];
+        if (source_word[lane][W_START]) begin
+          kind_any = kind_any | source_word[lane][W_KIND_LSB +: 3];
+          kind_all = kind_all & source_word[lane][W_KIND_LSB +: 3];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      joined <= '0;
+      drop <= '1;
+      excluded <= '0;
+      active <= '0;
+      required <= '0;
+      stepping <= '0;
+      mismatch <= 1'b0;
+      skew_error <= 1'b0;
+    end else begin
+      joined <= joined_next;
+      drop <= drop_next;
+      excluded <= excluded_next;
+      active <= active_next;
+      required <= active_next & ~excluded_next;
+      stepping <= active_next & joined_next;
+      mismatch <= running && any_start && (!all_start || kind_any != kind_all);
+      if (!link_valid || (rendezvous && (excluded & member) == 8'd0)) begin
+        skew_error <= 1'b0;
+      end else if (timeout || joined_overflow || holder_late != 8'd0) begin
+        skew_error <= 1'b1;
+      end
+    end
+  end
+
+endmodule

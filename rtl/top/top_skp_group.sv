@@ -1,0 +1,144 @@
+module top_skp_group (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           config_loaded,
+  input  logic           config_changed,
+  input  logic [7:0][1:0] group_width,
+  input  logic [7:0]     link_idle,
+  input  logic [7:0][2:0] skp_fill,
+  output logic [7:0]     skp_add,
+  output logic [7:0]     skp_drop,
+  output logic [7:0]     skp_start,
+  output logic [7:0]     skp_stop,
+  output logic [7:0]     skp_gate_en
+);
+
+  typedef enum logic [1:0] {
+    STOPPED = 2'd0,
+    RUN = 2'd1,
+    IDLE = 2'd2
+  } group_state_t;
+
+  logic [7:0] idle_seen;
+  logic [7:0] fill_high;
+  logic [7:0] fill_low;
+  logic [7:0] fill_empty;
+  logic [7:0] group_high;
+  logic [7:0] group_low;
+  logic [7:0] group_any_empty;
+  logic [7:0] group_all_empty;
+
+  group_state_t [7:0] state;
+  logic [7:0] add;
+  logic [7:0] drop;
+  logic [7:0] start;
+  logic [7:0] stop;
+  logic [7:0] gate;
+
+  rtmr_sync #(
+    .WIDTH(8),
+    .STAGES(2)
+  ) u_idle_sync (
+    .clk(clk),
+    .d(link_idle),
+    .q(idle_seen)
+  );
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      fill_high[lane] = skp_fill[lane][0];
+      fill_low[lane] = skp_fill[lane][1];
+      fill_empty[lane] = skp_fill[lane][2];
+    end
+  end
+
+  // flags over each naturally aligned group, indexed by the group's first lane
+  function automatic logic [7:0] group_or(input logic [7:0] flags, input logic [7:0][1:0] width);
+    logic [7:0] result;
+    for (int lane = 0; lane < 8; lane++) begin
+      case (width[lane])
+        2'd0: result[lane] = flags[lane];
+        2'd1: result[lane] = |flags[lane & ~1 +: 2];
+        2'd2: result[lane] = |flags[lane & ~3 +: 4];
+        default: result[lane] = |flags;
+      endcase
+    end
+    return result;
+  endfunction
+
+  assign group_high = group_or(fill_high, group_width);
+  assign group_low = group_or(fill_low, group_width);
+  assign group_any_empty = group_or(fill_empty, group_width);
+  assign group_all_empty = ~group_or(~fill_empty, group_width);
+
+  // one decision register per group, indexed by the group's first lane, while the registers of
+  // other lanes stay in the stopped state
+  for (genvar first = 0; first < 8; first++) begin : g_group
+    logic leads;
+
+    always_comb begin
+      case (group_width[first])
+        2'd0: leads = 1'b1;
+        2'd1: leads = (first % 2) == 0;
+        2'd2: leads = (first % 4) == 0;
+        default: leads = first == 0;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !config_loaded || config_changed || !leads) begin
+        state[first] <= STOPPED;
+        add[first] <= 1'b0;
+        drop[first] <= 1'b0;
+        start[first] <= 1'b0;
+        stop[first] <= config_changed;
+        gate[first] <= 1'b1;
+      end else begin
+        add[first] <= 1'b0;
+        drop[first] <= 1'b0;
+        start[first] <= 1'b0;
+        stop[first] <= 1'b0;
+        case (state[first])
+          STOPPED: begin
+            if (idle_seen[first] && group_all_empty[first]) begin
+              state[first] <= IDLE;
+              gate[first] <= 1'b0;
+            end else if (!group_low[first] && !group_any_empty[first]) begin
+              state[first] <= RUN;
+              start[first] <= 1'b1;
+            end
+          end
+          RUN: begin
+            if (group_any_empty[first]) begin
+              state[first] <= STOPPED;
+              stop[first] <= 1'b1;
+            end else begin
+              add[first] <= group_low[first] && !group_high[first];
+              drop[first] <= group_high[first] && !group_low[first];
+            end
+          end
+          default: begin
+            if (!idle_seen[first]) begin
+              state[first] <= STOPPED;
+              gate[first] <= 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // each lane takes the registers of its group's first lane
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      int first;
+      first = lane & ~((1 << group_width[lane]) - 1);
+      skp_add[lane] = add[first];
+      skp_drop[lane] = drop[first];
+      skp_start[lane] = start[first];
+      skp_stop[lane] = stop[first];
+      skp_gate_en[lane] = gate[first];
+    end
+  end
+
+endmodule
