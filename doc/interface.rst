@@ -351,7 +351,7 @@ address    name              type   reset   meaning
 0x02-0x09  LINK_DEST_n       rw     n       bits 2:0, first transmit lane of the link
                                             that starts at receive lane n
 0x0A       CONTROL           rw     0x01    bit 0 rewrite retimer fields
-0x10-0x17  LINK_STATUS_n     ro             idle, training, rate, skew error of link n
+0x10-0x17  LINK_STATUS_n     ro             status of link n (table below)
 =========  ================  =====  ======  ===========================================
 
 Links are formed from ``LINK_START``, ``LINK_REVERSE`` and ``LINK_DEST_n`` as
@@ -368,8 +368,8 @@ bits   field           value
 0      idle            ``mgmt_link_idle[n]``
 1      training        ``mgmt_link_training[n]``
 4:2    rate            ``mgmt_link_rate[3n+2:3n]``
-5      skew error      ``mgmt_skew_error[n]``
-7:6    equalization    ``mgmt_eq_phase[2n+1:2n]``
+6:5    equalization    ``mgmt_eq_phase[2n+1:2n]``
+7      skew error      ``mgmt_skew_error[n]``
 =====  ==============  =========================================
 
 Lane registers (stations 1 to 8)

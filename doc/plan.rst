@@ -68,6 +68,13 @@ member's next alignment point, holds the words from there, and reads all
 member lanes together in every cycle in which each member holds its next word.
 The alignment rule is given under `Protocol rules`_.
 
+The read decision of each link is a register at the centre of the band. Each
+lane's deskew registers its flags (word held, alignment point at the read
+address, near full) one cycle ahead, for the next cycle both with and without
+a read in it, and the link takes the right pair with its own read register.
+The decision therefore still falls in the cycle after the SRAM write, and no
+lane flag crosses the row and returns to another lane in one cycle.
+
 Crossbar
 ~~~~~~~~
 
@@ -290,10 +297,11 @@ the deskew reads them together.
 Tracker outputs
 ~~~~~~~~~~~~~~~
 
-Each link's tracker follows one source lane. This is the member receive lane
-whose logical lane number is 0, or the link's first receive lane when no member
-has number 0. The fields below are taken from the descrambled words of the
-source lane.
+Each link's tracker follows one source lane, the link's first receive lane (the
+lane whose ``LINK_START`` bit starts the link), whatever its logical lane
+number. The fields below are taken from the descrambled words of the source
+lane. ``LINK_STATUS_n`` carries them as bit 0 idle, bit 1 training, bits 4:2
+rate, bits 6:5 equalization phase and bit 7 skew error.
 
 =================  ==========================================================
 output             rule
