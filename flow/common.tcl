@@ -32,15 +32,26 @@ if {[info exists ::env(FLOW_CORNER)]} {
 # LVT first, as in synthesis, so that taps, fill and hold buffers come from it
 set flavours {L R SL}
 set cell_lefs {}
-set cell_liberty {}
 foreach flavour $flavours {
   lappend cell_lefs [platform_file lef/asap7sc7p5t_28_${flavour}_1x_*.lef]
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    # the kit holds a second, later SIMPLE RVT FF table; the platform's own list takes the first
-    set found [lsort [glob -directory $platform_dir lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*]]
-    lappend cell_liberty [lindex $found 0]
-  }
 }
+
+proc corner_liberty {tag} {
+  set files {}
+  foreach flavour $::flavours {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      # the kit holds a second, later SIMPLE RVT FF table; the platform's own list takes the first
+      set found [lsort [glob -directory $::platform_dir lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*]]
+      lappend files [lindex $found 0]
+    }
+  }
+  return $files
+}
+set cell_liberty [corner_liberty $corner]
+
+# corners of the stages from the clock tree on, each repaired and reported on its own
+array set corner_tags {slow SS typical TT fast FF}
+set flow_corners {slow fast}
 
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
@@ -81,7 +92,7 @@ proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
-proc read_platform {{macro_lefs {}} {macro_liberty {}}} {
+proc read_platform {{macro_lefs {}} {macro_liberty {}} {corners {}}} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
@@ -89,11 +100,24 @@ proc read_platform {{macro_lefs {}} {macro_liberty {}}} {
   foreach lef $macro_lefs {
     read_lef $lef
   }
-  foreach liberty $::cell_liberty {
-    read_liberty $liberty
+  if {$corners eq ""} {
+    foreach liberty [concat $::cell_liberty $macro_liberty] {
+      read_liberty $liberty
+    }
+    return
   }
-  foreach liberty $macro_liberty {
-    read_liberty $liberty
+
+  # with several corners the macros' views are given as {corner file ...}
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach liberty [corner_liberty $::corner_tags($name)] {
+      read_liberty -corner $name $liberty
+    }
+    foreach {macro_corner liberty} $macro_liberty {
+      if {$macro_corner eq $name} {
+        read_liberty -corner $name $liberty
+      }
+    }
   }
 }
 
@@ -116,40 +140,98 @@ proc read_constraints {sdc {log ""}} {
   set_dont_use $::dont_use
 }
 
+# a stage behind the clock tree, at both corners, with the port budgets on the tree's arrivals
+proc read_clocked_stage {odb sdc log {macro_lefs {}} {macro_liberty {}}} {
+  read_platform $macro_lefs $macro_liberty $::flow_corners
+  read_db $odb
+  set ::clock_tree_built 1
+  read_constraints $sdc $log
+  chain_exceptions
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}
+
 proc save_stage {directory name} {
   file mkdir $directory
   write_db $directory/$name.odb
   write_def $directory/$name.def
 }
 
-# worst and total slack of each clock's own path group
-proc report_clock_slack {file} {
+# worst and total slack of each clock's own path group, at each corner given
+proc report_clock_slack {file {corners {}}} {
   set channel [open $file w]
-  puts $channel [format "%-12s %10s %10s %10s %10s" clock setup_wns setup_tns hold_wns hold_tns]
-  foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
-    set row [list $clock]
-    foreach delay {max min} {
-      set worst ""
-      set total 0.0
-      foreach path [find_timing_paths -path_group $clock -path_delay $delay \
-                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
+  puts $channel [format "%-8s %-12s %10s %10s %10s %10s" corner clock setup_wns setup_tns hold_wns hold_tns]
+  if {$corners eq ""} {
+    set corners [list {}]
+  }
+  foreach corner $corners {
+    set scene_option [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+    # the last row takes every path group, exceptions and asynchronous checks too
+    foreach clock [concat [lsort [lmap item [all_clocks] {get_name $item}]] all] {
+      set row [list [expr {$corner eq "" ? "-" : $corner}] $clock]
+      set group_option [expr {$clock eq "all" ? {} : [list -path_group $clock]}]
+      foreach delay {max min} {
+        set worst ""
+        set total 0.0
+        foreach path [find_timing_paths {*}$group_option -path_delay $delay {*}$scene_option \
+                        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+          }
         }
-        if {$slack < 0} {
-          set total [expr {$total + $slack}]
+        if {$worst eq ""} {
+          lappend row - -
+        } else {
+          lappend row [format %.1f $worst] [format %.1f $total]
         }
       }
-      if {$worst eq ""} {
-        lappend row - -
-      } else {
-        lappend row [format %.1f $worst] [format %.1f $total]
-      }
+      puts $channel [format "%-8s %-12s %10s %10s %10s %10s" {*}$row]
     }
-    puts $channel [format "%-12s %10s %10s %10s %10s" {*}$row]
   }
   close $channel
+}
+
+# Insertion of each clock's rising tree at each corner, its skew (the spread of the arrivals at
+# the registers, with derates and without common path credit) and the slowest clock pin edge.
+proc report_clocks {file corners} {
+  set channel [open $file w]
+  puts $channel [format "%-8s %-12s %12s %12s %10s %10s" corner clock latency_min latency_max skew pin_slew]
+  foreach corner $corners {
+    with_output_to_variable text [list report_clock_latency -corner $corner]
+    set clock ""
+    set section ""
+    set latency {}
+    foreach line [split $text \n] {
+      if {[regexp {^Clock (\S+)} $line -> clock]} {
+        set section ""
+      } elseif {[regexp {^(rise|fall) -> } $line -> section]} {
+      } elseif {$section eq "rise" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $line -> low high]} {
+        dict set latency $clock [list $low $high]
+      }
+    }
+    foreach clock [lsort [dict keys $latency]] {
+      set slew 0.0
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      lassign [dict get $latency $clock] low high
+      puts $channel [format "%-8s %-12s %12.1f %12.1f %10.1f %10.1f" $corner $clock $low $high [expr {$high - $low}] $slew]
+    }
+  }
+  close $channel
+}
+
+# Shift runs on scan_clk alone. The flow leaves scan_en free so that shift paths get hold repair,
+# which would also time every tree crossing of a chain on the functional clocks: those are false.
+# The exception is made again after every reading of the constraints.
+proc chain_exceptions {} {
+  set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
+  set_false_path -from [get_clocks $functional_clocks] \
+    -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
 }
 
 proc connect_supplies {} {
@@ -158,19 +240,87 @@ proc connect_supplies {} {
   global_connect
 }
 
-# stop on a supply pin left open or an endpoint that no constraint reaches
+# stop on a supply pin left open or tied to the wrong kind of net
 proc check_supplies {} {
-  set open 0
+  set faults 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-        incr open
+      set kind [$iterm getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        if {$faults < 20} {
+          set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+          puts "supply fault: [$inst getName]/[[$iterm getMTerm] getName] ($kind) on $net_name"
+        }
+        incr faults
       }
     }
   }
-  if {$open > 0} {
-    error "$open supply pins are not connected"
+  if {$faults > 0} {
+    error "$faults supply pins are not on their supply nets"
   }
+}
+
+# stop on a block that is movable, turned, off the die or the grid, or covered by another cell
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set x_step [expr {round($::site_width * $dbu)}]
+  set y_step [expr {round($::row_height * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$inst getOrient] ne "R0"} {
+      lappend faults "$name is turned [$inst getOrient]"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "$name reaches past the die"
+    }
+    if {[$box xMin] % $x_step != 0 || [$box yMin] % $y_step != 0} {
+      lappend faults "$name is off the site grid at ([$box xMin], [$box yMin])"
+    }
+  }
+
+  # overlaps among blocks, and standard cells over a block
+  for {set first 0} {$first < [llength $macros]} {incr first} {
+    set box [[lindex $macros $first] getBBox]
+    foreach inst [$block getInsts] {
+      if {$inst eq [lindex $macros $first] || ![$inst isPlaced]} {
+        continue
+      }
+      set is_block [[$inst getMaster] isBlock]
+      if {$is_block && [lsearch -exact [lrange $macros 0 $first] $inst] >= 0} {
+        continue
+      }
+      set other [$inst getBBox]
+      if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        lappend faults "[$inst getName] overlaps [[lindex $macros $first] getName]"
+      }
+    }
+  }
+
+  foreach fault [lrange $faults 0 19] {
+    puts "macro fault: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] macro placement faults"
+  }
+  puts "macros: [llength $macros] placed legally"
 }
 
 proc check_constraints {file {allowed {}}} {

@@ -1,4 +1,4 @@
-.PHONY: lane-floorplan lane-place lane-views top-floorplan top-place place pictures check-floorplan check-floorplan-lane check-floorplan-top
+.PHONY: check-guards lane-floorplan lane-place lane-cts lane-route lane-final lane-views top-floorplan top-place place pictures check-floorplan check-floorplan-lane check-floorplan-top
 
 ifndef PNR
 $(error PNR is not set: the place-and-route tool comes from tools/tools.mk)
@@ -33,15 +33,53 @@ $(LANE_BUILD)/1_floorplan.odb: $(FLOW_LANE_NETLIST) flow/lane/floorplan.tcl $(FL
 	$(PNR) flow/lane/floorplan.tcl > $(@D)/1_floorplan.log 2>&1 || { tail -20 $(@D)/1_floorplan.log; exit 1; }
 	@grep -h '^lane ' $(@D)/1_floorplan.log
 
-$(LANE_BUILD)/2_pdn.odb $(LANE_BUILD)/rtmr_lane.lef &: $(LANE_BUILD)/1_floorplan.odb flow/lane/pdn.tcl flow/common.tcl
+$(LANE_BUILD)/2_pdn.odb: $(LANE_BUILD)/1_floorplan.odb flow/lane/pdn.tcl flow/common.tcl
 	$(PNR) flow/lane/pdn.tcl > $(@D)/2_pdn.log 2>&1 || { tail -20 $(@D)/2_pdn.log; exit 1; }
 
 $(LANE_PLACED_DEF) $(LANE_BUILD)/3_place.odb &: $(LANE_BUILD)/2_pdn.odb flow/lane/place.tcl $(FLOW_COMMON) sdc/rtmr_lane.flow.sdc sdc/rtmr_lane.func.sdc
 	$(PNR) flow/lane/place.tcl > $(@D)/3_place.log 2>&1 || { tail -20 $(@D)/3_place.log; exit 1; }
 	@cat $(@D)/3_place.slack
 
-# timing views of the placed lane, one corner a session
-$(LANE_BUILD)/rtmr_lane_%.lib: $(LANE_BUILD)/3_place.odb flow/views.tcl flow/common.tcl sdc/rtmr_lane.func.sdc
+# clock tree and repair at both corners
+LANE_SDC_FILES := sdc/rtmr_lane.flow.sdc sdc/rtmr_lane.func.sdc
+
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb flow/lane/cts.tcl flow/common.tcl $(LANE_SDC_FILES)
+	$(PNR) flow/lane/cts.tcl > $(@D)/4_cts.log 2>&1 || { tail -20 $(@D)/4_cts.log; exit 1; }
+	@cat $(@D)/4_cts.slack $(@D)/4_cts.clocks
+
+# global routing must end without overflow
+$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb flow/lane/global_route.tcl flow/common.tcl $(LANE_SDC_FILES)
+	$(PNR) flow/lane/global_route.tcl > $(@D)/5_1_grt.log 2>&1 || { tail -20 $(@D)/5_1_grt.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(@D)/5_1_grt.log | tail -1
+	@cat $(@D)/5_1_grt.slack
+
+$(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/lane/detail_route.tcl flow/common.tcl $(LANE_SDC_FILES)
+	$(PNR) flow/lane/detail_route.tcl > $(@D)/5_2_route.log 2>&1 || { tail -20 $(@D)/5_2_route.log; exit 1; }
+	@grep 'Number of violations' $(@D)/5_2_route.log | tail -1
+	@cat $(@D)/5_2_route.slack
+
+# fill, final checks, netlist, parasitics and abstract
+$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/rtmr_lane.lef &: $(LANE_BUILD)/5_2_route.odb flow/lane/finish.tcl flow/common.tcl $(LANE_SDC_FILES)
+	$(PNR) flow/lane/finish.tcl > $(@D)/6_final.log 2>&1 || { tail -20 $(@D)/6_final.log; exit 1; }
+	@grep '^lane cells' $(@D)/6_final.log
+	@cat $(@D)/6_final.slack $(@D)/6_final.clocks
+
+# GDS merge with the platform's layer map and cell layouts
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+FLOW_CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(FLOW_LEFS)" -rd cells="$(FLOW_CELL_GDS)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+lane-cts: $(LANE_BUILD)/4_cts.odb
+lane-route: $(LANE_BUILD)/5_2_route.odb
+lane-final: $(LANE_BUILD)/final.gds
+
+# timing views of the routed lane, one corner a session
+$(LANE_BUILD)/rtmr_lane_%.lib: $(LANE_BUILD)/6_final.odb flow/views.tcl flow/common.tcl sdc/rtmr_lane.func.sdc
 	VIEW_LEVEL=rtmr_lane VIEW_NAME=$* FLOW_CORNER=$(VIEW_CORNER_$*) $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 VIEW_CORNER_slow := SS
@@ -67,13 +105,16 @@ $(TOP_PLACED_DEF) $(TOP_BUILD)/3_place.odb &: $(TOP_BUILD)/2_pdn.odb flow/top/pl
 place: lane-place top-place
 
 # pictures of the placed levels, drawn by OpenROAD from the DEF
+runs/rtmr_lane_routed.png: $(LANE_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS= PICTURE_WIDTH=200 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LANE_BUILD)/picture_routed.log 2>&1
+
 runs/rtmr_lane.png: $(LANE_PLACED_DEF) flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS= PICTURE_WIDTH=200 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
 
 runs/rtmr_top.png: $(TOP_PLACED_DEF) $(LANE_BUILD)/rtmr_lane.lef flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS=$(LANE_BUILD)/rtmr_lane.lef PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-pictures: runs/rtmr_lane.png runs/rtmr_top.png
+pictures: runs/rtmr_lane.png runs/rtmr_lane_routed.png runs/rtmr_top.png
 
 # floorplan and scan targets on the placed levels; the kept bad case must fail
 check-floorplan: check-floorplan-lane check-floorplan-top
@@ -86,3 +127,23 @@ check-floorplan-lane: $(LANE_PLACED_DEF)
 
 check-floorplan-top: $(TOP_PLACED_DEF) $(LANE_BUILD)/rtmr_lane.lef
 	$(PYTHON) scripts/check_floorplan.py top $(TOP_PLACED_DEF) --lane-lef $(LANE_BUILD)/rtmr_lane.lef
+
+# Each kept bad case must stop the placement stage, on a copy of the floorplan, with its own
+# message: $(call guard_case,LEVEL,FOLDER,CASE,VARIABLE,MESSAGE)
+GUARD_DIR := $(FLOW_BUILD)/guard_cases
+
+define guard_case
+	@rm -rf $(GUARD_DIR)/$(3) && mkdir -p $(GUARD_DIR)/$(3) && cp $(2)/2_pdn.odb $(GUARD_DIR)/$(3)/
+	@log=$(GUARD_DIR)/$(3)/3_place.log; \
+	if $(4)=tests/cases/$(3) $(if $(filter lane,$(1)),LANE_BUILD,TOP_BUILD)=$(GUARD_DIR)/$(3) $(PNR) flow/$(1)/place.tcl > $$log 2>&1; then \
+	    echo "FAIL tests/cases/$(3) passed the placement checks"; exit 1; \
+	elif grep -q '$(5)' $$log; then \
+	    echo "tests/cases/$(3) stopped the run: $$(grep -m1 '$(5)' $$log)"; \
+	else echo "FAIL tests/cases/$(3) stopped for another reason"; tail -5 $$log; exit 1; fi
+endef
+
+check-guards: $(LANE_BUILD)/2_pdn.odb $(TOP_BUILD)/2_pdn.odb
+	$(call guard_case,lane,$(LANE_BUILD),place_unconstrained.sdc,LANE_SDC,constraint gaps)
+	$(call guard_case,lane,$(LANE_BUILD),place_unmatched.sdc,LANE_SDC,match nothing)
+	$(call guard_case,lane,$(LANE_BUILD),place_supply_open.tcl,FLOW_PLACE_CASE,not on their supply nets)
+	$(call guard_case,top,$(TOP_BUILD),place_macro_overlap.tcl,FLOW_PLACE_CASE,macro placement faults)

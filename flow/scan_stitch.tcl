@@ -195,8 +195,4 @@ foreach root_input [buffer_level $enable_pins] {
 puts "scan stitch: $flop_count flops in $scan_chains chains over [dict size $trees] clock trees,\
       $latches lockup latches, $tree_buffers scan enable buffers"
 
-# Shift runs on scan_clk alone. The flow leaves scan_en free so that shift paths get hold repair,
-# which would also time every tree crossing of a chain on the functional clocks: those are false.
-set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_name $clock}] scan_clk]
-set_false_path -from [get_clocks $functional_clocks] \
-  -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
+chain_exceptions

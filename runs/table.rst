@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every figure below is at the slow corner (SS, 0.63 V, 100 C) with the flow's constraints, 5% OCV
-and the locked uncertainties, on wires estimated from the placement and with ideal clocks. Hold
-before the clock tree is shown for completeness only. The top's figures rest on the lane's
-placed timing view and on the SRAM's typical view, so they are estimates. No run has reached
-routing yet, so no DRC count exists.
+Setup figures are at the slow corner (SS, 0.63 V, 100 C) and hold figures at the worse of the
+slow and the fast corner (FF), with the flow's constraints, 5% OCV and the locked uncertainties.
+Up to placement the clocks are ideal and the wires estimated from the placement, and hold there is
+shown for completeness only. From the clock tree on the clocks are propagated, the port budgets
+count from the mean register arrival, and the wires are estimated from the placement, then from
+the global routes, then extracted from the routed layout. The top's figures rest on the lane's
+placed timing view and on the SRAM's typical view, so they are estimates.
 
 ==========================  =====  =================  ========  =========  ========  ========  =====  ==========  ===========
 run                         level  stage              WNS (ps)  TNS (ps)   hold (ps) overflow  DRC    area (um2)  utilization
@@ -13,15 +15,24 @@ run                         level  stage              WNS (ps)  TNS (ps)   hold 
 lane, free port registers   lane   global placement   +34.8     0          -12.5     0.100     --     2587        53.4%
 lane, port register strips  lane   global placement   +37.7     0          -12.5     0.097     --     2588        53.4%
 lane                        lane   global placement   +15.3     0          -8.1      0.098     --     2596        53.1%
+lane, new netlist           lane   global placement   +132.0    0          -8.1      0.098     --     2615        53.2%
+lane, no chain exceptions   lane   clock tree         -469.2    -820.1     +2.2      --        --     2657        54.0%
+lane                        lane   clock tree         +134.0    0          +6.0      --        --     2662        54.1%
+lane                        lane   global route       +96.6     0          +6.4      0         --     2668        54.3%
+lane                        lane   routed, filled     +107.1    0          +6.0      0         0      2668        54.3%
 top, deskew fences (trial)  top    global placement   -70.8     -669       -7.0      0.093     --     --          --
 top                         top    global placement   -140.0    -19684     -7.0      0.100     --     2288        33.0% band
+top, routed lane views      top    global placement   -167.2    -4530      +25.7     0.100     --     --          --
 ==========================  =====  =================  ========  =========  ========  ========  =====  ==========  ===========
 
-WNS and TNS are the worst and the sum over all clocks. Area counts standard cells and taps, not
+WNS and TNS are the worst and the sum over the clocks' own path groups. Two ends outside them,
+which the flow's constraints cannot meet, are described in ``lane_clock_tree.rst``. Overflow is
+the placer's density overflow up to placement and the global router's track overflow after it. Area counts standard cells and taps, not
 fill, and not the lanes or SRAMs in the top. Utilization is over the rows: the lane's core, and
 for the top the band, which alone carries rows.
 
-Slack by clock of the last run of each level:
+Slack by clock of the runs ``lane`` and ``top`` at global placement above (the routed lane is in
+``lane_routed.rst``):
 
 =========  ============  ============  ===========  ===========
 clock      lane setup    lane hold     top setup    top hold
@@ -33,5 +44,5 @@ ring_clk   +4529.2       -7.9          +480.4       +54.4
 scan_clk   +427.5        +18.4         +480.4       +39.1
 =========  ============  ============  ===========  ===========
 
-The records of the runs that decided something are in ``lane_port_registers.rst`` and
-``top_placement.rst``.
+The records of the runs that decided something are in ``lane_port_registers.rst``,
+``top_placement.rst``, ``lane_clock_tree.rst``, ``lane_routed.rst`` and ``placement_guards.rst``.

@@ -307,6 +307,30 @@ def drives_port(layout, instance, port):
     return ("PIN", port) in layout["nets"].get(net_of(layout, instance, "Y"), [])
 
 
+def chain_steps(layout, macros, net, end_port, depth=8):
+    """Chain elements behind a net, across the buffers and inverters that hold repair puts in the chain."""
+    found = []
+    frontier = [(net, 0)]
+    visited = set()
+    while frontier:
+        current, level = frontier.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        if any(instance == "PIN" and pin == end_port for instance, pin in layout["nets"].get(current, [])):
+            found.append(("PIN", end_port))
+            continue
+        for instance, pin in loads(layout, macros, current):
+            master = layout["components"][instance]["master"]
+            if pin == "SI" or (master.startswith("DLL") and pin == "D"):
+                found.append((instance, pin))
+            elif re.match(r"^(BUF|INV|HB)", master) and level < depth:
+                output = net_of(layout, instance, "Y")
+                if output:
+                    frontier.append((output, level + 1))
+    return found
+
+
 def trace_chain(layout, macros, start_port, end_port):
     """Walk from a scan input port to its scan output port over SI pins, lockup latches and buffers."""
     net = layout["pins"][start_port]["net"]
@@ -314,26 +338,21 @@ def trace_chain(layout, macros, start_port, end_port):
     latches = []
     seen = set()
     while True:
-        if any(instance == "PIN" and pin == end_port for instance, pin in layout["nets"].get(net, [])):
+        steps = chain_steps(layout, macros, net, end_port)
+        if steps == [("PIN", end_port)]:
             return flops, latches, None
-        steps = [(i, p) for i, p in loads(layout, macros, net)
-                 if p == "SI" or (layout["components"][i]["master"].startswith("DLL") and p == "D")
-                 or (layout["components"][i]["master"].startswith("BUF") and drives_port(layout, i, end_port))]
         if len(steps) != 1:
             return flops, latches, "net %s leads to %d chain elements" % (net, len(steps))
         instance, pin = steps[0]
         if instance in seen:
             return flops, latches, "loop at %s" % instance
         seen.add(instance)
-        master = layout["components"][instance]["master"]
         if pin == "SI":
             flops.append(instance)
             net = net_of(layout, instance, "QN")
-        elif master.startswith("DLL"):
+        else:
             latches.append((instance, len(flops)))
             net = net_of(layout, instance, "Q")
-        else:
-            net = net_of(layout, instance, "Y")
         if net is None:
             return flops, latches, "chain ends at %s" % instance
 
@@ -377,19 +396,20 @@ def check_chains(report, layout, macros, settings, first_chain, sync_pattern):
                  "%d chains of %s flops, %d lockup latches" % (len(lengths), "/".join(str(n) for n in lengths), latch_total)
                  if not problems else "; ".join(problems[:6]))
 
-    # shift enable reaches every scan flop through buffers only
+    # shift enable reaches every scan flop through buffers, or inverters in pairs, only
     reached = set()
-    frontier = [layout["pins"]["scan_en"]["net"]] if "scan_en" in layout["pins"] else []
+    frontier = [(layout["pins"]["scan_en"]["net"], False)] if "scan_en" in layout["pins"] else []
     while frontier:
-        net = frontier.pop()
+        net, inverted = frontier.pop()
         for instance, pin in loads(layout, macros, net):
             master = layout["components"][instance]["master"]
             if pin == "SE":
-                reached.add(instance)
-            elif master.startswith("BUF"):
+                if not inverted:
+                    reached.add(instance)
+            elif re.match(r"^(BUF|INV|HB)", master):
                 output = net_of(layout, instance, "Y")
                 if output:
-                    frontier.append(output)
+                    frontier.append((output, inverted ^ master.startswith("INV")))
     report.check("scan enable", reached == scan_flops, "reaches %d of %d scan flops through a buffer tree"
                  % (len(reached & scan_flops), len(scan_flops)))
 

@@ -22,6 +22,3 @@ foreach net {VDD VSS} {
 }
 
 save_stage $out_dir 2_pdn
-
-# abstract for the top: outline, pins and the layers the lane uses
-write_abstract_lef -bloat_occupied_layers $out_dir/rtmr_lane.lef

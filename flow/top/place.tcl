@@ -15,8 +15,14 @@ source $flow_dir/scan_stitch.tcl
 global_placement -incremental -density $place_density
 detailed_placement
 connect_supplies
-check_placement
+
+# a kept bad case, to show that the checks below stop the run
+if {[info exists ::env(FLOW_PLACE_CASE)]} {
+  source $::env(FLOW_PLACE_CASE)
+}
+check_macros
 check_supplies
+check_placement
 
 estimate_parasitics -placement
 # The lane's timing view has no check at rx_rst_n, whose release is bounded inside the lane by
