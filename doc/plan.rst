@@ -341,8 +341,14 @@ EIEOS, or the first word of a SKP ordered set. At 32 GT/s EIEOS come in
 back-to-back pairs, and aligning on an EIEOS itself could pair the first EIEOS
 of one lane with the second of another. Both kinds of point are further apart
 than twice the SRAM depth, so they cannot alias. TS starts only check the
-alignment. Every member must present the same kind of alignment point, or a
-TS1 or TS2 start, in the same read. A mismatch is a skew error.
+alignment. A SKP, TS1 or TS2 start read on one member must be read on every
+member in the same read, and a difference is a skew error that re-forms the
+link. Other kinds may differ between members. An EIOS on some members ends
+them at run time, and an EIEOS whose sync header arrived invalid reads as a data
+block on that lane only. That block is forwarded as a data block on its lane
+and as an EIEOS on the others, without a re-form. Both scramblers of the lane
+treat it as data, so its bits leave as they arrived, and the second EIEOS of
+the pair seeds them again.
 
 SKP grouping
 ~~~~~~~~~~~~
@@ -378,7 +384,11 @@ start in the same cycle, and a start while running is ignored.
 ``top_skp_group`` stops every awake member of a running link on one edge when
 any of them reports near empty, and when the core side asks for a re-form. It
 starts all members on one edge once the link is stopped, the drain period is
-over and no member reports below the low mark.
+over and no member reports below the low mark. It counts the drain as over 32
+``tx_clk`` cycles after the stop, by which time every member has discarded its
+words. A near empty stop is reported back to the core side, and a re-form that
+starts on the core side sends a stop to the members, one toggle per transmit
+lane each way.
 
 A link re-forms after a near empty stop, a link map write, a skew error, a
 core or transmit reset, a receive reset of a member without an EIOS, and when
@@ -403,7 +413,9 @@ Idle entry, exit and wake
 
 The EIOS is forwarded whole. After its last word the transmit read side stops
 by itself. The top closes a transmit lane's gate once its source lane is idle
-and the lane reports near empty. ``lane_idle_control`` closes the lane's core
+and the lane has reported near empty for 8 ``tx_clk`` cycles, so that the last
+words have left the scrambler and serializer and ``tx_idle`` is high before
+the clock stops. ``lane_idle_control`` closes the lane's core
 gate while ``core_link_idle`` is high. In electrical idle the receive PHY stops
 the recovered clock and asserts the receive reset. While the synchronized
 receive reset is seen, ``lane_idle_control`` opens the core gate until the read

@@ -19,3 +19,7 @@ set_input_delay {*}$edge -max 2500 $inputs
 set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max 2500 [get_ports scan_out*]
 set_output_delay {*}$edge -min 0 [get_ports scan_out*]
+
+# root mux selects
+# scan_mode is static in both modes, so the gating check at each root mux never applies
+set_disable_clock_gating_check [get_cells {u_*_mux.u_mux *u_branch*.u_mux.u_mux}]

@@ -68,6 +68,9 @@ module rtmr_top
   localparam int CORE_CONFIG_BITS = 1 + 64 + 16 + 8;
   localparam logic [CORE_CONFIG_BITS-1:0] CORE_CONFIG_RESET = {1'b1, 64'h8040_2010_0804_0201, 16'hFFFF, 8'hFF};
 
+  // a change of the rewrite enable alone does not re-form the links
+  localparam logic [CORE_CONFIG_BITS-1:0] CORE_CONFIG_MAP = {1'b0, {(CORE_CONFIG_BITS - 1){1'b1}}};
+
   logic                      core_central_clk;
   logic                      tx_central_clk;
   logic                      ring_central_clk;
@@ -101,6 +104,20 @@ module rtmr_top
   logic                      ring_station_frame;
 
   logic [7:0]                idle_seen;
+  logic [7:0]                lane_pending;
+  logic [7:0]                lane_quiet;
+  logic [7:0]                lane_ended;
+  logic [7:0]                reset_since_end;
+  logic [7:0]                idle_last;
+  logic [7:0]                asleep;
+  logic [7:0]                lane_event;
+  logic [7:0]                link_stop_request;
+  logic [7:0]                link_reform;
+  logic [7:0]                core_stop_toggle;
+  logic [7:0]                tx_stop_toggle;
+  logic [7:0]                tx_stop_seen;
+  logic [7:0]                tx_stop_last;
+  logic [7:0]                tx_stopped;
   logic [7:0]                wake_seen;
   logic [7:0]                lane_available;
   logic [7:0]                lane_at_marker;
@@ -537,6 +554,95 @@ module rtmr_top
     end
   end
 
+  // A lane in receive reset or after its EIOS counts as idle once its deskew buffer has been
+  // read out. After a receive reset the lane is awake again, although its flag from the EIOS
+  // stays set until its first EIEOS reaches the deskew.
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      reset_since_end <= '0;
+    end else begin
+      reset_since_end <= lane_ended & (reset_since_end | idle_seen);
+    end
+  end
+
+  // A lane is asleep from its receive reset until it wakes, which is when its first word after
+  // the reset is in its receive buffer, so a lane that still searches for block lock is not
+  // waited for.
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      asleep <= '1;
+    end else begin
+      asleep <= idle_seen | (asleep & ~wake_seen);
+    end
+  end
+
+  // registered, so that the flags from the lane columns reach the link controllers' membership
+  // terms from a register at the centre
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      lane_quiet <= '1;
+    end else begin
+      lane_quiet <= (asleep | (lane_ended & ~reset_since_end)) & ~lane_pending;
+    end
+  end
+
+  // receive reset of a member without an EIOS before it, and its wake, re-form the link
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      idle_last <= '1;
+    end else begin
+      idle_last <= asleep;
+    end
+  end
+
+  assign lane_event = (asleep & ~idle_last & ~lane_ended) | (~asleep & idle_last);
+
+  // Re-form handshake with the transmit side, one toggle per transmit lane each way: the core
+  // asks the members of a re-formed link to stop, and a near empty stop re-forms the link.
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      core_stop_toggle <= '0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int link = 0; link < 8; link++) begin
+          if (link_stop_request[link] && (core_transmit_select[lane] & member[link]) != 8'd0) begin
+            core_stop_toggle[lane] <= !core_stop_toggle[lane];
+          end
+        end
+      end
+    end
+  end
+
+  rtmr_sync #(
+    .WIDTH(8),
+    .STAGES(2)
+  ) u_tx_stop_sync (
+    .clk(core_central_clk),
+    .d(tx_stop_toggle),
+    .q(tx_stop_seen)
+  );
+
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      tx_stop_last <= '0;
+    end else begin
+      tx_stop_last <= tx_stop_seen;
+    end
+  end
+
+  assign tx_stopped = tx_stop_seen ^ tx_stop_last;
+
+  always_comb begin
+    for (int link = 0; link < 8; link++) begin
+      link_reform[link] = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (tx_stopped[lane] && (core_transmit_select[lane] & member[link]) != 8'd0) begin
+          link_reform[link] = 1'b1;
+        end
+      end
+    end
+  end
+
   // deskew
   for (genvar lane = 0; lane < 8; lane++) begin : g_deskew
     top_deskew u_deskew (
@@ -547,6 +653,8 @@ module rtmr_top
       .drop(lane_drop[lane]),
       .read(lane_read[lane]),
       .lock(lane_lock[lane]),
+      .pending(lane_pending[lane]),
+      .ended(lane_ended[lane]),
       .push(lane_push[lane]),
       .keep_available(keep_available[lane]),
       .keep_at_marker(keep_at_marker[lane]),
@@ -568,9 +676,10 @@ module rtmr_top
       .link_valid(link_valid[link]),
       .link_active(link_active[link]),
       .restart(core_config_changed),
+      .reform(link_reform[link]),
+      .lane_event(lane_event),
       .member(member[link]),
-      .lane_idle(idle_seen),
-      .lane_lock(lane_lock),
+      .lane_idle(lane_quiet),
       .available(lane_available),
       .at_marker(lane_at_marker),
       .full(lane_full),
@@ -578,7 +687,8 @@ module rtmr_top
       .read(link_read[link]),
       .joined(link_joined[link]),
       .drop(link_drop[link]),
-      .skew_error(link_skew_error[link])
+      .skew_error(link_skew_error[link]),
+      .stop_request(link_stop_request[link])
     );
 
     top_os_tracker u_tracker (
@@ -586,7 +696,9 @@ module rtmr_top
       .rst_n(core_central_rst_n),
       .link_valid(link_valid[link]),
       .lead_word(source_word[link]),
-      .lead_idle(idle_seen[link]),
+      .lead_reset(asleep[link]),
+      .lead_ended(lane_ended[link]),
+      .lead_pending(lane_pending[link]),
       .lead_wake(wake_seen[link]),
       .link_active(link_active[link]),
       .link_idle(link_idle[link]),
@@ -666,6 +778,7 @@ module rtmr_top
     .transmit_select(core_transmit_select),
     .link_idle(link_idle),
     .link_training(link_training),
+    .lane_quiet(lane_quiet),
     .link_valid(link_valid),
     .member(member),
     .lane_assigned(lane_assigned),
@@ -682,6 +795,8 @@ module rtmr_top
     .config_changed(tx_config_changed),
     .group_width(tx_group_width),
     .link_idle(transmit_idle),
+    .core_stop_toggle(core_stop_toggle),
+    .empty_stop_toggle(tx_stop_toggle),
     .skp_fill(lane_skp_fill),
     .skp_add(lane_skp_add),
     .skp_drop(lane_skp_drop),
@@ -746,7 +861,8 @@ module rtmr_top
 
   top_handshake_take #(
     .WIDTH(CORE_CONFIG_BITS),
-    .RESET_VALUE(CORE_CONFIG_RESET)
+    .RESET_VALUE(CORE_CONFIG_RESET),
+    .CHANGE_MASK(CORE_CONFIG_MAP)
   ) u_core_config_take (
     .clk(core_central_clk),
     .rst_n(core_central_rst_n),

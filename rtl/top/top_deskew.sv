@@ -10,6 +10,8 @@ module top_deskew
   input  logic                 drop,
   input  logic                 read,
   output logic                 lock,
+  output logic                 pending,
+  output logic                 ended,
   output logic                 push,
   output logic                 keep_available,
   output logic                 keep_at_marker,
@@ -21,6 +23,9 @@ module top_deskew
 );
 
   logic                 lane_valid;
+  logic                 word_valid;
+  logic                 word_eios_last;
+  logic                 word_eieos;
   logic                 lane_start;
   logic [2:0]           lane_kind;
   logic                 lane_marker;
@@ -46,10 +51,26 @@ module top_deskew
   logic                 source_valid;
 
   // alignment markers: every SKP, and the first block after an EIEOS that is not an EIEOS
-  assign lane_valid = lane_word[W_VALID];
+  assign word_valid = lane_word[W_VALID];
   assign lane_start = lane_word[W_START];
   assign lane_kind = lane_word[W_KIND_LSB +: 3];
   assign lane_marker = lane_valid && lane_start && (lane_kind == KIND_SKP || (after_eieos && lane_kind != KIND_EIEOS));
+
+  // The lane is idle from the last word of an EIOS. Words after it are not kept, because they
+  // differ from lane to lane until the receive reset, and the next EIEOS ends the idle.
+  assign word_eios_last = word_valid && lane_kind == KIND_EIOS && lane_word[W_INDEX_LSB +: 3] == 3'd3;
+  assign word_eieos = word_valid && lane_start && lane_kind == KIND_EIEOS;
+  assign lane_valid = word_valid && (!ended || word_eieos);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ended <= 1'b0;
+    end else if (word_eieos) begin
+      ended <= 1'b0;
+    end else if (lane_valid && word_eios_last) begin
+      ended <= 1'b1;
+    end
+  end
 
   // top input register
   always_ff @(posedge clk) begin
@@ -84,6 +105,16 @@ module top_deskew
   end
 
   assign lock = silence != 3'd7;
+
+  // words still held for the link, a cycle late, so that a receive reset that follows an
+  // EIOS does not count the lane idle before the EIOS has been read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= count != 6'd0 || input_valid || lane_valid;
+    end
+  end
 
   // buffer state. A lane that is not joined keeps its words only from a marker on.
   assign discard = drop || (!joined && !holding);

@@ -9,9 +9,10 @@ module top_deskew_link
   input  logic                      link_valid,
   input  logic                      link_active,
   input  logic                      restart,
+  input  logic                      reform,
+  input  logic [7:0]                lane_event,
   input  logic [7:0]                member,
   input  logic [7:0]                lane_idle,
-  input  logic [7:0]                lane_lock,
   input  logic [7:0]                available,
   input  logic [7:0]                at_marker,
   input  logic [7:0]                full,
@@ -19,13 +20,20 @@ module top_deskew_link
   output logic [7:0]                read,
   output logic [7:0]                joined,
   output logic [7:0]                drop,
-  output logic                      skew_error
+  output logic                      skew_error,
+  output logic                      stop_request
 );
 
   localparam int LAST = START + SPAN - 1;
 
-  logic [1:0] settle;
+  function automatic logic checked_kind(input logic [2:0] kind);
+    return kind == KIND_SKP || kind == KIND_TS1 || kind == KIND_TS2;
+  endfunction
+
+  logic [6:0] settle;
   logic       running;
+  logic       reform_now;
+  logic       rejoin;
   logic [7:0] active;
   logic [7:0] required;
   logic [7:0] stepping;
@@ -52,18 +60,38 @@ module top_deskew_link
   logic [2:0] kind_all;
   logic       mismatch;
 
-  // the link runs a few cycles after it becomes active, so that every member branch
-  // has been clocked with drop asserted after a wake
+  // Drain period: the link forwards nothing for 64 cycles after it becomes active, so that
+  // the transmit buffers run dry and every member that wakes within that time is waited for
+  // at the first alignment point.
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_valid || !link_active || restart) begin
-      settle <= 2'd0;
-    end else if (settle != 2'd3) begin
-      settle <= settle + 2'd1;
+    if (!rst_n || !link_valid || !link_active || reform_now) begin
+      settle <= 7'd0;
+    end else if (!settle[6]) begin
+      settle <= settle + 7'd1;
     end
   end
 
-  assign running = settle == 2'd3;
+  assign running = settle[6];
 
+  // a lane that was left out joins again only through a re-form, which starts every member's
+  // transmit side together
+  assign rejoin = rendezvous && (read & excluded) != 8'd0;
+
+  // A map write, a stop of the transmit side on near empty, a member that enters receive reset
+  // without an EIOS or leaves it, a skew error and a kind mismatch re-form the link. A running
+  // link also asks the transmit side to stop its members.
+  assign reform_now = restart || reform || (running && ((member & lane_event) != 8'd0 || mismatch || (joined_overflow && starved == 8'd0) || rejoin));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_request <= 1'b0;
+    end else begin
+      stop_request <= running && reform_now;
+    end
+  end
+
+  // Every awake member is waited for at the first alignment point, locked yet or not, so that
+  // members that wake a little apart form the link together.
   // lane groups are registered, so only the lanes' flags lie before the read decision.
   // A lane that once missed a rendezvous is no longer waited for, so a lane beyond the
   // tolerance cannot stall the link at every marker. It joins again at a rendezvous where
@@ -71,7 +99,7 @@ module top_deskew_link
   always_comb begin
     active_next = '0;
     for (int lane = START; lane <= LAST; lane++) begin
-      active_next[lane] = member[lane] && running && !lane_idle[lane] && !drop_next[lane] && (lane_lock[lane] || joined_next[lane]);
+      active_next[lane] = member[lane] && running && !lane_idle[lane] && !drop_next[lane];
     end
   end
 
@@ -136,7 +164,9 @@ module top_deskew_link
     end
   end
 
-  // words read together must agree on block start and kind
+  // A SKP, TS1 or TS2 start read on one member must be read on every member. Other kinds may
+  // differ: an EIOS on some lanes ends them at run time, and a block with an invalid header
+  // reads as data.
   always_comb begin
     any_start = 1'b0;
     all_start = 1'b1;
@@ -144,7 +174,7 @@ module top_deskew_link
     kind_all = '1;
     for (int lane = START; lane <= LAST; lane++) begin
       if (member[lane] && source_word[lane][W_VALID]) begin
-        any_start = any_start || source_word[lane][W_START];
+        any_start = any_start || (source_word[lane][W_START] && checked_kind(source_word[lane][W_KIND_LSB +: 3]));
         all_start = all_start && source_word[lane][W_START];
         if (source_word[lane][W_START]) begin
           kind_any = kind_any | source_word[lane][W_KIND_LSB +: 3];
@@ -174,7 +204,7 @@ module top_deskew_link
       mismatch <= running && any_start && (!all_start || kind_any != kind_all);
       if (!link_valid || (rendezvous && (excluded & member) == 8'd0)) begin
         skew_error <= 1'b0;
-      end else if (timeout || joined_overflow || holder_late != 8'd0) begin
+      end else if (timeout || joined_overflow || holder_late != 8'd0 || (running && mismatch)) begin
         skew_error <= 1'b1;
       end
     end

@@ -1,6 +1,7 @@
 module top_handshake_take #(
   parameter int WIDTH = 8,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter logic [WIDTH-1:0] CHANGE_MASK = '1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -34,7 +35,7 @@ module top_handshake_take #(
       changed <= 1'b0;
     end else begin
       acknowledge <= request_seen;
-      changed <= take && (hold != data);
+      changed <= take && ((hold ^ data) & CHANGE_MASK) != '0;
       if (take) begin
         data <= hold;
         loaded <= 1'b1;

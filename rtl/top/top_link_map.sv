@@ -7,6 +7,7 @@ module top_link_map (
   input  logic [7:0][7:0] transmit_select,
   input  logic [7:0]      link_idle,
   input  logic [7:0]      link_training,
+  input  logic [7:0]      lane_quiet,
   output logic [7:0]      link_valid,
   output logic [7:0][7:0] member,
   output logic [7:0]      lane_assigned,
@@ -60,7 +61,7 @@ module top_link_map (
       for (int lane = 0; lane < 8; lane++) begin
         lane_link_idle[lane] <= receive_idle[lane] && send_idle[lane];
         lane_training[lane] <= (receive_link[lane] & link_training) != 8'd0;
-        transmit_idle[lane] <= send_idle[lane];
+        transmit_idle[lane] <= send_idle[lane] || (transmit_select[lane] & lane_quiet) != 8'd0;
       end
     end
   end

@@ -5,7 +5,9 @@ module top_os_tracker
   input  logic                 rst_n,
   input  logic                 link_valid,
   input  logic [WORD_BITS-1:0] lead_word,
-  input  logic                 lead_idle,
+  input  logic                 lead_reset,
+  input  logic                 lead_ended,
+  input  logic                 lead_pending,
   input  logic                 lead_wake,
   output logic                 link_active,
   output logic                 link_idle,
@@ -40,6 +42,8 @@ module top_os_tracker
   logic       set_start;
   logic       after_sds;
   logic       eios_end;
+  logic       reset_quiet;
+  logic       quiet;
 
   // lead lane word, taken from its deskew register
   always_ff @(posedge clk) begin
@@ -74,24 +78,31 @@ module top_os_tracker
     end
   end
 
+  // The lead lane's receive reset, or the end of its EIOS, counts once the words still in its
+  // deskew buffer have been read, so that an EIOS held back by skew still reaches the output.
+  assign reset_quiet = lead_reset && !lead_pending;
+  assign quiet = (lead_reset || lead_ended) && !lead_pending;
+
   // electrical idle
   always_comb begin
     state_next = state;
     case (state)
       ACTIVE: begin
-        if (lead_idle) begin
+        if (reset_quiet) begin
           state_next = IDLE;
         end else if (eios_end) begin
           state_next = DRAIN;
         end
       end
       DRAIN: begin
-        if (lead_idle) begin
+        if (quiet) begin
           state_next = IDLE;
         end
       end
+      // The wake does not wait for the lane's next EIEOS, which the deskew needs to see on a
+      // running link to keep the alignment point that follows it.
       default: begin
-        if (wake_pending && !lead_idle) begin
+        if (wake_pending && !lead_reset) begin
           state_next = ACTIVE;
         end
       end

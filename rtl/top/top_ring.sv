@@ -34,6 +34,7 @@ module top_ring (
   logic [7:0][1:0] link_width;
   logic [7:0][2:0] link_base;
   logic [7:0]      link_enabled;
+  logic [7:0]      link_fits;
 
   // register read
   always_comb begin
@@ -142,42 +143,64 @@ module top_ring (
     end
   end
 
-  // link widths: the widest naturally aligned group that holds no other start
+  // A link spans from its start to the lane before the next start. It is formed only with a
+  // width of 1, 2, 4 or 8, a start and a destination that are multiples of the width, and
+  // transmit lanes that no formed link with a lower start uses.
   assign starts = {link_start, 1'b1};
 
   always_comb begin
     for (int link = 0; link < 8; link++) begin
-      logic fits;
-      link_width[link] = 2'd0;
-      for (int code = 1; code <= 3; code++) begin
-        fits = link % (1 << code) == 0;
-        for (int lane = link + 1; lane < 8; lane++) begin
-          if (lane < link + (1 << code) && starts[lane]) begin
-            fits = 1'b0;
-          end
-        end
-        if (fits) begin
-          link_width[link] = 2'(code);
+      int span;
+      span = 8 - link;
+      for (int lane = 7; lane > link; lane--) begin
+        if (starts[lane]) begin
+          span = lane - link;
         end
       end
+      link_width[link] = 2'd0;
+      link_fits[link] = 1'b0;
+      case (span)
+        1: begin
+          link_width[link] = 2'd0;
+          link_fits[link] = 1'b1;
+        end
+        2: begin
+          link_width[link] = 2'd1;
+          link_fits[link] = 1'b1;
+        end
+        4: begin
+          link_width[link] = 2'd2;
+          link_fits[link] = 1'b1;
+        end
+        8: begin
+          link_width[link] = 2'd3;
+          link_fits[link] = 1'b1;
+        end
+        default: begin
+          link_width[link] = 2'd0;
+          link_fits[link] = 1'b0;
+        end
+      endcase
     end
   end
 
-  // a link whose transmit lanes overlap those of a link that starts at a lower lane is disabled
   always_comb begin
     for (int link = 0; link < 8; link++) begin
-      link_base[link] = link_destination[link] & ~3'((1 << link_width[link]) - 1);
-      link_enabled[link] = starts[link];
+      link_base[link] = link_destination[link];
+      link_enabled[link] = starts[link] && link_fits[link]
+                        && (3'(link) & 3'((1 << link_width[link]) - 1)) == 3'd0
+                        && (link_base[link] & 3'((1 << link_width[link]) - 1)) == 3'd0;
       for (int lower = 0; lower < link; lower++) begin
-        if (starts[lower]
-            && ((link_base[link] ^ link_base[lower]) & ~3'((1 << ((link_width[link] > link_width[lower]) ? link_width[link] : link_width[lower])) - 1)) == 3'd0) begin
+        if (link_enabled[lower]
+            && 4'(link_base[link]) < 4'(link_base[lower]) + 4'(1 << link_width[lower])
+            && 4'(link_base[lower]) < 4'(link_base[link]) + 4'(1 << link_width[link])) begin
           link_enabled[link] = 1'b0;
         end
       end
     end
   end
 
-  // receive lanes of each link, and the receive lane behind each transmit lane
+  // receive lanes of each formed link, and the receive lane behind each transmit lane
   always_comb begin
     receive_assigned = '0;
     receive_width = '0;
@@ -185,7 +208,7 @@ module top_ring (
     transmit_width = '0;
     for (int link = 0; link < 8; link++) begin
       for (int lane = 0; lane < 8; lane++) begin
-        if (starts[link] && lane >= link && lane < link + (1 << link_width[link])) begin
+        if (link_enabled[link] && lane >= link && lane < link + (1 << link_width[link])) begin
           receive_assigned[lane] = 1'b1;
           receive_width[lane] = link_width[link];
         end

@@ -5,6 +5,8 @@ module top_skp_group (
   input  logic           config_changed,
   input  logic [7:0][1:0] group_width,
   input  logic [7:0]     link_idle,
+  input  logic [7:0]     core_stop_toggle,
+  output logic [7:0]     empty_stop_toggle,
   input  logic [7:0][2:0] skp_fill,
   output logic [7:0]     skp_add,
   output logic [7:0]     skp_drop,
@@ -27,6 +29,18 @@ module top_skp_group (
   logic [7:0] group_low;
   logic [7:0] group_any_empty;
   logic [7:0] group_all_empty;
+  logic [7:0] group_all_idle;
+  logic [7:0] group_woke;
+  logic [7:0] idle_last;
+  logic [7:0] awake;
+  logic [7:0] core_stop_seen;
+  logic [7:0] core_stop_last;
+  logic [7:0] group_stop_request;
+  logic [7:0] empty_stop;
+
+  // The gate closes only after the members' last words have left the scrambler and
+  // serializer, which run on the gated clock, so that every member ends on tx_idle high.
+  localparam logic [3:0] CLOSE_DELAY = 4'd8;
 
   group_state_t [7:0] state;
   logic [7:0] add;
@@ -66,15 +80,49 @@ module top_skp_group (
     return result;
   endfunction
 
-  assign group_high = group_or(fill_high, group_width);
-  assign group_low = group_or(fill_low, group_width);
-  assign group_any_empty = group_or(fill_empty, group_width);
+  // stop requests of the core side, one toggle per transmit lane
+  rtmr_sync #(
+    .WIDTH(8),
+    .STAGES(2)
+  ) u_stop_sync (
+    .clk(clk),
+    .d(core_stop_toggle),
+    .q(core_stop_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_stop_last <= '0;
+    end else begin
+      core_stop_last <= core_stop_seen;
+    end
+  end
+
+  assign group_stop_request = group_or(core_stop_seen ^ core_stop_last, group_width);
+
+  // only awake members take part in the decision, stop and start of a running link
+  assign awake = ~idle_seen;
+  assign group_high = group_or(fill_high & awake, group_width);
+  assign group_low = group_or(fill_low & awake, group_width);
+  assign group_any_empty = group_or(fill_empty & awake, group_width);
   assign group_all_empty = ~group_or(~fill_empty, group_width);
+  assign group_all_idle = ~group_or(awake, group_width);
+  assign group_woke = group_or(idle_last & awake, group_width);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_last <= '1;
+    end else begin
+      idle_last <= idle_seen;
+    end
+  end
 
   // one decision register per group, indexed by the group's first lane, while the registers of
   // other lanes stay in the stopped state
   for (genvar first = 0; first < 8; first++) begin : g_group
-    logic leads;
+    logic       leads;
+    logic [3:0] close_wait;
+    logic [5:0] hold;
 
     always_comb begin
       case (group_width[first])
@@ -93,37 +141,69 @@ module top_skp_group (
         start[first] <= 1'b0;
         stop[first] <= config_changed;
         gate[first] <= 1'b1;
+        close_wait <= 4'd0;
+        hold <= 6'd0;
+        empty_stop[first] <= 1'b0;
       end else begin
         add[first] <= 1'b0;
         drop[first] <= 1'b0;
         start[first] <= 1'b0;
         stop[first] <= 1'b0;
+        empty_stop[first] <= 1'b0;
         case (state[first])
           STOPPED: begin
-            if (idle_seen[first] && group_all_empty[first]) begin
+            if (group_all_idle[first] && group_all_empty[first]) begin
+              close_wait <= close_wait + 4'd1;
+            end else begin
+              close_wait <= 4'd0;
+            end
+            if (group_all_idle[first] && group_all_empty[first] && close_wait == CLOSE_DELAY) begin
               state[first] <= IDLE;
               gate[first] <= 1'b0;
-            end else if (!group_low[first] && !group_any_empty[first]) begin
+            end else if (hold[5] && !group_stop_request[first] && !group_all_idle[first] && !group_low[first] && !group_any_empty[first]) begin
               state[first] <= RUN;
               start[first] <= 1'b1;
             end
+            if (group_stop_request[first]) begin
+              hold <= 6'd0;
+            end else if (!hold[5]) begin
+              hold <= hold + 6'd1;
+            end
           end
           RUN: begin
-            if (group_any_empty[first]) begin
+            // a member that wakes rejoins through a stop and a common start
+            if (group_any_empty[first] || group_woke[first] || group_stop_request[first]) begin
               state[first] <= STOPPED;
               stop[first] <= 1'b1;
+              hold <= 6'd0;
+              empty_stop[first] <= group_any_empty[first] && !group_stop_request[first] && !group_woke[first];
             end else begin
               add[first] <= group_low[first] && !group_high[first];
               drop[first] <= group_high[first] && !group_low[first];
             end
           end
           default: begin
-            if (!idle_seen[first]) begin
+            if (!group_all_idle[first]) begin
               state[first] <= STOPPED;
               gate[first] <= 1'b1;
+              hold <= 6'd0;
             end
           end
         endcase
+      end
+    end
+  end
+
+  // A near empty stop is reported back to the core side, which re-forms the link. The hold
+  // above keeps a stopped link from starting before the members have discarded their words.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_stop_toggle <= '0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (empty_stop[lane & ~((1 << group_width[lane]) - 1)]) begin
+          empty_stop_toggle[lane] <= !empty_stop_toggle[lane];
+        end
       end
     end
   end
