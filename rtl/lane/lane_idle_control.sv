@@ -7,6 +7,7 @@ module lane_idle_control (
   input  logic core_reset_n,
   input  logic link_idle,
   input  logic rx_empty,
+  input  logic tx_word_valid,
   input  logic tx_write_hold,
   output logic gate_enable,
   output logic read_enable,
@@ -59,13 +60,26 @@ module lane_idle_control (
     rx_idle <= rx_reset_seen;
   end
 
-  // awake from receive activity until the link is idle and the buffer has stayed empty
-  // the empty flag comes from gated logic and is only looked at while the gate is open
+  // The empty flag and the transmit word come from gated logic and are only looked at while the gate
+  // is open. The gate closes with no valid word in the read or the input register, so that neither
+  // is taken again when it opens, and after a wake only once the read side has run.
   logic [1:0] drain_count;
+  logic       quiet;
   logic       drained;
+  logic       link_open;
 
-  assign drained = link_idle && rx_empty && !rx_activity && (drain_count == DRAIN_LAST);
+  assign quiet = link_idle && rx_empty && !rx_activity && !tx_word_valid && (read_enable || !wake);
+  assign drained = quiet && (drain_count == DRAIN_LAST);
 
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || !quiet) begin
+      drain_count <= 2'd0;
+    end else if (drain_count != DRAIN_LAST) begin
+      drain_count <= drain_count + 2'd1;
+    end
+  end
+
+  // awake from receive activity until the links are idle and the buffer has stayed empty
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       wake <= 1'b0;
@@ -76,11 +90,14 @@ module lane_idle_control (
     end
   end
 
+  // words for the transmit buffer can come from another lane's link, which link_idle covers
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || !wake || !link_idle || !rx_empty || rx_activity) begin
-      drain_count <= 2'd0;
-    end else if (drain_count != DRAIN_LAST) begin
-      drain_count <= drain_count + 2'd1;
+    if (!core_reset_n) begin
+      link_open <= 1'b0;
+    end else if (!link_idle) begin
+      link_open <= 1'b1;
+    end else if (drained) begin
+      link_open <= 1'b0;
     end
   end
 
@@ -118,6 +135,6 @@ module lane_idle_control (
     end
   end
 
-  assign gate_enable = !core_reset_n || wake || (clear_count != 3'd0) || tx_write_hold;
+  assign gate_enable = !core_reset_n || wake || link_open || (clear_count != 3'd0) || tx_write_hold;
 
 endmodule

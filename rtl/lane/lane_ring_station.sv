@@ -9,7 +9,7 @@ module lane_ring_station (
   input  logic       rx_clk,
   input  logic       rx_reset_n,
   output logic       rx_config_valid,
-  output logic [3:0] rx_lane_number,
+  output logic [2:0] rx_lane_number,
   output logic       rx_polarity_invert,
   output logic       rx_polarity_auto,
   input  logic       rx_block_lock,
@@ -196,7 +196,7 @@ module lane_ring_station (
 
   // configuration handshake to the receive domain
   // the offer is frozen from the edge that raises the acknowledge until the request falls
-  logic [5:0] rx_offer;
+  logic [4:0] rx_offer;
   logic       rx_request;
   logic       rx_request_seen;
   logic       rx_ack;
@@ -218,7 +218,7 @@ module lane_ring_station (
 
   always_ff @(posedge ring_clk) begin
     if (!rx_ack) begin
-      rx_offer <= {polarity, lane_number};
+      rx_offer <= {polarity, lane_number[2:0]};
     end
   end
 
@@ -232,7 +232,7 @@ module lane_ring_station (
     if (!rx_reset_n) begin
       rx_request <= 1'b0;
       rx_config_valid <= 1'b0;
-      rx_lane_number <= 4'h0;
+      rx_lane_number <= 3'h0;
       rx_polarity_invert <= 1'b0;
       rx_polarity_auto <= 1'b0;
     end else if (!rx_request) begin
@@ -240,9 +240,9 @@ module lane_ring_station (
     end else if (rx_ack_seen) begin
       rx_request <= 1'b0;
       rx_config_valid <= 1'b1;
-      rx_lane_number <= rx_offer[3:0];
-      rx_polarity_invert <= rx_offer[4];
-      rx_polarity_auto <= rx_offer[5];
+      rx_lane_number <= rx_offer[2:0];
+      rx_polarity_invert <= rx_offer[3];
+      rx_polarity_auto <= rx_offer[4];
     end
   end
 

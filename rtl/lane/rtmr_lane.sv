@@ -184,7 +184,7 @@ module rtmr_lane #(
 
   // ring station and configuration
   logic       rx_config_valid;
-  logic [3:0] rx_lane_number;
+  logic [2:0] rx_lane_number;
   logic       rx_polarity_invert;
   logic       rx_polarity_auto;
   logic       rx_block_lock;
@@ -275,7 +275,7 @@ module rtmr_lane #(
     .rx_clk(rx_clk_root),
     .rx_rst_n(rx_reset_n),
     .config_valid(rx_config_valid),
-    .lane_number(rx_lane_number[2:0]),
+    .lane_number(rx_lane_number),
     .reseed(reseed),
     .aligned_valid(aligned_valid),
     .aligned_data(aligned_data),
@@ -329,6 +329,7 @@ module rtmr_lane #(
     .core_reset_n(core_reset_n),
     .link_idle(link_idle),
     .rx_empty(rx_empty),
+    .tx_word_valid(tx_word_valid),
     .tx_write_hold(tx_write_hold),
     .gate_enable(core_gate_enable),
     .read_enable(rx_read_enable),

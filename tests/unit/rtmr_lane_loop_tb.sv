@@ -100,6 +100,7 @@ module rtmr_lane_loop_tb;
   } block_t;
 
   block_t expected_raw [$];
+  int bad_headers = 0;
   bit rx_bits [$];
   logic [22:0] lfsr;
 
@@ -139,7 +140,10 @@ module rtmr_lane_loop_tb;
       endcase
     end
     if (b.kind == KIND_EIEOS) lfsr = SEED[LANE];
-    if (bad_header) b.sync = 2'b11;
+    if (bad_header) begin
+      b.sync = 2'b11;
+      bad_headers++;
+    end
     expected_raw.push_back(b);
     rx_bits.push_back(b.sync[0]);
     rx_bits.push_back(b.sync[1]);
@@ -291,7 +295,7 @@ module rtmr_lane_loop_tb;
     for (int i = 0; i < BLOCKS; i++) begin
       if (i % SKP_EVERY == SKP_EVERY - 1) send_block(1, 2 + (i / SKP_EVERY) % 5);
       else if (i % 41 == 20) send_block(5);
-      else if (i % 200 == 100 && i < 1000) send_block(0, 4, 1);
+      else if (i > 0 && i % (BLOCKS / 20) == 0 && i <= BLOCKS / 4) send_block(0, 4, 1);
       else send_block(0);
     end
     send_block(3);
@@ -305,7 +309,7 @@ module rtmr_lane_loop_tb;
     $display("LANE_STATUS %h mid-stream", rd);
     if (rd[2:0] !== 3'b001) begin $display("ERROR: LANE_STATUS mid-stream %h, lock expected", rd); errors++; end
     ring_frame(8'h00, 8'h09, 8'h00, rd, st);
-    if (rd !== 8'd5) begin $display("ERROR: ERROR_COUNT %0d mid-stream, 5 sent", rd); errors++; end
+    if (rd !== 8'(bad_headers)) begin $display("ERROR: ERROR_COUNT %0d mid-stream, %0d sent", rd, bad_headers); errors++; end
 
     wait (rx_bits.size() < 32);
     // the PHY keeps the clock at least 16 cycles after the last EIOS bit
