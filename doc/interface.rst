@@ -285,7 +285,7 @@ the read pointer, with depth ``D``.
 =======  ===================  ===================================================
 bit      set when             use in the top
 =======  ===================  ===================================================
-0        fill > D/2 + 2       drop when any member is above and none below
+0        fill > 5D/8 - 2      drop when any member is above and none below
 1        fill < D/2 - 2       add when any member is below and none above, and
                               no start while any member is below
 2        fill <= 2            stop every member of the running link

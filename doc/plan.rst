@@ -51,12 +51,14 @@ Elastic buffers
 
 Both elastic buffers pass Gray-coded pointers through two-flop synchronizers.
 ``ELASTIC_DEPTH`` is any even value from 16 to 48, so the pointers use a Gray
-sequence of even length rather than a power of two. Each side sees the other
-side's reset through a synchronizer. While either side is in reset both
-pointers are held at zero, the read side shows no word, the write side accepts
-none, and the two sides restart together once both are out of reset. The
-receive buffer is read whenever it holds a word. The transmit buffer is read
-one word per ``tx_clk`` cycle while its read side runs.
+sequence of even length rather than a power of two. The lane is built at 48,
+the depth that brings it nearest the planned cell count in the first
+synthesis. Each side sees the other side's reset through a synchronizer.
+While either side is in reset both pointers are held at zero, the read side
+shows no word, the write side accepts none, and the two sides restart together
+once both are out of reset. The receive buffer is read whenever it holds a
+word. The transmit buffer is read one word per ``tx_clk`` cycle while its read
+side runs.
 
 Deskew
 ~~~~~~
@@ -149,22 +151,35 @@ Transmit elastic buffer and clock offset
 Under SRIS the receive clock can be 5,000 ppm off the transmit clock. Each SKP
 ordered set can take exactly one added or dropped word (four symbols). The
 fill is measured on the read side as the synchronized write pointer minus the
-read pointer. The lane reports it against three marks:
+read pointer. The lane reports it against three marks, with ``/`` rounding
+down:
 
 ==============  ======================  ==========================
-flag            condition               depth 32
+flag            condition               depth 48
 ==============  ======================  ==========================
-above high      fill > D/2 + 2           fill > 18
-below low       fill < D/2 - 2           fill < 14
+above high      fill > 5D/8 - 2          fill > 28
+below low       fill < D/2 - 2           fill < 22
 near empty      fill <= 2                fill <= 2
 ==============  ======================  ==========================
 
-Between two usable SKP ordered sets the fill drifts by ``e x 4.0625 x G``
-words, where ``e`` is the offset and ``G`` the gap in blocks. The headroom on
-either side of the marks is the half depth less the mark offset (2 words),
-the synchronizer view lag (3 words) and the correction quantum (1 word)::
+Three effects place the marks. The read pointer runs up to three words ahead
+of the last word sent, because the read side prefetches, and each side sees the
+other's pointer about three words late, so the write side finds the buffer full
+at a fill of about ``D - 3``. A start comes through the two-cycle SKP loop and
+the lane's port registers while words keep arriving, so reading begins with the
+fill 3 to 5 words above the low mark. The band between the marks must hold that
+start level at depth 48, so that a link at equal clocks makes no SKP change,
+and must stay narrow at depth 16. The fill also moves by up to 3 words with the
+block structure, the synchronizers and the one-word correction. The headroom
+from each mark to the point where the buffer fails is therefore::
 
-    headroom  H = D/2 - 6
+    above     H_high = (D - 3) - (5D/8 - 2) - 3, about 3D/8 - 4
+    below     H_low  = (D/2 - 2) - 2 - 3     = D/2 - 7
+    headroom  H = min(H_high, H_low)
+
+Between two usable SKP ordered sets the fill drifts by ``e x 4.0625 x G``
+words, where ``e`` is the offset and ``G`` the gap in blocks::
+
     tolerated e = H / (4.0625 x G)        over a gap of G blocks
     sustained e <= 1 / (4.0625 x (I + 1)) one word per SKP, interval I
 
@@ -172,20 +187,30 @@ With the SRIS schedule (a SKP ordered set after at most 37 other blocks) the
 sustained bound is ``1 / (4.0625 x 38) = 6,480 ppm``, so 5,000 ppm holds with a
 drift of 0.77 word per interval. Depth sets how long a gap between usable SKP
 ordered sets the buffer rides through. A SKP of 8 symbols cannot take a drop
-and one of 24 symbols cannot take an add, so such a SKP does not end a gap.
+and one of 24 symbols cannot take an add, so such a SKP does not end a gap, and
+one such SKP in the SRIS schedule makes a gap of 75 blocks.
 
 =====  ========  ==================  ==================  ======================
-depth  headroom  offset, G = 37      offset, G = 370     longest gap at
+depth  headroom  offset, G = 37      offset, G = 75      longest gap at
                                                          5,000 ppm
 =====  ========  ==================  ==================  ======================
-16     2 words   13,300 ppm          1,330 ppm           98 blocks
-32     10 words  66,500 ppm          6,650 ppm           492 blocks
-48     18 words  119,700 ppm         11,980 ppm          886 blocks
+16     1 word    6,650 ppm           3,280 ppm           49 blocks
+18     2 words   13,300 ppm          6,560 ppm           98 blocks
+20     3 words   19,960 ppm          9,850 ppm           147 blocks
+24     5 words   33,260 ppm          16,410 ppm          246 blocks
+32     8 words   53,220 ppm          26,260 ppm          393 blocks
+48     14 words  93,140 ppm          45,950 ppm          689 blocks
 =====  ========  ==================  ==================  ======================
 
-At both the SRIS interval and the 370-block interval of a common reference
-clock, the one-word-per-SKP rate binds before the depth does, so the tolerated
-sustained offset is 6,480 ppm and 663 ppm at every depth in the range.
+The transmit chain's unit testbench confirms the table within a word. Every
+even depth from 16 to 48 holds +-4,900 and +-5,000 ppm with a SKP ordered set
+every 24 blocks, of 8 to 24 symbols at random. With one every 38 blocks, depths
+20 to 48 hold +-5,000 ppm, depth 18 holds +-4,000 ppm and depth 16 +-3,000
+ppm, both failing on the low side when SKP ordered sets of 24 symbols come
+close together. Depths 16 and 18 therefore do not hold the full SRIS offset.
+From depth 20 on, the one-word-per-SKP rate binds before the depth does, so the
+tolerated sustained offset is 6,480 ppm at the SRIS interval and 663 ppm at the
+370-block interval of a common reference clock.
 
 Deskew and tolerated lane-to-lane skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +274,8 @@ The aligner acquires block lock on an EIEOS only: an ordered set header
 followed by 32 zero bits, 32 one bits, 32 zero bits and 32 one bits, or the
 bitwise inverse of that 130-bit pattern. The EIEOS on which lock is acquired is
 delivered as the first block. The descrambler is loaded with its seed after
-that EIEOS, as after every EIEOS.
+that EIEOS, as after every EIEOS. An EIEOS found in the inverse pattern reads as
+a data block in the applied polarity and is not delivered.
 
 While locked, a counter is incremented at every invalid sync header and cleared
 after 16 consecutive valid headers. Lock is lost when the counter reaches 4,

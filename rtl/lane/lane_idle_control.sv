@@ -1,5 +1,6 @@
 module lane_idle_control (
   input  logic rx_clk,
+  input  logic rx_rst_n,
   input  logic rx_reset_n,
   input  logic rx_word_valid,
 
@@ -38,20 +39,26 @@ module lane_idle_control (
     end
   end
 
-  // receive reset and activity in ungated core logic
-  logic [1:0] rx_seen;
-  logic       rx_reset_seen;
-  logic       rx_active_seen;
-  logic       rx_activity;
+  // receive reset and activity in ungated core logic, the reset seen from the pin because the
+  // receive flops keep any value while the PHY holds the clock stopped
+  logic rx_running_seen;
+  logic rx_reset_seen;
+  logic rx_active_seen;
+  logic rx_activity;
 
-  rtmr_sync #(.WIDTH(2)) u_rx_sync (
+  rtmr_reset_sync u_rx_reset_seen (
     .clk(core_clk),
-    .d({rx_active, rx_reset_n}),
-    .q(rx_seen)
+    .rst_in_n(rx_rst_n),
+    .rst_out_n(rx_running_seen)
   );
 
-  assign rx_reset_seen = !rx_seen[0];
-  assign rx_active_seen = rx_seen[1];
+  rtmr_sync u_rx_active_sync (
+    .clk(core_clk),
+    .d(rx_active),
+    .q(rx_active_seen)
+  );
+
+  assign rx_reset_seen = !rx_running_seen;
 
   // the activity flag freezes when the PHY stops the clock, and the reset, seen even then, masks it
   assign rx_activity = rx_active_seen && !rx_reset_seen;
@@ -79,9 +86,10 @@ module lane_idle_control (
     end
   end
 
-  // awake from receive activity until the links are idle and the buffer has stayed empty
+  // awake from receive activity until the links are idle and the buffer has stayed empty, and
+  // asleep through a receive reset, which empties the buffer
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n || rx_reset_seen) begin
       wake <= 1'b0;
     end else if (!wake) begin
       wake <= rx_activity;

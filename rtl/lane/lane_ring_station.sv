@@ -7,11 +7,13 @@ module lane_ring_station (
   output logic       ring_out_frame,
 
   input  logic       rx_clk,
+  input  logic       rx_rst_n,
   input  logic       rx_reset_n,
   output logic       rx_config_valid,
   output logic [2:0] rx_lane_number,
   output logic       rx_polarity_invert,
   output logic       rx_polarity_auto,
+  output logic       rx_polarity_write,
   input  logic       rx_block_lock,
   input  logic       rx_polarity_inverted,
   input  logic       rx_header_error,
@@ -67,19 +69,27 @@ module lane_ring_station (
   assign register_write = in_frame && hit && command_write && (position == 2'd2);
 
   // status from the receive domain
-  logic [2:0] status_seen;
+  logic [1:0] status_seen;
+  logic       rx_running_seen;
   logic       rx_idle_seen;
   logic       block_lock_seen;
   logic       inverted_seen;
 
-  rtmr_sync #(.WIDTH(3)) u_status_sync (
+  rtmr_sync #(.WIDTH(2)) u_status_sync (
     .clk(ring_clk),
-    .d({rx_reset_n, rx_polarity_inverted, rx_block_lock}),
+    .d({rx_polarity_inverted, rx_block_lock}),
     .q(status_seen)
   );
 
-  // lock and inversion are stale while the receive clock is stopped, so idle masks them
-  assign rx_idle_seen = !status_seen[2];
+  // The receive reset is seen from the pin, because the receive domain's own flops keep any
+  // value while the PHY holds its clock stopped. Idle masks lock, inversion and error transfers.
+  rtmr_reset_sync u_rx_reset_seen (
+    .clk(ring_clk),
+    .rst_in_n(rx_rst_n),
+    .rst_out_n(rx_running_seen)
+  );
+
+  assign rx_idle_seen = !rx_running_seen;
   assign inverted_seen = status_seen[1] && !rx_idle_seen;
   assign block_lock_seen = status_seen[0] && !rx_idle_seen;
 
@@ -194,19 +204,34 @@ module lane_ring_station (
     end
   end
 
+  // A write marks its register for each domain that copies it, and the mark travels with the
+  // offer. A domain takes every value at its first offer after its own reset, and later only a
+  // marked one, so a ring reset alone leaves the other domains with the values they took. The
+  // handshakes run without pause, and a write is taken within one round trip of about 70 ns.
+  logic write_lane_number;
+  logic write_polarity;
+
+  assign write_lane_number = register_write && (command_address == ADDRESS_LANE_NUMBER);
+  assign write_polarity = register_write && (command_address == ADDRESS_POLARITY);
+
   // configuration handshake to the receive domain
   // the offer is frozen from the edge that raises the acknowledge until the request falls
-  logic [4:0] rx_offer;
+  logic [6:0] rx_offer;
   logic       rx_request;
   logic       rx_request_seen;
   logic       rx_ack;
   logic       rx_ack_seen;
+  logic       rx_capture;
+  logic       rx_lane_marked;
+  logic       rx_polarity_marked;
 
   rtmr_sync u_rx_request_sync (
     .clk(ring_clk),
     .d(rx_request),
     .q(rx_request_seen)
   );
+
+  assign rx_capture = !rx_ack && rx_request_seen && !rx_idle_seen;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n || rx_idle_seen) begin
@@ -217,8 +242,26 @@ module lane_ring_station (
   end
 
   always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      rx_lane_marked <= 1'b0;
+      rx_polarity_marked <= 1'b0;
+    end else begin
+      if (write_lane_number) begin
+        rx_lane_marked <= 1'b1;
+      end else if (rx_capture) begin
+        rx_lane_marked <= 1'b0;
+      end
+      if (write_polarity) begin
+        rx_polarity_marked <= 1'b1;
+      end else if (rx_capture) begin
+        rx_polarity_marked <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
     if (!rx_ack) begin
-      rx_offer <= {polarity, lane_number[2:0]};
+      rx_offer <= {rx_polarity_marked, rx_lane_marked, polarity, lane_number[2:0]};
     end
   end
 
@@ -235,29 +278,43 @@ module lane_ring_station (
       rx_lane_number <= 3'h0;
       rx_polarity_invert <= 1'b0;
       rx_polarity_auto <= 1'b0;
-    end else if (!rx_request) begin
-      rx_request <= !rx_ack_seen;
-    end else if (rx_ack_seen) begin
-      rx_request <= 1'b0;
-      rx_config_valid <= 1'b1;
-      rx_lane_number <= rx_offer[2:0];
-      rx_polarity_invert <= rx_offer[3];
-      rx_polarity_auto <= rx_offer[4];
+      rx_polarity_write <= 1'b0;
+    end else begin
+      rx_polarity_write <= 1'b0;
+      if (!rx_request) begin
+        rx_request <= !rx_ack_seen;
+      end else if (rx_ack_seen) begin
+        rx_request <= 1'b0;
+        rx_config_valid <= 1'b1;
+        if (!rx_config_valid || rx_offer[5]) begin
+          rx_lane_number <= rx_offer[2:0];
+        end
+        if (!rx_config_valid || rx_offer[6]) begin
+          rx_polarity_invert <= rx_offer[3];
+          rx_polarity_auto <= rx_offer[4];
+          rx_polarity_write <= rx_config_valid;
+        end
+      end
     end
   end
 
   // configuration handshake to the core domain
-  logic [3:0] core_offer;
+  logic [4:0] core_offer;
   logic       core_request;
   logic       core_request_seen;
   logic       core_ack;
   logic       core_ack_seen;
+  logic       core_capture;
+  logic       core_lane_marked;
+  logic       core_config_valid;
 
   rtmr_sync u_core_request_sync (
     .clk(ring_clk),
     .d(core_request),
     .q(core_request_seen)
   );
+
+  assign core_capture = !core_ack && core_request_seen;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
@@ -268,8 +325,18 @@ module lane_ring_station (
   end
 
   always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      core_lane_marked <= 1'b0;
+    end else if (write_lane_number) begin
+      core_lane_marked <= 1'b1;
+    end else if (core_capture) begin
+      core_lane_marked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
     if (!core_ack) begin
-      core_offer <= lane_number;
+      core_offer <= {core_lane_marked, lane_number};
     end
   end
 
@@ -282,12 +349,16 @@ module lane_ring_station (
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       core_request <= 1'b0;
+      core_config_valid <= 1'b0;
       core_lane_number <= 4'h0;
     end else if (!core_request) begin
       core_request <= !core_ack_seen;
     end else if (core_ack_seen) begin
       core_request <= 1'b0;
-      core_lane_number <= core_offer;
+      core_config_valid <= 1'b1;
+      if (!core_config_valid || core_offer[4]) begin
+        core_lane_number <= core_offer[3:0];
+      end
     end
   end
 

@@ -10,6 +10,8 @@ module lane_rx_align (
   output logic [2:0]  aligned_index,
   output logic        aligned_lost,
   output logic        reseed,
+  output logic        lock_block,
+  output logic        lock_block_lost,
   output logic        block_lock,
   output logic        header_error
 );
@@ -47,6 +49,7 @@ module lane_rx_align (
   logic [31:0] span_zero;
   logic [31:0] span_one;
   logic [31:0] found_vector;
+  logic [31:0] inverted_vector;
 
   assign search = {current[30:0], previous[31:30]};
 
@@ -91,6 +94,7 @@ module lane_rx_align (
     logic       begin_inverted;
 
     assign expect_one = step[0] ^ inverted;
+    assign inverted_vector[q] = inverted;
     assign proceed = (step != 2'd0) & (expect_one ? span_one[q] : span_zero[q]);
     assign begin_normal = (search[q+1:q] == SYNC_ORDERED_SET) & span_zero[q];
     assign begin_inverted = (search[q+1:q] == SYNC_DATA) & span_one[q];
@@ -163,6 +167,7 @@ module lane_rx_align (
   logic        bubble;
   logic [2:0]  index;
   logic        block_skp;
+  logic        block_eios;
   logic [1:0]  block_sync;
   logic [1:0]  bad_count;
   logic [3:0]  good_count;
@@ -179,6 +184,9 @@ module lane_rx_align (
   logic        header_valid;
   logic        header_bad;
   logic        lose;
+  logic        lock_block_sent;
+  logic [31:0] offset_vector;
+  logic [31:0] lock_vector;
 
   assign header = shifted ? extract[3:2] : extract[1:0];
   assign payload = shifted ? extract[35:4] : extract[33:2];
@@ -210,6 +218,7 @@ module lane_rx_align (
       lost_pending <= 1'b0;
       block_sync <= 2'b00;
       block_skp <= 1'b0;
+      block_eios <= 1'b0;
     end else begin
       if (found_any) begin
         offset <= found_offset;
@@ -235,6 +244,8 @@ module lane_rx_align (
         lock <= ~lose & lock;
         bad_count <= bad_count + 2'd1;
         good_count <= 4'd0;
+      end else if (emit && last && block_eios) begin
+        lock <= 1'b0;
       end else if (emit && at_start && bad_count != 2'd0) begin
         if (good_count == 4'd15) begin
           bad_count <= 2'd0;
@@ -244,15 +255,16 @@ module lane_rx_align (
         end
       end
 
-      if ((acquire && lock) || lose) begin
+      if ((acquire && lock && !lock_block_sent) || lose) begin
         lost_pending <= 1'b1;
-      end else if (emit) begin
+      end else if (emit || lock_block) begin
         lost_pending <= 1'b0;
       end
 
       if (emit && at_start) begin
         block_sync <= header;
         block_skp <= (header == SYNC_ORDERED_SET) & (payload[7:0] == SYM_SKP);
+        block_eios <= (header == SYNC_ORDERED_SET) & (payload[7:0] == SYM_EIOS);
       end
     end
   end
@@ -264,12 +276,32 @@ module lane_rx_align (
       aligned_valid <= 1'b0;
       reseed <= 1'b0;
       header_error <= 1'b0;
+      lock_block_sent <= 1'b0;
     end else begin
       aligned_valid <= emit;
       reseed <= acquire;
       header_error <= header_bad;
+      lock_block_sent <= lock_block;
     end
   end
+
+  // The EIEOS that takes lock has left the extraction window by the time it is found, and the
+  // next block is five cycles behind. The parser rebuilds its four words in that gap, so the
+  // signal is taken from the found vector itself, a cycle ahead of acquire. An EIEOS at the
+  // current offset passes as a normal block, and one found inverted reads as data and is not sent.
+  // the offset again, one-hot, so that the lock block needs no compare; lock masks it, so it
+  // needs no reset
+  always_ff @(posedge rx_clk) begin
+    if (found_any) begin
+      offset_vector <= found_vector;
+    end else if (advance) begin
+      offset_vector <= {offset_vector[29:0], offset_vector[31:30]};
+    end
+  end
+
+  assign lock_vector = lock ? offset_vector : 32'h0;
+  assign lock_block = active & (|(found_vector & ~inverted_vector & ~lock_vector));
+  assign lock_block_lost = lost_pending | lock;
 
   always_ff @(posedge rx_clk) begin
     if (emit) begin

@@ -5,6 +5,7 @@ module lane_rx_elastic #(
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
+  input  logic        rx_pin_rst_n,
   input  logic [45:0] lane_word,
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -101,6 +102,8 @@ module lane_rx_elastic #(
   end
 
   // read side
+  // the write side's reset is seen from the lane's pin, because the receive flops keep any value
+  // while the PHY holds the clock stopped at power-up
 
   logic                    write_reset_seen_n;
   logic                    write_run_seen_n;
@@ -113,7 +116,7 @@ module lane_rx_elastic #(
 
   rtmr_reset_sync u_write_reset_seen (
     .clk(core_clk),
-    .rst_in_n(rx_rst_n),
+    .rst_in_n(rx_pin_rst_n),
     .rst_out_n(write_reset_seen_n)
   );
 

@@ -9,6 +9,8 @@ module lane_rx_parse (
   input  logic [2:0]  plain_index,
   input  logic [2:0]  plain_kind,
   input  logic        plain_lost,
+  input  logic        lock_block,
+  input  logic        lock_block_lost,
   output logic [45:0] lane_word
 );
 
@@ -45,6 +47,24 @@ module lane_rx_parse (
 
   assign header_invalid = (plain_sync[1] == plain_sync[0]);
 
+  // lock block, rebuilt as word 0 on the lock_block cycle and words 1 to 3 after it
+  logic [1:0] eieos_left;
+  logic       eieos_word;
+  logic [2:0] eieos_index;
+
+  assign eieos_word = lock_block || (eieos_left != 2'd0);
+  assign eieos_index = lock_block ? 3'd0 : 3'd4 - {1'b0, eieos_left};
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n || !config_valid) begin
+      eieos_left <= 2'd0;
+    end else if (lock_block) begin
+      eieos_left <= 2'd3;
+    end else if (eieos_left != 2'd0) begin
+      eieos_left <= eieos_left - 2'd1;
+    end
+  end
+
   // lane word register; the elastic buffer owns the overflow flag
   logic        word_valid;
   logic [31:0] word_data;
@@ -58,12 +78,22 @@ module lane_rx_parse (
     if (!rx_rst_n || !config_valid) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= plain_valid;
+      word_valid <= plain_valid || eieos_word;
     end
   end
 
+  // words of the previous lock still in the pipeline give way to the lock block
   always_ff @(posedge rx_clk) begin
-    if (plain_valid) begin
+    if (eieos_word) begin
+      word_data <= eieos_index[0] ? 32'hFFFFFFFF : 32'h00000000;
+      word_sync <= SYNC_ORDERED_SET;
+      word_start <= lock_block;
+      word_kind <= KIND_EIEOS;
+      word_index <= eieos_index;
+      word_error[ERR_HEADER] <= 1'b0;
+      word_error[ERR_LOCK] <= lock_block && lock_block_lost;
+      word_error[ERR_ORDERED_SET] <= 1'b0;
+    end else if (plain_valid) begin
       word_data <= plain_data;
       word_sync <= plain_sync;
       word_start <= plain_start;

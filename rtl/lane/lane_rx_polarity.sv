@@ -4,6 +4,7 @@ module lane_rx_polarity (
   input  logic        config_valid,
   input  logic        polarity_invert,
   input  logic        polarity_auto,
+  input  logic        polarity_write,
   input  logic        training,
   input  logic [31:0] rx_data,
   input  logic        aligned_valid,
@@ -41,7 +42,10 @@ module lane_rx_polarity (
       polarity_inverted <= 1'b0;
     end else begin
       polarity_inverted <= polarity_invert ^ automatic_flip;
-      if (!polarity_auto || !training) begin
+      if (polarity_write) begin
+        automatic_flip <= 1'b0;
+        inverted_count <= 2'd0;
+      end else if (!polarity_auto || !training) begin
         inverted_count <= 2'd0;
       end else if (block_seen) begin
         if (!inverted_identifier) begin

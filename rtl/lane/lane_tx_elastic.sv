@@ -42,8 +42,13 @@ module lane_tx_elastic #(
   localparam logic [POINTER_BITS-1:0] FIRST = POINTER_BITS'(HALF - ELASTIC_DEPTH);
   localparam logic [POINTER_BITS-1:0] GRAY_FIRST = FIRST ^ (FIRST >> 1);
   localparam logic [POINTER_BITS:0] SPAN = (POINTER_BITS + 1)'(2 * ELASTIC_DEPTH);
-  localparam logic [POINTER_BITS:0] HIGH_MARK = (POINTER_BITS + 1)'(ELASTIC_DEPTH / 2 + 4);
-  localparam logic [POINTER_BITS:0] LOW_MARK = (POINTER_BITS + 1)'(ELASTIC_DEPTH / 2 - 4);
+
+  // The write side finds the buffer full at a fill of about D - 3, because the fill leaves out
+  // the prefetch queue and each side sees the other late, and a start leaves the fill 3 to 5
+  // words over the low mark. The high mark grows with depth so that the start level at depth
+  // 48 lies inside the band, while depth 16 keeps a band of two words clear of full.
+  localparam logic [POINTER_BITS:0] HIGH_MARK = (POINTER_BITS + 1)'(5 * ELASTIC_DEPTH / 8 - 2);
+  localparam logic [POINTER_BITS:0] LOW_MARK = (POINTER_BITS + 1)'(ELASTIC_DEPTH / 2 - 2);
   localparam logic [POINTER_BITS:0] NEAR_EMPTY_LEVEL = (POINTER_BITS + 1)'(2);
 
   typedef struct packed {
@@ -81,9 +86,6 @@ module lane_tx_elastic #(
   logic [POINTER_BITS-1:0] write_gray_ahead;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_seen;
-  logic                    write_idle;
-  logic                    write_eios_last;
-  logic                    write_eieos_first;
 
   rtmr_reset_sync u_tx_reset_seen (
     .clk(core_clk_free),
@@ -109,24 +111,7 @@ module lane_tx_elastic #(
   assign write_hold = !write_run;
   assign write_rst_n = core_reset_n && write_run;
   assign write_full = read_gray_seen == write_gray_ahead;
-  assign write_enable = write_run && write_valid && !write_full && (!write_idle || write_eieos_first);
-
-  // words after an EIOS differ from lane to lane until the receive clock stops, so they are dropped
-  // up to the EIEOS that leaves electrical idle and the buffers of a link stay in step
-  assign write_eios_last = (write_kind == KIND_EIOS) && (write_index == 3'd3);
-  assign write_eieos_first = (write_kind == KIND_EIEOS) && (write_index == 3'd0);
-
-  always_ff @(posedge core_clk) begin
-    if (!write_rst_n) begin
-      write_idle <= 1'b0;
-    end else if (write_valid) begin
-      if (write_eieos_first) begin
-        write_idle <= 1'b0;
-      end else if (write_enable && write_eios_last) begin
-        write_idle <= 1'b1;
-      end
-    end
-  end
+  assign write_enable = write_run && write_valid && !write_full;
 
   rtmr_gray_pointer #(.DEPTH(ELASTIC_DEPTH), .AHEAD(1'b1)) u_write_pointer (
     .clk(core_clk),
@@ -134,7 +119,8 @@ module lane_tx_elastic #(
     .advance(write_enable),
     .address(write_address),
     .gray(write_gray),
-    .gray_ahead(write_gray_ahead)
+    .gray_ahead(write_gray_ahead),
+    .gray_ahead_next()
   );
 
   // storage, with the word decoded on the way in so that the read path is a plain mux
@@ -151,7 +137,7 @@ module lane_tx_elastic #(
   assign stored.skp_add_point = (write_kind == KIND_SKP) && (write_data[7:0] == SYM_SKP_END) && (write_index < 3'd5);
   assign stored.skp_drop_point = (write_kind == KIND_SKP) && (write_index == 3'd1) && (write_data[7:0] != SYM_SKP_END);
   assign stored.reseed = (write_kind == KIND_EIEOS) && (write_index == 3'd3);
-  assign stored.eios_last = write_eios_last;
+  assign stored.eios_last = (write_kind == KIND_EIOS) && (write_index == 3'd3);
   assign stored.scramble_low = (write_kind == KIND_DATA) || (write_ts && (write_index != 3'd0));
   assign stored.scramble_high = (write_kind == KIND_DATA) || write_ts;
 
@@ -172,6 +158,7 @@ module lane_tx_elastic #(
   logic [POINTER_BITS-1:0] write_gray_seen;
   logic [POINTER_BITS:0]   read_fill;
   logic [1:0]              queue_count;
+  logic                    discarding;
 
   rtmr_reset_sync u_core_reset_seen (
     .clk(tx_clk_free),
@@ -202,7 +189,7 @@ module lane_tx_elastic #(
   assign read_hold = !read_run;
   assign read_rst_n = tx_reset_n && read_run;
   assign read_empty = read_gray == write_gray_seen;
-  assign fetch = read_run && !read_empty && (queue_count != 2'd3);
+  assign fetch = read_run && !read_empty && (discarding || (queue_count != 2'd3));
 
   rtmr_gray_pointer #(.DEPTH(ELASTIC_DEPTH)) u_read_pointer (
     .clk(tx_clk),
@@ -210,7 +197,8 @@ module lane_tx_elastic #(
     .advance(fetch),
     .address(read_address),
     .gray(read_gray),
-    .gray_ahead()
+    .gray_ahead(),
+    .gray_ahead_next()
   );
 
   // fill for the flags, a cycle behind the pointers
@@ -246,9 +234,8 @@ module lane_tx_elastic #(
   logic         running;
   logic         reading;
   logic         started;
-  logic         stop_pending;
+  logic         start;
   logic         stop;
-  logic         stop_request;
   logic         add_pending;
   logic         drop_pending;
   logic [1:0]   consume;
@@ -261,10 +248,9 @@ module lane_tx_elastic #(
   assign head = queue[0];
   assign next = queue[1];
 
-  // a start request reads in its own cycle, to keep the fill at start low, and cancels a
-  // stop still waiting for the end of a block
-  assign reading = running || skp_start;
-  assign stop_request = skp_stop || (stop_pending && !skp_start);
+  // stop wins over start, a start while running is ignored, and a start reads in its own cycle
+  assign start = skp_start && !skp_stop && !running;
+  assign reading = (running && !skp_stop) || start;
 
   always_comb begin
     consume = 2'd0;
@@ -272,19 +258,14 @@ module lane_tx_elastic #(
     emit_next = 1'b0;
     emit_skp = 1'b0;
     underflow = 1'b0;
-    stop = 1'b0;
     if (advance && reading && !read_hold) begin
       if (!started) begin
-        if (stop_request) begin
-          stop = 1'b1;
-        end else if (queue_count != 2'd0) begin
+        if (queue_count != 2'd0) begin
           consume = 2'd1;
           emit_head = head.start;
         end
       end else if (queue_count == 2'd0) begin
         underflow = 1'b1;
-      end else if (stop_request && head.start) begin
-        stop = 1'b1;
       end else if (head.skp_drop_point && drop_pending && (queue_count >= 2'd2)) begin
         consume = 2'd2;
         emit_next = 1'b1;
@@ -297,10 +278,11 @@ module lane_tx_elastic #(
     end
   end
 
+  assign stop = skp_stop || underflow || (emit_head && head.eios_last);
   assign remaining = queue_count - consume;
 
   always_ff @(posedge tx_clk) begin
-    if (read_hold) begin
+    if (read_hold || discarding) begin
       queue_count <= 2'd0;
     end else begin
       queue_count <= remaining + {1'b0, fetch};
@@ -329,27 +311,29 @@ module lane_tx_elastic #(
   end
 
   // read control
-  // a stop waits for the end of the block being sent, so that the next start finds a block start
   always_ff @(posedge tx_clk) begin
-    if (read_hold || stop || !running || skp_start) begin
-      stop_pending <= 1'b0;
-    end else if (skp_stop) begin
-      stop_pending <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge tx_clk) begin
-    if (read_hold) begin
+    if (read_hold || stop) begin
       running <= 1'b0;
       started <= 1'b0;
-    end else if (stop || underflow || (emit_head && head.eios_last)) begin
-      running <= 1'b0;
-      started <= 1'b0;
-    end else if (skp_start && !running) begin
+    end else if (start) begin
       running <= 1'b1;
       started <= emit_head;
     end else if (emit_head) begin
       started <= 1'b1;
+    end
+  end
+
+  // A stopped read side drops what its buffer holds until it sees the buffer empty, then keeps
+  // every word. Every stop, even of a stopped side, drains again, because a re-form counts on
+  // all member buffers being empty when the first word after the drain is written. A reset
+  // leaves the buffer empty, so the words written right after it are kept.
+  always_ff @(posedge tx_clk) begin
+    if (read_hold) begin
+      discarding <= 1'b0;
+    end else if (stop) begin
+      discarding <= 1'b1;
+    end else if (start || read_empty) begin
+      discarding <= 1'b0;
     end
   end
 

@@ -78,10 +78,11 @@ module lane_tx_scramble (
   assign seed = SEED[lane_number];
   assign mask = {{24{in_scramble_high}}, {8{in_scramble_low}}};
 
+  // held at the seed while no word comes, so that every start of the read side begins from it
   always_ff @(posedge tx_clk) begin
-    if (!tx_reset_n) begin
+    if (!tx_reset_n || !in_valid) begin
       lfsr <= seed;
-    end else if (advance && in_valid) begin
+    end else if (advance) begin
       if (in_reseed) begin
         lfsr <= seed;
       end else if (!in_skp) begin

@@ -1,5 +1,5 @@
 module rtmr_lane #(
-  parameter int ELASTIC_DEPTH = 32
+  parameter int ELASTIC_DEPTH = 48
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
@@ -187,6 +187,7 @@ module rtmr_lane #(
   logic [2:0] rx_lane_number;
   logic       rx_polarity_invert;
   logic       rx_polarity_auto;
+  logic       rx_polarity_write;
   logic       rx_block_lock;
   logic       rx_polarity_inverted;
   logic       rx_header_error;
@@ -199,11 +200,13 @@ module rtmr_lane #(
     .ring_out_data(ring_out_data),
     .ring_out_frame(ring_out_frame),
     .rx_clk(rx_clk_root),
+    .rx_rst_n(rx_rst_n),
     .rx_reset_n(rx_reset_n),
     .rx_config_valid(rx_config_valid),
     .rx_lane_number(rx_lane_number),
     .rx_polarity_invert(rx_polarity_invert),
     .rx_polarity_auto(rx_polarity_auto),
+    .rx_polarity_write(rx_polarity_write),
     .rx_block_lock(rx_block_lock),
     .rx_polarity_inverted(rx_polarity_inverted),
     .rx_header_error(rx_header_error),
@@ -222,6 +225,8 @@ module rtmr_lane #(
   logic [2:0]  aligned_index;
   logic        aligned_lost;
   logic        reseed;
+  logic        lock_block;
+  logic        lock_block_lost;
   logic        plain_valid;
   logic [31:0] plain_data;
   logic [1:0]  plain_sync;
@@ -245,6 +250,7 @@ module rtmr_lane #(
     .config_valid(rx_config_valid),
     .polarity_invert(rx_polarity_invert),
     .polarity_auto(rx_polarity_auto),
+    .polarity_write(rx_polarity_write),
     .training(rx_training),
     .rx_data(rx_data),
     .aligned_valid(aligned_valid),
@@ -267,6 +273,8 @@ module rtmr_lane #(
     .aligned_index(aligned_index),
     .aligned_lost(aligned_lost),
     .reseed(reseed),
+    .lock_block(lock_block),
+    .lock_block_lost(lock_block_lost),
     .block_lock(rx_block_lock),
     .header_error(rx_header_error)
   );
@@ -303,12 +311,15 @@ module rtmr_lane #(
     .plain_index(plain_index),
     .plain_kind(plain_kind),
     .plain_lost(plain_lost),
+    .lock_block(lock_block),
+    .lock_block_lost(lock_block_lost),
     .lane_word(lane_word)
   );
 
   lane_rx_elastic #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_rx_elastic (
     .rx_clk(rx_clk_root),
     .rx_rst_n(rx_reset_n),
+    .rx_pin_rst_n(rx_rst_n),
     .lane_word(lane_word),
     .core_clk(core_clk_gated),
     .core_rst_n(core_reset_n),
@@ -323,6 +334,7 @@ module rtmr_lane #(
 
   lane_idle_control u_idle_control (
     .rx_clk(rx_clk_root),
+    .rx_rst_n(rx_rst_n),
     .rx_reset_n(rx_reset_n),
     .rx_word_valid(lane_word[W_VALID]),
     .core_clk(core_clk_free),

@@ -21,7 +21,7 @@ module lane_idle_control_tb;
   logic rx_idle;
 
   lane_idle_control dut (
-    .rx_clk, .rx_reset_n, .rx_word_valid,
+    .rx_clk, .rx_rst_n(rx_reset_n), .rx_reset_n, .rx_word_valid,
     .core_clk, .core_reset_n, .link_idle, .rx_empty, .tx_word_valid, .tx_write_hold,
     .gate_enable, .read_enable, .wake, .rx_idle);
 
@@ -53,6 +53,12 @@ module lane_idle_control_tb;
       if (gate_enable) open_cycles++;
     end
   endtask
+
+  // watchdog
+  initial begin
+    #1000000;
+    $fatal(1, "lane_idle_control_tb watchdog at %0t", $time);
+  end
 
   initial begin
     // open in reset, closed after it with the links idle and no receive activity
@@ -133,6 +139,18 @@ module lane_idle_control_tb;
     rx_empty = 0;
     repeat (8) @(posedge core_clk);
     check("wake after idle", wake, 1'b1);
+
+    // a receive reset ends the wake at once, and the lane stays asleep after it until words come
+    rx_word_valid <= 0;
+    link_idle = 0;
+    rx_reset_n = 0;
+    repeat (3) @(posedge core_clk);
+    check("wake in receive reset", wake, 1'b0);
+    check("rx_idle in receive reset", rx_idle, 1'b1);
+    repeat (20) @(posedge rx_clk);
+    rx_reset_n = 1;
+    repeat (8) @(posedge core_clk);
+    check("wake after receive reset", wake, 1'b0);
 
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");

@@ -25,6 +25,8 @@ module lane_rx_chain_tb;
   logic [2:0]  aligned_index;
   logic        aligned_lost;
   logic        reseed;
+  logic        lock_block;
+  logic        lock_block_lost;
   logic        block_lock;
   logic        header_error;
   logic        plain_valid;
@@ -39,7 +41,8 @@ module lane_rx_chain_tb;
   always #500 rx_clk = ~rx_clk;
 
   lane_rx_polarity u_polarity (
-    .rx_clk, .rx_rst_n, .config_valid, .polarity_invert, .polarity_auto, .training, .rx_data,
+    .rx_clk, .rx_rst_n, .config_valid, .polarity_invert, .polarity_auto, .polarity_write(1'b0),
+    .training, .rx_data,
     .aligned_valid, .aligned_start, .aligned_sync, .aligned_symbol(aligned_data[7:0]),
     .corrected_data, .polarity_inverted
   );
@@ -47,7 +50,7 @@ module lane_rx_chain_tb;
   lane_rx_align u_align (
     .rx_clk, .rx_rst_n, .config_valid, .corrected_data,
     .aligned_valid, .aligned_data, .aligned_sync, .aligned_start, .aligned_index, .aligned_lost,
-    .reseed, .block_lock, .header_error
+    .reseed, .lock_block, .lock_block_lost, .block_lock, .header_error
   );
 
   lane_rx_descramble u_descramble (
@@ -59,7 +62,7 @@ module lane_rx_chain_tb;
   lane_rx_parse u_parse (
     .rx_clk, .rx_rst_n, .config_valid,
     .plain_valid, .plain_data, .plain_sync, .plain_start, .plain_index, .plain_kind, .plain_lost,
-    .lane_word
+    .lock_block, .lock_block_lost, .lane_word
   );
 
   // transmit model: bit-serial scrambler and expected lane words
@@ -181,18 +184,18 @@ module lane_rx_chain_tb;
       if (pick < 5) send_data(SYNC_DATA, 4);
       else if (pick < 7) send_skp(4 * $urandom_range(2, 6), 1'b0);
       else if (pick == 7) send_ts(($urandom_range(0, 1) == 1) ? SYM_TS1 : SYM_TS2);
-      else if (pick == 8) send_fixed(SYM_EIOS);
+      else if (pick == 8) send_fixed(8'h4B);
       else send_fixed(8'hE1);
     end
   endfunction
 
-  // start of a new expectation: lock on one EIEOS, then every block is checked
+  // start of a new expectation: the EIEOS that takes lock is the first block delivered, then
+  // every block is checked
   function automatic void lock_on_eieos(bit resync, bit lost);
-    expecting = 1'b0;
-    send_eieos();
     expecting = 1'b1;
     resync_next = resync;
     lost_next = lost;
+    send_eieos();
   endfunction
 
   // raw port
@@ -287,6 +290,12 @@ module lane_rx_chain_tb;
     $display("run %s done, %0d checks, %0d errors so far", name, checks, errors);
   endtask
 
+  // watchdog
+  initial begin
+    #200us;
+    $fatal(1, "lane_rx_chain_tb watchdog at %0t", $time);
+  end
+
   initial begin
     // every offset, both offset parities, every SKP length
     for (int phase = 0; phase < 2; phase++) begin
@@ -347,6 +356,21 @@ module lane_rx_chain_tb;
     send_mix(40);
     drive_stream();
     finish_run("bit_slip");
+
+    // an EIOS is delivered whole and drops lock without an error; the next EIEOS locks again
+    start(3'd5, 1'b0, 1'b0, 1'b0);
+    send_noise(9);
+    lock_on_eieos(1'b0, 1'b0);
+    send_mix(20);
+    send_fixed(SYM_EIOS);
+    expecting = 1'b0;
+    send_mix(6);
+    send_noise(13);
+    send_mix(6);
+    lock_on_eieos(1'b0, 1'b0);
+    send_mix(30);
+    drive_stream();
+    finish_run("eios_unlock");
 
     // inverted lane in training: lock on the inverted EIEOS, flip after four TS blocks
     start(3'd4, 1'b0, 1'b1, 1'b1);

@@ -37,7 +37,7 @@ module lane_rx_elastic_tb;
   rtmr_reset_sync u_core_reset (.clk(core_clk), .rst_in_n(raw_core_rst_n), .rst_out_n(core_rst_n));
 
   lane_rx_elastic #(.ELASTIC_DEPTH(DEPTH)) u_dut (
-    .rx_clk, .rx_rst_n, .lane_word, .core_clk, .core_rst_n, .read_enable,
+    .rx_clk, .rx_rst_n, .rx_pin_rst_n(raw_rx_rst_n), .lane_word, .core_clk, .core_rst_n, .read_enable,
     .core_rx_word, .peer_reset, .empty
   );
 
@@ -192,6 +192,12 @@ module lane_rx_elastic_tb;
     words_read = 0;
     flagged = 0;
   endtask
+
+  // watchdog
+  initial begin
+    #200us;
+    $fatal(1, "lane_rx_elastic_tb watchdog at %0t", $time);
+  end
 
   initial begin
     if ($value$plusargs("rx_half=%d", rx_half)) begin end

@@ -67,7 +67,8 @@ module lane_tx_chain_tb;
       .tx_data(tx_data[l]), .tx_idle(tx_idle[l]));
   end
 
-  // top model: flag port register, one decision register, lane input register
+  // top model: flag port register, one decision register, lane input register; near empty
+  // stops the lanes only while the source has words, as an idle member is ignored
   logic low_any, high_any, empty_any;
   logic want_start;
   bit force_stop = 0;
@@ -80,6 +81,13 @@ module lane_tx_chain_tb;
     idle_last <= tx_idle[0];
   end
   logic stopped;
+
+  // a reset empties the buffers, so the near empty stop that follows it is expected
+  int settle = 0;
+  always @(posedge tx_clk) begin
+    if (!tx_reset_n || rhold[0]) settle = 64;
+    else if (settle > 0) settle--;
+  end
   assign low_any = flag_port[0][1] | flag_port[1][1];
   assign high_any = flag_port[0][0] | flag_port[1][0];
   assign empty_any = flag_port[0][2] | flag_port[1][2];
@@ -96,11 +104,11 @@ module lane_tx_chain_tb;
       top_stop <= 1'b1;
       stopped <= 1'b1;
       force_stop = 0;
-      stop_wait = 6;
-    end else if (!stopped && empty_any && bench_running) begin
+      stop_wait = 40;
+    end else if (!stopped && empty_any && bench_running && sendq[0].size() > 0) begin
       top_stop <= 1'b1;
       stopped <= 1'b1;
-      if (expected.size() > 2) stops++;
+      if (expected.size() > 2 && settle == 0) stops++;
     end else if (stopped && want_start && stop_wait == 0 && !low_any && !top_start && !start_in) begin
       top_start <= 1'b1;
       stopped <= 1'b0;
@@ -320,6 +328,12 @@ module lane_tx_chain_tb;
 
   int resets_done = 0;
 
+  // watchdog
+  initial begin
+    #(64'd60_000_000 * BLOCKS / 1000);
+    $fatal(1, "lane_tx_chain_tb watchdog at %0t", $time);
+  end
+
   initial begin
     lfsr = SEED[LANE];
     want_start = 0;
@@ -332,11 +346,16 @@ module lane_tx_chain_tb;
     bench_running = 1;
     want_start = 1;
     if (RESETS != 0) begin
-      // stop and restart mid-stream, at a block boundary
+      // re-form mid-stream as the top does it: the writer stops, then the read side, which
+      // drops what its buffer holds; the link restarts on a fresh segment
       wait (blocks_checked >= BLOCKS / 5);
+      flush_stream();
+      repeat (8) @(posedge core_clk);
       @(posedge tx_clk);
       force_stop = 1;
-      repeat (30) @(posedge tx_clk);
+      repeat (40) @(posedge tx_clk);
+      lfsr = SEED[LANE];
+      push_segment(BLOCKS / 2);
       // core reset alone, mid-traffic
       wait (blocks_checked >= 2 * BLOCKS / 5);
       @(posedge core_clk);
@@ -358,7 +377,7 @@ module lane_tx_chain_tb;
       push_block(make_block(3));
       resets_done++;
     end
-    wait (expected.size() == 0 || $time > 64'd20_000_000 * BLOCKS / 1000);
+    while (expected.size() != 0 && $time < 64'd20_000_000 * BLOCKS / 1000) @(posedge tx_clk);
     repeat (40) @(posedge tx_clk);
     if (expected.size() != 0) begin $display("ERROR: %0d blocks not seen", expected.size()); errors++; end
     if (!tx_idle[0]) begin $display("ERROR: not idle after EIOS"); errors++; end
