@@ -142,6 +142,7 @@ package rtmr_model_pkg;
     bit scrambled [MAX_SYMBOLS] = '{default: 1'b0};
     longint first_bit = 0;
     bit corrupt = 1'b0;
+    bit skipped = 1'b0;
     bit delivered = 1'b0;
     bit unchanged = 1'b0;
 
@@ -150,7 +151,7 @@ package rtmr_model_pkg;
     endfunction
 
     function bit may_lose();
-      return plan.may_lose;
+      return plan.may_lose || skipped;
     endfunction
 
     // symbols as they must leave the transmitter, before any SKP change
@@ -227,6 +228,7 @@ package rtmr_model_pkg;
     block_plan schedule [$];
     block_plan script [$];
     int skp_interval = 32;
+    int wake_gap = 24;
     int skp_shortest = 8;
     int skp_longest = 24;
     int since_skp = 0;
@@ -288,16 +290,18 @@ package rtmr_model_pkg;
     endfunction
 
     // electrical idle exit: the aligner locks only on an EIEOS that begins 100 or more rx_clk cycles
-    // after the reset release, so 28 blocks come first; the wake re-forms the link, whose drain of
-    // 64 core cycles passes the block after that EIEOS, so a second EIEOS follows 24 blocks later
+    // after the reset release, so 28 blocks come first. Each lane's rejoin at the block after that
+    // EIEOS re-forms the link, and its drain of 64 core cycles must end before the block after the
+    // second EIEOS; 24 blocks hold when the lanes wake within about 20 ns of each other, and runs
+    // with more skew lengthen the gap by the skew
     function void add_wake_sequence(bit training);
       training_fields fields = new();
       losing = 1'b1;
       for (int i = 0; i < 2; i++) begin
         if (training) begin
-          add_training(KIND_TS1, (i == 0) ? 28 : 24, fields);
+          add_training(KIND_TS1, (i == 0) ? 28 : wake_gap, fields);
         end else begin
-          add_data((i == 0) ? 28 : 24);
+          add_data((i == 0) ? 28 : wake_gap);
         end
         add_kind(KIND_EIEOS);
       end
@@ -379,6 +383,7 @@ package rtmr_model_pkg;
     bit trace = 1'b0;
     bit eios_sent = 1'b0;
     longint eios_end = 0;
+    int phase_override = -1;
 
     function new(int lane_id, int logical_number, link_source source_link);
       lane = lane_id;
@@ -432,6 +437,9 @@ package rtmr_model_pkg;
           end
           fields.lane_number = 8'(logical);
           fields.fill(plan.kind, block.plain);
+          if (phase_override >= 0) begin
+            block.plain[6][1:0] = 2'(phase_override);
+          end
           for (int i = 1; i < 16; i++) begin
             block.scrambled[i] = 1'b1;
           end
@@ -549,8 +557,20 @@ package rtmr_model_pkg;
       end
     endfunction
 
+    // a lane that went idle alone rejoins at the link's current block, and the blocks that the
+    // other lanes sent meanwhile never exist on it
     function void leave_idle();
       quiet = 1'b0;
+      while (link.partial_lanes[lane] && next_index < link.schedule.size()) begin
+        lane_block block = new();
+        block.plan = link.schedule[next_index];
+        block.kind = block.plan.kind;
+        block.symbols = block.plan.symbols;
+        block.skipped = 1'b1;
+        block.first_bit = next_bit;
+        blocks.push_back(block);
+        next_index++;
+      end
     endfunction
 
     function void mark_unchanged(lane_block block);
@@ -857,7 +877,11 @@ package rtmr_model_pkg;
         bit [63:0] key = bits.peek(search_from);
         if (source.key_index.exists(key)) begin
           int candidates [$] = source.key_index[key];
-          foreach (candidates[i]) begin
+          int stale = -1;
+
+          // training sets repeat bit for bit at the same distance from an EIEOS, so an earlier
+          // block counts as resent only when no later block of the lane matches
+          for (int i = candidates.size() - 1; i >= 0; i--) begin
             int index = candidates[i] / 256;
             int start = search_from - candidates[i] % 256;
             if (start >= 0) begin
@@ -866,15 +890,17 @@ package rtmr_model_pkg;
                 return 1'b0;
               end
               if (compare(block, start) == block.length()) begin
-                if (index <= last_index) begin
-                  bench_report::fail("stale block", $sformatf("tx lane %0d sends block %0d of rx lane %0d again after block %0d",
-                                                            tx_lane, index, source.lane, last_index));
-                end else begin
+                if (index > last_index) begin
                   anchor(index, start);
                   return 1'b1;
                 end
+                stale = index;
               end
             end
+          end
+          if (stale >= 0) begin
+            bench_report::fail("stale block", $sformatf("tx lane %0d sends block %0d of rx lane %0d again after block %0d",
+                                                      tx_lane, stale, source.lane, last_index));
           end
         end
         search_from++;
@@ -1045,8 +1071,9 @@ package rtmr_model_pkg;
       return 1;
     endfunction
 
+    // blocks inside a disturbance can leave a lane that forwards a slipped stream at any bit
     function void accept(lane_block block, int length, bit unchanged);
-      if (group != null) begin
+      if (group != null && !block.may_lose()) begin
         group.record(next_index, base_bit, tx_lane);
       end
       if (!block.may_lose()) begin

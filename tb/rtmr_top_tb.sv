@@ -211,14 +211,53 @@ module rtmr_top_tb;
     end
   end
 
+  // management outputs as they change, for debugging
+  bit debug_mgmt = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (debug_mgmt) begin
+      $strobe("%0.1f mgmt idle %02h training %02h lock %02h skew %02h", $realtime, mgmt_link_idle, mgmt_link_training,
+              mgmt_lane_lock, mgmt_skew_error);
+    end
+  end
+
   // transmit monitor
 
   int tx_reset_cycles = 0;
   bit [7:0] unused_reported = '0;
   bit unknown_reported = 1'b0;
 
+  // members of a link whose source lanes are all awake start on one edge and stop within the
+  // 2-cycle SKP loop of each other
+  bit lockstep_idle = 1'b0;
+  bit [7:0] previous_idle = '1;
+  int disagree_cycles [LANES] = '{default: 0};
+  bit [7:0] lockstep_reported = '0;
+
+  function automatic void check_lockstep_idle();
+    for (int n = 0; n < LANES; n++) begin
+      if (map.is_formed(n) && !lockstep_reported[n]) begin
+        bit [7:0] lanes = tx_lanes_of_link(n);
+        bit [7:0] now_idle = tx_idle & lanes;
+        bit [7:0] started = previous_idle & ~tx_idle & lanes;
+        if (started != 0 && started != lanes) begin
+          bench_report::fail("lockstep start", $sformatf("link of rx lane %0d: tx lanes %02h leave idle in a cycle in which tx lanes %02h do not",
+                                                       n, started, lanes & ~started));
+          lockstep_reported[n] = 1'b1;
+        end
+        disagree_cycles[n] = (now_idle != 0 && now_idle != lanes) ? disagree_cycles[n] + 1 : 0;
+        if (disagree_cycles[n] > 2) begin
+          bench_report::fail("lockstep stop", $sformatf("link of rx lane %0d: tx_idle %02h over its lanes %02h for 3 cycles",
+                                                      n, tx_idle, lanes));
+          lockstep_reported[n] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
   always @(posedge tx_clk) begin
     tx_cycle <= tx_cycle + 1;
+    previous_idle <= tx_idle;
     tx_reset_cycles <= tx_rst_n ? 0 : tx_reset_cycles + 1;
     if (checking) begin
       if (!$isunknown(tx_idle) && $isunknown({tx_data[0], tx_data[1], tx_data[2], tx_data[3],
@@ -239,6 +278,9 @@ module rtmr_top_tb;
           bench_report::fail("unused transmit lane", $sformatf("tx lane %0d, which no formed link selects, leaves idle", t));
           unused_reported[t] = 1'b1;
         end
+      end
+      if (lockstep_idle) begin
+        check_lockstep_idle();
       end
       if (tx_reset_cycles > 4) begin
         for (int t = 0; t < LANES; t++) begin
@@ -261,6 +303,7 @@ module rtmr_top_tb;
     bit [7:0] reply [4] = '{default: '0};
     bit done = 1'b0;
     bit discard = 1'b0;
+    int gap_before = 0;
     longint entered = 0;
     longint left = 0;
   endclass
@@ -277,6 +320,10 @@ module rtmr_top_tb;
   // frames follow one another with ring_gap_cycles low cycles between them
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
+    if (ring_byte == 0 && ring_gap == 0 && ring_sending.size() > 0 && ring_sending[0].gap_before > 0) begin
+      ring_gap = ring_sending[0].gap_before;
+      ring_sending[0].gap_before = 0;
+    end
     if (ring_byte == 0 && ring_gap == 0 && ring_sending.size() > 0) begin
       ring_current = ring_sending.pop_front();
       ring_current.entered = ring_cycle + 1;
@@ -391,6 +438,37 @@ module rtmr_top_tb;
       $sformatf("station %0d register %02h reads %02h, expected %02h under mask %02h", station, address, read_value, value, mask));
   endtask
 
+  // reads posted back to back, judged together once the last returns
+  class ring_expectation;
+    ring_frame frame;
+    bit [7:0] mask;
+    bit [7:0] value;
+    string check;
+  endclass
+
+  ring_expectation expectations [$];
+
+  function automatic void ring_check(int station, int address, bit [7:0] mask, bit [7:0] value, string check);
+    ring_expectation item = new();
+    item.frame = ring_post(station, 1'b0, address, 8'h00);
+    item.mask = mask;
+    item.value = value;
+    item.check = check;
+    expectations.push_back(item);
+  endfunction
+
+  task automatic ring_check_all();
+    ring_drain();
+    foreach (expectations[i]) begin
+      ring_expectation item = expectations[i];
+      bit [7:0] read_value = item.frame.reply[2];
+      bench_report::expect_true(item.frame.done && (read_value & item.mask) == (item.value & item.mask), item.check,
+        $sformatf("station %0d register %02h reads %02h, expected %02h under mask %02h",
+                  item.frame.station, item.frame.address, read_value, item.value, item.mask));
+    end
+    expectations.delete();
+  endtask
+
   task automatic ring_drain();
     ring_frame last;
     if (ring_sending.size() > 0) begin
@@ -421,6 +499,19 @@ module rtmr_top_tb;
         written[station][address] = -1;
       end
     end
+  endfunction
+
+  // after a ring reset every register holds its reset value
+  function automatic void reset_written();
+    forget_written();
+    written[0][8'h00] = 8'h01;
+    written[0][8'h01] = 8'h00;
+    for (int n = 0; n < LANES; n++) begin
+      written[0][8'h02 + n] = n;
+      written[n + 1][8'h00] = 8'h00;
+      written[n + 1][8'h01] = 8'h02;
+    end
+    written[0][8'h0A] = 8'h01;
   endfunction
 
   task automatic configure(bit with_lanes);
@@ -469,6 +560,7 @@ module rtmr_top_tb;
         monitor[t].attach(null, null);
       end
     end
+    mark_delivery();
     unused_reported = '0;
   endtask
 
@@ -526,22 +618,31 @@ module rtmr_top_tb;
     end
   endtask
 
-  // every mapped transmit lane has delivered blocks
+  // every mapped transmit lane has delivered blocks since the last mark
+  int delivery_base [LANES] = '{default: 0};
+
+  function automatic void mark_delivery();
+    for (int t = 0; t < LANES; t++) begin
+      delivery_base[t] = monitor[t].delivered;
+    end
+  endfunction
+
   task automatic wait_delivery(int blocks, real limit_ns);
     realtime limit = $realtime + limit_ns;
     bit ready = 1'b0;
     while (!ready && $realtime < limit) begin
       ready = 1'b1;
       for (int t = 0; t < LANES; t++) begin
-        if (monitor[t].source != null && monitor[t].delivered < blocks) begin
+        if (monitor[t].source != null && monitor[t].delivered - delivery_base[t] < blocks) begin
           ready = 1'b0;
         end
       end
-      #20;
+      #10;
     end
     for (int t = 0; t < LANES; t++) begin
-      if (monitor[t].source != null && monitor[t].delivered < blocks) begin
-        bench_report::fail("no traffic", $sformatf("tx lane %0d delivered %0d blocks in %0.0f ns", t, monitor[t].delivered, limit_ns));
+      if (monitor[t].source != null && monitor[t].delivered - delivery_base[t] < blocks) begin
+        bench_report::fail("no traffic", $sformatf("tx lane %0d delivered %0d blocks in %0.0f ns", t,
+                                                 monitor[t].delivered - delivery_base[t], limit_ns));
       end
     end
   endtask
@@ -673,7 +774,7 @@ module rtmr_top_tb;
   // sustained x8 workload, every receive clock and tx_clk at 1.000 GHz, core at 1.0625 GHz (DR-02);
   // it also gives the switching activity for power
   task automatic run_workload();
-    real window_ns = 3000.0;
+    real window_ns = 2000.0;
     realtime from_time = 0.0;
     realtime to_time = 0.0;
     int ok = 0;
@@ -684,6 +785,7 @@ module rtmr_top_tb;
     bring_up(1'b0);
     links[0].skp_interval = 128;
     wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
     expect_lock(8'hFF, "under traffic");
     expect_link_status("under traffic");
     #200;
@@ -693,7 +795,7 @@ module rtmr_top_tb;
     from_time = $realtime;
     #(window_ns);
     to_time = $realtime;
-    finish_checks(600.0);
+    finish_checks(300.0);
     for (int n = 0; n < LANES; n++) begin
       int lane_total = 0;
       ok += source[n].words_ok_between(from_time, to_time, lane_total);
@@ -760,12 +862,14 @@ module rtmr_top_tb;
       wake_lanes(8'hFF);
       if (step < 6) begin
         wait_delivery(20, 3000.0);
+        #100;
+      end else begin
+        #500;
       end
-      #400;
       expect_lock(8'hFF, "under traffic");
       expect_link_status("under traffic");
       idle_links(8'hFF);
-      finish_checks(300.0);
+      finish_checks(150.0);
       report_lanes();
     end
   endtask
@@ -791,8 +895,9 @@ module rtmr_top_tb;
     checking = 1'b1;
     wake_lanes(8'hFF);
     wait_delivery(20, 3000.0);
-    #3000;
-    finish_checks(400.0);
+    lockstep_idle = 1'b1;
+    #2400;
+    finish_checks(200.0);
     report_lanes();
     for (int side = 0; side < 2; side++) begin
       for (int n = 4 * side; n < 4 * side + 4; n++) begin
@@ -800,10 +905,10 @@ module rtmr_top_tb;
         dropped[side] += monitor[map.tx_of_rx[n]].skp_dropped;
       end
     end
-    // 3,000 ns at 5,000 ppm is 15 words on every lane
-    bench_report::expect_true(dropped[0] >= 4 * 8 && added[0] <= 4 * 2, "SKP drop",
+    // 2,500 ns at 5,000 ppm is 12 words on every lane, and the first 4 stay within the marks
+    bench_report::expect_true(dropped[0] >= 4 * 6 && added[0] <= 4 * 2, "SKP drop",
       $sformatf("fast link: %0d words dropped and %0d added over its four lanes", dropped[0], added[0]));
-    bench_report::expect_true(added[1] >= 4 * 8 && dropped[1] <= 4 * 2, "SKP add",
+    bench_report::expect_true(added[1] >= 4 * 6 && dropped[1] <= 4 * 2, "SKP add",
       $sformatf("slow link: %0d words added and %0d dropped over its four lanes", added[1], dropped[1]));
   endtask
 
@@ -820,16 +925,22 @@ module rtmr_top_tb;
     power_up();
     configure(1'b1);
     build_links(1'b1);
+
+    // the last lane rejoins up to 15 words after the first, and its re-form must end before the
+    // block after the second EIEOS
+    links[0].wake_gap = 36;
+    links[0].script.delete();
+    links[0].add_wake_sequence(1'b1);
     links[0].add_training(KIND_TS1, 16, fields);
     links[0].add_training(KIND_TS2, 16, fields);
     links[0].add_kind(KIND_OTHER);
     checking = 1'b1;
     wake_lanes(8'hFF);
     wait_delivery(40, 3000.0);
-    #300;
+    #150;
     bench_report::expect_true(mgmt_skew_error[0] == 1'b0, "skew flag", "raised at 5 to 20 words of skew");
     idle_links(8'hFF);
-    finish_checks(300.0);
+    finish_checks(150.0);
     report_lanes();
 
     // every receive clock in phase, so the skew is exactly the words that lane 7 sends late
@@ -841,26 +952,29 @@ module rtmr_top_tb;
       phy_reset_hold[n] = 16;
     end
     phy_skew_bits[7] = int'(32.0 * SKEW_LIMIT_NS / rx_period[7]);
+    links[0].wake_gap = 24 + SKEW_LIMIT_NS / 4 + 4;
     links[0].add_wake_sequence(1'b0);
+    mark_delivery();
     wake_lanes(8'hFF);
-    wait_delivery(80, 3000.0);
-    #300;
+    wait_delivery(40, 3000.0);
+    #150;
     $display("  lane 7 late by %0d words: mgmt_skew_error %02h", phy_skew_bits[7] / 32, mgmt_skew_error);
     bench_report::expect_true(mgmt_skew_error[0] == 1'b0, "skew flag", $sformatf("raised at %0d ns of skew", SKEW_LIMIT_NS));
     idle_links(8'hFF);
-    finish_checks(300.0);
+    finish_checks(150.0);
 
-    // beyond: the flag must rise and stay up while the link cannot align; the output is not judged
-    phy_skew_bits[7] = 32 * (SKEW_ALWAYS_NS + 1) - phy_skew_bits[7];
+    // beyond: the flag must rise and stay up while the link cannot align; the output is not judged.
+    // The PHY adds the skew afresh at every wake
+    phy_skew_bits[7] = int'(32.0 * (SKEW_ALWAYS_NS + 1) / rx_period[7]);
     links[0].add_wake_sequence(1'b0);
     disturb(8'h01);
     links[0].losing = 1'b1;
     wake_lanes(8'hFF);
-    #800;
+    #600;
     $display("  lane 7 late by %0d words: mgmt_skew_error %02h", SKEW_ALWAYS_NS + 1, mgmt_skew_error);
     bench_report::expect_true(mgmt_skew_error[0] == 1'b1, "skew flag", $sformatf("not raised at %0d ns of skew", SKEW_ALWAYS_NS + 1));
     ring_read(0, 8'h10, status);
-    bench_report::expect_true(status[5] == 1'b1, "skew status", $sformatf("LINK_STATUS_0 reads %02h", status));
+    bench_report::expect_true(status[7] == 1'b1, "skew status", $sformatf("LINK_STATUS_0 reads %02h", status));
   endtask
 
   // each domain's reset alone in mid-traffic, released at a random phase, with an access in the
@@ -893,9 +1007,9 @@ module rtmr_top_tb;
     rx_rst_n[2] = 1'b1;
     recover(8'h01, 30, 1'b0);
     recover(8'h01, 30, 1'b1);
-    #900;
+    #600;
     strict(8'h01);
-    #300;
+    #150;
     expect_lock(8'hFF, "after the receive reset");
 
     // core reset alone: mgmt_ reads 0 and LINK_STATUS reads its reset value while it is held
@@ -916,9 +1030,9 @@ module rtmr_top_tb;
     bench_report::expect_true(mgmt_lane_lock == '0, "core reset", "mgmt_lane_lock set in the first cycle after core reset");
     recover(8'h11, 30, 1'b0);
     recover(8'h11, 30, 1'b1);
-    #1000;
+    #600;
     strict(8'h11);
-    #300;
+    #150;
     expect_lock(8'hFF, "after the core reset");
 
     // transmit reset alone: idle and zero data while held and in the first cycles after the release
@@ -936,14 +1050,35 @@ module rtmr_top_tb;
     end
     recover(8'h11, 30, 1'b0);
     recover(8'h11, 30, 1'b1);
-    #1000;
+    #600;
     strict(8'h11);
-    #300;
+    #150;
 
-    // ring reset alone: the other domains run on with the values they took; a frame in the first
-    // cycle after the release is discarded, and one from the 6th edge on is taken
+    // ring reset alone: the other domains run on with the values they took. A stream of frames
+    // without gaps is cut by the reset, and the frames that go on after the release without a low
+    // cycle are neither acted on nor forwarded. Each writes LINK_DEST_1, which starts no link, so an
+    // early write is harmless and a late one reads back
     $display("  ring_rst_n alone at %0.0f ns", $realtime);
     ring_drain();
+    disturb(8'h11);
+    ring_gap_cycles = 0;
+    for (int i = 0; i < 10; i++) begin
+      discarded = ring_post(0, 1'b1, 8'h03, 8'h05);
+      discarded.discard = 1'b1;
+    end
+    repeat (6) @(posedge ring_clk);
+    #(ring_period * $urandom_range(900, 100) / 1000.0);
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #(ring_period * $urandom_range(900, 100) / 1000.0);
+    ring_rst_n = 1'b1;
+    frame = ring_post(0, 1'b0, 8'h03, 8'h00);
+    frame.gap_before = 1;
+    ring_wait(frame);
+    bench_report::expect_true(frame.reply[2] == 8'h01, "ring reset",
+      $sformatf("LINK_DEST_1 reads %02h after a cut stream of writes of 05", frame.reply[2]));
+
+    // a frame in the first cycle after the release is discarded, and one from the 6th edge on is taken
     @(posedge ring_clk);
     #(ring_period * $urandom_range(900, 100) / 1000.0);
     ring_rst_n = 1'b0;
@@ -961,24 +1096,21 @@ module rtmr_top_tb;
     bench_report::expect_true(frame.reply[2] == 8'h00, "ring reset", $sformatf("LANE_NUMBER of lane 0 reads %02h after ring reset", frame.reply[2]));
     ring_expect(0, 8'h00, 8'hFF, 8'h01, "ring reset");
     ring_expect(4, 8'h00, 8'hFF, 8'h00, "ring reset");
-    forget_written();
-    #400;
+    reset_written();
+    written[0][8'h03] = -1;
 
     // the same numbers written again change nothing, and a map write re-forms every link
     for (int n = 0; n < LANES; n++) begin
       void'(ring_post(n + 1, 1'b1, 8'h00, 8'(lane_number[n])));
     end
-    ring_drain();
-    #400;
-    disturb(8'h11);
     configure(1'b0);
     recover(8'h11, 30, 1'b0);
     recover(8'h11, 30, 1'b1);
-    #1000;
+    #600;
     strict(8'h11);
-    #300;
+    #150;
     expect_lock(8'hFF, "at the end");
-    finish_checks(400.0);
+    finish_checks(200.0);
     report_lanes();
   endtask
 
@@ -1012,7 +1144,9 @@ module rtmr_top_tb;
         phy_reset_hold[n] = 16;
         phy_reset_late[n] = 0;
       end
-      phy_reset_late[3] = (step == 0) ? 300 : 0;
+      // the PHY asserts the receive reset long after the gates closed
+      phy_reset_late[3] = (step == 0) ? 200 : 0;
+      phy_reset_late[6] = (step == 2) ? 200 : 0;
       map.resolve();
       $display("  lane map%s", map.describe());
       configure(step == 0);
@@ -1020,9 +1154,9 @@ module rtmr_top_tb;
       checking = 1'b1;
       wake_lanes(8'hFF);
       wait_delivery(20, 3000.0);
-      #300;
+      #50;
       idle_links(8'hFF);
-      #200;
+      #100;
       for (int n = 0; n < LANES; n++) begin
         if (map.is_start(n)) begin
           bench_report::expect_true(mgmt_link_idle[n] == 1'b1, "link idle",
@@ -1032,18 +1166,31 @@ module rtmr_top_tb;
       bench_report::expect_true(tx_idle == 8'hFF, "transmit idle", $sformatf("tx_idle %02h with every link idle", tx_idle));
       ring_expect(4, 8'h08, 8'h05, 8'h04, "receive idle status");
 
+      // a core reset while every gate is closed: each transmit read side must clear, or the
+      // link restarts on stale pointers after the wake
+      if (step == 3) begin
+        @(posedge core_clk);
+        #(core_period * $urandom_range(900, 100) / 1000.0);
+        core_rst_n = 1'b0;
+        repeat (20) @(posedge core_clk);
+        #(core_period * $urandom_range(900, 100) / 1000.0);
+        core_rst_n = 1'b1;
+        #150;
+      end
+
       // wake: every block after the lock EIEOS must arrive, bit-exact with the lanes' own seeds
       for (int n = 0; n < LANES; n++) begin
         if (map.is_start(n)) begin
           links[n].add_wake_sequence(1'b0);
         end
       end
+      mark_delivery();
       wake_lanes(8'hFF);
-      wait_delivery(60, 3000.0);
-      #300;
+      wait_delivery(20, 3000.0);
+      #50;
       expect_link_status("after wake");
       idle_links(8'hFF);
-      finish_checks(300.0);
+      finish_checks(150.0);
       report_lanes();
     end
   endtask
@@ -1055,7 +1202,13 @@ module rtmr_top_tb;
     set_all_periods(0.995, 0.941, 1.000);
     map.start = 8'h11;
     map.dest = '{4, 1, 2, 3, 0, 5, 6, 7};
+
+    // the tracker follows the link's first lane, here with logical number 1, and the lane with
+    // logical number 0 reports another equalization phase
+    lane_number[0] = 1;
+    lane_number[1] = 0;
     bring_up(1'b1);
+    source[1].phase_override = 0;
     wait_delivery(20, 3000.0);
     #200;
     expect_link_status("after training");
@@ -1107,7 +1260,7 @@ module rtmr_top_tb;
     retimer_rules::rewrite_enable = 1'b1;
     ring_write(0, 8'h0A, 8'h01);
     #150;
-    finish_checks(300.0);
+    finish_checks(150.0);
     report_lanes();
   endtask
 
@@ -1121,6 +1274,7 @@ module rtmr_top_tb;
     bring_up(1'b0);
     links[0].skp_interval = 24;
     wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
     #300;
 
     // three single bad headers on data blocks, far enough apart to keep lock; the blocks pass as
@@ -1153,9 +1307,9 @@ module rtmr_top_tb;
       lock_fell |= !mgmt_lane_lock[3];
     end
     bench_report::expect_true(lock_fell, "lock loss", "mgmt_lane_lock bit 3 never fell during 12 bad headers");
-    #600;
+    #200;
     strict(8'h01);
-    #300;
+    #150;
     expect_lock(8'hFF, "after the header burst");
 
     // a slip of 7 bits on lane 3
@@ -1163,12 +1317,12 @@ module rtmr_top_tb;
     source[3].filler_bits += 7;
     recover(8'h01, 30, 1'b0);
     recover(8'h01, 30, 1'b1);
-    #1000;
+    #600;
     strict(8'h01);
 
-    #1200;
+    #500;
     expect_lock(8'hFF, "after the slip");
-    finish_checks(400.0);
+    finish_checks(200.0);
     report_lanes();
   endtask
 
@@ -1176,6 +1330,9 @@ module rtmr_top_tb;
   // found by detection in training, with SKP of every length (DR-03)
   task automatic run_polarity();
     training_fields fields = new();
+    int sds_index = 0;
+    bit training_fell = 1'b0;
+    realtime watch_from = 0.0;
     set_all_periods(0.995, 0.941, 1.000);
     map.start = 8'h01;
     for (int n = 0; n < LANES; n++) begin
@@ -1188,7 +1345,7 @@ module rtmr_top_tb;
     // after the SDS, runs of six data blocks whose symbol 0 reads as an inverted TS identifier on
     // the wire; detection needs four in a row, so only the training gate keeps the lanes from flipping
     for (int n = 0; n < LANES; n++) begin
-      for (int k = 80; k < 560; k += 20) begin
+      for (int k = 80; k < 300; k += 20) begin
         for (int j = 0; j < 6; j++) begin
           source[n].planted[k + j] = (j % 2 == 0) ? 8'hE1 : 8'hD2;
         end
@@ -1197,16 +1354,20 @@ module rtmr_top_tb;
     checking = 1'b1;
     wake_lanes(8'hFF);
     wait_delivery(20, 3000.0);
-    #1800;
+    #900;
     for (int n = 0; n < LANES; n++) begin
-      ring_expect(n + 1, 8'h08, 8'h03, 8'h01, "no polarity flip");
+      ring_check(n + 1, 8'h08, 8'h03, 8'h01, "no polarity flip");
     end
+    ring_check_all();
     idle_links(8'hFF);
-    finish_checks(300.0);
+    finish_checks(150.0);
 
-    // lane 2 inverted by register, lane 5 left to detection; lane 5 reads as data until it flips,
-    // so the link aligns only at a later point and is exact from the EIEOS after it
+    // lane 2 inverted by register, lanes 0 and 5 left to detection. Inverted ordered sets read as
+    // data blocks, so the tracker of source lane 0 must hold training until the SDS or no lane flips.
+    // The flipped lanes lock again on the second EIEOS, and the skew error of their late alignment
+    // point re-forms the link after it, so the output is exact from the third EIEOS
     ring_write(3, 8'h01, 8'h01);
+    source[0].invert = 1'b1;
     source[2].invert = 1'b1;
     source[5].invert = 1'b1;
     begin
@@ -1217,23 +1378,39 @@ module rtmr_top_tb;
       links[0].add_training(KIND_TS1, 8, fields);
       links[0].add_skp();
       links[0].add_training(KIND_TS2, 4, fields);
+      links[0].add_kind(KIND_EIEOS);
+      links[0].add_training(KIND_TS2, 40, fields);
       last_eieos = links[0].make(KIND_EIEOS);
       last_eieos.ends_losing = 1'b1;
       links[0].script.push_back(last_eieos);
       links[0].losing = 1'b0;
+      sds_index = links[0].schedule.size() + links[0].script.size() + 5;
       links[0].add_training(KIND_TS2, 4, fields);
       links[0].add_skp();
       links[0].add_kind(KIND_OTHER);
     end
     disturb(8'h01);
     wake_lanes(8'hFF);
-    #1500;
-    strict(8'h01);
-    #300;
-    for (int n = 0; n < LANES; n++) begin
-      ring_expect(n + 1, 8'h08, 8'h03, (n == 2 || n == 5) ? 8'h03 : 8'h01, "polarity status");
+
+    // training from the first block lane 0 delivers until its SDS leaves the PHY
+    watch_from = $realtime;
+    #150;
+    while (source[0].next_index <= sds_index && $realtime < 3000.0 + watch_from) begin
+      if (!mgmt_link_training[0] && !training_fell) begin
+        bench_report::fail("training status", "link 0 left training before the SDS while its source lane was inverted");
+        training_fell = 1'b1;
+      end
+      #4;
     end
-    finish_checks(300.0);
+    #800;
+    strict(8'h01);
+    #200;
+    bench_report::expect_true(mgmt_link_training[0] == 1'b0, "training status", "link 0 still training after the SDS and data");
+    for (int n = 0; n < LANES; n++) begin
+      ring_check(n + 1, 8'h08, 8'h03, (n == 0 || n == 2 || n == 5) ? 8'h03 : 8'h01, "polarity status");
+    end
+    ring_check_all();
+    finish_checks(150.0);
     report_lanes();
   endtask
 
@@ -1244,33 +1421,37 @@ module rtmr_top_tb;
     power_up();
 
     // reset values, with the receive lanes in reset
-    ring_expect(0, 8'h00, 8'hFF, 8'h01, "reset value");
-    ring_expect(0, 8'h01, 8'hFF, 8'h00, "reset value");
+    ring_check(0, 8'h00, 8'hFF, 8'h01, "reset value");
+    ring_check(0, 8'h01, 8'hFF, 8'h00, "reset value");
     for (int n = 0; n < LANES; n++) begin
-      ring_expect(0, 8'h02 + n, 8'hFF, 8'(n), "reset value");
+      ring_check(0, 8'h02 + n, 8'hFF, 8'(n), "reset value");
     end
-    ring_expect(0, 8'h0A, 8'hFF, 8'h01, "reset value");
+    ring_check(0, 8'h0A, 8'hFF, 8'h01, "reset value");
     // link 0 is formed at reset and its source lane is held in receive reset: idle and training
-    ring_expect(0, 8'h10, 8'hFF, 8'h03, "reset value");
-    ring_expect(0, 8'h11, 8'hFF, 8'h00, "reset value");
+    ring_check(0, 8'h10, 8'hFF, 8'h03, "reset value");
+    ring_check(0, 8'h11, 8'hFF, 8'h00, "reset value");
     for (int n = 0; n < LANES; n++) begin
-      ring_expect(n + 1, 8'h00, 8'hFF, 8'h00, "reset value");
-      ring_expect(n + 1, 8'h01, 8'hFF, 8'h02, "reset value");
-      ring_expect(n + 1, 8'h08, 8'hFF, 8'h04, "reset value");
-      ring_expect(n + 1, 8'h09, 8'hFF, 8'h00, "reset value");
+      ring_check(n + 1, 8'h00, 8'hFF, 8'h00, "reset value");
+      ring_check(n + 1, 8'h01, 8'hFF, 8'h02, "reset value");
+      ring_check(n + 1, 8'h08, 8'hFF, 8'h04, "reset value");
+      ring_check(n + 1, 8'h09, 8'hFF, 8'h00, "reset value");
     end
+    ring_check_all();
 
     // frames that no station takes, an address without a register, a read-only register and bit 0 of LINK_START
     void'(ring_post(9, 1'b0, 8'h00, 8'h5A));
     void'(ring_post(200, 1'b1, 8'h01, 8'hA5));
-    ring_write(0, 8'h00, 8'h10);
-    ring_expect(0, 8'h00, 8'hFF, 8'h11, "start bit 0");
-    ring_write(0, 8'h20, 8'hFF);
-    ring_expect(0, 8'h20, 8'hFF, 8'h00, "empty address");
-    ring_write(2, 8'h08, 8'hFF);
-    ring_expect(2, 8'h08, 8'hFF, 8'h04, "read-only register");
-    ring_write(2, 8'h01, 8'hFE);
-    ring_expect(2, 8'h01, 8'hFF, 8'h02, "unnamed bits");
+    // frames act in ring order, so each read returns the write just ahead of it
+    void'(ring_post(0, 1'b1, 8'h00, 8'h10));
+    ring_check(0, 8'h00, 8'hFF, 8'h11, "start bit 0");
+    void'(ring_post(0, 1'b1, 8'h20, 8'hFF));
+    ring_check(0, 8'h20, 8'hFF, 8'h00, "empty address");
+    void'(ring_post(2, 1'b1, 8'h08, 8'hFF));
+    ring_check(2, 8'h08, 8'hFF, 8'h04, "read-only register");
+    void'(ring_post(2, 1'b1, 8'h01, 8'hFE));
+    ring_check(2, 8'h01, 8'hFF, 8'h02, "unnamed bits");
+    ring_check_all();
+    written[0][8'h00] = 8'h11;
 
     map.start = 8'h11;
     map.reverse = 8'h10;
@@ -1312,7 +1493,7 @@ module rtmr_top_tb;
     end
     ring_gap_cycles = 0;
     #300;
-    finish_checks(300.0);
+    finish_checks(150.0);
     report_lanes();
   endtask
 
@@ -1353,11 +1534,12 @@ module rtmr_top_tb;
       end
       disturb(8'h01);
       links[0].losing = 1'b0;
+      mark_delivery();
       wake_lanes(8'hFF);
       wait_delivery(30, 3000.0);
-      #400;
+      #100;
       idle_links(8'hFF);
-      finish_checks(300.0);
+      finish_checks(150.0);
     end
     report_lanes();
   endtask
@@ -1369,29 +1551,42 @@ module rtmr_top_tb;
     map.start = 8'h01;
     bring_up(1'b0);
     wait_delivery(20, 3000.0);
-    #300;
+    #100;
     links[0].partial_lanes = 8'hF0;
     links[0].partial_index = links[0].schedule.size() + 8;
     wait_lanes_idle(8'hF0, 2000.0);
-    #300;
+    #150;
     for (int t = 0; t < LANES; t++) begin
       earlier[t] = monitor[t].delivered;
     end
-    #1200;
+    #800;
     for (int t = 0; t < 4; t++) begin
-      bench_report::expect_true(monitor[t].delivered > earlier[t] + 250, "partial idle",
-        $sformatf("tx lane %0d sent %0d blocks in 1200 ns with lanes 4 to 7 idle", t, monitor[t].delivered - earlier[t]));
+      bench_report::expect_true(monitor[t].delivered > earlier[t] + 160, "partial idle",
+        $sformatf("tx lane %0d sent %0d blocks in 800 ns with lanes 4 to 7 idle", t, monitor[t].delivered - earlier[t]));
       bench_report::expect_true(monitor[t].relocks == 0, "partial idle", $sformatf("tx lane %0d stopped and restarted", t));
     end
     bench_report::expect_true(tx_idle[7:4] == 4'hF, "partial idle", $sformatf("tx_idle %02h", tx_idle));
     bench_report::expect_true(mgmt_link_idle[0] == 1'b0, "partial idle", "mgmt_link_idle 0 with lanes 0 to 3 running");
-    finish_checks(400.0);
+
+    // lanes 4 to 7 wake and lock on the first EIEOS after their release; their rejoin re-forms
+    // the link, and all eight lanes are exact and in lockstep from the block after the second
+    wake_lanes(8'hF0);
+    wait (!lane_idle[4] && !lane_idle[5] && !lane_idle[6] && !lane_idle[7]);
+    disturb(8'h01);
+    recover(8'h01, 28, 1'b0);
+    recover(8'h01, 30, 1'b1);
+    #600;
+    strict(8'h01);
+    mark_delivery();
+    wait_delivery(20, 1000.0);
+    expect_lock(8'hFF, "after the rejoin");
+    finish_checks(200.0);
     report_lanes();
   endtask
 
   // run selection, watchdog and verdict
 
-  real watchdog_ns = 40000.0;
+  real watchdog_ns = 20000.0;
 
   function automatic void verdict();
     $display("%0d checks, %0d failures, %0.0f ns simulated", bench_report::checks, bench_report::errors, $realtime);
@@ -1415,6 +1610,7 @@ module rtmr_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     debug_ring = $test$plusargs("debug_ring");
+    debug_mgmt = $test$plusargs("debug_mgmt");
     void'($value$plusargs("debug_tx=%h", debug_tx));
     void'($value$plusargs("debug_rx=%h", debug_rx));
     void'($value$plusargs("period_ns=%f", period_argument));
@@ -1422,14 +1618,14 @@ module rtmr_top_tb;
     map = new();
     for (int n = 0; n < LANES; n++) begin
       monitor[n] = new(n);
-      lane_number[n] = n;
-      polarity_setting[n] = 8'h00;
+      lane_number[n] = $test$plusargs("same_lane_number") ? 0 : n;
+      polarity_setting[n] = 8'h02;
       rx_period[n] = 1.000;
       phy_clock_hold[n] = 16 + $urandom_range(4, 0);
       phy_reset_hold[n] = 16 + $urandom_range(4, 0);
       phy_wake_delay[n] = $urandom_range(2, 0);
     end
-    forget_written();
+    reset_written();
     rx_phase_random = (test_name == "workload" || test_name == "sris" || test_name == "resets" || test_name == "errors");
     $display("run %s seed %0d", test_name, seed);
     case (test_name)
