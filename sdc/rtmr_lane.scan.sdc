@@ -30,3 +30,7 @@ set_input_delay {*}$edge -max 2500 $inputs
 set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max 2500 [all_outputs]
 set_output_delay {*}$edge -min 0 [all_outputs]
+
+# receive reset
+# rx_rst_n reaches only the reset synchronizer's clear pins and is held still in shift; its release is taken by the synchronizer
+set_false_path -hold -from [get_ports rx_rst_n]

@@ -91,3 +91,11 @@ set_false_path -hold -to $clears
 set held [get_cells {*_send.hold*}]
 set_max_delay 700 -ignore_clock_latency -from $held
 set_false_path -hold -from $held -to [get_cells {*_take.data* *_take.changed*}]
+
+# shift inputs of the scan flops
+# scan_en is held at 0 in this mode, so no flop takes its SI pin; the chains are timed in mode scan.
+# The flops exist only after the flow's scan swap, so the synthesized netlist has none to name.
+set shift_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
+if {[llength $shift_inputs] > 0} {
+    set_false_path -to $shift_inputs
+}

@@ -41,3 +41,7 @@ set_input_delay {*}$edge -max 2500 $inputs
 set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max 2500 [all_outputs]
 set_output_delay {*}$edge -min 0 [all_outputs]
+
+# resets
+# the reset pins reach only the reset synchronizers' clear pins and are held still in shift; each release is taken by its synchronizer
+set_false_path -hold -from [get_ports {rx_rst_n_* core_rst_n tx_rst_n ring_rst_n}]

@@ -71,3 +71,8 @@ reason = "scan flops and chains are put in by the flow after the floorplan and g
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, put in by the flow's chain stitching"
