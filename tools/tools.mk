@@ -19,3 +19,6 @@ VERILATE = poppy verilate --binary --timing -j $(THREADS) -Wno-fatal --top-modul
 # equivalence: $(EQUIV) JOB, run in the job's own folder
 EQUIV := eqcheck --config
 EQUIV_OPTIONS := threads=$(THREADS)
+
+# the placed lane has scan chains, whose ends leave the reference and become wires of the netlist
+EQUIV_PLACED_OPTIONS := $(EQUIV_OPTIONS) remove=scan_out
