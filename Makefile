@@ -1,12 +1,20 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-lane synth-top bench signoff-design signoff-early-lane signoff-early-top equiv-lane clean FORCE
+.PHONY: all synth synth-lane synth-top bench signoff-design signoff-early-lane signoff-early-top equiv-lane equiv-lane-placed ci ci-signoff-lane ci-signoff-top clean FORCE
+
+BUILD ?= build
+LANE_NETLIST := $(BUILD)/synth/rtmr_lane/synth.v
+TOP_NETLIST := $(BUILD)/synth/rtmr_top/synth.v
+
+# the flow builds in the same folder, from these netlists
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_LANE_NETLIST ?= $(LANE_NETLIST)
+FLOW_TOP_NETLIST ?= $(TOP_NETLIST)
 
 include tools/tools.mk
 -include flow/flow.mk
 
-BUILD := build
-CLEAN_DIRS += $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/signoff_design
+CLEAN_DIRS += $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/signoff_design $(BUILD)/signoff $(BUILD)/ci
 
 # sources
 SRAM_RTL := rtl/common/rtmr_sram_32x46.sv
@@ -17,9 +25,6 @@ MODELS := model/fakeregfile_32x46.sv $(sort $(wildcard model/cells/*.sv))
 BENCH_TOP := rtmr_top_tb
 BENCH_FILES := $(filter-out model/fakeregfile_32x46.sv,$(sort $(wildcard model/*.sv))) $(sort $(wildcard tb/*.sv))
 TESTS := workload links sris skew resets idle training errors polarity ring eieos_pair partial_idle
-
-LANE_NETLIST := $(BUILD)/synth/rtmr_lane/synth.v
-TOP_NETLIST := $(BUILD)/synth/rtmr_top/synth.v
 
 all: synth
 
@@ -42,6 +47,9 @@ $(BUILD)/stamps/bench.sha: FORCE
 
 $(BUILD)/stamps/equiv-lane.sha: $(LANE_NETLIST) FORCE
 	$(call stamp,$(LANE_NETLIST) $(LANE_RTL) tools/equiv.tcl tools/libraries.tcl tools/tools.mk,$(EQUIV_OPTIONS))
+
+$(BUILD)/stamps/equiv-lane-placed.sha: $(LANE_PLACED_DEF) FORCE
+	$(call stamp,$(LANE_PLACED_NETLIST) $(LANE_RTL) tools/equiv.tcl tools/libraries.tcl tools/tools.mk,$(EQUIV_PLACED_OPTIONS))
 
 # synthesis
 synth: synth-lane synth-top
@@ -85,10 +93,10 @@ LANE_EARLY ?= $(firstword $(LANE_PLACED_DEF) $(LANE_NETLIST))
 TOP_EARLY ?= $(firstword $(TOP_PLACED_DEF) $(TOP_NETLIST))
 
 signoff-early-lane: $(LANE_EARLY)
-	signoff run signoff/rtmr_lane.toml --early $(LANE_EARLY)
+	signoff run signoff/rtmr_lane.toml -j $(THREADS) --early $(LANE_EARLY) --out $(BUILD)/signoff/rtmr_lane.early
 
 signoff-early-top: $(TOP_EARLY)
-	signoff run signoff/rtmr_top.toml --early $(TOP_EARLY)
+	signoff run signoff/rtmr_top.toml -j $(THREADS) --early $(TOP_EARLY) --out $(BUILD)/signoff/rtmr_top.early
 
 # equivalence of the lane's netlist with its RTL
 EQUIV_DIR := $(BUILD)/equiv/rtmr_lane
@@ -98,6 +106,49 @@ equiv-lane: $(BUILD)/stamps/equiv-lane.sha
 	cp -r $(LANE_NETLIST) $(dir $(LANE_NETLIST))stages $(EQUIV_DIR)/inputs/
 	$(SYNTH) tools/equiv.tcl $(EQUIV_DIR) $(EQUIV_OPTIONS) $(LANE_RTL) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	cd "$$(realpath $(EQUIV_DIR))" && { $(EQUIV) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status; }
+
+# equivalence of the placed lane, with its scan flops, chains and buffers
+LANE_PLACED_NETLIST := $(LANE_BUILD)/3_place.v
+EQUIV_PLACED_DIR := $(BUILD)/equiv/rtmr_lane_placed
+
+equiv-lane-placed: $(EQUIV_PLACED_DIR)/passed
+
+$(EQUIV_PLACED_DIR)/passed: $(BUILD)/stamps/equiv-lane-placed.sha
+	rm -rf $(@D) && mkdir -p $(@D)/inputs
+	cp -r $(LANE_PLACED_NETLIST) $(dir $(LANE_NETLIST))stages $(@D)/inputs/
+	$(SYNTH) tools/equiv.tcl $(@D) $(EQUIV_PLACED_OPTIONS) netlist=$(notdir $(LANE_PLACED_NETLIST)) $(LANE_RTL) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	cd "$$(realpath $(@D))" && { $(EQUIV) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status; }
+	touch $@
+
+# continuous integration
+CI_DIR := $(BUILD)/ci
+comma := ,
+
+# set to mutants at the first landing whose testbench passes
+CI_MUTANTS :=
+CI_SIGNOFF_CHECKS := lock,design,bench$(addprefix $(comma),$(CI_MUTANTS))
+
+ci-signoff-lane ci-signoff-top: ci-signoff-%:
+	signoff run signoff/rtmr_$*.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_rtmr_$*
+
+# CI doesn't place the top, so its early run takes the synthesized netlist. The guard cases route
+# the lane for the top's floorplan, and its three timing views let that run judge the lane paths
+# too: sign-off stops on a view that one corner lacks.
+CI_STEPS := ci-signoff-lane ci-signoff-top synth-lane lane-place equiv-lane-placed signoff-early-lane check-floorplan-lane check-guards lane-views synth-top signoff-early-top
+
+# every step runs, so that one failure hides no other; the table gives each step's time
+ci:
+	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/steps.txt
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory TOP_EARLY=$(TOP_NETLIST) $$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-22s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_DIR)/steps.txt; \
+	done; \
+	cat $(CI_DIR)/steps.txt; \
+	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(CLEAN_DIRS)
