@@ -70,10 +70,13 @@ set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 
 # the chains are idle in functional mode, so their ports are bounded like any asynchronous pin
-set_max_delay 700 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 700 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]
+# The flow's variant times the chains on scan_clk instead and sets ::flow_shift_timed before reading this file.
+if {![info exists ::flow_shift_timed]} {
+    set_max_delay 700 -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay 700 -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_false_path -hold -to [get_ports scan_out*]
+}
 
 # clock domain crossings
 # the first stage of every synchronizer samples a foreign signal, so it is bounded to the Gray pointer limit and has no hold check
@@ -109,9 +112,11 @@ set_max_delay 700 -ignore_clock_latency -from $held
 set_false_path -hold -from $held -to [get_cells u_ring_station.error_count*]
 
 # shift inputs of the scan flops
-# scan_en is held at 0 in this mode, so no flop takes its SI pin; the chains are timed in mode scan.
-# The flops exist only after the flow's scan swap, so the synthesized netlist has none to name.
+# scan_en is held at 0 in this mode, so no flop takes its SI pin and the chains are timed in mode scan.
+# A chain may pass from one clock tree to another through a lockup latch, so each SI keeps the crossing
+# bound without a hold check. The flops exist only after the flow's scan swap.
 set shift_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
-if {[llength $shift_inputs] > 0} {
-    set_false_path -to $shift_inputs
+if {[llength $shift_inputs] > 0 && ![info exists ::flow_shift_timed]} {
+    set_max_delay 700 -ignore_clock_latency -to $shift_inputs
+    set_false_path -hold -to $shift_inputs
 }

@@ -1,3 +1,5 @@
+# the chains are timed on scan_clk here, so the functional file leaves out their bounds
+set ::flow_shift_timed 1
 source [file join [file dirname [info script]] rtmr_top.func.sdc]
 
 # shift paths
@@ -11,8 +13,6 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {rx_clk_* core_clk tx_clk ring_clk}]
 
 # tester
-unset_path_exceptions -from [get_ports scan_in*]
-unset_path_exceptions -to [get_ports scan_out*]
 set edge [at_mean_arrival scan_clk]
 set inputs [get_ports {scan_in* scan_en scan_mode}]
 set_input_delay {*}$edge -max 2500 $inputs
@@ -22,4 +22,4 @@ set_output_delay {*}$edge -min 0 [get_ports scan_out*]
 
 # root mux selects
 # scan_mode is static in both modes, so the gating check at each root mux never applies
-set_disable_clock_gating_check [get_cells {u_*_mux.u_mux *u_branch*.u_mux.u_mux}]
+set_disable_inferred_clock_gating [get_cells {u_*_mux.u_mux *_branch.u_mux.u_mux}]

@@ -36,12 +36,21 @@ source /opt/signoff/sdc.tcl
 # tester
 # every port but the clocks moves on scan_clk in shift, the functional ones included
 set edge [at_mean_arrival scan_clk]
-set inputs [get_ports {rx_rst_n_* rx_data_* core_rst_n tx_rst_n ring_rst_n ring_in_* scan_in*}]
+set inputs [get_ports {rx_data_* ring_in_* scan_in*}]
 set_input_delay {*}$edge -max 2500 $inputs
 set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max 2500 [all_outputs]
 set_output_delay {*}$edge -min 0 [all_outputs]
 
-# resets
-# the reset pins reach only the reset synchronizers' clear pins and are held still in shift; each release is taken by its synchronizer
-set_false_path -hold -from [get_ports {rx_rst_n_* core_rst_n tx_rst_n ring_rst_n}]
+# asynchronous resets
+# the reset pins reach only the reset synchronizers' clear pins, as in func, and the tester holds them in shift
+set resets [get_ports {rx_rst_n_* core_rst_n tx_rst_n ring_rst_n}]
+set_max_delay 700 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# reset synchronizer clears
+# The reset synchronizers are off the chains and their state is not shifted out. In shift a chain flop
+# may drive a clear (an elastic buffer's view of the other side's run state), so only the release through
+# the synchronizer's own stages matters.
+set clears [all_registers -async_pins]
+set_false_path -hold -from [all_registers -clock_pins] -to $clears

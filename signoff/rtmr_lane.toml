@@ -69,7 +69,7 @@ reason = "requests and acknowledges of the ring station's four-phase handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["training", "u_idle_control.rx_active", "u_rx_reset_sync.second", "u_rx_align.lock", "u_rx_polarity.polarity_inverted"]
+from = ["training", "u_idle_control.rx_active", "u_rx_align.lock", "u_rx_polarity.polarity_inverted"]
 reason = "levels that are acted on one bit at a time: training, receive activity, receive reset and lane status"
 
 [[crossing]]
@@ -95,7 +95,7 @@ reason = "the receive reset from the PHY is asynchronous and reaches only the la
 
 [[crossing]]
 scheme = "reset"
-from = ["core_reset_n", "tx_reset_n", "u_rx_reset_sync.second", "u_rx_elastic.write_run", "u_tx_elastic.write_run"]
+from = ["core_reset_n", "tx_reset_n", "u_rx_elastic.write_run", "u_tx_elastic.write_run"]
 to = ["u_rx_elastic.u_*_seen.*", "u_tx_elastic.u_*_seen.*"]
 modes = ["func"]
 reason = "each elastic buffer side sees the other side's reset and run state through a reset synchronizer, asserted at once and released through two flops"

@@ -10,6 +10,13 @@ global_placement -timing_driven -density $place_density
 
 # chains follow the placement, then the new latches and buffers are legalized with the rest
 source $flow_dir/scan_stitch.tcl
+
+# a buffer at every switching port, chain ends included, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
+# the chains' latches and long scan nets come after the placer's own repair
+estimate_parasitics -placement
+repair_design
 global_placement -incremental -density $place_density
 detailed_placement
 connect_supplies
@@ -30,3 +37,4 @@ report_checks -path_delay min -group_path_count 1 -endpoint_path_count 1 > $out_
 report_design_area
 
 save_stage $out_dir 3_place
+write_verilog -remove_cells {TAPCELL*} $out_dir/3_place.v
