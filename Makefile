@@ -13,6 +13,8 @@ FLOW_TOP_NETLIST ?= $(TOP_NETLIST)
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/measure.mk
+-include tests/tests.mk
 
 CLEAN_DIRS += $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/signoff_design $(BUILD)/signoff $(BUILD)/ci
 

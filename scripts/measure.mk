@@ -1,0 +1,123 @@
+.PHONY: measure measure-lane-gray measure-flat measure-skew measure-gray measure-cells measure-bad measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-bad
+
+ifndef PNR
+$(error PNR is not set: the place-and-route tool comes from tools/tools.mk)
+endif
+
+PYTHON ?= python3
+MEASURE_DIR := $(BUILD)/measure
+CLEAN_DIRS += $(MEASURE_DIR)
+MEASURE_CORNERS := SS FF
+MEASURE_MODES := func scan
+MEASURE_SCRIPTS := scripts/measure_timing.tcl flow/common.tcl
+MEASURE_SDC_DIR ?= sdc
+
+# the routed lane: the newest final.spef among these folders
+MEASURE_LANE_DIRS ?= $(FLOW_BUILD)/rtmr_lane
+MEASURE_LANE_DIR := $(patsubst %/final.spef,%,$(firstword $(shell ls -t $(addsuffix /final.spef,$(MEASURE_LANE_DIRS)) 2>/dev/null)))
+MEASURE_LANE_NETLIST := $(MEASURE_LANE_DIR)/final.v
+MEASURE_LANE_SPEF := $(MEASURE_LANE_DIR)/final.spef
+
+# The routed top once it has its netlist and parasitics, else its newest database with wires
+# estimated from the global routes or the placement. The top is read as it was placed, on the
+# lane's abstract from LANE_BUILD.
+ifneq ($(wildcard $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef),)
+MEASURE_TOP_NETLIST := $(TOP_BUILD)/final.v
+MEASURE_TOP_SPEF := $(TOP_BUILD)/final.spef
+MEASURE_TOP_PARASITICS := extracted
+else
+MEASURE_TOP_DB := $(firstword $(shell ls -t $(wildcard $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/3_place.odb) 2>/dev/null))
+MEASURE_TOP_NETLIST := $(MEASURE_DIR)/top/top_estimated.v
+MEASURE_TOP_SPEF := $(MEASURE_DIR)/top/top_estimated.spef
+MEASURE_TOP_PARASITICS := estimated_from_$(basename $(notdir $(MEASURE_TOP_DB)))
+endif
+MEASURE_TOP_DEF := $(firstword $(shell ls -t $(wildcard $(TOP_BUILD)/final.def $(TOP_BUILD)/5_2_route.def $(TOP_BUILD)/5_1_grt.def $(TOP_BUILD)/4_cts.def $(TOP_BUILD)/3_place.def) 2>/dev/null))
+
+# The flow's outputs are read as they stand and never rebuilt from here: each session reruns
+# when the hash of what it reads changes, and fails when a file is missing.
+define measure_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(MEASURE_DIR)/stamps/lane.sha: FORCE
+	$(call measure_stamp,$(MEASURE_LANE_NETLIST) $(MEASURE_LANE_SPEF))
+
+$(MEASURE_DIR)/stamps/top_database.sha: FORCE
+	$(call measure_stamp,$(or $(MEASURE_TOP_DB),$(TOP_BUILD)/3_place.odb) $(LANE_BUILD)/rtmr_lane_slow.lib)
+
+$(MEASURE_DIR)/stamps/top.sha: FORCE $(if $(MEASURE_TOP_DB),$(MEASURE_TOP_NETLIST))
+	$(call measure_stamp,$(MEASURE_TOP_NETLIST) $(MEASURE_TOP_SPEF))
+
+$(MEASURE_DIR)/top/top_estimated.v $(MEASURE_DIR)/top/top_estimated.spef &: $(MEASURE_DIR)/stamps/top_database.sha scripts/top_parasitics.tcl
+	@mkdir -p $(@D)
+	MEASURE_TOP_DB=$(MEASURE_TOP_DB) MEASURE_OUT=$(@D) MEASURE_LANE_LIB=$(LANE_BUILD)/rtmr_lane_slow.lib \
+	    $(PNR) scripts/top_parasitics.tcl > $(@D)/top_parasitics.log 2>&1 || { tail -20 $(@D)/top_parasitics.log; exit 1; }
+
+# one session for each level, mode and corner
+MEASURE_ENV = MEASURE_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) MEASURE_REPORT=$@ \
+    MEASURE_LANE_NETLIST=$(MEASURE_LANE_NETLIST) MEASURE_LANE_SPEF=$(MEASURE_LANE_SPEF) MEASURE_SDC_DIR=$(MEASURE_SDC_DIR)
+
+$(MEASURE_DIR)/lane_%.rpt: $(MEASURE_DIR)/stamps/lane.sha $(MEASURE_SCRIPTS) $(wildcard $(MEASURE_SDC_DIR)/rtmr_lane.*.sdc)
+	@mkdir -p $(@D)
+	@echo "lane from $(MEASURE_LANE_DIR)"
+	MEASURE_LEVEL=lane $(MEASURE_ENV) $(PNR) scripts/measure_timing.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+
+$(MEASURE_DIR)/flat_%.rpt: $(MEASURE_DIR)/stamps/lane.sha $(MEASURE_DIR)/stamps/top.sha $(MEASURE_SCRIPTS) $(wildcard $(MEASURE_SDC_DIR)/rtmr_*.func.sdc $(MEASURE_SDC_DIR)/rtmr_*.scan.sdc)
+	@mkdir -p $(@D)
+	@echo "lane from $(MEASURE_LANE_DIR), top parasitics $(MEASURE_TOP_PARASITICS)"
+	MEASURE_LEVEL=flat $(MEASURE_ENV) MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
+	    MEASURE_TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) $(PNR) scripts/measure_timing.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+
+LANE_FUNC_REPORTS := $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/lane_func_$(corner).rpt)
+FLAT_FUNC_REPORTS := $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/flat_func_$(corner).rpt)
+FLAT_REPORTS := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/flat_$(mode)_$(corner).rpt))
+
+# the figures
+measure-lane-gray: $(LANE_FUNC_REPORTS)
+	$(PYTHON) scripts/gray_buses.py $^
+
+measure-flat: $(FLAT_REPORTS)
+	$(PYTHON) scripts/flat_timing.py $^
+
+measure-skew: $(FLAT_FUNC_REPORTS)
+	$(PYTHON) scripts/clock_skew.py $^
+
+measure-gray: $(LANE_FUNC_REPORTS) $(FLAT_FUNC_REPORTS)
+	$(PYTHON) scripts/gray_buses.py $^
+
+measure-cells: $(MEASURE_DIR)/stamps/top.sha
+	$(PYTHON) scripts/cell_mix.py --lane-netlist $(MEASURE_LANE_NETLIST) --top-netlist $(MEASURE_TOP_NETLIST) \
+	    --lane-def $(MEASURE_LANE_DIR)/final.def --lane-lef $(MEASURE_LANE_DIR)/rtmr_lane.lef --top-def $(MEASURE_TOP_DEF)
+
+measure: measure-flat measure-skew measure-gray measure-cells
+
+# Each kept bad case must make its script fail, for the reason given:
+# $(call measure_bad_case,NAME,COMMAND,EXPECTED LINE)
+define measure_bad_case
+	@mkdir -p $(MEASURE_DIR)
+	@log=$(MEASURE_DIR)/$(1).log; \
+	if $(2) > $$log 2>&1; then \
+	    echo "FAIL $(1): the script passed a bad case"; exit 1; \
+	elif grep -q '$(3)' $$log; then \
+	    echo "$(1) rejected: $$(grep -m1 '$(3)' $$log)"; \
+	else echo "FAIL $(1): the script failed for another reason"; tail -5 $$log; exit 1; fi
+endef
+
+measure-flat-bad:
+	$(call measure_bad_case,measure_flat_bad,$(PYTHON) scripts/flat_timing.py tests/cases/measure_flat_bad.rpt,^FAIL core_clk hold WNS)
+
+measure-skew-bad:
+	$(call measure_bad_case,measure_skew_bad,$(PYTHON) scripts/clock_skew.py tests/cases/measure_skew_bad.rpt,^FAIL skew core_clk across partitions)
+
+measure-gray-bad:
+	$(call measure_bad_case,measure_gray_bad,$(PYTHON) scripts/gray_buses.py tests/cases/measure_gray_bad.rpt,^FAIL spread u_rx_elastic.u_write_gray_sync)
+
+measure-cells-bad:
+	$(call measure_bad_case,measure_cells_bad,$(PYTHON) scripts/cell_mix.py --lane-netlist tests/cases/measure_cells_bad/lane.v \
+	    --top-netlist tests/cases/measure_cells_bad/top.v --lane-def tests/cases/measure_cells_bad/lane.def \
+	    --lane-lef tests/cases/measure_cells_bad/lane.lef --top-def tests/cases/measure_cells_bad/top.def,^FAIL channel u_lane3 to u_lane4)
+
+measure-bad: measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-bad

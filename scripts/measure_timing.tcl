@@ -1,0 +1,285 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set level $::env(MEASURE_LEVEL)
+set mode $::env(MEASURE_MODE)
+set out_file $::env(MEASURE_REPORT)
+set lane_netlist $::env(MEASURE_LANE_NETLIST)
+set lane_spef $::env(MEASURE_LANE_SPEF)
+set sdc_dir sdc
+if {[info exists ::env(MEASURE_SDC_DIR)]} {
+  set sdc_dir $::env(MEASURE_SDC_DIR)
+}
+set lanes {0 1 2 3 4 5 6 7}
+file mkdir [file dirname $out_file]
+set report [open $out_file.partial w]
+
+proc record {args} {
+  puts $::report [join $args " "]
+}
+
+proc record_input {role path} {
+  if {![file exists $path]} {
+    error "missing input $path"
+  }
+  set stamp [clock format [file mtime $path] -format %Y-%m-%dT%H:%M:%S -gmt 1]
+  set hash [lindex [exec sha256sum $path] 0]
+  record input $role $path [file size $path] $stamp $hash
+}
+
+record measure $level mode $mode corner $corner
+record_input lane_netlist $lane_netlist
+record_input lane_spef $lane_spef
+
+# design and wires
+if {$level eq "lane"} {
+  set sdc $sdc_dir/rtmr_lane.$mode.sdc
+  read_platform
+  read_verilog $lane_netlist
+  link_design rtmr_lane
+  read_spef $lane_spef
+  record parasitics lane extracted
+} else {
+  set sdc $sdc_dir/rtmr_top.$mode.sdc
+  set top_netlist $::env(MEASURE_TOP_NETLIST)
+  set top_spef $::env(MEASURE_TOP_SPEF)
+  record_input top_netlist $top_netlist
+  record_input top_spef $top_spef
+  record parasitics top $::env(MEASURE_TOP_PARASITICS)
+  read_platform [list $sram_lef] [list $sram_liberty]
+  read_verilog $top_netlist
+  read_verilog $lane_netlist
+  link_design -hier rtmr_top
+  read_spef $top_spef
+  foreach lane $lanes {
+    read_spef -path u_lane$lane $lane_spef
+  }
+}
+record_input sdc $sdc
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Lane exceptions in the flat design. The lane's constraints are read in a separate
+# interpreter that only records: each cell or pin query is placed under the instance, rx_clk
+# becomes the lane's receive clock, and every other clock, port and delay setting is left to
+# the top's constraints. A query stands for its result as a one-word handle, so that the
+# constraints can test and pass it on. An exception that names a lane port or all registers
+# can't be placed under one instance, so it is listed as not applied.
+proc lane_exceptions {sdc instance rx_clock} {
+  set recorder [interp create]
+  $recorder eval {
+    set recorded {}
+    set count 0
+    proc handle {text} {
+      set name @query[incr ::count]
+      set ::query($name) $text
+      return $name
+    }
+    proc expand {word} {
+      if {[info exists ::query($word)]} {
+        return "\[$::query($word)\]"
+      }
+      return [list $word]
+    }
+    proc scoped {command arguments} {
+      set words [list $command]
+      set has_pattern 0
+      set value_next 0
+      foreach word $arguments {
+        if {$value_next} {
+          lappend words [expand $word]
+          set value_next 0
+        } elseif {$word in {-filter -of_objects}} {
+          lappend words $word
+          set value_next 1
+        } elseif {[string match -* $word]} {
+          lappend words $word
+        } else {
+          lappend words [list [lmap pattern $word {string cat $::instance/ $pattern}]]
+          set has_pattern 1
+        }
+      }
+      if {!$has_pattern && "-of_objects" ni $arguments} {
+        lappend words [list $::instance/*]
+      }
+      return [handle [join $words " "]]
+    }
+    proc get_cells {args} { scoped get_cells $args }
+    proc get_pins {args} { scoped get_pins $args }
+    proc get_nets {args} { scoped get_nets $args }
+    proc get_clocks {args} {
+      set names [lmap name [lsearch -all -inline -not -glob $args -*] {
+        expr {$name eq "rx_clk" ? $::rx_clock : $name}
+      }]
+      return [handle "get_clocks [list $names]"]
+    }
+    proc get_ports {args} { handle "lane_port $args" }
+    proc all_inputs {args} { handle "lane_port inputs" }
+    proc all_outputs {args} { handle "lane_port outputs" }
+    proc all_registers {args} { handle "all_registers $args" }
+    proc all_clocks {args} { handle "all_clocks" }
+    proc exception {args} {
+      set line [join [lmap word $args {expand $word}] " "]
+      set state [expr {[regexp {\[(lane_port|all_registers) } $line] ? "skipped" : "applied"}]
+      lappend ::recorded [list $state $line]
+    }
+    foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing} {
+      proc $command {args} "exception $command {*}\$args"
+    }
+    foreach command {create_clock create_generated_clock set_clock_uncertainty set_case_analysis
+                     set_driving_cell set_load set_timing_derate set_input_delay set_output_delay
+                     set_units source set_clock_groups set_clock_latency set_input_transition} {
+      proc $command {args} {}
+    }
+    proc at_mean_arrival {clock} { return {} }
+    proc get_lib_cells {args} { return {} }
+  }
+  $recorder eval [list set ::instance $instance]
+  $recorder eval [list set ::rx_clock $rx_clock]
+  set channel [open $sdc]
+  $recorder eval [read $channel]
+  close $channel
+  set recorded [$recorder eval {set recorded}]
+  interp delete $recorder
+  return $recorded
+}
+
+if {$level eq "flat"} {
+  set lane_sdc $sdc_dir/rtmr_lane.$mode.sdc
+  record_input lane_sdc $lane_sdc
+  foreach lane $lanes {
+    foreach item [lane_exceptions $lane_sdc u_lane$lane rx_clk_$lane] {
+      lassign $item state line
+      if {$state eq "applied"} {
+        eval $line
+      }
+      record exception $state u_lane$lane $line
+    }
+  }
+}
+
+# slack by clock, and all path groups together, with the worst path of each group
+set slack_file [file rootname $out_file].slack
+report_clock_slack $slack_file
+report_checks -path_delay max -group_path_count 1 -fields {capacitance slew fanout} > [file rootname $out_file].setup
+report_checks -path_delay min -group_path_count 1 -fields {capacitance slew fanout} > [file rootname $out_file].hold
+set channel [open $slack_file]
+foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+  record slack {*}$line
+}
+close $channel
+
+# failing endpoints, each with its worst path
+foreach delay {max min} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max 0 -sort_by_slack] {
+    record violation $delay [format %.1f [get_property $path slack]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+  }
+}
+
+# the partition that holds a pin, by its instance path
+proc partition {name} {
+  if {[regexp {^(u_lane\d+)/} $name -> instance]} {
+    return $instance
+  }
+  return [expr {$::level eq "lane" ? "rtmr_lane" : "rtmr_top"}]
+}
+
+proc arrival_range {pin edges} {
+  set early {}
+  set late {}
+  foreach edge $edges {
+    lappend early [get_property $pin arrival_min_$edge]
+    lappend late [get_property $pin arrival_max_$edge]
+  }
+  return [list [format %.2f [tcl::mathfunc::min {*}$early]] [format %.2f [tcl::mathfunc::max {*}$late]]]
+}
+
+# clock arrival at every rising-edge register, clock gates and macros aside
+set skipped_masters {ICG* fakeregfile*}
+foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set skip 0
+    foreach pattern $skipped_masters {
+      if {[string match $pattern $master]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set name [get_full_name $pin]
+    record arrival $clock [partition $name] {*}[arrival_range $pin rise] $name
+  }
+}
+
+# clock pins of the lanes, where the receive insertion is counted from
+if {$level eq "flat"} {
+  foreach lane $lanes {
+    foreach {clock port} [list rx_clk_$lane rx_clk core_clk core_clk tx_clk tx_clk] {
+      set pin [get_pins u_lane$lane/$port]
+      record clock_pin $clock u_lane$lane {*}[arrival_range $pin rise] [get_full_name $pin]
+    }
+  }
+} else {
+  foreach clock {rx_clk core_clk tx_clk} {
+    record clock_pin $clock rtmr_lane 0.00 0.00 $clock
+  }
+}
+
+# registers on both sides of every lane-to-top interface of core_clk and tx_clk
+if {$level eq "flat"} {
+  set interface_ports {core_rx_word* core_rx_lane* core_rx_idle core_wake core_tx_word* core_tx_lane*
+                       core_link_idle core_training core_rst_n skp_* tx_rst_n}
+  foreach lane $lanes {
+    set pins [get_pins [lmap port $interface_ports {string cat u_lane$lane/ $port}]]
+    set registers {}
+    foreach path [find_timing_paths -through $pins -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 20 -unique_paths_to_endpoint] {
+      foreach end {startpoint endpoint} {
+        set pin [get_property $path $end]
+        if {![catch {get_cells -of_objects $pin} instance] && [llength $instance] == 1} {
+          dict set registers [get_full_name $instance] 1
+        }
+      }
+    }
+    foreach register [lsort [dict keys $registers]] {
+      record interface u_lane$lane [partition $register] $register
+    }
+  }
+}
+
+# Every multi-bit synchronizer: for each bit of the first stage, the register that launches
+# it, the data-path delay from that register's clock pin, and the data arrival at the stage.
+set first_stages [get_cells -quiet {*.stage[0]*}]
+if {$level eq "flat"} {
+  set first_stages [concat $first_stages [get_cells -quiet {u_lane*/*.stage[0]*}]]
+}
+set seen {}
+foreach cell $first_stages {
+  set name [get_full_name $cell]
+  if {[dict exists $seen $name] || ![regexp {^(.*)\.stage\[0\]\[(\d+)\]} $name -> bus bit]} {
+    continue
+  }
+  dict set seen $name 1
+  set data_pin [get_pins -of_objects $cell -filter "name == D"]
+  set path [lindex [find_timing_paths -to $data_pin -path_delay max] 0]
+  if {$path eq ""} {
+    record gray $bus $bit none none unconstrained 0 0 0 0
+    continue
+  }
+  set source_cell [get_cells -of_objects [get_property $path startpoint]]
+  set source [get_full_name $source_cell]
+  set source_clock [get_name [get_property $path startpoint_clock]]
+  set delay [format %.2f [get_property $path arrival]]
+  set launch [get_pins -of_objects $source_cell -filter "is_register_clock == 1"]
+  record gray $bus $bit $source $source_clock $delay {*}[arrival_range $data_pin {rise fall}] \
+    {*}[arrival_range $launch rise]
+}
+
+record end
+close $report
+file rename -force $out_file.partial $out_file
