@@ -43,3 +43,11 @@ set_false_path -hold -from $resets
 # the synchronizer's own stages matters.
 set clears [all_registers -async_pins]
 set_false_path -hold -from [all_registers -clock_pins] -to $clears
+
+# synchronizer first stages
+# The first stages are plain flops off the chains, and the second stage takes its SI pin in shift, so
+# nothing a first stage holds is ever shifted out; their inputs keep the setup check only.
+set first_stages [get_cells -quiet {*.stage[0]*}]
+if {[llength $first_stages] > 0} {
+    set_false_path -hold -to $first_stages
+}
