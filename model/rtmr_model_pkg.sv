@@ -1073,8 +1073,10 @@ package rtmr_model_pkg;
 
     // blocks inside a disturbance can leave a lane that forwards a slipped stream at any bit
     function void accept(lane_block block, int length, bit unchanged);
-      if (group != null && !block.may_lose()) begin
-        group.record(next_index, base_bit, tx_lane);
+      if (group != null) begin
+        if (!block.may_lose()) begin
+          group.record(next_index, base_bit, tx_lane);
+        end
       end
       if (!block.may_lose()) begin
         tolerate = 1'b0;

@@ -168,14 +168,15 @@ module rtmr_top_tb;
 
   for (genvar n = 0; n < LANES; n++) begin : g_phy
     always @(posedge rx_clk[n]) begin
-      if (source[n] != null && !source[n].quiet) begin
-        rx_data[n] <= source[n].next_word($realtime);
-        if (source[n].eios_done()) begin
-          source[n].enter_idle();
-          idle_pending[n] = 1'b1;
+      rx_data[n] <= 32'h0;
+      if (source[n] != null) begin
+        if (!source[n].quiet) begin
+          rx_data[n] <= source[n].next_word($realtime);
+          if (source[n].eios_done()) begin
+            source[n].enter_idle();
+            idle_pending[n] = 1'b1;
+          end
         end
-      end else begin
-        rx_data[n] <= 32'h0;
       end
     end
 
@@ -320,9 +321,11 @@ module rtmr_top_tb;
   // frames follow one another with ring_gap_cycles low cycles between them
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
-    if (ring_byte == 0 && ring_gap == 0 && ring_sending.size() > 0 && ring_sending[0].gap_before > 0) begin
-      ring_gap = ring_sending[0].gap_before;
-      ring_sending[0].gap_before = 0;
+    if (ring_byte == 0 && ring_gap == 0 && ring_sending.size() > 0) begin
+      if (ring_sending[0].gap_before > 0) begin
+        ring_gap = ring_sending[0].gap_before;
+        ring_sending[0].gap_before = 0;
+      end
     end
     if (ring_byte == 0 && ring_gap == 0 && ring_sending.size() > 0) begin
       ring_current = ring_sending.pop_front();
@@ -633,14 +636,19 @@ module rtmr_top_tb;
     while (!ready && $realtime < limit) begin
       ready = 1'b1;
       for (int t = 0; t < LANES; t++) begin
-        if (monitor[t].source != null && monitor[t].delivered - delivery_base[t] < blocks) begin
-          ready = 1'b0;
+        if (monitor[t].source != null) begin
+          if (monitor[t].delivered - delivery_base[t] < blocks) begin
+            ready = 1'b0;
+          end
         end
       end
       #10;
     end
     for (int t = 0; t < LANES; t++) begin
-      if (monitor[t].source != null && monitor[t].delivered - delivery_base[t] < blocks) begin
+      if (monitor[t].source == null) begin
+        continue;
+      end
+      if (monitor[t].delivered - delivery_base[t] < blocks) begin
         bench_report::fail("no traffic", $sformatf("tx lane %0d delivered %0d blocks in %0.0f ns", t,
                                                  monitor[t].delivered - delivery_base[t], limit_ns));
       end
@@ -1054,16 +1062,15 @@ module rtmr_top_tb;
     strict(8'h11);
     #150;
 
-    // ring reset alone: the other domains run on with the values they took. A stream of frames
-    // without gaps is cut by the reset, and the frames that go on after the release without a low
-    // cycle are neither acted on nor forwarded. Each writes LINK_DEST_1, which starts no link, so an
-    // early write is harmless and a late one reads back
+    // ring reset alone: the other domains run on with the values they took, and the traffic with
+    // them. A stream of frames without gaps is cut by the reset, and the frames that go on after the
+    // release without a low cycle are neither acted on nor forwarded. Each writes lane 4's own
+    // LANE_NUMBER, so an early write changes nothing and a late one reads back
     $display("  ring_rst_n alone at %0.0f ns", $realtime);
     ring_drain();
-    disturb(8'h11);
     ring_gap_cycles = 0;
     for (int i = 0; i < 10; i++) begin
-      discarded = ring_post(0, 1'b1, 8'h03, 8'h05);
+      discarded = ring_post(5, 1'b1, 8'h00, 8'(lane_number[4]));
       discarded.discard = 1'b1;
     end
     repeat (6) @(posedge ring_clk);
@@ -1072,11 +1079,11 @@ module rtmr_top_tb;
     repeat (6) @(posedge ring_clk);
     #(ring_period * $urandom_range(900, 100) / 1000.0);
     ring_rst_n = 1'b1;
-    frame = ring_post(0, 1'b0, 8'h03, 8'h00);
+    frame = ring_post(5, 1'b0, 8'h00, 8'h00);
     frame.gap_before = 1;
     ring_wait(frame);
-    bench_report::expect_true(frame.reply[2] == 8'h01, "ring reset",
-      $sformatf("LINK_DEST_1 reads %02h after a cut stream of writes of 05", frame.reply[2]));
+    bench_report::expect_true(frame.reply[2] == 8'h00, "ring reset",
+      $sformatf("LANE_NUMBER of lane 4 reads %02h after a cut stream of writes of %02h", frame.reply[2], lane_number[4]));
 
     // a frame in the first cycle after the release is discarded, and one from the 6th edge on is taken
     @(posedge ring_clk);
@@ -1097,12 +1104,15 @@ module rtmr_top_tb;
     ring_expect(0, 8'h00, 8'hFF, 8'h01, "ring reset");
     ring_expect(4, 8'h00, 8'hFF, 8'h00, "ring reset");
     reset_written();
-    written[0][8'h03] = -1;
+    #200;
 
     // the same numbers written again change nothing, and a map write re-forms every link
     for (int n = 0; n < LANES; n++) begin
       void'(ring_post(n + 1, 1'b1, 8'h00, 8'(lane_number[n])));
     end
+    ring_drain();
+    #300;
+    disturb(8'h11);
     configure(1'b0);
     recover(8'h11, 30, 1'b0);
     recover(8'h11, 30, 1'b1);
