@@ -69,7 +69,7 @@ First reading
      - minor
      - The latency is planned as 10 + 3 of 14 cycles and measured from the
        earliest member lane's elastic read.
-     - ``+test=workload``
+     - the latency bench (``tests/latency``), 10 core cycles
    * - DR-07
      - A receive reset alone moves the write pointer to 0 while the read side
        holds 45, so the fill reads 19 and stale words are forwarded. At
@@ -84,7 +84,7 @@ First reading
        the link never returns.
      - serious
      - The lane raises a wake flag from ungated core logic into the top's
-       branch enable and starts reading its buffer 8 core cycles later.
+       branch enable and starts reading its buffer 4 core cycles later.
      - ``+test=idle``
    * - DR-09
      - Lane number and polarity copied into the receive domain return to their
@@ -157,7 +157,8 @@ First reading
        registers are its port registers.
      - minor
      - Stated as a rule in the specification and the interface.
-     - ``+test=sris``
+     - ``+test=sris`` (same-cycle SKP changes) and the latency bench, which
+       measures the loop at 2 ``tx_clk`` cycles
 
 Not changed: choosing the depth to reach a cell count was held to add storage
 without function. The requirements set the range, and the tolerated gap

@@ -256,7 +256,7 @@ core domain. ``core_rx_idle`` is the lane's receive reset synchronized into
 
 ``core_wake`` is high in every cycle in which the lane's ungated core logic
 sees the receive buffer not empty. When the lane's core gate is closed and
-``core_wake`` rises, the lane opens the gate and starts reading 8 core cycles
+``core_wake`` rises, the lane opens the gate and starts reading 4 core cycles
 after the rise. The top opens its own branch for the lane on ``core_wake``. An
 idle lane wakes in any cycle in which ``core_wake`` is high.
 

@@ -140,9 +140,9 @@ to 1.0625 words per ns, so the read side keeps up with any receive clock below
 written while the read side is not yet reading, which is the wake case. The
 first word written after a wake is seen by the ungated core logic 3 core
 cycles later, ``core_wake`` is registered one cycle after that, and the read
-side starts 8 core cycles after ``core_wake``. That is 12 core cycles (11.3 ns,
-at most 12 words). The write side sees the read pointer another 3 cycles late.
-The buffer must therefore hold ``3 + 1 + 8 + 3 = 15`` words, which every depth
+side starts 4 core cycles after ``core_wake``. That is 8 core cycles (7.5 ns,
+at most 8 words). The write side sees the read pointer another 3 cycles late.
+The buffer must therefore hold ``3 + 1 + 4 + 3 = 11`` words, which every depth
 from 16 to 48 does.
 
 Transmit elastic buffer and clock offset
@@ -451,7 +451,7 @@ open while the transmit read side clears after a core reset.
 On exit the PHY restarts the clock and releases the reset. The first word
 written into the receive buffer raises ``core_wake`` from ungated core logic.
 The top opens its branch for the lane, the tracker clears the lane's idle, and
-the lane starts reading its buffer 8 core cycles after ``core_wake`` rises. The
+the lane starts reading its buffer 4 core cycles after ``core_wake`` rises. The
 link's transmit gates open and the link is started once it is aligned and
 refilled. A wake that arrives while a gate is closing keeps it open or opens it
 again, and no word is lost because the receive buffer holds them (see
@@ -643,7 +643,35 @@ clock. Capture is not a signed-off mode. The sign-off SDC holds ``scan_en`` and
 ``scan_mode`` by case analysis, and the flow's SDC leaves them free so that
 shift paths get hold repair. In mode ``scan`` every functional port also has a
 delay on ``scan_clk`` within the 2.5 ns scan budget, and scan-mode crossings
-are listed on their own.
+are listed on their own. The reset pins are the exception: in both modes they
+reach only reset synchronizers, so they are bounded as asynchronous inputs
+(700 ps, no hold check) and the tester holds them during shift.
+
+Timing exceptions inside one clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three exceptions remove a hold check on paths that can start and end on one
+clock. Each rests on the structure and the case analysis of its mode.
+
+================================  ======  ==============================================
+exception                         mode    reason
+================================  ======  ==============================================
+no hold check into the SI pins    func    ``scan_en`` is held at 0, and the scan flop's
+                                          next state with SE at 0 does not depend on SI
+                                          (its Liberty function), so no SI value is taken
+no hold check into the first      scan    the first stages are plain flops off the chains;
+stage of a synchronizer                   their only load is the second stage, which takes
+                                          SI in shift, so a first stage's value is never
+                                          shifted out
+no hold check from a register     scan    the reset synchronizers are off the chains, and
+into a reset synchronizer's               in shift their state reaches no chain, so only the
+clear                                     release through their own stages matters
+================================  ======  ==============================================
+
+The testbench does not reach these paths, since no functional run enters
+shift. The equivalence check, which compares the netlists with ``scan_en`` and
+``scan_mode`` at 0, covers the first row, and the scan shift simulation
+(``tests/scan``) covers the shift paths that keep their checks.
 
 Floorplan
 ---------
