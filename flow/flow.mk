@@ -1,4 +1,4 @@
-.PHONY: check-guards lane-floorplan lane-place lane-cts lane-route lane-final lane-views top-floorplan top-place place pictures check-floorplan check-floorplan-lane check-floorplan-top
+.PHONY: check-guards lane-floorplan lane-place lane-cts lane-route lane-final lane-views top-floorplan top-place top-cts top-route top-final place pictures check-floorplan check-floorplan-lane check-floorplan-top
 
 ifndef PNR
 $(error PNR is not set: the place-and-route tool comes from tools/tools.mk)
@@ -104,6 +104,44 @@ $(TOP_PLACED_DEF) $(TOP_BUILD)/3_place.odb &: $(TOP_BUILD)/2_pdn.odb flow/top/pl
 
 place: lane-place top-place
 
+# top clock trunks, trees and repair at both corners, on the lanes' views
+TOP_SDC_FILES := sdc/rtmr_top.flow.sdc sdc/rtmr_top.func.sdc
+TOP_FLOW := flow/common.tcl flow/top/procedures.tcl $(TOP_SDC_FILES) $(LANE_BUILD)/rtmr_lane.lef $(LANE_VIEWS)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl $(TOP_FLOW)
+	$(PNR) flow/top/cts.tcl > $(@D)/4_cts.log 2>&1 || { tail -20 $(@D)/4_cts.log; exit 1; }
+	@cat $(@D)/4_cts.slack $(@D)/4_cts.trunks
+
+# global routing must end without overflow; the crossbar's wires and edges are reported
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl $(TOP_FLOW)
+	$(PNR) flow/top/global_route.tcl > $(@D)/5_1_grt.log 2>&1 || { tail -20 $(@D)/5_1_grt.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(@D)/5_1_grt.log | tail -1
+	@cat $(@D)/5_1_grt.slack $(@D)/5_1_grt.crossbar
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl $(TOP_FLOW)
+	$(PNR) flow/top/detail_route.tcl > $(@D)/5_2_route.log 2>&1 || { tail -20 $(@D)/5_2_route.log; exit 1; }
+	@grep 'Number of violations' $(@D)/5_2_route.log | tail -1
+	@cat $(@D)/5_2_route.slack $(@D)/5_2_route.trunks
+
+# fill, final checks, netlist and parasitics
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/5_2_route.odb flow/top/finish.tcl $(TOP_FLOW)
+	$(PNR) flow/top/finish.tcl > $(@D)/6_final.log 2>&1 || { tail -20 $(@D)/6_final.log; exit 1; }
+	@grep '^top cells' $(@D)/6_final.log
+	@cat $(@D)/6_final.slack
+
+# The lanes come with their own GDS. The kit has no layout of the SRAM, so its cell is
+# allowed to stay empty.
+TOP_GDS_LEFS = $(FLOW_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(abspath $(LANE_BUILD)/rtmr_lane.lef)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(FLOW_CELL_GDS) $(abspath $(LANE_BUILD)/final.gds)" \
+	    -rd allow_empty=fakeregfile_32x46 > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/final.gds
+
 # pictures of the placed levels, drawn by OpenROAD from the DEF
 runs/rtmr_lane_routed.png: $(LANE_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS= PICTURE_WIDTH=200 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LANE_BUILD)/picture_routed.log 2>&1
@@ -114,7 +152,10 @@ runs/rtmr_lane.png: $(LANE_PLACED_DEF) flow/picture.tcl
 runs/rtmr_top.png: $(TOP_PLACED_DEF) $(LANE_BUILD)/rtmr_lane.lef flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS=$(LANE_BUILD)/rtmr_lane.lef PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-pictures: runs/rtmr_lane.png runs/rtmr_lane_routed.png runs/rtmr_top.png
+runs/rtmr_top_routed.png: $(TOP_BUILD)/final.def $(LANE_BUILD)/rtmr_lane.lef flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS=$(LANE_BUILD)/rtmr_lane.lef PICTURE_WIDTH=560 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
+
+pictures: runs/rtmr_lane.png runs/rtmr_lane_routed.png runs/rtmr_top.png runs/rtmr_top_routed.png
 
 # floorplan and scan targets on the placed levels; the kept bad case must fail
 check-floorplan: check-floorplan-lane check-floorplan-top

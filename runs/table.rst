@@ -9,21 +9,30 @@ count from the mean register arrival, and the wires are estimated from the place
 the global routes, then extracted from the routed layout. The top's figures rest on the lane's
 placed timing view and on the SRAM's typical view, so they are estimates.
 
-==========================  =====  =================  ========  =========  ========  ========  =====  ==========  ===========
-run                         level  stage              WNS (ps)  TNS (ps)   hold (ps) overflow  DRC    area (um2)  utilization
-==========================  =====  =================  ========  =========  ========  ========  =====  ==========  ===========
-lane, free port registers   lane   global placement   +34.8     0          -12.5     0.100     --     2587        53.4%
-lane, port register strips  lane   global placement   +37.7     0          -12.5     0.097     --     2588        53.4%
-lane                        lane   global placement   +15.3     0          -8.1      0.098     --     2596        53.1%
-lane, new netlist           lane   global placement   +132.0    0          -8.1      0.098     --     2615        53.2%
-lane, no chain exceptions   lane   clock tree         -469.2    -820.1     +2.2      --        --     2657        54.0%
-lane                        lane   clock tree         +134.0    0          +6.0      --        --     2662        54.1%
-lane                        lane   global route       +96.6     0          +6.4      0         --     2668        54.3%
-lane                        lane   routed, filled     +107.1    0          +6.0      0         0      2668        54.3%
-top, deskew fences (trial)  top    global placement   -70.8     -669       -7.0      0.093     --     --          --
-top                         top    global placement   -140.0    -19684     -7.0      0.100     --     2288        33.0% band
-top, routed lane views      top    global placement   -167.2    -4530      +25.7     0.100     --     --          --
-==========================  =====  =================  ========  =========  ========  ========  =====  ==========  ===========
+==========================  =====  =================  ========  =========  =========  ========  =====  ==========  ===========
+run                         level  stage              WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC    area (um2)  utilization
+==========================  =====  =================  ========  =========  =========  ========  =====  ==========  ===========
+lane, free port registers   lane   global placement   +34.8     0          -12.5      0.100     --     2587        53.4%
+lane, port register strips  lane   global placement   +37.7     0          -12.5      0.097     --     2588        53.4%
+lane                        lane   global placement   +15.3     0          -8.1       0.098     --     2596        53.1%
+lane, new netlist           lane   global placement   +132.0    0          -8.1       0.098     --     2615        53.2%
+lane, no chain exceptions   lane   clock tree         -469.2    -820.1     +2.2       --        --     2657        54.0%
+lane                        lane   clock tree         +134.0    0          +6.0       --        --     2662        54.1%
+lane                        lane   global route       +96.6     0          +6.4       0         --     2668        54.3%
+lane                        lane   routed, filled     +107.1    0          +6.0       0         0      2668        54.3%
+top, deskew fences (trial)  top    global placement   -70.8     -669       -7.0       0.093     --     --          --
+top                         top    global placement   -140.0    -19684     -7.0       0.100     --     2288        33.0% band
+top, routed lane views      top    global placement   -167.2    -4530      +25.7      0.100     --     --          --
+top, tree balance only      top    global route       -248.8    -26697     +0.9       0         --     --          --
+top, depth-48 lane views    top    global placement   -196.6    -603       +33.8      --        --     2810        --
+top                         top    clock tree         +63.5     0          -123.3     --        --     3012        37.0% band
+top                         top    global route       -49.4     -141       -122.8     0         --     3408        41.9% band
+top                         top    routed, filled     +14.0     0          -123.0     0         0      3427        42.2% band
+top, netlist of 16,284      top    global placement   +7.5      0          +41.8      --        --     --          --
+top, netlist of 16,284      top    clock tree         +43.4     0          -123.3     --        --     --          --
+top, netlist of 16,284      top    global route       -0.5      -0.5       -122.8     0         --     --          --
+top, netlist of 16,284      top    routed, filled     +1.8      0          -123.0     0         0      3491        42.9% band
+==========================  =====  =================  ========  =========  =========  ========  =====  ==========  ===========
 
 WNS and TNS are the worst and the sum over the clocks' own path groups. Two ends outside them,
 which the flow's constraints cannot meet, are described in ``lane_clock_tree.rst``. Overflow is
@@ -44,5 +53,14 @@ ring_clk   +4529.2       -7.9          +480.4       +54.4
 scan_clk   +427.5        +18.4         +480.4       +39.1
 =========  ============  ============  ===========  ===========
 
+The top's rows from the clock tree on rest on the routed depth-48 lane's views. Their hold
+column is the receive input check at the lanes' ``rx_data`` pins, whose budget still counts from
+the clock pin (``top_routed.rst``). The top's own register paths hold by at least +5.2 ps after
+the tree and +5.7 ps routed (+5.9 and +15.9 ps on the newer netlist); on the global routes
+scan_clk missed by 9.1 ps at FF. The row
+"tree balance only" is the transmit port failure described in ``top_clock_tree.rst``, on the
+depth-32 views.
+
 The records of the runs that decided something are in ``lane_port_registers.rst``,
-``top_placement.rst``, ``lane_clock_tree.rst``, ``lane_routed.rst`` and ``placement_guards.rst``.
+``top_placement.rst``, ``lane_clock_tree.rst``, ``lane_routed.rst``, ``top_clock_tree.rst``,
+``top_routed.rst`` and ``placement_guards.rst``.

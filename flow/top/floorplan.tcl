@@ -52,7 +52,10 @@ foreach lane [get_cells -filter "ref_name == rtmr_lane" *] {
 # each lane's SRAM in the band above the middle of its lane, pins facing the lane's receive half
 set sram_master [$db findMaster fakeregfile_32x46]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-set sram_y [snap [expr {$top_height - $core_margin - $sram_height - 1.0}] $row_height]
+# The SRAM's M4 pins sit on the top's M4 tracks only where its bottom edge is a multiple of the
+# track pitch as well as of the row height, which is every 2.16 um.
+set sram_step 2.16
+set sram_y [expr {floor(($top_height - $core_margin - $sram_height - 1.0) / $sram_step) * $sram_step}]
 foreach sram [get_cells -filter "ref_name == fakeregfile_32x46" *] {
   set name [get_name $sram]
   regexp {\[(\d+)\]} $name -> index
