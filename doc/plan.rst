@@ -414,7 +414,9 @@ over and no member reports below the low mark. It counts the drain as over 32
 ``tx_clk`` cycles after the stop, by which time every member has discarded its
 words. A near empty stop is reported back to the core side, and a re-form that
 starts on the core side sends a stop to the members, one toggle per transmit
-lane each way.
+lane each way. A re-form that arrives while the link is stopped stops its
+members again, because they may already keep words of the alignment point that
+the core side has just given up.
 
 A link re-forms after a near empty stop, a link map write, a skew error, a
 core or transmit reset, a receive reset of a member without an EIOS, and when
@@ -422,6 +424,13 @@ an idle lane rejoins.
 The deskew then sends the link nothing for 64 core cycles (the drain period,
 which covers the crossing, the 2-cycle loop and 48 words of drain), discards
 each member's words up to its next alignment point, and forwards from there.
+Words that the deskew read up to the re-form are not written into the transmit
+buffers, and the stop is sent 5 core cycles after the re-form, so that every
+member's read side sees the last word written before it drains. The drain
+ends no earlier than 32 core cycles after a member last discarded an alignment
+point. With skew inside the tolerance, the copies of one point on the members
+are then all discarded or all kept, so the members cannot start from different
+points.
 All member transmit buffers are empty when that word is written into them in
 the same cycle, so the common start puts them in lockstep again. A lane that
 lost block lock in an x8 link is handled the same way. Its link runs dry, the

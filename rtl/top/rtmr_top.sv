@@ -68,8 +68,8 @@ module rtmr_top
   localparam int CORE_CONFIG_BITS = 1 + 64 + 16 + 8;
   localparam logic [CORE_CONFIG_BITS-1:0] CORE_CONFIG_RESET = {1'b1, 64'h8040_2010_0804_0201, 16'hFFFF, 8'hFF};
 
-  // a change of the rewrite enable alone does not re-form the links
-  localparam logic [CORE_CONFIG_BITS-1:0] CORE_CONFIG_MAP = {1'b0, {(CORE_CONFIG_BITS - 1){1'b1}}};
+  // field groups of the core offer: the link map, whose write re-forms every link, and CONTROL
+  localparam logic [1:0][CORE_CONFIG_BITS-1:0] CORE_CONFIG_FIELDS = {{1'b1, {(CORE_CONFIG_BITS - 1){1'b0}}}, {1'b0, {(CORE_CONFIG_BITS - 1){1'b1}}}};
 
   logic                      core_central_clk;
   logic                      tx_central_clk;
@@ -113,6 +113,8 @@ module rtmr_top
   logic [7:0]                lane_event;
   logic [7:0]                link_stop_request;
   logic [7:0]                link_reform;
+  logic [7:0][4:0]           stop_delay;
+  logic [7:0]                lane_blank;
   logic [7:0]                core_stop_toggle;
   logic [7:0]                tx_stop_toggle;
   logic [7:0]                tx_stop_seen;
@@ -160,13 +162,17 @@ module rtmr_top
   logic [7:0][7:0]           ring_transmit_select;
   logic [7:0][1:0]           ring_transmit_width;
   logic                      ring_rewrite_enable;
+  logic                      ring_map_write;
+  logic                      ring_control_write;
   logic [CORE_CONFIG_BITS-1:0] core_config_hold;
+  logic [1:0]                core_config_hold_marks;
   logic                      core_config_request;
   logic                      core_config_acknowledge;
   logic [CORE_CONFIG_BITS-1:0] core_config;
   logic                      core_config_loaded;
   logic                      core_config_changed;
   logic [15:0]               tx_config_hold;
+  logic                      tx_config_hold_marks;
   logic                      tx_config_request;
   logic                      tx_config_acknowledge;
   logic [7:0][1:0]           tx_group_width;
@@ -597,6 +603,35 @@ module rtmr_top
 
   assign lane_event = (asleep & ~idle_last & ~lane_ended) | (~asleep & idle_last);
 
+  // Words that the deskew read up to two cycles after a re-form are still on their way to the
+  // transmit lanes. They are blanked at the top output register, and the stop follows four
+  // cycles after the request, so that every word written before it is seen by the lanes' read
+  // sides, which drain only until they see their buffers empty.
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      stop_delay <= '0;
+    end else begin
+      for (int link = 0; link < 8; link++) begin
+        stop_delay[link] <= {stop_delay[link][3:0], link_stop_request[link]};
+      end
+    end
+  end
+
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      lane_blank <= '0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_blank[lane] <= 1'b0;
+        for (int link = 0; link < 8; link++) begin
+          if ((link_stop_request[link] || stop_delay[link] != 5'd0) && (core_transmit_select[lane] & member[link]) != 8'd0) begin
+            lane_blank[lane] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // Re-form handshake with the transmit side, one toggle per transmit lane each way: the core
   // asks the members of a re-formed link to stop, and a near empty stop re-forms the link.
   always_ff @(posedge core_central_clk) begin
@@ -605,7 +640,7 @@ module rtmr_top
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
         for (int link = 0; link < 8; link++) begin
-          if (link_stop_request[link] && (core_transmit_select[lane] & member[link]) != 8'd0) begin
+          if (stop_delay[link][3] && (core_transmit_select[lane] & member[link]) != 8'd0) begin
             core_stop_toggle[lane] <= !core_stop_toggle[lane];
           end
         end
@@ -687,6 +722,7 @@ module rtmr_top
       .read(link_read[link]),
       .joined(link_joined[link]),
       .drop(link_drop[link]),
+      .marker_dropped(lane_push & lane_drop),
       .skew_error(link_skew_error[link]),
       .stop_request(link_stop_request[link])
     );
@@ -759,6 +795,7 @@ module rtmr_top
       .clk(core_lane_clk[lane]),
       .rst_n(core_branch_rst_n[lane]),
       .rewrite_enable(core_rewrite_enable),
+      .blank(lane_blank[lane]),
       .destination_word(destination_word[lane]),
       .output_word(lane_tx_word[lane])
     );
@@ -845,29 +882,37 @@ module rtmr_top
     .receive_width(ring_receive_width),
     .transmit_select(ring_transmit_select),
     .transmit_width(ring_transmit_width),
-    .rewrite_enable(ring_rewrite_enable)
+    .rewrite_enable(ring_rewrite_enable),
+    .map_write(ring_map_write),
+    .control_write(ring_control_write)
   );
 
   top_handshake_send #(
-    .WIDTH(CORE_CONFIG_BITS)
+    .WIDTH(CORE_CONFIG_BITS),
+    .MARKS(2)
   ) u_core_config_send (
     .clk(ring_central_clk),
     .rst_n(ring_central_rst_n),
     .data({ring_rewrite_enable, ring_transmit_select, ring_receive_width, ring_receive_assigned}),
+    .write({ring_control_write, ring_map_write}),
     .acknowledge(core_config_acknowledge),
     .request(core_config_request),
-    .hold(core_config_hold)
+    .hold(core_config_hold),
+    .hold_marks(core_config_hold_marks)
   );
 
   top_handshake_take #(
     .WIDTH(CORE_CONFIG_BITS),
+    .MARKS(2),
     .RESET_VALUE(CORE_CONFIG_RESET),
-    .CHANGE_MASK(CORE_CONFIG_MAP)
+    .MARK_FIELDS(CORE_CONFIG_FIELDS),
+    .CHANGE_MARKS(2'b01)
   ) u_core_config_take (
     .clk(core_central_clk),
     .rst_n(core_central_rst_n),
     .request(core_config_request),
     .hold(core_config_hold),
+    .hold_marks(core_config_hold_marks),
     .acknowledge(core_config_acknowledge),
     .data(core_config),
     .loaded(core_config_loaded),
@@ -875,48 +920,61 @@ module rtmr_top
   );
 
   top_handshake_send #(
-    .WIDTH(16)
+    .WIDTH(16),
+    .MARKS(1)
   ) u_tx_config_send (
     .clk(ring_central_clk),
     .rst_n(ring_central_rst_n),
     .data(ring_transmit_width),
+    .write(ring_map_write),
     .acknowledge(tx_config_acknowledge),
     .request(tx_config_request),
-    .hold(tx_config_hold)
+    .hold(tx_config_hold),
+    .hold_marks(tx_config_hold_marks)
   );
 
   top_handshake_take #(
     .WIDTH(16),
-    .RESET_VALUE(16'hFFFF)
+    .MARKS(1),
+    .RESET_VALUE(16'hFFFF),
+    .MARK_FIELDS(16'hFFFF),
+    .CHANGE_MARKS(1'b1)
   ) u_tx_config_take (
     .clk(tx_central_clk),
     .rst_n(tx_central_rst_n),
     .request(tx_config_request),
     .hold(tx_config_hold),
+    .hold_marks(tx_config_hold_marks),
     .acknowledge(tx_config_acknowledge),
     .data(tx_group_width),
     .loaded(tx_config_loaded),
     .changed(tx_config_changed)
   );
 
+  // status is taken in every round
   top_handshake_send #(
-    .WIDTH(64)
+    .WIDTH(64),
+    .MARKS(1)
   ) u_status_send (
     .clk(core_central_clk),
     .rst_n(core_central_rst_n),
     .data(status),
+    .write(1'b0),
     .acknowledge(status_acknowledge),
     .request(status_request),
-    .hold(status_hold)
+    .hold(status_hold),
+    .hold_marks()
   );
 
   top_handshake_take #(
-    .WIDTH(64)
+    .WIDTH(64),
+    .MARKS(1)
   ) u_status_take (
     .clk(ring_central_clk),
     .rst_n(ring_central_rst_n),
     .request(status_request),
     .hold(status_hold),
+    .hold_marks(1'b1),
     .acknowledge(status_acknowledge),
     .data(ring_status),
     .loaded(),

@@ -11,6 +11,7 @@ module top_deskew_link
   input  logic                      restart,
   input  logic                      reform,
   input  logic [7:0]                lane_event,
+  input  logic [7:0]                marker_dropped,
   input  logic [7:0]                member,
   input  logic [7:0]                lane_idle,
   input  logic [7:0]                available,
@@ -62,10 +63,14 @@ module top_deskew_link
 
   // Drain period: the link forwards nothing for 64 cycles after it becomes active, so that
   // the transmit buffers run dry and every member that wakes within that time is waited for
-  // at the first alignment point.
+  // at the first alignment point. The drain also ends no earlier than 32 cycles after a member
+  // dropped a marker. Otherwise the end could fall between the members' copies of one
+  // alignment point, and the members that dropped it would be read from the next one.
   always_ff @(posedge clk) begin
     if (!rst_n || !link_valid || !link_active || reform_now) begin
       settle <= 7'd0;
+    end else if (!settle[6] && settle[5] && (member & marker_dropped) != 8'd0) begin
+      settle <= 7'd32;
     end else if (!settle[6]) begin
       settle <= settle + 7'd1;
     end

@@ -4,6 +4,7 @@ module top_rewrite
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 rewrite_enable,
+  input  logic                 blank,
   input  logic [WORD_BITS-1:0] destination_word,
   output logic [WORD_BITS-1:0] output_word
 );
@@ -38,7 +39,7 @@ module top_rewrite
       output_word[W_VALID] <= 1'b0;
     end else begin
       rewrite_word[W_VALID] <= rewritten[W_VALID];
-      output_word[W_VALID] <= rewrite_word[W_VALID];
+      output_word[W_VALID] <= rewrite_word[W_VALID] && !blank;
     end
   end
 

@@ -14,7 +14,9 @@ module top_ring (
   output logic [7:0][1:0] receive_width,
   output logic [7:0][7:0] transmit_select,
   output logic [7:0][1:0] transmit_width,
-  output logic            rewrite_enable
+  output logic            rewrite_enable,
+  output logic            map_write,
+  output logic            control_write
 );
 
   logic            framing;
@@ -24,6 +26,7 @@ module top_ring (
   logic            write_request;
   logic [6:0]      register_address;
   logic [7:0]      read_value;
+  logic            register_write;
 
   logic [7:1]      link_start;
   logic [7:0]      link_reverse;
@@ -106,6 +109,10 @@ module top_ring (
   end
 
   // register write
+  assign register_write = frame && byte_index == 2'd2 && addressed && write_request;
+  assign map_write = register_write && register_address <= 7'h09;
+  assign control_write = register_write && register_address == 7'h0A;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_start <= 7'd0;
@@ -114,7 +121,7 @@ module top_ring (
         link_destination[link] <= 3'(link);
       end
       control_rewrite <= 1'b1;
-    end else if (frame && byte_index == 2'd2 && addressed && write_request) begin
+    end else if (register_write) begin
       if (register_address == 7'h00) begin
         link_start <= ring_in_data[7:1];
       end

@@ -164,7 +164,10 @@ module top_skp_group (
               state[first] <= RUN;
               start[first] <= 1'b1;
             end
+            // A re-form while stopped drains the members again, because they may already keep
+            // words of the alignment that the core side has just abandoned.
             if (group_stop_request[first]) begin
+              stop[first] <= 1'b1;
               hold <= 6'd0;
             end else if (!hold[5]) begin
               hold <= hold + 6'd1;
