@@ -29,3 +29,9 @@ set_false_path -from $held -to [get_ports scan_out*]
 # root mux selects
 # scan_mode is static in both modes, so the gating check at each root mux never applies
 set_disable_inferred_clock_gating [get_cells {u_*_clock_mux.u_mux}]
+
+# receive data hold as the top sees it
+# The top holds no receive register, so its rx_data budget counts from the rx_clk pin, not from this
+# lane's mean register arrival. Hold is repaired here against the pin, so that the lane's inner clock
+# latency is covered on the data path.
+set_input_delay -clock rx_clk -min 0 [get_ports rx_data*]
