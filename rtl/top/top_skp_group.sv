@@ -180,6 +180,13 @@ module top_skp_group (
               stop[first] <= 1'b1;
               hold <= 6'd0;
               empty_stop[first] <= group_any_empty[first] && !group_stop_request[first] && !group_woke[first];
+            end else if (group_all_idle[first] && group_all_empty[first]) begin
+              // Every member has gone idle and drained, so the near-empty stop above never fires.
+              // No stop is sent, because the read sides stop by themselves after the EIOS and a
+              // stop would cut it, and the stopped state then closes the gate.
+              state[first] <= STOPPED;
+              close_wait <= 4'd0;
+              hold <= 6'd0;
             end else begin
               add[first] <= group_low[first] && !group_high[first];
               drop[first] <= group_high[first] && !group_low[first];
