@@ -14,7 +14,6 @@ FLOW_TOP_NETLIST ?= $(TOP_NETLIST)
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/measure.mk
--include tests/tests.mk
 
 CLEAN_DIRS += $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/signoff_design $(BUILD)/signoff $(BUILD)/ci
 
@@ -27,6 +26,9 @@ MODELS := model/fakeregfile_32x46.sv $(sort $(wildcard model/cells/*.sv))
 BENCH_TOP := rtmr_top_tb
 BENCH_FILES := $(filter-out model/fakeregfile_32x46.sv,$(sort $(wildcard model/*.sv))) $(sort $(wildcard tb/*.sv))
 TESTS := workload links sris skew resets idle training errors polarity ring eieos_pair partial_idle
+
+# the project's own simulation checks need the source lists above
+-include tests/tests.mk
 
 all: synth
 
@@ -127,7 +129,7 @@ CI_DIR := $(BUILD)/ci
 comma := ,
 
 # set to mutants at the first landing whose testbench passes
-CI_MUTANTS :=
+CI_MUTANTS := mutants
 CI_SIGNOFF_CHECKS := lock,design,bench$(addprefix $(comma),$(CI_MUTANTS))
 
 ci-signoff-lane ci-signoff-top: ci-signoff-%:
@@ -154,3 +156,18 @@ ci:
 
 clean:
 	rm -rf $(CLEAN_DIRS)
+
+# every level from its RTL to GDS, then sign-off one level at a time and the project's own
+# measurements; every step runs, and the target fails if any of them failed
+.PHONY: signoff
+signoff: lane-final lane-views top-final
+	@failed=0; \
+	for config in signoff/rtmr_lane.toml signoff/rtmr_top.toml; do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config -j $(THREADS) --out $(BUILD)/signoff/$$name || failed=$$((failed + 1)); \
+	done; \
+	for target in measure measure-bad simtests; do \
+	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed step(s) failed"; \
+	test $$failed -eq 0
