@@ -127,6 +127,12 @@ package rtmr_model_pkg;
     bit may_lose = 1'b0;
     bit ends_losing = 1'b0;
     bit [7:0] shared_payload [MAX_SYMBOLS] = '{default: '0};
+    // symbol 0 and the other symbols of a block of kind other
+    bit [7:0] other_first = 8'hE1;
+    bit [7:0] other_fill = 8'h55;
+    // random bits after the block up to this bit of the word (0 to 31), -1 for none
+    int noise_to = -1;
+    bit invert_after = 1'b0;
   endclass
 
   // one block as sent on one lane
@@ -384,6 +390,7 @@ package rtmr_model_pkg;
     bit eios_sent = 1'b0;
     longint eios_end = 0;
     int phase_override = -1;
+    longint invert_from = -1;
 
     function new(int lane_id, int logical_number, link_source source_link);
       lane = lane_id;
@@ -445,9 +452,9 @@ package rtmr_model_pkg;
           end
         end
         default: begin
-          block.plain[0] = 8'hE1;
+          block.plain[0] = plan.other_first;
           for (int i = 1; i < 16; i++) begin
-            block.plain[i] = 8'h55;
+            block.plain[i] = plan.other_fill;
           end
         end
       endcase
@@ -500,6 +507,16 @@ package rtmr_model_pkg;
       end
       next_bit += block.length();
       blocks.push_back(block);
+
+      // a PHY that keeps its clock after an EIOS passes line noise and may swap the wire polarity
+      // in it. 64 words of noise let the EIOS leave the transmitter before the lane wakes again,
+      // because a wake re-forms the link and drops the words still in flight
+      if (plan.noise_to >= 0) begin
+        filler_bits += 2048 + (plan.noise_to - int'(next_bit % 32) + 32) % 32;
+        if (plan.invert_after) begin
+          invert_from = (next_bit + 31) / 32 * 32;
+        end
+      end
       if (block.kind == KIND_DATA && !block.corrupt) begin
         key_index[block.head()].push_back(next_index * 256);
       end
@@ -533,6 +550,10 @@ package rtmr_model_pkg;
             eios_end = next_bit;
           end
         end
+      end
+      if (invert_from >= 0 && next_bit - pending.count >= invert_from) begin
+        invert = !invert;
+        invert_from = -1;
       end
       word = pending.data[31:0];
       pending.pop(32);
