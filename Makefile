@@ -171,3 +171,20 @@ signoff: lane-final lane-views top-final
 	done; \
 	echo "$$failed step(s) failed"; \
 	test $$failed -eq 0
+
+# the lane alone, checked word by word at core_rx_word; not yet a sign-off bench, since it fails on
+# the malformed-EIEOS flag (signoff/pending)
+LANE_BENCH_PROGRAM := $(BUILD)/lane_bench/rtmr_lane_tb
+
+$(LANE_BENCH_PROGRAM): $(LANE_RTL) $(MODELS) model/rtmr_model_pkg.sv tests/lane/rtmr_lane_tb.sv
+	rm -rf $(@D)/objects
+	$(call VERILATE,rtmr_lane_tb,$(@D)/objects,$(abspath $@),$(LANE_RTL) $(sort $(wildcard model/cells/*.sv)) model/rtmr_model_pkg.sv tests/lane/rtmr_lane_tb.sv) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+.PHONY: lane-bench
+lane-bench: $(LANE_BENCH_PROGRAM)
+	@failed=0; \
+	for run in "+lane=5 +seed=1" "+lane=10 +seed=2"; do \
+	    $(LANE_BENCH_PROGRAM) $$run +period_ns=0.941 > $(BUILD)/lane_bench/run.log 2>&1; \
+	    if tail -1 $(BUILD)/lane_bench/run.log | grep -qx 'BENCH PASS'; then echo "pass $$run"; else echo "FAIL $$run: $$(grep -c 'BENCH FAIL' $(BUILD)/lane_bench/run.log) failures"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0

@@ -1,4 +1,5 @@
-include = "signoff/rtmr_lane.limits.toml"
+# the feed points of the IR run are where the top's M8 stripes drop onto the lane
+include = ["signoff/rtmr_lane.limits.toml", "signoff/rtmr_lane.sources.toml"]
 design = "designs/rtmr_lane.json"
 
 [files]
