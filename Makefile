@@ -128,9 +128,12 @@ $(EQUIV_PLACED_DIR)/passed: $(BUILD)/stamps/equiv-lane-placed.sha
 CI_DIR := $(BUILD)/ci
 comma := ,
 
-# set to mutants at the first landing whose testbench passes
+# mutants since the first landing whose testbench passed, coverage since RTL freeze
 CI_MUTANTS := mutants
-CI_SIGNOFF_CHECKS := lock,design,bench$(addprefix $(comma),$(CI_MUTANTS))
+CI_COVERAGE := coverage
+empty :=
+space := $(empty) $(empty)
+CI_SIGNOFF_CHECKS := $(subst $(space),$(comma),$(strip lock design bench $(CI_MUTANTS) $(CI_COVERAGE)))
 
 ci-signoff-lane ci-signoff-top: ci-signoff-%:
 	signoff run signoff/rtmr_$*.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_rtmr_$*
