@@ -48,13 +48,6 @@ set resets [get_ports {rx_rst_n_* core_rst_n tx_rst_n ring_rst_n}]
 set_max_delay 700 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# reset synchronizer clears
-# The reset synchronizers are off the chains and their state is not shifted out. In shift a chain flop
-# may drive a clear (an elastic buffer's view of the other side's run state), so only the release through
-# the synchronizer's own stages matters.
-set clears [all_registers -async_pins]
-set_false_path -hold -from [all_registers -clock_pins] -to $clears
-
 # synchronizer first stages
 # The first stages are plain flops off the chains, and the second stage takes its SI pin in shift, so
 # nothing a first stage holds is ever shifted out; their inputs keep the setup check only.

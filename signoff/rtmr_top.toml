@@ -38,6 +38,17 @@ from = ["u_link_map.transmit_idle"]
 reason = "each link's idle level for the transmit gates, one bit per link and acted on alone"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_stop_toggle", "u_skp_group.empty_stop_toggle"]
+reason = "stop toggles between the core and transmit sides of each link, one bit per transmit lane, each acted on alone through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config_send.hold_marks", "u_tx_config_send.hold_marks"]
+to = ["u_core_config_take.changed", "u_core_config_take.data", "u_tx_config_take.changed", "u_tx_config_take.data"]
+reason = "marks of the fields that a ring write changed, held with the words and taken only on the synchronized request"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core_config_send.hold", "u_status_send.hold", "u_tx_config_send.hold"]
 reason = "words held by the sending side of a handshake and taken only on the synchronized request"
