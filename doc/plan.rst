@@ -659,8 +659,8 @@ reach only reset synchronizers, so they are bounded as asynchronous inputs
 Timing exceptions inside one clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three exceptions remove a hold check on paths that can start and end on one
-clock. Each rests on the structure and the case analysis of its mode.
+Four exceptions remove a check on paths that can start and end on one clock.
+Each rests on the structure and the case analysis of its mode.
 
 ================================  ======  ==============================================
 exception                         mode    reason
@@ -675,6 +675,8 @@ stage of a synchronizer                   their only load is the second stage, w
 no hold check from a register     scan    the reset synchronizers are off the chains, and
 into a reset synchronizer's               in shift their state reaches no chain, so only the
 clear                                     release through their own stages matters
+no path into the D pins of the    scan    ``scan_en`` is held at 1, and the scan flop's
+top's scan flops                          next state with SE at 1 does not depend on D
 ================================  ======  ==============================================
 
 The testbench does not reach these paths, since no functional run enters

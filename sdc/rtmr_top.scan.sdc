@@ -55,3 +55,11 @@ set first_stages [get_cells -quiet {*.stage[0]*}]
 if {[llength $first_stages] > 0} {
     set_false_path -hold -to $first_stages
 }
+
+# functional inputs of the scan flops
+# scan_en is held at 1 in this mode, so no scan flop takes its D pin and only the shift paths are real;
+# the top's handshake words reach D pins of flops clocked, in shift, by the same scan_clk.
+set functional_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == D"]
+if {[llength $functional_inputs] > 0} {
+    set_false_path -to $functional_inputs
+}
