@@ -32,6 +32,8 @@ top, netlist of 16,284      top    global placement   +7.5      0          +41.8
 top, netlist of 16,284      top    clock tree         +43.4     0          -123.3     --        --     --          --
 top, netlist of 16,284      top    global route       -0.5      -0.5       -122.8     0         --     --          --
 top, netlist of 16,284      top    routed, filled     +1.8      0          -123.0     0         0      3491        42.9% band
+lane, depth 48, final        lane   routed, filled     +107.4    0          +13.8      0         0      3738        56.0%
+top, commit 3355a74         top    routed, filled     +5.1      0          +7.0       0         0      3468        --
 ==========================  =====  =================  ========  =========  =========  ========  =====  ==========  ===========
 
 WNS and TNS are the worst and the sum over the clocks' own path groups. Two ends outside them,
