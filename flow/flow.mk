@@ -22,44 +22,61 @@ export TOP_SDC := sdc/rtmr_top.flow.sdc
 
 FLOW_COMMON := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
+# Each stage hangs on a stamp over its inputs, written with the Makefile's stamp, so it reruns when
+# their content changes and not their dates. A new stamp takes the date of its newest input, so
+# that a folder built before the stamps is judged by dates once and not rebuilt.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+
+$(FLOW_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D) && rm -f $@.first && { test -e $@ || touch $@.first; }
+	$(call stamp,$(filter-out FORCE,$^),$*)
+	@if [ -e $@.first ]; then touch -r "$$(ls -t $(filter-out FORCE,$^) | head -1)" $@ && rm $@.first; fi
+
 # lane
 lane-floorplan: $(LANE_BUILD)/2_pdn.odb
 lane-place: $(LANE_PLACED_DEF)
 LANE_VIEWS := $(LANE_BUILD)/rtmr_lane_slow.lib $(LANE_BUILD)/rtmr_lane_typical.lib $(LANE_BUILD)/rtmr_lane_fast.lib
 lane-views: $(LANE_VIEWS)
 
-$(LANE_BUILD)/1_floorplan.odb: $(FLOW_LANE_NETLIST) flow/lane/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/lane-floorplan.sha: $(FLOW_LANE_NETLIST) flow/lane/floorplan.tcl $(FLOW_COMMON)
+$(LANE_BUILD)/1_floorplan.odb: $(FLOW_STAMPS)/lane-floorplan.sha
 	@mkdir -p $(@D)
 	$(PNR) flow/lane/floorplan.tcl > $(@D)/1_floorplan.log 2>&1 || { tail -20 $(@D)/1_floorplan.log; exit 1; }
 	@grep -h '^lane ' $(@D)/1_floorplan.log
 
-$(LANE_BUILD)/2_pdn.odb: $(LANE_BUILD)/1_floorplan.odb flow/lane/pdn.tcl flow/common.tcl
+$(FLOW_STAMPS)/lane-pdn.sha: $(LANE_BUILD)/1_floorplan.odb flow/lane/pdn.tcl flow/common.tcl
+$(LANE_BUILD)/2_pdn.odb: $(FLOW_STAMPS)/lane-pdn.sha
 	$(PNR) flow/lane/pdn.tcl > $(@D)/2_pdn.log 2>&1 || { tail -20 $(@D)/2_pdn.log; exit 1; }
 
-$(LANE_PLACED_DEF) $(LANE_BUILD)/3_place.odb &: $(LANE_BUILD)/2_pdn.odb flow/lane/place.tcl $(FLOW_COMMON) sdc/rtmr_lane.flow.sdc sdc/rtmr_lane.func.sdc
+$(FLOW_STAMPS)/lane-place.sha: $(LANE_BUILD)/2_pdn.odb flow/lane/place.tcl $(FLOW_COMMON) sdc/rtmr_lane.flow.sdc sdc/rtmr_lane.func.sdc
+$(LANE_PLACED_DEF) $(LANE_BUILD)/3_place.odb &: $(FLOW_STAMPS)/lane-place.sha
 	$(PNR) flow/lane/place.tcl > $(@D)/3_place.log 2>&1 || { tail -20 $(@D)/3_place.log; exit 1; }
 	@cat $(@D)/3_place.slack
 
 # clock tree and repair at both corners
 LANE_SDC_FILES := sdc/rtmr_lane.flow.sdc sdc/rtmr_lane.func.sdc
 
-$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb flow/lane/cts.tcl flow/common.tcl $(LANE_SDC_FILES)
+$(FLOW_STAMPS)/lane-cts.sha: $(LANE_BUILD)/3_place.odb flow/lane/cts.tcl flow/common.tcl $(LANE_SDC_FILES)
+$(LANE_BUILD)/4_cts.odb: $(FLOW_STAMPS)/lane-cts.sha
 	$(PNR) flow/lane/cts.tcl > $(@D)/4_cts.log 2>&1 || { tail -20 $(@D)/4_cts.log; exit 1; }
 	@cat $(@D)/4_cts.slack $(@D)/4_cts.clocks
 
 # global routing must end without overflow
-$(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb flow/lane/global_route.tcl flow/common.tcl $(LANE_SDC_FILES)
+$(FLOW_STAMPS)/lane-global-route.sha: $(LANE_BUILD)/4_cts.odb flow/lane/global_route.tcl flow/common.tcl $(LANE_SDC_FILES)
+$(LANE_BUILD)/5_1_grt.odb: $(FLOW_STAMPS)/lane-global-route.sha
 	$(PNR) flow/lane/global_route.tcl > $(@D)/5_1_grt.log 2>&1 || { tail -20 $(@D)/5_1_grt.log; exit 1; }
 	@sed -n '/Final congestion report/,/^Total/p' $(@D)/5_1_grt.log | tail -1
 	@cat $(@D)/5_1_grt.slack
 
-$(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/lane/detail_route.tcl flow/common.tcl $(LANE_SDC_FILES)
+$(FLOW_STAMPS)/lane-detail-route.sha: $(LANE_BUILD)/5_1_grt.odb flow/lane/detail_route.tcl flow/common.tcl $(LANE_SDC_FILES)
+$(LANE_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/lane-detail-route.sha
 	$(PNR) flow/lane/detail_route.tcl > $(@D)/5_2_route.log 2>&1 || { tail -20 $(@D)/5_2_route.log; exit 1; }
 	@grep 'Number of violations' $(@D)/5_2_route.log | tail -1
 	@cat $(@D)/5_2_route.slack
 
 # fill, final checks, netlist, parasitics and abstract
-$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/rtmr_lane.lef &: $(LANE_BUILD)/5_2_route.odb flow/lane/finish.tcl flow/common.tcl $(LANE_SDC_FILES)
+$(FLOW_STAMPS)/lane-finish.sha: $(LANE_BUILD)/5_2_route.odb flow/lane/finish.tcl flow/common.tcl $(LANE_SDC_FILES)
+$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/rtmr_lane.lef &: $(FLOW_STAMPS)/lane-finish.sha
 	$(PNR) flow/lane/finish.tcl > $(@D)/6_final.log 2>&1 || { tail -20 $(@D)/6_final.log; exit 1; }
 	@grep '^lane cells' $(@D)/6_final.log
 	@cat $(@D)/6_final.slack $(@D)/6_final.clocks
@@ -70,8 +87,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 FLOW_CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/gds.py
-	$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(FLOW_STAMPS)/lane-gds.sha: $(LANE_BUILD)/final.def flow/gds.py
+$(LANE_BUILD)/final.gds: $(FLOW_STAMPS)/lane-gds.sha
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(LANE_BUILD)/final.def -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(FLOW_LEFS)" -rd cells="$(FLOW_CELL_GDS)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 lane-cts: $(LANE_BUILD)/4_cts.odb
@@ -79,7 +97,8 @@ lane-route: $(LANE_BUILD)/5_2_route.odb
 lane-final: $(LANE_BUILD)/final.gds
 
 # timing views of the routed lane, one corner a session
-$(LANE_BUILD)/rtmr_lane_%.lib: $(LANE_BUILD)/6_final.odb flow/views.tcl flow/common.tcl sdc/rtmr_lane.func.sdc
+$(foreach view,slow typical fast,$(FLOW_STAMPS)/lane-view-$(view).sha): $(LANE_BUILD)/6_final.odb flow/views.tcl flow/common.tcl sdc/rtmr_lane.func.sdc
+$(LANE_BUILD)/rtmr_lane_%.lib: $(FLOW_STAMPS)/lane-view-%.sha
 	VIEW_LEVEL=rtmr_lane VIEW_NAME=$* FLOW_CORNER=$(VIEW_CORNER_$*) $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 VIEW_CORNER_slow := SS
@@ -90,15 +109,18 @@ VIEW_CORNER_fast := FF
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 top-place: $(TOP_PLACED_DEF)
 
-$(TOP_BUILD)/1_floorplan.odb: $(FLOW_TOP_NETLIST) $(LANE_BUILD)/rtmr_lane.lef $(LANE_BUILD)/rtmr_lane_slow.lib flow/top/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/top-floorplan.sha: $(FLOW_TOP_NETLIST) $(LANE_BUILD)/rtmr_lane.lef $(LANE_BUILD)/rtmr_lane_slow.lib flow/top/floorplan.tcl $(FLOW_COMMON)
+$(TOP_BUILD)/1_floorplan.odb: $(FLOW_STAMPS)/top-floorplan.sha
 	@mkdir -p $(@D)
 	$(PNR) flow/top/floorplan.tcl > $(@D)/1_floorplan.log 2>&1 || { tail -20 $(@D)/1_floorplan.log; exit 1; }
 	@grep -h '^top ' $(@D)/1_floorplan.log
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl flow/common.tcl
+$(FLOW_STAMPS)/top-pdn.sha: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl flow/common.tcl
+$(TOP_BUILD)/2_pdn.odb: $(FLOW_STAMPS)/top-pdn.sha
 	$(PNR) flow/top/pdn.tcl > $(@D)/2_pdn.log 2>&1 || { tail -20 $(@D)/2_pdn.log; exit 1; }
 
-$(TOP_PLACED_DEF) $(TOP_BUILD)/3_place.odb &: $(TOP_BUILD)/2_pdn.odb flow/top/place.tcl $(FLOW_COMMON) sdc/rtmr_top.flow.sdc sdc/rtmr_top.func.sdc
+$(FLOW_STAMPS)/top-place.sha: $(TOP_BUILD)/2_pdn.odb flow/top/place.tcl $(FLOW_COMMON) sdc/rtmr_top.flow.sdc sdc/rtmr_top.func.sdc
+$(TOP_PLACED_DEF) $(TOP_BUILD)/3_place.odb &: $(FLOW_STAMPS)/top-place.sha
 	$(PNR) flow/top/place.tcl > $(@D)/3_place.log 2>&1 || { tail -20 $(@D)/3_place.log; exit 1; }
 	@cat $(@D)/3_place.slack
 
@@ -108,23 +130,27 @@ place: lane-place top-place
 TOP_SDC_FILES := sdc/rtmr_top.flow.sdc sdc/rtmr_top.func.sdc
 TOP_FLOW := flow/common.tcl flow/top/procedures.tcl $(TOP_SDC_FILES) $(LANE_BUILD)/rtmr_lane.lef $(LANE_VIEWS)
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl $(TOP_FLOW)
+$(FLOW_STAMPS)/top-cts.sha: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl $(TOP_FLOW)
+$(TOP_BUILD)/4_cts.odb: $(FLOW_STAMPS)/top-cts.sha
 	$(PNR) flow/top/cts.tcl > $(@D)/4_cts.log 2>&1 || { tail -20 $(@D)/4_cts.log; exit 1; }
 	@cat $(@D)/4_cts.slack $(@D)/4_cts.trunks
 
 # global routing must end without overflow; the crossbar's wires and edges are reported
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl $(TOP_FLOW)
+$(FLOW_STAMPS)/top-global-route.sha: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl $(TOP_FLOW)
+$(TOP_BUILD)/5_1_grt.odb: $(FLOW_STAMPS)/top-global-route.sha
 	$(PNR) flow/top/global_route.tcl > $(@D)/5_1_grt.log 2>&1 || { tail -20 $(@D)/5_1_grt.log; exit 1; }
 	@sed -n '/Final congestion report/,/^Total/p' $(@D)/5_1_grt.log | tail -1
 	@cat $(@D)/5_1_grt.slack $(@D)/5_1_grt.crossbar
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl $(TOP_FLOW)
+$(FLOW_STAMPS)/top-detail-route.sha: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl $(TOP_FLOW)
+$(TOP_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/top-detail-route.sha
 	$(PNR) flow/top/detail_route.tcl > $(@D)/5_2_route.log 2>&1 || { tail -20 $(@D)/5_2_route.log; exit 1; }
 	@grep 'Number of violations' $(@D)/5_2_route.log | tail -1
 	@cat $(@D)/5_2_route.slack $(@D)/5_2_route.trunks
 
 # fill, final checks, netlist and parasitics
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/5_2_route.odb flow/top/finish.tcl $(TOP_FLOW)
+$(FLOW_STAMPS)/top-finish.sha: $(TOP_BUILD)/5_2_route.odb flow/top/finish.tcl $(TOP_FLOW)
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.def &: $(FLOW_STAMPS)/top-finish.sha
 	$(PNR) flow/top/finish.tcl > $(@D)/6_final.log 2>&1 || { tail -20 $(@D)/6_final.log; exit 1; }
 	@grep '^top cells' $(@D)/6_final.log
 	@cat $(@D)/6_final.slack
@@ -133,8 +159,9 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/5_2_route.odb fl
 # allowed to stay empty.
 TOP_GDS_LEFS = $(FLOW_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(abspath $(LANE_BUILD)/rtmr_lane.lef)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds flow/gds.py
-	$(KLAYOUT) -zz -r flow/gds.py -rd design=$< -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(FLOW_STAMPS)/top-gds.sha: $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds flow/gds.py
+$(TOP_BUILD)/final.gds: $(FLOW_STAMPS)/top-gds.sha
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(TOP_BUILD)/final.def -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(FLOW_CELL_GDS) $(abspath $(LANE_BUILD)/final.gds)" \
 	    -rd allow_empty=fakeregfile_32x46 > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
