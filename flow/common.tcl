@@ -61,7 +61,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 # floorplan rules shared by both levels
 set row_height 0.270
 set site_width 0.054
-set lane_utilization 0.51
+# Share of the core that the synthesized cells with scan take. Routing adds taps, the clock tree
+# and repair: 51% gave 56.0% routed (depth-48 lane), so 0.51 x 58 / 56.0 = 0.528 gives the
+# 58% routed target of the plan (Utilization).
+set lane_utilization 0.528
 set lane_margin 1.08
 set lane_count 8
 set channel_width 4.0
