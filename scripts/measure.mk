@@ -1,4 +1,4 @@
-.PHONY: measure measure-lane-gray measure-flat measure-skew measure-gray measure-cells measure-bad measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-bad
+.PHONY: measure measure-lane-gray measure-flat measure-skew measure-gray measure-cells measure-growth measure-growth-lane measure-growth-top measure-growth-bad measure-bad measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-bad
 
 ifndef PNR
 $(error PNR is not set: the place-and-route tool comes from tools/tools.mk)
@@ -92,7 +92,20 @@ measure-cells: $(MEASURE_DIR)/stamps/top.sha
 	$(PYTHON) scripts/cell_mix.py --lane-netlist $(MEASURE_LANE_NETLIST) --top-netlist $(MEASURE_TOP_NETLIST) \
 	    --lane-def $(MEASURE_LANE_DIR)/final.def --lane-lef $(MEASURE_LANE_DIR)/rtmr_lane.lef --top-def $(MEASURE_TOP_DEF)
 
-measure: measure-flat measure-skew measure-gray measure-cells
+# growth from the synthesized netlist to each layout of the flow, by class of added cell
+GROWTH_LEFS = $(foreach flavour,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_*.lef))
+GROWTH_STAGES := placed=3_place cts=4_cts grt=5_1_grt routed=5_2_route final=final
+
+measure-growth-lane measure-growth-top: measure-growth-%: FORCE
+	@mkdir -p $(MEASURE_DIR)
+	set -o pipefail; $(PYTHON) scripts/cell_growth.py --module rtmr_$* --synthesized $(BUILD)/synth/rtmr_$*/synth.v \
+	    --routed-netlist $(FLOW_BUILD)/rtmr_$*/final.v $(addprefix --lef ,$(GROWTH_LEFS)) \
+	    $(foreach stage,$(GROWTH_STAGES),$(word 1,$(subst =, ,$(stage)))=$(FLOW_BUILD)/rtmr_$*/$(word 2,$(subst =, ,$(stage))).def) \
+	    | tee $(MEASURE_DIR)/cell_growth_$*.txt
+
+measure-growth: measure-growth-lane measure-growth-top
+
+measure: measure-flat measure-skew measure-gray measure-cells measure-growth
 
 # Each kept bad case must make its script fail, for the reason given:
 # $(call measure_bad_case,NAME,COMMAND,EXPECTED LINE)
@@ -120,4 +133,9 @@ measure-cells-bad:
 	    --top-netlist tests/cases/measure_cells_bad/top.v --lane-def tests/cases/measure_cells_bad/lane.def \
 	    --lane-lef tests/cases/measure_cells_bad/lane.lef --top-def tests/cases/measure_cells_bad/top.def,^FAIL channel u_lane3 to u_lane4)
 
-measure-bad: measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-bad
+measure-growth-bad:
+	$(call measure_bad_case,measure_growth_bad,$(PYTHON) scripts/cell_growth.py --module rtmr_lane \
+	    --synthesized tests/cases/measure_growth_bad/synth.v --routed-netlist tests/cases/measure_growth_bad/final.v \
+	    $(addprefix --lef ,$(GROWTH_LEFS)) final=tests/cases/measure_growth_bad/final.def,^FAIL.*1 added cells of no known class)
+
+measure-bad: measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-bad measure-growth-bad
