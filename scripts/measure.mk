@@ -71,13 +71,25 @@ $(MEASURE_DIR)/flat_%.rpt: $(MEASURE_DIR)/stamps/lane.sha $(MEASURE_DIR)/stamps/
 	MEASURE_LEVEL=flat $(MEASURE_ENV) MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
 	    MEASURE_TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) $(PNR) scripts/measure_timing.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
 
+# launch clock paths of every synchronizer bus, for the Gray-bus spread
+$(MEASURE_DIR)/lane_%.clocks: $(MEASURE_DIR)/stamps/lane.sha scripts/gray_clock_paths.tcl flow/common.tcl $(wildcard $(MEASURE_SDC_DIR)/rtmr_lane.*.sdc)
+	@mkdir -p $(@D)
+	MEASURE_LEVEL=lane $(MEASURE_ENV) $(PNR) scripts/gray_clock_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(MEASURE_DIR)/flat_%.clocks: $(MEASURE_DIR)/stamps/lane.sha $(MEASURE_DIR)/stamps/top.sha scripts/gray_clock_paths.tcl flow/common.tcl $(wildcard $(MEASURE_SDC_DIR)/rtmr_top.*.sdc)
+	@mkdir -p $(@D)
+	MEASURE_LEVEL=flat $(MEASURE_ENV) MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
+	    $(PNR) scripts/gray_clock_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
 LANE_FUNC_REPORTS := $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/lane_func_$(corner).rpt)
+LANE_FUNC_CLOCKS := $(LANE_FUNC_REPORTS:.rpt=.clocks)
 FLAT_FUNC_REPORTS := $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/flat_func_$(corner).rpt)
+FLAT_FUNC_CLOCKS := $(FLAT_FUNC_REPORTS:.rpt=.clocks)
 FLAT_REPORTS := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/flat_$(mode)_$(corner).rpt))
 
 # the figures
-measure-lane-gray: $(LANE_FUNC_REPORTS)
-	$(PYTHON) scripts/gray_buses.py $^
+measure-lane-gray: $(LANE_FUNC_REPORTS) $(LANE_FUNC_CLOCKS)
+	set -o pipefail; $(PYTHON) scripts/gray_buses.py $(LANE_FUNC_REPORTS) --clock-paths $(LANE_FUNC_CLOCKS) | tee $(MEASURE_DIR)/gray_buses_lane.txt
 
 measure-flat: $(FLAT_REPORTS)
 	$(PYTHON) scripts/flat_timing.py $^
@@ -85,8 +97,9 @@ measure-flat: $(FLAT_REPORTS)
 measure-skew: $(FLAT_FUNC_REPORTS)
 	$(PYTHON) scripts/clock_skew.py $^
 
-measure-gray: $(LANE_FUNC_REPORTS) $(FLAT_FUNC_REPORTS)
-	$(PYTHON) scripts/gray_buses.py $^
+measure-gray: $(LANE_FUNC_REPORTS) $(FLAT_FUNC_REPORTS) $(LANE_FUNC_CLOCKS) $(FLAT_FUNC_CLOCKS)
+	set -o pipefail; $(PYTHON) scripts/gray_buses.py $(LANE_FUNC_REPORTS) $(FLAT_FUNC_REPORTS) \
+	    --clock-paths $(LANE_FUNC_CLOCKS) $(FLAT_FUNC_CLOCKS) | tee $(MEASURE_DIR)/gray_buses.txt
 
 measure-cells: $(MEASURE_DIR)/stamps/top.sha
 	$(PYTHON) scripts/cell_mix.py --lane-netlist $(MEASURE_LANE_NETLIST) --top-netlist $(MEASURE_TOP_NETLIST) \
@@ -126,7 +139,7 @@ measure-skew-bad:
 	$(call measure_bad_case,measure_skew_bad,$(PYTHON) scripts/clock_skew.py tests/cases/measure_skew_bad.rpt,^FAIL skew core_clk across partitions)
 
 measure-gray-bad:
-	$(call measure_bad_case,measure_gray_bad,$(PYTHON) scripts/gray_buses.py tests/cases/measure_gray_bad.rpt,^FAIL spread u_rx_elastic.u_write_gray_sync)
+	$(call measure_bad_case,measure_gray_bad,$(PYTHON) scripts/gray_buses.py tests/cases/measure_gray_bad.rpt --clock-paths tests/cases/measure_gray_bad.clocks,^FAIL spread u_rx_elastic.u_write_gray_sync)
 
 measure-cells-bad:
 	$(call measure_bad_case,measure_cells_bad,$(PYTHON) scripts/cell_mix.py --lane-netlist tests/cases/measure_cells_bad/lane.v \
