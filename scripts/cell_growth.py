@@ -121,8 +121,15 @@ def connections(path, module):
         match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*)\)\s*$", statement, re.S)
         if not match or match.group(1) in ("input", "output", "inout", "wire", "assign"):
             continue
-        pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", match.group(3)))
-        instances[match.group(2).lstrip("\\")] = (match.group(1), {pin: net.strip() for pin, net in pins.items()})
+        pins = {}
+        for pin, nets in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)", match.group(3)):
+            nets = [net.strip() for net in nets.strip("{}").split(",")]
+            if len(nets) == 1:
+                pins[pin] = nets[0]
+            else:
+                for index, net in enumerate(reversed(nets)):
+                    pins["%s[%d]" % (pin, index)] = net
+        instances[match.group(2).lstrip("\\")] = (match.group(1), pins)
     if not instances:
         raise Problem("%s: module %s has no cells" % (path, module))
     return ports, instances
@@ -174,7 +181,7 @@ def hold_chains(path, module):
                 elif not CELL.search(master):
                     ends.add(master)
                 else:
-                    ends.add(pin if pin in ("SI", "D") else "%s %s" % (family(master), pin))
+                    ends.add(pin if pin in ("SI", "D") else "logic")
             if re.sub(r"\[\d+\]$", "", net or "") in ports:
                 ends.add("port")
         if not ends:
@@ -202,6 +209,7 @@ def growth(synthesized, placed, areas, where):
     """Counts and areas by class of one layout against the synthesized netlist."""
     counts = collections.Counter()
     area = collections.Counter()
+    added = collections.Counter()
     unknown = []
     for name, master in placed.items():
         if not CELL.search(master) and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -223,12 +231,14 @@ def growth(synthesized, placed, areas, where):
                 continue
         counts[label] += 1
         area[label] += areas[master]
+        added[label] += areas[master] - (areas[synthesized[name]] if name in synthesized else 0.0)
     if unknown:
         raise Problem("%s: %d added cells of no known class, first %s" % (where, len(unknown), ", ".join(unknown[:5])))
     removed = [name for name in synthesized if name not in placed]
     counts["removed by repair"] = -len(removed)
     area["removed by repair"] = -sum(areas[synthesized[name]] for name in removed)
-    return counts, area
+    added["removed by repair"] = area["removed by repair"]
+    return counts, area, added
 
 
 def main():
@@ -262,33 +272,36 @@ def main():
 
     rows = ["synthesized, unchanged", "scan flops, swapped", "resized or Vt swapped"] + ADDED + ["removed by repair"]
     width = 28
-    print("cell growth of %s from synthesis, cells (area in um2)" % args.module)
+    print("cell growth of %s from synthesis, cells (area added in um2)" % args.module)
     print("%-*s %16s" % (width, "class", "synthesis") + "".join(" %16s" % stage for stage, _ in stages))
     print("%-*s %16s" % (width, "synthesized cells", "%d (%.1f)" % (len(synthesized), synthesized_area)))
     for row in rows:
         if row == "fill":
             continue
         print("%-*s %16s" % (width, row, "") +
-              "".join(" %16s" % ("%d (%.1f)" % (counts[row], area[row])) for counts, area in results))
+              "".join(" %16s" % ("%d (%+.1f)" % (counts[row], added[row])) for counts, _, added in results))
 
     # placed cells count everything but fill; the growth is over the synthesized netlist
+    print("%-*s %16s" % (width, "placed cells, taps aside", "") +
+          "".join(" %16s" % ("%d" % sum(v for k, v in counts.items() if k not in ("fill", "removed by repair", "taps and end caps")))
+                  for counts, _, _ in results))
     print("%-*s %16s" % (width, "placed cells, fill aside", "") +
           "".join(" %16s" % ("%d (%.1f)" % (sum(v for k, v in counts.items() if k not in ("fill", "removed by repair")),
                                             sum(v for k, v in area.items() if k not in ("fill", "removed by repair"))))
-                  for counts, area in results))
+                  for counts, area, _ in results))
     print("%-*s %16s" % (width, "growth in cells", "") +
           "".join(" %16s" % ("%+d (%+.1f%%)" % (sum(v for k, v in counts.items() if k != "fill") - len(synthesized),
                                               100.0 * (sum(v for k, v in counts.items() if k != "fill") - len(synthesized)) / len(synthesized)))
-                  for counts, _ in results))
+                  for counts, _, _ in results))
     print("%-*s %16s" % (width, "growth in area", "") +
           "".join(" %16s" % ("%+.1f (%+.1f%%)" % (sum(v for k, v in area.items() if k != "fill") - synthesized_area,
                                                 100.0 * (sum(v for k, v in area.items() if k != "fill") - synthesized_area) / synthesized_area))
-                  for _, area in results))
+                  for _, area, _ in results))
     print("%-*s %16s" % (width, "fill and decap, excluded", "") +
-          "".join(" %16s" % ("%d (%.1f)" % (counts["fill"], area["fill"])) for counts, area in results))
+          "".join(" %16s" % ("%d (%.1f)" % (counts["fill"], area["fill"])) for counts, area, _ in results))
 
     # the routed layout's added cells by master, for the recovery
-    counts, _ = results[-1]
+    counts = results[-1][0]
     placed = def_cells(stages[-1][1])
     masters = collections.defaultdict(collections.Counter)
     for name, master in placed.items():
