@@ -152,3 +152,50 @@ measure-growth-bad:
 	    $(addprefix --lef ,$(GROWTH_LEFS)) final=tests/cases/measure_growth_bad/final.def,^FAIL.*1 added cells of no known class)
 
 measure-bad: measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-bad measure-growth-bad
+
+# Latency from the elastic read to the transmit elastic write, and the SKP loop, on the RTL and
+# on the routed netlists of both levels. The netlist run takes its cells from the kit's Liberty,
+# as the scan shift simulation does.
+.PHONY: latency latency-rtl latency-netlist latency-bad
+LATENCY_DIR := $(BUILD)/latency
+CLEAN_DIRS += $(LATENCY_DIR)
+LATENCY_BENCH := rtl/common/rtmr_pkg.sv model/rtmr_model_pkg.sv tests/latency/rtmr_latency_tb.sv
+LATENCY_TOP_NETLIST ?= $(FLOW_BUILD)/rtmr_top/final.v
+LATENCY_LANE_NETLIST ?= $(FLOW_BUILD)/rtmr_lane/final.v
+# the cell models of the scan shift simulation, whose rule comes later
+LATENCY_CELLS := $(BUILD)/simtests/cells/asap7_cells.v model/cells/ICGx2_ASAP7_75t_L.sv model/fakeregfile_32x46.sv
+LATENCY_NETLIST_FILES := $(LATENCY_TOP_NETLIST) $(LATENCY_LANE_NETLIST) $(LATENCY_CELLS)
+
+$(LATENCY_DIR)/rtl/rtmr_latency_tb: $(TOP_RTL) $(MODELS) $(LATENCY_BENCH)
+	@mkdir -p $(@D)
+	rm -rf $(@D)/objects
+	$(call VERILATE,rtmr_latency_tb,$(@D)/objects,$(abspath $@),$(TOP_RTL) $(MODELS) $(LATENCY_BENCH)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+$(LATENCY_DIR)/netlist/rtmr_latency_tb: $(LATENCY_NETLIST_FILES) $(LATENCY_BENCH)
+	@mkdir -p $(@D)
+	@for file in $(LATENCY_TOP_NETLIST) $(LATENCY_LANE_NETLIST); do echo "netlist $$file $$(date -u -r $$file +%Y-%m-%dT%H:%M:%S) sha256 $$(sha256sum $$file | cut -c1-16)"; done | tee $(@D)/inputs.txt
+	rm -rf $(@D)/objects
+	$(call VERILATE,rtmr_latency_tb,$(@D)/objects,$(abspath $@),-Wno-lint -Wno-style $(LATENCY_NETLIST_FILES) $(LATENCY_BENCH)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+# $(call latency_run,FOLDER,PLUSARGS)
+define latency_run
+	cd $(1) && ./rtmr_latency_tb $(2) > run.log 2>&1; status=$$?; \
+	grep -E '^  [0-9]+ words at|^LATENCY|^SKP loop|different cycles' run.log; \
+	test $$status -eq 0 && grep -qx 'LATENCY PASS' run.log
+endef
+
+latency-rtl: $(LATENCY_DIR)/rtl/rtmr_latency_tb
+	$(call latency_run,$(LATENCY_DIR)/rtl,)
+
+latency-netlist: $(LATENCY_DIR)/netlist/rtmr_latency_tb
+	$(call latency_run,$(LATENCY_DIR)/netlist,+verilator+rand+reset+2)
+
+latency: latency-rtl latency-netlist
+
+# A limit below the measured latency must make the bench fail.
+latency-bad: $(LATENCY_DIR)/rtl/rtmr_latency_tb
+	@cd $(LATENCY_DIR)/rtl && if ./rtmr_latency_tb +limit=9 > bad.log 2>&1; then \
+	    echo "FAIL the latency bench passed with a limit of 9 cycles"; exit 1; \
+	elif grep -q '^LATENCY core_cycles [0-9]* limit 9 ' bad.log && grep -qx 'LATENCY FAIL' bad.log; then \
+	    echo "latency bench rejected a limit of 9: $$(grep '^LATENCY core_cycles' bad.log)"; \
+	else echo "FAIL the latency bench stopped for another reason"; tail -5 bad.log; exit 1; fi

@@ -6,7 +6,8 @@ module rtmr_latency_tb;
   import rtmr_pkg::*;
   import rtmr_model_pkg::*;
 
-  localparam int LIMIT = 14;
+  // the specification's bound; +limit=N lowers it to see the check fail
+  int limit = 14;
 
   logic [LANES-1:0] rx_clk = '0;
   logic [LANES-1:0] rx_rst_n = '0;
@@ -255,6 +256,7 @@ module rtmr_latency_tb;
   initial begin
     automatic bit failed;
     $display("latency run");
+    void'($value$plusargs("limit=%d", limit));
     #50;
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
@@ -285,9 +287,9 @@ module rtmr_latency_tb;
     foreach (latency_count[latency]) begin
       $display("  %0d words at %0d core cycles", latency_count[latency], latency);
     end
-    $display("LATENCY core_cycles %0d limit %0d over %0d words", worst, LIMIT, measured);
+    $display("LATENCY core_cycles %0d limit %0d over %0d words", worst, limit, measured);
     $display("SKP loop: %0d of %0d tx_clk cycles off the 2-cycle rule, drop requested in %0d", loop_errors, loop_checks, drops_seen);
-    failed = measured < 1000 || worst > LIMIT || lockstep_errors > 0 || loop_errors > 0 || drops_seen == 0;
+    failed = measured < 1000 || worst > limit || lockstep_errors > 0 || loop_errors > 0 || drops_seen == 0;
     if (lockstep_errors > 0) begin
       $display("  %0d words written into the member lanes in different cycles", lockstep_errors);
     end
