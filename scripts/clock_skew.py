@@ -18,12 +18,27 @@ def spread(values):
     return max(values) - min(values)
 
 
-def judge(report, verdict, scale):
+def members(partitions_of, partition):
+    return {name for name, owner in partitions_of.items() if owner == partition}
+
+
+def extremes(arrivals, partition, count=3):
+    """The earliest and latest registers behind a skew that fails."""
+    chosen = sorted((value, name) for name, value in arrivals.items()
+                    if partition is None or (name.split("/")[0] if "/" in name else "rtmr_top") == partition
+                    or partition.startswith("rtmr_") and "/" not in name)
+    for label, group in (("earliest", chosen[:count]), ("latest", chosen[-count:])):
+        for value, name in group:
+            print("     %-8s %7.1f ps  %s" % (label, value, name))
+
+
+def judge(report, verdict, scale, leave_out=None):
     lines = report["lines"]
     # the arrival at a pin is the midpoint of its early and late arrival, as the port budgets take it
     arrivals = collections.defaultdict(dict)
     partitions = collections.defaultdict(lambda: collections.defaultdict(list))
     late = collections.defaultdict(list)
+    partitions_of = {}
     for where, words in lines["arrival"]:
         _, clock, partition, early, latest, pin = words
         early = measure_report.number(early, where)
@@ -31,6 +46,7 @@ def judge(report, verdict, scale):
         middle = (early + latest) / 2
         instance = pin.rsplit("/", 1)[0]
         arrivals[clock][instance] = middle
+        partitions_of[instance] = partition
         partitions[partition][clock].append(middle)
         late[clock].append(latest)
     if not arrivals:
@@ -41,9 +57,15 @@ def judge(report, verdict, scale):
     for partition in sorted(partitions):
         for clock in sorted(partitions[partition]):
             values = partitions[partition][clock]
+            passed = spread(values) <= PARTITION_SKEW * scale
             verdict.check("skew %s in %s (%d registers)" % (clock, partition, len(values)),
-                          "%.1f" % spread(values), PARTITION_SKEW * scale,
-                          spread(values) <= PARTITION_SKEW * scale)
+                          "%.1f" % spread(values), PARTITION_SKEW * scale, passed)
+            if not passed:
+                extremes(arrivals[clock], partition)
+                rest = [value for name, value in arrivals[clock].items() if name in members(partitions_of, partition)
+                        and not (leave_out and re.search(leave_out, name))]
+                if leave_out and rest:
+                    print("     without %s: %.1f ps" % (leave_out, spread(rest)))
 
     # registers on both sides of the lane-to-top interfaces
     sides = collections.defaultdict(set)
@@ -69,9 +91,25 @@ def judge(report, verdict, scale):
                 if worst_lane is None or spread(values) > worst_lane[1]:
                     worst_lane = (lane, spread(values))
             if union:
+                passed = spread(union) <= ACROSS_SKEW * scale
                 verdict.check("skew %s across partitions (%d interface registers)" % (clock, len(union)),
-                              "%.1f" % spread(union), ACROSS_SKEW * scale, spread(union) <= ACROSS_SKEW * scale)
+                              "%.1f" % spread(union), ACROSS_SKEW * scale, passed)
                 print("     worst single interface: %s, %.1f ps" % worst_lane)
+                if not passed:
+                    names = set().union(*sides.values())
+                    extremes({name: value for name, value in arrivals[clock].items() if name in names}, None)
+                    rest = [value for name, value in arrivals[clock].items() if name in names
+                            and not (leave_out and re.search(leave_out, name))]
+                    if leave_out and rest:
+                        print("     without %s: %.1f ps" % (leave_out, spread(rest)))
+
+    # insertion by clock and partition, the mean register arrival from the clock's source pin
+    for clock in sorted(arrivals):
+        for partition in sorted(partitions):
+            values = partitions[partition].get(clock)
+            if values:
+                print("     insertion %-10s in %-9s %7.1f to %7.1f ps, mean %7.1f" %
+                      (clock, partition, min(values), max(values), sum(values) / len(values)))
 
     # insertion: receive clocks from their lane pin, core and transmit clocks from the block pin
     pins = {}
@@ -101,12 +139,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--scale", type=float, default=1.0, help="factor on every limit")
+    parser.add_argument("--leave-out", help="pattern of registers whose absence a failing skew is also shown without")
     args = parser.parse_args()
 
     verdict = measure_report.Verdict()
     reports = measure_report.load(args.reports, verdict)
     for report in reports:
-        judge(report, verdict, args.scale)
+        judge(report, verdict, args.scale, args.leave_out)
     measure_report.print_run(reports)
     return verdict.finish("CLOCK SKEW")
 

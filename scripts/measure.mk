@@ -95,7 +95,7 @@ measure-flat: $(FLAT_REPORTS)
 	$(PYTHON) scripts/flat_timing.py $^
 
 measure-skew: $(FLAT_FUNC_REPORTS)
-	$(PYTHON) scripts/clock_skew.py $^
+	set -o pipefail; $(PYTHON) scripts/clock_skew.py $^ | tee $(MEASURE_DIR)/clock_skew.txt
 
 measure-gray: $(LANE_FUNC_REPORTS) $(FLAT_FUNC_REPORTS) $(LANE_FUNC_CLOCKS) $(FLAT_FUNC_CLOCKS)
 	set -o pipefail; $(PYTHON) scripts/gray_buses.py $(LANE_FUNC_REPORTS) $(FLAT_FUNC_REPORTS) \
