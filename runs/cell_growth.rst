@@ -36,8 +36,8 @@ removed by repair              -44     -2.1
 placed cells, fill aside       25,528  3,797.1 (all)
 =============================  ======  ==============
 
-The lane grows by 4,910 cells (23.9%) and 776.7 um2 (25.7%). Half of the area comes from the
-scan flops, which add no cells. The placement adds 2,896 cells, the clock tree stage 1,851
+The lane grows by 4,954 cells (24.1%) and 778.8 um2 (25.8%). Half of the area comes from the
+scan flops, which add no cells. The placement adds 2,940 cells, the clock tree stage 1,851
 (304 of them the tree, 1,547 hold buffers) and the global route stage 163 more hold buffers.
 
 The hold buffers sit here:
@@ -79,7 +79,7 @@ removed by repair              -14     -1.2
 placed cells, fill aside       28,288  3,520.7 (all)
 =============================  ======  ==============
 
-The top grows by 11,865 cells (72.3%) and 1,202.5 um2 (51.9%). Most of that is added at the
+The top grows by 11,879 cells (72.4%) and 1,203.7 um2 (52.0%). Most of that is added at the
 global route stage, which takes the top from 22,592 to 28,243 cells: 3,526 repeaters and 2,131
 hold buffers. The design repair there finds 38 slew violations and 533 long wires, but it also
 buffers 2,857 nets that run into or over the lanes and the SRAMs for a sharper edge rate, which

@@ -281,22 +281,21 @@ def main():
         print("%-*s %16s" % (width, row, "") +
               "".join(" %16s" % ("%d (%+.1f)" % (counts[row], added[row])) for counts, _, added in results))
 
-    # placed cells count everything but fill; the growth is over the synthesized netlist
+    # placed cells are every cell but fill, and the growth is theirs over the synthesized netlist
+    placed_cells = []
+    for counts, area, _ in results:
+        kept = [k for k in counts if k not in ("fill", "removed by repair")]
+        placed_cells.append((sum(counts[k] for k in kept), sum(area[k] for k in kept), counts["taps and end caps"]))
     print("%-*s %16s" % (width, "placed cells, taps aside", "") +
-          "".join(" %16s" % ("%d" % sum(v for k, v in counts.items() if k not in ("fill", "removed by repair", "taps and end caps")))
-                  for counts, _, _ in results))
+          "".join(" %16s" % ("%d" % (cells - taps)) for cells, _, taps in placed_cells))
     print("%-*s %16s" % (width, "placed cells, fill aside", "") +
-          "".join(" %16s" % ("%d (%.1f)" % (sum(v for k, v in counts.items() if k not in ("fill", "removed by repair")),
-                                            sum(v for k, v in area.items() if k not in ("fill", "removed by repair"))))
-                  for counts, area, _ in results))
+          "".join(" %16s" % ("%d (%.1f)" % (cells, area)) for cells, area, _ in placed_cells))
     print("%-*s %16s" % (width, "growth in cells", "") +
-          "".join(" %16s" % ("%+d (%+.1f%%)" % (sum(v for k, v in counts.items() if k != "fill") - len(synthesized),
-                                              100.0 * (sum(v for k, v in counts.items() if k != "fill") - len(synthesized)) / len(synthesized)))
-                  for counts, _, _ in results))
+          "".join(" %16s" % ("%+d (%+.1f%%)" % (cells - len(synthesized), 100.0 * (cells - len(synthesized)) / len(synthesized)))
+                  for cells, _, _ in placed_cells))
     print("%-*s %16s" % (width, "growth in area", "") +
-          "".join(" %16s" % ("%+.1f (%+.1f%%)" % (sum(v for k, v in area.items() if k != "fill") - synthesized_area,
-                                                100.0 * (sum(v for k, v in area.items() if k != "fill") - synthesized_area) / synthesized_area))
-                  for _, area, _ in results))
+          "".join(" %16s" % ("%+.1f (%+.1f%%)" % (area - synthesized_area, 100.0 * (area - synthesized_area) / synthesized_area))
+                  for _, area, _ in placed_cells))
     print("%-*s %16s" % (width, "fill and decap, excluded", "") +
           "".join(" %16s" % ("%d (%.1f)" % (counts["fill"], area["fill"])) for counts, area, _ in results))
 
