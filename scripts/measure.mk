@@ -175,20 +175,20 @@ $(LATENCY_DIR)/netlist/rtmr_latency_tb: $(LATENCY_NETLIST_FILES) $(LATENCY_BENCH
 	@mkdir -p $(@D)
 	@for file in $(LATENCY_TOP_NETLIST) $(LATENCY_LANE_NETLIST); do echo "netlist $$file $$(date -u -r $$file +%Y-%m-%dT%H:%M:%S) sha256 $$(sha256sum $$file | cut -c1-16)"; done | tee $(@D)/inputs.txt
 	rm -rf $(@D)/objects
-	$(call VERILATE,rtmr_latency_tb,$(@D)/objects,$(abspath $@),-Wno-lint -Wno-style $(LATENCY_NETLIST_FILES) $(LATENCY_BENCH)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	$(call VERILATE,rtmr_latency_tb,$(@D)/objects,$(abspath $@),$(LATENCY_NETLIST_FILES) $(LATENCY_BENCH)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
-# $(call latency_run,FOLDER,PLUSARGS)
+# $(call latency_run,FOLDER)
 define latency_run
-	cd $(1) && ./rtmr_latency_tb $(2) > run.log 2>&1; status=$$?; \
+	cd $(1) && ./rtmr_latency_tb > run.log 2>&1; status=$$?; \
 	grep -E '^  [0-9]+ words at|^LATENCY|^SKP loop|different cycles' run.log; \
 	test $$status -eq 0 && grep -qx 'LATENCY PASS' run.log
 endef
 
 latency-rtl: $(LATENCY_DIR)/rtl/rtmr_latency_tb
-	$(call latency_run,$(LATENCY_DIR)/rtl,)
+	$(call latency_run,$(LATENCY_DIR)/rtl)
 
 latency-netlist: $(LATENCY_DIR)/netlist/rtmr_latency_tb
-	$(call latency_run,$(LATENCY_DIR)/netlist,+verilator+rand+reset+2)
+	$(call latency_run,$(LATENCY_DIR)/netlist)
 
 latency: latency-rtl latency-netlist
 
