@@ -2,8 +2,11 @@ Latency and the SKP loop, RTL and routed netlists
 =================================================
 
 The latency bench (``tests/latency``) follows every data word of one x8 link from the first
-member lane's elastic read register to the transmit elastic write, with every receive clock in
-phase, and checks the grouped SKP loop at the lane ports with the receive clocks 5,000 ppm fast.
+member lane's elastic read register to the transmit elastic write, and checks the grouped SKP
+loop at the lane ports with the receive clocks 5,000 ppm fast. It runs twice: with every receive
+clock in phase, and with each lane's clock 110 ps behind the one before (770 ps across the link,
+still within one word), so that the member lanes' synchronizers take the same word at different
+phases.
 ``make latency`` runs it twice, on the RTL and on the routed netlists of both levels (the top's
 ``final.v`` with the lane's ``final.v`` under its eight instances, cells modelled from the kit's
 Liberty as in the scan shift simulation, the SRAM from its model). The netlist run is a
@@ -13,15 +16,16 @@ timing reports cover.
 Results
 -------
 
-=========================================  =========  =================  =================
-figure                                     limit      RTL                routed netlists
-=========================================  =========  =================  =================
-elastic read to transmit write, worst      14 cycles  10                 10
-words measured                             1,000 min  2,393              2,393
-words written to members in other cycles   0          0                  0
-SKP loop, cycles off the 2-cycle rule      0          0 of 2,500         0 of 2,500
-SKP drops requested in the window                     1,855              1,855
-=========================================  =========  =================  =================
+=========================================  =========  =============  =============  =============  =============
+figure                                     limit      RTL, in phase  netlists       RTL, 110 ps    netlists
+                                                                     in phase       steps          110 ps steps
+=========================================  =========  =============  =============  =============  =============
+elastic read to transmit write, worst      14 cycles  10             10             11             11
+words at 10 / 11 cycles                               2,393 / 0      2,393 / 0      436 / 1,958    436 / 1,958
+words written to members in other cycles   0          0              0              0              0
+SKP loop, cycles off the 2-cycle rule      0          0 of 2,500     0 of 2,500     0 of 2,500     0 of 2,500
+SKP drops requested in the window                     1,855          1,855          1,957          1,957
+=========================================  =========  =============  =============  =============  =============
 
 From the netlist run::
 
@@ -30,10 +34,11 @@ From the netlist run::
     SKP loop: 0 of 2500 tx_clk cycles off the 2-cycle rule, drop requested in 1855
     LATENCY PASS
 
-Both meet the specification. Every word takes exactly the 10 cycles of the pipeline in the
-specification's section Latency, because with the receive clocks in phase every member lane
-reads the word in the same cycle. The up to 3 cycles by which member lanes can differ at the read
-did not occur in this run.
+Both meet the specification. In phase, every word takes exactly the 10 cycles of the pipeline in
+the specification's section Latency, because every member lane reads the word in the same cycle.
+With the lanes stepped, most words are read one cycle later by the last member than by the
+first, and the deskew waits for it, so they take 11 cycles from the first read. A spread of 2 or
+3 cycles at the read, which the specification allows for, did not occur.
 
 Check of the check
 ------------------
@@ -49,8 +54,8 @@ Not covered
 
 The bench sees the word at the lane's ``core_tx_word`` port and adds the two cycles of the lane
 input register and the elastic write, so those two cycles are taken from the RTL's structure and
-not observed. Member lanes whose reads differ by 1 to 3 cycles were not produced, so the 13-cycle
-case of the specification was not measured. Only an x8 link was run.
+not observed. Member reads 2 or 3 cycles apart were not produced, so the 13-cycle case of the
+specification was not measured. Only an x8 link was run.
 
 Run
 ---

@@ -159,7 +159,7 @@ measure-bad: measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-ba
 .PHONY: latency latency-rtl latency-netlist latency-bad
 LATENCY_DIR := $(BUILD)/latency
 CLEAN_DIRS += $(LATENCY_DIR)
-LATENCY_BENCH := rtl/common/rtmr_pkg.sv model/rtmr_model_pkg.sv tests/latency/rtmr_latency_tb.sv
+LATENCY_BENCH := model/rtmr_model_pkg.sv tests/latency/rtmr_latency_tb.sv
 LATENCY_TOP_NETLIST ?= $(FLOW_BUILD)/rtmr_top/final.v
 LATENCY_LANE_NETLIST ?= $(FLOW_BUILD)/rtmr_lane/final.v
 # the cell models of the scan shift simulation, whose rule comes later
@@ -175,19 +175,24 @@ $(LATENCY_DIR)/netlist/rtmr_latency_tb: $(LATENCY_NETLIST_FILES) $(LATENCY_BENCH
 	@mkdir -p $(@D)
 	@for file in $(LATENCY_TOP_NETLIST) $(LATENCY_LANE_NETLIST); do echo "netlist $$file $$(date -u -r $$file +%Y-%m-%dT%H:%M:%S) sha256 $$(sha256sum $$file | cut -c1-16)"; done | tee $(@D)/inputs.txt
 	rm -rf $(@D)/objects
-	$(call VERILATE,rtmr_latency_tb,$(@D)/objects,$(abspath $@),$(LATENCY_NETLIST_FILES) $(LATENCY_BENCH)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	$(call VERILATE,rtmr_latency_tb,$(@D)/objects,$(abspath $@),$(LATENCY_NETLIST_FILES) rtl/common/rtmr_pkg.sv $(LATENCY_BENCH)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
+# Each program runs with the lanes in phase, then with each lane 110 ps behind the one before,
+# so that the member lanes read a word in different cycles.
 # $(call latency_run,FOLDER)
 define latency_run
-	cd $(1) && ./rtmr_latency_tb > run.log 2>&1; status=$$?; \
-	grep -E '^  [0-9]+ words at|^LATENCY|^SKP loop|different cycles' run.log; \
-	test $$status -eq 0 && grep -qx 'LATENCY PASS' run.log
+	@cd $(1) && failed=0; for step in 0 0.11; do \
+	    ./rtmr_latency_tb +phase_step_ns=$$step > run_$$step.log 2>&1; status=$$?; \
+	    grep -E '^receive lanes|^  [0-9]+ words at|^LATENCY|^SKP loop|different cycles' run_$$step.log; \
+	    if [ $$status -ne 0 ] || ! grep -qx 'LATENCY PASS' run_$$step.log; then failed=1; fi; \
+	done; test $$failed -eq 0
 endef
 
 latency-rtl: $(LATENCY_DIR)/rtl/rtmr_latency_tb
 	$(call latency_run,$(LATENCY_DIR)/rtl)
 
 latency-netlist: $(LATENCY_DIR)/netlist/rtmr_latency_tb
+	@cat $(LATENCY_DIR)/netlist/inputs.txt
 	$(call latency_run,$(LATENCY_DIR)/netlist)
 
 latency: latency-rtl latency-netlist

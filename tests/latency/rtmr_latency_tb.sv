@@ -110,16 +110,22 @@ module rtmr_latency_tb;
   assign drop_control = {dut.u_lane7.skp_drop, dut.u_lane6.skp_drop, dut.u_lane5.skp_drop, dut.u_lane4.skp_drop,
                          dut.u_lane3.skp_drop, dut.u_lane2.skp_drop, dut.u_lane1.skp_drop, dut.u_lane0.skp_drop};
 
-  // clocks: every receive lane in phase, so the lanes are aligned at the pins
+  // Clocks: every receive lane in phase, so the lanes are aligned at the pins. +phase_step_ns=T
+  // starts lane n a further n * T later, within one word, so that the member lanes' synchronizers
+  // see the same word at different phases.
 
   real rx_period = 0.995;
+  real phase_step = 0.0;
   bit running = 1'b0;
 
-  initial begin
-    wait (running);
-    forever begin
-      #(rx_period / 2.0) rx_clk = '1;
-      #(rx_period / 2.0) rx_clk = '0;
+  for (genvar n = 0; n < LANES; n++) begin : g_rx_clock
+    initial begin
+      wait (running);
+      #(n * phase_step);
+      forever begin
+        #(rx_period / 2.0) rx_clk[n] = 1'b1;
+        #(rx_period / 2.0) rx_clk[n] = 1'b0;
+      end
     end
   end
 
@@ -257,6 +263,8 @@ module rtmr_latency_tb;
     automatic bit failed;
     $display("latency run");
     void'($value$plusargs("limit=%d", limit));
+    void'($value$plusargs("phase_step_ns=%f", phase_step));
+    $display("receive lanes %0.3f ns apart", phase_step);
     #50;
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
