@@ -81,11 +81,12 @@ placed cells, fill aside       28,288  3,520.7 (all)
 
 The top grows by 11,879 cells (72.4%) and 1,203.7 um2 (52.0%). Most of that is added at the
 global route stage, which takes the top from 22,592 to 28,243 cells: 3,526 repeaters and 2,131
-hold buffers. The design repair there finds 38 slew violations and 533 long wires, but it also
-buffers 2,857 nets that run into or over the lanes and the SRAMs for a sharper edge rate, which
-no limit of the specification asks for. These buffers, about 300 um2, are the largest share that
-the design does not need, and keeping that repair to the slew, capacitance and length limits is
-the first recovery to try.
+hold buffers. The design repair there finds 38 slew violations and 533 long wires, and besides
+them 2,857 nets into or over the lanes and the SRAMs on which it wants a sharper edge rate, which
+no limit of the specification asks for. It inserts 3,526 buffers on 3,092 nets, so most of them
+serve the edge rate. These buffers, about 300 um2, are the largest share that the design does not
+need, and keeping that repair to the slew, capacitance and length limits is the first recovery
+to try.
 
 The top's hold buffers start mostly at the deskew registers (1,383 buffers) and at the lane
 outputs into the top's registers (568 buffers in 252 chains), with 180 in front of the SRAM
