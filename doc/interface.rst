@@ -70,10 +70,11 @@ bits       name    meaning
                    word, 2 malformed ordered set, 3 elastic overflow
 =========  ======  ===================================================
 
-The start flag is set exactly when the index is 0. Every word of a block
-carries the same sync, kind and error bit 0 and 2. Error bit 1 and bit 3 are
-set on one word only, the first word delivered after the event. Kind 7 is not
-used.
+The start flag is set exactly when the index is 0. On ``core_rx_word`` every
+word of a block carries the same sync, kind and error bit 0 and 2. Error bit 1
+and bit 3 are set on one word only, the first word delivered after the event.
+On ``core_tx_word`` the top can also set error bit 2 on the first word of a SKP
+ordered set. Kind 7 is not used.
 
 Timing reference
 ----------------
@@ -264,6 +265,9 @@ idle lane wakes in any cycle in which ``core_wake`` is high.
 The top writes the member lanes of a link in the same cycle. Words are ignored
 while the transmit write side is in reset or sees the read side in reset.
 ``core_tx_lane`` seeds the transmit scrambler and is taken at every start.
+The transmit side reads error bit 2 of the first word of a block and no other
+error bit. With bit 2 set, a SKP ordered set is sent without an added or
+dropped word, and the read side does not stop after an EIOS.
 
 ``core_link_idle`` is high when the lane's receive lane is idle and the receive
 lane selected by its transmit lane is idle, or belongs to no formed link. The
@@ -421,6 +425,8 @@ flip
 SKP add against drop               Members on both sides of the marks give neither. A lane that
                                    sees both set does neither.
 SKP control changing during a SKP  Only the value in the cycle of the SKP's first word counts.
+SKP add or drop and a malformed    No member changes that SKP. The control applies at the next
+SKP on one member                  SKP.
 near empty from an idle member     Ignored. Only awake members stop a link or hold back a start.
 wake during a closing gate         The wake wins. The gate stays open or opens again, and no word
                                    is lost.

@@ -281,15 +281,16 @@ While locked, a counter is incremented at every invalid sync header and cleared
 after 16 consecutive valid headers. Lock is lost when the counter reaches 4,
 and also when a SKP ordered set holds no ``E1`` in symbol 0 of its second to
 sixth word (a SKP longer than 24 symbols or with ``E1`` out of place). Lock is
-also dropped, without an error, after the last word of an EIOS. A block with an
-invalid header is delivered as a data block with error bit 0 set and its header
-as received. The first word delivered after lock is regained from an error
+also dropped, without an error, after the last word of an EIOS in which every
+symbol reads ``66``, and a malformed EIOS keeps lock. A block with an invalid
+header is delivered as a data block with error bit 0 set and its header as
+received. The first word delivered after lock is regained from an error
 carries error bit 1.
 
 An ordered set whose symbol 0 names a kind but whose fixed symbols do not match
-(SKP, EIEOS or EIOS) keeps its kind and carries error bit 2. The first word
-written after the receive elastic buffer dropped a word because it was full
-carries error bit 3.
+(SKP, EIEOS or EIOS) keeps its kind and carries error bit 2 on every word of
+the block. The first word written after the receive elastic buffer dropped a
+word because it was full carries error bit 3.
 
 Polarity
 ~~~~~~~~
@@ -351,11 +352,11 @@ lane, whose ordered sets all read as data blocks, stays in training until its
 polarity is corrected.
 
 Idle is also tracked per lane. A receive lane is idle from the last word of an
-EIOS on that lane, or while its receive reset is asserted, until it wakes. An
-idle lane wakes in any cycle in which ``core_wake`` is high, and wins over an
-idle entry in the same cycle. An idle lane leaves its link's deskew
-wait, SKP group and common start. It rejoins at the next alignment point after
-it wakes, which re-forms the link. The link stays formed with its awake
+EIOS without error bit 2 on that lane, or while its receive reset is asserted,
+until it wakes. An idle lane wakes in any cycle in which ``core_wake`` is high,
+and wins over an idle entry in the same cycle. An idle lane leaves its link's
+deskew wait, SKP group and common start. It rejoins at the next alignment point
+after it wakes, which re-forms the link. The link stays formed with its awake
 members, so an x8 link reduced to x4 at run time keeps forwarding on the four
 remaining lanes without a stop.
 
@@ -395,17 +396,20 @@ reads the first word of a SKP ordered set. An add repeats one ``AA`` word if
 the SKP is shorter than 24 symbols. A drop removes one ``AA`` word if the SKP
 is longer than 8 symbols. The members read the same SKP in the same cycle and
 see the same control, so they change the same ordered set in the same cycle.
+A SKP whose first word carries error bit 2 is neither lengthened nor shortened
+(see `Error bits`_).
 
 Stop, start and re-forming
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A transmit read side is stopped after reset. It stops on ``skp_stop``, after
-the last word of an EIOS, and when its buffer is empty when a word is due.
-While stopped it drives ``tx_idle`` high and first discards the words in its
-buffer until it sees the buffer empty, then keeps every word written. On
-``skp_start`` it loads the scrambler with the seed of ``core_tx_lane``, skips any
-word without the start flag, and transmits from the next block. Stop wins over
-start in the same cycle, and a start while running is ignored.
+A transmit read side is stopped after reset. It stops on ``skp_stop``, after the
+last word of an EIOS whose first word carries no error bit 2, and when its
+buffer is empty when a word is due. While stopped it drives ``tx_idle`` high and
+first discards the words in its buffer until it sees the buffer empty, then
+keeps every word written. On ``skp_start`` it loads the scrambler with the seed
+of ``core_tx_lane``, skips any word without the start flag, and transmits from
+the next block. Stop wins over start in the same cycle, and a start while
+running is ignored.
 
 ``top_skp_group`` stops every awake member of a running link on one edge when
 any of them reports near empty, and when the core side asks for a re-form. It
@@ -465,6 +469,67 @@ link's transmit gates open and the link is started once it is aligned and
 refilled. A wake that arrives while a gate is closing keeps it open or opens it
 again, and no word is lost because the receive buffer holds them (see
 `Receive elastic buffer`_).
+
+Error bits
+~~~~~~~~~~
+
+The lane sets the error bits of its words as given under `Block lock`_. The
+top reads only bit 2, and only to keep a malformed ordered set from acting as
+one. Every word is forwarded with the data, sync, kind, index and error bits
+read from the lane, except that the top can set bit 2 on the first word of a
+SKP as described below. The transmitted bits never depend on an error bit.
+
+=====  ============================  ==================================================
+bit    cause                         handling in the top
+=====  ============================  ==================================================
+0      invalid sync header           None. The block has kind data and every unit
+                                     handles it as a data block.
+1      block lock lost and regained  None at once. The words missing from the stream
+       before the word               put the lane out of step with the other members.
+                                     The deskew finds it at the link's next alignment
+                                     point, raises the skew error and re-forms the
+                                     link.
+2      malformed SKP, EIEOS or EIOS  Deskew: the block keeps its place in the stream
+                                     and its kind for alignment and for the kind
+                                     check, and a malformed EIOS does not make the
+                                     lane idle. Tracker: the block is read as a data
+                                     block. SKP: no member of the link adds or drops
+                                     a word in a malformed SKP.
+3      receive elastic overflow      As bit 1.
+=====  ============================  ==================================================
+
+Bits 1 and 3 mark a gap in the lane's word stream, and the existing alignment
+rules catch it. A lane that gives no words holds up the link's read until the
+other members fill. It is then left out with the skew error and rejoins
+through a re-form at a later alignment point. A lane that has lost words
+reaches its next alignment point before the other members. The read stops
+there until the lane's buffer fills, the skew error is raised and the members
+that did not reach the point are left out. The link re-forms when they rejoin
+or when their transmit lanes run empty. A SKP, TS1 or TS2 start that is read
+on some members only raises the skew error and re-forms the link at once. No
+alignment survives the gap, so the bits need no action of their own.
+
+The place of a block in the stream rests on its sync header and symbol 0,
+which the lane has checked, so the deskew keeps using a malformed SKP as an
+alignment point, and the first block after a malformed EIEOS that is not an
+EIEOS as one too. Both scramblers of the lane reload their seed after a
+malformed EIEOS as after any other, so its bits leave as they arrived. The
+content of the block is not used. The tracker reads a block with bit 2 as a
+data block, so a malformed EIOS is no idle entry and takes no rate, and a
+malformed EIEOS or SKP starts no ordered set for the SDS rule. The per-lane
+idle of the deskew ignores a malformed EIOS too. The lane keeps block lock
+through it, and its transmit read side does not stop after it, so a live link
+forwards the block and runs on.
+
+A malformed SKP still reads as a SKP start on every member in the same read,
+which the kind check requires. When the SKP start of any member in a read
+carries bit 2, the top output register sets bit 2 on the SKP start of every
+member of the link in that read. A transmit lane adds or drops no word in a
+SKP whose first word carries bit 2, whatever ``skp_add`` and ``skp_drop`` say.
+Every member then sends that SKP as received, the members stay in lockstep, and
+the grouped decision, which is a level, is applied at the next SKP. The gap
+between usable SKP ordered sets grows as it does after a SKP that cannot take
+the change, which the sizing of the transmit elastic buffer allows for.
 
 Link forming
 ~~~~~~~~~~~~
