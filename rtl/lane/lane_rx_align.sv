@@ -9,6 +9,8 @@ module lane_rx_align (
   output logic        aligned_start,
   output logic [2:0]  aligned_index,
   output logic        aligned_lost,
+  output logic        check_start,
+  output logic        check_malformed,
   output logic        reseed,
   output logic        lock_block,
   output logic        lock_block_lost,
@@ -167,6 +169,7 @@ module lane_rx_align (
   logic        bubble;
   logic [2:0]  index;
   logic        block_skp;
+  logic        block_eieos;
   logic        block_eios;
   logic [1:0]  block_sync;
   logic [1:0]  bad_count;
@@ -187,10 +190,16 @@ module lane_rx_align (
   logic        lock_block_sent;
   logic [31:0] offset_vector;
   logic [31:0] lock_vector;
+  logic        start_skp;
+  logic        start_eieos;
+  logic        start_eios;
 
   assign header = shifted ? extract[3:2] : extract[1:0];
   assign payload = shifted ? extract[35:4] : extract[33:2];
   assign at_start = shifted | (index == 3'd0);
+  assign start_skp = (header == SYNC_ORDERED_SET) & (payload[7:0] == SYM_SKP);
+  assign start_eieos = (header == SYNC_ORDERED_SET) & (payload[7:0] == SYM_EIEOS_LOW);
+  assign start_eios = (header == SYNC_ORDERED_SET) & (payload[7:0] == SYM_EIOS);
   assign tracking = lock & ~bubble;
 
   // only a word after the first can end a block, so its symbol 0 needs no shift
@@ -218,6 +227,7 @@ module lane_rx_align (
       lost_pending <= 1'b0;
       block_sync <= 2'b00;
       block_skp <= 1'b0;
+      block_eieos <= 1'b0;
       block_eios <= 1'b0;
     end else begin
       if (found_any) begin
@@ -263,11 +273,45 @@ module lane_rx_align (
 
       if (emit && at_start) begin
         block_sync <= header;
-        block_skp <= (header == SYNC_ORDERED_SET) & (payload[7:0] == SYM_SKP);
-        block_eios <= (header == SYNC_ORDERED_SET) & (payload[7:0] == SYM_EIOS);
+        block_skp <= start_skp;
+        block_eieos <= start_eieos;
+        block_eios <= start_eios;
       end
     end
   end
+
+  // Fixed symbols of SKP, EIEOS and EIOS, checked on the extracted word. These kinds are not
+  // scrambled, so the check needs no key, and it comes two cycles ahead of the parser, which
+  // holds the words of a block until its last word has been checked here.
+  logic       word_skp;
+  logic       word_eieos;
+  logic       word_eios;
+  logic       skp_bad;
+  logic       eieos_bad;
+  logic       eios_bad;
+  logic       word_bad;
+  logic       block_bad;
+
+  assign word_skp = at_start ? start_skp : block_skp;
+  assign word_eieos = at_start ? start_eieos : block_eieos;
+  assign word_eios = at_start ? start_eios : block_eios;
+
+  assign skp_bad = (payload[7:0] == SYM_SKP) ? ((payload[31:8] != {3{SYM_SKP}}) | (index == 3'd5))
+                                             : (payload[7:0] != SYM_SKP_END);
+  assign eieos_bad = index[0] ? (payload != 32'hFFFFFFFF) : (payload != 32'h00000000);
+  assign eios_bad = payload != {4{SYM_EIOS}};
+  assign word_bad = (word_skp & skp_bad) | (word_eieos & eieos_bad) | (word_eios & eios_bad);
+
+  always_ff @(posedge rx_clk) begin
+    if (!active) begin
+      block_bad <= 1'b0;
+    end else if (emit) begin
+      block_bad <= word_bad | (block_bad & ~at_start);
+    end
+  end
+
+  assign check_start = emit & at_start;
+  assign check_malformed = emit & (word_bad | (block_bad & ~at_start));
 
   // output word
 

@@ -2,6 +2,9 @@ module lane_rx_parse (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
   input  logic        config_valid,
+  input  logic        check_start,
+  input  logic        check_malformed,
+  input  logic        aligned_valid,
   input  logic        plain_valid,
   input  logic [31:0] plain_data,
   input  logic [1:0]  plain_sync,
@@ -16,34 +19,36 @@ module lane_rx_parse (
 
   import rtmr_pkg::*;
 
-  logic [7:0] symbol [4];
-  logic       all_skp;
-  logic       skp_malformed;
-  logic       eieos_malformed;
-  logic       eios_malformed;
-  logic       malformed;
-  logic       header_invalid;
+  // The aligner checks each word two cycles before the descrambler delivers it, and the word
+  // register is followed by two more stages, so that the last word of a SKP of 24 symbols is
+  // checked before the first word of its block leaves. Each word carries an open flag while its
+  // block is the one being checked, and a malformed word marks every open word.
+  logic active;
+  logic mark;
 
-  assign symbol[0] = plain_data[7:0];
-  assign symbol[1] = plain_data[15:8];
-  assign symbol[2] = plain_data[23:16];
-  assign symbol[3] = plain_data[31:24];
+  assign active = rx_rst_n & config_valid;
+  assign mark = check_malformed & ~check_start;
 
-  // ordered set contents
-  assign all_skp = (symbol[1] == SYM_SKP) & (symbol[2] == SYM_SKP) & (symbol[3] == SYM_SKP);
-  assign skp_malformed = (symbol[0] == SYM_SKP) ? (~all_skp | (plain_index == 3'd5))
-                                                : (symbol[0] != SYM_SKP_END);
-  assign eieos_malformed = plain_index[0] ? (plain_data != 32'hFFFFFFFF) : (plain_data != 32'h00000000);
-  assign eios_malformed = (plain_data != {4{SYM_EIOS}});
+  // marks of the words at the aligner and descrambler outputs; a word at the aligner output is
+  // always open, because only the next start closes it
+  logic aligned_malformed;
+  logic plain_open;
+  logic plain_malformed;
 
-  always_comb begin
-    case (plain_kind)
-      KIND_SKP: malformed = skp_malformed;
-      KIND_EIEOS: malformed = eieos_malformed;
-      KIND_EIOS: malformed = eios_malformed;
-      default: malformed = 1'b0;
-    endcase
+  always_ff @(posedge rx_clk) begin
+    if (!active) begin
+      plain_open <= 1'b0;
+    end else begin
+      plain_open <= aligned_valid & ~check_start;
+    end
   end
+
+  always_ff @(posedge rx_clk) begin
+    aligned_malformed <= check_malformed;
+    plain_malformed <= aligned_malformed | (aligned_valid & mark);
+  end
+
+  logic header_invalid;
 
   assign header_invalid = (plain_sync[1] == plain_sync[0]);
 
@@ -56,7 +61,7 @@ module lane_rx_parse (
   assign eieos_index = lock_block ? 3'd0 : 3'd4 - {1'b0, eieos_left};
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n || !config_valid) begin
+    if (!active) begin
       eieos_left <= 2'd0;
     end else if (lock_block) begin
       eieos_left <= 2'd3;
@@ -65,8 +70,9 @@ module lane_rx_parse (
     end
   end
 
-  // lane word register; the elastic buffer owns the overflow flag
+  // word register; the elastic buffer owns the overflow flag
   logic        word_valid;
+  logic        word_open;
   logic [31:0] word_data;
   logic [1:0]  word_sync;
   logic        word_start;
@@ -75,10 +81,12 @@ module lane_rx_parse (
   logic [2:0]  word_error;
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n || !config_valid) begin
+    if (!active) begin
       word_valid <= 1'b0;
+      word_open <= 1'b0;
     end else begin
       word_valid <= plain_valid || eieos_word;
+      word_open <= plain_valid && !eieos_word && plain_open && !check_start;
     end
   end
 
@@ -101,10 +109,35 @@ module lane_rx_parse (
       word_index <= plain_index;
       word_error[ERR_HEADER] <= header_invalid;
       word_error[ERR_LOCK] <= plain_lost;
-      word_error[ERR_ORDERED_SET] <= malformed;
+      word_error[ERR_ORDERED_SET] <= plain_malformed || (plain_open && mark);
     end
   end
 
-  assign lane_word = {1'b0, word_error, word_index, word_kind, word_valid, word_start, word_sync, word_data};
+  // two hold stages, each marked like the word register
+  logic [44:0] hold_word [2];
+  logic [1:0]  hold_open;
+
+  always_ff @(posedge rx_clk) begin
+    if (!active) begin
+      hold_word[0][W_VALID] <= 1'b0;
+      hold_word[1][W_VALID] <= 1'b0;
+      hold_open <= 2'b00;
+    end else begin
+      hold_word[0][W_VALID] <= word_valid;
+      hold_word[1][W_VALID] <= hold_word[0][W_VALID];
+      hold_open[0] <= word_open && !check_start;
+      hold_open[1] <= hold_open[0] && !check_start;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    hold_word[0][W_VALID-1:0] <= {word_start, word_sync, word_data};
+    hold_word[0][44:W_VALID+1] <= {word_error[ERR_ORDERED_SET] | (word_open & mark), word_error[ERR_LOCK:ERR_HEADER],
+                                   word_index, word_kind};
+    hold_word[1][W_VALID-1:0] <= hold_word[0][W_VALID-1:0];
+    hold_word[1][44:W_VALID+1] <= {hold_word[0][44] | (hold_open[0] & mark), hold_word[0][43:W_VALID+1]};
+  end
+
+  assign lane_word = {1'b0, hold_word[1][44] | (hold_open[1] & mark), hold_word[1][43:0]};
 
 endmodule

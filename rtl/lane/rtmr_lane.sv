@@ -224,6 +224,8 @@ module rtmr_lane #(
   logic        aligned_start;
   logic [2:0]  aligned_index;
   logic        aligned_lost;
+  logic        check_start;
+  logic        check_malformed;
   logic        reseed;
   logic        lock_block;
   logic        lock_block_lost;
@@ -272,6 +274,8 @@ module rtmr_lane #(
     .aligned_start(aligned_start),
     .aligned_index(aligned_index),
     .aligned_lost(aligned_lost),
+    .check_start(check_start),
+    .check_malformed(check_malformed),
     .reseed(reseed),
     .lock_block(lock_block),
     .lock_block_lost(lock_block_lost),
@@ -304,6 +308,9 @@ module rtmr_lane #(
     .rx_clk(rx_clk_root),
     .rx_rst_n(rx_reset_n),
     .config_valid(rx_config_valid),
+    .check_start(check_start),
+    .check_malformed(check_malformed),
+    .aligned_valid(aligned_valid),
     .plain_valid(plain_valid),
     .plain_data(plain_data),
     .plain_sync(plain_sync),
