@@ -255,11 +255,17 @@ word and its read side runs. ``core_rx_lane`` is ``LANE_NUMBER`` as taken by the
 core domain. ``core_rx_idle`` is the lane's receive reset synchronized into
 ``core_clk``.
 
-``core_wake`` is high in every cycle in which the lane's ungated core logic
-sees the receive buffer not empty. When the lane's core gate is closed and
-``core_wake`` rises, the lane opens the gate and starts reading 4 core cycles
-after the rise. The top opens its own branch for the lane on ``core_wake``. An
-idle lane wakes in any cycle in which ``core_wake`` is high.
+``core_wake`` is high while the lane's ungated core logic sees words written
+into the receive buffer. The write activity is stretched to 4 ``rx_clk`` cycles
+after each word and passes a two-flop synchronizer, so ``core_wake`` rises
+within 4 core cycles of the first word written and falls within 8 ns of the
+last. It is low while the synchronized receive reset is seen, and it does not
+stay high while the lane drains after an EIOS. When the lane's core gate is
+closed and ``core_wake`` rises, the lane opens the gate and starts reading 4
+core cycles after the rise. The top opens its own branch for the lane on
+``core_wake`` and keeps it open until the lane's link is idle, ``core_wake`` is
+low and no word has reached the lane's deskew for 7 cycles. An idle lane wakes
+in any cycle in which ``core_wake`` is high.
 
 ``core_tx_word`` is written into the transmit buffer when its valid bit is set.
 The top writes the member lanes of a link in the same cycle. Words are ignored

@@ -466,6 +466,8 @@ open while the transmit read side clears after a core reset.
 
 On exit the PHY restarts the clock and releases the reset. The first word
 written into the receive buffer raises ``core_wake`` from ungated core logic.
+``core_wake`` follows the write activity and falls once words stop, so the
+last words of an EIOS do not wake the link that the EIOS has just made idle.
 The top opens its branch for the lane, the tracker clears the lane's idle, and
 the lane starts reading its buffer 4 core cycles after ``core_wake`` rises. The
 link's transmit gates open and the link is started once it is aligned and

@@ -71,11 +71,12 @@ module lane_idle_control (
   // is open. The gate closes with no valid word in the read or the input register, so that neither
   // is taken again when it opens, and after a wake only once the read side has run.
   logic [1:0] drain_count;
+  logic       awake;
   logic       quiet;
   logic       drained;
   logic       link_open;
 
-  assign quiet = link_idle && rx_empty && !rx_activity && !tx_word_valid && (read_enable || !wake);
+  assign quiet = link_idle && rx_empty && !rx_activity && !tx_word_valid && (read_enable || !awake);
   assign drained = quiet && (drain_count == DRAIN_LAST);
 
   always_ff @(posedge core_clk) begin
@@ -90,11 +91,21 @@ module lane_idle_control (
   // asleep through a receive reset, which empties the buffer
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || rx_reset_seen) begin
-      wake <= 1'b0;
-    end else if (!wake) begin
-      wake <= rx_activity;
+      awake <= 1'b0;
+    end else if (!awake) begin
+      awake <= rx_activity;
     end else if (drained) begin
+      awake <= 1'b0;
+    end
+  end
+
+  // The wake flag to the top follows the activity alone. Held until the lane drained, it
+  // outlasted the EIOS that made the link idle, and the tracker took it as a new wake.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || rx_reset_seen) begin
       wake <= 1'b0;
+    end else begin
+      wake <= rx_activity;
     end
   end
 
@@ -113,7 +124,7 @@ module lane_idle_control (
   logic [2:0] wake_count;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || !wake) begin
+    if (!core_reset_n || !awake) begin
       wake_count <= 3'd0;
       read_enable <= 1'b0;
     end else begin
@@ -143,6 +154,6 @@ module lane_idle_control (
     end
   end
 
-  assign gate_enable = !core_reset_n || wake || link_open || (clear_count != 3'd0) || tx_write_hold;
+  assign gate_enable = !core_reset_n || awake || link_open || (clear_count != 3'd0) || tx_write_hold;
 
 endmodule

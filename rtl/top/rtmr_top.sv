@@ -236,14 +236,16 @@ module rtmr_top
     .central_rst_n(ring_central_rst_n)
   );
 
-  // per-lane core branches: a lane's wake opens its branch, link idle closes it
+  // Per-lane core branches: a lane's wake opens its branch, link idle closes it. The branch
+  // also runs until the deskew has seen no word for seven cycles, so that the lane's lock status
+  // falls before its clock stops.
   for (genvar lane = 0; lane < 8; lane++) begin : g_branch
     top_clock_branch u_core_branch (
       .clk(core_clk),
       .scan_clk(scan_clk),
       .scan_mode(scan_mode),
       .rst_n(lane_core_rst_n[lane]),
-      .enable_request(!lane_link_idle[lane] || lane_wake[lane]),
+      .enable_request(!lane_link_idle[lane] || lane_wake[lane] || lane_lock[lane]),
       .branch_clk(core_lane_clk[lane])
     );
   end
