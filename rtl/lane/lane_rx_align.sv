@@ -254,7 +254,7 @@ module lane_rx_align (
         lock <= ~lose & lock;
         bad_count <= bad_count + 2'd1;
         good_count <= 4'd0;
-      end else if (emit && last && block_eios) begin
+      end else if (emit && last && block_eios && !check_malformed) begin
         lock <= 1'b0;
       end else if (emit && at_start && bad_count != 2'd0) begin
         if (good_count == 4'd15) begin

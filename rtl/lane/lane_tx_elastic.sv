@@ -9,6 +9,7 @@ module lane_tx_elastic #(
   input  logic [1:0]  write_sync,
   input  logic [2:0]  write_kind,
   input  logic [2:0]  write_index,
+  input  logic        write_malformed,
   output logic        write_hold,
 
   input  logic        tx_clk_free,
@@ -127,17 +128,34 @@ module lane_tx_elastic #(
   queue_entry_t stored;
   queue_entry_t memory [ELASTIC_DEPTH];
   logic         write_ts;
+  logic         block_malformed;
+  logic         write_void;
 
   assign write_ts = (write_kind == KIND_TS1) || (write_kind == KIND_TS2);
+
+  // A block whose first word carries the malformed flag acts as no ordered set: a SKP takes no
+  // added or dropped word and an EIOS does not stop the read side. Only the first word counts,
+  // because the top marks the SKP start of every member of a link when one member's is malformed.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      block_malformed <= 1'b0;
+    end else if (write_valid) begin
+      block_malformed <= write_void;
+    end
+  end
+
+  assign write_void = (write_index == 3'd0) ? write_malformed : block_malformed;
 
   assign stored.data = write_data;
   assign stored.sync = write_sync;
   assign stored.start = write_index == 3'd0;
   assign stored.skp = write_kind == KIND_SKP;
-  assign stored.skp_add_point = (write_kind == KIND_SKP) && (write_data[7:0] == SYM_SKP_END) && (write_index < 3'd5);
-  assign stored.skp_drop_point = (write_kind == KIND_SKP) && (write_index == 3'd1) && (write_data[7:0] != SYM_SKP_END);
+  assign stored.skp_add_point = (write_kind == KIND_SKP) && (write_data[7:0] == SYM_SKP_END) && (write_index < 3'd5)
+                             && !write_void;
+  assign stored.skp_drop_point = (write_kind == KIND_SKP) && (write_index == 3'd1) && (write_data[7:0] != SYM_SKP_END)
+                              && !write_void;
   assign stored.reseed = (write_kind == KIND_EIEOS) && (write_index == 3'd3);
-  assign stored.eios_last = (write_kind == KIND_EIOS) && (write_index == 3'd3);
+  assign stored.eios_last = (write_kind == KIND_EIOS) && (write_index == 3'd3) && !write_void;
   assign stored.scramble_low = (write_kind == KIND_DATA) || (write_ts && (write_index != 3'd0));
   assign stored.scramble_high = (write_kind == KIND_DATA) || write_ts;
 

@@ -134,18 +134,21 @@ module rtmr_lane #(
     end
   end
 
-  // transmit word input register, without start and error, which the transmit side does not use
+  // transmit word input register, without start and the error bits other than the malformed
+  // flag, which the transmit side does not use
   logic        tx_word_valid;
   logic [31:0] tx_word_data;
   logic [1:0]  tx_word_sync;
   logic [2:0]  tx_word_kind;
   logic [2:0]  tx_word_index;
+  logic        tx_word_malformed;
 
   always_ff @(posedge core_clk_gated) begin
     tx_word_data <= core_tx_word[W_SYNC_LSB-1:W_DATA_LSB];
     tx_word_sync <= core_tx_word[W_START-1:W_SYNC_LSB];
     tx_word_kind <= core_tx_word[W_INDEX_LSB-1:W_KIND_LSB];
     tx_word_index <= core_tx_word[W_ERROR_LSB-1:W_INDEX_LSB];
+    tx_word_malformed <= core_tx_word[W_ERROR_LSB + ERR_ORDERED_SET];
     if (!core_reset_n) begin
       tx_word_valid <= 1'b0;
     end else begin
@@ -384,6 +387,7 @@ module rtmr_lane #(
     .write_sync(tx_word_sync),
     .write_kind(tx_word_kind),
     .write_index(tx_word_index),
+    .write_malformed(tx_word_malformed),
     .write_hold(tx_write_hold),
     .tx_clk_free(tx_clk_free),
     .tx_clk(tx_clk_gated),

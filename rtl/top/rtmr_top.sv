@@ -115,6 +115,8 @@ module rtmr_top
   logic [7:0]                link_reform;
   logic [7:0][4:0]           stop_delay;
   logic [7:0]                lane_blank;
+  logic [7:0]                link_skp_keep;
+  logic [7:0]                lane_skp_keep;
   logic [7:0]                core_stop_toggle;
   logic [7:0]                tx_stop_toggle;
   logic [7:0]                tx_stop_seen;
@@ -634,6 +636,34 @@ module rtmr_top
     end
   end
 
+  // A malformed SKP start read on any member keeps that SKP unchanged on every member. The
+  // link's flag is registered at the centre as the words enter the crossbar destination
+  // registers, and the lane's flag meets them at the rewrite register.
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      link_skp_keep <= '0;
+      lane_skp_keep <= '0;
+    end else begin
+      for (int link = 0; link < 8; link++) begin
+        link_skp_keep[link] <= 1'b0;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (member[link][lane] && source_word[lane][W_VALID] && source_word[lane][W_START]
+              && source_word[lane][W_KIND_LSB +: 3] == KIND_SKP && source_word[lane][W_ERROR_LSB + ERR_ORDERED_SET]) begin
+            link_skp_keep[link] <= 1'b1;
+          end
+        end
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_skp_keep[lane] <= 1'b0;
+        for (int link = 0; link < 8; link++) begin
+          if (link_skp_keep[link] && (core_transmit_select[lane] & member[link]) != 8'd0) begin
+            lane_skp_keep[lane] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // Re-form handshake with the transmit side, one toggle per transmit lane each way: the core
   // asks the members of a re-formed link to stop, and a near empty stop re-forms the link.
   always_ff @(posedge core_central_clk) begin
@@ -798,6 +828,7 @@ module rtmr_top
       .rst_n(core_branch_rst_n[lane]),
       .rewrite_enable(core_rewrite_enable),
       .blank(lane_blank[lane]),
+      .skp_keep(lane_skp_keep[lane]),
       .destination_word(destination_word[lane]),
       .output_word(lane_tx_word[lane])
     );

@@ -56,9 +56,10 @@ module top_deskew
   assign lane_kind = lane_word[W_KIND_LSB +: 3];
   assign lane_marker = lane_valid && lane_start && (lane_kind == KIND_SKP || (after_eieos && lane_kind != KIND_EIEOS));
 
-  // The lane is idle from the last word of an EIOS. Words after it are not kept, because they
-  // differ from lane to lane until the receive reset, and the next EIEOS ends the idle.
-  assign word_eios_last = word_valid && lane_kind == KIND_EIOS && lane_word[W_INDEX_LSB +: 3] == 3'd3;
+  // The lane is idle from the last word of a well-formed EIOS. Words after it are not kept,
+  // because they differ from lane to lane until the receive reset, and the next EIEOS ends the idle.
+  assign word_eios_last = word_valid && lane_kind == KIND_EIOS && lane_word[W_INDEX_LSB +: 3] == 3'd3
+                       && !lane_word[W_ERROR_LSB + ERR_ORDERED_SET];
   assign word_eieos = word_valid && lane_start && lane_kind == KIND_EIEOS;
   assign lane_valid = word_valid && (!ended || word_eieos);
 

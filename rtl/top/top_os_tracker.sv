@@ -45,9 +45,10 @@ module top_os_tracker
   logic       reset_quiet;
   logic       quiet;
 
-  // lead lane word, taken from its deskew register
+  // Lead lane word, taken from its deskew register. A malformed ordered set counts as a data
+  // block, so that a corrupted EIOS cannot make a live link idle.
   always_ff @(posedge clk) begin
-    seen_kind <= lead_word[W_KIND_LSB +: 3];
+    seen_kind <= lead_word[W_ERROR_LSB + ERR_ORDERED_SET] ? KIND_DATA : lead_word[W_KIND_LSB +: 3];
     seen_index <= lead_word[W_INDEX_LSB +: 3];
     seen_rate_symbol <= lead_word[7:0];
     seen_eq_control <= lead_word[17:16];

@@ -5,6 +5,7 @@ module top_rewrite
   input  logic                 rst_n,
   input  logic                 rewrite_enable,
   input  logic                 blank,
+  input  logic                 skp_keep,
   input  logic [WORD_BITS-1:0] destination_word,
   output logic [WORD_BITS-1:0] output_word
 );
@@ -26,10 +27,18 @@ module top_rewrite
   end
 
   // rewrite register and top output register
+  // A SKP start that the link marks as kept gets the malformed flag, so that the lane adds or
+  // drops nothing in it.
+  logic skp_start;
+
+  assign skp_start = rewrite_word[W_START] && rewrite_word[W_KIND_LSB +: 3] == KIND_SKP;
+
   always_ff @(posedge clk) begin
     rewrite_word[WORD_BITS-1:W_VALID+1] <= rewritten[WORD_BITS-1:W_VALID+1];
     rewrite_word[W_VALID-1:0] <= rewritten[W_VALID-1:0];
-    output_word[WORD_BITS-1:W_VALID+1] <= rewrite_word[WORD_BITS-1:W_VALID+1];
+    output_word[WORD_BITS-1:W_ERROR_LSB+ERR_ORDERED_SET+1] <= rewrite_word[WORD_BITS-1:W_ERROR_LSB+ERR_ORDERED_SET+1];
+    output_word[W_ERROR_LSB+ERR_ORDERED_SET] <= rewrite_word[W_ERROR_LSB+ERR_ORDERED_SET] || (skp_keep && skp_start);
+    output_word[W_ERROR_LSB+ERR_ORDERED_SET-1:W_VALID+1] <= rewrite_word[W_ERROR_LSB+ERR_ORDERED_SET-1:W_VALID+1];
     output_word[W_VALID-1:0] <= rewrite_word[W_VALID-1:0];
   end
 

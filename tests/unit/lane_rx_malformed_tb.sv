@@ -152,6 +152,18 @@ module lane_rx_malformed_tb;
     send(SYNC_ORDERED_SET, KIND_EIEOS, symbols, bad > 0);
   endfunction
 
+  // a malformed EIOS keeps block lock, a well-formed one drops it
+  function automatic void send_eios(int bad);
+    byte unsigned symbols [$];
+    for (int s = 0; s < 16; s++) begin
+      symbols.push_back(SYM_EIOS);
+    end
+    if (bad > 0) begin
+      symbols[bad] = 8'h67;
+    end
+    send(SYNC_ORDERED_SET, KIND_EIOS, symbols, bad > 0);
+  endfunction
+
   function automatic void send_ts1();
     byte unsigned symbols [$];
     symbols.push_back(SYM_TS1);
@@ -180,9 +192,11 @@ module lane_rx_malformed_tb;
 
   always @(posedge rx_clk) begin
     edge_count++;
-    // the blocks after the last expected one only push it through
-    if (rx_rst_n && config_valid && lane_word[W_VALID] && expected.size() != 0) begin
-      begin
+    if (rx_rst_n && config_valid && lane_word[W_VALID]) begin
+      if (expected.size() == 0) begin
+        errors++;
+        $display("FAIL %0t lane word %h after the final EIOS", $time, lane_word);
+      end else begin
         expected_t want;
         want = expected.pop_front();
         checks++;
@@ -237,6 +251,8 @@ module lane_rx_malformed_tb;
       send_eieos(bad);
       send_eieos(-1);
       send_data();
+      send_eios(bad);
+      send_data();
     end
 
     for (int i = 0; i < 400; i++) begin
@@ -261,12 +277,17 @@ module lane_rx_malformed_tb;
       endcase
     end
 
+    send_eios(-1);
     recording = 1'b0;
     for (int i = 0; i < 4; i++) begin
       send_data();
     end
     wait (stream.size() < 32);
     repeat (30) @(posedge rx_clk);
+    if (block_lock !== 1'b0) begin
+      errors++;
+      $display("FAIL block lock held after the final EIOS");
+    end
 
     if (expected.size() != 0) begin
       errors++;
