@@ -43,9 +43,9 @@ unit                     function
 =======================  ====================================================
 
 The receive chain must deliver the last word of a block to its elastic buffer
-within 9 ``rx_clk`` cycles of the edge that samples the block's last bit at the
-pin. The receive PHY contract below depends on it. Two of the 9 cycles are hold
-stages after the parser, because error bit 2 is set on every word of a
+within 10 ``rx_clk`` cycles of the edge that samples the block's last bit at the
+pin. The receive PHY contract below depends on it. Three of the 10 cycles are
+hold stages after the parser, because error bit 2 is set on every word of a
 malformed ordered set and the last word of a SKP of 24 symbols is checked five
 cycles after the first.
 
@@ -708,7 +708,7 @@ In electrical idle the PHY stops the recovered clock and holds ``rx_rst_n_N``
 low. It keeps the clock running for at least 16 ``rx_clk`` cycles after the
 last bit of an EIOS, and asserts the reset no earlier than that. After it
 restarts the clock, it holds the reset low for at least 16 cycles. The 16
-cycles cover the receive chain (9 cycles to the elastic write) and the
+cycles cover the receive chain (10 cycles to the elastic write) and the
 synchronizer and read on the core side, so the EIOS reaches the tracker before
 the reset clears the buffer (DR-11).
 

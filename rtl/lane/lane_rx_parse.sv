@@ -20,9 +20,11 @@ module lane_rx_parse (
   import rtmr_pkg::*;
 
   // The aligner checks each word two cycles before the descrambler delivers it, and the word
-  // register is followed by two more stages, so that the last word of a SKP of 24 symbols is
+  // register is followed by three more stages, so that the last word of a SKP of 24 symbols is
   // checked before the first word of its block leaves. Each word carries an open flag while its
-  // block is the one being checked, and a malformed word marks every open word.
+  // block is the one being checked, and a malformed word marks every open word. The lane word
+  // leaves from a register, because the check is too deep to pass on to the elastic buffer in
+  // the same cycle.
   logic active;
   logic mark;
 
@@ -113,18 +115,20 @@ module lane_rx_parse (
     end
   end
 
-  // two hold stages, each marked like the word register
-  logic [44:0] hold_word [2];
+  // three hold stages, each marked like the word register; the last one has no open flag
+  logic [44:0] hold_word [3];
   logic [1:0]  hold_open;
 
   always_ff @(posedge rx_clk) begin
     if (!active) begin
       hold_word[0][W_VALID] <= 1'b0;
       hold_word[1][W_VALID] <= 1'b0;
+      hold_word[2][W_VALID] <= 1'b0;
       hold_open <= 2'b00;
     end else begin
       hold_word[0][W_VALID] <= word_valid;
       hold_word[1][W_VALID] <= hold_word[0][W_VALID];
+      hold_word[2][W_VALID] <= hold_word[1][W_VALID];
       hold_open[0] <= word_open && !check_start;
       hold_open[1] <= hold_open[0] && !check_start;
     end
@@ -136,8 +140,10 @@ module lane_rx_parse (
                                    word_index, word_kind};
     hold_word[1][W_VALID-1:0] <= hold_word[0][W_VALID-1:0];
     hold_word[1][44:W_VALID+1] <= {hold_word[0][44] | (hold_open[0] & mark), hold_word[0][43:W_VALID+1]};
+    hold_word[2][W_VALID-1:0] <= hold_word[1][W_VALID-1:0];
+    hold_word[2][44:W_VALID+1] <= {hold_word[1][44] | (hold_open[1] & mark), hold_word[1][43:W_VALID+1]};
   end
 
-  assign lane_word = {1'b0, hold_word[1][44] | (hold_open[1] & mark), hold_word[1][43:0]};
+  assign lane_word = {1'b0, hold_word[2]};
 
 endmodule

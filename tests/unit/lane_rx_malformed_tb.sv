@@ -5,7 +5,7 @@ module lane_rx_malformed_tb;
 
   import rtmr_pkg::*;
 
-  localparam int LATENCY_LIMIT = 9;
+  localparam int LATENCY_LIMIT = 10;
 
   logic        rx_clk = 1'b0;
   logic        rx_rst_n = 1'b0;
