@@ -264,8 +264,10 @@ stay high while the lane drains after an EIOS. When the lane's core gate is
 closed and ``core_wake`` rises, the lane opens the gate and starts reading 4
 core cycles after the rise. The top opens its own branch for the lane on
 ``core_wake`` and keeps it open until the lane's link is idle, ``core_wake`` is
-low and no word has reached the lane's deskew for 7 cycles. An idle lane wakes
-in any cycle in which ``core_wake`` is high.
+low, no word has reached the lane's deskew for 7 cycles and no word is on its
+way from the lane's deskew read or crossbar input to its output register, so
+``core_tx_word`` never holds a valid word while the branch is stopped. An idle
+lane wakes in any cycle in which ``core_wake`` is high.
 
 ``core_tx_word`` is written into the transmit buffer when its valid bit is set.
 The top writes the member lanes of a link in the same cycle. Words are ignored

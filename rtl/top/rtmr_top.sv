@@ -115,6 +115,10 @@ module rtmr_top
   logic [7:0]                link_reform;
   logic [7:0][4:0]           stop_delay;
   logic [7:0]                lane_blank;
+  logic [7:0]                lane_branch_busy;
+  logic [7:0]                lane_read_busy;
+  logic [7:0]                lane_tx_busy;
+  logic [7:0]                lane_destination_valid;
   logic [7:0]                link_skp_keep;
   logic [7:0]                lane_skp_keep;
   logic [7:0]                core_stop_toggle;
@@ -240,14 +244,18 @@ module rtmr_top
 
   // Per-lane core branches: a lane's wake opens its branch, link idle closes it. The branch
   // also runs until the deskew has seen no word for seven cycles, so that the lane's lock status
-  // falls before its clock stops.
+  // falls before its clock stops, and while a word is on its way from the deskew read to the
+  // top output register, because a valid word held there by the stopped clock would be written
+  // into the transmit buffer in every cycle in which the lane's own gate is open.
+  assign lane_branch_busy = lane_read_busy | lane_tx_busy | lane_destination_valid;
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_branch
     top_clock_branch u_core_branch (
       .clk(core_clk),
       .scan_clk(scan_clk),
       .scan_mode(scan_mode),
       .rst_n(lane_core_rst_n[lane]),
-      .enable_request(!lane_link_idle[lane] || lane_wake[lane] || lane_lock[lane]),
+      .enable_request(!lane_link_idle[lane] || lane_wake[lane] || lane_lock[lane] || lane_branch_busy[lane]),
       .branch_clk(core_lane_clk[lane])
     );
   end
@@ -729,7 +737,8 @@ module rtmr_top
       .step_available(step_available[lane]),
       .step_at_marker(step_at_marker[lane]),
       .step_full(step_full[lane]),
-      .source_word(source_word[lane])
+      .source_word(source_word[lane]),
+      .busy(lane_read_busy[lane])
     );
   end
 
@@ -830,8 +839,10 @@ module rtmr_top
       .blank(lane_blank[lane]),
       .skp_keep(lane_skp_keep[lane]),
       .destination_word(destination_word[lane]),
-      .output_word(lane_tx_word[lane])
+      .output_word(lane_tx_word[lane]),
+      .busy(lane_tx_busy[lane])
     );
+    assign lane_destination_valid[lane] = destination_word[lane][W_VALID];
   end
 
   assign lane_tx_number = destination_lane_number;

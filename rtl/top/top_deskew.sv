@@ -19,7 +19,8 @@ module top_deskew
   output logic                 step_available,
   output logic                 step_at_marker,
   output logic                 step_full,
-  output logic [WORD_BITS-1:0] source_word
+  output logic [WORD_BITS-1:0] source_word,
+  output logic                 busy
 );
 
   logic                 lane_valid;
@@ -228,5 +229,8 @@ module top_deskew
   end
 
   assign source_word = {source_data[WORD_BITS-1:W_VALID+1], source_valid, source_data[W_VALID-1:0]};
+
+  // a read on its way to the crossbar keeps the branch running
+  assign busy = read_done || source_valid;
 
 endmodule

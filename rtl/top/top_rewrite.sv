@@ -7,7 +7,8 @@ module top_rewrite
   input  logic                 blank,
   input  logic                 skp_keep,
   input  logic [WORD_BITS-1:0] destination_word,
-  output logic [WORD_BITS-1:0] output_word
+  output logic [WORD_BITS-1:0] output_word,
+  output logic                 busy
 );
 
   logic                 retimer_field;
@@ -51,5 +52,7 @@ module top_rewrite
       output_word[W_VALID] <= rewrite_word[W_VALID] && !blank;
     end
   end
+
+  assign busy = rewrite_word[W_VALID] || output_word[W_VALID];
 
 endmodule
