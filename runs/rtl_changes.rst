@@ -148,6 +148,10 @@ bench ``links``, seeds 1 to 60         60        59        59        59        5
 lane equivalence, netlist to RTL       --        pass      pass      pass      pass      pass
 =====================================  ========  ========  ========  ========  ========  ========
 
+The twelve runs with ``+idle_hold`` at seeds 1 to 20 fail 23 of 240 times at commit 4fa3a76
+(``idle`` at every seed, ``eieos_pair`` at seeds 6, 19 and 20) and 3 times at commit f4574f6
+(``eieos_pair`` at the same three seeds).
+
 At commit f4574f6 the four-state reset simulation (``make reset-sim``) gives no unknown control
 output at seeds 1 to 4, and the latency bench measures 10 core cycles from elastic read to
 transmit write over 2,393 words, as before.
@@ -158,8 +162,8 @@ What failed or was not checked
 - ``make lane-bench`` prints FAIL for both seeds at every commit, because it reads the last line
   of the log, which is the simulator's closing report, not ``BENCH PASS``. The logs of both seeds
   end their checks with ``BENCH PASS`` and 0 errors from commit 7f098a4 on.
-- The bench's ``eieos_pair`` run fails at seed 6 at every commit, commit 4fa3a76 included
-  (a lost TS1 block on transmit lane 0). It was not investigated.
+- The bench's ``eieos_pair`` run fails at seeds 6, 19 and 20 at commit 4fa3a76 and at commit
+  f4574f6 alike (at seed 6, TS1 blocks lost on transmit lane 0). It was not investigated.
 - ``tests/unit/lane_rx_chain_tb.sv`` and ``tests/unit/lane_tx_chain_tb.sv`` connect the old port
   lists of the aligner, parser and transmit buffer and expect error bit 2 on one word. They were
   not run and are not updated here.
