@@ -220,3 +220,146 @@ Second reading
        output budget. The rule is stated in the specification and the
        interface, and sign-off port timing counts from the mean arrival.
      - sign-off timing in mode func
+
+Error-bit handling
+------------------
+
+This reading covers the top's handling of the lane word's error bits (bits
+45:42) as the specification's *Error bits* section decides it, on the RTL at
+commit ``2e30901``. Each case was worked through the specification and the
+RTL. Where a simulation is cited, it is the top bench at commit ``8df504c``
+with the listed case added as a review run, at its default seed. These review
+runs are not kept in the repository.
+
+The decision covers every bit and every top unit that could act on an ordered
+set (the deskew, the tracker and the SKP decision), and the transmitted bits
+never depend on an error bit. It is not sound for link state. A block whose
+symbol 0 reads ``66`` but whose fixed symbols differ is in practice a real
+EIOS with a bit error, and the PHY asserts the receive reset after it as
+after any EIOS. The specification then counts that reset as a receive reset
+without an EIOS, and the link re-forms and drops its last words (cases 2 and
+3). Error bit 0 is left to the kind check, which turns one invalid sync header
+on a SKP, TS1 or TS2 of one member into a skew error and a re-form of the
+whole link (cases 5 and 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 14 42 14
+
+   * - case
+     - failing case
+     - verdict
+     - fix
+     - covered by
+   * - 1
+     - A malformed EIOS on every member of a live x8 link. The specification
+       requires no idle, no stop, no loss of lock and no rate. The deskew's
+       EIOS end and the transmit side's EIOS stop are masked by bit 2, the
+       tracker reads the block as data and the aligner keeps lock.
+     - holds
+     - none needed
+     - ``+test=errors`` (148 checks, 0 failures on this RTL)
+   * - 2
+     - An x4 link (lanes 0 to 3) enters electrical idle and the EIOS of lane 2
+       is malformed. Lanes 0, 1 and 3 end at their EIOS, lane 2 stays a
+       member, and its receive reset re-forms the link as a reset without an
+       EIOS. In the review run the re-form comes at 1462.5 ns and the last
+       block sent on lanes 0 to 3 is block 165. The EIOS (block 172) is sent
+       on no lane. With a good EIOS the same run sends every block through
+       172. This breaks the rule that the EIOS is forwarded whole.
+     - does not hold
+     - Proposed. A receive reset that follows a malformed EIOS, with no SKP,
+       EIEOS, TS1 or TS2 start between them on that lane, counts as a reset
+       after an EIOS. The lane is idle once its deskew buffer is read out,
+       and the link does not re-form. A bench run sends this case and checks
+       that the EIOS leaves on every lane.
+     - none
+   * - 3
+     - Lanes 4 to 7 of a running x8 link go idle and the EIOS of lane 5 is
+       malformed. Lane 5's receive reset re-forms link 0 at 1245.2 ns. All
+       eight transmit lanes stop 56 bits into block 122, and lanes 0 to 3
+       send electrical idle through the drain (24 bench failures). With a good
+       EIOS, lanes 0 to 3 run on without a stop (47 checks, 0 failures), as
+       *Tracker outputs* requires for an x8 link reduced to x4.
+     - does not hold
+     - Proposed. The same rule as case 2. A bench run sends this case and
+       checks that lanes 0 to 3 do not stop.
+     - none
+   * - 4
+     - The lead lane carries TS1 with the speed change bit, then a malformed
+       EIOS, then the PHY asserts the receive reset for the speed change. The
+       tracker takes the rate only at the end of a well-formed EIOS, so
+       ``mgmt_link_rate`` and ``LINK_STATUS_n`` bits 4:2 keep the old rate
+       until the next speed change (from the RTL, not simulated).
+     - holds, with a listed weakness
+     - Proposed. The tracker also takes the pending rate at a receive reset
+       that counts as following an EIOS under the rule of case 2.
+     - ``+test=errors`` checks that a malformed EIOS takes no rate, without
+       the reset
+   * - 5
+     - An invalid sync header (``2'b11``, one bit off) on the first TS1 of a
+       training sequence on lane 5 of an x8 link. The block reads as data on
+       lane 5 and as a TS1 start on the others, and the kind check raises
+       the skew error. The link re-forms at 1432.4 ns, all eight transmit
+       lanes stop 98 bits into block 165 and send electrical idle, and the
+       output no longer matches the input until the next EIEOS (40 bench
+       failures). ``mgmt_skew_error`` reports a skew that does not exist.
+     - does not hold
+     - Proposed. The kind check accepts a start that carries error bit 0 as
+       any kind. The block is forwarded as the data block it reads as, which
+       *Deskew alignment* already allows for an EIEOS with an invalid header.
+     - none
+   * - 6
+     - The same header error on a SKP of 16 symbols on lane 5 of a running x8
+       link. The link re-forms at 1469.1 ns, the skew error rises and all
+       eight transmit lanes stop 20 bits into block 172 (40 bench failures).
+     - does not hold
+     - Proposed. As case 5, and the top output register sets bit 2 on the
+       SKP start of every member in that read, so that no member adds or
+       drops a word in a SKP that one member sends as data.
+     - none
+   * - 7
+     - A malformed SKP on one member. It must still be an alignment point
+       and a SKP start for the kind check, and no member may add or drop a
+       word in it. The deskew's alignment mark ignores the error bits. A SKP
+       start with bit 2 on any member sets the link's flag at the crossbar
+       destination register, the transmit lane's flag at the rewrite
+       register and bit 2 on every member's SKP start at the output register,
+       one stage per register. The transmit buffer takes no add or drop point
+       from a SKP whose first word carries bit 2.
+     - holds
+     - none needed
+     - ``+test=errors`` (14 malformed SKP on lane 3 under a 5,000 ppm fill,
+       each held to its received length). A malformed SKP as the first
+       alignment point after a re-form was read, not simulated.
+   * - 8
+     - A malformed EIEOS in a back-to-back pair. In the review run the first
+       EIEOS of the pair is malformed on lane 2, the second on lane 6 and
+       both on lane 4, on a running x8 link. No skew error rises, no lane
+       stops and every block leaves bit-exact (67 checks, 0 failures).
+     - holds
+     - none needed
+     - none (``+test=errors`` sends one malformed EIEOS, not in a pair)
+   * - 9
+     - A malformed SKP while other members are idle. Lanes 4 to 7 of an x8
+       link are idle and six SKP on lane 1 are malformed. No skew error
+       rises, lanes 0 to 3 do not stop and each of those SKP leaves at its
+       received length (55 checks, 0 failures).
+     - holds
+     - none needed
+     - none
+   * - 10
+     - Block lock lost and regained on lane 0 of an x8 link (bit 1). No top
+       unit reads bit 1. The skew error rises while the lane gives no words,
+       and falls once the link has aligned again.
+     - holds
+     - none needed
+     - ``+test=errors``
+   * - 11
+     - Receive elastic overflow (bit 3). No top unit reads bit 3, and the gap
+       is caught at the next alignment point as for bit 1 (from the RTL). The
+       receive buffer is read whenever it holds a word, so no bench run can
+       make it overflow.
+     - holds
+     - none needed
+     - none
