@@ -74,7 +74,8 @@ The start flag is set exactly when the index is 0. On ``core_rx_word`` every
 word of a block carries the same sync, kind and error bit 0 and 2. Error bit 1
 and bit 3 are set on one word only, the first word delivered after the event.
 On ``core_tx_word`` the top can also set error bit 2 on the first word of a SKP
-ordered set. Kind 7 is not used.
+ordered set, when a member of the link carries a malformed SKP or a start with
+an invalid header in the same read. Kind 7 is not used.
 
 Timing reference
 ----------------
@@ -435,6 +436,11 @@ SKP add against drop               Members on both sides of the marks give neith
 SKP control changing during a SKP  Only the value in the cycle of the SKP's first word counts.
 SKP add or drop and a malformed    No member changes that SKP. The control applies at the next
 SKP on one member                  SKP.
+SKP add or drop and an invalid     No member changes that SKP, and the link does not re-form.
+header on one member's SKP start
+receive reset after a malformed    Counts as a reset after an EIOS when no SKP, EIEOS, TS1 or TS2
+EIOS                               start lies between them. The lane goes idle and the link does
+                                   not re-form.
 near empty from an idle member     Ignored. Only awake members stop a link or hold back a start.
 wake during a closing gate         The wake wins. The gate stays open or opens again, and no word
                                    is lost.

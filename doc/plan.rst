@@ -339,10 +339,12 @@ output             rule
 training           set when the link is formed, by a TS1 or TS2 and by idle
                    entry, cleared by the first data block that follows an
                    ordered set of kind other (the SDS)
-rate               updated at the end of an EIOS when the last TS1 or TS2
-                   before it had the speed change bit (symbol 4 bit 7) set,
-                   to the highest set bit among symbol 4 bits 1 to 5 of that
-                   TS (1 for 2.5 GT/s to 5 for 32 GT/s, 0 when none)
+rate               updated at the end of an EIOS, or at a receive reset that
+                   counts as following one (see `Error bits`_), when the last
+                   TS1 or TS2 before it had the speed change bit (symbol 4
+                   bit 7) set, to the highest set bit among symbol 4 bits 1
+                   to 5 of that TS (1 for 2.5 GT/s to 5 for 32 GT/s, 0 when
+                   none)
 equalization       symbol 6 bits 1:0 of every TS1
 idle               the source lane is idle, by the per-lane rule below
 skew error         as under `Deskew and tolerated lane-to-lane skew`_
@@ -373,12 +375,14 @@ of one lane with the second of another. Both kinds of point are further apart
 than twice the SRAM depth, so they cannot alias. TS starts only check the
 alignment. A SKP, TS1 or TS2 start read on one member must be read on every
 member in the same read, and a difference is a skew error that re-forms the
-link. Other kinds may differ between members. An EIOS on some members ends
-them at run time, and an EIEOS whose sync header arrived invalid reads as a data
-block on that lane only. That block is forwarded as a data block on its lane
-and as an EIEOS on the others, without a re-form. Both scramblers of the lane
-treat it as data, so its bits leave as they arrived, and the second EIEOS of
-the pair seeds them again.
+link. A start with an invalid sync header (error bit 0) counts as any kind in
+this check. It also meets an alignment point of the other members in the same
+read, although it is never an alignment point itself. Other kinds may differ
+between members. An EIOS on some members ends them at run time, and an EIEOS
+whose sync header arrived invalid reads as a data block on that lane only. That
+block is forwarded as a data block on its lane and as an EIEOS on the others,
+without a re-form. Both scramblers of the lane treat it as data, so its bits
+leave as they arrived, and the second EIEOS of the pair seeds them again.
 
 SKP grouping
 ~~~~~~~~~~~~
@@ -426,8 +430,9 @@ members again, because they may already keep words of the alignment point that
 the core side has just given up.
 
 A link re-forms after a near empty stop, a link map write, a skew error, a
-core or transmit reset, a receive reset of a member without an EIOS, and when
-an idle lane rejoins.
+core or transmit reset, a receive reset of a member without an EIOS before it
+(a reset after a malformed EIOS counts as after an EIOS, see `Error bits`_),
+and when an idle lane rejoins.
 The deskew then sends the link nothing for 64 core cycles (the drain period,
 which covers the crossing, the 2-cycle loop and 48 words of drain), discards
 each member's words up to its next alignment point, and forwards from there.
@@ -479,16 +484,22 @@ Error bits
 ~~~~~~~~~~
 
 The lane sets the error bits of its words as given under `Block lock`_. The
-top reads only bit 2, and only to keep a malformed ordered set from acting as
-one. Every word is forwarded with the data, sync, kind, index and error bits
+top reads bits 0 and 2. Bit 2 keeps a malformed ordered set from acting as one,
+and bit 0 keeps a single invalid header on one member from re-forming a live
+link. Every word is forwarded with the data, sync, kind, index and error bits
 read from the lane, except that the top can set bit 2 on the first word of a
 SKP as described below. The transmitted bits never depend on an error bit.
 
 =====  ============================  ==================================================
 bit    cause                         handling in the top
 =====  ============================  ==================================================
-0      invalid sync header           None. The block has kind data and every unit
-                                     handles it as a data block.
+0      invalid sync header           Deskew: a start with bit 0 counts as any kind in
+                                     the kind check and meets the other members'
+                                     alignment point, without being one itself. SKP:
+                                     when a member's start in a read carries bit 0,
+                                     no member adds or drops a word in a SKP that
+                                     starts in that read. Every other unit handles
+                                     the block as a data block.
 1      block lock lost and regained  None at once. The words missing from the stream
        before the word               put the lane out of step with the other members.
                                      The deskew finds it at the link's next alignment
@@ -497,34 +508,37 @@ bit    cause                         handling in the top
 2      malformed SKP, EIEOS or EIOS  Deskew: the block keeps its place in the stream
                                      and its kind for alignment and for the kind
                                      check, and a malformed EIOS does not make the
-                                     lane idle. Tracker: the block is read as a data
-                                     block. SKP: no member of the link adds or drops
-                                     a word in a malformed SKP.
+                                     lane idle. A receive reset that follows a
+                                     malformed EIOS, with no SKP, EIEOS, TS1 or TS2
+                                     start between them on that lane, counts as a
+                                     reset after an EIOS. Tracker: the block is read
+                                     as a data block. SKP: no member of the link adds
+                                     or drops a word in a malformed SKP.
 3      receive elastic overflow      As bit 1.
 =====  ============================  ==================================================
 
 Bits 1 and 3 mark a gap in the lane's word stream, and the existing alignment
 rules catch it. A lane that gives no words holds up the link's read until the
-other members fill. It is then left out with the skew error and rejoins
-through a re-form at a later alignment point. A lane that has lost words
-reaches its next alignment point before the other members. The read stops
-there until the lane's buffer fills, the skew error is raised and the members
-that did not reach the point are left out. The link re-forms when they rejoin
-or when their transmit lanes run empty. A SKP, TS1 or TS2 start that is read
-on some members only raises the skew error and re-forms the link at once. No
-alignment survives the gap, so the bits need no action of their own.
+other members fill. It is then left out with the skew error and rejoins through
+a re-form at a later alignment point. A lane that has lost words reaches its
+next alignment point before the other members. The read stops there until the
+lane's buffer fills, the skew error is raised and the members that did not reach
+the point are left out. The link re-forms when they rejoin or when their
+transmit lanes run empty. A SKP, TS1 or TS2 start that is read on some members
+only, with no invalid header on the others, raises the skew error and re-forms
+the link at once. No alignment survives the gap, so the bits need no action of
+their own.
 
-The place of a block in the stream rests on its sync header and symbol 0,
-which the lane has checked, so the deskew keeps using a malformed SKP as an
-alignment point, and the first block after a malformed EIEOS that is not an
-EIEOS as one too. Both scramblers of the lane reload their seed after a
-malformed EIEOS as after any other, so its bits leave as they arrived. The
-content of the block is not used. The tracker reads a block with bit 2 as a
-data block, so a malformed EIOS is no idle entry and takes no rate, and a
-malformed EIEOS or SKP starts no ordered set for the SDS rule. The per-lane
-idle of the deskew ignores a malformed EIOS too. The lane keeps block lock
-through it, and its transmit read side does not stop after it, so a live link
-forwards the block and runs on.
+The place of a block in the stream rests on its sync header and symbol 0, which
+the lane has checked, so the deskew keeps using a malformed SKP as an alignment
+point, and the first block after a malformed EIEOS that is not an EIEOS as one
+too. Both scramblers of the lane reload their seed after a malformed EIEOS as
+after any other, so its bits leave as they arrived. The content of the block is
+not used. The tracker reads a block with bit 2 as a data block, so a malformed
+EIOS is no idle entry and takes no rate by itself, and a malformed EIEOS or SKP
+starts no ordered set for the SDS rule. The per-lane idle of the deskew ignores
+a malformed EIOS too. The lane keeps block lock through it, and its transmit
+read side does not stop after it, so a live link forwards the block and runs on.
 
 A malformed SKP still reads as a SKP start on every member in the same read,
 which the kind check requires. When the SKP start of any member in a read
@@ -535,6 +549,35 @@ Every member then sends that SKP as received, the members stay in lockstep, and
 the grouped decision, which is a level, is applied at the next SKP. The gap
 between usable SKP ordered sets grows as it does after a SKP that cannot take
 the change, which the sizing of the transmit elastic buffer allows for.
+
+A malformed EIOS is in practice a real EIOS with a bit error, and the PHY
+asserts the receive reset after it as after any EIOS. A receive reset that
+follows a malformed EIOS, with no SKP, EIEOS, TS1 or TS2 start between them on
+that lane, therefore counts as a reset after an EIOS. The lane is idle once its
+deskew buffer has been read out, the link does not re-form, and the members
+that stay awake run on. When the lane is a tracker's source lane, the tracker
+takes the pending rate at that reset as at the end of an EIOS. A malformed EIOS
+that more traffic follows without a reset still closes nothing. The words
+between a malformed EIOS and the reset cannot be told from traffic until the
+reset, so they are forwarded. They are the PHY's line noise, and the transmit
+lane stops when its buffer runs empty, which can fall inside a block. Only a
+well-formed EIOS ends the lane's words at its last word.
+
+A bit error in the sync header turns one member's SKP, TS1 or TS2 start into a
+data block on that lane only. The deskew accepts a start with bit 0 as any kind
+in the kind check, and such a start meets an alignment point held by the other
+members in the same read, so the read goes on in lockstep and no skew error is
+raised. The block is forwarded as the data block it reads as, and its bits
+leave as they arrived (see `Deskew alignment`_). Because that block may be a
+SKP that its transmit lane sends unchanged, a start with bit 0 on any member in
+a read sets bit 2 on the SKP start of every member of the link in that read at
+the top output register, as a malformed SKP does. The deskew holds the place of
+the latest start with bit 0 in each lane's buffer only. When a second one
+arrives on the lane within 32 words and the first then meets an alignment
+point, the read stops and the skew error is raised as before. A start with bit
+0 in place of the first alignment point after a re-form is discarded like every
+word ahead of the lane's point, so that lane is left out with the skew error
+and rejoins at a later point.
 
 Link forming
 ~~~~~~~~~~~~
