@@ -107,6 +107,7 @@ module rtmr_top
   logic [7:0]                lane_pending;
   logic [7:0]                lane_quiet;
   logic [7:0]                lane_ended;
+  logic [7:0]                lane_suspect;
   logic [7:0]                reset_since_end;
   logic [7:0]                idle_last;
   logic [7:0]                asleep;
@@ -604,7 +605,8 @@ module rtmr_top
     end
   end
 
-  // receive reset of a member without an EIOS before it, and its wake, re-form the link
+  // Receive reset of a member without an EIOS before it, and its wake, re-form the link. A
+  // reset after a malformed EIOS counts as a reset after an EIOS.
   always_ff @(posedge core_central_clk) begin
     if (!core_central_rst_n) begin
       idle_last <= '1;
@@ -613,7 +615,7 @@ module rtmr_top
     end
   end
 
-  assign lane_event = (asleep & ~idle_last & ~lane_ended) | (~asleep & idle_last);
+  assign lane_event = (asleep & ~idle_last & ~lane_ended & ~lane_suspect) | (~asleep & idle_last);
 
   // Words that the deskew read up to two cycles after a re-form are still on their way to the
   // transmit lanes. They are blanked at the top output register, and the stop follows four
@@ -730,6 +732,7 @@ module rtmr_top
       .lock(lane_lock[lane]),
       .pending(lane_pending[lane]),
       .ended(lane_ended[lane]),
+      .suspect(lane_suspect[lane]),
       .push(lane_push[lane]),
       .keep_available(keep_available[lane]),
       .keep_at_marker(keep_at_marker[lane]),
@@ -775,6 +778,7 @@ module rtmr_top
       .lead_word(source_word[link]),
       .lead_reset(asleep[link]),
       .lead_ended(lane_ended[link]),
+      .lead_suspect(lane_suspect[link]),
       .lead_pending(lane_pending[link]),
       .lead_wake(wake_seen[link]),
       .link_active(link_active[link]),

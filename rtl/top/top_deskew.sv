@@ -12,6 +12,7 @@ module top_deskew
   output logic                 lock,
   output logic                 pending,
   output logic                 ended,
+  output logic                 suspect,
   output logic                 push,
   output logic                 keep_available,
   output logic                 keep_at_marker,
@@ -30,6 +31,7 @@ module top_deskew
   logic                 lane_start;
   logic [2:0]           lane_kind;
   logic                 lane_marker;
+  logic                 word_checked;
   logic                 after_eieos;
   logic [WORD_BITS-1:0] input_word;
   logic                 input_valid;
@@ -71,6 +73,23 @@ module top_deskew
       ended <= 1'b0;
     end else if (lane_valid && word_eios_last) begin
       ended <= 1'b1;
+    end
+  end
+
+  // A malformed EIOS is in practice a real EIOS with a bit error. It is held as suspect until
+  // the next SKP, EIEOS, TS1 or TS2 start, so that a receive reset in that time counts as a
+  // reset after an EIOS, while the words that follow it are still forwarded.
+  assign word_checked = lane_start && (lane_kind == KIND_SKP || lane_kind == KIND_EIEOS
+                                    || lane_kind == KIND_TS1 || lane_kind == KIND_TS2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      suspect <= 1'b0;
+    end else if (lane_valid && word_checked) begin
+      suspect <= 1'b0;
+    end else if (lane_valid && lane_kind == KIND_EIOS && lane_word[W_INDEX_LSB +: 3] == 3'd3
+                 && lane_word[W_ERROR_LSB + ERR_ORDERED_SET]) begin
+      suspect <= 1'b1;
     end
   end
 

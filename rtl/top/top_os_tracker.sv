@@ -7,6 +7,7 @@ module top_os_tracker
   input  logic [WORD_BITS-1:0] lead_word,
   input  logic                 lead_reset,
   input  logic                 lead_ended,
+  input  logic                 lead_suspect,
   input  logic                 lead_pending,
   input  logic                 lead_wake,
   output logic                 link_active,
@@ -151,7 +152,8 @@ module top_os_tracker
         change_pending <= seen_rate_symbol[7];
         target_rate <= offered_rate;
       end
-      if (eios_end && change_pending) begin
+      // a receive reset after a malformed EIOS ends the EIOS as well
+      if ((eios_end || (state == ACTIVE && reset_quiet && lead_suspect)) && change_pending) begin
         rate <= target_rate;
       end
       if (ts_symbols && seen_kind == KIND_TS1) begin
