@@ -130,6 +130,7 @@ module rtmr_top
   logic [7:0]                wake_seen;
   logic [7:0]                lane_available;
   logic [7:0]                lane_at_marker;
+  logic [7:0]                lane_at_wild;
   logic [7:0]                lane_full;
   logic [7:0]                lane_lock;
   logic [7:0]                lane_joined;
@@ -139,9 +140,11 @@ module rtmr_top
   logic [7:0]                lane_discard;
   logic [7:0]                keep_available;
   logic [7:0]                keep_at_marker;
+  logic [7:0]                keep_at_wild;
   logic [7:0]                keep_full;
   logic [7:0]                step_available;
   logic [7:0]                step_at_marker;
+  logic [7:0]                step_at_wild;
   logic [7:0]                step_full;
   logic [7:0]                read_next;
   logic [7:0]                joined_next;
@@ -646,9 +649,10 @@ module rtmr_top
     end
   end
 
-  // A malformed SKP start read on any member keeps that SKP unchanged on every member. The
-  // link's flag is registered at the centre as the words enter the crossbar destination
-  // registers, and the lane's flag meets them at the rewrite register.
+  // A malformed SKP start read on any member, or a start with an invalid header that may be a
+  // SKP, keeps that SKP unchanged on every member. The link's flag is registered at the centre
+  // as the words enter the crossbar destination registers, and the lane's flag meets them at
+  // the rewrite register.
   always_ff @(posedge core_central_clk) begin
     if (!core_central_rst_n) begin
       link_skp_keep <= '0;
@@ -658,7 +662,8 @@ module rtmr_top
         link_skp_keep[link] <= 1'b0;
         for (int lane = 0; lane < 8; lane++) begin
           if (member[link][lane] && source_word[lane][W_VALID] && source_word[lane][W_START]
-              && source_word[lane][W_KIND_LSB +: 3] == KIND_SKP && source_word[lane][W_ERROR_LSB + ERR_ORDERED_SET]) begin
+              && ((source_word[lane][W_KIND_LSB +: 3] == KIND_SKP && source_word[lane][W_ERROR_LSB + ERR_ORDERED_SET])
+                  || source_word[lane][W_ERROR_LSB + ERR_HEADER])) begin
             link_skp_keep[link] <= 1'b1;
           end
         end
@@ -736,9 +741,11 @@ module rtmr_top
       .push(lane_push[lane]),
       .keep_available(keep_available[lane]),
       .keep_at_marker(keep_at_marker[lane]),
+      .keep_at_wild(keep_at_wild[lane]),
       .keep_full(keep_full[lane]),
       .step_available(step_available[lane]),
       .step_at_marker(step_at_marker[lane]),
+      .step_at_wild(step_at_wild[lane]),
       .step_full(step_full[lane]),
       .source_word(source_word[lane]),
       .busy(lane_read_busy[lane])
@@ -761,6 +768,7 @@ module rtmr_top
       .lane_idle(lane_quiet),
       .available(lane_available),
       .at_marker(lane_at_marker),
+      .at_wild(lane_at_wild),
       .full(lane_full),
       .source_word(source_word),
       .read(link_read[link]),
@@ -795,6 +803,7 @@ module rtmr_top
   // lane's own rule (drop, or not joined and not holding a marker) from the same inputs.
   assign lane_available = (lane_read & step_available) | (~lane_read & lane_discard & lane_push) | (~lane_read & ~lane_discard & keep_available);
   assign lane_at_marker = (lane_read & step_at_marker) | (~lane_read & lane_discard & lane_push) | (~lane_read & ~lane_discard & keep_at_marker);
+  assign lane_at_wild = (lane_read & step_at_wild) | (~lane_read & ~lane_discard & keep_at_wild);
   assign lane_full = (lane_read & step_full) | (~lane_read & ~lane_discard & keep_full);
 
   // each lane answers to the controller of its own link only

@@ -16,9 +16,11 @@ module top_deskew
   output logic                 push,
   output logic                 keep_available,
   output logic                 keep_at_marker,
+  output logic                 keep_at_wild,
   output logic                 keep_full,
   output logic                 step_available,
   output logic                 step_at_marker,
+  output logic                 step_at_wild,
   output logic                 step_full,
   output logic [WORD_BITS-1:0] source_word,
   output logic                 busy
@@ -31,22 +33,27 @@ module top_deskew
   logic                 lane_start;
   logic [2:0]           lane_kind;
   logic                 lane_marker;
+  logic                 lane_wild;
   logic                 word_checked;
   logic                 after_eieos;
   logic [WORD_BITS-1:0] input_word;
   logic                 input_valid;
   logic                 input_marker;
+  logic                 input_wild;
   logic [2:0]           silence;
 
   logic [4:0]           write_pointer;
   logic [4:0]           read_pointer;
   logic [5:0]           count;
   logic [31:0]          marked;
+  logic                 wild_held;
+  logic [4:0]           wild_address;
   logic                 holding;
   logic                 discard;
   logic [5:0]           total;
   logic [1:0]           discard_total;
   logic [2:0]           offset_marker;
+  logic [2:0]           offset_wild;
 
   logic [WORD_BITS-1:0] read_data;
   logic                 read_done;
@@ -58,6 +65,12 @@ module top_deskew
   assign lane_start = lane_word[W_START];
   assign lane_kind = lane_word[W_KIND_LSB +: 3];
   assign lane_marker = lane_valid && lane_start && (lane_kind == KIND_SKP || (after_eieos && lane_kind != KIND_EIEOS));
+
+  // A start with an invalid sync header may be any kind. It meets a marker of the other
+  // members at a rendezvous, but is never a marker of its own. Only the latest such start in
+  // the buffer is held, because two within 32 words on one lane are a burst that the skew
+  // error handles anyway.
+  assign lane_wild = lane_valid && lane_start && lane_word[W_ERROR_LSB + ERR_HEADER] && !lane_marker;
 
   // The lane is idle from the last word of a well-formed EIOS. Words after it are not kept,
   // because they differ from lane to lane until the receive reset, and the next EIEOS ends the idle.
@@ -102,10 +115,12 @@ module top_deskew
     if (!rst_n) begin
       input_valid <= 1'b0;
       input_marker <= 1'b0;
+      input_wild <= 1'b0;
       after_eieos <= 1'b0;
     end else begin
       input_valid <= lane_valid;
       input_marker <= lane_marker;
+      input_wild <= lane_wild;
       if (lane_valid && lane_start) begin
         after_eieos <= lane_kind == KIND_EIEOS;
       end
@@ -146,10 +161,18 @@ module top_deskew
       read_pointer <= 5'd0;
       count <= 6'd0;
       marked <= '0;
+      wild_held <= 1'b0;
+      wild_address <= 5'd0;
     end else begin
       write_pointer <= write_pointer + 5'(input_valid);
       if (input_valid) begin
         marked[write_pointer] <= input_marker;
+      end
+      if (input_valid && input_wild) begin
+        wild_held <= 1'b1;
+        wild_address <= write_pointer;
+      end else if (input_valid && write_pointer == wild_address) begin
+        wild_held <= 1'b0;
       end
       if (read) begin
         read_pointer <= read_pointer + 5'd1;
@@ -171,12 +194,16 @@ module top_deskew
     for (int offset = 0; offset < 3; offset++) begin
       if (count > 6'(offset)) begin
         offset_marker[offset] = marked[read_pointer + 5'(offset)];
+        offset_wild[offset] = wild_held && wild_address == read_pointer + 5'(offset);
       end else if (count == 6'(offset)) begin
         offset_marker[offset] = input_valid ? input_marker : lane_marker;
+        offset_wild[offset] = input_valid ? input_wild : lane_wild;
       end else if (count + 6'd1 == 6'(offset)) begin
         offset_marker[offset] = input_valid && lane_marker;
+        offset_wild[offset] = input_valid && lane_wild;
       end else begin
         offset_marker[offset] = 1'b0;
+        offset_wild[offset] = 1'b0;
       end
     end
   end
@@ -189,33 +216,41 @@ module top_deskew
       holding <= 1'b0;
       keep_available <= 1'b0;
       keep_at_marker <= 1'b0;
+      keep_at_wild <= 1'b0;
       keep_full <= 1'b0;
       step_available <= 1'b0;
       step_at_marker <= 1'b0;
+      step_at_wild <= 1'b0;
       step_full <= 1'b0;
     end else if (read) begin
       holding <= step_at_marker;
       keep_available <= total >= 6'd2;
       keep_at_marker <= total >= 6'd2 && offset_marker[1];
+      keep_at_wild <= total >= 6'd2 && offset_wild[1];
       keep_full <= total >= 6'(FULL_LEVEL + 1);
       step_available <= total >= 6'd3;
       step_at_marker <= total >= 6'd3 && offset_marker[2];
+      step_at_wild <= total >= 6'd3 && offset_wild[2];
       step_full <= total >= 6'(FULL_LEVEL + 2);
     end else if (discard) begin
       holding <= push;
       keep_available <= discard_total != 2'd0;
       keep_at_marker <= push || lane_marker;
+      keep_at_wild <= 1'b0;
       keep_full <= 1'b0;
       step_available <= discard_total == 2'd2;
       step_at_marker <= push && lane_marker;
+      step_at_wild <= 1'b0;
       step_full <= 1'b0;
     end else begin
       holding <= keep_at_marker;
       keep_available <= total != 6'd0;
       keep_at_marker <= total != 6'd0 && offset_marker[0];
+      keep_at_wild <= total != 6'd0 && offset_wild[0];
       keep_full <= total >= 6'(FULL_LEVEL);
       step_available <= total >= 6'd2;
       step_at_marker <= total >= 6'd2 && offset_marker[1];
+      step_at_wild <= total >= 6'd2 && offset_wild[1];
       step_full <= total >= 6'(FULL_LEVEL + 1);
     end
   end

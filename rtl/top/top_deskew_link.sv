@@ -16,6 +16,7 @@ module top_deskew_link
   input  logic [7:0]                lane_idle,
   input  logic [7:0]                available,
   input  logic [7:0]                at_marker,
+  input  logic [7:0]                at_wild,
   input  logic [7:0]                full,
   input  logic [7:0][WORD_BITS-1:0] source_word,
   output logic [7:0]                read,
@@ -46,6 +47,7 @@ module top_deskew_link
   logic       joined_ready;
   logic       joined_at_marker;
   logic       all_at_marker;
+  logic       required_marker;
   logic       waiting_full;
   logic       joined_overflow;
   logic [7:0] holder_late;
@@ -113,13 +115,15 @@ module top_deskew_link
     joined_ready = 1'b1;
     joined_at_marker = 1'b0;
     all_at_marker = 1'b1;
+    required_marker = 1'b0;
     waiting_full = 1'b0;
     joined_overflow = 1'b0;
     for (int lane = START; lane <= LAST; lane++) begin
       any_joined = any_joined || stepping[lane];
       joined_ready = joined_ready && (available[lane] || !stepping[lane]);
       joined_at_marker = joined_at_marker || (stepping[lane] && at_marker[lane]);
-      all_at_marker = all_at_marker && (at_marker[lane] || !required[lane]);
+      all_at_marker = all_at_marker && (at_marker[lane] || at_wild[lane] || !required[lane]);
+      required_marker = required_marker || (required[lane] && at_marker[lane]);
       joined_overflow = joined_overflow || (stepping[lane] && full[lane] && !at_marker[lane]);
     end
     joined_overflow = joined_overflow && !joined_ready;
@@ -130,7 +134,8 @@ module top_deskew_link
 
   // lockstep read, rendezvous at a marker, or giving up on the lanes that did not arrive
   assign normal_read = any_joined && joined_ready && !joined_at_marker;
-  assign rendezvous = (required != 8'd0) && all_at_marker;
+  // a member at a start with an invalid header meets the others' marker, but makes none
+  assign rendezvous = required_marker && all_at_marker;
   assign timeout = waiting_full && !rendezvous;
 
   always_comb begin
@@ -139,6 +144,7 @@ module top_deskew_link
     for (int lane = START; lane <= LAST; lane++) begin
       read[lane] = (normal_read && stepping[lane])
                 || (rendezvous && active[lane] && at_marker[lane] && (required[lane] || !full[lane]))
+                || (rendezvous && required[lane] && at_wild[lane])
                 || (timeout && at_marker[lane] && (any_joined ? stepping[lane] : required[lane]));
       holder_late[lane] = any_joined && !rendezvous && active[lane] && !stepping[lane] && at_marker[lane] && full[lane];
     end
@@ -170,8 +176,8 @@ module top_deskew_link
   end
 
   // A SKP, TS1 or TS2 start read on one member must be read on every member. Other kinds may
-  // differ: an EIOS on some lanes ends them at run time, and a block with an invalid header
-  // reads as data.
+  // differ: an EIOS on some lanes ends them at run time. A start with an invalid header
+  // counts as any kind.
   always_comb begin
     any_start = 1'b0;
     all_start = 1'b1;
@@ -181,7 +187,7 @@ module top_deskew_link
       if (member[lane] && source_word[lane][W_VALID]) begin
         any_start = any_start || (source_word[lane][W_START] && checked_kind(source_word[lane][W_KIND_LSB +: 3]));
         all_start = all_start && source_word[lane][W_START];
-        if (source_word[lane][W_START]) begin
+        if (source_word[lane][W_START] && !source_word[lane][W_ERROR_LSB + ERR_HEADER]) begin
           kind_any = kind_any | source_word[lane][W_KIND_LSB +: 3];
           kind_all = kind_all & source_word[lane][W_KIND_LSB +: 3];
         end
