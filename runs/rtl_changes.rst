@@ -174,3 +174,104 @@ What failed or was not checked
   changed here. The parser marks such a SKP as malformed.
 - A genuine EIOS that arrives with a wrong symbol keeps the lane locked, so the lane counts the
   invalid headers of the line noise that follows until the PHY asserts its receive reset.
+
+Error bits: malformed EIOS before the receive reset, and one invalid header
+---------------------------------------------------------------------------
+
+The design review's section Error-bit handling found four cases in which the RTL did what the
+specification said and the link still failed. In cases 2 and 3 a malformed EIOS, which in
+practice is a real EIOS with a bit error, was followed by the PHY's receive reset. The top took
+that reset as a receive reset without an EIOS and re-formed the link. On an x4 link the EIOS left
+on no lane, and on an x8 link reduced to x4 the four lanes that stayed awake stopped. Case 4 is
+the same reset on the tracker's source lane after a TS1 with the speed change bit, where the rate
+was never taken. In cases 5 and 6 one invalid sync header on lane 5's first TS1 or on a SKP of a
+live x8 link raised the skew error. For the TS1 the cause was the kind check. For the SKP it was
+the rendezvous. Lane 5 held no alignment point where the other members held their SKP, so the
+read stopped until the buffers filled and timed out::
+
+    REVIEW 1432.4 ns link 0 mismatch 1 timeout 0 overflow 0 late 00
+    REVIEW 1453.1 ns link 0 mismatch 0 timeout 1 overflow 0 late 00
+
+The specification now decides both (Error bits, Deskew alignment, Tracker outputs, Stop, start
+and re-forming). Each lane's deskew holds a malformed EIOS as suspect until the next SKP, EIEOS,
+TS1 or TS2 start on that lane, and a receive reset while it is held does not re-form the link
+and lets the tracker take the pending rate (commit 780bdff). A start with error bit 0 is left
+out of the kind check, and the deskew keeps the place of the latest such start in each lane's
+buffer, so that it meets an alignment point of the other members at a rendezvous without being
+one. A start with bit 0 on any member also sets bit 2 on that read's SKP starts at the top
+output register, so no member adds or drops a word in that SKP (commit f9f53f0). A flag per SRAM
+entry, as for the markers, cost 1,644 top cells in a first synthesis, so only one place per lane
+is held.
+
+The review runs come from the review's own copy of the top bench, run in a private copy with
+two changes. Its model expected a block with an invalid header to be rewritten or sent as an
+ordered set, so it now expects such a block to leave exactly as it arrived. A run for case 4
+(``review_rate_*``, an x4 link, TS1 asking for 5 GT/s, then the idle entry) was added. Figures are
+checks and failures at the default seed.
+
+=====  ===============================  ====================  ====================  ====================
+case   review run                       068088e               780bdff               f9f53f0
+=====  ===============================  ====================  ====================  ====================
+2      ``review_x4_malformed``          48, 0. EIOS sent on   51, 1                 51, 1
+                                        no lane (last block
+                                        165)
+3      ``review_partial_malformed``     47, 24. All eight     46, 2                 46, 2
+                                        lanes stop
+4      ``review_rate_malformed``        48, 5. Rate 0         52, 2. Rate 2         52, 2. Rate 2
+5      ``review_ts_header``             51, 40. Skew error    51, 40                43, 0
+6      ``review_skp_header``            51, 40. Skew error    51, 40                43, 0
+--     ``review_x4_good``,              --                    --                    0 failures each
+       ``review_partial_good``,
+       ``review_rate_good``,
+       ``review_pair``,
+       ``review_skp_idle``
+=====  ===============================  ====================  ====================  ====================
+
+From commit 780bdff the EIOS leaves on all four lanes of the x4 link (last block 172), lanes 0 to
+3 of the reduced x8 link run on without a restart, and the rate reads 2. The failures left in
+cases 2, 3 and 4 are the line noise that the PHY passes between the malformed EIOS and its
+receive reset. Those words cannot be told from traffic until the reset, so they are forwarded,
+and the transmit lane stops when its buffer runs empty (``cut block: tx lane 2 stops 18 bits
+into block 173``). The specification now says so.
+
+=========  ======================  ==========  =========  ============  ==========  =========  ============
+commit     change                  lane cells  lane area  lane slack    top cells   top area   top slack
+                                               (um2)      (ps)                      (um2)      (ps)
+=========  ======================  ==========  =========  ============  ==========  =========  ============
+068088e    before                  20,892      3,071.8    -84.5         16,666      3,003.8    -7.5
+780bdff    reset after EIOS        20,892      3,071.8    -84.5         16,778      3,015.5    -28.1
+f9f53f0    invalid header          20,892      3,071.8    -84.5         17,169      3,067.6    -17.8
+=========  ======================  ==========  =========  ============  ==========  =========  ============
+
+The synthesis of 068088e and 780bdff ran in clean exports of those commits. The synthesis of
+f9f53f0 and the bench runs of 780bdff and f9f53f0 ran in a working copy whose files matched the
+commit. The lane is not changed. The top grows by 503 cells, 36 registers and 63.8 um2 (2.1%). Its worst
+synthesized path stays in the deskew's flags from ``read_pointer``, at ``step_at_marker`` for
+780bdff, whose logic did not change, and at the new ``keep_at_wild`` for f9f53f0.
+
+========================================  ========  ========  ========
+check                                     068088e   780bdff   f9f53f0
+========================================  ========  ========  ========
+bench, twelve runs, seed 1                12        12        12
+bench with ``+idle_hold``, seeds 1 to 20  237       --        237
+latency bench, core cycles                10        --        10
+========================================  ========  ========  ========
+
+The three failures with ``+idle_hold`` are ``eieos_pair`` at seeds 6, 19 and 20 at both commits,
+as recorded above (at seed 6, TS1 blocks 1051 to 1053 lost on transmit lane 0). The 068088e
+figures of that row and of the latency bench are the ones recorded above for commit f4574f6,
+whose RTL is the same.
+
+Not done or not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- No bench run of the repository sends these cases. The review runs above are not kept.
+- The noise between a malformed EIOS and the receive reset is forwarded, and the transmit lane
+  can stop inside a block (cases 2, 3 and 4 above).
+- A start with bit 0 in place of the first alignment point after a re-form, or a second start
+  with bit 0 on one lane within 32 words, still gives the skew error. Neither was simulated.
+- A receive reset that follows a malformed EIOS and more data, with no SKP, EIEOS, TS1 or TS2
+  between them, counts as a reset after an EIOS and does not re-form the link. This follows the
+  rule and was not simulated.
+- ``make lane-bench`` and ``make equiv-lane`` were not run, because the lane did not change. No
+  layout was run on the changed RTL.
