@@ -254,13 +254,14 @@ check                                     068088e   780bdff   f9f53f0
 ========================================  ========  ========  ========
 bench, twelve runs, seed 1                12        12        12
 bench with ``+idle_hold``, seeds 1 to 20  237       --        237
+bench ``links``, seeds 1 to 60            60        --        60
 latency bench, core cycles                10        --        10
 ========================================  ========  ========  ========
 
 The three failures with ``+idle_hold`` are ``eieos_pair`` at seeds 6, 19 and 20 at both commits,
 as recorded above (at seed 6, TS1 blocks 1051 to 1053 lost on transmit lane 0). The 068088e
-figures of that row and of the latency bench are the ones recorded above for commit f4574f6,
-whose RTL is the same.
+figures of the last three rows are the ones recorded above for commit f4574f6, whose RTL is the
+same.
 
 Not done or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~
