@@ -7,6 +7,7 @@ module top_os_tracker
   input  logic [WORD_BITS-1:0] lead_word,
   input  logic                 lead_reset,
   input  logic                 lead_ended,
+  input  logic                 lead_suspect,
   input  logic                 lead_pending,
   input  logic                 lead_wake,
   output logic                 link_active,
@@ -45,9 +46,10 @@ module top_os_tracker
   logic       reset_quiet;
   logic       quiet;
 
-  // lead lane word, taken from its deskew register
+  // Lead lane word, taken from its deskew register. A malformed ordered set counts as a data
+  // block, so that a corrupted EIOS cannot make a live link idle.
   always_ff @(posedge clk) begin
-    seen_kind <= lead_word[W_KIND_LSB +: 3];
+    seen_kind <= lead_word[W_ERROR_LSB + ERR_ORDERED_SET] ? KIND_DATA : lead_word[W_KIND_LSB +: 3];
     seen_index <= lead_word[W_INDEX_LSB +: 3];
     seen_rate_symbol <= lead_word[7:0];
     seen_eq_control <= lead_word[17:16];
@@ -150,7 +152,8 @@ module top_os_tracker
         change_pending <= seen_rate_symbol[7];
         target_rate <= offered_rate;
       end
-      if (eios_end && change_pending) begin
+      // a receive reset after a malformed EIOS ends the EIOS as well
+      if ((eios_end || (state == ACTIVE && reset_quiet && lead_suspect)) && change_pending) begin
         rate <= target_rate;
       end
       if (ts_symbols && seen_kind == KIND_TS1) begin
