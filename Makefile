@@ -74,7 +74,7 @@ $(TOP_NETLIST): $(BUILD)/stamps/synth-top.sha
 BENCH_PROGRAM := $(BUILD)/bench/$(BENCH_TOP)
 
 $(BENCH_PROGRAM): $(BUILD)/stamps/bench.sha
-	rm -rf $(@D)/objects
+	rm -rf $(@D)/objects && mkdir -p $(@D)
 	$(call VERILATE,$(BENCH_TOP),$(@D)/objects,$(abspath $@),$(TOP_RTL) $(MODELS) $(BENCH_FILES)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 bench: $(BENCH_PROGRAM)
@@ -86,6 +86,22 @@ bench: $(BENCH_PROGRAM)
 	done; \
 	echo "$$(( $(words $(TESTS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the core_tx_lane check must fail when the word changes at a seed load (not a default run)
+BENCH_CASE_PROGRAM := $(BUILD)/bench_case/$(BENCH_TOP)
+
+$(BENCH_CASE_PROGRAM): $(BUILD)/stamps/bench.sha tests/cases/tx_lane_change.sv
+	rm -rf $(@D)/objects && mkdir -p $(@D)
+	$(call VERILATE,$(BENCH_TOP),$(@D)/objects,$(abspath $@),$(TOP_RTL) $(MODELS) $(BENCH_FILES) tests/cases/tx_lane_change.sv) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: bench-case
+bench-case: $(BENCH_CASE_PROGRAM)
+	@log=$(BUILD)/bench_case/tx_lane_change.log; \
+	$(BENCH_CASE_PROGRAM) +test=workload +period_ns=0.941 > $$log 2>&1; \
+	count=$$(grep -c 'BENCH FAIL .* tx lane word: ' $$log); \
+	if [ "$$count" -gt 0 ] && grep -qx 'BENCH FAIL' $$log; then \
+	    echo "tests/cases/tx_lane_change.sv rejected: $$count seed loads on a changing core_tx_lane"; \
+	else echo "FAIL tests/cases/tx_lane_change.sv was not rejected"; tail -5 $$log; exit 1; fi
 
 # sign-off, sources only
 signoff-design:
