@@ -1272,16 +1272,32 @@ module rtmr_top_tb;
       bench_report::expect_true(mgmt_eq_phase[1:0] == 2'(phase), "equalization phase",
         $sformatf("mgmt_eq_phase %04h during phase %0d", mgmt_eq_phase, phase));
     end
+    // TS2 carries another phase, which only a TS1 may set
     fields.equalization[0] = 8'h00;
     fields.control = 8'h00;
     links[0].add_training(KIND_TS2, 8, fields);
     links[0].add_kind(KIND_OTHER);
     #400;
     bench_report::expect_true(mgmt_link_training[0] == 1'b0, "training status", "link 0 still training after SDS and data");
+    bench_report::expect_true(mgmt_eq_phase[1:0] == 2'd3, "equalization phase",
+      $sformatf("mgmt_eq_phase %04h after TS2 with phase 0 followed TS1 of phase 3", mgmt_eq_phase));
 
-    // speed change on the link of lanes 4 to 7: TS1 and TS2 with the change bit, then idle
-    fields.rate = 8'hBE;
+    // TS2 alone sets training again
+    fields.equalization[0] = 8'h01;
+    links[0].add_training(KIND_TS2, 8, fields);
+    #100;
+    bench_report::expect_true(mgmt_link_training[0] == 1'b1, "training status", "link 0 not training during TS2");
+    bench_report::expect_true(mgmt_eq_phase[1:0] == 2'd3, "equalization phase",
+      $sformatf("mgmt_eq_phase %04h during TS2 of phase 1", mgmt_eq_phase));
+    fields.equalization[0] = 8'h00;
+    links[0].add_kind(KIND_OTHER);
+    #300;
+    bench_report::expect_true(mgmt_link_training[0] == 1'b0, "training status", "link 0 still training after the second SDS");
+
+    // speed change on the link of lanes 4 to 7: TS1 without the change bit, TS2 with it, then idle
+    fields.rate = 8'h3E;
     links[4].add_training(KIND_TS1, 16, fields);
+    fields.rate = 8'hBE;
     links[4].add_training(KIND_TS2, 8, fields);
     links[4].add_eios_idle();
     wait_lanes_idle(8'hF0, 2000.0);
@@ -1296,6 +1312,18 @@ module rtmr_top_tb;
     links[4].add_wake_sequence(1'b1);
     wake_lanes(8'hF0);
     #700;
+
+    // a TS1 that asks for 5 GT/s followed by a TS2 that asks for no change: the rate stays
+    fields.rate = 8'h86;
+    links[4].add_training(KIND_TS1, 8, fields);
+    fields.rate = 8'h06;
+    links[4].add_training(KIND_TS2, 8, fields);
+    links[4].add_eios_idle();
+    wait_lanes_idle(8'hF0, 2000.0);
+    #200;
+    bench_report::expect_true(mgmt_link_rate[14:12] == 3'd5, "rate",
+      $sformatf("mgmt_link_rate %06h after an EIOS whose last TS2 had no speed change", mgmt_link_rate));
+    fields.rate = 8'h3E;
 
     // rewrite off: TS1 and TS2 leave unchanged
     retimer_rules::rewrite_enable = 1'b0;
