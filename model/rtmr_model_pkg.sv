@@ -386,6 +386,8 @@ package rtmr_model_pkg;
     realtime word_time [$];
     int header_errors [int];
     int planted [int];
+    // SKP ordered sets of another length on this lane only, by block index
+    int skp_symbols [int];
     bit quiet = 1'b0;
     bit trace = 1'b0;
     bit eios_sent = 1'b0;
@@ -407,6 +409,9 @@ package rtmr_model_pkg;
       block.plan = plan;
       block.kind = plan.kind;
       block.symbols = plan.symbols;
+      if (plan.kind == KIND_SKP && skp_symbols.exists(plan.index)) begin
+        block.symbols = skp_symbols[plan.index];
+      end
       block.sync = (plan.kind == KIND_DATA) ? SYNC_DATA : SYNC_ORDERED_SET;
       for (int i = 0; i < MAX_SYMBOLS; i++) begin
         block.plain[i] = 8'h00;
@@ -420,13 +425,13 @@ package rtmr_model_pkg;
           end
         end
         KIND_SKP: begin
-          for (int i = 0; i < plan.symbols - 4; i++) begin
+          for (int i = 0; i < block.symbols - 4; i++) begin
             block.plain[i] = SYM_SKP;
           end
-          block.plain[plan.symbols - 4] = SYM_SKP_END;
-          block.plain[plan.symbols - 3] = {^lfsr.state, lfsr.state[22:16]};
-          block.plain[plan.symbols - 2] = lfsr.state[15:8];
-          block.plain[plan.symbols - 1] = lfsr.state[7:0];
+          block.plain[block.symbols - 4] = SYM_SKP_END;
+          block.plain[block.symbols - 3] = {^lfsr.state, lfsr.state[22:16]};
+          block.plain[block.symbols - 2] = lfsr.state[15:8];
+          block.plain[block.symbols - 1] = lfsr.state[7:0];
         end
         KIND_EIEOS: begin
           for (int i = 0; i < 16; i++) begin
@@ -461,7 +466,7 @@ package rtmr_model_pkg;
       endcase
 
       // scrambling, held over SKP and reseeded after EIEOS
-      for (int i = 0; i < plan.symbols; i++) begin
+      for (int i = 0; i < block.symbols; i++) begin
         block.key[i] = (plan.kind == KIND_SKP) ? 8'h00 : lfsr.next_key();
       end
       if (plan.kind == KIND_EIEOS) begin
