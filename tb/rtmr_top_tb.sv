@@ -1763,6 +1763,25 @@ module rtmr_top_tb;
     strict(8'h01);
     #150;
     ring_expect(1, 8'h09, 8'hFF, 8'hFF, "error count saturation");
+
+    // lock lost at the 4th bad header and taken again on the EIEOS right after it, while the x1
+    // link runs on: that EIEOS is forwarded whole, and both scramblers reseed after it, so it and
+    // every block after it leave exact
+    disturb(8'h01);
+    first = links[0].schedule.size() + links[0].script.size();
+    links[0].add_data(4);
+    for (int i = 0; i < 4; i++) begin
+      source[0].header_errors[first + i] = (i % 2 == 0) ? 2'b11 : 2'b00;
+    end
+    links[0].losing = 1'b0;
+    links[0].add_kind(KIND_EIEOS);
+    links[0].add_data(30);
+    last = links[0].schedule.size() + links[0].script.size();
+    while (source[0].next_index < last) begin
+      @(posedge rx_clk[0]);
+    end
+    #200;
+    strict(8'h01);
     finish_checks(150.0);
     report_lanes();
   endtask
