@@ -134,18 +134,21 @@ module rtmr_lane #(
     end
   end
 
-  // transmit word input register, without start and error, which the transmit side does not use
+  // transmit word input register, without start and the error bits other than the malformed
+  // flag, which the transmit side does not use
   logic        tx_word_valid;
   logic [31:0] tx_word_data;
   logic [1:0]  tx_word_sync;
   logic [2:0]  tx_word_kind;
   logic [2:0]  tx_word_index;
+  logic        tx_word_malformed;
 
   always_ff @(posedge core_clk_gated) begin
     tx_word_data <= core_tx_word[W_SYNC_LSB-1:W_DATA_LSB];
     tx_word_sync <= core_tx_word[W_START-1:W_SYNC_LSB];
     tx_word_kind <= core_tx_word[W_INDEX_LSB-1:W_KIND_LSB];
     tx_word_index <= core_tx_word[W_ERROR_LSB-1:W_INDEX_LSB];
+    tx_word_malformed <= core_tx_word[W_ERROR_LSB + ERR_ORDERED_SET];
     if (!core_reset_n) begin
       tx_word_valid <= 1'b0;
     end else begin
@@ -224,6 +227,8 @@ module rtmr_lane #(
   logic        aligned_start;
   logic [2:0]  aligned_index;
   logic        aligned_lost;
+  logic        check_start;
+  logic        check_malformed;
   logic        reseed;
   logic        lock_block;
   logic        lock_block_lost;
@@ -272,6 +277,8 @@ module rtmr_lane #(
     .aligned_start(aligned_start),
     .aligned_index(aligned_index),
     .aligned_lost(aligned_lost),
+    .check_start(check_start),
+    .check_malformed(check_malformed),
     .reseed(reseed),
     .lock_block(lock_block),
     .lock_block_lost(lock_block_lost),
@@ -304,6 +311,9 @@ module rtmr_lane #(
     .rx_clk(rx_clk_root),
     .rx_rst_n(rx_reset_n),
     .config_valid(rx_config_valid),
+    .check_start(check_start),
+    .check_malformed(check_malformed),
+    .aligned_valid(aligned_valid),
     .plain_valid(plain_valid),
     .plain_data(plain_data),
     .plain_sync(plain_sync),
@@ -377,6 +387,7 @@ module rtmr_lane #(
     .write_sync(tx_word_sync),
     .write_kind(tx_word_kind),
     .write_index(tx_word_index),
+    .write_malformed(tx_word_malformed),
     .write_hold(tx_write_hold),
     .tx_clk_free(tx_clk_free),
     .tx_clk(tx_clk_gated),
