@@ -1197,12 +1197,8 @@ module rtmr_top_tb;
         bench_report::expect_true(cycles_after_eios > 100 && locked_after_eios == 0, "lock after EIOS",
           $sformatf("mgmt_lane_lock bit 0 set in %0d of %0d core cycles between lane 0's EIOS and its receive reset",
                     locked_after_eios, cycles_after_eios));
-        // the design keeps core_wake set after the EIOS's last word has been read, and the
-        // tracker takes that as a wake, so this check is held back until the design is corrected
-        if ($test$plusargs("idle_hold")) begin
-          bench_report::expect_true(awake_after_eios == 0, "idle after EIOS",
-            $sformatf("mgmt_link_idle bit 0 clear in %0d core cycles between lane 0's EIOS and its receive reset", awake_after_eios));
-        end
+        bench_report::expect_true(awake_after_eios == 0, "idle after EIOS",
+          $sformatf("mgmt_link_idle bit 0 clear in %0d core cycles between lane 0's EIOS and its receive reset", awake_after_eios));
         ring_expect(1, 8'h09, 8'hFF, 8'h00, "error count after EIOS");
       end
       for (int n = 0; n < LANES; n++) begin
