@@ -134,6 +134,8 @@ package rtmr_model_pkg;
     // random bits after the block up to this bit of the word (0 to 31), -1 for none
     int noise_to = -1;
     bit invert_after = 1'b0;
+    // a member carries this SKP malformed, so every member sends it as received
+    bit skp_fixed = 1'b0;
   endclass
 
   // one block as sent on one lane
@@ -149,6 +151,7 @@ package rtmr_model_pkg;
     bit scrambled [MAX_SYMBOLS] = '{default: 1'b0};
     longint first_bit = 0;
     bit corrupt = 1'b0;
+    bit malformed = 1'b0;
     bit skipped = 1'b0;
     bit delivered = 1'b0;
     bit unchanged = 1'b0;
@@ -388,6 +391,8 @@ package rtmr_model_pkg;
     int planted [int];
     // SKP ordered sets of another length on this lane only, by block index
     int skp_symbols [int];
+    // ordered sets sent with one fixed symbol wrong, by block index: the symbol number
+    int malformed [int];
     bit quiet = 1'b0;
     bit trace = 1'b0;
     bit eios_sent = 1'b0;
@@ -464,6 +469,12 @@ package rtmr_model_pkg;
           end
         end
       endcase
+
+      // SKP, EIEOS or EIOS with a wrong fixed symbol after a correct symbol 0
+      if (malformed.exists(plan.index) && (plan.kind == KIND_SKP || plan.kind == KIND_EIEOS || plan.kind == KIND_EIOS)) begin
+        block.plain[malformed[plan.index]] ^= 8'h01;
+        block.malformed = 1'b1;
+      end
 
       // scrambling, held over SKP and reseeded after EIEOS
       for (int i = 0; i < block.symbols; i++) begin
@@ -947,7 +958,7 @@ package rtmr_model_pkg;
       while (position > 0 && first - 1 > last_index) begin
         lane_block block = source.blocks[first - 1];
         int length = -1;
-        if (block.kind == KIND_SKP) begin
+        if (block.kind == KIND_SKP && skp_may_change(block)) begin
           for (int change = -4; change <= 4; change += 4) begin
             int candidate = 2 + 8 * (block.symbols + change);
             if (length < 0 && candidate <= position && skp_length(block, position - candidate) == candidate) begin
@@ -1037,6 +1048,10 @@ package rtmr_model_pkg;
       return 0;
     endfunction
 
+    function bit skp_may_change(lane_block block);
+      return !block.malformed && !block.plan.skp_fixed;
+    endfunction
+
     // 0: needs more bits, 1: progress made
     function int check_block();
       lane_block block;
@@ -1051,6 +1066,17 @@ package rtmr_model_pkg;
         return 0;
       end
       block = source.blocks[next_index];
+      if (block.kind == KIND_SKP && !skp_may_change(block)) begin
+        length = block.length();
+        if (bits.count < length) begin
+          return 0;
+        end
+        if (compare(block, 0) == length) begin
+          accept(block, length, 1'b1);
+          return 1;
+        end
+        return mismatch(block, compare(block, 0));
+      end
       if (block.kind == KIND_SKP) begin
         length = skp_length(block, 0);
         if (length < 0) begin
@@ -1117,7 +1143,7 @@ package rtmr_model_pkg;
       last_index = next_index;
       next_index++;
       drop(length);
-      eios_stop = (block.kind == KIND_EIOS);
+      eios_stop = (block.kind == KIND_EIOS) && !block.malformed;
     endfunction
 
     // every block that must arrive and was sent before the given bit has arrived

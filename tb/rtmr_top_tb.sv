@@ -1358,6 +1358,14 @@ module rtmr_top_tb;
     end
   endtask
 
+  task automatic watch_skew(int link, real limit_ns, output bit rose);
+    rose = 1'b0;
+    repeat (int'(limit_ns / 2.0)) begin
+      #2;
+      rose |= mgmt_skew_error[link];
+    end
+  endtask
+
   // bad sync headers and loss of block lock on lane 0 of an x8 link, a slip on lane 3, then
   // recovery; SKP changes afterwards must land on the same word of every lane
   task automatic run_errors();
@@ -1399,12 +1407,19 @@ module rtmr_top_tb;
     source[0].header_errors[next + 18] = 2'b00;
     recover(8'h01, 30, 1'b0);
     recover(8'h01, 30, 1'b1);
-    watch_lock(0, 400.0, lock_fell);
+
+    // lane 0 gives no words until it locks again, so it is left out with the skew error, and the
+    // flag falls once the link has aligned again
+    fork
+      watch_lock(0, 400.0, lock_fell);
+      watch_skew(0, 600.0, skew_rose);
+    join
     bench_report::expect_true(lock_fell, "lock loss", "mgmt_lane_lock bit 0 never fell at the 4th bad header");
-    #200;
+    bench_report::expect_true(skew_rose, "lock loss", "mgmt_skew_error bit 0 never rose while lane 0 was out of lock");
     strict(8'h01);
     #150;
     expect_lock(8'hFF, "after the header burst");
+    bench_report::expect_true(!mgmt_skew_error[0], "lock loss", "mgmt_skew_error bit 0 still set after the link aligned again");
 
     // a slip of 7 bits on lane 3
     disturb(8'h01);
@@ -1458,8 +1473,94 @@ module rtmr_top_tb;
     strict(8'h01);
     #150;
     bench_report::expect_true(!mgmt_skew_error[0], "skew flag", "mgmt_skew_error bit 0 still set after the link aligned again");
+    run_error_bits();
     finish_checks(200.0);
     report_lanes();
+  endtask
+
+  function automatic int next_block(int first);
+    return links[first].schedule.size() + links[first].script.size();
+  endfunction
+
+  // Malformed ordered sets on the live x8 link: each keeps its place, and the top reads none of
+  // them as an ordered set. A malformed EIOS on every member neither stops nor idles the link and
+  // takes no rate, a malformed EIEOS on lane 2 reseeds both of its scramblers, a malformed SKP on
+  // the source lane after the SDS reads as the data block that ends training, and no member adds
+  // or drops a word in a SKP that one member carries malformed
+  task automatic run_error_bits();
+    training_fields fields = new();
+    int first = 0;
+    int relocks [LANES] = '{default: 0};
+    int dropped [LANES] = '{default: 0};
+    bit idle_rose = 1'b0;
+    bit stopped = 1'b0;
+    bit lock_fell = 1'b0;
+    bit skew_rose = 1'b0;
+    realtime watch_end = 0.0;
+    for (int t = 0; t < LANES; t++) begin
+      relocks[t] = monitor[t].relocks;
+    end
+
+    fields.rate = 8'h86;
+    links[0].add_training(KIND_TS1, 4, fields);
+    first = next_block(0);
+    links[0].add_kind(KIND_EIOS);
+    for (int n = 0; n < LANES; n++) begin
+      source[n].malformed[first] = 1 + n;
+    end
+    links[0].add_data(3);
+    first = next_block(0);
+    links[0].add_kind(KIND_EIEOS);
+    source[2].malformed[first] = 6;
+    links[0].add_data(3);
+    links[0].add_kind(KIND_OTHER);
+    first = next_block(0);
+    links[0].add_skp(16);
+    links[0].script[$].skp_fixed = 1'b1;
+    source[0].malformed[first] = 1;
+    links[0].add_data(8);
+
+    watch_end = $realtime + 500.0;
+    while ($realtime < watch_end) begin
+      #2;
+      idle_rose |= mgmt_link_idle[0];
+      stopped |= tx_idle != 8'h00;
+      lock_fell |= mgmt_lane_lock != 8'hFF;
+      skew_rose |= mgmt_skew_error[0];
+    end
+    bench_report::expect_true(!idle_rose, "malformed EIOS", "link 0 went idle at a malformed EIOS");
+    bench_report::expect_true(!stopped, "malformed EIOS", "a transmit lane of link 0 stopped at a malformed EIOS");
+    bench_report::expect_true(!lock_fell, "malformed EIOS", "a lane lost lock at a malformed ordered set");
+    bench_report::expect_true(!skew_rose, "malformed EIEOS", "mgmt_skew_error bit 0 rose at a malformed EIEOS or SKP");
+    bench_report::expect_true(mgmt_link_rate[2:0] == 3'd0, "malformed EIOS",
+      $sformatf("mgmt_link_rate %06h after a malformed EIOS that followed TS1 with the speed change bit", mgmt_link_rate));
+    bench_report::expect_true(mgmt_link_training[0] == 1'b0, "malformed SKP",
+      "link 0 still training after an SDS and a malformed SKP on its source lane");
+    for (int t = 0; t < LANES; t++) begin
+      bench_report::expect_true(monitor[t].relocks == relocks[t], "malformed ordered set",
+        $sformatf("tx lane %0d stopped and restarted %0d times", t, monitor[t].relocks - relocks[t]));
+    end
+
+    // every SKP of lane 3 malformed for 1.5 us while the fast receive clocks fill the transmit buffers
+    for (int t = 0; t < LANES; t++) begin
+      dropped[t] = monitor[t].skp_dropped;
+    end
+    for (int round = 0; round < 14; round++) begin
+      links[0].add_data(22);
+      first = next_block(0);
+      links[0].add_skp();
+      links[0].script[$].skp_fixed = 1'b1;
+      source[3].malformed[first] = 1 + 4 * $urandom_range(1, 0);
+    end
+    while (links[0].script.size() > 0) begin
+      #20;
+    end
+    #800;
+    for (int t = 0; t < LANES; t++) begin
+      $display("  tx lane %0d: %0d SKP words dropped during and after the malformed SKP", t, monitor[t].skp_dropped - dropped[t]);
+    end
+    bench_report::expect_true(monitor[0].skp_dropped > dropped[0], "malformed SKP",
+      "no SKP word dropped after the malformed SKP ordered sets, so the test did not reach the high mark");
   endtask
 
   // a data-only run that must not flip, then an inverted lane corrected by register and another
