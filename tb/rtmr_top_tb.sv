@@ -885,7 +885,7 @@ module rtmr_top_tb;
       map.resolve();
       $display("  lane map%s", map.describe());
       configure(step == 0);
-      build_links(1'b0);
+      build_links(step == 3);
       checking = 1'b1;
       wake_lanes(8'hFF);
       if (step < 6) begin
@@ -897,6 +897,9 @@ module rtmr_top_tb;
       expect_lock(8'hFF, "under traffic");
       expect_link_status("under traffic");
       idle_links(8'hFF);
+      // the x1 links trained with TS that offer every rate but ask for no change
+      #100;
+      bench_report::expect_true(mgmt_link_rate == '0, "rate", $sformatf("mgmt_link_rate %06h after EIOS without a speed change", mgmt_link_rate));
       finish_checks(150.0);
       report_lanes();
     end
@@ -1290,14 +1293,20 @@ module rtmr_top_tb;
     #300;
     bench_report::expect_true(mgmt_link_training[0] == 1'b0, "training status", "link 0 still training after the second SDS");
 
-    // speed change on the link of lanes 4 to 7: TS1 without the change bit, TS2 with it, then idle
+    // speed change on the link of lanes 4 to 7: TS1 without the change bit and in phase 2, TS2
+    // with the change bit and another phase, then idle
     fields.rate = 8'h3E;
+    fields.equalization[0] = 8'h02;
     links[4].add_training(KIND_TS1, 16, fields);
     fields.rate = 8'hBE;
+    fields.equalization[0] = 8'h01;
     links[4].add_training(KIND_TS2, 8, fields);
+    fields.equalization[0] = 8'h00;
     links[4].add_eios_idle();
     wait_lanes_idle(8'hF0, 2000.0);
     #200;
+    bench_report::expect_true(mgmt_eq_phase[9:8] == 2'd2, "equalization phase",
+      $sformatf("mgmt_eq_phase %04h after TS1 of phase 2 and TS2 of phase 1 on link 4", mgmt_eq_phase));
     $display("  after the speed change: mgmt_link_rate %06h", mgmt_link_rate);
     bench_report::expect_true(mgmt_link_rate[14:12] == 3'd5 && mgmt_link_rate[2:0] == 3'd0, "rate",
       $sformatf("mgmt_link_rate %06h after a change to 32 GT/s on link 4", mgmt_link_rate));
@@ -1599,12 +1608,13 @@ module rtmr_top_tb;
     idle_links(8'hFF);
     finish_checks(150.0);
 
-    // lane 2 inverted by register, lanes 0 and 5 left to detection. Inverted ordered sets read as
+    // lane 2 inverted by register, lanes 0, 1 and 5 left to detection. Inverted ordered sets read as
     // data blocks, so the tracker of source lane 0 must hold training until the SDS or no lane flips.
     // The flipped lanes lock again on the second EIEOS, and the skew error of their late alignment
     // point re-forms the link after it, so the output is exact from the third EIEOS
     ring_write(3, 8'h01, 8'h01);
     source[0].invert = 1'b1;
+    source[1].invert = 1'b1;
     source[2].invert = 1'b1;
     source[5].invert = 1'b1;
     begin
@@ -1644,7 +1654,7 @@ module rtmr_top_tb;
     #200;
     bench_report::expect_true(mgmt_link_training[0] == 1'b0, "training status", "link 0 still training after the SDS and data");
     for (int n = 0; n < LANES; n++) begin
-      ring_check(n + 1, 8'h08, 8'h03, (n == 0 || n == 2 || n == 5) ? 8'h03 : 8'h01, "polarity status");
+      ring_check(n + 1, 8'h08, 8'h03, (n <= 2 || n == 5) ? 8'h03 : 8'h01, "polarity status");
     end
     ring_check_all();
     finish_checks(150.0);
