@@ -1142,6 +1142,7 @@ module rtmr_top_tb;
     #600;
     strict(8'h11);
     #150;
+    short_skp(4, 5);
     expect_lock(8'hFF, "at the end");
     finish_checks(200.0);
     report_lanes();
@@ -1377,8 +1378,34 @@ module rtmr_top_tb;
 
   // bad sync headers and loss of block lock on lane 0 of an x8 link, a slip on lane 3, then
   // recovery; SKP changes afterwards must land on the same word of every lane
-  task automatic run_errors();
+  // A SKP one word shorter on one member puts its TS1 starts one read ahead of the other
+  // members: the skew error rises at the first of them, well before the next SKP, and falls once
+  // the link has aligned again
+  task automatic short_skp(int first, int lane);
     training_fields fields = new();
+    int next = links[first].schedule.size() + links[first].script.size();
+    bit rose = 1'b0;
+    disturb(8'(1) << first);
+    links[first].add_skp(16);
+    source[lane].skp_symbols[next] = 12;
+    links[first].add_training(KIND_TS1, 4, fields);
+    links[first].add_data(20);
+    while (source[first].next_index <= next + 14) begin
+      #2;
+      rose |= mgmt_skew_error[first];
+    end
+    bench_report::expect_true(rose, "skew flag",
+      $sformatf("no skew error when lane %0d starts TS1 one read ahead of the other members of link %0d", lane, first));
+    recover(8'(1) << first, 30, 1'b0);
+    recover(8'(1) << first, 30, 1'b1);
+    #900;
+    strict(8'(1) << first);
+    #150;
+    bench_report::expect_true(!mgmt_skew_error[first], "skew flag",
+      $sformatf("mgmt_skew_error bit %0d still set after the link aligned again", first));
+  endtask
+
+  task automatic run_errors();
     int next = 0;
     bit skew_rose = 1'b0;
     bit lock_fell = 1'b0;
@@ -1461,27 +1488,7 @@ module rtmr_top_tb;
     bench_report::expect_true(!lock_fell, "lock kept", "lane 0 lost lock at an ordered set of kind other");
     bench_report::expect_true(!idle_rose, "link idle", "link 0 went idle at an ordered set of kind other");
 
-    // a SKP one word shorter on lane 5 puts its TS1 starts one read ahead of the other members:
-    // the skew error rises at the first of them, well before the next SKP, and falls once the
-    // link has aligned again
-    disturb(8'h01);
-    next = links[0].schedule.size() + links[0].script.size();
-    links[0].add_skp(16);
-    source[5].skp_symbols[next] = 12;
-    links[0].add_training(KIND_TS1, 4, fields);
-    links[0].add_data(20);
-    skew_rose = 1'b0;
-    while (source[0].next_index <= next + 14) begin
-      #2;
-      skew_rose |= mgmt_skew_error[0];
-    end
-    bench_report::expect_true(skew_rose, "skew flag", "no skew error when lane 5 starts TS1 one read ahead of the other members");
-    recover(8'h01, 30, 1'b0);
-    recover(8'h01, 30, 1'b1);
-    #900;
-    strict(8'h01);
-    #150;
-    bench_report::expect_true(!mgmt_skew_error[0], "skew flag", "mgmt_skew_error bit 0 still set after the link aligned again");
+    short_skp(0, 5);
     run_error_bits();
     finish_checks(200.0);
     report_lanes();
