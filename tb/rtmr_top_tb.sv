@@ -1148,6 +1148,43 @@ module rtmr_top_tb;
     report_lanes();
   endtask
 
+  // With x1 links, link 0 goes idle and its transmit gate closes while the others run on. Then
+  // receive lane 3 loses lock, and only transmit lane 3 stops and starts again
+  task automatic x1_neighbours();
+    int restarts [LANES] = '{default: 0};
+    int earlier [LANES] = '{default: 0};
+    int next = 0;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+    links[0].add_eios_idle();
+    wait_lanes_idle(8'h01, 3000.0);
+    #300;
+    for (int t = 0; t < LANES; t++) begin
+      earlier[t] = monitor[t].delivered;
+    end
+    disturb(8'h08);
+    next = links[3].schedule.size() + links[3].script.size();
+    links[3].add_data(4);
+    for (int i = 0; i < 4; i++) begin
+      source[3].header_errors[next + i] = 2'b11;
+    end
+    recover(8'h08, 30, 1'b0);
+    recover(8'h08, 30, 1'b1);
+    #900;
+    strict(8'h08);
+    #150;
+    bench_report::expect_true(monitor[3].relocks > restarts[3], "x1 neighbours", "tx lane 3 never restarted after its receive lane lost lock");
+    for (int t = 1; t < LANES; t++) begin
+      if (t != 3) begin
+        bench_report::expect_true(monitor[t].delivered > earlier[t] + 200 && monitor[t].relocks == restarts[t], "x1 neighbours",
+          $sformatf("tx lane %0d sent %0d blocks and restarted %0d times while link 0 was idle and lane 3 out of lock",
+                    t, monitor[t].delivered - earlier[t], monitor[t].relocks - restarts[t]));
+      end
+    end
+    bench_report::expect_true(tx_idle[0] == 1'b1, "x1 neighbours", $sformatf("tx_idle %02h with link 0 idle", tx_idle));
+  endtask
+
   // electrical idle entry and exit on every width at the PHY contract's minimum, and a PHY that
   // asserts its reset long after the link went idle (DR-08, DR-09, DR-11)
   task automatic run_idle();
@@ -1195,7 +1232,10 @@ module rtmr_top_tb;
       cycles_after_eios = 0;
       locked_after_eios = 0;
       awake_after_eios = 0;
-      idle_links(8'hFF);
+      if (step == 3) begin
+        x1_neighbours();
+      end
+      idle_links((step == 3) ? 8'hFE : 8'hFF);
       #100;
       if (step == 0) begin
         bench_report::expect_true(cycles_after_eios > 100 && locked_after_eios == 0, "lock after EIOS",
