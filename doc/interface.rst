@@ -74,7 +74,8 @@ The start flag is set exactly when the index is 0. On ``core_rx_word`` every
 word of a block carries the same sync, kind and error bit 0 and 2. Error bit 1
 and bit 3 are set on one word only, the first word delivered after the event.
 On ``core_tx_word`` the top can also set error bit 2 on the first word of a SKP
-ordered set. Kind 7 is not used.
+ordered set, when a member of the link carries a malformed SKP or a start with
+an invalid header in the same read. Kind 7 is not used.
 
 Timing reference
 ----------------
@@ -264,8 +265,10 @@ stay high while the lane drains after an EIOS. When the lane's core gate is
 closed and ``core_wake`` rises, the lane opens the gate and starts reading 4
 core cycles after the rise. The top opens its own branch for the lane on
 ``core_wake`` and keeps it open until the lane's link is idle, ``core_wake`` is
-low and no word has reached the lane's deskew for 7 cycles. An idle lane wakes
-in any cycle in which ``core_wake`` is high.
+low, no word has reached the lane's deskew for 7 cycles and no word is on its
+way from the lane's deskew read or crossbar input to its output register, so
+``core_tx_word`` never holds a valid word while the branch is stopped. An idle
+lane wakes in any cycle in which ``core_wake`` is high.
 
 ``core_tx_word`` is written into the transmit buffer when its valid bit is set.
 The top writes the member lanes of a link in the same cycle. Words are ignored
@@ -433,6 +436,11 @@ SKP add against drop               Members on both sides of the marks give neith
 SKP control changing during a SKP  Only the value in the cycle of the SKP's first word counts.
 SKP add or drop and a malformed    No member changes that SKP. The control applies at the next
 SKP on one member                  SKP.
+SKP add or drop and an invalid     No member changes that SKP, and the link does not re-form.
+header on one member's SKP start
+receive reset after a malformed    Counts as a reset after an EIOS when no SKP, EIEOS, TS1 or TS2
+EIOS                               start lies between them. The lane goes idle and the link does
+                                   not re-form.
 near empty from an idle member     Ignored. Only awake members stop a link or hold back a start.
 wake during a closing gate         The wake wins. The gate stays open or opens again, and no word
                                    is lost.

@@ -107,6 +107,7 @@ module rtmr_top
   logic [7:0]                lane_pending;
   logic [7:0]                lane_quiet;
   logic [7:0]                lane_ended;
+  logic [7:0]                lane_suspect;
   logic [7:0]                reset_since_end;
   logic [7:0]                idle_last;
   logic [7:0]                asleep;
@@ -115,6 +116,10 @@ module rtmr_top
   logic [7:0]                link_reform;
   logic [7:0][4:0]           stop_delay;
   logic [7:0]                lane_blank;
+  logic [7:0]                lane_branch_busy;
+  logic [7:0]                lane_read_busy;
+  logic [7:0]                lane_tx_busy;
+  logic [7:0]                lane_destination_valid;
   logic [7:0]                link_skp_keep;
   logic [7:0]                lane_skp_keep;
   logic [7:0]                core_stop_toggle;
@@ -125,6 +130,7 @@ module rtmr_top
   logic [7:0]                wake_seen;
   logic [7:0]                lane_available;
   logic [7:0]                lane_at_marker;
+  logic [7:0]                lane_at_wild;
   logic [7:0]                lane_full;
   logic [7:0]                lane_lock;
   logic [7:0]                lane_joined;
@@ -134,9 +140,11 @@ module rtmr_top
   logic [7:0]                lane_discard;
   logic [7:0]                keep_available;
   logic [7:0]                keep_at_marker;
+  logic [7:0]                keep_at_wild;
   logic [7:0]                keep_full;
   logic [7:0]                step_available;
   logic [7:0]                step_at_marker;
+  logic [7:0]                step_at_wild;
   logic [7:0]                step_full;
   logic [7:0]                read_next;
   logic [7:0]                joined_next;
@@ -240,14 +248,18 @@ module rtmr_top
 
   // Per-lane core branches: a lane's wake opens its branch, link idle closes it. The branch
   // also runs until the deskew has seen no word for seven cycles, so that the lane's lock status
-  // falls before its clock stops.
+  // falls before its clock stops, and while a word is on its way from the deskew read to the
+  // top output register, because a valid word held there by the stopped clock would be written
+  // into the transmit buffer in every cycle in which the lane's own gate is open.
+  assign lane_branch_busy = lane_read_busy | lane_tx_busy | lane_destination_valid;
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_branch
     top_clock_branch u_core_branch (
       .clk(core_clk),
       .scan_clk(scan_clk),
       .scan_mode(scan_mode),
       .rst_n(lane_core_rst_n[lane]),
-      .enable_request(!lane_link_idle[lane] || lane_wake[lane] || lane_lock[lane]),
+      .enable_request(!lane_link_idle[lane] || lane_wake[lane] || lane_lock[lane] || lane_branch_busy[lane]),
       .branch_clk(core_lane_clk[lane])
     );
   end
@@ -596,7 +608,8 @@ module rtmr_top
     end
   end
 
-  // receive reset of a member without an EIOS before it, and its wake, re-form the link
+  // Receive reset of a member without an EIOS before it, and its wake, re-form the link. A
+  // reset after a malformed EIOS counts as a reset after an EIOS.
   always_ff @(posedge core_central_clk) begin
     if (!core_central_rst_n) begin
       idle_last <= '1;
@@ -605,7 +618,7 @@ module rtmr_top
     end
   end
 
-  assign lane_event = (asleep & ~idle_last & ~lane_ended) | (~asleep & idle_last);
+  assign lane_event = (asleep & ~idle_last & ~lane_ended & ~lane_suspect) | (~asleep & idle_last);
 
   // Words that the deskew read up to two cycles after a re-form are still on their way to the
   // transmit lanes. They are blanked at the top output register, and the stop follows four
@@ -636,9 +649,10 @@ module rtmr_top
     end
   end
 
-  // A malformed SKP start read on any member keeps that SKP unchanged on every member. The
-  // link's flag is registered at the centre as the words enter the crossbar destination
-  // registers, and the lane's flag meets them at the rewrite register.
+  // A malformed SKP start read on any member, or a start with an invalid header that may be a
+  // SKP, keeps that SKP unchanged on every member. The link's flag is registered at the centre
+  // as the words enter the crossbar destination registers, and the lane's flag meets them at
+  // the rewrite register.
   always_ff @(posedge core_central_clk) begin
     if (!core_central_rst_n) begin
       link_skp_keep <= '0;
@@ -648,7 +662,8 @@ module rtmr_top
         link_skp_keep[link] <= 1'b0;
         for (int lane = 0; lane < 8; lane++) begin
           if (member[link][lane] && source_word[lane][W_VALID] && source_word[lane][W_START]
-              && source_word[lane][W_KIND_LSB +: 3] == KIND_SKP && source_word[lane][W_ERROR_LSB + ERR_ORDERED_SET]) begin
+              && ((source_word[lane][W_KIND_LSB +: 3] == KIND_SKP && source_word[lane][W_ERROR_LSB + ERR_ORDERED_SET])
+                  || source_word[lane][W_ERROR_LSB + ERR_HEADER])) begin
             link_skp_keep[link] <= 1'b1;
           end
         end
@@ -722,14 +737,18 @@ module rtmr_top
       .lock(lane_lock[lane]),
       .pending(lane_pending[lane]),
       .ended(lane_ended[lane]),
+      .suspect(lane_suspect[lane]),
       .push(lane_push[lane]),
       .keep_available(keep_available[lane]),
       .keep_at_marker(keep_at_marker[lane]),
+      .keep_at_wild(keep_at_wild[lane]),
       .keep_full(keep_full[lane]),
       .step_available(step_available[lane]),
       .step_at_marker(step_at_marker[lane]),
+      .step_at_wild(step_at_wild[lane]),
       .step_full(step_full[lane]),
-      .source_word(source_word[lane])
+      .source_word(source_word[lane]),
+      .busy(lane_read_busy[lane])
     );
   end
 
@@ -749,6 +768,7 @@ module rtmr_top
       .lane_idle(lane_quiet),
       .available(lane_available),
       .at_marker(lane_at_marker),
+      .at_wild(lane_at_wild),
       .full(lane_full),
       .source_word(source_word),
       .read(link_read[link]),
@@ -766,6 +786,7 @@ module rtmr_top
       .lead_word(source_word[link]),
       .lead_reset(asleep[link]),
       .lead_ended(lane_ended[link]),
+      .lead_suspect(lane_suspect[link]),
       .lead_pending(lane_pending[link]),
       .lead_wake(wake_seen[link]),
       .link_active(link_active[link]),
@@ -782,6 +803,7 @@ module rtmr_top
   // lane's own rule (drop, or not joined and not holding a marker) from the same inputs.
   assign lane_available = (lane_read & step_available) | (~lane_read & lane_discard & lane_push) | (~lane_read & ~lane_discard & keep_available);
   assign lane_at_marker = (lane_read & step_at_marker) | (~lane_read & lane_discard & lane_push) | (~lane_read & ~lane_discard & keep_at_marker);
+  assign lane_at_wild = (lane_read & step_at_wild) | (~lane_read & ~lane_discard & keep_at_wild);
   assign lane_full = (lane_read & step_full) | (~lane_read & ~lane_discard & keep_full);
 
   // each lane answers to the controller of its own link only
@@ -830,8 +852,10 @@ module rtmr_top
       .blank(lane_blank[lane]),
       .skp_keep(lane_skp_keep[lane]),
       .destination_word(destination_word[lane]),
-      .output_word(lane_tx_word[lane])
+      .output_word(lane_tx_word[lane]),
+      .busy(lane_tx_busy[lane])
     );
+    assign lane_destination_valid[lane] = destination_word[lane][W_VALID];
   end
 
   assign lane_tx_number = destination_lane_number;
