@@ -164,11 +164,12 @@ package rtmr_model_pkg;
       return plan.may_lose || skipped;
     endfunction
 
-    // symbols as they must leave the transmitter, before any SKP change
+    // symbols as they must leave the transmitter, before any SKP change. A block with an invalid
+    // header passes as data, so a TS sent that way is not rewritten
     function void expected_symbols(ref bit [7:0] symbol [MAX_SYMBOLS]);
       bit [7:0] text [MAX_SYMBOLS] = '{default: '0};
       text = plain;
-      if (kind == KIND_TS1 || kind == KIND_TS2) begin
+      if ((kind == KIND_TS1 || kind == KIND_TS2) && !corrupt) begin
         retimer_rules::rewrite(kind, text);
       end
       for (int i = 0; i < MAX_SYMBOLS; i++) begin
