@@ -25,7 +25,7 @@ TOP_RTL := $(LANE_RTL) $(SRAM_RTL) $(sort $(wildcard rtl/top/*.sv))
 MODELS := model/fakeregfile_32x46.sv $(sort $(wildcard model/cells/*.sv))
 BENCH_TOP := rtmr_top_tb
 BENCH_FILES := $(filter-out model/fakeregfile_32x46.sv,$(sort $(wildcard model/*.sv))) $(sort $(wildcard tb/*.sv))
-TESTS := workload links sris skew resets idle training errors polarity ring eieos_pair partial_idle
+TESTS := workload links sris skew resets idle training errors polarity ring eieos_pair partial_idle malformed_idle malformed_wake malformed_partial malformed_live header_starts malformed_pair
 
 # the project's own simulation checks need the source lists above
 -include tests/tests.mk

@@ -1980,6 +1980,363 @@ module rtmr_top_tb;
     report_lanes();
   endtask
 
+  // error-bit cases
+
+  bit watching = 1'b0;
+  bit [7:0] seen_skew = '0;
+  bit [7:0] seen_stop = '0;
+  bit [7:0] seen_unlock = '0;
+  bit [7:0] seen_idle = '0;
+
+  always @(posedge core_clk) begin
+    if (watching) begin
+      seen_skew |= mgmt_skew_error;
+      seen_stop |= tx_idle;
+      seen_unlock |= ~mgmt_lane_lock;
+      seen_idle |= mgmt_link_idle;
+    end
+  end
+
+  function automatic void watch_from_now();
+    seen_skew = '0;
+    seen_stop = '0;
+    seen_unlock = '0;
+    seen_idle = '0;
+    watching = 1'b1;
+  endfunction
+
+  // The words between a malformed EIOS and the receive reset are line noise, forwarded and cut
+  // wherever the transmit buffer runs empty. The lane's checker stops judging them once the EIOS
+  // itself has left whole, and judges again once the lane is in reset and its transmit lane idle.
+  task automatic pass_noise_after(int lane, int index, real limit_ns);
+    realtime limit = $realtime + limit_ns;
+    int t = map.tx_of_rx[lane];
+    while ((source[lane].blocks.size() <= index || !source[lane].blocks[index].delivered) && $realtime < limit) begin
+      @(posedge tx_clk);
+    end
+    if ($realtime >= limit) begin
+      return;
+    end
+    monitor[t].tolerate = 1'b1;
+    while (!(lane_idle[lane] && tx_idle[t]) && $realtime < limit) begin
+      @(posedge tx_clk);
+    end
+    @(posedge tx_clk);
+    monitor[t].tolerate = 1'b0;
+  endtask
+
+  function automatic void expect_forwarded(bit [7:0] lanes, int index, string check);
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        bench_report::expect_true(source[n].blocks.size() > index && source[n].blocks[index].delivered, check,
+          $sformatf("tx lane %0d never sent block %0d (kind %0d) of rx lane %0d", map.tx_of_rx[n], index,
+                    (source[n].blocks.size() > index) ? int'(source[n].blocks[index].kind) : -1, n));
+      end
+    end
+  endfunction
+
+  function automatic void expect_no_restart(bit [7:0] tx_lanes, int restarts [LANES], string check);
+    for (int t = 0; t < LANES; t++) begin
+      if (tx_lanes[t]) begin
+        bench_report::expect_true(monitor[t].relocks == restarts[t], check,
+          $sformatf("tx lane %0d stopped and restarted %0d times", t, monitor[t].relocks - restarts[t]));
+      end
+    end
+  endfunction
+
+  // Two x4 links go idle, each with one malformed EIOS: lane 2 of link 0, and lane 4, the source
+  // lane of link 4. The receive reset after it ends the lane as a well-formed EIOS would, so the
+  // EIOS leaves on every lane, no link re-forms and link 4 takes the rate of its last TS1
+  task automatic malformed_idle_links();
+    training_fields fields = new();
+    int eios [LANES] = '{default: 0};
+    int restarts [LANES] = '{default: 0};
+    bit [7:0] status = '0;
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h11;
+    bring_up(1'b0);
+    wait_delivery(20, 3000.0);
+    #200;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+
+    // TS1 with the speed change bit, up to 5 GT/s on link 0 (rate 2) and 16 GT/s on link 4 (rate 4)
+    for (int first = 0; first < LANES; first += 4) begin
+      fields.rate = (first == 0) ? 8'h86 : 8'h9E;
+      links[first].add_training(KIND_TS1, 4, fields);
+      links[first].add_data(6);
+      for (int n = first; n < first + 4; n++) begin
+        eios[n] = next_block(first);
+      end
+      links[first].add_eios_idle();
+    end
+    source[2].malformed[eios[2]] = 9;
+    source[4].malformed[eios[4]] = 3;
+    fork
+      pass_noise_after(2, eios[2], 3000.0);
+      pass_noise_after(4, eios[4], 3000.0);
+    join_none
+    watch_from_now();
+    wait_lanes_idle(8'hFF, 3000.0);
+    #300;
+    watching = 1'b0;
+
+    for (int first = 0; first < LANES; first += 4) begin
+      expect_forwarded(8'h0F << first, eios[first], "EIOS forwarded");
+    end
+    expect_no_restart(8'hFF, restarts, "no re-form");
+    bench_report::expect_true(seen_skew == 8'h00, "no skew error", $sformatf("mgmt_skew_error rose to %02h while the links went idle", seen_skew));
+    bench_report::expect_true(mgmt_link_idle[0] && mgmt_link_idle[4], "link idle", $sformatf("mgmt_link_idle %02h", mgmt_link_idle));
+    bench_report::expect_true(tx_idle == 8'hFF, "transmit idle", $sformatf("tx_idle %02h with both links idle", tx_idle));
+    bench_report::expect_true(mgmt_link_rate[2:0] == 3'd2, "rate", $sformatf("link 0 rate %0d after its EIOS", mgmt_link_rate[2:0]));
+    bench_report::expect_true(mgmt_link_rate[14:12] == 3'd4, "rate at reset",
+      $sformatf("link 4 rate %0d after the receive reset that followed its source lane's malformed EIOS", mgmt_link_rate[14:12]));
+    ring_read(0, 8'h14, status);
+    bench_report::expect_true(status[4:2] == 3'd4, "rate at reset", $sformatf("LINK_STATUS_4 reads %02h", status));
+  endtask
+
+  task automatic run_malformed_idle();
+    malformed_idle_links();
+    finish_checks(150.0);
+    report_lanes();
+  endtask
+
+  // the same, then both links wake and must run exact and in lockstep again
+  task automatic run_malformed_wake();
+    malformed_idle_links();
+    links[0].add_wake_sequence(1'b0);
+    links[4].add_wake_sequence(1'b0);
+    mark_delivery();
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    #50;
+    expect_link_status("after the wake");
+    finish_checks(150.0);
+    report_lanes();
+  endtask
+
+  // lanes 4 to 7 of an x8 link go idle and lane 5's EIOS is malformed: every block up to the EIOS
+  // leaves on transmit lanes 4 to 7, and lanes 0 to 3 run on without a stop
+  task automatic run_malformed_partial();
+    int eios = 0;
+    int earlier [LANES] = '{default: 0};
+    int restarts [LANES] = '{default: 0};
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    bring_up(1'b0);
+    wait_delivery(20, 3000.0);
+    #100;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+    eios = links[0].schedule.size() + 8;
+    links[0].partial_lanes = 8'hF0;
+    links[0].partial_index = eios;
+    source[5].malformed[eios] = 11;
+    fork
+      pass_noise_after(5, eios, 3000.0);
+    join_none
+    watch_from_now();
+    wait_lanes_idle(8'hF0, 2000.0);
+    #150;
+    for (int t = 0; t < LANES; t++) begin
+      earlier[t] = monitor[t].delivered;
+    end
+    #800;
+    watching = 1'b0;
+
+    expect_forwarded(8'hF0, eios, "EIOS forwarded");
+    expect_no_restart(8'h0F, restarts, "no re-form");
+    for (int t = 0; t < 4; t++) begin
+      bench_report::expect_true(monitor[t].delivered > earlier[t] + 160, "partial idle",
+        $sformatf("tx lane %0d sent %0d blocks in 800 ns with lanes 4 to 7 idle", t, monitor[t].delivered - earlier[t]));
+    end
+    bench_report::expect_true(seen_stop[3:0] == 4'h0, "no stop", $sformatf("tx_idle rose on tx lanes %01h", seen_stop[3:0]));
+    bench_report::expect_true(!seen_skew[0], "no skew error", "mgmt_skew_error bit 0 rose as lanes 4 to 7 went idle");
+    bench_report::expect_true(tx_idle[7:4] == 4'hF, "partial idle", $sformatf("tx_idle %02h", tx_idle));
+    bench_report::expect_true(!mgmt_link_idle[0], "partial idle", "mgmt_link_idle 0 with lanes 0 to 3 running");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
+  // Every member of link 4 carries a malformed EIOS after TS1 with the speed change bit, and
+  // traffic follows without a receive reset: nothing stops, idles, loses lock or takes the rate.
+  // A SKP start comes after that EIOS, so a receive reset of lane 6 later is one without an EIOS
+  // and must re-form the link while lane 6 is still held in reset
+  task automatic run_malformed_live();
+    training_fields fields = new();
+    int eios = 0;
+    int earlier [LANES] = '{default: 0};
+    int restarts [LANES] = '{default: 0};
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h11;
+    bring_up(1'b0);
+    wait_delivery(20, 3000.0);
+    #200;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+      earlier[t] = monitor[t].delivered;
+    end
+
+    fields.rate = 8'h9E;
+    links[4].add_training(KIND_TS1, 4, fields);
+    links[4].add_data(4);
+    eios = next_block(4);
+    links[4].add_kind(KIND_EIOS);
+    for (int n = 4; n < LANES; n++) begin
+      source[n].malformed[eios] = 2 * n - 7;
+    end
+    links[4].add_data(10);
+    links[4].add_skp();
+    links[4].add_data(30);
+    watch_from_now();
+    #600;
+    watching = 1'b0;
+
+    expect_forwarded(8'hF0, eios, "malformed EIOS forwarded");
+    expect_no_restart(8'hFF, restarts, "malformed EIOS");
+    for (int t = 4; t < LANES; t++) begin
+      bench_report::expect_true(monitor[t].delivered > earlier[t] + 100, "malformed EIOS",
+        $sformatf("tx lane %0d sent %0d blocks in 600 ns after the malformed EIOS", t, monitor[t].delivered - earlier[t]));
+    end
+    bench_report::expect_true(seen_stop == 8'h00, "malformed EIOS", $sformatf("tx_idle rose on tx lanes %02h", seen_stop));
+    bench_report::expect_true(seen_idle == 8'h00, "malformed EIOS", $sformatf("mgmt_link_idle rose to %02h", seen_idle));
+    bench_report::expect_true(seen_unlock == 8'h00, "malformed EIOS", $sformatf("mgmt_lane_lock fell on lanes %02h", seen_unlock));
+    bench_report::expect_true(seen_skew == 8'h00, "malformed EIOS", $sformatf("mgmt_skew_error rose to %02h", seen_skew));
+    bench_report::expect_true(mgmt_link_rate[14:12] == 3'd0, "malformed EIOS",
+      $sformatf("link 4 took rate %0d at a malformed EIOS without a receive reset", mgmt_link_rate[14:12]));
+
+    // receive reset of lane 6 alone, 200 cycles long
+    disturb(8'h10);
+    @(posedge rx_clk[6]);
+    #(rx_period[6] * $urandom_range(900, 100) / 1000.0);
+    rx_rst_n[6] = 1'b0;
+    watch_from_now();
+    repeat (200) @(posedge rx_clk[6]);
+    watching = 1'b0;
+    bench_report::expect_true((seen_stop & 8'hB0) == 8'hB0, "reset after SKP",
+      $sformatf("tx lanes %02h of link 4 did not stop while rx lane 6 was held in a reset that followed a SKP after its malformed EIOS",
+                ~seen_stop & 8'hB0));
+    #(rx_period[6] * $urandom_range(900, 100) / 1000.0);
+    rx_rst_n[6] = 1'b1;
+    recover(8'h10, 30, 1'b0);
+    recover(8'h10, 30, 1'b1);
+    #600;
+    strict(8'h10);
+    #150;
+    expect_lock(8'hFF, "after the receive reset");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
+  // One invalid sync header on one member's TS1 or TS2 start and on one member's SKP start of a
+  // running x8 link under a 5,000 ppm fill: no skew error, no stop, each block leaves exactly as
+  // received, and no member adds or drops a word in that SKP. Each SKP so hit is 16 symbols long,
+  // the length of a data block, and data follows it, because the lane's scramblers run on
+  // through it and a TS rewrite would read shifted symbols until the next EIEOS
+  task automatic run_header_starts();
+    training_fields fields = new();
+    int first = 0;
+    int restarts [LANES] = '{default: 0};
+    int dropped [LANES] = '{default: 0};
+    int lanes [4] = '{5, 0, 2, 7};
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    bring_up(1'b0);
+    links[0].skp_interval = 24;
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    #300;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+      dropped[t] = monitor[t].skp_dropped;
+    end
+    watch_from_now();
+
+    // the first TS1 of a sequence on lane 5, then a TS2 in the middle on the source lane
+    first = next_block(0);
+    links[0].add_training(KIND_TS1, 6, fields);
+    links[0].add_training(KIND_TS2, 6, fields);
+    links[0].add_kind(KIND_OTHER);
+    links[0].add_data(20);
+    source[5].header_errors[first] = 2'b11;
+    source[0].header_errors[first + 8] = 2'b00;
+
+    // SKP starts, each on another lane, with every other SKP of the link free to change
+    for (int round = 0; round < 8; round++) begin
+      links[0].add_data(20);
+      first = next_block(0);
+      links[0].add_skp(16);
+      links[0].script[$].skp_fixed = 1'b1;
+      source[lanes[round % 4]].header_errors[first] = (round % 2 == 0) ? 2'b11 : 2'b00;
+      links[0].add_data(20);
+    end
+    while (links[0].script.size() > 0) begin
+      #20;
+    end
+    #600;
+    watching = 1'b0;
+
+    expect_no_restart(8'hFF, restarts, "invalid header on a start");
+    bench_report::expect_true(seen_skew == 8'h00, "invalid header on a start", $sformatf("mgmt_skew_error rose to %02h", seen_skew));
+    bench_report::expect_true(seen_stop == 8'h00, "invalid header on a start", $sformatf("tx_idle rose on tx lanes %02h", seen_stop));
+    bench_report::expect_true(seen_unlock == 8'h00, "invalid header on a start", $sformatf("mgmt_lane_lock fell on lanes %02h", seen_unlock));
+    expect_link_status("after the invalid headers");
+    for (int t = 0; t < LANES; t++) begin
+      $display("  tx lane %0d: %0d SKP words dropped in other SKP meanwhile", t, monitor[t].skp_dropped - dropped[t]);
+    end
+    bench_report::expect_true(monitor[0].skp_dropped > dropped[0], "SKP drop active",
+      "no SKP word dropped during the run, so the fill never reached the high mark");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
+  // Malformed EIEOS in back-to-back pairs on a running x8 link: the first of a pair on lane 2,
+  // the second on lane 6, both on lane 4. The TS1 after each pair is the alignment point, and
+  // both scramblers of each lane reload after either EIEOS, so every block leaves exact
+  task automatic run_malformed_pair();
+    training_fields fields = new();
+    int first = 0;
+    int restarts [LANES] = '{default: 0};
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    bring_up(1'b0);
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    #200;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+    watch_from_now();
+    for (int round = 0; round < 3; round++) begin
+      links[0].add_data(20);
+      first = next_block(0);
+      links[0].add_kind(KIND_EIEOS, 2);
+      links[0].add_training(KIND_TS1, 4, fields);
+      source[2].malformed[first] = 1 + 5 * round;
+      source[6].malformed[first + 1] = 2 + 4 * round;
+      source[4].malformed[first] = 15 - round;
+      source[4].malformed[first + 1] = 7;
+    end
+    links[0].add_training(KIND_TS2, 4, fields);
+    links[0].add_kind(KIND_OTHER);
+    links[0].add_data(20);
+    while (links[0].script.size() > 0) begin
+      #20;
+    end
+    #500;
+    watching = 1'b0;
+
+    expect_no_restart(8'hFF, restarts, "malformed EIEOS pair");
+    bench_report::expect_true(seen_skew == 8'h00, "malformed EIEOS pair", $sformatf("mgmt_skew_error rose to %02h", seen_skew));
+    bench_report::expect_true(seen_stop == 8'h00, "malformed EIEOS pair", $sformatf("tx_idle rose on tx lanes %02h", seen_stop));
+    bench_report::expect_true(seen_unlock == 8'h00, "malformed EIEOS pair", $sformatf("mgmt_lane_lock fell on lanes %02h", seen_unlock));
+    expect_link_status("after the malformed EIEOS pairs");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
   // run selection, watchdog and verdict
 
   real watchdog_ns = 20000.0;
@@ -2040,6 +2397,12 @@ module rtmr_top_tb;
       "ring": run_ring();
       "eieos_pair": run_eieos_pair();
       "partial_idle": run_partial_idle();
+      "malformed_idle": run_malformed_idle();
+      "malformed_wake": run_malformed_wake();
+      "malformed_partial": run_malformed_partial();
+      "malformed_live": run_malformed_live();
+      "header_starts": run_header_starts();
+      "malformed_pair": run_malformed_pair();
       default: bench_report::fail("bench", $sformatf("unknown run %s", test_name));
     endcase
     verdict();
