@@ -86,7 +86,10 @@ run                           seed 1        seeds 1 to 20     checks at seed 1
 ``malformed_pair``            pass          20 pass           118
 ============================  ============  ================  ====================
 
-``make bench`` ran all 18 default runs: 17 passed and ``malformed_wake`` failed.
+``make bench`` ran all 18 default runs: 17 passed and ``malformed_wake`` failed. The six new
+runs take 5.5 s together. They are not among the sign-off bench runs of ``design.json``, which
+already holds the twelve runs that the sign-off command allows, so they do not yet count for
+the mutant draw.
 
 ``malformed_wake`` fails
 ------------------------
