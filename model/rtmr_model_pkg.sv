@@ -15,6 +15,7 @@ package rtmr_model_pkg;
     static int errors;
     static int checks;
     static int shown;
+    static int seed_loads;
 
     static function void fail(string check, string message);
       errors++;
@@ -133,6 +134,8 @@ package rtmr_model_pkg;
     // random bits after the block up to this bit of the word (0 to 31), -1 for none
     int noise_to = -1;
     bit invert_after = 1'b0;
+    // a member carries this SKP malformed, so every member sends it as received
+    bit skp_fixed = 1'b0;
   endclass
 
   // one block as sent on one lane
@@ -148,6 +151,7 @@ package rtmr_model_pkg;
     bit scrambled [MAX_SYMBOLS] = '{default: 1'b0};
     longint first_bit = 0;
     bit corrupt = 1'b0;
+    bit malformed = 1'b0;
     bit skipped = 1'b0;
     bit delivered = 1'b0;
     bit unchanged = 1'b0;
@@ -160,11 +164,12 @@ package rtmr_model_pkg;
       return plan.may_lose || skipped;
     endfunction
 
-    // symbols as they must leave the transmitter, before any SKP change
+    // symbols as they must leave the transmitter, before any SKP change. A block with an invalid
+    // header passes as data, so a TS sent that way is not rewritten
     function void expected_symbols(ref bit [7:0] symbol [MAX_SYMBOLS]);
       bit [7:0] text [MAX_SYMBOLS] = '{default: '0};
       text = plain;
-      if (kind == KIND_TS1 || kind == KIND_TS2) begin
+      if ((kind == KIND_TS1 || kind == KIND_TS2) && !corrupt) begin
         retimer_rules::rewrite(kind, text);
       end
       for (int i = 0; i < MAX_SYMBOLS; i++) begin
@@ -385,6 +390,10 @@ package rtmr_model_pkg;
     realtime word_time [$];
     int header_errors [int];
     int planted [int];
+    // SKP ordered sets of another length on this lane only, by block index
+    int skp_symbols [int];
+    // ordered sets sent with one fixed symbol wrong, by block index: the symbol number
+    int malformed [int];
     bit quiet = 1'b0;
     bit trace = 1'b0;
     bit eios_sent = 1'b0;
@@ -406,6 +415,9 @@ package rtmr_model_pkg;
       block.plan = plan;
       block.kind = plan.kind;
       block.symbols = plan.symbols;
+      if (plan.kind == KIND_SKP && skp_symbols.exists(plan.index)) begin
+        block.symbols = skp_symbols[plan.index];
+      end
       block.sync = (plan.kind == KIND_DATA) ? SYNC_DATA : SYNC_ORDERED_SET;
       for (int i = 0; i < MAX_SYMBOLS; i++) begin
         block.plain[i] = 8'h00;
@@ -419,13 +431,13 @@ package rtmr_model_pkg;
           end
         end
         KIND_SKP: begin
-          for (int i = 0; i < plan.symbols - 4; i++) begin
+          for (int i = 0; i < block.symbols - 4; i++) begin
             block.plain[i] = SYM_SKP;
           end
-          block.plain[plan.symbols - 4] = SYM_SKP_END;
-          block.plain[plan.symbols - 3] = {^lfsr.state, lfsr.state[22:16]};
-          block.plain[plan.symbols - 2] = lfsr.state[15:8];
-          block.plain[plan.symbols - 1] = lfsr.state[7:0];
+          block.plain[block.symbols - 4] = SYM_SKP_END;
+          block.plain[block.symbols - 3] = {^lfsr.state, lfsr.state[22:16]};
+          block.plain[block.symbols - 2] = lfsr.state[15:8];
+          block.plain[block.symbols - 1] = lfsr.state[7:0];
         end
         KIND_EIEOS: begin
           for (int i = 0; i < 16; i++) begin
@@ -459,8 +471,14 @@ package rtmr_model_pkg;
         end
       endcase
 
+      // SKP, EIEOS or EIOS with a wrong fixed symbol after a correct symbol 0
+      if (malformed.exists(plan.index) && (plan.kind == KIND_SKP || plan.kind == KIND_EIEOS || plan.kind == KIND_EIOS)) begin
+        block.plain[malformed[plan.index]] ^= 8'h01;
+        block.malformed = 1'b1;
+      end
+
       // scrambling, held over SKP and reseeded after EIEOS
-      for (int i = 0; i < plan.symbols; i++) begin
+      for (int i = 0; i < block.symbols; i++) begin
         block.key[i] = (plan.kind == KIND_SKP) ? 8'h00 : lfsr.next_key();
       end
       if (plan.kind == KIND_EIEOS) begin
@@ -941,7 +959,7 @@ package rtmr_model_pkg;
       while (position > 0 && first - 1 > last_index) begin
         lane_block block = source.blocks[first - 1];
         int length = -1;
-        if (block.kind == KIND_SKP) begin
+        if (block.kind == KIND_SKP && skp_may_change(block)) begin
           for (int change = -4; change <= 4; change += 4) begin
             int candidate = 2 + 8 * (block.symbols + change);
             if (length < 0 && candidate <= position && skp_length(block, position - candidate) == candidate) begin
@@ -1031,6 +1049,10 @@ package rtmr_model_pkg;
       return 0;
     endfunction
 
+    function bit skp_may_change(lane_block block);
+      return !block.malformed && !block.plan.skp_fixed;
+    endfunction
+
     // 0: needs more bits, 1: progress made
     function int check_block();
       lane_block block;
@@ -1045,6 +1067,17 @@ package rtmr_model_pkg;
         return 0;
       end
       block = source.blocks[next_index];
+      if (block.kind == KIND_SKP && !skp_may_change(block)) begin
+        length = block.length();
+        if (bits.count < length) begin
+          return 0;
+        end
+        if (compare(block, 0) == length) begin
+          accept(block, length, 1'b1);
+          return 1;
+        end
+        return mismatch(block, compare(block, 0));
+      end
       if (block.kind == KIND_SKP) begin
         length = skp_length(block, 0);
         if (length < 0) begin
@@ -1111,7 +1144,7 @@ package rtmr_model_pkg;
       last_index = next_index;
       next_index++;
       drop(length);
-      eios_stop = (block.kind == KIND_EIOS);
+      eios_stop = (block.kind == KIND_EIOS) && !block.malformed;
     endfunction
 
     // every block that must arrive and was sent before the given bit has arrived

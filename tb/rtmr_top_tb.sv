@@ -885,7 +885,7 @@ module rtmr_top_tb;
       map.resolve();
       $display("  lane map%s", map.describe());
       configure(step == 0);
-      build_links(1'b0);
+      build_links(step == 3);
       checking = 1'b1;
       wake_lanes(8'hFF);
       if (step < 6) begin
@@ -897,6 +897,9 @@ module rtmr_top_tb;
       expect_lock(8'hFF, "under traffic");
       expect_link_status("under traffic");
       idle_links(8'hFF);
+      // the x1 links trained with TS that offer every rate but ask for no change
+      #100;
+      bench_report::expect_true(mgmt_link_rate == '0, "rate", $sformatf("mgmt_link_rate %06h after EIOS without a speed change", mgmt_link_rate));
       finish_checks(150.0);
       report_lanes();
     end
@@ -1139,9 +1142,47 @@ module rtmr_top_tb;
     #600;
     strict(8'h11);
     #150;
+    short_skp(4, 5);
     expect_lock(8'hFF, "at the end");
     finish_checks(200.0);
     report_lanes();
+  endtask
+
+  // With x1 links, link 0 goes idle and its transmit gate closes while the others run on. Then
+  // receive lane 3 loses lock, and only transmit lane 3 stops and starts again
+  task automatic x1_neighbours();
+    int restarts [LANES] = '{default: 0};
+    int earlier [LANES] = '{default: 0};
+    int next = 0;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+    links[0].add_eios_idle();
+    wait_lanes_idle(8'h01, 3000.0);
+    #300;
+    for (int t = 0; t < LANES; t++) begin
+      earlier[t] = monitor[t].delivered;
+    end
+    disturb(8'h08);
+    next = links[3].schedule.size() + links[3].script.size();
+    links[3].add_data(4);
+    for (int i = 0; i < 4; i++) begin
+      source[3].header_errors[next + i] = 2'b11;
+    end
+    recover(8'h08, 30, 1'b0);
+    recover(8'h08, 30, 1'b1);
+    #900;
+    strict(8'h08);
+    #150;
+    bench_report::expect_true(monitor[3].relocks > restarts[3], "x1 neighbours", "tx lane 3 never restarted after its receive lane lost lock");
+    for (int t = 1; t < LANES; t++) begin
+      if (t != 3) begin
+        bench_report::expect_true(monitor[t].delivered > earlier[t] + 200 && monitor[t].relocks == restarts[t], "x1 neighbours",
+          $sformatf("tx lane %0d sent %0d blocks and restarted %0d times while link 0 was idle and lane 3 out of lock",
+                    t, monitor[t].delivered - earlier[t], monitor[t].relocks - restarts[t]));
+      end
+    end
+    bench_report::expect_true(tx_idle[0] == 1'b1, "x1 neighbours", $sformatf("tx_idle %02h with link 0 idle", tx_idle));
   endtask
 
   // electrical idle entry and exit on every width at the PHY contract's minimum, and a PHY that
@@ -1191,18 +1232,17 @@ module rtmr_top_tb;
       cycles_after_eios = 0;
       locked_after_eios = 0;
       awake_after_eios = 0;
-      idle_links(8'hFF);
+      if (step == 3) begin
+        x1_neighbours();
+      end
+      idle_links((step == 3) ? 8'hFE : 8'hFF);
       #100;
       if (step == 0) begin
         bench_report::expect_true(cycles_after_eios > 100 && locked_after_eios == 0, "lock after EIOS",
           $sformatf("mgmt_lane_lock bit 0 set in %0d of %0d core cycles between lane 0's EIOS and its receive reset",
                     locked_after_eios, cycles_after_eios));
-        // the design keeps core_wake set after the EIOS's last word has been read, and the
-        // tracker takes that as a wake, so this check is held back until the design is corrected
-        if ($test$plusargs("idle_hold")) begin
-          bench_report::expect_true(awake_after_eios == 0, "idle after EIOS",
-            $sformatf("mgmt_link_idle bit 0 clear in %0d core cycles between lane 0's EIOS and its receive reset", awake_after_eios));
-        end
+        bench_report::expect_true(awake_after_eios == 0, "idle after EIOS",
+          $sformatf("mgmt_link_idle bit 0 clear in %0d core cycles between lane 0's EIOS and its receive reset", awake_after_eios));
         ring_expect(1, 8'h09, 8'hFF, 8'h00, "error count after EIOS");
       end
       for (int n = 0; n < LANES; n++) begin
@@ -1272,20 +1312,42 @@ module rtmr_top_tb;
       bench_report::expect_true(mgmt_eq_phase[1:0] == 2'(phase), "equalization phase",
         $sformatf("mgmt_eq_phase %04h during phase %0d", mgmt_eq_phase, phase));
     end
+    // TS2 carries another phase, which only a TS1 may set
     fields.equalization[0] = 8'h00;
     fields.control = 8'h00;
     links[0].add_training(KIND_TS2, 8, fields);
     links[0].add_kind(KIND_OTHER);
     #400;
     bench_report::expect_true(mgmt_link_training[0] == 1'b0, "training status", "link 0 still training after SDS and data");
+    bench_report::expect_true(mgmt_eq_phase[1:0] == 2'd3, "equalization phase",
+      $sformatf("mgmt_eq_phase %04h after TS2 with phase 0 followed TS1 of phase 3", mgmt_eq_phase));
 
-    // speed change on the link of lanes 4 to 7: TS1 and TS2 with the change bit, then idle
-    fields.rate = 8'hBE;
+    // TS2 alone sets training again
+    fields.equalization[0] = 8'h01;
+    links[0].add_training(KIND_TS2, 8, fields);
+    #100;
+    bench_report::expect_true(mgmt_link_training[0] == 1'b1, "training status", "link 0 not training during TS2");
+    bench_report::expect_true(mgmt_eq_phase[1:0] == 2'd3, "equalization phase",
+      $sformatf("mgmt_eq_phase %04h during TS2 of phase 1", mgmt_eq_phase));
+    fields.equalization[0] = 8'h00;
+    links[0].add_kind(KIND_OTHER);
+    #300;
+    bench_report::expect_true(mgmt_link_training[0] == 1'b0, "training status", "link 0 still training after the second SDS");
+
+    // speed change on the link of lanes 4 to 7: TS1 without the change bit and in phase 2, TS2
+    // with the change bit and another phase, then idle
+    fields.rate = 8'h3E;
+    fields.equalization[0] = 8'h02;
     links[4].add_training(KIND_TS1, 16, fields);
+    fields.rate = 8'hBE;
+    fields.equalization[0] = 8'h01;
     links[4].add_training(KIND_TS2, 8, fields);
+    fields.equalization[0] = 8'h00;
     links[4].add_eios_idle();
     wait_lanes_idle(8'hF0, 2000.0);
     #200;
+    bench_report::expect_true(mgmt_eq_phase[9:8] == 2'd2, "equalization phase",
+      $sformatf("mgmt_eq_phase %04h after TS1 of phase 2 and TS2 of phase 1 on link 4", mgmt_eq_phase));
     $display("  after the speed change: mgmt_link_rate %06h", mgmt_link_rate);
     bench_report::expect_true(mgmt_link_rate[14:12] == 3'd5 && mgmt_link_rate[2:0] == 3'd0, "rate",
       $sformatf("mgmt_link_rate %06h after a change to 32 GT/s on link 4", mgmt_link_rate));
@@ -1296,6 +1358,18 @@ module rtmr_top_tb;
     links[4].add_wake_sequence(1'b1);
     wake_lanes(8'hF0);
     #700;
+
+    // a TS1 that asks for 5 GT/s followed by a TS2 that asks for no change: the rate stays
+    fields.rate = 8'h86;
+    links[4].add_training(KIND_TS1, 8, fields);
+    fields.rate = 8'h06;
+    links[4].add_training(KIND_TS2, 8, fields);
+    links[4].add_eios_idle();
+    wait_lanes_idle(8'hF0, 2000.0);
+    #200;
+    bench_report::expect_true(mgmt_link_rate[14:12] == 3'd5, "rate",
+      $sformatf("mgmt_link_rate %06h after an EIOS whose last TS2 had no speed change", mgmt_link_rate));
+    fields.rate = 8'h3E;
 
     // rewrite off: TS1 and TS2 leave unchanged
     retimer_rules::rewrite_enable = 1'b0;
@@ -1334,10 +1408,46 @@ module rtmr_top_tb;
     end
   endtask
 
+  task automatic watch_skew(int link, real limit_ns, output bit rose);
+    rose = 1'b0;
+    repeat (int'(limit_ns / 2.0)) begin
+      #2;
+      rose |= mgmt_skew_error[link];
+    end
+  endtask
+
   // bad sync headers and loss of block lock on lane 0 of an x8 link, a slip on lane 3, then
   // recovery; SKP changes afterwards must land on the same word of every lane
+  // A SKP one word shorter on one member puts its TS1 starts one read ahead of the other
+  // members: the skew error rises at the first of them, well before the next SKP, and falls once
+  // the link has aligned again
+  task automatic short_skp(int first, int lane);
+    training_fields fields = new();
+    int next = links[first].schedule.size() + links[first].script.size();
+    bit rose = 1'b0;
+    disturb(8'(1) << first);
+    links[first].add_skp(16);
+    source[lane].skp_symbols[next] = 12;
+    links[first].add_training(KIND_TS1, 4, fields);
+    links[first].add_data(20);
+    while (source[first].next_index <= next + 14) begin
+      #2;
+      rose |= mgmt_skew_error[first];
+    end
+    bench_report::expect_true(rose, "skew flag",
+      $sformatf("no skew error when lane %0d starts TS1 one read ahead of the other members of link %0d", lane, first));
+    recover(8'(1) << first, 30, 1'b0);
+    recover(8'(1) << first, 30, 1'b1);
+    #900;
+    strict(8'(1) << first);
+    #150;
+    bench_report::expect_true(!mgmt_skew_error[first], "skew flag",
+      $sformatf("mgmt_skew_error bit %0d still set after the link aligned again", first));
+  endtask
+
   task automatic run_errors();
     int next = 0;
+    bit skew_rose = 1'b0;
     bit lock_fell = 1'b0;
     bit idle_rose = 1'b0;
     block_plan plan;
@@ -1373,12 +1483,19 @@ module rtmr_top_tb;
     source[0].header_errors[next + 18] = 2'b00;
     recover(8'h01, 30, 1'b0);
     recover(8'h01, 30, 1'b1);
-    watch_lock(0, 400.0, lock_fell);
+
+    // lane 0 gives no words until it locks again, so it is left out with the skew error, and the
+    // flag falls once the link has aligned again
+    fork
+      watch_lock(0, 400.0, lock_fell);
+      watch_skew(0, 600.0, skew_rose);
+    join
     bench_report::expect_true(lock_fell, "lock loss", "mgmt_lane_lock bit 0 never fell at the 4th bad header");
-    #200;
+    bench_report::expect_true(skew_rose, "lock loss", "mgmt_skew_error bit 0 never rose while lane 0 was out of lock");
     strict(8'h01);
     #150;
     expect_lock(8'hFF, "after the header burst");
+    bench_report::expect_true(!mgmt_skew_error[0], "lock loss", "mgmt_skew_error bit 0 still set after the link aligned again");
 
     // a slip of 7 bits on lane 3
     disturb(8'h01);
@@ -1410,8 +1527,96 @@ module rtmr_top_tb;
     join
     bench_report::expect_true(!lock_fell, "lock kept", "lane 0 lost lock at an ordered set of kind other");
     bench_report::expect_true(!idle_rose, "link idle", "link 0 went idle at an ordered set of kind other");
+
+    short_skp(0, 5);
+    run_error_bits();
     finish_checks(200.0);
     report_lanes();
+  endtask
+
+  function automatic int next_block(int first);
+    return links[first].schedule.size() + links[first].script.size();
+  endfunction
+
+  // Malformed ordered sets on the live x8 link: each keeps its place, and the top reads none of
+  // them as an ordered set. A malformed EIOS on every member neither stops nor idles the link and
+  // takes no rate, a malformed EIEOS on lane 2 reseeds both of its scramblers, a malformed SKP on
+  // the source lane after the SDS reads as the data block that ends training, and no member adds
+  // or drops a word in a SKP that one member carries malformed
+  task automatic run_error_bits();
+    training_fields fields = new();
+    int first = 0;
+    int relocks [LANES] = '{default: 0};
+    int dropped [LANES] = '{default: 0};
+    bit idle_rose = 1'b0;
+    bit stopped = 1'b0;
+    bit lock_fell = 1'b0;
+    bit skew_rose = 1'b0;
+    realtime watch_end = 0.0;
+    for (int t = 0; t < LANES; t++) begin
+      relocks[t] = monitor[t].relocks;
+    end
+
+    fields.rate = 8'h86;
+    links[0].add_training(KIND_TS1, 4, fields);
+    first = next_block(0);
+    links[0].add_kind(KIND_EIOS);
+    for (int n = 0; n < LANES; n++) begin
+      source[n].malformed[first] = 1 + n;
+    end
+    links[0].add_data(3);
+    first = next_block(0);
+    links[0].add_kind(KIND_EIEOS);
+    source[2].malformed[first] = 6;
+    links[0].add_data(3);
+    links[0].add_kind(KIND_OTHER);
+    first = next_block(0);
+    links[0].add_skp(16);
+    links[0].script[$].skp_fixed = 1'b1;
+    source[0].malformed[first] = 1;
+    links[0].add_data(8);
+
+    watch_end = $realtime + 500.0;
+    while ($realtime < watch_end) begin
+      #2;
+      idle_rose |= mgmt_link_idle[0];
+      stopped |= tx_idle != 8'h00;
+      lock_fell |= mgmt_lane_lock != 8'hFF;
+      skew_rose |= mgmt_skew_error[0];
+    end
+    bench_report::expect_true(!idle_rose, "malformed EIOS", "link 0 went idle at a malformed EIOS");
+    bench_report::expect_true(!stopped, "malformed EIOS", "a transmit lane of link 0 stopped at a malformed EIOS");
+    bench_report::expect_true(!lock_fell, "malformed EIOS", "a lane lost lock at a malformed ordered set");
+    bench_report::expect_true(!skew_rose, "malformed EIEOS", "mgmt_skew_error bit 0 rose at a malformed EIEOS or SKP");
+    bench_report::expect_true(mgmt_link_rate[2:0] == 3'd0, "malformed EIOS",
+      $sformatf("mgmt_link_rate %06h after a malformed EIOS that followed TS1 with the speed change bit", mgmt_link_rate));
+    bench_report::expect_true(mgmt_link_training[0] == 1'b0, "malformed SKP",
+      "link 0 still training after an SDS and a malformed SKP on its source lane");
+    for (int t = 0; t < LANES; t++) begin
+      bench_report::expect_true(monitor[t].relocks == relocks[t], "malformed ordered set",
+        $sformatf("tx lane %0d stopped and restarted %0d times", t, monitor[t].relocks - relocks[t]));
+    end
+
+    // every SKP of lane 3 malformed for 1.5 us while the fast receive clocks fill the transmit buffers
+    for (int t = 0; t < LANES; t++) begin
+      dropped[t] = monitor[t].skp_dropped;
+    end
+    for (int round = 0; round < 14; round++) begin
+      links[0].add_data(22);
+      first = next_block(0);
+      links[0].add_skp();
+      links[0].script[$].skp_fixed = 1'b1;
+      source[3].malformed[first] = 1 + 4 * $urandom_range(1, 0);
+    end
+    while (links[0].script.size() > 0) begin
+      #20;
+    end
+    #800;
+    for (int t = 0; t < LANES; t++) begin
+      $display("  tx lane %0d: %0d SKP words dropped during and after the malformed SKP", t, monitor[t].skp_dropped - dropped[t]);
+    end
+    bench_report::expect_true(monitor[0].skp_dropped > dropped[0], "malformed SKP",
+      "no SKP word dropped after the malformed SKP ordered sets, so the test did not reach the high mark");
   endtask
 
   // a data-only run that must not flip, then an inverted lane corrected by register and another
@@ -1450,12 +1655,13 @@ module rtmr_top_tb;
     idle_links(8'hFF);
     finish_checks(150.0);
 
-    // lane 2 inverted by register, lanes 0 and 5 left to detection. Inverted ordered sets read as
+    // lane 2 inverted by register, lanes 0, 1 and 5 left to detection. Inverted ordered sets read as
     // data blocks, so the tracker of source lane 0 must hold training until the SDS or no lane flips.
     // The flipped lanes lock again on the second EIEOS, and the skew error of their late alignment
     // point re-forms the link after it, so the output is exact from the third EIEOS
     ring_write(3, 8'h01, 8'h01);
     source[0].invert = 1'b1;
+    source[1].invert = 1'b1;
     source[2].invert = 1'b1;
     source[5].invert = 1'b1;
     begin
@@ -1495,7 +1701,7 @@ module rtmr_top_tb;
     #200;
     bench_report::expect_true(mgmt_link_training[0] == 1'b0, "training status", "link 0 still training after the SDS and data");
     for (int n = 0; n < LANES; n++) begin
-      ring_check(n + 1, 8'h08, 8'h03, (n == 0 || n == 2 || n == 5) ? 8'h03 : 8'h01, "polarity status");
+      ring_check(n + 1, 8'h08, 8'h03, (n <= 2 || n == 5) ? 8'h03 : 8'h01, "polarity status");
     end
     ring_check_all();
     finish_checks(150.0);
@@ -1711,6 +1917,25 @@ module rtmr_top_tb;
     strict(8'h01);
     #150;
     ring_expect(1, 8'h09, 8'hFF, 8'hFF, "error count saturation");
+
+    // lock lost at the 4th bad header and taken again on the EIEOS right after it, while the x1
+    // link runs on: that EIEOS is forwarded whole, and both scramblers reseed after it, so it and
+    // every block after it leave exact
+    disturb(8'h01);
+    first = links[0].schedule.size() + links[0].script.size();
+    links[0].add_data(4);
+    for (int i = 0; i < 4; i++) begin
+      source[0].header_errors[first + i] = (i % 2 == 0) ? 2'b11 : 2'b00;
+    end
+    links[0].losing = 1'b0;
+    links[0].add_kind(KIND_EIEOS);
+    links[0].add_data(30);
+    last = links[0].schedule.size() + links[0].script.size();
+    while (source[0].next_index < last) begin
+      @(posedge rx_clk[0]);
+    end
+    #200;
+    strict(8'h01);
     finish_checks(150.0);
     report_lanes();
   endtask
@@ -1755,12 +1980,370 @@ module rtmr_top_tb;
     report_lanes();
   endtask
 
+  // error-bit cases
+
+  bit watching = 1'b0;
+  bit [7:0] seen_skew = '0;
+  bit [7:0] seen_stop = '0;
+  bit [7:0] seen_unlock = '0;
+  bit [7:0] seen_idle = '0;
+
+  always @(posedge core_clk) begin
+    if (watching) begin
+      seen_skew |= mgmt_skew_error;
+      seen_stop |= tx_idle;
+      seen_unlock |= ~mgmt_lane_lock;
+      seen_idle |= mgmt_link_idle;
+    end
+  end
+
+  function automatic void watch_from_now();
+    seen_skew = '0;
+    seen_stop = '0;
+    seen_unlock = '0;
+    seen_idle = '0;
+    watching = 1'b1;
+  endfunction
+
+  // The words between a malformed EIOS and the receive reset are line noise, forwarded and cut
+  // wherever the transmit buffer runs empty. The lane's checker stops judging them once the EIOS
+  // itself has left whole, and judges again once the lane is in reset and its transmit lane idle.
+  task automatic pass_noise_after(int lane, int index, real limit_ns);
+    realtime limit = $realtime + limit_ns;
+    int t = map.tx_of_rx[lane];
+    while ((source[lane].blocks.size() <= index || !source[lane].blocks[index].delivered) && $realtime < limit) begin
+      @(posedge tx_clk);
+    end
+    if ($realtime >= limit) begin
+      return;
+    end
+    monitor[t].tolerate = 1'b1;
+    while (!(lane_idle[lane] && tx_idle[t]) && $realtime < limit) begin
+      @(posedge tx_clk);
+    end
+    @(posedge tx_clk);
+    monitor[t].tolerate = 1'b0;
+  endtask
+
+  function automatic void expect_forwarded(bit [7:0] lanes, int index, string check);
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        bench_report::expect_true(source[n].blocks.size() > index && source[n].blocks[index].delivered, check,
+          $sformatf("tx lane %0d never sent block %0d (kind %0d) of rx lane %0d", map.tx_of_rx[n], index,
+                    (source[n].blocks.size() > index) ? int'(source[n].blocks[index].kind) : -1, n));
+      end
+    end
+  endfunction
+
+  function automatic void expect_no_restart(bit [7:0] tx_lanes, int restarts [LANES], string check);
+    for (int t = 0; t < LANES; t++) begin
+      if (tx_lanes[t]) begin
+        bench_report::expect_true(monitor[t].relocks == restarts[t], check,
+          $sformatf("tx lane %0d stopped and restarted %0d times", t, monitor[t].relocks - restarts[t]));
+      end
+    end
+  endfunction
+
+  // Two x4 links go idle, each with one malformed EIOS: lane 2 of link 0, and lane 4, the source
+  // lane of link 4. The receive reset after it ends the lane as a well-formed EIOS would, so the
+  // EIOS leaves on every lane, no link re-forms and link 4 takes the rate of its last TS1
+  task automatic malformed_idle_links();
+    training_fields fields = new();
+    int eios [LANES] = '{default: 0};
+    int restarts [LANES] = '{default: 0};
+    bit [7:0] status = '0;
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h11;
+    bring_up(1'b0);
+    wait_delivery(20, 3000.0);
+    #200;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+
+    // TS1 with the speed change bit, up to 5 GT/s on link 0 (rate 2) and 16 GT/s on link 4 (rate 4)
+    for (int first = 0; first < LANES; first += 4) begin
+      fields.rate = (first == 0) ? 8'h86 : 8'h9E;
+      links[first].add_training(KIND_TS1, 4, fields);
+      links[first].add_data(6);
+      for (int n = first; n < first + 4; n++) begin
+        eios[n] = next_block(first);
+      end
+      links[first].add_eios_idle();
+    end
+    source[2].malformed[eios[2]] = 9;
+    source[4].malformed[eios[4]] = 3;
+    fork
+      pass_noise_after(2, eios[2], 3000.0);
+      pass_noise_after(4, eios[4], 3000.0);
+    join_none
+    watch_from_now();
+    wait_lanes_idle(8'hFF, 3000.0);
+    #300;
+    watching = 1'b0;
+
+    for (int first = 0; first < LANES; first += 4) begin
+      expect_forwarded(8'h0F << first, eios[first], "EIOS forwarded");
+    end
+    expect_no_restart(8'hFF, restarts, "no re-form");
+    bench_report::expect_true(seen_skew == 8'h00, "no skew error", $sformatf("mgmt_skew_error rose to %02h while the links went idle", seen_skew));
+    bench_report::expect_true(mgmt_link_idle[0] && mgmt_link_idle[4], "link idle", $sformatf("mgmt_link_idle %02h", mgmt_link_idle));
+    bench_report::expect_true(tx_idle == 8'hFF, "transmit idle", $sformatf("tx_idle %02h with both links idle", tx_idle));
+    bench_report::expect_true(mgmt_link_rate[2:0] == 3'd2, "rate", $sformatf("link 0 rate %0d after its EIOS", mgmt_link_rate[2:0]));
+    bench_report::expect_true(mgmt_link_rate[14:12] == 3'd4, "rate at reset",
+      $sformatf("link 4 rate %0d after the receive reset that followed its source lane's malformed EIOS", mgmt_link_rate[14:12]));
+    ring_read(0, 8'h14, status);
+    bench_report::expect_true(status[4:2] == 3'd4, "rate at reset", $sformatf("LINK_STATUS_4 reads %02h", status));
+  endtask
+
+  task automatic run_malformed_idle();
+    malformed_idle_links();
+    finish_checks(150.0);
+    report_lanes();
+  endtask
+
+  // the same, then both links wake and must run exact and in lockstep again
+  task automatic run_malformed_wake();
+    malformed_idle_links();
+    links[0].add_wake_sequence(1'b0);
+    links[4].add_wake_sequence(1'b0);
+    mark_delivery();
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    #50;
+    expect_link_status("after the wake");
+    finish_checks(150.0);
+    report_lanes();
+  endtask
+
+  // lanes 4 to 7 of an x8 link go idle and lane 5's EIOS is malformed: every block up to the EIOS
+  // leaves on transmit lanes 4 to 7, and lanes 0 to 3 run on without a stop
+  task automatic run_malformed_partial();
+    int eios = 0;
+    int earlier [LANES] = '{default: 0};
+    int restarts [LANES] = '{default: 0};
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    bring_up(1'b0);
+    wait_delivery(20, 3000.0);
+    #100;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+    eios = links[0].schedule.size() + 8;
+    links[0].partial_lanes = 8'hF0;
+    links[0].partial_index = eios;
+    source[5].malformed[eios] = 11;
+    fork
+      pass_noise_after(5, eios, 3000.0);
+    join_none
+    watch_from_now();
+    wait_lanes_idle(8'hF0, 2000.0);
+    #150;
+    for (int t = 0; t < LANES; t++) begin
+      earlier[t] = monitor[t].delivered;
+    end
+    #800;
+    watching = 1'b0;
+
+    expect_forwarded(8'hF0, eios, "EIOS forwarded");
+    expect_no_restart(8'h0F, restarts, "no re-form");
+    for (int t = 0; t < 4; t++) begin
+      bench_report::expect_true(monitor[t].delivered > earlier[t] + 160, "partial idle",
+        $sformatf("tx lane %0d sent %0d blocks in 800 ns with lanes 4 to 7 idle", t, monitor[t].delivered - earlier[t]));
+    end
+    bench_report::expect_true(seen_stop[3:0] == 4'h0, "no stop", $sformatf("tx_idle rose on tx lanes %01h", seen_stop[3:0]));
+    bench_report::expect_true(!seen_skew[0], "no skew error", "mgmt_skew_error bit 0 rose as lanes 4 to 7 went idle");
+    bench_report::expect_true(tx_idle[7:4] == 4'hF, "partial idle", $sformatf("tx_idle %02h", tx_idle));
+    bench_report::expect_true(!mgmt_link_idle[0], "partial idle", "mgmt_link_idle 0 with lanes 0 to 3 running");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
+  // Every member of link 4 carries a malformed EIOS after TS1 with the speed change bit, and
+  // traffic follows without a receive reset: nothing stops, idles, loses lock or takes the rate.
+  // A SKP start comes after that EIOS, so a receive reset of lane 6 later is one without an EIOS
+  // and must re-form the link while lane 6 is still held in reset
+  task automatic run_malformed_live();
+    training_fields fields = new();
+    int eios = 0;
+    int earlier [LANES] = '{default: 0};
+    int restarts [LANES] = '{default: 0};
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h11;
+    bring_up(1'b0);
+    wait_delivery(20, 3000.0);
+    #200;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+      earlier[t] = monitor[t].delivered;
+    end
+
+    fields.rate = 8'h9E;
+    links[4].add_training(KIND_TS1, 4, fields);
+    links[4].add_data(4);
+    eios = next_block(4);
+    links[4].add_kind(KIND_EIOS);
+    for (int n = 4; n < LANES; n++) begin
+      source[n].malformed[eios] = 2 * n - 7;
+    end
+    links[4].add_data(10);
+    links[4].add_skp();
+    links[4].add_data(30);
+    watch_from_now();
+    #600;
+    watching = 1'b0;
+
+    expect_forwarded(8'hF0, eios, "malformed EIOS forwarded");
+    expect_no_restart(8'hFF, restarts, "malformed EIOS");
+    for (int t = 4; t < LANES; t++) begin
+      bench_report::expect_true(monitor[t].delivered > earlier[t] + 100, "malformed EIOS",
+        $sformatf("tx lane %0d sent %0d blocks in 600 ns after the malformed EIOS", t, monitor[t].delivered - earlier[t]));
+    end
+    bench_report::expect_true(seen_stop == 8'h00, "malformed EIOS", $sformatf("tx_idle rose on tx lanes %02h", seen_stop));
+    bench_report::expect_true(seen_idle == 8'h00, "malformed EIOS", $sformatf("mgmt_link_idle rose to %02h", seen_idle));
+    bench_report::expect_true(seen_unlock == 8'h00, "malformed EIOS", $sformatf("mgmt_lane_lock fell on lanes %02h", seen_unlock));
+    bench_report::expect_true(seen_skew == 8'h00, "malformed EIOS", $sformatf("mgmt_skew_error rose to %02h", seen_skew));
+    bench_report::expect_true(mgmt_link_rate[14:12] == 3'd0, "malformed EIOS",
+      $sformatf("link 4 took rate %0d at a malformed EIOS without a receive reset", mgmt_link_rate[14:12]));
+
+    // receive reset of lane 6 alone, 200 cycles long
+    disturb(8'h10);
+    @(posedge rx_clk[6]);
+    #(rx_period[6] * $urandom_range(900, 100) / 1000.0);
+    rx_rst_n[6] = 1'b0;
+    watch_from_now();
+    repeat (200) @(posedge rx_clk[6]);
+    watching = 1'b0;
+    bench_report::expect_true((seen_stop & 8'hB0) == 8'hB0, "reset after SKP",
+      $sformatf("tx lanes %02h of link 4 did not stop while rx lane 6 was held in a reset that followed a SKP after its malformed EIOS",
+                ~seen_stop & 8'hB0));
+    #(rx_period[6] * $urandom_range(900, 100) / 1000.0);
+    rx_rst_n[6] = 1'b1;
+    recover(8'h10, 30, 1'b0);
+    recover(8'h10, 30, 1'b1);
+    #600;
+    strict(8'h10);
+    #150;
+    expect_lock(8'hFF, "after the receive reset");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
+  // One invalid sync header on one member's TS1 or TS2 start and on one member's SKP start of a
+  // running x8 link under a 5,000 ppm fill: no skew error, no stop, each block leaves exactly as
+  // received, and no member adds or drops a word in that SKP. Each SKP so hit is 16 symbols long,
+  // the length of a data block, and data follows it, because the lane's scramblers run on
+  // through it and a TS rewrite would read shifted symbols until the next EIEOS
+  task automatic run_header_starts();
+    training_fields fields = new();
+    int first = 0;
+    int restarts [LANES] = '{default: 0};
+    int dropped [LANES] = '{default: 0};
+    int lanes [4] = '{5, 0, 2, 7};
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    bring_up(1'b0);
+    links[0].skp_interval = 24;
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    #300;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+      dropped[t] = monitor[t].skp_dropped;
+    end
+    watch_from_now();
+
+    // the first TS1 of a sequence on lane 5, then a TS2 in the middle on the source lane
+    first = next_block(0);
+    links[0].add_training(KIND_TS1, 6, fields);
+    links[0].add_training(KIND_TS2, 6, fields);
+    links[0].add_kind(KIND_OTHER);
+    links[0].add_data(20);
+    source[5].header_errors[first] = 2'b11;
+    source[0].header_errors[first + 8] = 2'b00;
+
+    // SKP starts, each on another lane, with every other SKP of the link free to change
+    for (int round = 0; round < 8; round++) begin
+      links[0].add_data(20);
+      first = next_block(0);
+      links[0].add_skp(16);
+      links[0].script[$].skp_fixed = 1'b1;
+      source[lanes[round % 4]].header_errors[first] = (round % 2 == 0) ? 2'b11 : 2'b00;
+      links[0].add_data(20);
+    end
+    while (links[0].script.size() > 0) begin
+      #20;
+    end
+    #600;
+    watching = 1'b0;
+
+    expect_no_restart(8'hFF, restarts, "invalid header on a start");
+    bench_report::expect_true(seen_skew == 8'h00, "invalid header on a start", $sformatf("mgmt_skew_error rose to %02h", seen_skew));
+    bench_report::expect_true(seen_stop == 8'h00, "invalid header on a start", $sformatf("tx_idle rose on tx lanes %02h", seen_stop));
+    bench_report::expect_true(seen_unlock == 8'h00, "invalid header on a start", $sformatf("mgmt_lane_lock fell on lanes %02h", seen_unlock));
+    expect_link_status("after the invalid headers");
+    for (int t = 0; t < LANES; t++) begin
+      $display("  tx lane %0d: %0d SKP words dropped in other SKP meanwhile", t, monitor[t].skp_dropped - dropped[t]);
+    end
+    bench_report::expect_true(monitor[0].skp_dropped > dropped[0], "SKP drop active",
+      "no SKP word dropped during the run, so the fill never reached the high mark");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
+  // Malformed EIEOS in back-to-back pairs on a running x8 link: the first of a pair on lane 2,
+  // the second on lane 6, both on lane 4. The TS1 after each pair is the alignment point, and
+  // both scramblers of each lane reload after either EIEOS, so every block leaves exact
+  task automatic run_malformed_pair();
+    training_fields fields = new();
+    int first = 0;
+    int restarts [LANES] = '{default: 0};
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h01;
+    bring_up(1'b0);
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    #200;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+    watch_from_now();
+    for (int round = 0; round < 3; round++) begin
+      links[0].add_data(20);
+      first = next_block(0);
+      links[0].add_kind(KIND_EIEOS, 2);
+      links[0].add_training(KIND_TS1, 4, fields);
+      source[2].malformed[first] = 1 + 5 * round;
+      source[6].malformed[first + 1] = 2 + 4 * round;
+      source[4].malformed[first] = 15 - round;
+      source[4].malformed[first + 1] = 7;
+    end
+    links[0].add_training(KIND_TS2, 4, fields);
+    links[0].add_kind(KIND_OTHER);
+    links[0].add_data(20);
+    while (links[0].script.size() > 0) begin
+      #20;
+    end
+    #500;
+    watching = 1'b0;
+
+    expect_no_restart(8'hFF, restarts, "malformed EIEOS pair");
+    bench_report::expect_true(seen_skew == 8'h00, "malformed EIEOS pair", $sformatf("mgmt_skew_error rose to %02h", seen_skew));
+    bench_report::expect_true(seen_stop == 8'h00, "malformed EIEOS pair", $sformatf("tx_idle rose on tx lanes %02h", seen_stop));
+    bench_report::expect_true(seen_unlock == 8'h00, "malformed EIEOS pair", $sformatf("mgmt_lane_lock fell on lanes %02h", seen_unlock));
+    expect_link_status("after the malformed EIEOS pairs");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
   // run selection, watchdog and verdict
 
   real watchdog_ns = 20000.0;
 
   function automatic void verdict();
-    $display("%0d checks, %0d failures, %0.0f ns simulated", bench_report::checks, bench_report::errors, $realtime);
+    $display("%0d checks, %0d failures, %0.0f ns simulated, %0d transmit seed loads checked", bench_report::checks, bench_report::errors,
+             $realtime, bench_report::seed_loads);
     if (bench_report::errors == 0 && bench_report::checks > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1814,6 +2397,12 @@ module rtmr_top_tb;
       "ring": run_ring();
       "eieos_pair": run_eieos_pair();
       "partial_idle": run_partial_idle();
+      "malformed_idle": run_malformed_idle();
+      "malformed_wake": run_malformed_wake();
+      "malformed_partial": run_malformed_partial();
+      "malformed_live": run_malformed_live();
+      "header_starts": run_header_starts();
+      "malformed_pair": run_malformed_pair();
       default: bench_report::fail("bench", $sformatf("unknown run %s", test_name));
     endcase
     verdict();
