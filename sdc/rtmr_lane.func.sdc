@@ -56,13 +56,15 @@ set_output_delay {*}$edge -max 640 [get_ports skp_fill*]
 set_output_delay {*}$edge -min 0 [get_ports skp_fill*]
 
 # register ring
+# ring_clk is not balanced across partitions, and the ring registers of neighbouring lanes arrive up
+# to 31 ps apart at SS, so each side of a hop keeps 20 ps of hold beyond its own mean arrival.
 set edge [at_mean_arrival ring_clk]
 set inputs [get_ports {ring_rst_n ring_in_data* ring_in_frame}]
 set outputs [get_ports {ring_out_data* ring_out_frame}]
 set_input_delay {*}$edge -max 5000 $inputs
-set_input_delay {*}$edge -min 0 $inputs
+set_input_delay {*}$edge -min -20 $inputs
 set_output_delay {*}$edge -max 5000 $outputs
-set_output_delay {*}$edge -min 0 $outputs
+set_output_delay {*}$edge -min -20 $outputs
 
 # asynchronous inputs
 # rx_rst_n reaches only the lane's reset synchronizer, which times its release

@@ -31,6 +31,12 @@ set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max 2500 [all_outputs]
 set_output_delay {*}$edge -min 0 [all_outputs]
 
+# chain ends
+# The block's tester budget counts from the mean arrival over every register of the block, which
+# lies up to 23 ps from a lane's own mean at SS, so the chain ports keep 25 ps of hold in hand.
+set_input_delay {*}$edge -min -25 [get_ports scan_in*]
+set_output_delay {*}$edge -min -25 [get_ports scan_out*]
+
 # asynchronous resets
 # the reset pins reach only the reset synchronizers' clear pins, as in func, and the tester holds them in shift
 set resets [get_ports {rx_rst_n}]
@@ -50,4 +56,11 @@ set_false_path -hold -from [all_registers -clock_pins] -to $clears
 set first_stages [get_cells -quiet {*.stage[0]*}]
 if {[llength $first_stages] > 0} {
     set_false_path -hold -to $first_stages
+}
+
+# functional inputs of the scan flops
+# scan_en is held at 1 in this mode, so no scan flop takes its D pin and only the shift paths are real.
+set functional_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == D"]
+if {[llength $functional_inputs] > 0} {
+    set_false_path -to $functional_inputs
 }

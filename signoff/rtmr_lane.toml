@@ -44,11 +44,12 @@ modes = ["func"]
 input_ns = [0.0, 0.64]
 output_ns = [0.0, 0.64]
 
+# ring hops hold 20 ps on each side, since ring_clk is not balanced across partitions
 [[timing.port]]
 name = ["ring_in*", "ring_out*", "ring_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [-0.020, 5.0]
+output_ns = [-0.020, 5.0]
 
 # tester in shift, the top's budget
 [[timing.port]]
@@ -56,6 +57,13 @@ name = "*"
 modes = ["scan"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# chain ends hold 25 ps, the spread of the lanes' mean arrivals about the block's
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["scan"]
+input_ns = [-0.025, 2.5]
+output_ns = [-0.025, 2.5]
 
 # crossings
 [[crossing]]
