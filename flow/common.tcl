@@ -74,6 +74,9 @@ set top_aspect 2.5
 set top_south_margin 2.16
 set top_side_margin 4.5
 set place_density 0.60
+# Hold repair aims 10 ps past the check. The routed lane's hold at FF read within 1 ps of sign-off's,
+# so a wider margin only pads the chains, and the ports carry their own hold budgets.
+set lane_hold_margin 10
 
 # routing layers
 set lane_max_layer M5
@@ -88,6 +91,8 @@ set scan_chain_limit 1500
 set scan_lockup_master DLLx1_ASAP7_75t_L
 set scan_buffer_master BUFx4f_ASAP7_75t_L
 set scan_buffer_fanout 24
+# The lane's enable is static in both signed-off modes, so its tree is sized for slew and load alone.
+set lane_scan_buffer_fanout 48
 set sync_first_stage {*.stage\[0\]*}
 
 # instance names as written in the netlist, without the escapes that the database adds

@@ -81,7 +81,7 @@ report_clock_slack $out_dir/4_cts.tree_slack $flow_corners
 
 # repair at both corners
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin $lane_hold_margin
 detailed_placement
 connect_supplies
 check_placement

@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
+set scan_buffer_fanout $lane_scan_buffer_fanout
 set buffer [$db findMaster $scan_buffer_master]
 set buffer_area [expr {[$buffer getWidth] * [$buffer getHeight] / 1e6}]
 set scan_area [expr {$cell_area + $scan_growth + ceil($flops / double($scan_buffer_fanout - 1)) * $buffer_area}]

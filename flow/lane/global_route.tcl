@@ -11,7 +11,7 @@ global_route -congestion_report_file $out_dir/5_1_grt.congestion -verbose
 estimate_parasitics -global_routing
 report_clock_slack $out_dir/5_1_grt.before_repair $flow_corners
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin $lane_hold_margin
 detailed_placement
 connect_supplies
 check_placement

@@ -6,9 +6,10 @@ read_platform
 read_db $out_dir/2_pdn.odb
 read_constraints $::env(LANE_SDC) $out_dir/3_place.sdc.log
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # chains follow the placement, then the new latches and buffers are legalized with the rest
+set scan_buffer_fanout $lane_scan_buffer_fanout
 source $flow_dir/scan_stitch.tcl
 
 # a buffer at every switching port, chain ends included, so that no port meets logic directly
