@@ -58,9 +58,7 @@ set_output_delay {*}$edge -min 0 [get_ports mgmt_*]
 # register ring
 set edge [at_mean_arrival ring_clk]
 set_input_delay {*}$edge -max 5000 [get_ports {ring_in_data* ring_in_frame}]
-# The block's ring inputs meet the top's ring station, whose registers arrive 30 to 43 ps after the
-# mean over every ring_clk register of the block, the lanes' included, so they keep 45 ps of hold in hand.
-set_input_delay {*}$edge -min -45 [get_ports {ring_in_data* ring_in_frame}]
+set_input_delay {*}$edge -min 0 [get_ports {ring_in_data* ring_in_frame}]
 set_output_delay {*}$edge -max 5000 [get_ports {ring_out_data* ring_out_frame}]
 set_output_delay {*}$edge -min 0 [get_ports {ring_out_data* ring_out_frame}]
 
