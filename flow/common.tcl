@@ -62,9 +62,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set row_height 0.270
 set site_width 0.054
 # Share of the core that the synthesized cells with scan take. Routing adds taps, the clock tree
-# and repair: 51% gave 56.0% routed (depth-48 lane), so 0.51 x 58 / 56.0 = 0.528 gives the
-# 58% routed target of the plan (Utilization).
-set lane_utilization 0.528
+# and repair: with the repair of the present flow 52.8% gave 56.75% routed, so
+# 0.528 x 58 / 56.75 = 0.540 gives the 58% routed target of the plan (Utilization).
+set lane_utilization 0.540
 set lane_margin 1.08
 set lane_count 8
 set channel_width 4.0
