@@ -586,9 +586,51 @@ and wire, and on ``tx_clk`` ``1000 - 640 - 30 = 330`` ps. The top's share covers
 its wire, its register and the 100 ps skew across partitions. The longest
 ``skp_`` wire runs from lane 0 to the centre of the band. The ``mgmt_`` output
 registers are placed near the west edge and keep ``941 - 470 - 28 = 443`` ps
-for clock to output and wire. Minimum external delays are 0. Hold across the
-boundary is checked by the flat timing of both levels. Every input is driven by
-``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
+for clock to output and wire. Every input is driven by ``BUFx2_ASAP7_75t_L``
+and every output drives 5 fF.
+
+Hold budgets
+~~~~~~~~~~~~
+
+Each level closes hold against its own mean clock arrival, while the flat
+design times a hop between partitions from the launch register's arrival to
+the capture register's. A hop therefore holds only if the two sides' minimum
+delays together cover the difference between the two partitions' mean
+arrivals. On ``core_clk`` and ``tx_clk`` the trees are balanced across
+partitions (see Clocks), and the minimum external delays are 0. The ring and
+scan clocks are not balanced. Their mean arrivals by partition, from the flat
+timing of the routed block at commit 4fa3a76 (``runs/lane_hold_budgets.rst``),
+are:
+
+==============  ======  ==============  =======
+clock           corner  lanes           top
+==============  ======  ==============  =======
+``ring_clk``    SS      400 to 431 ps   467 ps
+``ring_clk``    FF      237 to 255 ps   284 ps
+``scan_clk``    SS      544 to 575 ps   433 ps
+``scan_clk``    FF      328 to 347 ps   262 ps
+==============  ======  ==============  =======
+
+The budgets below are minimum delays, negative where a side must hold past its
+own mean arrival. Maximum delays are those of the table above.
+
+====================================  ======  ==========  ==========================================
+ports                                 mode    minimum     covers
+====================================  ======  ==========  ==========================================
+lane ``ring_in_*``, ``ring_rst_n``    func    -20 ps      with the sending lane's -20 ps, 31 ps
+lane ``ring_out_*``                   func    -20 ps      between neighbouring lanes (lane 6 to 7)
+lane ``scan_in*``, ``scan_out*``      scan    -25 ps      the lanes' means, up to 23 ps from the
+                                                          block's mean at SS
+other ports                           both    0           balanced trees, or no shift path
+====================================  ======  ==========  ==========================================
+
+In shift no scan flop takes its D pin, so the functional ports of a lane carry
+no hold path in mode ``scan``. The block's own ports count, at the top alone,
+from the mean over the top's registers, which on ``ring_clk`` and ``scan_clk``
+lies 30 to 117 ps from the mean over every register of the block. A budget at
+those ports shifts both views alike, so the flat timing must take the block's
+port reference from the same registers as the top. Hold across the boundary is
+checked by the flat timing of both levels.
 
 Resets
 ------
@@ -676,7 +718,7 @@ no hold check from a register     scan    the reset synchronizers are off the ch
 into a reset synchronizer's               in shift their state reaches no chain, so only the
 clear                                     release through their own stages matters
 no path into the D pins of the    scan    ``scan_en`` is held at 1, and the scan flop's
-top's scan flops                          next state with SE at 1 does not depend on D
+scan flops, lane and top                  next state with SE at 1 does not depend on D
 ================================  ======  ==============================================
 
 The testbench does not reach these paths, since no functional run enters
@@ -720,13 +762,14 @@ The partition target of 58% is the routed lane's utilization (cells, taps,
 tree and repair buffers over the core, fill aside), measured by the project's
 floorplan script. Taps, shift hold buffers, the clock tree and fanout repair
 add 7 to 10 points after synthesis, so the outline is sized for about 50 to
-52% of the synthesized cells with scan (DR-14). The factor is now taken from the
-measured growth: an outline sized for 51% of the synthesized cells with scan
-routed at 56.0% on the depth-48 lane, so the floorplan sizes for
-``0.51 x 58 / 56.0 = 52.8%``, which routes at the 58% target and keeps the
-lane within its 7,000 um2 die-area goal and the block within 72,500 um2. The figures below are
-estimates and will be replaced from the first synthesis. The outline is fixed
-at RTL freeze.
+52% of the synthesized cells with scan (DR-14). The factor is taken from the
+measured growth. An outline sized for 52.8% of the synthesized cells with scan
+routed at 58.2%. The flow then stopped adding cells that the lane does not
+need (trial buffers of placement, a scan enable tree at fanout 24, hold repair
+20 ps past the check), and the same outline routed at 56.75%. The floorplan
+therefore sizes for ``0.528 x 58 / 56.75 = 54.0%``, which routes at the 58%
+target. The lane is then 47.79 um by 141.48 um (6,761 um2, within its
+7,000 um2 die-area goal). The figures below are the first estimates.
 
 ==============================  ==================================
 quantity                        estimate
