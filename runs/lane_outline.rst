@@ -25,7 +25,7 @@ Correction
 ----------
 
 The factor became ``0.528 x 58 / 56.75 = 0.540``, with the derivation in the specification. The
-rebuilt lane, at commit of this record, routed at the target::
+rebuilt lane routed at the target::
 
     lane outline: 47.790 x 141.480 um, core 45.630 x 139.320 um, 845 sites x 516 rows
     lane cells 3018.3 um2, with scan 3424.4 um2 (5387 flops), 53.9% of the core
@@ -43,7 +43,10 @@ block die area                 71,858 um2          70,260 um2          72,500 um
 channels                       3.888 um            4.050 um            at most 10 um
 =============================  ==================  ==================  ==============
 
-The block outline comes from the top floorplan, which follows the lane, and was read from the
-top's floorplan log of the rebuild in this lane's build folder. The channel figure of
-``cell_mix.py`` on the new top is not yet taken, and the block's routed figures are in
-``lane_hold_budgets.rst``.
+The block outline comes from the top floorplan, which follows the lane. The top was rebuilt on
+the new lane from floorplan to a routed, filled layout in this lane's build folder, with no
+overflow and no router DRC, and ``make measure-cells`` then passed all 11 checks, the seven
+channels at 4.05 um among them. The block's flat timing is in ``lane_hold_budgets.rst``.
+
+The placed lane reads 55.8% in the floorplan check (``make check-floorplan-lane``), inside its
+48 to 56% window but close to the top of it.

@@ -34,6 +34,8 @@ top, netlist of 16,284      top    global route       -0.5      -0.5       -122.
 top, netlist of 16,284      top    routed, filled     +1.8      0          -123.0     0         0      3491        42.9% band
 lane, depth 48, final        lane   routed, filled     +107.4    0          +13.8      0         0      3738        56.0%
 top, commit 3355a74         top    routed, filled     +5.1      0          +7.0       0         0      3468        --
+lane, cells recovered       lane   routed, filled     +64.3     0          +10.7      0         0      3684        58.0%
+top, on that lane           top    routed, filled     +4.4      0          +5.8       0         0      3464        --
 ==========================  =====  =================  ========  =========  =========  ========  =====  ==========  ===========
 
 WNS and TNS are the worst and the sum over the clocks' own path groups. Two ends outside them,
@@ -65,4 +67,5 @@ depth-32 views.
 
 The records of the runs that decided something are in ``lane_port_registers.rst``,
 ``top_placement.rst``, ``lane_clock_tree.rst``, ``lane_routed.rst``, ``top_clock_tree.rst``,
-``top_routed.rst`` and ``placement_guards.rst``.
+``top_routed.rst``, ``placement_guards.rst``, ``lane_outline.rst``, ``lane_cell_growth.rst`` and
+``lane_hold_budgets.rst``.
