@@ -47,7 +47,10 @@ The routed lane has no router DRC marker. The placed netlist is equal to the RTL
 (``make equiv-lane-placed``). The IR feed points, written again by ``scripts/lane_ir_sources.py``
 from the top rebuilt on this lane, equal those of ``signoff/rtmr_lane.sources.toml``, since the
 lane's M5 straps and the top's M8 stripes keep their pitch and offsets. The floorplan checks of
-both levels (``make check-floorplan``) passed, the placed lane at 55.8% of its rows.
+both levels (``make check-floorplan``) passed, the placed lane at 55.8% of its rows. Of the CI
+steps, ``make check-guards`` (each kept bad case stops placement with its own message) and
+``make signoff-early-lane`` (placement, ``sdc``, ``constrained`` and ``exceptions`` on the placed
+lane) passed on this flow.
 
 Clocks
 ------
