@@ -599,7 +599,7 @@ delays together cover the difference between the two partitions' mean
 arrivals. On ``core_clk`` and ``tx_clk`` the trees are balanced across
 partitions (see Clocks), and the minimum external delays are 0. The ring and
 scan clocks are not balanced. Their mean arrivals by partition, from the flat
-timing of the routed block at commit 4fa3a76 (``runs/lane_hold_budgets.rst``),
+timing of the routed block at commit 4fa3a76 (run record *Lane hold budgets*),
 are:
 
 ==============  ======  ==============  =======
@@ -760,10 +760,10 @@ Utilization
 
 The partition target of 58% is the routed lane's utilization (cells, taps,
 tree and repair buffers over the core, fill aside), measured by the project's
-floorplan script. Taps, shift hold buffers, the clock tree and fanout repair
-add 7 to 10 points after synthesis, so the outline is sized for about 50 to
-52% of the synthesized cells with scan (DR-14). The factor is taken from the
-measured growth. An outline sized for 52.8% of the synthesized cells with scan
+floorplan script. The first plan expected taps, shift hold buffers, the clock
+tree and fanout repair to add 7 to 10 points after synthesis, and sized for
+about 50 to 52% of the synthesized cells with scan (DR-14). The factor is now
+taken from the measured growth. An outline sized for 52.8% of the synthesized cells with scan
 routed at 58.2%. The flow then stopped adding cells that the lane does not
 need (trial buffers of placement, a scan enable tree at fanout 24, hold repair
 20 ps past the check), and the same outline routed at 56.75%. The floorplan
