@@ -15,14 +15,15 @@ set dbu [$block getDbUnitsPerMicron]
 set repeater_distance 100
 set lanes {0 1 2 3 4 5 6 7}
 
-# The PHY nets run straight from the lanes' south pins to the ports under them, where no rows
-# are, so no repair may buffer them.
-foreach lane $lanes {
-  set lane_bottom [[[$block findInst u_lane$lane] getBBox] yMin]
-  foreach iterm [[$block findInst u_lane$lane] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getBBox] yMin] == $lane_bottom && [llength [$net getBTerms]] > 0} {
-      set_dont_touch [get_nets [$net getName]]
+# The PHY nets run from the lanes' south pins through the port buffers in the margin to the
+# ports under them, so no repair may buffer them again or move the port buffers.
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
     }
   }
 }

@@ -204,12 +204,13 @@ proc lane_arrival {clock lane {kind max}} {
   return [expr {[get_property $pin arrival_${kind}_rise] + ($shortest + $longest) / 2}]
 }
 
-# Buffers in front of a clock mux, one at a time, until its input arrives the given time later,
-# give or take half a buffer. A negative time takes buffers of an earlier chain out again.
-proc pad_branch {mux_name delay} {
+# Buffers in front of a clock mux, or another clock pin, one at a time, until its input arrives
+# the given time later, give or take half a buffer. A negative time takes buffers of an earlier
+# chain out again.
+proc pad_branch {mux_name delay {pin_name A1}} {
   set block [ord::get_db_block]
   set inst [$block findInst $mux_name]
-  set input [$inst findITerm A1]
+  set input [$inst findITerm $pin_name]
   set pin [iterm_pin $input]
   set cell [get_cells [string map {\[ \\\[ \] \\\]} [plain_name $inst]]]
   unset_dont_touch $cell
@@ -290,6 +291,19 @@ proc raise_late_branches {} {
   unset_case_analysis [get_ports scan_mode]
 }
 
+# the register behind a branch gate's enable, through the inverters and buffers between them
+proc branch_enable_register {lane} {
+  set gate [[ord::get_db_block] findInst "g_branch\\\[$lane\\\].u_core_branch.u_gate.u_icg"]
+  set net [[$gate findITerm ENA] getNet]
+  while {1} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Each branch, and the central trees, wait for the lanes' interface registers: the chain in
 # front of each mux brings the mean arrival of its interface registers to the lane's.
 proc balance_branches {} {
@@ -304,6 +318,17 @@ proc balance_branches {} {
     pad_branch "g_branch\\\[$lane\\\].u_core_branch.u_mux.u_mux" \
       [expr {[lane_arrival core_clk $lane] - [mean [arrivals $members max]]}]
   }
+
+  # The enable register stays on the ungated side of its gate, but its clock pin is padded to the
+  # mean arrival of the registers behind the gate, so that it is not a sink 200 ps ahead of them.
+  foreach lane $::lanes {
+    set gate [[$block findInst "g_branch\\\[$lane\\\].u_core_branch.u_gate.u_icg"] findITerm GCLK]
+    set register [branch_enable_register $lane]
+    set clock_pin [iterm_pin [$register findITerm CLK]]
+    pad_branch [$register getName] \
+      [expr {[mean [arrivals [clock_sinks [$gate getNet]] max]] - [get_property $clock_pin arrival_max_rise]}] CLK
+  }
+
   foreach {mux clock} {u_core_mux.u_mux core_clk u_tx_mux.u_mux tx_clk} {
     set net [[[$block findInst $mux] findITerm Y] getNet]
     set members {}
@@ -456,4 +481,46 @@ proc report_crossbar {file {routes -global_route}} {
   }
   close $channel
   report_wire_length -net $nets $routes -verbose -file $file.nets
+}
+
+# Delay through each port buffer and its wires, port to lane pin or lane pin to port, rising and
+# falling, late at the slow corner and early at the fast one: the lanes' PHY budgets are the
+# block's plus the largest late delay.
+proc report_port_buffers {file} {
+  set block [ord::get_db_block]
+  set channel [open $file w]
+  puts $channel [format "%-10s %6s %10s %10s %10s %10s" ports count late_max late_mean early_min early_mean]
+  foreach {kind pattern} {receive rx_data_* clock rx_clk_* transmit {tx_data_* tx_idle_*}} {
+    set late {}
+    set early {}
+    foreach port [get_ports $pattern] {
+      set bterm [$block findBTerm [get_name $port]]
+      set inst ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+          set inst [$iterm getInst]
+        }
+      }
+      if {$inst eq ""} {
+        error "[get_name $port] has no port buffer"
+      }
+      set lane_pin ""
+      set buffer_pin [$inst findITerm [expr {[get_property $port direction] eq "input" ? "Y" : "A"}]]
+      foreach iterm [[$buffer_pin getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          set lane_pin [iterm_pin $iterm]
+        }
+      }
+      foreach {list_name kind_name} {late max early min} {
+        foreach edge {rise fall} {
+          set at_port [get_property $port arrival_${kind_name}_$edge]
+          set at_lane [get_property $lane_pin arrival_${kind_name}_$edge]
+          lappend $list_name [expr {abs($at_lane - $at_port)}]
+        }
+      }
+    }
+    puts $channel [format "%-10s %6d %10.1f %10.1f %10.1f %10.1f" $kind [llength [get_ports $pattern]] \
+                     [tcl::mathfunc::max {*}$late] [mean $late] [tcl::mathfunc::min {*}$early] [mean $early]]
+  }
+  close $channel
 }
