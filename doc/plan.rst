@@ -538,6 +538,15 @@ root, so registers on both sides of every lane-to-top interface see the same
 insertion. The top's central logic has its own mux and a branch padded to the
 arrival at the lanes' interface registers.
 
+The enable register of each branch gate stays on the ungated side and is
+clocked from the branch mux, since the gate must hold its enable before the
+next edge. Its clock pin is padded by a chain of buffers to the mean arrival
+of the registers behind the gate, so that it is not a sink about 200 ps ahead
+of the rest of the top. The enable then leaves its register about 200 ps after
+the edge at the gate and must reach the gate before the next edge there. That
+path is timed by the gate's clock-gating setup and hold checks at SS and FF,
+and the skew targets hold for every sink, the enable registers included.
+
 =================================  ==========
 skew across partitions             budget
 =================================  ==========
@@ -563,16 +572,23 @@ and the management receiver are matched to the 595 ps insertion, so insertion
 does not consume the output budgets. Sign-off port timing in mode ``func``
 counts from the same mean arrival.
 
-The lane budgets follow from the top budgets and the top's wires. The PHY pins
-of a lane sit directly over the block's pins, so the receive and transmit
-budgets pass through unchanged. The lane-to-top core and SKP interfaces are
-register to register, and the lane keeps about a third of the period.
+The lane budgets follow from the top budgets and the top's wires. Each PHY
+port meets a buffer of the block in the south margin under its lane pin
+(`Floorplan`_), so the lane's receive and transmit budgets are the block's
+plus that buffer and its wires. On the routed top these take at most 27 ps
+late at SS on ``rx_data`` and at most 36 ps on ``tx_data`` and ``tx_idle``,
+so the lane budgets are rounded up to 430 ps on receive and 440 ps on
+transmit. The buffer on ``rx_clk`` needs no share, because every budget counts
+from the arrival at the registers, which includes it. The minimum delays stay
+0 at the lane pins, which is the safe side, since each buffer adds at least
+10 ps at FF. The lane-to-top core and SKP interfaces are register to register,
+and the lane keeps about a third of the period.
 
 ============================  =========  ===============  ============  ==================
 interface                     clock      top budget       top wire      lane budget
 ============================  =========  ===============  ============  ==================
-``rx_data``                   rx_clk     input 400 ps     abutted       input 400 ps
-``tx_data``, ``tx_idle``      tx_clk     output 400 ps    abutted       output 400 ps
+``rx_data``                   rx_clk     input 400 ps     port buffer   input 430 ps
+``tx_data``, ``tx_idle``      tx_clk     output 400 ps    port buffer   output 440 ps
 ``mgmt_``                     core_clk   output 470 ps    west edge     none
 ``ring_``                     ring_clk   5 ns each way    up to 0.5 ns  5 ns each way
 ``core_``, ``core_rst_n``     core_clk   register to      up to 60 ps   input and output
@@ -587,7 +603,10 @@ its wire, its register and the 100 ps skew across partitions. The longest
 ``skp_`` wire runs from lane 0 to the centre of the band. The ``mgmt_`` output
 registers are placed near the west edge and keep ``941 - 470 - 28 = 443`` ps
 for clock to output and wire. Minimum external delays are 0. Hold across the
-boundary is checked by the flat timing of both levels. Every input is driven by
+boundary is checked by the flat timing of both levels. In mode ``func`` the
+scan chain ports carry nothing that anyone samples, because ``scan_en`` holds
+every flop on its D pin, so ``scan_in`` and ``scan_out`` are not timed in that
+mode. The chains are held to the 2.5 ns scan budget in mode ``scan``. Every input is driven by
 ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 
 Resets
@@ -694,6 +713,17 @@ blockages. The north band, about 24 um high, is set by the SRAM's 16.8 um
 height and its halo. Each lane's SRAM and deskew sit above that lane, the
 crossbar spreads along the band, and the SKP register and the trunk roots sit
 at its centre.
+
+The lanes stand 2.16 um (eight rows) above the south edge. Under each lane
+that margin carries five rows for the port buffers, from one row above the die
+edge up to two rows below the lane. The two rows against the lane stay empty,
+because the grid's M5 straps end about 0.55 um short of the lane and could not
+feed their rails. Every PHY port meets a buffer (``BUFx2_ASAP7_75t_L``, and
+``BUFx4_ASAP7_75t_L`` on ``rx_clk_N``) at the nearest free place to its lane
+pin, so the port, the buffer and the lane pin lie within a few um of each
+other. The margin rows end at the lane's edges, so the channels stay without
+rows. Each margin row has a tap at both ends and in the middle, and a soft
+placement blockage keeps every other cell out of the margin.
 
 ==============================================  ==================================================
 pins                                            edge
