@@ -15,15 +15,19 @@ set dbu [$block getDbUnitsPerMicron]
 set repeater_distance 100
 set lanes {0 1 2 3 4 5 6 7}
 
-# The PHY nets run from the lanes' south pins through the port buffers in the margin to the
-# ports under them, so no repair may buffer them again or move the port buffers.
+# Repair keeps every port buffer. The PHY nets run from the lanes' south pins through the fixed
+# buffers in the margin to the ports under them, so no repair may buffer them again.
 foreach inst [$block getInsts] {
-  if {[string match port_buffer_* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-        set_dont_touch [get_nets [[$iterm getNet] getName]]
-      }
+  if {![string match port_buffer_* [$inst getName]]} {
+    continue
+  }
+  set_dont_touch [get_cells [$inst getName]]
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
     }
   }
 }
