@@ -723,7 +723,11 @@ feed their rails. Every PHY port meets a buffer (``BUFx2_ASAP7_75t_L``, and
 pin, so the port, the buffer and the lane pin lie within a few um of each
 other. The margin rows end at the lane's edges, so the channels stay without
 rows. Each margin row has a tap at both ends and in the middle, and a soft
-placement blockage keeps every other cell out of the margin.
+placement blockage keeps every other cell out of the margin. After placement,
+every other port but a clock that still meets a lane pin or a logic cell (the
+chain ends on the west edge, ``ring_in_frame``, the reset pins, ``scan_en`` and
+``scan_mode``) gets a ``BUFx2_ASAP7_75t_L`` at its pin. The clock pins meet
+the trunk and tree buffers.
 
 ==============================================  ==================================================
 pins                                            edge
