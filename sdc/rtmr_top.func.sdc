@@ -68,14 +68,13 @@ set resets [get_ports {core_rst_n tx_rst_n ring_rst_n rx_rst_n_*}]
 set_max_delay 700 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# scan chain ports
-# In func the chain ports carry nothing that is sampled: scan_en holds every flop on its D pin, the
-# tester drives no scan_in and nothing outside reads scan_out. The chains are held to their 2.5 ns
-# budgets in mode scan, so these ports are not timed in func. The flow times the chains on scan_clk
-# instead and sets ::flow_shift_timed before reading this file.
+# the chains are idle in functional mode, so their ports are bounded like any asynchronous pin
+# The flow's variant times the chains on scan_clk instead and sets ::flow_shift_timed before reading this file.
 if {![info exists ::flow_shift_timed]} {
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
+    set_max_delay 700 -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay 700 -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_false_path -hold -to [get_ports scan_out*]
 }
 
 # clock domain crossings
