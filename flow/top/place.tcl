@@ -6,6 +6,7 @@ set lane_dir $::env(LANE_BUILD)
 read_platform [list $sram_lef $lane_dir/rtmr_lane.lef] [list $sram_liberty $lane_dir/rtmr_lane_slow.lib]
 read_db $out_dir/2_pdn.odb
 read_constraints $::env(TOP_SDC) $out_dir/3_place.sdc.log
+source $repo_dir/tools/top_layout.tcl
 
 global_placement -timing_driven -density $place_density
 
