@@ -603,10 +603,11 @@ its wire, its register and the 100 ps skew across partitions. The longest
 ``skp_`` wire runs from lane 0 to the centre of the band. The ``mgmt_`` output
 registers are placed near the west edge and keep ``941 - 470 - 28 = 443`` ps
 for clock to output and wire. Minimum external delays are 0. Hold across the
-boundary is checked by the flat timing of both levels. In mode ``func`` the
-scan chain ports carry nothing that anyone samples, because ``scan_en`` holds
-every flop on its D pin, so ``scan_in`` and ``scan_out`` are not timed in that
-mode. The chains are held to the 2.5 ns scan budget in mode ``scan``. Every input is driven by
+boundary is checked by the flat timing of both levels. In mode ``func``
+nothing samples the scan chain ports, because ``scan_en`` holds every flop on
+its D pin, but ``scan_in`` and ``scan_out`` keep the 700 ps bound of an
+asynchronous port without a hold check, since every port must keep a bound.
+The chains themselves are held to the 2.5 ns scan budget in mode ``scan``. Every input is driven by
 ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 
 Resets
