@@ -34,6 +34,7 @@ report_clock_slack $out_dir/6_final.slack $flow_corners
 report_clocks $out_dir/6_final.clocks $flow_corners
 report_trunks $out_dir/6_final.trunks
 report_port_buffers $out_dir/6_final.port_buffers
+report_branch_gates $out_dir/6_final.branch_gates
 report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -scenes slow > $out_dir/6_final.setup.rpt
 report_checks -path_delay min -group_path_count 1 -endpoint_path_count 1 -scenes fast > $out_dir/6_final.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/6_final.limits

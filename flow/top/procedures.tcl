@@ -524,3 +524,25 @@ proc report_port_buffers {file} {
   }
   close $channel
 }
+
+# the enable path of each branch gate, from its padded register to the gate's clock-gating check,
+# setup at the slow corner and hold at the fast one, with scan_mode at 0
+proc report_branch_gates {file} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set channel [open $file w]
+  puts $channel [format "%-6s %12s %12s" lane setup_slow hold_fast]
+  foreach lane $::lanes {
+    set pin [get_pins "g_branch\\\[$lane\\\].u_core_branch.u_gate.u_icg/ENA"]
+    set row [list $lane]
+    foreach {delay scene} {max slow min fast} {
+      set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene]
+      if {[llength $paths] == 0} {
+        error "no timed enable path into $lane's branch gate"
+      }
+      lappend row [format %.1f [get_property [lindex $paths 0] slack]]
+    }
+    puts $channel [format "%-6s %12s %12s" {*}$row]
+  }
+  close $channel
+  unset_case_analysis [get_ports scan_mode]
+}
