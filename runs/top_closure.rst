@@ -54,14 +54,15 @@ Each branch's enable register was clocked from the branch mux output, beside its
 across partitions. It stays ungated, and ``balance_branches`` now pads its clock pin with a chain
 of ``BUFx2_ASAP7_75t_L`` to the mean arrival of the registers behind its gate, 74 buffers in all
 at the clock tree stage and on the global routes. The enable path is then timed by the gate's
-clock-gating checks. On the layout of commit eb4d535 with extracted wires, worst of the eight
-(the final build was not probed again):
+clock-gating checks. The last stage of the flow now reports them (``6_final.branch_gates``). On
+the final layout, read back with its extracted wires after the run by the same procedure, worst
+of the eight:
 
 =====================  ==============  ==================
 gate check             corner          slack
 =====================  ==============  ==================
-setup, enable to gate  SS              +466.1 ps (lane 0)
-hold, enable to gate   FF              +105.7 ps (lane 5)
+setup, enable to gate  SS              +413.2 ps (lane 0)
+hold, enable to gate   FF              +105.2 ps (lane 5)
 =====================  ==============  ==================
 
 Chain ports in func
