@@ -87,8 +87,20 @@ So a bound is needed, and commit 094646a restores it. It cannot be met without m
 the lane's own path from its ``core_clk`` pin to ``scan_out`` takes 552 to 575 ps at SS in its
 view, which leaves 125 to 150 ps for 350 to 400 um of top wire to the west pins. The flow times
 the chains on ``scan_clk`` at 2.5 ns and does not see the bound, so it does not buffer those wires
-for it. The miss stays open, at -485.3 ps at SS (21 ends) and -105.3 ps at TT on the final
-layout.
+for it. One trial let the flow keep the bound as well, from the final placement. Combined there
+with the 2.5 ns output delay on ``scan_clk``, the bound asked for the impossible, and repair at the
+clock tree stage drove the worst chain end as far as it could::
+
+    553.80  553.80 ^ u_lane6/scan_out[0] (rtmr_lane)
+     14.93  568.73 v rebuffer2208/Y (INVx4_ASAP7_75t_SL)
+    ...
+     42.51  790.69 ^ port_buffer_scan_out_24/Y (BUFx2_ASAP7_75t_L)
+    791.07   data arrival time
+
+So even with SLVT inverters all along the 350 um of top wire (237 ps), the path stays about 90 ps
+over the bound, and the trial was stopped before routing. The miss stays open, at -485.3 ps at SS
+(21 ends) and -105.3 ps at TT on the final layout. Meeting the bound needs the lane's chain ends
+nearer its west side or a bound that counts only the top's wire, both outside this work.
 
 Cell growth
 -----------
