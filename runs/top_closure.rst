@@ -214,5 +214,6 @@ Not run
 The power grid and IR drop, LVS, DRC by the kit's decks and the mutant draw were not run on this
 layout, nor a whole sign-off run. Only the router's own rule check and the grid's connectivity
 check of the flow stand for them. The GDS was not merged. The lane was not rebuilt with the 430
-and 440 ps budgets. The early sign-off was run on the placed top of the build before the final
-one.
+and 440 ps budgets. The early sign-off on the final placed top (``--early``, as CI runs it)
+passes placement, exceptions, constrained and sdc, and the floorplan check
+(``scripts/check_floorplan.py``) passes on it with no finding.
