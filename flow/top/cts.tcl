@@ -15,14 +15,19 @@ set dbu [$block getDbUnitsPerMicron]
 set repeater_distance 100
 set lanes {0 1 2 3 4 5 6 7}
 
-# The PHY nets run straight from the lanes' south pins to the ports under them, where no rows
-# are, so no repair may buffer them.
-foreach lane $lanes {
-  set lane_bottom [[[$block findInst u_lane$lane] getBBox] yMin]
-  foreach iterm [[$block findInst u_lane$lane] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getBBox] yMin] == $lane_bottom && [llength [$net getBTerms]] > 0} {
-      set_dont_touch [get_nets [$net getName]]
+# Repair keeps every port buffer. The PHY nets run from the lanes' south pins through the fixed
+# buffers in the margin to the ports under them, so no repair may buffer them again.
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]]} {
+    continue
+  }
+  set_dont_touch [get_cells [$inst getName]]
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
     }
   }
 }
