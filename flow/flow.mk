@@ -109,7 +109,7 @@ VIEW_CORNER_fast := FF
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 top-place: $(TOP_PLACED_DEF)
 
-$(FLOW_STAMPS)/top-floorplan.sha: $(FLOW_TOP_NETLIST) $(LANE_BUILD)/rtmr_lane.lef $(LANE_BUILD)/rtmr_lane_slow.lib flow/top/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_STAMPS)/top-floorplan.sha: $(FLOW_TOP_NETLIST) $(LANE_BUILD)/rtmr_lane.lef $(LANE_BUILD)/rtmr_lane_slow.lib flow/top/floorplan.tcl flow/top/procedures.tcl $(FLOW_COMMON)
 $(TOP_BUILD)/1_floorplan.odb: $(FLOW_STAMPS)/top-floorplan.sha
 	@mkdir -p $(@D)
 	$(PNR) flow/top/floorplan.tcl > $(@D)/1_floorplan.log 2>&1 || { tail -20 $(@D)/1_floorplan.log; exit 1; }
@@ -119,7 +119,7 @@ $(FLOW_STAMPS)/top-pdn.sha: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl flow/c
 $(TOP_BUILD)/2_pdn.odb: $(FLOW_STAMPS)/top-pdn.sha
 	$(PNR) flow/top/pdn.tcl > $(@D)/2_pdn.log 2>&1 || { tail -20 $(@D)/2_pdn.log; exit 1; }
 
-$(FLOW_STAMPS)/top-place.sha: $(TOP_BUILD)/2_pdn.odb flow/top/place.tcl $(FLOW_COMMON) sdc/rtmr_top.flow.sdc sdc/rtmr_top.func.sdc
+$(FLOW_STAMPS)/top-place.sha: $(TOP_BUILD)/2_pdn.odb flow/top/place.tcl tools/top_layout.tcl $(FLOW_COMMON) sdc/rtmr_top.flow.sdc sdc/rtmr_top.func.sdc
 $(TOP_PLACED_DEF) $(TOP_BUILD)/3_place.odb &: $(FLOW_STAMPS)/top-place.sha
 	$(PNR) flow/top/place.tcl > $(@D)/3_place.log 2>&1 || { tail -20 $(@D)/3_place.log; exit 1; }
 	@cat $(@D)/3_place.slack
