@@ -17,7 +17,7 @@ SCAN_SWAP = re.compile(r"^DFFH")
 CLASSES = [
     ("fill", "master", re.compile(r"^(FILLER|DECAP)")),
     ("taps and end caps", "master", re.compile(r"^TAPCELL")),
-    ("port buffers", "name", re.compile(r"^(input|output)\d+$")),
+    ("port buffers", "name", re.compile(r"^((input|output)\d+|port_buffer_.*)$")),
     ("scan enable and chain", "name", re.compile(r"^(scan_enable_buffer|scan_out_buffer|scan_lockup)_\d+(_\d+)?$")),
     ("clock tree", "name", re.compile(r"^(clkbuf_\S+|(core|tx|rx|ring|scan)_clk\S*_trunk\d+_\d+|clock_pad\d*|sram_clock\d*)$")),
     ("hold buffers", "name", re.compile(r"^hold\d+$")),
