@@ -14,6 +14,7 @@ FLOW_TOP_NETLIST ?= $(TOP_NETLIST)
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/measure.mk
+-include flow/handoff.mk
 
 CLEAN_DIRS += $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/signoff_design $(BUILD)/signoff $(BUILD)/ci
 
