@@ -136,26 +136,54 @@ empty :=
 space := $(empty) $(empty)
 CI_SIGNOFF_CHECKS := $(subst $(space),$(comma),$(strip lock design bench $(CI_MUTANTS) $(CI_COVERAGE)))
 
-ci-signoff-lane ci-signoff-top: ci-signoff-%:
-	signoff run signoff/rtmr_$*.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_rtmr_$*
+# CI runs on a machine of its own, where .ci/run gives each chain below its share of the cores
+CI_LANE_THREADS ?= $(THREADS)
+CI_TOP_THREADS ?= $(THREADS)
 
-# CI doesn't place the top, so its early run takes the synthesized netlist. The guard cases route
-# the lane for the top's floorplan, and its three timing views let that run judge the lane paths
-# too: sign-off stops on a view that one corner lacks.
-CI_STEPS := ci-signoff-lane ci-signoff-top synth-lane lane-place equiv-lane-placed signoff-early-lane check-floorplan-lane check-guards lane-views synth-top signoff-early-top
+ci-signoff-lane:
+	signoff run signoff/rtmr_lane.toml -j $(CI_LANE_THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_rtmr_lane
 
-# every step runs, so that one failure hides no other; the table gives each step's time
+ci-signoff-top:
+	signoff run signoff/rtmr_top.toml -j $(CI_TOP_THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_rtmr_top
+
+# Four chains run side by side, each step in its own make call with its own log, and each step
+# of a chain after the one before it. CI doesn't place the top, so its early run takes the
+# synthesized netlist. The guard cases route the lane for the top's floorplan, and its three
+# timing views let that run judge the lane paths too: sign-off stops on a view that one corner
+# lacks.
+CI_LANE_CHAIN := synth-lane lane-place equiv-lane-placed signoff-early-lane check-floorplan-lane lane-views check-guards
+CI_TOP_CHAIN := synth-top signoff-early-top
+CI_STEPS := ci-signoff-lane ci-signoff-top $(CI_LANE_CHAIN) $(CI_TOP_CHAIN)
+CI_STEP_FILES := $(foreach step,$(CI_STEPS),$(CI_DIR)/steps/$(step).step)
+CI_JOBS := 4
+
+# Two make calls that stamp the same stage at once would race on its stamp. The guard cases stamp
+# the top's synthesis, so they wait for it, and the top's early run takes the netlist as it stands.
+CI_MAKE_OPTIONS_signoff-early-top := -o $(TOP_NETLIST)
+$(CI_DIR)/steps/check-guards.step: $(CI_DIR)/steps/synth-top.step
+
+ci_order = $(if $(word 2,$(1)),$(eval $(CI_DIR)/steps/$(word 2,$(1)).step: $(CI_DIR)/steps/$(word 1,$(1)).step)$(call ci_order,$(wordlist 2,$(words $(1)),$(1))))
+$(call ci_order,$(CI_LANE_CHAIN))
+$(call ci_order,$(CI_TOP_CHAIN))
+
+# a failed step is recorded and its chain goes on, so that one failure hides no other
+$(CI_STEP_FILES): $(CI_DIR)/steps/%.step: FORCE
+	@echo "start $*"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory TOP_EARLY=$(TOP_NETLIST) $(CI_MAKE_OPTIONS_$*) $* > $(CI_DIR)/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	printf '%-22s %-5s %5d s  ended %s\n' $* $$result $$(( $$(date +%s) - start )) $$(date -u +%H:%M:%S) > $@; \
+	cat $@
+
 ci:
-	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/steps.txt
-	@failed=0; \
+	@rm -rf $(CI_DIR)/steps && mkdir -p $(CI_DIR)/steps
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_STEP_FILES); \
 	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory TOP_EARLY=$(TOP_NETLIST) $$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-	    printf '%-22s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_DIR)/steps.txt; \
-	done; \
-	cat $(CI_DIR)/steps.txt; \
-	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
+	    cat $(CI_DIR)/steps/$$step.step 2> /dev/null || printf '%-22s %-5s no record\n' $$step FAIL; \
+	done > $(CI_DIR)/steps.txt; \
+	echo; cat $(CI_DIR)/steps.txt; \
+	failed=$$(awk '$$2 != "pass"' $(CI_DIR)/steps.txt | wc -l); \
+	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed, $$(( $$(date +%s) - start )) s in all"; \
 	test $$failed -eq 0
 
 clean:
