@@ -8,11 +8,11 @@ HANDOFF_MODES := func scan
 HANDOFF_CORNERS := slow typical fast
 CLEAN_DIRS += $(HANDOFF_DIR) $(BUILD)/handoff_bad
 
-# $(call handoff_view,LEVEL,VIEW,FOLDER)
+# $(call handoff_view,LEVEL,VIEW,FOLDER,CORNER)
 define handoff_view
 	@mkdir -p $(3)
-	HANDOFF_LEVEL=$(1) HANDOFF_VIEW=$(2) HANDOFF_DIR=$(3) FLOW_CORNER=$(or $(VIEW_CORNER_$(2)),SS) $(PNR) flow/handoff.tcl \
-	    > $(3)/$(1)_$(2).log 2>&1 || { tail -20 $(3)/$(1)_$(2).log; exit 1; }
+	HANDOFF_LEVEL=$(1) HANDOFF_VIEW=$(2) HANDOFF_DIR=$(3) FLOW_CORNER=$(4) $(PNR) flow/handoff.tcl \
+	    > $(3)/$(1)_$(2)_$(4).log 2>&1 || { tail -20 $(3)/$(1)_$(2)_$(4).log; exit 1; }
 endef
 
 # lane: the flow's own views, and the constraints of both modes from the routed lane
@@ -38,7 +38,7 @@ $(HANDOFF_LANE)/rtmr_lane.v $(HANDOFF_LANE)/rtmr_lane.spef:
 $(foreach mode,$(HANDOFF_MODES),$(FLOW_STAMPS)/handoff-lane-$(mode).sha): $(FLOW_STAMPS)/handoff-lane-%.sha: \
     $(LANE_BUILD)/6_final.odb sdc/rtmr_lane.%.sdc $(HANDOFF_SCRIPT)
 $(HANDOFF_LANE)/rtmr_lane.%.sdc: $(FLOW_STAMPS)/handoff-lane-%.sha
-	$(call handoff_view,rtmr_lane,$*,$(@D))
+	$(call handoff_view,rtmr_lane,$*,$(@D),SS)
 
 # top: abstract and timing views from the routed top, one corner a session, on the lanes' views
 # of the same corner
@@ -62,23 +62,40 @@ TOP_HANDOFF_INPUTS := $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/rtmr_lane.lef $(HAN
 
 $(FLOW_STAMPS)/handoff-top-abstract.sha: $(TOP_HANDOFF_INPUTS)
 $(HANDOFF_TOP)/rtmr_top.lef: $(FLOW_STAMPS)/handoff-top-abstract.sha
-	$(call handoff_view,rtmr_top,abstract,$(@D))
+	$(call handoff_view,rtmr_top,abstract,$(@D),SS)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_STAMPS)/handoff-top-$(corner).sha): $(FLOW_STAMPS)/handoff-top-%.sha: \
     $(TOP_HANDOFF_INPUTS) $(LANE_BUILD)/rtmr_lane_%.lib sdc/rtmr_top.func.sdc
 $(HANDOFF_TOP)/rtmr_top_%.lib: $(FLOW_STAMPS)/handoff-top-%.sha
-	$(call handoff_view,rtmr_top,$*,$(@D))
+	$(call handoff_view,rtmr_top,$*,$(@D),$(VIEW_CORNER_$*))
 
 $(foreach mode,$(HANDOFF_MODES),$(FLOW_STAMPS)/handoff-top-$(mode).sha): $(FLOW_STAMPS)/handoff-top-%.sha: \
     $(TOP_HANDOFF_INPUTS) $(LANE_BUILD)/rtmr_lane_slow.lib sdc/rtmr_top.%.sdc
 $(HANDOFF_TOP)/rtmr_top.%.sdc: $(FLOW_STAMPS)/handoff-top-%.sha
-	$(call handoff_view,rtmr_top,$*,$(@D))
+	$(call handoff_view,rtmr_top,$*,$(@D),SS)
+
+# clock insertion and the reference of the port budgets, at both corners, for the notes
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
+HANDOFF_CLOCK_REPORTS := $(foreach level,rtmr_lane rtmr_top,$(foreach corner,ss ff,$(HANDOFF_REPORTS)/$(level)_clocks_$(corner).txt))
+CORNER_NAME_ss := SS
+CORNER_NAME_ff := FF
+
+$(foreach corner,ss ff,$(FLOW_STAMPS)/handoff-lane-clocks-$(corner).sha): $(FLOW_STAMPS)/handoff-lane-clocks-%.sha: \
+    $(LANE_BUILD)/6_final.odb sdc/rtmr_lane.func.sdc $(HANDOFF_SCRIPT)
+$(HANDOFF_REPORTS)/rtmr_lane_clocks_%.txt: $(FLOW_STAMPS)/handoff-lane-clocks-%.sha
+	$(call handoff_view,rtmr_lane,clocks,$(@D),$(CORNER_NAME_$*))
+
+$(FLOW_STAMPS)/handoff-top-clocks-ss.sha: $(LANE_BUILD)/rtmr_lane_slow.lib
+$(FLOW_STAMPS)/handoff-top-clocks-ff.sha: $(LANE_BUILD)/rtmr_lane_fast.lib
+$(foreach corner,ss ff,$(FLOW_STAMPS)/handoff-top-clocks-$(corner).sha): $(TOP_HANDOFF_INPUTS) sdc/rtmr_top.func.sdc
+$(HANDOFF_REPORTS)/rtmr_top_clocks_%.txt: $(FLOW_STAMPS)/handoff-top-clocks-%.sha
+	$(call handoff_view,rtmr_top,clocks,$(@D),$(CORNER_NAME_$*))
 
 handoff-lane: $(addprefix $(HANDOFF_LANE)/,$(LANE_HANDOFF_FILES))
 handoff-top: $(addprefix $(HANDOFF_TOP)/,$(TOP_HANDOFF_FILES))
 
 # the manifest fails on a missing or empty view; the damaged copy below must fail it too
-handoff: handoff-lane handoff-top
+handoff: handoff-lane handoff-top $(HANDOFF_CLOCK_REPORTS)
 	$(PYTHON) scripts/manifest.py $(HANDOFF_DIR) --stamps $(FLOW_STAMPS)
 	@$(MAKE) --no-print-directory handoff-check-bad
 
