@@ -1,0 +1,275 @@
+Integration notes
+=================
+
+The block ``rtmr_top`` is one lane-crosspoint core of the retimer: eight receive lanes from the
+PHY on the south edge, eight transmit lanes back to it on the same edge, and the core and
+transmit clocks, control ring, status and scan on the north and west edges. It contains eight
+placements of the hardened lane ``rtmr_lane`` and eight deskew SRAMs. The chip carries four
+cores, two directions times two octets, each placed with its south edge against its PHY macros.
+
+Ports and registers are defined in the *Interface* document, and the design in the
+*Specification*.
+
+Views
+-----
+
+``make handoff`` builds every view from the routed layouts of both levels, copies them into
+``build/handoff/rtmr_lane/`` and ``build/handoff/rtmr_top/`` and writes
+``build/handoff/manifest.tsv``. The manifest lists each file with its size, SHA-256, the flow
+stage that made it with the hash of that stage's inputs, and the commit of the checkout. Every
+stage reruns when the content of its inputs changes, so the views of one ``make handoff`` all
+belong to that commit. The manifest is not written if a view is missing or empty.
+
+==================  ==============================  ==============================  =========
+view                lane                            block                           state
+==================  ==============================  ==============================  =========
+GDS                 ``rtmr_lane.gds``               ``rtmr_top.gds``, lanes merged  estimate
+                                                                                    (block)
+LEF abstract        ``rtmr_lane.lef``               ``rtmr_top.lef``
+Liberty SS, TT, FF  ``rtmr_lane_slow.lib`` and so   ``rtmr_top_slow.lib`` and so    estimate
+                    on                              on                              (block)
+netlist             ``rtmr_lane.v``                 ``rtmr_top.v``, with the lane
+                                                    module
+SPEF                ``rtmr_lane.spef``              ``rtmr_top.spef``, top nets
+                                                    only
+SDC                 ``rtmr_lane.func.sdc``,         ``rtmr_top.func.sdc``,
+                    ``rtmr_lane.scan.sdc``          ``rtmr_top.scan.sdc``
+==================  ==============================  ==============================  =========
+
+The block's GDS is an estimate because the kit's SRAM cell has no layout, so its area holds only
+the outline, pins and obstructions of its LEF. The block's Liberty views are estimates because
+the SRAM has a typical view only, which is used at every corner with a 10% derate. The lane's
+views do not depend on the SRAM.
+
+The kit's extraction rules hold one corner, so each level has one SPEF, read with the cell
+Liberty of every corner. The block's SPEF covers the top's nets. For flat timing, the lane's SPEF
+is read under each instance ``u_lane0`` to ``u_lane7``.
+
+The Liberty views are written from the functional constraints without the port drivers, one
+corner a session, so that no corner's delays enter another's view. The SDC files are the
+sign-off constraints as read on the routed level and written out again by the timer, with every
+reference pin of the port budgets resolved. They do not need the helper that the source
+constraints read.
+
+Figures
+-------
+
+Unless a table names another run, the figures below come from ``make handoff`` and the scan
+shift simulation on the baseline build of commit 4fa3a76, both levels routed and filled by the
+flow. The power grid, the top's port buffers and the clock trees are being reworked, so these
+figures will change. ``make handoff`` writes the clock tables again for the current layouts into
+``build/handoff/reports/``, and the pin table follows from the two LEF views.
+
+Outline and pins
+----------------
+
+The block is 423.792 um by 169.560 um. The lanes are 48.384 um by 143.370 um, in orientation
+R0, in a row along the south edge with lane 0 at the west, at a pitch of 52.272 um. The top's
+logic and the SRAMs fill the band above them, from 145.53 um to the north edge. Every signal pin
+is on the die boundary.
+
+==============================================  =====  =====  =====================================
+pins                                            edge   layer  place (baseline)
+==============================================  =====  =====  =====================================
+``rx_clk_N``, ``rx_rst_n_N``, ``rx_data_N``     south  M5     under the west half of lane N, straight
+                                                              under the lane's own pins
+``tx_data_N``, ``tx_idle_N``                    south  M5     under the east half of lane N
+``core_clk``, ``tx_clk``                        north  M5     x = 210.636 um and 217.356 um
+``ring_*``, ``mgmt_*``, ``scan_*``,             west   M4     y = 145.5 um to 165.8 um
+``core_rst_n``, ``tx_rst_n``, ``ring_rst_n``
+==============================================  =====  =====  =====================================
+
+The PHY pins of a lane sit over that lane's PHY macro: receive pins of lane 0 from x = 18.78 um,
+transmit pins of lane 7 up to x = 408.20 um. Each ``rx_data_N`` and ``tx_data_N`` bus is in bit
+order.
+
+Supplies and power grid
+-----------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its pins are the M9
+stripes of the top's grid, ten per rail, 1.6 um wide at a pitch of 43.2 um, over the full height
+of the block, and the chip's grid lands on them. Below them the top lays M8 stripes of 1.6 um
+at a pitch of 21.6 um, so that every lane takes a drop within 25 um, and M5 straps in the band.
+The lane's own grid is M1 and M2 rails with M5 straps of 0.12 um at 5.4 um, which are its
+supply pins.
+
+The static drop limit of 3% per rail is shared as 1% in the lane and 2% in the top, and it is
+measured with ideal sources at the block's M9 pins. The chip grid may therefore add only what
+the block leaves of the 3%:
+
+======================================  ======  =========================================
+share                                   budget  measured
+======================================  ======  =========================================
+lane, fed at the M8 drop points         1%      0.57%, run *Lane sign-off*
+top, fed at its M9 pins                 2%      5.2% on VSS and 4.9% on VDD, open, run
+                                                *Top sign-off*
+left for the chip grid                  0%      none
+======================================  ======  =========================================
+
+The chip grid may add ``3% - 0.57% - top`` on each rail. With the top at exactly its 2%, that
+leaves 0.43%, and more if the top comes in lower. Each SRAM is counted at 2 mW. The block's
+current comes up through the M9 stripes alone, so the chip's bumps or straps should land on them
+along the band and over the lanes.
+
+Clocks
+------
+
+Every functional clock is asynchronous to the others. ``scan_clk`` runs in mode ``scan`` only.
+Insertion is the register clock pin arrival from the pin named, with 5% early and late derates
+and without common path credit, so the spread includes the derate.
+
+=============  ==============  ==============  ==============  ============================
+clock          from            SS (ps)         FF (ps)         limit
+=============  ==============  ==============  ==============  ============================
+``rx_clk``     lane pin        171.5 to 217.0  101.1 to 129.2  350 ps
+``core_clk``   lane pin        190.7 to 246.8  110.7 to 145.1
+``tx_clk``     lane pin        191.1 to 236.0  113.4 to 138.6
+``ring_clk``   lane pin        145.2 to 183.2  86.1 to 107.1
+``core_clk``   block pin       up to 457.8     up to 250.8     595 ps
+               (lanes)
+``tx_clk``     block pin       up to 450.1     up to 246.0     595 ps
+               (lanes)
+``core_clk``   block pin       179.0 to 466.4  101.3 to 279.4  595 ps, skew open
+               (top)
+``tx_clk``     block pin       195.1 to 434.4  111.3 to 241.2  595 ps
+               (top)
+``ring_clk``   block pin       218.5 to 500.9  130.2 to 305.9
+``scan_clk``   block pin       254.2 to 543.8  157.0 to 335.1
+=============  ==============  ==============  ==============  ============================
+
+The lane rows are the lane's own trees. The rows marked lanes take the trunk to each lane's pin
+and the lane's tree behind it, from the top's trunk report, and the ``scan_clk`` row comes from
+the clock report of the top's finish stage. ``rx_clk_N`` reaches the lane pin from the block
+pin in about 3 ps, since the pins are abutted. The top's ``core_clk`` spread includes
+the eight branch enable registers, which are clocked about 200 ps early (see `Open items`_).
+
+Port budgets
+------------
+
+Every port budget counts from the mean arrival of its clock at the level's registers, not from
+the clock pin. The constraints take that mean from the routed tree, over the clock pins of the
+level's own registers (a lane's registers are not seen at the top), and refer each delay to the
+register pin nearest it.
+
+=============================  ========  ===========  ===========  ===========  ================================
+ports                          clock     budget       mean SS      mean FF      reference in the block's SDC
+=============================  ========  ===========  ===========  ===========  ================================
+``rx_data_N``                  rx_clk_N  input 400    0 (pin)      0 (pin)      the ``rx_clk_N`` pin
+``tx_data_N``, ``tx_idle_N``   tx_clk    output 400   403.6        224.1        ``u_skp_group.g_group[1].hold[5]``
+``mgmt_*``                     core_clk  output 470   388.1        221.0        ``g_rewrite[4].u_rewrite.rewrite_word[40]``
+``ring_in_*``, ``ring_out_*``  ring_clk  5,000 each   467.4        284.2        ``u_core_config_send.hold[60]``
+                                         way
+``scan_in``, ``scan_out``      scan_clk  2,500 each   mode scan
+                                         way
+=============================  ========  ===========  ===========  ===========  ================================
+
+Budgets and means are in ps. The top has no register on a receive clock, so the block's receive
+budget counts from the ``rx_clk_N`` pin. The lane's own constraints count the same 400 ps from
+the mean ``rx_clk`` arrival at the lane's registers (198.6 ps at SS, 117.6 ps at FF), which is
+the stricter of the two and is what the lane was closed to. The block's Liberty views carry the
+lane's setup and hold arcs of ``rx_data_N`` against ``rx_clk_N`` and are the contract for the
+PHY. The resets ``core_rst_n``, ``tx_rst_n``, ``ring_rst_n`` and ``rx_rst_n_N`` are
+asynchronous, bounded at 700 ps with no hold check, and reach only reset synchronizers. Every
+input is constrained with a ``BUFx2_ASAP7_75t_L`` driver and every output with 5 fF.
+
+The transmit PHY and the management receiver are planned to match the 595 ps insertion of
+``tx_clk`` and ``core_clk``. The measured means are about 190 ps (``tx_clk``) and 205 ps
+(``core_clk``) lower at SS, so the outputs change that much earlier than such a receiver
+expects. The chip's hold check at the PHY and at the management receiver must use the measured
+arrival.
+
+Receive PHY contract
+--------------------
+
+In electrical idle the receive PHY stops ``rx_clk_N`` and holds ``rx_rst_n_N`` low, so the
+receive domain has no clock gate of its own. The PHY keeps the clock running for at least 16
+``rx_clk`` cycles after the last bit of an EIOS, and asserts the reset no earlier than that. It
+restarts the clock before it releases the reset and holds the reset low for at least 16 cycles
+after the restart. ``rx_data_N`` is not read while the reset is low. After the release the lane
+takes its configuration from the ring and starts the block search within 100 cycles, and an
+EIEOS that begins 100 cycles or more after the release is always used for block lock.
+
+At power-up the receive clocks may be stopped while the other resets are released. The elastic
+buffers hold both pointers at zero until both sides are out of reset, so a lane that starts later
+joins its link at the next alignment point. ``rx_data_N`` has no valid qualifier and is sampled
+on every rising edge while the reset is released.
+
+Scan
+----
+
+Shift runs at 100 MHz on ``scan_clk`` in mode ``scan``, with ``scan_mode`` and ``scan_en``
+high. ``scan_mode`` selects ``scan_clk`` at the root of every tree and forces every root gate
+open. Capture is not a signed-off mode. There are 36 chains, ``4N`` to ``4N + 3`` in lane N
+and 32 to 35 in the top, each from ``scan_in[k]`` to ``scan_out[k]`` on the west edge. Every flop
+inverts, since the kit's scan flop has only ``QN``, so a chain's polarity follows its length.
+
+======  ======  ========  ==============
+chain   flops   polarity  lockup latches
+======  ======  ========  ==============
+4N      1,346   direct    0
+4N + 1  1,347   inverted  2
+4N + 2  1,347   inverted  0
+4N + 3  1,347   inverted  1
+32      998     direct    3
+33      998     direct    3
+34      998     direct    2
+35      999     inverted  2
+======  ======  ========  ==============
+
+A lockup latch stands wherever a chain passes from one clock tree to another. Reset
+synchronizers and the first stages of other synchronizers are not on the chains. The longest
+chain takes 1,347 shift cycles, 13.5 us at 100 MHz. The figures are from the scan shift
+simulation of the routed netlists of the baseline build, which shifted every chain without a
+mismatch. The tester holds every reset pin during shift.
+
+Register ring
+-------------
+
+The register ring is the only control path. It is 8 bits wide with a frame marker, runs on
+``ring_clk`` at up to 100 MHz with 5 ns each way at the west pins, and passes the top's station
+and then the eight lanes in order. Every byte leaves ``ring_out_data`` exactly 18 ``ring_clk``
+cycles after it entered. The frame, the station addressing, the ring latency and every register
+are given in the *Interface* document, section Register ring. Out of reset the link map forms
+one x8 link on the identity map, and every write of the link map re-forms every link.
+
+SRAM
+----
+
+The deskew SRAMs are the kit's two-port ``fakeregfile_32x46``, 32 words of 46 bits, behind the
+wrapper ``rtmr_sram_32x46``, one above each lane. The kit gives them a LEF and a typical Liberty
+view only, with no layout, no slow or fast view and a behavioural model with the wrong ports, so
+the project simulates its own model. Timing through them uses the typical view at every corner
+with a 10% derate, and their power is taken as 2 mW each. Every figure that rests on them is an
+estimate, and the block's GDS shows their area empty. A real memory must keep the LEF's outline
+and pins, or the band must be placed again.
+
+Open items
+----------
+
+The block is not signed off. These items are open at the baseline, each with its figure:
+
+===============================  ====================================================================
+item                             figure and cause
+===============================  ====================================================================
+mutants, lane                    23 of 30 caught, 26 needed
+mutants, top                     18 of 30 caught and 16 of 20 in control logic, 26 and 14 needed
+static drop, top                 5.2% on VSS and 4.9% on VDD against 2%, worst at the SRAMs of
+                                 lanes 4 and 5
+DRC, top grid                    M6.W.2 (266) and V6.S.1-2-3 (17,919) in the M6 to M7 via arrays
+port buffers, top                540 ports meet the lanes' pins with no buffer of the top
+scan ports in func               -634 ps against the 700 ps bound from ``u_lane7/scan_out[1]``
+``core_clk`` skew                216.8 ps within the top and 229.9 ps across partitions at SS,
+                                 against 80 and 100 ps, from the branch enable registers
+flat timing                      ``ring_clk`` hold -12.0 ps and ``scan_clk`` hold -41.1 ps at FF
+routed lane utilization          56.0% against 58%
+lane-word error bit 2            set only on the word of a malformed EIEOS that holds the wrong
+                                 symbol
+idle status after EIOS           ``mgmt_link_idle`` rises and falls again 3 cycles later when the
+                                 PHY holds its reset after an EIOS
+SRAM views                       typical timing only and no layout, so the block's Liberty and GDS
+                                 are estimates
+===============================  ====================================================================
+
+The figures are those of the pending list of the sign-off configuration at commit 4fa3a76 and of
+the runs it names. The lane and the top were rebuilt at that commit on a new lane outline, and
+the utilization and skew figures have not been measured again on it.
