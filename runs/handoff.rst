@@ -1,0 +1,75 @@
+Hand-off views
+==============
+
+``make handoff`` gathers the views of both levels into ``build/handoff/``. The lane's GDS,
+abstract, netlist, SPEF and its three timing views come from the lane flow's own stages. The
+top's GDS (merged with the lanes'), netlist and SPEF come from the top flow's finish and GDS
+stages. Its abstract and its Liberty at SS, TT and FF are written from the routed top, one corner
+a session, on the lane's view of the same corner. The SDC of both modes is written for each
+level by the timer from the sign-off constraints read on the routed layout. No routing is run.
+``scripts/manifest.py`` then lists every view with its size, SHA-256, the stage that made it with
+the hash of that stage's inputs, and the commit, and writes no manifest when a view is missing or
+empty. The top's GDS and its three Liberty views are marked as estimates, because the SRAM has no
+layout and a typical view only.
+
+The first run took the reference pins of the port budgets from the arrivals that the timer held
+when the constraints were read, which was before the parasitics. At the top the ``core_clk``
+budgets then referred to the read clock pin of lane 4's deskew SRAM. The parasitics are now read
+first, so the reference pins follow the extracted trees, and each level's clock report at SS
+names the same pins as its written SDC:
+
+==========  =====================================================  ===============================================
+clock       parasitics after the constraints                        parasitics first
+==========  =====================================================  ===============================================
+top         ``g_deskew[4].u_deskew.u_memory.u_array/rclk``          ``g_rewrite[4].u_rewrite.rewrite_word[40]``
+core_clk
+top         ``u_skp_group.add[1]``                                  ``u_skp_group.g_group[1].hold[5]``
+tx_clk
+lane        ``u_idle_control.read_enable``                          ``u_tx_elastic.memory[44][0]``
+core_clk
+lane        ``u_rx_descramble.key[14]``                             ``u_rx_elastic.entry[42][31]``
+rx_clk
+==========  =====================================================  ===============================================
+
+Run
+---
+
+``make handoff THREADS=1`` on a copy of the baseline build of commit 4fa3a76, with the scripts of
+commit 5c29560, took 118 s from an empty ``build/handoff/``. No flow stage ran again. It ended::
+
+    manifest: 18 views at commit 5c29560a01f396c830b87ed02cf135ded2b83940, 4 of them estimates
+    damaged copy rejected:
+    FAIL rtmr_lane SDC scan: build/handoff_bad/rtmr_lane/rtmr_lane.scan.sdc is missing
+    FAIL rtmr_top GDS: build/handoff_bad/rtmr_top/rtmr_top.gds is empty
+
+The last lines are the kept bad case. The target builds a copy of the hand-off folder from links,
+with the lane's scan SDC removed and the top's GDS empty, and passes only when the manifest
+refuses that copy and names both faults.
+
+=========================  ============  ====================================
+view                       bytes         state
+=========================  ============  ====================================
+lane GDS                   29,973,546    routed
+lane Liberty SS, TT, FF    about 0.57 M  routed
+lane SDC func, scan        1,344,100     routed
+                           452,794
+top GDS                    76,277,016    estimate, SRAM without layout
+top LEF abstract           109,865       routed
+top Liberty SS, TT, FF     about 1.65 M  estimate, SRAM typical timing only
+top netlist, with lane     6,284,139     routed
+top SPEF                   23,594,730    routed
+=========================  ============  ====================================
+
+The views were read back in a fresh session of the router: both abstracts with the kit's LEF,
+all six Liberty views (707 pins on the top's cell, 709 pins with the supplies in its abstract),
+and the top's written ``func`` SDC on the routed top with its SPEF, which gave no warning and a
+worst setup slack of -626.4 ps at SS, the scan-port bound that is open in the pending list.
+
+Not checked
+-----------
+
+The views were not built from a clean checkout here. The run reused the baseline build, and the
+flow's stages were only checked to be current. The top's Liberty was not compared with flat
+timing of both levels. The GDS is the flow's own file and was not run through DRC or LVS again.
+The synthesis stamp holds the thread count, so a build made with another ``THREADS`` is rebuilt
+from synthesis. This run kept the baseline's ``threads=8`` in the synthesis options to reuse it.
