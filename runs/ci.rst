@@ -2,8 +2,9 @@ CI run
 ======
 
 ``.ci/run`` was run end to end on a fresh clone at commit 0d9c307, with an empty ``HOME`` and no
-other environment than ``PATH``. It took 37 minutes, mostly the mutant draws (8 minutes for the
-lane, 20 for the top)::
+other environment than ``PATH``. It took 37 minutes against the 20-minute aim, because its steps
+ran one after another and the two mutant draws alone took 28 minutes (8 for the lane, 20 for the
+top)::
 
     ci-signoff-lane        pass    463 s
     ci-signoff-top         FAIL   1197 s
@@ -18,6 +19,79 @@ lane, 20 for the top)::
     signoff-early-top      pass    102 s
 
 The top's step failed on its mutant draw (18 of 30), which that commit's pending list did not
-yet name; commit 16f6b56 lists it, so the step ends open. Coverage joined the sign-off steps
-after this run and was not part of it; both levels passed it in their whole runs. CI is over its
-20-minute aim because of the mutant draws.
+yet name. Commit 16f6b56 lists it, so the step ends open.
+
+Side by side
+------------
+
+The steps share nothing but the sources and the two synthesized netlists, so ``make ci`` now runs
+four chains at once: the lane's sign-off run, the top's sign-off run, the lane's flow chain
+(synthesis, placement, equivalence, early sign-off, floorplan check, timing views, guard cases)
+and the top's chain (synthesis, early sign-off). Every step keeps its own make call, its own log
+in ``build/ci/`` and its time, and a failed step lets its chain go on, so one failure hides no
+other. Two make calls that stamp the same stage at once would race on the stamp file, so the
+guard cases, which stamp the top's synthesis, wait for the top's synthesis step, and the top's
+early run takes the netlist as it stands. ``.ci/run`` gives the top's sign-off run half of the
+machine's cores, the lane's a quarter and the flow chains the rest, since the top's mutant draw
+is the longest step. Every step of the earlier run is kept.
+
+Run
+---
+
+``.ci/run`` was run on a fresh clone at commit 740148b, with an empty ``HOME`` and only ``PATH``
+and ``CI_CORES=3`` in the environment, which gives every chain one thread. The machine was
+shared with other work at a load of 13 to 23 on its 15 cores, so the run times the structure and
+each step at one thread, not CI's own settings.
+
+It passed every step in 4,994 s (83 minutes), the time of its longest chain. The mutant draws
+of both levels stay open on the pending list, as before, so their steps pass::
+
+    ci-signoff-lane        pass   2174 s  ended 12:31:17
+    ci-signoff-top         pass   4993 s  ended 13:18:16
+    synth-lane             pass     18 s  ended 11:55:21
+    lane-place             pass     65 s  ended 11:56:26
+    equiv-lane-placed      pass     66 s  ended 11:57:32
+    signoff-early-lane     pass    814 s  ended 12:11:06
+    check-floorplan-lane   pass      3 s  ended 12:11:09
+    lane-views             pass    216 s  ended 12:14:45
+    check-guards           pass     89 s  ended 12:16:14
+    synth-top              pass     40 s  ended 11:55:43
+    signoff-early-top      pass    650 s  ended 12:06:33
+    11 passed, 0 failed, 4994 s in all
+
+The steps add up to 9,128 s, so running them side by side took 55% of that, and the top's
+sign-off run alone set the total. Of its 4,993 s, the testbench and coverage took 1,388 s and the
+mutant draw the rest.
+
+==========================  ====================  ====================================
+figure                      commit 0d9c307        commit 740148b
+==========================  ====================  ====================================
+order of the steps          one after another     four chains side by side
+threads                     4 for every step      1 for every chain, on a shared
+                                                  machine
+top's sign-off run          1,197 s               4,993 s
+lane's sign-off run         463 s                 2,174 s
+lane's flow chain           431 s                 1,271 s
+top's chain                 102 s                 690 s
+whole run                   2,220 s (37 min)      4,994 s (83 min)
+==========================  ====================  ====================================
+
+Estimate
+--------
+
+The whole run at CI's own settings was not timed, because the machine was shared. The estimate
+for a CI machine of 15 cores, where ``.ci/run`` gives the top's sign-off run 7 threads, the
+lane's 3 and the flow chains 5, rests on the two runs above. The sign-off runs and the early
+sign-off runs took 4.1 to 6.4 times as long at one thread (on a loaded machine) as at four, so
+they scaled at least in proportion up to four threads. At that rate the top's sign-off run takes about
+1,197 x 4 / 7 = 684 s at 7 threads, the lane's about 463 x 4 / 3 = 617 s at 3, and the lane's
+flow chain at most its 431 s at four threads. The run would then end in about 12 minutes, set by the top's mutant
+draw. If the draw gained nothing beyond four threads, the top's run would stay at 1,197 s and the
+whole run at about 20 minutes. A plain ``make ci`` with the default of 4 threads a chain needs 16
+threads and also ends after about 20 minutes.
+
+Not checked
+-----------
+
+The speed-up of the mutant draw beyond four threads was not measured, so the 12 minutes are an
+estimate. The earlier run's figures were taken at commit 0d9c307, on the sources of that time.
