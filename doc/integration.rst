@@ -48,7 +48,7 @@ is read under each instance ``u_lane0`` to ``u_lane7``.
 The Liberty views are written from the functional constraints without the port drivers, one
 corner a session, so that no corner's delays enter another's view. The SDC files are the
 sign-off constraints as read on the routed level and written out again by the timer, with every
-reference pin of the port budgets resolved. They do not need the helper that the source
+reference pin of the port budgets resolved. They do not need the procedures that the source
 constraints read.
 
 Figures
