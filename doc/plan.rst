@@ -463,7 +463,11 @@ by itself. The top closes a transmit lane's gate once its source lane is idle
 and the lane has reported near empty for 8 ``tx_clk`` cycles, so that the last
 words have left the scrambler and serializer and ``tx_idle`` is high before
 the clock stops. ``lane_idle_control`` closes the lane's core
-gate while ``core_link_idle`` is high. In electrical idle the receive PHY stops
+gate while ``core_link_idle`` is high. From the fourth cycle in which
+``core_link_idle`` is high, ``core_tx_word`` carries no valid word, so that no
+word waits in the lane's input register when the gate closes, to be written when
+it opens again. The last word of the EIOS reaches the lane in the first or
+second of those cycles. In electrical idle the receive PHY stops
 the recovered clock and asserts the receive reset. While the synchronized
 receive reset is seen, ``lane_idle_control`` opens the core gate until the read
 side of the receive buffer has cleared. The same rule keeps the transmit gate
@@ -559,8 +563,11 @@ that stay awake run on. When the lane is a tracker's source lane, the tracker
 takes the pending rate at that reset as at the end of an EIOS. A malformed EIOS
 that more traffic follows without a reset still closes nothing. The words
 between a malformed EIOS and the reset cannot be told from traffic until the
-reset, so they are forwarded. They are the PHY's line noise, and the transmit
-lane stops when its buffer runs empty, which can fall inside a block. Only a
+reset, so they are forwarded until the link reads idle, which on a lane other
+than the tracker's source lane can come before the reset. Words read after that
+are not written (see `Idle entry, exit and wake`_). They are the PHY's line
+noise, and the transmit lane stops when its buffer runs empty, which can fall
+inside a block. Only a
 well-formed EIOS ends the lane's words at its last word.
 
 A bit error in the sync header turns one member's SKP, TS1 or TS2 start into a

@@ -116,6 +116,8 @@ module rtmr_top
   logic [7:0]                link_reform;
   logic [7:0][4:0]           stop_delay;
   logic [7:0]                lane_blank;
+  logic [7:0][1:0]           idle_delay;
+  logic [7:0]                idle_blank;
   logic [7:0]                lane_branch_busy;
   logic [7:0]                lane_read_busy;
   logic [7:0]                lane_tx_busy;
@@ -844,12 +846,32 @@ module rtmr_top
     .destination_lane_number(destination_lane_number)
   );
 
+  // No valid word is sent to a lane from the fourth cycle in which its core_link_idle is high.
+  // The lane's core gate can close once the lane has taken the word of the fifth cycle, and a
+  // word that noise after a malformed EIOS puts into its input register in the last open cycle
+  // would be written as a block start when the gate opens at the wake. The blank waits because
+  // after a receive reset the tracker can declare the link idle a cycle before the last word
+  // read has reached the output register.
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      idle_delay <= '0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        idle_delay[lane] <= {idle_delay[lane][0], lane_link_idle[lane]};
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_idle_blank
+    assign idle_blank[lane] = lane_link_idle[lane] && idle_delay[lane] == 2'b11;
+  end
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_rewrite
     top_rewrite u_rewrite (
       .clk(core_lane_clk[lane]),
       .rst_n(core_branch_rst_n[lane]),
       .rewrite_enable(core_rewrite_enable),
-      .blank(lane_blank[lane]),
+      .blank(lane_blank[lane] || idle_blank[lane]),
       .skp_keep(lane_skp_keep[lane]),
       .destination_word(destination_word[lane]),
       .output_word(lane_tx_word[lane]),
