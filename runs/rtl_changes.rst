@@ -276,3 +276,89 @@ Not done or not checked
   rule and was not simulated.
 - ``make lane-bench`` and ``make equiv-lane`` were not run, because the lane did not change. No
   layout was run on the changed RTL.
+
+Stale transmit word after a malformed EIOS on a member lane
+-----------------------------------------------------------
+
+The bench run ``malformed_wake`` failed at seeds 1 to 20 at commit c09c00e, with 8 failures at
+seed 1 (see the error-bit bench record). After the wake, transmit lane 2 sent one word ahead of
+the SKP that started the other members of its link, and nothing it sent matched again.
+
+Lane 2 is not the source lane of its x4 link, so its malformed EIOS does not end it in the
+deskew, while the good EIOS on lane 0 makes the link idle. The link read the next word of lane 2, which
+is line noise, in the cycle after ``core_link_idle`` rose, and the top forwarded it. The lane
+counts four quiet cycles once its own copy of ``core_link_idle`` is high and then closes its
+core gate. A noise word reached ``core_tx_word`` in the last cycle before the gate closed, so the
+input register took it and kept it with its valid bit set. When the gate opened at the wake
+the word was written into the transmit buffer as a block start, after the read side had already
+drained, and the start sent it first. A monitor in a private copy of the RTL (not kept) shows
+the sequence at seed 1 (times in fs, lines shortened). ``lidle`` is the lane's copy of
+``core_link_idle``, ``gate`` its core gate enable and ``txv`` the valid bit of its input
+register, and ``oval`` and ``ostart`` are the valid and start bits of the top output register::
+
+    1402300784 IC u_lane2.u_idle_control gate 1 open 1 txv 0 lidle 1
+    1405123784 DBG oval 1 ostart 1 txword 040cd329f7b0
+    1406064784 IC u_lane2.u_idle_control gate 0 open 0 txv 1 lidle 1
+    2092053784 WR u_lane2.u_tx_elastic data d329f7b0 idx 0
+
+The write pointer of the transmit buffer moves only on the gated clock, so the word is written
+once, at 2092.1 ns. The monitor of the error-bit bench record, which is not kept, most likely
+sampled the buffer's inputs on the free-running clock and so counted the held word 698 times.
+It was not rerun.
+
+The top output register now blanks every word to a lane from the fourth cycle in which the
+lane's ``core_link_idle`` is high (commit 463798d). The lane's gate can close at the earliest
+once it has taken the word of the fifth cycle, so one cycle is spare. A first version blanked from the second cycle and cut
+the EIOS of link 0 at ``malformed_wake`` seed 18, because there the tracker took the link idle
+at lane 0's receive reset, which it counts once lane 0's deskew buffer is read out, one cycle
+before the EIOS's last word reached the output register::
+
+    BENCH FAIL 1436.5 ns cut block: tx lane 0 stops 120 bits into block 154
+    BENCH FAIL 1717.2 ns EIOS forwarded: tx lane 0 never sent block 154 (kind 3) of rx lane 0
+    93 checks, 16 failures, 2537 ns simulated, 16 transmit seed loads checked
+
+That version passed the other 19 seeds. With the blank from the fourth cycle, the last word of
+an EIOS reaches ``core_tx_word`` in the first cycle of ``core_link_idle`` at seed 1 and in the
+second at seed 18. The specification's *Idle entry, exit and wake* and *Error bits* sections
+now state the rule and that noise read after the link is idle is not written.
+
+The bench figures come from the bench built on each commit and run with two runs side by side,
+the synthesis of c09c00e from a clean export of it, and that of 463798d in the worktree at that
+commit. The lane did not change, and its synthesis of 463798d gives the figures recorded above
+for 068088e.
+
+============================================  ==================  ==================
+check                                         c09c00e             463798d
+============================================  ==================  ==================
+``malformed_wake``, seeds 1 to 20             0 pass              20 pass
+``make bench``, 18 default runs, seed 1       17 pass             18 pass
+18 default runs, seeds 1 to 20                337 of 360          357 of 360
+``links``, seeds 1 to 20                      20 pass             20 pass
+four-state reset simulation, seeds 1 to 4     --                  0 unknown outputs
+top cells                                     17,169              17,354
+top registers                                 4,081               4,097
+top area (um2)                                3,067.6             3,085.2
+top worst slack (ps)                          -17.8               -19.0
+lane cells, area (um2), worst slack (ps)      20,892, 3,071.8,    20,892, 3,071.8,
+                                              -84.5               -84.5
+============================================  ==================  ==================
+
+The three misses left among the 360 runs are ``eieos_pair`` at seeds 6, 19 and 20, with the
+same 16 failures at both commits (TS1 blocks 1051 to 1054 lost on transmit lane 0 at seed 6),
+as recorded above. The top grows by 185 cells, 16 of them the blank's registers, and by
+17.6 um2 (0.6%). Its worst synthesized path moved from ``g_deskew[3].u_deskew.keep_at_wild``
+(-17.8 ps) to ``g_link[0].u_deskew_link.required[3]`` from ``lane_read[6]`` (-19.0 ps), both in
+deskew logic that the change does not touch, and no path through the new registers is among
+the 20 worst.
+
+Not done or not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The *Interface* document's lane section still says only that the lane closes its core gate
+  while ``core_link_idle`` is high. It should also say that ``core_tx_word`` carries no valid
+  word from the fourth cycle of ``core_link_idle``. It was not edited here.
+- No run sends a malformed EIOS on a member of a reversed link or of an x8 link that goes idle
+  whole. The rule does not depend on the map, and these cases were not simulated.
+- The bench no longer takes ``+idle_hold``, so the twelve runs with it were not repeated.
+- No unit test was added, no layout was run, and the mutant draw, ``make lane-bench`` and
+  ``make equiv-lane`` were not run. The lane did not change.
