@@ -242,6 +242,11 @@ without an EIOS, and the link re-forms and drops its last words (cases 2 and
 on a SKP, TS1 or TS2 of one member into a skew error and a re-form of the
 whole link (cases 5 and 6).
 
+The specification's decision was then amended for cases 2 to 6 and the RTL
+built to it. The fix column gives the amendment and its commit, and the last
+column the bench run that now sends each case, all of which pass at commit
+463798d.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 14 42 14
@@ -267,13 +272,15 @@ whole link (cases 5 and 6).
        block sent on lanes 0 to 3 is block 165. The EIOS (block 172) is sent
        on no lane. With a good EIOS the same run sends every block through
        172. This breaks the rule that the EIOS is forwarded whole.
-     - does not hold
-     - Proposed. A receive reset that follows a malformed EIOS, with no SKP,
-       EIEOS, TS1 or TS2 start between them on that lane, counts as a reset
-       after an EIOS. The lane is idle once its deskew buffer is read out,
-       and the link does not re-form. A bench run sends this case and checks
-       that the EIOS leaves on every lane.
-     - none
+     - did not hold, fixed
+     - A receive reset that follows a malformed EIOS, with no SKP, EIEOS,
+       TS1 or TS2 start between them on that lane, counts as a reset after an
+       EIOS. The lane is idle once its deskew buffer is read out, and the link
+       does not re-form (specification, *Error bits*; commit 780bdff). A word
+       of line noise read after the link went idle was held at the lane's
+       input and sent at the wake; the top sends no valid word to a lane from
+       the fourth cycle of its ``core_link_idle`` (commit 463798d).
+     - ``+test=malformed_idle``, ``+test=malformed_wake``
    * - 3
      - Lanes 4 to 7 of a running x8 link go idle and the EIOS of lane 5 is
        malformed. Lane 5's receive reset re-forms link 0 at 1245.2 ns. All
@@ -281,10 +288,9 @@ whole link (cases 5 and 6).
        send electrical idle through the drain (24 bench failures). With a good
        EIOS, lanes 0 to 3 run on without a stop (47 checks, 0 failures), as
        *Tracker outputs* requires for an x8 link reduced to x4.
-     - does not hold
-     - Proposed. The same rule as case 2. A bench run sends this case and
-       checks that lanes 0 to 3 do not stop.
-     - none
+     - did not hold, fixed
+     - The same rule as case 2 (commit 780bdff).
+     - ``+test=malformed_partial``
    * - 4
      - The lead lane carries TS1 with the speed change bit, then a malformed
        EIOS, then the PHY asserts the receive reset for the speed change. The
@@ -292,10 +298,10 @@ whole link (cases 5 and 6).
        ``mgmt_link_rate`` and ``LINK_STATUS_n`` bits 4:2 keep the old rate
        until the next speed change (from the RTL, not simulated).
      - holds, with a listed weakness
-     - Proposed. The tracker also takes the pending rate at a receive reset
-       that counts as following an EIOS under the rule of case 2.
-     - ``+test=errors`` checks that a malformed EIOS takes no rate, without
-       the reset
+     - The tracker also takes the pending rate at a receive reset that
+       counts as following an EIOS under the rule of case 2 (commit 780bdff).
+     - ``+test=malformed_idle`` (rate at the reset), ``+test=malformed_live``
+       (no rate without the reset)
    * - 5
      - An invalid sync header (``2'b11``, one bit off) on the first TS1 of a
        training sequence on lane 5 of an x8 link. The block reads as data on
@@ -304,20 +310,24 @@ whole link (cases 5 and 6).
        lanes stop 98 bits into block 165 and send electrical idle, and the
        output no longer matches the input until the next EIEOS (40 bench
        failures). ``mgmt_skew_error`` reports a skew that does not exist.
-     - does not hold
-     - Proposed. The kind check accepts a start that carries error bit 0 as
-       any kind. The block is forwarded as the data block it reads as, which
-       *Deskew alignment* already allows for an EIEOS with an invalid header.
-     - none
+     - did not hold, fixed
+     - The kind check accepts a start that carries error bit 0 as any kind.
+       The block is forwarded as the data block it reads as, which *Deskew
+       alignment* already allows for an EIEOS with an invalid header
+       (commit f9f53f0).
+     - ``+test=header_starts``
    * - 6
      - The same header error on a SKP of 16 symbols on lane 5 of a running x8
        link. The link re-forms at 1469.1 ns, the skew error rises and all
        eight transmit lanes stop 20 bits into block 172 (40 bench failures).
-     - does not hold
-     - Proposed. As case 5, and the top output register sets bit 2 on the
-       SKP start of every member in that read, so that no member adds or
-       drops a word in a SKP that one member sends as data.
-     - none
+     - did not hold, fixed
+     - As case 5. The re-form came from the alignment wait, since the member
+       held no alignment point, so the deskew keeps the place of the latest
+       start with bit 0 in each lane's buffer to stand in for it. The top
+       output register sets bit 2 on the SKP start of every member in that
+       read, so that no member adds or drops a word in a SKP that one member
+       sends as data (commit f9f53f0).
+     - ``+test=header_starts``
    * - 7
      - A malformed SKP on one member. It must still be an alignment point
        and a SKP start for the kind check, and no member may add or drop a
@@ -339,7 +349,7 @@ whole link (cases 5 and 6).
        stops and every block leaves bit-exact (67 checks, 0 failures).
      - holds
      - none needed
-     - none (``+test=errors`` sends one malformed EIEOS, not in a pair)
+     - ``+test=malformed_pair``
    * - 9
      - A malformed SKP while other members are idle. Lanes 4 to 7 of an x8
        link are idle and six SKP on lane 1 are malformed. No skew error

@@ -122,6 +122,15 @@ alignment point after an EIEOS, so this is a fault of the RTL. It stays in the d
 failing. The same wake after the x8 link reduced to x4 (lanes 4 to 7 rejoining) passed at seeds
 1 to 3 in a copy of ``malformed_partial``, which is not kept.
 
+After the fix
+-------------
+
+Commit 463798d stops the top from sending a valid word to a lane from the fourth cycle in
+which its ``core_link_idle`` is high (see the RTL change record). The monitor's 698 writes were
+the held word seen on the free-running clock; the buffer took it once, at the wake. On that
+commit ``malformed_wake`` passes at seeds 1 to 20, and ``make bench`` passes all 18 default
+runs. The results above are those of commit 166d159.
+
 Seen to fail
 ------------
 
