@@ -207,17 +207,27 @@ clean:
 
 # every level from its RTL to GDS, then sign-off one level at a time and the project's own
 # measurements; every step runs, and the target fails if any of them failed
-.PHONY: signoff
+.PHONY: signoff release
+SIGNOFF_FLAGS ?=
+
 signoff: lane-final lane-views top-final
 	@failed=0; \
 	for config in signoff/rtmr_lane.toml signoff/rtmr_top.toml; do \
 	    name=$$(basename $$config .toml); \
-	    signoff run $$config -j $(THREADS) --out $(BUILD)/signoff/$$name || failed=$$((failed + 1)); \
+	    signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name || failed=$$((failed + 1)); \
 	done; \
-	for target in measure measure-bad simtests; do \
+	for target in measure measure-bad simtests latency latency-bad; do \
 	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed step(s) failed"; \
+	test $$failed -eq 0
+
+# the release: the same runs under the release bars, whose figures are written to runs/signoff.csv,
+# then the hand-off views
+release:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || failed=1; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
 	test $$failed -eq 0
 
 # the lane alone, checked word by word at core_rx_word; not yet a sign-off bench, since it fails on
