@@ -56,8 +56,81 @@ if {$level eq "lane"} {
 }
 record_input sdc $sdc
 
+# Port budget references, flat. At the top alone the lanes are macros, so the top's constraints
+# count each port budget from the top's own registers. Flat, the lanes' registers would join the
+# mean and move it by up to 45 ps on the unbalanced ring and scan trees, so the flat session takes
+# the top's registers only. The receive clocks reach no register of the top and keep the lanes'
+# registers, which are their ports' own.
+set lane_port_clocks {rx_clk_*}
+set skipped_masters {ICG* fakeregfile*}
+
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc flat_reference {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set top {}
+  set lanes {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[matches $::skipped_masters $master]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    if {[regexp {^u_lane\d+/} $name]} {
+      lappend lanes [list $name $time $pin]
+    } else {
+      lappend top [list $name $time $pin]
+    }
+  }
+
+  if {[llength $top]} {
+    set registers $top
+    set side rtmr_top
+  } elseif {[llength $lanes] && [matches $::lane_port_clocks $clock]} {
+    set registers $lanes
+    set side lanes
+  } else {
+    error "no register of the top on $clock for its port budgets ([llength $lanes] in the lanes)"
+  }
+
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $registers {lindex $item 1}]] / [llength $registers]}]
+  set ranked [lmap item [lsort -index 0 $registers] {
+    list [expr {abs([lindex $item 1] - $mean)}] {*}$item
+  }]
+  lassign [lindex [lsort -real -index 0 $ranked] 0] offset name time pin
+  set line [format "reference %s %s %d mean %.2f pin %s %.2f" $clock $side [llength $registers] $mean $name $time]
+  puts $::reference_file $line
+  puts $line
+  return [list -clock $clock -reference_pin $pin]
+}
+
+# The constraints source sign-off's helper, which defines its own at_mean_arrival, so the flat
+# session puts its own back after every source.
+proc restore_reference {args} {
+  proc ::at_mean_arrival {clock} {
+    flat_reference $clock
+  }
+}
+
 set ::clock_tree_built 1
+if {$level eq "flat"} {
+  set reference_file [open [file rootname $out_file].reference w]
+  restore_reference
+  trace add execution source leave restore_reference
+}
 read_sdc $sdc
+if {$level eq "flat"} {
+  trace remove execution source leave restore_reference
+  close $reference_file
+}
 set_propagated_clock [all_clocks]
 
 # Lane exceptions in the flat design. The lane's constraints are read in a separate
@@ -198,7 +271,6 @@ proc arrival_range {pin edges} {
 }
 
 # clock arrival at every rising-edge register, clock gates and macros aside
-set skipped_masters {ICG* fakeregfile*}
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
