@@ -104,3 +104,86 @@ the 700 ps bound in mode ``func``, which another change answers.
 
 Not run: the whole sign-off of either level; the top's own ``signoff`` slack on the rebuilt top.
 The top was rebuilt only to measure, and its constraints are those of commit 4fa3a76.
+
+Flat port budget reference
+--------------------------
+
+The two ring misses left above lay at the block's own ring inputs. The top's constraints count
+every port budget from the register nearest the clock's mean arrival, a helper of the sign-off
+tool. At the top alone the lanes are macros, so that mean covers the top's registers only. The
+flat session read the same constraints with the lanes' registers in the mean, and on
+``ring_clk``, whose tree is not balanced across partitions, the mean moved 25 ps early at FF
+(266.2 ps over all 856 registers against 291.4 ps over the top's 264). The ring inputs then
+missed hold flat although the top alone holds them.
+
+The flat session now defines its own ``at_mean_arrival`` before it reads the top's constraints,
+and puts it back after the constraints source the sign-off helper. It takes the mean over the
+top's rising-edge registers at the session's corner, clock gates and SRAMs aside, and returns the
+top register nearest it as the reference pin. The pin taken for each clock is written to a
+``.reference`` file beside the session's report. The receive clocks reach no register of the
+top, and their ports feed only the lanes' port registers, so they keep the mean over the lanes'
+registers as before. Any other clock without a register of the top stops the session. The lane
+and top sessions are unchanged.
+
+The bad case (``make measure-flat-reference-bad``, part of ``measure-bad``) puts a port budget on
+a clock that reaches only lane registers. It sources the sign-off helper first, so it also shows
+that the session's own procedure is the one in force::
+
+    Error: rtmr_top.func.sdc, 8 no register of the top on lane_clock for its port budgets (2785 in the lanes)
+
+References taken in the flat run after the change:
+
+============  ======  =========  ========  ================================================
+clock         corner  registers  mean      reference pin
+============  ======  =========  ========  ================================================
+``ring_clk``  SS      264        462.3 ps  ``u_ring.link_destination[19]``
+``ring_clk``  FF      264        291.4 ps  ``u_ring.link_destination[13]``
+``core_clk``  FF      3531       227.7 ps  ``g_deskew[2].u_deskew.marked[23]``
+``tx_clk``    FF      234        220.6 ps  ``u_skp_group.g_group[2].close_wait[1]``
+``scan_clk``  SS      4029       434.8 ps  ``u_skp_group.u_stop_sync.stage[0][4]``
+``scan_clk``  FF      4029       267.1 ps  ``u_tx_reset.lane_rst_n[5]``
+``rx_clk_0``  FF      2785       120.0 ps  ``u_lane0/u_rx_elastic.entry[28][3]`` (lanes)
+============  ======  =========  ========  ================================================
+
+Flat worst slack, every path group, from ``flat_timing.py``:
+
+======  ======  ======  ==============  ==============
+mode    corner  check   before          after
+======  ======  ======  ==============  ==============
+func    SS      setup   +5.4 ps         +5.4 ps
+func    SS      hold    +19.8 ps        +44.7 ps
+func    FF      setup   +257.5 ps       +242.2 ps
+func    FF      hold    -3.0 ps         +15.0 ps
+scan    SS      setup   +610.9 ps       +610.9 ps
+scan    SS      hold    +22.2 ps        +22.2 ps
+scan    FF      setup   +655.9 ps       +655.9 ps
+scan    FF      hold    +5.8 ps         -6.0 ps
+======  ======  ======  ==============  ==============
+
+In mode ``func`` every path group now holds at both corners. The worst ``ring_clk`` hold at FF is
++18.6 ps inside lane 0's ring station, so every ring port path holds by at least that. The flow's
+own final report of the top alone, on the same top, gives +21.7 ps for ``ring_clk`` hold and
++4357.5 ps for setup at FF, against +18.6 ps and +4358.2 ps flat. The receive clocks still differ
+between the two views (+31.6 ps hold at FF at the top alone, +19.2 ps flat), because at the top
+alone the lanes' registers are hidden in their timing view and the budget counts from the clock
+edge.
+
+The change uncovers one miss in mode ``scan`` at FF, which the mean over the whole block had
+hidden::
+
+    violation min -6.0 scan_in[1] u_lane0/u_tx_elastic.memory[32][7]$_DFFE_PP_/SI
+
+The tester budgets now count from the top's ``scan_clk`` mean (reference early arrival 251.9 ps)
+instead of the whole block's (312.1 ps mean), while lane 0's capture clock arrives at 324.4 ps,
+72.5 ps later. The lane holds ``scan_in`` only 25 ps past its own mean, and the top alone cannot
+see this path, since the lane's timing view is written in mode ``func``, where the chain ports
+carry no hold check. The lane's ``scan_in`` hold budget has to cover the difference between the
+top's ``scan_clk`` mean and the lane's (specification, Hold budgets). That change is not made
+here and the miss stays open.
+
+The figures come from commit 74d4139 (before, its parent 3f1063a) on the routed lane and top of
+the rebuild above, read from a copy of their build folder without rerunning any stage. The lane
+netlist and parasitics have the hashes ``bc6902ab360c65f6`` and ``9fbdc764c23d9390``, the top's
+``2b4905ebe7669036`` and ``96c40931cf10db93``. Not run: the whole sign-off of either level, the
+top's own sign-off slack, and ``measure-skew`` and ``measure-gray`` on the new reports (their
+arrival lines are not changed by this fix).
