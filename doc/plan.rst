@@ -755,7 +755,10 @@ ports                                 mode    minimum     covers
 ====================================  ======  ==========  ==========================================
 lane ``ring_in_*``, ``ring_rst_n``    func    -20 ps      with the sending lane's -20 ps, 31 ps
 lane ``ring_out_*``                   func    -20 ps      between neighbouring lanes (lane 6 to 7)
-lane ``scan_in*``, ``scan_out*``      scan    -25 ps      the lanes' means, up to 23 ps from the
+lane ``scan_in*``                     scan    -90 ps      the block's tester inputs count from the
+                                                          top's mean, up to 85 ps before a lane's
+                                                          at FF
+lane ``scan_out*``                    scan    -25 ps      the lanes' means, up to 23 ps from the
                                                           block's mean at SS
 other ports                           both    0           balanced trees, or no shift path
 ====================================  ======  ==========  ==========================================

@@ -19,8 +19,8 @@ set_input_delay {*}$edge -max 2500 $inputs
 set_input_delay {*}$edge -min 0 $inputs
 set_output_delay {*}$edge -max 2500 [get_ports scan_out*]
 set_output_delay {*}$edge -min 0 [get_ports scan_out*]
-# chain ends with the hold budget of the scan file
-set_input_delay {*}$edge -min -25 [get_ports scan_in*]
+# chain ends with the hold budgets of the scan file
+set_input_delay {*}$edge -min -90 [get_ports scan_in*]
 set_output_delay {*}$edge -min -25 [get_ports scan_out*]
 
 # held words into the tester port

@@ -32,9 +32,10 @@ set_output_delay {*}$edge -max 2500 [all_outputs]
 set_output_delay {*}$edge -min 0 [all_outputs]
 
 # chain ends
-# The block's tester budget counts from the mean arrival over every register of the block, which
-# lies up to 23 ps from a lane's own mean at SS, so the chain ports keep 25 ps of hold in hand.
-set_input_delay {*}$edge -min -25 [get_ports scan_in*]
+# The block's tester inputs count from the mean over the top's own registers, up to 85 ps before a
+# lane's mean at FF, so scan_in holds 90 ps past the lane's. The outputs keep 25 ps, the spread of
+# the lanes' means about the block's.
+set_input_delay {*}$edge -min -90 [get_ports scan_in*]
 set_output_delay {*}$edge -min -25 [get_ports scan_out*]
 
 # asynchronous resets

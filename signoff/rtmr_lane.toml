@@ -58,11 +58,16 @@ modes = ["scan"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
-# chain ends hold 25 ps, the spread of the lanes' mean arrivals about the block's
+# chain inputs hold 90 ps, from the top's mean arrival to the latest lane's at FF
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["scan"]
-input_ns = [-0.025, 2.5]
+input_ns = [-0.09, 2.5]
+
+# chain outputs hold 25 ps, the spread of the lanes' mean arrivals about the block's
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["scan"]
 output_ns = [-0.025, 2.5]
 
 # crossings
