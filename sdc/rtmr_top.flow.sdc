@@ -23,3 +23,8 @@ set_output_delay {*}$edge -min 0 [get_ports scan_out*]
 # root mux selects
 # scan_mode is static in both modes, so the gating check at each root mux never applies
 set_disable_inferred_clock_gating [get_cells {u_*_mux.u_mux *_branch.u_mux.u_mux}]
+
+# held words into the tester port
+# The held-word bound of the functional file starts at the stores alone; in shift the last flop of
+# a chain may be such a store, and its path to scan_out is timed by the tester budget above.
+set_false_path -from [get_cells {*_send.hold*}] -to [get_ports scan_out*]
