@@ -1154,6 +1154,7 @@ module rtmr_top_tb;
     int restarts [LANES] = '{default: 0};
     int earlier [LANES] = '{default: 0};
     int next = 0;
+    bit woke = 1'b0;
     for (int t = 0; t < LANES; t++) begin
       restarts[t] = monitor[t].relocks;
     end
@@ -1171,9 +1172,11 @@ module rtmr_top_tb;
     end
     recover(8'h08, 30, 1'b0);
     recover(8'h08, 30, 1'b1);
-    #900;
+    repeat (1050) begin
+      @(posedge tx_clk);
+      woke |= !tx_idle[0];
+    end
     strict(8'h08);
-    #150;
     bench_report::expect_true(monitor[3].relocks > restarts[3], "x1 neighbours", "tx lane 3 never restarted after its receive lane lost lock");
     for (int t = 1; t < LANES; t++) begin
       if (t != 3) begin
@@ -1182,7 +1185,7 @@ module rtmr_top_tb;
                     t, monitor[t].delivered - earlier[t], monitor[t].relocks - restarts[t]));
       end
     end
-    bench_report::expect_true(tx_idle[0] == 1'b1, "x1 neighbours", $sformatf("tx_idle %02h with link 0 idle", tx_idle));
+    bench_report::expect_true(!woke, "x1 neighbours", "tx lane 0 left idle while link 0 was idle");
   endtask
 
   // electrical idle entry and exit on every width at the PHY contract's minimum, and a PHY that
