@@ -1142,7 +1142,9 @@ module rtmr_top_tb;
     #600;
     strict(8'h11);
     #150;
-    short_skp(4, 5);
+    for (int odd = 4; odd < 8; odd++) begin
+      short_skp(4, odd);
+    end
     expect_lock(8'hFF, "at the end");
     finish_checks(200.0);
     report_lanes();
@@ -1421,24 +1423,30 @@ module rtmr_top_tb;
 
   // bad sync headers and loss of block lock on lane 0 of an x8 link, a slip on lane 3, then
   // recovery; SKP changes afterwards must land on the same word of every lane
-  // A SKP one word shorter on one member puts its TS1 starts one read ahead of the other
-  // members: the skew error rises at the first of them, well before the next SKP, and falls once
-  // the link has aligned again
-  task automatic short_skp(int first, int lane);
+  // A SKP one word shorter on every member but one puts the other members' TS1 start one read
+  // ahead, in a read in which that one lane has no start. It receives that TS1 with a bad header,
+  // so its own start a read later is a data block. The skew error must rise at once, well before
+  // the next SKP, and fall once the link has aligned again
+  task automatic short_skp(int first, int odd);
     training_fields fields = new();
     int next = links[first].schedule.size() + links[first].script.size();
     bit rose = 1'b0;
     disturb(8'(1) << first);
     links[first].add_skp(16);
-    source[lane].skp_symbols[next] = 12;
-    links[first].add_training(KIND_TS1, 4, fields);
+    for (int lane = first; lane < first + map.link_width[first]; lane++) begin
+      if (lane != odd) begin
+        source[lane].skp_symbols[next] = 12;
+      end
+    end
+    links[first].add_training(KIND_TS1, 1, fields);
+    source[odd].header_errors[next + 1] = 2'b00;
     links[first].add_data(20);
-    while (source[first].next_index <= next + 14) begin
+    while (source[first].next_index <= next + 12) begin
       #2;
       rose |= mgmt_skew_error[first];
     end
     bench_report::expect_true(rose, "skew flag",
-      $sformatf("no skew error when lane %0d starts TS1 one read ahead of the other members of link %0d", lane, first));
+      $sformatf("no skew error when the members of link %0d but lane %0d start TS1 a read early", first, odd));
     recover(8'(1) << first, 30, 1'b0);
     recover(8'(1) << first, 30, 1'b1);
     #900;
@@ -1531,7 +1539,7 @@ module rtmr_top_tb;
     bench_report::expect_true(!lock_fell, "lock kept", "lane 0 lost lock at an ordered set of kind other");
     bench_report::expect_true(!idle_rose, "link idle", "link 0 went idle at an ordered set of kind other");
 
-    short_skp(0, 5);
+    short_skp(0, 0);
     run_error_bits();
     finish_checks(200.0);
     report_lanes();
