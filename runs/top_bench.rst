@@ -1,0 +1,189 @@
+Top testbench
+=============
+
+The top testbench ``tb/rtmr_top_tb.sv`` drives the eight receive PHYs and the register ring of
+``rtmr_top`` and checks every transmit lane bit for bit against the stream of the receive lane
+that the link map selects, with the reference in ``model/rtmr_model_pkg.sv``. Its twelve runs
+are the runs of ``make bench`` and of the sign-off bench. This record covers the round that
+answered the mutant survivors of the top, put the idle check into the default runs, added the
+handling of the lane-word error bits and checked the transmit lane number crossing.
+
+Runs
+----
+
+Figures of the twelve runs at seed 1 on commit 58aa09f (``make bench``, one thread each), 24 s
+in all against the 40 s that the sign-off bench allows. Seeds 2 to 5 of all twelve runs passed
+too. ``signoff run --only design,bench`` on commit b2e529a passed both checks
+(``signoff_bench_2``, 26 of 26 items, ``bench_words_per_ns`` 8).
+
+================  ==========================================================  =========  ======  ======
+run               covers                                                      simulated  checks  time
+================  ==========================================================  =========  ======  ======
+``workload``      sustained x8, throughput figure and the power activity      3,577 ns   61      1.3 s
+``links``         every width, reversal, non-identity x1, links not formed,   9,497 ns   421     1.4 s
+                  x1 links trained, no rate without the change bit
+``sris``          5,000 ppm both ways, SKP add and drop in lockstep           3,797 ns   68      1.3 s
+``skew``          5 to 20 words, 28 ns tolerated, 38 ns flagged               3,327 ns   91      1.1 s
+``resets``        each reset alone, short SKP on the link at lane 4           12,185 ns  256     4.7 s
+``idle``          idle entry and exit on every width, x1 neighbours           10,177 ns  317     2.5 s
+``training``      equalization, speed change, retimer rewrite                 5,507 ns   116     1.8 s
+``errors``        bad headers, lock loss, slip, short SKP, error bits         8,745 ns   148     3.5 s
+``polarity``      register and detected inversion, data that must not flip    4,977 ns   161     1.7 s
+``ring``          every station, back-to-back frames, reset values            7,297 ns   639     1.7 s
+``eieos_pair``    EIEOS pairs, lock at every bit offset, lock regained        20,276 ns  608     2.6 s
+``partial_idle``  half of an x8 link idle while the rest runs                 3,129 ns   74      0.9 s
+================  ==========================================================  =========  ======  ======
+
+Idle after an EIOS
+------------------
+
+The check that ``mgmt_link_idle`` stays high from lane 0's EIOS until the PHY asserts its
+receive reset was held behind ``+idle_hold``. It is now part of the ``idle`` run. On the RTL
+before the ``core_wake`` fix the run fails with the bit clear in 166 core cycles of that window,
+and on the RTL with the fix it passes.
+
+Error bits of the lane word
+---------------------------
+
+The ``errors`` run now sends each case that the specification's *Error bits* section handles,
+on a running x8 link with every check strict:
+
+==================================  ====================================================================
+case                                checked at the ports
+==================================  ====================================================================
+invalid sync header (bit 0)         three bad headers keep lock and leave as received (unchanged)
+lock lost and regained (bit 1)      ``mgmt_skew_error`` rises while lane 0 is out of lock and falls once
+                                    the link aligns again. With an x1 link (``eieos_pair``) the EIEOS
+                                    that regains lock right after the loss leaves whole and reseeds
+malformed EIOS, every lane (bit 2)  lock kept, no ``tx_idle`` rise, ``mgmt_link_idle`` stays 0, no rate
+                                    taken after TS1 with the speed change bit, no restart
+malformed EIEOS on lane 2           bits exact after it, so both scramblers reseeded, no skew error
+malformed SKP after the SDS         ``mgmt_link_training`` falls, the SKP read as a data block
+malformed SKP on lane 3, 14 times   every member sends each such SKP at its received length while the
+                                    fast receive clocks fill the buffers, and 5 words are dropped later
+elastic overflow (bit 3)            not sent, see below
+==================================  ====================================================================
+
+On the RTL before the change these cases fail from the first malformed EIOS (every transmit lane
+stops 94 bits into the block, the link goes idle and loses lock). Hand-made changes to the merged
+RTL were each caught by this run: the tracker reading a malformed block by its kind, the deskew's
+idle ignoring the error bit, and the transmit side dropping a word in a malformed SKP or stopping
+after a malformed EIOS.
+
+The transmit lane number
+------------------------
+
+The lane carries ``core_tx_lane`` into ``tx_clk`` as a plain 3-bit word through
+``u_tx_lane_sync``. ``model/tx_lane_word_check.sv`` is bound into every lane and fails the run
+when the word changed within the six ``tx_clk`` edges before the scrambler takes its seed (the
+last load before the first word after a start, and every reseed after an EIEOS). Every default
+run passes it, 8 to 301 seed loads per run. The bad case ``tests/cases/tx_lane_change.sv`` flips
+lane 3's word for two cycles in five, and ``make bench-case`` accepts only a failing run with the
+check's own message::
+
+    tests/cases/tx_lane_change.sv rejected: 1 seed loads on a changing core_tx_lane
+
+The sign-off bench may not reach inside the design (its design check reported ``1 places where
+the bench reaches inside the design`` for the bind), so the checker stays out of
+``design.json`` and runs only in the project's own bench program. Sign-off's bench, gate
+simulation and mutant runs do not include it.
+
+Mutants
+-------
+
+The top's mutant draw was 18 of 30 in the general draw and 16 of 20 in the control draw, with 26
+and 14 needed (``runs/signoff_top.rst``). Each mutant sits in one copy of a unit (one link's
+tracker, one lane's gate select), so each survivor got a test, written from the specification,
+that reaches the copy that the draw names. Each test was first run against a hand-made copy of the
+RTL with the same change, outside the repository, and failed there:
+
+======================================================  ===================================================
+survivor                                                test
+======================================================  ===================================================
+tracker TS kind compare of training and rate            ``training``: TS2 alone sets training, the rate
+                                                        comes from the last TS before the EIOS
+link 4 tracker, TS1 compare of the equalization phase   ``training``: TS1 of phase 2, then TS2 of phase 1
+link 1 tracker, ``change_pending`` stuck at 1           ``links``: x1 links wake in training, and no
+                                                        rate is taken without the change bit
+lane 1 transmit gate, width mask stuck                  ``idle``: link 0 idle and gated while the other
+                                                        x1 links run on
+lane 2 transmit group width bit inverted                ``idle``: receive lane 3 loses lock, and transmit
+                                                        lane 2 runs on without a stop
+link 4 deskew, one member dropped from the all-start    ``resets``: SKP a word shorter on every member
+term                                                    but one, each member of link 4 in turn
+link 0 deskew, all-start compare                        ``errors``: the same on the x8 link
+lane 1 ring station, automatic detection enable         ``polarity``: lane 1 found by detection too
+lane EIEOS index of the rebuilt lock block              ``eieos_pair``: lock EIEOS forwarded on an x1 link
+======================================================  ===================================================
+
+The first form of the all-start test shortened the SKP on lane 5 alone. The draw's mutant drops
+one member's term from the compare, and with three other members lacking a start the compare
+still failed, so that test did not reach it. The test now leaves one member without the start and
+gives that member a bad header on the TS1, so that its own start a read later reads as a data
+block and is not checked.
+
+``--only mutants`` was run after the first tests, on the merged RTL, and again at the end. The
+second run was stopped after 28 mutants to measure the changed all-start test.
+
+============================  ==========  ==========  ==========
+run                           general     control     commit
+============================  ==========  ==========  ==========
+recorded whole run            18 of 30    16 of 20    3355a74
+``signoff_mutants_1``         18 of 30    16 of 20    8df504c
+``signoff_mutants_2``, part   see below               b2e529a
+``signoff_mutants_3``         24 of 30    15 of 20    58aa09f
+needed                        26          14
+============================  ==========  ==========  ==========
+
+The stopped second run caught mutants 0, 1, 15 and 17 of the general draw, and mutant 5 still
+survived. The third run caught every mutant that a test above was written for, and the general
+draw stands at 24 of 30, two short of the 26 needed. The control draw passes at 15 of 20. It lost
+mutant 98 (lane 6's EIEOS search at bit offset 12 stuck), which the first run caught in the
+``links`` run only because lane 6 happened to lock at that offset. The x1 links of that run now
+wake in training, which changes the random phases of the later steps, so lane 6 no longer locks
+there. Only lane 0 is swept through every lock offset (``eieos_pair``). These survive, each for
+the reason given:
+
+=========================================================  ==============================================
+survivor (``signoff_mutants_3``)                           reason
+=========================================================  ==============================================
+3, lane 7's deskew full flag two words late                the flag moves inside the band from 28 to
+                                                           37 ns of skew, where the specification leaves
+                                                           it to word phase. Only lane 7 alone ahead by
+                                                           32 to 33 words at its SRAM shows it, which
+                                                           the pins cannot set to the word
+14, lane 3's receive clock mux select stuck functional     shows only with ``scan_mode`` high, and no
+                                                           run enters scan mode
+18, lane 6's core gate term of the core reset inverted     keeps the gate open outside reset, and in a
+                                                           core reset closes it only on an idle, drained
+                                                           lane, whose gated state already equals its
+                                                           reset state
+24, the transmit group width of lane 0 toggled each        the group looks at a subset of the link every
+cycle while no configuration is taken                      other cycle, and the members of one link fill
+                                                           alike, so no decision at the ports changes
+25, lane 1's ring-side view of the receive reset one       within the 100 ns that a status copy may lag
+ring cycle early
+27, the top's core branch enable of lane 2 stuck at 1      keeps the branch running in idle, which
+                                                           changes power only
+98, 99, 101, 102, 103 (control draw)                       not pursued, since the control draw passes.
+                                                           101 (lane 4's agreement compare of
+                                                           ``core_tx_lane``) shows only if the word
+                                                           changes, which the check above rules out
+=========================================================  ==============================================
+
+The general draw of the top therefore stays open at 24 of 30.
+
+What was not checked
+--------------------
+
+Error bit 3 (receive elastic overflow) is not sent. The receive buffer is read whenever it holds
+a word, and at the specified clocks the core side takes up to 1.0625 words per ns against at
+most 0.99 written, so only a core clock slower than the receive clocks could fill it. The add side
+of a malformed SKP is not exercised, because the run's receive clocks are fast and the buffers
+only ever ask for drops. The ``core_tx_lane`` check covers the seed loads of the default runs,
+and none of them writes another link map while links run.
+
+Of the sign-off checks only ``design`` and ``bench`` (commit b2e529a) and ``mutants`` were run.
+Coverage and gate simulation were not run on these commits, and the bench changes after b2e529a
+(the idle window of transmit lane 0 and the all-start members) have passed ``make bench`` but no
+``--only bench`` of their own.
