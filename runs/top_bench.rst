@@ -13,8 +13,8 @@ Runs
 
 Figures of the twelve runs at seed 1 on commit 58aa09f (``make bench``, one thread each), 24 s
 in all against the 40 s that the sign-off bench allows. Seeds 2 to 5 of all twelve runs passed
-too. ``signoff run --only design,bench`` on commit b2e529a passed both checks
-(``signoff_bench_2``, 26 of 26 items, ``bench_words_per_ns`` 8).
+too. ``signoff run --only design,bench`` on commit eed216a passed both checks
+(``signoff_bench_3``, 26 of 26 items, ``bench_words_per_ns`` 8).
 
 ================  ==========================================================  =========  ======  ======
 run               covers                                                      simulated  checks  time
@@ -183,7 +183,5 @@ of a malformed SKP is not exercised, because the run's receive clocks are fast a
 only ever ask for drops. The ``core_tx_lane`` check covers the seed loads of the default runs,
 and none of them writes another link map while links run.
 
-Of the sign-off checks only ``design`` and ``bench`` (commit b2e529a) and ``mutants`` were run.
-Coverage and gate simulation were not run on these commits, and the bench changes after b2e529a
-(the idle window of transmit lane 0 and the all-start members) have passed ``make bench`` but no
-``--only bench`` of their own.
+Of the sign-off checks only ``design``, ``bench`` and ``mutants`` were run. Coverage and gate
+simulation were not run on these commits.
