@@ -152,6 +152,12 @@ The twelve runs with ``+idle_hold`` at seeds 1 to 20 fail 23 of 240 times at com
 (``idle`` at every seed, ``eieos_pair`` at seeds 6, 19 and 20) and 3 times at commit f4574f6
 (``eieos_pair`` at the same three seeds).
 
+The sign-off command's ``bench`` and ``coverage`` checks (``--only bench,coverage``) pass at
+commit 2e30901, the record of f4574f6, at both levels: the lane at 99.07% of lines and 98.52% of
+branches, the top at 99.17% and 98.42%. The top's uncovered branches include the new ones that
+only a malformed ordered set reaches (the SKP mark in ``rtmr_top`` and the tracker's data
+reading), because no run of the bench sends one. Its ``design`` check passes at both levels.
+
 At commit f4574f6 the four-state reset simulation (``make reset-sim``) gives no unknown control
 output at seeds 1 to 4, and the latency bench measures 10 core cycles from elastic read to
 transmit write over 2,393 words, as before.
