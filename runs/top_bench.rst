@@ -185,3 +185,8 @@ and none of them writes another link map while links run.
 
 Of the sign-off checks only ``design``, ``bench`` and ``mutants`` were run. Coverage and gate
 simulation were not run on these commits.
+
+After the record, the RTL of the receive chain's third hold stage and of the branch that keeps
+running while a word is on its way to the top output register was merged (commit fcb4fc5). The
+twelve runs pass on it at seeds 1 to 3 and ``make bench-case`` still rejects its case. The mutant
+draw was not run on that RTL.
