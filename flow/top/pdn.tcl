@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set core_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
 set lane_y ""
 set sram_x {}
 foreach inst [$block getInsts] {
@@ -21,9 +22,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {$master eq "rtmr_lane"} {
     set lane_y [expr {double([$box yMin]) / $dbu}]
+    set lane_top [expr {double([$box yMax]) / $dbu}]
   } elseif {$master eq "fakeregfile_32x46"} {
     lappend sram_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set sram_half [expr {double([$box getDX]) / 2 / $dbu}]
+    set sram_y [expr {double([$box yMin]) / $dbu}]
+    set sram_height [expr {double([$box getDY]) / $dbu}]
   }
 }
 if {$lane_y eq "" || [llength $sram_x] != 8} {
@@ -31,14 +35,21 @@ if {$lane_y eq "" || [llength $sram_x] != 8} {
 }
 set sram_x [lsort -real $sram_x]
 
-# M8 rows keep their place on the lanes whatever the core's origin, so that the lane's own IR
-# run, fed at these rows, stays true. The offset and pitch are those of a stripe's centre.
+# M8 over the lanes keeps its rows on the lanes whatever the core's origin, so that the lane's
+# own IR run, fed at these rows, stays true. Offsets and pitches are those of a stripe's centre.
 set m8_width 0.544
+set m8_spacing [expr {2.6 - $m8_width}]
 set m8_pitch 10.8
 set m8_offset [expr {fmod($lane_y + 6.0 - $core_y, $m8_pitch)}]
+set lane_rows [expr {int(($lane_top - $lane_y - 6.0 - 2.6) / $m8_pitch) + 1}]
 
-# one M9 pair over each SRAM and one halfway to the next, so that no SRAM and no M8 run is
-# more than a quarter of a lane pitch from its M9
+# two M8 pairs over the SRAMs, a quarter and three quarters up, so that every SRAM strap meets
+# two rows of each net
+set band_pitch [expr {$sram_height / 2}]
+set band_offset [expr {$sram_y + $sram_height / 4 - 1.3 - $core_y}]
+
+# one M9 pair over each SRAM, one halfway to the next and one at the east edge, so that no SRAM
+# and no M8 run is more than a quarter of a lane pitch from its M9
 set m9_width 1.6
 set m9_spacing 1.0
 set m9_pitch [expr {([lindex $sram_x 1] - [lindex $sram_x 0]) / 2}]
@@ -56,9 +67,13 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {2.6 - $m8_width}] -pitch $m8_pitch \
-  -offset $m8_offset
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $m8_offset -number_of_straps $lane_rows
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $band_pitch \
+  -offset $band_offset -number_of_straps 2
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+  -offset [expr {$core_width - 2 * $m9_width - $m9_spacing}] -number_of_straps 1
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
@@ -72,7 +87,7 @@ add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.08
 
 # SRAM straps: M5 across the M4 rails, up to each M8 row that crosses the SRAM
 define_pdn_grid -name srams -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo $sram_halo
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.08
 
@@ -80,6 +95,44 @@ pdngen
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
+}
+
+# Drop of the mesh under the lanes and SRAMs alone, fed along the M9 pins, at full-load power:
+# the routed lane's, and the SRAM's as the IR check counts it (its Liberty power and 2 mW more).
+# The platform gives M8 and M9 no resistance, so they take the extraction rules' values here.
+source $rc_script
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set lane_watts 0.0138
+set sram_watts 0.00665
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set watts 0.0
+  if {$master eq "rtmr_lane"} {
+    set watts $lane_watts
+  } elseif {$master eq "fakeregfile_32x46"} {
+    set watts $sram_watts
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts
+}
+set supply 0.7
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+set worst 0.0
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type FULL -voltage_file $out_dir/2_pdn.$net.csv
+  set channel [open $out_dir/2_pdn.$net.csv]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    set worst [expr {max($worst, $drop / $supply * 100)}]
+  }
+  close $channel
+}
+puts [format "grid drop under lanes and SRAMs: %.2f%%" $worst]
+if {$worst > 2.0} {
+  error "the grid drops [format %.2f $worst]% under the lanes and SRAMs alone, over the top's 2%"
 }
 
 save_stage $out_dir 2_pdn
