@@ -742,14 +742,79 @@ Power grid
 ~~~~~~~~~~
 
 The static IR drop of 3% per rail is shared as 1% in the lane and 2% in the
-top, because the two drops add. The lane grid is M1 and M2 rails with M5
-straps, and its supply pins are on M5. The top adds M5 and M6 straps in the
-band, ties the SRAMs' M4 supply pins, and lays an M8 and M9 mesh that drops
-onto the lane M5 pins. The top injects current into a lane only where an M8
-stripe drops onto it. At a 50 um M8 pitch the drop along the lane's M5 between
-those points is about 1.8%, and it grows with the square of the pitch, so the
-M8 pitch over the lanes is at most 25 um (about 0.45%). The lane's own IR run is
-fed at those drop points (DR-15). Each SRAM is counted at 2 mW.
+top, because the two drops add. At the typical supply of 0.70 V these are 7 mV
+and 14 mV. The top's share is measured from its M9 supply pins, which the chip
+grid feeds along their whole length.
+
+The lane grid is M1 and M2 rails with M5 straps at a 5.4 um pitch, and its
+supply pins are those straps. The top adds M5 straps in the band, ties the
+SRAMs' M4 supply pins, and lays an M8 and M9 mesh. The top injects current into
+a lane only where an M8 row drops onto its M5 pins. The drop along the lane's M5
+between two drops grows with the square of the M8 pitch. It is about 1.8% at
+50 um and 0.45% at 25 um, so the M8 pitch over the lanes is at most 25 um
+(DR-15), and the lane's own IR run is fed at these drop points.
+
+The currents come from full-load power at 0.70 V. Each SRAM is counted at
+2 mW, and the sign-off check adds this to the SRAM's own Liberty power
+(4.65 mW), so the grid is sized for 6.65 mW an SRAM.
+
+==========================  ==========  =======  ==================================
+load                        power       current  area
+==========================  ==========  =======  ==================================
+lane, each (routed)         13.8 mW     19.8 mA  48.4 um by 143.4 um
+top's own cells             11.2 mW     16.0 mA  the band, 424 um by 23 um
+SRAM, each, as checked      6.65 mW     9.5 mA   6.1 um by 16.8 um
+==========================  ==========  =======  ==================================
+
+M8 and M9 have a sheet resistance of about 0.34 and 0.36 ohm a square (8.4 and
+8.9 ohm/um at their 40 nm minimum width), and 0.4 is used below as a bound.
+
+M8 runs east and west in VDD and VSS rows 2.6 um apart. Over the lanes the rows
+lie 6.0 um (VSS) and 8.6 um (VDD) above each lane's lower edge and every 10.8 um
+from there, 13 rows a net. Every other row is a row of the former 21.6 um pitch,
+so the lane's feed points stay valid, and the lane's drop between drops falls
+to about a quarter of the 21.6 um figure. Each row is 0.544 um wide. The width
+is bound by the via stack from M5 to M8, whose M6 pad is as tall as the row. M6
+may be at most 640 nm tall (M6.W.2) and no even multiple of its 32 nm minimum
+width (M6.W.3), so 0.544 um (17 tracks) is the widest legal row. Over the band,
+two more pairs cross the SRAMs a quarter and three quarters up, so that each
+SRAM strap meets two rows of each net.
+
+M9 runs north and south in VDD and VSS pairs, 1.6 um wide and 1.0 um apart, at
+half the lane pitch (26.136 um). One pair stands over the middle of each SRAM,
+one halfway to the next, and one more at the east edge of the core. An M8 row
+then carries current at most 13.07 um to the nearest M9 of its net. Over a lane
+the current density is ``19.8 mA / (48.4 um x 143.4 um) = 2.85 uA/um2``, and an
+M8 row collects it from a strip of its own pitch, so the worst drop along M8 is
+
+``2.85 uA/um2 x 10.8 um x (26.136 um)^2 x 0.4 ohm / (8 x 0.544 um) = 1.9 mV``,
+
+0.28% of the supply. At the former 43.2 um M9 pitch it would be 0.76%.
+
+Each crossing of a lane's M5 pin and an M8 row is a stack of seven cuts on each
+of V5, V6 and V7, about 4 ohm in all. A lane has 117 such stacks a net, so each
+carries 0.17 mA and adds 0.7 mV. The V6 cuts stand at a 0.08 um pitch, because
+the kit's rules ask for 45 nm between V6 cuts (V6.S.1 to V6.S.3) where the
+technology LEF allows 34 nm. V8 cuts stand at 0.114 um, 70 to a crossing of M8
+and M9.
+
+Each SRAM has its own M5 straps, 0.12 um wide at a 0.54 um pitch across its M4
+supply rails, ten or eleven a net. Each strap meets both M8 rows of its net, so
+every SRAM reaches M8 at 20 points on VDD and 22 on VSS, right under its own M9
+pair. At 9.5 mA a stack carries under 0.5 mA (2 mV), and no M4 rail lies more
+than 4.7 um of strap from a row. The band's own cells reach M8 over M5 straps at
+a sixth of the lane pitch (8.712 um), placed so that they pass beside every
+SRAM and its 1 um halo. A strap cut by an SRAM would leave a stub in the rows
+above the SRAM, and the grid generator would join the stubs with short M8
+pieces that break the M8 spacing rules.
+
+The grid stage estimates the drop of the mesh under the lanes and SRAMs alone
+at the powers above, fed along the M9 pins, and stops above 2%. The chip grid
+feeds the M9 pins from above, and its own drop along them is outside this
+budget. The whole block draws ``8 x 19.8 + 16.0 + 8 x 9.5 = 250`` mA over
+71,860 um2, or 3.5 uA/um2, so if the chip grid meets each M9 pin every 50 um,
+its drop along the pin is
+``3.5 uA/um2 x 26.136 um x (50 um)^2 x 0.4 ohm / (8 x 1.6 um) = 7.1 mV``.
 
 Cells are LVT by default. SLVT is used only where a path needs it, at most 25%
 of cells, because SLVT leakage counts against the idle budget (standard-cell
