@@ -776,7 +776,8 @@ so the lane's feed points stay valid, and the lane's drop between drops falls
 to about a quarter of the 21.6 um figure. Each row is 0.544 um wide. The width
 is bound by the via stack from M5 to M8, whose M6 pad is as tall as the row. M6
 may be at most 640 nm tall (M6.W.2) and no even multiple of its 32 nm minimum
-width (M6.W.3), so 0.544 um (17 tracks) is the widest legal row. Over the band,
+width (M6.W.3). A row of 0.544 um (17 times 32 nm) leaves a pad of 0.534 um,
+within both rules with room for the enclosure. Over the band,
 two more pairs cross the SRAMs a quarter and three quarters up, so that each
 SRAM strap meets two rows of each net.
 
