@@ -90,8 +90,25 @@ streamed from the grid stage's DEF, and count markers per via definition. Both l
 V5.M6.AUX.2 and V7.M8.AUX.2 markers in the stacks (50 and 21 before, 7 and 7 after), which the
 former whole run did not judge as faults of this design.
 
+Lane share
+----------
+
+The lane is unchanged. ``signoff run signoff/rtmr_lane.toml -j 3 --only ir`` on the routed lane,
+fed at the 63 points a net of the locked feed list (the crossings of the former 21.6 um rows)::
+
+    drop/VDD 0.55886 % (at most 1), 3.91 mV at u_rx_parse.word_data[24]$_DFFE_PP_ (27.945, 85.59)
+    drop/VSS 0.54614 % (at most 1), 3.82 mV at clkbuf_leaf_7__05448_ (12.096, 79.92)
+
+The rows at 10.8 um give 117 drop points a net. ``scripts/lane_ir_sources.py`` on the routed top
+lists them, and the 63 locked points are among them, so the locked list gives an upper bound of
+the lane's drop.
+
 Not covered
 -----------
+
+The top's stages were run one by one with the make flow's commands at three threads, from the
+stock build's floorplan, because the synthesis stamp holds the thread count and make would have
+synthesized both levels again.
 
 The lanes had no sign-off run of their own in the build, so the ``ir`` check counted them at no
 power, as it did before. The grid stage's estimate, with the check's per-instance powers and each
