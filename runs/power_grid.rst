@@ -90,6 +90,20 @@ streamed from the grid stage's DEF, and count markers per via definition. Both l
 V5.M6.AUX.2 and V7.M8.AUX.2 markers in the stacks (50 and 21 before, 7 and 7 after), which the
 former whole run did not judge as faults of this design.
 
+Sign-off DRC
+------------
+
+``signoff run signoff/rtmr_top.toml -j 3 --only drc`` on the same routed top (3,932 s)::
+
+    fail pending/*: nothing fails under the pending row rtmr_top:drc: remove the row
+    note: black boxes with no layout, taken as their LEF pins: fakeregfile_32x46
+    note: the deck ran on 147 of the die's 731 windows; --seed draws others
+    note: 76829 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Every judged rule passed, so the grid adds no DRC class. The deck ran on a drawn sample of 147
+windows, which began in the band over the SRAMs and reached the lanes, and other draws were not
+run. V5.M6.AUX.2 and V7.M8.AUX.2 are among the rules that stock blocks break too.
+
 Lane share
 ----------
 
@@ -115,5 +129,4 @@ power, as it did before. The grid stage's estimate, with the check's per-instanc
 lane at 13.8 mW, read 1.77% on VDD and 1.49% on VSS, the same worst points as without the lanes
 (1.77% and 1.48%), and 0.62% at the lanes' pins. That estimate takes M8 and M9 at 8.4 and
 8.9 ohm/um of minimum width, and read about 0.1 point above the check. The whole block's drop
-with the lanes is left to the next whole sign-off run. The top's ``drc`` check is recorded below
-once it has run.
+with the lanes is left to the next whole sign-off run.
