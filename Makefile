@@ -175,19 +175,21 @@ signoff: lane-final lane-views top-final
 	echo "$$failed step(s) failed"; \
 	test $$failed -eq 0
 
-# the lane alone, checked word by word at core_rx_word; not yet a sign-off bench, since it fails on
-# the malformed-EIEOS flag (signoff/pending)
+# the lane's own bench, which is also its sign-off bench; the runs are those of designs/rtmr_lane.json
 LANE_BENCH_PROGRAM := $(BUILD)/lane_bench/rtmr_lane_tb
+LANE_BENCH_FILES := model/rtmr_model_pkg.sv tests/lane/rtmr_lane_model_pkg.sv tests/lane/rtmr_lane_tb.sv
+LANE_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("designs/rtmr_lane.json"))["bench"]["plusargs"]))')
 
-$(LANE_BENCH_PROGRAM): $(LANE_RTL) $(MODELS) model/rtmr_model_pkg.sv tests/lane/rtmr_lane_tb.sv
+$(LANE_BENCH_PROGRAM): $(LANE_RTL) $(MODELS) $(LANE_BENCH_FILES)
 	rm -rf $(@D)/objects
-	$(call VERILATE,rtmr_lane_tb,$(@D)/objects,$(abspath $@),$(LANE_RTL) $(sort $(wildcard model/cells/*.sv)) model/rtmr_model_pkg.sv tests/lane/rtmr_lane_tb.sv) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	$(call VERILATE,rtmr_lane_tb,$(@D)/objects,$(abspath $@),$(LANE_RTL) $(sort $(wildcard model/cells/*.sv)) $(LANE_BENCH_FILES)) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 
 .PHONY: lane-bench
 lane-bench: $(LANE_BENCH_PROGRAM)
 	@failed=0; \
-	for run in "+lane=5 +seed=1" "+lane=10 +seed=2"; do \
-	    $(LANE_BENCH_PROGRAM) $$run +period_ns=0.941 > $(BUILD)/lane_bench/run.log 2>&1; \
-	    if tail -1 $(BUILD)/lane_bench/run.log | grep -qx 'BENCH PASS'; then echo "pass $$run"; else echo "FAIL $$run: $$(grep -c 'BENCH FAIL' $(BUILD)/lane_bench/run.log) failures"; failed=1; fi; \
+	for run in $(LANE_BENCH_RUNS); do \
+	    log=$(BUILD)/lane_bench/$$(echo $$run | tr -d '+=' | tr ',' '_').log; \
+	    $(LANE_BENCH_PROGRAM) $$(echo $$run | tr ',' ' ') +period_ns=0.941 > $$log 2>&1; \
+	    if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$run"; else echo "FAIL $$run: $$(grep -c 'BENCH FAIL' $$log) failures, $$log"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0

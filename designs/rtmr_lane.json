@@ -24,30 +24,26 @@
     {"port": "ring_rst_n", "active": "low", "sync": true}
   ],
   "bench": {
-    "top": "rtmr_top_tb",
+    "top": "rtmr_lane_tb",
     "files": [
-      "rtl/common/rtmr_sram_32x46.sv",
-      "rtl/top/*.sv",
-      "model/fakeregfile_32x46.sv",
       "model/rtmr_model_pkg.sv",
-      "tb/rtmr_top_tb.sv"
+      "tests/lane/rtmr_lane_model_pkg.sv",
+      "tests/lane/rtmr_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
-      "+test=links",
-      "+test=sris",
-      "+test=skew",
-      "+test=resets",
-      "+test=idle",
-      "+test=training",
-      "+test=errors",
-      "+test=polarity",
-      "+test=ring",
-      "+test=eieos_pair",
-      "+test=partial_idle"
+      "+test=workload +lane=5 +seed=9",
+      "+test=receive +lane=5 +seed=1",
+      "+test=receive +lane=10 +seed=2 +invert=1",
+      "+test=errors +lane=4 +seed=10",
+      "+test=polarity +lane=3 +seed=3",
+      "+test=overflow +lane=1 +seed=4 +core_ns=1.5",
+      "+test=transmit +lane=6 +seed=5",
+      "+test=skp_close +lane=0 +seed=11",
+      "+test=idle +lane=2 +seed=6",
+      "+test=resets +lane=7 +seed=7",
+      "+test=ring +lane=4 +seed=8"
     ]
   },
   "spec": "doc/plan.rst",
