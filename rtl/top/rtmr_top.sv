@@ -115,6 +115,12 @@ module rtmr_top
   logic [7:0]                link_reform;
   logic [7:0][4:0]           stop_delay;
   logic [7:0]                lane_blank;
+  logic [7:0]                lane_branch_busy;
+  logic [7:0]                lane_read_busy;
+  logic [7:0]                lane_tx_busy;
+  logic [7:0]                lane_destination_valid;
+  logic [7:0]                link_skp_keep;
+  logic [7:0]                lane_skp_keep;
   logic [7:0]                core_stop_toggle;
   logic [7:0]                tx_stop_toggle;
   logic [7:0]                tx_stop_seen;
@@ -236,14 +242,20 @@ module rtmr_top
     .central_rst_n(ring_central_rst_n)
   );
 
-  // per-lane core branches: a lane's wake opens its branch, link idle closes it
+  // Per-lane core branches: a lane's wake opens its branch, link idle closes it. The branch
+  // also runs until the deskew has seen no word for seven cycles, so that the lane's lock status
+  // falls before its clock stops, and while a word is on its way from the deskew read to the
+  // top output register, because a valid word held there by the stopped clock would be written
+  // into the transmit buffer in every cycle in which the lane's own gate is open.
+  assign lane_branch_busy = lane_read_busy | lane_tx_busy | lane_destination_valid;
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_branch
     top_clock_branch u_core_branch (
       .clk(core_clk),
       .scan_clk(scan_clk),
       .scan_mode(scan_mode),
       .rst_n(lane_core_rst_n[lane]),
-      .enable_request(!lane_link_idle[lane] || lane_wake[lane]),
+      .enable_request(!lane_link_idle[lane] || lane_wake[lane] || lane_lock[lane] || lane_branch_busy[lane]),
       .branch_clk(core_lane_clk[lane])
     );
   end
@@ -632,6 +644,34 @@ module rtmr_top
     end
   end
 
+  // A malformed SKP start read on any member keeps that SKP unchanged on every member. The
+  // link's flag is registered at the centre as the words enter the crossbar destination
+  // registers, and the lane's flag meets them at the rewrite register.
+  always_ff @(posedge core_central_clk) begin
+    if (!core_central_rst_n) begin
+      link_skp_keep <= '0;
+      lane_skp_keep <= '0;
+    end else begin
+      for (int link = 0; link < 8; link++) begin
+        link_skp_keep[link] <= 1'b0;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (member[link][lane] && source_word[lane][W_VALID] && source_word[lane][W_START]
+              && source_word[lane][W_KIND_LSB +: 3] == KIND_SKP && source_word[lane][W_ERROR_LSB + ERR_ORDERED_SET]) begin
+            link_skp_keep[link] <= 1'b1;
+          end
+        end
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_skp_keep[lane] <= 1'b0;
+        for (int link = 0; link < 8; link++) begin
+          if (link_skp_keep[link] && (core_transmit_select[lane] & member[link]) != 8'd0) begin
+            lane_skp_keep[lane] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // Re-form handshake with the transmit side, one toggle per transmit lane each way: the core
   // asks the members of a re-formed link to stop, and a near empty stop re-forms the link.
   always_ff @(posedge core_central_clk) begin
@@ -697,7 +737,8 @@ module rtmr_top
       .step_available(step_available[lane]),
       .step_at_marker(step_at_marker[lane]),
       .step_full(step_full[lane]),
-      .source_word(source_word[lane])
+      .source_word(source_word[lane]),
+      .busy(lane_read_busy[lane])
     );
   end
 
@@ -796,9 +837,12 @@ module rtmr_top
       .rst_n(core_branch_rst_n[lane]),
       .rewrite_enable(core_rewrite_enable),
       .blank(lane_blank[lane]),
+      .skp_keep(lane_skp_keep[lane]),
       .destination_word(destination_word[lane]),
-      .output_word(lane_tx_word[lane])
+      .output_word(lane_tx_word[lane]),
+      .busy(lane_tx_busy[lane])
     );
+    assign lane_destination_valid[lane] = destination_word[lane][W_VALID];
   end
 
   assign lane_tx_number = destination_lane_number;
