@@ -238,7 +238,7 @@ package rtmr_lane_model_pkg;
           optional = 1'b1;
           lossy = 1'b1;
         end
-        if (header_valid(block.header) && block.kind == KIND_EIOS) begin
+        if (header_valid(block.header) && block.kind == KIND_EIOS && !block.malformed) begin
           locked = 1'b0;
         end
       end
@@ -341,7 +341,8 @@ package rtmr_lane_model_pkg;
         for (int j = 0; j < sent_words - 1; j++) begin
           for (int s = 0; s < 4; s++) begin
             got = take_symbol(2 + 32 * j + 8 * s);
-            bench_report::expect_true(got == SYM_SKP, name,
+            want = block.malformed ? symbol_of(block, 4 * j + s) : SYM_SKP;
+            bench_report::expect_true(got == want, name,
               $sformatf("SKP block %0d word %0d symbol %0d is %02h", sent_blocks, j, s, got));
           end
         end
@@ -351,11 +352,11 @@ package rtmr_lane_model_pkg;
           bench_report::expect_true(got == want, name,
             $sformatf("SKP block %0d last word symbol %0d is %02h, expected %02h", sent_blocks, s, got, want));
         end
-        if (skp_any) begin
+        if (skp_any && !block.malformed) begin
           bench_report::expect_true(sent_words >= words - 1 && sent_words <= words + 1, name,
             $sformatf("SKP block %0d of %0d words left with %0d", sent_blocks, words, sent_words));
         end else begin
-          int change = skp_change;
+          int change = block.malformed ? 0 : skp_change;
           if (change > 0 && block.symbols >= 24) change = 0;
           if (change < 0 && block.symbols <= 8) change = 0;
           bench_report::expect_true(sent_words == words + change, name,
@@ -390,7 +391,7 @@ package rtmr_lane_model_pkg;
         sent_bits += need;
         drop_bits(need);
       end
-      last_kind = header_valid(block.header) ? block.kind : KIND_DATA;
+      last_kind = !header_valid(block.header) ? KIND_DATA : (block.malformed ? 3'd7 : block.kind);
       void'(blocks.pop_front());
       sent_blocks++;
       return 1'b1;

@@ -307,6 +307,7 @@ module rtmr_lane_tb;
       building = '0;
       building.header = word[33:32];
       building.kind = word[38:36];
+      building.malformed = word[44];
       building.symbols = (word[38:36] == KIND_SKP && header_valid(word[33:32])) ? 6'd24 : 6'd16;
       building_words = 0;
       tx.blocks.push_back(building);
@@ -779,8 +780,8 @@ module rtmr_lane_tb;
       rx.push(data_block());
     end
     rx.push(malformed(ordered_set(KIND_EIOS), 1 + $urandom % 15));
-    rx.push(data_block(), 1'b0, 1'b0, 1'b1);
-    rx.push(data_block(), 1'b0, 1'b0, 1'b1);
+    rx.push(data_block());
+    rx.push(data_block());
     rx.push(ordered_set(KIND_EIEOS));
     push_traffic(20);
 
@@ -927,6 +928,8 @@ module rtmr_lane_tb;
     for (int length = 8; length <= 24; length += 4) begin
       write_block(skp_block(length));
       write_traffic(spacing, 1'b0);
+      write_block(malformed(skp_block(length), 1 + $urandom % 3));
+      write_traffic(spacing, 1'b0);
     end
     write_traffic(20);
   endtask
@@ -1013,6 +1016,8 @@ module rtmr_lane_tb;
 
     // the read side stops after the last word of an EIOS and discards what follows
     $display("%0.1f ns: the read side stops after the last word of an EIOS and discards what follows", $realtime);
+    write_block(malformed(ordered_set(KIND_EIOS), 1 + $urandom % 15));
+    write_traffic(6, 1'b0);
     write_block(ordered_set(KIND_EIOS));
     write_traffic(3, 1'b0);
     wait_written();
