@@ -85,7 +85,8 @@ pass with no mutant, and three runs fail on the RTL. The figure stands at 23 of 
 bench (run ``signoff_mutants_before``, commit 4fa3a76), whose survivors were the malformed
 flag, the sync of later words, the core gate in idle, the read start after a wake, one
 synchronizer stage and an overflow; the ``errors``, ``receive``, ``idle`` and ``overflow`` runs
-were written to reach each of them. ``signoff run --only lock,design,bench`` was run on commit
+were written to reach each of them. A run of the draw with the three failing runs left out was
+started on commit 60cc649 and stopped at the deadline before its first mutant ran. ``signoff run --only lock,design,bench`` was run on commit
 d1104b9 before the merge (design passed, bench failed on the runs above and on a Verilator
 queue-slice fault in the bench, since fixed). Coverage and the power run on the netlist were not
 run.
