@@ -187,6 +187,7 @@ module lane_rx_align (
   logic        header_valid;
   logic        header_bad;
   logic        lose;
+  logic        skp_long;
   logic        lock_block_sent;
   logic [31:0] offset_vector;
   logic [31:0] lock_vector;
@@ -214,6 +215,9 @@ module lane_rx_align (
   assign header_valid = header[1] ^ header[0];
   assign header_bad = emit & at_start & ~header_valid;
   assign lose = header_bad & (bad_count == 2'd3);
+
+  // a sixth SKP word that still starts with AA leaves the framing in doubt, so lock is lost
+  assign skp_long = emit & ~at_start & block_skp & (index == 3'd5) & (extract[9:2] == SYM_SKP);
 
   always_ff @(posedge rx_clk) begin
     if (!active) begin
@@ -265,7 +269,12 @@ module lane_rx_align (
         end
       end
 
-      if ((acquire && lock && !lock_block_sent) || lose) begin
+      // never with acquire or a block start, so it stays out of the chain above
+      if (skp_long) begin
+        lock <= 1'b0;
+      end
+
+      if ((acquire && lock && !lock_block_sent) || lose || skp_long) begin
         lost_pending <= 1'b1;
       end else if (emit || lock_block) begin
         lost_pending <= 1'b0;
