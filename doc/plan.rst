@@ -403,6 +403,16 @@ reads the first word of a SKP ordered set. An add repeats one ``AA`` word if
 the SKP is shorter than 24 symbols. A drop removes one ``AA`` word if the SKP
 is longer than 8 symbols. The members read the same SKP in the same cycle and
 see the same control, so they change the same ordered set in the same cycle.
+A drop passes two words in one cycle, so the read side fetches two words at
+once whenever its prefetch queue holds fewer than two and the buffer holds two.
+Every drop that the decision names is then made, at any spacing of the SKP
+ordered sets. The read pointer passed to the write side still moves at most one
+word per cycle, so that its Gray code changes one bit at a time. It trails the
+fetch position by one word after each double fetch until the fetch pauses, so
+the write side can see the buffer fuller by that lag, never emptier. A drop
+moves the two pointers apart by one word and lowers the fill by one, so the
+write side sees no more than the fill it would see without the drop, and the
+headroom of `Transmit elastic buffer and clock offset`_ stands.
 A SKP whose first word carries error bit 2 is neither lengthened nor shortened
 (see `Error bits`_).
 

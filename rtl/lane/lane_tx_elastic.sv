@@ -36,11 +36,14 @@ module lane_tx_elastic #(
 
   localparam int ADDRESS_BITS = $clog2(ELASTIC_DEPTH);
   localparam int POINTER_BITS = $clog2(2 * ELASTIC_DEPTH);
+  localparam int SLOTS = ELASTIC_DEPTH / 2;
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   // pointer code of rtmr_gray_pointer, 2 * ELASTIC_DEPTH values centred on HALF and XORed so that
   // the cleared pointer reads zero
   localparam int HALF = 2 ** (POINTER_BITS - 1);
   localparam logic [POINTER_BITS-1:0] FIRST = POINTER_BITS'(HALF - ELASTIC_DEPTH);
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(HALF + ELASTIC_DEPTH - 1);
   localparam logic [POINTER_BITS-1:0] GRAY_FIRST = FIRST ^ (FIRST >> 1);
   localparam logic [POINTER_BITS:0] SPAN = (POINTER_BITS + 1)'(2 * ELASTIC_DEPTH);
 
@@ -74,6 +77,14 @@ module lane_tx_elastic #(
       binary[i] = binary[i+1] ^ code[i];
     end
     return binary;
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] binary);
+    return binary ^ (binary >> 1) ^ GRAY_FIRST;
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] binary);
+    return (binary == LAST) ? FIRST : binary + 1'b1;
   endfunction
 
   // the write side runs once the transmit reset is seen released and the read pointer seen cleared
@@ -124,9 +135,10 @@ module lane_tx_elastic #(
     .gray_ahead_next()
   );
 
-  // storage, with the word decoded on the way in so that the read path is a plain mux
+  // storage in even and odd banks, with the word decoded on the way in so that the read path is
+  // a plain mux
   queue_entry_t stored;
-  queue_entry_t memory [ELASTIC_DEPTH];
+  queue_entry_t memory [2][SLOTS];
   logic         write_ts;
   logic         block_malformed;
   logic         write_void;
@@ -161,7 +173,7 @@ module lane_tx_elastic #(
 
   always_ff @(posedge core_clk) begin
     if (write_enable) begin
-      memory[write_address] <= stored;
+      memory[write_address[0]][write_address[ADDRESS_BITS-1:1]] <= stored;
     end
   end
 
@@ -171,8 +183,21 @@ module lane_tx_elastic #(
   logic                    read_run;
   logic                    read_rst_n;
   logic                    read_empty;
-  logic                    fetch;
-  logic [ADDRESS_BITS-1:0] read_address;
+  logic                    fetch_one;
+  logic                    fetch_two;
+  logic [1:0]              fetch_count;
+  logic                    publish;
+  logic [POINTER_BITS-1:0] publish_lag;
+  logic [POINTER_BITS-1:0] position;
+  logic [POINTER_BITS-1:0] position_next;
+  logic [POINTER_BITS-1:0] position_gray;
+  logic [POINTER_BITS-1:0] position_gray_ahead;
+  logic [ADDRESS_BITS-1:0] position_address;
+  logic [ADDRESS_BITS:0]   position_address_sum;
+  logic [ADDRESS_BITS-1:0] position_address_next;
+  logic [SLOT_BITS-1:0]    even_slot;
+  logic [SLOT_BITS-1:0]    odd_slot;
+  logic                    pair_ready;
   logic [POINTER_BITS-1:0] write_gray_seen;
   logic [POINTER_BITS:0]   read_fill;
   logic [1:0]              queue_count;
@@ -206,14 +231,59 @@ module lane_tx_elastic #(
 
   assign read_hold = !read_run;
   assign read_rst_n = tx_reset_n && read_run;
-  assign read_empty = read_gray == write_gray_seen;
-  assign fetch = read_run && !read_empty && (discarding || (queue_count != 2'd3));
+  assign read_empty = position_gray == write_gray_seen;
+  assign pair_ready = !read_empty && (position_gray_ahead != write_gray_seen);
+
+  // two words are fetched at once to refill the queue after a drop, so that a drop on the next
+  // SKP does not wait for a serializer stall
+  assign fetch_two = read_run && !discarding && pair_ready && (queue_count <= 2'd1);
+  assign fetch_one = read_run && !read_empty && (discarding || (queue_count != 2'd3)) && !fetch_two;
+  assign fetch_count = {fetch_two, fetch_one};
+
+  // fetch position, which can move two words in a cycle
+  assign position_next = fetch_two ? step(step(position)) : fetch_one ? step(position) : position;
+  assign position_address_sum = {1'b0, position_address} + {{(ADDRESS_BITS-1){1'b0}}, fetch_count};
+  assign position_address_next = (position_address_sum >= (ADDRESS_BITS + 1)'(ELASTIC_DEPTH))
+                               ? ADDRESS_BITS'(position_address_sum - (ADDRESS_BITS + 1)'(ELASTIC_DEPTH))
+                               : position_address_sum[ADDRESS_BITS-1:0];
+
+  always_ff @(posedge tx_clk) begin
+    if (!read_rst_n) begin
+      position <= FIRST;
+      position_gray <= '0;
+      position_gray_ahead <= to_gray(step(FIRST));
+      position_address <= '0;
+      even_slot <= '0;
+      odd_slot <= '0;
+    end else if (fetch_count != 2'd0) begin
+      position <= position_next;
+      position_gray <= to_gray(position_next);
+      position_gray_ahead <= to_gray(step(position_next));
+      position_address <= position_address_next;
+      even_slot <= (position_address_next[ADDRESS_BITS-1:1] == SLOT_BITS'(SLOTS - 1) && position_address_next[0])
+                 ? '0 : position_address_next[ADDRESS_BITS-1:1] + SLOT_BITS'(position_address_next[0]);
+      odd_slot <= position_address_next[ADDRESS_BITS-1:1];
+    end
+  end
+
+  // The pointer seen by the write side moves one word a cycle, so that its Gray code changes one
+  // bit at a time, and trails the fetch position by a word after each double fetch. The write
+  // side therefore sees the buffer at most that much fuller, never emptier.
+  assign publish = (fetch_count != 2'd0) || (publish_lag != '0);
+
+  always_ff @(posedge tx_clk) begin
+    if (!read_rst_n) begin
+      publish_lag <= '0;
+    end else begin
+      publish_lag <= publish_lag + POINTER_BITS'(fetch_count) - POINTER_BITS'(publish);
+    end
+  end
 
   rtmr_gray_pointer #(.DEPTH(ELASTIC_DEPTH)) u_read_pointer (
     .clk(tx_clk),
     .rst_n(read_rst_n),
-    .advance(fetch),
-    .address(read_address),
+    .advance(publish),
+    .address(),
     .gray(read_gray),
     .gray_ahead(),
     .gray_ahead_next()
@@ -224,7 +294,7 @@ module lane_tx_elastic #(
   logic [POINTER_BITS-1:0] read_count;
 
   assign write_count_seen = to_binary(write_gray_seen);
-  assign read_count = to_binary(read_gray);
+  assign read_count = position;
 
   always_ff @(posedge tx_clk) begin
     if (!read_rst_n) begin
@@ -241,9 +311,15 @@ module lane_tx_elastic #(
   assign fill_flags[1] = !read_run || (read_fill < LOW_MARK);
   assign fill_flags[2] = !read_run || (read_fill <= NEAR_EMPTY_LEVEL);
 
+  queue_entry_t even_word;
+  queue_entry_t odd_word;
   queue_entry_t fetched;
+  queue_entry_t fetched_second;
 
-  assign fetched = memory[read_address];
+  assign even_word = memory[0][even_slot];
+  assign odd_word = memory[1][odd_slot];
+  assign fetched = position_address[0] ? odd_word : even_word;
+  assign fetched_second = position_address[0] ? even_word : odd_word;
 
   // prefetch queue, three words so that a drop can pass two in one cycle
   queue_entry_t queue [3];
@@ -303,13 +379,13 @@ module lane_tx_elastic #(
     if (read_hold || discarding) begin
       queue_count <= 2'd0;
     end else begin
-      queue_count <= remaining + {1'b0, fetch};
+      queue_count <= remaining + fetch_count;
     end
   end
 
   // entries past the count are don't care, so the shift ignores them
   always_ff @(posedge tx_clk) begin
-    if (fetch && (remaining == 2'd0)) begin
+    if ((fetch_count != 2'd0) && (remaining == 2'd0)) begin
       queue[0] <= fetched;
     end else if (consume == 2'd1) begin
       queue[0] <= queue[1];
@@ -317,13 +393,17 @@ module lane_tx_elastic #(
       queue[0] <= queue[2];
     end
 
-    if (fetch && (remaining == 2'd1)) begin
+    if (fetch_two && (remaining == 2'd0)) begin
+      queue[1] <= fetched_second;
+    end else if ((fetch_count != 2'd0) && (remaining == 2'd1)) begin
       queue[1] <= fetched;
     end else if (consume == 2'd1) begin
       queue[1] <= queue[2];
     end
 
-    if (fetch && (remaining == 2'd2)) begin
+    if (fetch_two && (remaining == 2'd1)) begin
+      queue[2] <= fetched_second;
+    end else if ((fetch_count != 2'd0) && (remaining == 2'd2)) begin
       queue[2] <= fetched;
     end
   end
