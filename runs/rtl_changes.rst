@@ -368,3 +368,73 @@ Not done or not checked
 - The bench no longer takes ``+idle_hold``, so the twelve runs with it were not repeated.
 - No unit test was added, no layout was run, and the mutant draw, ``make lane-bench`` and
   ``make equiv-lane`` were not run. The lane did not change.
+
+Lane SKP faults found by the lane bench
+---------------------------------------
+
+The lane bench failed three of its eleven runs on commit 8db7642. Two faults in the lane
+caused them, and each is fixed in its own commit.
+
+The ``errors`` run sends a SKP of 28 symbols, whose sixth word still starts with ``AA``. The
+aligner ended the SKP at that word and kept lock, so the blocks after it were framed two
+symbols off and their headers raised the error count. The *Block lock* section loses lock on
+such a SKP. The aligner now drops lock at the sixth word when its symbol 0 reads ``AA``, and
+the first word after lock is regained carries error bit 1 (commit d34ff16). The new term sets
+``lock`` in a statement of its own after the header chain, because it never coincides with an
+acquire or a block start. Placed inside the chain it cost 4.5 ps on the aligner's
+block-tracking path at synthesis.
+
+The ``skp_close`` and ``transmit`` runs name a drop on SKP ordered sets a few blocks apart. A
+drop passes two words in one cycle, so the read side made it only with two words in its
+prefetch queue. The queue refilled at one word per cycle, as fast as it was read, so after a
+drop it held one word until the next serializer stall, which comes once in 16 blocks. A
+simulation with a counter added to the read side (not committed) showed that every missed
+drop point had one word queued and a non-empty buffer. In ``skp_close`` 9 of 20 drop points
+were missed. In ``transmit`` the missed one came 38 cycles after the previous drop with no
+stall between them. The elastic store is now held in even and odd banks, and the read side
+fetches two words in a cycle when its queue holds fewer than two and the buffer holds two
+(commit 4bf598b). The read pointer passed to the write side still steps one word per cycle
+and trails the fetch position after a double fetch until the fetch pauses. The *SKP grouping*
+section gives the rule. The store keeps the name ``memory``, so the held-word constraints and
+the crossing list still match it. A first build with the banks under other names lost that
+match and showed -260.2 ps from the store to the queue at synthesis.
+
+The same instrumented build, run on commit 4bf598b, found no missed drop point and no write
+refused as full. The largest lag of the write side's pointer was 6 words in ``skp_close``
+(20 drops made), 2 in ``transmit`` (6 drops) and in ``workload`` (3 drops), and 0 in
+``overflow``.
+
+============================================  ==============  ==============  ==============
+check                                         8db7642         d34ff16         4bf598b
+============================================  ==============  ==============  ==============
+``make lane-bench``, 11 runs                  8 pass          9 pass          11 pass
+``errors`` failures                           2               0               0
+``skp_close`` failures                        9               9               0
+``transmit`` failures                         1               1               0
+``make bench``, 18 runs                       --              18 pass         18 pass
+``make equiv-lane``                           --              equivalent      equivalent
+lane cells                                    20,892          20,894          20,780
+lane registers                                5,592           5,592           5,630
+lane area (um2)                               3,071.8         3,071.6         3,079.3
+lane worst slack (ps)                         -84.5           -38.1           -83.4
+lane total negative slack (ps)                -5,071.3        -437.8          -2,860.1
+============================================  ==============  ==============  ==============
+
+The figures of 8db7642 come from the stock flow's baseline synthesis of that commit and from
+the lane bench built on it with the aligner change removed. The others come from ``make
+synth-lane``, ``make lane-bench``, ``make bench`` and ``make equiv-lane`` run in the worktree at
+each commit, with three threads. The worst path at every commit runs from
+``u_rx_align.shifted`` to ``u_rx_align.bad_count``. Its slack moves between -38.1 ps and
+-83.4 ps with the way synthesis structures the aligner, which the drop fix does not touch. The
+38 added registers are the fetch position, its Gray codes, the bank slots and the lag count.
+Synthesis removes the published pointer's own address counter, which nothing reads.
+
+Not done or not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only the default seeds of both benches were run. No unit test of the read side was added,
+  and depths other than 48 were not simulated or synthesized.
+- The bound on the write side's lag is argued in the specification, not proven. A forced drop
+  on every SKP, as in ``skp_close``, reached 6 words.
+- The mutant draw, the crossing check, the sign-off checks and the layout were not run on
+  either commit.
