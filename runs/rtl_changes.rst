@@ -420,14 +420,17 @@ lane worst slack (ps)                         -84.5           -38.1           -8
 lane total negative slack (ps)                -5,071.3        -437.8          -2,860.1
 ============================================  ==============  ==============  ==============
 
-The figures of 8db7642 come from the stock flow's baseline synthesis of that commit and from
-the lane bench built on it with the aligner change removed. The others come from ``make
+The figures of 8db7642 come from the stock flow's baseline synthesis of that commit, from the
+``errors`` run of the lane bench built on it, and from the lane bench record for the other
+runs. The transmit runs of d34ff16 stand for it there, because the aligner change does not
+reach the transmit side. The others come from ``make
 synth-lane``, ``make lane-bench``, ``make bench`` and ``make equiv-lane`` run in the worktree at
 each commit, with three threads. The worst path at every commit runs from
 ``u_rx_align.shifted`` to ``u_rx_align.bad_count``. Its slack moves between -38.1 ps and
 -83.4 ps with the way synthesis structures the aligner, which the drop fix does not touch. The
 38 added registers are the fetch position, its Gray codes, the bank slots and the lag count.
-Synthesis removes the published pointer's own address counter, which nothing reads.
+The netlist of 4bf598b keeps no register of the published pointer's own address counter,
+which nothing reads.
 
 Not done or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~
