@@ -26,7 +26,10 @@ TOP_RTL := $(LANE_RTL) $(SRAM_RTL) $(sort $(wildcard rtl/top/*.sv))
 MODELS := model/fakeregfile_32x46.sv $(sort $(wildcard model/cells/*.sv))
 BENCH_TOP := rtmr_top_tb
 BENCH_FILES := $(filter-out model/fakeregfile_32x46.sv,$(sort $(wildcard model/*.sv))) $(sort $(wildcard tb/*.sv))
-TESTS := workload links sris skew resets idle training errors polarity ring eieos_pair partial_idle malformed_idle malformed_wake malformed_partial malformed_live header_starts malformed_pair
+# the bench runs are those of design.json, where one run may go on through further scenarios
+# (+then=); BENCH_ONLY names scenarios to run alone instead
+BENCH_ONLY ?=
+BENCH_RUNS = $(if $(BENCH_ONLY),printf '+test=%s\n' $(BENCH_ONLY),python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # the project's own simulation checks need the source lists above
 -include tests/tests.mk
@@ -79,14 +82,14 @@ $(BENCH_PROGRAM): $(BUILD)/stamps/bench.sha
 	$(call VERILATE,$(BENCH_TOP),$(@D)/objects,$(abspath $@),$(TOP_RTL) $(MODELS) $(BENCH_FILES)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 bench: $(BENCH_PROGRAM)
-	@failed=0; \
-	for test in $(TESTS); do \
-	    $(BENCH_PROGRAM) +test=$$test +period_ns=0.941 > $(BUILD)/bench/$$test.log 2>&1 || echo "BENCH FAIL exit $$?" >> $(BUILD)/bench/$$test.log; \
-	    log=$(BUILD)/bench/$$test.log; \
-	    if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$test"; else echo "FAIL $$test"; failed=$$((failed + 1)); fi; \
+	@$(BENCH_RUNS) | { failed=0; runs=0; \
+	while read -r arguments; do \
+	    test=$${arguments%% *}; test=$${test#+test=}; log=$(BUILD)/bench/$$test.log; runs=$$((runs + 1)); \
+	    $(BENCH_PROGRAM) $$arguments +period_ns=0.941 > $$log 2>&1 || echo "BENCH FAIL exit $$?" >> $$log; \
+	    if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$arguments"; else echo "FAIL $$arguments"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$(( $(words $(TESTS)) - failed )) passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$((runs - failed)) passed, $$failed failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0; }
 
 # the core_tx_lane check must fail when the word changes at a seed load (not a default run)
 BENCH_CASE_PROGRAM := $(BUILD)/bench_case/$(BENCH_TOP)

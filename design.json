@@ -52,7 +52,7 @@
       "+test=resets",
       "+test=idle",
       "+test=training",
-      "+test=errors",
+      "+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair",
       "+test=polarity",
       "+test=ring",
       "+test=eieos_pair",

@@ -2019,7 +2019,15 @@ module rtmr_top_tb;
   // The words between a malformed EIOS and the receive reset are line noise, forwarded and cut
   // wherever the transmit buffer runs empty. The lane's checker stops judging them once the EIOS
   // itself has left whole, and judges again once the lane is in reset and its transmit lane idle.
+  int noise_watchers = 0;
+
   task automatic pass_noise_after(int lane, int index, real limit_ns);
+    noise_watchers++;
+    pass_noise_window(lane, index, limit_ns);
+    noise_watchers--;
+  endtask
+
+  task automatic pass_noise_window(int lane, int index, real limit_ns);
     realtime limit = $realtime + limit_ns;
     int t = map.tx_of_rx[lane];
     while ((source[lane].blocks.size() <= index || !source[lane].blocks[index].delivered) && $realtime < limit) begin
@@ -2373,14 +2381,8 @@ module rtmr_top_tb;
 
   int seed = 1;
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    debug_ring = $test$plusargs("debug_ring");
-    debug_mgmt = $test$plusargs("debug_mgmt");
-    void'($value$plusargs("debug_tx=%h", debug_tx));
-    void'($value$plusargs("debug_rx=%h", debug_rx));
-    void'($value$plusargs("period_ns=%f", period_argument));
+  // settings every run starts from, drawn from the seed
+  function automatic void start_settings(string name);
     void'($urandom(seed));
     map = new();
     for (int n = 0; n < LANES; n++) begin
@@ -2393,9 +2395,72 @@ module rtmr_top_tb;
       phy_wake_delay[n] = $urandom_range(2, 0);
     end
     reset_written();
-    rx_phase_random = (test_name == "workload" || test_name == "sris" || test_name == "resets" || test_name == "errors");
-    $display("run %s seed %0d", test_name, seed);
-    case (test_name)
+    rx_phase_random = (name == "workload" || name == "sris" || name == "resets" || name == "errors");
+    watchdog_ns = $realtime + 20000.0;
+  endfunction
+
+  // Between runs of one simulation every lane goes to electrical idle through the PHY model,
+  // then core, transmit and ring resets are asserted and the bench state is rebuilt, so that the
+  // next run starts as it would alone
+  task automatic restart();
+    realtime limit = $realtime + 3000.0;
+    ring_drain();
+    while (noise_watchers > 0 && $realtime < limit) begin
+      #10;
+    end
+    checking = 1'b0;
+    lockstep_idle = 1'b0;
+    watching = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      wake_request[n] = 1'b0;
+      if (source[n] != null) begin
+        source[n].quiet = 1'b1;
+      end
+      if (rx_running[n] || !lane_idle[n]) begin
+        idle_pending[n] = 1'b1;
+      end
+    end
+    wait_lanes_idle(8'hFF, 500.0);
+    while ($realtime < limit && (noise_watchers > 0 || rx_running.or() != 1'b0 || idle_pending.or() != 1'b0)) begin
+      #10;
+    end
+    bench_report::expect_true(noise_watchers == 0 && rx_running.or() == 1'b0 && idle_pending.or() == 1'b0, "restart",
+      "receive lanes still running 3 us after the restart began");
+    checking_ring = 1'b0;
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #100;
+
+    for (int n = 0; n < LANES; n++) begin
+      links[n] = null;
+      source[n] = null;
+      groups[n] = null;
+      phy_reset_late[n] = 0;
+      phy_skew_bits[n] = 0;
+      phy_late_lock[n] = 0;
+      eios_left[n] = 0.0;
+      disagree_cycles[n] = 0;
+      delivery_base[n] = 0;
+    end
+    ring_sending.delete();
+    ring_waiting.delete();
+    ring_collected = 0;
+    ring_gap_cycles = 0;
+    unused_reported = '0;
+    unknown_reported = 1'b0;
+    lockstep_reported = '0;
+    previous_idle = '1;
+    lock_low_seen = 1'b0;
+    locked_after_eios = 0;
+    awake_after_eios = 0;
+    cycles_after_eios = 0;
+    retimer_rules::rewrite_enable = 1'b1;
+  endtask
+
+  task automatic run_scenario(string name);
+    $display("run %s seed %0d", name, seed);
+    case (name)
       "workload": run_workload();
       "links": run_links();
       "sris": run_sris();
@@ -2414,8 +2479,45 @@ module rtmr_top_tb;
       "malformed_live": run_malformed_live();
       "header_starts": run_header_starts();
       "malformed_pair": run_malformed_pair();
-      default: bench_report::fail("bench", $sformatf("unknown run %s", test_name));
+      default: bench_report::fail("bench", $sformatf("unknown run %s", name));
     endcase
+    $display("run %s ends at %0.0f ns: %0d checks, %0d failures so far", name, $realtime, bench_report::checks, bench_report::errors);
+  endtask
+
+  // +then= names further runs, separated by commas, each from its own reset
+  function automatic void split_runs(string list, ref string names [$]);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from) begin
+          names.push_back(list.substr(from, i - 1));
+        end
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    string then_list;
+    string more [$];
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("then=%s", then_list)) begin
+      split_runs(then_list, more);
+    end
+    debug_ring = $test$plusargs("debug_ring");
+    debug_mgmt = $test$plusargs("debug_mgmt");
+    void'($value$plusargs("debug_tx=%h", debug_tx));
+    void'($value$plusargs("debug_rx=%h", debug_rx));
+    void'($value$plusargs("period_ns=%f", period_argument));
+    start_settings(test_name);
+    run_scenario(test_name);
+    foreach (more[i]) begin
+      restart();
+      test_name = more[i];
+      start_settings(test_name);
+      run_scenario(test_name);
+    end
     verdict();
   end
 
