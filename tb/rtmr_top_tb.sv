@@ -1159,7 +1159,34 @@ module rtmr_top_tb;
     bit woke = 1'b0;
     for (int t = 0; t < LANES; t++) begin
       restarts[t] = monitor[t].relocks;
+      earlier[t] = monitor[t].delivered;
     end
+
+    // lane 3 loses lock and re-forms while its x1 neighbours run: every other link runs on
+    disturb(8'h08);
+    next = links[3].schedule.size() + links[3].script.size();
+    links[3].add_data(4);
+    for (int i = 0; i < 4; i++) begin
+      source[3].header_errors[next + i] = 2'b11;
+    end
+    recover(8'h08, 30, 1'b0);
+    recover(8'h08, 30, 1'b1);
+    repeat (1050) @(posedge tx_clk);
+    strict(8'h08);
+    bench_report::expect_true(monitor[3].relocks > restarts[3], "x1 neighbours", "tx lane 3 never restarted after its receive lane lost lock");
+    for (int t = 0; t < LANES; t++) begin
+      if (t != 3) begin
+        bench_report::expect_true(monitor[t].delivered > earlier[t] + 200 && monitor[t].relocks == restarts[t], "x1 neighbours",
+          $sformatf("tx lane %0d sent %0d blocks and restarted %0d times while lane 3 was out of lock",
+                    t, monitor[t].delivered - earlier[t], monitor[t].relocks - restarts[t]));
+      end
+    end
+    #200;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+
+    // the same with link 0 idle
     links[0].add_eios_idle();
     wait_lanes_idle(8'h01, 3000.0);
     #300;
