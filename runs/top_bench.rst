@@ -274,11 +274,12 @@ keep flag for a malformed SKP, and the control draw holds other mutants under th
 run                           general     control     commit
 ============================  ==========  ==========  ==========
 ``signoff_mutants_3``         24 of 30    15 of 20    58aa09f
-``signoff_mutants_4``         24 of 30    16 of 20    7ccaad1
+``signoff_mutants_4``         24 of 30    14 of 20    7ccaad1
 needed                        26          14
 ============================  ==========  ==========  ==========
 
-Mutant 24 is caught by the ``idle`` run. The general draw stays two short.
+Mutant 24 is caught by the ``idle`` run. The general draw stays two short, and the control draw
+passes at exactly the 14 needed.
 
 =========================================================  ==============================================
 survivor (``signoff_mutants_4``)                           reason
