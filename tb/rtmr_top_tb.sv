@@ -1635,11 +1635,12 @@ module rtmr_top_tb;
         $sformatf("tx lane %0d stopped and restarted %0d times", t, monitor[t].relocks - relocks[t]));
     end
 
-    // every SKP of lane 3 malformed for 1.5 us while the fast receive clocks fill the transmit buffers
+    // every SKP of lane 3 malformed for about 2 us while the fast receive clocks fill the transmit
+    // buffers, long enough that the fill passes the high mark while a malformed SKP goes by
     for (int t = 0; t < LANES; t++) begin
       dropped[t] = monitor[t].skp_dropped;
     end
-    for (int round = 0; round < 14; round++) begin
+    for (int round = 0; round < 20; round++) begin
       links[0].add_data(22);
       first = next_block(0);
       links[0].add_skp();
