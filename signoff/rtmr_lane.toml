@@ -117,8 +117,8 @@ reason = "each elastic buffer side sees the other side's reset and run state thr
 # unread inputs
 [[allow]]
 what = "unread_input"
-names = ["core_tx_word[34]", "core_tx_word[42]", "core_tx_word[43]", "core_tx_word[44]", "core_tx_word[45]"]
-reason = "the transmit side rebuilds block starts from the word index and does not forward the receive error flags"
+names = ["core_tx_word[34]", "core_tx_word[42]", "core_tx_word[43]", "core_tx_word[45]"]
+reason = "the transmit side rebuilds block starts from the word index and forwards none of the receive error flags but the malformed one (bit 44), which keeps a malformed EIOS from stopping it"
 
 [[allow]]
 what = "unread_input"
@@ -133,7 +133,7 @@ stage = "layout"
 reason = "scan flops and chains are put in by the flow after the floorplan and global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,lane=5,seed=9"
 
 [[allow]]
 what = "latch"
