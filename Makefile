@@ -225,11 +225,12 @@ signoff: lane-final lane-views top-final
 	echo "$$failed step(s) failed"; \
 	test $$failed -eq 0
 
-# the release: the same runs under the release bars, whose figures are written to runs/signoff.csv,
-# then the hand-off views
+# the release: the same runs under the release bars, then the hand-off views. The release compares
+# its figures with runs/signoff.csv, so the record is written first by a run of its own
+# (make signoff SIGNOFF_FLAGS=--record) and committed.
 release:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || failed=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
 	test $$failed -eq 0
 
