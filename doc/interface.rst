@@ -283,7 +283,9 @@ lane selected by its transmit lane is idle, or belongs to no formed link. The
 lane closes its core gate while ``core_link_idle`` is high, with three
 exceptions. The gate is open during the core reset, while the synchronized
 receive reset is seen and the receive read side has not yet cleared, and from
-a rise of ``core_wake`` until ``core_link_idle`` falls. ``core_training`` is the
+a rise of ``core_wake`` until ``core_link_idle`` falls. ``core_tx_word`` carries no
+valid word from the fourth cycle in which ``core_link_idle`` is high, so that no word
+is held at the lane's input while its gate is closed. ``core_training`` is the
 training state of the link that the lane's receive lane belongs to, and
 enables automatic polarity detection.
 
