@@ -8,6 +8,11 @@ each mode and corner, and the netlists and layouts read directly for cell mix, u
 channels. ``make measure`` runs them, ``make measure-lane-gray`` runs the Gray-bus report on the
 lane alone, and ``make measure-bad`` shows each script failing on its kept bad case.
 
+This record is of the routed lane of commit 433046e and the top of commit 3355a74. The Gray-bus
+spread here takes the launch clock at its midpoint; the method now credits only the clock path
+all bits share (*Gray buses* record), and the clock figures by partition are in the *Clocks*
+record. The figures of the release build are in the README.
+
 Method
 ------
 
