@@ -74,8 +74,10 @@ set_false_path -hold -from $resets
 # budgets in mode scan, so these ports are not timed in func. The flow times the chains on scan_clk
 # instead and sets ::flow_shift_timed before reading this file.
 if {![info exists ::flow_shift_timed]} {
-    # no sampled path from the tester's scan inputs in func; scan_out has no output delay in func
+    # no sampled path from the tester's scan inputs in func
     set_false_path -from [get_ports scan_in*]
+    # no sampled path to the tester's scan outputs in func
+    set_false_path -to [get_ports scan_out*]
 }
 
 # clock domain crossings
