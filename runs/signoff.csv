@@ -1,15 +1,29 @@
 name,figure,value
-rtmr_lane,bench_words_per_ns,8
-rtmr_lane,cell_area_um2,3737.98
-rtmr_lane,core_area_um2,6748.21
-rtmr_lane,die_area_um2,7164.61
-rtmr_lane,excepted_endpoints,19761
-rtmr_lane,exceptions,28
-rtmr_lane,hold_slack_ns,0.006195
+rtmr_lane,bench_words_per_ns,0.9997
+rtmr_lane,cell_area_um2,3733.02
+rtmr_lane,core_area_um2,6499.59
+rtmr_lane,die_area_um2,6908.3
+rtmr_lane,excepted_endpoints,25700
+rtmr_lane,exceptions,29
+rtmr_lane,hold_slack_ns,0.009979
 rtmr_lane,max_delays_ns,0.7
 rtmr_lane,period_ns,0.941
-rtmr_lane,power_mw,9.49285
-rtmr_lane,setup_slack_ns,0.070329
-rtmr_lane,synth_cells,20574
-rtmr_lane,timed_endpoints,21896
-rtmr_lane,wire_length_um,113153
+rtmr_lane,power_mw,12.5669
+rtmr_lane,setup_slack_ns,0.073235
+rtmr_lane,synth_cells,20780
+rtmr_lane,timed_endpoints,17061
+rtmr_lane,wire_length_um,110822
+rtmr_top,bench_words_per_ns,8
+rtmr_top,cell_area_um2,3352.19
+rtmr_top,core_area_um2,70736.3
+rtmr_top,die_area_um2,71670.6
+rtmr_top,excepted_endpoints,12460
+rtmr_top,exceptions,21
+rtmr_top,hold_slack_ns,0.007956
+rtmr_top,max_delays_ns,0.7
+rtmr_top,period_ns,0.941
+rtmr_top,power_mw,165.725
+rtmr_top,setup_slack_ns,0.019676
+rtmr_top,synth_cells,17338
+rtmr_top,timed_endpoints,14251
+rtmr_top,wire_length_um,329855

@@ -1,60 +1,55 @@
 Lane sign-off
 =============
 
-The lane at ``ELASTIC_DEPTH`` 48 was signed off whole with ``signoff run signoff/rtmr_lane.toml``
-on the routed layout of the lane flow (RTL of commit 3b8acf3 for the lane, the top RTL of the
-bench at that time, constraints of commit 7a6c11b, the lane flow of commit 433046e). Every check
-but one passed::
+The lane was signed off whole by ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+commit 05cfe55, after ``make lane-final lane-views top-final`` had built both levels there from
+their RTL (the flow inputs are those of commit 1c37669; the commits between touched only benches,
+sign-off configurations and the Makefile, and the flow's content stamps reran nothing). It is the
+first whole run with the lane's own testbench (``tests/lane/rtmr_lane_tb.sv``) as its sign-off
+bench. The run ended in SIGNOFF FAIL::
 
     PASS  slack        36 of 36 items passed
     PASS  clocks       19 of 19 items passed
-    PASS  crossings    10 of 10 items passed
-    PASS  bench        19 of 19 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  drc          3 of 3 items passed
-            note: 12864 markers lie in 11 rules that stock blocks break too, and are not judged
-    FAIL  mutants      1 of 2 items passed
-            fail all: 56.667 % (at least 85), 17 of 30 caught
-    SIGNOFF FAIL rtmr_lane (not signed off): 25 passed; failed: mutants
+    PASS  constrained  19 of 19 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  coverage     3 of 3 items passed       lines 99.7%, branches 99.2%
+    PASS  power        6 of 6 items passed       12.57 mW on test=workload,lane=5,seed=9, TT
+    PASS  ir           2 of 2 items passed       0.751% VDD, 0.705% VSS at the 63 M8 drop points
+    PASS  drc          3 of 3 items passed       36 of the die's 75 windows
+    FAIL  bench        17 of 18 items passed
+            fail run/test=transmit,lane=6,seed=5: BENCH FAIL 5563.1 ns transmit: cut block header,
+            after: 5527.1 ns: a stop cuts the block after the current word
+    FAIL  gatesim      0 of 22 items passed
+            fail synth/test=workload,lane=5,seed=9: fails from seed1, ones: BENCH FAIL 20.0 ns ring:
+            a run of 1 frame bytes left the lane
+    ERROR mutants      0 of 1 items passed
+            error run: with no mutant on, run test=transmit,lane=6,seed=5 of rtmr_lane_tb does not
+            pass on the RTL as Yosys reads it
+    SIGNOFF FAIL rtmr_lane (not signed off): 23 passed; failed: bench, mutants, gatesim
 
-===============================  ==================  =================
-figure                           limit               lane
-===============================  ==================  =================
-setup slack, SS                  at least 0          +70.3 ps
-hold slack, worst mode           at least 0          +6.2 ps (scan, FF)
-line and branch coverage         90%                 99.0%, 98.1%
-static IR drop, pins             1%                  0.16%
-static IR drop, M8 drop points   1%                  0.57%
-routed utilization               58%                 56.0%
-placed cells                     about 22,000        24,019
-===============================  ==================  =================
+Placement, grid, size, design, structure, electrical, parasitics, corners, crossings, LVS, RTL,
+routing, constraints, exceptions, SDC and goals passed.
 
-How it got there
-----------------
+================================  ==================  =================
+figure                            limit               lane
+================================  ==================  =================
+die area                          at most 7,000 um2   6,908.3 um2
+routed utilization                58%                 58.0%
+setup slack, SS                   at least 0          +73.2 ps
+hold slack, worst mode            at least 0          +10.0 ps
+static IR drop, M8 drop points    1%                  0.75%
+standard-cell power, workload     none                12.57 mW
+synthesized / placed cells        about 22,000        20,780 / 22,849
+================================  ==================  =================
 
-The first whole run, on the depth-32 lane, failed structure, electrical and slack. The flow's
-lockup latches were not listed, 9 to 14 ports met logic with no buffer, the lockup latches'
-paths into SI pins were timed between functional clocks in func (-483 ps), and in scan the
-receive reset's removal at its synchronizer missed by 85 ps. The fixes were a ``[[allow]]`` for
-the latches, ``buffer_ports`` after chain stitching with ``repair_design`` after it, a 700 ps
-bound without hold check on SI pins in func (``scan_en`` is held at 0), and the reset pins
-treated as asynchronous in scan as in func. Two further runs left hold in scan mode on the
-scan inputs (the flow never repaired those paths because the functional file cut their hold
-check, which the flow's variant now leaves out) and on the Gray pointer bits into synchronizer
-first stages (-5 ps), which no chain shifts out.
+The three failures are all of the new bench in sign-off's own builds. The simulator's build of
+the same eleven runs passes them all (``make lane-bench``, commit 4bf598b), so the transmit run
+differs between the two builds, and the gate-level runs stop at 20 ns on the bench's ring check,
+before the first ring frame. Neither cause was found before this record. The mutant draw needs
+every run to pass on the RTL, so it was not judged; the last draw, with the top bench at instance
+``u_lane0`` as the lane's bench, caught 23 of 30.
 
-The IR run of this whole run fed the lane over its whole M5 pins. Fed at the 63 points per net
-where the top's M8 stripes cross them (``signoff/rtmr_lane.sources.toml``, written by
-``scripts/lane_ir_sources.py`` from the routed top), ``--only ir`` gave 0.57%.
-
-Mutants
--------
-
-The bench then caught 17 of 30 mutants of the general draw. Survivors were answered with lock
-at every bit offset in both polarities, lock dropped after an EIOS, error-count saturation,
-bad-header counting and near-miss ordered sets, after which ``--only mutants`` caught 23 of 30
-and 18 of 20 in the control draw. Three of the remaining survivors change bits of the lane word
-that the top never reads; the lane bench (``tests/lane``) catches all three by hand, but it
-fails on the RTL (the malformed-EIEOS flag) and is not yet a sign-off bench. The whole run was
-not repeated after the bench changes.
+Before this run, the first whole run of the same layout stopped on two configuration faults of
+the lane's sign-off file: the power workload still named the top bench's run, and bit 44 of
+``core_tx_word`` was still listed as unread although the transmit side now reads the malformed
+flag. Commit 05cfe55 mended both, and the run above is the second.

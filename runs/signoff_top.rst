@@ -1,49 +1,81 @@
 Top sign-off
 ============
 
-The top was signed off whole with ``signoff run signoff/rtmr_top.toml`` on the routed top of
-commit f78b4b0 (the top's RTL before the transmit-gate fix of commit 3355a74) with the routed
-depth-48 lane's views. The die is 429.84 um by 171.99 um (2.50:1) and holds 26,113 placed cells
-of the top's own, eight lanes and eight SRAMs. The run ended in SIGNOFF FAIL::
+The top was signed off whole by the same ``make signoff SIGNOFF_FLAGS=--record`` as the lane, in
+a clean checkout of commit 05cfe55, on the routed top of that build with the routed lane's
+abstract and views. The die is 423.36 um by 169.29 um (71,671 um2, 2.50:1) with channels of
+4.00 um. The run ended in SIGNOFF FAIL::
 
-    PASS  bench        26 of 26 items passed        words_per_ns 8
-    PASS  coverage     lines 99.5%, branches 98.7%
-    FAIL  mutants      all: 18 of 30 caught; control: 16 of 20 caught
-    FAIL  equiv        88 of 4037 registers' next states differ from the synthesised netlist
-    FAIL  rtl          88 of 4263 registers' next states differ from the RTL
-    FAIL  crossings    120 crossings with no [[crossing]] entry
-    FAIL  ir           drop/VDD 4.9021 % (at most 2), drop/VSS 5.1814 % (at most 2)
-    FAIL  drc          rule/M6.W.2 266, rule/V6.S.1-2-3 17919
-    FAIL  slack        output_setup/func/SS -0.63439 ns, u_lane7/scan_out[1] to scan_out[29]
-                       hold/scan/SS -0.048987 ns, u_status_send.hold[26] to u_status_take.data[26]
-    FAIL  electrical   540 ports meet logic with no buffer or pad between
-    FAIL  exceptions   1 of 23 exceptions match no path: set_false_path at sdc/rtmr_top.scan.sdc:56
-    FAIL  levels       no run of its own has judged this GDS (the lane's run is not PASS)
-    ERROR record       runs/signoff.csv has no row for rtmr_top
-
-Placement, macros, grid, routing, LVS, corners, parasitics, clocks, gate simulation, power, size,
-structure, constraints and the SDC checks passed.
-
-Causes and what followed
-------------------------
-
-``equiv`` and ``rtl`` compared a layout older than the RTL: the 88 registers are those of
-``top_skp_group`` that the transmit-gate fix changed, whose commit came while the run was under
-way. The top rebuilt from commit 3355a74 passed both, and the crossings, in a run of
-``--only crossings,equiv,rtl,exceptions,slack``::
-
+    PASS  bench        26 of 26 items passed       words_per_ns 8
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
     PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        13 of 13 items passed       165.7 mW, each lane at its own run's 12.57 mW
+    PASS  clocks       13 of 13 items passed
     PASS  crossings    10 of 10 items passed
+    FAIL  slack        42 of 43 items passed       setup +19.7 ps, hold +8.0 ps
+            fail pending/*: nothing fails under the pending row rtmr_top:slack: remove the row
+    FAIL  electrical   13 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row
+            rtmr_top:electrical:port_buffers: remove the row
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row rtmr_top:drc: remove the row
+    FAIL  record       0 of 1 items passed
+            fail pending/*: nothing fails under the pending row rtmr_top:record: remove the row
+    FAIL  constrained  15 of 19 items passed
+            fail input_delay/func: 36 inputs have no set_input_delay: scan_in[0], ...
+            fail output_delay/func: 36 outputs have no set_output_delay: scan_out[0], ...
+            fail endpoints/func: 64 endpoints are unconstrained: scan_out[0], ...
+            fail endpoints/scan: 32 endpoints are unconstrained: scan_out[0], ...
+    FAIL  exceptions   2 of 3 items passed
+            fail paths: 1 of 21 exceptions match no path in any mode: set_false_path at
+            sdc/rtmr_top.func.sdc:80
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.1491 % (at most 2), 22 mV at u_lane1 (81.096, 73.71)
+            fail drop/VSS: 2.7907 % (at most 2), 19.5 mV at u_lane1 (80.904, 73.71)
+    OPEN  levels       0 of 1 items passed
+            fail rtmr_lane: build/signoff/rtmr_lane/report.json says FAIL
+    SIGNOFF FAIL rtmr_top (not signed off): 20 passed; failed: drc, slack, electrical,
+    constrained, exceptions, record; open: mutants, ir, levels
 
-The 120 unlisted crossings were the stop toggles between the core and transmit sides of each
-link and the marks of the configuration handshakes, both added by the last top fixes; they are
-listed since commit e03fd53. The exception that matched no path was a hold cut into reset
-synchronizer clears that only the lane needs; it left the top's scan SDC in the same commit. The
-scan-mode hold misses are handshake words into D pins of scan flops, which shift never takes;
-commit c64a492 removes those paths in mode ``scan``, and no sign-off run has read it yet.
+Design, size, structure, placement, macros, grid, routing, LVS, corners, parasitics, SDC and goals
+passed as well.
 
-Still open, each in ``signoff/pending``: the mutant draw, the static drop at the SRAMs (the grid
-is fed at its ten M9 pin shapes, and the SRAMs' M4 pins reach the mesh only through the band's
-M5 straps), the M6 to M7 via arrays of the grid (cut pitch), the 700 ps bound on the scan ports
-in func across the die, the PHY ports that meet the lanes' pins with no buffer at the top, the
-levels check behind the lane's own run, and the record of a whole run of the rebuilt top.
+What the failures mean
+----------------------
+
+Four failures are of the pending list, not of the design: the rows for slack, DRC, the port
+buffers and the record stood from the previous layout, and nothing fails under them any more.
+The chain ports' false path in func and the DRC, slack and port-buffer fixes closed them; the
+record now holds the top's figures. The list is brought up to date with this record.
+
+``constrained`` fails on the chain ports in func, where the block's ``scan_in`` takes a false path
+and ``scan_out`` no output delay because nothing samples them in that mode, and sign-off wants a
+bound of at most 0.7 ns on every asynchronous port (top closure record, *Chain ports in func*). In
+scan, 32 chain ends of the lanes are unconstrained at the top, because the lane's timing view is
+written in func, where its chain outputs are timed from its ``tx_clk`` pin, which the top's scan
+constraints hold at 0. ``exceptions`` fails on the false path to ``scan_out``, which matches
+nothing for the same reason.
+
+``ir`` counts each lane at the 12.57 mW of its own sign-off run. The rebuilt grid gave 1.64% and
+1.40% with the lanes at no power (power grid record); with them, the worst drop lies inside lane 1
+at mid-height, 3.15% on VDD and 2.79% on VSS. The cause is not analysed yet.
+
+``mutants`` caught 24 of 30 in the general draw and passed the control draw. The survivors are
+analysed in the top bench record. ``levels`` waits on the lane's own run, which failed on its new
+bench (lane sign-off record).
+
+=================================  ==================  =================
+figure                             limit               top
+=================================  ==================  =================
+die area                           at most 72,500 um2  71,670.6 um2
+setup slack, SS                    at least 0          +19.7 ps
+hold slack, worst mode             at least 0          +8.0 ps
+static IR drop, VDD / VSS          at most 2%          3.15% / 2.79%
+top cells, synthesized / placed    about 14,000        17,338 / 25,024
+standard-cell power, workload      none                165.7 mW
+bench throughput                   at least 7.99       8.0 words per ns
+=================================  ==================  =================
