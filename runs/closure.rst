@@ -9,7 +9,7 @@ its own record with the report lines, the cause, the fix and the failed attempts
 class                                  before (4fa3a76 or earlier)  after (05cfe55)               record
 =====================================  ===========================  ============================  ==============================
 routed lane utilization                56.0%                        58.0%                         *Lane outline*
-lane / block die area                  7,164 / 72,895 um2           6,908 / 71,671 um2            *Lane outline*
+lane / block die area                  7,164 / 73,928 um2           6,908 / 71,671 um2            *Lane outline*
 top port buffers                       539 ports unbuffered         0                             *Top closure*
 top static IR drop, VDD                4.9% (27.9% on the new       3.15%, open                   *Power grid*
                                        outline)
