@@ -421,13 +421,23 @@ module rtmr_lane_tb;
   bit [3:0]   lane_number_reg = '0;
   bit [1:0]   polarity_reg = 2'b10;
   int         ring_run_bytes = 0;
+  int         ring_reset_edges = 0;
+  bit         ring_out_judged = 1'b0;
 
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
+    ring_reset_edges <= ring_rst_n ? 0 : ring_reset_edges + (ring_reset_edges < 2);
   end
 
+  // The lane registers ring_rst_n before its station, so the output register takes its reset
+  // value on the second rising edge in reset. Until the first reset has got there the outputs
+  // hold whatever the flops started with, and are not judged.
   always @(negedge ring_clk) begin
-    if (ring_out_frame === 1'b1) begin
+    if (!ring_out_judged && ring_reset_edges == 2) begin
+      ring_out_judged = 1'b1;
+    end
+    if (!ring_out_judged) begin
+    end else if (ring_out_frame === 1'b1) begin
       ring_seen.push_back({ring_cycle, ring_out_data});
       ring_run_bytes++;
     end else begin
@@ -436,8 +446,11 @@ module rtmr_lane_tb;
       end
       ring_run_bytes = 0;
     end
-    if (ring_rst_n && ring_out_frame !== 1'b0 && ring_out_frame !== 1'b1) begin
+    if (ring_out_judged && ring_rst_n && ring_out_frame !== 1'b0 && ring_out_frame !== 1'b1) begin
       bench_report::fail("ring", "ring_out_frame unknown");
+    end
+    if (!ring_rst_n && ring_reset_edges == 2 && ring_out_frame !== 1'b0) begin
+      bench_report::fail("ring", $sformatf("ring_out_frame %b two edges into the ring reset", ring_out_frame));
     end
   end
 
