@@ -405,7 +405,10 @@ package rtmr_lane_model_pkg;
       end
     endfunction
 
-    // the read side stopped: after an EIOS the rest of its word is 0, otherwise the block was cut
+    // The read side stopped: after an EIOS the rest of its word is 0, otherwise the block was cut.
+    // A cut block has sent its header and at least one whole word, so fewer than 34 bits after
+    // the last whole block are the rest of the serializer's last word, sent when the stop came
+    // right after the last word of a block. The specification leaves those bits open.
     function void stopped(output bit after_eios);
       after_eios = 1'b0;
       running = 1'b0;
@@ -414,7 +417,7 @@ package rtmr_lane_model_pkg;
         foreach (received[b]) begin
           bench_report::expect_true(received[b] == 1'b0, name, "bits after the EIOS in its last word are not 0");
         end
-      end else if (blocks.size() > 0 && received.size() > 0 && !cut_unknown) begin
+      end else if (blocks.size() > 0 && received.size() >= 34 && !cut_unknown) begin
         scrambler probe = new(0);
         block_t block = blocks[0];
         probe.state = lfsr.state;
