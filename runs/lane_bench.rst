@@ -90,3 +90,66 @@ started on commit 60cc649 and stopped at the deadline before its first mutant ra
 d1104b9 before the merge (design passed, bench failed on the runs above and on a Verilator
 queue-slice fault in the bench, since fixed). Coverage and the power run on the netlist were not
 run.
+
+Bench under the sign-off build
+------------------------------
+
+The lane's whole sign-off run on commit 05cfe55 built the bench in Verilator with
+``--x-initial unique`` and ran each gate-level simulation from three random starts and from all
+ones. Two bench faults showed there that ``make lane-bench`` had not shown. Neither is in the
+RTL.
+
+The transmit run failed in the RTL build, from every ``+verilator+seed`` and from a zero reset
+alike, so random initial values are not its cause. Both builds use a core period of 0.941 ns, but
+their runs drift apart from the fill-mark part on (the next part starts at 1140.5 ns in sign-off's
+build and at 1147.1 ns in the simulator's). In sign-off's build the ``skp_stop`` pulse then
+arrives in the cycle right after the read side has taken the last word of a block. The serializer
+still held 30 bits of that block. It sent them padded with two zeros in one more word and raised
+``tx_idle``. Every bit of the block was checked and the block was whole. The model then read the
+two padding bits as the header of a cut next block, which has no word on the line. A cut block
+always shows its header and at least one whole word, which is 34 bits. Fewer bits after the last
+whole block are now taken as the padded end of the serializer's last word and are not judged,
+because the *Interface* document does not define them. A cut block of 34 bits or more is checked
+as before.
+
+The gate-level runs failed at 20.0 ns with a run of one frame byte on ``ring_out_frame``. The
+lane registers ``ring_rst_n`` once before the ring station (the *Specification*, section Resets),
+so the station's output register takes its reset value on the second rising ``ring_clk`` edge in
+reset (15 ns). The bench had judged the output at the falling edge at 10 ns, when the netlist's
+flops still held their random start. The ring station resets ``ring_out_frame`` and
+``ring_out_data`` as specified. The bench now counts rising edges in the ring reset and judges
+the ring outputs from the second one. It also now requires ``ring_out_frame`` to be 0 from that
+edge for as long as the reset is held, which the *Interface* document requires in the section on
+resets. The RTL build showed the same failure with ``+verilator+rand+reset+2``.
+
+======================================  ==============================  ===========================
+check                                   before (sign-off on 05cfe55)    after
+======================================  ==============================  ===========================
+bench, ``transmit``                     BENCH FAIL 5563.1 ns,           pass
+                                        cut block header
+bench, other ten runs                   pass                            pass
+gatesim, synthesized netlist            22 of 44 runs fail at 20.0 ns   not finished
+gatesim, routed netlist                 22 of 44 runs fail at 20.0 ns   not finished
+======================================  ==============================  ===========================
+
+The gatesim ``transmit`` runs also failed on the cut block header from every start.
+
+The figures after come from ``signoff run signoff/rtmr_lane.toml --only design,bench,gatesim``
+(run ``signoff_bench``) on commit 760db32 with the synthesized and routed netlists of the sign-off
+build of 05cfe55: design passed 14 of 14 items, bench 18 of 18. Before that run, the eleven runs
+were repeated in the RTL build with sign-off's options, from ``+verilator+seed+1``, from
+``+verilator+rand+reset+1`` and from ``+verilator+rand+reset+2`` with two seeds, and all 44
+passed.
+
+Not done
+~~~~~~~~
+
+The gate-level simulation of run ``signoff_bench`` was still compiling the netlists when this
+record was written, so gatesim is not shown to pass. The mutant draw was not run. The new check
+that ``ring_out_frame`` is 0 two edges into the ring reset has not yet been seen to fail on a
+faulty design (a ring station whose output register resets ``ring_out_frame`` to 1 is the
+intended case). The point at which the two builds' transmit runs drift apart was not found. The
+bench reads ``skp_fill``, a transmit-domain output, at the falling ``core_clk`` edge, which can
+coincide with a ``tx_clk`` edge, and this is the likely place. The bits that follow a whole block
+in the serializer's last word after a stop are not defined by the *Interface* document and are
+not checked.
