@@ -128,7 +128,7 @@ check                                   before (sign-off on 05cfe55)    after
 bench, ``transmit``                     BENCH FAIL 5563.1 ns,           pass
                                         cut block header
 bench, other ten runs                   pass                            pass
-gatesim, synthesized netlist            22 of 44 runs fail at 20.0 ns   not finished
+gatesim, synthesized netlist            22 of 44 runs fail at 20.0 ns   44 of 44 pass
 gatesim, routed netlist                 22 of 44 runs fail at 20.0 ns   not finished
 ======================================  ==============================  ===========================
 
@@ -144,8 +144,11 @@ passed.
 Not done
 ~~~~~~~~
 
-The gate-level simulation of run ``signoff_bench`` was still compiling the netlists when this
-record was written, so gatesim is not shown to pass. The mutant draw was not run. The new check
+The gatesim check of run ``signoff_bench`` did not finish before the deadline and was stopped
+while the routed netlist was compiling, so the check itself gave no verdict. The 44 runs on the
+synthesized netlist were started by hand from that run's own gate-level program, with the
+options of its command files (three random starts and all ones), and all passed. The routed
+netlist was not simulated. The mutant draw was not run. The new check
 that ``ring_out_frame`` is 0 two edges into the ring reset has not yet been seen to fail on a
 faulty design (a ring station whose output register resets ``ring_out_frame`` to 1 is the
 intended case). The point at which the two builds' transmit runs drift apart was not found. The
