@@ -54,18 +54,21 @@ constraints read.
 Figures
 -------
 
-Unless a table names another run, the figures below come from ``make handoff`` and the scan
-shift simulation on the baseline build of commit 4fa3a76, both levels routed and filled by the
-flow. The power grid, the top's port buffers and the clock trees are being reworked, so these
-figures will change. ``make handoff`` writes the clock tables again for the current layouts into
-``build/handoff/reports/``, and the pin table follows from the two LEF views.
+The outline, supply, insertion, scan and open-item figures below come from the release build of
+commit 05cfe55, both levels routed and filled by the flow and signed off whole (run records *Top
+sign-off*, *Lane sign-off* and *Release 1.0*). The pin places and the port budgets' mean
+arrivals are from the earlier build of commit 4fa3a76 and are marked so. ``make handoff`` writes
+the clock tables again for the current layouts into ``build/handoff/reports/``, and the pin table
+follows from the two LEF views.
 
 Outline and pins
 ----------------
 
-The block is 423.792 um by 169.560 um. The lanes are 48.384 um by 143.370 um, in orientation
+The block is 423.360 um by 169.290 um. The lanes are 48.276 um by 143.100 um, in orientation
 R0, in a row along the south edge with lane 0 at the west, at a pitch of 52.272 um. The top's
-logic and the SRAMs fill the band above them, from 145.53 um to the north edge. Every signal pin
+logic and the SRAMs fill the band above them, from 145.26 um to the north edge. Five rows of
+the 2.16 um south margin under each lane hold the block's buffers of the PHY ports, each next to
+its pin. Every signal pin
 is on the die boundary.
 
 ==============================================  =====  =====  =====================================
@@ -100,14 +103,15 @@ the block leaves of the 3%:
 ======================================  ======  =========================================
 share                                   budget  measured
 ======================================  ======  =========================================
-lane, fed at the M8 drop points         1%      0.57%, run *Lane sign-off*
-top, fed at its M9 pins                 2%      5.2% on VSS and 4.9% on VDD, open, run
+lane, fed at the M8 drop points         1%      0.75%, run *Lane sign-off*
+top, fed at its M9 pins                 2%      3.15% on VDD and 2.79% on VSS, open, run
                                                 *Top sign-off*
 left for the chip grid                  0%      none
 ======================================  ======  =========================================
 
-The chip grid may add ``3% - 0.57% - top`` on each rail. With the top at exactly its 2%, that
-leaves 0.43%, and more if the top comes in lower. Each SRAM is counted at 2 mW. The block's
+The chip grid may add ``3% - 0.75% - top`` on each rail. With the top at exactly its 2%, that
+would leave 0.25%; at the measured 3.15% the block alone exceeds the 3% per rail, so the chip
+grid has nothing left until the top's drop is closed. Each SRAM is counted at 2 mW. The block's
 current comes up through the M9 stripes alone, so the chip's bumps or straps should land on them
 along the band and over the lanes.
 
@@ -118,30 +122,21 @@ Every functional clock is asynchronous to the others. ``scan_clk`` runs in mode 
 Insertion is the register clock pin arrival from the pin named, with 5% early and late derates
 and without common path credit, so the spread includes the derate.
 
-=============  ==============  ==============  ==============  ============================
-clock          from            SS (ps)         FF (ps)         limit
-=============  ==============  ==============  ==============  ============================
-``rx_clk``     lane pin        171.5 to 217.0  101.1 to 129.2  350 ps
-``core_clk``   lane pin        190.7 to 246.8  110.7 to 145.1
-``tx_clk``     lane pin        191.1 to 236.0  113.4 to 138.6
-``ring_clk``   lane pin        145.2 to 183.2  86.1 to 107.1
-``core_clk``   block pin       up to 457.8     up to 250.8     595 ps
-               (lanes)
-``tx_clk``     block pin       up to 450.1     up to 246.0     595 ps
-               (lanes)
-``core_clk``   block pin       179.0 to 466.4  101.3 to 279.4  595 ps, skew open
-               (top)
-``tx_clk``     block pin       195.1 to 434.4  111.3 to 241.2  595 ps
-               (top)
-``ring_clk``   block pin       218.5 to 500.9  130.2 to 305.9
-``scan_clk``   block pin       254.2 to 543.8  157.0 to 335.1
-=============  ==============  ==============  ==============  ============================
+=============  ==============  ===========  ===========  ==========
+clock          from            SS (ps)      FF (ps)      limit (ps)
+=============  ==============  ===========  ===========  ==========
+``rx_clk``     lane pin        up to 206.3  up to 123.4  350
+``core_clk``   block pin       up to 457.2  up to 256.0  595
+``tx_clk``     block pin       up to 428.2  up to 248.8  595
+=============  ==============  ===========  ===========  ==========
 
-The lane rows are the lane's own trees. The rows marked lanes take the trunk to each lane's pin
-and the lane's tree behind it, from the top's trunk report, and the ``scan_clk`` row comes from
-the clock report of the top's finish stage. ``rx_clk_N`` reaches the lane pin from the block
-pin in about 3 ps, since the pins are abutted. The top's ``core_clk`` spread includes
-the eight branch enable registers, which are clocked about 200 ps early (see `Open items`_).
+The figures are the latest register clock pin arrival over the top and the eight lanes, from the
+flat timing of the release build (``make measure``). Skew is at most 13.9 ps within a lane on
+every clock, 30.4 ps on ``tx_clk`` across partitions and 83.6 ps on ``core_clk`` within the top
+and across partitions at SS (44.9 ps at FF). The ``core_clk`` figure within the top is 3.6 ps over
+its 80 ps limit, from the eight branch enable registers, which are padded into the tree in steps
+of about 20 ps and now arrive late (see `Open items`_). ``rx_clk_N`` reaches the lane pin from the
+block pin in about 3 ps, since the pins are abutted.
 
 Port budgets
 ------------
@@ -206,21 +201,21 @@ inverts, since the kit's scan flop has only ``QN``, so a chain's polarity follow
 ======  ======  ========  ==============
 chain   flops   polarity  lockup latches
 ======  ======  ========  ==============
-4N      1,346   direct    0
-4N + 1  1,347   inverted  2
-4N + 2  1,347   inverted  0
-4N + 3  1,347   inverted  1
-32      998     direct    3
-33      998     direct    3
-34      998     direct    2
-35      999     inverted  2
+4N      1,392   direct    0
+4N + 1  1,393   inverted  2
+4N + 2  1,393   inverted  0
+4N + 3  1,393   inverted  1
+32      1,015   inverted  3
+33      1,015   inverted  3
+34      1,015   inverted  2
+35      1,016   direct    2
 ======  ======  ========  ==============
 
 A lockup latch stands wherever a chain passes from one clock tree to another. Reset
 synchronizers and the first stages of other synchronizers are not on the chains. The longest
-chain takes 1,347 shift cycles, 13.5 us at 100 MHz. The figures are from the scan shift
-simulation of the routed netlists of the baseline build, which shifted every chain without a
-mismatch. The tester holds every reset pin during shift.
+chain takes 1,393 shift cycles, 13.9 us at 100 MHz. The figures are from the scan shift
+simulation of the placed and routed netlists of the release build, which shifted every chain
+without a mismatch. The tester holds every reset pin during shift.
 
 Register ring
 -------------
@@ -246,30 +241,30 @@ and pins, or the band must be placed again.
 Open items
 ----------
 
-The block is not signed off. These items are open at the baseline, each with its figure:
+The block is not signed off. These items are open at release 1.0, each with its figure; the
+pending list of the sign-off configuration holds every one with its cause.
 
 ===============================  ====================================================================
 item                             figure and cause
 ===============================  ====================================================================
-mutants, lane                    23 of 30 caught, 26 needed
-mutants, top                     18 of 30 caught and 16 of 20 in control logic, 26 and 14 needed
-static drop, top                 5.2% on VSS and 4.9% on VDD against 2%, worst at the SRAMs of
-                                 lanes 4 and 5
-DRC, top grid                    M6.W.2 (266) and V6.S.1-2-3 (17,919) in the M6 to M7 via arrays
-port buffers, top                540 ports meet the lanes' pins with no buffer of the top
-scan ports in func               -634 ps against the 700 ps bound from ``u_lane7/scan_out[1]``
-``core_clk`` skew                216.8 ps within the top and 229.9 ps across partitions at SS,
-                                 against 80 and 100 ps, from the branch enable registers
-flat timing                      ``ring_clk`` hold -12.0 ps and ``scan_clk`` hold -41.1 ps at FF
-routed lane utilization          56.0% against 58%
-lane-word error bit 2            set only on the word of a malformed EIEOS that holds the wrong
-                                 symbol
-idle status after EIOS           ``mgmt_link_idle`` rises and falls again 3 cycles later when the
-                                 PHY holds its reset after an EIOS
+lane testbench under sign-off    the recorded run failed one bench run and every gate-level run on
+                                 faults of the bench, since fixed and run again (lane testbench
+                                 record); the lane's mutant draw is not yet judged on it
+mutants, top                     24 of 30 caught, 26 needed; control draw passes
+static drop, top                 3.15% on VDD and 2.79% on VSS against 2%, worst inside lane 1,
+                                 with each lane at its own run's 12.57 mW
+chain ports in func              a false path, since nothing samples them in func; sign-off wants a
+                                 bound of at most 0.7 ns, which would need the lanes' chain ends
+                                 moved (-485 ps)
+chain ends in scan at the top    unconstrained at the top, because the lane's timing view is
+                                 written in func; timed by the lane's scan sign-off and the flat
+                                 scan timing
+``core_clk`` skew                83.6 ps within the top at SS against 80 ps
+flat timing                      scan-mode removal -2.6 ps at FF inside lane 0, on a path the
+                                 lane's scan constraints exempt
+lane PHY budgets                 the specification gives the lanes 430 ps on receive and 440 ps on
+                                 transmit across the top's port buffers; the lane's constraints
+                                 still carry 400 ps
 SRAM views                       typical timing only and no layout, so the block's Liberty and GDS
                                  are estimates
 ===============================  ====================================================================
-
-The figures are those of the pending list of the sign-off configuration at commit 4fa3a76 and of
-the runs it names. The lane and the top were rebuilt at that commit on a new lane outline, and
-the utilization and skew figures have not been measured again on it.
