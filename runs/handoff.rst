@@ -73,3 +73,14 @@ flow's stages were only checked to be current. The top's Liberty was not compare
 timing of both levels. The GDS is the flow's own file and was not run through DRC or LVS again.
 The synthesis stamp holds the thread count, so a build made with another ``THREADS`` is rebuilt
 from synthesis. This run kept the baseline's ``threads=8`` in the synthesis options to reuse it.
+
+Release build
+-------------
+
+``make THREADS=4 handoff`` ran again on the release build, in the clean checkout of commit
+05cfe55 where both levels were built and signed off (run record *Release 1.0*). It wrote the same
+18 views, four of them estimates for the SRAM, and rejected the damaged copy on its missing lane
+scan SDC and its empty top GDS. The manifest names the commit as ``05cfe55...-modified``, since
+the sign-off run had written the record and the layout pictures into that checkout. The views
+were not read back in a fresh session this time, and the clock tables in ``build/handoff/reports/``
+were not compared with the flat measurements quoted in the notes for integration.
