@@ -42,11 +42,15 @@ standard-cell power, workload     none                12.57 mW
 synthesized / placed cells        about 22,000        20,780 / 22,849
 ================================  ==================  =================
 
-The three failures are all of the new bench in sign-off's own builds. The simulator's build of
-the same eleven runs passes them all (``make lane-bench``, commit 4bf598b), so the transmit run
-differs between the two builds, and the gate-level runs stop at 20 ns on the bench's ring check,
-before the first ring frame. Neither cause was found before this record. The mutant draw needs
-every run to pass on the RTL, so it was not judged; the last draw, with the top bench at instance
+The three failures are all of the new bench in sign-off's own builds, and both causes lay in the
+bench (lane testbench record). The gate-level runs judged the ring outputs at 10 ns, before the
+registered ring reset reached them from their random start; the bench now waits two ring clock
+edges (commit f66b1ce). In sign-off's build the transmit run's stop fell one cycle after a whole
+block, and the bench read the serializer's two padding bits as the header of a cut block; fewer
+than 34 bits past a whole block are now taken as padding (commit 760db32). With both fixes, on
+this run's netlists, sign-off's design and bench checks passed (18 of 18) and the synthesized
+netlist passed all 44 gate-level runs by hand. The routed netlist's gate-level runs and the
+mutant draw were not judged in this session. The last draw, with the top bench at instance
 ``u_lane0`` as the lane's bench, caught 23 of 30.
 
 Before this run, the first whole run of the same layout stopped on two configuration faults of
