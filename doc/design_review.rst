@@ -221,6 +221,49 @@ Second reading
        interface, and sign-off port timing counts from the mean arrival.
      - sign-off timing in mode func
 
+Findings on the routed block
+----------------------------
+
+Three findings were raised on the routed block of the RTL freeze. Each is answered below; the
+error-bit handling of R-1 was then read afresh, in the next section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 14 42 18
+
+   * - no.
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - No top unit reads bits 45:42 of the lane word, so a malformed SKP,
+       EIEOS or EIOS is acted on like a good one, and a block whose symbol 0
+       reads EIOS with its other symbols corrupted can close a live link's
+       gates.
+     - serious
+     - The specification's *Error bits* section decides what each top unit
+       does with each bit, and the RTL follows it (commits 0b1f0ac,
+       12233c1, 780bdff, f9f53f0).
+     - ``+test=errors`` with its six error-bit scenarios
+   * - R-2
+     - The Gray-bus report took the launch clock at its midpoint, and
+       ``u_tx_lane_sync`` carries a binary 3-bit word across clocks.
+     - moderate
+     - The report credits only the clock path all bits share and derates
+       every branch after it (worst spread 49.4 ps at SS on the release
+       build). The bench checks that the 3-bit word holds still over the six
+       ``tx_clk`` edges before every seed load.
+     - ``make measure-gray``; ``make bench``, ``make bench-case``
+   * - R-3
+     - The top grew from 16,453 synthesized to 25,904 placed cells and each
+       lane from 20,574 to 24,019, with no breakdown.
+     - moderate
+     - The growth is counted by class (*Cell growth* record). Edge-rate
+       buffering that no limit asks for was turned off at the top, and the
+       lane's trial buffers, scan-enable tree and hold margin were trimmed.
+     - ``make measure-growth``
+
 Error-bit handling
 ------------------
 
