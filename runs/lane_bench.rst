@@ -1,5 +1,5 @@
 Lane testbench
-=============
+==============
 
 The lane's sign-off bench is now ``tests/lane/rtmr_lane_tb.sv``, a testbench at the ports
 of ``rtmr_lane`` alone, with a reference model (``tests/lane/rtmr_lane_model_pkg.sv``) written
@@ -156,3 +156,22 @@ bench reads ``skp_fill``, a transmit-domain output, at the falling ``core_clk`` 
 coincide with a ``tx_clk`` edge, and this is the likely place. The bits that follow a whole block
 in the serializer's last word after a stop are not defined by the *Interface* document and are
 not checked.
+
+Sign-off checks after the fixes
+-------------------------------
+
+On the netlists of the release build (commit 05cfe55) and the bench of commit cf31377,
+``signoff run signoff/rtmr_lane.toml -j 10 --only bench,gatesim,mutants`` gave::
+
+    FAIL  bench        18 of 19 items passed
+            fail pending/*: nothing fails under the pending row rtmr_lane:bench: remove the row
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent,
+            2 set aside)
+
+Every bench run passed; the one failing item was the pending row of the fault just fixed, since
+removed. The general draw caught 25 of 30, one short of 26, and the control draw passed. The
+survivors are the receive buffer's empty flag with its read run stuck at 0, the inverted-pattern
+search at bit offset 9, one bit of the inverted lock vector, bit 6 of the EIOS symbol compare in
+the descrambler's kind, and an inverted constant bit in a synchronizer's last stage. No test was
+written for them in this session.
