@@ -69,7 +69,10 @@ Changes after the signed-off commit
 - The pending list, the README, the records and the notes for integration.
 - Two fixes of the lane testbench (commits f66b1ce and 760db32): the ring outputs are judged
   only after the ring reset reaches their register, and two padding bits after a stop are no
-  longer read as a cut block. The lane's bench and gate-level runs were repeated with them on
-  the same netlists (lane testbench record); the whole lane run was not.
+  longer read as a cut block. On the same netlists, sign-off's bench check then passed every
+  run, the synthesized netlist passed its 44 gate-level runs by hand, and the lane's mutant draw
+  caught 25 of 30 against 26 with the control draw passing (lane testbench record). The whole
+  lane run was not repeated, and the routed netlist's gate-level runs had no verdict when this
+  record was written.
 - The Makefile's release target, which no longer asks for the record in a release run.
 
