@@ -76,3 +76,13 @@ Changes after the signed-off commit
   record was written.
 - The Makefile's release target, which no longer asks for the record in a release run.
 
+
+Not run
+-------
+
+- The release bars (``make release``), for the reason above.
+- ``make ci`` on the release commit. Its last whole run, at commit 740148b, passed every step in
+  83 minutes on three cores (run record *CI run*); the pending rows it reads have changed since.
+- The lane's whole sign-off after the bench fixes, and the routed lane's gate-level runs with
+  them.
+- DRC and LVS beyond the sign-off command's own, and a flat timing run of the hand-off views.
