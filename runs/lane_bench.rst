@@ -168,9 +168,11 @@ On the netlists of the release build (commit 05cfe55) and the bench of commit cf
     OPEN  mutants      1 of 2 items passed
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent,
             2 set aside)
+    FAIL  gatesim      22 of 23 items passed
+            fail pending/*: nothing fails under the pending row rtmr_lane:gatesim: remove the row
 
-Every bench run passed; the one failing item was the pending row of the fault just fixed, since
-removed. The general draw caught 25 of 30, one short of 26, and the control draw passed. The
+Every bench run and every gate-level run, on the synthesized and the routed netlist, passed; the
+failing items were the pending rows of the faults just fixed, since removed. The general draw caught 25 of 30, one short of 26, and the control draw passed. The
 survivors are the receive buffer's empty flag with its read run stuck at 0, the inverted-pattern
 search at bit offset 9, one bit of the inverted lock vector, bit 6 of the EIOS symbol compare in
 the descrambler's kind, and an inverted constant bit in a synchronizer's last stage. No test was

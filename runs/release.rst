@@ -71,9 +71,9 @@ Changes after the signed-off commit
   only after the ring reset reaches their register, and two padding bits after a stop are no
   longer read as a cut block. On the same netlists, sign-off's bench check then passed every
   run, the synthesized netlist passed its 44 gate-level runs by hand, and the lane's mutant draw
-  caught 25 of 30 against 26 with the control draw passing (lane testbench record). The whole
-  lane run was not repeated, and the routed netlist's gate-level runs had no verdict when this
-  record was written.
+  caught 25 of 30 against 26 with the control draw passing, and the gate-level runs of the
+  synthesized and routed netlists passed (22 of 22; lane testbench record). The whole lane run
+  was not repeated.
 - The Makefile's release target, which no longer asks for the record in a release run.
 
 
@@ -83,6 +83,5 @@ Not run
 - The release bars (``make release``), for the reason above.
 - ``make ci`` on the release commit. Its last whole run, at commit 740148b, passed every step in
   83 minutes on three cores (run record *CI run*); the pending rows it reads have changed since.
-- The lane's whole sign-off after the bench fixes, and the routed lane's gate-level runs with
-  them.
+- The lane's whole sign-off after the bench fixes.
 - DRC and LVS beyond the sign-off command's own, and a flat timing run of the hand-off views.
