@@ -247,9 +247,9 @@ pending list of the sign-off configuration holds every one with its cause.
 ===============================  ====================================================================
 item                             figure and cause
 ===============================  ====================================================================
-lane testbench under sign-off    the recorded run failed one bench run and every gate-level run on
-                                 faults of the bench, since fixed and run again (lane testbench
-                                 record); the lane's mutant draw is not yet judged on it
+mutants, lane                    25 of 30 caught on the lane testbench, 26 needed; the recorded run
+                                 failed on two faults of the bench, since fixed, after which every
+                                 bench and gate-level run passed
 mutants, top                     24 of 30 caught, 26 needed; control draw passes
 static drop, top                 3.15% on VDD and 2.79% on VSS against 2%, worst inside lane 1,
                                  with each lane at its own run's 12.57 mW

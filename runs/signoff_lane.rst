@@ -48,9 +48,9 @@ registered ring reset reached them from their random start; the bench now waits 
 edges (commit f66b1ce). In sign-off's build the transmit run's stop fell one cycle after a whole
 block, and the bench read the serializer's two padding bits as the header of a cut block; fewer
 than 34 bits past a whole block are now taken as padding (commit 760db32). With both fixes, on
-this run's netlists, sign-off's design and bench checks passed (18 of 18) and the synthesized
-netlist passed all 44 gate-level runs by hand. The routed netlist's gate-level runs and the
-mutant draw were not judged in this session. The last draw, with the top bench at instance
+this run's netlists, a run of sign-off's bench, gate simulation and mutant checks passed every
+bench run and all 22 gate-level runs of the synthesized and routed netlists, and caught 25 of 30
+mutants against 26 with the control draw passing (lane testbench record). The last draw, with the top bench at instance
 ``u_lane0`` as the lane's bench, caught 23 of 30.
 
 Before this run, the first whole run of the same layout stopped on two configuration faults of
