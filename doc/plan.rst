@@ -782,9 +782,9 @@ port reference from the same registers as the top. Hold across the boundary is
 checked by the flat timing of both levels.
 
 In mode ``func`` nothing samples the scan chain ports, because ``scan_en``
-holds every flop on its D pin. The block's ``scan_in`` and ``scan_out`` carry a
-false path in that mode, and the chains are held to the 2.5 ns scan budget in
-mode ``scan``. The lane keeps a 700 ps bound on its own chain ports in
+holds every flop on its D pin. The block's ``scan_in`` carries a false path in
+that mode and ``scan_out`` has no output delay, and the chains are held to the
+2.5 ns scan budget in mode ``scan``. The lane keeps a 700 ps bound on its own chain ports in
 ``func``, which it meets inside its outline.
 
 Resets

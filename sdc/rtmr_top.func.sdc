@@ -76,8 +76,6 @@ set_false_path -hold -from $resets
 if {![info exists ::flow_shift_timed]} {
     # no sampled path from the tester's scan inputs in func
     set_false_path -from [get_ports scan_in*]
-    # no sampled path to the tester's scan outputs in func
-    set_false_path -to [get_ports scan_out*]
 }
 
 # clock domain crossings
