@@ -200,6 +200,9 @@ ci:
 	for step in $(CI_STEPS); do \
 	    cat $(CI_DIR)/steps/$$step.step 2> /dev/null || printf '%-22s %-5s no record\n' $$step FAIL; \
 	done > $(CI_DIR)/steps.txt; \
+	for step in $$(awk '$$2 != "pass" {print $$1}' $(CI_DIR)/steps.txt); do \
+	    echo; echo "tail of $(CI_DIR)/$$step.log"; tail -15 $(CI_DIR)/$$step.log 2> /dev/null; \
+	done; \
 	echo; cat $(CI_DIR)/steps.txt; \
 	failed=$$(awk '$$2 != "pass"' $(CI_DIR)/steps.txt | wc -l); \
 	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed, $$(( $$(date +%s) - start )) s in all"; \
