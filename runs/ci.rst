@@ -95,3 +95,29 @@ Not checked
 
 The speed-up of the mutant draw beyond four threads was not measured, so the 12 minutes are an
 estimate. The earlier run's figures were taken at commit 0d9c307, on the sources of that time.
+
+Release commit
+--------------
+
+CI ran the release commit on its own machine and failed after 2,749 s, on the top's early
+sign-off run alone::
+
+    ci-signoff-lane        pass   2746 s  ended 17:52:59
+    ci-signoff-top         pass   1025 s  ended 17:24:18
+    signoff-early-lane     pass    231 s  ended 17:11:59
+    signoff-early-top      FAIL    139 s  ended 17:09:44
+    10 passed, 1 failed, 2746 s in all
+
+The early run fails on the chain ports in ``func``, the item that the whole run lists as open
+with a reason that starts with ``tool:`` (``rtmr_top:constrained:*/func``). An early run reads only
+pending rows of its own, whose key starts with ``early/``, so the same three items now stand there
+with the same reason, and the step ends open. The same early run on the placed top gives::
+
+    OPEN  constrained  16 of 19 items passed, 169 s
+    SIGNOFF PARTIAL rtmr_top (not signed off): 4 passed; open: constrained; ...
+
+The lane's sign-off run has become the longest chain, since its bench now holds the lane's own
+testbench with its sustained run: 2,746 s on a quarter of CI's cores, against 1,025 s for the
+top's run on half. ``.ci/run`` now gives the lane's run half of the cores, the top's a third and
+the flow chains the rest. A failed step also prints the last lines of its log, so the run's own
+output shows the cause.
