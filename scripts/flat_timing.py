@@ -38,6 +38,20 @@ def main():
                 verdict.check("%s %s WNS (TNS %.1f)" % (clock, kind, total), "%.1f" % value,
                               "%.1f" % args.min_slack, value >= args.min_slack)
 
+        # worst of each kind of check, recovery and removal apart from setup and hold
+        checks = {words[1]: (where, words) for where, words in report["lines"]["check"]}
+        for kind in ("setup", "hold", "recovery", "removal"):
+            if kind not in checks:
+                verdict.fail("%s has no %s check line" % (report["path"], kind))
+                continue
+            where, words = checks[kind]
+            if words[2] == "-":
+                print("     %-58s %10s" % ("worst %s" % kind, "no path"))
+                continue
+            value = measure_report.number(words[2], where)
+            verdict.check("worst %s, %s to %s" % (kind, words[3], words[4]), "%.1f" % value,
+                          "%.1f" % args.min_slack, value >= args.min_slack)
+
         # failing endpoints by the partitions their worst path joins
         for delay, kind in (("max", "setup"), ("min", "hold")):
             joins = collections.Counter()
@@ -47,13 +61,30 @@ def main():
             for (start, end), count in sorted(joins.items()):
                 print("     %s misses from %s to %s: %d endpoints" % (kind, start, end, count))
 
-        # the lane's own exceptions, placed under each instance
-        exceptions = report["lines"]["exception"]
-        applied = sum(1 for _, words in exceptions if words[1] == "applied")
-        skipped = sorted({" ".join(words[3:]) for _, words in exceptions if words[1] == "skipped"})
-        print("     lane exceptions applied under the instances: %d" % applied)
-        for line in skipped:
-            print("     lane exception left to the top's constraints: %s" % line)
+        # The lane's own exceptions, placed under each instance. Those on the lane's ports are left
+        # to the top's constraints; every other one must be placed under every instance.
+        applied = collections.Counter()
+        boundary = set()
+        for where, words in report["lines"]["exception"]:
+            state, instance, line = words[1], words[2], " ".join(words[3:])
+            if state == "applied":
+                applied[instance] += 1
+            elif state == "boundary":
+                boundary.add(line.replace(instance + "/", ""))
+            elif state == "unplaced":
+                verdict.fail("lane exception not placed under %s: %s" % (instance, line))
+            else:
+                verdict.fail("%s: unknown exception state '%s'" % (where, state))
+        counts = sorted(set(applied.values()))
+        if not applied:
+            verdict.fail("%s applies no lane exception" % report["path"])
+        elif len(counts) > 1:
+            verdict.fail("the lane instances take different numbers of exceptions: %s"
+                         % ", ".join("%s %d" % item for item in sorted(applied.items())))
+        else:
+            print("     lane exceptions applied under each of %d instances: %d" % (len(applied), counts[0]))
+        for line in sorted(boundary):
+            print("     lane port exception left to the top's constraints: %s" % line)
 
     measure_report.print_run(reports)
     return verdict.finish("FLAT TIMING")

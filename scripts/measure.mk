@@ -1,4 +1,4 @@
-.PHONY: measure measure-lane-gray measure-flat measure-skew measure-gray measure-cells measure-growth measure-growth-lane measure-growth-top measure-growth-bad measure-bad measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-bad measure-flat-reference-bad
+.PHONY: measure measure-lane-gray measure-flat measure-skew measure-gray measure-cells measure-growth measure-growth-lane measure-growth-top measure-growth-bad measure-bad measure-flat-bad measure-skew-bad measure-gray-bad measure-cells-bad measure-flat-reference-bad measure-flat-exception-bad
 
 ifndef PNR
 $(error PNR is not set: the place-and-route tool comes from tools/tools.mk)
@@ -145,6 +145,16 @@ measure-flat-reference-bad: $(MEASURE_DIR)/stamps/lane.sha $(MEASURE_DIR)/stamps
 	    MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
 	    MEASURE_TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) $(PNR) scripts/measure_timing.tcl,no register of the top on lane_clock)
 
+# a lane exception on a register the lane does not hold, which no instance can take
+EXCEPTION_BAD_DIR := $(MEASURE_DIR)/exception_bad
+measure-flat-exception-bad: $(MEASURE_DIR)/stamps/lane.sha $(MEASURE_DIR)/stamps/top.sha
+	@mkdir -p $(EXCEPTION_BAD_DIR)
+	$(call measure_bad_case,measure_flat_exception_bad,MEASURE_LEVEL=flat MEASURE_MODE=func FLOW_CORNER=FF \
+	    MEASURE_REPORT=$(EXCEPTION_BAD_DIR)/flat_func_FF.rpt MEASURE_SDC_DIR=tests/cases/measure_flat_exception_bad \
+	    MEASURE_LANE_NETLIST=$(MEASURE_LANE_NETLIST) MEASURE_LANE_SPEF=$(MEASURE_LANE_SPEF) \
+	    MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
+	    MEASURE_TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) $(PNR) scripts/measure_timing.tcl,^unplaced lane exception u_lane0 set_false_path -hold -to .get_cells u_lane0/u_rx_elastic.read_pointer_copy)
+
 measure-skew-bad:
 	$(call measure_bad_case,measure_skew_bad,$(PYTHON) scripts/clock_skew.py tests/cases/measure_skew_bad.rpt,^FAIL skew core_clk across partitions)
 
@@ -161,7 +171,7 @@ measure-growth-bad:
 	    --synthesized tests/cases/measure_growth_bad/synth.v --routed-netlist tests/cases/measure_growth_bad/final.v \
 	    $(addprefix --lef ,$(GROWTH_LEFS)) final=tests/cases/measure_growth_bad/final.def,^FAIL.*1 added cells of no known class)
 
-measure-bad: measure-flat-bad measure-flat-reference-bad measure-skew-bad measure-gray-bad measure-cells-bad measure-growth-bad
+measure-bad: measure-flat-bad measure-flat-reference-bad measure-flat-exception-bad measure-skew-bad measure-gray-bad measure-cells-bad measure-growth-bad
 
 # Latency from the elastic read to the transmit elastic write, and the SKP loop, on the RTL and
 # on the routed netlists of both levels. The netlist run takes its cells from the kit's Liberty,

@@ -8,6 +8,7 @@ FIELDS = {
     "parasitics": 3,
     "slack": 7,
     "violation": 5,
+    "check": 5,
     "exception": None,
     "arrival": 6,
     "clock_pin": 6,

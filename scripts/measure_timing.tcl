@@ -134,11 +134,11 @@ if {$level eq "flat"} {
 set_propagated_clock [all_clocks]
 
 # Lane exceptions in the flat design. The lane's constraints are read in a separate
-# interpreter that only records: each cell or pin query is placed under the instance, rx_clk
-# becomes the lane's receive clock, and every other clock, port and delay setting is left to
-# the top's constraints. A query stands for its result as a one-word handle, so that the
-# constraints can test and pass it on. An exception that names a lane port or all registers
-# can't be placed under one instance, so it is listed as not applied.
+# interpreter that only records: each cell, pin or register query is placed under the instance,
+# rx_clk becomes the lane's receive clock, and every other clock, port and delay setting is left
+# to the top's constraints. A query stands for its result as a one-word handle, so that the
+# constraints can test and pass it on. An exception that names a lane port is left to the top's
+# constraints, since flat its paths run on across the port to the block's own registers and ports.
 proc lane_exceptions {sdc instance rx_clock} {
   set recorder [interp create]
   $recorder eval {
@@ -190,12 +190,16 @@ proc lane_exceptions {sdc instance rx_clock} {
     proc get_ports {args} { handle "lane_port $args" }
     proc all_inputs {args} { handle "lane_port inputs" }
     proc all_outputs {args} { handle "lane_port outputs" }
-    proc all_registers {args} { handle "all_registers $args" }
+    proc all_registers {args} { handle "lane_registers $::instance $args" }
     proc all_clocks {args} { handle "all_clocks" }
     proc exception {args} {
       set line [join [lmap word $args {expand $word}] " "]
-      set state [expr {[regexp {\[(lane_port|all_registers) } $line] ? "skipped" : "applied"}]
-      lappend ::recorded [list $state $line]
+      set queries [lmap word $args {
+        if {![info exists ::query($word)]} continue
+        set ::query($word)
+      }]
+      set state [expr {[regexp {\[lane_port } $line] ? "boundary" : "placed"}]
+      lappend ::recorded [list $state $line $queries]
     }
     foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing} {
       proc $command {args} "exception $command {*}\$args"
@@ -218,17 +222,56 @@ proc lane_exceptions {sdc instance rx_clock} {
   return $recorded
 }
 
+# The registers of one lane instance, by the same options as all_registers. The whole design's
+# registers are sorted by instance once for each set of options.
+proc lane_registers {instance args} {
+  if {![info exists ::lane_register_sets($args)]} {
+    set sets {}
+    foreach object [all_registers {*}$args] {
+      if {[regexp {^(u_lane\d+)/} [get_full_name $object] -> owner]} {
+        dict lappend sets $owner $object
+      }
+    }
+    set ::lane_register_sets($args) $sets
+  }
+  if {[dict exists $::lane_register_sets($args) $instance]} {
+    return [dict get $::lane_register_sets($args) $instance]
+  }
+  return {}
+}
+
+# Every lane exception is placed under each instance or stops the session with its line. A query
+# that finds nothing under the instance counts as not placed, even a quiet one that the lane's
+# constraints would skip, since the lane netlist read here is the one the lane was signed off on.
 if {$level eq "flat"} {
   set lane_sdc $sdc_dir/rtmr_lane.$mode.sdc
   record_input lane_sdc $lane_sdc
+  set unplaced {}
   foreach lane $lanes {
     foreach item [lane_exceptions $lane_sdc u_lane$lane rx_clk_$lane] {
-      lassign $item state line
-      if {$state eq "applied"} {
-        eval $line
+      lassign $item state line queries
+      if {$state eq "placed"} {
+        set state applied
+        foreach query $queries {
+          if {[catch {llength [eval $query]} found] || $found == 0} {
+            set state unplaced
+            set reason "nothing found by $query"
+          }
+        }
+        if {$state eq "applied" && [catch {eval $line} reason]} {
+          set state unplaced
+        }
       }
       record exception $state u_lane$lane $line
+      if {$state eq "unplaced"} {
+        lappend unplaced "unplaced lane exception u_lane$lane $line ($reason)"
+      }
     }
+  }
+  if {[llength $unplaced]} {
+    puts [join $unplaced \n]
+    close $report
+    error "[llength $unplaced] lane exceptions could not be placed under their instances"
   }
 }
 
@@ -249,6 +292,34 @@ foreach delay {max min} {
                   -slack_max 0 -sort_by_slack] {
     record violation $delay [format %.1f [get_property $path slack]] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+  }
+}
+
+# worst slack of each kind of check, with its path: a path that ends at an asynchronous pin of a
+# register is a recovery or removal check, or the bound that replaces it
+set async_pins {}
+foreach pin [all_registers -async_pins] {
+  dict set async_pins [get_full_name $pin] 1
+}
+foreach {delay data_check async_check} {max setup recovery min hold removal} {
+  set worst [dict create $data_check {} $async_check {}]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set check [expr {[dict exists $async_pins $endpoint] ? $async_check : $data_check}]
+    if {[dict get $worst $check] eq ""} {
+      dict set worst $check [list [format %.1f [get_property $path slack]] \
+                               [get_full_name [get_property $path startpoint]] $endpoint]
+    }
+    if {[dict get $worst $data_check] ne "" && [dict get $worst $async_check] ne ""} {
+      break
+    }
+  }
+  dict for {check path} $worst {
+    if {$path eq ""} {
+      set path {- - -}
+    }
+    record check $check {*}$path
   }
 }
 

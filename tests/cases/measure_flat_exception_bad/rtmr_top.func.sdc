@@ -1,0 +1,3 @@
+set_units -time ps -capacitance fF
+
+create_clock -name core_clk -period 941 [get_ports core_clk]
