@@ -187,3 +187,104 @@ netlist and parasitics have the hashes ``bc6902ab360c65f6`` and ``9fbdc764c23d93
 ``2b4905ebe7669036`` and ``96c40931cf10db93``. Not run: the whole sign-off of either level, the
 top's own sign-off slack, and ``measure-skew`` and ``measure-gray`` on the new reports (their
 arrival lines are not changed by this fix).
+
+Lane exceptions under each instance
+-----------------------------------
+
+The flat run of the block after the top's chain-port change failed in mode ``scan`` at FF on a
+removal check inside every lane::
+
+    violation min -2.6 u_lane0/u_tx_elastic.write_run$_DFF_P_/QN u_lane0/u_tx_elastic.u_write_run_seen.second$_DFF_PN0_/RESETN
+    violation min -2.5 u_lane0/u_tx_elastic.write_run$_DFF_P_/QN u_lane0/u_tx_elastic.u_write_run_seen.first$_DFF_PN0_/RESETN
+
+The same two endpoints missed in each of the eight lanes (16 endpoints, TNS -41.2 ps). The lane's
+scan constraints take the hold check off every path from a register into a reset synchronizer's
+clear, because in shift the synchronizers' state reaches no chain (specification, Timing
+exceptions inside one clock). The flat session read the lane's constraints but could not place a
+query over all registers under one instance, so it listed that exception as not applied and timed
+a path the lane exempts. The lane's asynchronous-pin exceptions in mode ``func`` were dropped the
+same way, where the top's own exception over every register's clears happened to cover them.
+
+The flat session now places a register query under each instance: it takes the whole design's
+registers with the same options once, sorts them by lane instance, and hands each instance its
+own. Every lane exception is then either applied, or left to the top's constraints when it names
+a lane port, or it stops the session. An exception is not placed when one of its queries finds
+nothing under the instance or when the timer refuses it, and the session prints each such line
+with its reason and fails before any timing. The lane's port exceptions (``rx_rst_n``, and in
+``func`` the chain ports) are left to the top, since flat their paths run on to the block's own
+ports, and the top carries the same 700 ps bound and no hold check on ``rx_rst_n_N``, which feeds
+each lane through its port buffer alone. ``flat_timing.py`` fails on a lane exception not placed,
+on an unknown state, and on instances that took different numbers of exceptions, and the session
+now reports the worst setup, hold, recovery and removal apart, a path to a register's
+asynchronous pin counting as recovery or removal.
+
+Lane exceptions in each flat session, per lane instance:
+
+======  ===========================  ==============================
+mode    before                       after
+======  ===========================  ==============================
+func    12 applied, 8 not applied    14 applied, 6 left to the top
+scan    2 applied, 3 not applied     3 applied, 2 left to the top
+======  ===========================  ==============================
+
+The new bad case (``make measure-flat-exception-bad``, part of ``measure-bad``) gives the lane an
+exception on a register the lane netlist does not hold, beside one over all asynchronous pins
+that is placed::
+
+    unplaced lane exception u_lane0 set_false_path -hold -to [get_cells u_lane0/u_rx_elastic.read_pointer_copy*] (nothing found by get_cells u_lane0/u_rx_elastic.read_pointer_copy*)
+
+Every other bad case of ``measure-bad`` is still rejected for its own reason. The bad report of
+``flat_timing.py`` now carries the four check lines, so that it still fails on its hold figure
+alone.
+
+Flat worst slack by kind of check in ps, from ``flat_timing.py``. Before, the script gave only
+every path group together, where recovery counts with setup and removal with hold:
+
+======  ======  ============  ===========  ===========  ==========  ===========  ===========
+mode    corner  setup before  setup after  hold before  hold after  recovery     removal
+                                                                    after        after
+======  ======  ============  ===========  ===========  ==========  ===========  ===========
+func    SS      -339.7        -339.7       +50.9        +50.9       +456.7       no path
+func    FF      +210.8        +210.8       +15.9        +15.9       +577.6       no path
+scan    SS      +496.4        +4193.7      +25.8        +25.8       +496.4       no path
+scan    FF      +603.8        +4452.8      -2.6         +8.2        +603.8       no path
+======  ======  ============  ===========  ===========  ==========  ===========  ===========
+
+The removal miss is gone, and no removal path is left timed in either mode. In ``func`` every
+clear has no hold check. In ``scan`` the clears inside the lanes take the lane's exception, and
+the top's are driven from its reset pins, whose paths carry no hold check. The worst recovery in ``scan`` is the top's ``core_rst_n`` into its own reset synchronizer,
+against the 700 ps bound.
+
+One flat miss is left, in mode ``func`` at SS, and it is not new to the session but to the top's
+constraints of the commit measured, which no longer carry a false path to ``scan_out``::
+
+    violation max -339.7 u_lane6/u_tx_elastic.memory[0][128]$_DFFE_PP_/QN scan_out[24]
+    violation max -231.5 u_lane7/u_tx_elastic.memory[0][128]$_DFFE_PP_/QN scan_out[28]
+    violation max -138.5 u_lane7/u_rx_elastic.entry[28][40]$_DFFE_PP_/QN scan_out[30]
+    violation max -57.3 u_lane5/u_rx_elastic.entry[28][40]$_DFFE_PP_/QN scan_out[22]
+    violation max -22.9 u_lane6/u_rx_elastic.entry[28][40]$_DFFE_PP_/QN scan_out[26]
+
+These are chain ends: the last flop of a lane chain, through the lane's ``scan_out`` and the top's
+wiring, to the block's ``scan_out`` port. At the top alone the port has no output delay in
+``func`` (specification, Port budgets), so nothing times it. Flat, the lane's held-word bounds
+(700 ps from ``u_tx_elastic.memory*`` and from ``u_rx_elastic.entry*``, no hold check) name no
+endpoint, so they reach the block's ``scan_out`` as well. They are the only bounds the session
+places that fit the path's 700 ps and its clock taken at zero. In the lane alone the same paths end at
+the lane's ``scan_out`` under the lane's own 700 ps chain-port bound. Flat, the worst arrives at
+lane 6's port at 306.0 ps, and the top's wire from there to ``scan_out[24]`` adds 733.7 ps at SS. The budget that lets it through is therefore the lane's held-word bound, which is
+meant for the crossing into the read side and carries no endpoint, joined to a block port that no
+level budgets in ``func``. Closing it is a constraint change: either the top's ``func``
+constraints keep a false path to ``scan_out`` with the specification's reason, since flat it does
+match these paths, or the lane's held-word bounds name their endpoints (the held store itself for
+the holding loop, and the read register or queue). Neither is made here. At FF the same path
+holds by 210.8 ps.
+
+The figures come from commit e606321 (before, its parent 6874184), ``make measure-flat`` on the
+routed lane and top of main's build, read without rerunning any stage. The lane netlist and
+parasitics have the hashes ``090fed690bc0cd63`` and ``2b849a08344b8e16``, the top's
+``6a8bb22e2524eb36`` and ``1379676d386ac245``. The top's layout was built before commit 1264269,
+whose only constraint change, the false path to ``scan_out`` in ``func``, the layout flow does not
+read. The flat session reads the constraints of the commit measured. Not run: the top's stages again, the
+whole sign-off of either level, ``measure-skew`` and ``measure-gray`` on the new reports. A lane
+exception that the timer accepts with a warning and then ignores would not be caught; the four
+session logs of this run hold no warning.
