@@ -275,6 +275,13 @@ if {$level eq "flat"} {
   }
 }
 
+# The block's scan_out has no output delay in func, so the top times no path to it. The lane's
+# held-word bounds name no endpoint and would run on through the chain ends to those ports, so
+# here they end at the lane's own port, where the lane's sign-off holds them to 700 ps.
+if {$level eq "flat" && $mode eq "func"} {
+  set_false_path -to [get_ports scan_out*]
+}
+
 # slack by clock, and all path groups together, with the worst path of each group
 set slack_file [file rootname $out_file].slack
 report_clock_slack $slack_file
