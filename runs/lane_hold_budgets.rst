@@ -288,3 +288,23 @@ read. The flat session reads the constraints of the commit measured. Not run: th
 whole sign-off of either level, ``measure-skew`` and ``measure-gray`` on the new reports. A lane
 exception that the timer accepts with a warning and then ignores would not be caught; the four
 session logs of this run hold no warning.
+
+Commit e2a0c1f closes it in the flat session itself. The top's sign-off times nothing at
+``scan_out`` in ``func``, so the flat session now carries a false path to those ports in that mode,
+with that reason, and the lane's held-word bounds end at the lane's port as in the lane's own
+sign-off. The same ``make measure-flat`` on the same layouts then passes all 68 checks::
+
+    PASS all setup WNS (TNS 0.0)                                           3.6 ps  limit 0.0
+    PASS worst setup, u_core_reset.branch_rst_n[1]$_DFF_P_/QN to u_crossbar.g_destination[1].word_register[35]$_DFF_P_/D        3.6 ps  limit 0.0
+    PASS worst recovery, u_lane0/core_reset_n$_DFF_P_/QN to u_lane0/u_tx_elastic.u_core_reset_seen.first$_DFF_PN0_/RESETN      456.7 ps  limit 0.0
+         worst removal                                                 no path
+    FLAT TIMING PASS: 68 checks, 0 failed
+
+======  ======  ==============  ==============
+mode    corner  worst setup     worst hold
+======  ======  ==============  ==============
+func    SS      +3.6 ps         +50.9 ps
+func    FF      +220.7 ps       +15.9 ps
+======  ======  ==============  ==============
+
+The scan figures are those of commit e606321 above.
