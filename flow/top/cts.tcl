@@ -167,6 +167,9 @@ estimate_parasitics -placement
 balance_branches
 detailed_placement
 estimate_parasitics -placement
+balance_enable_registers
+detailed_placement
+estimate_parasitics -placement
 report_trunks $out_dir/4_cts.trunks_balanced
 report_clock_slack $out_dir/4_cts.tree_slack $flow_corners
 

@@ -304,6 +304,28 @@ proc branch_enable_register {lane} {
   }
 }
 
+# clock pins of the top's core_clk registers behind the central mux and the branch gates
+proc top_core_registers {} {
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst u_core_mux.u_mux] findITerm Y] getNet]]
+  foreach lane $::lanes {
+    lappend nets [[[$block findInst "g_branch\\\[$lane\\\].u_core_branch.u_gate.u_icg"] findITerm GCLK] getNet]
+  }
+  set pins {}
+  foreach net $nets {
+    foreach iterm [clock_sinks $net] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc spread_middle {values} {
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+
 # Each branch, and the central trees, wait for the lanes' interface registers: the chain in
 # front of each mux brings the mean arrival of its interface registers to the lane's.
 proc balance_branches {} {
@@ -319,16 +341,6 @@ proc balance_branches {} {
       [expr {[lane_arrival core_clk $lane] - [mean [arrivals $members max]]}]
   }
 
-  # The enable register stays on the ungated side of its gate, but its clock pin is padded to the
-  # mean arrival of the registers behind the gate, so that it is not a sink 200 ps ahead of them.
-  foreach lane $::lanes {
-    set gate [[$block findInst "g_branch\\\[$lane\\\].u_core_branch.u_gate.u_icg"] findITerm GCLK]
-    set register [branch_enable_register $lane]
-    set clock_pin [iterm_pin [$register findITerm CLK]]
-    pad_branch [$register getName] \
-      [expr {[mean [arrivals [clock_sinks [$gate getNet]] max]] - [get_property $clock_pin arrival_max_rise]}] CLK
-  }
-
   foreach {mux clock} {u_core_mux.u_mux core_clk u_tx_mux.u_mux tx_clk} {
     set net [[[$block findInst $mux] findITerm Y] getNet]
     set members {}
@@ -338,6 +350,22 @@ proc balance_branches {} {
       lappend target [lane_arrival $clock $lane]
     }
     pad_branch $mux [expr {[mean $target] - [mean [arrivals $members max]]}]
+  }
+  unset_case_analysis [get_ports scan_mode]
+}
+
+# The enable registers stay on the ungated side of their gates. Each clock pin is padded once, on
+# the tree's estimate, to the middle of the arrival range of the top's other core_clk registers,
+# and then moves with its branch mux. The estimate from the global routes makes the trees' long
+# wires slower than extraction does while the chain, being mostly cells, keeps its delay, so
+# padding there left the registers late.
+proc balance_enable_registers {} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set target [spread_middle [arrivals [top_core_registers] max]]
+  foreach lane $::lanes {
+    set register [branch_enable_register $lane]
+    set clock_pin [iterm_pin [$register findITerm CLK]]
+    pad_branch [$register getName] [expr {$target - [get_property $clock_pin arrival_max_rise]}] CLK
   }
   unset_case_analysis [get_ports scan_mode]
 }
@@ -399,6 +427,16 @@ proc report_trunks {file} {
       lappend across {*}$values
       puts $channel [format "%-8s %-4s %-8s %20s   %s   %s" $clock $kind central "" [spread $values] \
                        [spread [arrivals [clock_sinks $central_net] $kind]]]
+      if {$clock eq "core_clk"} {
+        set enables [arrivals [lmap lane $::lanes {[branch_enable_register $lane] findITerm CLK}] $kind]
+        set top [arrivals [top_core_registers] $kind]
+        set all [concat $top $enables]
+        puts $channel [format "%-8s %-4s enables %s" $clock $kind [join [lmap value $enables {format %.1f $value}]]]
+        puts $channel [format "%-8s %-4s top registers %.1f to %.1f, with the enables %.1f to %.1f, within the top %.1f ps" \
+                         $clock $kind [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] \
+                         [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+                         [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+      }
       puts $channel [format "%-8s %-4s taps within %.1f ps, across partitions %.1f ps, insertion up to %.1f ps" $clock $kind \
                        [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}] \
                        [expr {[tcl::mathfunc::max {*}$across] - [tcl::mathfunc::min {*}$across]}] \
