@@ -227,3 +227,119 @@ check of the flow stand for them. The GDS was not merged. The lane was not rebui
 and 440 ps budgets. The early sign-off on the final placed top (``--early``, as CI runs it)
 passes placement, exceptions, constrained and sdc, and the floorplan check
 (``scripts/check_floorplan.py``) passes on it with no finding.
+
+core_clk skew in the top
+------------------------
+
+The top rebuilt at commit 6874184, from its floorplan on the same placement and lane, missed the
+skew of ``core_clk`` in the top at SS (``make measure-skew``, arrival taken as the middle of the
+early and late arrival)::
+
+    FAIL skew core_clk in rtmr_top (3599 registers)                       83.6 ps  limit 80.0
+         earliest   373.6 ps  g_rewrite[7].u_rewrite.output_word[33]$_DFF_P_
+         latest     457.2 ps  g_branch[0].u_core_branch.enable$_DFF_P_
+
+Without the eight branch enable registers the top's registers spanned 373.6 to 420.7 ps
+(47.1 ps). Lane 0's enable stood at 457.2 ps and lane 1's at 428.0 ps, above all of them.
+
+Cause
+~~~~~
+
+The enables were padded twice, at the clock tree stage and again on the global routes, each time
+to the mean arrival of the registers behind their own gate. The second pass timed the branch
+trees on the estimate from the global routes. The same layout was read both ways, on the global
+routes of ``5_1_grt`` and with the extracted wires of the final layout (late arrivals at SS, from
+the branch mux output):
+
+====  =========================  =========================  =======================
+lane  branch tree, mean          enable chain               enable minus branch
+      estimate / extracted       estimate / extracted       estimate / extracted
+====  =========================  =========================  =======================
+0     271.0 / 220.8 ps           275.4 / 270.5 ps           +4.4 / +49.7 ps
+1     236.1 / 205.7 ps           240.8 / 238.2 ps           +4.8 / +32.5 ps
+2     195.2 / 166.1 ps           179.5 / 176.7 ps           -15.7 / +10.6 ps
+3     176.7 / 154.8 ps           179.5 / 177.7 ps           +2.9 / +22.9 ps
+4     127.4 / 118.8 ps           121.5 / 119.2 ps           -5.9 / +0.4 ps
+5     115.7 / 110.7 ps           122.4 / 120.6 ps           +6.7 / +9.9 ps
+6     152.4 / 131.1 ps           158.9 / 156.8 ps           +6.5 / +25.8 ps
+7     191.0 / 166.3 ps           195.5 / 193.2 ps           +4.5 / +26.9 ps
+====  =========================  =========================  =======================
+
+On the estimate every enable stood within 16 ps of its branch mean. The branch trees, whose
+wires run from the gate beside the lane's pin to registers across the band, came out 5 to 50 ps
+faster once extracted, while the chains of ``BUFx2_ASAP7_75t_L`` are mostly cell delay and moved
+by 2 to 5 ps. The step size and the corner were not the cause. Lane 0's branch is also the latest
+of the top, so its own mean lay at the top's late edge and left no room for the error.
+
+Fix
+~~~
+
+``balance_enable_registers`` now pads each enable once, at the clock tree stage after the
+branch and central chains, to the middle of the arrival range of every other ``core_clk``
+register of the top (late, SS). On the global routes only the branch and central chains are
+balanced again, and each enable moves with its branch mux when that chain loses a buffer. The
+trunk report of each stage now lists the eight enable arrivals and the top's range with and
+without them (``6_final.trunks``, late at SS with extracted wires)::
+
+    core_clk max  enables 432.3 417.1 442.5 423.4 412.1 434.0 407.6 406.4
+    core_clk max  top registers 388.2 to 445.7, with the enables 388.2 to 445.7, within the top 57.6 ps
+
+The enable path is still timed to the gate's clock-gating check at both corners
+(``6_final.branch_gates``), worst of the eight, setup at SS +483.1 ps (lane 0, before +421.9 ps)
+and hold at FF +107.6 ps (lane 6, before +116.9 ps).
+
+Results
+~~~~~~~
+
+Before is the build of commit 6874184, after the build of commit 27a64bd, both floorplan to fill
+in the same build folder. The skews, insertions and enable arrivals are from ``make
+measure-skew`` on the routed lane and top with extracted wires, and the slacks from the flow's
+``6_final.slack``.
+
+===================================================  ===================  ===================
+figure                                               before               after
+===================================================  ===================  ===================
+core_clk skew in the top, SS / FF                    83.6 / 44.9 ps       49.1 / 38.2 ps
+the same without the enable registers, SS / FF       47.1 / 40.1 ps       49.1 / 38.2 ps
+core_clk skew across partitions, SS / FF             83.6 / 44.4 ps       67.7 / 42.5 ps
+tx_clk skew in the top, SS / FF                      4.6 / 5.8 ps         7.5 / 7.5 ps
+tx_clk skew across partitions, SS / FF               30.4 / 28.2 ps       26.7 / 25.6 ps
+core_clk insertion from the block pin, SS / FF       457.2 / 256.0 ps     436.6 / 254.2 ps
+tx_clk insertion from the block pin, SS / FF         428.2 / 248.8 ps     425.1 / 246.6 ps
+enable registers at SS, earliest to latest           401.1 to 457.2 ps    380.5 to 414.6 ps
+enable registers at FF, earliest to latest           225.6 to 256.0 ps    213.2 to 231.6 ps
+padding buffers on the enable clocks                 74                   66
+core_clk setup at SS / hold at SS                    +2.1 / +54.8 ps      +3.7 / +54.7 ps
+core_clk setup at FF / hold at FF                    +246.9 / +17.8 ps    +232.1 / +13.5 ps
+tx_clk setup at SS / hold at FF                      +50.2 / +20.9 ps     +86.4 / +18.8 ps
+worst hold at FF, every clock (scan_clk)             +8.5 ps              +8.4 ps
+global route overflow, router violations             0, 0                 0, 0
+===================================================  ===================  ===================
+
+The enables now stand inside the range of the other registers at both corners, so the skew in the
+top is that of the trees. The worst ``core_clk`` hold at FF fell by 4.3 ps, at the write port
+of lane 7's deskew SRAM (``g_deskew[7].u_deskew.input_word[36]`` to ``u_array``). No enable
+register is on that path. The write-port holds of all eight SRAMs fell by 0.1 to 6.4 ps between
+the two routes, and all stay above the flow's 5 ps hold margin, so repair leaves them. The skew of
+``tx_clk`` in the top rose by 2.9 ps although its tree's padding is unchanged. Why they moved
+was not traced further. The worst flat path in func is still the chain-port bound to ``scan_out``,
+-181.4 ps before and -188.4 ps after at SS (``u_lane7`` to ``scan_out[28]``).
+
+Failed attempt
+~~~~~~~~~~~~~~
+
+The first try kept the second pass on the global routes and only changed its target to the middle
+of the top's range. On the estimate that range was 452.5 to 561.8 ps, set by the trees whose wires
+it overstates most, so the enables took 19 to 58 ps more padding there and ended late again after
+extraction (418.2 to 448.8 ps at SS against the others' 373.4 to 419.3 ps). It measured 75.4 ps at
+SS and 40.1 ps at FF in the top, 75.4 ps across partitions. It was not committed.
+
+Not run
+~~~~~~~
+
+A finer padding cell was not tried, since the step of about 20 ps is well inside the room the
+middle of the range leaves. The branch and central chains are still balanced again on the
+global-route estimate, which spans 126 ps in the top against 57.6 ps once extracted. How much of
+the across-partition skew comes from that was not measured. Sign-off, the flat timing in scan
+mode, the Gray-bus report, DRC, LVS and IR drop were not run on this layout. ``make
+measure-skew-bad`` still rejects its kept bad case.
