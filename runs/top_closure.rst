@@ -313,6 +313,7 @@ core_clk setup at SS / hold at SS                    +2.1 / +54.8 ps      +3.7 /
 core_clk setup at FF / hold at FF                    +246.9 / +17.8 ps    +232.1 / +13.5 ps
 tx_clk setup at SS / hold at FF                      +50.2 / +20.9 ps     +86.4 / +18.8 ps
 worst hold at FF, every clock (scan_clk)             +8.5 ps              +8.4 ps
+flat scan, scan_clk hold SS / FF                     +21.3 / +8.5 ps      +21.1 / +8.4 ps
 global route overflow, router violations             0, 0                 0, 0
 ===================================================  ===================  ===================
 
@@ -323,7 +324,10 @@ register is on that path. The write-port holds of all eight SRAMs fell by 0.1 to
 the two routes, and all stay above the flow's 5 ps hold margin, so repair leaves them. The skew of
 ``tx_clk`` in the top rose by 2.9 ps although its tree's padding is unchanged. Why they moved
 was not traced further. The worst flat path in func is still the chain-port bound to ``scan_out``,
--181.4 ps before and -188.4 ps after at SS (``u_lane7`` to ``scan_out[28]``).
+-181.4 ps before and -188.4 ps after at SS (``u_lane7`` to ``scan_out[28]``). In scan mode both
+builds keep the same removal miss inside the lanes at FF (-2.6 ps, TNS -41.2 ps, from
+``u_tx_elastic.write_run`` to ``u_write_run_seen.second``). ``make measure-flat`` fails on these
+two in both builds and on nothing else.
 
 Failed attempt
 ~~~~~~~~~~~~~~
@@ -340,6 +344,6 @@ Not run
 A finer padding cell was not tried, since the step of about 20 ps is well inside the room the
 middle of the range leaves. The branch and central chains are still balanced again on the
 global-route estimate, which spans 126 ps in the top against 57.6 ps once extracted. How much of
-the across-partition skew comes from that was not measured. Sign-off, the flat timing in scan
-mode, the Gray-bus report, DRC, LVS and IR drop were not run on this layout. ``make
-measure-skew-bad`` still rejects its kept bad case.
+the across-partition skew comes from that was not measured. Sign-off, the Gray-bus report, DRC,
+LVS and IR drop were not run on this layout. ``make measure-skew-bad`` still rejects its kept bad
+case.
