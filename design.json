@@ -24,7 +24,7 @@
     {"port": "rx_clk_7", "period_ns": 0.995, "target_ns": 0.995},
     {"port": "tx_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
