@@ -56,7 +56,7 @@
       "+test=polarity",
       "+test=ring",
       "+test=eieos_pair",
-      "+test=partial_idle"
+      "+test=partial_idle +then=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -35,15 +35,23 @@ module rtmr_top_tb;
   wire [7:0] mgmt_lane_lock;
   wire [7:0] mgmt_skew_error;
 
+  // In capture every functional clock pin is held high and scan_clk clocks every tree. High is
+  // the level at which a root mux that still passed its functional clock would stop its tree.
+  logic capture = 1'b0;
+  wire [LANES-1:0] rx_clk_pin = capture ? '1 : rx_clk;
+  wire core_clk_pin = capture ? 1'b1 : core_clk;
+  wire tx_clk_pin = capture ? 1'b1 : tx_clk;
+  wire ring_clk_pin = capture ? 1'b1 : ring_clk;
+
   rtmr_top dut (
-    .rx_clk_0(rx_clk[0]), .rx_rst_n_0(rx_rst_n[0]), .rx_data_0(rx_data[0]),
-    .rx_clk_1(rx_clk[1]), .rx_rst_n_1(rx_rst_n[1]), .rx_data_1(rx_data[1]),
-    .rx_clk_2(rx_clk[2]), .rx_rst_n_2(rx_rst_n[2]), .rx_data_2(rx_data[2]),
-    .rx_clk_3(rx_clk[3]), .rx_rst_n_3(rx_rst_n[3]), .rx_data_3(rx_data[3]),
-    .rx_clk_4(rx_clk[4]), .rx_rst_n_4(rx_rst_n[4]), .rx_data_4(rx_data[4]),
-    .rx_clk_5(rx_clk[5]), .rx_rst_n_5(rx_rst_n[5]), .rx_data_5(rx_data[5]),
-    .rx_clk_6(rx_clk[6]), .rx_rst_n_6(rx_rst_n[6]), .rx_data_6(rx_data[6]),
-    .rx_clk_7(rx_clk[7]), .rx_rst_n_7(rx_rst_n[7]), .rx_data_7(rx_data[7]),
+    .rx_clk_0(rx_clk_pin[0]), .rx_rst_n_0(rx_rst_n[0]), .rx_data_0(rx_data[0]),
+    .rx_clk_1(rx_clk_pin[1]), .rx_rst_n_1(rx_rst_n[1]), .rx_data_1(rx_data[1]),
+    .rx_clk_2(rx_clk_pin[2]), .rx_rst_n_2(rx_rst_n[2]), .rx_data_2(rx_data[2]),
+    .rx_clk_3(rx_clk_pin[3]), .rx_rst_n_3(rx_rst_n[3]), .rx_data_3(rx_data[3]),
+    .rx_clk_4(rx_clk_pin[4]), .rx_rst_n_4(rx_rst_n[4]), .rx_data_4(rx_data[4]),
+    .rx_clk_5(rx_clk_pin[5]), .rx_rst_n_5(rx_rst_n[5]), .rx_data_5(rx_data[5]),
+    .rx_clk_6(rx_clk_pin[6]), .rx_rst_n_6(rx_rst_n[6]), .rx_data_6(rx_data[6]),
+    .rx_clk_7(rx_clk_pin[7]), .rx_rst_n_7(rx_rst_n[7]), .rx_data_7(rx_data[7]),
     .tx_data_0(tx_data[0]), .tx_idle_0(tx_idle[0]),
     .tx_data_1(tx_data[1]), .tx_idle_1(tx_idle[1]),
     .tx_data_2(tx_data[2]), .tx_idle_2(tx_idle[2]),
@@ -52,9 +60,9 @@ module rtmr_top_tb;
     .tx_data_5(tx_data[5]), .tx_idle_5(tx_idle[5]),
     .tx_data_6(tx_data[6]), .tx_idle_6(tx_idle[6]),
     .tx_data_7(tx_data[7]), .tx_idle_7(tx_idle[7]),
-    .tx_clk(tx_clk),
+    .tx_clk(tx_clk_pin),
     .tx_rst_n(tx_rst_n),
-    .core_clk(core_clk),
+    .core_clk(core_clk_pin),
     .core_rst_n(core_rst_n),
     .mgmt_link_idle(mgmt_link_idle),
     .mgmt_link_training(mgmt_link_training),
@@ -62,7 +70,7 @@ module rtmr_top_tb;
     .mgmt_eq_phase(mgmt_eq_phase),
     .mgmt_lane_lock(mgmt_lane_lock),
     .mgmt_skew_error(mgmt_skew_error),
-    .ring_clk(ring_clk),
+    .ring_clk(ring_clk_pin),
     .ring_rst_n(ring_rst_n),
     .ring_in_data(ring_in_data),
     .ring_in_frame(ring_in_frame),
@@ -126,14 +134,22 @@ module rtmr_top_tb;
     initial begin
       forever begin
         if (!rx_running[n]) begin
-          rx_clk[n] = 1'b0;
+          if (!capture) begin
+            rx_clk[n] = 1'b0;
+          end
           wait (rx_running[n]);
           if (rx_phase_random) begin
             #(rx_period[n] * $urandom_range(999, 0) / 1000.0);
           end
         end
-        #(rx_period[n] / 2.0) rx_clk[n] = 1'b1;
-        #(rx_period[n] / 2.0) rx_clk[n] = 1'b0;
+        #(rx_period[n] / 2.0);
+        if (!capture) begin
+          rx_clk[n] = 1'b1;
+        end
+        #(rx_period[n] / 2.0);
+        if (!capture) begin
+          rx_clk[n] = 1'b0;
+        end
       end
     end
   end
@@ -142,8 +158,14 @@ module rtmr_top_tb;
     wait (core_running);
     #(core_period * $urandom_range(999, 0) / 1000.0);
     forever begin
-      #(core_period / 2.0) core_clk = 1'b1;
-      #(core_period / 2.0) core_clk = 1'b0;
+      #(core_period / 2.0);
+      if (!capture) begin
+        core_clk = 1'b1;
+      end
+      #(core_period / 2.0);
+      if (!capture) begin
+        core_clk = 1'b0;
+      end
     end
   end
 
@@ -151,8 +173,14 @@ module rtmr_top_tb;
     wait (tx_running);
     #(tx_period * $urandom_range(999, 0) / 1000.0);
     forever begin
-      #(tx_period / 2.0) tx_clk = 1'b1;
-      #(tx_period / 2.0) tx_clk = 1'b0;
+      #(tx_period / 2.0);
+      if (!capture) begin
+        tx_clk = 1'b1;
+      end
+      #(tx_period / 2.0);
+      if (!capture) begin
+        tx_clk = 1'b0;
+      end
     end
   end
 
@@ -160,8 +188,40 @@ module rtmr_top_tb;
     wait (ring_running);
     #(ring_period * $urandom_range(999, 0) / 1000.0);
     forever begin
-      #(ring_period / 2.0) ring_clk = 1'b1;
-      #(ring_period / 2.0) ring_clk = 1'b0;
+      #(ring_period / 2.0);
+      if (!capture) begin
+        ring_clk = 1'b1;
+      end
+      #(ring_period / 2.0);
+      if (!capture) begin
+        ring_clk = 1'b0;
+      end
+    end
+  end
+
+  // capture clock: the bench's own clocks follow scan_clk edge for edge, and a receive clock
+  // only while its PHY runs
+  real capture_period = 10.0;
+
+  initial begin
+    forever begin
+      wait (capture);
+      while (capture) begin
+        #(capture_period / 2.0);
+        scan_clk = 1'b1;
+        core_clk = 1'b1;
+        tx_clk = 1'b1;
+        ring_clk = 1'b1;
+        for (int n = 0; n < LANES; n++) begin
+          rx_clk[n] = rx_running[n];
+        end
+        #(capture_period / 2.0);
+        scan_clk = 1'b0;
+        core_clk = 1'b0;
+        tx_clk = 1'b0;
+        ring_clk = 1'b0;
+        rx_clk = '0;
+      end
     end
   end
 
@@ -2019,6 +2079,23 @@ module rtmr_top_tb;
     report_lanes();
   endtask
 
+  // Capture: scan_mode high and scan_en low, scan_clk the only running clock. Every root mux
+  // then clocks its tree from scan_clk, so the block forwards an x8 link on that one clock as it
+  // does on its functional clocks, from reset and ring configuration to exact transmit data.
+  task automatic run_capture();
+    set_all_periods(capture_period, capture_period, capture_period);
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    capture = 1'b1;
+    map.start = 8'h01;
+    bring_up(1'b0);
+    wait_delivery(20, 8000.0);
+    expect_lock(8'hFF, "in capture");
+    expect_link_status("in capture");
+    finish_checks(1000.0);
+    report_lanes();
+  endtask
+
   // error-bit cases
 
   bit watching = 1'b0;
@@ -2459,6 +2536,11 @@ module rtmr_top_tb;
     tx_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #100;
+    if (capture) begin
+      capture = 1'b0;
+      scan_mode = 1'b0;
+      #100;
+    end
 
     for (int n = 0; n < LANES; n++) begin
       links[n] = null;
@@ -2501,6 +2583,7 @@ module rtmr_top_tb;
       "ring": run_ring();
       "eieos_pair": run_eieos_pair();
       "partial_idle": run_partial_idle();
+      "capture": run_capture();
       "malformed_idle": run_malformed_idle();
       "malformed_wake": run_malformed_wake();
       "malformed_partial": run_malformed_partial();
