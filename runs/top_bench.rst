@@ -474,3 +474,106 @@ while another simulation ran). A mutant draw on commit 0f9e224 was not run befor
 this round, so the sign-off figure stays at 24 of 30 (``signoff_mutants_4``). If the draw's
 mutants 10 and 24 behave as the hand-applied copies, the next draw gives 25 of 30, one short of
 the 26 needed, with survivors 3, 14, 18, 25 and 27 as given above.
+
+Capture on scan_clk
+-------------------
+
+The recorded whole run of commit 05cfe55 drew 24 of 30 in the general draw, with survivors 3,
+11, 14, 17, 25 and 27, and 15 of 20 in the control draw. The RTL has not changed since, so the
+draw below holds the same mutants under the same numbers.
+
+Survivor 14 holds the functional select of lane 3's receive clock mux at 1. The interface names
+``scan_mode`` as the input that selects ``scan_clk`` on every tree, and the specification's
+clocking places a mux at the root of every receive, core, transmit and ring tree and opens every
+root gate by its test enable. With ``scan_mode`` high and ``scan_en`` low every flop therefore
+takes its D input on ``scan_clk``, whatever level the functional clock pins are held at. That
+is a defined operating point: all clocks at one period, which the receive, core and transmit
+rules allow (the core reads a word whenever one is there, and the transmit side neither adds
+nor drops). The earlier reason for this survivor held for a functional pin held low, where the
+mux's functional term is 0 with or without the fault.
+
+The ``capture`` scenario now follows ``partial_idle`` in that run (``+test=partial_idle
++then=capture``). Once the earlier scenario has ended and the resets are asserted, the bench
+sets ``scan_mode`` high with ``scan_en`` low, holds ``rx_clk_N``, ``core_clk``, ``tx_clk`` and
+``ring_clk`` high at the pins and runs ``scan_clk`` at its 10 ns period. The bench's own PHY,
+ring and transmit models follow ``scan_clk`` edge for edge. The block is then brought up as in
+the other runs: resets released, the ring writes the link map, lane numbers and polarity, and
+the eight lanes wake as one x8 link. Every transmit lane must deliver 20 blocks bit for bit,
+every lane must hold lock and the link must be neither training nor idle. The scenario
+simulates 5,515 ns with 60 checks at seed 1.
+
+With lane 3's fault made by hand in a copy of the RTL outside the repository, the run fails at
+seeds 1 to 3, and also with the sign-off program's start arguments::
+
+    BENCH FAIL 11964.4 ns no traffic: tx lane 3 delivered 0 blocks in 8000 ns
+    BENCH FAIL 11964.4 ns lane lock: mgmt_lane_lock f7 in capture
+
+The other eleven runs pass on that copy. With the receive pins held low instead of high the
+copy passes the scenario too. On the real RTL the run passes at seeds 1 to 5.
+
+Because a run now toggles ``scan_clk``, its period in ``design.json`` is 10 ns instead of null.
+The sign-off bench check failed once on that line (``clock/scan_clk: period_ns is null; the
+runs applied 10.0 ns``) before the change.
+
+Mutant draw
+~~~~~~~~~~~
+
+``signoff run --only design,bench`` on the committed runs (``signoff_bench``) passed 14 of 14
+and 26 of 26 items, with ``rtl_simulation_s`` 14.2 s against the 40 s allowed (14.8 s in the
+recorded whole run). The ``partial_idle`` run takes 0.53 s there against 0.32 s before. ``make
+bench`` runs the twelve runs in 27.5 s, one thread each. ``signoff run --only mutants``
+(``signoff_mutants``, commit 75ff95c) caught mutant 14 in that run:
+
+============================  ==========  ==========  ==========
+run                           general     control     commit
+============================  ==========  ==========  ==========
+recorded whole run            24 of 30    15 of 20    05cfe55
+``signoff_mutants``           25 of 30    15 of 20    75ff95c
+needed                        26          14
+============================  ==========  ==========  ==========
+
+=========================================================  ==============================================
+survivor (``signoff_mutants``)                             reason
+=========================================================  ==============================================
+3, lane 7's deskew full flag two words late                ``step_full`` in a cycle without a read
+                                                           rises at 34 held words instead of 32, inside
+                                                           the band from 28 to 37 ns of skew that the
+                                                           specification leaves to word phase
+11, the keep flag term of link 7's lane 7 stuck at 0       not reachable at the ports. The draw's
+                                                           mutant removes the malformed SKP and invalid
+                                                           header term of one unrolled pair (link 7,
+                                                           lane 7), not of every link as in the
+                                                           hand-made copy of the earlier round, which
+                                                           the ``errors`` run still catches. Link 7 is
+                                                           an x1 link on lane 7 alone, whose malformed
+                                                           SKP already carries bit 2, and whose start
+                                                           with an invalid header is a data block, so
+                                                           no SKP start is marked
+17, lane 6's core gate term of the core reset inverted     as before: the first edge of a core reset
+                                                           passes the gate, and the buffer pointers
+                                                           restart only after the peer side is seen
+                                                           running again
+25, lane 1's ring-side view of the receive reset one       within the 100 ns that a status copy may lag.
+ring cycle early                                           A capture of the handshake in that cycle
+                                                           only clears the marks, which the first take
+                                                           after a receive reset ignores
+27, the top's core branch enable of lane 2 stuck at 1      power only. The branch closes only with no
+                                                           word held, no lock and no wake, where every
+                                                           register behind it holds its value anyway
+97, 98, 100, 102, 105 (control draw)                       not pursued, since the control draw passes
+=========================================================  ==============================================
+
+The general draw stays open at 25 of 30, one short of the 26 needed. Of the survivors named for
+this round, 14 was caught. 17, 25 and 3 were read again against the specification and the RTL,
+and no case that the specification defines at the ports separates them. 11 was traced to its
+unrolled pair in the draw's mutated netlist.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+Coverage and gate simulation were not run with the capture scenario. On the netlists the scan
+chains are present, and with ``scan_en`` low they take the functional D inputs, so the run should
+behave as on the RTL, but that was not seen. Only lane 3's receive mux was faulted by hand. A
+root mux of another tree or lane that kept its functional clock would stop that tree in the
+same way, which was reasoned and not simulated. The reasons given for 11, 17, 25 and 27 come
+from reading the RTL and the specification, not from a test.
