@@ -288,144 +288,6 @@ survivor (``signoff_mutants_4``)                           reason
 3, lane 7's deskew full flag two words late                as before: inside the band from 28 to 37 ns
                                                            of skew that the specification leaves to
                                                            word phase
-10, a malformed SKP start no longer sets the link's        answered after the draw (commit 0f9e224), see
-keep flag (only an invalid header does)                    below
-14, lane 3's receive clock mux select stuck functional     shows only with ``scan_mode`` high, and no
-                                                           run enters scan mode
-18, lane 6's core gate term of the core reset inverted     keeps the gate open outside reset, and in a
-                                                           core reset closes it only on an idle, drained
-                                                           lane, whose gated state already equals its
-                                                           reset state
-24, the transmit group width of lane 0 toggled each        the group looks at a subset of the link every
-cycle while no configuration is taken                      other cycle, and the members of one link fill
-                                                           alike, so no decision at the ports changes
-25, lane 1's ring-side view of the receive reset one       within the 100 ns that a status copy may lag
-ring cycle early
-27, the top's core branch enable of lane 2 stuck at 1      keeps the branch running in idle, which
-                                                           changes power only
-98, 99, 101, 102, 103 (control draw)                       not pursued, since the control draw passes.
-                                                           101 (lane 4's agreement compare of
-                                                           ``core_tx_lane``) shows only if the word
-                                                           changes, which the check above rules out
-=========================================================  ==============================================
-
-The general draw of the top therefore stays open at 24 of 30.
-
-What was not checked
---------------------
-
-Error bit 3 (receive elastic overflow) is not sent. The receive buffer is read whenever it holds
-a word, and at the specified clocks the core side takes up to 1.0625 words per ns against at
-most 0.99 written, so only a core clock slower than the receive clocks could fill it. The add side
-of a malformed SKP is not exercised, because the run's receive clocks are fast and the buffers
-only ever ask for drops. The ``core_tx_lane`` check covers the seed loads of the default runs,
-and none of them writes another link map while links run.
-
-Of the sign-off checks only ``design``, ``bench`` and ``mutants`` were run. Coverage and gate
-simulation were not run on these commits.
-
-After the record, the RTL of the receive chain's third hold stage and of the branch that keeps
-running while a word is on its way to the top output register was merged (commit fcb4fc5). The
-twelve runs pass on it at seeds 1 to 3 and ``make bench-case`` still rejects its case. The mutant
-draw was not run on that RTL.
-
-Error-bit scenarios in the sign-off runs
-----------------------------------------
-
-The six error-bit scenarios (``malformed_idle``, ``malformed_wake``, ``malformed_partial``,
-``malformed_live``, ``header_starts`` and ``malformed_pair``) ran only in ``make bench``, so the
-sign-off bench, its mutant draw and its coverage never saw them, and the sign-off bench allows
-twelve runs, all of them taken. The testbench now takes a second argument, ``+then=``, a comma
-separated list of further scenarios that the simulation runs after the first one. Between two
-scenarios every awake receive lane goes to electrical idle through the PHY model, the core,
-transmit and ring resets are asserted for 100 ns, the bench state (link map, sources, checkers,
-register copies, PHY settings) is built again and ``$urandom`` is seeded again, so that each
-scenario starts as it would alone. The run also checks that every receive lane has stopped
-before the resets are asserted. The ``errors`` entry of the sign-off bench is now
-``+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair``.
-
-``make bench`` runs the entries of the sign-off bench as they stand in its configuration, so each
-scenario runs exactly once, and ``make bench BENCH_ONLY="malformed_idle header_starts"`` runs
-scenarios alone. Each scenario keeps every check it made alone, plus the one restart check.
-
-=====================  ======================  ======================
-scenario               checks alone            checks in ``errors``
-=====================  ======================  ======================
-``malformed_idle``     88                      89
-``malformed_wake``     104                     105
-``malformed_partial``  70                      71
-``malformed_live``     86                      87
-``header_starts``      71                      72
-``malformed_pair``     118                     119
-=====================  ======================  ======================
-
-The ``errors`` run now simulates 25,697 ns with 691 checks (8,745 ns and 148 before). The lines
-of its log between the scenarios read::
-
-    run errors ends at 8745 ns: 148 checks, 0 failures so far
-    run malformed_idle seed 1
-    run malformed_idle ends at 10977 ns: 237 checks, 0 failures so far
-    ...
-    run malformed_pair ends at 25697 ns: 691 checks, 0 failures so far
-    BENCH PASS
-
-Note that the restart check has not been seen to fail on a bad input. It guards the bench
-itself (a receive lane left running into the next scenario) and no design fault reaches it.
-
-Timing of the runs
-------------------
-
-Measured at seed 1 with ``make bench``'s program (one thread each, which also carries the bound
-``core_tx_lane`` check), the twelve runs of commit 6eef7dc take 26.6 s together, of which
-``errors`` with its six scenarios takes 7.2 s. The sign-off bench (``signoff run --only
-design,bench``, ``signoff_bench``, commit 6eef7dc) passed both checks, 14 of 14 and 26 of 26
-items, with ``rtl_simulation_s`` 14.0 s against the 40 s allowed. The ``idle`` run with the
-check below (commit 7ccaad1) simulates 11,437 ns with 326 checks and takes 2.5 s, against
-10,187 ns, 318 checks and 1.9 s before. The sign-off bench check on the final runs (commit
-0f9e224, ``signoff_bench_2``) passed again, 14 of 14 and 26 of 26 items, with
-``rtl_simulation_s`` 14.2 s.
-
-x1 neighbours with link 0 running
----------------------------------
-
-Survivor 24 of ``signoff_mutants_3`` toggles bit 1 of transmit lane 0's group width in every
-cycle in which no configuration is taken. On a link wider than x2 the group then looks at a
-subset of its own members every other cycle, which no port shows. On an x1 link it looks at
-lanes 0 to 3 every other cycle, so another link's stop or empty buffer can stop link 0. The
-``idle`` run already disturbed lane 3 among x1 links, but only with link 0 idle. It now first
-makes lane 3 lose lock and re-form while every x1 link runs, and requires every other transmit
-lane to send more than 200 blocks without a restart. With the mutant applied by hand to a copy
-of the RTL, the run fails::
-
-    BENCH FAIL 7702.5 ns cut block: tx lane 0 stops 50 bits into block 109
-    BENCH FAIL 8676.5 ns x1 neighbours: tx lane 0 sent 19 blocks and restarted 0 times while lane 3 was out of lock
-
-The run passes at seeds 1 to 3 on the unchanged RTL.
-
-Mutant draw
------------
-
-``signoff_mutants_4`` ran on commit 7ccaad1. The RTL had changed since ``signoff_mutants_3``
-(the third receive hold stage and the branch fix), so the draw moved: mutant 10 is now the link's
-keep flag for a malformed SKP, and the control draw holds other mutants under the same numbers.
-
-============================  ==========  ==========  ==========
-run                           general     control     commit
-============================  ==========  ==========  ==========
-``signoff_mutants_3``         24 of 30    15 of 20    58aa09f
-``signoff_mutants_4``         24 of 30    14 of 20    7ccaad1
-needed                        26          14
-============================  ==========  ==========  ==========
-
-Mutant 24 is caught by the ``idle`` run. The general draw stays two short, and the control draw
-passes at exactly the 14 needed.
-
-=========================================================  ==============================================
-survivor (``signoff_mutants_4``)                           reason
-=========================================================  ==============================================
-3, lane 7's deskew full flag two words late                as before: inside the band from 28 to 37 ns
-                                                           of skew that the specification leaves to
-                                                           word phase
 10, a malformed SKP start no longer sets the link's        open, not yet answered. The ``errors`` run
 keep flag (only an invalid header does)                    sends every SKP of lane 3 malformed for
                                                            1.5 us and requires those SKP unchanged, but
