@@ -285,11 +285,33 @@ package rtmr_model_pkg;
       end
     endfunction
 
+    // Training sets at the same distance from an EIEOS carry the same scrambler key, so they
+    // differ only in symbol 3. The checker finds a block by its bits, and two equal sets a few
+    // blocks apart read as a skip to the later one, so symbol 3 is not reused within 64 sets.
+    bit [7:0] recent_fast_training [$];
+
+    function bit recently_used(bit [7:0] value);
+      foreach (recent_fast_training[i]) begin
+        if (recent_fast_training[i] == value) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function void add_training(logic [2:0] kind, int count, training_fields fields);
       for (int i = 0; i < count; i++) begin
         block_plan plan = make(kind);
+        bit [7:0] value = 8'($urandom);
+        while (recently_used(value)) begin
+          value++;
+        end
+        recent_fast_training.push_back(value);
+        if (recent_fast_training.size() > 64) begin
+          void'(recent_fast_training.pop_front());
+        end
         plan.fields = fields.copy();
-        plan.fields.fast_training = 8'($urandom);
+        plan.fields.fast_training = value;
         script.push_back(plan);
       end
     endfunction

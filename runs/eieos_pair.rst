@@ -118,8 +118,9 @@ every run. The change, to ``model/rtmr_model_pkg.sv``::
            end
          endfunction
 
-At seed 1 it moves 744 values over the twelve runs (563 of them in ``eieos_pair``). The change is
-not yet in the repository and was applied to a copy of commit ea757a3 only.
+At seed 1 it moves 744 values over the twelve runs (563 of them in ``eieos_pair``). It was first
+applied to a copy of commit ea757a3, then committed to the testbench model, where ``make bench``
+passes all twelve runs and ``eieos_pair`` passes at seeds 1 to 60.
 
 Results
 -------
