@@ -169,7 +169,7 @@ What failed or was not checked
   of the log, which is the simulator's closing report, not ``BENCH PASS``. The logs of both seeds
   end their checks with ``BENCH PASS`` and 0 errors from commit 7f098a4 on.
 - The bench's ``eieos_pair`` run fails at seeds 6, 19 and 20 at commit 4fa3a76 and at commit
-  f4574f6 alike (at seed 6, TS1 blocks lost on transmit lane 0). It was not investigated.
+  f4574f6 alike (at seed 6, TS1 blocks lost on transmit lane 0). It was later traced to the testbench (run record *EIEOS pair run at seeds 6, 19 and 20*).
 - ``tests/unit/lane_rx_chain_tb.sv`` and ``tests/unit/lane_tx_chain_tb.sv`` connect the old port
   lists of the aligner, parser and transmit buffer and expect error bit 2 on one word. They were
   not run and are not updated here.
