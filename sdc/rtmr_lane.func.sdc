@@ -30,7 +30,7 @@ source /opt/signoff/sdc.tcl
 
 # receive PHY, abutted to the block's pins
 set edge [at_mean_arrival rx_clk]
-set_input_delay {*}$edge -max 400 [get_ports rx_data*]
+set_input_delay {*}$edge -max 430 [get_ports rx_data*]
 set_input_delay {*}$edge -min 0 [get_ports rx_data*]
 
 # core interface to the top
@@ -45,7 +45,7 @@ set_output_delay {*}$edge -min 0 $outputs
 
 # transmit PHY, abutted to the block's pins
 set edge [at_mean_arrival tx_clk]
-set_output_delay {*}$edge -max 400 [get_ports {tx_data* tx_idle}]
+set_output_delay {*}$edge -max 440 [get_ports {tx_data* tx_idle}]
 set_output_delay {*}$edge -min 0 [get_ports {tx_data* tx_idle}]
 
 # transmit interface to the top, with the longest wire from lane 0 to the centre of the band

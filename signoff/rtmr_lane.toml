@@ -25,12 +25,12 @@ load_ff = 5.0
 [[timing.port]]
 name = ["rx_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = ["tx_data*", "tx_idle"]
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.44]
 
 [[timing.port]]
 name = ["core_*"]
