@@ -142,6 +142,7 @@ package rtmr_lane_model_pkg;
     bit          invert = 1'b0;
     bit          locked = 1'b0;
     bit          lock_error = 1'b0;
+    bit          carry_error = 1'b0;
     int          invalid_count = 0;
     int          valid_run = 0;
     int          error_count = 0;
@@ -160,6 +161,7 @@ package rtmr_lane_model_pkg;
       invalid_count = 0;
       valid_run = 0;
       seed_lane = lane_number;
+      carry_error = 1'b0;
       wire_bits.delete();
     endfunction
 
@@ -216,6 +218,8 @@ package rtmr_lane_model_pkg;
         end
       end else begin
         deliver = 1'b1;
+        first_error = carry_error;
+        carry_error = 1'b0;
         if (!header_valid(block.header)) begin
           invalid_count++;
           valid_run = 0;
@@ -257,6 +261,27 @@ package rtmr_lane_model_pkg;
         entry.block = blocks;
         expected.push_back(entry);
       end
+    endfunction
+
+    // An EIEOS in the inverse of the applied polarity reads as a data block. It takes lock and
+    // reseeds the descrambler but is not delivered, so a lock error goes to the next block.
+    function void push_inverse_eieos();
+      block_t block = ordered_set(KIND_EIEOS);
+      if (locked) begin
+        bench_report::fail("bench", "an inverse EIEOS is modelled only on a lane out of lock");
+      end
+      wire_bits.push_back(!block.header[0] ^ invert);
+      wire_bits.push_back(!block.header[1] ^ invert);
+      for (int b = 0; b < 128; b++) begin
+        wire_bits.push_back(!block.plain[b] ^ invert);
+      end
+      lfsr.reseed(seed_lane);
+      blocks++;
+      locked = 1'b1;
+      invalid_count = 0;
+      valid_run = 0;
+      carry_error = lock_error;
+      lock_error = 1'b0;
     endfunction
   endclass
 

@@ -713,6 +713,8 @@ module rtmr_lane_tb;
 
   task automatic test_receive();
     bit [7:0] near [$] = '{8'h67, 8'h1F, 8'h2C, 8'hAB, 8'h01, 8'hFE, 8'h65, 8'h2E};
+    bit [7:0] identifiers [$] = '{SYM_SKP, SYM_EIEOS_LOW, SYM_EIOS, SYM_TS1, SYM_TS2};
+    int       sweep_start;
     bring_up({1'b0, invert});
     start_stream();
 
@@ -727,6 +729,14 @@ module rtmr_lane_tb;
     foreach (near[i]) begin
       rx.push(ordered_set(KIND_OTHER, near[i]));
       rx.push(data_block());
+    end
+    foreach (identifiers[k]) begin
+      for (int b = 0; b < 8; b++) begin
+        bit [7:0] first = identifiers[k] ^ 8'(1 << b);
+        if (first inside {identifiers}) continue;
+        rx.push(ordered_set(KIND_OTHER, first));
+        rx.push(data_block());
+      end
     end
 
     // invalid headers one at a time keep lock
@@ -754,6 +764,30 @@ module rtmr_lane_tb;
     rx.push(ordered_set(KIND_EIOS));
     for (int i = 0; i < 3; i++) begin
       rx.push(data_block());
+    end
+    rx.push(ordered_set(KIND_EIEOS));
+    push_traffic(20);
+
+    // An EIEOS in the inverse polarity takes lock at every bit offset of the word and is not
+    // delivered. Lock goes by an EIOS, or by four invalid headers on every other offset, so that
+    // the first block after the inverse EIEOS carries error bit 1. The whole stream is queued at
+    // once, so a pad before each EIEOS moves it one bit further along the word.
+    $display("%0.1f ns: an EIEOS in the inverse polarity takes lock at every bit offset", $realtime);
+    sweep_start = rx.wire_bits.size();
+    for (int offset = 0; offset < 32; offset++) begin
+      if (offset % 2 == 0) begin
+        rx.push(ordered_set(KIND_EIOS));
+      end else begin
+        rx.push(data_block(2'b00));
+        rx.push(data_block(2'b11));
+        rx.push(data_block(2'b00));
+        rx.push(data_block(2'b11));
+      end
+      rx.push(data_block());
+      rx.push(data_block());
+      rx.push_bits(((sweep_start + offset - rx.wire_bits.size()) % 32 + 32) % 32);
+      rx.push_inverse_eieos();
+      push_traffic(4);
     end
     rx.push(ordered_set(KIND_EIEOS));
     push_traffic(200);
