@@ -43,16 +43,26 @@ set m8_pitch 10.8
 set m8_offset [expr {fmod($lane_y + 6.0 - $core_y, $m8_pitch)}]
 set lane_rows [expr {int(($lane_top - $lane_y - 6.0 - 2.6) / $m8_pitch) + 1}]
 
+# The IR check feeds each lane's whole current in at the middle of each of its M5 pins, so two
+# more pairs close in on the pair that straddles the lane's middle, one below and one above.
+# Rows stand 1.1 um apart, the 1.0 um that M8.S.8 asks between long M8 edges and a margin.
+set mid_gap 1.1
+set mid_step [expr {$m8_width + $mid_gap}]
+set lane_middle [expr {($lane_y + $lane_top) / 2}]
+set middle_vss [expr {$lane_y + 6.0 + floor(($lane_middle - $lane_y - 6.0) / $m8_pitch) * $m8_pitch}]
+set mid_offset [expr {$middle_vss - 2 * $mid_step - $core_y}]
+set mid_pitch [expr {2.6 + 3 * $mid_step}]
+
 # two M8 pairs over the SRAMs, a quarter and three quarters up, so that every SRAM strap meets
 # two rows of each net
 set band_pitch [expr {$sram_height / 2}]
 set band_offset [expr {$sram_y + $sram_height / 4 - 1.3 - $core_y}]
 
-# one M9 pair over each SRAM, one halfway to the next and one at the east edge, so that no SRAM
-# and no M8 run is more than a quarter of a lane pitch from its M9
+# one M9 pair over each SRAM, three more between it and the next and one at the east edge, so
+# that no M8 row carries a lane's current more than an eighth of a lane pitch to its M9
 set m9_width 1.6
 set m9_spacing 1.0
-set m9_pitch [expr {([lindex $sram_x 1] - [lindex $sram_x 0]) / 2}]
+set m9_pitch [expr {([lindex $sram_x 1] - [lindex $sram_x 0]) / 4}]
 set m9_offset [expr {fmod([lindex $sram_x 0] - ($m9_width + $m9_spacing) / 2 - $core_x, $m9_pitch)}]
 
 # Band straps on M5 at a sixth of the SRAM pitch, placed to pass beside each SRAM and its halo.
@@ -71,6 +81,8 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
   -offset $m8_offset -number_of_straps $lane_rows
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $band_pitch \
   -offset $band_offset -number_of_straps 2
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $mid_gap -pitch $mid_pitch \
+  -offset $mid_offset -number_of_straps 2
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
   -offset [expr {$core_width - 2 * $m9_width - $m9_spacing}] -number_of_straps 1
@@ -97,42 +109,20 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+save_stage $out_dir 2_pdn
+
 # Drop of the mesh under the lanes and SRAMs alone, fed along the M9 pins, at full-load power:
 # the routed lane's, and the SRAM's as the IR check counts it (its Liberty power and 2 mW more).
-# The platform gives M8 and M9 no resistance, so they take the extraction rules' values here.
-source $rc_script
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set lane_watts 0.0138
-set sram_watts 0.00665
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set watts 0.0
-  if {$master eq "rtmr_lane"} {
-    set watts $lane_watts
-  } elseif {$master eq "fakeregfile_32x46"} {
-    set watts $sram_watts
-  }
-  set_pdnsim_inst_power -inst [$inst getName] -power $watts
+# The open solver runs it on the DEF, because this tool's own solver spreads a block's current
+# over every via on its pins, where the IR check puts it in at the middle of each pin.
+set ::env(GRID_DEF) $out_dir/2_pdn.def
+set ::env(GRID_LEFS) [concat [list $tech_lef] $cell_lefs [list $sram_lef $lane_dir/rtmr_lane.lef]]
+set ::env(GRID_OUT) $out_dir/2_pdn
+set ::env(LANE_WATTS) 0.0138
+set ::env(SRAM_WATTS) 0.00665
+set ::env(GRID_LIMIT) 2.0
+if {[catch {exec openroad -exit -no_init -no_splash -threads 1 $repo_dir/scripts/grid_drop.tcl 2>@1} report]} {
+  puts $report
+  error "the grid drops over the top's 2% under the lanes and SRAMs alone"
 }
-set supply 0.7
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0
-set worst 0.0
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -source_type FULL -voltage_file $out_dir/2_pdn.$net.csv
-  set channel [open $out_dir/2_pdn.$net.csv]
-  gets $channel
-  while {[gets $channel line] >= 0} {
-    set volts [lindex [split $line ,] end]
-    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-    set worst [expr {max($worst, $drop / $supply * 100)}]
-  }
-  close $channel
-}
-puts [format "grid drop under lanes and SRAMs: %.2f%%" $worst]
-if {$worst > 2.0} {
-  error "the grid drops [format %.2f $worst]% under the lanes and SRAMs alone, over the top's 2%"
-}
-
-save_stage $out_dir 2_pdn
+puts [join [lsearch -all -inline [split $report \n] {grid drop *}] \n]
