@@ -1,14 +1,13 @@
-# Static drop of the top's grid with each lane and SRAM at a fixed power and no other load,
-# solved the way the IR check solves a hardened block: the whole current of a lane enters at
-# the middle of each of its supply pin shapes. Reads a DEF, so it runs on any stage's layout.
-#   GRID_DEF, GRID_LEFS, GRID_OUT (file stem), LANE_WATTS, SRAM_WATTS, GRID_LIMIT (percent)
+# The solver puts a hardened block's whole current in at the middle of each of its supply pin
+# shapes, as the IR check does, so the lanes are counted here the way sign-off counts them.
 
 foreach lef $::env(GRID_LEFS) {
   read_lef $lef
 }
 read_def $::env(GRID_DEF)
 
-# sheet resistance (ohm a square) and cut resistance (ohm a cut) from the kit's extraction rules
+# Ohm a square and ohm a cut, from the platform's RC settings at each layer's minimum width.
+# They leave out M8 and M9, which take M7's value here, as the IR check takes them.
 set tech [ord::get_db_tech]
 set ohms {
   M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
