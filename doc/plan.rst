@@ -994,22 +994,55 @@ within both rules with room for the enclosure. Over the band,
 two more pairs cross the SRAMs a quarter and three quarters up, so that each
 SRAM strap meets two rows of each net.
 
+The IR check does not spread a lane's current over the lane. It takes the
+whole current in at the middle of each of the lane's M5 supply pins, nine a
+net, 71.55 um up the lane. At 13.8 mW each pin then carries 2.19 mA from the
+M8 rows next to the middle, through the pin itself (0.12 um wide, so 3.86 ohm/um
+at 0.463 ohm a square) and a stack of 4.0 ohm (seven cuts on each of V5, V6
+and V7, at 11.8, 8.2 and 8.2 ohm a cut). With rows every 10.8 um only, the
+nearest VSS row lies 0.51 um from the middle and the nearest VDD row 1.61 um,
+and the next row of each net about 10 um away, so each pin has one path of
+about 6.0 ohm (VSS) and 10.2 ohm (VDD), or 13 and 22 mV before M8. The VDD
+path alone is over the top's 14 mV, and the VSS path leaves 1 mV for the rest.
+
+Two more pairs therefore close in on the pair at the lane's middle, one pair
+below it and one above. Their rows are 0.544 um wide with 1.1 um gaps, because
+M8.S.8 asks for 1.0 um next to any M8 edge longer than 1 um. Around the middle
+the rows then run VSS, VDD, VSS, VDD, VSS, VDD at 67.51, 69.16, 70.8, 73.4,
+75.04 and 76.69 um up the lane. Each net has rows on both sides of the middle.
+
+=====  ===========================================  ==========  ===========
+net    rows from the middle (nearest cut)           path        drop at
+                                                                2.19 mA
+=====  ===========================================  ==========  ===========
+VDD    1.61 and 4.9 um above, 2.15 um below          4.5 ohm     9.9 mV
+VSS    0.51 um below, 3.25 um above, 3.8 um below    3.6 ohm     7.8 mV
+=====  ===========================================  ==========  ===========
+
+That leaves about 4 mV for M8 and V8, which the M9 pitch below provides. The
+crossbar's wires run over the north part of the lanes, so the added stacks at
+the middle take no M6 track that they need.
+
 M9 runs north and south in VDD and VSS pairs, 1.6 um wide and 1.0 um apart, at
-half the lane pitch (26.136 um). One pair stands over the middle of each SRAM,
-one halfway to the next, and one more at the east edge of the core. An M8 row
-then carries current at most 13.07 um to the nearest M9 of its net. Over a lane
-the current density is ``19.8 mA / (48.4 um x 143.4 um) = 2.85 uA/um2``, and an
-M8 row collects it from a strip of its own pitch, so the worst drop along M8 is
+a quarter of the lane pitch (13.068 um). One pair stands over the middle of
+each SRAM, three more between it and the next, and one more at the east edge of
+the core. An M8 row then carries current at most 6.53 um to the nearest M9 of
+its net. With the current spread over a lane at
+``19.8 mA / (48.4 um x 143.4 um) = 2.85 uA/um2``, and each M8 row collecting it
+from a strip of its own pitch, the worst drop along M8 would be
 
-``2.85 uA/um2 x 10.8 um x (26.136 um)^2 x 0.4 ohm / (8 x 0.544 um) = 1.9 mV``,
+``2.85 uA/um2 x 10.8 um x (13.068 um)^2 x 0.4 ohm / (8 x 0.544 um) = 0.48 mV``.
 
-0.28% of the supply. At the former 43.2 um M9 pitch it would be 0.76%.
+The IR check puts the lane's current onto the few rows at the middle instead,
+about 2.2 mA a pin into rows whose M9 lies up to 6.5 um away. At half the lane
+pitch the VDD row at the middle carried 2.3 mA over 3.7 um of M8 to its M9
+(2.7 ohm, 6.2 mV), which the quarter pitch halves.
 
 Each crossing of a lane's M5 pin and an M8 row is a stack of seven cuts on each
-of V5, V6 and V7, about 4 ohm in all. A lane has 117 such stacks a net, so each
-carries 0.17 mA and adds 0.7 mV. The V6 cuts stand at a 0.08 um pitch, because
-the kit's rules ask for 45 nm between V6 cuts (V6.S.1 to V6.S.3) where the
-technology LEF allows 34 nm. V8 cuts stand at 0.114 um, 70 to a crossing of M8
+of V5, V6 and V7, about 4 ohm in all. A lane has 135 such stacks a net, so with
+the current spread over the lane each carries 0.15 mA and adds 0.6 mV. The V6
+cuts stand at a 0.08 um pitch, because the kit's rules ask for 45 nm between V6
+cuts (V6.S.1 to V6.S.3) where the technology LEF allows 34 nm. V8 cuts stand at 0.114 um, 70 to a crossing of M8
 and M9.
 
 Each SRAM has its own M5 straps, 0.12 um wide at a 0.54 um pitch across its M4
@@ -1023,12 +1056,15 @@ above the SRAM, and the grid generator would join the stubs with short M8
 pieces that break the M8 spacing rules.
 
 The grid stage estimates the drop of the mesh under the lanes and SRAMs alone
-at the powers above, fed along the M9 pins, and stops above 2%. The chip grid
-feeds the M9 pins from above, and its own drop along them is outside this
-budget. The whole block draws ``8 x 19.8 + 16.0 + 8 x 9.5 = 250`` mA over
-71,860 um2, or 3.5 uA/um2, so if the chip grid meets each M9 pin every 50 um,
-its drop along the pin is
-``3.5 uA/um2 x 26.136 um x (50 um)^2 x 0.4 ohm / (8 x 1.6 um) = 7.1 mV``.
+at the powers above, fed along the M9 pins, with the kit's sheet and cut
+resistances and each lane's current put in at the middle of its pins as the IR
+check does (``scripts/grid_drop.tcl``). It stops above 2%. The block's supply
+pins are its M9 straps, 33 a net, and the chip grid feeds the block only
+through them, from above. Its own drop along them is outside this budget. The
+whole block draws ``8 x 19.8 + 16.0 + 8 x 9.5 = 250`` mA over 71,860 um2, or
+3.5 uA/um2, so if the chip grid meets each M9 pin every 50 um, its drop along
+the pin is
+``3.5 uA/um2 x 13.068 um x (50 um)^2 x 0.4 ohm / (8 x 1.6 um) = 3.6 mV``.
 
 Cells are LVT by default. SLVT is used only where a path needs it, at most 25%
 of cells, because SLVT leakage counts against the idle budget (standard-cell
