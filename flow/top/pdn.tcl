@@ -45,7 +45,8 @@ set lane_rows [expr {int(($lane_top - $lane_y - 6.0 - 2.6) / $m8_pitch) + 1}]
 
 # The IR check feeds each lane's whole current in at the middle of each of its M5 pins, so two
 # more pairs close in on the pair that straddles the lane's middle, one below and one above.
-# Rows stand 1.1 um apart, the 1.0 um that M8.S.8 asks between long M8 edges and a margin.
+# Their rows leave 1.1 um gaps, because M8.S.8 asks 1.0 um beside long M8 edges and the grid
+# generator drops a row at exactly 1.0 um without a message.
 set mid_gap 1.1
 set mid_step [expr {$m8_width + $mid_gap}]
 set lane_middle [expr {($lane_y + $lane_top) / 2}]
