@@ -234,6 +234,9 @@ top setup at SS and hold at FF, routed (flow)       +2.1 ps, +8.5 ps        +7.4
 top cells, placed and routed                        25,024                  24,534
 ==================================================  ======================  ======================
 
+The sign-off checks ``grid`` (7 of 7 items, 29 s), ``macros`` (11 of 11, 54 s) and
+``routing`` (6 of 6, 136 s, no opens, shorts or router markers) also passed on this layout.
+
 The "before" layout is the one of the whole sign-off run (commit 05cfe55). Its flow also
 carried the chain ports' former bound, so the timing and cell rows compare two layouts and not
 the grid alone.
