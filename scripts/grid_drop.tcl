@@ -40,7 +40,9 @@ foreach net {VDD VSS} {
   gets $channel
   set net_worst 0.0
   set where ""
+  set pins 0
   while {[gets $channel line] >= 0} {
+    incr pins
     set fields [split $line ,]
     set volts [lindex $fields end]
     set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
@@ -50,6 +52,10 @@ foreach net {VDD VSS} {
     }
   }
   close $channel
+  if {$pins == 0} {
+    puts "grid drop $net: no pin voltages in $file"
+    exit 1
+  }
   set percent [expr {$net_worst / $supply * 100}]
   puts [format "grid drop %s: %.2f%% (%.1f mV) at %s" $net $percent [expr {$net_worst * 1000}] $where]
   set worst [expr {max($worst, $percent)}]
