@@ -174,7 +174,10 @@ Fix
 - The grid stage's estimate is now ``scripts/grid_drop.tcl``, which the stage runs on its DEF
   with the open solver, the platform's resistances (M8 and M9 taken as M7, as the check takes
   them), each lane at 13.8 mW put in at the middle of its pins, and each SRAM at 6.65 mW. It
-  stops the stage above 2%.
+  stops the stage above 2%, and also when it finds no pin voltages or cannot read its inputs.
+  On the former grid's DEF it stopped with ``grid drop over the limit: 3.46% against 2.0%``
+  (24.2 mV on VDD at lane 1), on a missing DEF with the reader's error, and on the new grid it
+  passed at 1.94% and 1.68%.
 
 The estimate judged each step on the stage's DEF, with the lanes at 12.57 mW:
 
