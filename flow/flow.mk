@@ -115,7 +115,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(FLOW_STAMPS)/top-floorplan.sha
 	$(PNR) flow/top/floorplan.tcl > $(@D)/1_floorplan.log 2>&1 || { tail -20 $(@D)/1_floorplan.log; exit 1; }
 	@grep -h '^top ' $(@D)/1_floorplan.log
 
-$(FLOW_STAMPS)/top-pdn.sha: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl flow/common.tcl
+$(FLOW_STAMPS)/top-pdn.sha: $(TOP_BUILD)/1_floorplan.odb flow/top/pdn.tcl flow/common.tcl scripts/grid_drop.tcl
 $(TOP_BUILD)/2_pdn.odb: $(FLOW_STAMPS)/top-pdn.sha
 	$(PNR) flow/top/pdn.tcl > $(@D)/2_pdn.log 2>&1 || { tail -20 $(@D)/2_pdn.log; exit 1; }
 
