@@ -177,3 +177,103 @@ survivors are the receive buffer's empty flag with its read run stuck at 0, the 
 search at bit offset 9, one bit of the inverted lock vector, bit 6 of the EIOS symbol compare in
 the descrambler's kind, and an inverted constant bit in a synchronizer's last stage. No test was
 written for them in this session.
+
+Tests for the survivors of the general draw
+-------------------------------------------
+
+The draw on the netlists of 05cfe55 caught 25 of 30 in the general draw. Three of its five
+survivors change a lane word that the lane's ports show, and the two ``receive`` runs now carry
+a case for each. The other two change nothing that the *Specification* defines at the ports. No
+run was added, so the bench still has eleven.
+
+==========================================  ==============================================  ==========
+case (both ``receive`` runs)                what it checks                                  survivor
+==========================================  ==============================================  ==========
+inverse EIEOS at every bit offset           an EIEOS in the inverse of the applied          3, 16
+                                            polarity takes lock at each of the 32 bit
+                                            offsets of the word and is not delivered; the
+                                            next block gives the first word delivered,
+                                            with error bit 1 on the offsets where lock
+                                            went by four invalid headers
+                                            (*Specification*, Block lock)
+symbol 0 one bit from an identifier         an ordered set whose symbol 0 differs in one    4
+                                            bit from ``AA``, ``00``, ``66``, ``1E`` or
+                                            ``2D`` reads as kind other (*Interface*,
+                                            Ordered sets), 40 blocks
+==========================================  ==============================================  ==========
+
+The whole receive stream is queued at once, so the model places each inverse EIEOS one bit
+further along the word than the last by a pad of random bits. On the inverse offsets the lock
+is dropped alternately by an EIOS and by four invalid headers. The model takes the inverse EIEOS
+as a lock that reseeds the descrambler and delivers nothing, and passes a pending lock error to
+the next block delivered.
+
+Each case was first run against a copy of the RTL under ``/tmp`` with the survivor's change made
+by hand, and failed there. With the RTL unchanged, all eleven runs pass.
+
+========  =========================================  ================================================
+survivor  change in the copy                         first failure (``receive``, lane 5, seed 1)
+========  =========================================  ================================================
+3         the inverted flag of the search at offset  ``BENCH FAIL 2330.9 ns lane word: word 1617 got
+          9 is not loaded on an inverse start        data 8b951f04 ... kind 0 ... error 0000,
+                                                     expected data 9ef896fb ... kind 0 ...``
+4         bit 6 of symbol 0 read as 1 in the EIOS    ``BENCH FAIL 896.8 ns lane word: word 448 got
+          compare of the descrambler's kind          data e3d42326 sync 01 ... kind 3 ..., expected
+                                                     ... kind 6``
+16        bit 19 of the inverse mask of the lock     ``BENCH FAIL 2671.5 ns lane word: word 1861 got
+          block held at 1                            data 00000000 sync 01 ... kind 2 ..., expected
+                                                     data c240503e sync 10 ... kind 0``
+========  =========================================  ================================================
+
+The lane 10 run, with the PHY inverted, failed on each copy as well. Survivor 3 took no lock at
+offset 9, so the words of that round never came. Survivor 16 delivered an EIEOS of four words
+before the first block after the inverse lock.
+
+Two survivors are left, and no test was written for them:
+
+- Survivor 0 holds the receive buffer's empty flag low while the read side is held in reset
+  (``read_run`` low) and the synchronized write pointer is not zero. In that state the read
+  pointer and ``core_rx_word`` are held at their reset values whatever the read enable, so the
+  flag's one other load is the drain condition that closes the core clock gate in idle. The
+  mutant can only keep the gate open longer, for example when the receive reset and the
+  stopped clock come before the drain in idle has finished, so that the write pointer is never
+  cleared. The gate and the clock behind it have no port, and an open gate changes no word, so
+  only the idle power shows it.
+- Survivor 8 cuts the synchronizer that brings the write pointer of the transmit buffer to the
+  read side from two stages to one. In simulation, which has no metastability, the read side
+  then sees each word one ``tx_clk`` cycle earlier, and ``skp_fill`` and the empty stop move by
+  that cycle. The *Specification* gives the pointer delay only as about three words (section
+  Transmit elastic buffer and clock offset) and fixes no cycle for either, so a test would pin
+  down the RTL's own latency rather than a requirement. The two-flop rule of the *Specification*
+  (section Elastic buffers) is structural and would need a structural check.
+
+=====================================  ===============================  ===============================
+figure                                 before (draw on 05cfe55)         after (122fe09)
+=====================================  ===============================  ===============================
+general draw                           25 of 30 caught, 83.3%           28 of 30 caught, 93.3%
+survivors, general                     0, 3, 4, 8, 16                   0, 8
+control draw                           17 of 20 caught                  19 of 20 caught
+survivors, control                     91, 104, 105                     91
+``receive`` runs, simulated time       2.9 us each                      4.5 us each
+``receive`` runs, wall time            0.051 s and 0.050 s              0.070 s and 0.078 s
+all eleven runs, wall time             1.081 s                          1.048 s
+sign-off bench check                   760.7 s at ``-j 8``              717.4 s at ``-j 3``
+sign-off mutant check                  916.3 s at ``-j 8``              853 s at ``-j 3``
+=====================================  ===============================  ===============================
+
+The draw is the same 30 and 20 mutants, with 14 and 15 of the general draw set aside as before. The inverse sweep
+also caught control mutants 104 (the step condition of the search at offset 15) and 105 (the step
+compare behind the found vector). The bench check's time is mostly the build, so the two
+longer ``receive`` runs do not show in it. An earlier bench check of the same tree, one blank line
+short, took 710.7 s. The figures after come from
+``signoff run signoff/rtmr_lane.toml -j 3 --only design,bench`` (run ``signoff_bench``, design
+14 of 14, bench 18 of 18) and ``--only mutants`` (run ``signoff_mutants``) on commit 122fe09.
+The mutant check reads FAIL only on its pending item, which asks for the pending row of the
+general draw to go now that the draw passes.
+
+Not done: survivor 91 of the control draw (bit 5 of the receive domain's pending error count
+stuck at 0) has no test. It needs 32 header errors to gather before the ring takes them. The
+ring takes the count about every 9 blocks, and lock is lost at the fourth invalid header in
+fewer than 16 valid ones, so, as far as was reasoned here, only a held ring reset lets that many
+gather. The *Interface* document does not say whether headers that arrive during a ring reset
+are counted after it. The coverage and gate-level checks were not run on this bench.
