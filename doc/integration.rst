@@ -159,9 +159,10 @@ ports                          clock     budget       mean SS      mean FF      
 =============================  ========  ===========  ===========  ===========  ================================
 
 Budgets and means are in ps. The top has no register on a receive clock, so the block's receive
-budget counts from the ``rx_clk_N`` pin. The lane's own constraints count the same 400 ps from
-the mean ``rx_clk`` arrival at the lane's registers (198.6 ps at SS, 117.6 ps at FF), which is
-the stricter of the two and is what the lane was closed to. The block's Liberty views carry the
+budget counts from the ``rx_clk_N`` pin. The lane's own constraints count 430 ps on receive and
+440 ps on transmit from the mean arrival at the lane's registers (200.5 ps at SS and 119.9 ps at
+FF on ``rx_clk``), the block's 400 ps plus the port buffer in the south margin and its wires, and
+the lane is closed to them. The block's Liberty views carry the
 lane's setup and hold arcs of ``rx_data_N`` against ``rx_clk_N`` and are the contract for the
 PHY. The resets ``core_rst_n``, ``tx_rst_n``, ``ring_rst_n`` and ``rx_rst_n_N`` are
 asynchronous, bounded at 700 ps with no hold check, and reach only reset synchronizers. Every
