@@ -1,6 +1,45 @@
 Lane sign-off
 =============
 
+The lane passes its whole sign-off under the release bars. ``signoff run
+signoff/rtmr_lane.toml -j 8 --release`` ran in a clean checkout of commit fed25e3, on the lane
+built there by ``make lane-final lane-views`` from its RTL with the 430 ps and 440 ps PHY budgets,
+and took 50.5 minutes::
+
+    PASS  slack        36 of 36 items passed       setup +61.6 ps (rx_data[16], SS), hold +11.4 ps
+    PASS  clocks       19 of 19 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  equiv        5 of 5 items passed         5,631 of 5,631 registers' next states
+    PASS  coverage     3 of 3 items passed         lines 99.7%, branches 99.2%
+    PASS  bench        18 of 18 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed         28 of 30 general, 19 of 20 control
+    PASS  power        6 of 6 items passed         12.47 mW on test=workload,lane=5,seed=9, TT
+    PASS  ir           2 of 2 items passed         0.735% VDD, 0.725% VSS
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS rtmr_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The lock check reads N/A in a checkout outside the project's own tree, where the locked files
+it compares with are not at hand; the copies in ``signoff/`` are those of the lock. No pending
+row names the lane.
+
+================================  ==================  =================
+figure                            limit               lane
+================================  ==================  =================
+die area                          at most 7,000 um2   6,908.3 um2
+setup slack, SS                   at least 0          +61.6 ps
+hold slack, worst mode            at least 0          +11.4 ps
+static IR drop, M8 drop points    1%                  0.735%
+standard-cell power, workload     none                12.47 mW
+synthesized cells                 about 22,000        20,780
+mutants, general / control        26 of 30, 14 of 20  28 of 30, 19 of 20
+================================  ==================  =================
+
+Earlier whole run
+-----------------
+
 The lane was signed off whole by ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
 commit 05cfe55, after ``make lane-final lane-views top-final`` had built both levels there from
 their RTL (the flow inputs are those of commit 1c37669; the commits between touched only benches,
