@@ -439,3 +439,114 @@ behave as on the RTL, but that was not seen. Only lane 3's receive mux was fault
 root mux of another tree or lane that kept its functional clock would stop that tree in the
 same way, which was reasoned and not simulated. The reasons given for 11, 17, 25 and 27 come
 from reading the RTL and the specification, not from a test.
+
+Survivors read again
+--------------------
+
+The general draw of commit 75ff95c (``signoff_mutants``) stands at 25 of 30 against the 26
+needed, and the RTL has not changed since. Each of the five survivors was read again against
+the specification and the interface, with every link map and register setting that the ring
+can write, and probed in simulation where a probe could show the effect. No case that the
+specification defines at the block's ports separates any of them from the design, so no test
+was added and the bench is unchanged.
+
+=========================================================  ==============================================
+survivor                                                   reading
+=========================================================  ==============================================
+3, lane 7's deskew full flag, in a cycle with a read       the specification gives the flag no level. It
+after one without, rises at 34 held words instead of 32    raises the skew error "when a member's SRAM
+                                                           would overwrite a word that has not been
+                                                           read", and beyond 28 ns of skew "the result
+                                                           depends on word phase". The mutant only
+                                                           raises the error later, never earlier, and
+                                                           the flag of the following cycle, which is
+                                                           unchanged, still catches a stall of two
+                                                           cycles. It drops a precautionary error where
+                                                           one member misses exactly one word right
+                                                           after such a read, and no unread entry is
+                                                           overwritten there
+11, the keep-flag term of link 7's lane 7 stuck at 0       a link is formed only when its first lane is
+                                                           a multiple of its width (Link forming), so a
+                                                           link that starts at lane 7 is x1 on every
+                                                           map, and reversal only changes which
+                                                           transmit lane takes which receive lane. A
+                                                           malformed SKP start of lane 7 already
+                                                           carries bit 2, which is forwarded with the
+                                                           word. A start with an invalid header is read
+                                                           as a data block, so no SKP starts in that
+                                                           read on a one-lane link. The term never
+                                                           changes a word
+17, lane 6's core gate term of the core reset inverted     the gate is always open outside a core
+                                                           reset, which changes power only. In a core
+                                                           reset the transmit write side's run flag is
+                                                           cleared on the ungated clock, and its hold
+                                                           opens the gate from the second edge, so every
+                                                           register behind the gate still takes its
+                                                           synchronous reset
+25, lane 1's ring-side view of the receive reset one       bit 2 of ``LANE_STATUS`` clears 0 to 10 ns
+ring cycle early                                           after the release instead of 10 to 20 ns,
+                                                           inside the 100 ns a status copy may lag. A
+                                                           read could only tell them apart in the 1 to
+                                                           2 ns after the release, while the receive
+                                                           domain's own synchronizer still holds it in
+                                                           reset, but the interface places a lane's
+                                                           sampling only within its two ring cycles
+27, the top's core branch enable of lane 2 stuck at 1      power only. The branch closes only with the
+                                                           link idle, no wake, no word for seven cycles
+                                                           and nothing in the read or rewrite registers.
+                                                           Clocked, those registers see only invalid
+                                                           words, and the lane's input register takes
+                                                           the data bits only with the valid bit
+=========================================================  ==============================================
+
+Mutant 3 was probed with a sweep that put lane 7 ahead of the other seven lanes of an x8 link
+by 29 to 37 whole words, with every receive clock in phase, on the RTL and on a copy outside the
+repository with the mutant made by hand. At seeds 1 to 3 both gave the same result at every
+step::
+
+      lane 7 early by 29 words: skew error 0, 281 blocks on every lane
+      lane 7 early by 30 words: skew error 0, 280 blocks on every lane
+      lane 7 early by 31 words: skew error 1, 0 blocks on every lane
+
+From 31 to 37 words the error rises before any block is sent, in the copy as in the RTL. The
+sweep itself did not pass on either, because it counted the blocks of the error steps as missing
+where the link never formed. A probe bound to the RTL at 30 words found the changed term in use
+(a read after a cycle without one, at 32 held words) about six times per 100 ns without a port
+difference, because the other members had a word in the next cycle. A second sweep with random
+sub-word skew was dropped, because its strict check also rejected the re-forms that the band
+allows (after a re-form at a SKP the bits are exact only from the next EIEOS). In that sweep
+lane 7's deskew count reached 33 words 4.7 ns after the skew error had risen, on the RTL and on
+the copy alike (seed 2, 30 words and 22 bits). The link re-forms and discards those words, so
+nothing of it is forwarded. It was not followed further.
+
+For mutant 17, a probe bound to the RTL counted the edges of each core reset of lane 6 in which
+the mutant's enable would be low. In the ``resets`` run and in the ``errors`` run with two of
+its chained scenarios (seed 1), five core resets of 69 to 256 edges show it at most once, on the
+first edge of a reset that finds lane 6 idle and gated::
+
+    9328.3 PROBE17 mutant gate closed in core reset, edge 1 of reset, awake 0
+    9491.1 PROBE17 core reset of lane 6 ended: 173 edges, 1 with the mutant's gate closed
+
+Those chained scenarios already assert the core reset with every lane idle and then bring the
+links up again with every block checked bit for bit, which is the case that could have shown
+the mutant, and the draw's mutant survives them.
+A core reset reaches the lane for at least two edges, so one edge always remains.
+
+For mutant 25 the other uses of the ring-side view were read too. The PHY holds the receive
+reset at least 16 ``rx_clk`` cycles after it restarts the clock, so the receive side's handshake
+request and error transfer are at their reset values for more than one ring cycle before the
+release. Unmasked a cycle early, the station then adds 0 to ``ERROR_COUNT`` and captures no stale
+request.
+
+============================  ==========  ==========  ==========
+run                           general     control     commit
+============================  ==========  ==========  ==========
+``signoff_mutants``           25 of 30    15 of 20    75ff95c
+this round                    no draw     no draw     f752b00
+needed                        26          14
+============================  ==========  ==========  ==========
+
+The general draw stays one short. The readings of 11, 25 and 27 rest on the RTL and the
+documents alone, and those of 3 and 17 on the probes above, which ran at the seeds named and
+were not kept. No mutant draw and no sign-off bench check were run, since neither the bench nor
+the RTL changed.
