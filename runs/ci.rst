@@ -121,3 +121,18 @@ testbench with its sustained run: 2,746 s on a quarter of CI's cores, against 1,
 top's run on half. ``.ci/run`` now gives the lane's run half of the cores, the top's a third and
 the flow chains the rest. A failed step also prints the last lines of its log, so the run's own
 output shows the cause.
+
+``.ci/run`` was then run on a fresh clone of commit 48283df, with an empty ``HOME``, only
+``PATH`` and ``CI_CORES=3``, beside other work on the machine. Every step passed, the lane's and
+the top's early runs included, in 4,489 s (75 minutes) at one thread a chain::
+
+    ci-signoff-lane        pass   2998 s  ended 20:20:58
+    ci-signoff-top         pass   4489 s  ended 20:45:49
+    signoff-early-lane     pass    451 s  ended 19:39:52
+    signoff-early-top      pass    234 s  ended 19:35:13
+    11 passed, 0 failed, 4489 s in all
+
+At one thread a chain the top's run is again the longest, so the new share of cores does not show
+here. On CI's own machine the lane's run took 2,746 s on a quarter of the cores and the top's
+1,025 s on half; with half for the lane and a third for the top both should end in about 23 to
+25 minutes, if they scale with threads as before. That is an estimate, not a run.
