@@ -1,6 +1,45 @@
 Top sign-off
 ============
 
+The top's whole sign-off under the release bars ran as ``signoff run signoff/rtmr_top.toml -j 8
+--release`` in a clean checkout of commit baea295, on the top built there by ``make top-final``
+with the new grid and the branch padding at the clock tree stage, on the lane of the same build,
+whose own whole run had passed under the same bars (*Lane sign-off*). It took 44 minutes and
+ended in SIGNOFF FAIL, on the two items that stay open::
+
+    PASS  slack        42 of 42 items passed       setup +32.2 ps (SS), hold +9.0 ps
+    PASS  clocks       13 of 13 items passed
+    PASS  bench        26 of 26 items passed       words_per_ns 8
+    PASS  coverage     3 of 3 items passed         lines 99.5%, branches 99.2%
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        13 of 13 items passed       164.9 mW on test=workload, TT
+    PASS  ir           2 of 2 items passed         1.750% VDD, 1.517% VSS at u_lane1 (81.1, 73.7)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  levels       1 of 1 items passed         the lane's own run says PASS
+    PASS  goals        2 of 2 items passed         die 71,671 um2, 8 words per ns
+    PASS  record       16 of 16 items passed
+    FAIL  constrained  15 of 19 items passed
+            fail input_delay/func: 36 inputs have no set_input_delay: scan_in[0], ...
+            fail output_delay/func: 36 outputs have no set_output_delay: scan_out[0], ...
+            fail endpoints/func: 64 endpoints are unconstrained: scan_out[0], ...
+            fail endpoints/scan: 32 endpoints are unconstrained: scan_out[0], ...
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL rtmr_top (not signed off): 27 passed; failed: mutants, constrained
+
+Under the release bars a pending row covers nothing, so the items listed there fail. Without the
+bars both would read OPEN, with these reasons: the chain ports take a false path in ``func``
+where sign-off's check wants a bound of at most 0.7 ns (a limit of the command, three attempts in
+*Top closure*), the 32 lane chain ends are unconstrained at the top in ``scan`` because the lane's
+timing view is written in ``func``, and five mutants of the top survive three rounds of tests
+(*Top testbench*). The record was renewed before the run for the checks whose figures had moved
+(``--only sdc,exceptions,constrained,slack,size,routing,bench --record`` on the same layout).
+The lock check reads N/A outside the project's own tree; ``signoff lock`` in the project passes.
+
+Earlier whole run
+-----------------
+
 The top was signed off whole by the same ``make signoff SIGNOFF_FLAGS=--record`` as the lane, in
 a clean checkout of commit 05cfe55, on the routed top of that build with the routed lane's
 abstract and views. The die is 423.36 um by 169.29 um (71,671 um2, 2.50:1) with channels of
