@@ -55,8 +55,8 @@ Figures
 -------
 
 The outline, supply, insertion, scan and open-item figures below come from the release build of
-commit 05cfe55, both levels routed and filled by the flow and signed off whole (run records *Top
-sign-off*, *Lane sign-off* and *Release 1.0*). The pin places and the port budgets' mean
+commit baea295, both levels routed and filled by the flow and judged whole under the release bars
+(run records *Top sign-off*, *Lane sign-off* and *Release 1.0*). The pin places and the port budgets' mean
 arrivals are from the earlier build of commit 4fa3a76 and are marked so. ``make handoff`` writes
 the clock tables again for the current layouts into ``build/handoff/reports/``, and the pin table
 follows from the two LEF views.
@@ -90,11 +90,12 @@ Supplies and power grid
 -----------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its pins are the M9
-stripes of the top's grid, ten per rail, 1.6 um wide at a pitch of 43.2 um, over the full height
-of the block, and the chip's grid lands on them. Below them the top lays M8 stripes of 1.6 um
-at a pitch of 21.6 um, so that every lane takes a drop within 25 um, and M5 straps in the band.
-The lane's own grid is M1 and M2 rails with M5 straps of 0.12 um at 5.4 um, which are its
-supply pins.
+stripes of the top's grid, 33 per rail, 1.6 um wide, in pairs 1.0 um apart at a pitch of
+13.068 um (a quarter of the lane pitch), over the full height of the block, and the chip's grid
+lands on them. Below them the top lays M8 rows of 0.544 um at a pitch of 10.8 um over the lanes,
+with two more pairs close to each lane's middle, where the lanes' current enters, and M5 straps
+in the band. The lane's own grid is M1 and M2 rails with M5 straps of 0.12 um at 5.4 um, which
+are its supply pins.
 
 The static drop limit of 3% per rail is shared as 1% in the lane and 2% in the top, and it is
 measured with ideal sources at the block's M9 pins. The chip grid may therefore add only what
@@ -103,17 +104,19 @@ the block leaves of the 3%:
 ======================================  ======  =========================================
 share                                   budget  measured
 ======================================  ======  =========================================
-lane, fed at the M8 drop points         1%      0.75%, run *Lane sign-off*
-top, fed at its M9 pins                 2%      3.15% on VDD and 2.79% on VSS, open, run
+lane, fed at the M8 drop points         1%      0.735% on VDD and 0.725% on VSS, run
+                                                *Lane sign-off*
+top, fed at its M9 pins                 2%      1.750% on VDD and 1.517% on VSS, run
                                                 *Top sign-off*
-left for the chip grid                  0%      none
+left for the chip grid                  0.25%   0.515% on VDD and 0.758% on VSS
 ======================================  ======  =========================================
 
-The chip grid may add ``3% - 0.75% - top`` on each rail. With the top at exactly its 2%, that
-would leave 0.25%; at the measured 3.15% the block alone exceeds the 3% per rail, so the chip
-grid has nothing left until the top's drop is closed. Each SRAM is counted at 2 mW. The block's
-current comes up through the M9 stripes alone, so the chip's bumps or straps should land on them
-along the band and over the lanes.
+The chip grid may add ``3% - lane - top`` on each rail, which leaves 3.6 mV on VDD and 5.3 mV on
+VSS at 0.7 V. The top's figure counts each lane at its own run's 12.47 mW, fed in at the middle of
+each of its M5 supply pins, and each SRAM at 2 mW. The block's current comes up through the M9
+stripes alone, so the chip's bumps or straps should land on every one of them along the band
+and over the lanes. Fed every 50 um along a pin, the drop along the M9 stripe itself is about
+3.6 mV on VDD, so the chip grid should meet each M9 pin at least every 48 um.
 
 Clocks
 ------
@@ -125,17 +128,17 @@ and without common path credit, so the spread includes the derate.
 =============  ==============  ===========  ===========  ==========
 clock          from            SS (ps)      FF (ps)      limit (ps)
 =============  ==============  ===========  ===========  ==========
-``rx_clk``     lane pin        up to 206.3  up to 123.4  350
-``core_clk``   block pin       up to 457.2  up to 256.0  595
-``tx_clk``     block pin       up to 428.2  up to 248.8  595
+``rx_clk``     lane pin        up to 205.0  up to 123.6  350
+``core_clk``   block pin       up to 448.4  up to 260.3  595
+``tx_clk``     block pin       up to 425.0  up to 245.4  595
 =============  ==============  ===========  ===========  ==========
 
 The figures are the latest register clock pin arrival over the top and the eight lanes, from the
-flat timing of the release build (``make measure``). Skew is at most 13.9 ps within a lane on
-every clock, 30.4 ps on ``tx_clk`` across partitions and 83.6 ps on ``core_clk`` within the top
-and across partitions at SS (44.9 ps at FF). The ``core_clk`` figure within the top is 3.6 ps over
-its 80 ps limit, from the eight branch enable registers, which are padded into the tree in steps
-of about 20 ps and now arrive late (see `Open items`_). ``rx_clk_N`` reaches the lane pin from the
+flat timing of the release build (``make measure``). Skew is at most 14.1 ps within a lane on
+every clock, 58.2 ps on ``core_clk`` within the top (40.1 ps at FF), and 77.9 ps on ``core_clk``
+and 26.1 ps on ``tx_clk`` across partitions at SS. The eight branch enable registers of the top
+are ungated and padded into the tree once, at the clock tree stage, to the middle of the top's
+``core_clk`` arrival range. ``rx_clk_N`` reaches the lane pin from the
 block pin in about 3 ps, since the pins are abutted.
 
 Port budgets
@@ -242,30 +245,22 @@ and pins, or the band must be placed again.
 Open items
 ----------
 
-The block is not signed off. These items are open at release 1.0, each with its figure; the
-pending list of the sign-off configuration holds every one with its cause.
+The lane is signed off under the release bars. The block is not: these items are open at
+release 1.0, each with its figure, and the pending list of the sign-off configuration holds
+every one with its cause.
 
 ===============================  ====================================================================
 item                             figure and cause
 ===============================  ====================================================================
-mutants, lane                    25 of 30 caught on the lane testbench, 26 needed; the recorded run
-                                 failed on two faults of the bench, since fixed, after which every
-                                 bench and gate-level run passed
-mutants, top                     24 of 30 caught, 26 needed; control draw passes
-static drop, top                 3.15% on VDD and 2.79% on VSS against 2%, worst inside lane 1,
-                                 with each lane at its own run's 12.57 mW
+mutants, top                     25 of 30 caught, 26 needed, after three rounds of tests; control
+                                 draw 15 of 20 passes; no case the specification defines at the
+                                 ports separates the five left
 chain ports in func              a false path, since nothing samples them in func; sign-off wants a
                                  bound of at most 0.7 ns, which would need the lanes' chain ends
                                  moved (-485 ps)
 chain ends in scan at the top    unconstrained at the top, because the lane's timing view is
                                  written in func; timed by the lane's scan sign-off and the flat
-                                 scan timing
-``core_clk`` skew                83.6 ps within the top at SS against 80 ps
-flat timing                      scan-mode removal -2.6 ps at FF inside lane 0, on a path the
-                                 lane's scan constraints exempt
-lane PHY budgets                 the specification gives the lanes 430 ps on receive and 440 ps on
-                                 transmit across the top's port buffers; the lane's constraints
-                                 still carry 400 ps
+                                 scan timing (hold +28.1 ps at SS, +9.3 ps at FF)
 SRAM views                       typical timing only and no layout, so the block's Liberty and GDS
                                  are estimates
 ===============================  ====================================================================
