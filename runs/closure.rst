@@ -19,7 +19,7 @@ core_clk skew within the top, SS       216.8 ps                     83.6 ps, ope
 core_clk skew across partitions, SS    229.9 ps                     83.6 ps                       77.9 ps                       *Clocks*
 top slack, func, SS                    -634 ps (chain ports)        +19.7 ps, chain ports false   +32.2 ps, chain ports false   *Top closure*
 flat hold, FF                          -12.0 ps ring, -41.1 scan    -2.6 ps scan removal, open    +9.3 ps                       *Lane hold budgets*
-lane PHY budgets                       400 ps                       400 ps, open                  430 / 440 ps, +61.6 ps        *Lane budgets*
+lane PHY budgets                       400 ps                       400 ps, open                  430 / 440 ps, +61.6 ps        *Lane PHY budgets*
 lane mutants                           23 of 30                     not judged, open              28 of 30                      *Lane testbench*
 top mutants                            18 of 30                     24 of 30, open                25 of 30, open                *Top testbench*
 top cells placed, taps and fill aside  26,570                       25,024                        24,842                        *Cell growth*, *Top closure*
