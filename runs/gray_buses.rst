@@ -120,3 +120,23 @@ top ``final.spef``          2026-12-20 11:49:52  3d255b1698932278
 ``rtmr_top.func.sdc``       2026-12-20 11:43:42  facf926698d93e3f
 ``rtmr_lane.func.sdc``      2026-12-20 11:43:42  f877400f71365e9e
 ==========================  ===================  ================
+
+Release build
+-------------
+
+The same ``make measure-gray`` on the release build of commit baea295 (lane at its 430 ps and
+440 ps budgets, top with the new grid and branch padding), worst of the eight lanes flat, in ps:
+
+=============================================  ===========  ========  ===========  ========
+bus                                            spread SS    delay SS  spread FF    delay FF
+=============================================  ===========  ========  ===========  ========
+``u_rx_elastic.u_write_gray_sync`` (rx_clk)    33.7         119.7     13.4         54.8
+``u_rx_elastic.u_read_gray_sync`` (core_clk)   51.8         139.8     23.2         65.7
+``u_tx_elastic.u_write_gray_sync`` (core_clk)  33.6         120.0     14.7         55.6
+``u_tx_elastic.u_read_gray_sync`` (tx_clk)     41.7         135.2     17.2         61.9
+=============================================  ===========  ========  ===========  ========
+
+The lane alone gives the same figures. All 186 checks pass. Of the synchronizers held to the
+delay limit alone, the longest is ``u_ring_station.u_status_sync`` at 288.8 ps (SS); the top's
+``u_skp_group.u_stop_sync`` reads a spread of 142.1 ps at SS, which its independent stop flags
+do not make a limit.
