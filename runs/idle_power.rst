@@ -141,3 +141,23 @@ top ``final.spef``          2026-12-20 11:49:52  3d255b1698932278
 ``full.vcd`` (bench)        2026-12-20 11:50:25  f411392e6ad4e176
 ``idle.vcd`` (bench)        2026-12-20 11:50:26  4def3b3ed27086a9
 ==========================  ===================  ================
+
+Release build
+-------------
+
+``make idle-power`` on the release build of commit baea295, with the bench of the same commit:
+
+==========  ============  =======  ==========
+level       full load mW  idle mW  idle share
+==========  ============  =======  ==========
+each lane   15.23 - 15.27 0.25     1.6%
+top logic   14.32         3.28     22.9%
+block       136.31        5.28     3.9%
+==========  ============  =======  ==========
+
+Since the transmit buffer's store was split into two banks, its registers carry the bank in their
+names, and the script matches only 3,614 of each lane's 5,630 registers to the bench's activity
+(2,016 unmatched, every one of them in ``u_tx_elastic.memory``). Those flops take no activity in
+either window. They toggle at full load and hold in idle, so the full-load figure is low and the
+idle share is, if anything, high; the 3.9% is the script's figure as it stands and is listed as
+a weakness of the measurement.
