@@ -157,7 +157,7 @@ block       136.31        5.28     3.9%
 
 Since the transmit buffer's store was split into two banks, its registers carry the bank in their
 names, and the script matches only 3,614 of each lane's 5,630 registers to the bench's activity
-(2,016 unmatched, every one of them in ``u_tx_elastic.memory``). Those flops take no activity in
-either window. They toggle at full load and hold in idle, so the full-load figure is low and the
+(2,016 unmatched; every name the script prints is in ``u_tx_elastic.memory``, and it prints the
+first ten of each run only). Those flops take no activity in either window. They toggle at full load and hold in idle, so the full-load figure is low and the
 idle share is, if anything, high; the 3.9% is the script's figure as it stands and is listed as
 a weakness of the measurement.
