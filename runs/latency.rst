@@ -68,3 +68,12 @@ file                        date                 sha256
 top ``final.v``             2026-12-20 11:49:49  afcf287b01f77f6a
 lane ``final.v``            2026-12-20 11:42:37  f9d1d5006dc63d12
 ==========================  ===================  ================
+
+Release build
+-------------
+
+``make latency`` on the RTL and on the routed netlists of the release build of commit baea295
+gives the same figures as above: 10 core cycles for all 2,393 words with the receive lanes in
+phase, and 10 to 11 cycles (1,959 words at 11) with the lanes 110 ps apart, against 14. The SKP
+loop was off the 2-cycle rule in 0 of 2,500 ``tx_clk`` cycles on both. ``make latency-bad`` still
+rejects a limit of 9.
