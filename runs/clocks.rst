@@ -101,3 +101,23 @@ top ``final.spef``          2026-12-20 11:49:52  3d255b1698932278
 ``rtmr_top.func.sdc``       2026-12-20 11:43:42  facf926698d93e3f
 ``rtmr_lane.func.sdc``      2026-12-20 11:43:42  f877400f71365e9e
 ==========================  ===================  ================
+
+Release build
+-------------
+
+``make measure-skew`` on the release build of commit baea295, in ps:
+
+==================================  ===========  ===========  ==========
+figure                              SS           FF           limit
+==================================  ===========  ===========  ==========
+``rx_clk`` insertion, lane pin      205.0        123.6        350
+``core_clk`` insertion, block pin   448.4        260.3        595
+``tx_clk`` insertion, block pin     425.0        245.4        595
+skew within a lane, any clock       14.1                      80
+``core_clk`` skew within the top    58.2         40.1         80
+``core_clk`` skew across partitions 77.9         48.7         100
+``tx_clk`` skew across partitions   26.1         22.7         100
+==================================  ===========  ===========  ==========
+
+All 94 checks pass. The branch enable registers are now padded once at the clock tree stage, to
+the middle of the top's ``core_clk`` arrival range (*Top closure*).
