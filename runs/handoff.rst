@@ -77,10 +77,10 @@ from synthesis. This run kept the baseline's ``threads=8`` in the synthesis opti
 Release build
 -------------
 
-``make THREADS=4 handoff`` ran again on the release build, in the clean checkout of commit
-05cfe55 where both levels were built and signed off (run record *Release 1.0*). It wrote the same
-18 views, four of them estimates for the SRAM, and rejected the damaged copy on its missing lane
-scan SDC and its empty top GDS. The manifest names the commit as ``05cfe55...-modified``, since
-the sign-off run had written the record and the layout pictures into that checkout. The views
-were not read back in a fresh session this time, and the clock tables in ``build/handoff/reports/``
-were not compared with the flat measurements quoted in the notes for integration.
+``make THREADS=4 handoff`` ran on the release build in the clean checkout of commit baea295,
+after both levels' release runs there (run record *Release 1.0*). It wrote the 18 views, four of
+them estimates for the SRAM, with the manifest naming commit baea2956a808, and rejected the
+damaged copy on its missing lane scan SDC and its empty top GDS. It took 45 s, since the views
+rest on the layouts that were already built. The views were not read back in a fresh session,
+and the clock tables in ``build/handoff/reports/`` were not compared with the flat measurements
+quoted in the notes for integration.
