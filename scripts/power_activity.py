@@ -79,7 +79,17 @@ def read_vcd(path, scope, start, end):
     return signals
 
 
-def register_bit(signals, name):
+def word_groups(signals):
+    """Words of each unpacked dimension, by the name without its last index."""
+    groups = {}
+    for key, signal in signals.items():
+        match = re.match(r"^(.*)\[(\d+)\]$", key)
+        if match:
+            groups.setdefault(match.group(1), {})[int(match.group(2))] = signal
+    return groups
+
+
+def register_bit(signals, groups, name):
     """The RTL bit that a netlist register name stands for."""
     name = name.lstrip("\\").split("$")[0]
     match = re.match(r"^(.*?)((?:\[\d+\])*)$", name)
@@ -91,10 +101,34 @@ def register_bit(signals, name):
         if signal is None:
             continue
         if not rest:
-            return (signal, 0) if signal.width == 1 else None
+            if signal.width == 1:
+                return signal, 0
+            continue
         if len(rest) == 1 and 0 <= rest[0] - signal.lsb < signal.width:
             return signal, rest[0] - signal.lsb
-    return None
+    return flattened_bit(groups, base, indices)
+
+
+def flattened_bit(groups, base, indices):
+    """A word of an unpacked array whose last dimension synthesis merged with the packed one.
+
+    Such a flop is named with one index K over all the dimension's words, where the RTL keeps
+    words [S] of W bits. The dimension is declared by size ([N], counting up from 0), and K
+    counts its words from the last down, so K = (N - 1 - S) * W + bit.
+    """
+    if not indices:
+        return None
+    words = groups.get(base + "".join(f"[{i}]" for i in indices[:-1]))
+    if not words or sorted(words) != list(range(len(words))):
+        return None
+    widths = {signal.width for signal in words.values()}
+    if len(widths) != 1:
+        return None
+    width = widths.pop()
+    flat = indices[-1]
+    if width == 1 or flat >= len(words) * width:
+        return None
+    return words[len(words) - 1 - flat // width], flat % width
 
 
 def main():
@@ -119,6 +153,7 @@ def main():
 
     text = Path(arguments.netlist).read_text()
     body = re.search(r"^\s*module\s+" + re.escape(arguments.top) + r"\b(.*?)^\s*endmodule", text, re.S | re.M).group(1)
+    groups = word_groups(signals)
     lines = []
     matched = 0
     unmatched = []
@@ -128,7 +163,7 @@ def main():
             continue
         pins = dict(PIN_RE.findall(connections))
         output = "QN" if "QN" in pins else "Q"
-        found = register_bit(signals, name)
+        found = register_bit(signals, groups, name)
         if found is None:
             unmatched.append(name)
             continue
@@ -197,12 +232,14 @@ def main():
                 frontier.append((load, "Y", load_net))
     clock_lines += ["set_case_analysis 0 [get_ports scan_mode]", "set_case_analysis 0 [get_ports scan_en]"]
 
-    Path(arguments.tcl).write_text("\n".join(clock_lines + lines) + "\n")
     mean = total_density / matched * 1e6 if matched else 0.0
     print(f"{arguments.scope}: {matched} registers annotated, {len(unmatched)} unmatched, "
           f"mean {mean:.4f} transitions per ns over {length / 1e6:.1f} ns")
-    for name in unmatched[:10]:
-        print(f"  unmatched {name}")
+    if unmatched:
+        for name in unmatched[:10]:
+            print(f"  unmatched {name}")
+        sys.exit(f"FAIL {arguments.scope}: {len(unmatched)} registers match no RTL bit")
+    Path(arguments.tcl).write_text("\n".join(clock_lines + lines) + "\n")
 
 
 if __name__ == "__main__":
