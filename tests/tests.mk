@@ -125,10 +125,18 @@ idle-power: $(POWER_LANES:%=$(POWER_DIR)/lane%_full.rpt) $(POWER_LANES:%=$(POWER
 	@test -f $(POWER_TOP_NETLIST) || { echo "FAIL no top netlist $(POWER_TOP_NETLIST)"; exit 1; }
 	$(POWER_CHECK) --top-idle $(POWER_DIR)/top_idle.rpt | tee $(POWER_DIR)/idle_power.txt
 
-# a made-up idle report of the top, far over the limit, must be rejected
+# a made-up idle report of the top, far over the limit, must be rejected, and so must a netlist
+# with a register outside the bench's array and one the bench does not have
+UNMATCHED_CASE := tests/cases/power_unmatched
 idle-power-case: $(POWER_LANES:%=$(POWER_DIR)/lane%_full.rpt) $(POWER_LANES:%=$(POWER_DIR)/lane%_idle.rpt) $(POWER_DIR)/top_full.rpt
 	@if $(POWER_CHECK) --top-idle tests/cases/power_idle_made_up.rpt > $(POWER_DIR)/case.log 2>&1; then \
 	    echo "FAIL tests/cases/power_idle_made_up.rpt passed the idle power check"; exit 1; \
 	elif grep -q '^FAIL rtmr_top: idle' $(POWER_DIR)/case.log; then \
 	    echo "tests/cases/power_idle_made_up.rpt rejected: $$(grep -m1 '^FAIL' $(POWER_DIR)/case.log)"; \
 	else echo "FAIL tests/cases/power_idle_made_up.rpt stopped for another reason"; cat $(POWER_DIR)/case.log; exit 1; fi
+	@if $(PYTHON) scripts/power_activity.py $(UNMATCHED_CASE)/bench.vcd --log $(UNMATCHED_CASE)/bench.log --scope bench.dut \
+	    --netlist $(UNMATCHED_CASE)/netlist.v --top store --tcl $(POWER_DIR)/case_unmatched.tcl > $(POWER_DIR)/case_unmatched.log 2>&1; then \
+	    echo "FAIL $(UNMATCHED_CASE) passed the activity map"; exit 1; \
+	elif grep -q '^FAIL bench.dut: 2 registers match no RTL bit' $(POWER_DIR)/case_unmatched.log; then \
+	    echo "$(UNMATCHED_CASE) rejected: $$(grep -m1 '^FAIL' $(POWER_DIR)/case_unmatched.log)"; \
+	else echo "FAIL $(UNMATCHED_CASE) stopped for another reason"; cat $(POWER_DIR)/case_unmatched.log; exit 1; fi
