@@ -63,16 +63,20 @@ cell growth                         lane 20,780 to 24,139, top 17,338 to 26,680 
 bad-input cases of the measures     each rejected
 four-state reset simulation         0 unknown control outputs at seeds 1 to 4
 scan shift simulation               every chain of the lane and the top, 0 mismatches
-idle power                          3.9% of full load for the block, 1.6% for each lane
+idle power                          4.0% of full load for the block, 1.7% for each lane, with
+                                    the map of commit 2da51e1 (3.9% and 1.6% before it)
 latency, RTL and routed netlists    10 core cycles in phase, 11 with lanes 110 ps apart;
                                     SKP loop 0 of 2,500 cycles off the 2-cycle rule
 hand-off views                      18 views with a manifest, 4 of them estimates (SRAM);
                                     a damaged copy rejected
 ==================================  =========================================================
 
-The idle-power run matched 3,614 of the lane's 5,630 registers to the bench's activity by name.
-The 2,016 others, the transmit buffer's store since it was split into two banks, take no activity
-from the bench, so the figure is listed with that caveat.
+The idle-power run of the release checkout matched 3,614 of the lane's 5,630 registers to the
+bench's activity by name. The 2,016 others, the transmit buffer's store since it was split into
+two banks, carry one flattened index per bank. The activity map now places them by word and bit,
+with the order traced from the netlists, and stops on any register it cannot place; rerun on the
+same build, it matches every register and gives the figures above (run record *Idle power
+against full load*).
 
 Not run
 -------
