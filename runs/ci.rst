@@ -136,3 +136,14 @@ At one thread a chain the top's run is again the longest, so the new share of co
 here. On CI's own machine the lane's run took 2,746 s on a quarter of the cores and the top's
 1,025 s on half; with half for the lane and a third for the top both should end in about 23 to
 25 minutes, if they scale with threads as before. That is an estimate, not a run.
+
+A second fresh clone, of commit 61b1d75 with ``CI_CORES=8`` (the lane's sign-off run on 4
+threads, the top's on 2, the flow chains on 2), passed every step in 2,386 s (40 minutes), beside
+other work on the machine::
+
+    ci-signoff-lane        pass   2386 s  ended 21:48:57
+    ci-signoff-top         pass   2267 s  ended 21:46:58
+    11 passed, 0 failed, 2386 s in all
+
+The two sign-off runs end within two minutes of each other, so on eight cores the shares are
+close to balanced; on CI's own machine, with more cores, both grow.
