@@ -170,7 +170,7 @@ ci-signoff-top:
 # synthesized netlist. The guard cases route the lane for the top's floorplan, and its three
 # timing views let that run judge the lane paths too: sign-off stops on a view that one corner
 # lacks.
-CI_LANE_CHAIN := synth-lane lane-place equiv-lane-placed signoff-early-lane check-floorplan-lane lane-views check-guards
+CI_LANE_CHAIN := synth-lane lane-place equiv-lane-placed signoff-early-lane check-floorplan-lane check-merge-views lane-views check-guards
 CI_TOP_CHAIN := synth-top signoff-early-top
 CI_STEPS := ci-signoff-lane ci-signoff-top $(CI_LANE_CHAIN) $(CI_TOP_CHAIN)
 CI_STEP_FILES := $(foreach step,$(CI_STEPS),$(CI_DIR)/steps/$(step).step)

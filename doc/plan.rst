@@ -853,6 +853,16 @@ are listed on their own. The reset pins are the exception: in both modes they
 reach only reset synchronizers, so they are bounded as asynchronous inputs
 (700 ps, no hold check) and the tester holds them during shift.
 
+The tester holds the clocks of the other mode still: the functional clocks in
+``scan`` and ``scan_clk`` in ``func``, each by case analysis at the top. The
+root muxes would stop them anyway, but the lane's timing view hides its muxes.
+That view carries both modes: the arcs of its functional view, written with
+``scan_mode`` at 0, and the arcs on ``scan_clk`` of its shift view, written with
+``scan_mode`` and ``scan_en`` at 1 and the scan flops' D checks disabled, since
+the view writer drops the false path to those pins. The top's shift timing so
+reaches the lanes' chain ends, and its functional timing stays as before. The
+block's own Liberty views are merged from its two modes in the same way.
+
 Timing exceptions inside one clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

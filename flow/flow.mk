@@ -1,4 +1,4 @@
-.PHONY: check-guards lane-floorplan lane-place lane-cts lane-route lane-final lane-views top-floorplan top-place top-cts top-route top-final place pictures check-floorplan check-floorplan-lane check-floorplan-top
+.PHONY: check-guards check-merge-views lane-floorplan lane-place lane-cts lane-route lane-final lane-views top-floorplan top-place top-cts top-route top-final place pictures check-floorplan check-floorplan-lane check-floorplan-top
 
 ifndef PNR
 $(error PNR is not set: the place-and-route tool comes from tools/tools.mk)
@@ -96,10 +96,32 @@ lane-cts: $(LANE_BUILD)/4_cts.odb
 lane-route: $(LANE_BUILD)/5_2_route.odb
 lane-final: $(LANE_BUILD)/final.gds
 
-# timing views of the routed lane, one corner a session
-$(foreach view,slow typical fast,$(FLOW_STAMPS)/lane-view-$(view).sha): $(LANE_BUILD)/6_final.odb flow/views.tcl flow/common.tcl sdc/rtmr_lane.func.sdc
-$(LANE_BUILD)/rtmr_lane_%.lib: $(FLOW_STAMPS)/lane-view-%.sha
-	VIEW_LEVEL=rtmr_lane VIEW_NAME=$* FLOW_CORNER=$(VIEW_CORNER_$*) $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+# timing views of the routed lane, one corner and one mode a session: the functional view, and the
+# shift view whose arcs on scan_clk join it, so that the top times the lanes' chains in scan too
+LANE_VIEW_STAMPS := $(foreach view,slow typical fast,$(foreach mode,func scan,$(FLOW_STAMPS)/lane-view-$(view)-$(mode).sha))
+$(LANE_VIEW_STAMPS): $(FLOW_STAMPS)/lane-view-%.sha: $(LANE_BUILD)/6_final.odb flow/views.tcl flow/common.tcl sdc/rtmr_lane.func.sdc sdc/rtmr_lane.scan.sdc
+$(LANE_BUILD)/rtmr_lane_%.func.lib: $(FLOW_STAMPS)/lane-view-%-func.sha
+	VIEW_LEVEL=rtmr_lane VIEW_NAME=$* VIEW_MODE=func FLOW_CORNER=$(VIEW_CORNER_$*) $(PNR) flow/views.tcl > $(@D)/views_$*_func.log 2>&1 || { tail -20 $(@D)/views_$*_func.log; exit 1; }
+$(LANE_BUILD)/rtmr_lane_%.scan.lib: $(FLOW_STAMPS)/lane-view-%-scan.sha
+	VIEW_LEVEL=rtmr_lane VIEW_NAME=$* VIEW_MODE=scan FLOW_CORNER=$(VIEW_CORNER_$*) $(PNR) flow/views.tcl > $(@D)/views_$*_scan.log 2>&1 || { tail -20 $(@D)/views_$*_scan.log; exit 1; }
+.SECONDARY: $(foreach view,slow typical fast,$(foreach mode,func scan,$(LANE_BUILD)/rtmr_lane_$(view).$(mode).lib))
+$(LANE_BUILD)/rtmr_lane_%.lib: $(LANE_BUILD)/rtmr_lane_%.func.lib $(LANE_BUILD)/rtmr_lane_%.scan.lib flow/merge_views.py
+	$(PYTHON) flow/merge_views.py $(word 1,$^) $(word 2,$^) scan_clk $@
+
+# The merge on two small views: the arcs on scan_clk and the clock pin's own must join, and a shift
+# view with an arc on another clock must stop it.
+MERGE_CASES := tests/cases/merge_views
+check-merge-views: flow/merge_views.py $(MERGE_CASES)/func.lib $(MERGE_CASES)/scan.lib $(MERGE_CASES)/scan_bad.lib
+	@mkdir -p $(FLOW_BUILD)/merge_views
+	$(PYTHON) flow/merge_views.py $(MERGE_CASES)/func.lib $(MERGE_CASES)/scan.lib scan_clk $(FLOW_BUILD)/merge_views/good.lib
+	@test "$$(grep -c 'related_pin : "scan_clk"' $(FLOW_BUILD)/merge_views/good.lib)" -eq 2 \
+	    && test "$$(grep -c 'clock : true' $(FLOW_BUILD)/merge_views/good.lib)" -eq 2 \
+	    && grep -q 'max_clock_tree_path' $(FLOW_BUILD)/merge_views/good.lib \
+	    || { echo "FAIL the merged view lacks the shift view's arcs"; exit 1; }
+	@if $(PYTHON) flow/merge_views.py $(MERGE_CASES)/func.lib $(MERGE_CASES)/scan_bad.lib scan_clk \
+	    $(FLOW_BUILD)/merge_views/bad.lib > $(FLOW_BUILD)/merge_views/bad.log 2>&1; then \
+	    echo "FAIL the merge took $(MERGE_CASES)/scan_bad.lib, whose output arc hangs on clk"; exit 1; \
+	else echo "$(MERGE_CASES)/scan_bad.lib rejected: $$(tail -1 $(FLOW_BUILD)/merge_views/bad.log)"; fi
 
 VIEW_CORNER_slow := SS
 VIEW_CORNER_typical := TT

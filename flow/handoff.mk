@@ -64,10 +64,19 @@ $(FLOW_STAMPS)/handoff-top-abstract.sha: $(TOP_HANDOFF_INPUTS)
 $(HANDOFF_TOP)/rtmr_top.lef: $(FLOW_STAMPS)/handoff-top-abstract.sha
 	$(call handoff_view,rtmr_top,abstract,$(@D),SS)
 
-$(foreach corner,$(HANDOFF_CORNERS),$(FLOW_STAMPS)/handoff-top-$(corner).sha): $(FLOW_STAMPS)/handoff-top-%.sha: \
-    $(TOP_HANDOFF_INPUTS) $(LANE_BUILD)/rtmr_lane_%.lib sdc/rtmr_top.func.sdc
-$(HANDOFF_TOP)/rtmr_top_%.lib: $(FLOW_STAMPS)/handoff-top-%.sha
-	$(call handoff_view,rtmr_top,$*,$(@D),$(VIEW_CORNER_$*))
+# each corner's view in two sessions, one a mode, whose arcs on scan_clk then join the functional view
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(FLOW_STAMPS)/handoff-top-$(corner)-$(mode).sha)): \
+    $(FLOW_STAMPS)/handoff-top-%.sha: $(TOP_HANDOFF_INPUTS) $(LANE_VIEWS) sdc/rtmr_top.func.sdc sdc/rtmr_top.scan.sdc
+HANDOFF_TOP_MODES := $(BUILD)/handoff_modes/rtmr_top
+CLEAN_DIRS += $(BUILD)/handoff_modes
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP_MODES)/rtmr_top_$(corner).$(mode).lib))
+$(HANDOFF_TOP_MODES)/rtmr_top_%.func.lib: $(FLOW_STAMPS)/handoff-top-%-func.sha
+	$(call handoff_view,rtmr_top,$*.func,$(@D),$(VIEW_CORNER_$*))
+$(HANDOFF_TOP_MODES)/rtmr_top_%.scan.lib: $(FLOW_STAMPS)/handoff-top-%-scan.sha
+	$(call handoff_view,rtmr_top,$*.scan,$(@D),$(VIEW_CORNER_$*))
+$(HANDOFF_TOP)/rtmr_top_%.lib: $(HANDOFF_TOP_MODES)/rtmr_top_%.func.lib $(HANDOFF_TOP_MODES)/rtmr_top_%.scan.lib flow/merge_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/merge_views.py $(word 1,$^) $(word 2,$^) scan_clk $@
 
 $(foreach mode,$(HANDOFF_MODES),$(FLOW_STAMPS)/handoff-top-$(mode).sha): $(FLOW_STAMPS)/handoff-top-%.sha: \
     $(TOP_HANDOFF_INPUTS) $(LANE_BUILD)/rtmr_lane_slow.lib sdc/rtmr_top.%.sdc

@@ -48,10 +48,17 @@ if {$view eq "abstract"} {
   close $channel
 
 } else {
-  # One corner a session. The port drivers stay out, since they would count the driving cell into
-  # every arc of the clock ports.
+  # One corner and one mode a session, given as CORNER.MODE; the modes' views are merged after.
+  # The port drivers stay out, since they would count the driving cell into every arc of the
+  # clock ports.
+  lassign [split $view .] view_corner mode
   set skip_port_drivers 1
-  read_constraints sdc/$level.func.sdc $out_dir/${level}_$view.sdc.log
+  read_constraints sdc/$level.$mode.sdc $out_dir/${level}_${view_corner}_$mode.sdc.log
+  if {$mode eq "scan"} {
+    # no scan flop takes its D pin in shift; the model writer leaves out the false path given
+    # with -to, so the checks are disabled instead
+    set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDF*"]
+  }
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${level}_$view -cell_name $level $out_dir/${level}_$view.lib
+  write_timing_model -library_name ${level}_$view_corner -cell_name $level $out_dir/${level}_$view.lib
 }

@@ -9,22 +9,23 @@ import time
 SRAM_TIMING = "estimate: the SRAM's timing is its typical view with 10% derates at every corner"
 SRAM_LAYOUT = "estimate: the SRAM cell has no layout, only its outline and pins"
 
-# level, view, file, stage whose stamp names the run, estimate
+# level, view, file, stage whose stamp names the run, estimate; a Liberty view is merged from
+# the views of its two modes, each written by a stage of its own
 VIEWS = [
     ("rtmr_lane", "GDS", "rtmr_lane.gds", "lane-gds", ""),
     ("rtmr_lane", "LEF abstract", "rtmr_lane.lef", "lane-finish", ""),
-    ("rtmr_lane", "Liberty SS", "rtmr_lane_slow.lib", "lane-view-slow", ""),
-    ("rtmr_lane", "Liberty TT", "rtmr_lane_typical.lib", "lane-view-typical", ""),
-    ("rtmr_lane", "Liberty FF", "rtmr_lane_fast.lib", "lane-view-fast", ""),
+    ("rtmr_lane", "Liberty SS", "rtmr_lane_slow.lib", "lane-view-slow-func+lane-view-slow-scan", ""),
+    ("rtmr_lane", "Liberty TT", "rtmr_lane_typical.lib", "lane-view-typical-func+lane-view-typical-scan", ""),
+    ("rtmr_lane", "Liberty FF", "rtmr_lane_fast.lib", "lane-view-fast-func+lane-view-fast-scan", ""),
     ("rtmr_lane", "netlist", "rtmr_lane.v", "lane-finish", ""),
     ("rtmr_lane", "SPEF", "rtmr_lane.spef", "lane-finish", ""),
     ("rtmr_lane", "SDC func", "rtmr_lane.func.sdc", "handoff-lane-func", ""),
     ("rtmr_lane", "SDC scan", "rtmr_lane.scan.sdc", "handoff-lane-scan", ""),
     ("rtmr_top", "GDS", "rtmr_top.gds", "top-gds", SRAM_LAYOUT),
     ("rtmr_top", "LEF abstract", "rtmr_top.lef", "handoff-top-abstract", ""),
-    ("rtmr_top", "Liberty SS", "rtmr_top_slow.lib", "handoff-top-slow", SRAM_TIMING),
-    ("rtmr_top", "Liberty TT", "rtmr_top_typical.lib", "handoff-top-typical", SRAM_TIMING),
-    ("rtmr_top", "Liberty FF", "rtmr_top_fast.lib", "handoff-top-fast", SRAM_TIMING),
+    ("rtmr_top", "Liberty SS", "rtmr_top_slow.lib", "handoff-top-slow-func+handoff-top-slow-scan", SRAM_TIMING),
+    ("rtmr_top", "Liberty TT", "rtmr_top_typical.lib", "handoff-top-typical-func+handoff-top-typical-scan", SRAM_TIMING),
+    ("rtmr_top", "Liberty FF", "rtmr_top_fast.lib", "handoff-top-fast-func+handoff-top-fast-scan", SRAM_TIMING),
     ("rtmr_top", "netlist", "rtmr_top.v", "top-finish", ""),
     ("rtmr_top", "SPEF", "rtmr_top.spef", "top-finish", ""),
     ("rtmr_top", "SDC func", "rtmr_top.func.sdc", "handoff-top-func", ""),
@@ -52,8 +53,11 @@ def checkout_commit():
 
 def stage_run(stamps, stage):
     # the stamp holds the hash of the stage's inputs, so it names the run that made the output
-    with open(os.path.join(stamps, stage + ".sha")) as stream:
-        return stream.read().split()[0][:16]
+    runs = []
+    for part in stage.split("+"):
+        with open(os.path.join(stamps, part + ".sha")) as stream:
+            runs.append(stream.read().split()[0][:16])
+    return "+".join(runs)
 
 
 def write(folder, stamps):

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] rtmr_top.func.sdc]
 
 # shift paths
 # the flow leaves scan_mode and scan_en free so that it repairs hold on the chains too
-unset_case_analysis [get_ports {scan_mode scan_en}]
+unset_case_analysis [get_ports {scan_mode scan_en scan_clk}]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
@@ -28,3 +28,13 @@ set_disable_inferred_clock_gating [get_cells {u_*_mux.u_mux *_branch.u_mux.u_mux
 # The held-word bound of the functional file starts at the stores alone; in shift the last flop of
 # a chain may be such a store, and its path to scan_out is timed by the tester budget above.
 set_false_path -from [get_cells {*_send.hold*}] -to [get_ports scan_out*]
+
+# functional inputs of the scan flops on scan_clk
+# In shift scan_en is 1 and no scan flop takes its D pin, as the scan mode's constraints say, and
+# capture is not a signed-off mode. The lanes' views carry their outputs' arcs on scan_clk, which
+# arrive apart from the top's own scan_clk tree; without this the flow pads functional paths from the
+# lanes for a hold check on scan_clk that no shift cycle makes. The flops exist only after the scan swap.
+set functional_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == D"]
+if {[llength $functional_inputs] > 0} {
+    set_false_path -from [get_clocks scan_clk] -to $functional_inputs
+}

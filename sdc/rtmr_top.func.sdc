@@ -19,6 +19,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The tester holds scan_clk still in func. With scan_mode at 0 no root mux passes it, but the lanes'
+# timing views hide their root muxes, so the lanes' scan_clk pins would otherwise read as register
+# clocks with no clock.
+set_case_analysis 0 [get_ports scan_clk]
+
 # drivers and loads
 if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -132,11 +132,17 @@ foreach inst [$block getInsts] {
     lappend tree_roots [$net getName]
   }
 }
-lappend tree_roots ring_clk scan_clk
+lappend tree_roots ring_clk
 set sram_clock_cell BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -clk_nets $tree_roots -max_skew 50
+
+# scan_clk reaches the top's registers through the root muxes and the trees just built below them,
+# and the lanes' registers through the lanes' scan_clk pins, whose views give the insertion inside
+# the lane. Built after the trees below the muxes, its tree balances the two.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -clk_nets scan_clk -max_skew 50
 report_cts -out_file $out_dir/4_cts.tree
 
 # The two clock pins of an SRAM (25 fF each) would slow a whole leaf, so they take a buffer of
