@@ -263,7 +263,8 @@ within 4 core cycles of the first word written and falls within 8 ns of the
 last. It is low while the synchronized receive reset is seen, and it does not
 stay high while the lane drains after an EIOS. When the lane's core gate is
 closed and ``core_wake`` rises, the lane opens the gate and starts reading 4
-core cycles after the rise. The top opens its own branch for the lane on
+core cycles after the rise: counted from the ``core_clk`` edge that raises
+``core_wake``, the first word read is on ``core_rx_word`` after the fifth edge. The top opens its own branch for the lane on
 ``core_wake`` and keeps it open until the lane's link is idle, ``core_wake`` is
 low, no word has reached the lane's deskew for 7 cycles and no word is on its
 way from the lane's deskew read or crossbar input to its output register, so

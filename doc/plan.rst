@@ -488,7 +488,9 @@ written into the receive buffer raises ``core_wake`` from ungated core logic.
 ``core_wake`` follows the write activity and falls once words stop, so the
 last words of an EIOS do not wake the link that the EIOS has just made idle.
 The top opens its branch for the lane, the tracker clears the lane's idle, and
-the lane starts reading its buffer 4 core cycles after ``core_wake`` rises. The
+the lane starts reading its buffer 4 core cycles after ``core_wake`` rises (the
+first word read is on ``core_rx_word`` after the fifth ``core_clk`` edge counted
+from the one that raises ``core_wake``). The
 link's transmit gates open and the link is started once it is aligned and
 refilled. A wake that arrives while a gate is closing keeps it open or opens it
 again, and no word is lost because the receive buffer holds them (see

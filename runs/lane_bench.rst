@@ -71,9 +71,10 @@ Before the merge, the ``errors`` run failed 22 times on the malformed flag (bit 
 word with the wrong symbol), which is the bench seen failing on a faulty design. The branch's
 commit 7f098a4 cleared those.
 
-The read start after a wake is checked as 4 or 5 core cycles after ``core_wake`` is seen,
-because the specification's "4 core cycles after the rise" does not name the edge; the RTL
-gives 5. A mutant that moves the start by one cycle toward 4 is not caught. The fill flags are
+The read start after a wake was checked as 4 or 5 core cycles after ``core_wake`` is seen,
+because the specification's "4 core cycles after the rise" did not name the edge; the RTL
+gives 5. A mutant that moved the start by one cycle toward 4 was not caught (now exact, see
+*Read start after a wake* below). The fill flags are
 checked against a prefetch of 0 to 3 words that must be the same at all three marks; the RTL
 fits 3.
 
@@ -277,3 +278,21 @@ ring takes the count about every 9 blocks, and lock is lost at the fourth invali
 fewer than 16 valid ones, so, as far as was reasoned here, only a held ring reset lets that many
 gather. The *Interface* document does not say whether headers that arrive during a ring reset
 are counted after it. The coverage and gate-level checks were not run on this bench.
+
+Read start after a wake
+-----------------------
+
+The *Interface* document said that the lane starts reading 4 core cycles after ``core_wake``
+rises, without naming the edge that the count starts from, so the bench accepted the first word
+on ``core_rx_word`` 4 or 5 core cycles after it saw ``core_wake`` high. The RTL gives 5, and a
+change that moved the read one cycle earlier would have passed. The *Interface* document and
+the *Specification* (Idle and wake) now name the edge: counted from the ``core_clk`` edge that
+raises ``core_wake``, the first word read is on ``core_rx_word`` after the fifth edge. The
+bench's three wake cases expect exactly 5.
+
+The eleven runs of ``make lane-bench`` pass, each wake case at 5 (core cycles 2059 to 2064,
+2576 to 2581 and 2975 to 2980 in ``+test=idle``). The check was run on two copies of the RTL
+with the wake counter's last value (``READ_DELAY_LAST`` in ``lane_idle_control``) changed: at 2
+the first read comes 4 cycles after the rise, which the old check passed, and at 4 it comes 6
+cycles after; ``+test=idle,+lane=2,+seed=6`` fails all three wake cases on both, with "first
+read 4 core cycles after core_wake rose, expected 5" and "... 6 ... expected 5".

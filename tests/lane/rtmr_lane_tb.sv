@@ -1172,10 +1172,11 @@ module rtmr_lane_tb;
     if (wake_rises.size() == 0) return;
     rise = wake_rises[0];
     $display("%s: core_wake rose in core cycle %0d, first read in cycle %0d", name, rise, first_read_cycle);
-    // the read register loads 4 or 5 edges after core_wake is seen, depending on which edge the
-    // specification's "4 core cycles after the rise" names
-    bench_report::expect_true(first_read_cycle - rise inside {4, 5}, name,
-      $sformatf("first read %0d core cycles after core_wake rose, expected 4 or 5", first_read_cycle - rise));
+    // the read starts 4 core cycles after the rise, and the first word read is on core_rx_word
+    // after the fifth core_clk edge counted from the one that raised core_wake (interface, the lane's
+    // core side)
+    bench_report::expect_true(first_read_cycle - rise == 5, name,
+      $sformatf("first read %0d core cycles after core_wake rose, expected 5", first_read_cycle - rise));
   endtask
 
   task automatic test_idle();
