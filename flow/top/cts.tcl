@@ -138,11 +138,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -clk_nets $tree_roots -max_skew 50
 
-# scan_clk reaches the top's registers through the root muxes and the trees just built below them,
-# and the lanes' registers through the lanes' scan_clk pins, whose views give the insertion inside
-# the lane. Built after the trees below the muxes, its tree balances the two.
+# scan_clk reaches the top's registers through the root muxes and the trees below them, and the
+# lanes' registers through the lanes' scan_clk pins, whose views give the insertion inside the lane.
+# Its tree balances the muxes' inputs and the lanes' pins alone, as the shift budgets assume: the
+# lanes' registers then come after the top's mean arrival, so their outputs hold past it, and the
+# lane's scan_in keeps 90 ps of hold for that (the lane's scan constraints). Balanced on the lanes'
+# insertion, the lanes' registers came before the top's mean and the functional outputs missed
+# hold in shift by up to 33 ps in flat timing.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -clk_nets scan_clk -max_skew 50
+clock_tree_synthesis -buf_list $clock_buffers -clk_nets scan_clk -max_skew 50 -no_insertion_delay
 report_cts -out_file $out_dir/4_cts.tree
 
 # The two clock pins of an SRAM (25 fF each) would slow a whole leaf, so they take a buffer of
