@@ -147,3 +147,8 @@ other work on the machine::
 
 The two sign-off runs end within two minutes of each other, so on eight cores the shares are
 close to balanced; on CI's own machine, with more cores, both grow.
+
+On CI's own machine the landing of commit 7aec19b, with the lane's run on half the cores and the
+top's on a third, passed in 1,877 s (31 minutes), against 2,749 s (46 minutes) for the release
+commit before the new shares. The step times of that run are not kept by CI for a passing run, so
+which chain ended last is not known here. It is still over the 20-minute aim.
