@@ -134,7 +134,7 @@ idle-power-case: $(POWER_LANES:%=$(POWER_DIR)/lane%_full.rpt) $(POWER_LANES:%=$(
 	elif grep -q '^FAIL rtmr_top: idle' $(POWER_DIR)/case.log; then \
 	    echo "tests/cases/power_idle_made_up.rpt rejected: $$(grep -m1 '^FAIL' $(POWER_DIR)/case.log)"; \
 	else echo "FAIL tests/cases/power_idle_made_up.rpt stopped for another reason"; cat $(POWER_DIR)/case.log; exit 1; fi
-	@if $(PYTHON) scripts/power_activity.py $(UNMATCHED_CASE)/bench.vcd --log $(UNMATCHED_CASE)/bench.log --scope bench.dut \
+	@if $(PYTHON) scripts/power_activity.py $(UNMATCHED_CASE)/bench.vcd --log $(UNMATCHED_CASE)/window.txt --scope bench.dut \
 	    --netlist $(UNMATCHED_CASE)/netlist.v --top store --tcl $(POWER_DIR)/case_unmatched.tcl > $(POWER_DIR)/case_unmatched.log 2>&1; then \
 	    echo "FAIL $(UNMATCHED_CASE) passed the activity map"; exit 1; \
 	elif grep -q '^FAIL bench.dut: 2 registers match no RTL bit' $(POWER_DIR)/case_unmatched.log; then \
