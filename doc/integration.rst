@@ -45,8 +45,14 @@ The kit's extraction rules hold one corner, so each level has one SPEF, read wit
 Liberty of every corner. The block's SPEF covers the top's nets. For flat timing, the lane's SPEF
 is read under each instance ``u_lane0`` to ``u_lane7``.
 
-The Liberty views are written from the functional constraints without the port drivers, one
-corner a session, so that no corner's delays enter another's view. The SDC files are the
+The Liberty views carry both modes. Each corner's view is written twice without the port
+drivers, one corner and one mode a session, so that no corner's delays enter another's view: from
+the functional constraints (``scan_mode`` and ``scan_en`` at 0) and from the shift constraints
+(both at 1, the scan flops' D checks disabled, since the model writer drops the false path to
+those pins). ``flow/merge_views.py`` then adds the shift view's arcs, all on ``scan_clk``, to the
+functional view. A user of the views holds ``scan_clk`` still in ``func`` and the functional
+clocks still in ``scan``, as ``rtmr_top.func.sdc`` and ``rtmr_top.scan.sdc`` do, since the views
+hide the root muxes that select the clock. The SDC files are the
 sign-off constraints as read on the routed level and written out again by the timer, with every
 reference pin of the port budgets resolved. They do not need the procedures that the source
 constraints read.
@@ -55,8 +61,9 @@ Figures
 -------
 
 The outline, supply, insertion, scan and open-item figures below come from the release build of
-commit baea295, both levels routed and filled by the flow and judged whole under the release bars
-(run records *Top sign-off*, *Lane sign-off* and *Release 1.0*). The pin places and the port budgets' mean
+commit 765fad6 (release 1.1; the lane's layout is that of release 1.0), both levels routed and
+filled by the flow and judged whole under the release bars (run records *Top sign-off*, *Lane
+sign-off* and *Releases*). The pin places and the port budgets' mean
 arrivals are from the earlier build of commit 4fa3a76 and are marked so. ``make handoff`` writes
 the clock tables again for the current layouts into ``build/handoff/reports/``, and the pin table
 follows from the two LEF views.
@@ -128,15 +135,17 @@ and without common path credit, so the spread includes the derate.
 =============  ==============  ===========  ===========  ==========
 clock          from            SS (ps)      FF (ps)      limit (ps)
 =============  ==============  ===========  ===========  ==========
-``rx_clk``     lane pin        up to 205.0  up to 123.6  350
-``core_clk``   block pin       up to 448.4  up to 260.3  595
-``tx_clk``     block pin       up to 425.0  up to 245.4  595
+``rx_clk``     lane pin        up to 205.4  up to 124.0  350
+``core_clk``   block pin       up to 459.0  up to 267.7  595
+``tx_clk``     block pin       up to 418.4  up to 241.6  595
 =============  ==============  ===========  ===========  ==========
 
 The figures are the latest register clock pin arrival over the top and the eight lanes, from the
 flat timing of the release build (``make measure``). Skew is at most 14.1 ps within a lane on
-every clock, 58.2 ps on ``core_clk`` within the top (40.1 ps at FF), and 77.9 ps on ``core_clk``
-and 26.1 ps on ``tx_clk`` across partitions at SS. The eight branch enable registers of the top
+every clock, 59.9 ps on ``core_clk`` within the top (42.2 ps at FF), and 83.6 ps on ``core_clk``
+and 34.9 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
+muxes' inputs with the lanes' ``scan_clk`` pins, so in shift the lanes' registers are clocked
+after the top's, and the lanes' chain inputs keep 90 ps of hold for that. The eight branch enable registers of the top
 are ungated and padded into the tree once, at the clock tree stage, to the middle of the top's
 ``core_clk`` arrival range. ``rx_clk_N`` reaches the lane pin from the
 block pin in about 3 ps, since the pins are abutted.
@@ -246,7 +255,7 @@ Open items
 ----------
 
 The lane is signed off under the release bars. The block is not: these items are open at
-release 1.0, each with its figure, and the pending list of the sign-off configuration holds
+release 1.1, each with its figure, and the pending list of the sign-off configuration holds
 every one with its cause.
 
 ===============================  ====================================================================
@@ -258,9 +267,6 @@ mutants, top                     25 of 30 caught, 26 needed, after three rounds 
 chain ports in func              a false path, since nothing samples them in func; sign-off wants a
                                  bound of at most 0.7 ns, which would need the lanes' chain ends
                                  moved (-485 ps)
-chain ends in scan at the top    unconstrained at the top, because the lane's timing view is
-                                 written in func; timed by the lane's scan sign-off and the flat
-                                 scan timing (hold +28.1 ps at SS, +9.3 ps at FF)
 SRAM views                       typical timing only and no layout, so the block's Liberty and GDS
                                  are estimates
 ===============================  ====================================================================

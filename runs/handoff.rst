@@ -84,3 +84,18 @@ damaged copy on its missing lane scan SDC and its empty top GDS. It took 45 s, s
 rest on the layouts that were already built. The views were not read back in a fresh session,
 and the clock tables in ``build/handoff/reports/`` were not compared with the flat measurements
 quoted in the notes for integration.
+
+Release 1.1
+-----------
+
+The Liberty views of both levels now carry both modes: each corner is written in a session of
+its own for ``func`` and for ``scan``, and ``flow/merge_views.py`` adds the shift view's arcs on
+``scan_clk`` to the functional view (run record *Lane views in both modes*). The lane's views are
+the flow's own; the block's are written by ``flow/handoff.tcl`` into ``build/handoff_modes/`` and
+merged into ``build/handoff/rtmr_top/``, and the manifest names the stamps of both sessions for
+each. ``make handoff`` ran in the project's tree on the release 1.1 build, with ``doc/`` edited
+and not yet committed, so the manifest names commit 161fbbd with ``-modified``. It wrote the 18
+views, four of them estimates, merged 849 timing groups on ``scan_clk`` into each of the block's
+three views, and rejected the damaged copy as before, in 1.5 minutes. The lane's merged views are
+the ones the top's flow and sign-off read. The block's three merged views were read back by the
+timer in a session of their own, without error; no design was timed with them.

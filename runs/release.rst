@@ -1,12 +1,87 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Aludra-RTMR is the commit that carries this record. Its design, constraints and
+Release 1.1
+-----------
+
+Release 1.1 changes the lane's timing views, which now carry both modes, the top's clock tree of
+``scan_clk`` and its constraints for that, and the lane bench's read-start check (run records
+*Lane views in both modes* and *Lane testbench*). The lane's layout is that of release 1.0; the
+top was rebuilt from its floorplan on the new views by ``make top-final`` at commit 42ae392. The
+release runs ran one at a time in a clean checkout of commit 765fad6, whose commits after 42ae392
+hold the top's renewed record, run records and pending rows:
+
+==================================================================  =========  ==============
+command                                                             checkout   time
+==================================================================  =========  ==============
+``signoff run signoff/rtmr_lane.toml -j 8 --release``               765fad6    51.1 min
+``signoff run signoff/rtmr_top.toml -j 8 --release``                765fad6    50.8 min
+``make measure measure-bad simtests latency latency-bad``           project    about 70 min
+``make handoff``                                                    project    1.5 min
+==================================================================  =========  ==============
+
+The project checks and the hand-off ran in the project's own tree on the same build, between
+commits 42ae392 and 161fbbd; the only input among those commits that they read is the idle-power
+case's window file of 161fbbd (below). The top's run shared the machine with a CI run for its last
+half, which is why its mutant check took longer than in release 1.0. Before the runs, the top's
+record was renewed on the same layout (``--only sdc,exceptions,constrained,slack,size,routing,power
+--record``, commit 765fad6), with the lane's report at hand for the lanes' power.
+
+===============================  ===================================  ==========================
+level                            verdict under the release bars       failed
+===============================  ===================================  ==========================
+``rtmr_lane``                    **SIGNOFF PASS**, 27 passed          none
+``rtmr_top``                     SIGNOFF FAIL, 27 passed              constrained, mutants
+===============================  ===================================  ==========================
+
+The lane is signed off, with the figures of release 1.0 (+61.6 ps setup, +11.4 ps hold, 28 of 30
+and 19 of 20 mutants). The top fails on two items of the pending list: ``constrained`` now only on
+the chain ports in ``func`` (``input_delay/func`` and ``output_delay/func``, the ``tool:`` rows),
+since the lanes' chain ends are timed in ``scan`` through the new views, and its mutant draw, 25
+of 30 against 26. Release 1.1 is therefore **not signed off** as a block.
+
+==================================  =========================================================
+check                               result
+==================================  =========================================================
+top slack, sign-off                 +8.9 ps setup (func, SS), +6.9 ps hold; 42 of 42 items
+top IR drop                         1.750% VDD, 1.517% VSS
+top power, workload                 166.1 mW, each lane at its own run's 12.47 mW
+flat timing, both modes, SS and FF  pass, 68 checks; worst setup +4.6 ps (func, SS), worst
+                                    hold +7.4 ps (scan, FF)
+clock skew and insertion            pass, 94 checks; core_clk skew 59.9 ps within the top and
+                                    83.6 ps across partitions at SS
+Gray buses                          pass, 186 checks, worst spread 51.8 ps, delay 288.8 ps
+cell mix, utilization, channels     pass, 11 checks, routed lane utilization 58.0%, channels
+                                    4.00 um, SLVT 1.1% of all cells
+cell growth                         lane 20,780 to 24,139, top 17,338 to 27,026 (fill aside)
+bad-input cases of the measures     each rejected
+four-state reset simulation         0 unknown control outputs at seeds 1 to 4
+scan shift simulation               every chain of the lane and the top, 0 mismatches
+idle power                          4.2% of full load for the block, 1.7% for each lane
+latency, RTL and routed netlists    10 core cycles in phase, 11 with lanes 110 ps apart;
+                                    SKP loop 0 of 2,500 cycles off the 2-cycle rule
+hand-off views                      18 views with a manifest, 4 of them estimates (SRAM);
+                                    each Liberty view merged from its two modes; a damaged
+                                    copy rejected
+==================================  =========================================================
+
+The first run of these checks stopped at the idle-power case: its netlist with unmatched
+registers read the bench's window line from a ``.log`` file, which the repository's ignore rule
+had kept out, so in any checkout the case stopped on a missing file. Commit 161fbbd puts the line
+in a committed file; the case is then rejected for its two unmatched registers, as it should be.
+The first flat timing run of this release, on the top whose ``scan_clk`` tree counted the lanes'
+insertion, failed the functional outputs' hold in shift by 32.9 ps; the flow was changed and the
+top rebuilt before the runs above (*Lane views in both modes*).
+
+Release 1.0
+-----------
+
+Release 1.0 of Aludra-RTMR was commit 7aec19b. Its design, constraints and
 flow are those of commit baea295, from which both levels were built and judged under the release
 bars. The commits after it add records, documents and pending rows only.
 
 What was built and run
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Both levels were built from their RTL by ``make lane-final lane-views top-final`` (synthesis,
 floorplan, grid, placement with scan, clock trees, global and detailed routing, fill, the lane's
@@ -47,7 +122,7 @@ signed off** as a block. Lock checks read N/A in a checkout outside the project'
 locked files are not at hand; ``signoff lock`` in the project passes.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ==================================  =========================================================
 check                               result

@@ -1,6 +1,44 @@
 Top sign-off
 ============
 
+Release 1.1
+-----------
+
+The top's whole sign-off under the release bars ran as ``signoff run signoff/rtmr_top.toml -j 8
+--release`` in a clean checkout of commit 765fad6, on the top rebuilt on the lanes' two-mode views
+(*Lane views in both modes*) and the lane's own run of the same checkout, which passed. It took
+51 minutes, beside a CI run for its second half, and ended in SIGNOFF FAIL on the two items that
+stay open::
+
+    PASS  slack        42 of 42 items passed       setup +8.9 ps (SS), hold +6.9 ps
+    PASS  clocks       13 of 13 items passed       port skew 21.0 ps core_clk SS, 51.2 ps scan_clk
+    PASS  exceptions   3 of 3 items passed         21 exceptions
+    PASS  bench        26 of 26 items passed       words_per_ns 8
+    PASS  coverage     3 of 3 items passed         lines 99.5%, branches 99.2%
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        13 of 13 items passed       166.1 mW on test=workload, TT
+    PASS  ir           2 of 2 items passed         1.750% VDD, 1.517% VSS at u_lane1 (81.1, 73.7)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  levels       1 of 1 items passed         the lane's own run says PASS
+    PASS  goals        2 of 2 items passed         die 71,671 um2, 8 words per ns
+    PASS  record       16 of 16 items passed
+    FAIL  constrained  17 of 19 items passed
+            fail input_delay/func: 36 inputs have no set_input_delay: scan_in[0], ...
+            fail output_delay/func: 36 outputs have no set_output_delay: scan_out[0], ...
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL rtmr_top (not signed off): 27 passed; failed: mutants, constrained
+
+``endpoints/func`` and ``endpoints/scan`` pass now: the lanes' chain ends have arrivals on
+``scan_clk`` in the merged views. The two items left are the pending list's: the chain ports in
+``func`` (``tool:`` rows) and the mutant draw. The setup margin is 23 ps smaller than in release
+1.0 on the same functional constraints and views; the worst path is a crossbar path from a
+lane's deskew store, whose margin moves from one build of the top to the next.
+
+Release 1.0
+-----------
+
 The top's whole sign-off under the release bars ran as ``signoff run signoff/rtmr_top.toml -j 8
 --release`` in a clean checkout of commit baea295, on the top built there by ``make top-final``
 with the new grid and the branch padding at the clock tree stage, on the lane of the same build,
@@ -38,7 +76,7 @@ timing view is written in ``func``, and five mutants of the top survive three ro
 The lock check reads N/A outside the project's own tree; ``signoff lock`` in the project passes.
 
 Earlier whole run
------------------
+~~~~~~~~~~~~~~~~~
 
 The top was signed off whole by the same ``make signoff SIGNOFF_FLAGS=--record`` as the lane, in
 a clean checkout of commit 05cfe55, on the routed top of that build with the routed lane's
@@ -84,7 +122,7 @@ Design, size, structure, placement, macros, grid, routing, LVS, corners, parasit
 passed as well.
 
 What the failures mean
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Four failures are of the pending list, not of the design: the rows for slack, DRC, the port
 buffers and the record stood from the previous layout, and nothing fails under them any more.
