@@ -101,7 +101,9 @@ What stays open
 ---------------
 
 The chain ports in ``func`` keep their two ``tool:`` rows (``input_delay/func`` and
-``output_delay/func``). Reading the views for this change showed one more reason why the 700 ps
+``output_delay/func``). The check was run again with the installed ``signoff`` 1.6d on the
+release 1.0 layout before this change, and again on each build here, and still wants a bound of at
+most 0.7 ns on those ports. Reading the views for this change showed one more reason why the 700 ps
 bound cannot be met at the top: the lane's view counts its clock insertion into every arc, about
 250 ps of ``core_clk`` at SS (its ``max_clock_tree_path`` is 248 to 320 ps), so a bound with
 ``-ignore_clock_latency`` at the top still counts the lane's own tree, which a flat analysis
