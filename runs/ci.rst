@@ -152,3 +152,20 @@ On CI's own machine the landing of commit 7aec19b, with the lane's run on half t
 top's on a third, passed in 1,877 s (31 minutes), against 2,749 s (46 minutes) for the release
 commit before the new shares. The step times of that run are not kept by CI for a passing run, so
 which chain ended last is not known here. It is still over the 20-minute aim.
+
+A fresh clone of commit 161fbbd, with the two-mode lane views, the merge check in the lane's chain
+and the lane bench's exact read-start check, ran ``.ci/run`` with an empty ``HOME``, only ``PATH``
+and ``CI_CORES=6`` (lane sign-off 3 threads, top 2, flow 1), beside the top's release run for the
+first 45 minutes. Every step passed, in 3,181 s (53 minutes)::
+
+    ci-signoff-lane        pass   3180 s  ended 02:15:01
+    ci-signoff-top         pass   2840 s  ended 02:09:21
+    signoff-early-lane     pass    569 s  ended 01:32:49
+    check-merge-views      pass      1 s  ended 01:32:53
+    lane-views             pass    170 s  ended 01:35:43
+    signoff-early-top      pass    276 s  ended 01:26:53
+    12 passed, 0 failed, 3181 s in all
+
+The six view sessions of ``lane-views`` took 170 s with the lane's route behind them, against
+216 s for the three of an earlier run; the machine was shared both times, so these are not
+figures of CI's own machine.
