@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-lane synth-top bench signoff-design signoff-early-lane signoff-early-top equiv-lane equiv-lane-placed ci ci-signoff-lane ci-signoff-top clean FORCE
+.PHONY: all synth synth-lane synth-top bench signoff-design signoff-early-lane signoff-early-top signoff-early-top-views equiv-lane equiv-lane-placed ci ci-signoff-lane ci-signoff-top clean FORCE
 
 BUILD ?= build
 LANE_NETLIST := $(BUILD)/synth/rtmr_lane/synth.v
@@ -122,6 +122,10 @@ signoff-early-lane: $(LANE_EARLY)
 signoff-early-top: $(TOP_EARLY)
 	signoff run signoff/rtmr_top.toml -j $(THREADS) --early $(TOP_EARLY) --out $(BUILD)/signoff/rtmr_top.early
 
+# the same on the synthesized netlist with the lanes' timing views present, before the top has chains
+signoff-early-top-views: $(TOP_NETLIST) $(LANE_VIEWS)
+	signoff run signoff/rtmr_top.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/rtmr_top.early_views
+
 # equivalence of the lane's netlist with its RTL
 EQUIV_DIR := $(BUILD)/equiv/rtmr_lane
 
@@ -167,10 +171,10 @@ ci-signoff-top:
 
 # Four chains run side by side, each step in its own make call with its own log, and each step
 # of a chain after the one before it. CI doesn't place the top, so its early run takes the
-# synthesized netlist. The guard cases route the lane for the top's floorplan, and its three
-# timing views let that run judge the lane paths too: sign-off stops on a view that one corner
-# lacks.
-CI_LANE_CHAIN := synth-lane lane-place equiv-lane-placed signoff-early-lane check-floorplan-lane check-merge-views lane-views check-guards
+# synthesized netlist, once before the lane's timing views exist and once after. The guard cases
+# route the lane for the top's floorplan, and its three timing views let the second run judge the
+# lane paths too: sign-off stops on a view that one corner lacks.
+CI_LANE_CHAIN := synth-lane lane-place equiv-lane-placed signoff-early-lane check-floorplan-lane check-merge-views lane-views check-guards signoff-early-top-views
 CI_TOP_CHAIN := synth-top signoff-early-top
 CI_STEPS := ci-signoff-lane ci-signoff-top $(CI_LANE_CHAIN) $(CI_TOP_CHAIN)
 CI_STEP_FILES := $(foreach step,$(CI_STEPS),$(CI_DIR)/steps/$(step).step)
@@ -179,6 +183,7 @@ CI_JOBS := 4
 # Two make calls that stamp the same stage at once would race on its stamp. The guard cases stamp
 # the top's synthesis, so they wait for it, and the top's early run takes the netlist as it stands.
 CI_MAKE_OPTIONS_signoff-early-top := -o $(TOP_NETLIST)
+CI_MAKE_OPTIONS_signoff-early-top-views := -o $(TOP_NETLIST)
 $(CI_DIR)/steps/check-guards.step: $(CI_DIR)/steps/synth-top.step
 
 ci_order = $(if $(word 2,$(1)),$(eval $(CI_DIR)/steps/$(word 2,$(1)).step: $(CI_DIR)/steps/$(word 1,$(1)).step)$(call ci_order,$(wordlist 2,$(words $(1)),$(1))))

@@ -167,7 +167,9 @@ ports                          clock     budget       mean SS      mean FF      
 ``ring_in_*``, ``ring_out_*``  ring_clk  5,000 each   467.4        284.2        ``u_core_config_send.hold[60]``
                                          way
 ``scan_in``, ``scan_out``      scan_clk  2,500 each   mode scan
-                                         way
+                                         way; 7,500
+                                         bound in
+                                         func
 =============================  ========  ===========  ===========  ===========  ================================
 
 Budgets and means are in ps. The top has no register on a receive clock, so the block's receive
@@ -177,7 +179,9 @@ FF on ``rx_clk``), the block's 400 ps plus the port buffer in the south margin a
 the lane is closed to them. The block's Liberty views carry the
 lane's setup and hold arcs of ``rx_data_N`` against ``rx_clk_N`` and are the contract for the
 PHY. The resets ``core_rst_n``, ``tx_rst_n``, ``ring_rst_n`` and ``rx_rst_n_N`` are
-asynchronous, bounded at 700 ps with no hold check, and reach only reset synchronizers. Every
+asynchronous, bounded at 700 ps with no hold check, and reach only reset synchronizers. The
+chain ports carry nothing in ``func`` and are bounded there at 7,500 ps with no hold check, one
+``scan_clk`` period less the tester's budget. Every
 input is constrained with a ``BUFx2_ASAP7_75t_L`` driver and every output with 5 fF.
 
 The transmit PHY and the management receiver are planned to match the 595 ps insertion of

@@ -727,6 +727,9 @@ interface                     clock      top budget       top wire      lane bud
                                          register                       600 ps
 ``skp_``, ``tx_rst_n``        tx_clk     register to      up to 200 ps  input and output
                                          register                       640 ps
+``scan_in``, ``scan_out``     scan_clk   2.5 ns each way  west edge     700 ps bound
+                                         in scan, 7.5 ns                in func
+                                         bound in func
 ============================  =========  ===============  ============  ==================
 
 On ``core_clk`` the lane keeps ``941 - 600 - 28 = 313`` ps for its port register
@@ -736,6 +739,19 @@ its wire, its register and the 100 ps skew across partitions. The longest
 registers are placed near the west edge and keep ``941 - 470 - 28 = 443`` ps
 for clock to output and wire. Every input is driven by ``BUFx2_ASAP7_75t_L``
 and every output drives 5 fF.
+
+The scan chain ports move only in shift, where the tester drives and samples
+them on ``scan_clk`` with 2.5 ns of its 10 ns period each way. In mode ``func``
+nothing samples them, because ``scan_en`` holds every flop on its D pin, but
+every asynchronous port still keeps a bound. The block's ``scan_in`` and
+``scan_out`` are therefore bounded at ``10 - 2.5 = 7.5`` ns in ``func``, counted
+without clock latency and with no hold check. This is the time that the same
+wires are given in shift, so the bound asks nothing of the layout that mode
+``scan`` does not already ask. The bound from ``scan_in`` also covers the path
+from the port to the head of each of the top's own chains. The 700 ps bounds on
+the resets, the synchronizers' first stages, the asynchronous clears, the
+handshake words and the scan flops' SI pins stay as they are. The lane bounds
+its own chain ports at 700 ps in ``func``, which it meets inside its outline.
 
 Hold budgets
 ~~~~~~~~~~~~
@@ -783,11 +799,9 @@ those ports shifts both views alike, so the flat timing must take the block's
 port reference from the same registers as the top. Hold across the boundary is
 checked by the flat timing of both levels.
 
-In mode ``func`` nothing samples the scan chain ports, because ``scan_en``
-holds every flop on its D pin. The block's ``scan_in`` carries a false path in
-that mode and ``scan_out`` has no output delay, and the chains are held to the
-2.5 ns scan budget in mode ``scan``. The lane keeps a 700 ps bound on its own chain ports in
-``func``, which it meets inside its outline.
+In mode ``func`` the block's chain ports keep the 7.5 ns bound of the Port
+budgets with no hold check, and the chains are held to the 2.5 ns scan budget
+in mode ``scan``.
 
 Resets
 ------

@@ -75,12 +75,18 @@ set_false_path -hold -from $resets
 
 # scan chain ports
 # In func the chain ports carry nothing that is sampled: scan_en holds every flop on its D pin, the
-# tester drives no scan_in and nothing outside reads scan_out. The chains are held to their 2.5 ns
-# budgets in mode scan, so these ports are not timed in func. The flow times the chains on scan_clk
-# instead and sets ::flow_shift_timed before reading this file.
+# tester drives no scan_in and nothing outside reads scan_out. Each keeps a bound all the same, as
+# every asynchronous port does, taken from the shift timing that the same wires meet in mode scan:
+# one scan_clk period less the tester's 2.5 ns budget (specification, Port budgets). The bound from
+# scan_in also covers the top's own chain heads, whose paths from the port had no bound before; the
+# 700 ps bounds on SI pins, held words and the rest below are unchanged. The flow times the chains on
+# scan_clk instead and sets ::flow_shift_timed before reading this file.
+set chain_bound 7500
 if {![info exists ::flow_shift_timed]} {
-    # no sampled path from the tester's scan inputs in func
-    set_false_path -from [get_ports scan_in*]
+    set_max_delay $chain_bound -ignore_clock_latency -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_max_delay $chain_bound -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -to [get_ports scan_out*]
 }
 
 # clock domain crossings
