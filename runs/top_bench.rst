@@ -74,19 +74,23 @@ The transmit lane number
 ------------------------
 
 The lane carries ``core_tx_lane`` into ``tx_clk`` as a plain 3-bit word through
-``u_tx_lane_sync``. ``model/tx_lane_word_check.sv`` is bound into every lane and fails the run
-when the word changed within the six ``tx_clk`` edges before the scrambler takes its seed (the
-last load before the first word after a start, and every reseed after an EIEOS). Every default
-run passes it, 8 to 301 seed loads per run. The bad case ``tests/cases/tx_lane_change.sv`` flips
-lane 3's word for two cycles in five, and ``make bench-case`` accepts only a failing run with the
-check's own message::
+``u_tx_lane_sync``. Two assertions beside the synchronizer in ``rtl/lane/rtmr_lane.sv`` fail the
+simulation when the word changed within the six ``tx_clk`` edges before the scrambler takes its
+seed: ``a_tx_lane_steady_at_start`` at the last load before the first word after a start, and
+``a_tx_lane_steady_at_reseed`` at every reseed after an EIEOS. Being part of the RTL, they run in
+every simulation of the RTL: the project's benches of both levels and sign-off's bench runs of
+both levels (sign-off's mutant runs simulate the RTL as Yosys reads it, without assertions, and
+gate simulation has no assertions). They replace a checker that was bound into the lane from the
+bench, which sign-off's bench could not carry because it may not reach inside the design.
 
-    tests/cases/tx_lane_change.sv rejected: 1 seed loads on a changing core_tx_lane
+The bad case ``tests/cases/tx_lane_change.sv`` flips lane 3's word for two cycles in five, and
+``make bench-case`` accepts only a run that the assertion stops::
 
-The sign-off bench may not reach inside the design (its design check reported ``1 places where
-the bench reaches inside the design`` for the bind), so the checker stays out of
-``design.json`` and runs only in the project's own bench program. Sign-off's bench, gate
-simulation and mutant runs do not include it.
+    tests/cases/tx_lane_change.sv rejected: Assertion failed in rtmr_top_tb.dut.u_lane3.a_tx_lane_steady_at_start
+
+Synthesis leaves assertions out. The lane's netlist synthesized from the RTL with the assertions
+is byte for byte the netlist of the RTL without them (SHA-256 ``33c2b8e0...``, both from
+``tools/synth.tcl`` with four threads), so the layouts are unchanged.
 
 Mutants
 -------

@@ -429,6 +429,22 @@ module rtmr_lane #(
     .q(tx_lane_seen)
   );
 
+  // The word crosses as plain binary, so it must hold still whenever the scrambler takes its seed:
+  // over the six tx_clk edges (two synchronizer stages, the agreement and seed registers, and a late
+  // first stage) before the last load ahead of the first word after a start, and up to every reseed
+  // after an EIEOS. A simulation that breaks this fails; synthesis leaves assertions out.
+  a_tx_lane_steady_at_start: assert property (@(posedge tx_clk_gated) disable iff (!tx_reset_n)
+    buffer_valid && !$past(buffer_valid) |->
+      $past(tx_lane, 1) == $past(tx_lane, 2) && $past(tx_lane, 2) == $past(tx_lane, 3) &&
+      $past(tx_lane, 3) == $past(tx_lane, 4) && $past(tx_lane, 4) == $past(tx_lane, 5) &&
+      $past(tx_lane, 5) == $past(tx_lane, 6));
+
+  a_tx_lane_steady_at_reseed: assert property (@(posedge tx_clk_gated) disable iff (!tx_reset_n)
+    buffer_valid && advance && buffer_reseed |->
+      tx_lane == $past(tx_lane, 1) && $past(tx_lane, 1) == $past(tx_lane, 2) &&
+      $past(tx_lane, 2) == $past(tx_lane, 3) && $past(tx_lane, 3) == $past(tx_lane, 4) &&
+      $past(tx_lane, 4) == $past(tx_lane, 5));
+
   always_ff @(posedge tx_clk_gated) begin
     tx_lane_last <= tx_lane_seen;
     if (tx_lane_seen == tx_lane_last) begin

@@ -1,4 +1,4 @@
-// bad input for the bench's check of core_tx_lane: lane 3's registered word is flipped for two
+// bad input for the lane assertion on core_tx_lane: lane 3's registered word is flipped for two
 // tx_clk cycles in every five while the links start, so seed loads meet a changing word
 module tx_lane_change;
 
