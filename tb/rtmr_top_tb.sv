@@ -374,6 +374,193 @@ module rtmr_top_tb;
     end
   end
 
+  // outputs in every cycle
+
+  // Edges of each clock pin are counted from the last fall and the last rise of its reset pin. A
+  // falling pin clears the synchronizer at once and passes three pipeline stages, so the logic
+  // takes the reset on the 4th edge and its outputs read reset values from the 5th. The logic
+  // first acts out of reset on the 6th edge after the rise, and the value sampled on that edge is
+  // still the reset value.
+  localparam int REACH_EDGES = 4;
+  localparam int RELEASE_EDGES = 6;
+  localparam int RING_DELAY = 18;
+
+  class reset_edges;
+    int since_fall = 0;
+    int since_rise = 0;
+    bit low = 1'b1;
+    bit fell = 1'b0;
+
+    function void edge_seen(bit pin);
+      fell = low == 1'b0 && pin == 1'b0;
+      if (!pin) begin
+        since_fall = fell ? 1 : since_fall + 1;
+        since_rise = 0;
+      end else begin
+        since_fall++;
+        since_rise++;
+      end
+      low = !pin;
+    endfunction
+
+    // the output sampled on this edge must hold its reset value
+    function bit holds_reset(int reach);
+      return since_fall > reach && (low || since_rise <= RELEASE_EDGES);
+    endfunction
+
+    // the output sampled on this edge may still come from before the reset
+    function bit reaching(int reach);
+      return since_fall <= reach;
+    endfunction
+  endclass
+
+  reset_edges core_edges = new();
+  reset_edges tx_edges = new();
+  reset_edges ring_edges = new();
+  bit window_reported = 1'b0;
+  bit [LANES-1:0] idle_data_reported = '0;
+
+  always @(posedge core_clk_pin) begin
+    core_edges.edge_seen(core_rst_n);
+    if (!scan_mode && core_edges.holds_reset(REACH_EDGES)) begin
+      if ({mgmt_link_idle, mgmt_link_training, mgmt_link_rate, mgmt_eq_phase, mgmt_lane_lock, mgmt_skew_error} != '0) begin
+        bench_report::fail("core reset outputs", $sformatf("mgmt_ outputs set %0d edges after core_rst_n fell, %0d after it rose: idle %02h training %02h rate %06h eq %04h lock %02h skew %02h",
+                                                           core_edges.since_fall, core_edges.since_rise, mgmt_link_idle, mgmt_link_training,
+                                                           mgmt_link_rate, mgmt_eq_phase, mgmt_lane_lock, mgmt_skew_error));
+      end else if (!core_edges.low && core_edges.since_rise == RELEASE_EDGES) begin
+        bench_report::pass_check();
+      end
+    end
+  end
+
+  always @(posedge tx_clk_pin) begin
+    tx_edges.edge_seen(tx_rst_n);
+    if (!scan_mode) begin
+      if (tx_edges.holds_reset(REACH_EDGES)) begin
+        if (tx_idle != '1 || {tx_data[0], tx_data[1], tx_data[2], tx_data[3], tx_data[4], tx_data[5], tx_data[6], tx_data[7]} != '0) begin
+          if (!window_reported) begin
+            bench_report::fail("transmit reset outputs", $sformatf("tx_idle %02h or tx_data set %0d edges after tx_rst_n fell, %0d after it rose",
+                                                                   tx_idle, tx_edges.since_fall, tx_edges.since_rise));
+            window_reported = 1'b1;
+          end
+        end else if (!tx_edges.low && tx_edges.since_rise == RELEASE_EDGES) begin
+          bench_report::pass_check();
+          window_reported = 1'b0;
+        end
+      end
+
+      // zero data with tx_idle high, on every lane whether a link selects it or not
+      for (int t = 0; t < LANES; t++) begin
+        if (tx_idle[t] === 1'b1 && tx_data[t] !== '0 && !idle_data_reported[t]) begin
+          bench_report::fail("idle data on every lane", $sformatf("tx lane %0d sends %08h with tx_idle high", t, tx_data[t]));
+          idle_data_reported[t] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Link bits of a lane that starts no formed link read 0 in every cycle once the map written over
+  // the ring and the map the checkers were built from agree. Any other write of the map clears the
+  // agreement until the next configuration.
+  bit map_written = 1'b0;
+  bit map_resolved = 1'b0;
+  bit map_settled = 1'b0;
+  bit [7:0] written_map [10];
+  bit [7:0] resolved_map [10];
+  bit [7:0] settled_formed = '0;
+  bit unformed_reported = 1'b0;
+
+  function automatic void map_snapshot(ref bit [7:0] snapshot [10]);
+    snapshot[0] = map.start | 8'h01;
+    snapshot[1] = map.reverse;
+    for (int n = 0; n < LANES; n++) begin
+      snapshot[2 + n] = 8'(map.dest[n]);
+    end
+  endfunction
+
+  function automatic void map_unknown();
+    map_written = 1'b0;
+    map_settled = 1'b0;
+  endfunction
+
+  function automatic void map_update();
+    map_settled = map_written && map_resolved && written_map == resolved_map;
+    for (int n = 0; n < LANES; n++) begin
+      settled_formed[n] = map.is_formed(n);
+    end
+  endfunction
+
+  always @(negedge ring_rst_n) begin
+    map_unknown();
+  end
+
+  always @(posedge core_clk_pin) begin
+    if (!scan_mode && map_settled && !core_edges.holds_reset(REACH_EDGES) && !core_edges.reaching(REACH_EDGES)) begin
+      for (int n = 0; n < LANES; n++) begin
+        if (!settled_formed[n]) begin
+          if ({mgmt_link_idle[n], mgmt_link_training[n], mgmt_link_rate[3*n +: 3], mgmt_eq_phase[2*n +: 2], mgmt_skew_error[n]} != '0) begin
+            if (!unformed_reported) begin
+              bench_report::fail("unformed link status", $sformatf("no formed link starts at lane %0d but idle %0d training %0d rate %0d eq %0d skew %0d",
+                                                                 n, mgmt_link_idle[n], mgmt_link_training[n], mgmt_link_rate[3*n +: 3],
+                                                                 mgmt_eq_phase[2*n +: 2], mgmt_skew_error[n]));
+              unformed_reported = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // The exit frame marker repeats the entry marker 18 edges later for every byte that the ring
+  // takes. After a release a frame is taken when its first byte is sampled on the 6th edge or
+  // later after a low cycle, and a frame inside the ring when the reset is asserted is lost. Bytes
+  // that leave before the reset reaches the exit register are not judged. Between frames the
+  // exit data byte has no specified value and is not compared.
+  int ring_expected [$];
+  bit ring_entry_taken = 1'b0;
+  bit ring_entry_last = 1'b0;
+  bit ring_frame_reported = 1'b0;
+
+  always @(posedge ring_clk_pin) begin
+    int expected;
+    ring_edges.edge_seen(ring_rst_n);
+    if (ring_edges.fell) begin
+      foreach (ring_expected[i]) begin
+        ring_expected[i] = (i + 1 <= REACH_EDGES) ? -1 : 0;
+      end
+    end
+    expected = (ring_expected.size() == RING_DELAY) ? ring_expected.pop_front() : -1;
+    if (ring_edges.reaching(REACH_EDGES) && ring_edges.low) begin
+      expected = -1;
+    end
+    if (ring_edges.holds_reset(REACH_EDGES)) begin
+      expected = 0;
+    end
+    if (!scan_mode && expected >= 0) begin
+      if (ring_out_frame !== expected[0]) begin
+        if (!ring_frame_reported) begin
+          bench_report::fail("ring exit frame", $sformatf("ring_out_frame %b where the entry %0d edges before gives %0d (%0d edges after ring_rst_n rose)",
+                                                         ring_out_frame, RING_DELAY, expected, ring_edges.since_rise));
+          ring_frame_reported = 1'b1;
+        end
+      end else if (expected == 1) begin
+        bench_report::pass_check();
+        ring_frame_reported = 1'b0;
+      end
+    end
+
+    // entry sampled on this edge
+    if (ring_edges.low || ring_edges.since_rise < RELEASE_EDGES) begin
+      ring_entry_taken = 1'b0;
+    end else if (ring_in_frame && !ring_entry_last) begin
+      ring_entry_taken = 1'b1;
+    end else if (!ring_in_frame) begin
+      ring_entry_taken = 1'b0;
+    end
+    ring_entry_last = ring_in_frame;
+    ring_expected.push_back((ring_in_frame && ring_entry_taken) ? 1 : 0);
+  end
+
   // register ring master
 
   class ring_frame;
@@ -487,6 +674,9 @@ module rtmr_top_tb;
     frame.write = write;
     frame.address = address;
     frame.data = data;
+    if (station == 0 && write && address <= 8'h09) begin
+      map_unknown();
+    end
     ring_sending.push_back(frame);
     return frame;
   endfunction
@@ -612,12 +802,18 @@ module rtmr_top_tb;
     end
     ring_drain();
     #100;
+    map_snapshot(written_map);
+    map_written = 1'b1;
+    map_update();
   endtask
 
   // links, sources and checkers from the lane map; every lane starts quiet
 
   task automatic build_links(bit training_start);
     map.resolve();
+    map_snapshot(resolved_map);
+    map_resolved = 1'b1;
+    map_update();
     for (int n = 0; n < LANES; n++) begin
       links[n] = null;
       groups[n] = null;
@@ -2490,6 +2686,8 @@ module rtmr_top_tb;
   function automatic void start_settings(string name);
     void'($urandom(seed));
     map = new();
+    map_unknown();
+    map_resolved = 1'b0;
     for (int n = 0; n < LANES; n++) begin
       monitor[n] = new(n);
       lane_number[n] = $test$plusargs("same_lane_number") ? 0 : n;
