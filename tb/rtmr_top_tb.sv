@@ -1475,6 +1475,46 @@ module rtmr_top_tb;
 
   // electrical idle entry and exit on every width at the PHY contract's minimum, and a PHY that
   // asserts its reset long after the link went idle (DR-08, DR-09, DR-11)
+  // A core reset whose first edge finds every lane asleep with its gate closed, just after the
+  // receive reset of each lane was released and before any word was written. The lanes lock while
+  // it is held, so that their words meet the first cycles after the release. Words during the reset
+  // are dropped and every link re-forms, so the blocks are exact again from the EIEOS of the
+  // recovery, and an SDS then ends training.
+  task automatic core_reset_at_wake();
+    bit [7:0] idle_seen = '1;
+    realtime limit = $realtime + 200.0;
+    disturb(8'hFF);
+    mark_delivery();
+    wake_lanes(8'hFF);
+    while (idle_seen != '0 && $realtime < limit) begin
+      @(posedge core_clk);
+      for (int n = 0; n < LANES; n++) begin
+        idle_seen[n] = lane_idle[n];
+      end
+    end
+    bench_report::expect_true(idle_seen == '0, "core reset at wake", $sformatf("receive resets %02h still low 200 ns after the wake", idle_seen));
+    #(core_period * $urandom_range(900, 100) / 1000.0);
+    core_rst_n = 1'b0;
+    #400;
+    #(core_period * $urandom_range(900, 100) / 1000.0);
+    core_rst_n = 1'b1;
+    recover(8'hFF, 30, 1'b0);
+    recover(8'hFF, 30, 1'b1);
+    #600;
+    strict(8'hFF);
+    expect_lock(8'hFF, "after a core reset held through the wake");
+    for (int n = 0; n < LANES; n++) begin
+      if (map.is_start(n)) begin
+        links[n].add_kind(KIND_OTHER);
+      end
+    end
+    mark_delivery();
+    wait_delivery(20, 3000.0);
+    #50;
+    bench_report::expect_true((mgmt_link_idle & settled_formed) == '0, "core reset at wake",
+      $sformatf("mgmt_link_idle %02h after the links re-formed", mgmt_link_idle));
+  endtask
+
   task automatic run_idle();
     set_all_periods(0.995, 0.941, 1.000);
     power_up();
@@ -1560,10 +1600,14 @@ module rtmr_top_tb;
           links[n].add_wake_sequence(1'b0);
         end
       end
-      mark_delivery();
-      wake_lanes(8'hFF);
-      wait_delivery(20, 3000.0);
-      #50;
+      if (step == 3) begin
+        core_reset_at_wake();
+      end else begin
+        mark_delivery();
+        wake_lanes(8'hFF);
+        wait_delivery(20, 3000.0);
+        #50;
+      end
       expect_link_status("after wake");
       idle_links(8'hFF);
       finish_checks(150.0);
