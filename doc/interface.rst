@@ -89,11 +89,12 @@ section Port budgets.
 Resets
 ------
 
-A reset is asserted asynchronously at its synchronizer and reaches the logic
-within two edges of its clock. The release of ``core_rst_n``, ``tx_rst_n`` and
-``ring_rst_n`` passes a two-stage synchronizer and three pipeline stages (two
+A reset of ``core_rst_n``, ``tx_rst_n`` or ``ring_rst_n`` is asserted
+asynchronously at its synchronizer and then passes three pipeline stages (two
 in the top and the lane's input register), so the logic of that domain, in the
-top and in every lane, first acts out of reset on the 6th rising edge of its
+top and in every lane, first acts in reset on the 4th rising edge of its clock
+after the pin falls. The release passes the two-stage synchronizer and the same
+three stages, so the logic first acts out of reset on the 6th rising edge of its
 clock after the pin rises. In silicon it can be one edge later, when the
 synchronizer's first stage resolves late. The lane synchronizes ``rx_rst_n`` on
 its own.

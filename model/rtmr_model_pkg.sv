@@ -15,7 +15,6 @@ package rtmr_model_pkg;
     static int errors;
     static int checks;
     static int shown;
-    static int seed_loads;
 
     static function void fail(string check, string message);
       errors++;

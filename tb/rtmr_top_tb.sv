@@ -2706,8 +2706,7 @@ module rtmr_top_tb;
   real watchdog_ns = 20000.0;
 
   function automatic void verdict();
-    $display("%0d checks, %0d failures, %0.0f ns simulated, %0d transmit seed loads checked", bench_report::checks, bench_report::errors,
-             $realtime, bench_report::seed_loads);
+    $display("%0d checks, %0d failures, %0.0f ns simulated", bench_report::checks, bench_report::errors, $realtime);
     if (bench_report::errors == 0 && bench_report::checks > 0) begin
       $display("BENCH PASS");
     end else begin

@@ -129,7 +129,7 @@ module top_os_tracker
   // ordered sets as data blocks and must stay in training for polarity detection.
   always_ff @(posedge clk) begin
     if (!rst_n || !link_valid) begin
-      training <= link_valid;
+      training <= 1'b0;
       after_sds <= 1'b0;
       change_pending <= 1'b0;
       target_rate <= 3'd0;
