@@ -38,3 +38,12 @@ set functional_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "re
 if {[llength $functional_inputs] > 0} {
     set_false_path -from [get_clocks scan_clk] -to $functional_inputs
 }
+
+# shift inputs of the scan flops in func
+# The functional file bounds every SI pin at 700 ps, and leaves that out here because the chains'
+# tester ends are timed on scan_clk. The hops from one flop to the next keep the bound, so that
+# repair buffers a long hop as sign-off times it; a 941 ps core_clk check alone passed a 726 ps one.
+set shift_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
+if {[llength $shift_inputs] > 0} {
+    set_max_delay 700 -ignore_clock_latency -from [all_registers] -to $shift_inputs
+}
