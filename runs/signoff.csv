@@ -17,13 +17,13 @@ rtmr_top,bench_words_per_ns,8
 rtmr_top,cell_area_um2,3352.19
 rtmr_top,core_area_um2,70736.3
 rtmr_top,die_area_um2,71670.6
-rtmr_top,excepted_endpoints,12844
-rtmr_top,exceptions,21
-rtmr_top,hold_slack_ns,0.006932
-rtmr_top,max_delays_ns,0.7
+rtmr_top,excepted_endpoints,12983
+rtmr_top,exceptions,24
+rtmr_top,hold_slack_ns,0.008449
+rtmr_top,max_delays_ns,8.2
 rtmr_top,period_ns,0.941
-rtmr_top,power_mw,166.125
-rtmr_top,setup_slack_ns,0.008944
-rtmr_top,synth_cells,17338
-rtmr_top,timed_endpoints,14587
-rtmr_top,wire_length_um,329854
+rtmr_top,power_mw,165.962
+rtmr_top,setup_slack_ns,0.041658
+rtmr_top,synth_cells,17346
+rtmr_top,timed_endpoints,14659
+rtmr_top,wire_length_um,320572
