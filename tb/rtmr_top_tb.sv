@@ -419,6 +419,7 @@ module rtmr_top_tb;
   reset_edges ring_edges = new();
   bit window_reported = 1'b0;
   bit [LANES-1:0] idle_data_reported = '0;
+  bit tx_reset_acted = 1'b0;
 
   always @(posedge core_clk_pin) begin
     core_edges.edge_seen(core_rst_n);
@@ -449,9 +450,13 @@ module rtmr_top_tb;
         end
       end
 
-      // zero data with tx_idle high, on every lane whether a link selects it or not
+      // Zero data with tx_idle high, on every lane whether a link selects it or not. A gate-level
+      // run may start every register at any value, so nothing is judged before a reset has acted.
+      if (tx_edges.holds_reset(REACH_EDGES)) begin
+        tx_reset_acted = 1'b1;
+      end
       for (int t = 0; t < LANES; t++) begin
-        if (tx_idle[t] === 1'b1 && tx_data[t] !== '0 && !idle_data_reported[t]) begin
+        if (tx_reset_acted && tx_idle[t] === 1'b1 && tx_data[t] !== '0 && !idle_data_reported[t]) begin
           bench_report::fail("idle data on every lane", $sformatf("tx lane %0d sends %08h with tx_idle high", t, tx_data[t]));
           idle_data_reported[t] = 1'b1;
         end

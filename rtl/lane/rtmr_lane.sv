@@ -433,14 +433,16 @@ module rtmr_lane #(
   // over the six tx_clk edges (two synchronizer stages, the agreement and seed registers, and a late
   // first stage) before the last load ahead of the first word after a start, and up to every reseed
   // after an EIEOS. A simulation that breaks this fails; synthesis leaves assertions out.
+  // Both wait for seven edges out of reset, because before the reset has acted a simulation may
+  // start the registers at any value; $past has no value yet in the first seven edges either.
   a_tx_lane_steady_at_start: assert property (@(posedge tx_clk_gated) disable iff (!tx_reset_n)
-    buffer_valid && !$past(buffer_valid) |->
+    $past(tx_reset_n, 7) && buffer_valid && !$past(buffer_valid) |->
       $past(tx_lane, 1) == $past(tx_lane, 2) && $past(tx_lane, 2) == $past(tx_lane, 3) &&
       $past(tx_lane, 3) == $past(tx_lane, 4) && $past(tx_lane, 4) == $past(tx_lane, 5) &&
       $past(tx_lane, 5) == $past(tx_lane, 6));
 
   a_tx_lane_steady_at_reseed: assert property (@(posedge tx_clk_gated) disable iff (!tx_reset_n)
-    buffer_valid && advance && buffer_reseed |->
+    $past(tx_reset_n, 7) && buffer_valid && advance && buffer_reseed |->
       tx_lane == $past(tx_lane, 1) && $past(tx_lane, 1) == $past(tx_lane, 2) &&
       $past(tx_lane, 2) == $past(tx_lane, 3) && $past(tx_lane, 3) == $past(tx_lane, 4) &&
       $past(tx_lane, 4) == $past(tx_lane, 5));
