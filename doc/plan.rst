@@ -966,10 +966,10 @@ need (trial buffers of placement, a scan enable tree at fanout 24, hold repair
 therefore sizes for ``0.528 x 58 / 56.75 = 54.0%``, which routes at the 58%
 target. The lane is then 47.79 um by 141.48 um (6,761 um2, within its
 7,000 um2 die-area goal). The first estimates and the planned sizes corrected
-from synthesis (release 1.1, commit 765fad6) are:
+from synthesis (release 1.2) are:
 
 ==============================  ==================================  ======================================
-quantity                        first estimate                      corrected (release 1.1)
+quantity                        first estimate                      corrected (release 1.2)
 ==============================  ==================================  ======================================
 lane cells                      22,000                              20,780 at ``ELASTIC_DEPTH`` 48
 lane registers                                                      5,630
@@ -977,7 +977,7 @@ lane cell area before scan                                          3,079 um2
 lane cell area with scan        3,300 um2
 lane outline at 52%             ``3,300 / 0.52 = 6,350`` um2,       47.79 um by 141.48 um at 54.0%
                                 about 46 um by 138 um               (above)
-top cells of its own            14,000                              17,338 (lanes and SRAMs aside)
+top cells of its own            14,000                              17,346 (lanes and SRAMs aside)
 top registers                                                       4,097
 block                           ``8 x 46 + 7 x 4 = 396`` um of      423.36 um by 169.29 um
                                 lanes, about 405 um by 162 um
@@ -986,9 +986,9 @@ block                           ``8 x 46 + 7 x 4 = 396`` um of      423.36 um by
 The top comes out about a quarter over its estimate because of its registers.
 The kit's plain flop (``DFFHQNx1_ASAP7_75t_R``) has only an inverted output,
 and synthesis keeps every register's polarity for equivalence and scan, so
-each register takes an inverter. The top's 4,097 registers bring 3,975
-``INVx1`` cells (23% of its cells). Without them the top has about 13,400
-cells, near the estimate. The lane has the same inverters (5,366 of its
+each register takes an inverter. The top's 4,097 registers bring 4,031
+``INVx1_ASAP7_75t_R`` cells (23% of its cells). Without them the top has about
+13,300 cells, near the estimate. The lane has the same inverters (5,366 of its
 cells) and still stays under 22,000 at the largest depth that the plan allows.
 
 Power grid

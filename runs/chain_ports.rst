@@ -23,9 +23,18 @@ clears, handshake words and the scan flops' SI pins.
 The flow reads the functional file with ``::flow_shift_timed`` set and skips these lines, since
 it times the chains on ``scan_clk``. Synthesis of the top reads the functional file too. The top's
 netlist synthesized with the new file is byte for byte the netlist of release 1.1 (both at four
-threads), so the change moves nothing in the layout. The flow's stages of the top take the file's
-content into their stamps and rerun from the floorplan after the change, and do so in the release
-build from an empty folder anyway.
+threads), so the bound alone moves nothing in the layout. The flow's stages of the top take the
+file's content into their stamps and rerun from the floorplan after any change to it.
+
+The top's layout did move in release 1.2 for two other reasons, and both levels were rebuilt
+from an empty build folder for it (*Releases*). The tracker's reset branch was corrected
+(*Top bench*, Reset edges and outputs in every cycle), which changed the top's netlist, and the
+top rebuilt on it missed the 700 ps bound of the functional file on one chain hop, by 26.1 ps at
+SS (lane 0's deskew, 726 ps under a 941 ps ``core_clk`` check in the flow). The flow's constraints
+left the SI bound out together with the chain ports, so repair did not see it. They now keep it on
+every hop from one register to the next, and the rebuilt top passes sign-off's slack check at
++41.7 ps setup and +8.4 ps hold (``--only slack,constrained,exceptions,sdc``). The lane's netlist
+and layout are those of release 1.0.
 
 Results
 -------
