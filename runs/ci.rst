@@ -169,3 +169,24 @@ first 45 minutes. Every step passed, in 3,181 s (53 minutes)::
 The six view sessions of ``lane-views`` took 170 s with the lane's route behind them, against
 216 s for the three of an earlier run; the machine was shared both times, so these are not
 figures of CI's own machine.
+
+On CI's own machine the landing of commit d3a89f1 passed in 2,143 s (36 minutes).
+
+A fresh clone of commit af09c31, with the chain-port bound in ``func``, the new step
+``signoff-early-top-views`` (the top's early run on its synthesized netlist once the lane's views
+exist) and the bench's per-cycle output checks, ran ``.ci/run`` with an empty ``HOME``, only
+``PATH`` and ``CI_CORES=3`` (one thread a chain), beside the first release build of 1.2. Every
+step passed, in 4,875 s (81 minutes)::
+
+    ci-signoff-lane        pass   3224 s  ended 06:44:52
+    ci-signoff-top         pass   4873 s  ended 07:12:21
+    lane-views             pass    209 s  ended 06:04:39
+    check-guards           pass     93 s  ended 06:06:12
+    signoff-early-top-views pass    211 s  ended 06:09:43
+    signoff-early-top      pass    261 s  ended 05:55:44
+    13 passed, 0 failed, 4875 s in all
+
+The new step runs at the end of the lane's flow chain, which ended after 1,122 s, well before the
+two sign-off runs, so it adds nothing to the whole run. Its early run passes ``exceptions`` (3 of 3)
+and ``constrained`` (19 of 19) with the lane's views present. The top's sign-off step kept its
+mutant draw open at 25 of 30, as the pending list says.
