@@ -186,7 +186,7 @@ step passed, in 4,875 s (81 minutes)::
     signoff-early-top      pass    261 s  ended 05:55:44
     13 passed, 0 failed, 4875 s in all
 
-The new step runs at the end of the lane's flow chain, which ended after 1,122 s, well before the
+The new step runs at the end of the lane's flow chain, which ended after 1,115 s, well before the
 two sign-off runs, so it adds nothing to the whole run. Its early run passes ``exceptions`` (3 of 3)
 and ``constrained`` (19 of 19) with the lane's views present. The top's sign-off step kept its
 mutant draw open at 25 of 30, as the pending list says.
