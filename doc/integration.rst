@@ -61,9 +61,9 @@ Figures
 -------
 
 The outline, supply, insertion, scan and open-item figures below come from the release build of
-commit 765fad6 (release 1.1; the lane's layout is that of release 1.0), both levels routed and
-filled by the flow and judged whole under the release bars (run records *Top sign-off*, *Lane
-sign-off* and *Releases*). The pin places and the port budgets' mean
+commit 506c6ab (release 1.2; the lane's layout is that of release 1.0), both levels rebuilt from
+their RTL in an empty build folder, routed and filled by the flow and judged whole under the
+release bars (run records *Top sign-off*, *Lane sign-off* and *Releases*). The pin places and the port budgets' mean
 arrivals are from the earlier build of commit 4fa3a76 and are marked so. ``make handoff`` writes
 the clock tables again for the current layouts into ``build/handoff/reports/``, and the pin table
 follows from the two LEF views.
@@ -136,14 +136,14 @@ and without common path credit, so the spread includes the derate.
 clock          from            SS (ps)      FF (ps)      limit (ps)
 =============  ==============  ===========  ===========  ==========
 ``rx_clk``     lane pin        up to 205.4  up to 124.0  350
-``core_clk``   block pin       up to 459.0  up to 267.7  595
-``tx_clk``     block pin       up to 418.4  up to 241.6  595
+``core_clk``   block pin       up to 453.0  up to 263.0  595
+``tx_clk``     block pin       up to 431.1  up to 246.2  595
 =============  ==============  ===========  ===========  ==========
 
 The figures are the latest register clock pin arrival over the top and the eight lanes, from the
 flat timing of the release build (``make measure``). Skew is at most 14.1 ps within a lane on
-every clock, 59.9 ps on ``core_clk`` within the top (42.2 ps at FF), and 83.6 ps on ``core_clk``
-and 34.9 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
+every clock, 66.9 ps on ``core_clk`` within the top (48.7 ps at FF), and 77.3 ps on ``core_clk``
+and 25.6 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
 muxes' inputs with the lanes' ``scan_clk`` pins, so in shift the lanes' registers are clocked
 after the top's, and the lanes' chain inputs keep 90 ps of hold for that. The eight branch enable registers of the top
 are ungated and padded into the tree once, at the clock tree stage, to the middle of the top's
@@ -259,18 +259,16 @@ Open items
 ----------
 
 The lane is signed off under the release bars. The block is not: these items are open at
-release 1.1, each with its figure, and the pending list of the sign-off configuration holds
+release 1.2, each with its figure, and the pending list of the sign-off configuration holds
 every one with its cause.
 
 ===============================  ====================================================================
 item                             figure and cause
 ===============================  ====================================================================
-mutants, top                     25 of 30 caught, 26 needed, after three rounds of tests; control
+mutants, top                     25 of 30 caught, 26 needed, after four rounds of tests; control
                                  draw 15 of 20 passes; no case the specification defines at the
-                                 ports separates the five left
-chain ports in func              a false path, since nothing samples them in func; sign-off wants a
-                                 bound of at most 0.7 ns, which would need the lanes' chain ends
-                                 moved (-485 ps)
+                                 ports separates the five left, and sign-off's proofs of them stay
+                                 undecided at their CPU limits
 SRAM views                       typical timing only and no layout, so the block's Liberty and GDS
                                  are estimates
 ===============================  ====================================================================

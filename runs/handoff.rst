@@ -99,3 +99,13 @@ views, four of them estimates, merged 849 timing groups on ``scan_clk`` into eac
 three views, and rejected the damaged copy as before, in 1.5 minutes. The lane's merged views are
 the ones the top's flow and sign-off read. The block's three merged views were read back by the
 timer in a session of their own, without error; no design was timed with them.
+
+Release 1.2
+-----------
+
+``make handoff`` ran as the last step of ``make release`` in the clean clone of commit 506c6ab,
+after both levels were rebuilt from an empty build folder and judged there. It wrote the 18
+views, four of them estimates, with the manifest naming commit 506c6ab43149 and no local change,
+merged 849 timing groups on ``scan_clk`` into each of the block's three Liberty views, and
+rejected the damaged copy on its missing lane scan SDC and its empty top GDS, in 1.3 minutes.
+The views were not read back in a fresh session.

@@ -1,6 +1,87 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the chain ports' 7.5 ns bound in ``func`` (*Chain ports in func*), the tracker's
+corrected reset branch, the flow's 700 ps bound on every scan hop, the transmit lane word check as
+assertions in the lane's RTL, and the top bench's per-cycle output checks and core reset on
+sleeping lanes (*Top bench*). Both levels were rebuilt and judged by one ``make release
+THREADS=12 SYNTH_OPTIONS=threads=4`` in a clean clone of commit 506c6ab whose build folder started
+empty. Every line of its output was time-stamped:
+
+==========================================================  ========  ========  =================================
+step                                                        from      time      verdict
+==========================================================  ========  ========  =================================
+synthesis, lane flow to GDS, lane views, top flow to GDS    07:11:02  8.4 min   built; both DEFs as in the record
+lane sign-off, ``--release``                                07:19:27  37.3 min  **SIGNOFF PASS**, 27 passed
+top sign-off, ``--release``                                 07:56:53  33.0 min  SIGNOFF FAIL, 28 passed; failed:
+                                                                                mutants
+``make measure``                                            08:29:58  3.5 min   pass: flat timing 68, skew 94,
+                                                                                Gray buses 186, cell mix 11
+``make measure-bad``                                        08:33:30  0.2 min   all seven bad cases rejected
+``make simtests``                                           08:33:44  25.6 min  pass: reset simulation, scan
+                                                                                shift, idle power; each bad case
+                                                                                rejected
+``make latency latency-bad``                                08:59:20  0.4 min   pass; the limit of 9 rejected
+``make handoff``                                            08:59:43  1.3 min   18 views, 4 of them estimates; a
+                                                                                damaged copy rejected
+whole ``make release``                                      07:11:02  110 min   exit 2, from the top's verdict
+==========================================================  ========  ========  =================================
+
+The release's exit status is not zero because the top's sign-off is a failed step; every other
+step passed. The lane's netlist and DEF are those of release 1.0 byte for byte, and the top's
+DEF is the one whose figures ``runs/signoff.csv`` holds, so the record check passed at both levels.
+
+===============================  ===================================  ==========================
+level                            verdict under the release bars       failed
+===============================  ===================================  ==========================
+``rtmr_lane``                    **SIGNOFF PASS**, 27 passed          none
+``rtmr_top``                     SIGNOFF FAIL, 28 passed              mutants
+===============================  ===================================  ==========================
+
+The lane is signed off, with the figures of release 1.0. The top fails on its mutant draw alone,
+25 of 30 against 26 after four rounds of tests, the only item of the pending list that a check of
+the top still fails. Release 1.2 is therefore **not signed off** as a block.
+
+==================================  =========================================================
+check                               result
+==================================  =========================================================
+top slack, sign-off                 +41.7 ps setup (func, SS), +8.4 ps hold (scan, FF); 42 of
+                                    42 items
+top constraints                     constrained 19 of 19, exceptions 3 of 3 (24 exceptions)
+top gate simulation                 24 of 24, the synthesized and the final netlist
+top IR drop                         1.750% VDD, 1.517% VSS
+top power, workload                 166.0 mW, each lane at its own run's 12.47 mW
+flat timing, both modes, SS and FF  pass, 68 checks; worst setup +22.5 ps (func, SS), worst
+                                    hold +8.7 ps (scan, FF)
+clock skew and insertion            pass, 94 checks; core_clk skew 66.9 ps within the top and
+                                    77.3 ps across partitions at SS
+Gray buses                          pass, 186 checks, worst spread 51.8 ps, delay 288.8 ps
+cell mix, utilization, channels     pass, 11 checks, routed lane utilization 58.0%, channels
+                                    4.00 um, SLVT 1.2% of all cells
+cell growth                         lane 20,780 to 24,139, top 17,346 to 26,132 (fill aside)
+four-state reset simulation         0 unknown control outputs at seeds 1 to 4
+scan shift simulation               every chain of the lane and the top, 0 mismatches
+idle power                          4.3% of full load for the block, 1.7% for each lane
+latency, RTL and routed netlists    10 core cycles in phase, 11 with lanes 110 ps apart;
+                                    SKP loop 0 of 2,500 cycles off the 2-cycle rule
+hand-off views                      18 views with a manifest at commit 506c6ab, 4 of them
+                                    estimates (SRAM); each Liberty view merged from its two
+                                    modes
+==================================  =========================================================
+
+A first ``make release`` in a clean clone of commit af09c31 passed the lane and was stopped after
+the top's gate simulation failed all 24 items: sign-off simulates the lanes there from their RTL,
+from random and all-ones starts, and the new transmit lane assertions and the bench's idle-data
+check both fired on the first edges, before any reset had acted. Both now wait for a reset
+(commit 506c6ab, *Top bench*), the 48 gate runs of that first build passed when repeated from
+sign-off's own command lines, and the release was run again from an empty folder. Before either
+run, the top's record was renewed on the rebuilt top (``--only bench,size,routing,power,slack,
+constrained,exceptions,sdc --record``, commit af09c31), since the chain-port bound adds three
+exceptions and widens the longest bound to 8.2 ns.
+
 Release 1.1
 -----------
 

@@ -1,6 +1,25 @@
 Lane sign-off
 =============
 
+Release 1.2
+-----------
+
+In release 1.2 the lane's whole sign-off under the release bars ran inside ``make release
+THREADS=12`` in a clean checkout of commit 506c6ab with an empty build folder, on the lane
+synthesized and laid out there again. The lane's RTL now holds the transmit lane word
+assertions, which synthesis leaves out: its netlist and its final DEF are those of release 1.0
+byte for byte. It took 37.3 minutes and passed with the same figures as before::
+
+    PASS  slack        36 of 36 items passed       setup +61.6 ps (func, SS), hold +11.4 ps (scan, FF)
+    PASS  bench        18 of 18 items passed       words_per_ns 0.9997
+    PASS  coverage     3 of 3 items passed         lines 99.7%, branches 99.2%
+    PASS  ir           2 of 2 items passed         0.735%
+    PASS  mutants      2 of 2 items passed         28 of 30, 19 of 20
+    SIGNOFF PASS rtmr_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Release 1.0
+-----------
+
 The lane passes its whole sign-off under the release bars. ``signoff run
 signoff/rtmr_lane.toml -j 8 --release`` ran in a clean checkout of commit fed25e3, on the lane
 built there by ``make lane-final lane-views`` from its RTL with the 430 ps and 440 ps PHY budgets,

@@ -1,6 +1,39 @@
 Top sign-off
 ============
 
+Release 1.2
+-----------
+
+The top's whole sign-off under the release bars ran inside ``make release THREADS=12`` in a
+clean checkout of commit 506c6ab whose build folder started empty, so the top and the lane were
+synthesized and laid out again before it (*Releases*). The top carries the corrected tracker, the
+7.5 ns chain-port bound in ``func`` and the flow's 700 ps bound on every scan hop (*Chain ports in
+func*). It took 33 minutes and ended in SIGNOFF FAIL on the mutant draw alone::
+
+    PASS  slack        42 of 42 items passed       setup +41.7 ps (func, SS), hold +8.4 ps (scan, FF)
+    PASS  clocks       13 of 13 items passed       port skew 35.1 ps, clock skew 93.7 ps
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed         24 exceptions over 12,983 endpoints, longest bound 8.2 ns
+    PASS  bench        26 of 26 items passed       words_per_ns 8
+    PASS  coverage     3 of 3 items passed         lines 99.5%, branches 99.2%
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        13 of 13 items passed       166.0 mW on test=workload, TT
+    PASS  ir           2 of 2 items passed         1.7496% VDD, 1.5173% VSS at u_lane1 (81.1, 73.7)
+    PASS  drc          3 of 3 items passed         0 violations
+    PASS  lvs          7 of 7 items passed
+    PASS  levels       1 of 1 items passed         the lane's own run says PASS
+    PASS  goals        2 of 2 items passed         die 71,671 um2, 8 words per ns
+    PASS  record       16 of 16 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL rtmr_top (not signed off): 28 passed; failed: mutants
+
+``constrained`` passes in ``func`` now that the chain ports carry their bound, and the four
+``tool:`` rows are gone. The setup margin is 32.8 ps larger than in release 1.1, because the flow
+now repairs the scan hops against the 700 ps bound that sign-off applies, and the layout moved
+with the tracker's netlist. The mutant draw is the pending list's only top item, with four rounds
+recorded (*Top bench*, Mutants, fourth round).
+
 Release 1.1
 -----------
 
