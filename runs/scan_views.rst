@@ -114,3 +114,7 @@ An early run of the top on its synthesized netlist with the lanes' views present
 ``exceptions`` on the false path from ``scan_in`` in ``func``, which matches no path until the
 flow has stitched the top's own chains; in CI the early run of the top comes before the lanes'
 views exist and reports it as a note.
+
+Both items are closed in release 1.2: the locked top limits no longer cap the bound, the chain
+ports carry a 7.5 ns bound in ``func`` in place of the false path, the ``tool:`` rows are gone,
+and the early run with the lanes' views passes ``exceptions``, in CI too (*Chain ports in func*).
