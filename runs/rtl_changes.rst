@@ -441,3 +441,19 @@ Not done or not checked
   on every SKP, as in ``skp_close``, reached 6 words.
 - The mutant draw, the crossing check, the sign-off checks and the layout were not run on
   either commit.
+
+Training flag in a core reset
+-----------------------------
+
+The top bench's core reset window (*Top bench*, Reset edges and outputs in every cycle) failed at
+commit 0b4bb4e in every core reset of the default runs: ``mgmt_link_training`` read 1 on every
+formed link for one cycle, on the 5th ``core_clk`` edge after ``core_rst_n`` fell, where the
+*Interface* gives 0 for every ``mgmt_`` output while the logic is in reset::
+
+    BENCH FAIL 2173.9 ns core reset outputs: mgmt_ outputs set 5 edges after core_rst_n fell, 0 after it rose: idle 00 training 11 rate 000000 eq 0000 lock 00 skew 00
+
+The tracker's reset branch set the flag to ``link_valid``, which the link map clears on the same
+edge, so the flag took the old 1 once. The branch is taken only in reset or with ``link_valid``
+low, so the flag now takes 0 there (commit 12cc33d), and all twelve top runs pass. The top's
+netlist changed with it (17,346 cells of its own against 17,338), so the top was laid out again;
+the lane is untouched. The release 1.2 build judged the change whole (*Releases*).
