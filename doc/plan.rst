@@ -977,7 +977,9 @@ lane cell area before scan                                          3,079 um2
 lane cell area with scan        3,300 um2
 lane outline at 52%             ``3,300 / 0.52 = 6,350`` um2,       47.79 um by 141.48 um at 54.0%
                                 about 46 um by 138 um               (above)
-top cells of its own            14,000                              17,346 (lanes and SRAMs aside)
+top cells of its own            14,000                              17,346 (lanes and SRAMs aside;
+                                                                    17,338 before the tracker's
+                                                                    reset fix)
 top registers                                                       4,097
 block                           ``8 x 46 + 7 x 4 = 396`` um of      423.36 um by 169.29 um
                                 lanes, about 405 um by 162 um

@@ -1,7 +1,7 @@
 RTL changes after the freeze
 ============================
 
-The RTL was frozen at commit 3355a74. It has changed since for two faults that tests found,
+The RTL was frozen at commit 3355a74. It has changed since for three faults that tests found (the last, the training flag, in release 1.2),
 for review finding R-1 (no top unit read the error bits of the lane word), and for two faults
 that the first of these changes brought out. Every figure below comes from the commit named in
 its table, synthesized and simulated in a clean export of that commit with two threads.
