@@ -190,3 +190,17 @@ The new step runs at the end of the lane's flow chain, which ended after 1,115 s
 two sign-off runs, so it adds nothing to the whole run. Its early run passes ``exceptions`` (3 of 3)
 and ``constrained`` (19 of 19) with the lane's views present. The top's sign-off step kept its
 mutant draw open at 25 of 30, as the pending list says.
+
+A fresh clone of commit c2090c0, the records of release 1.2 on top of its design, ran ``.ci/run``
+with an empty ``HOME``, only ``PATH`` and ``CI_CORES=12`` (lane sign-off 6 threads, top 4, flow
+2) on an otherwise idle machine. Every step passed, in 1,813 s (30 minutes)::
+
+    ci-signoff-lane        pass   1813 s
+    ci-signoff-top         pass   1614 s
+    lane-views             pass    122 s
+    signoff-early-top-views pass    131 s
+    signoff-early-top      pass    187 s
+    13 passed, 0 failed, 1813 s in all
+
+The lane's sign-off run is again the longest chain. Twelve cores are fewer than CI's own machine
+has, so this is not CI's figure; it is still over the 20-minute aim.
