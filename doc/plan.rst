@@ -236,6 +236,14 @@ raises it. Beyond 28 ns the result depends on word phase, and from 37 ns on the
 error is always raised. After the error the link re-forms (see
 `Stop, start and re-forming`_).
 
+A lane's buffer is full when it holds 32 words. A word that arrives for a full
+buffer, in a cycle in which the buffer is neither read nor discarded, is not
+written. The write pointer and the count stay as they are, so the 32 words held
+keep their order and the count never exceeds 32. The word is lost, the link's
+skew error is raised, and the link re-forms, which discards every member's
+words. Words that arrive for the full buffer before the re-form reaches the
+lane are not written either.
+
 Latency
 ~~~~~~~
 
@@ -511,7 +519,9 @@ bit    cause                         handling in the top
 =====  ============================  ==================================================
 0      invalid sync header           Deskew: a start with bit 0 counts as any kind in
                                      the kind check and meets the other members'
-                                     alignment point, without being one itself. SKP:
+                                     alignment point, without being one itself, and
+                                     one in place of the first point after a re-form
+                                     moves the link to the next point (see below). SKP:
                                      when a member's start in a read carries bit 0,
                                      no member adds or drops a word in a SKP that
                                      starts in that read. Every other unit handles
@@ -590,13 +600,24 @@ raised. The block is forwarded as the data block it reads as, and its bits
 leave as they arrived (see `Deskew alignment`_). Because that block may be a
 SKP that its transmit lane sends unchanged, a start with bit 0 on any member in
 a read sets bit 2 on the SKP start of every member of the link in that read at
-the top output register, as a malformed SKP does. The deskew holds the place of
-the latest start with bit 0 in each lane's buffer only. When a second one
-arrives on the lane within 32 words and the first then meets an alignment
-point, the read stops and the skew error is raised as before. A start with bit
-0 in place of the first alignment point after a re-form is discarded like every
-word ahead of the lane's point, so that lane is left out with the skew error
-and rejoins at a later point.
+the top output register, as a malformed SKP does. The deskew marks every start
+with bit 0 that it keeps, as it marks alignment points, so two or more of them
+on one lane, at any spacing, each meet the other members' point or pass as
+data in the lockstep read, and none raises the skew error.
+
+Until a link has formed at its first alignment point after a re-form, each
+member discards its words up to its own copy of the point. A start with bit 0
+in place of that copy is discarded like the words ahead of it, and the lane
+notes that it has discarded a start with bit 0. The note clears when the lane
+keeps an alignment point and when the link discards the lane's words. The other members wait at the point until one of
+their buffers is full. When every member then still without a point carries
+the note, the link gives that point up without a skew error. Every member
+discards its words up to its next alignment point, no member is left out, and
+the link forms there. Nothing is forwarded for the words ahead of that point,
+as for every word ahead of the first point after a re-form. When a member
+without a point carries no note, the members at the point join, that member is
+left out with the skew error, and it rejoins through a re-form at a later
+point, as before.
 
 Link forming
 ~~~~~~~~~~~~

@@ -1,0 +1,89 @@
+Functional ECO of the top
+=========================
+
+Release 1.2 of ``rtmr_top`` is the frozen design. Its RTL, testbench, constraints and flow
+scripts stay as they are, so that make still builds release 1.2's routed database. The first
+functional change of the top (``rtmr_top_eco1``) corrects three cases of the deskew, which the
+specification's *Deskew and tolerated lane-to-lane skew* and *Error bits* sections now decide.
+It is a patch on a copy of the sources and a scripted stage on the frozen routed database. The
+lanes do not change.
+
+Cases
+-----
+
+==  ==========================================  ============================================  ==========================================
+    case                                        release 1.2                                   after the ECO
+==  ==========================================  ============================================  ==========================================
+1   a word arrives for a full deskew buffer     written over the oldest unread word; the      not written, count stays at 32, skew
+    (32 words held, no read, no discard)        count reaches 33 (seen with sub-word skew     error raised, link re-forms
+                                                beyond the band)
+2   a start with bit 0 in place of the first    discarded; the other members wait until one   discarded and noted; the link gives the
+    alignment point after a re-form             is full, the lane is left out with the skew   point up without a skew error and forms
+                                                error and rejoins through a re-form           at the next point with every member
+3   two starts with bit 0 within 32 words on    only the later one is held, so the earlier    each is marked and meets the others'
+    one lane                                    one stops the read at the others' point and   point or passes as data, no skew error
+                                                raises the skew error
+==  ==========================================  ============================================  ==========================================
+
+The line noise between a malformed EIOS and the receive reset is not changed. It is still
+forwarded as the specification's *Error bits* section says, and stays an open weakness.
+
+Causes and change
+-----------------
+
+Case 1. ``top_deskew`` writes every valid word into its SRAM and counts it, and relies on the
+link's near-full flags to act before the buffer is full. A lane that holds its marker while the
+link waits on others, or one left out of a running link, has no flag that stops it in time. The
+change gates the SRAM write enable, the write pointer, the count and the marks with ``store``,
+which is low for a word that arrives while 32 words are held and the buffer is neither read nor
+discarded in that cycle. The lane reports such a word on a registered ``overrun`` output, and
+``top_deskew_link`` treats it as a skew error that re-forms the link. Two assertions in the
+deskew state that no word is written into a full buffer and that the count never exceeds 32.
+
+Case 2. While a lane discards up to its point, a start with an invalid header is dropped like
+any other word, so the lane has no point where the others have one, and the link's wait ends in
+the timeout that leaves the lane out. The change adds a registered ``missed`` output per lane,
+set when the lane discards such a start and cleared when it keeps a marker or is dropped. In the
+link controller, a timeout before any member has joined, in which every required member without
+a marker has ``missed`` set, becomes a retry: every member is dropped, no lane is left out, no
+skew error is raised and no stop is sent, and the link forms at its next point.
+
+Case 3. The deskew held the place of one start with an invalid header per lane
+(``wild_held``, ``wild_address``). The change replaces them with a mark per SRAM entry
+(``wild_marked``, 32 bits per lane), written beside the alignment marks, and the read-ahead flags
+take the mark at each offset as they do for markers.
+
+The added state is 34 registers per lane (32 marks, ``overrun`` and ``missed``), 272
+in all, and six registers are removed per lane (``wild_held`` and ``wild_address``), 48 in all.
+Every other register keeps its name and function.
+
+Tests
+-----
+
+Each case is a scenario of the top's testbench, folded into its existing runs, which stay at
+twelve. Each is run on release 1.2's RTL, where it must fail, and on the patched RTL, where it
+must pass. Case 1 is seen on release 1.2 only inside the deskew, since the link re-forms before
+a wrong word leaves: its run there carries a checker bound to ``top_deskew`` that states the
+same rule as the new assertion.
+
+Stage
+-----
+
+The ECO stage starts from the frozen top's final database:
+
+1. the patched copy of the sources is synthesized with the frozen top's script and options;
+2. the fan-in cones of the registers, SRAM inputs and outputs that differ between the frozen and
+   the new synthesized netlist are brought into the database by register name, and the gates
+   left without loads are removed;
+3. new cells are placed with every frozen cell held, and each new register is connected to a
+   nearby leaf buffer of its clock tree;
+4. timing is repaired on the changed paths only, and only the nets whose pins changed are routed
+   again;
+5. the layout is filled, and its DEF, GDS (merged with the lanes), netlist and parasitics are
+   written.
+
+There is no new floorplan, global placement or clock tree synthesis. The ECO's own sign-off
+configuration, ``rtmr_top_eco1``, holds it to the top's limits, keeps the ports, pins, pin
+order, outline, placement and clock tree of the frozen database with the removed cells and the
+added registers as the only exceptions, and sets goals on the cells added, removed and moved and
+the nets routed again, derived from the patch's synthesized cone.
