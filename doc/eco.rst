@@ -11,6 +11,9 @@ lanes do not change.
 Cases
 -----
 
+Cases 1 to 3 are the weaknesses that release 1.2 left open. Cases 4 to 6 were found by the
+review of this plan (*Design review*, section *Deskew ECO*), and the change covers them too.
+
 ==  ==========================================  ============================================  ==========================================
     case                                        release 1.2                                   after the ECO
 ==  ==========================================  ============================================  ==========================================
@@ -18,11 +21,19 @@ Cases
     (32 words held, no read, no discard)        count reaches 33 (seen with sub-word skew     error raised, link re-forms
                                                 beyond the band)
 2   a start with bit 0 in place of the first    discarded; the other members wait until one   discarded and noted; the link gives the
-    alignment point after a re-form             is full, the lane is left out with the skew   point up without a skew error and forms
-                                                error and rejoins through a re-form           at the next point with every member
+    alignment point after a re-form             is full, the lane is left out with the skew   point up without a skew error, drains
+                                                error and rejoins through a re-form           again and forms at the next point
 3   two starts with bit 0 within 32 words on    only the later one is held, so the earlier    each is marked and meets the others'
     one lane                                    one stops the read at the others' point and   point or passes as data, no skew error
                                                 raises the skew error
+4   an invalid header on the second EIEOS of a  taken as the lane's alignment point, one      taken as a start with bit 0, and so is
+    pair                                        block early; the lane is forwarded out of     the start after it; neither is a point
+                                                step or the link re-forms
+5   a point arriving in the two cycles after    discarded by the lanes' late drop without     the drop ends on the edge on which the
+    the drain count ends                        extending the drain, so one member misses     link starts, so every discarded point
+                                                the point and is left out                     extends the drain
+6   a start with bit 0 discarded by the drain   neither extends the drain nor notes the       extends the drain like a point
+    just before it ends                         lane, so the lane is left out
 ==  ==========================================  ============================================  ==========================================
 
 The line noise between a malformed EIOS and the receive reset is not changed. It is still
@@ -32,30 +43,44 @@ Causes and change
 -----------------
 
 Case 1. ``top_deskew`` writes every valid word into its SRAM and counts it, and relies on the
-link's near-full flags to act before the buffer is full. A lane that holds its marker while the
-link waits on others, or one left out of a running link, has no flag that stops it in time. The
-change gates the SRAM write enable, the write pointer, the count and the marks with ``store``,
-which is low for a word that arrives while 32 words are held and the buffer is neither read nor
-discarded in that cycle. The lane reports such a word on a registered ``overrun`` output, and
+link's flags to act before the buffer is full. A lane that holds its marker while the link
+waits on others, a lane left out of a running link, and a joined member that keeps filling while
+the read waits at another member's point have no flag that stops them in time. The change gates
+the SRAM write enable, the write pointer, the count and the marks with ``store``, which is low
+for a word that arrives while 32 words are held and the buffer is neither read nor discarded in
+that cycle. The lane reports such a word on a registered ``overrun`` output, and
 ``top_deskew_link`` treats it as a skew error that re-forms the link. Two assertions in the
 deskew state that no word is written into a full buffer and that the count never exceeds 32.
 
 Case 2. While a lane discards up to its point, a start with an invalid header is dropped like
 any other word, so the lane has no point where the others have one, and the link's wait ends in
-the timeout that leaves the lane out. The change adds a registered ``missed`` output per lane,
-set when the lane discards such a start and cleared when it keeps a marker or is dropped. In the
-link controller, a timeout before any member has joined, in which every required member without
-a marker has ``missed`` set, becomes a retry: every member is dropped, no lane is left out, no
-skew error is raised and no stop is sent, and the link forms at its next point.
+the timeout that leaves the lane out. The change adds a 7-bit count per lane, ``missed_words``,
+loaded with 96 when the lane discards such a start outside a drop, counted down by the lane's
+words and cleared by a drop. While it is not zero the lane reports ``missed`` and keeps no
+marker. In the link controller, a timeout before any member has joined, in which every required
+member without a marker reports ``missed``, becomes a retry: the drain count starts again from
+zero without a stop, no lane is left out and no skew error is raised.
 
 Case 3. The deskew held the place of one start with an invalid header per lane
 (``wild_held``, ``wild_address``). The change replaces them with a mark per SRAM entry
 (``wild_marked``, 32 bits per lane), written beside the alignment marks, and the read-ahead flags
 take the mark at each offset as they do for markers.
 
-The added state is 34 registers per lane (32 marks, ``overrun`` and ``missed``), 272
-in all, and six registers are removed per lane (``wild_held`` and ``wild_address``), 48 in all.
-Every other register keeps its name and function.
+Case 4. The marker rule took any start after an EIEOS that was not an EIEOS, including one
+whose header was invalid. The change takes no start with an invalid header as a marker, and a
+register per lane, ``after_bad_eieos``, makes the start after such a start that follows an EIEOS
+a start with an invalid header too.
+
+Cases 5 and 6. The link's drop reaches the lanes two cycles after it is decided, so it lasted two
+cycles past the end of the drain count, where a discarded point no longer extends the drain. The
+change ends the drop two counts early (``drop_ends``), and each lane reports every marker and
+every start with an invalid header that its drop discards (``dropped``), which the drain rule
+counts.
+
+The added state is 41 registers per lane (32 marks, ``overrun``, ``after_bad_eieos`` and the
+seven bits of ``missed_words``), 328 in all, and six registers are removed per lane
+(``wild_held`` and ``wild_address``), 48 in all. Every other register keeps its name and
+function.
 
 Tests
 -----

@@ -453,6 +453,9 @@ one cycle
 reset of one side of an elastic    Both pointers are held at zero, the read side shows no word,
 buffer                             the write side accepts none and the words held are discarded.
                                    Both sides restart together once both are out of reset.
+a word for a full deskew buffer    The word is written when the buffer is read or discarded in
+                                   that cycle. Otherwise it is not written, and the link
+                                   re-forms with the skew error.
 stop and start in one cycle        The stop wins, and the top must send the start again.
 skew error and an alignment in     The error wins and the link re-forms.
 one read

@@ -379,13 +379,19 @@ Deskew alignment
 An alignment point is the first block that is not an EIEOS after one or more
 EIEOS, or the first word of a SKP ordered set. At 32 GT/s EIEOS come in
 back-to-back pairs, and aligning on an EIEOS itself could pair the first EIEOS
-of one lane with the second of another. Both kinds of point are further apart
-than twice the SRAM depth, so they cannot alias. TS starts only check the
+of one lane with the second of another. Points of one kind are further apart
+than twice the SRAM depth, so the copies of one point cannot be taken for the
+next. A SKP and an EIEOS can follow each other within a few blocks, and the
+drain rule of `Stop, start and re-forming`_ keeps the members on one point
+then as well. TS starts only check the
 alignment. A SKP, TS1 or TS2 start read on one member must be read on every
 member in the same read, and a difference is a skew error that re-forms the
 link. A start with an invalid sync header (error bit 0) counts as any kind in
 this check. It also meets an alignment point of the other members in the same
-read, although it is never an alignment point itself. Other kinds may differ
+read, although it is never an alignment point itself. Right after an EIEOS
+such a start may be the second EIEOS of a pair or the point itself, so the
+start after it is taken as a start with bit 0 too, and neither is a point on
+that lane. Other kinds may differ
 between members. An EIOS on some members ends them at run time, and an EIEOS
 whose sync header arrived invalid reads as a data block on that lane only. That
 block is forwarded as a data block on its lane and as an EIEOS on the others,
@@ -458,7 +464,9 @@ Words that the deskew read up to the re-form are not written into the transmit
 buffers, and the stop is sent 5 core cycles after the re-form, so that every
 member's read side sees the last word written before it drains. The drain
 ends no earlier than 32 core cycles after a member last discarded an alignment
-point. With skew inside the tolerance, the copies of one point on the members
+point, or a start with bit 0 that may have been one. The members' drop ends on
+the edge on which the link starts, so every point that the drop discards
+counts for this rule. With skew inside the tolerance, the copies of one point on the members
 are then all discarded or all kept, so the members cannot start from different
 points.
 All member transmit buffers are empty when that word is written into them in
@@ -547,9 +555,11 @@ Bits 1 and 3 mark a gap in the lane's word stream, and the existing alignment
 rules catch it. A lane that gives no words holds up the link's read until the
 other members fill. It is then left out with the skew error and rejoins through
 a re-form at a later alignment point. A lane that has lost words reaches its
-next alignment point before the other members. The read stops there until the
-lane's buffer fills, the skew error is raised and the members that did not reach
-the point are left out. The link re-forms when they rejoin or when their
+next alignment point before the other members. The read stops there, and the
+member whose buffer is full first decides. When it is that lane, the skew error
+is raised and the members that did not reach the point are left out. When it is
+another member, a word arrives for its full buffer, and the skew error is raised
+and the link re-forms (see `Deskew and tolerated lane-to-lane skew`_). The link re-forms when they rejoin or when their
 transmit lanes run empty. A SKP, TS1 or TS2 start that is read on some members
 only, with no invalid header on the others, raises the skew error and re-forms
 the link at once. No alignment survives the gap, so the bits need no action of
@@ -607,17 +617,22 @@ data in the lockstep read, and none raises the skew error.
 
 Until a link has formed at its first alignment point after a re-form, each
 member discards its words up to its own copy of the point. A start with bit 0
-in place of that copy is discarded like the words ahead of it, and the lane
-notes that it has discarded a start with bit 0. The note clears when the lane
-keeps an alignment point and when the link discards the lane's words. The other members wait at the point until one of
-their buffers is full. When every member then still without a point carries
-the note, the link gives that point up without a skew error. Every member
-discards its words up to its next alignment point, no member is left out, and
-the link forms there. Nothing is forwarded for the words ahead of that point,
-as for every word ahead of the first point after a re-form. When a member
-without a point carries no note, the members at the point join, that member is
-left out with the skew error, and it rejoins through a re-form at a later
-point, as before.
+in place of that copy is discarded like the words ahead of it, and a lane that
+discards one outside the drop notes it. While the note stands, for the next 96
+words of that lane, the lane keeps no alignment point, so that it cannot pair
+a later point of its own with the other members' copies of the earlier one.
+The note clears when the 96 words have passed and when the link drops the
+lane. The other members wait at the point until one of their buffers is full,
+which takes fewer than 96 words with skew inside the tolerance. When every
+member then still without a point carries the note, the link gives that point
+up without a skew error and without a stop. It drains again as after a re-form,
+every member discards its words up to its next alignment point, no member is
+left out, and the link forms there. Nothing is forwarded for the words ahead
+of that point, as for every word ahead of the first point after a re-form.
+When a member without a point carries no note, the members at the point join,
+that member is left out with the skew error, and it rejoins through a re-form
+at a later point, as before. A link of one lane has no other member to wait
+for, and forms at the first point that the lane keeps.
 
 Link forming
 ~~~~~~~~~~~~
