@@ -15,8 +15,9 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/measure.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
-CLEAN_DIRS += $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/signoff_design $(BUILD)/signoff $(BUILD)/ci
+CLEAN_DIRS += $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/signoff_design $(BUILD)/signoff $(BUILD)/ci $(BUILD)/eco1
 
 # sources
 SRAM_RTL := rtl/common/rtmr_sram_32x46.sv
