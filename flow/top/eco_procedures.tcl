@@ -1,0 +1,573 @@
+# steps of the ECO run, the ones before the first step being skipped
+proc eco_step {name} {
+  return [expr {[lsearch -exact $::steps $name] >= [lsearch -exact $::steps $::first_step]}]
+}
+
+proc save_eco_step {number name} {
+  write_db $::out_dir/eco_${number}_$name.odb
+}
+
+# a cell or port of the database by its name in the netlist
+proc db_name {name} {
+  return [string map {\[ \\\[ \] \\\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "no cell $name in the database"
+  }
+  return $inst
+}
+
+proc find_port {name} {
+  set bterm [$::block findBTerm [db_name $name]]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm $name]
+  }
+  if {$bterm eq "NULL"} {
+    error "no port $name in the database"
+  }
+  return $bterm
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc signal_iterms {inst} {
+  return [lsearch -all -inline -not -regexp [lmap iterm [$inst getITerms] {
+    expr {[$iterm getSigType] in {POWER GROUND} ? "-" : $iterm}
+  }] {^-$}]
+}
+
+# cells of the frozen database, with their master and place, for the report and for restarts
+proc write_frozen_cells {file} {
+  set channel [open $file w]
+  foreach inst [$::block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    puts $channel [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getPlacementStatus] [$inst isDoNotTouch]]
+  }
+  close $channel
+}
+
+proc read_frozen_cells {file} {
+  set ::frozen_cells [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 6} {
+      dict set ::frozen_cells [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $channel
+}
+
+proc is_frozen {inst} {
+  return [dict exists $::frozen_cells [$inst getName]]
+}
+
+# nets whose pins change, rerouted at the end
+set changed_nets [dict create]
+proc note_changed {net} {
+  if {$net ne "NULL"} {
+    dict set ::changed_nets [$net getName] 1
+  }
+}
+
+# A net that lost its wire in an earlier run gets a pin reconnected, which the incremental
+# global route counts as a change.
+proc mark_unrouted_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    note_changed $net
+    incr count
+  }
+  puts "eco: $count nets without wires given to the global route again"
+}
+
+# the net of a source in the edit list: an output pin of a cell, or a port behind its buffer
+proc source_net {source} {
+  lassign $source kind name pin
+  if {$kind eq "port"} {
+    set net [[find_port $name] getNet]
+    while {[llength [$net getITerms]] == 1} {
+      set inst [[lindex [$net getITerms] 0] getInst]
+      if {![string match port_buffer_* [$inst getName]]} {
+        break
+      }
+      set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+  }
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "$name has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block [new_net_name]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set net_count 0
+proc new_net_name {} {
+  while {[$::block findNet $::eco_prefix[incr ::net_count]] ne "NULL"} {}
+  return $::eco_prefix$::net_count
+}
+
+# the pin that an output port's cone ends on, ahead of the port's buffers
+proc output_root {port} {
+  set bterm [find_port $port]
+  set net [$bterm getNet]
+  set root $bterm
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {![is_buffer [$driver getInst]]} {
+      break
+    }
+    set root [[$driver getInst] findITerm A]
+    set net [$root getNet]
+  }
+  return $root
+}
+
+proc reconnect {terminal net} {
+  set old [$terminal getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
+    $terminal disconnect
+    lappend ::sweep_nets [$old getName]
+    note_changed $old
+  }
+  $terminal connect $net
+  note_changed $net
+}
+
+# Cells and registers first, with a net on each output, then every connection. Clock pins and
+# removed registers come in later steps.
+set sweep_nets {}
+proc apply_edits {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set counts [dict create register 0 cell 0 connect 0 output 0 open 0 clock 0 remove 0]
+  foreach line $lines {
+    if {[llength $line] == 0} {
+      continue
+    }
+    set kind [lindex $line 0]
+    dict incr counts $kind
+    switch -- $kind {
+      register - cell {
+        set master [[ord::get_db] findMaster [lindex $line 2]]
+        if {$master eq "NULL"} {
+          error "no master [lindex $line 2]"
+        }
+        set inst [odb::dbInst_create $::block $master [db_name [lindex $line 1]]]
+        if {$kind eq "cell"} {
+          set net [odb::dbNet_create $::block [new_net_name]]
+          [$inst findITerm [lindex $line 3]] connect $net
+        }
+      }
+      connect {
+        set iterm [[find_inst [lindex $line 1]] findITerm [lindex $line 2]]
+        reconnect $iterm [source_net [lrange $line 3 end]]
+      }
+      output {
+        reconnect [output_root [lindex $line 1]] [source_net [lrange $line 2 end]]
+      }
+      open {
+        set iterm [[find_inst [lindex $line 1]] findITerm [lindex $line 2]]
+        lappend ::sweep_nets [[$iterm getNet] getName]
+        note_changed [$iterm getNet]
+        $iterm disconnect
+      }
+      clock {
+      }
+      remove {
+      }
+      default {
+        error "unknown edit '$line'"
+      }
+    }
+  }
+  puts "eco: edits [dict get $counts register] registers, [dict get $counts cell] cells,\
+    [expr {[dict get $counts connect] + [dict get $counts output] + [dict get $counts open]}] connections and roots,\
+    [dict get $counts clock] clock pins, [dict get $counts remove] registers removed"
+}
+
+# Registers that the new netlist lacks go once their cones' old gates are swept.
+proc remove_registers {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set registers {}
+  foreach line $lines {
+    if {[lindex $line 0] eq "remove"} {
+      lappend registers [find_inst [lindex $line 1]]
+    }
+  }
+
+  # their data inputs first, since they may feed one another
+  foreach inst $registers {
+    set iterm [$inst findITerm D]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend ::sweep_nets [[$iterm getNet] getName]
+      note_changed [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  sweep_dead_cells
+  foreach inst $registers {
+    remove_register $inst
+  }
+}
+
+# A removed scan register hands its scan input to whatever its output fed in the chain.
+set chain_bridges 0
+proc remove_register {inst} {
+  set input [$inst findITerm SI]
+  set output [$inst findITerm QN]
+  if {$input ne "NULL" && [$input getNet] ne "NULL" && [$output getNet] ne "NULL"} {
+    set chain_net [$input getNet]
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {SI D} && ![is_buffer [$iterm getInst]]} {
+        error "[$inst getName] still drives [[$iterm getInst] getName]/$pin"
+      }
+      reconnect $iterm $chain_net
+    }
+    foreach bterm [[$output getNet] getBTerms] {
+      reconnect $bterm $chain_net
+    }
+    incr ::chain_bridges
+  }
+  foreach iterm [signal_iterms $inst] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend ::sweep_nets [[$iterm getNet] getName]
+      note_changed [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Gates left without loads go, back through their inputs. Blocks, registers, fixed cells and
+# the clock trees stay.
+proc sweep_dead_cells {} {
+  set removed 0
+  set nets $::sweep_nets
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets name]
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    if {$driver eq ""} {
+      dict unset ::changed_nets [$net getName]
+      odb::dbNet_destroy $net
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]
+        || [$driver getPlacementStatus] in {FIRM FIXED} || [$driver isDoNotTouch]} {
+      continue
+    }
+    set outputs {}
+    set live 0
+    foreach iterm [signal_iterms $driver] {
+      set other [$iterm getNet]
+      if {![$iterm isOutputSignal] || $other eq "NULL"} {
+        continue
+      }
+      lappend outputs $other
+      if {[llength [$other getBTerms]] > 0 || [llength [$other getITerms]] > 1} {
+        set live 1
+      }
+    }
+    if {$live} {
+      continue
+    }
+    foreach iterm [signal_iterms $driver] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+        note_changed [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach output $outputs {
+      dict unset ::changed_nets [$output getName]
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  puts "eco: $removed cells without loads removed, $::chain_bridges scan chain places closed"
+}
+
+# A new cell starts at the mean of the placed cells it connects to, new cells that are placed
+# already counting too, so that a cone grows out from its frozen ends.
+proc set_start_locations {} {
+  set waiting {}
+  foreach inst [$::block getInsts] {
+    if {![is_frozen $inst] && ![$inst isPlaced]} {
+      lappend waiting $inst
+    }
+  }
+  set placed_now [dict create]
+  while {[llength $waiting] > 0} {
+    set still {}
+    set progress 0
+    foreach inst $waiting {
+      set xs {}
+      set ys {}
+      foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst || !([is_frozen $other_inst] || [dict exists $placed_now $other_inst])} {
+            continue
+          }
+          lassign [$other_inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend xs [$box xMin]
+          lappend ys [$box yMin]
+        }
+      }
+      if {[llength $xs] == 0} {
+        lappend still $inst
+        continue
+      }
+      place_clock_cell $inst [expr {[mean $xs] / $::dbu}] [expr {[mean $ys] / $::dbu}]
+      dict set placed_now $inst 1
+      set progress 1
+    }
+    if {!$progress} {
+      error "[llength $still] new cells connect to nothing placed, such as [[lindex $still 0] getName]"
+    }
+    set waiting $still
+  }
+  puts "eco: [dict size $placed_now] new cells given start places"
+}
+
+# Only cells that are not frozen move: the frozen ones are LOCKED for the legalizer and get
+# their own status back after it.
+proc place_new_cells {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[is_frozen $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$::block getInsts] {
+    if {![is_frozen $inst]} {
+      foreach iterm [signal_iterms $inst] {
+        note_changed [$iterm getNet]
+      }
+    }
+  }
+}
+
+# the leaf net of a tree whose frozen register lies nearest to a pin
+proc nearest_register_leaf {root iterm} {
+  lassign [iterm_xy $iterm] x y
+  set best ""
+  foreach sink [clock_sinks $root] {
+    set inst [$sink getInst]
+    if {![is_frozen $inst] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [iterm_xy $sink] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set net [$sink getNet]
+    }
+  }
+  if {$best eq ""} {
+    error "no register on the tree of [$root getName] for [[$iterm getInst] getName]"
+  }
+  return $net
+}
+
+proc connect_new_clocks {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set leaves [dict create]
+  foreach line $lines {
+    if {[lindex $line 0] ne "clock"} {
+      continue
+    }
+    set iterm [[find_inst [lindex $line 1]] findITerm [lindex $line 2]]
+    set leaf [nearest_register_leaf [source_net [lrange $line 3 end]] $iterm]
+    reconnect $iterm $leaf
+    dict incr leaves [$leaf getName]
+  }
+  puts "eco: new registers joined [dict size $leaves] leaf nets of their trees"
+}
+
+# dont_touch on every frozen cell and on every net that the ECO leaves alone, for the repair.
+# The frozen cells are also LOCKED, because the repair makes room for its buffers by moving
+# the cells beside them.
+proc hold_frozen {} {
+  set ::held_cells {}
+  set ::locked_cells {}
+  set ::held_nets {}
+  foreach inst [$::block getInsts] {
+    if {![is_frozen $inst]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::held_cells $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked_cells $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    if {![dict exists $::changed_nets [$net getName]] || [$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch 1
+      lappend ::held_nets [$net getName]
+    }
+  }
+  puts "eco: [llength $::held_cells] cells and [llength $::held_nets] nets held for the repair"
+}
+
+proc release_frozen {} {
+  foreach inst $::held_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $::locked_cells {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $::held_nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+# Every net whose pins changed, or that touches a cell that is not frozen, loses its wires and
+# is routed again. The list goes to the route and the report.
+proc destroy_changed_wires {file} {
+  foreach inst [$::block getInsts] {
+    if {![is_frozen $inst]} {
+      foreach iterm [signal_iterms $inst] {
+        note_changed [$iterm getNet]
+      }
+    }
+  }
+  set channel [open $file w]
+  set count 0
+  foreach name [lsort [dict keys $::changed_nets]] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $channel $name
+    incr count
+  }
+  close $channel
+  puts "eco: $count nets to route again"
+}
+
+# cells added, removed, resized and moved against the frozen database
+proc report_eco_cells {file} {
+  set added 0
+  set resized 0
+  set moved 0
+  set present [dict create]
+  set added_by_master [dict create]
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $::frozen_cells $name]} {
+      incr added
+      dict incr added_by_master [regsub {x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master ""]
+      continue
+    }
+    dict set present $name 1
+    lassign [dict get $::frozen_cells $name] frozen_master x y
+    if {$frozen_master ne $master} {
+      incr resized
+    }
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y} {
+      incr moved
+    }
+  }
+  set removed [expr {[dict size $::frozen_cells] - [dict size $present]}]
+  set channel [open $file w]
+  puts $channel [format "%-14s %8s" cells count]
+  puts $channel [format "%-14s %8d" added $added]
+  puts $channel [format "%-14s %8d" removed $removed]
+  puts $channel [format "%-14s %8d" resized $resized]
+  puts $channel [format "%-14s %8d" moved $moved]
+  puts $channel ""
+  puts $channel [format "%-14s %8s" added_kind count]
+  foreach kind [lsort [dict keys $added_by_master]] {
+    puts $channel [format "%-14s %8d" $kind [dict get $added_by_master $kind]]
+  }
+  close $channel
+}

@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] procedures.tcl]
+
+set out_dir $::env(ECO_FLOW)
+set lane_dir $::env(LANE_BUILD)
+
+read_clocked_stage $out_dir/eco_4_repair.odb $::env(TOP_SDC) $out_dir/eco_5_route.sdc.log \
+  [list $sram_lef $lane_dir/rtmr_lane.lef] [top_macro_liberty $lane_dir]
+set_routing_layers -signal $min_layer-$top_max_layer -clock $clock_min_layer-$top_max_layer
+
+# The router keeps the frozen wires and routes the nets that lost theirs, on the guides of
+# the incremental global route.
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets to route"
+detailed_route -output_drc $out_dir/eco_5_route.drc -bottom_routing_layer $min_layer \
+  -top_routing_layer $top_max_layer -verbose 1
+set antenna_faults [check_antennas -report_file $out_dir/eco_5_route.antenna]
+if {$antenna_faults > 0} {
+  error "$antenna_faults nets break the antenna rules, see $out_dir/eco_5_route.antenna"
+}
+
+write_db $out_dir/eco_5_route.odb
