@@ -96,4 +96,9 @@ $(ECO_FLOW)/final.gds: $(ECO_STAMPS)/eco-gds.sha
 	    -rd lefs="$(TOP_GDS_LEFS)" -rd cells="$(FLOW_CELL_GDS) $(abspath $(LANE_BUILD)/final.gds)" \
 	    -rd allow_empty=fakeregfile_32x46 > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-eco-final: $(ECO_FLOW)/final.gds
+# cells and nets against the frozen top's DEF, wiring included
+$(ECO_STAMPS)/eco-changes.sha: $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def scripts/eco_changes.py
+$(ECO_FLOW)/eco_6_final.changes: $(ECO_STAMPS)/eco-changes.sha
+	$(PYTHON) scripts/eco_changes.py $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def --output $@
+
+eco-final: $(ECO_FLOW)/final.gds $(ECO_FLOW)/eco_6_final.changes

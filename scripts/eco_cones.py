@@ -447,9 +447,9 @@ class Proof:
     def ask(self, left, right):
         self.queries.append((left, right))
 
-    def run(self, folder):
+    def run(self, folder, name="eco_cones"):
         import subprocess
-        path = f"{folder}/eco_cones.smt2"
+        path = f"{folder}/{name}.smt2"
         with open(path, "w") as handle:
             handle.write("\n".join(self.lines) + "\n")
             for left, right in self.queries:
@@ -603,6 +603,43 @@ def main():
         else:
             changed.append((name, pin, net))
 
+    # Nets of the changed cones that carry the function of a net of the layout are taken from
+    # it: equal simulated values pick a frozen net, and the solver proves the pair equal.
+    signatures = {}
+    for digest, (inst, pin) in reusable.items():
+        net = frozen.insts[inst][1][pin]
+        if not reads_removed(net):
+            signatures.setdefault(frozen_values.value(net), []).append((inst, pin, net))
+    cone_nets = []
+    visited = set()
+    stack = [net for inst, pin, net in changed if net is not None]
+    while stack:
+        net = new_cones.source(stack.pop())
+        if net in visited:
+            continue
+        visited.add(net)
+        driver = new.drivers.get(net)
+        if driver is None or driver[0] == "" or is_anchor(new, driver[0]):
+            continue
+        cone_nets.append(net)
+        inst, pin = driver
+        for input_pin, input_net in new.insts[inst][1].items():
+            if new.drivers.get(input_net) != (inst, input_pin):
+                stack.append(input_net)
+    reuse_proof = Proof(functions)
+    reuse_candidates = []
+    for net in cone_nets:
+        if new_cones.digest(net) in reusable:
+            continue
+        # a value that few patterns set is shared by many nets, so a few of them are tried
+        for match in signatures.get(new_values.value(net), [])[:4]:
+            reuse_candidates.append((net, match))
+            reuse_proof.ask(reuse_proof.term("o", frozen, frozen_cones, match[2]), reuse_proof.term("n", new, new_cones, net))
+    proven_reuse = {}
+    for (net, match), answer in zip(reuse_candidates, reuse_proof.run(arguments.folder, "eco_reuse")):
+        if answer == "unsat" and net not in proven_reuse:
+            proven_reuse[net] = match[:2]
+
     # the new cones, as cells to add or nets of the layout to reuse
     sources = {}
     cells = []
@@ -623,8 +660,8 @@ def main():
             sources[net] = f"pin {{{inst}}} {pin}"
             return sources[net]
         digest = new_cones.digest(net)
-        if digest in reusable:
-            frozen_inst, frozen_pin = reusable[digest]
+        if digest in reusable or net in proven_reuse:
+            frozen_inst, frozen_pin = reusable[digest] if digest in reusable else proven_reuse[net]
             reused.add(frozen_inst)
             sources[net] = f"pin {{{frozen_inst}}} {frozen_pin}"
             return sources[net]
@@ -673,7 +710,7 @@ def main():
         handle.write(f"cone roots       {unchanged} alike, {proved} of {len(candidates)} others proved equal, {reading_removed} read removed registers, {len(changed)} changed, {len(clock_pins)} new clock pins\n")
         handle.write(f"registers        {len(added_anchors)} added, {len(removed_anchors)} removed\n")
         handle.write(f"gates to add     {len(cells)} ({', '.join(f'{k} {v}' for k, v in sorted(by_function.items()))})\n")
-        handle.write(f"frozen gates     {len(reused)} reused as sources of new cones\n")
+        handle.write(f"frozen gates     {len(reused)} reused as sources of new cones, {len(proven_reuse)} nets proved equal to frozen ones in {len(reuse_candidates)} pairs of equal simulated values\n")
         for inst, pin, net in changed:
             handle.write(f"changed root     {inst or 'port'} {pin}\n")
         for name in added_anchors:

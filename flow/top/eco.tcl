@@ -84,5 +84,5 @@ if {[eco_step repair]} {
 
 global_route -end_incremental
 destroy_changed_wires $out_dir/eco_4_repair.nets
-save_eco_step 4 repair
+write_db $out_dir/eco_4_repair.odb
 report_eco_cells $out_dir/eco_4_repair.cells

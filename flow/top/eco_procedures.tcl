@@ -3,7 +3,10 @@ proc eco_step {name} {
   return [expr {[lsearch -exact $::steps $name] >= [lsearch -exact $::steps $::first_step]}]
 }
 
+# Each saved database holds no wires on the nets changed so far, so that a run started from
+# it finds them again as nets without wires.
 proc save_eco_step {number name} {
+  destroy_changed_wires
   write_db $::out_dir/eco_${number}_$name.odb
 }
 
@@ -504,7 +507,7 @@ proc release_frozen {} {
 
 # Every net whose pins changed, or that touches a cell that is not frozen, loses its wires and
 # is routed again. The list goes to the route and the report.
-proc destroy_changed_wires {file} {
+proc destroy_changed_wires {{file ""}} {
   foreach inst [$::block getInsts] {
     if {![is_frozen $inst]} {
       foreach iterm [signal_iterms $inst] {
@@ -512,8 +515,7 @@ proc destroy_changed_wires {file} {
       }
     }
   }
-  set channel [open $file w]
-  set count 0
+  set names {}
   foreach name [lsort [dict keys $::changed_nets]] {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
@@ -522,11 +524,14 @@ proc destroy_changed_wires {file} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts $channel $name
-    incr count
+    lappend names $name
   }
-  close $channel
-  puts "eco: $count nets to route again"
+  if {$file ne ""} {
+    set channel [open $file w]
+    puts $channel [join $names \n]
+    close $channel
+    puts "eco: [llength $names] nets to route again"
+  }
 }
 
 # cells added, removed, resized and moved against the frozen database
