@@ -102,3 +102,13 @@ $(ECO_FLOW)/eco_6_final.changes: $(ECO_STAMPS)/eco-changes.sha
 	$(PYTHON) scripts/eco_changes.py $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def --output $@
 
 eco-final: $(ECO_FLOW)/final.gds $(ECO_FLOW)/eco_6_final.changes
+
+# equivalence of the ECO's final netlist with the patched RTL, with the new synthesis as hints
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FLOW)/final.v $(ECO_NETLIST)
+	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/inputs
+	cp -r $(ECO_FLOW)/final.v $(ECO_SYNTH)/stages $(ECO_EQUIV_DIR)/inputs/
+	$(SYNTH) tools/eco_equiv.tcl $(ECO_EQUIV_DIR) $(EQUIV_OPTIONS) $(ECO_TOP_RTL) > $(ECO_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(ECO_EQUIV_DIR)/reference.log; exit 1; }
+	cd "$$(realpath $(ECO_EQUIV_DIR))" && { $(EQUIV) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status; }

@@ -484,6 +484,8 @@ def main():
     new_cones = Cones(new)
     functions = read_functions(arguments.liberty)
     frozen_values = Values(frozen, frozen_cones, functions, 4096)
+    layout_cones = Cones(layout)
+    layout_values = Values(layout, layout_cones, functions, 4096)
     new_values = Values(new, new_cones, functions, 4096)
     proof = Proof(functions)
 
@@ -504,21 +506,21 @@ def main():
         if not function(frozen.insts[name][0]).startswith("DFF"):
             raise SystemExit(f"only registers can be removed, not {frozen.insts[name][0]} {name}")
 
-    # the layout's nets by the frozen cone they carry, where the layout keeps the frozen gate
+    # The layout's nets by the cone they carry in the layout itself: its repair may have rebuilt
+    # logic under the frozen gates' names, so the frozen netlist does not tell what they carry.
     reusable = {}
-    for inst, (master, pins) in frozen.insts.items():
-        if is_anchor(frozen, inst) or inst not in layout.insts:
-            continue
-        if function(layout.insts[inst][0]) != function(master):
+    for inst, (master, pins) in layout.insts.items():
+        if is_anchor(layout, inst):
             continue
         for pin, net in pins.items():
-            if frozen.drivers.get(net) == (inst, pin) and pin in layout.insts[inst][1]:
-                reusable.setdefault(frozen_cones.digest(net), (inst, pin))
+            if layout.drivers.get(net) == (inst, pin):
+                reusable.setdefault(layout_cones.digest(net), (inst, pin))
 
     # roots: every input pin of a kept or new cell, and every output port
     changed = []
     clock_pins = []
     candidates = []
+    kept_roots = []
     unchanged = 0
     for name in sorted(new_anchors):
         master, pins = new.insts[name]
@@ -532,6 +534,7 @@ def main():
                 frozen_net = frozen.insts[name][1][pin]
                 if frozen_cones.digest(frozen_net) == new_digest:
                     unchanged += 1
+                    kept_roots.append((name, pin, net))
                     continue
                 if is_clock:
                     raise SystemExit(f"the clock of {name} changes; the stage keeps every clock tree")
@@ -553,6 +556,7 @@ def main():
             raise SystemExit(f"new port {port}; the stage keeps the ports")
         if frozen_cones.digest(port) == new_cones.digest(port):
             unchanged += 1
+            kept_roots.append(("", port, port))
         elif frozen_values.value(port) == new_values.value(port):
             candidates.append(("", port, port, port))
         else:
@@ -564,33 +568,50 @@ def main():
     # A frozen cone that still reads a removed register is copied even where it is proved
     # equal, since the register goes.
     removed_set = set(removed_anchors)
-    reads_removed_memo = {}
 
-    def reads_removed(net):
-        net = frozen_cones.source(net)
-        if net in reads_removed_memo:
-            return reads_removed_memo[net]
-        reads_removed_memo[net] = False
-        driver = frozen.drivers.get(net)
-        result = False
-        if driver is not None and driver[0] != "":
-            inst, pin = driver
-            if is_anchor(frozen, inst):
-                result = inst in removed_set
-            else:
-                result = any(reads_removed(input_net) for input_pin, input_net in frozen.insts[inst][1].items()
-                             if frozen.drivers.get(input_net) != (inst, input_pin))
-        reads_removed_memo[net] = result
-        return result
+    def removed_reader(netlist, cones):
+        memo = {}
+
+        def reads(net):
+            net = cones.source(net)
+            if net in memo:
+                return memo[net]
+            memo[net] = False
+            driver = netlist.drivers.get(net)
+            result = False
+            if driver is not None and driver[0] != "":
+                inst, pin = driver
+                if is_anchor(netlist, inst):
+                    result = inst in removed_set
+                else:
+                    result = any(reads(input_net) for input_pin, input_net in netlist.insts[inst][1].items()
+                                 if netlist.drivers.get(input_net) != (inst, input_pin))
+            memo[net] = result
+            return result
+        return reads
+
+    reads_removed = removed_reader(frozen, frozen_cones)
+    layout_reads_removed = removed_reader(layout, layout_cones)
+
+    def layout_root_net(name, pin):
+        if name == "":
+            return pin
+        return layout.insts[name][1].get(pin) if name in layout.insts else None
 
     kept = []
     for name, pin, net, frozen_net in candidates:
-        if reads_removed(frozen_net):
+        root = layout_root_net(name, pin)
+        if reads_removed(frozen_net) or (root is not None and layout_reads_removed(root)):
             changed.append((name, pin, net))
         else:
             kept.append((name, pin, net, frozen_net))
     reading_removed = len(candidates) - len(kept)
     candidates = kept
+    for name, pin, net in kept_roots:
+        root = layout_root_net(name, pin)
+        if root is not None and layout_reads_removed(root):
+            changed.append((name, pin, net))
+            reading_removed += 1
 
     # cones that differ in structure but agree on every simulated value are proved equal, or copied
     for name, pin, net, frozen_net in candidates:
@@ -607,9 +628,9 @@ def main():
     # it: equal simulated values pick a frozen net, and the solver proves the pair equal.
     signatures = {}
     for digest, (inst, pin) in reusable.items():
-        net = frozen.insts[inst][1][pin]
-        if not reads_removed(net):
-            signatures.setdefault(frozen_values.value(net), []).append((inst, pin, net))
+        net = layout.insts[inst][1][pin]
+        if not layout_reads_removed(net):
+            signatures.setdefault(layout_values.value(net), []).append((inst, pin, net))
     cone_nets = []
     visited = set()
     stack = [net for inst, pin, net in changed if net is not None]
@@ -634,7 +655,7 @@ def main():
         # a value that few patterns set is shared by many nets, so a few of them are tried
         for match in signatures.get(new_values.value(net), [])[:4]:
             reuse_candidates.append((net, match))
-            reuse_proof.ask(reuse_proof.term("o", frozen, frozen_cones, match[2]), reuse_proof.term("n", new, new_cones, net))
+            reuse_proof.ask(reuse_proof.term("o", layout, layout_cones, match[2]), reuse_proof.term("n", new, new_cones, net))
     proven_reuse = {}
     for (net, match), answer in zip(reuse_candidates, reuse_proof.run(arguments.folder, "eco_reuse")):
         if answer == "unsat" and net not in proven_reuse:

@@ -70,8 +70,10 @@ if {[eco_step repair]} {
   estimate_parasitics -placement
   report_clock_slack $out_dir/eco_3_clock.slack $flow_corners
   hold_frozen
+  # Setup after the route read 38 ps below the placement estimate on the new cones, so the
+  # repair aims 50 ps past the check.
   repair_design
-  repair_timing -setup -setup_margin 10
+  repair_timing -setup -setup_margin 50
   repair_timing -hold -hold_margin 5
   place_new_cells
   release_frozen
