@@ -77,11 +77,12 @@ $(ECO_FLOW)/eco_4_repair.odb: $(ECO_STAMPS)/eco-edit.sha
 	@cat $(@D)/eco_4_repair.slack
 
 # the nets that lost their wires, routed on the frozen wiring
-$(ECO_STAMPS)/eco-route.sha: $(ECO_FLOW)/eco_4_repair.odb flow/top/eco_route.tcl $(TOP_FLOW)
+$(ECO_STAMPS)/eco-route.sha: $(ECO_FLOW)/eco_4_repair.odb flow/top/eco_route.tcl flow/top/eco_procedures.tcl tools/eco_routed_repair.tcl $(TOP_FLOW)
 $(ECO_FLOW)/eco_5_route.odb: $(ECO_STAMPS)/eco-route.sha
 	$(PNR) flow/top/eco_route.tcl > $(@D)/eco_route.log 2>&1 || { tail -20 $(@D)/eco_route.log; exit 1; }
 	@grep '^eco:' $(@D)/eco_route.log
-	@grep 'Number of violations' $(@D)/eco_route.log | tail -1
+	@grep "Number of violations" $(@D)/eco_route.log | tail -1
+	@cat $(@D)/eco_5_route.slack
 
 # fill, checks, netlist, parasitics and the report against the frozen top
 $(ECO_STAMPS)/eco-finish.sha: $(ECO_FLOW)/eco_5_route.odb flow/top/eco_finish.tcl flow/top/eco_procedures.tcl $(TOP_FLOW)

@@ -534,6 +534,27 @@ proc destroy_changed_wires {{file ""}} {
   }
 }
 
+# the worst setup or hold slack of the rows of every path group in a slack report
+proc worst_slack_in {file} {
+  set channel [open $file]
+  set worst ""
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 1] ne "all"} {
+      continue
+    }
+    foreach value [list [lindex $line 2] [lindex $line 4]] {
+      if {$value ne "-" && ($worst eq "" || $value < $worst)} {
+        set worst $value
+      }
+    }
+  }
+  close $channel
+  if {$worst eq ""} {
+    error "no slack rows in $file"
+  }
+  return $worst
+}
+
 # cells added, removed, resized and moved against the frozen database
 proc report_eco_cells {file} {
   set added 0

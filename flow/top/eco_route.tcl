@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] procedures.tcl]
+source [file join [file dirname [info script]] eco_procedures.tcl]
 
 set out_dir $::env(ECO_FLOW)
 set lane_dir $::env(LANE_BUILD)
+set rcx_rules [platform_file rcx_patterns.rules]
 
 read_clocked_stage $out_dir/eco_4_repair.odb $::env(TOP_SDC) $out_dir/eco_5_route.sdc.log \
   [list $sram_lef $lane_dir/rtmr_lane.lef] [top_macro_liberty $lane_dir]
@@ -25,4 +27,29 @@ if {$antenna_faults > 0} {
   error "$antenna_faults nets break the antenna rules, see $out_dir/eco_5_route.antenna"
 }
 
+# the database is written before extraction, which drops the router's patches
 write_db $out_dir/eco_5_route.odb
+
+# A miss on the extracted wires gets the routed repair, on the ECO's own cells and nets.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_clock_slack $out_dir/eco_5_route.slack $flow_corners
+set forced [expr {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) eq "1"}]
+if {[worst_slack_in $out_dir/eco_5_route.slack] < 0 || $forced} {
+  read_frozen_cells $out_dir/eco_frozen.cells
+  foreach inst [$block getInsts] {
+    if {![is_frozen $inst]} {
+      foreach iterm [signal_iterms $inst] {
+        note_changed [$iterm getNet]
+      }
+    }
+  }
+  hold_frozen
+  source [file join [file dirname [info script]] .. .. tools eco_routed_repair.tcl]
+  release_frozen
+  write_db $out_dir/eco_5_route.odb
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  report_clock_slack $out_dir/eco_5_route.repaired_slack $flow_corners
+  puts "eco: routed repair run, worst slack [worst_slack_in $out_dir/eco_5_route.repaired_slack]"
+} else {
+  puts "eco: no routed repair needed, worst slack [worst_slack_in $out_dir/eco_5_route.slack]"
+}
