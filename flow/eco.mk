@@ -102,7 +102,13 @@ $(ECO_STAMPS)/eco-changes.sha: $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def scri
 $(ECO_FLOW)/eco_6_final.changes: $(ECO_STAMPS)/eco-changes.sha
 	$(PYTHON) scripts/eco_changes.py $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def --output $@
 
-eco-final: $(ECO_FLOW)/final.gds $(ECO_FLOW)/eco_6_final.changes
+# the ECO's report: changes against the frozen top, then slack on the extracted wires
+$(ECO_FLOW)/eco.report: $(ECO_FLOW)/eco_6_final.changes $(ECO_FLOW)/final.spef
+	{ cat $(ECO_FLOW)/eco_6_final.changes; grep -E '^(nets_routed_anew|router_drc) ' $(ECO_FLOW)/eco_6_final.cells; \
+	    echo; cat $(ECO_FLOW)/eco_6_final.slack; } > $@
+
+eco-final: $(ECO_FLOW)/final.gds $(ECO_FLOW)/eco.report
+	@cat $(ECO_FLOW)/eco.report
 
 # equivalence of the ECO's final netlist with the patched RTL, with the new synthesis as hints
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv

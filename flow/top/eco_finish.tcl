@@ -47,6 +47,6 @@ set rerouted [llength [lsearch -all -inline -not [split [read $channel] \n] {}]]
 close $channel
 set channel [open $out_dir/eco_6_final.cells a]
 puts $channel ""
-puts $channel [format "%-14s %8d" nets_rerouted $rerouted]
-puts $channel [format "%-14s %8s" router_drc $drc_count]
+puts $channel [format "%-26s %8d" nets_routed_anew $rerouted]
+puts $channel [format "%-26s %8s" router_drc $drc_count]
 close $channel
