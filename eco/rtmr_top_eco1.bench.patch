@@ -30,7 +30,7 @@ index 9b703d8..6abb198 100644
          string expected = "";
          string actual = "";
 diff --git a/tb/rtmr_top_tb.sv b/tb/rtmr_top_tb.sv
-index 24c9177..f429a52 100644
+index 24c9177..56be380 100644
 --- a/tb/rtmr_top_tb.sv
 +++ b/tb/rtmr_top_tb.sv
 @@ -125,6 +125,8 @@ module rtmr_top_tb;
@@ -80,7 +80,7 @@ index 24c9177..f429a52 100644
      watching = 1'b1;
    endfunction
  
-@@ -2706,6 +2718,320 @@ module rtmr_top_tb;
+@@ -2706,6 +2718,362 @@ module rtmr_top_tb;
      report_lanes();
    endtask
  
@@ -153,14 +153,15 @@ index 24c9177..f429a52 100644
 +    $display("CASE %s %s, %0d failures", name, (failures == 0) ? "PASS" : "FAIL", failures);
 +  endfunction
 +
-+  // lane 7 early by this many bits, and each lane by up to one word more at random
-+  localparam int FULL_EARLY_BITS = 30 * 32 + 30;
++  // lane 7 early by this many bits in the first round and 3 more in each later one, and each
++  // other lane by up to one word more at random
++  localparam int FULL_EARLY_BITS = 30 * 32 + 6;
 +
-+  // Lane 7 is 30 to 32 words ahead of the other members, beyond the tolerated skew, with every
++  // Lane 7 is 29 to 32 words ahead of the other members, beyond the tolerated skew, with every
 +  // receive clock at a random phase. Its buffer is then near full when the others reach the
 +  // point, and a read that waits for their words lets a word arrive for a full buffer. Each of
-+  // six rounds wakes the link with new skews and phases, and every block may be lost. The skew error must
-+  // rise, and no block may leave twice.
++  // 12 rounds wakes the link with new skews and phases, and every block may be lost. The skew
++  // error must rise, and no block may leave twice.
 +  task automatic run_deskew_full();
 +    int rounds_with_error = 0;
 +    case_begins();
@@ -173,11 +174,11 @@ index 24c9177..f429a52 100644
 +    links[0].script.delete();
 +    links[0].skp_interval = 32;
 +    checking = 1'b1;
-+    for (int round = 0; round < 6; round++) begin
++    for (int round = 0; round < 12; round++) begin
 +      int least = 0;
 +      int most = 0;
 +      for (int n = 0; n < LANES; n++) begin
-+        phy_skew_bits[n] = $urandom_range(31, 0) + ((n == 7) ? 0 : FULL_EARLY_BITS);
++        phy_skew_bits[n] = $urandom_range(31, 0) + ((n == 7) ? 0 : FULL_EARLY_BITS + 3 * round);
 +        rx_phase_ns[n] = rx_period[n] * $urandom_range(999, 0) / 1000.0;
 +      end
 +      least = phy_skew_bits[0];
@@ -190,12 +191,10 @@ index 24c9177..f429a52 100644
 +      links[0].losing = 1'b1;
 +      links[0].add_data(28);
 +      links[0].add_kind(KIND_EIEOS);
-+      links[0].add_data(36);
++      links[0].add_data(30);
 +      links[0].add_kind(KIND_EIEOS);
-+      for (int skp = 0; skp < 8; skp++) begin
-+        links[0].add_skp();
-+        links[0].add_data(31);
-+      end
++      links[0].add_skp();
++      links[0].add_data(31);
 +      links[0].add_eios_idle();
 +      links[0].losing = 1'b0;
 +      watch_from_now();
@@ -207,10 +206,10 @@ index 24c9177..f429a52 100644
 +      $display("  round %0d: lane 7 early by %0d to %0d bits, mgmt_skew_error bit 0 %0s", round,
 +               least - phy_skew_bits[7], most - phy_skew_bits[7], seen_skew[0] ? "rose" : "stayed low");
 +      rounds_with_error += seen_skew[0];
-+      #100;
++      #20;
 +    end
 +    bench_report::expect_true(rounds_with_error > 0, "skew flag",
-+      "mgmt_skew_error bit 0 never rose with lane 7 30 to 32 words early");
++      "mgmt_skew_error bit 0 never rose with lane 7 29 to 32 words early");
 +    report_lanes();
 +    case_verdict("deskew_full");
 +  endtask
@@ -398,10 +397,53 @@ index 24c9177..f429a52 100644
 +    case_verdict("header_twice");
 +  endtask
 +
++  // On a running x8 link one member receives the second EIEOS of a pair with an invalid sync
++  // header, on lanes 3, 0 and 7 in turn. That start and the start after it are starts with an
++  // invalid header on that lane, and the block after the pair is the others' alignment point. No
++  // skew error, no stop or restart, and every block leaves exact and in lockstep.
++  task automatic run_eieos_header();
++    int restarts [LANES] = '{default: 0};
++    int lanes [3] = '{3, 0, 7};
++    case_begins();
++    set_all_periods(0.995, 0.941, 1.000);
++    map.start = 8'h01;
++    bring_up(1'b0);
++    links[0].skp_interval = 24;
++    wait_delivery(20, 3000.0);
++    lockstep_idle = 1'b1;
++    #200;
++    for (int t = 0; t < LANES; t++) begin
++      restarts[t] = monitor[t].relocks;
++    end
++    watch_from_now();
++    for (int round = 0; round < 3; round++) begin
++      int first = 0;
++      links[0].add_data(20);
++      first = next_block(0);
++      links[0].add_kind(KIND_EIEOS, 2);
++      source[lanes[round]].header_errors[first + 1] = (round == 1) ? 2'b00 : 2'b11;
++      links[0].add_data(24);
++    end
++    while (links[0].script.size() > 0) begin
++      #20;
++    end
++    #600;
++    watching = 1'b0;
++
++    expect_no_restart(8'hFF, restarts, "second EIEOS with an invalid header");
++    bench_report::expect_true(seen_skew == 8'h00, "second EIEOS with an invalid header", $sformatf("mgmt_skew_error rose to %02h", seen_skew));
++    bench_report::expect_true(seen_stop == 8'h00, "second EIEOS with an invalid header", $sformatf("tx_idle rose on tx lanes %02h", seen_stop));
++    bench_report::expect_true(seen_unlock == 8'h00, "second EIEOS with an invalid header", $sformatf("mgmt_lane_lock fell on lanes %02h", seen_unlock));
++    expect_link_status("after the EIEOS pairs");
++    finish_checks(200.0);
++    report_lanes();
++    case_verdict("eieos_header");
++  endtask
++
    // run selection, watchdog and verdict
  
    real watchdog_ns = 20000.0;
-@@ -2795,6 +3121,7 @@ module rtmr_top_tb;
+@@ -2795,6 +3163,7 @@ module rtmr_top_tb;
        phy_reset_late[n] = 0;
        phy_skew_bits[n] = 0;
        phy_late_lock[n] = 0;
@@ -409,7 +451,7 @@ index 24c9177..f429a52 100644
        eios_left[n] = 0.0;
        disagree_cycles[n] = 0;
        delivery_base[n] = 0;
-@@ -2836,6 +3163,10 @@ module rtmr_top_tb;
+@@ -2836,6 +3205,11 @@ module rtmr_top_tb;
        "malformed_live": run_malformed_live();
        "header_starts": run_header_starts();
        "malformed_pair": run_malformed_pair();
@@ -417,6 +459,7 @@ index 24c9177..f429a52 100644
 +      "deskew_stale": run_deskew_stale();
 +      "reform_header": run_reform_header();
 +      "header_twice": run_header_twice();
++      "eieos_header": run_eieos_header();
        default: bench_report::fail("bench", $sformatf("unknown run %s", name));
      endcase
      $display("run %s ends at %0.0f ns: %0d checks, %0d failures so far", name, $realtime, bench_report::checks, bench_report::errors);
