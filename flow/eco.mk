@@ -4,7 +4,7 @@
 # builds the frozen top. The patch is applied to a copy of the sources in the build folder, the
 # copy is synthesized as the top is, and the stage edits the frozen top's final database.
 ECO_NAME ?= eco1
-ECO_PATCH ?= eco/rtmr_top_$(ECO_NAME).patch
+ECO_PATCHES ?= eco/rtmr_top_$(ECO_NAME).rtl.patch eco/rtmr_top_$(ECO_NAME).bench.patch
 ECO_DIR := $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH := $(ECO_DIR)/synth
@@ -21,15 +21,18 @@ ECO_TOP_RTL = $(ECO_SRC)/rtl/common/rtmr_pkg.sv \
 
 # patched copy of the sources
 $(ECO_STAMPS)/sources.sha: FORCE
-	$(call stamp,$(ECO_SOURCE_FILES) $(ECO_PATCH) flow/eco.mk,$(ECO_NAME))
+	$(call stamp,$(ECO_SOURCE_FILES) $(ECO_PATCHES) flow/eco.mk,$(ECO_NAME))
 
 $(ECO_DIR)/src.applied: $(ECO_STAMPS)/sources.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_SOURCE_FILES) $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) --forward --batch --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
-	    || { cat $(ECO_DIR)/patch.log; rm -rf $(ECO_SRC); exit 1; }
+	rm -f $(ECO_DIR)/patch.log
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_SRC) --forward --batch --no-backup-if-mismatch < $$patch >> $(ECO_DIR)/patch.log 2>&1 \
+	        || { cat $(ECO_DIR)/patch.log; rm -rf $(ECO_SRC); exit 1; }; \
+	done
 	@if grep -qiE 'fuzz|offset|reject|hunk .* failed' $(ECO_DIR)/patch.log; then \
-	    cat $(ECO_DIR)/patch.log; echo "$(ECO_PATCH) does not apply cleanly"; rm -rf $(ECO_SRC); exit 1; fi
+	    cat $(ECO_DIR)/patch.log; echo "$(ECO_PATCHES) do not apply cleanly"; rm -rf $(ECO_SRC); exit 1; fi
 	@grep '^patching file' $(ECO_DIR)/patch.log
 	touch $@
 

@@ -11,7 +11,7 @@ CLEAN_DIRS += $(HANDOFF_DIR) $(BUILD)/handoff_bad
 # $(call handoff_view,LEVEL,VIEW,FOLDER,CORNER)
 define handoff_view
 	@mkdir -p $(3)
-	HANDOFF_LEVEL=$(1) HANDOFF_VIEW=$(2) HANDOFF_DIR=$(3) FLOW_CORNER=$(4) $(PNR) flow/handoff.tcl \
+	HANDOFF_LEVEL=$(1) HANDOFF_VIEW=$(2) HANDOFF_DIR=$(3) FLOW_CORNER=$(4) HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) $(PNR) flow/handoff.tcl \
 	    > $(3)/$(1)_$(2)_$(4).log 2>&1 || { tail -20 $(3)/$(1)_$(2)_$(4).log; exit 1; }
 endef
 
@@ -41,24 +41,25 @@ $(HANDOFF_LANE)/rtmr_lane.%.sdc: $(FLOW_STAMPS)/handoff-lane-%.sha
 	$(call handoff_view,rtmr_lane,$*,$(@D),SS)
 
 # top: abstract and timing views from the routed top, one corner a session, on the lanes' views
-# of the same corner
+# of the same corner. The top handed off is the functional ECO of the frozen top.
+HANDOFF_TOP_BUILD := $(ECO_FLOW)
 TOP_HANDOFF_FILES := rtmr_top.gds rtmr_top.lef rtmr_top.v rtmr_top.spef \
     $(foreach corner,$(HANDOFF_CORNERS),rtmr_top_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),rtmr_top.$(mode).sdc)
 
-$(HANDOFF_TOP)/rtmr_top.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF_TOP)/rtmr_top.gds: $(HANDOFF_TOP_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the top's netlist carries the lane's module, so that it reads alone
-$(HANDOFF_TOP)/rtmr_top.v: $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/6_final.odb
+$(HANDOFF_TOP)/rtmr_top.v: $(HANDOFF_TOP_BUILD)/final.odb $(LANE_BUILD)/6_final.odb
 	@mkdir -p $(@D)
-	cat $(LANE_BUILD)/final.v $(TOP_BUILD)/final.v > $@
+	cat $(LANE_BUILD)/final.v $(HANDOFF_TOP_BUILD)/final.v > $@
 
-$(HANDOFF_TOP)/rtmr_top.spef: $(TOP_BUILD)/6_final.odb
+$(HANDOFF_TOP)/rtmr_top.spef: $(HANDOFF_TOP_BUILD)/final.odb
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/final.spef $@
+	cp $(HANDOFF_TOP_BUILD)/final.spef $@
 
-TOP_HANDOFF_INPUTS := $(TOP_BUILD)/6_final.odb $(LANE_BUILD)/rtmr_lane.lef $(HANDOFF_SCRIPT)
+TOP_HANDOFF_INPUTS := $(HANDOFF_TOP_BUILD)/final.odb $(LANE_BUILD)/rtmr_lane.lef $(HANDOFF_SCRIPT)
 
 $(FLOW_STAMPS)/handoff-top-abstract.sha: $(TOP_HANDOFF_INPUTS)
 $(HANDOFF_TOP)/rtmr_top.lef: $(FLOW_STAMPS)/handoff-top-abstract.sha

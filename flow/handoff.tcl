@@ -8,14 +8,14 @@ set lane_lef $lane_dir/rtmr_lane.lef
 
 # the routed level, with its parasitics from the finish stage
 if {$level eq "rtmr_top"} {
-  set level_dir $::env(TOP_BUILD)
+  set level_dir $::env(HANDOFF_TOP_BUILD)
   set lane_view [dict get {SS slow TT typical FF fast} $corner]
   read_platform [list $sram_lef $lane_lef] [list $sram_liberty $lane_dir/rtmr_lane_$lane_view.lib]
 } else {
   set level_dir $lane_dir
   read_platform
 }
-read_db $level_dir/6_final.odb
+read_db $level_dir/final.odb
 set ::clock_tree_built 1
 
 # The reference pins of the port budgets are taken from the tree's arrivals as the constraints are

@@ -1,0 +1,69 @@
+{
+  "top": "rtmr_top",
+  "files": [
+    "build/eco1/src/rtl/common/rtmr_pkg.sv",
+    "build/eco1/src/rtl/common/rtmr_sync.sv",
+    "build/eco1/src/rtl/common/rtmr_reset_sync.sv",
+    "build/eco1/src/rtl/common/rtmr_clock_mux.sv",
+    "build/eco1/src/rtl/common/rtmr_clock_gate.sv",
+    "build/eco1/src/rtl/common/rtmr_gray_pointer.sv",
+    "build/eco1/src/rtl/common/rtmr_sram_32x46.sv",
+    "build/eco1/src/rtl/lane/*.sv",
+    "build/eco1/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "rx_clk_0", "period_ns": 0.995, "target_ns": 0.995},
+    {"port": "rx_clk_1", "period_ns": 0.995, "target_ns": 0.995},
+    {"port": "rx_clk_2", "period_ns": 0.995, "target_ns": 0.995},
+    {"port": "rx_clk_3", "period_ns": 0.995, "target_ns": 0.995},
+    {"port": "rx_clk_4", "period_ns": 0.995, "target_ns": 0.995},
+    {"port": "rx_clk_5", "period_ns": 0.995, "target_ns": 0.995},
+    {"port": "rx_clk_6", "period_ns": 0.995, "target_ns": 0.995},
+    {"port": "rx_clk_7", "period_ns": 0.995, "target_ns": 0.995},
+    {"port": "tx_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "tx_rst_n", "active": "low", "sync": false},
+    {"port": "ring_rst_n", "active": "low", "sync": false},
+    {"port": "rx_rst_n_0", "active": "low", "sync": false},
+    {"port": "rx_rst_n_1", "active": "low", "sync": false},
+    {"port": "rx_rst_n_2", "active": "low", "sync": false},
+    {"port": "rx_rst_n_3", "active": "low", "sync": false},
+    {"port": "rx_rst_n_4", "active": "low", "sync": false},
+    {"port": "rx_rst_n_5", "active": "low", "sync": false},
+    {"port": "rx_rst_n_6", "active": "low", "sync": false},
+    {"port": "rx_rst_n_7", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rtmr_top_tb",
+    "files": ["build/eco1/src/model/rtmr_model_pkg.sv", "build/eco1/src/tb/rtmr_top_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=links",
+      "+test=sris",
+      "+test=skew",
+      "+test=resets",
+      "+test=idle",
+      "+test=training",
+      "+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair",
+      "+test=polarity",
+      "+test=ring",
+      "+test=eieos_pair",
+      "+test=partial_idle +then=capture"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco1/src/model/rtmr_model_pkg.sv",
+  "macros": ["fakeregfile_32x46", "rtmr_lane"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["sdc/rtmr_top.func.sdc"]},
+  "goal": {"figure": "bench_words_per_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
