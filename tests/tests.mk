@@ -140,3 +140,54 @@ idle-power-case: $(POWER_LANES:%=$(POWER_DIR)/lane%_full.rpt) $(POWER_LANES:%=$(
 	elif grep -q '^FAIL bench.dut: 2 registers match no RTL bit' $(POWER_DIR)/case_unmatched.log; then \
 	    echo "$(UNMATCHED_CASE) rejected: $$(grep -m1 '^FAIL' $(POWER_DIR)/case_unmatched.log)"; \
 	else echo "FAIL $(UNMATCHED_CASE) stopped for another reason"; cat $(POWER_DIR)/case_unmatched.log; exit 1; fi
+
+# The deskew ECO's cases, each a scenario of the patched bench that names its own check. On release
+# 1.2's RTL, with the full-buffer rule bound to its deskew, each case's run must fail in that check
+# and in nothing ahead of the run's first case. On the patched RTL every run of the ECO's bench passes.
+ECO_CASES := 1:deskew_full:full_buffer 1/E-5:deskew_stall:full_buffer 2:reform_header:point_given_up \
+    3:header_twice:two_invalid_headers 4/E-1:eieos_header:second_EIEOS_with_an_invalid_header \
+    5/E-2:drain_end:drain_end 6/E-4:drain_header:start_inside_the_drain E-3:header_close:close_points
+ECO_CASE_SCENARIOS := $(foreach item,$(ECO_CASES),$(word 2,$(subst :, ,$(item))))
+ECO_CASES_DIR := $(BUILD)/eco_cases
+ECO_CASE_BENCH = $(ECO_SRC)/model/rtmr_model_pkg.sv $(ECO_SRC)/tb/rtmr_top_tb.sv
+ECO_CASE_RUNS := python3 -c 'import json; print("\n".join(json.load(open("eco/rtmr_top_eco1.json"))["bench"]["plusargs"]))'
+ECO_FROZEN_PROGRAM := $(ECO_CASES_DIR)/frozen/$(BENCH_TOP)
+ECO_PATCHED_PROGRAM := $(ECO_CASES_DIR)/patched/$(BENCH_TOP)
+
+$(ECO_FROZEN_PROGRAM): $(ECO_DIR)/src.applied $(TOP_RTL) $(MODELS) tests/cases/frozen_deskew_full.sv tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call VERILATE,$(BENCH_TOP),$(@D)/objects,$(abspath $@),$(TOP_RTL) $(MODELS) $(ECO_CASE_BENCH) tests/cases/frozen_deskew_full.sv) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+$(ECO_PATCHED_PROGRAM): $(ECO_DIR)/src.applied $(MODELS) tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call VERILATE,$(BENCH_TOP),$(@D)/objects,$(abspath $@),$(ECO_TOP_RTL) $(MODELS) $(ECO_CASE_BENCH)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: eco-cases
+eco-cases: $(ECO_FROZEN_PROGRAM) $(ECO_PATCHED_PROGRAM)
+	@rm -f $(ECO_CASES_DIR)/*/*.log; \
+	$(ECO_CASE_RUNS) | { failed=0; \
+	while read -r arguments; do \
+	    test=$${arguments%% *}; test=$${test#+test=}; log=$(ECO_CASES_DIR)/patched/$$test.log; \
+	    $(ECO_PATCHED_PROGRAM) $$arguments +period_ns=0.941 > $$log 2>&1 || echo "BENCH FAIL exit $$?" >> $$log; \
+	    if ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then echo "FAIL patched RTL: $$arguments ($$log)"; failed=1; fi; \
+	done; exit $$failed; }; patched=$$?; \
+	passed=0; failed=0; \
+	for item in $(ECO_CASES); do \
+	    case=$${item%%:*}; rest=$${item#*:}; scenario=$${rest%%:*}; check=$$(echo $${rest#*:} | tr _ ' '); \
+	    arguments=$$($(ECO_CASE_RUNS) | grep -E "[=,]$$scenario(,|$$)"); \
+	    test=$${arguments%% *}; test=$${test#+test=}; frozen=$(ECO_CASES_DIR)/frozen/$$test.log; \
+	    if [ -z "$$arguments" ]; then echo "FAIL case $$case: no run of the ECO's bench has $$scenario"; failed=$$((failed + 1)); continue; fi; \
+	    if [ ! -f $$frozen ]; then $(ECO_FROZEN_PROGRAM) $$arguments +period_ns=0.941 > $$frozen 2>&1; fi; \
+	    before=$$(sed -n -E "/^run ($(subst $(space),|,$(ECO_CASE_SCENARIOS))) seed/q;p" $$frozen | grep -m1 -E '^BENCH FAIL|Assertion failed'); \
+	    line=$$(sed -n "/^run $$scenario seed/,/^CASE $$scenario /p" $$frozen | grep -m1 "^BENCH FAIL .* $$check: "); \
+	    result=$$(grep -m1 "^CASE $$scenario " $(ECO_CASES_DIR)/patched/$$test.log); \
+	    if [ -z "$$line" ] || [ -n "$$before" ] || grep -qx 'BENCH PASS' $$frozen; then \
+	        echo "FAIL case $$case, $$scenario: release 1.2 gives no '$$check' failure of its own ($$frozen)"; failed=$$((failed + 1)); \
+	    elif [ "$${result#CASE $$scenario }" != "PASS, 0 failures" ]; then \
+	        echo "FAIL case $$case, $$scenario: $${result:-no verdict} on the patched RTL ($$arguments)"; failed=$$((failed + 1)); \
+	    else \
+	        echo "case $$case $$scenario ($$arguments): release 1.2 fails at$${line#BENCH FAIL}, the patched RTL passes"; passed=$$((passed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$patched -eq 0
