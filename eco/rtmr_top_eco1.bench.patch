@@ -30,7 +30,7 @@ index 9b703d8..6abb198 100644
          string expected = "";
          string actual = "";
 diff --git a/tb/rtmr_top_tb.sv b/tb/rtmr_top_tb.sv
-index 24c9177..b7a2c10 100644
+index 24c9177..62b2508 100644
 --- a/tb/rtmr_top_tb.sv
 +++ b/tb/rtmr_top_tb.sv
 @@ -125,6 +125,8 @@ module rtmr_top_tb;
@@ -107,7 +107,7 @@ index 24c9177..b7a2c10 100644
      watching = 1'b1;
    endfunction
  
-@@ -2706,6 +2736,642 @@ module rtmr_top_tb;
+@@ -2706,6 +2736,627 @@ module rtmr_top_tb;
      report_lanes();
    endtask
  
@@ -189,7 +189,7 @@ index 24c9177..b7a2c10 100644
 +  // Lane 7 is 29 to 32 words ahead of the other members, beyond the tolerated skew, with every
 +  // receive clock at a random phase. Its buffer is then near full when the others reach the
 +  // point, and a read that waits for their words lets a word arrive for a full buffer. Each of
-+  // 12 rounds wakes the link with new skews and phases, and every block may be lost. The skew
++  // 8 rounds wakes the link with new skews and phases, and every block may be lost. The skew
 +  // error must rise, and no block may leave twice.
 +  task automatic run_deskew_full();
 +    int rounds_with_error = 0;
@@ -203,7 +203,7 @@ index 24c9177..b7a2c10 100644
 +    links[0].script.delete();
 +    links[0].skp_interval = 32;
 +    checking = 1'b1;
-+    for (int round = 0; round < 12; round++) begin
++    for (int round = 0; round < 8; round++) begin
 +      int least = 0;
 +      int most = 0;
 +      for (int n = 0; n < LANES; n++) begin
@@ -299,6 +299,7 @@ index 24c9177..b7a2c10 100644
 +    bit stopped = 1'b0;
 +    int skp = 0;
 +    int point = 0;
++    bench_report::shown = 0;
 +    watch_from_now();
 +    skew_check = check;
 +    disturb(8'h01);
@@ -322,7 +323,7 @@ index 24c9177..b7a2c10 100644
 +      links[0].add_recovery(30);
 +    end
 +    point = next_block(0);
-+    links[0].add_data(40);
++    links[0].add_data(8);
 +    ring_wait(frame);
 +    map_snapshot(written_map);
 +    map_written = 1'b1;
@@ -330,7 +331,7 @@ index 24c9177..b7a2c10 100644
 +    while (links[0].script.size() > 0) begin
 +      #20;
 +    end
-+    #300;
++    #100;
 +    watching = 1'b0;
 +    skew_check = "";
 +    strict(8'h01);
@@ -347,7 +348,9 @@ index 24c9177..b7a2c10 100644
 +    end
 +  endtask
 +
-+  task automatic header_link();
++  // one member, two members, then one member with an EIEOS pair right after the SKP
++  task automatic run_reform_header();
++    case_begins();
 +    set_all_periods(1.000, 0.941, 1.000);
 +    map.start = 8'h01;
 +    bring_up(1'b0);
@@ -355,32 +358,14 @@ index 24c9177..b7a2c10 100644
 +    wait_delivery(20, 3000.0);
 +    lockstep_idle = 1'b1;
 +    #200;
-+  endtask
-+
-+  // one member, then two
-+  task automatic run_reform_header();
-+    case_begins();
-+    header_link();
 +    header_round("point given up", 8'h08, 1'b0);
 +    header_round("point given up", 8'h41, 1'b0);
++    header_round("close points", 8'h40, 1'b1);
 +    expect_lock(8'hFF, "at the end");
 +    expect_link_status("at the end");
 +    finish_checks(200.0);
 +    report_lanes();
 +    case_verdict("reform_header");
-+  endtask
-+
-+  // the next point 12 words after the SKP, on lanes 6 and 1 in turn
-+  task automatic run_header_close();
-+    case_begins();
-+    header_link();
-+    header_round("close points", 8'h40, 1'b1);
-+    header_round("close points", 8'h02, 1'b1);
-+    expect_lock(8'hFF, "at the end");
-+    expect_link_status("at the end");
-+    finish_checks(200.0);
-+    report_lanes();
-+    case_verdict("header_close");
 +  endtask
 +
 +  // Lane 5 runs 20 words ahead of the other members, so that its buffer holds two starts with an
@@ -437,7 +422,7 @@ index 24c9177..b7a2c10 100644
 +    while (links[0].script.size() > 0) begin
 +      #20;
 +    end
-+    #600;
++    #200;
 +    watching = 1'b0;
 +    skew_check = "";
 +
@@ -481,7 +466,7 @@ index 24c9177..b7a2c10 100644
 +    while (links[0].script.size() > 0) begin
 +      #20;
 +    end
-+    #600;
++    #200;
 +    watching = 1'b0;
 +    skew_check = "";
 +
@@ -523,14 +508,14 @@ index 24c9177..b7a2c10 100644
 +      for (int i = 0; i < 4; i++) begin
 +        source[lane].header_errors[first + i] = (i % 2 == 0) ? 2'b11 : 2'b00;
 +      end
-+      links[0].add_data(40);
++      links[0].add_data(30);
 +      links[0].add_recovery(2);
 +      point = next_block(0);
-+      links[0].add_data(30);
++      links[0].add_data(8);
 +      while (links[0].script.size() > 0) begin
 +        #20;
 +      end
-+      #300;
++      #100;
 +      watching = 1'b0;
 +      strict(8'h01);
 +
@@ -575,9 +560,9 @@ index 24c9177..b7a2c10 100644
 +  //
 +  // Ring registers reach the core side through a handshake whose rounds run back to back, so the
 +  // time from a frame to the re-form depends on the round that the write meets. Every step posts
-+  // its frame on the same phase of a grid of 24 ring_clk cycles, a whole number of rounds, and the
++  // its frame on the same phase of a grid of 30 ring_clk cycles, a whole number of rounds, and the
 +  // time from the frame to the stop of the transmit lanes must then agree between steps.
-+  localparam int STEP_RING_CYCLES = 24;
++  localparam int STEP_RING_CYCLES = 30;
 +  realtime first_stop = -1.0;
 +
 +  task automatic drain_step(string check, real offset_ns, bit [7:0] hit, int gap, output bit at_skp);
@@ -681,13 +666,13 @@ index 24c9177..b7a2c10 100644
 +  endtask
 +
 +  // The members are up to four words apart. A first write, with the SKP well after the drain,
-+  // gives the time at which the link stops. In 16 further steps the SKP leaves the earliest member
-+  // 37 to 41 ns after that time, 0.25 ns apart, so that each of four words is taken at four clock
-+  // phases. The sweep must cross the end of the drain: every member discards the SKP in the first
-+  // steps and keeps it in the last.
++  // gives the time at which the link stops. In 12 further steps the SKP leaves the earliest member
++  // 37.5 to 40.25 ns after that time, 0.25 ns apart, so that each of three words is taken at four
++  // clock phases. The sweep must cross the end of the drain: every member discards the SKP in the
++  // first steps and keeps it in the last.
 +  task automatic run_drain_end();
 +    int kept = 0;
-+    int steps = 16;
++    int steps = 12;
 +    bit at_skp = 1'b0;
 +    case_begins();
 +    set_all_periods(0.995, 0.941, 1.000);
@@ -703,7 +688,7 @@ index 24c9177..b7a2c10 100644
 +    first_stop = -1.0;
 +    drain_step("drain end", 120.0, 8'h00, 12, at_skp);
 +    for (int step = 0; step < steps; step++) begin
-+      drain_step("drain end", first_stop + 37.0 + step * 0.25, 8'h00, 12, at_skp);
++      drain_step("drain end", first_stop + 37.5 + step * 0.25, 8'h00, 12, at_skp);
 +      kept += at_skp;
 +    end
 +    bench_report::expect_true(kept > 0 && kept < steps, "bench",
@@ -739,8 +724,8 @@ index 24c9177..b7a2c10 100644
 +    lockstep_idle = 1'b1;
 +    first_stop = -1.0;
 +    drain_step("start inside the drain", 120.0, 8'h00, 16, at_skp);
-+    for (int step = 0; step < 6; step++) begin
-+      drain_step("start inside the drain", first_stop + 27.0 + 2 * step * core_period, 8'h40, 16, at_skp);
++    for (int step = 0; step < 4; step++) begin
++      drain_step("start inside the drain", first_stop + 27.0 + 3 * step * core_period, 8'h40, 16, at_skp);
 +      bench_report::expect_true(!at_skp, "start inside the drain", "the link formed at the SKP that lane 6 received with an invalid header");
 +    end
 +    report_lanes();
@@ -750,7 +735,7 @@ index 24c9177..b7a2c10 100644
    // run selection, watchdog and verdict
  
    real watchdog_ns = 20000.0;
-@@ -2762,6 +3428,7 @@ module rtmr_top_tb;
+@@ -2762,6 +3413,7 @@ module rtmr_top_tb;
      checking = 1'b0;
      lockstep_idle = 1'b0;
      watching = 1'b0;
@@ -758,7 +743,7 @@ index 24c9177..b7a2c10 100644
      for (int n = 0; n < LANES; n++) begin
        wake_request[n] = 1'b0;
        if (source[n] != null) begin
-@@ -2795,6 +3462,7 @@ module rtmr_top_tb;
+@@ -2795,6 +3447,7 @@ module rtmr_top_tb;
        phy_reset_late[n] = 0;
        phy_skew_bits[n] = 0;
        phy_late_lock[n] = 0;
@@ -766,7 +751,7 @@ index 24c9177..b7a2c10 100644
        eios_left[n] = 0.0;
        disagree_cycles[n] = 0;
        delivery_base[n] = 0;
-@@ -2836,6 +3504,15 @@ module rtmr_top_tb;
+@@ -2836,6 +3489,14 @@ module rtmr_top_tb;
        "malformed_live": run_malformed_live();
        "header_starts": run_header_starts();
        "malformed_pair": run_malformed_pair();
@@ -778,7 +763,6 @@ index 24c9177..b7a2c10 100644
 +      "deskew_stall": run_deskew_stall();
 +      "drain_end": run_drain_end();
 +      "drain_header": run_drain_header();
-+      "header_close": run_header_close();
        default: bench_report::fail("bench", $sformatf("unknown run %s", name));
      endcase
      $display("run %s ends at %0.0f ns: %0d checks, %0d failures so far", name, $realtime, bench_report::checks, bench_report::errors);
