@@ -416,3 +416,77 @@ column the bench run that now sends each case, all of which pass at commit
      - holds
      - none needed
      - none
+
+Deskew ECO
+----------
+
+The plan of the first functional ECO of the top was read before its patch, against the
+requirements and the specification at commit f8240d9, by a reader with no part in the change
+(*Review of the deskew ECO*). Each finding came with a failing run on release 1.2's RTL. All
+five were upheld. The specification was amended for them at commit 58cbad5, and the RTL patch
+``eco/rtmr_top_eco1.rtl.patch`` follows it. The table also holds the three weaknesses of
+release 1.2 that the ECO was opened for. The last column names the run of the ECO's bench
+(``eco/rtmr_top_eco1.bench.patch``) that sends each case; each fails on release 1.2's RTL and
+passes on the patched RTL (*Top bench runs for the deskew change*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 42 16
+
+   * - no.
+     - failing case
+     - verdict
+     - fix
+     - covered by
+   * - ECO-1
+     - A word arrives for a full deskew buffer. Lane 7's count reached 33 with sub-word skew
+       beyond the band, so a write overran a word not yet read.
+     - upheld
+     - The word is not written, and the link re-forms with the skew error. Assertions
+       ``a_no_write_when_full`` and ``a_count_in_range`` in the deskew.
+     - ``+test=skew``, scenario ``deskew_full``
+   * - ECO-2
+     - A start with error bit 0 in place of the first alignment point after a re-form raises
+       the skew error and leaves the lane out.
+     - upheld
+     - The lane notes the discarded start and keeps no point for 96 words. The link gives the
+       point up without a skew error or a stop and drains again.
+     - ``+test=ring``, scenario ``reform_header``
+   * - ECO-3
+     - Two starts with error bit 0 within 32 words on one lane raise the skew error, since only
+       the later one was held.
+     - upheld
+     - Each such start is marked in its buffer entry.
+     - ``+test=eieos_pair``, scenario ``header_twice``
+   * - E-1
+     - An invalid header on the second EIEOS of a pair is taken as the lane's alignment point,
+       one block early.
+     - upheld
+     - No start with an invalid header is a point, and the start after one that follows an
+       EIEOS is taken as a start with bit 0 too.
+     - ``+test=polarity``, scenario ``eieos_header``
+   * - E-2
+     - A point discarded in the cycles after the drain count ends, while the registered drop is
+       still high, does not extend the drain, and one member is left out.
+     - upheld
+     - The members' drop ends on the edge on which the link runs.
+     - ``+test=training``, scenario ``drain_end``
+   * - E-3
+     - A start with bit 0 in place of the first point, with the next point 12 words later, pairs
+       that lane's later point with the others' earlier one.
+     - upheld
+     - A noted lane keeps no point for 96 words, and a given-up point drains again.
+     - ``+test=ring``, scenario ``header_close``
+   * - E-4
+     - A start with bit 0 discarded by the drain just before it ends neither extends the drain
+       nor notes the lane, so the lane is left out.
+     - upheld
+     - Every point and start with bit 0 that the drop discards extends the drain.
+     - ``+test=partial_idle``, scenario ``drain_header``
+   * - E-5
+     - Joined members stalled behind one member's point fill first (38 words seen), which
+       *Error bits* did not describe.
+     - upheld
+     - *Error bits* says that the member whose buffer is full first decides. Its next word is
+       not written, and the link re-forms.
+     - ``+test=sris``, scenario ``deskew_stall``
