@@ -30,7 +30,7 @@ index 9b703d8..6abb198 100644
          string expected = "";
          string actual = "";
 diff --git a/tb/rtmr_top_tb.sv b/tb/rtmr_top_tb.sv
-index 24c9177..62b2508 100644
+index 24c9177..ff6305f 100644
 --- a/tb/rtmr_top_tb.sv
 +++ b/tb/rtmr_top_tb.sv
 @@ -125,6 +125,8 @@ module rtmr_top_tb;
@@ -107,7 +107,7 @@ index 24c9177..62b2508 100644
      watching = 1'b1;
    endfunction
  
-@@ -2706,6 +2736,627 @@ module rtmr_top_tb;
+@@ -2706,6 +2736,674 @@ module rtmr_top_tb;
      report_lanes();
    endtask
  
@@ -294,6 +294,51 @@ index 24c9177..62b2508 100644
 +  // It is exact from there, every transmit lane starts once, and nothing ahead of that point
 +  // leaves. With close set, an EIEOS pair follows the SKP, so that its point comes 12 words after
 +  // the SKP and must not be taken either.
++  // skew inside the tolerance: each round wakes the link, which forms at the block after the second
++  // EIEOS, and an EIOS follows that point after a few blocks
++  task automatic run_stale_inside();
++    int tail = 3;
++    void'($value$plusargs("tail=%d", tail));
++    case_begins();
++    set_all_periods(1.000, 0.941, 1.000);
++    rx_phase_random = 1'b0;
++    phy_in_step();
++    map.start = 8'h01;
++    power_up();
++    configure(1'b1);
++    build_links(1'b0);
++    links[0].script.delete();
++    links[0].skp_interval = 1 << 20;
++    checking = 1'b1;
++    for (int round = 0; round < 3; round++) begin
++      for (int n = 0; n < LANES; n++) begin
++        phy_skew_bits[n] = $urandom_range(31, 0);
++      end
++      disturb(8'h01);
++      judge_bits(1'b1);
++      links[0].losing = 1'b1;
++      links[0].add_data(28);
++      links[0].add_kind(KIND_EIEOS);
++      links[0].add_data(24);
++      links[0].add_kind(KIND_EIEOS);
++      links[0].add_data(tail);
++      links[0].add_eios_idle();
++      links[0].losing = 1'b0;
++      watch_from_now();
++      wake_lanes(8'hFF);
++      wait_lanes_awake(8'hFF, 500.0);
++      wait_lanes_idle(8'hFF, 3000.0);
++      watching = 1'b0;
++      $display("  round %0d at %0t: mgmt_skew_error bit 0 %0s, transmit starts on lanes %02h", round, $realtime,
++               seen_skew[0] ? "rose" : "stayed low", seen_start);
++      #100;
++    end
++    judge_bits(1'b0);
++    wake_without_skew();
++    report_lanes();
++    case_verdict("stale_inside");
++  endtask
++
 +  task automatic header_round(string check, bit [7:0] hit, bit close);
 +    ring_frame frame;
 +    bit stopped = 1'b0;
@@ -579,6 +624,8 @@ index 24c9177..62b2508 100644
 +    bit [7:0] skp_first = '0;
 +    bit stopped = 1'b0;
 +    real error = 0.0;
++    // a bound held in a variable, so that the simulator does not unroll the whole search
++    int search_blocks = 64;
 +
 +    ring_drain();
 +    while (ring_cycle % STEP_RING_CYCLES != 0) begin
@@ -596,7 +643,7 @@ index 24c9177..62b2508 100644
 +    for (int n = 0; n < LANES; n++) begin
 +      base[n] = script_position(n);
 +    end
-+    for (int count = 0; count < 64; count++) begin
++    for (int count = 0; count < search_blocks; count++) begin
 +      for (int length = 8; length <= 24; length += 4) begin
 +        realtime start = 0.0;
 +        int first = 0;
@@ -735,7 +782,7 @@ index 24c9177..62b2508 100644
    // run selection, watchdog and verdict
  
    real watchdog_ns = 20000.0;
-@@ -2762,6 +3413,7 @@ module rtmr_top_tb;
+@@ -2762,6 +3460,7 @@ module rtmr_top_tb;
      checking = 1'b0;
      lockstep_idle = 1'b0;
      watching = 1'b0;
@@ -743,7 +790,7 @@ index 24c9177..62b2508 100644
      for (int n = 0; n < LANES; n++) begin
        wake_request[n] = 1'b0;
        if (source[n] != null) begin
-@@ -2795,6 +3447,7 @@ module rtmr_top_tb;
+@@ -2795,6 +3494,7 @@ module rtmr_top_tb;
        phy_reset_late[n] = 0;
        phy_skew_bits[n] = 0;
        phy_late_lock[n] = 0;
@@ -751,7 +798,7 @@ index 24c9177..62b2508 100644
        eios_left[n] = 0.0;
        disagree_cycles[n] = 0;
        delivery_base[n] = 0;
-@@ -2836,6 +3489,14 @@ module rtmr_top_tb;
+@@ -2836,6 +3536,15 @@ module rtmr_top_tb;
        "malformed_live": run_malformed_live();
        "header_starts": run_header_starts();
        "malformed_pair": run_malformed_pair();
@@ -763,6 +810,7 @@ index 24c9177..62b2508 100644
 +      "deskew_stall": run_deskew_stall();
 +      "drain_end": run_drain_end();
 +      "drain_header": run_drain_header();
++      "stale_inside": run_stale_inside();
        default: bench_report::fail("bench", $sformatf("unknown run %s", name));
      endcase
      $display("run %s ends at %0.0f ns: %0d checks, %0d failures so far", name, $realtime, bench_report::checks, bench_report::errors);

@@ -16,7 +16,7 @@ after the RTL patch. The patch is a generated file. A copy of release 1.2's ``tb
 is changed there, and ``git diff`` in that copy writes the patch, so its index lines name release
 1.2's files.
 
-Figures come from commit 9abdcdc, from ``make eco-cases THREADS=4`` at seed 1, and from the same
+Figures come from commit 9abdcdc (the stale-word scenarios and the search bound from the next commit), from ``make eco-cases THREADS=4`` at seed 1, and from the same
 two programs at the other seeds named.
 
 Scenarios
@@ -92,6 +92,12 @@ Scenarios
        in phase, then a wake without skew.
      - Every block that leaves is judged bit for bit, and after the wake the link forms exact
        with every member.
+   * - ``stale_inside``
+     - none
+     - Three rounds with skew under one word and no skew error. Each wakes an x8 link, which
+       forms at the block after the second EIEOS, and an EIOS follows 3 blocks later
+       (``+tail=N``), before the transmit buffers reach their start level.
+     - As ``deskew_stale``.
 
 A scenario that allows no skew error fails in the first cycle in which ``mgmt_skew_error`` is
 set, with its own check name. Each scenario prints ``CASE name PASS`` or ``CASE name FAIL`` with
@@ -125,7 +131,7 @@ The twelve runs of the patched bench, in ``eco/rtmr_top_eco1.json``::
     +test=eieos_pair +then=header_twice
     +test=partial_idle +then=capture,drain_header
 
-``deskew_stale`` is not among them, because it fails on both RTLs (below).
+``deskew_stale`` and ``stale_inside`` are not among them, because they fail on both RTLs (below).
 
 Release 1.2
 -----------
@@ -217,20 +223,43 @@ The spread comes from the load, since the processor time equals the wall time wi
 every measurement. The 40 s bound holds in all three, with 3.5 s left in the slowest. Run alone,
 the new scenarios take about 7 s. ``make eco-cases`` took 52.8 s with both programs built.
 
-Stale words after beyond-band skew
-----------------------------------
+Stale words in the transmit buffers
+-----------------------------------
 
-``deskew_stale`` still fails on release 1.2 and on the patched RTL alike, with the same lines. In
-its third round transmit lanes 1, 4, 5 and 7 start with 98 bits of block 196, which their
-receive lanes sent in the first round, and lane 6 with a block that differs from bit 2::
+``deskew_stale`` fails on release 1.2 and on the patched RTL alike, with the same lines::
 
     BENCH FAIL 3169.5 ns block mismatch: tx lane 6 block 278 (kind 0) of rx lane 6 differs at bit 2: ...
     BENCH FAIL 3205.5 ns block mismatch: tx lane 1 block 196 (kind 0) of rx lane 1 differs at bit 98: ...
 
-The *Interface* allows no such block: after a re-form the bits are exact from the first point
-after an EIEOS. The failure lies outside the cases of the change, was not diagnosed, and stays
-open. The scenario stays in the bench patch, outside the twelve runs, and runs with the patched
-program of ``make eco-cases`` (``build/eco_cases/patched/rtmr_top_tb +test=deskew_stale``).
+The words come from the transmit elastic buffers, not from the deskew. A probe on every deskew
+read, in a copy of the bench, found each read returning the next word written in the same round.
+In the first round the link is left with a timeout and the skew error, and the members read at
+the timeout write blocks 184 to 195 and three words of block 196 into their stopped transmit
+buffers, which are then full. The link goes idle before the other members reach the start level,
+so the SKP group of the link stays stopped with the transmit gates open and sends no further stop.
+Nothing empties those buffers, and in the third round, when a rendezvous forms the link without a
+re-form, transmit lane 1 sends the twelve stale blocks first (which the bench accepts, since they
+had never left) and then the three words of block 196 followed by a word of the third round.
+
+The skew needs not be beyond the band. ``stale_inside`` sends skew under one word with no skew
+error, and an EIOS three blocks after the first point, so that the transmit buffers never reach
+their start level. It fails on both RTLs at seed 1::
+
+    BENCH FAIL 3776.5 ns unmatched output: tx lane 0: 705 bits match no block of rx lane 0
+
+In the copy of the bench, 1, 3, 4 and 5 blocks before the EIOS failed, 2 passed only because the
+stale blocks of the first round left whole in the third, and 8 passed. This breaks the
+*Interface* (exact bits from the first point after a re-form) and the rule of *Stop, start and
+re-forming* that every member's transmit buffer is empty when the first word is written. The
+specification leaves the gap itself, since it empties a stopped member's buffer at no idle entry
+or wake. A stop sent by the SKP group once every member of a stopped link is idle, repeated until
+every member reports near empty, passed both scenarios and the twelve runs in a copy of the RTL.
+That change is outside this ECO and stays open (``signoff/pending``, ``tx-stale-words``). Both
+scenarios stay in the bench patch, outside the twelve runs.
+
+The search loop of ``drain_step`` takes its bound from a variable. With a constant bound, the
+simulator that sign-off runs unrolled it at each of its four calls, the bench's main process grew
+to two C++ files of 32 MB, and their compilation had not ended after 40 minutes.
 
 Not checked
 -----------
