@@ -246,7 +246,7 @@ signoff-runs:
 
 project-checks:
 	@failed=0; \
-	for target in measure measure-bad simtests latency latency-bad eco-checks; do \
+	for target in measure measure-bad simtests latency latency-bad eco-cases eco-checks; do \
 	    $(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) SYNTH_OPTIONS='$(SYNTH_OPTIONS)' $$target > $(BUILD)/checks_$$target.log 2>&1 || failed=$$((failed + 1)); \
 	    echo "$$target: $$(test $$failed -eq 0 && echo passed || echo 'failed so far') ($(BUILD)/checks_$$target.log)"; \
 	done; \
