@@ -152,10 +152,23 @@ proc output_root {port} {
   return $root
 }
 
+# Port buffers and the nets of fixed cells are dont_touch, and the database refuses to change
+# their pins. The flag is lifted for the change alone and put back on all but the old net.
 proc reconnect {terminal net} {
   set old [$terminal getNet]
   if {$old eq $net} {
     return
+  }
+  set held {}
+  set objects [list $net $old]
+  if {![catch {$terminal getMTerm}]} {
+    lappend objects [$terminal getInst]
+  }
+  foreach object $objects {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
   }
   if {$old ne "NULL"} {
     $terminal disconnect
@@ -164,6 +177,11 @@ proc reconnect {terminal net} {
   }
   $terminal connect $net
   note_changed $net
+  foreach object $held {
+    if {$object ne $old} {
+      $object setDoNotTouch 1
+    }
+  }
 }
 
 # Cells and registers first, with a net on each output, then every connection. Clock pins and
