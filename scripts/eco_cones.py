@@ -700,7 +700,21 @@ def main():
     root_sources = []
     for inst, pin, net in changed:
         root_sources.append((inst, pin, None if net is None else layout_source(net)))
-    clock_sources = [(inst, pin, layout_source(net)) for inst, pin, net in clock_pins]
+    # A new register's clock comes from the cell that drives it in the new netlist, which the
+    # layout holds under the same name at the root of its tree (a gate, a mux or a port).
+    def clock_source(net):
+        net = new_cones.source(net)
+        driver = new.drivers.get(net)
+        if driver is None:
+            raise SystemExit(f"clock net {net} has no driver")
+        inst, pin = driver
+        if inst == "":
+            return f"port {{{pin}}}"
+        if inst in layout.insts and function(layout.insts[inst][0]) == function(new.insts[inst][0]):
+            return f"pin {{{inst}}} {pin}"
+        raise SystemExit(f"the clock cell {inst} of the new netlist is not in the layout; the stage keeps every clock tree")
+
+    clock_sources = [(inst, pin, clock_source(net)) for inst, pin, net in clock_pins]
 
     with open(arguments.edits, "w") as handle:
         for name in added_anchors:
