@@ -716,6 +716,60 @@ def main():
 
     clock_sources = [(inst, pin, clock_source(net)) for inst, pin, net in clock_pins]
 
+    # Frozen gates that the edits leave without loads, counted on the layout's netlist as the
+    # stage sweeps them: new loads on reused nets first, then the old roots and removed registers.
+    loads = defaultdict(int)
+    for inst, (master, pins) in layout.insts.items():
+        for pin, net in pins.items():
+            if layout.drivers.get(net) != (inst, pin):
+                loads[net] += 1
+    for port in layout.ports:
+        loads[port] += 1
+
+    def reused_net(source):
+        match = re.fullmatch(r"pin \{(.*)\} (\S+)", source)
+        if match and match.group(1) in layout.insts:
+            return layout.insts[match.group(1)][1].get(match.group(2))
+        return None
+
+    for name, master, output, connections in cells:
+        for pin, source in connections:
+            net = reused_net(source)
+            if net is not None:
+                loads[net] += 1
+    released = []
+    for inst, pin, source in root_sources:
+        net = reused_net(source) if source else None
+        if net is not None:
+            loads[net] += 1
+        if inst == "":
+            net = pin
+            while layout.drivers.get(net, ("", ""))[0] and BUFFER.match(function(layout.insts[layout.drivers[net][0]][0])):
+                net = layout.insts[layout.drivers[net][0]][1]["A"]
+            released.append(net)
+        elif inst in layout.insts:
+            released.append(layout.insts[inst][1].get(pin))
+    for name in removed_anchors:
+        released.append(layout.insts[name][1].get("D"))
+    swept = set()
+    while released:
+        net = released.pop()
+        if net is None:
+            continue
+        loads[net] -= 1
+        driver = layout.drivers.get(net)
+        if loads[net] > 0 or driver is None or driver[0] == "" or net.startswith("clknet"):
+            continue
+        inst = driver[0]
+        if inst in swept or is_anchor(layout, inst):
+            continue
+        master, pins = layout.insts[inst]
+        outputs = [net for pin, net in pins.items() if layout.drivers.get(net) == (inst, pin)]
+        if any(loads[output] > 0 for output in outputs):
+            continue
+        swept.add(inst)
+        released.extend(net for pin, net in pins.items() if layout.drivers.get(net) != (inst, pin))
+
     with open(arguments.edits, "w") as handle:
         for name in added_anchors:
             handle.write(f"register {{{name}}} {new.insts[name][0]}\n")
@@ -746,6 +800,7 @@ def main():
         handle.write(f"registers        {len(added_anchors)} added, {len(removed_anchors)} removed\n")
         handle.write(f"gates to add     {len(cells)} ({', '.join(f'{k} {v}' for k, v in sorted(by_function.items()))})\n")
         handle.write(f"frozen gates     {len(reused)} reused as sources of new cones, {len(proven_reuse)} nets proved equal to frozen ones in {len(reuse_candidates)} pairs of equal simulated values\n")
+        handle.write(f"gates to remove  {len(swept)} frozen gates of the layout left without loads\n")
         for inst, pin, net in changed:
             handle.write(f"changed root     {inst or 'port'} {pin}\n")
         for name in added_anchors:
