@@ -732,16 +732,19 @@ def main():
             return layout.insts[match.group(1)][1].get(match.group(2))
         return None
 
+    touched = set()
     for name, master, output, connections in cells:
         for pin, source in connections:
             net = reused_net(source)
             if net is not None:
                 loads[net] += 1
+                touched.add(net)
     released = []
     for inst, pin, source in root_sources:
         net = reused_net(source) if source else None
         if net is not None:
             loads[net] += 1
+            touched.add(net)
         if inst == "":
             net = pin
             while layout.drivers.get(net, ("", ""))[0] and BUFFER.match(function(layout.insts[layout.drivers[net][0]][0])):
@@ -750,12 +753,16 @@ def main():
         elif inst in layout.insts:
             released.append(layout.insts[inst][1].get(pin))
     for name in removed_anchors:
-        released.append(layout.insts[name][1].get("D"))
+        pins = layout.insts[name][1]
+        released.append(pins.get("D"))
+        if "SI" in pins:
+            touched.add(pins["SI"])
     swept = set()
     while released:
         net = released.pop()
         if net is None:
             continue
+        touched.add(net)
         loads[net] -= 1
         driver = layout.drivers.get(net)
         if loads[net] > 0 or driver is None or driver[0] == "" or net.startswith("clknet"):
@@ -768,6 +775,7 @@ def main():
         if any(loads[output] > 0 for output in outputs):
             continue
         swept.add(inst)
+        touched.difference_update(outputs)
         released.extend(net for pin, net in pins.items() if layout.drivers.get(net) != (inst, pin))
 
     with open(arguments.edits, "w") as handle:
@@ -801,6 +809,10 @@ def main():
         handle.write(f"gates to add     {len(cells)} ({', '.join(f'{k} {v}' for k, v in sorted(by_function.items()))})\n")
         handle.write(f"frozen gates     {len(reused)} reused as sources of new cones, {len(proven_reuse)} nets proved equal to frozen ones in {len(reuse_candidates)} pairs of equal simulated values\n")
         handle.write(f"gates to remove  {len(swept)} frozen gates of the layout left without loads\n")
+        removed_outputs = {net for name in removed_anchors for pin, net in layout.insts[name][1].items()
+                           if layout.drivers.get(net) == (name, pin)}
+        kept_touched = touched - set(layout.ports) - removed_outputs
+        handle.write(f"nets with pins   {len(cells) + len(added_anchors)} new, {len(kept_touched)} of the layout that gain or lose a pin, clock leaves aside\n")
         for inst, pin, net in changed:
             handle.write(f"changed root     {inst or 'port'} {pin}\n")
         for name in added_anchors:
