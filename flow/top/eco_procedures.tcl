@@ -414,6 +414,215 @@ proc set_start_locations {} {
   puts "eco: [dict size $placed_now] new cells given start places"
 }
 
+# From their start places the new cells are moved, a pass at a time, to the mean of the
+# other pins on each of their nets, each net counting once, until a pass moves them less than
+# a micron in all. Nets of more than 24 pins are left out, since their pins spread over the
+# band and would pull a cone away from its ends.
+proc relax_new_cells {sram_halo side_reach {most_passes 200}} {
+  set positions [dict create]
+  set cell_nets [dict create]
+  set net_fixed [dict create]
+  set net_members [dict create]
+  set net_fixed_xs [dict create]
+  foreach inst [$::block getInsts] {
+    if {[is_frozen $inst]} {
+      continue
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    dict set positions $inst [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+    set nets {}
+    foreach iterm [signal_iterms $inst] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 24} {
+        continue
+      }
+      lappend nets $net
+      if {![dict exists $net_fixed $net]} {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        set members {}
+        set fixed_xs {}
+        foreach other [$net getITerms] {
+          if {[is_frozen [$other getInst]]} {
+            lassign [iterm_xy $other] pin_x pin_y
+            lappend fixed_xs $pin_x
+            set sum_x [expr {$sum_x + $pin_x}]
+            set sum_y [expr {$sum_y + $pin_y}]
+            incr count
+          } else {
+            lappend members [$other getInst]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend fixed_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+        dict set net_fixed $net [list $sum_x $sum_y $count]
+        dict set net_fixed_xs $net $fixed_xs
+        dict set net_members $net $members
+      }
+    }
+    dict set cell_nets $inst $nets
+  }
+
+  set shift $::dbu
+  for {set pass 0} {$pass < $most_passes && $shift >= $::dbu} {incr pass} {
+    set shift 0
+    dict for {inst nets} $cell_nets {
+      set sum_x 0.0
+      set sum_y 0.0
+      set weight 0
+      foreach net $nets {
+        lassign [dict get $net_fixed $net] net_x net_y count
+        foreach member [dict get $net_members $net] {
+          if {$member ne $inst} {
+            lassign [dict get $positions $member] member_x member_y
+            set net_x [expr {$net_x + $member_x}]
+            set net_y [expr {$net_y + $member_y}]
+            incr count
+          }
+        }
+        if {$count > 0} {
+          set sum_x [expr {$sum_x + double($net_x) / $count}]
+          set sum_y [expr {$sum_y + double($net_y) / $count}]
+          incr weight
+        }
+      }
+      if {$weight > 0} {
+        lassign [dict get $positions $inst] old_x old_y
+        set new_x [expr {$sum_x / $weight}]
+        set new_y [expr {$sum_y / $weight}]
+        set shift [expr {$shift + abs($new_x - $old_x) + abs($new_y - $old_y)}]
+        dict set positions $inst [list $new_x $new_y]
+      }
+    }
+  }
+
+  # Wires that pass an SRAM have only the narrow rows above and below it and the layer over it,
+  # and the link controllers sit beside the middle SRAMs. A new cell within reach of an SRAM
+  # therefore goes to the side of it that leaves fewer of its nets passing it, and a cell that
+  # lands on the SRAM, or in the rows above and below, goes to that side.
+  set halo [expr {round($sram_halo * $::dbu)}]
+  set reach [expr {round($side_reach * $::dbu)}]
+  set flipped 0
+  foreach sram [$::block getInsts] {
+    if {[[$sram getMaster] getName] ne "fakeregfile_32x46"} {
+      continue
+    }
+    set box [$sram getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+
+    set sides [dict create]
+    dict for {inst position} $positions {
+      dict set sides $inst [expr {[lindex $position 0] < $middle ? 0 : 1}]
+    }
+    set candidates {}
+    dict for {inst position} $positions {
+      lassign $position x y
+      if {$x > $left - $reach && $x < $right + $reach && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        lappend candidates $inst
+      }
+    }
+    set counts [dict create]
+    foreach inst $candidates {
+      foreach net [dict get $cell_nets $inst] {
+        if {[dict exists $counts $net]} {
+          continue
+        }
+        set west 0
+        set east 0
+        foreach pin_x [dict get $net_fixed_xs $net] {
+          if {$pin_x < $middle} {
+            incr west
+          } else {
+            incr east
+          }
+        }
+        foreach member [dict get $net_members $net] {
+          if {[dict get $sides $member]} {
+            incr east
+          } else {
+            incr west
+          }
+        }
+        dict set counts $net [list $west $east]
+      }
+    }
+    set moved {}
+    for {set round 0} {$round < 20} {incr round} {
+      set changes 0
+      foreach inst $candidates {
+        set side [dict get $sides $inst]
+        set gain 0
+        foreach net [dict get $cell_nets $inst] {
+          set same [lindex [dict get $counts $net] $side]
+          set other [lindex [dict get $counts $net] [expr {1 - $side}]]
+          if {$other > 0 && $same == 1} {
+            incr gain
+          } elseif {$other == 0 && $same > 1} {
+            incr gain -1
+          }
+        }
+        if {$gain <= 0} {
+          continue
+        }
+        foreach net [dict get $cell_nets $inst] {
+          lassign [dict get $counts $net] west east
+          if {$side} {
+            dict set counts $net [list [incr west] [incr east -1]]
+          } else {
+            dict set counts $net [list [incr west -1] [incr east]]
+          }
+        }
+        dict set sides $inst [expr {1 - $side}]
+        lappend moved $inst
+        incr changes
+      }
+      if {$changes == 0} {
+        break
+      }
+    }
+    foreach inst [lsort -unique $moved] {
+      lassign [dict get $positions $inst] x y
+      set width [[$inst getMaster] getWidth]
+      if {[dict get $sides $inst] && $x < $middle} {
+        dict set positions $inst [list [expr {$right + max($width, $left - $x)}] $y]
+        incr flipped
+      } elseif {![dict get $sides $inst] && $x >= $middle} {
+        dict set positions $inst [list [expr {$left - max($width, $x - $right)}] $y]
+        incr flipped
+      }
+    }
+
+    dict for {inst position} $positions {
+      lassign $position x y
+      if {$x > $left && $x < $right && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$x - $left < $right - $x ? $left - $width : $right + $width}]
+        dict set positions $inst [list $x $y]
+      }
+    }
+  }
+
+  dict for {inst position} $positions {
+    set master [$inst getMaster]
+    lassign $position x y
+    place_clock_cell $inst [expr {($x - [$master getWidth] / 2) / $::dbu}] [expr {($y - [$master getHeight] / 2) / $::dbu}]
+  }
+  puts [format "eco: %d new cells relaxed in %d passes, the last moving them %.2f um in all, %d moved to the other side of an SRAM" \
+    [dict size $positions] $pass [expr {$shift / $::dbu}] $flipped]
+}
+
 # Only cells that are not frozen move: the frozen ones are LOCKED for the legalizer and get
 # their own status back after it.
 proc place_new_cells {} {

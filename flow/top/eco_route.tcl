@@ -20,8 +20,26 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $unrouted nets to route"
-detailed_route -output_drc $out_dir/eco_5_route.drc -bottom_routing_layer $min_layer \
-  -top_routing_layer $top_max_layer -verbose 1
+
+# A call that leaves violations is followed by another from its wires, while the count falls.
+set drc_count ""
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $out_dir/eco_5_route.drc -bottom_routing_layer $min_layer \
+    -top_routing_layer $top_max_layer -verbose 1
+  set channel [open $out_dir/eco_5_route.drc]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  puts "eco: route call $call leaves $count violations"
+  set falling [expr {$drc_count eq "" || $count < $drc_count}]
+  set drc_count $count
+  if {$drc_count == 0 || !$falling} {
+    break
+  }
+}
+if {$drc_count > 0} {
+  write_db $out_dir/eco_5_route.failed.odb
+  error "the route leaves $drc_count violations, see $out_dir/eco_5_route.drc"
+}
 set antenna_faults [check_antennas -report_file $out_dir/eco_5_route.antenna]
 if {$antenna_faults > 0} {
   error "$antenna_faults nets break the antenna rules, see $out_dir/eco_5_route.antenna"
@@ -43,6 +61,12 @@ if {[worst_slack_in $out_dir/eco_5_route.slack] < 0 || $forced} {
       }
     }
   }
+  # Frozen nets that lost a pin were routed again too, and their drivers may now need a buffer.
+  set channel [open $out_dir/eco_4_repair.nets]
+  foreach name [split [read $channel] \n] {
+    note_changed [$block findNet $name]
+  }
+  close $channel
   hold_frozen
   source [file join [file dirname [info script]] .. .. tools eco_routed_repair.tcl]
   release_frozen
