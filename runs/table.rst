@@ -37,6 +37,7 @@ top, commit 3355a74         top    routed, filled     +5.1      0          +7.0 
 lane, cells recovered       lane   routed, filled     +64.3     0          +10.7      0         0      3684        58.0%
 top, on that lane           top    routed, filled     +4.4      0          +5.8       0         0      3464        --
 top, two-mode lane views    top    routed, filled     +3.1      0          +7.4       0         0      3445        --
+top ECO, deskew patch       top    routed, filled     -558.6    -34002     +8.4       --        0      --          --
 ==========================  =====  =================  ========  =========  =========  ========  =====  ==========  ===========
 
 WNS and TNS are the worst and the sum over the clocks' own path groups. Two ends outside them,
