@@ -35,7 +35,7 @@ if {$first_step eq "netlist"} {
 }
 read_frozen_cells $out_dir/eco_frozen.cells
 
-# The rows above and below each SRAM held 80 to 90% of their tracks after the frozen route,
+# The rows above and below each SRAM held 65 to 86% of their tracks after the frozen route,
 # and the layer over it carries the other wires that pass it. The incremental route gets no
 # room there, so that changed nets pass the SRAMs over the lanes, where M6 and M7 are free.
 # Without this the router left about 3,000 violations beside the middle SRAM.
