@@ -108,6 +108,24 @@ if {[eco_step repair]} {
 }
 
 global_route -end_incremental -allow_congestion
+
+# The repair above saw wires as placement estimates them, but the changed nets' routes go round
+# the SRAMs. It runs again on the global route's wires, and its cells join the route.
+estimate_parasitics -global_routing
+report_clock_slack $out_dir/eco_4_grt.slack $flow_corners
+global_route -start_incremental
+hold_frozen
+repair_design
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 5
+place_new_cells
+release_frozen
+connect_supplies
+check_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_clock_slack $out_dir/eco_4_repair_grt.slack $flow_corners
+
 destroy_changed_wires $out_dir/eco_4_repair.nets
 write_db $out_dir/eco_4_repair.odb
 report_eco_cells $out_dir/eco_4_repair.cells

@@ -11,6 +11,50 @@ read_clocked_stage $out_dir/eco_5_route.odb $::env(TOP_SDC) $out_dir/eco_6_final
 set block [ord::get_db_block]
 read_frozen_cells $out_dir/eco_frozen.cells
 
+# the fastest flavour of a cell's master, or nothing where it has it already
+proc fastest_flavour {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master_name -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+# Every cell on a setup path that misses at the slow corner takes its fastest flavour, until a
+# round finds none to swap. The swapped cells are listed.
+proc swap_late_cells {file} {
+  set swapped {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.0 -scenes slow] {
+      foreach point [get_property $path points] {
+        set inst [$::block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set faster [fastest_flavour [[$inst getMaster] getName]]
+        if {$faster ne "NULL"} {
+          lappend swapped "[$inst getName] [[$inst getMaster] getName] [$faster getName]"
+          $inst swapMaster $faster
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      break
+    }
+    extract_parasitics -ext_model_file $::rcx_rules -for_timing
+  }
+  set channel [open $file w]
+  puts $channel [join $swapped \n]
+  close $channel
+  puts "eco: [llength $swapped] cells on late paths took their fastest flavour"
+}
+
+# Cells on paths that still miss setup on the extracted wires take the fastest threshold
+# flavour of their master. The flavours share layout and pins, so no wire changes.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+swap_late_cells $out_dir/eco_6_final.swapped
+
 # fill as in the frozen finish
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 connect_supplies
