@@ -30,7 +30,7 @@ index 9b703d8..6abb198 100644
          string expected = "";
          string actual = "";
 diff --git a/tb/rtmr_top_tb.sv b/tb/rtmr_top_tb.sv
-index 24c9177..ff6305f 100644
+index 24c9177..1c1f5fc 100644
 --- a/tb/rtmr_top_tb.sv
 +++ b/tb/rtmr_top_tb.sv
 @@ -125,6 +125,8 @@ module rtmr_top_tb;
@@ -107,7 +107,7 @@ index 24c9177..ff6305f 100644
      watching = 1'b1;
    endfunction
  
-@@ -2706,6 +2736,674 @@ module rtmr_top_tb;
+@@ -2706,6 +2736,761 @@ module rtmr_top_tb;
      report_lanes();
    endtask
  
@@ -413,6 +413,74 @@ index 24c9177..ff6305f 100644
 +    case_verdict("reform_header");
 +  endtask
 +
++  // Eight x1 links, re-formed by a write of LINK_START with its own value. On every lane the first
++  // point after the drain, a SKP, carries an invalid header, and an EIEOS pair follows it, so that
++  // the pair's point comes 12 words after the SKP. The lane keeps no point for its next 96 words,
++  // and each link must form alone at the block after an EIEOS 128 words after the SKP, exact, with
++  // no skew error, one start per transmit lane and nothing ahead of that block sent.
++  task automatic run_reform_x1();
++    string check = "noted x1 lane";
++    ring_frame frame;
++    bit stopped = 1'b0;
++    int skp [LANES];
++    int point [LANES];
++    case_begins();
++    set_all_periods(1.000, 0.941, 1.000);
++    map.start = 8'hFF;
++    bring_up(1'b0);
++    for (int n = 0; n < LANES; n++) begin
++      links[n].skp_interval = 1 << 20;
++    end
++    wait_delivery(20, 3000.0);
++    #200;
++
++    watch_from_now();
++    skew_check = check;
++    disturb(8'hFF);
++    frame = ring_post(0, 1'b1, 8'h00, map.start);
++    wait_stop(8'hFF, 1000.0, stopped);
++    bench_report::expect_true(stopped, check, $sformatf("tx_idle %02h after a write of LINK_START", tx_idle));
++    for (int n = 0; n < LANES; n++) begin
++      links[n].add_data(20);
++      skp[n] = next_block(n);
++      links[n].add_skp(16);
++      source[n].header_errors[skp[n]] = (n % 2 == 0) ? 2'b00 : 2'b11;
++      links[n].add_kind(KIND_EIEOS, 2);
++      links[n].add_recovery(28);
++      point[n] = next_block(n);
++      links[n].add_data(8);
++    end
++    ring_wait(frame);
++    map_snapshot(written_map);
++    map_written = 1'b1;
++    map_update();
++    for (int n = 0; n < LANES; n++) begin
++      while (links[n].script.size() > 0) begin
++        #20;
++      end
++    end
++    #100;
++    watching = 1'b0;
++    skew_check = "";
++    strict(8'hFF);
++
++    for (int n = 0; n < LANES; n++) begin
++      expect_forwarded(8'h01 << n, point[n], check);
++      bench_report::expect_true(!source[n].blocks[point[n] - 1].delivered && !source[n].blocks[skp[n] + 2].delivered
++                                && !source[n].blocks[skp[n]].delivered, check,
++        $sformatf("tx lane %0d sent a block ahead of the point at block %0d", map.tx_of_rx[n], point[n]));
++    end
++    for (int t = 0; t < LANES; t++) begin
++      bench_report::expect_true(start_count[t] == 1, check,
++        $sformatf("tx lane %0d started %0d times after the map write, once expected", t, start_count[t]));
++    end
++    expect_lock(8'hFF, "at the end");
++    expect_link_status("at the end");
++    finish_checks(200.0);
++    report_lanes();
++    case_verdict("reform_x1");
++  endtask
++
 +  // Lane 5 runs 20 words ahead of the other members, so that its buffer holds two starts with an
 +  // invalid sync header at once. Each round puts one on a SKP, the others' alignment point, and a
 +  // second on a block within 32 words: two blocks later, the next block, and a SKP four blocks
@@ -426,6 +494,7 @@ index 24c9177..ff6305f 100644
 +    for (int n = 0; n < LANES; n++) begin
 +      phy_skew_bits[n] = (n == 5) ? 0 : 20 * 32 + $urandom_range(31, 0);
 +    end
++    phy_skew_bits[1] = 10 * 32;
 +    map.start = 8'h01;
 +    power_up();
 +    configure(1'b1);
@@ -463,6 +532,24 @@ index 24c9177..ff6305f 100644
 +        end
 +      endcase
 +      links[0].add_data(24);
++    end
++
++    // Lanes 1 and 5 carry an invalid header on the SKP of 16 symbols that starts each group of 17
++    // blocks (68 words), and lane 1 is 10 words ahead of the others, so that its start waits in the
++    // buffer too. Eight such starts lie 4 words apart modulo the depth, and a SKP of 20 symbols
++    // after every eighth moves the next eight one word on, so the 32 starts meet every buffer
++    // entry once.
++    for (int round = 0; round < 32; round++) begin
++      int skp = next_block(0);
++      links[0].add_skp(16);
++      links[0].script[$].skp_fixed = 1'b1;
++      source[1].header_errors[skp] = (round % 2 == 0) ? 2'b00 : 2'b11;
++      source[5].header_errors[skp] = (round % 2 == 0) ? 2'b11 : 2'b00;
++      links[0].add_data(16);
++      if (round % 8 == 7 && round < 31) begin
++        links[0].add_skp(20);
++        links[0].add_data(15);
++      end
 +    end
 +    while (links[0].script.size() > 0) begin
 +      #20;
@@ -782,7 +869,7 @@ index 24c9177..ff6305f 100644
    // run selection, watchdog and verdict
  
    real watchdog_ns = 20000.0;
-@@ -2762,6 +3460,7 @@ module rtmr_top_tb;
+@@ -2762,6 +3547,7 @@ module rtmr_top_tb;
      checking = 1'b0;
      lockstep_idle = 1'b0;
      watching = 1'b0;
@@ -790,7 +877,7 @@ index 24c9177..ff6305f 100644
      for (int n = 0; n < LANES; n++) begin
        wake_request[n] = 1'b0;
        if (source[n] != null) begin
-@@ -2795,6 +3494,7 @@ module rtmr_top_tb;
+@@ -2795,6 +3581,7 @@ module rtmr_top_tb;
        phy_reset_late[n] = 0;
        phy_skew_bits[n] = 0;
        phy_late_lock[n] = 0;
@@ -798,13 +885,14 @@ index 24c9177..ff6305f 100644
        eios_left[n] = 0.0;
        disagree_cycles[n] = 0;
        delivery_base[n] = 0;
-@@ -2836,6 +3536,15 @@ module rtmr_top_tb;
+@@ -2836,6 +3623,16 @@ module rtmr_top_tb;
        "malformed_live": run_malformed_live();
        "header_starts": run_header_starts();
        "malformed_pair": run_malformed_pair();
 +      "deskew_full": run_deskew_full();
 +      "deskew_stale": run_deskew_stale();
 +      "reform_header": run_reform_header();
++      "reform_x1": run_reform_x1();
 +      "header_twice": run_header_twice();
 +      "eieos_header": run_eieos_header();
 +      "deskew_stall": run_deskew_stall();

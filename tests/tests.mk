@@ -146,7 +146,8 @@ idle-power-case: $(POWER_LANES:%=$(POWER_DIR)/lane%_full.rpt) $(POWER_LANES:%=$(
 # and in nothing ahead of the run's first case. On the patched RTL every run of the ECO's bench passes.
 ECO_CASES := 1:deskew_full:full_buffer 1/E-5:deskew_stall:full_buffer 2:reform_header:point_given_up \
     3:header_twice:two_invalid_headers 4/E-1:eieos_header:second_EIEOS_with_an_invalid_header \
-    5/E-2:drain_end:drain_end 6/E-4:drain_header:start_inside_the_drain E-3:reform_header:close_points
+    5/E-2:drain_end:drain_end 6/E-4:drain_header:start_inside_the_drain E-3:reform_header:close_points \
+    2/x1:reform_x1:noted_x1_lane
 ECO_CASE_SCENARIOS := $(foreach item,$(ECO_CASES),$(word 2,$(subst :, ,$(item))))
 ECO_CASES_DIR := $(BUILD)/eco_cases
 ECO_CASE_BENCH = $(ECO_SRC)/model/rtmr_model_pkg.sv $(ECO_SRC)/tb/rtmr_top_tb.sv
