@@ -30,7 +30,7 @@ index 9b703d8..6abb198 100644
          string expected = "";
          string actual = "";
 diff --git a/tb/rtmr_top_tb.sv b/tb/rtmr_top_tb.sv
-index 24c9177..1c1f5fc 100644
+index 24c9177..d7da7ad 100644
 --- a/tb/rtmr_top_tb.sv
 +++ b/tb/rtmr_top_tb.sv
 @@ -125,6 +125,8 @@ module rtmr_top_tb;
@@ -107,7 +107,7 @@ index 24c9177..1c1f5fc 100644
      watching = 1'b1;
    endfunction
  
-@@ -2706,6 +2736,761 @@ module rtmr_top_tb;
+@@ -2706,6 +2736,763 @@ module rtmr_top_tb;
      report_lanes();
    endtask
  
@@ -417,7 +417,8 @@ index 24c9177..1c1f5fc 100644
 +  // point after the drain, a SKP, carries an invalid header, and an EIEOS pair follows it, so that
 +  // the pair's point comes 12 words after the SKP. The lane keeps no point for its next 96 words,
 +  // and each link must form alone at the block after an EIEOS 128 words after the SKP, exact, with
-+  // no skew error, one start per transmit lane and nothing ahead of that block sent.
++  // no skew error, one start per transmit lane and nothing ahead of that block sent. A data block
++  // with an invalid header 4 blocks after that point must leave as data without a re-form.
 +  task automatic run_reform_x1();
 +    string check = "noted x1 lane";
 +    ring_frame frame;
@@ -449,6 +450,7 @@ index 24c9177..1c1f5fc 100644
 +      links[n].add_recovery(28);
 +      point[n] = next_block(n);
 +      links[n].add_data(8);
++      source[n].header_errors[point[n] + 4] = (n % 2 == 0) ? 2'b11 : 2'b00;
 +    end
 +    ring_wait(frame);
 +    map_snapshot(written_map);
@@ -869,7 +871,7 @@ index 24c9177..1c1f5fc 100644
    // run selection, watchdog and verdict
  
    real watchdog_ns = 20000.0;
-@@ -2762,6 +3547,7 @@ module rtmr_top_tb;
+@@ -2762,6 +3549,7 @@ module rtmr_top_tb;
      checking = 1'b0;
      lockstep_idle = 1'b0;
      watching = 1'b0;
@@ -877,7 +879,7 @@ index 24c9177..1c1f5fc 100644
      for (int n = 0; n < LANES; n++) begin
        wake_request[n] = 1'b0;
        if (source[n] != null) begin
-@@ -2795,6 +3581,7 @@ module rtmr_top_tb;
+@@ -2795,6 +3583,7 @@ module rtmr_top_tb;
        phy_reset_late[n] = 0;
        phy_skew_bits[n] = 0;
        phy_late_lock[n] = 0;
@@ -885,7 +887,7 @@ index 24c9177..1c1f5fc 100644
        eios_left[n] = 0.0;
        disagree_cycles[n] = 0;
        delivery_base[n] = 0;
-@@ -2836,6 +3623,16 @@ module rtmr_top_tb;
+@@ -2836,6 +3625,16 @@ module rtmr_top_tb;
        "malformed_live": run_malformed_live();
        "header_starts": run_header_starts();
        "malformed_pair": run_malformed_pair();
