@@ -30,7 +30,7 @@ index 9b703d8..6abb198 100644
          string expected = "";
          string actual = "";
 diff --git a/tb/rtmr_top_tb.sv b/tb/rtmr_top_tb.sv
-index 24c9177..d7da7ad 100644
+index 24c9177..6f6fb67 100644
 --- a/tb/rtmr_top_tb.sv
 +++ b/tb/rtmr_top_tb.sv
 @@ -125,6 +125,8 @@ module rtmr_top_tb;
@@ -107,7 +107,7 @@ index 24c9177..d7da7ad 100644
      watching = 1'b1;
    endfunction
  
-@@ -2706,6 +2736,763 @@ module rtmr_top_tb;
+@@ -2706,6 +2736,764 @@ module rtmr_top_tb;
      report_lanes();
    endtask
  
@@ -486,8 +486,9 @@ index 24c9177..d7da7ad 100644
 +  // Lane 5 runs 20 words ahead of the other members, so that its buffer holds two starts with an
 +  // invalid sync header at once. Each round puts one on a SKP, the others' alignment point, and a
 +  // second on a block within 32 words: two blocks later, the next block, and a SKP four blocks
-+  // later. No skew error, no stop or restart, and every block leaves exact and in lockstep, with
-+  // each SKP so hit at its received length.
++  // later. Then 32 SKPs carry an invalid header on lanes 1 and 5, one at each buffer entry of both.
++  // No skew error, no stop or restart, and every block leaves exact and in lockstep, with each SKP
++  // so hit at its received length.
 +  task automatic run_header_twice();
 +    int restarts [LANES] = '{default: 0};
 +    case_begins();
@@ -871,7 +872,7 @@ index 24c9177..d7da7ad 100644
    // run selection, watchdog and verdict
  
    real watchdog_ns = 20000.0;
-@@ -2762,6 +3549,7 @@ module rtmr_top_tb;
+@@ -2762,6 +3550,7 @@ module rtmr_top_tb;
      checking = 1'b0;
      lockstep_idle = 1'b0;
      watching = 1'b0;
@@ -879,7 +880,7 @@ index 24c9177..d7da7ad 100644
      for (int n = 0; n < LANES; n++) begin
        wake_request[n] = 1'b0;
        if (source[n] != null) begin
-@@ -2795,6 +3583,7 @@ module rtmr_top_tb;
+@@ -2795,6 +3584,7 @@ module rtmr_top_tb;
        phy_reset_late[n] = 0;
        phy_skew_bits[n] = 0;
        phy_late_lock[n] = 0;
@@ -887,7 +888,7 @@ index 24c9177..d7da7ad 100644
        eios_left[n] = 0.0;
        disagree_cycles[n] = 0;
        delivery_base[n] = 0;
-@@ -2836,6 +3625,16 @@ module rtmr_top_tb;
+@@ -2836,6 +3626,16 @@ module rtmr_top_tb;
        "malformed_live": run_malformed_live();
        "header_starts": run_header_starts();
        "malformed_pair": run_malformed_pair();

@@ -17,7 +17,9 @@ is changed there, and ``git diff`` in that copy writes the patch, so its index l
 1.2's files.
 
 Figures come from commit 9abdcdc (the stale-word scenarios and the search bound from the next commit), from ``make eco-cases THREADS=4`` at seed 1, and from the same
-two programs at the other seeds named.
+two programs at the other seeds named. The figures of ``reform_x1``, of the 32 starts in
+``header_twice`` and of the mutants come from ``make eco-cases THREADS=3`` on the bench patch
+that adds them.
 
 Scenarios
 ---------
@@ -56,11 +58,23 @@ Scenarios
        SKP nor the EIEOS leaves. Every transmit lane starts exactly once after the write. The
        checks are named ``point given up`` in the first two rounds and ``close points`` in the
        third.
+   * - ``reform_x1`` (case 2 on x1 links)
+     - ``ring`` then ``reform_header``, ``reform_x1``
+     - Eight x1 links re-formed by a write of ``LINK_START`` with its own value. On every lane the
+       first SKP after the drain carries an invalid header and an EIEOS pair follows it, so that
+       the pair's point comes 12 words after the SKP and the next point 128 words after it. A data
+       block with an invalid header follows that point by 4 blocks.
+     - Each link forms alone at the block after the later EIEOS, exact, and nothing ahead of it
+       leaves. No skew error, and every transmit lane starts exactly once after the write. The
+       check is named ``noted x1 lane``.
    * - ``header_twice`` (case 3)
      - ``eieos_pair`` then ``header_twice``
-     - An x8 link with lane 5 20 words ahead of the others, so that its buffer holds two starts
-       with an invalid header at once: one on a 16-symbol SKP, the others' point, and one two
-       blocks later, on the next block, or on a SKP four blocks later.
+     - An x8 link with lane 5 20 words and lane 1 10 words ahead of the others, so that lane 5's
+       buffer holds two starts with an invalid header at once: one on a 16-symbol SKP, the
+       others' point, and one two blocks later, on the next block, or on a SKP four blocks later.
+       Then 32 SKPs of 16 symbols, 17 blocks apart, carry an invalid header on lanes 1 and 5. A
+       SKP of 20 symbols after every eighth moves the next eight by one word, so that the 32
+       starts fall on every buffer entry of both lanes once.
      - No skew error, no stop or restart, lock kept, and every block exact and in lockstep, each
        such SKP at its received length.
    * - ``eieos_header`` (case 4, E-1)
@@ -127,7 +141,7 @@ The twelve runs of the patched bench, in ``eco/rtmr_top_eco1.json``::
     +test=training +then=drain_end
     +test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair
     +test=polarity +then=eieos_header
-    +test=ring +then=reform_header
+    +test=ring +then=reform_header,reform_x1
     +test=eieos_pair +then=header_twice
     +test=partial_idle +then=capture,drain_header
 
@@ -142,7 +156,7 @@ Release 1.2
 Release 1.2 writes every valid input word, so its ``input_valid`` is the patched deskew's
 ``store``. The checker reports its first fault per lane after each core reset as a bench failure
 named ``full buffer``, and the run goes on to its own checks. Each case's run must fail in the
-case's own check and in nothing ahead of the run's first case scenario. All eight do:
+case's own check and in nothing ahead of the run's first case scenario. All nine do:
 
 =======  =================  ====================================================================
 case     scenario           first failure of its own at seed 1
@@ -150,7 +164,8 @@ case     scenario           first failure of its own at seed 1
 1        ``deskew_full``    7,839.7 ns, full buffer: ``a_no_write_when_full`` of lane 7, count 32
 1, E-5   ``deskew_stall``   5,300.9 ns, full buffer: ``a_no_write_when_full`` of lane 4, count 32
 2        ``reform_header``  8,899.2 ns, point given up: ``mgmt_skew_error`` rose to 01
-3        ``header_twice``   21,925.5 ns, two invalid headers: ``mgmt_skew_error`` rose to 01
+2, x1    ``reform_x1``      11,987.2 ns, noted x1 lane: tx lane 0 sent a block ahead of the point
+3        ``header_twice``   21,916.1 ns, two invalid headers: ``mgmt_skew_error`` rose to 01
 4, E-1   ``eieos_header``   6,535.5 ns, second EIEOS with an invalid header: skew error rose
 5, E-2   ``drain_end``      9,155.2 ns, drain end: ``mgmt_skew_error`` rose to 01
 6, E-4   ``drain_header``   10,976.0 ns, start inside the drain: ``mgmt_skew_error`` rose to 01
@@ -170,14 +185,16 @@ Cases 3 and 4 reach the same write on release 1.2 just before their skew error (
 21,906.7 ns in ``header_twice``, lanes 4, 7, 2, 1 and 5 from 6,531.7 ns in ``eieos_header``),
 because the read stops at one member's wrong point. Their runs then cut every transmit lane::
 
-    BENCH FAIL 21925.5 ns two invalid headers: mgmt_skew_error rose to 01
+    BENCH FAIL 21916.1 ns two invalid headers: mgmt_skew_error rose to 01
     BENCH FAIL 21937.5 ns cut block: tx lane 0 stops 98 bits into block 174
 
 In the first round of ``reform_header`` the lane without its copy of the point is left out with
 the skew error, and no transmit lane starts again before the round ends (17 failures). The skew
 error is still set when the second round begins. In the third round the rendezvous pairs lane
 6's close point with the others' SKP, and the kind check re-forms the link with the skew error,
-after which it forms at the next point.
+after which it forms at the next point. In ``reform_x1`` release 1.2 keeps no note, so each x1
+link forms at the close point 12 words after its SKP and sends blocks ahead of the later point,
+on all eight transmit lanes.
 
 In ``drain_end`` the first 6 steps of the sweep drop the SKP on every member and extend the
 drain. In the seventh, the first whose SKP leaves at 88.0 ns, the earliest member's copy enters
@@ -194,7 +211,7 @@ Patched RTL
 
 The second program takes the patched RTL from ``build/eco1/src``. All twelve runs pass, with every
 ``CASE`` line ``PASS`` and none of the patched deskew's assertions fired, and ``make eco-cases``
-ends with ``8 passed, 0 failed``. In ``drain_end`` at seed 1 every member drops the SKP in the 6
+ends with ``9 passed, 0 failed``. In ``drain_end`` at seed 1 every member drops the SKP in the 6
 steps that put it 87.3 to 87.9 ns after the frame and keeps it in the 6 from 88.0 to 89.6 ns, with
 the stop 48.3 to 49.3 ns after the frame in all 13. At seeds 1 to 12 the sweep crosses the end of
 the drain at every seed, with 4 to 7 of the 12 steps kept, and ``drain_end``, ``drain_header``,
@@ -205,6 +222,58 @@ the drain at every seed, with 4 to 7 of the 12 steps kept, and ``drain_end``, ``
 error. In the third round lane 7 fills in the same cycle in which lane 4, at its point, reaches
 the full flag. The link then times out on lane 4 and re-forms a cycle later on lane 7's word, with
 the same outcome at the ports.
+
+Mutants of the patched deskew
+-----------------------------
+
+Sign-off's mutant draw on the patched RTL left survivors in the deskew. The draw was not run
+again. Each survivor below was applied by hand to a copy of the patched RTL, in its own instance
+only, and the run named was run on that copy and on the unmutated copy, which passes.
+
+=====  ===================================================  ==========================  ===================================================
+draw   change, instance                                     run                         first failure at seed 1
+=====  ===================================================  ==========================  ===================================================
+91     ``!missed`` stuck at 1 in ``push``,                  ``ring`` then               12,037.2 ns, noted x1 lane: tx lane 7 sent a block
+       ``g_deskew[7]``                                      ``reform_x1``               ahead of the point at block 210
+97     ``input_valid`` inverted in the count of             ``ring`` then               12,037.2 ns, noted x1 lane: tx lane 2 never sent
+       ``missed_words``, ``g_deskew[2]``                    ``reform_x1``               block 210 (kind 0) of rx lane 2
+98     write condition of ``wild_marked`` bit 30            ``eieos_pair`` then         23,310.7 ns, two invalid headers:
+       inverted, ``g_deskew[1]``                            ``header_twice``            ``mgmt_skew_error`` rose to 01
+108    ``checked_kind`` inverted in ``any_start``,          ``ring`` then               11,926.4 ns, noted x1 lane: ``mgmt_skew_error``
+       ``g_link[3]``                                        ``reform_x1``               rose to 08
+=====  ===================================================  ==========================  ===================================================
+
+On mutants 91, 97 and 98 all twelve runs were run, and only the run named fails. Mutant 108 was
+run in its own run only. All four fail at seeds 2 to 4 as well.
+
+Mutant 91 lets noted lane 7 keep the close point 12 words after its SKP, and its x1 link forms
+there. Mutant 97 counts lane 2's note down only on cycles without a word, about one core cycle in
+seventeen here, so the note lasts some 1,500 words, link 2 passes over the point 128 words on and
+has not formed when the scenario ends. Mutant 98 loses the mark of a start stored at entry 30,
+so lane 1 reaches the others' SKP with neither a point nor a mark, and the link times out with
+the skew error. A copy of the patched RTL that prints the write pointer of every stored start
+with an invalid header showed the 32 starts of ``header_twice`` at entries 0 to 31 on both lanes,
+with 11 to 12 words held on lane 1 and 20 to 22 on lane 5, so every mark is read from the buffer
+and the rounds catch a lost mark at any entry of either lane.
+
+Mutant 108 was expected to have no effect, since link 3 is x1 at most. It has one: with the kind
+check inverted, a data start counts as a start that must match, and a start with an invalid
+header, which adds to neither kind sum, then reads as a mismatch. A single data block with an
+invalid header re-forms a running link 3 with the skew error, which *Error bits* rules out.
+``reform_x1`` now sends one on every x1 link, 4 blocks after the point. Without it the scenario
+passes on the mutant.
+
+Not killed:
+
+* Mutant 3, bit 1 of the constant in ``total >= 6'(FULL_LEVEL + 1)`` inverted in lane 7's
+  ``step_full``, raises the full flag for a read that follows a cycle without a read or a discard
+  at 34 words in place of 32. The twelve runs pass on it. Lane 7 then holds 30 words or more with
+  two arriving, which lies in the skew band where the specification leaves the outcome to word
+  phase. There the correct flag leaves the silent members out a cycle before the mutant's lane
+  reports a word for a full buffer and re-forms the link, and both raise the skew error. This is
+  the argument that the frozen top already records for the same survivor, and it is not proven.
+* The lane survivors 100, 101, 103 and 105, and the frozen top's survivors 11, 17, 25 and 27,
+  were not attempted.
 
 Run times
 ---------
@@ -222,6 +291,21 @@ the twelve runs above on the patched RTL             25.0, 34.9, 36.5 s  4.4 to 
 The spread comes from the load, since the processor time equals the wall time within 0.2 s in
 every measurement. The 40 s bound holds in all three, with 3.5 s left in the slowest. Run alone,
 the new scenarios take about 7 s. ``make eco-cases`` took 52.8 s with both programs built.
+
+``reform_x1`` and the 32 starts of ``header_twice`` add 4.5 us to the 141.1 us that the twelve
+runs simulate. The bench before and after them was measured in three rounds, each run of the one
+followed by the same run of the other:
+
+=======================================  ==================  ============
+runs                                     wall time           load average
+=======================================  ==================  ============
+twelve runs before ``reform_x1``         36.1, 36.4, 32.5 s  3.7 to 7.1
+twelve runs with ``reform_x1``           38.1, 38.0, 38.0 s  3.7 to 7.1
+=======================================  ==================  ============
+
+The two runs that changed took 0.3 to 0.8 s (``ring``) and 0.5 to 1.4 s (``eieos_pair``) longer.
+The 40 s bound holds, with 1.9 s left in the slowest round. ``make eco-cases`` took 72 s on 3
+threads with both programs built again.
 
 Stale words in the transmit buffers
 -----------------------------------
@@ -277,4 +361,6 @@ Not checked
   a given-up point were not sent.
 * A second noted member beside one without a note, which must be left out with the skew error, is
   not sent.
+* ``reform_x1`` re-forms x1 links on the identity map only. A noted member of an x2 or x4 link,
+  whose note must also outlast a close point, is not sent.
 * The new scenarios were not run in the sign-off's gate-level simulation, coverage or mutant draw.
