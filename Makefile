@@ -261,7 +261,7 @@ ECO_CHECK_VARS = TOP_BUILD=$(ECO_FLOW) MEASURE_DIR=$(ECO_DIR)/measure SIMTESTS=$
     TOP_RTL="$(ECO_TOP_RTL)" BENCH_FILES="$(ECO_SRC)/model/rtmr_model_pkg.sv $(ECO_SRC)/tb/rtmr_top_tb.sv"
 
 eco-checks: eco-final
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) measure-flat measure-skew measure-gray measure-cells \
+	$(MAKE) -k --no-print-directory $(ECO_CHECK_VARS) measure-flat measure-skew measure-gray measure-cells \
 	    reset-sim scan-shift-top idle-power latency
 
 # the release: the same runs under the release bars, then the hand-off views of the lane and the

@@ -1,6 +1,8 @@
+diff --git a/rtl/top/rtmr_top.sv b/rtl/top/rtmr_top.sv
+index 70791cf..9e941cd 100644
 --- a/rtl/top/rtmr_top.sv
 +++ b/rtl/top/rtmr_top.sv
-@@ -134,6 +134,9 @@
+@@ -134,6 +134,9 @@ module rtmr_top
    logic [7:0]                lane_at_marker;
    logic [7:0]                lane_at_wild;
    logic [7:0]                lane_full;
@@ -10,7 +12,7 @@
    logic [7:0]                lane_lock;
    logic [7:0]                lane_joined;
    logic [7:0]                lane_drop;
-@@ -750,7 +753,10 @@
+@@ -750,7 +753,10 @@ module rtmr_top
        .step_at_wild(step_at_wild[lane]),
        .step_full(step_full[lane]),
        .source_word(source_word[lane]),
@@ -22,7 +24,7 @@
      );
    end
  
-@@ -776,7 +782,9 @@
+@@ -776,7 +782,9 @@ module rtmr_top
        .read(link_read[link]),
        .joined(link_joined[link]),
        .drop(link_drop[link]),
@@ -33,9 +35,11 @@
        .skew_error(link_skew_error[link]),
        .stop_request(link_stop_request[link])
      );
+diff --git a/rtl/top/top_deskew.sv b/rtl/top/top_deskew.sv
+index 429c859..d499634 100644
 --- a/rtl/top/top_deskew.sv
 +++ b/rtl/top/top_deskew.sv
-@@ -23,7 +23,10 @@
+@@ -23,7 +23,10 @@ module top_deskew
    output logic                 step_at_wild,
    output logic                 step_full,
    output logic [WORD_BITS-1:0] source_word,
@@ -47,7 +51,7 @@
  );
  
    logic                 lane_valid;
-@@ -36,6 +39,8 @@
+@@ -36,6 +39,8 @@ module top_deskew
    logic                 lane_wild;
    logic                 word_checked;
    logic                 after_eieos;
@@ -56,7 +60,7 @@
    logic [WORD_BITS-1:0] input_word;
    logic                 input_valid;
    logic                 input_marker;
-@@ -46,8 +51,9 @@
+@@ -46,8 +51,9 @@ module top_deskew
    logic [4:0]           read_pointer;
    logic [5:0]           count;
    logic [31:0]          marked;
@@ -68,7 +72,7 @@
    logic                 holding;
    logic                 discard;
    logic [5:0]           total;
-@@ -64,13 +70,17 @@
+@@ -64,13 +70,17 @@ module top_deskew
    assign word_valid = lane_word[W_VALID];
    assign lane_start = lane_word[W_START];
    assign lane_kind = lane_word[W_KIND_LSB +: 3];
@@ -91,7 +95,7 @@
  
    // The lane is idle from the last word of a well-formed EIOS. Words after it are not kept,
    // because they differ from lane to lane until the receive reset, and the next EIEOS ends the idle.
-@@ -117,17 +127,37 @@
+@@ -117,17 +127,37 @@ module top_deskew
        input_marker <= 1'b0;
        input_wild <= 1'b0;
        after_eieos <= 1'b0;
@@ -130,7 +134,7 @@
  
    // block lock as seen from the top: a valid word within the last seven cycles
    always_ff @(posedge clk) begin
-@@ -155,33 +185,39 @@
+@@ -155,33 +185,39 @@ module top_deskew
    // buffer state. A lane that is not joined keeps its words only from a marker on.
    assign discard = drop || (!joined && !holding);
  
@@ -182,7 +186,7 @@
        end
      end
    end
-@@ -194,7 +230,7 @@
+@@ -194,7 +230,7 @@ module top_deskew
      for (int offset = 0; offset < 3; offset++) begin
        if (count > 6'(offset)) begin
          offset_marker[offset] = marked[read_pointer + 5'(offset)];
@@ -191,7 +195,7 @@
        end else if (count == 6'(offset)) begin
          offset_marker[offset] = input_valid ? input_marker : lane_marker;
          offset_wild[offset] = input_valid ? input_wild : lane_wild;
-@@ -258,7 +294,7 @@
+@@ -258,7 +294,7 @@ module top_deskew
    // deskew memory, both ports on this lane's branch
    rtmr_sram_32x46 u_memory (
      .clk(clk),
@@ -200,21 +204,24 @@
      .write_address(write_pointer),
      .write_data(input_word),
      .read_enable(read),
-@@ -287,4 +323,11 @@
+@@ -287,4 +323,12 @@ module top_deskew
    // a read on its way to the crossbar keeps the branch running
    assign busy = read_done || source_valid;
  
 +  // No word is written into a full buffer, and the count never passes the depth. A simulation
-+  // that breaks either fails; synthesis leaves assertions out.
++  // that breaks either fails; synthesis leaves assertions out. Both fail only on known values,
++  // since a four-state simulation holds the count unknown until the first reset.
 +  a_no_write_when_full: assert property (@(posedge clk) disable iff (!rst_n)
-+    store && count == 6'd32 |-> read || discard);
++    (store && count == 6'd32 && !read && !discard) !== 1'b1);
 +  a_count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-+    count <= 6'd32);
++    (count > 6'd32) !== 1'b1);
 +
  endmodule
+diff --git a/rtl/top/top_deskew_link.sv b/rtl/top/top_deskew_link.sv
+index efe455a..3dfdb19 100644
 --- a/rtl/top/top_deskew_link.sv
 +++ b/rtl/top/top_deskew_link.sv
-@@ -12,6 +12,8 @@
+@@ -12,6 +12,8 @@ module top_deskew_link
    input  logic                      reform,
    input  logic [7:0]                lane_event,
    input  logic [7:0]                marker_dropped,
@@ -223,7 +230,7 @@
    input  logic [7:0]                member,
    input  logic [7:0]                lane_idle,
    input  logic [7:0]                available,
-@@ -54,6 +56,11 @@
+@@ -54,6 +56,11 @@ module top_deskew_link
    logic       normal_read;
    logic       rendezvous;
    logic       timeout;
@@ -235,7 +242,7 @@
    logic       drop_all;
    logic [7:0] joined_next;
    logic [7:0] drop_next;
-@@ -66,10 +73,11 @@
+@@ -66,10 +73,11 @@ module top_deskew_link
    // Drain period: the link forwards nothing for 64 cycles after it becomes active, so that
    // the transmit buffers run dry and every member that wakes within that time is waited for
    // at the first alignment point. The drain also ends no earlier than 32 cycles after a member
@@ -250,7 +257,7 @@
        settle <= 7'd0;
      end else if (!settle[6] && settle[5] && (member & marker_dropped) != 8'd0) begin
        settle <= 7'd32;
-@@ -80,6 +88,13 @@
+@@ -80,6 +88,13 @@ module top_deskew_link
  
    assign running = settle[6];
  
@@ -264,7 +271,7 @@
    // a lane that was left out joins again only through a re-form, which starts every member's
    // transmit side together
    assign rejoin = rendezvous && (read & excluded) != 8'd0;
-@@ -87,7 +102,7 @@
+@@ -87,7 +102,7 @@ module top_deskew_link
    // A map write, a stop of the transmit side on near empty, a member that enters receive reset
    // without an EIOS or leaves it, a skew error and a kind mismatch re-form the link. A running
    // link also asks the transmit side to stop its members.
@@ -273,7 +280,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -118,6 +133,7 @@
+@@ -118,6 +133,7 @@ module top_deskew_link
      required_marker = 1'b0;
      waiting_full = 1'b0;
      joined_overflow = 1'b0;
@@ -281,7 +288,7 @@
      for (int lane = START; lane <= LAST; lane++) begin
        any_joined = any_joined || stepping[lane];
        joined_ready = joined_ready && (available[lane] || !stepping[lane]);
-@@ -125,6 +141,7 @@
+@@ -125,6 +141,7 @@ module top_deskew_link
        all_at_marker = all_at_marker && (at_marker[lane] || at_wild[lane] || !required[lane]);
        required_marker = required_marker || (required[lane] && at_marker[lane]);
        joined_overflow = joined_overflow || (stepping[lane] && full[lane] && !at_marker[lane]);
@@ -289,7 +296,7 @@
      end
      joined_overflow = joined_overflow && !joined_ready;
      for (int lane = START; lane <= LAST; lane++) begin
-@@ -136,7 +153,12 @@
+@@ -136,7 +153,12 @@ module top_deskew_link
    assign normal_read = any_joined && joined_ready && !joined_at_marker;
    // a member at a start with an invalid header meets the others' marker, but makes none
    assign rendezvous = required_marker && all_at_marker;
@@ -303,7 +310,7 @@
  
    always_comb begin
      read = '0;
-@@ -159,7 +181,7 @@
+@@ -159,7 +181,7 @@ module top_deskew_link
      end
    end
  
@@ -312,7 +319,7 @@
  
    always_comb begin
      joined_next = '0;
-@@ -215,7 +237,7 @@
+@@ -215,7 +237,7 @@ module top_deskew_link
        mismatch <= running && any_start && (!all_start || kind_any != kind_all);
        if (!link_valid || (rendezvous && (excluded & member) == 8'd0)) begin
          skew_error <= 1'b0;
