@@ -345,7 +345,7 @@ The search loop of ``drain_step`` takes its bound from a variable. With a consta
 simulator that sign-off runs unrolled it at each of its four calls, the bench's main process grew
 to two C++ files of 32 MB, and their compilation had not ended after 40 minutes.
 
-``reform_x1`` and the 32 starts keep their loops small or bounded by a variable. Built from a
+``reform_x1`` and the 32 starts keep the bodies of their loops small. Built from a
 clean folder with the open Verilator 5.046 on 3 jobs, the bench before them gave 21.1 MB of C++
 in 86 files, built in 571 s, and the bench with them 21.5 MB in 86 files, built in 646 s, on a
 machine with a load average of 4 to 7.
