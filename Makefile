@@ -255,14 +255,17 @@ project-checks:
 
 # The same measurements on the ECO top: its netlist and parasitics, the patched RTL and bench,
 # and folders of its own. The lanes are the frozen ones. The synthesis options are passed on,
-# since the stamps of both syntheses hold them.
-ECO_CHECK_VARS = TOP_BUILD=$(ECO_FLOW) MEASURE_DIR=$(ECO_DIR)/measure SIMTESTS=$(ECO_DIR)/simtests \
-    LATENCY_DIR=$(ECO_DIR)/latency SCAN_TOP_NETLIST=$(ECO_FLOW)/final.v LATENCY_TOP_NETLIST=$(ECO_FLOW)/final.v \
-    TOP_RTL="$(ECO_TOP_RTL)" BENCH_FILES="$(ECO_SRC)/model/rtmr_model_pkg.sv $(ECO_SRC)/tb/rtmr_top_tb.sv"
+# since the stamps of both syntheses hold them. The ECO's netlists are marked old, so that the
+# sub-make never remakes them, or the frozen top, through the flow's rules for those names.
+ECO_CHECK_VARS = TOP_BUILD=$(ECO_FLOW) TOP_NETLIST=$(ECO_NETLIST) MEASURE_DIR=$(ECO_DIR)/measure \
+    SIMTESTS=$(ECO_DIR)/simtests LATENCY_DIR=$(ECO_DIR)/latency SCAN_TOP_NETLIST=$(ECO_FLOW)/final.v \
+    LATENCY_TOP_NETLIST=$(ECO_FLOW)/final.v TOP_RTL="$(ECO_TOP_RTL)" \
+    BENCH_FILES="$(ECO_SRC)/model/rtmr_model_pkg.sv $(ECO_SRC)/tb/rtmr_top_tb.sv"
+ECO_CHECK_OLD = $(addprefix -o ,$(ECO_NETLIST) $(addprefix $(ECO_FLOW)/final.,v def spef odb gds))
 
 eco-checks: eco-final
-	$(MAKE) -k --no-print-directory $(ECO_CHECK_VARS) measure-flat measure-skew measure-gray measure-cells \
-	    reset-sim scan-shift-top idle-power latency
+	$(MAKE) -k --no-print-directory $(ECO_CHECK_OLD) $(ECO_CHECK_VARS) measure-flat measure-skew measure-gray \
+	    measure-cells reset-sim scan-shift-top idle-power latency
 
 # the release: the same runs under the release bars, then the hand-off views of the lane and the
 # ECO top. The release compares its figures with runs/signoff.csv, so the record is written first
