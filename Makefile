@@ -172,7 +172,7 @@ ci-signoff-top:
 
 # the ECO's sources and bench only; its layout and the rest of its sign-off run outside CI
 ci-signoff-eco: eco-sources
-	signoff run signoff/rtmr_top_eco1.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_rtmr_top_eco1
+	signoff run signoff/rtmr_top_eco1.toml -j $(CI_TOP_THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_rtmr_top_eco1
 
 # Four chains run side by side, each step in its own make call with its own log, and each step
 # of a chain after the one before it. CI doesn't place the top, so its early run takes the
