@@ -12,6 +12,9 @@ tree, timing is repaired with every frozen cell and unchanged net held, and only
 pins changed are routed again. No floorplan, global placement or clock tree step runs. The
 figures below come from the stage at commit c4f5af4 and the sign-off configuration at da98077,
 run on the frozen build that make produces from the same checkout.
+The stage's second version (commit 8055e70), which repairs again on the global route's wires and
+swaps late cells to their fastest flavour, and its full sign-off are in *Functional ECO 1 of the
+top*.
 
 Cone
 ----
