@@ -122,3 +122,7 @@ eco-equiv: $(ECO_FLOW)/final.v $(ECO_NETLIST)
 	cp -r $(ECO_FLOW)/final.v $(ECO_SYNTH)/stages $(ECO_EQUIV_DIR)/inputs/
 	$(SYNTH) tools/eco_equiv.tcl $(ECO_EQUIV_DIR) $(EQUIV_OPTIONS) $(ECO_TOP_RTL) > $(ECO_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(ECO_EQUIV_DIR)/reference.log; exit 1; }
 	cd "$$(realpath $(ECO_EQUIV_DIR))" && { $(EQUIV) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status; }
+
+# picture of the routed ECO top, drawn as the frozen top's is
+runs/rtmr_top_eco1_routed.png: $(ECO_FLOW)/final.def $(LANE_BUILD)/rtmr_lane.lef flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS=$(LANE_BUILD)/rtmr_lane.lef PICTURE_WIDTH=560 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_FLOW)/picture_routed.log 2>&1
