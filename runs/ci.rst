@@ -204,3 +204,17 @@ with an empty ``HOME``, only ``PATH`` and ``CI_CORES=12`` (lane sign-off 6 threa
 
 The lane's sign-off run is again the longest chain. Twelve cores are fewer than CI's own machine
 has, so this is not CI's figure; it is still over the 20-minute aim.
+
+A fresh clone of commit 1b701ba, which adds the ECO configuration's ``lock``, ``design`` and
+``bench`` groups to the top's chain after the patches are applied, ran ``.ci/run`` with an empty
+``HOME``, only ``PATH`` and ``CI_CORES=12``, beside 3 threads of other work. Every step passed,
+in 1,932 s (32 minutes)::
+
+    ci-signoff-lane        pass   1932 s  ended 16:36:29
+    ci-signoff-top         pass   1713 s  ended 16:32:50
+    ci-signoff-eco         pass    764 s  ended 16:20:09
+    signoff-early-top-views pass    193 s  ended 16:18:51
+    signoff-early-top      pass    177 s  ended 16:07:25
+    14 passed, 0 failed, 1932 s in all
+
+The ECO step ends long before the two sign-off runs, so the lane's chain still sets the time.
