@@ -183,7 +183,7 @@ LATENCY_BENCH := model/rtmr_model_pkg.sv tests/latency/rtmr_latency_tb.sv
 LATENCY_TOP_NETLIST ?= $(FLOW_BUILD)/rtmr_top/final.v
 LATENCY_LANE_NETLIST ?= $(FLOW_BUILD)/rtmr_lane/final.v
 # the cell models of the scan shift simulation, whose rule comes later
-LATENCY_CELLS := $(BUILD)/simtests/cells/asap7_cells.v model/cells/ICGx2_ASAP7_75t_L.sv model/fakeregfile_32x46.sv
+LATENCY_CELLS := $(or $(SIMTESTS),$(BUILD)/simtests)/cells/asap7_cells.v model/cells/ICGx2_ASAP7_75t_L.sv model/fakeregfile_32x46.sv
 LATENCY_NETLIST_FILES := $(LATENCY_TOP_NETLIST) $(LATENCY_LANE_NETLIST) $(LATENCY_CELLS)
 
 $(LATENCY_DIR)/rtl/rtmr_latency_tb: $(TOP_RTL) $(MODELS) $(LATENCY_BENCH)
