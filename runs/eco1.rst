@@ -4,7 +4,7 @@ Functional ECO 1 of the top
 ``rtmr_top_eco1`` is release 1.2's routed top after the deskew change of *Functional ECO of the
 top*: a patch on a copy of the sources and a scripted stage on the frozen database. The figures
 below come from one ``make eco-final`` and one ``signoff run signoff/rtmr_top_eco1.toml
---record`` at commit f140466 (the stage of 8055e70 with the bench of ``wt/mut`` merged), on the
+--record`` at commit f140466 (the stage of 8055e70 and the bench patch of 45c280b), on the
 frozen lane and top that make rebuilt from the same checkout. The RTL patch changed afterwards in
 its assertions alone (commit a92f746), and the ECO's synthesis of that patch is byte for byte the
 one that the stage used.
@@ -80,10 +80,10 @@ The release 1.2 column is that release's sign-off record; it kept the worst figu
 only. The ECO column is this run's sign-off, per mode and corner. Whether its IR drop counts the
 lanes' current, which release 1.2's did, was not checked (see *Sign-off* for the lanes' power).
 
-Setup misses at SS in func on 22 of 9,501 endpoints (1.602 ns in all). Every late path ends in
-a new cone of the link controllers of links 0 to 3, most from a lane's new note count
-(``missed_words``) through the link's retry term into its drain count or its stepping
-registers::
+Setup misses at SS in func on 22 of 9,501 endpoints (1.602 ns in all). The five late paths that
+sign-off reports start at lane 3's new note count (``missed_words``) and end in link 0's drain
+count, stepping and stop registers, through the link's retry term. Before the threshold swap the
+stage's own report also named link 2's drain count, from a member register of the link map::
 
     fail setup/func/SS: -0.13013 ns (at least 0), g_deskew[3].u_deskew.missed_words[1]$_DFFE_PP_/QN
          to g_link[0].u_deskew_link.stepping[1]$_SDFF_PP0_/D; 22 of 9501 endpoints miss, by 1.602 ns in all
@@ -155,7 +155,7 @@ all eight lanes at 6,833 ps, because a four-state simulation holds the count unk
 first reset. Both assertions now fail only on known values (commit a92f746); the figures above
 come from that patch. The latency step on the routed netlist first stopped on the cell models'
 path, which named the frozen measurements' folder, and passed once the path followed the
-simulation folder (commit after 82a284e).
+simulation folder (commit 818c42f).
 
 Not checked
 -----------
