@@ -102,9 +102,11 @@ The ECO stage starts from the frozen top's final database:
    left without loads are removed;
 3. new cells are placed with every frozen cell held, and each new register is connected to a
    nearby leaf buffer of its clock tree;
-4. timing is repaired on the changed paths only, and only the nets whose pins changed are routed
-   again;
-5. the layout is filled, and its DEF, GDS (merged with the lanes), netlist and parasitics are
+4. timing is repaired on the changed paths only, once on the placement's wires and once on the
+   incremental global route's, and only the nets whose pins changed are routed again;
+5. cells on paths that still miss setup on the extracted wires take the fastest threshold
+   flavour of their master, whose layout and pins are the same, and are counted as resized;
+6. the layout is filled, and its DEF, GDS (merged with the lanes), netlist and parasitics are
    written.
 
 There is no new floorplan, global placement or clock tree synthesis. The ECO's own sign-off
