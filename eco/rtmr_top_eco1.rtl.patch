@@ -36,7 +36,7 @@ index 70791cf..9e941cd 100644
        .stop_request(link_stop_request[link])
      );
 diff --git a/rtl/top/top_deskew.sv b/rtl/top/top_deskew.sv
-index 429c859..d499634 100644
+index 429c859..bf26945 100644
 --- a/rtl/top/top_deskew.sv
 +++ b/rtl/top/top_deskew.sv
 @@ -23,7 +23,10 @@ module top_deskew
@@ -95,7 +95,7 @@ index 429c859..d499634 100644
  
    // The lane is idle from the last word of a well-formed EIOS. Words after it are not kept,
    // because they differ from lane to lane until the receive reset, and the next EIEOS ends the idle.
-@@ -117,17 +127,37 @@ module top_deskew
+@@ -117,17 +127,41 @@ module top_deskew
        input_marker <= 1'b0;
        input_wild <= 1'b0;
        after_eieos <= 1'b0;
@@ -114,18 +114,22 @@ index 429c859..d499634 100644
 -  assign push = input_marker;
 +  // A lane that discards a start with an invalid header outside the drop notes it, and keeps
 +  // no marker for its next 96 words, so that it cannot pair a later point of its own with the
-+  // other members' copies of the one it missed. The drop clears the note.
++  // other members' copies of the one it missed. The drop clears the note. The flag that the
++  // link reads is a register of its own that is set whenever the count is not zero, so that
++  // the link's retry term does not wait for a zero test of the count.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || drop) begin
 +      missed_words <= 7'd0;
++      missed <= 1'b0;
 +    end else if (discard && input_wild) begin
 +      missed_words <= 7'd96;
++      missed <= 1'b1;
 +    end else if (input_valid && missed_words != 7'd0) begin
 +      missed_words <= missed_words - 7'd1;
++      missed <= missed_words != 7'd1;
 +    end
 +  end
 +
-+  assign missed = missed_words != 7'd0;
 +  assign push = input_marker && !missed;
 +
 +  // every marker and every start with an invalid header that the drop discards, for the
@@ -134,7 +138,7 @@ index 429c859..d499634 100644
  
    // block lock as seen from the top: a valid word within the last seven cycles
    always_ff @(posedge clk) begin
-@@ -155,33 +185,39 @@ module top_deskew
+@@ -155,33 +189,39 @@ module top_deskew
    // buffer state. A lane that is not joined keeps its words only from a marker on.
    assign discard = drop || (!joined && !holding);
  
@@ -186,7 +190,7 @@ index 429c859..d499634 100644
        end
      end
    end
-@@ -194,7 +230,7 @@ module top_deskew
+@@ -194,7 +234,7 @@ module top_deskew
      for (int offset = 0; offset < 3; offset++) begin
        if (count > 6'(offset)) begin
          offset_marker[offset] = marked[read_pointer + 5'(offset)];
@@ -195,7 +199,7 @@ index 429c859..d499634 100644
        end else if (count == 6'(offset)) begin
          offset_marker[offset] = input_valid ? input_marker : lane_marker;
          offset_wild[offset] = input_valid ? input_wild : lane_wild;
-@@ -258,7 +294,7 @@ module top_deskew
+@@ -258,7 +298,7 @@ module top_deskew
    // deskew memory, both ports on this lane's branch
    rtmr_sram_32x46 u_memory (
      .clk(clk),
@@ -204,7 +208,7 @@ index 429c859..d499634 100644
      .write_address(write_pointer),
      .write_data(input_word),
      .read_enable(read),
-@@ -287,4 +323,12 @@ module top_deskew
+@@ -287,4 +327,15 @@ module top_deskew
    // a read on its way to the crossbar keeps the branch running
    assign busy = read_done || source_valid;
  
@@ -215,6 +219,9 @@ index 429c859..d499634 100644
 +    (store && count == 6'd32 && !read && !discard) !== 1'b1);
 +  a_count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
 +    (count > 6'd32) !== 1'b1);
++  // the note's flag is set exactly while its count is not zero
++  a_missed_flag: assert property (@(posedge clk) disable iff (!rst_n)
++    (missed != (missed_words != 7'd0)) !== 1'b1);
 +
  endmodule
 diff --git a/rtl/top/top_deskew_link.sv b/rtl/top/top_deskew_link.sv
