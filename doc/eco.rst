@@ -57,7 +57,8 @@ any other word, so the lane has no point where the others have one, and the link
 the timeout that leaves the lane out. The change adds a 7-bit count per lane, ``missed_words``,
 loaded with 96 when the lane discards such a start outside a drop, counted down by the lane's
 words and cleared by a drop. While it is not zero the lane reports ``missed`` and keeps no
-marker. In the link controller, a timeout before any member has joined, in which every required
+marker. ``missed`` is a register of its own, set and cleared with the count, so that the link
+reads it without a zero test of the count on its path. In the link controller, a timeout before any member has joined, in which every required
 member without a marker reports ``missed``, becomes a retry: the drain count starts again from
 zero without a stop, no lane is left out and no skew error is raised.
 
@@ -77,9 +78,9 @@ change ends the drop two counts early (``drop_ends``), and each lane reports eve
 every start with an invalid header that its drop discards (``dropped``), which the drain rule
 counts.
 
-The added state is 41 registers per lane (32 marks, ``overrun``, ``after_bad_eieos`` and the
-seven bits of ``missed_words``), 328 in all, and six registers are removed per lane
-(``wild_held`` and ``wild_address``), 48 in all. Every other register keeps its name and
+The added state is 42 registers per lane (32 marks, ``overrun``, ``after_bad_eieos``,
+``missed`` and the seven bits of ``missed_words``), 336 in all, and six registers are removed
+per lane (``wild_held`` and ``wild_address``), 48 in all. Every other register keeps its name and
 function.
 
 Tests
@@ -101,12 +102,16 @@ The ECO stage starts from the frozen top's final database:
    the new synthesized netlist are brought into the database by register name, and the gates
    left without loads are removed;
 3. new cells are placed with every frozen cell held, and each new register is connected to a
-   nearby leaf buffer of its clock tree;
-4. timing is repaired on the changed paths only, once on the placement's wires and once on the
-   incremental global route's, and only the nets whose pins changed are routed again;
-5. cells on paths that still miss setup on the extracted wires take the fastest threshold
+   nearby leaf buffer of its clock tree, made a scan flop and put in the chain just ahead of the
+   nearest frozen scan flop on that leaf;
+4. a frozen driver whose changed net reaches new loads over 20 um away gets a buffer beside it
+   for those loads, since frozen cells keep their size;
+5. timing is repaired on the changed paths only, once on the placement's wires and once on the
+   incremental global route's, with a fifth of the slew limit in hand and wires cut at 100 um as
+   in the frozen tree step, and only the nets whose pins changed are routed again;
+6. cells on paths that still miss setup on the extracted wires take the fastest threshold
    flavour of their master, whose layout and pins are the same, and are counted as resized;
-6. the layout is filled, and its DEF, GDS (merged with the lanes), netlist and parasitics are
+7. the layout is filled, and its DEF, GDS (merged with the lanes), netlist and parasitics are
    written.
 
 There is no new floorplan, global placement or clock tree synthesis. The ECO's own sign-off

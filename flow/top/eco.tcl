@@ -9,6 +9,7 @@ set edit_file $::env(ECO_EDITS)
 set eco_prefix $::env(ECO_PREFIX)
 set steps {netlist place clock repair}
 set sram_halo 4.0
+set repeater_distance 100
 set first_step netlist
 if {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""} {
   set first_step $::env(ECO_FROM)
@@ -82,9 +83,11 @@ if {[eco_step place]} {
 }
 
 # A new register takes the leaf net of its clock tree whose registers lie nearest to it. The
-# tree builder is not run again, so the frozen trees stay as they are.
+# tree builder is not run again, so the frozen trees stay as they are. It then joins the scan
+# chain of a frozen flop on that leaf.
 if {[eco_step clock]} {
   connect_new_clocks $edit_file
+  scan_new_registers $edit_file
   save_eco_step 3 clock
 }
 
@@ -93,9 +96,11 @@ if {[eco_step clock]} {
 if {[eco_step repair]} {
   estimate_parasitics -placement
   report_clock_slack $out_dir/eco_3_clock.slack $flow_corners
+  buffer_frozen_drivers BUFx4f_ASAP7_75t_R 20.0
   hold_frozen
-  # the repair aims 50 ps past setup, for the wires that the route adds
-  repair_design
+  # The repair aims 50 ps past setup, and keeps a fifth of the slew limit in hand, for the
+  # detours that the route adds. Wires are cut at the frozen tree step's repeater distance.
+  repair_design -max_wire_length $repeater_distance -slew_margin 20
   repair_timing -setup -setup_margin 50
   repair_timing -hold -hold_margin 5
   place_new_cells
@@ -110,21 +115,34 @@ if {[eco_step repair]} {
 global_route -end_incremental -allow_congestion
 
 # The repair above saw wires as placement estimates them, but the changed nets' routes go round
-# the SRAMs. It runs again on the global route's wires, and its cells join the route.
+# the SRAMs. It runs again on the global route's wires, and its cells join the route. The route
+# then takes some of the new buffers round the congestion too, so the repair is repeated on the
+# new route while the worst slack gains more than 10 ps, three times at most.
 estimate_parasitics -global_routing
 report_clock_slack $out_dir/eco_4_grt.slack $flow_corners
-global_route -start_incremental
-hold_frozen
-repair_design
-repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 5
-place_new_cells
-release_frozen
-connect_supplies
-check_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_clock_slack $out_dir/eco_4_repair_grt.slack $flow_corners
+set best_slack [worst_slack_in $out_dir/eco_4_grt.slack]
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  hold_frozen
+  repair_design -max_wire_length $repeater_distance -slew_margin 20
+  repair_timing -setup -setup_margin 30
+  repair_timing -hold -hold_margin 5
+  place_new_cells
+  release_frozen
+  connect_supplies
+  check_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  report_clock_slack $out_dir/eco_4_repair_grt_$round.slack $flow_corners
+  set slack [worst_slack_in $out_dir/eco_4_repair_grt_$round.slack]
+  puts "eco: repair round $round on the global route, worst slack $slack"
+  set last_round $round
+  if {$slack >= 0 || $slack < $best_slack + 10} {
+    break
+  }
+  set best_slack $slack
+}
+file copy -force $out_dir/eco_4_repair_grt_$last_round.slack $out_dir/eco_4_repair_grt.slack
 
 destroy_changed_wires $out_dir/eco_4_repair.nets
 write_db $out_dir/eco_4_repair.odb

@@ -685,6 +685,122 @@ proc connect_new_clocks {file} {
   puts "eco: new registers joined [dict size $leaves] leaf nets of their trees"
 }
 
+# A frozen driver keeps its size, and many are of the smallest drive. Where a changed net of
+# one reaches new loads far from it, a buffer beside the driver takes those loads, so that the
+# repair can size and buffer their wire.
+proc buffer_frozen_drivers {master reach} {
+  set limit [expr {$reach * [$::block getDbUnitsPerMicron]}]
+  set count 0
+  foreach name [dict keys $::changed_nets] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![is_frozen [$driver getInst]] || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [iterm_xy $driver] x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_frozen $inst] || ![regexp {^[A-Za-z0-9_]+$} [$inst getName]]} {
+        continue
+      }
+      lassign [iterm_xy $iterm] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $limit} {
+        lappend far [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {$far eq ""} {
+      continue
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $far] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_split -net_name eco_split]
+    foreach iterm [signal_iterms [$::block findInst [get_full_name $buffer]]] {
+      note_changed [$iterm getNet]
+    }
+    incr count
+  }
+  puts "eco: $count frozen drivers of changed nets buffered for new loads over $reach um away"
+}
+
+# Each new register becomes a scan flop of its drive and flavour, under its own name, and joins
+# the chain just ahead of the nearest frozen scan flop on its clock leaf. The frozen flop's scan
+# input, with any hold buffers on it, feeds the new flop, whose output feeds the frozen flop.
+proc scan_new_registers {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {[lindex $line 0] ne "register"} {
+      continue
+    }
+    set inst [find_inst [lindex $line 1]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+      error "new register [$inst getName] is a $master, which has no scan twin here"
+    }
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+
+    # the nearest frozen scan flop in a chain on the same clock leaf
+    set leaf [[$inst findITerm CLK] getNet]
+    lassign [iterm_xy [$inst findITerm CLK]] x y
+    set best ""
+    foreach sink [$leaf getITerms] {
+      set other [$sink getInst]
+      if {![is_frozen $other] || ![string match SDF* [[$other getMaster] getName]]} {
+        continue
+      }
+      set chain_net [[$other findITerm SI] getNet]
+      if {$chain_net eq "NULL" || [[$other findITerm SE] getNet] eq "NULL"} {
+        continue
+      }
+      lassign [iterm_xy $sink] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set next $other
+      }
+    }
+    if {$best eq ""} {
+      error "no frozen scan flop on the clock leaf [$leaf getName] of [$inst getName]"
+    }
+
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set nets [dict create]
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $::block $scan_master $name]
+    $scan setLocation {*}$location
+    $scan setPlacementStatus PLACED
+    if {[dict get $nets QN] eq "NULL"} {
+      dict set nets QN [odb::dbNet_create $::block [new_net_name]]
+    }
+    dict for {pin net} $nets {
+      [$scan findITerm $pin] connect $net
+    }
+    set chain_net [[$next findITerm SI] getNet]
+    reconnect [$next findITerm SI] [dict get $nets QN]
+    [$scan findITerm SI] connect $chain_net
+    [$scan findITerm SE] connect [[$next findITerm SE] getNet]
+    note_changed $chain_net
+    note_changed [[$next findITerm SE] getNet]
+    incr count
+  }
+  puts "eco: $count new registers made scan flops and put in the chains"
+}
+
 # dont_touch on every frozen cell and on every net that the ECO leaves alone, for the repair.
 # The frozen cells are also LOCKED, because the repair makes room for its buffers by moving
 # the cells beside them.
