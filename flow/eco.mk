@@ -126,3 +126,8 @@ eco-equiv: $(ECO_FLOW)/final.v $(ECO_NETLIST)
 # picture of the routed ECO top, drawn as the frozen top's is
 runs/rtmr_top_eco1_routed.png: $(ECO_FLOW)/final.def $(LANE_BUILD)/rtmr_lane.lef flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS=$(LANE_BUILD)/rtmr_lane.lef PICTURE_WIDTH=560 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_FLOW)/picture_routed.log 2>&1
+
+# the removed gates in the except list of the ECO's sign-off configuration
+.PHONY: eco-except
+eco-except: $(ECO_FLOW)/final.def
+	$(PYTHON) scripts/eco_except.py $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def signoff/rtmr_top_$(ECO_NAME).toml
