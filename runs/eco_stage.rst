@@ -1,5 +1,5 @@
-ECO stage of the top: first run with the deskew patch
-=====================================================
+ECO stage of the top
+====================
 
 The ECO stage (``make eco-final``) takes release 1.2's routed top, as the frozen flow builds it,
 to a routed and filled layout of the patched RTL. The patched copy of the sources is
@@ -147,27 +147,89 @@ sides of the same shortage of tracks beside the middle SRAMs.
 Goals
 -----
 
-The goals follow from the cone report, with a margin, not from the result:
+The goals follow from the cone report, with a margin, not from the result. They were first set
+for the cone of the first patch (5,081 cells, 3,094 removed) and were set again, by the same
+rules, when the registered note flag changed the cone (section *Third version*):
 
-* cells added: the cone brings 5,081 cells (4,753 gates and 328 registers). The frozen flow's
+* cells added: the cone brings 5,293 cells (4,957 gates and 336 registers). The frozen flow's
   setup and design repair put in 2,505 buffers for 17,362 synthesized cells (14.4%), so the
-  repair is allowed 732 cells more. With a margin of 10%, 5,813 gives at most 6,400.
-* cells removed: 3,046 gates and 48 registers, counted on the layout's netlist before the
-  stage, plus 5% for cells that a repair might take out, gives at most 3,250.
+  repair is allowed 762 cells more. With a margin of 10%, 6,055 gives at most 6,700.
+* cells removed: 3,168 gates and 48 registers, counted on the layout's netlist before the
+  stage, plus 5% for cells that a repair might take out, gives at most 3,400.
 * cells moved: the stage locks every frozen cell, so 0.
-* nets rerouted: the cone's 5,081 new nets, the 732 nets of the repair allowance, the 3,094
-  nets of the removed cells, the 2,195 frozen nets that gain or lose a pin and about 45 clock
-  leaves give 11,147. Frozen neighbours that the router moves are allowed half of the 8,053
-  routed nets, which gives at most 15,200.
+* nets rerouted: the cone's 5,293 new nets, the 762 nets of the repair allowance, the 3,216
+  nets of the removed cells, the 2,243 frozen nets that gain or lose a pin and about 45 clock
+  leaves give 11,559. Frozen neighbours that the router moves are allowed half of the nets that
+  the stage routes anew, counted from the cone as its new nets, the repair allowance, the frozen
+  nets that change pins and the clock leaves (8,343), which gives at most 15,800. For the first
+  patch this share was taken from the 8,053 nets that the stage's first run had routed.
+
+Third version: scan, frozen drivers and repeated repair
+-------------------------------------------------------
+
+The RTL patch now keeps the deskew's ``missed`` flag in a register of its own, set while the
+note count is not zero, which took the count's zero test off the link's retry path. The cone
+report of that patch:
+
+.. code-block:: text
+
+    new netlist      build/eco1/synth/synth.v: 19198 cells, 4409 registers, macros and gates
+    cone roots       8526 alike, 1113 of 1436 others proved equal, 0 read removed registers, 964 changed, 336 new clock pins
+    registers        336 added, 48 removed
+    gates to remove  3168 frozen gates of the layout left without loads
+    nets with pins   5293 new, 2243 of the layout that gain or lose a pin, clock leaves aside
+
+With the flag alone the worst paths moved to other new cones of the link controllers. On the
+routed layout they ran from ``lane_read[0]`` and from lane 0's ``overrun`` into ``stepping``,
+``settle`` and ``skew_error`` of links 0 and 1, 18 to 30 cells deep, where one-drive inverters
+that the placement repair had put in drove 32 to 39 fF of wire round the SRAMs (514 ps of slew).
+The stage log showed why the repair left them: the repair on the global route's wires ended at
+-8 ps by its own estimate, and legalizing its cells and the incremental route, which left an
+overflow of 3,043 beside the SRAMs, took the estimate back to -365 ps. Three changes followed:
+
+* a frozen driver whose changed net reaches new loads over 20 um away gets a buffer beside it
+  for those loads (216 drivers), since the stage holds frozen cells at their size;
+* ``repair_design`` keeps a fifth of the slew limit in hand and cuts wires at 100 um, as the
+  frozen tree step does;
+* the repair on the global route runs again on each new route while the worst slack gains more
+  than 10 ps, three rounds at most.
+
+Each new register also becomes a scan flop of its drive and flavour (``SDFH``) under its own
+name, and joins the chain just ahead of the nearest frozen scan flop on its clock leaf, so the
+stage puts all 336 in the top's four chains. The scan shift simulation of the final netlist
+shifts 4,349 flops on chains 32 to 35 (1,123, 1,128, 1,082 and 1,016) with no mismatch.
+
+Worst setup and hold at the stage's steps, in ps, from its own reports (slow corner for setup,
+the worse of both for hold), for the same stage without the repeated rounds and for commit
+4de63c7:
+
+========================================  ==================  ==================
+step                                      without rounds      4de63c7
+========================================  ==================  ==================
+placement, after the repair               +49.1 / +34.9       +49.1 / +34.9
+global route, before its repair           -715.5              -715.5
+global route, after round 1               -364.6              -364.6
+global route, after rounds 2 and 3                            -331.4, -259.2
+routed, before the routed repair          -251.2              -172.1
+routed, after the routed repair           -248.4              -167.4
+final, after the threshold swap           -196.9 / +6.1       -128.2 / +3.9
+limit violators in the final report       63                  57
+cells added                               6,488               6,774
+========================================  ==================  ==================
+
+The stage of 4de63c7 ran in 16 minutes on 8 threads. The routed repair kept 8 of its rounds and
+stopped short because most of its new cells did not route beside the SRAMs. The worst path of
+the final report runs from ``lane_read[7]`` into ``g_link[0].u_deskew_link.settle[3]``. The
+cells added pass the goal of 6,700 by 74, since the repair put in 1,481 cells, 28% of the cone
+against the 14.4% that the goal allows. Both misses are open rows of ``signoff/pending``.
 
 Not checked
 -----------
 
-Only the frozen, goals, slack and electrical groups of the ECO's sign-off ran, and ECO
-equivalence through ``make eco-equiv``. The routing, antenna, DRC, LVS, power, IR drop, crossings
-and function groups, and the project's own measurements on the ECO top, were not run here. The
-328 new registers are plain flip-flops outside the scan chains, so scan shift does not reach
-them, and this is not yet in the specification's scan figures. A restart of ``eco.tcl`` from a
-saved step (``ECO_FROM=place``) stopped in the incremental global route on unplaced new cells
-and was not followed. The setup and slew misses above are open: the targets of setup at SS in
-func and of slew are not met by this run.
+In the first run only the frozen, goals, slack and electrical groups of the ECO's sign-off ran,
+with ECO equivalence through ``make eco-equiv``, and its 328 new registers were plain
+flip-flops outside the scan chains. A restart of ``eco.tcl`` from a saved step
+(``ECO_FROM=place``) stopped in the incremental global route on unplaced new cells and was not
+followed. For the third version, the figures above are the stage's own, and the full sign-off
+and the project's measurements are in *Functional ECO 1 of the top*. The threshold of 20 um for
+a frozen driver's buffer and the limit of three repair rounds were not varied.

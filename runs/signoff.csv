@@ -27,3 +27,17 @@ rtmr_top,setup_slack_ns,0.041658
 rtmr_top,synth_cells,17346
 rtmr_top,timed_endpoints,14659
 rtmr_top,wire_length_um,320572
+rtmr_top_eco1,bench_words_per_ns,8
+rtmr_top_eco1,cell_area_um2,3706.66
+rtmr_top_eco1,core_area_um2,70736.3
+rtmr_top_eco1,die_area_um2,71670.6
+rtmr_top_eco1,excepted_endpoints,13847
+rtmr_top_eco1,exceptions,24
+rtmr_top_eco1,hold_slack_ns,0.003274
+rtmr_top_eco1,max_delays_ns,8.2
+rtmr_top_eco1,period_ns,0.941
+rtmr_top_eco1,power_mw,166.81
+rtmr_top_eco1,setup_slack_ns,-0.130979
+rtmr_top_eco1,synth_cells,19182
+rtmr_top_eco1,timed_endpoints,15523
+rtmr_top_eco1,wire_length_um,402952
