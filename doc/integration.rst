@@ -61,12 +61,14 @@ Figures
 -------
 
 The outline, supply, insertion, scan and open-item figures below come from the release build of
-commit 506c6ab (release 1.2; the lane's layout is that of release 1.0), both levels rebuilt from
-their RTL in an empty build folder, routed and filled by the flow and judged whole under the
-release bars (run records *Top sign-off*, *Lane sign-off* and *Releases*). The pin places and the port budgets' mean
-arrivals are from the earlier build of commit 4fa3a76 and are marked so. ``make handoff`` writes
-the clock tables again for the current layouts into ``build/handoff/reports/``, and the pin table
-follows from the two LEF views.
+commit 8cc0b2e (release 1.3), in which the lane and release 1.2's top were rebuilt from their RTL
+in an empty build folder and the block handed off is the top after its first functional ECO,
+``rtmr_top_eco1``, built by the ECO stage on release 1.2's routed top and judged whole under the
+release bars (run records *Releases* and *Functional ECO 1 of the top*). The ECO keeps the
+outline, pins, pin order, placement and clock tree of release 1.2, so the pin places and the
+port budgets' mean arrivals are those of the earlier build of commit 4fa3a76 and are marked so.
+``make handoff`` writes the clock tables again for the current layouts into
+``build/handoff/reports/``, and the pin table follows from the two LEF views.
 
 Outline and pins
 ----------------
@@ -113,8 +115,8 @@ share                                   budget  measured
 ======================================  ======  =========================================
 lane, fed at the M8 drop points         1%      0.735% on VDD and 0.725% on VSS, run
                                                 *Lane sign-off*
-top, fed at its M9 pins                 2%      1.750% on VDD and 1.517% on VSS, run
-                                                *Top sign-off*
+top, fed at its M9 pins                 2%      1.750% on VDD and 1.517% on VSS, ECO top
+                                                in run *Releases*, Release 1.3
 left for the chip grid                  0.25%   0.515% on VDD and 0.758% on VSS
 ======================================  ======  =========================================
 
@@ -136,14 +138,14 @@ and without common path credit, so the spread includes the derate.
 clock          from            SS (ps)      FF (ps)      limit (ps)
 =============  ==============  ===========  ===========  ==========
 ``rx_clk``     lane pin        up to 205.4  up to 124.0  350
-``core_clk``   block pin       up to 453.0  up to 263.0  595
-``tx_clk``     block pin       up to 431.1  up to 246.2  595
+``core_clk``   block pin       up to 470.1  up to 274.3  595
+``tx_clk``     block pin       up to 445.2  up to 257.7  595
 =============  ==============  ===========  ===========  ==========
 
 The figures are the latest register clock pin arrival over the top and the eight lanes, from the
-flat timing of the release build (``make measure``). Skew is at most 14.1 ps within a lane on
-every clock, 66.9 ps on ``core_clk`` within the top (48.7 ps at FF), and 77.3 ps on ``core_clk``
-and 25.6 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
+flat timing of the release build on the ECO top (``make eco-checks``). Skew is at most 14.1 ps
+within a lane on every clock, 61.0 ps on ``core_clk`` within the top (40.0 ps at FF), and
+83.7 ps on ``core_clk`` and 34.9 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
 muxes' inputs with the lanes' ``scan_clk`` pins, so in shift the lanes' registers are clocked
 after the top's, and the lanes' chain inputs keep 90 ps of hold for that. The eight branch enable registers of the top
 are ungated and padded into the tree once, at the clock tree stage, to the middle of the top's
@@ -222,17 +224,18 @@ chain   flops   polarity  lockup latches
 4N + 1  1,393   inverted  2
 4N + 2  1,393   inverted  0
 4N + 3  1,393   inverted  1
-32      1,015   inverted  3
-33      1,015   inverted  3
-34      1,015   inverted  2
+32      1,123   inverted  3
+33      1,128   direct    3
+34      1,082   direct    2
 35      1,016   direct    2
 ======  ======  ========  ==============
 
 A lockup latch stands wherever a chain passes from one clock tree to another. Reset
 synchronizers and the first stages of other synchronizers are not on the chains. The longest
-chain takes 1,393 shift cycles, 13.9 us at 100 MHz. The figures are from the scan shift
-simulation of the placed and routed netlists of the release build, which shifted every chain
-without a mismatch. The tester holds every reset pin during shift.
+chain takes 1,393 shift cycles, 13.9 us at 100 MHz. The top's chains include the 336 registers
+that the ECO adds, each placed in the chain ahead of the nearest frozen scan flop on its clock
+leaf. The figures are from the scan shift simulation of the routed netlists of the release build,
+the ECO top's for chains 32 to 35, which shifted every chain without a mismatch. The tester holds every reset pin during shift.
 
 Register ring
 -------------
@@ -258,17 +261,23 @@ and pins, or the band must be placed again.
 Open items
 ----------
 
-The lane is signed off under the release bars. The block is not: these items are open at
-release 1.2, each with its figure, and the pending list of the sign-off configuration holds
-every one with its cause.
+The lane is signed off under the release bars. The block, the ECO top, is not: these items are
+open at release 1.3, each with its figure, and the pending list of the sign-off configuration
+holds every one with its cause.
 
 ===============================  ====================================================================
 item                             figure and cause
 ===============================  ====================================================================
-mutants, top                     25 of 30 caught, 26 needed, after four rounds of tests; control
-                                 draw 15 of 20 passes; no case the specification defines at the
-                                 ports separates the five left, and sign-off's proofs of them stay
-                                 undecided at their CPU limits
+setup at SS in func              -131.0 ps on 31 endpoints, in the link controllers' new cones,
+                                 whose changed nets are routed round the SRAMs; three attempts
+                                 missed it, and flat timing reads -128.2 ps on the same path
+slew at SS                       45 pins over the 320 ps limit (worst 391.7 ps), on frozen nets
+                                 that the ECO's route took up again; none at TT or FF
+mutants, top                     25 of 30 caught, 26 needed; control draw 16 of 20 passes; four
+                                 survivors are release 1.2's own, which no case the specification
+                                 defines at the ports separates, and the fifth moves the deskew's
+                                 full flag only past the tolerated skew
+ECO size                         6,774 cells added against the ECO's own goal of 6,700
 SRAM views                       typical timing only and no layout, so the block's Liberty and GDS
                                  are estimates
 ===============================  ====================================================================

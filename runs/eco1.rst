@@ -3,11 +3,13 @@ Functional ECO 1 of the top
 
 ``rtmr_top_eco1`` is release 1.2's routed top after the deskew change of *Functional ECO of the
 top*: a patch on a copy of the sources and a scripted stage on the frozen database. The figures
-below come from one ``make eco-final`` and one ``signoff run signoff/rtmr_top_eco1.toml
---record`` at commit f140466 (the stage of 8055e70 and the bench patch of 45c280b), on the
-frozen lane and top that make rebuilt from the same checkout. The RTL patch changed afterwards in
-its assertions alone (commit a92f746), and the ECO's synthesis of that patch is byte for byte the
-one that the stage used.
+below come from one ``make eco-final`` at commit 4de63c7 and one ``signoff run
+signoff/rtmr_top_eco1.toml --record`` at commit 8054440, on the frozen lane and top that make
+rebuilt from the same checkout and after the lane's own sign-off run in the same build folder.
+The first version of the change, judged at commit f140466, is summed up at the end. Release 1.3,
+from an empty build folder at commit 8cc0b2e, which changes only records and the pending list
+after 8054440, built the same ECO DEF byte for byte and gave the same sign-off figures
+(*Releases*, Release 1.3).
 
 Cases and the runs on release 1.2
 ---------------------------------
@@ -43,127 +45,122 @@ Patch
 ====================================  =====  =======  ============================================
 patch                                 added  removed  files
 ====================================  =====  =======  ============================================
-``eco/rtmr_top_eco1.rtl.patch``       98     32       ``rtmr_top``, ``top_deskew``, ``top_deskew_link``
-``eco/rtmr_top_eco1.bench.patch``     677    3        the top testbench and its model package
+``eco/rtmr_top_eco1.rtl.patch``       106    32       ``rtmr_top``, ``top_deskew``, ``top_deskew_link``
+``eco/rtmr_top_eco1.bench.patch``     764    3        the top testbench and its model package
 ====================================  =====  =======  ============================================
 
-Synthesis of the patched top gives 19,031 cells and 4,377 registers, against 17,362 and 4,097 of
-the frozen one, and reads -15.4 ps of setup on ideal clocks before any repair, against -24.9 ps.
-The cone comparison finds 956 changed roots, 328 added and 48 removed registers, 4,753 gates to bring
-in and 945 frozen gates to reuse as sources.
+Synthesis of the patched top gives 19,198 cells and 4,409 registers, against 17,362 and 4,121 of
+the frozen one. The cone comparison finds 964 changed roots, 336 added and 48 removed
+registers, 4,957 gates to bring in and 1,000 frozen gates to reuse as sources.
 
 Layout before and after
 -----------------------
 
-The stage is described in *ECO stage of the top*. Against its first run, the repair now runs a
-second time on the incremental global route's wires, which go round the SRAMs where the
-placement estimate saw none, and cells on paths still late on the extracted wires take the
-fastest threshold flavour of their master, which keeps their layout and pins.
+The stage is described in *ECO stage of the top*, whose third version this is: each new
+register is a scan flop in the top's chains, frozen drivers get a buffer for far new loads, and
+the repair on the global route's wires repeats while it gains.
 
-=======================================  ====================  ====================
+=======================================  ====================  ============================
 figure                                   release 1.2 top       ECO top
-=======================================  ====================  ====================
-cells added / removed / resized / moved                        6,221 / 3,094 / 180 / 0
-nets rerouted (stage's count)                                  11,541
+=======================================  ====================  ============================
+cells added / removed / resized / moved                        6,774 / 3,216 / 157 / 0
+nets rerouted (sign-off's count)                               15,386
 router violations                        0                     0
-setup, func, SS / TT / FF                +41.7 ps (SS)         -130.1 / +124.4 / +212.5 ps
-setup, scan, SS / TT / FF                                      +557.3 / +602.0 / +626.8 ps
-hold, func, SS / TT / FF                                       +50.2 / +32.5 / +14.9 ps
-hold, scan, SS / TT / FF                 +8.4 ps (FF)          +22.3 / +12.3 / +4.4 ps
-slew limit, pins over at SS / TT / FF    0                     170 / 6 / 3
-static IR drop, VDD / VSS                1.750% / 1.517%       1.67% / 1.50%
-cell area of the top, synthesized cells  3,352.2 um2, 17,346   3,648.8 um2, 19,015
-wire length                              320,572 um            393,891 um
-=======================================  ====================  ====================
+setup, func, SS / TT / FF                +41.7 ps (SS)         -131.0 / +88.0 / +184.5 ps
+setup, scan, SS / TT / FF                                      +557.1 / +601.9 / +626.8 ps
+hold, func, SS / TT / FF                                       +37.9 / +23.4 / +14.7 ps
+hold, scan, SS / TT / FF                 +8.4 ps (FF)          +17.7 / +8.4 / +3.3 ps
+slew limit, pins over at SS / TT / FF    0                     45 / 0 / 0
+static IR drop                           1.750% VDD            1.750%
+power, workload, lanes counted           166.0 mW              166.8 mW
+cell area of the top, synthesized cells  3,352.2 um2, 17,346   3,706.7 um2, 19,182
+wire length                              320,572 um            402,952 um
+scan flops on the top's chains           4,013                 4,349
+=======================================  ====================  ============================
 
 The release 1.2 column is that release's sign-off record; it kept the worst figure of each kind
-only. The ECO column is this run's sign-off, per mode and corner. Whether its IR drop counts the
-lanes' current, which release 1.2's did, was not checked (see *Sign-off* for the lanes' power).
+only. The ECO column is this run's sign-off, per mode and corner.
 
-Setup misses at SS in func on 22 of 9,501 endpoints (1.602 ns in all). The five late paths that
-sign-off reports start at lane 3's new note count (``missed_words``) and end in link 0's drain
-count, stepping and stop registers, through the link's retry term. Before the threshold swap the
-stage's own report also named link 2's drain count, from a member register of the link map::
+Setup misses at SS in func on 31 of 9,845 endpoints (1.75 ns in all)::
 
-    fail setup/func/SS: -0.13013 ns (at least 0), g_deskew[3].u_deskew.missed_words[1]$_DFFE_PP_/QN
-         to g_link[0].u_deskew_link.stepping[1]$_SDFF_PP0_/D; 22 of 9501 endpoints miss, by 1.602 ns in all
+    fail setup/func/SS: -0.13098 ns (at least 0), lane_read[7]$_SDFF_PP0_/QN to
+         g_link[0].u_deskew_link.settle[3]$_SDFFE_PP0P_/D; 31 of 9845 endpoints miss, by 1.75 ns in all
 
-Two causes add up. The retry term is deep: the worst path passes 22 cells in 887 ps from the
-note count's output to the stepping register, 172 ps of it in the note's zero test. Then the
-changed nets
-that cross the row of SRAMs find no tracks beside them, which the frozen route filled to 65 to
-86%, and the route takes them round over the lanes: four nets of this path hold 37 to 43 fF each,
-and elsewhere nets of 20 um of pin span hold up to 180 um of wire. The frozen drivers of such
-nets are held at their size, and the 170 slew misses sit on them. The repair on the global route's wires took the
-stage from -534 to -189 ps, and the threshold swap to -143 ps in the flow's report. The next
-attempts are a registered note flag in the patch, which takes the zero test off the path, and
-resizing the frozen drivers of changed nets in place.
+The late paths start at the lanes' read flags and at the new overrun and note flags and end in
+link 0's drain count and stepping registers, 20 to 30 cells deep, through the link's timeout,
+retry and drop terms, which the change makes two to three gates deeper. The changed nets that
+cross the row of SRAMs find no tracks beside them, which the frozen route filled to 65 to 86%,
+and the route takes them round over the lanes. The stage reads -128.2 ps on its own extraction.
+Three attempts have missed setup: the repair on the global route's wires with a threshold swap
+(-130.1 ps at f140466), the registered note flag with buffers for frozen drivers and a slew
+margin (-196.9 ps in the stage's report), and the repair repeated on each new global route
+(-131.0 ps). The routed repair stops because most of its new cells do not route beside the
+SRAMs. The row stays open in ``signoff/pending`` with this figure.
+
+The 45 pins over the slew limit at SS (worst 391.7 ps at
+``u_crossbar.g_destination[7].word_register[7]/D``) are mostly on frozen nets whose pins did
+not change but whose wires the router took up again beside the changed nets, so neither the
+buffers for frozen drivers nor the repair, which keeps to changed nets, reaches them. The 170
+pins of the first version, on frozen nets that gained new loads, are gone, and so are the
+misses at TT and FF.
 
 Sign-off
 --------
 
-The run ended in SIGNOFF FAIL: 26 checks passed, and mutants, slack, electrical and levels
-failed; antenna, rebuilt, faults and record had nothing to judge::
+The run ended in SIGNOFF FAIL: 26 checks passed, electrical and goals failed, mutants and slack
+were open on rows of the pending list, and antenna, rebuilt, faults and record had nothing to
+judge (record wrote the 14 figures of ``runs/signoff.csv``)::
 
-    FAIL  mutants      1 of 2 items passed, 3090 s
+    FAIL  electrical   11 of 17 items passed, 259 s
+    OPEN  slack        41 of 42 items passed, 266 s
+    OPEN  mutants      1 of 2 items passed, 3193 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
-    FAIL  levels       0 of 1 items passed, 0 s
-            fail rtmr_lane: no run of its own has judged this GDS; see 'signoff help levels'
-    PASS  goals        6 of 6 items passed, 0 s
-    SIGNOFF FAIL rtmr_top_eco1 (not signed off): 26 passed; failed: mutants, slack, electrical, levels
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail cells_added: 6774 (at most 6700)
+    SIGNOFF FAIL rtmr_top_eco1 (not signed off): 26 passed; failed: electrical, goals; open: mutants, slack
 
-Bench (26 of 26 items), coverage, gate simulation (24 of 24), equivalence and the RTL check of
-the final netlist, crossings, constraints, DRC, LVS, routing, IR drop and power passed. The
-control draw of mutants caught 16 of 20, and the general draw 25 of 30 against 26: four of its
-survivors are the frozen top's own, at the same places, and the fifth inverts a bit of lane 7's
-full-flag threshold, which acts only past the tolerated skew (``signoff/pending``). The levels
-check and the power figure need the lane's own sign-off run in the same build folder, which this
-run did not have: the lane was rebuilt to release 1.2's layout but not judged again, so the
-power of 67.0 mW counts the top's cells without the eight lanes (166.0 mW with them at release
-1.2). ``make signoff`` judges the lane first. For the same reason the figures that ``--record``
-wrote were not kept in ``runs/signoff.csv``; they are to be written by the next run of ``make
-signoff SIGNOFF_FLAGS=--record``.
+The electrical check failed on the 45 slew pins at SS and, besides, on the four pending rows of
+TT and FF that nothing failed any more; those rows went in the next commit. Bench (26 of 26
+items), coverage, gate simulation (24 of 24), equivalence and the RTL check of the final
+netlist, crossings, constraints, DRC, LVS, routing, IR drop, power and levels passed. The
+control draw of mutants caught 16 of 20, and the general draw 25 of 30 against 26, with the
+same five survivors as the first version: four are the frozen top's own, and the fifth inverts
+a bit of lane 7's full-flag threshold, which acts only past the tolerated skew
+(``signoff/pending``).
 
 The frozen check passed its 7 items: ports, pins, pin order, outline, placement and clock tree
-of release 1.2's final DEF, with 3,094 placement changes (the removed cells) and 376 clock tree
-changes (328 added and 48 removed registers) allowed by ``except``. The goals are derived from
-the cone in *ECO stage of the top*, section *Goals*: at most 6,400 cells added, 3,250 removed,
-0 moved and 15,200 nets rerouted. The share of moved neighbours in the last of these was set
-after the stage's first run had counted them, and that record says so.
+of release 1.2's final DEF, with 3,216 placement changes (the removed cells) and 384 clock tree
+changes (336 added and 48 removed registers) allowed by ``except``, whose list of removed gates
+``scripts/eco_except.py`` writes. The goals are derived from the cone in *ECO stage of the
+top*, section *Goals*: at most 6,700 cells added, 3,400 removed, 0 moved and 15,800 nets
+rerouted. All but the cells added are met; the stage's repair put in 1,481 cells, 28% of the
+cone against the 14.4% that the goal allows.
 
-The project's measurements on the ECO top (``make eco-checks``), with the frozen lanes:
+The project's measurements on the ECO top (``make eco-checks``) are those of the release run,
+in *Releases*, Release 1.3.
 
-=====================================  =======================================================
-measurement                            ECO top
-=====================================  =======================================================
-flat timing, both modes, SS and FF     fails 3 of 68 checks: setup -141.4 ps on core_clk at SS
-                                       (total -2.11 ns), the path of the sign-off's worst; hold
-                                       +4.7 ps worst
-clock skew and insertion               passes 94 checks: core_clk skew 63.4 ps within the top,
-                                       insertion 394.0 to 457.4 ps
-Gray buses                             passes 186 checks
-cell mix, utilization, channels        passes 11 checks, channels 4.00 um
-four-state reset simulation            0 unknown control outputs at seeds 1 to 4
-scan shift simulation                  the top's four chains, 0 mismatches
-idle against full power                4.3% at the top, 1.7% in each lane
-latency, RTL and routed netlists       10 core cycles in phase, 11 with lanes apart; SKP loop
-                                       0 of 2,500 cycles off the 2-cycle rule
-=====================================  =======================================================
+First version
+-------------
 
-The first run of the reset simulation on the ECO top failed: the deskew's count check fired in
-all eight lanes at 6,833 ps, because a four-state simulation holds the count unknown until the
-first reset. Both assertions now fail only on known values (commit a92f746); the figures above
-come from that patch. The latency step on the routed netlist first stopped on the cell models'
-path, which named the frozen measurements' folder, and passed once the path followed the
-simulation folder (commit 818c42f).
+The first version of the change (stage of 8055e70, sign-off with ``--record`` at f140466) kept
+the note's zero test on the link's path, left the new registers off the scan chains and held
+frozen drivers of changed nets at their size. Its sign-off read -130.1 ps of setup at SS in func
+on 22 endpoints, from lane 3's ``missed_words`` through the retry term, and 170, 6 and 3 pins
+over the slew limit at SS, TT and FF on frozen nets that gained loads in new cones. Its stage
+added 6,221 cells and removed 3,094, and its goals (6,400 and 3,250) were met. The general
+mutant draw caught 25 of 30 there too. Its levels check failed, and its power of 67.0 mW counted
+no lane, because the lane had not been judged in that build folder, so its recorded figures were
+not kept. The first reset simulation on it failed on the count assertion in all eight lanes at
+6,833 ps, since a four-state simulation holds the count unknown until the first reset, and both
+assertions now fail only on known values (commit a92f746).
 
 Not checked
 -----------
 
-- The new registers are plain flip-flops outside the scan chains (``signoff/pending``, row
-  ``eco-scan``). Scan shift of the four chains passes because the chains were closed where the
-  removed registers stood.
 - Stale words in the transmit buffers after a short wake fail on release 1.2 and the ECO top
   alike (``tx-stale-words``); the change does not touch them.
-- The release bars (``--release``) and one ``make release`` of 1.3 from an empty build folder
-  have not run.
+- Capture of the new scan flops was not simulated; shift through them was (*ECO stage of the
+  top*).
+- The threshold of 20 um for a frozen driver's buffer and the limit of three repair rounds were
+  not varied.

@@ -109,3 +109,32 @@ views, four of them estimates, with the manifest naming commit 506c6ab43149 and 
 merged 849 timing groups on ``scan_clk`` into each of the block's three Liberty views, and
 rejected the damaged copy on its missing lane scan SDC and its empty top GDS, in 1.3 minutes.
 The views were not read back in a fresh session.
+
+Release 1.3
+-----------
+
+The block's views are now the ECO top's: its GDS (merged with the lanes'), netlist and SPEF come
+from the ECO stage, and its abstract, Liberty and SDC are written from the ECO's final database
+(``HANDOFF_TOP_BUILD``). ``make handoff`` ran as the last step of ``make release`` in the clean
+clone of commit 8cc0b2e, after the lane, the frozen top and the ECO top were built from an empty
+build folder and judged there. It wrote the 18 views, four of them estimates, with the manifest
+naming commit 8cc0b2e169fd and no local change, merged 849 timing groups on ``scan_clk`` into
+each of the block's three Liberty views, and rejected the damaged copy on its missing lane scan
+SDC and its empty top GDS, in 1.4 minutes. The block's views grew with the ECO:
+
+=========================  ============  ====================================
+view                       bytes         state
+=========================  ============  ====================================
+top GDS                    85,570,982    estimate, SRAM without layout
+top LEF abstract           111,949       routed
+top Liberty SS, TT, FF     2,671,355     estimate, SRAM typical timing only
+                           2,594,390
+                           2,473,920
+top netlist, with lane     6,594,153     routed
+top SPEF                   27,160,582    routed
+top SDC func, scan         902,519       routed
+                           613,071
+=========================  ============  ====================================
+
+The views were not read back in a fresh session, and the block's Liberty carries the ECO top's
+setup miss at SS as it stands.

@@ -1,6 +1,104 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 hands off the top after its first functional ECO, ``rtmr_top_eco1`` (*Functional
+ECO of the top*, run record *Functional ECO 1 of the top*). The lane and the frozen top are
+release 1.2's, rebuilt from the same RTL. One ``make release THREADS=12 SIGNOFF_THREADS=12
+CHECK_THREADS=3 SYNTH_OPTIONS=threads=4`` ran in a clean clone of commit 8cc0b2e whose build
+folder started empty. Every line of its output was time-stamped:
+
+==========================================================  ========  ========  =================================
+step                                                        from      time      verdict
+==========================================================  ========  ========  =================================
+synthesis, lane flow to GDS, lane views, top flow to GDS    19:24:55  8.2 min   built; both levels' record checks
+                                                                                pass on them
+ECO: patch, synthesis, cones, stage, GDS, change count      19:33:04  14.7 min  built; DEF byte for byte that of
+                                                                                the record run
+lane sign-off, ``--release``                                19:47:43  35.2 min  **SIGNOFF PASS**, 27 passed
+top sign-off, ``--release``                                 20:22:53  34.7 min  SIGNOFF FAIL, 28 passed; failed:
+                                                                                mutants
+ECO top sign-off, ``--release``                             20:57:36  45.1 min  SIGNOFF FAIL, 26 passed; failed:
+                                                                                mutants, slack, electrical, goals
+``make measure``                                            19:47:43  4.4 min   pass
+``make measure-bad``                                        19:52:08  0.2 min   every bad case rejected
+``make simtests``                                           19:52:20  31.7 min  pass: reset simulation, scan
+                                                                                shift, idle power; each bad case
+                                                                                rejected
+``make latency latency-bad``                                20:24:00  0.6 min   pass; the limit of 9 rejected
+``make eco-cases``                                          20:24:33  1.2 min   9 of 9 cases fail on release 1.2
+                                                                                and pass on the patch
+``make eco-checks``                                         20:25:45  39.6 min  fails flat timing (3 of 68
+                                                                                checks); the rest pass
+``make handoff``                                            21:42:42  1.4 min   18 views of the lane and the ECO
+                                                                                top, 4 of them estimates; a
+                                                                                damaged copy rejected
+whole ``make release``                                      19:24:55  139 min   exit 2, from the two tops' verdicts
+                                                                                and the flat timing of eco-checks
+==========================================================  ========  ========  =================================
+
+The project's checks ran beside the sign-off runs, on three threads. The lock check had nothing
+to compare in the clone, whose parent folder holds no locked copy, and reads N/A at each level;
+the working checkout's runs compared the project's copies and passed.
+
+===============================  ===================================  ==========================
+level                            verdict under the release bars       failed
+===============================  ===================================  ==========================
+``rtmr_lane``                    **SIGNOFF PASS**, 27 passed          none
+``rtmr_top`` (release 1.2)       SIGNOFF FAIL, 28 passed              mutants
+``rtmr_top_eco1``                SIGNOFF FAIL, 26 passed              mutants, slack, electrical,
+                                                                      goals
+===============================  ===================================  ==========================
+
+The lane is signed off, with the figures of release 1.0. The frozen top fails as at release 1.2,
+on its mutant draw alone. The ECO top, which is the block handed off, is **not signed off**:
+every item it fails stands in ``signoff/pending`` with its figure and cause.
+
+The ECO top's run passed the frozen check (7 of 7), bench (26 of 26), coverage, gate simulation
+(24 of 24), equivalence, DRC, LVS, IR drop, power, levels and the record (16 of 16), and failed
+four checks, each on rows of ``signoff/pending``::
+
+    fail setup/func/SS: -0.13098 ns (at least 0), lane_read[7]$_SDFF_PP0_/QN to
+         g_link[0].u_deskew_link.settle[3]$_SDFFE_PP0P_/D; 31 of 9845 endpoints miss, by 1.75 ns in all
+    fail slew/func/SS: 45 pins over; worst u_crossbar.g_destination[7].word_register[7]$_DFF_P_/D 0.3917 ns (at most 0.32)
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    fail cells_added: 6774 (at most 6700)
+
+==================================  =========================================================
+check on the ECO top                result
+==================================  =========================================================
+slack, sign-off                     -131.0 ps setup (func, SS; 31 endpoints), +3.3 ps hold
+                                    (scan, FF); 41 of 42 items
+slew limit                          45 pins over at SS, none at TT or FF
+constraints                         constrained 19 of 19, exceptions 3 of 3 (24 exceptions)
+gate simulation                     24 of 24, the synthesized and the final netlist
+IR drop                             1.750% VDD, 1.517% VSS
+power, workload                     166.8 mW, each lane at its own run's 12.47 mW
+frozen check and goals              7 of 7 kinds kept; cells added 6,774 (at most 6,700),
+                                    removed 3,216, moved 0, nets rerouted 15,386
+mutants                             25 of 30 general (26 needed), 16 of 20 control
+flat timing, both modes, SS and FF  fails 3 of 68 checks: setup -128.2 ps (func, SS), the
+                                    sign-off's worst path; worst hold +3.9 ps (scan, FF)
+clock skew and insertion            pass, 94 checks; core_clk skew 61.0 ps within the top and
+                                    83.7 ps across partitions at SS
+Gray buses                          pass, 186 checks, worst spread 51.8 ps, delay 292.3 ps
+cell mix, utilization, channels     pass, 11 checks, SLVT 1.9% of all cells, 9.8% of the top's
+four-state reset simulation         0 unknown control outputs at seeds 1 to 4
+scan shift simulation               the top's four chains, 4,349 flops, 0 mismatches
+idle power                          4.3% of full load for the block, 1.7% for each lane
+latency, RTL and routed netlists    10 core cycles in phase, 11 with lanes 110 ps apart;
+                                    SKP loop 0 of 2,500 cycles off the 2-cycle rule
+hand-off views                      18 views with a manifest at commit 8cc0b2e, 4 of them
+                                    estimates (SRAM); the top's are the ECO top's
+==================================  =========================================================
+
+The ECO stage ran with 12 threads here and with 8 in the record run of commit 8054440, and its
+DEF came out the same byte for byte; so did the frozen top's DEF against that build. The
+release's exit status is not zero because three steps failed: the frozen top's and the ECO
+top's sign-off and the ECO top's flat timing, all on the open items above.
+
 Release 1.2
 -----------
 
