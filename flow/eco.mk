@@ -131,3 +131,13 @@ runs/rtmr_top_eco1_routed.png: $(ECO_FLOW)/final.def $(LANE_BUILD)/rtmr_lane.lef
 .PHONY: eco-except
 eco-except: $(ECO_FLOW)/final.def
 	$(PYTHON) scripts/eco_except.py $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def signoff/rtmr_top_$(ECO_NAME).toml
+
+# the list check on a copy of the configuration with one removed gate left out, which must fail
+.PHONY: eco-except-case
+eco-except-case: $(ECO_FLOW)/final.def
+	@mkdir -p $(ECO_DIR)/except_case
+	@$(PYTHON) scripts/eco_except.py $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def signoff/rtmr_top_$(ECO_NAME).toml --check
+	@sed '/left without loads (written by/{n;s/"[^"]*", //;}' signoff/rtmr_top_$(ECO_NAME).toml > $(ECO_DIR)/except_case/short.toml
+	@if $(PYTHON) scripts/eco_except.py $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def $(ECO_DIR)/except_case/short.toml --check \
+	    > $(ECO_DIR)/except_case/short.log 2>&1; then echo "FAIL a list short of one gate passed the check"; exit 1; \
+	else echo "list short of one gate rejected: $$(tail -1 $(ECO_DIR)/except_case/short.log)"; fi

@@ -194,6 +194,12 @@ overflow of 3,043 beside the SRAMs, took the estimate back to -365 ps. Three cha
 * the repair on the global route runs again on each new route while the worst slack gains more
   than 10 ps, three rounds at most.
 
+The except list of removed gates in ``signoff/rtmr_top_eco1.toml`` is written by
+``scripts/eco_except.py`` from the frozen and the ECO DEF (``make eco-except``). ``make
+eco-except-case`` checks the committed list against the layout and rejects a copy with one gate
+left out (``FAIL the except list of build/eco1/except_case/short.toml differs from the 3168
+removed gates``).
+
 Each new register also becomes a scan flop of its drive and flavour (``SDFH``) under its own
 name, and joins the chain just ahead of the nearest frozen scan flop on its clock leaf, so the
 stage puts all 336 in the top's four chains. The scan shift simulation of the final netlist
