@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-lane synth-top bench signoff-design signoff-early-lane signoff-early-top signoff-early-top-views equiv-lane equiv-lane-placed ci ci-signoff-lane ci-signoff-top ci-signoff-eco clean FORCE
+.PHONY: all synth synth-lane synth-top bench signoff-design signoff-early-lane signoff-early-top signoff-early-top-views equiv-lane equiv-lane-placed ci ci-signoff-lane ci-signoff-top clean FORCE
 
 BUILD ?= build
 LANE_NETLIST := $(BUILD)/synth/rtmr_lane/synth.v
@@ -14,10 +14,9 @@ FLOW_TOP_NETLIST ?= $(TOP_NETLIST)
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/measure.mk
--include flow/eco.mk
 -include flow/handoff.mk
 
-CLEAN_DIRS += $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/signoff_design $(BUILD)/signoff $(BUILD)/ci $(BUILD)/eco1
+CLEAN_DIRS += $(BUILD)/synth $(BUILD)/bench $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/signoff_design $(BUILD)/signoff $(BUILD)/ci
 
 # sources
 SRAM_RTL := rtl/common/rtmr_sram_32x46.sv
@@ -170,17 +169,13 @@ ci-signoff-lane:
 ci-signoff-top:
 	signoff run signoff/rtmr_top.toml -j $(CI_TOP_THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_rtmr_top
 
-# the ECO's sources and bench only; its layout and the rest of its sign-off run outside CI
-ci-signoff-eco: eco-sources
-	signoff run signoff/rtmr_top_eco1.toml -j $(CI_TOP_THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_rtmr_top_eco1
-
 # Four chains run side by side, each step in its own make call with its own log, and each step
 # of a chain after the one before it. CI doesn't place the top, so its early run takes the
 # synthesized netlist, once before the lane's timing views exist and once after. The guard cases
 # route the lane for the top's floorplan, and its three timing views let the second run judge the
 # lane paths too: sign-off stops on a view that one corner lacks.
 CI_LANE_CHAIN := synth-lane lane-place equiv-lane-placed signoff-early-lane check-floorplan-lane check-merge-views lane-views check-guards signoff-early-top-views
-CI_TOP_CHAIN := synth-top signoff-early-top ci-signoff-eco
+CI_TOP_CHAIN := synth-top signoff-early-top
 CI_STEPS := ci-signoff-lane ci-signoff-top $(CI_LANE_CHAIN) $(CI_TOP_CHAIN)
 CI_STEP_FILES := $(foreach step,$(CI_STEPS),$(CI_DIR)/steps/$(step).step)
 CI_JOBS := 4
@@ -221,17 +216,16 @@ ci:
 clean:
 	rm -rf $(CLEAN_DIRS)
 
-# Every level from its RTL to GDS, the frozen top and its functional ECO, then sign-off one
-# configuration at a time beside the project's own measurements of the frozen top and of the ECO
-# top. The measurements take a few threads of their own, so that the two chains share the cores,
+# Every level from its RTL to GDS, then sign-off one configuration at a time beside the
+# project's own measurements of the top. The measurements take a few threads of their own, so that the two chains share the cores,
 # and every step runs: the target fails if any of them failed.
-.PHONY: signoff signoff-runs project-checks eco-checks release
+.PHONY: signoff signoff-runs project-checks release
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := signoff/rtmr_lane.toml signoff/rtmr_top.toml signoff/rtmr_top_eco1.toml
+SIGNOFF_CONFIGS := signoff/rtmr_lane.toml signoff/rtmr_top.toml
 CHECK_THREADS ?= 3
 SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) > $(CHECK_THREADS) + 1 ? $(THREADS) - $(CHECK_THREADS) : 1 )))
 
-signoff: lane-final lane-views top-final eco-final
+signoff: lane-final lane-views top-final
 	@$(MAKE) --no-print-directory -j 2 signoff-runs project-checks
 
 signoff-runs:
@@ -246,29 +240,15 @@ signoff-runs:
 
 project-checks:
 	@failed=0; \
-	for target in measure measure-bad simtests latency latency-bad eco-cases eco-checks; do \
+	for target in measure measure-bad simtests latency latency-bad; do \
 	    $(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) SYNTH_OPTIONS='$(SYNTH_OPTIONS)' $$target > $(BUILD)/checks_$$target.log 2>&1 || failed=$$((failed + 1)); \
 	    echo "$$target: $$(test $$failed -eq 0 && echo passed || echo 'failed so far') ($(BUILD)/checks_$$target.log)"; \
 	done; \
 	echo "project checks: $$failed step(s) failed"; \
 	test $$failed -eq 0
 
-# The same measurements on the ECO top: its netlist and parasitics, the patched RTL and bench,
-# and folders of its own. The lanes are the frozen ones. The synthesis options are passed on,
-# since the stamps of both syntheses hold them. The ECO's netlists are marked old, so that the
-# sub-make never remakes them, or the frozen top, through the flow's rules for those names.
-ECO_CHECK_VARS = TOP_BUILD=$(ECO_FLOW) TOP_NETLIST=$(ECO_NETLIST) MEASURE_DIR=$(ECO_DIR)/measure \
-    SIMTESTS=$(ECO_DIR)/simtests LATENCY_DIR=$(ECO_DIR)/latency SCAN_TOP_NETLIST=$(ECO_FLOW)/final.v \
-    LATENCY_TOP_NETLIST=$(ECO_FLOW)/final.v TOP_RTL="$(ECO_TOP_RTL)" \
-    BENCH_FILES="$(ECO_SRC)/model/rtmr_model_pkg.sv $(ECO_SRC)/tb/rtmr_top_tb.sv"
-ECO_CHECK_OLD = $(addprefix -o ,$(ECO_NETLIST) $(addprefix $(ECO_FLOW)/final.,v def spef odb gds))
-
-eco-checks: eco-final
-	$(MAKE) -k --no-print-directory $(ECO_CHECK_OLD) $(ECO_CHECK_VARS) measure-flat measure-skew measure-gray \
-	    measure-cells reset-sim scan-shift-top idle-power latency
-
 # the release: the same runs under the release bars, then the hand-off views of the lane and the
-# ECO top. The release compares its figures with runs/signoff.csv, so the record is written first
+# top. The release compares its figures with runs/signoff.csv, so the record is written first
 # by a run of its own (make signoff SIGNOFF_FLAGS=--record) and committed.
 release:
 	@failed=0; \

@@ -47,16 +47,16 @@
     "plusargs": [
       "+test=workload",
       "+test=links",
-      "+test=sris",
-      "+test=skew",
+      "+test=sris +then=deskew_stall",
+      "+test=skew +then=deskew_full",
       "+test=resets",
       "+test=idle",
-      "+test=training",
+      "+test=training +then=drain_end",
       "+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair",
-      "+test=polarity",
-      "+test=ring",
-      "+test=eieos_pair",
-      "+test=partial_idle +then=capture"
+      "+test=polarity +then=eieos_header",
+      "+test=ring +then=reform_header,reform_x1",
+      "+test=eieos_pair +then=header_twice",
+      "+test=partial_idle +then=capture,drain_header"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,7 +1,7 @@
 .PHONY: eco-sources eco-synth eco-final
 
-# The functional ECO of the top. The frozen RTL and bench stay as they are, so that make still
-# builds the frozen top. The patch is applied to a copy of the sources in the build folder, the
+# Release 1.3's functional ECO of release 1.2's top, which runs at commit 8cc0b2e. Its change is
+# part of the sources since, so the Makefile no longer includes this file. The patch is applied to a copy of the sources in the build folder, the
 # copy is synthesized as the top is, and the stage edits the frozen top's final database.
 ECO_NAME ?= eco1
 ECO_PATCHES ?= eco/rtmr_top_$(ECO_NAME).rtl.patch eco/rtmr_top_$(ECO_NAME).bench.patch
@@ -141,3 +141,70 @@ eco-except-case: $(ECO_FLOW)/final.def
 	@if $(PYTHON) scripts/eco_except.py $(TOP_BUILD)/final.def $(ECO_FLOW)/final.def $(ECO_DIR)/except_case/short.toml --check \
 	    > $(ECO_DIR)/except_case/short.log 2>&1; then echo "FAIL a list short of one gate passed the check"; exit 1; \
 	else echo "list short of one gate rejected: $$(tail -1 $(ECO_DIR)/except_case/short.log)"; fi
+
+# The deskew ECO's cases, each a scenario of the patched bench that names its own check. On release
+# 1.2's RTL, with the full-buffer rule bound to its deskew, each case's run must fail in that check
+# and in nothing ahead of the run's first case. On the patched RTL every run of the ECO's bench passes.
+ECO_CASES := 1:deskew_full:full_buffer 1/E-5:deskew_stall:full_buffer 2:reform_header:point_given_up \
+    3:header_twice:two_invalid_headers 4/E-1:eieos_header:second_EIEOS_with_an_invalid_header \
+    5/E-2:drain_end:drain_end 6/E-4:drain_header:start_inside_the_drain E-3:reform_header:close_points \
+    2/x1:reform_x1:noted_x1_lane
+ECO_CASE_SCENARIOS := $(foreach item,$(ECO_CASES),$(word 2,$(subst :, ,$(item))))
+ECO_CASES_DIR := $(BUILD)/eco_cases
+ECO_CASE_BENCH = $(ECO_SRC)/model/rtmr_model_pkg.sv $(ECO_SRC)/tb/rtmr_top_tb.sv
+ECO_CASE_RUNS := python3 -c 'import json; print("\n".join(json.load(open("eco/rtmr_top_eco1.json"))["bench"]["plusargs"]))'
+ECO_FROZEN_PROGRAM := $(ECO_CASES_DIR)/frozen/$(BENCH_TOP)
+ECO_PATCHED_PROGRAM := $(ECO_CASES_DIR)/patched/$(BENCH_TOP)
+
+$(ECO_FROZEN_PROGRAM): $(ECO_DIR)/src.applied $(TOP_RTL) $(MODELS) tests/cases/frozen_deskew_full.sv tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call VERILATE,$(BENCH_TOP),$(@D)/objects,$(abspath $@),$(TOP_RTL) $(MODELS) $(ECO_CASE_BENCH) tests/cases/frozen_deskew_full.sv) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+$(ECO_PATCHED_PROGRAM): $(ECO_DIR)/src.applied $(MODELS) tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call VERILATE,$(BENCH_TOP),$(@D)/objects,$(abspath $@),$(ECO_TOP_RTL) $(MODELS) $(ECO_CASE_BENCH)) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: eco-cases
+eco-cases: $(ECO_FROZEN_PROGRAM) $(ECO_PATCHED_PROGRAM)
+	@rm -f $(ECO_CASES_DIR)/*/*.log; \
+	$(ECO_CASE_RUNS) | { failed=0; \
+	while read -r arguments; do \
+	    test=$${arguments%% *}; test=$${test#+test=}; log=$(ECO_CASES_DIR)/patched/$$test.log; \
+	    $(ECO_PATCHED_PROGRAM) $$arguments +period_ns=0.941 > $$log 2>&1 || echo "BENCH FAIL exit $$?" >> $$log; \
+	    if ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then echo "FAIL patched RTL: $$arguments ($$log)"; failed=1; fi; \
+	done; exit $$failed; }; patched=$$?; \
+	passed=0; failed=0; \
+	for item in $(ECO_CASES); do \
+	    case=$${item%%:*}; rest=$${item#*:}; scenario=$${rest%%:*}; check=$$(echo $${rest#*:} | tr _ ' '); \
+	    arguments=$$($(ECO_CASE_RUNS) | grep -E "[=,]$$scenario(,|$$)"); \
+	    test=$${arguments%% *}; test=$${test#+test=}; frozen=$(ECO_CASES_DIR)/frozen/$$test.log; \
+	    if [ -z "$$arguments" ]; then echo "FAIL case $$case: no run of the ECO's bench has $$scenario"; failed=$$((failed + 1)); continue; fi; \
+	    if [ ! -f $$frozen ]; then $(ECO_FROZEN_PROGRAM) $$arguments +period_ns=0.941 > $$frozen 2>&1; fi; \
+	    before=$$(sed -n -E "/^run ($(subst $(space),|,$(ECO_CASE_SCENARIOS))) seed/q;p" $$frozen | grep -m1 -E '^BENCH FAIL|Assertion failed'); \
+	    line=$$(sed -n "/^run $$scenario seed/,/^CASE $$scenario /p" $$frozen | grep -m1 "^BENCH FAIL .* $$check: "); \
+	    result=$$(grep -m1 "^CASE $$scenario " $(ECO_CASES_DIR)/patched/$$test.log); \
+	    if [ -z "$$line" ] || [ -n "$$before" ] || grep -qx 'BENCH PASS' $$frozen; then \
+	        echo "FAIL case $$case, $$scenario: release 1.2 gives no '$$check' failure of its own ($$frozen)"; failed=$$((failed + 1)); \
+	    elif [ "$${result#CASE $$scenario }" != "PASS, 0 failures" ]; then \
+	        echo "FAIL case $$case, $$scenario: $${result:-no verdict} on the patched RTL ($$arguments)"; failed=$$((failed + 1)); \
+	    else \
+	        echo "case $$case $$scenario ($$arguments): release 1.2 fails at$${line#BENCH FAIL}, the patched RTL passes"; passed=$$((passed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$patched -eq 0
+
+# The same measurements on the ECO top: its netlist and parasitics, the patched RTL and bench,
+# and folders of its own. The lanes are the frozen ones. The synthesis options are passed on,
+# since the stamps of both syntheses hold them. The ECO's netlists are marked old, so that the
+# sub-make never remakes them, or the frozen top, through the flow's rules for those names.
+ECO_CHECK_VARS = TOP_BUILD=$(ECO_FLOW) TOP_NETLIST=$(ECO_NETLIST) MEASURE_DIR=$(ECO_DIR)/measure \
+    SIMTESTS=$(ECO_DIR)/simtests LATENCY_DIR=$(ECO_DIR)/latency SCAN_TOP_NETLIST=$(ECO_FLOW)/final.v \
+    LATENCY_TOP_NETLIST=$(ECO_FLOW)/final.v TOP_RTL="$(ECO_TOP_RTL)" \
+    BENCH_FILES="$(ECO_SRC)/model/rtmr_model_pkg.sv $(ECO_SRC)/tb/rtmr_top_tb.sv"
+ECO_CHECK_OLD = $(addprefix -o ,$(ECO_NETLIST) $(addprefix $(ECO_FLOW)/final.,v def spef odb gds))
+
+eco-checks: eco-final
+	$(MAKE) -k --no-print-directory $(ECO_CHECK_OLD) $(ECO_CHECK_VARS) measure-flat measure-skew measure-gray \
+	    measure-cells reset-sim scan-shift-top idle-power latency
+

@@ -41,8 +41,8 @@ $(HANDOFF_LANE)/rtmr_lane.%.sdc: $(FLOW_STAMPS)/handoff-lane-%.sha
 	$(call handoff_view,rtmr_lane,$*,$(@D),SS)
 
 # top: abstract and timing views from the routed top, one corner a session, on the lanes' views
-# of the same corner. The top handed off is the functional ECO of the frozen top.
-HANDOFF_TOP_BUILD := $(ECO_FLOW)
+# of the same corner
+HANDOFF_TOP_BUILD := $(TOP_BUILD)
 TOP_HANDOFF_FILES := rtmr_top.gds rtmr_top.lef rtmr_top.v rtmr_top.spef \
     $(foreach corner,$(HANDOFF_CORNERS),rtmr_top_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),rtmr_top.$(mode).sdc)
 

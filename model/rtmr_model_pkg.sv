@@ -771,6 +771,8 @@ package rtmr_model_pkg;
     int last_index = -1;
     int search_from = 0;
     bit tolerate = 1'b0;
+    // blocks that leave are still judged while losses and cut blocks are tolerated
+    bit judge_bits = 1'b0;
     bit eios_stop = 1'b0;
     int delivered = 0;
     int skp_added = 0;
@@ -805,7 +807,7 @@ package rtmr_model_pkg;
     endfunction
 
     function void unmatched(string message);
-      if (!tolerate) begin
+      if (!tolerate || judge_bits) begin
         unmatched_reports++;
         if (unmatched_reports <= 4) begin
           bench_report::fail("unmatched output", $sformatf("tx lane %0d: %s", tx_lane, message));
@@ -1128,7 +1130,7 @@ package rtmr_model_pkg;
     endfunction
 
     function int mismatch(lane_block block, int bit_number);
-      if (!tolerate) begin
+      if (!tolerate || judge_bits) begin
         bit [7:0] symbol [MAX_SYMBOLS] = '{default: '0};
         string expected = "";
         string actual = "";

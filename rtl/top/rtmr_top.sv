@@ -134,6 +134,9 @@ module rtmr_top
   logic [7:0]                lane_at_marker;
   logic [7:0]                lane_at_wild;
   logic [7:0]                lane_full;
+  logic [7:0]                lane_missed;
+  logic [7:0]                lane_overrun;
+  logic [7:0]                lane_dropped;
   logic [7:0]                lane_lock;
   logic [7:0]                lane_joined;
   logic [7:0]                lane_drop;
@@ -750,7 +753,10 @@ module rtmr_top
       .step_at_wild(step_at_wild[lane]),
       .step_full(step_full[lane]),
       .source_word(source_word[lane]),
-      .busy(lane_read_busy[lane])
+      .busy(lane_read_busy[lane]),
+      .missed(lane_missed[lane]),
+      .overrun(lane_overrun[lane]),
+      .dropped(lane_dropped[lane])
     );
   end
 
@@ -776,7 +782,9 @@ module rtmr_top
       .read(link_read[link]),
       .joined(link_joined[link]),
       .drop(link_drop[link]),
-      .marker_dropped(lane_push & lane_drop),
+      .marker_dropped(lane_dropped),
+      .missed(lane_missed),
+      .overrun(lane_overrun),
       .skew_error(link_skew_error[link]),
       .stop_request(link_stop_request[link])
     );

@@ -23,7 +23,10 @@ module top_deskew
   output logic                 step_at_wild,
   output logic                 step_full,
   output logic [WORD_BITS-1:0] source_word,
-  output logic                 busy
+  output logic                 busy,
+  output logic                 missed,
+  output logic                 overrun,
+  output logic                 dropped
 );
 
   logic                 lane_valid;
@@ -36,6 +39,8 @@ module top_deskew
   logic                 lane_wild;
   logic                 word_checked;
   logic                 after_eieos;
+  logic                 after_bad_eieos;
+  logic                 header_error;
   logic [WORD_BITS-1:0] input_word;
   logic                 input_valid;
   logic                 input_marker;
@@ -46,8 +51,9 @@ module top_deskew
   logic [4:0]           read_pointer;
   logic [5:0]           count;
   logic [31:0]          marked;
-  logic                 wild_held;
-  logic [4:0]           wild_address;
+  logic [31:0]          wild_marked;
+  logic                 store;
+  logic [6:0]           missed_words;
   logic                 holding;
   logic                 discard;
   logic [5:0]           total;
@@ -64,13 +70,17 @@ module top_deskew
   assign word_valid = lane_word[W_VALID];
   assign lane_start = lane_word[W_START];
   assign lane_kind = lane_word[W_KIND_LSB +: 3];
-  assign lane_marker = lane_valid && lane_start && (lane_kind == KIND_SKP || (after_eieos && lane_kind != KIND_EIEOS));
+  // A start with an invalid sync header is never a marker. Right after an EIEOS such a start
+  // may be the second EIEOS of a pair or the point itself, so the start after it is taken as
+  // a start with an invalid header too, and neither is a marker on this lane.
+  assign header_error = lane_word[W_ERROR_LSB + ERR_HEADER];
+  assign lane_marker = lane_valid && lane_start && !header_error && !after_bad_eieos
+                    && (lane_kind == KIND_SKP || (after_eieos && lane_kind != KIND_EIEOS));
 
   // A start with an invalid sync header may be any kind. It meets a marker of the other
-  // members at a rendezvous, but is never a marker of its own. Only the latest such start in
-  // the buffer is held, because two within 32 words on one lane are a burst that the skew
-  // error handles anyway.
-  assign lane_wild = lane_valid && lane_start && lane_word[W_ERROR_LSB + ERR_HEADER] && !lane_marker;
+  // members at a rendezvous, but is never a marker of its own. Each such start is marked in
+  // the buffer beside the markers.
+  assign lane_wild = lane_valid && lane_start && (header_error || after_bad_eieos);
 
   // The lane is idle from the last word of a well-formed EIOS. Words after it are not kept,
   // because they differ from lane to lane until the receive reset, and the next EIEOS ends the idle.
@@ -117,17 +127,41 @@ module top_deskew
       input_marker <= 1'b0;
       input_wild <= 1'b0;
       after_eieos <= 1'b0;
+      after_bad_eieos <= 1'b0;
     end else begin
       input_valid <= lane_valid;
       input_marker <= lane_marker;
       input_wild <= lane_wild;
       if (lane_valid && lane_start) begin
         after_eieos <= lane_kind == KIND_EIEOS;
+        after_bad_eieos <= after_eieos && header_error;
       end
     end
   end
 
-  assign push = input_marker;
+  // A lane that discards a start with an invalid header outside the drop notes it, and keeps
+  // no marker for its next 96 words, so that it cannot pair a later point of its own with the
+  // other members' copies of the one it missed. The drop clears the note. The flag that the
+  // link reads is a register of its own that is set whenever the count is not zero, so that
+  // the link's retry term does not wait for a zero test of the count.
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      missed_words <= 7'd0;
+      missed <= 1'b0;
+    end else if (discard && input_wild) begin
+      missed_words <= 7'd96;
+      missed <= 1'b1;
+    end else if (input_valid && missed_words != 7'd0) begin
+      missed_words <= missed_words - 7'd1;
+      missed <= missed_words != 7'd1;
+    end
+  end
+
+  assign push = input_marker && !missed;
+
+  // every marker and every start with an invalid header that the drop discards, for the
+  // link's drain rule
+  assign dropped = drop && (input_marker || input_wild);
 
   // block lock as seen from the top: a valid word within the last seven cycles
   always_ff @(posedge clk) begin
@@ -155,33 +189,39 @@ module top_deskew
   // buffer state. A lane that is not joined keeps its words only from a marker on.
   assign discard = drop || (!joined && !holding);
 
+  // A word that arrives while 32 words are held and the buffer is neither read nor discarded
+  // is not written, and the lane reports it to the link, which re-forms.
+  assign store = input_valid && !(count == 6'd32 && !read && !discard);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overrun <= 1'b0;
+    end else begin
+      overrun <= input_valid && !store;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 5'd0;
       read_pointer <= 5'd0;
       count <= 6'd0;
       marked <= '0;
-      wild_held <= 1'b0;
-      wild_address <= 5'd0;
+      wild_marked <= '0;
     end else begin
-      write_pointer <= write_pointer + 5'(input_valid);
-      if (input_valid) begin
+      write_pointer <= write_pointer + 5'(store);
+      if (store) begin
         marked[write_pointer] <= input_marker;
-      end
-      if (input_valid && input_wild) begin
-        wild_held <= 1'b1;
-        wild_address <= write_pointer;
-      end else if (input_valid && write_pointer == wild_address) begin
-        wild_held <= 1'b0;
+        wild_marked[write_pointer] <= input_wild;
       end
       if (read) begin
         read_pointer <= read_pointer + 5'd1;
-        count <= count + 6'(input_valid) - 6'd1;
+        count <= count + 6'(store) - 6'd1;
       end else if (discard) begin
         read_pointer <= push ? write_pointer : write_pointer + 5'(input_valid);
         count <= {5'd0, push};
       end else begin
-        count <= count + 6'(input_valid);
+        count <= count + 6'(store);
       end
     end
   end
@@ -194,7 +234,7 @@ module top_deskew
     for (int offset = 0; offset < 3; offset++) begin
       if (count > 6'(offset)) begin
         offset_marker[offset] = marked[read_pointer + 5'(offset)];
-        offset_wild[offset] = wild_held && wild_address == read_pointer + 5'(offset);
+        offset_wild[offset] = wild_marked[read_pointer + 5'(offset)];
       end else if (count == 6'(offset)) begin
         offset_marker[offset] = input_valid ? input_marker : lane_marker;
         offset_wild[offset] = input_valid ? input_wild : lane_wild;
@@ -258,7 +298,7 @@ module top_deskew
   // deskew memory, both ports on this lane's branch
   rtmr_sram_32x46 u_memory (
     .clk(clk),
-    .write_enable(input_valid),
+    .write_enable(store),
     .write_address(write_pointer),
     .write_data(input_word),
     .read_enable(read),
@@ -286,5 +326,16 @@ module top_deskew
 
   // a read on its way to the crossbar keeps the branch running
   assign busy = read_done || source_valid;
+
+  // No word is written into a full buffer, and the count never passes the depth. A simulation
+  // that breaks either fails; synthesis leaves assertions out. Both fail only on known values,
+  // since a four-state simulation holds the count unknown until the first reset.
+  a_no_write_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+    (store && count == 6'd32 && !read && !discard) !== 1'b1);
+  a_count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    (count > 6'd32) !== 1'b1);
+  // the note's flag is set exactly while its count is not zero
+  a_missed_flag: assert property (@(posedge clk) disable iff (!rst_n)
+    (missed != (missed_words != 7'd0)) !== 1'b1);
 
 endmodule

@@ -12,6 +12,8 @@ module top_deskew_link
   input  logic                      reform,
   input  logic [7:0]                lane_event,
   input  logic [7:0]                marker_dropped,
+  input  logic [7:0]                missed,
+  input  logic [7:0]                overrun,
   input  logic [7:0]                member,
   input  logic [7:0]                lane_idle,
   input  logic [7:0]                available,
@@ -54,6 +56,11 @@ module top_deskew_link
   logic       normal_read;
   logic       rendezvous;
   logic       timeout;
+  logic       given_up;
+  logic       retry;
+  logic       all_missed;
+  logic       drop_ends;
+  logic       overrun_any;
   logic       drop_all;
   logic [7:0] joined_next;
   logic [7:0] drop_next;
@@ -66,10 +73,11 @@ module top_deskew_link
   // Drain period: the link forwards nothing for 64 cycles after it becomes active, so that
   // the transmit buffers run dry and every member that wakes within that time is waited for
   // at the first alignment point. The drain also ends no earlier than 32 cycles after a member
-  // dropped a marker. Otherwise the end could fall between the members' copies of one
-  // alignment point, and the members that dropped it would be read from the next one.
+  // dropped a marker or a start with an invalid header. Otherwise the end could fall between
+  // the members' copies of one alignment point, and the members that dropped it would be read
+  // from the next one. A point given up without a skew error drains again from zero.
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_valid || !link_active || reform_now) begin
+    if (!rst_n || !link_valid || !link_active || reform_now || retry) begin
       settle <= 7'd0;
     end else if (!settle[6] && settle[5] && (member & marker_dropped) != 8'd0) begin
       settle <= 7'd32;
@@ -80,6 +88,13 @@ module top_deskew_link
 
   assign running = settle[6];
 
+  // The members' drop is registered twice on its way to the lanes, so it ends two counts
+  // before the drain does and the lanes keep words from the edge on which the link runs.
+  // Every point that the drop discards then counts for the rule above.
+  assign drop_ends = settle[6] || settle[5:1] == 5'b11111;
+
+  assign overrun_any = (member & overrun) != 8'd0;
+
   // a lane that was left out joins again only through a re-form, which starts every member's
   // transmit side together
   assign rejoin = rendezvous && (read & excluded) != 8'd0;
@@ -87,7 +102,7 @@ module top_deskew_link
   // A map write, a stop of the transmit side on near empty, a member that enters receive reset
   // without an EIOS or leaves it, a skew error and a kind mismatch re-form the link. A running
   // link also asks the transmit side to stop its members.
-  assign reform_now = restart || reform || (running && ((member & lane_event) != 8'd0 || mismatch || (joined_overflow && starved == 8'd0) || rejoin));
+  assign reform_now = restart || reform || (running && ((member & lane_event) != 8'd0 || mismatch || (joined_overflow && starved == 8'd0) || rejoin || overrun_any));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,6 +133,7 @@ module top_deskew_link
     required_marker = 1'b0;
     waiting_full = 1'b0;
     joined_overflow = 1'b0;
+    all_missed = 1'b1;
     for (int lane = START; lane <= LAST; lane++) begin
       any_joined = any_joined || stepping[lane];
       joined_ready = joined_ready && (available[lane] || !stepping[lane]);
@@ -125,6 +141,7 @@ module top_deskew_link
       all_at_marker = all_at_marker && (at_marker[lane] || at_wild[lane] || !required[lane]);
       required_marker = required_marker || (required[lane] && at_marker[lane]);
       joined_overflow = joined_overflow || (stepping[lane] && full[lane] && !at_marker[lane]);
+      all_missed = all_missed && (!required[lane] || at_marker[lane] || missed[lane]);
     end
     joined_overflow = joined_overflow && !joined_ready;
     for (int lane = START; lane <= LAST; lane++) begin
@@ -136,7 +153,12 @@ module top_deskew_link
   assign normal_read = any_joined && joined_ready && !joined_at_marker;
   // a member at a start with an invalid header meets the others' marker, but makes none
   assign rendezvous = required_marker && all_at_marker;
-  assign timeout = waiting_full && !rendezvous;
+  // Before any member has joined, a wait in which every required member still without a
+  // marker has discarded a start with an invalid header gives the point up: every member is
+  // dropped and the link drains again, with no member left out, no skew error and no stop.
+  assign given_up = waiting_full && !rendezvous;
+  assign retry = given_up && !any_joined && all_missed;
+  assign timeout = given_up && !retry;
 
   always_comb begin
     read = '0;
@@ -159,7 +181,7 @@ module top_deskew_link
     end
   end
 
-  assign drop_all = !running || mismatch || (joined_overflow && starved == 8'd0);
+  assign drop_all = !drop_ends || retry || mismatch || (joined_overflow && starved == 8'd0);
 
   always_comb begin
     joined_next = '0;
@@ -215,7 +237,7 @@ module top_deskew_link
       mismatch <= running && any_start && (!all_start || kind_any != kind_all);
       if (!link_valid || (rendezvous && (excluded & member) == 8'd0)) begin
         skew_error <= 1'b0;
-      end else if (timeout || joined_overflow || holder_late != 8'd0 || (running && mismatch)) begin
+      end else if (timeout || joined_overflow || holder_late != 8'd0 || (running && (mismatch || overrun_any))) begin
         skew_error <= 1'b1;
       end
     end
