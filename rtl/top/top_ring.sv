@@ -101,7 +101,7 @@ module top_ring (
             end
           end
           default: begin
-            station_out_data <= {ring_in_data[7:1], ring_in_data[0] || addressed};
+            station_out_data <= {ring_in_data[7:1], addressed};
           end
         endcase
       end
