@@ -57,7 +57,7 @@ reason = "words held by the sending side of a handshake and taken only on the sy
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "the west reset pins are asynchronous and reach only their reset synchronizers next to the pins"
+reason = "the west reset pins are asynchronous and reach only reset synchronizers: one next to each pin, and for core_rst_n one more on ring_clk whose output only resets the ring side of the status handshake"
 
 [[crossing]]
 scheme = "other"

@@ -203,6 +203,8 @@ module rtmr_top
   logic                      status_request;
   logic                      status_acknowledge;
   logic [7:0][7:0]           ring_status;
+  logic                      status_core_rst_n;
+  logic                      status_take_rst_n;
 
   // central clocks
   rtmr_clock_mux u_core_mux (
@@ -1053,12 +1055,22 @@ module rtmr_top
     .hold_marks()
   );
 
+  // The ring side of the status round is also held in reset while the core domain is, so that
+  // LINK_STATUS reads its reset value then instead of the last copy taken.
+  rtmr_reset_sync u_status_core_reset (
+    .clk(ring_central_clk),
+    .rst_in_n(core_rst_n),
+    .rst_out_n(status_core_rst_n)
+  );
+
+  assign status_take_rst_n = ring_central_rst_n && status_core_rst_n;
+
   top_handshake_take #(
     .WIDTH(64),
     .MARKS(1)
   ) u_status_take (
     .clk(ring_central_clk),
-    .rst_n(ring_central_rst_n),
+    .rst_n(status_take_rst_n),
     .request(status_request),
     .hold(status_hold),
     .hold_marks(1'b1),
