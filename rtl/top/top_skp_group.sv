@@ -37,10 +37,17 @@ module top_skp_group (
   logic [7:0] core_stop_last;
   logic [7:0] group_stop_request;
   logic [7:0] empty_stop;
+  logic [7:0][1:0] output_width;
+  logic       changed_last;
 
   // The gate closes only after the members' last words have left the scrambler and
   // serializer, which run on the gated clock, so that every member ends on tx_idle high.
   localparam logic [3:0] CLOSE_DELAY = 4'd8;
+
+  // A lane's skp_* input registers and read side run on its gated clock, so a pulse in one
+  // cycle is taken only when the gate output was high in that cycle and the one before. Every
+  // register below keeps to that rule, and the outputs follow a width change one cycle late,
+  // together with the registers that the change resets.
 
   group_state_t [7:0] state;
   logic [7:0] add;
@@ -117,10 +124,26 @@ module top_skp_group (
     end
   end
 
+  // A width change resets every register for two cycles. The first opens every gate and the
+  // second stops every lane, so that lanes moved into a new link drain and start with it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      changed_last <= 1'b0;
+    end else begin
+      changed_last <= config_changed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    output_width <= group_width;
+  end
+
   // one decision register per group, indexed by the group's first lane, while the registers of
   // other lanes stay in the stopped state
   for (genvar first = 0; first < 8; first++) begin : g_group
     logic       leads;
+    logic       closing;
+    logic       flushed;
     logic [3:0] close_wait;
     logic [5:0] hold;
 
@@ -133,14 +156,19 @@ module top_skp_group (
       endcase
     end
 
+    // Idle entry counts once every member is idle and has drained, or has stayed stopped for the
+    // hold period, since a link that never started can keep more than the near empty level.
+    assign closing = group_all_idle[first] && (group_all_empty[first] || (hold[5] && !flushed));
+
     always_ff @(posedge clk) begin
-      if (!rst_n || !config_loaded || config_changed || !leads) begin
+      if (!rst_n || !config_loaded || config_changed || changed_last || !leads) begin
         state[first] <= STOPPED;
         add[first] <= 1'b0;
         drop[first] <= 1'b0;
         start[first] <= 1'b0;
-        stop[first] <= config_changed;
+        stop[first] <= changed_last;
         gate[first] <= 1'b1;
+        flushed <= 1'b0;
         close_wait <= 4'd0;
         hold <= 6'd0;
         empty_stop[first] <= 1'b0;
@@ -152,12 +180,22 @@ module top_skp_group (
         empty_stop[first] <= 1'b0;
         case (state[first])
           STOPPED: begin
-            if (group_all_idle[first] && group_all_empty[first]) begin
+            if (closing) begin
               close_wait <= close_wait + 4'd1;
             end else begin
               close_wait <= 4'd0;
             end
-            if (group_all_idle[first] && group_all_empty[first] && close_wait == CLOSE_DELAY) begin
+            if (!group_all_idle[first]) begin
+              flushed <= 1'b0;
+            end
+            // Words written into the members after the last start, or after the EIOS, would
+            // leave at the next wake. A stop once the members are idle and their last words have
+            // left empties the buffers, and the gate closes after that drain.
+            if (closing && close_wait == CLOSE_DELAY && !flushed) begin
+              stop[first] <= 1'b1;
+              flushed <= 1'b1;
+              close_wait <= 4'd0;
+            end else if (closing && close_wait == CLOSE_DELAY) begin
               state[first] <= IDLE;
               gate[first] <= 1'b0;
             end else if (hold[5] && !group_stop_request[first] && !group_all_idle[first] && !group_low[first] && !group_any_empty[first]) begin
@@ -183,10 +221,11 @@ module top_skp_group (
             end else if (group_all_idle[first] && group_all_empty[first]) begin
               // Every member has gone idle and drained, so the near-empty stop above never fires.
               // No stop is sent, because the read sides stop by themselves after the EIOS and a
-              // stop would cut it, and the stopped state then closes the gate.
+              // stop would cut it. The stopped state then empties the members and closes the gate.
               state[first] <= STOPPED;
               close_wait <= 4'd0;
               hold <= 6'd0;
+              flushed <= 1'b0;
             end else begin
               add[first] <= group_low[first] && !group_high[first];
               drop[first] <= group_high[first] && !group_low[first];
@@ -196,6 +235,8 @@ module top_skp_group (
             if (!group_all_idle[first]) begin
               state[first] <= STOPPED;
               gate[first] <= 1'b1;
+              flushed <= 1'b0;
+              close_wait <= 4'd0;
               hold <= 6'd0;
             end
           end
@@ -211,7 +252,7 @@ module top_skp_group (
       empty_stop_toggle <= '0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
-        if (empty_stop[lane & ~((1 << group_width[lane]) - 1)]) begin
+        if (empty_stop[lane & ~((1 << output_width[lane]) - 1)]) begin
           empty_stop_toggle[lane] <= !empty_stop_toggle[lane];
         end
       end
@@ -222,7 +263,7 @@ module top_skp_group (
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       int first;
-      first = lane & ~((1 << group_width[lane]) - 1);
+      first = lane & ~((1 << output_width[lane]) - 1);
       skp_add[lane] = add[first];
       skp_drop[lane] = drop[first];
       skp_start[lane] = start[first];
