@@ -87,8 +87,15 @@ module lane_tx_elastic #(
     return (binary == LAST) ? FIRST : binary + 1'b1;
   endfunction
 
-  // the write side runs once the transmit reset is seen released and the read pointer seen cleared
-  logic                    tx_reset_seen_n;
+  // The two sides restart through a handshake of plain levels, each through a two-flop
+  // synchronizer. The write side opens once the read side is ready and seen stopped with its
+  // pointer cleared, and closes when the read side is no longer ready. The read side, after its
+  // own reset, is ready only once it has seen the write side closed, and runs while the write
+  // side is open. Either reset therefore passes a closed write side and a stopped read side
+  // through both domains before the pointers move again, however short it is.
+  logic                    read_ready;
+  logic                    read_ready_seen;
+  logic                    read_run_seen;
   logic                    write_run;
   logic                    write_rst_n;
   logic                    write_enable;
@@ -99,10 +106,16 @@ module lane_tx_elastic #(
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_seen;
 
-  rtmr_reset_sync u_tx_reset_seen (
+  rtmr_sync u_read_ready_sync (
     .clk(core_clk_free),
-    .rst_in_n(tx_reset_n),
-    .rst_out_n(tx_reset_seen_n)
+    .d(read_ready),
+    .q(read_ready_seen)
+  );
+
+  rtmr_sync u_read_run_sync (
+    .clk(core_clk_free),
+    .d(read_run),
+    .q(read_run_seen)
   );
 
   rtmr_sync #(.WIDTH(POINTER_BITS)) u_read_gray_sync (
@@ -115,7 +128,7 @@ module lane_tx_elastic #(
     if (!core_reset_n) begin
       write_run <= 1'b0;
     end else begin
-      write_run <= tx_reset_seen_n && (write_run || (read_gray_seen == '0));
+      write_run <= read_ready_seen && (write_run || (!read_run_seen && read_gray_seen == '0));
     end
   end
 
@@ -177,9 +190,7 @@ module lane_tx_elastic #(
     end
   end
 
-  // the read side runs once the core reset and the write side's run are both seen
-  logic                    core_reset_seen_n;
-  logic                    write_run_seen_n;
+  logic                    write_run_seen;
   logic                    read_run;
   logic                    read_rst_n;
   logic                    read_empty;
@@ -203,16 +214,10 @@ module lane_tx_elastic #(
   logic [1:0]              queue_count;
   logic                    discarding;
 
-  rtmr_reset_sync u_core_reset_seen (
+  rtmr_sync u_write_run_sync (
     .clk(tx_clk_free),
-    .rst_in_n(core_reset_n),
-    .rst_out_n(core_reset_seen_n)
-  );
-
-  rtmr_reset_sync u_write_run_seen (
-    .clk(tx_clk_free),
-    .rst_in_n(write_run),
-    .rst_out_n(write_run_seen_n)
+    .d(write_run),
+    .q(write_run_seen)
   );
 
   rtmr_sync #(.WIDTH(POINTER_BITS)) u_write_gray_sync (
@@ -223,9 +228,11 @@ module lane_tx_elastic #(
 
   always_ff @(posedge tx_clk_free) begin
     if (!tx_reset_n) begin
+      read_ready <= 1'b0;
       read_run <= 1'b0;
     end else begin
-      read_run <= core_reset_seen_n && write_run_seen_n;
+      read_ready <= read_ready || !write_run_seen;
+      read_run <= read_ready && write_run_seen;
     end
   end
 
