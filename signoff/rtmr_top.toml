@@ -43,6 +43,11 @@ from = ["core_stop_toggle", "u_skp_group.empty_stop_toggle"]
 reason = "stop toggles between the core and transmit sides of each link, one bit per transmit lane, each acted on alone through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_reset.central_rst_n"]
+reason = "the transmit side's synchronous reset level, seen by the core side through a two-flop synchronizer, which holds every link in its re-form while it is low"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core_config_send.hold_marks", "u_tx_config_send.hold_marks"]
 to = ["u_core_config_take.changed", "u_core_config_take.data", "u_tx_config_take.changed", "u_tx_config_take.data"]

@@ -129,6 +129,7 @@ module rtmr_top
   logic [7:0]                tx_stop_seen;
   logic [7:0]                tx_stop_last;
   logic [7:0]                tx_stopped;
+  logic                      tx_running_seen;
   logic [7:0]                wake_seen;
   logic [7:0]                lane_available;
   logic [7:0]                lane_at_marker;
@@ -721,9 +722,21 @@ module rtmr_top
 
   assign tx_stopped = tx_stop_seen ^ tx_stop_last;
 
+  // A transmit reset clears the stop toggles and every transmit buffer, so the core side sees
+  // the reset itself and holds every link in its re-form until the release. The drain that
+  // follows outlasts the reopening of every member's write side.
+  rtmr_sync #(
+    .WIDTH(1),
+    .STAGES(2)
+  ) u_tx_reset_seen (
+    .clk(core_central_clk),
+    .d(tx_central_rst_n),
+    .q(tx_running_seen)
+  );
+
   always_comb begin
     for (int link = 0; link < 8; link++) begin
-      link_reform[link] = 1'b0;
+      link_reform[link] = !tx_running_seen;
       for (int lane = 0; lane < 8; lane++) begin
         if (tx_stopped[lane] && (core_transmit_select[lane] & member[link]) != 8'd0) begin
           link_reform[link] = 1'b1;
