@@ -39,7 +39,7 @@ module top_deskew
   logic                 lane_wild;
   logic                 word_checked;
   logic                 after_eieos;
-  logic                 after_bad_eieos;
+  logic                 after_bad_start;
   logic                 header_error;
   logic [WORD_BITS-1:0] input_word;
   logic                 input_valid;
@@ -70,17 +70,17 @@ module top_deskew
   assign word_valid = lane_word[W_VALID];
   assign lane_start = lane_word[W_START];
   assign lane_kind = lane_word[W_KIND_LSB +: 3];
-  // A start with an invalid sync header is never a marker. Right after an EIEOS such a start
-  // may be the second EIEOS of a pair or the point itself, so the start after it is taken as
-  // a start with an invalid header too, and neither is a marker on this lane.
+  // A start with an invalid sync header is never a marker. Such a start may be an EIEOS, single
+  // or the second of a pair, and the start after it the point itself, so the start after it is
+  // taken as a start with an invalid header too, and neither is a marker on this lane.
   assign header_error = lane_word[W_ERROR_LSB + ERR_HEADER];
-  assign lane_marker = lane_valid && lane_start && !header_error && !after_bad_eieos
+  assign lane_marker = lane_valid && lane_start && !header_error && !after_bad_start
                     && (lane_kind == KIND_SKP || (after_eieos && lane_kind != KIND_EIEOS));
 
   // A start with an invalid sync header may be any kind. It meets a marker of the other
   // members at a rendezvous, but is never a marker of its own. Each such start is marked in
   // the buffer beside the markers.
-  assign lane_wild = lane_valid && lane_start && (header_error || after_bad_eieos);
+  assign lane_wild = lane_valid && lane_start && (header_error || after_bad_start);
 
   // The lane is idle from the last word of a well-formed EIOS. Words after it are not kept,
   // because they differ from lane to lane until the receive reset, and the next EIEOS ends the idle.
@@ -127,14 +127,14 @@ module top_deskew
       input_marker <= 1'b0;
       input_wild <= 1'b0;
       after_eieos <= 1'b0;
-      after_bad_eieos <= 1'b0;
+      after_bad_start <= 1'b0;
     end else begin
       input_valid <= lane_valid;
       input_marker <= lane_marker;
       input_wild <= lane_wild;
       if (lane_valid && lane_start) begin
         after_eieos <= lane_kind == KIND_EIEOS;
-        after_bad_eieos <= after_eieos && header_error;
+        after_bad_start <= header_error;
       end
     end
   end
