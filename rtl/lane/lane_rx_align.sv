@@ -203,8 +203,9 @@ module lane_rx_align (
   assign start_eios = (header == SYNC_ORDERED_SET) & (payload[7:0] == SYM_EIOS);
   assign tracking = lock & ~bubble;
 
-  // only a word after the first can end a block, so its symbol 0 needs no shift
-  assign skp_end = (extract[9:2] != SYM_SKP) | (index == 3'd5);
+  // A SKP ends at the word whose symbol 0 is E1, and at its sixth word at the latest. Only a
+  // word after the first can end a block, so its symbol 0 needs no shift.
+  assign skp_end = (extract[9:2] == SYM_SKP_END) | (index == 3'd5);
   assign last = ~at_start & (block_skp ? skp_end : (index == 3'd3));
 
   // an EIEOS that ends the current block where the tracking expects it changes nothing
@@ -216,8 +217,8 @@ module lane_rx_align (
   assign header_bad = emit & at_start & ~header_valid;
   assign lose = header_bad & (bad_count == 2'd3);
 
-  // a sixth SKP word that still starts with AA leaves the framing in doubt, so lock is lost
-  assign skp_long = emit & ~at_start & block_skp & (index == 3'd5) & (extract[9:2] == SYM_SKP);
+  // a sixth SKP word without E1 leaves the framing in doubt, so lock is lost
+  assign skp_long = emit & ~at_start & block_skp & (index == 3'd5) & (extract[9:2] != SYM_SKP_END);
 
   always_ff @(posedge rx_clk) begin
     if (!active) begin
@@ -305,8 +306,7 @@ module lane_rx_align (
   assign word_eieos = at_start ? start_eieos : block_eieos;
   assign word_eios = at_start ? start_eios : block_eios;
 
-  assign skp_bad = (payload[7:0] == SYM_SKP) ? ((payload[31:8] != {3{SYM_SKP}}) | (index == 3'd5))
-                                             : (payload[7:0] != SYM_SKP_END);
+  assign skp_bad = (payload[7:0] == SYM_SKP_END) ? 1'b0 : ((payload != {4{SYM_SKP}}) | (index == 3'd5));
   assign eieos_bad = index[0] ? (payload != 32'hFFFFFFFF) : (payload != 32'h00000000);
   assign eios_bad = payload != {4{SYM_EIOS}};
   assign word_bad = (word_skp & skp_bad) | (word_eieos & eieos_bad) | (word_eios & eios_bad);
