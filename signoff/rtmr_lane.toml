@@ -109,6 +109,13 @@ reason = "the receive reset from the PHY is asynchronous and reaches only the la
 
 [[crossing]]
 scheme = "reset"
+from = ["ring_reset_n"]
+to = ["u_ring_station.u_ring_reset_seen.*"]
+modes = ["func"]
+reason = "the ring reset clears the receive side of the header error handshake through a reset synchronizer on rx_clk, whose output is used only as that clear"
+
+[[crossing]]
+scheme = "reset"
 from = ["core_reset_n", "tx_reset_n", "u_rx_elastic.write_run", "u_tx_elastic.write_run"]
 to = ["u_rx_elastic.u_*_seen.*", "u_tx_elastic.u_*_seen.*"]
 modes = ["func"]

@@ -82,7 +82,7 @@ module lane_ring_station (
   );
 
   // The receive reset is seen from the pin, because the receive domain's own flops keep any
-  // value while the PHY holds its clock stopped. Idle masks lock, inversion and error transfers.
+  // value while the PHY holds its clock stopped. Idle masks lock and inversion.
   rtmr_reset_sync u_rx_reset_seen (
     .clk(ring_clk),
     .rst_in_n(rx_rst_n),
@@ -93,7 +93,12 @@ module lane_ring_station (
   assign inverted_seen = status_seen[1] && !rx_idle_seen;
   assign block_lock_seen = status_seen[0] && !rx_idle_seen;
 
-  // header errors, batched in the receive domain and handed over by toggle handshake
+  // Header errors are batched in the receive domain and handed over by toggle handshake. The
+  // receive reset leaves the handshake alone, so that a batch in flight or pending when it comes
+  // is handed over once the clock runs again. The ring reset clears the receive side instead, and
+  // the ring side takes the request toggle as it stands while in reset, so that a receive side
+  // not yet cleared sends nothing but an empty batch.
+  logic       ring_reset_seen_n;
   logic [7:0] error_pending;
   logic [7:0] error_transfer;
   logic       error_request;
@@ -105,6 +110,12 @@ module lane_ring_station (
   logic [8:0] error_sum;
   logic [7:0] error_count;
 
+  rtmr_reset_sync u_ring_reset_seen (
+    .clk(rx_clk),
+    .rst_in_n(ring_reset_n),
+    .rst_out_n(ring_reset_seen_n)
+  );
+
   rtmr_sync u_error_ack_sync (
     .clk(rx_clk),
     .d(error_ack),
@@ -112,7 +123,7 @@ module lane_ring_station (
   );
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_reset_n) begin
+    if (!ring_reset_seen_n) begin
       error_pending <= 8'h0;
       error_transfer <= 8'h0;
       error_request <= 1'b0;
@@ -134,13 +145,13 @@ module lane_ring_station (
   );
 
   // the transfer register is stable while the toggles differ
-  assign error_accept = !rx_idle_seen && (error_request_seen != error_ack);
+  assign error_accept = error_request_seen != error_ack;
   assign error_arriving = error_accept ? error_transfer : 8'h0;
   assign error_sum = {1'b0, error_count} + {1'b0, error_arriving};
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      error_ack <= 1'b0;
+      error_ack <= error_request_seen;
       error_count <= 8'h0;
     end else begin
       if (error_accept) begin
