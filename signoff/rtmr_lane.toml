@@ -83,13 +83,13 @@ reason = "requests and acknowledges of the ring station's four-phase handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["training", "u_idle_control.rx_active", "u_rx_align.lock", "u_rx_polarity.polarity_inverted"]
+from = ["training", "u_idle_control.rx_active", "u_rx_reset_sync.second", "u_rx_align.lock", "u_rx_polarity.polarity_inverted"]
 reason = "levels that are acted on one bit at a time: training, receive activity, receive reset and lane status"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["tx_lane"]
-reason = "the selected receive lane's number, which changes only while the link map is rewritten and the link is in reset or idle"
+reason = "the transmit seed's lane number, which a LANE_NUMBER write can change in traffic. It crosses as plain binary, and the seed register takes only a value that two samples in a row agree on, so a bit that resolves late never reaches it and a load takes the old or the new number."
 
 [[crossing]]
 scheme = "qualified"
@@ -104,8 +104,9 @@ reason = "values held by the sending side of a handshake and taken only on the s
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.*", "u_rx_elastic.u_write_reset_seen.*"]
 modes = ["func"]
-reason = "the receive reset from the PHY is asynchronous and reaches only the lane's reset synchronizer"
+reason = "the receive reset from the PHY is asynchronous and reaches two reset synchronizers, the lane's own and the receive read side's view, whose outputs are used only as resets in their own clock domains (the view only clears the read side's run register). The core and ring sides take the lane's synchronized reset through the two-flop synchronizers listed above."
 
 [[crossing]]
 scheme = "reset"

@@ -1,6 +1,5 @@
 module lane_idle_control (
   input  logic rx_clk,
-  input  logic rx_rst_n,
   input  logic rx_reset_n,
   input  logic rx_word_valid,
 
@@ -39,17 +38,19 @@ module lane_idle_control (
     end
   end
 
-  // receive reset and activity in ungated core logic, the reset seen from the pin because the
-  // receive flops keep any value while the PHY holds the clock stopped
+  // Receive reset and activity in ungated core logic. The reset is taken from the lane's reset
+  // synchronizer, which asserts at once even while the PHY holds the clock stopped, and passes a
+  // two-flop synchronizer because it is used as data here: an assertion between two edges could
+  // otherwise reach one register of the one-shot below and not the other.
   logic rx_running_seen;
   logic rx_reset_seen;
   logic rx_active_seen;
   logic rx_activity;
 
-  rtmr_reset_sync u_rx_reset_seen (
+  rtmr_sync u_rx_idle_sync (
     .clk(core_clk),
-    .rst_in_n(rx_rst_n),
-    .rst_out_n(rx_running_seen)
+    .d(rx_reset_n),
+    .q(rx_running_seen)
   );
 
   rtmr_sync u_rx_active_sync (

@@ -7,7 +7,6 @@ module lane_ring_station (
   output logic       ring_out_frame,
 
   input  logic       rx_clk,
-  input  logic       rx_rst_n,
   input  logic       rx_reset_n,
   output logic       rx_config_valid,
   output logic [2:0] rx_lane_number,
@@ -81,12 +80,13 @@ module lane_ring_station (
     .q(status_seen)
   );
 
-  // The receive reset is seen from the pin, because the receive domain's own flops keep any
-  // value while the PHY holds its clock stopped. Idle masks lock and inversion.
-  rtmr_reset_sync u_rx_reset_seen (
+  // The receive reset is taken from the lane's reset synchronizer, which asserts at once even
+  // while the PHY holds the clock stopped, and it passes a two-flop synchronizer because it is
+  // used as data. Idle masks lock and inversion.
+  rtmr_sync u_rx_idle_sync (
     .clk(ring_clk),
-    .rst_in_n(rx_rst_n),
-    .rst_out_n(rx_running_seen)
+    .d(rx_reset_n),
+    .q(rx_running_seen)
   );
 
   assign rx_idle_seen = !rx_running_seen;

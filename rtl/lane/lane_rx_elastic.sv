@@ -21,7 +21,8 @@ module lane_rx_elastic #(
   // starts once the core reset is seen released and the read pointer is seen at zero. The
   // read side starts two core cycles after the write side runs, so that it never reads a
   // write pointer from before the write side was cleared. Both reset views assert at once
-  // and release through two flops, which catches a reset of any length.
+  // and release through two flops, which catches a reset of any length. Each view only clears
+  // its side's run register, so that an assertion between two edges reaches a single flop.
 
   // storage, without the valid bit
   logic [44:0] entry [ELASTIC_DEPTH];
@@ -143,7 +144,7 @@ module lane_rx_elastic #(
   assign read_rst_n = core_rst_n & read_run;
   assign empty = ~read_run | (read_gray == write_gray_seen);
   assign read = read_enable & ~empty;
-  assign peer_reset = ~(read_run & write_reset_seen_n & write_run_seen_n);
+  assign peer_reset = ~read_run;
 
   rtmr_gray_pointer #(.DEPTH(ELASTIC_DEPTH)) u_read_pointer (
     .clk(core_clk),

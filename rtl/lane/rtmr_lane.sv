@@ -203,7 +203,6 @@ module rtmr_lane #(
     .ring_out_data(ring_out_data),
     .ring_out_frame(ring_out_frame),
     .rx_clk(rx_clk_root),
-    .rx_rst_n(rx_rst_n),
     .rx_reset_n(rx_reset_n),
     .rx_config_valid(rx_config_valid),
     .rx_lane_number(rx_lane_number),
@@ -344,7 +343,6 @@ module rtmr_lane #(
 
   lane_idle_control u_idle_control (
     .rx_clk(rx_clk_root),
-    .rx_rst_n(rx_rst_n),
     .rx_reset_n(rx_reset_n),
     .rx_word_valid(lane_word[W_VALID]),
     .core_clk(core_clk_free),
