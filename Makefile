@@ -91,7 +91,8 @@ bench: $(BENCH_PROGRAM)
 	echo "$$((runs - failed)) passed, $$failed failed"; \
 	test $$runs -gt 0 && test $$failed -eq 0; }
 
-# the lane's assertion on core_tx_lane must stop a run whose word changes at a seed load (not a default run)
+# the lane's assertions on core_tx_lane must stop a run whose seed load takes a number that the word
+# never held (not a default run)
 BENCH_CASE_PROGRAM := $(BUILD)/bench_case/$(BENCH_TOP)
 
 $(BENCH_CASE_PROGRAM): $(BUILD)/stamps/bench.sha tests/cases/tx_lane_change.sv
@@ -102,7 +103,7 @@ $(BENCH_CASE_PROGRAM): $(BUILD)/stamps/bench.sha tests/cases/tx_lane_change.sv
 bench-case: $(BENCH_CASE_PROGRAM)
 	@log=$(BUILD)/bench_case/tx_lane_change.log; \
 	$(BENCH_CASE_PROGRAM) +test=workload +period_ns=0.941 > $$log 2>&1; \
-	failure=$$(grep -m1 -o 'Assertion failed in [^:]*u_lane3\.a_tx_lane_steady_at_[a-z]*' $$log); \
+	failure=$$(grep -m1 -o 'Assertion failed in [^:]*u_lane3\.a_tx_lane_seed_at_[a-z]*' $$log); \
 	if [ -n "$$failure" ] && ! grep -qx 'BENCH PASS' $$log; then \
 	    echo "tests/cases/tx_lane_change.sv rejected: $$failure"; \
 	else echo "FAIL tests/cases/tx_lane_change.sv was not rejected"; tail -5 $$log; exit 1; fi

@@ -427,23 +427,24 @@ module rtmr_lane #(
     .q(tx_lane_seen)
   );
 
-  // The word crosses as plain binary, so it must hold still whenever the scrambler takes its seed:
-  // over the six tx_clk edges (two synchronizer stages, the agreement and seed registers, and a late
-  // first stage) before the last load ahead of the first word after a start, and up to every reseed
-  // after an EIEOS. A simulation that breaks this fails; synthesis leaves assertions out.
-  // Both wait for seven edges out of reset, because before the reset has acted a simulation may
-  // start the registers at any value; $past has no value yet in the first seven edges either.
-  a_tx_lane_steady_at_start: assert property (@(posedge tx_clk_gated) disable iff (!tx_reset_n)
+  // The word crosses as plain binary. A bit that resolves late shows a mixed number for one
+  // sample, which the agreement never takes, so a change reaches seed_lane within five tx_clk
+  // edges (two synchronizer stages, the agreement and seed registers, and a late first stage)
+  // and a load in that time takes the old or the new number. Each load, at a start (in the edge
+  // before the first word) and at every reseed, must take a number that the word held in one of
+  // the five edges before it. Both wait for seven edges out of reset, because before the reset
+  // has acted a simulation may start the registers at any value.
+  a_tx_lane_seed_at_start: assert property (@(posedge tx_clk_gated) disable iff (!tx_reset_n)
     $past(tx_reset_n, 7) && buffer_valid && !$past(buffer_valid) |->
-      $past(tx_lane, 1) == $past(tx_lane, 2) && $past(tx_lane, 2) == $past(tx_lane, 3) &&
-      $past(tx_lane, 3) == $past(tx_lane, 4) && $past(tx_lane, 4) == $past(tx_lane, 5) &&
-      $past(tx_lane, 5) == $past(tx_lane, 6));
+      $past(seed_lane, 1) == $past(tx_lane, 2) || $past(seed_lane, 1) == $past(tx_lane, 3) ||
+      $past(seed_lane, 1) == $past(tx_lane, 4) || $past(seed_lane, 1) == $past(tx_lane, 5) ||
+      $past(seed_lane, 1) == $past(tx_lane, 6));
 
-  a_tx_lane_steady_at_reseed: assert property (@(posedge tx_clk_gated) disable iff (!tx_reset_n)
+  a_tx_lane_seed_at_reseed: assert property (@(posedge tx_clk_gated) disable iff (!tx_reset_n)
     $past(tx_reset_n, 7) && buffer_valid && advance && buffer_reseed |->
-      tx_lane == $past(tx_lane, 1) && $past(tx_lane, 1) == $past(tx_lane, 2) &&
-      $past(tx_lane, 2) == $past(tx_lane, 3) && $past(tx_lane, 3) == $past(tx_lane, 4) &&
-      $past(tx_lane, 4) == $past(tx_lane, 5));
+      seed_lane == $past(tx_lane, 1) || seed_lane == $past(tx_lane, 2) ||
+      seed_lane == $past(tx_lane, 3) || seed_lane == $past(tx_lane, 4) ||
+      seed_lane == $past(tx_lane, 5));
 
   always_ff @(posedge tx_clk_gated) begin
     tx_lane_last <= tx_lane_seen;

@@ -1,19 +1,13 @@
-// bad input for the lane assertion on core_tx_lane: lane 3's registered word is flipped for two
-// tx_clk cycles in every five while the links start, so seed loads meet a changing word
+// bad input for the lane assertions on core_tx_lane: bit 2 of lane 3's synchronized word is held at
+// the complement of the word's bit 2 while the links start, as a synchronizer bit that never follows
+// would, so every seed load takes a number that the word never held
 module tx_lane_change;
-
-  logic [2:0] flipped;
 
   initial begin
     #200;
-    while ($realtime < 4000.0) begin
-      @(posedge rtmr_top_tb.tx_clk);
-      flipped = ~rtmr_top_tb.dut.u_lane3.tx_lane;
-      force rtmr_top_tb.dut.u_lane3.tx_lane = flipped;
-      repeat (2) @(posedge rtmr_top_tb.tx_clk);
-      release rtmr_top_tb.dut.u_lane3.tx_lane;
-      repeat (3) @(posedge rtmr_top_tb.tx_clk);
-    end
+    force rtmr_top_tb.dut.u_lane3.tx_lane_seen[2] = ~rtmr_top_tb.dut.u_lane3.tx_lane[2];
+    wait ($realtime >= 4000.0);
+    release rtmr_top_tb.dut.u_lane3.tx_lane_seen[2];
   end
 
 endmodule
