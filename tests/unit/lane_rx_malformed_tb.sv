@@ -77,11 +77,13 @@ module lane_rx_malformed_tb;
   expected_t expected [$];
   bit [22:0] lfsr;
   bit        recording;
+  bit        lost_next;
   int        bits_sent;
   int        errors;
   int        checks;
   int        malformed_blocks;
   int        worst_latency;
+  int        lock_losses_sent;
 
   function automatic bit [22:0] lfsr_step(bit [22:0] state);
     return {state[21:0], 1'b0} ^ (state[22] ? 23'h210125 : 23'h0);
@@ -108,11 +110,12 @@ module lane_rx_malformed_tb;
     if (recording) begin
       for (int w = 0; w < symbols.size() / 4; w++) begin
         expected_t entry;
-        entry.word = {1'b0, malformed, 2'b00, 3'(w), kind, 1'b1, (w == 0), sync,
+        entry.word = {1'b0, malformed, (w == 0) && lost_next, 1'b0, 3'(w), kind, 1'b1, (w == 0), sync,
                       symbols[4*w+3], symbols[4*w+2], symbols[4*w+1], symbols[4*w]};
         entry.last_bit = (w == symbols.size() / 4 - 1) ? last_bit : -1;
         expected.push_back(entry);
       end
+      lost_next = 1'b0;
     end
     malformed_blocks += malformed;
   endfunction
@@ -125,7 +128,7 @@ module lane_rx_malformed_tb;
     send(SYNC_DATA, KIND_DATA, symbols, 1'b0);
   endfunction
 
-  // a wrong symbol at position bad, or none when bad is -1
+  // a wrong symbol at position bad, ahead of the E1, or none when bad is -1
   function automatic void send_skp(int length, int bad);
     byte unsigned symbols [$];
     for (int s = 0; s < length - 4; s++) begin
@@ -136,9 +139,75 @@ module lane_rx_malformed_tb;
       symbols.push_back(8'($urandom));
     end
     if (bad >= 0) begin
-      symbols[bad] = (bad == length - 4) ? 8'hE2 : 8'h2A;
+      symbols[bad] = 8'h2A;
     end
     send(SYNC_ORDERED_SET, KIND_SKP, symbols, bad >= 0);
+  endfunction
+
+  // The E1 reads AA, so the aligner reads on into the next block up to a sixth word, which
+  // holds no E1, and loses lock there. The data block after it is drawn again until no word in
+  // that reach starts with E1. Nothing is delivered until an EIEOS takes lock again.
+  function automatic void send_skp_without_e1(int length);
+    byte unsigned symbols [$];
+    int           next_bit;
+    int           extra_words;
+    bit           clean;
+    bit [22:0]    lfsr_before;
+    int           size_before;
+
+    for (int s = 0; s < length - 3; s++) begin
+      symbols.push_back(SYM_SKP);
+    end
+    for (int s = 0; s < 3; s++) begin
+      symbols.push_back(8'($urandom));
+    end
+    send(SYNC_ORDERED_SET, KIND_SKP, symbols, 1'b1);
+    lock_losses_sent++;
+
+    next_bit = stream.size();
+    extra_words = 6 - length / 4;
+    if (recording && extra_words > 0) begin
+      expected[$].last_bit = -1;
+    end
+
+    recording = 1'b0;
+    do begin
+      lfsr_before = lfsr;
+      size_before = stream.size();
+      send_data();
+      clean = 1'b1;
+      for (int w = 0; w < extra_words; w++) begin
+        byte unsigned first;
+        for (int b = 0; b < 8; b++) begin
+          first[b] = stream[next_bit + 32 * w + b];
+        end
+        clean &= first != SYM_SKP_END;
+      end
+      if (!clean) begin
+        stream = stream[0:size_before - 1];
+        lfsr = lfsr_before;
+      end
+    end while (!clean);
+    recording = 1'b1;
+
+    for (int w = 0; w < extra_words; w++) begin
+      expected_t entry;
+      logic [31:0] data;
+      for (int b = 0; b < 32; b++) begin
+        data[b] = stream[next_bit + 32 * w + b];
+      end
+      entry.word = {4'b0100, 3'(length / 4 + w), KIND_SKP, 1'b1, 1'b0, SYNC_ORDERED_SET, data};
+      entry.last_bit = (w == extra_words - 1) ? bits_sent + next_bit + 32 * w + 31 : -1;
+      expected.push_back(entry);
+    end
+
+    recording = 1'b0;
+    send_data();
+    send_skp(length, -1);
+    send_ts1();
+    recording = 1'b1;
+    lost_next = 1'b1;
+    send_eieos(-1);
   endfunction
 
   function automatic void send_eieos(int bad);
@@ -214,12 +283,89 @@ module lane_rx_malformed_tb;
     end
   end
 
+  // every block sent has a valid header, so none may be counted, and lock is lost only where the
+  // stream asks for it
+  int  header_errors;
+  int  lock_losses;
+  logic lock_last;
+
+  always @(posedge rx_clk) begin
+    if (rx_rst_n && config_valid) begin
+      header_errors += header_error;
+      lock_losses += lock_last && !block_lock;
+    end
+    lock_last <= block_lock;
+  end
+
+  // A wrong symbol 0 in a middle word leaves the SKP running to its E1 word, malformed, with
+  // framing and lock kept. In the last word it is an E1 that reads AA.
+  function automatic void send_symbol0_case(int length, int word);
+    if (word == length / 4 - 1) begin
+      send_skp_without_e1(length);
+    end else begin
+      send_skp(length, 4 * word);
+    end
+    send_data();
+    send_skp(length, -1);
+    send_ts1();
+    send_skp(8, -1);
+  endfunction
+
+  function automatic void send_every_case();
+    // every SKP length with the wrong symbol in each word in turn, between good blocks
+    for (int length = 8; length <= 24; length += 4) begin
+      for (int bad = -1; bad < length - 3; bad += 4) begin
+        send_skp(length, bad);
+        send_data();
+        send_skp(length, -1);
+        send_ts1();
+        send_skp(length, -1);
+        send_skp(8, -1);
+      end
+    end
+
+    // symbol 0 of every word after the first
+    for (int length = 8; length <= 24; length += 4) begin
+      for (int word = 1; word < length / 4; word++) begin
+        send_symbol0_case(length, word);
+      end
+    end
+
+    for (int bad = 1; bad < 16; bad++) begin
+      send_eieos(bad);
+      send_eieos(-1);
+      send_data();
+      send_eios(bad);
+      send_data();
+    end
+
+    for (int i = 0; i < 400; i++) begin
+      case ($urandom_range(0, 5))
+        // any symbol ahead of the E1 but symbol 0, which names the kind
+        0: begin
+          int length;
+          length = 4 * $urandom_range(2, 6);
+          if ($urandom_range(0, 3) != 0) begin
+            send_skp(length, -1);
+          end else begin
+            send_skp(length, $urandom_range(1, length - 5));
+          end
+        end
+        1: send_eieos(($urandom_range(0, 3) == 0) ? $urandom_range(1, 15) : -1);
+        2: send_ts1();
+        default: send_data();
+      endcase
+    end
+  endfunction
+
   initial begin
     #400us;
     $fatal(1, "watchdog");
   end
 
   initial begin
+    int case_length;
+    int case_word;
     lfsr = SEED[lane_number];
     repeat (4) @(posedge rx_clk);
     rx_rst_n <= 1'b1;
@@ -235,49 +381,19 @@ module lane_rx_malformed_tb;
     recording = 1'b1;
     send_eieos(-1);
 
-    // every SKP length with the wrong symbol in each word in turn, between good blocks
-    for (int length = 8; length <= 24; length += 4) begin
-      for (int bad = -1; bad < length - 3; bad += 4) begin
-        send_skp(length, bad);
-        send_data();
-        send_skp(length, -1);
-        send_ts1();
-        send_skp(length, (bad < 0) ? -1 : length - 4);
-        send_skp(8, -1);
+    // one case of send_symbol0_case alone, when both are given
+    if ($value$plusargs("case_length=%d", case_length) && $value$plusargs("case_word=%d", case_word)) begin
+      if (case_length % 4 != 0 || case_length < 8 || case_length > 24 || case_word < 1 || case_word >= case_length / 4) begin
+        $fatal(1, "no SKP of %0d symbols with word %0d", case_length, case_word);
       end
-    end
-
-    for (int bad = 1; bad < 16; bad++) begin
-      send_eieos(bad);
-      send_eieos(-1);
-      send_data();
-      send_eios(bad);
-      send_data();
-    end
-
-    for (int i = 0; i < 400; i++) begin
-      case ($urandom_range(0, 5))
-        // symbol 0 of a word before the last would end the SKP there, so it stays AA
-        0: begin
-          int length;
-          int word;
-          length = 4 * $urandom_range(2, 6);
-          word = $urandom_range(0, length / 4 - 1);
-          if ($urandom_range(0, 3) != 0) begin
-            send_skp(length, -1);
-          end else if (word == length / 4 - 1) begin
-            send_skp(length, length - 4);
-          end else begin
-            send_skp(length, 4 * word + $urandom_range(1, 3));
-          end
-        end
-        1: send_eieos(($urandom_range(0, 3) == 0) ? $urandom_range(1, 15) : -1);
-        2: send_ts1();
-        default: send_data();
-      endcase
+      $display("SKP of %0d symbols, symbol 0 of word %0d wrong", case_length, case_word);
+      send_symbol0_case(case_length, case_word);
+    end else begin
+      send_every_case();
     end
 
     send_eios(-1);
+    lock_losses_sent++;
     recording = 1'b0;
     for (int i = 0; i < 4; i++) begin
       send_data();
@@ -289,6 +405,14 @@ module lane_rx_malformed_tb;
       $display("FAIL block lock held after the final EIOS");
     end
 
+    if (header_errors != 0) begin
+      errors++;
+      $display("FAIL %0d invalid headers counted, none sent", header_errors);
+    end
+    if (lock_losses != lock_losses_sent) begin
+      errors++;
+      $display("FAIL block lock lost %0d times, expected %0d", lock_losses, lock_losses_sent);
+    end
     if (expected.size() != 0) begin
       errors++;
       $display("FAIL %0d expected words never arrived", expected.size());
