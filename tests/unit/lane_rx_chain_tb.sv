@@ -24,6 +24,8 @@ module lane_rx_chain_tb;
   logic        aligned_start;
   logic [2:0]  aligned_index;
   logic        aligned_lost;
+  logic        check_start;
+  logic        check_malformed;
   logic        reseed;
   logic        lock_block;
   logic        lock_block_lost;
@@ -50,6 +52,7 @@ module lane_rx_chain_tb;
   lane_rx_align u_align (
     .rx_clk, .rx_rst_n, .config_valid, .corrected_data,
     .aligned_valid, .aligned_data, .aligned_sync, .aligned_start, .aligned_index, .aligned_lost,
+    .check_start, .check_malformed,
     .reseed, .lock_block, .lock_block_lost, .block_lock, .header_error
   );
 
@@ -60,7 +63,7 @@ module lane_rx_chain_tb;
   );
 
   lane_rx_parse u_parse (
-    .rx_clk, .rx_rst_n, .config_valid,
+    .rx_clk, .rx_rst_n, .config_valid, .check_start, .check_malformed, .aligned_valid,
     .plain_valid, .plain_data, .plain_sync, .plain_start, .plain_index, .plain_kind, .plain_lost,
     .lock_block, .lock_block_lost, .lane_word
   );
@@ -155,7 +158,7 @@ module lane_rx_chain_tb;
     symbols.push_back(8'h12);
     symbols.push_back(8'h34);
     symbols.push_back(8'h56);
-    for (int w = 0; w < length / 4; w++) malformed.push_back(break_body && w == 0);
+    for (int w = 0; w < length / 4; w++) malformed.push_back(break_body);
     send(SYNC_ORDERED_SET, symbols, malformed, length / 4);
   endfunction
 

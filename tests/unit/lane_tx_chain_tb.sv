@@ -49,7 +49,7 @@ module lane_tx_chain_tb;
     lane_tx_elastic #(.ELASTIC_DEPTH(DEPTH)) u_elastic (
       .core_clk_free(core_clk), .core_clk(core_clk), .core_reset_n(core_reset_n),
       .write_valid(wvalid[l]), .write_data(wdata[l]), .write_sync(wsync[l]),
-      .write_kind(wkind[l]), .write_index(windex[l]), .write_hold(whold[l]),
+      .write_kind(wkind[l]), .write_index(windex[l]), .write_malformed(1'b0), .write_hold(whold[l]),
       .tx_clk_free(tx_clk), .tx_clk(tx_clk), .tx_reset_n(tx_reset_n),
       .skp_add(add_in), .skp_drop(drop_in), .skp_start(start_in), .skp_stop(stop_in),
       .advance(advance[l]), .read_hold(rhold[l]), .fill_flags(flags[l]),
