@@ -43,7 +43,9 @@
       "+test=skp_close +lane=0 +seed=11",
       "+test=idle +lane=2 +seed=6",
       "+test=resets +lane=7 +seed=7",
-      "+test=ring +lane=4 +seed=8"
+      "+test=ring +lane=4 +seed=8",
+      "+test=skp_error +lane=3 +seed=12",
+      "+test=skp_lost +lane=6 +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -165,6 +165,7 @@ module rtmr_lane_tb;
   int        core_cycle = 0;
   int        first_read_cycle = -1;
   int        wake_cycle = -1;
+  string     word_rule = "lane word";
 
   function automatic void drop_block(int block);
     while (rx.expected.size() > 0 && !rx.expected[0].resync && rx.expected[0].block == block) begin
@@ -208,7 +209,7 @@ module rtmr_lane_tb;
     forever begin
       if (rx.expected.size() == 0) begin
         if (resync_mode == 0) begin
-          bench_report::fail("lane word", {"unexpected ", describe(word)});
+          bench_report::fail(word_rule, {"unexpected ", describe(word)});
         end
         words_skipped++;
         return;
@@ -236,7 +237,7 @@ module rtmr_lane_tb;
             return;
           end
         end
-        bench_report::fail("lane word", {"not in the stream: ", describe(word)});
+        bench_report::fail(word_rule, {"not in the stream: ", describe(word)});
         return;
       end
       if (word === head.word || head.loose && word[41:0] === head.word[41:0]) begin
@@ -248,7 +249,7 @@ module rtmr_lane_tb;
         drop_block(head.block);
         continue;
       end
-      bench_report::fail("lane word", $sformatf("word %0d got %s, expected %s", words_checked, describe(word),
+      bench_report::fail(word_rule, $sformatf("word %0d got %s, expected %s", words_checked, describe(word),
                                                 describe(head.word)));
       resync_mode = 1;
       try_resync(word);
@@ -1520,6 +1521,104 @@ module rtmr_lane_tb;
     expect_stream_done("workload");
   endtask
 
+  // a SKP with a line error in one of its AA words is still framed by its E1
+
+  function automatic block_t skp_line_error(int symbols, int word, bit [7:0] value);
+    block_t block = skp_block(symbols);
+    block.plain[32 * word +: 8] = value;
+    block.malformed = 1'b1;
+    return block;
+  endfunction
+
+  task automatic test_skp_error();
+    bring_up(2'b00);
+    start_stream();
+    feed_plain = 1'b1;
+    feeding = 1'b1;
+    wait_stream();
+
+    // the case of the rule: a 20-symbol SKP whose symbol 8 reads 3C, in L0 with no EIEOS after it
+    $display("%0.1f ns: a 20-symbol SKP whose symbol 8 reads 3C", $realtime);
+    word_rule = "Block lock and Ordered sets, a malformed SKP is framed by its E1";
+    rx.push(skp_line_error(20, 2, 8'h3C));
+    wait_stream();
+    expect_status(1'b1, 1'b0, 1'b0, "Block lock, lock kept after a SKP with a line error");
+
+    // symbol 0 of every AA word after the first, for each length that has one
+    $display("%0.1f ns: a line error in symbol 0 of each inner AA word", $realtime);
+    for (int length = 12; length <= 24; length += 4) begin
+      for (int word = 1; word < length / 4 - 1; word++) begin
+        bit [7:0] value;
+        do begin
+          value = 8'($urandom);
+        end while (value == SYM_SKP || value == SYM_SKP_END);
+        rx.push(skp_line_error(length, word, value));
+        for (int i = 0; i < 6; i++) rx.push(traffic_block(1'b0));
+      end
+    end
+    wait_stream();
+    expect_status(1'b1, 1'b0, 1'b0, "Block lock, lock kept after SKP ordered sets with line errors");
+    end_stream();
+    expect_stream_done(word_rule);
+    expect_register(7'h09, 8'(rx.error_count), "Lane registers, ERROR_COUNT after SKP ordered sets with line errors");
+  endtask
+
+  // a SKP with no E1 in its second to sixth word loses lock at the SKP
+
+  task automatic test_skp_lost();
+    bit [7:0] lose [$] = '{SYM_SKP, SYM_SKP, 8'h3C};
+    int       lengths [$] = '{20, 24, 24};
+    longint   skp_end;
+    int       sixth;
+    bring_up(2'b00);
+    start_stream();
+    feed_plain = 1'b1;
+    feeding = 1'b1;
+    wait_stream();
+    word_rule = "Block lock, a SKP with no E1 in its second to sixth word loses lock";
+
+    foreach (lose[k]) begin
+      block_t block = skp_block(lengths[k]);
+      block.plain[8 * (lengths[k] - 4) +: 8] = lose[k];
+      $display("%0.1f ns: a %0d-symbol SKP whose E1 reads %02h", $realtime, lengths[k], lose[k]);
+      feeding = 1'b0;
+      rx.push(data_block(2'b00));
+      for (int i = 0; i < 20; i++) rx.push(data_block());
+      rx.push(block, 1'b1);
+      skp_end = rx_bits_sent + rx.wire_bits.size();
+      sixth = rx.wire_bits.size();
+
+      // out of lock nothing is delivered or counted, invalid headers included
+      for (int i = 0; i < 100; i++) begin
+        rx.push(data_block((i % 25 == 3) ? 2'b11 : (i % 25 == 4) ? 2'b00 : SYNC_DATA));
+      end
+
+      // the sixth word that the lane reads in search of the E1 may be delivered with the SKP
+      if (lengths[k] < 24) begin
+        expected_t entry = '0;
+        bit [31:0] bits;
+        for (int b = 0; b < 32; b++) bits[b] = rx.wire_bits[sixth + b];
+        entry.word = lane_word(block, 0, 1'b0);
+        entry.word[31:0] = bits;
+        entry.word[34] = 1'b0;
+        entry.word[41:39] = 3'd5;
+        entry.optional = 1'b1;
+        entry.loose = 1'b1;
+        entry.block = rx.expected[rx.expected.size() - 1].block;
+        rx.expected.push_back(entry);
+      end
+      while (rx_bits_sent < skp_end + 32 * 20) @(negedge rx_clk);
+      expect_status(1'b0, 1'b0, 1'b0, "Block lock, lock lost at a SKP with no E1");
+      rx.push(ordered_set(KIND_EIEOS));
+      for (int i = 0; i < 20; i++) rx.push(traffic_block(1'b0));
+      feeding = 1'b1;
+      wait_stream();
+      expect_register(7'h09, 8'(rx.error_count), "Lane registers, ERROR_COUNT counts only while locked");
+    end
+    end_stream();
+    expect_stream_done(word_rule);
+  endtask
+
   initial begin
     rx.invert = invert;
     case (test)
@@ -1533,6 +1632,8 @@ module rtmr_lane_tb;
       "resets": test_resets();
       "ring": test_ring();
       "workload": test_workload();
+      "skp_error": test_skp_error();
+      "skp_lost": test_skp_lost();
       default: bench_report::fail("bench", {"no test ", test});
     endcase
 
