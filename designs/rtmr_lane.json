@@ -45,7 +45,9 @@
       "+test=resets +lane=7 +seed=7",
       "+test=ring +lane=4 +seed=8",
       "+test=skp_error +lane=3 +seed=12",
-      "+test=skp_lost +lane=6 +seed=13"
+      "+test=skp_lost +lane=6 +seed=13",
+      "+test=count_eios +lane=1 +seed=14",
+      "+test=count_noise +lane=5 +seed=15"
     ]
   },
   "spec": "doc/plan.rst",

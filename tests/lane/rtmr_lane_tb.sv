@@ -5,6 +5,7 @@ module rtmr_lane_tb;
 
   import rtmr_pkg::*;
   import rtmr_model_pkg::bench_report;
+  import rtmr_model_pkg::scrambler;
   import rtmr_lane_model_pkg::*;
 
   // ports
@@ -1619,6 +1620,135 @@ module rtmr_lane_tb;
     expect_stream_done(word_rule);
   endtask
 
+  // the top's idle rule for the lane's own link: idle after an EIOS or in the receive reset,
+  // awake a few cycles after core_wake rises
+  bit follow_idle = 1'b0;
+  int idle_countdown = 0;
+  int awake_countdown = 0;
+  bit wake_last = 1'b0;
+
+  always @(negedge core_clk) begin
+    bit eios_read;
+    eios_read = core_rx_word[35] === 1'b1 && core_rx_word[38:36] == KIND_EIOS && core_rx_word[41:39] == 3
+                && core_rx_word[44] === 1'b0;
+    if (follow_idle) begin
+      if (core_link_idle && core_wake === 1'b1 && !wake_last) begin
+        awake_countdown = 3;
+      end
+      if (!core_link_idle && idle_countdown == 0 && (eios_read || core_rx_idle === 1'b1)) begin
+        idle_countdown = 2;
+      end
+      if (idle_countdown > 0) begin
+        idle_countdown--;
+        if (idle_countdown == 0) core_link_idle = 1'b1;
+      end
+      if (awake_countdown > 0) begin
+        awake_countdown--;
+        if (awake_countdown == 0) core_link_idle = 1'b0;
+      end
+    end
+    wake_last = core_wake === 1'b1;
+  end
+
+  // The PHY asserts its reset some cycles after the last bit of an EIOS, counted from the rx_clk
+  // edge that samples that bit, and stops its clock 8 cycles later.
+  task automatic receive_reset_after(longint eios_end, int cycles);
+    while (rx_bits_sent < eios_end) @(negedge rx_clk);
+    repeat (cycles + 1) @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    rx.receive_reset(int'(lane_number_reg));
+    repeat (8) @(negedge rx_clk);
+    rx_running = 1'b0;
+  endtask
+
+  // an invalid header shortly before a well-formed EIOS, and the PHY's reset right after it
+
+  task automatic test_count_eios();
+    longint eios_end;
+    bring_up(2'b00);
+    follow_idle = 1'b1;
+    word_rule = "Receive PHY contract, the EIOS reaches the core before the reset";
+    for (int round = 0; round < 6; round++) begin
+      int cycles = 16 + round % 5;
+      int distance = (round < 2) ? 2 : 1 + $urandom % 3;
+      $display("%0.1f ns: an invalid header %0d blocks before the EIOS, the receive reset %0d cycles after it",
+               $realtime, distance, cycles);
+      start_stream();
+      for (int i = 0; i < 20; i++) rx.push(traffic_block(1'b0));
+      rx.push(data_block(($urandom % 2) ? 2'b11 : 2'b00));
+      for (int i = 1; i < distance; i++) rx.push(data_block());
+      rx.push(ordered_set(KIND_EIOS));
+      eios_end = rx_bits_sent + rx.wire_bits.size();
+      rx.push_bits(32 * 40);
+      receive_reset_after(eios_end, cycles);
+      #300ns;
+      expect_register(7'h09, 8'(rx.error_count),
+        "Lane registers, ERROR_COUNT keeps a header counted before the EIOS through the receive reset");
+      release_receive();
+      wait_core(100);
+    end
+    start_stream();
+    push_traffic(20);
+    end_stream();
+    expect_stream_done(word_rule);
+    expect_register(7'h09, 8'(rx.error_count), "Lane registers, ERROR_COUNT after the last wake");
+  endtask
+
+  // An EIOS whose header arrived invalid keeps lock, so the lane counts the headers of the line
+  // noise after it until the PHY's reset. The noise is made of blocks, so that every header is
+  // known. Headers that reach the lane fewer than 10 cycles before the reset are valid, because
+  // the lane may or may not have taken them.
+  task automatic test_count_noise();
+    longint eios_end;
+    bring_up(2'b00);
+    follow_idle = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      int cycles = 16 + round % 5;
+      block_t eios = ordered_set(KIND_EIOS);
+      scrambler probe = new(0);
+      int counted = 0;
+      int count_before = rx.error_count;
+      start_stream();
+      for (int i = 0; i < 20; i++) rx.push(traffic_block(1'b0));
+      if (round % 2 == 1) begin
+        rx.push(data_block(2'b11));
+        rx.push(data_block());
+      end
+
+      // the EIOS symbols stand unscrambled on the wire, and the lane descrambles them as data
+      probe.state = rx.lfsr.state;
+      for (int s = 0; s < 16; s++) begin
+        eios.plain[8 * s +: 8] = SYM_EIOS ^ probe.next_key();
+      end
+      eios.header = ($urandom % 2) ? 2'b11 : 2'b00;
+      eios.kind = KIND_DATA;
+      rx.push(eios);
+      eios_end = rx_bits_sent + rx.wire_bits.size();
+      for (int i = 0; 130 * i < 32 * (cycles + 6); i++) begin
+        longint header_word = (eios_end + 130 * i + 1) / 32 - (eios_end - 1) / 32;
+        bit taken = header_word <= cycles - 10;
+        bit [1:0] header = SYNC_DATA;
+        if (taken && $urandom % 4 != 0) header = ($urandom % 2) ? 2'b11 : 2'b00;
+        counted += taken && !header_valid(header);
+        rx.push(data_block(header));
+      end
+      $display("%0.1f ns: an EIOS with header %b, %0d invalid headers in the noise, the receive reset %0d cycles after it",
+               $realtime, eios.header, counted, cycles);
+      receive_reset_after(eios_end, cycles);
+      forget_receive(1'b1);
+      #300ns;
+      expect_register(7'h09, 8'(rx.error_count),
+        $sformatf("Lane registers, ERROR_COUNT holds every invalid header counted while locked (%0d in this round)",
+                  rx.error_count - count_before));
+      release_receive();
+      wait_core(100);
+    end
+    start_stream();
+    push_traffic(20);
+    end_stream();
+    expect_stream_done("count_noise");
+  endtask
+
   initial begin
     rx.invert = invert;
     case (test)
@@ -1634,6 +1764,8 @@ module rtmr_lane_tb;
       "workload": test_workload();
       "skp_error": test_skp_error();
       "skp_lost": test_skp_lost();
+      "count_eios": test_count_eios();
+      "count_noise": test_count_noise();
       default: bench_report::fail("bench", {"no test ", test});
     endcase
 
