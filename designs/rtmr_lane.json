@@ -47,7 +47,8 @@
       "+test=skp_error +lane=3 +seed=12",
       "+test=skp_lost +lane=6 +seed=13",
       "+test=count_eios +lane=1 +seed=14",
-      "+test=count_noise +lane=5 +seed=15"
+      "+test=count_noise +lane=5 +seed=15",
+      "+test=lane_change +lane=2 +seed=16"
     ]
   },
   "spec": "doc/plan.rst",

@@ -300,13 +300,57 @@ package rtmr_lane_model_pkg;
     string    name = "transmit";
     bit       cut_unknown = 1'b0;
 
+    // a load shortly after a change of core_tx_lane may take either number
+    scrambler old_lfsr;
+    bit       old_live = 1'b0;
+    int       old_lane = -1;
+    realtime  old_until = 0;
+    int       loads_old = 0;
+    int       loads_new = 0;
+
     function new();
       lfsr = new(0);
+      old_lfsr = new(0);
+    endfunction
+
+    function void change_lane(int from_lane, int to_lane, realtime window);
+      old_lane = from_lane;
+      seed_lane = to_lane;
+      old_until = $realtime + window;
+    endfunction
+
+    function void load(int lane_number);
+      lfsr.reseed(lane_number);
+      old_live = old_lane >= 0 && $realtime < old_until && old_lane % 8 != lane_number % 8;
+      if (old_live) begin
+        old_lfsr.reseed(old_lane);
+      end
+    endfunction
+
+    // the first scrambled symbol whose keys differ tells which number the load took
+    function bit [7:0] next_key(bit [7:0] plain, bit [7:0] got, bit scrambled);
+      bit [7:0] key = lfsr.next_key();
+      bit [7:0] key_old;
+      if (!old_live) begin
+        return key;
+      end
+      key_old = old_lfsr.next_key();
+      if (!scrambled || key == key_old) begin
+        return key;
+      end
+      old_live = 1'b0;
+      if (got == (plain ^ key_old) && got != (plain ^ key)) begin
+        lfsr.state = old_lfsr.state;
+        loads_old++;
+        return key_old;
+      end
+      loads_new++;
+      return key;
     endfunction
 
     function void begin_run(int lane_number);
       seed_lane = lane_number;
-      lfsr.reseed(lane_number);
+      load(lane_number);
       received.delete();
       running = 1'b1;
       last_kind = 3'd7;
@@ -400,18 +444,18 @@ package rtmr_lane_model_pkg;
                     block.header));
         for (int s = 0; s < block.symbols; s++) begin
           want = symbol_of(block, s);
+          got = take_symbol(2 + 8 * s);
           if (advances(block)) begin
-            bit [7:0] key = lfsr.next_key();
+            bit [7:0] key = next_key(want, got, scrambles(block, s));
             if (scrambles(block, s)) begin
               want ^= key;
             end
           end
-          got = take_symbol(2 + 8 * s);
           bench_report::expect_true(got == want, name,
             $sformatf("block %0d kind %0d symbol %0d is %02h, expected %02h", sent_blocks, block.kind, s, got, want));
         end
         if (reseeds(block)) begin
-          lfsr.reseed(seed_lane);
+          load(seed_lane);
         end
         sent_bits += need;
         drop_bits(need);

@@ -1749,6 +1749,63 @@ module rtmr_lane_tb;
     expect_stream_done("count_noise");
   endtask
 
+  // A change of core_tx_lane a few ns before a seed load, at the EIEOS and at a start. The lane
+  // number is the top's register on core_clk, written from LANE_NUMBER during traffic.
+  task automatic change_tx_lane();
+    int from_lane = int'(core_tx_lane);
+    int to_lane = (from_lane + 1 + $urandom % 7) % 8 + 8 * ($urandom % 2);
+    tx.change_lane(from_lane, to_lane, 40ns);
+    core_tx_lane = 4'(to_lane);
+  endtask
+
+  task automatic test_lane_change();
+    bring_up(2'b00);
+    core_tx_lane = 4'(lane_number);
+    skp_gate_en = 1'b1;
+    capturing = 1'b1;
+    tx.name = "Where requests meet, LANE_NUMBER during traffic, a load takes the old or the new number";
+    write_traffic(6, 1'b0);
+    wait_written();
+    wait_core(10);
+    tx_pulse(skp_start);
+
+    // after each EIEOS written, a change at a later core cycle, so that one lands just before its load
+    $display("%0.1f ns: changes of core_tx_lane around the reseed after an EIEOS", $realtime);
+    for (int offset = 10; offset < 60; offset++) begin
+      while (write_queue.size() > 16) @(negedge core_clk);
+      write_block(ordered_set(KIND_EIEOS));
+      for (int i = 0; i < 15; i++) write_block(data_block());
+      while (write_queue.size() > 60) @(negedge core_clk);
+      wait_core(offset);
+      change_tx_lane();
+    end
+    wait_sent(0);
+    bench_report::expect_true(tx_stops == 0 && tx_starts == 1, "transmit", $sformatf("%0d stops, %0d starts", tx_stops, tx_starts));
+
+    // a change shortly before the start pulse, after the read side has stopped and drained
+    $display("%0.1f ns: changes of core_tx_lane just before a start", $realtime);
+    for (int step = 0; step < 16; step++) begin
+      realtime lead = 0.3 + 0.6 * step;
+      wait_written();
+      tx_pulse(skp_stop);
+      wait_tx(60);
+      tx.blocks.delete();
+      building_words = 0;
+      write_traffic(6, 1'b0);
+      wait_written();
+      wait_core(10);
+      @(negedge tx_clk);
+      #(10.0 * tx_period - lead);
+      change_tx_lane();
+      tx_pulse(skp_start);
+      write_traffic(20, 1'b0);
+      wait_sent(0);
+    end
+    wait_tx(40);
+    $display("loads near a change: %0d took the old number, %0d the new", tx.loads_old, tx.loads_new);
+    bench_report::expect_true(tx_starts == 17, "transmit", $sformatf("%0d starts", tx_starts));
+  endtask
+
   initial begin
     rx.invert = invert;
     case (test)
@@ -1766,6 +1823,7 @@ module rtmr_lane_tb;
       "skp_lost": test_skp_lost();
       "count_eios": test_count_eios();
       "count_noise": test_count_noise();
+      "lane_change": test_lane_change();
       default: bench_report::fail("bench", {"no test ", test});
     endcase
 
