@@ -5,6 +5,7 @@ module rtmr_lane_tb;
 
   import rtmr_pkg::*;
   import rtmr_model_pkg::bench_report;
+  import rtmr_model_pkg::scrambler;
   import rtmr_lane_model_pkg::*;
 
   // ports
@@ -165,6 +166,7 @@ module rtmr_lane_tb;
   int        core_cycle = 0;
   int        first_read_cycle = -1;
   int        wake_cycle = -1;
+  string     word_rule = "lane word";
 
   function automatic void drop_block(int block);
     while (rx.expected.size() > 0 && !rx.expected[0].resync && rx.expected[0].block == block) begin
@@ -208,7 +210,7 @@ module rtmr_lane_tb;
     forever begin
       if (rx.expected.size() == 0) begin
         if (resync_mode == 0) begin
-          bench_report::fail("lane word", {"unexpected ", describe(word)});
+          bench_report::fail(word_rule, {"unexpected ", describe(word)});
         end
         words_skipped++;
         return;
@@ -236,7 +238,7 @@ module rtmr_lane_tb;
             return;
           end
         end
-        bench_report::fail("lane word", {"not in the stream: ", describe(word)});
+        bench_report::fail(word_rule, {"not in the stream: ", describe(word)});
         return;
       end
       if (word === head.word || head.loose && word[41:0] === head.word[41:0]) begin
@@ -248,7 +250,7 @@ module rtmr_lane_tb;
         drop_block(head.block);
         continue;
       end
-      bench_report::fail("lane word", $sformatf("word %0d got %s, expected %s", words_checked, describe(word),
+      bench_report::fail(word_rule, $sformatf("word %0d got %s, expected %s", words_checked, describe(word),
                                                 describe(head.word)));
       resync_mode = 1;
       try_resync(word);
@@ -1520,6 +1522,290 @@ module rtmr_lane_tb;
     expect_stream_done("workload");
   endtask
 
+  // a SKP with a line error in one of its AA words is still framed by its E1
+
+  function automatic block_t skp_line_error(int symbols, int word, bit [7:0] value);
+    block_t block = skp_block(symbols);
+    block.plain[32 * word +: 8] = value;
+    block.malformed = 1'b1;
+    return block;
+  endfunction
+
+  task automatic test_skp_error();
+    bring_up(2'b00);
+    start_stream();
+    feed_plain = 1'b1;
+    feeding = 1'b1;
+    wait_stream();
+
+    // the case of the rule: a 20-symbol SKP whose symbol 8 reads 3C, in L0 with no EIEOS after it
+    $display("%0.1f ns: a 20-symbol SKP whose symbol 8 reads 3C", $realtime);
+    word_rule = "Block lock and Ordered sets, a malformed SKP is framed by its E1";
+    rx.push(skp_line_error(20, 2, 8'h3C));
+    wait_stream();
+    expect_status(1'b1, 1'b0, 1'b0, "Block lock, lock kept after a SKP with a line error");
+
+    // symbol 0 of every AA word after the first, for each length that has one
+    $display("%0.1f ns: a line error in symbol 0 of each inner AA word", $realtime);
+    for (int length = 12; length <= 24; length += 4) begin
+      for (int word = 1; word < length / 4 - 1; word++) begin
+        bit [7:0] value;
+        do begin
+          value = 8'($urandom);
+        end while (value == SYM_SKP || value == SYM_SKP_END);
+        rx.push(skp_line_error(length, word, value));
+        for (int i = 0; i < 6; i++) rx.push(traffic_block(1'b0));
+      end
+    end
+    wait_stream();
+    expect_status(1'b1, 1'b0, 1'b0, "Block lock, lock kept after SKP ordered sets with line errors");
+    end_stream();
+    expect_stream_done(word_rule);
+    expect_register(7'h09, 8'(rx.error_count), "Lane registers, ERROR_COUNT after SKP ordered sets with line errors");
+  endtask
+
+  // a SKP with no E1 in its second to sixth word loses lock at the SKP
+
+  task automatic test_skp_lost();
+    bit [7:0] lose [$] = '{SYM_SKP, SYM_SKP, 8'h3C};
+    int       lengths [$] = '{20, 24, 24};
+    longint   skp_end;
+    int       sixth;
+    bring_up(2'b00);
+    start_stream();
+    feed_plain = 1'b1;
+    feeding = 1'b1;
+    wait_stream();
+    word_rule = "Block lock, a SKP with no E1 in its second to sixth word loses lock";
+
+    foreach (lose[k]) begin
+      block_t block = skp_block(lengths[k]);
+      block.plain[8 * (lengths[k] - 4) +: 8] = lose[k];
+      $display("%0.1f ns: a %0d-symbol SKP whose E1 reads %02h", $realtime, lengths[k], lose[k]);
+      feeding = 1'b0;
+      rx.push(data_block(2'b00));
+      for (int i = 0; i < 20; i++) rx.push(data_block());
+      rx.push(block, 1'b1);
+      skp_end = rx_bits_sent + rx.wire_bits.size();
+      sixth = rx.wire_bits.size();
+
+      // out of lock nothing is delivered or counted, invalid headers included
+      for (int i = 0; i < 100; i++) begin
+        rx.push(data_block((i % 25 == 3) ? 2'b11 : (i % 25 == 4) ? 2'b00 : SYNC_DATA));
+      end
+
+      // the sixth word that the lane reads in search of the E1 may be delivered with the SKP
+      if (lengths[k] < 24) begin
+        expected_t entry = '0;
+        bit [31:0] bits;
+        for (int b = 0; b < 32; b++) bits[b] = rx.wire_bits[sixth + b];
+        entry.word = lane_word(block, 0, 1'b0);
+        entry.word[31:0] = bits;
+        entry.word[34] = 1'b0;
+        entry.word[41:39] = 3'd5;
+        entry.optional = 1'b1;
+        entry.loose = 1'b1;
+        entry.block = rx.expected[rx.expected.size() - 1].block;
+        rx.expected.push_back(entry);
+      end
+      while (rx_bits_sent < skp_end + 32 * 20) @(negedge rx_clk);
+      expect_status(1'b0, 1'b0, 1'b0, "Block lock, lock lost at a SKP with no E1");
+      rx.push(ordered_set(KIND_EIEOS));
+      for (int i = 0; i < 20; i++) rx.push(traffic_block(1'b0));
+      feeding = 1'b1;
+      wait_stream();
+      expect_register(7'h09, 8'(rx.error_count), "Lane registers, ERROR_COUNT counts only while locked");
+    end
+    end_stream();
+    expect_stream_done(word_rule);
+  endtask
+
+  // the top's idle rule for the lane's own link: idle after an EIOS or in the receive reset,
+  // awake a few cycles after core_wake rises
+  bit follow_idle = 1'b0;
+  int idle_countdown = 0;
+  int awake_countdown = 0;
+  bit wake_last = 1'b0;
+
+  always @(negedge core_clk) begin
+    bit eios_read;
+    eios_read = core_rx_word[35] === 1'b1 && core_rx_word[38:36] == KIND_EIOS && core_rx_word[41:39] == 3
+                && core_rx_word[44] === 1'b0;
+    if (follow_idle) begin
+      if (core_link_idle && core_wake === 1'b1 && !wake_last) begin
+        awake_countdown = 3;
+      end
+      if (!core_link_idle && idle_countdown == 0 && (eios_read || core_rx_idle === 1'b1)) begin
+        idle_countdown = 2;
+      end
+      if (idle_countdown > 0) begin
+        idle_countdown--;
+        if (idle_countdown == 0) core_link_idle = 1'b1;
+      end
+      if (awake_countdown > 0) begin
+        awake_countdown--;
+        if (awake_countdown == 0) core_link_idle = 1'b0;
+      end
+    end
+    wake_last = core_wake === 1'b1;
+  end
+
+  // The PHY asserts its reset some cycles after the last bit of an EIOS, counted from the rx_clk
+  // edge that samples that bit, and stops its clock 8 cycles later.
+  task automatic receive_reset_after(longint eios_end, int cycles);
+    while (rx_bits_sent < eios_end) @(negedge rx_clk);
+    repeat (cycles + 1) @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    rx.receive_reset(int'(lane_number_reg));
+    repeat (8) @(negedge rx_clk);
+    rx_running = 1'b0;
+  endtask
+
+  // an invalid header shortly before a well-formed EIOS, and the PHY's reset right after it
+
+  task automatic test_count_eios();
+    longint eios_end;
+    bring_up(2'b00);
+    follow_idle = 1'b1;
+    word_rule = "Receive PHY contract, the EIOS reaches the core before the reset";
+    for (int round = 0; round < 6; round++) begin
+      int cycles = 16 + round % 5;
+      int distance = (round < 2) ? 2 : 1 + $urandom % 3;
+      $display("%0.1f ns: an invalid header %0d blocks before the EIOS, the receive reset %0d cycles after it",
+               $realtime, distance, cycles);
+      start_stream();
+      for (int i = 0; i < 20; i++) rx.push(traffic_block(1'b0));
+      rx.push(data_block(($urandom % 2) ? 2'b11 : 2'b00));
+      for (int i = 1; i < distance; i++) rx.push(data_block());
+      rx.push(ordered_set(KIND_EIOS));
+      eios_end = rx_bits_sent + rx.wire_bits.size();
+      rx.push_bits(32 * 40);
+      receive_reset_after(eios_end, cycles);
+      #300ns;
+      expect_register(7'h09, 8'(rx.error_count),
+        "Lane registers, ERROR_COUNT keeps a header counted before the EIOS through the receive reset");
+      release_receive();
+      wait_core(100);
+    end
+    start_stream();
+    push_traffic(20);
+    end_stream();
+    expect_stream_done(word_rule);
+    expect_register(7'h09, 8'(rx.error_count), "Lane registers, ERROR_COUNT after the last wake");
+  endtask
+
+  // An EIOS whose header arrived invalid keeps lock, so the lane counts the headers of the line
+  // noise after it until the PHY's reset. The noise is made of blocks, so that every header is
+  // known. Headers that reach the lane fewer than 10 cycles before the reset are valid, because
+  // the lane may or may not have taken them.
+  task automatic test_count_noise();
+    longint eios_end;
+    bring_up(2'b00);
+    follow_idle = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      int cycles = 16 + round % 5;
+      block_t eios = ordered_set(KIND_EIOS);
+      scrambler probe = new(0);
+      int counted = 0;
+      int count_before = rx.error_count;
+      start_stream();
+      for (int i = 0; i < 20; i++) rx.push(traffic_block(1'b0));
+      if (round % 2 == 1) begin
+        rx.push(data_block(2'b11));
+        rx.push(data_block());
+      end
+
+      // the EIOS symbols stand unscrambled on the wire, and the lane descrambles them as data
+      probe.state = rx.lfsr.state;
+      for (int s = 0; s < 16; s++) begin
+        eios.plain[8 * s +: 8] = SYM_EIOS ^ probe.next_key();
+      end
+      eios.header = ($urandom % 2) ? 2'b11 : 2'b00;
+      eios.kind = KIND_DATA;
+      rx.push(eios);
+      eios_end = rx_bits_sent + rx.wire_bits.size();
+      for (int i = 0; 130 * i < 32 * (cycles + 6); i++) begin
+        longint header_word = (eios_end + 130 * i + 1) / 32 - (eios_end - 1) / 32;
+        bit taken = header_word <= cycles - 10;
+        bit [1:0] header = SYNC_DATA;
+        if (taken && $urandom % 4 != 0) header = ($urandom % 2) ? 2'b11 : 2'b00;
+        counted += taken && !header_valid(header);
+        rx.push(data_block(header));
+      end
+      $display("%0.1f ns: an EIOS with header %b, %0d invalid headers in the noise, the receive reset %0d cycles after it",
+               $realtime, eios.header, counted, cycles);
+      receive_reset_after(eios_end, cycles);
+      forget_receive(1'b1);
+      #300ns;
+      expect_register(7'h09, 8'(rx.error_count),
+        $sformatf("Lane registers, ERROR_COUNT holds every invalid header counted while locked (%0d in this round)",
+                  rx.error_count - count_before));
+      release_receive();
+      wait_core(100);
+    end
+    start_stream();
+    push_traffic(20);
+    end_stream();
+    expect_stream_done("count_noise");
+  endtask
+
+  // A change of core_tx_lane a few ns before a seed load, at the EIEOS and at a start. The lane
+  // number is the top's register on core_clk, written from LANE_NUMBER during traffic.
+  task automatic change_tx_lane();
+    int from_lane = int'(core_tx_lane);
+    int to_lane = (from_lane + 1 + $urandom % 7) % 8 + 8 * ($urandom % 2);
+    tx.change_lane(from_lane, to_lane, 40ns);
+    core_tx_lane = 4'(to_lane);
+  endtask
+
+  task automatic test_lane_change();
+    bring_up(2'b00);
+    core_tx_lane = 4'(lane_number);
+    skp_gate_en = 1'b1;
+    capturing = 1'b1;
+    tx.name = "Where requests meet, LANE_NUMBER during traffic, a load takes the old or the new number";
+    write_traffic(6, 1'b0);
+    wait_written();
+    wait_core(10);
+    tx_pulse(skp_start);
+
+    // after each EIEOS written, a change at a later core cycle, so that one lands just before its load
+    $display("%0.1f ns: changes of core_tx_lane around the reseed after an EIEOS", $realtime);
+    for (int offset = 10; offset < 60; offset++) begin
+      while (write_queue.size() > 16) @(negedge core_clk);
+      write_block(ordered_set(KIND_EIEOS));
+      for (int i = 0; i < 15; i++) write_block(data_block());
+      while (write_queue.size() > 60) @(negedge core_clk);
+      wait_core(offset);
+      change_tx_lane();
+    end
+    wait_sent(0);
+    bench_report::expect_true(tx_stops == 0 && tx_starts == 1, "transmit", $sformatf("%0d stops, %0d starts", tx_stops, tx_starts));
+
+    // a change shortly before the start pulse, after the read side has stopped and drained
+    $display("%0.1f ns: changes of core_tx_lane just before a start", $realtime);
+    for (int step = 0; step < 16; step++) begin
+      realtime lead = 0.3 + 0.6 * step;
+      wait_written();
+      tx_pulse(skp_stop);
+      wait_tx(60);
+      tx.blocks.delete();
+      building_words = 0;
+      write_traffic(6, 1'b0);
+      wait_written();
+      wait_core(10);
+      @(negedge tx_clk);
+      #(10.0 * tx_period - lead);
+      change_tx_lane();
+      tx_pulse(skp_start);
+      write_traffic(20, 1'b0);
+      wait_sent(0);
+    end
+    wait_tx(40);
+    $display("loads near a change: %0d took the old number, %0d the new", tx.loads_old, tx.loads_new);
+    bench_report::expect_true(tx_starts == 17, "transmit", $sformatf("%0d starts", tx_starts));
+  endtask
+
   initial begin
     rx.invert = invert;
     case (test)
@@ -1533,6 +1819,11 @@ module rtmr_lane_tb;
       "resets": test_resets();
       "ring": test_ring();
       "workload": test_workload();
+      "skp_error": test_skp_error();
+      "skp_lost": test_skp_lost();
+      "count_eios": test_count_eios();
+      "count_noise": test_count_noise();
+      "lane_change": test_lane_change();
       default: bench_report::fail("bench", {"no test ", test});
     endcase
 
