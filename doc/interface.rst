@@ -184,8 +184,8 @@ is ``n`` and reads 0 when no formed link starts at lane ``n``.
 output                       value for link n
 ===========================  ============================================================
 ``mgmt_link_idle``           the link's source lane is idle
-``mgmt_link_training``       the link is training (formed, TS1, TS2 or idle entry since the
-                             last data block that followed an SDS)
+``mgmt_link_training``       the link is training, set by a TS1 or TS2 and by idle entry,
+                             cleared by a data block that directly follows an SDS
 ``mgmt_link_rate``           bits ``3n+2:3n``, rate code 1 (2.5 GT/s) to 5 (32 GT/s), taken
                              at an EIOS after a TS with the speed change bit set, 0 before
 ``mgmt_eq_phase``            bits ``2n+1:2n``, symbol 6 bits 1:0 of the last TS1

@@ -205,15 +205,22 @@ depth  headroom  offset, G = 37      offset, G = 75      longest gap at
 48     14 words  93,140 ppm          45,950 ppm          689 blocks
 =====  ========  ==================  ==================  ======================
 
-The transmit chain's unit testbench confirms the table within a word. Every
-even depth from 16 to 48 holds +-4,900 and +-5,000 ppm with a SKP ordered set
-every 24 blocks, of 8 to 24 symbols at random. With one every 38 blocks, depths
-20 to 48 hold +-5,000 ppm, depth 18 holds +-4,000 ppm and depth 16 +-3,000
-ppm, both failing on the low side when SKP ordered sets of 24 symbols come
-close together. Depths 16 and 18 therefore do not hold the full SRIS offset.
-From depth 20 on, the one-word-per-SKP rate binds before the depth does, so the
-tolerated sustained offset is 6,480 ppm at the SRIS interval and 663 ppm at the
-370-block interval of a common reference clock.
+The transmit chain's unit testbench confirms the table within a word. A depth
+holds an offset while no gap between SKP ordered sets that can take the change
+is longer than ``H / (4.0625 x e)`` blocks, which the last column gives at
+5,000 ppm. Whether a schedule keeps to that depends on how many SKP ordered sets
+in a row cannot take the change. With a SKP ordered set every 24 blocks, ``n``
+of them in a row make a gap of ``24n + 23`` blocks. At 5,000 ppm depth 16 then
+rides through one (47 blocks) but not two (71 blocks), and depth 18 through
+three (95 blocks) but not four (119 blocks). With one every 38 blocks the gap
+is ``38n + 37`` blocks, and at 5,000 ppm depth 16 rides through none, depth 18
+through one, depth 20 through two and depth 24 through five. Depths 16 and 18
+therefore do not hold the full SRIS offset when SKP ordered sets of 8 to 24
+symbols come at random. At these two depths the low side binds, because
+``H_low`` is the smaller headroom. Where every SKP ordered set can take the
+change, the one-word-per-SKP rate binds before the depth does at every depth,
+so the tolerated sustained offset is 6,480 ppm at the SRIS interval and 663 ppm
+at the 370-block interval of a common reference clock.
 
 Deskew and tolerated lane-to-lane skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,9 +239,14 @@ tolerated skew at the pins is therefore::
 The deskew raises ``mgmt_skew_error`` for the link when a member's SRAM would
 overwrite a word that has not been read, or when the members do not reach an
 alignment point, or a TS start, in the same read. A skew up to 28 ns never
-raises it. Beyond 28 ns the result depends on word phase, and from 37 ns on the
-error is always raised. After the error the link re-forms (see
-`Stop, start and re-forming`_).
+raises it. Beyond 28 ns the result depends on word phase, and from 37 ns up to
+37 ns less than the spacing of the link's alignment points the error is always
+raised. A skew closer to that spacing can pair one alignment point on the late
+member with the next point on the others, which looks like a skew of the
+spacing less the real skew. From 28 ns less than the spacing on, such a pairing
+raises no error and the link runs a whole spacing out of step. In L0 only the
+SKP ordered sets mark the stream, so no deskew can tell that case from a small
+skew. After the error the link re-forms (see `Stop, start and re-forming`_).
 
 A lane's buffer is full when it holds 32 words. A word that arrives for a full
 buffer, in a cycle in which the buffer is neither read nor discarded, is not
@@ -344,9 +356,9 @@ rate, bits 6:5 equalization phase and bit 7 skew error.
 =================  ==========================================================
 output             rule
 =================  ==========================================================
-training           set when the link is formed, by a TS1 or TS2 and by idle
-                   entry, cleared by the first data block that follows an
-                   ordered set of kind other (the SDS)
+training           set by a TS1 or TS2 and by idle entry, cleared by a data
+                   block that directly follows an ordered set of kind other
+                   (the SDS)
 rate               updated at the end of an EIOS, or at a receive reset that
                    counts as following one (see `Error bits`_), when the last
                    TS1 or TS2 before it had the speed change bit (symbol 4
@@ -380,10 +392,12 @@ An alignment point is the first block that is not an EIEOS after one or more
 EIEOS, or the first word of a SKP ordered set. At 32 GT/s EIEOS come in
 back-to-back pairs, and aligning on an EIEOS itself could pair the first EIEOS
 of one lane with the second of another. Points of one kind are further apart
-than twice the SRAM depth, so the copies of one point cannot be taken for the
-next. A SKP and an EIEOS can follow each other within a few blocks, and the
-drain rule of `Stop, start and re-forming`_ keeps the members on one point
-then as well. TS starts only check the
+than twice the SRAM depth, so with a skew inside the tolerance the copies of
+one point cannot be taken for the next. A larger skew can pair one point on the
+late member with the next on the others (see
+`Deskew and tolerated lane-to-lane skew`_). A SKP and an EIEOS can follow each
+other within a few blocks, and the drain rule of `Stop, start and re-forming`_
+keeps the members on one point then as well. TS starts only check the
 alignment. A SKP, TS1 or TS2 start read on one member must be read on every
 member in the same read, and a difference is a skew error that re-forms the
 link. A start with an invalid sync header (error bit 0) counts as any kind in
