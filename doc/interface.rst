@@ -163,8 +163,8 @@ back to back, 32 bits per ``tx_clk`` cycle. The first bit after a start is in
 bit 0 of the first word with ``tx_idle_N`` low. When the lane stops after the
 last word of an EIOS, the bits after the EIOS in that word are 0 and
 ``tx_idle_N`` rises with the next word. A stop on ``skp_stop`` or on an empty
-buffer cuts the block in progress after the current word. While ``tx_idle_N``
-is 1, ``tx_data_N`` is 0.
+buffer cuts the block in progress after the current payload word, and the rest
+of that ``tx_data_N`` word is 0. While ``tx_idle_N`` is 1, ``tx_data_N`` is 0.
 
 The transmitted bits equal the received bits of the selected receive lane,
 except that each SKP ordered set can be one ``AA`` word longer or shorter, the
@@ -264,12 +264,13 @@ within 4 core cycles of the first word written and falls within 8 ns of the
 last. It is low while the synchronized receive reset is seen, and it does not
 stay high while the lane drains after an EIOS. When the lane's core gate is
 closed and ``core_wake`` rises, the lane opens the gate and starts reading 4
-core cycles after the rise: counted from the ``core_clk`` edge that raises
-``core_wake``, the first word read is on ``core_rx_word`` after the fifth edge. The top opens its own branch for the lane on
-``core_wake`` and keeps it open until the lane's link is idle, ``core_wake`` is
-low, no word has reached the lane's deskew for 7 cycles and no word is on its
-way from the lane's deskew read or crossbar input to its output register, so
-``core_tx_word`` never holds a valid word while the branch is stopped. An idle
+core cycles after the rise. The first word read is on ``core_rx_word`` after
+the fifth ``core_clk`` edge that follows the one that raises ``core_wake``. The
+top opens its own branch for the lane on ``core_wake`` and keeps it open until
+the lane's link is idle, ``core_wake`` is low, no word has reached the lane's
+deskew for 7 cycles and no word is on its way from the lane's deskew read or
+crossbar input to its output register, so ``core_tx_word`` never holds a valid
+word while the branch is stopped. An idle
 lane wakes in any cycle in which ``core_wake`` is high.
 
 ``core_tx_word`` is written into the transmit buffer when its valid bit is set.

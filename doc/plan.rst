@@ -308,7 +308,7 @@ also dropped, without an error, after the last word of an EIOS in which every
 symbol reads ``66``, and a malformed EIOS keeps lock. A block with an invalid
 header is delivered as a data block with error bit 0 set and its header as
 received. The first word delivered after lock is regained from an error
-carries error bit 1.
+carries error bit 1, unless a receive reset came in between.
 
 An ordered set whose symbol 0 names a kind but whose fixed symbols do not match
 (SKP, EIEOS or EIOS) keeps its kind and carries error bit 2 on every word of
@@ -350,8 +350,11 @@ Tracker outputs
 Each link's tracker follows one source lane, the link's first receive lane (the
 lane whose ``LINK_START`` bit starts the link), whatever its logical lane
 number. The fields below are taken from the descrambled words of the source
-lane. ``LINK_STATUS_n`` carries them as bit 0 idle, bit 1 training, bits 4:2
-rate, bits 6:5 equalization phase and bit 7 skew error.
+lane as the deskew reads them for the link. Words read just before a re-form
+count, although they are not transmitted, and words discarded ahead of the
+first alignment point do not. ``LINK_STATUS_n`` carries them as bit 0 idle,
+bit 1 training, bits 4:2 rate, bits 6:5 equalization phase and bit 7 skew
+error.
 
 =================  ==========================================================
 output             rule
@@ -371,19 +374,22 @@ skew error         as under `Deskew and tolerated lane-to-lane skew`_
 =================  ==========================================================
 
 Every output resets to 0 and reads 0 for a lane that does not start a formed
-link. A rate change is reported only. The datapath does not depend on the rate.
-Training ends only at a data block after an SDS, so that an inverted source
-lane, whose ordered sets all read as data blocks, stays in training until its
-polarity is corrected.
+link. A map write leaves the tracker of a link that still starts at the same
+lane as it is. A newly formed link starts with every field at 0. A rate change
+is reported only. The datapath does not depend on the rate. Training ends
+only at a data block after an SDS, so that an inverted source lane, whose
+ordered sets all read as data blocks, stays in training until its polarity is
+corrected.
 
 Idle is also tracked per lane. A receive lane is idle from the last word of an
 EIOS without error bit 2 on that lane, or while its receive reset is asserted,
 until it wakes. An idle lane wakes in any cycle in which ``core_wake`` is high,
 and wins over an idle entry in the same cycle. An idle lane leaves its link's
-deskew wait, SKP group and common start. It rejoins at the next alignment point
-after it wakes, which re-forms the link. The link stays formed with its awake
-members, so an x8 link reduced to x4 at run time keeps forwarding on the four
-remaining lanes without a stop.
+deskew wait, SKP group and common start. Its wake re-forms the link, and it
+rejoins at the link's first alignment point after the drain (see
+`Idle entry, exit and wake`_). The link stays formed with its awake members,
+so an x8 link reduced to x4 at run time keeps forwarding on the four remaining
+lanes without a stop.
 
 Deskew alignment
 ~~~~~~~~~~~~~~~~
@@ -519,11 +525,14 @@ written into the receive buffer raises ``core_wake`` from ungated core logic.
 last words of an EIOS do not wake the link that the EIOS has just made idle.
 The top opens its branch for the lane, the tracker clears the lane's idle, and
 the lane starts reading its buffer 4 core cycles after ``core_wake`` rises (the
-first word read is on ``core_rx_word`` after the fifth ``core_clk`` edge counted
-from the one that raises ``core_wake``). The
-link's transmit gates open and the link is started once it is aligned and
-refilled. A wake that arrives while a gate is closing keeps it open or opens it
-again, and no word is lost because the receive buffer holds them (see
+first word read is on ``core_rx_word`` after the fifth ``core_clk`` edge that
+follows the one that raises ``core_wake``). The link's transmit gates open and
+the link is started once it is aligned and refilled. A waking link forms at its
+first alignment point after the drain of `Stop, start and re-forming`_. The
+point right after the wake's EIEOS reaches the deskew before the drain is over
+and is discarded, so the transmitted bits are exact from the next EIEOS. A wake
+that arrives while a gate is closing keeps it open or opens it again, and no
+word is lost because the receive buffer holds them (see
 `Receive elastic buffer`_).
 
 Error bits
