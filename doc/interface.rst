@@ -276,9 +276,14 @@ lane wakes in any cycle in which ``core_wake`` is high.
 ``core_tx_word`` is written into the transmit buffer when its valid bit is set.
 The top writes the member lanes of a link in the same cycle. Words are ignored
 while the transmit write side is in reset or sees the read side in reset.
-``core_tx_lane`` seeds the transmit scrambler and is taken at every start.
-The transmit side reads error bit 2 of the first word of a block and no other
-error bit. With bit 2 set, a SKP ordered set is sent without an added or
+``core_tx_lane`` seeds the transmit scrambler. The scrambler loads the seed
+while the read side passes no word, so at every start, and after every EIEOS,
+and a change of ``core_tx_lane`` reaches it at its next load. A load on one of
+the first six ``tx_clk`` edges after the ``core_clk`` edge at which
+``core_tx_lane`` changes takes the old or the new number, and every later load
+takes the new one. Only edges on which the lane's transmit root gate is open
+count. The transmit side reads error bit 2 of the first word of a block and no
+other error bit. With bit 2 set, a SKP ordered set is sent without an added or
 dropped word, and the read side does not stop after an EIOS.
 
 ``core_link_idle`` is high when the lane's receive lane is idle and the receive
@@ -316,6 +321,18 @@ than 8, and both together do nothing. ``skp_start`` and ``skp_stop`` are
 one-cycle pulses that the top sends to every member of a link on one edge. The
 read side's states and the re-form that follows a stop are given in the
 *Specification*, section Stop, start and re-forming.
+
+A stop drains the buffer until the read side sees it empty, at most ``D + 2``
+``tx_clk`` cycles after the edge that samples ``skp_stop`` high. Every word on
+``core_tx_word`` at a ``core_clk`` edge 2 ns or more before that edge is sent
+ahead of the stop or discarded, and every word on it ``D`` cycles or more after
+that edge is kept. A word in between may be kept, because it can reach the
+read side after the drain has found the buffer empty, so no word may be written
+in that time. ``skp_start`` must not come before the drain is over, because a
+start ends it and the words not yet discarded are then sent. The top sends it
+at least 32 ``tx_clk`` cycles after ``skp_stop``, and only while no member
+reports below the low mark. These cycles count only while the transmit root
+gate is open.
 
 ``skp_gate_en`` opens the transmit root gate. The lane also keeps the gate open
 while its ungated transmit logic sees the write side in reset and the read side
