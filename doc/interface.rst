@@ -163,8 +163,8 @@ back to back, 32 bits per ``tx_clk`` cycle. The first bit after a start is in
 bit 0 of the first word with ``tx_idle_N`` low. When the lane stops after the
 last word of an EIOS, the bits after the EIOS in that word are 0 and
 ``tx_idle_N`` rises with the next word. A stop on ``skp_stop`` or on an empty
-buffer cuts the block in progress after the current word. While ``tx_idle_N``
-is 1, ``tx_data_N`` is 0.
+buffer cuts the block in progress after the current payload word, and the rest
+of that ``tx_data_N`` word is 0. While ``tx_idle_N`` is 1, ``tx_data_N`` is 0.
 
 The transmitted bits equal the received bits of the selected receive lane,
 except that each SKP ordered set can be one ``AA`` word longer or shorter, the
@@ -184,8 +184,8 @@ is ``n`` and reads 0 when no formed link starts at lane ``n``.
 output                       value for link n
 ===========================  ============================================================
 ``mgmt_link_idle``           the link's source lane is idle
-``mgmt_link_training``       the link is training (formed, TS1, TS2 or idle entry since the
-                             last data block that followed an SDS)
+``mgmt_link_training``       the link is training, set by a TS1 or TS2 and by idle entry,
+                             cleared by a data block that directly follows an SDS
 ``mgmt_link_rate``           bits ``3n+2:3n``, rate code 1 (2.5 GT/s) to 5 (32 GT/s), taken
                              at an EIOS after a TS with the speed change bit set, 0 before
 ``mgmt_eq_phase``            bits ``2n+1:2n``, symbol 6 bits 1:0 of the last TS1
@@ -264,20 +264,26 @@ within 4 core cycles of the first word written and falls within 8 ns of the
 last. It is low while the synchronized receive reset is seen, and it does not
 stay high while the lane drains after an EIOS. When the lane's core gate is
 closed and ``core_wake`` rises, the lane opens the gate and starts reading 4
-core cycles after the rise: counted from the ``core_clk`` edge that raises
-``core_wake``, the first word read is on ``core_rx_word`` after the fifth edge. The top opens its own branch for the lane on
-``core_wake`` and keeps it open until the lane's link is idle, ``core_wake`` is
-low, no word has reached the lane's deskew for 7 cycles and no word is on its
-way from the lane's deskew read or crossbar input to its output register, so
-``core_tx_word`` never holds a valid word while the branch is stopped. An idle
+core cycles after the rise. The first word read is on ``core_rx_word`` after
+the fifth ``core_clk`` edge that follows the one that raises ``core_wake``. The
+top opens its own branch for the lane on ``core_wake`` and keeps it open until
+the lane's link is idle, ``core_wake`` is low, no word has reached the lane's
+deskew for 7 cycles and no word is on its way from the lane's deskew read or
+crossbar input to its output register, so ``core_tx_word`` never holds a valid
+word while the branch is stopped. An idle
 lane wakes in any cycle in which ``core_wake`` is high.
 
 ``core_tx_word`` is written into the transmit buffer when its valid bit is set.
 The top writes the member lanes of a link in the same cycle. Words are ignored
 while the transmit write side is in reset or sees the read side in reset.
-``core_tx_lane`` seeds the transmit scrambler and is taken at every start.
-The transmit side reads error bit 2 of the first word of a block and no other
-error bit. With bit 2 set, a SKP ordered set is sent without an added or
+``core_tx_lane`` seeds the transmit scrambler. The scrambler loads the seed
+while the read side passes no word, so at every start, and after every EIEOS,
+and a change of ``core_tx_lane`` reaches it at its next load. A load on one of
+the first six ``tx_clk`` edges after the ``core_clk`` edge at which
+``core_tx_lane`` changes takes the old or the new number, and every later load
+takes the new one. Only edges on which the lane's transmit root gate is open
+count. The transmit side reads error bit 2 of the first word of a block and no
+other error bit. With bit 2 set, a SKP ordered set is sent without an added or
 dropped word, and the read side does not stop after an EIOS.
 
 ``core_link_idle`` is high when the lane's receive lane is idle and the receive
@@ -315,6 +321,18 @@ than 8, and both together do nothing. ``skp_start`` and ``skp_stop`` are
 one-cycle pulses that the top sends to every member of a link on one edge. The
 read side's states and the re-form that follows a stop are given in the
 *Specification*, section Stop, start and re-forming.
+
+A stop drains the buffer until the read side sees it empty, at most ``D + 2``
+``tx_clk`` cycles after the edge that samples ``skp_stop`` high. Every word on
+``core_tx_word`` at a ``core_clk`` edge 2 ns or more before that edge is sent
+ahead of the stop or discarded, and every word on it ``D`` cycles or more after
+that edge is kept. A word in between may be kept, because it can reach the
+read side after the drain has found the buffer empty, so no word may be written
+in that time. ``skp_start`` must not come before the drain is over, because a
+start ends it and the words not yet discarded are then sent. The top sends it
+at least 32 ``tx_clk`` cycles after ``skp_stop``, and only while no member
+reports below the low mark. These cycles count only while the transmit root
+gate is open.
 
 ``skp_gate_en`` opens the transmit root gate. The lane also keeps the gate open
 while its ungated transmit logic sees the write side in reset and the read side
