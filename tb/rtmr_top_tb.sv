@@ -589,6 +589,7 @@ module rtmr_top_tb;
     bit write = 1'b0;
     int address = 0;
     bit [7:0] data = '0;
+    bit [7:0] status = '0;
     bit [7:0] reply [4] = '{default: '0};
     bit done = 1'b0;
     bit discard = 1'b0;
@@ -624,7 +625,7 @@ module rtmr_top_tb;
       ring_bytes[0] = 8'(ring_current.station);
       ring_bytes[1] = {ring_current.write, 7'(ring_current.address)};
       ring_bytes[2] = ring_current.data;
-      ring_bytes[3] = 8'h00;
+      ring_bytes[3] = ring_current.status;
       ring_in_frame <= 1'b1;
       ring_in_data <= ring_bytes[0];
       ring_byte = 1;
@@ -681,8 +682,9 @@ module rtmr_top_tb;
       $sformatf("station %0d frame leaves with address byte %02h", frame.station, ring_collect[0]));
     bench_report::expect_true(ring_collect[1] == {frame.write, 7'(frame.address)}, "ring command",
       $sformatf("station %0d command byte %02h comes back as %02h", frame.station, {frame.write, 7'(frame.address)}, ring_collect[1]));
-    bench_report::expect_true(ring_collect[3] == {7'h0, taken}, "ring status",
-      $sformatf("station %0d register %02h status %02h", frame.station, frame.address, ring_collect[3]));
+    bench_report::expect_true(ring_collect[3] == {frame.status[7:1], taken}, "ring status",
+      $sformatf("station %0d register %02h: status %02h entered and %02h left", frame.station, frame.address,
+                frame.status, ring_collect[3]));
     if (frame.write || !taken) begin
       bench_report::expect_true(ring_collect[2] == frame.data, "ring data",
         $sformatf("station %0d register %02h data %02h comes back as %02h", frame.station, frame.address, frame.data, ring_collect[2]));
@@ -2151,6 +2153,33 @@ module rtmr_top_tb;
     report_lanes();
   endtask
 
+  // Status bits 7:1 of every frame pass unchanged, and bit 0 leaves set only by the station that
+  // acts: the frame with address 0x23, command 0x5D, data 0x10 and status 0xDB, which no station
+  // takes, leaves with status 0xDA
+  task automatic run_ring_status();
+    ring_frame frames [$];
+    bit [7:0] status [5] = '{8'hDB, 8'hFF, 8'h01, 8'hDA, 8'hFE};
+    set_all_periods(0.995, 0.941, 1.000);
+    power_up();
+    frames.push_back(ring_post(8'h23, 1'b0, 8'h5D, 8'h10));
+    frames.push_back(ring_post(200, 1'b0, 8'h00, 8'h33));
+    frames.push_back(ring_post(9, 1'b1, 8'h0A, 8'h00));
+    frames.push_back(ring_post(0, 1'b0, 8'h00, 8'h00));
+    frames.push_back(ring_post(6, 1'b0, 8'h01, 8'h00));
+    foreach (frames[i]) begin
+      frames[i].status = status[i];
+    end
+    ring_drain();
+    foreach (frames[i]) begin
+      bit taken = frames[i].station < STATIONS;
+      bench_report::expect_true(frames[i].done && frames[i].reply[3] == {status[i][7:1], taken},
+        taken ? "status of a frame a station takes" : "status of a frame no station takes",
+        $sformatf("frame to station %0d with status %02h leaves with status %02h", frames[i].station, status[i], frames[i].reply[3]));
+    end
+    bench_report::expect_true(frames[0].reply == '{8'h1A, 8'h5D, 8'h10, 8'hDA}, "status of a frame no station takes",
+      $sformatf("frame 23 5D 10 DB leaves as %02h %02h %02h %02h", frames[0].reply[0], frames[0].reply[1], frames[0].reply[2], frames[0].reply[3]));
+  endtask
+
   // EIEOS in back-to-back pairs with one lane locking late: the deskew must pair the block after
   // the last EIEOS on every lane, never one EIEOS with the other
   task automatic run_eieos_pair();
@@ -3617,6 +3646,7 @@ module rtmr_top_tb;
       "errors": run_errors();
       "polarity": run_polarity();
       "ring": run_ring();
+      "ring_status": run_ring_status();
       "eieos_pair": run_eieos_pair();
       "partial_idle": run_partial_idle();
       "capture": run_capture();
