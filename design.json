@@ -49,7 +49,7 @@
       "+test=links",
       "+test=sris +then=deskew_stall",
       "+test=skew +then=deskew_full",
-      "+test=resets",
+      "+test=resets +then=core_reset_status",
       "+test=idle",
       "+test=training +then=drain_end",
       "+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair",

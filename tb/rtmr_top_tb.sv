@@ -1429,6 +1429,57 @@ module rtmr_top_tb;
     report_lanes();
   endtask
 
+  // Two x4 links in data after TS1 of equalization phase 3 on link 0, so that LINK_STATUS_0 reads
+  // 0x60. The core reset alone is held 700 to 1,500 ns, and LINK_STATUS_0 read 420 to 520 ns after
+  // it fell must give the core domain's reset value 0x00. After the release the links re-form
+  task automatic run_core_reset_status();
+    training_fields fields = new();
+    ring_frame frame;
+    bit [7:0] status = '0;
+    realtime asserted = 0.0;
+    real hold_ns = 0.0;
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h11;
+    map.dest = '{4, 1, 2, 3, 0, 5, 6, 7};
+    bring_up(1'b1);
+    wait_delivery(20, 3000.0);
+    fields.equalization[0] = 8'h03;
+    links[0].add_training(KIND_TS1, 8, fields);
+    fields.equalization[0] = 8'h00;
+    links[0].add_training(KIND_TS2, 8, fields);
+    links[0].add_kind(KIND_OTHER);
+    links[0].add_data(4);
+    #400;
+    ring_read(0, 8'h10, status);
+    bench_report::expect_true(status == 8'h60, "bench", $sformatf("LINK_STATUS_0 reads %02h before the core reset, 60 expected", status));
+
+    disturb(8'h11);
+    hold_ns = 700.0 + 100.0 * $urandom_range(8, 0);
+    @(posedge core_clk);
+    #(core_period * $urandom_range(900, 100) / 1000.0);
+    core_rst_n = 1'b0;
+    asserted = $realtime;
+    #(420.0 + $urandom_range(100, 0));
+    frame = ring_post(0, 1'b0, 8'h10, 8'h00);
+    $display("  core_rst_n low for %0.0f ns, LINK_STATUS_0 read posted %0.0f ns after it fell", hold_ns, $realtime - asserted);
+    ring_wait(frame);
+    bench_report::expect_true(frame.reply[2] == 8'h00, "status reads in core reset",
+      $sformatf("LINK_STATUS_0 reads %02h more than 400 ns into the core reset, its reset value 00 expected", frame.reply[2]));
+    while ($realtime < asserted + hold_ns) begin
+      @(posedge core_clk);
+    end
+    #(core_period * $urandom_range(900, 100) / 1000.0);
+    core_rst_n = 1'b1;
+    recover(8'h11, 30, 1'b0);
+    recover(8'h11, 30, 1'b1);
+    #600;
+    strict(8'h11);
+    #150;
+    expect_lock(8'hFF, "after the core reset");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
   // With x1 links, link 0 goes idle and its transmit gate closes while the others run on. Then
   // receive lane 3 loses lock, and only transmit lane 3 stops and starts again
   task automatic x1_neighbours();
@@ -3641,6 +3692,7 @@ module rtmr_top_tb;
       "sris": run_sris();
       "skew": run_skew();
       "resets": run_resets();
+      "core_reset_status": run_core_reset_status();
       "idle": run_idle();
       "training": run_training();
       "errors": run_errors();
