@@ -48,9 +48,9 @@
       "+test=workload",
       "+test=links",
       "+test=sris +then=deskew_stall",
-      "+test=skew +then=deskew_full",
+      "+test=skew +then=deskew_full,deskew_stale",
       "+test=resets +then=core_reset_status",
-      "+test=idle",
+      "+test=idle +then=stale_inside",
       "+test=training +then=drain_end",
       "+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair",
       "+test=polarity +then=eieos_header",

@@ -176,6 +176,21 @@ package rtmr_model_pkg;
       end
     endfunction
 
+    // the first count bits of a transmit start are this block as it must leave, a SKP in its header
+    // and first four symbols only, since its length may change
+    function bit starts(bit [159:0] bits, int count);
+      bit [7:0] symbol [MAX_SYMBOLS] = '{default: '0};
+      int width = (kind == KIND_SKP) ? 34 : length();
+      width = (count < width) ? count : width;
+      expected_symbols(symbol);
+      for (int i = 0; i < width; i++) begin
+        if (bits[i] != ((i < 2) ? sync[i] : symbol[(i - 2) / 8][(i - 2) % 8])) begin
+          return 1'b0;
+        end
+      end
+      return width > 0;
+    endfunction
+
     function bit [63:0] head();
       bit [63:0] value = '0;
       value[1:0] = sync;

@@ -345,12 +345,90 @@ module rtmr_top_tb;
     end
   endfunction
 
+  // The first block after every start of a transmit lane is judged against the alignment points
+  // of its receive lane: a scenario that names its rule in start_check gets a failure for a start
+  // at any other block, or at a point ahead of block point_from of the link. For each lane the
+  // first start since watch_from_now is kept with its cycle and block
+  string start_check = "";
+  int point_from [LANES] = '{default: 0};
+  bit [159:0] start_bits [LANES] = '{default: '0};
+  int start_words [LANES] = '{default: -1};
+  longint first_start_cycle [LANES] = '{default: -1};
+  int first_start_block [LANES] = '{default: -1};
+
+  function automatic bit is_point(int r, int k);
+    lane_block block = source[r].blocks[k];
+    if (block.skipped) begin
+      return 1'b0;
+    end
+    if (block.kind == KIND_SKP) begin
+      return 1'b1;
+    end
+    return k > 0 && block.kind != KIND_EIEOS && source[r].blocks[k - 1].kind == KIND_EIEOS;
+  endfunction
+
+  function automatic void judge_start(int t);
+    int r = map.rx_of_tx[t];
+    int found = -1;
+    int first = 0;
+    if (r < 0 || source[r] == null) begin
+      return;
+    end
+    first = point_from[map.link_first[r]];
+    for (int k = (first > 0) ? first : 0; k < source[r].blocks.size() && found < 0; k++) begin
+      if (is_point(r, k) && source[r].blocks[k].starts(start_bits[t], 32 * start_words[t])) begin
+        found = k;
+      end
+    end
+    if (first_start_block[t] == -2) begin
+      first_start_block[t] = found;
+    end
+    if (found < 0) begin
+      bench_report::fail(start_check, $sformatf("tx lane %0d starts with %08h %08h %08h %08h, no alignment point of rx lane %0d from block %0d on",
+                                                t, start_bits[t][31:0], start_bits[t][63:32], start_bits[t][95:64], start_bits[t][127:96], r, first));
+    end
+  endfunction
+
+  // every tx lane of the links in starts has started since watch_from_now, each link's members on
+  // one edge and at one block, which is a point from point_from on
+  function automatic void expect_common_start(bit [7:0] starts, string check);
+    for (int n = 0; n < LANES; n++) begin
+      if (starts[n] && map.is_formed(n)) begin
+        bit [7:0] lanes = tx_lanes_of_link(n);
+        int lead = -1;
+        for (int t = 0; t < LANES; t++) begin
+          if (lanes[t]) begin
+            lead = (lead < 0) ? t : lead;
+            bench_report::expect_true(first_start_cycle[t] >= 0 && first_start_block[t] >= 0, check,
+              $sformatf("tx lane %0d of the link of rx lane %0d: %0s", t, n,
+                        (first_start_cycle[t] < 0) ? "no start" : "its start is at no alignment point"));
+            bench_report::expect_true(first_start_cycle[t] == first_start_cycle[lead] && first_start_block[t] == first_start_block[lead], check,
+              $sformatf("link of rx lane %0d: tx lane %0d starts in cycle %0d at block %0d, tx lane %0d in cycle %0d at block %0d", n,
+                        lead, first_start_cycle[lead], first_start_block[lead], t, first_start_cycle[t], first_start_block[t]));
+          end
+        end
+      end
+    end
+  endfunction
+
   always @(posedge tx_clk) begin
     tx_cycle <= tx_cycle + 1;
     for (int t = 0; t < LANES; t++) begin
       if (previous_idle[t] && !tx_idle[t]) begin
         first_word[t] = (start_count[t] == 0) ? tx_data[t] : first_word[t];
+        if (start_count[t] == 0) begin
+          first_start_cycle[t] = tx_cycle;
+          first_start_block[t] = -2;
+        end
         start_count[t]++;
+        start_words[t] = (start_check != "") ? 0 : -1;
+      end
+      if (start_words[t] >= 0 && (tx_idle[t] || start_words[t] == 5)) begin
+        judge_start(t);
+        start_words[t] = -1;
+      end else if (start_words[t] >= 0) begin
+        start_bits[t][32 * start_words[t] +: 32] = tx_data[t];
+        start_words[t]++;
       end
     end
     seen_start |= previous_idle & ~tx_idle;
@@ -840,6 +918,7 @@ module rtmr_top_tb;
     for (int n = 0; n < LANES; n++) begin
       links[n] = null;
       groups[n] = null;
+      point_from[n] = 0;
     end
     for (int n = 0; n < LANES; n++) begin
       if (map.is_start(n)) begin
@@ -2465,7 +2544,13 @@ module rtmr_top_tb;
     end
   end
 
+  function automatic void forget_starts();
+    first_start_cycle = '{default: -1};
+    first_start_block = '{default: -1};
+  endfunction
+
   function automatic void watch_from_now();
+    forget_starts();
     seen_skew = '0;
     seen_stop = '0;
     seen_unlock = '0;
@@ -2863,11 +2948,16 @@ module rtmr_top_tb;
     end
     strict(8'h01);
     links[0].skp_interval = 32;
+    point_from[0] = next_block(0);
+    forget_starts();
     links[0].add_wake_sequence(1'b0);
     mark_delivery();
     wake_lanes(8'hFF);
     wait_delivery(20, 3000.0);
     #100;
+    if (start_check != "") begin
+      expect_common_start(8'h01, start_check);
+    end
     bench_report::expect_true(!mgmt_skew_error[0], "skew flag", "mgmt_skew_error bit 0 still set after the link formed without skew");
     expect_link_status("after the skew");
     finish_checks(150.0);
@@ -2950,7 +3040,8 @@ module rtmr_top_tb;
 
   // Lane 7 about 30 to 31 words early with no SKP, so that every alignment point follows an EIEOS and
   // every forming is exact from its first block, and with the clocks in phase. Blocks may be
-  // lost, but each block that leaves is judged bit for bit. Then the link wakes without skew.
+  // lost, but each block that leaves is judged bit for bit, and every transmit start must be at an
+  // alignment point of the wake in progress. Then the link wakes without skew.
   task automatic run_deskew_stale();
     case_begins();
     set_all_periods(1.000, 0.941, 1.000);
@@ -2963,12 +3054,14 @@ module rtmr_top_tb;
     links[0].script.delete();
     links[0].skp_interval = 1 << 20;
     checking = 1'b1;
+    start_check = "blocks before the first point";
     for (int round = 0; round < 4; round++) begin
       for (int n = 0; n < LANES; n++) begin
         phy_skew_bits[n] = $urandom_range(31, 0) + ((n == 7) ? 0 : 30 * 32 + 22);
       end
       disturb(8'h01);
       judge_bits(1'b1);
+      point_from[0] = next_block(0);
       links[0].losing = 1'b1;
       links[0].add_data(28);
       for (int point = 0; point < 6; point++) begin
@@ -3000,7 +3093,8 @@ module rtmr_top_tb;
   // leaves. With close set, an EIEOS pair follows the SKP, so that its point comes 12 words after
   // the SKP and must not be taken either.
   // skew inside the tolerance: each round wakes the link, which forms at the block after the second
-  // EIEOS, and an EIOS follows that point after a few blocks
+  // EIEOS, and an EIOS follows that point after a few blocks. Every transmit start must be at an
+  // alignment point of the wake in progress, so a word held from an earlier wake fails at once
   task automatic run_stale_inside();
     int tail = 3;
     void'($value$plusargs("tail=%d", tail));
@@ -3015,12 +3109,14 @@ module rtmr_top_tb;
     links[0].script.delete();
     links[0].skp_interval = 1 << 20;
     checking = 1'b1;
+    start_check = "blocks before the first point";
     for (int round = 0; round < 3; round++) begin
       for (int n = 0; n < LANES; n++) begin
         phy_skew_bits[n] = $urandom_range(31, 0);
       end
       disturb(8'h01);
       judge_bits(1'b1);
+      point_from[0] = next_block(0);
       links[0].losing = 1'b1;
       links[0].add_data(28);
       links[0].add_kind(KIND_EIEOS);
@@ -3631,7 +3727,10 @@ module rtmr_top_tb;
     lockstep_idle = 1'b0;
     watching = 1'b0;
     skew_check = "";
+    start_check = "";
     for (int n = 0; n < LANES; n++) begin
+      point_from[n] = 0;
+      start_words[n] = -1;
       wake_request[n] = 1'b0;
       if (source[n] != null) begin
         source[n].quiet = 1'b1;
