@@ -49,7 +49,7 @@
       "+test=links",
       "+test=sris +then=deskew_stall",
       "+test=skew +then=deskew_full,deskew_stale",
-      "+test=resets +then=core_reset_status",
+      "+test=resets +then=core_reset_status,transmit_reset",
       "+test=idle +then=stale_inside",
       "+test=training +then=drain_end",
       "+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair",

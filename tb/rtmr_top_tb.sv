@@ -1559,6 +1559,92 @@ module rtmr_top_tb;
     report_lanes();
   endtask
 
+  // The transmit reset alone, 50 to 1,500 ns long, on running links. After the release every link
+  // must re-form: each member starts at an alignment point of its receive lane from the block that
+  // the PHY sent at the release, all members of a link on one edge and at one block, and the bits
+  // are exact from there. In data the next point is the block after an EIEOS 20 blocks after the
+  // release, and in training a TS1 after one of the EIEOS that come every 32 TS1
+  task automatic transmit_reset_round(bit [7:0] starts, bit training, string check);
+    real hold_ns = 50.0 + 10.0 * $urandom_range(145, 0);
+    bench_report::shown = 0;
+    watch_from_now();
+    disturb(starts);
+    @(posedge tx_clk);
+    #(tx_period * $urandom_range(900, 100) / 1000.0);
+    tx_rst_n = 1'b0;
+    #(hold_ns);
+    tx_rst_n = 1'b1;
+    $display("  tx_rst_n low for %0.0f ns, released at %0.1f ns", hold_ns, $realtime);
+    for (int n = 0; n < LANES; n++) begin
+      if (starts[n] && map.is_formed(n)) begin
+        point_from[n] = links[n].schedule.size();
+        if (training) begin
+          int eieos = 0;
+          foreach (links[n].script[i]) begin
+            if (links[n].script[i].kind == KIND_EIEOS && eieos < 2) begin
+              eieos++;
+              links[n].script[i].ends_losing = (eieos == 2);
+            end
+          end
+        end else begin
+          recover(8'(1) << n, 20, 1'b1);
+        end
+      end
+    end
+    #800;
+    strict(starts);
+    expect_common_start(starts, check);
+  endtask
+
+  task automatic run_transmit_reset();
+    training_fields fields = new();
+    string check = "re-form after a transmit reset";
+    set_all_periods(1.000, 0.941, 1.000);
+    rx_phase_random = 1'b0;
+    map.start = 8'h01;
+    bring_up(1'b0);
+    links[0].skp_interval = 1 << 20;
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    start_check = check;
+    #200;
+    for (int round = 0; round < 3; round++) begin
+      transmit_reset_round(8'h01, 1'b0, check);
+    end
+    idle_links(8'hFF);
+    finish_checks(150.0);
+
+    // four x2 links in training, with no SDS
+    map.start = 8'h55;
+    map.resolve();
+    $display("  lane map%s", map.describe());
+    configure(1'b0);
+    build_links(1'b0);
+    for (int n = 0; n < LANES; n += 2) begin
+      links[n].script.delete();
+      links[n].losing = 1'b1;
+      links[n].add_training(KIND_TS1, 28, fields);
+      links[n].add_kind(KIND_EIEOS);
+      links[n].add_training(KIND_TS1, 24, fields);
+      links[n].add_kind(KIND_EIEOS);
+      links[n].losing = 1'b0;
+      for (int round = 0; round < 40; round++) begin
+        links[n].add_training(KIND_TS1, 32, fields);
+        links[n].add_kind(KIND_EIEOS);
+      end
+    end
+    mark_delivery();
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    #200;
+    for (int round = 0; round < 2; round++) begin
+      transmit_reset_round(8'h55, 1'b1, check);
+    end
+    bench_report::expect_true(mgmt_link_training == 8'h55, "bench", $sformatf("mgmt_link_training %02h, four links in training expected", mgmt_link_training));
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
   // With x1 links, link 0 goes idle and its transmit gate closes while the others run on. Then
   // receive lane 3 loses lock, and only transmit lane 3 stops and starts again
   task automatic x1_neighbours();
@@ -3792,6 +3878,7 @@ module rtmr_top_tb;
       "skew": run_skew();
       "resets": run_resets();
       "core_reset_status": run_core_reset_status();
+      "transmit_reset": run_transmit_reset();
       "idle": run_idle();
       "training": run_training();
       "errors": run_errors();
