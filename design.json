@@ -46,7 +46,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=links",
+      "+test=links +then=map_moves_lane",
       "+test=sris +then=deskew_stall",
       "+test=skew +then=deskew_full,deskew_stale",
       "+test=resets +then=core_reset_status,transmit_reset",

@@ -2369,6 +2369,125 @@ module rtmr_top_tb;
     report_lanes();
   endtask
 
+  // A map write that moves a running transmit lane into a newly formed link. The first map forms
+  // x1 links rx0 -> tx3, rx4 -> tx4 and rx6 -> tx0, and every receive lane carries traffic. A write
+  // of LINK_START 0x55 then leaves link 0 unformed and forms link 2 (rx 2 and 3, reversed) on tx 2
+  // and 3, link 4 on tx 4 and 5 and link 6 on tx 0 and 1. Every running lane must take the stop
+  // of the write's re-form, and every link of the new map must start on one edge at its first
+  // alignment point, the block after an EIEOS 20 blocks after the stop. Writes of the two maps
+  // alternate, 8 in all. The receive lanes run in pairs, each pair with one schedule, so that the
+  // links of either map can align
+  // one write of LINK_START, posted at a random ring phase, and the new map's links from their
+  // first point on
+  task automatic map_move_round(bit [7:0] start, string check);
+    ring_frame frame;
+    realtime limit = 0.0;
+    bit [7:0] running = '0;
+    bit [7:0] stopped = '0;
+    longint stop_cycle [LANES] = '{default: 0};
+    longint first_stop_cycle = -1;
+    repeat ($urandom_range(29, 0)) @(posedge ring_clk);
+    #(ring_period * $urandom_range(999, 0) / 1000.0);
+    bench_report::shown = 0;
+    watch_from_now();
+    start_check = check;
+    for (int t = 0; t < LANES; t++) begin
+      running[t] = map.rx_of_tx[t] >= 0;
+    end
+    disturb(8'h55);
+    frame = ring_post(0, 1'b1, 8'h00, start);
+    limit = $realtime + 1000.0;
+    while ((stopped & running) != running && $realtime < limit) begin
+      @(posedge tx_clk);
+      for (int t = 0; t < LANES; t++) begin
+        if (running[t] && tx_idle[t] && !stopped[t]) begin
+          stopped[t] = 1'b1;
+          stop_cycle[t] = tx_cycle;
+          first_stop_cycle = (first_stop_cycle < 0) ? tx_cycle : first_stop_cycle;
+        end
+      end
+    end
+
+    // the write re-forms every link in one core cycle, so each running lane takes the stop within
+    // the synchronizers' spread of the others, and none runs on until its buffer is dry
+    for (int t = 0; t < LANES; t++) begin
+      if (running[t]) begin
+        string when = stopped[t] ? $sformatf("stops %0d cycles after the first running lane", stop_cycle[t] - first_stop_cycle) : "never stops";
+        bench_report::expect_true(stopped[t] && stop_cycle[t] <= first_stop_cycle + 3, check,
+          $sformatf("tx lane %0d, sending rx lane %0d, %0s after the write of LINK_START %02h", t, map.rx_of_tx[t], when, start));
+      end
+    end
+
+    // the new map from here on, and blocks sent so far belong to the checkers of the old one
+    map.start = start;
+    map.resolve();
+    map_snapshot(resolved_map);
+    for (int n = 0; n < LANES; n += 2) begin
+      foreach (links[n].schedule[i]) begin
+        links[n].schedule[i].may_lose = 1'b1;
+      end
+      groups[n] = new();
+      groups[n].name = $sformatf("link of rx lane %0d", n);
+      point_from[n] = links[n].schedule.size();
+      links[n].add_recovery(20);
+      links[n].add_data(8);
+    end
+    for (int t = 0; t < LANES; t++) begin
+      int r = map.rx_of_tx[t];
+      monitor[t].attach((r >= 0) ? source[r] : null, (r >= 0) ? groups[r & 6] : null);
+      monitor[t].tolerate = 1'b1;
+    end
+    ring_wait(frame);
+    map_snapshot(written_map);
+    map_written = 1'b1;
+    map_update();
+    while (links[2].script.size() > 0) begin
+      #20;
+    end
+    #200;
+    strict(8'h55);
+    expect_common_start(8'hFF, check);
+    $display("  LINK_START %02h, starts %0d %0d %0d %0d %0d %0d %0d %0d", start, start_count[0], start_count[1],
+             start_count[2], start_count[3], start_count[4], start_count[5], start_count[6], start_count[7]);
+  endtask
+
+  task automatic run_map_moves_lane();
+    string check = "map write re-forms every link";
+    set_all_periods(1.000, 0.941, 1.000);
+    rx_phase_random = 1'b0;
+    power_up();
+    map.start = 8'hF7;
+    map.reverse = 8'h64;
+    map.dest = '{3, 3, 2, 3, 4, 4, 0, 3};
+    map.resolve();
+    $display("  lane map%s", map.describe());
+    configure(1'b1);
+    map.start = 8'h55;
+    build_links(1'b0);
+    map.start = 8'hF7;
+    map.resolve();
+    map_snapshot(resolved_map);
+    map_update();
+    for (int t = 0; t < LANES; t++) begin
+      int r = map.rx_of_tx[t];
+      monitor[t].attach((r >= 0) ? source[r] : null, (r >= 0) ? groups[r & 6] : null);
+    end
+    for (int n = 0; n < LANES; n += 2) begin
+      links[n].skp_interval = 1 << 20;
+    end
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    #200;
+
+    for (int round = 0; round < 8; round++) begin
+      map_move_round((round % 2 == 0) ? 8'h55 : 8'hF7, check);
+    end
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
   // Status bits 7:1 of every frame pass unchanged, and bit 0 leaves set only by the station that
   // acts: the frame with address 0x23, command 0x5D, data 0x10 and status 0xDB, which no station
   // takes, leaves with status 0xDA
@@ -3885,6 +4004,7 @@ module rtmr_top_tb;
       "polarity": run_polarity();
       "ring": run_ring();
       "ring_status": run_ring_status();
+      "map_moves_lane": run_map_moves_lane();
       "eieos_pair": run_eieos_pair();
       "partial_idle": run_partial_idle();
       "capture": run_capture();
