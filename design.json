@@ -53,7 +53,7 @@
       "+test=idle +then=stale_inside",
       "+test=training +then=drain_end",
       "+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair",
-      "+test=polarity +then=eieos_header",
+      "+test=polarity +then=eieos_header,eieos_single_header",
       "+test=ring +then=reform_header,reform_x1,ring_status",
       "+test=eieos_pair +then=header_twice",
       "+test=partial_idle +then=capture,drain_header"

@@ -3620,6 +3620,70 @@ module rtmr_top_tb;
     case_verdict("eieos_header");
   endtask
 
+  // An x8 link in training whose far end sends single EIEOS, one every 32 TS1. One member receives
+  // an EIEOS with an invalid sync header, on lanes 3, 0 and 7 in turn. That block reads as data on
+  // its lane and as an EIEOS on the others: no skew error, no stop or restart, and it leaves as
+  // received on every lane. The retimer rewrite is off, because the hit lane descrambles the TS1
+  // after it with the running key until the next EIEOS, and their rewrite would act on other bits
+  task automatic run_eieos_single_header();
+    training_fields fields = new();
+    string check = "single EIEOS with an invalid header";
+    int restarts [LANES] = '{default: 0};
+    int lanes [3] = '{3, 0, 7};
+    int hit [3] = '{default: 0};
+    case_begins();
+    set_all_periods(1.000, 0.941, 1.000);
+    retimer_rules::rewrite_enable = 1'b0;
+    map.start = 8'h01;
+    power_up();
+    configure(1'b1);
+    build_links(1'b1);
+    links[0].script.delete();
+    links[0].losing = 1'b1;
+    links[0].add_training(KIND_TS1, 28, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].add_training(KIND_TS1, 24, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].losing = 1'b0;
+    links[0].add_training(KIND_TS1, 32, fields);
+    links[0].add_kind(KIND_EIEOS);
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+    watch_from_now();
+    skew_check = check;
+    for (int round = 0; round < 3; round++) begin
+      links[0].add_training(KIND_TS1, 32, fields);
+      hit[round] = next_block(0);
+      links[0].add_kind(KIND_EIEOS);
+      source[lanes[round]].header_errors[hit[round]] = (round == 1) ? 2'b11 : 2'b00;
+    end
+    links[0].add_training(KIND_TS1, 32, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].add_training(KIND_TS1, 8, fields);
+    while (links[0].script.size() > 0) begin
+      #20;
+    end
+    #200;
+    watching = 1'b0;
+    skew_check = "";
+
+    foreach (hit[round]) begin
+      expect_forwarded(8'hFF, hit[round], check);
+    end
+    expect_no_restart(8'hFF, restarts, check);
+    bench_report::expect_true(seen_stop == 8'h00, check, $sformatf("tx_idle rose on tx lanes %02h", seen_stop));
+    bench_report::expect_true(seen_unlock == 8'h00, check, $sformatf("mgmt_lane_lock fell on lanes %02h", seen_unlock));
+    bench_report::expect_true(mgmt_link_training[0] == 1'b1, "bench", "link 0 not in training");
+    finish_checks(200.0);
+    report_lanes();
+    case_verdict("eieos_single_header");
+  endtask
+
   // One member of a running x8 link loses block lock on four invalid headers in a row and locks
   // again on the EIEOS right after them, on lanes 2, 7 and 4 in turn. It reaches the block after
   // that EIEOS, the next alignment point, while the other members still hold the words that it
@@ -4020,6 +4084,7 @@ module rtmr_top_tb;
       "reform_x1": run_reform_x1();
       "header_twice": run_header_twice();
       "eieos_header": run_eieos_header();
+      "eieos_single_header": run_eieos_single_header();
       "deskew_stall": run_deskew_stall();
       "drain_end": run_drain_end();
       "drain_header": run_drain_header();
