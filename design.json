@@ -51,7 +51,7 @@
       "+test=skew +then=deskew_full,deskew_stale",
       "+test=resets +then=core_reset_status,transmit_reset",
       "+test=idle +then=stale_inside",
-      "+test=training +then=drain_end",
+      "+test=training +then=drain_end,lane_number_writes",
       "+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair",
       "+test=polarity +then=eieos_header,eieos_single_header",
       "+test=ring +then=reform_header,reform_x1,ring_status",

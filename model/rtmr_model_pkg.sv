@@ -152,6 +152,10 @@ package rtmr_model_pkg;
     bit corrupt = 1'b0;
     bit malformed = 1'b0;
     bit skipped = 1'b0;
+    // sent while a LANE_NUMBER write may leave the lane's two scramblers on different seeds, and
+    // the window of such a write that this EIEOS closes
+    bit windowed = 1'b0;
+    int closes = 0;
     bit delivered = 1'b0;
     bit unchanged = 1'b0;
 
@@ -160,7 +164,7 @@ package rtmr_model_pkg;
     endfunction
 
     function bit may_lose();
-      return plan.may_lose || skipped;
+      return plan.may_lose || skipped || windowed;
     endfunction
 
     // symbols as they must leave the transmitter, before any SKP change. A block with an invalid
@@ -435,6 +439,9 @@ package rtmr_model_pkg;
     bit eios_sent = 1'b0;
     longint eios_end = 0;
     int phase_override = -1;
+    int window = 0;
+    int window_eieos = 2;
+    realtime window_from = 0.0;
     longint invert_from = -1;
 
     function new(int lane_id, int logical_number, link_source source_link);
@@ -549,6 +556,11 @@ package rtmr_model_pkg;
       end
       block = build(plan);
       block.first_bit = next_bit;
+      if (window_eieos < 2) begin
+        window_eieos += (block.kind == KIND_EIEOS && $realtime >= window_from) ? 1 : 0;
+        block.windowed = window_eieos < 2;
+        block.closes = (window_eieos == 2) ? window : 0;
+      end
       value[1:0] = block.sync;
       for (int i = 0; i < block.symbols; i++) begin
         value[2 + 8 * i +: 8] = block.raw[i];
@@ -646,6 +658,19 @@ package rtmr_model_pkg;
         blocks.push_back(block);
         next_index++;
       end
+    endfunction
+
+    // A LANE_NUMBER write that has reached the lane's domains by the given time. The blocks from the
+    // last EIEOS sent before the call may leave with another key, up to the second EIEOS sent
+    // after that time, from which the bits are exact again. Returns the window's number
+    function int open_window(realtime reach);
+      window++;
+      window_from = reach;
+      window_eieos = 0;
+      for (int k = blocks.size() - 1; k >= 0 && blocks[k].kind != KIND_EIEOS; k--) begin
+        blocks[k].windowed = 1'b1;
+      end
+      return window;
     endfunction
 
     function void mark_unchanged(lane_block block);
@@ -796,6 +821,8 @@ package rtmr_model_pkg;
     int lost = 0;
     int unmatched_reports = 0;
     bit measure_throughput = 1'b0;
+    // a window of the source lane that must close before losses stop being tolerated
+    int hold = 0;
 
     function new(int lane);
       tx_lane = lane;
@@ -1170,7 +1197,10 @@ package rtmr_model_pkg;
           group.record(next_index, base_bit, tx_lane);
         end
       end
-      if (!block.may_lose()) begin
+      if (block.closes != 0 && block.closes == hold) begin
+        hold = 0;
+      end
+      if (!block.may_lose() && hold == 0) begin
         tolerate = 1'b0;
       end
       block.delivered = 1'b1;

@@ -673,6 +673,7 @@ module rtmr_top_tb;
     bit discard = 1'b0;
     int gap_before = 0;
     longint entered = 0;
+    realtime entry_time = 0.0;
     longint left = 0;
   endclass
 
@@ -697,6 +698,7 @@ module rtmr_top_tb;
     if (ring_byte == 0 && ring_gap == 0 && ring_sending.size() > 0) begin
       ring_current = ring_sending.pop_front();
       ring_current.entered = ring_cycle + 1;
+      ring_current.entry_time = $realtime + ring_period;
       if (!ring_current.discard) begin
         ring_waiting.push_back(ring_current);
       end
@@ -2515,6 +2517,71 @@ module rtmr_top_tb;
       $sformatf("frame 23 5D 10 DB leaves as %02h %02h %02h %02h", frames[0].reply[0], frames[0].reply[1], frames[0].reply[2], frames[0].reply[3]));
   endtask
 
+  // An x8 link in training, with an EIEOS every 32 TS1, and 40 writes of lane 5's LANE_NUMBER, 100
+  // to 400 ns apart, each with a new value. Each side takes the new seed at its next load, so lane
+  // 5's bits may differ from the second-to-last EIEOS sent before a write up to the second EIEOS
+  // sent after the write reached the lane, and must be exact everywhere else. No assertion may
+  // fire. The retimer rewrite is off, because a TS1 descrambled with another lane's seed would
+  // have its rewrite act on other bits
+  task automatic run_lane_number_writes();
+    training_fields fields = new();
+    string check = "LANE_NUMBER written in training";
+    int lane = 5;
+    int value = 5;
+    int strict_blocks = 0;
+    watchdog_ns = $realtime + 30000.0;
+    set_all_periods(1.000, 0.941, 1.000);
+    retimer_rules::rewrite_enable = 1'b0;
+    map.start = 8'h01;
+    power_up();
+    configure(1'b1);
+    build_links(1'b1);
+    links[0].script.delete();
+    links[0].losing = 1'b1;
+    links[0].add_training(KIND_TS1, 28, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].add_training(KIND_TS1, 24, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].losing = 1'b0;
+    for (int round = 0; round < 100; round++) begin
+      links[0].add_training(KIND_TS1, 32, fields);
+      links[0].add_kind(KIND_EIEOS);
+    end
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    #200;
+
+    for (int write = 0; write < 40; write++) begin
+      ring_frame frame;
+      int next = value;
+      while (next == value) begin
+        next = $urandom_range(7, 0);
+      end
+      value = next;
+      $display("  %0.1f ns: write %0d of LANE_NUMBER of lane %0d, %0d", $realtime, write + 1, lane, value);
+      frame = ring_post(lane + 1, 1'b1, 8'h00, 8'(value));
+      while (frame.entered == 0) begin
+        @(posedge ring_clk);
+      end
+      monitor[map.tx_of_rx[lane]].tolerate = 1'b1;
+      monitor[map.tx_of_rx[lane]].hold = source[lane].open_window(frame.entry_time + (6 + 2 * lane) * ring_period);
+      #(100.0 + $urandom_range(300, 0));
+    end
+    ring_drain();
+    #600;
+    bench_report::expect_true(monitor[map.tx_of_rx[lane]].hold == 0, check,
+      $sformatf("tx lane %0d: bits not exact again 600 ns after the last write", map.tx_of_rx[lane]));
+    foreach (source[lane].blocks[k]) begin
+      strict_blocks += source[lane].blocks[k].delivered && !source[lane].blocks[k].may_lose();
+    end
+    $display("  %0d blocks of rx lane %0d judged outside the writes' windows", strict_blocks, lane);
+    bench_report::expect_true(strict_blocks > 100, "bench", $sformatf("only %0d blocks of rx lane %0d outside the windows", strict_blocks, lane));
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
   // EIEOS in back-to-back pairs with one lane locking late: the deskew must pair the block after
   // the last EIEOS on every lane, never one EIEOS with the other
   task automatic run_eieos_pair();
@@ -4068,6 +4135,7 @@ module rtmr_top_tb;
       "polarity": run_polarity();
       "ring": run_ring();
       "ring_status": run_ring_status();
+      "lane_number_writes": run_lane_number_writes();
       "map_moves_lane": run_map_moves_lane();
       "eieos_pair": run_eieos_pair();
       "partial_idle": run_partial_idle();
