@@ -416,7 +416,7 @@ module rtmr_top_tb;
     for (int t = 0; t < LANES; t++) begin
       if (previous_idle[t] && !tx_idle[t]) begin
         first_word[t] = (start_count[t] == 0) ? tx_data[t] : first_word[t];
-        if (start_count[t] == 0) begin
+        if (first_start_cycle[t] < 0) begin
           first_start_cycle[t] = tx_cycle;
           first_start_block[t] = -2;
         end
