@@ -345,12 +345,90 @@ module rtmr_top_tb;
     end
   endfunction
 
+  // The first block after every start of a transmit lane is judged against the alignment points
+  // of its receive lane: a scenario that names its rule in start_check gets a failure for a start
+  // at any other block, or at a point ahead of block point_from of the link. For each lane the
+  // first start since watch_from_now is kept with its cycle and block
+  string start_check = "";
+  int point_from [LANES] = '{default: 0};
+  bit [159:0] start_bits [LANES] = '{default: '0};
+  int start_words [LANES] = '{default: -1};
+  longint first_start_cycle [LANES] = '{default: -1};
+  int first_start_block [LANES] = '{default: -1};
+
+  function automatic bit is_point(int r, int k);
+    lane_block block = source[r].blocks[k];
+    if (block.skipped) begin
+      return 1'b0;
+    end
+    if (block.kind == KIND_SKP) begin
+      return 1'b1;
+    end
+    return k > 0 && block.kind != KIND_EIEOS && source[r].blocks[k - 1].kind == KIND_EIEOS;
+  endfunction
+
+  function automatic void judge_start(int t);
+    int r = map.rx_of_tx[t];
+    int found = -1;
+    int first = 0;
+    if (r < 0 || source[r] == null) begin
+      return;
+    end
+    first = point_from[map.link_first[r]];
+    for (int k = (first > 0) ? first : 0; k < source[r].blocks.size() && found < 0; k++) begin
+      if (is_point(r, k) && source[r].blocks[k].starts(start_bits[t], 32 * start_words[t])) begin
+        found = k;
+      end
+    end
+    if (first_start_block[t] == -2) begin
+      first_start_block[t] = found;
+    end
+    if (found < 0) begin
+      bench_report::fail(start_check, $sformatf("tx lane %0d starts with %08h %08h %08h %08h, no alignment point of rx lane %0d from block %0d on",
+                                                t, start_bits[t][31:0], start_bits[t][63:32], start_bits[t][95:64], start_bits[t][127:96], r, first));
+    end
+  endfunction
+
+  // every tx lane of the links in starts has started since watch_from_now, each link's members on
+  // one edge and at one block, which is a point from point_from on
+  function automatic void expect_common_start(bit [7:0] starts, string check);
+    for (int n = 0; n < LANES; n++) begin
+      if (starts[n] && map.is_formed(n)) begin
+        bit [7:0] lanes = tx_lanes_of_link(n);
+        int lead = -1;
+        for (int t = 0; t < LANES; t++) begin
+          if (lanes[t]) begin
+            lead = (lead < 0) ? t : lead;
+            bench_report::expect_true(first_start_cycle[t] >= 0 && first_start_block[t] >= 0, check,
+              $sformatf("tx lane %0d of the link of rx lane %0d: %0s", t, n,
+                        (first_start_cycle[t] < 0) ? "no start" : "its start is at no alignment point"));
+            bench_report::expect_true(first_start_cycle[t] == first_start_cycle[lead] && first_start_block[t] == first_start_block[lead], check,
+              $sformatf("link of rx lane %0d: tx lane %0d starts in cycle %0d at block %0d, tx lane %0d in cycle %0d at block %0d", n,
+                        lead, first_start_cycle[lead], first_start_block[lead], t, first_start_cycle[t], first_start_block[t]));
+          end
+        end
+      end
+    end
+  endfunction
+
   always @(posedge tx_clk) begin
     tx_cycle <= tx_cycle + 1;
     for (int t = 0; t < LANES; t++) begin
       if (previous_idle[t] && !tx_idle[t]) begin
         first_word[t] = (start_count[t] == 0) ? tx_data[t] : first_word[t];
+        if (first_start_cycle[t] < 0) begin
+          first_start_cycle[t] = tx_cycle;
+          first_start_block[t] = -2;
+        end
         start_count[t]++;
+        start_words[t] = (start_check != "") ? 0 : -1;
+      end
+      if (start_words[t] >= 0 && (tx_idle[t] || start_words[t] == 5)) begin
+        judge_start(t);
+        start_words[t] = -1;
+      end else if (start_words[t] >= 0) begin
+        start_bits[t][32 * start_words[t] +: 32] = tx_data[t];
+        start_words[t]++;
       end
     end
     seen_start |= previous_idle & ~tx_idle;
@@ -589,11 +667,13 @@ module rtmr_top_tb;
     bit write = 1'b0;
     int address = 0;
     bit [7:0] data = '0;
+    bit [7:0] status = '0;
     bit [7:0] reply [4] = '{default: '0};
     bit done = 1'b0;
     bit discard = 1'b0;
     int gap_before = 0;
     longint entered = 0;
+    realtime entry_time = 0.0;
     longint left = 0;
   endclass
 
@@ -618,13 +698,14 @@ module rtmr_top_tb;
     if (ring_byte == 0 && ring_gap == 0 && ring_sending.size() > 0) begin
       ring_current = ring_sending.pop_front();
       ring_current.entered = ring_cycle + 1;
+      ring_current.entry_time = $realtime + ring_period;
       if (!ring_current.discard) begin
         ring_waiting.push_back(ring_current);
       end
       ring_bytes[0] = 8'(ring_current.station);
       ring_bytes[1] = {ring_current.write, 7'(ring_current.address)};
       ring_bytes[2] = ring_current.data;
-      ring_bytes[3] = 8'h00;
+      ring_bytes[3] = ring_current.status;
       ring_in_frame <= 1'b1;
       ring_in_data <= ring_bytes[0];
       ring_byte = 1;
@@ -681,8 +762,9 @@ module rtmr_top_tb;
       $sformatf("station %0d frame leaves with address byte %02h", frame.station, ring_collect[0]));
     bench_report::expect_true(ring_collect[1] == {frame.write, 7'(frame.address)}, "ring command",
       $sformatf("station %0d command byte %02h comes back as %02h", frame.station, {frame.write, 7'(frame.address)}, ring_collect[1]));
-    bench_report::expect_true(ring_collect[3] == {7'h0, taken}, "ring status",
-      $sformatf("station %0d register %02h status %02h", frame.station, frame.address, ring_collect[3]));
+    bench_report::expect_true(ring_collect[3] == {frame.status[7:1], taken}, "ring status",
+      $sformatf("station %0d register %02h: status %02h entered and %02h left", frame.station, frame.address,
+                frame.status, ring_collect[3]));
     if (frame.write || !taken) begin
       bench_report::expect_true(ring_collect[2] == frame.data, "ring data",
         $sformatf("station %0d register %02h data %02h comes back as %02h", frame.station, frame.address, frame.data, ring_collect[2]));
@@ -838,6 +920,7 @@ module rtmr_top_tb;
     for (int n = 0; n < LANES; n++) begin
       links[n] = null;
       groups[n] = null;
+      point_from[n] = 0;
     end
     for (int n = 0; n < LANES; n++) begin
       if (map.is_start(n)) begin
@@ -1423,6 +1506,143 @@ module rtmr_top_tb;
       short_skp(4, odd);
     end
     expect_lock(8'hFF, "at the end");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
+  // Two x4 links in data after TS1 of equalization phase 3 on link 0, so that LINK_STATUS_0 reads
+  // 0x60. The core reset alone is held 700 to 1,500 ns, and LINK_STATUS_0 read 420 to 520 ns after
+  // it fell must give the core domain's reset value 0x00. After the release the links re-form
+  task automatic run_core_reset_status();
+    training_fields fields = new();
+    ring_frame frame;
+    bit [7:0] status = '0;
+    realtime asserted = 0.0;
+    real hold_ns = 0.0;
+    set_all_periods(0.995, 0.941, 1.000);
+    map.start = 8'h11;
+    map.dest = '{4, 1, 2, 3, 0, 5, 6, 7};
+    bring_up(1'b1);
+    wait_delivery(20, 3000.0);
+    fields.equalization[0] = 8'h03;
+    links[0].add_training(KIND_TS1, 8, fields);
+    fields.equalization[0] = 8'h00;
+    links[0].add_training(KIND_TS2, 8, fields);
+    links[0].add_kind(KIND_OTHER);
+    links[0].add_data(4);
+    #400;
+    ring_read(0, 8'h10, status);
+    bench_report::expect_true(status == 8'h60, "bench", $sformatf("LINK_STATUS_0 reads %02h before the core reset, 60 expected", status));
+
+    disturb(8'h11);
+    hold_ns = 700.0 + 100.0 * $urandom_range(8, 0);
+    @(posedge core_clk);
+    #(core_period * $urandom_range(900, 100) / 1000.0);
+    core_rst_n = 1'b0;
+    asserted = $realtime;
+    #(420.0 + $urandom_range(100, 0));
+    frame = ring_post(0, 1'b0, 8'h10, 8'h00);
+    $display("  core_rst_n low for %0.0f ns, LINK_STATUS_0 read posted %0.0f ns after it fell", hold_ns, $realtime - asserted);
+    ring_wait(frame);
+    bench_report::expect_true(frame.reply[2] == 8'h00, "status reads in core reset",
+      $sformatf("LINK_STATUS_0 reads %02h more than 400 ns into the core reset, its reset value 00 expected", frame.reply[2]));
+    while ($realtime < asserted + hold_ns) begin
+      @(posedge core_clk);
+    end
+    #(core_period * $urandom_range(900, 100) / 1000.0);
+    core_rst_n = 1'b1;
+    recover(8'h11, 30, 1'b0);
+    recover(8'h11, 30, 1'b1);
+    #600;
+    strict(8'h11);
+    #150;
+    expect_lock(8'hFF, "after the core reset");
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
+  // The transmit reset alone, 50 to 1,500 ns long, on running links. After the release every link
+  // must re-form: each member starts at an alignment point of its receive lane from the block that
+  // the PHY sent at the release, all members of a link on one edge and at one block, and the bits
+  // are exact from there. In data the next point is the block after an EIEOS 20 blocks after the
+  // release, and in training a TS1 after one of the EIEOS that come every 32 TS1
+  task automatic transmit_reset_round(bit [7:0] starts, bit training, string check);
+    real hold_ns = 50.0 + 10.0 * $urandom_range(145, 0);
+    bench_report::shown = 0;
+    watch_from_now();
+    disturb(starts);
+    @(posedge tx_clk);
+    #(tx_period * $urandom_range(900, 100) / 1000.0);
+    tx_rst_n = 1'b0;
+    #(hold_ns);
+    tx_rst_n = 1'b1;
+    $display("  tx_rst_n low for %0.0f ns, released at %0.1f ns", hold_ns, $realtime);
+    for (int n = 0; n < LANES; n++) begin
+      if (starts[n] && map.is_formed(n)) begin
+        point_from[n] = links[n].schedule.size();
+        if (training) begin
+          int eieos = 0;
+          foreach (links[n].script[i]) begin
+            if (links[n].script[i].kind == KIND_EIEOS && eieos < 2) begin
+              eieos++;
+              links[n].script[i].ends_losing = (eieos == 2);
+            end
+          end
+        end else begin
+          recover(8'(1) << n, 20, 1'b1);
+        end
+      end
+    end
+    #800;
+    strict(starts);
+    expect_common_start(starts, check);
+  endtask
+
+  task automatic run_transmit_reset();
+    training_fields fields = new();
+    string check = "re-form after a transmit reset";
+    set_all_periods(1.000, 0.941, 1.000);
+    rx_phase_random = 1'b0;
+    map.start = 8'h01;
+    bring_up(1'b0);
+    links[0].skp_interval = 1 << 20;
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    start_check = check;
+    #200;
+    for (int round = 0; round < 3; round++) begin
+      transmit_reset_round(8'h01, 1'b0, check);
+    end
+    idle_links(8'hFF);
+    finish_checks(150.0);
+
+    // four x2 links in training, with no SDS
+    map.start = 8'h55;
+    map.resolve();
+    $display("  lane map%s", map.describe());
+    configure(1'b0);
+    build_links(1'b0);
+    for (int n = 0; n < LANES; n += 2) begin
+      links[n].script.delete();
+      links[n].losing = 1'b1;
+      links[n].add_training(KIND_TS1, 28, fields);
+      links[n].add_kind(KIND_EIEOS);
+      links[n].add_training(KIND_TS1, 24, fields);
+      links[n].add_kind(KIND_EIEOS);
+      links[n].losing = 1'b0;
+      for (int round = 0; round < 40; round++) begin
+        links[n].add_training(KIND_TS1, 32, fields);
+        links[n].add_kind(KIND_EIEOS);
+      end
+    end
+    mark_delivery();
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    #200;
+    for (int round = 0; round < 2; round++) begin
+      transmit_reset_round(8'h55, 1'b1, check);
+    end
+    bench_report::expect_true(mgmt_link_training == 8'h55, "bench", $sformatf("mgmt_link_training %02h, four links in training expected", mgmt_link_training));
     finish_checks(200.0);
     report_lanes();
   endtask
@@ -2151,6 +2371,217 @@ module rtmr_top_tb;
     report_lanes();
   endtask
 
+  // A map write that moves a running transmit lane into a newly formed link. The first map forms
+  // x1 links rx0 -> tx3, rx4 -> tx4 and rx6 -> tx0, and every receive lane carries traffic. A write
+  // of LINK_START 0x55 then leaves link 0 unformed and forms link 2 (rx 2 and 3, reversed) on tx 2
+  // and 3, link 4 on tx 4 and 5 and link 6 on tx 0 and 1. Every running lane must take the stop
+  // of the write's re-form, and every link of the new map must start on one edge at its first
+  // alignment point, the block after an EIEOS 20 blocks after the stop. Writes of the two maps
+  // alternate, 8 in all. The receive lanes run in pairs, each pair with one schedule, so that the
+  // links of either map can align
+  // one write of LINK_START, posted at a random ring phase, and the new map's links from their
+  // first point on
+  task automatic map_move_round(bit [7:0] start, string check);
+    ring_frame frame;
+    realtime limit = 0.0;
+    bit [7:0] running = '0;
+    bit [7:0] stopped = '0;
+    longint stop_cycle [LANES] = '{default: 0};
+    longint first_stop_cycle = -1;
+    repeat ($urandom_range(29, 0)) @(posedge ring_clk);
+    #(ring_period * $urandom_range(999, 0) / 1000.0);
+    bench_report::shown = 0;
+    watch_from_now();
+    start_check = check;
+    for (int t = 0; t < LANES; t++) begin
+      running[t] = map.rx_of_tx[t] >= 0;
+    end
+    disturb(8'h55);
+    frame = ring_post(0, 1'b1, 8'h00, start);
+    limit = $realtime + 1000.0;
+    while ((stopped & running) != running && $realtime < limit) begin
+      @(posedge tx_clk);
+      for (int t = 0; t < LANES; t++) begin
+        if (running[t] && tx_idle[t] && !stopped[t]) begin
+          stopped[t] = 1'b1;
+          stop_cycle[t] = tx_cycle;
+          first_stop_cycle = (first_stop_cycle < 0) ? tx_cycle : first_stop_cycle;
+        end
+      end
+    end
+
+    // the write re-forms every link in one core cycle, so each running lane takes the stop within
+    // the synchronizers' spread of the others, and none runs on until its buffer is dry
+    for (int t = 0; t < LANES; t++) begin
+      if (running[t]) begin
+        string when = stopped[t] ? $sformatf("stops %0d cycles after the first running lane", stop_cycle[t] - first_stop_cycle) : "never stops";
+        bench_report::expect_true(stopped[t] && stop_cycle[t] <= first_stop_cycle + 3, check,
+          $sformatf("tx lane %0d, sending rx lane %0d, %0s after the write of LINK_START %02h", t, map.rx_of_tx[t], when, start));
+      end
+    end
+
+    // the new map from here on, and blocks sent so far belong to the checkers of the old one
+    map.start = start;
+    map.resolve();
+    map_snapshot(resolved_map);
+    for (int n = 0; n < LANES; n += 2) begin
+      foreach (links[n].schedule[i]) begin
+        links[n].schedule[i].may_lose = 1'b1;
+      end
+      groups[n] = new();
+      groups[n].name = $sformatf("link of rx lane %0d", n);
+      point_from[n] = links[n].schedule.size();
+      links[n].add_recovery(20);
+      links[n].add_data(8);
+    end
+    for (int t = 0; t < LANES; t++) begin
+      int r = map.rx_of_tx[t];
+      monitor[t].attach((r >= 0) ? source[r] : null, (r >= 0) ? groups[r & 6] : null);
+      monitor[t].tolerate = 1'b1;
+    end
+    ring_wait(frame);
+    map_snapshot(written_map);
+    map_written = 1'b1;
+    map_update();
+    while (links[2].script.size() > 0) begin
+      #20;
+    end
+    #200;
+    strict(8'h55);
+    expect_common_start(8'hFF, check);
+    $display("  LINK_START %02h, starts %0d %0d %0d %0d %0d %0d %0d %0d", start, start_count[0], start_count[1],
+             start_count[2], start_count[3], start_count[4], start_count[5], start_count[6], start_count[7]);
+  endtask
+
+  task automatic run_map_moves_lane();
+    string check = "map write re-forms every link";
+    set_all_periods(1.000, 0.941, 1.000);
+    rx_phase_random = 1'b0;
+    power_up();
+    map.start = 8'hF7;
+    map.reverse = 8'h64;
+    map.dest = '{3, 3, 2, 3, 4, 4, 0, 3};
+    map.resolve();
+    $display("  lane map%s", map.describe());
+    configure(1'b1);
+    map.start = 8'h55;
+    build_links(1'b0);
+    map.start = 8'hF7;
+    map.resolve();
+    map_snapshot(resolved_map);
+    map_update();
+    for (int t = 0; t < LANES; t++) begin
+      int r = map.rx_of_tx[t];
+      monitor[t].attach((r >= 0) ? source[r] : null, (r >= 0) ? groups[r & 6] : null);
+    end
+    for (int n = 0; n < LANES; n += 2) begin
+      links[n].skp_interval = 1 << 20;
+    end
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    #200;
+
+    for (int round = 0; round < 8; round++) begin
+      map_move_round((round % 2 == 0) ? 8'h55 : 8'hF7, check);
+    end
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
+  // Status bits 7:1 of every frame pass unchanged, and bit 0 leaves set only by the station that
+  // acts: the frame with address 0x23, command 0x5D, data 0x10 and status 0xDB, which no station
+  // takes, leaves with status 0xDA
+  task automatic run_ring_status();
+    ring_frame frames [$];
+    bit [7:0] status [5] = '{8'hDB, 8'hFF, 8'h01, 8'hDA, 8'hFE};
+    set_all_periods(0.995, 0.941, 1.000);
+    power_up();
+    frames.push_back(ring_post(8'h23, 1'b0, 8'h5D, 8'h10));
+    frames.push_back(ring_post(200, 1'b0, 8'h00, 8'h33));
+    frames.push_back(ring_post(9, 1'b1, 8'h0A, 8'h00));
+    frames.push_back(ring_post(0, 1'b0, 8'h00, 8'h00));
+    frames.push_back(ring_post(6, 1'b0, 8'h01, 8'h00));
+    foreach (frames[i]) begin
+      frames[i].status = status[i];
+    end
+    ring_drain();
+    foreach (frames[i]) begin
+      bit taken = frames[i].station < STATIONS;
+      bench_report::expect_true(frames[i].done && frames[i].reply[3] == {status[i][7:1], taken},
+        taken ? "status of a frame a station takes" : "status of a frame no station takes",
+        $sformatf("frame to station %0d with status %02h leaves with status %02h", frames[i].station, status[i], frames[i].reply[3]));
+    end
+    bench_report::expect_true(frames[0].reply == '{8'h1A, 8'h5D, 8'h10, 8'hDA}, "status of a frame no station takes",
+      $sformatf("frame 23 5D 10 DB leaves as %02h %02h %02h %02h", frames[0].reply[0], frames[0].reply[1], frames[0].reply[2], frames[0].reply[3]));
+  endtask
+
+  // An x8 link in training, with an EIEOS every 32 TS1, and 40 writes of lane 5's LANE_NUMBER, 100
+  // to 400 ns apart, each with a new value. Each side takes the new seed at its next load, so lane
+  // 5's bits may differ from the second-to-last EIEOS sent before a write up to the second EIEOS
+  // sent after the write reached the lane, and must be exact everywhere else. No assertion may
+  // fire. The retimer rewrite is off, because a TS1 descrambled with another lane's seed would
+  // have its rewrite act on other bits
+  task automatic run_lane_number_writes();
+    training_fields fields = new();
+    string check = "LANE_NUMBER written in training";
+    int lane = 5;
+    int value = 5;
+    int strict_blocks = 0;
+    watchdog_ns = $realtime + 30000.0;
+    set_all_periods(1.000, 0.941, 1.000);
+    retimer_rules::rewrite_enable = 1'b0;
+    map.start = 8'h01;
+    power_up();
+    configure(1'b1);
+    build_links(1'b1);
+    links[0].script.delete();
+    links[0].losing = 1'b1;
+    links[0].add_training(KIND_TS1, 28, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].add_training(KIND_TS1, 24, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].losing = 1'b0;
+    for (int round = 0; round < 100; round++) begin
+      links[0].add_training(KIND_TS1, 32, fields);
+      links[0].add_kind(KIND_EIEOS);
+    end
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    #200;
+
+    for (int write = 0; write < 40; write++) begin
+      ring_frame frame;
+      int next = value;
+      while (next == value) begin
+        next = $urandom_range(7, 0);
+      end
+      value = next;
+      $display("  %0.1f ns: write %0d of LANE_NUMBER of lane %0d, %0d", $realtime, write + 1, lane, value);
+      frame = ring_post(lane + 1, 1'b1, 8'h00, 8'(value));
+      while (frame.entered == 0) begin
+        @(posedge ring_clk);
+      end
+      monitor[map.tx_of_rx[lane]].tolerate = 1'b1;
+      monitor[map.tx_of_rx[lane]].hold = source[lane].open_window(frame.entry_time + (6 + 2 * lane) * ring_period);
+      #(100.0 + $urandom_range(300, 0));
+    end
+    ring_drain();
+    #600;
+    bench_report::expect_true(monitor[map.tx_of_rx[lane]].hold == 0, check,
+      $sformatf("tx lane %0d: bits not exact again 600 ns after the last write", map.tx_of_rx[lane]));
+    foreach (source[lane].blocks[k]) begin
+      strict_blocks += source[lane].blocks[k].delivered && !source[lane].blocks[k].may_lose();
+    end
+    $display("  %0d blocks of rx lane %0d judged outside the writes' windows", strict_blocks, lane);
+    bench_report::expect_true(strict_blocks > 100, "bench", $sformatf("only %0d blocks of rx lane %0d outside the windows", strict_blocks, lane));
+    finish_checks(200.0);
+    report_lanes();
+  endtask
+
   // EIEOS in back-to-back pairs with one lane locking late: the deskew must pair the block after
   // the last EIEOS on every lane, never one EIEOS with the other
   task automatic run_eieos_pair();
@@ -2385,7 +2816,13 @@ module rtmr_top_tb;
     end
   end
 
+  function automatic void forget_starts();
+    first_start_cycle = '{default: -1};
+    first_start_block = '{default: -1};
+  endfunction
+
   function automatic void watch_from_now();
+    forget_starts();
     seen_skew = '0;
     seen_stop = '0;
     seen_unlock = '0;
@@ -2783,11 +3220,16 @@ module rtmr_top_tb;
     end
     strict(8'h01);
     links[0].skp_interval = 32;
+    point_from[0] = next_block(0);
+    forget_starts();
     links[0].add_wake_sequence(1'b0);
     mark_delivery();
     wake_lanes(8'hFF);
     wait_delivery(20, 3000.0);
     #100;
+    if (start_check != "") begin
+      expect_common_start(8'h01, start_check);
+    end
     bench_report::expect_true(!mgmt_skew_error[0], "skew flag", "mgmt_skew_error bit 0 still set after the link formed without skew");
     expect_link_status("after the skew");
     finish_checks(150.0);
@@ -2870,7 +3312,8 @@ module rtmr_top_tb;
 
   // Lane 7 about 30 to 31 words early with no SKP, so that every alignment point follows an EIEOS and
   // every forming is exact from its first block, and with the clocks in phase. Blocks may be
-  // lost, but each block that leaves is judged bit for bit. Then the link wakes without skew.
+  // lost, but each block that leaves is judged bit for bit, and every transmit start must be at an
+  // alignment point of the wake in progress. Then the link wakes without skew.
   task automatic run_deskew_stale();
     case_begins();
     set_all_periods(1.000, 0.941, 1.000);
@@ -2883,12 +3326,14 @@ module rtmr_top_tb;
     links[0].script.delete();
     links[0].skp_interval = 1 << 20;
     checking = 1'b1;
+    start_check = "blocks before the first point";
     for (int round = 0; round < 4; round++) begin
       for (int n = 0; n < LANES; n++) begin
         phy_skew_bits[n] = $urandom_range(31, 0) + ((n == 7) ? 0 : 30 * 32 + 22);
       end
       disturb(8'h01);
       judge_bits(1'b1);
+      point_from[0] = next_block(0);
       links[0].losing = 1'b1;
       links[0].add_data(28);
       for (int point = 0; point < 6; point++) begin
@@ -2920,7 +3365,8 @@ module rtmr_top_tb;
   // leaves. With close set, an EIEOS pair follows the SKP, so that its point comes 12 words after
   // the SKP and must not be taken either.
   // skew inside the tolerance: each round wakes the link, which forms at the block after the second
-  // EIEOS, and an EIOS follows that point after a few blocks
+  // EIEOS, and an EIOS follows that point after a few blocks. Every transmit start must be at an
+  // alignment point of the wake in progress, so a word held from an earlier wake fails at once
   task automatic run_stale_inside();
     int tail = 3;
     void'($value$plusargs("tail=%d", tail));
@@ -2935,12 +3381,14 @@ module rtmr_top_tb;
     links[0].script.delete();
     links[0].skp_interval = 1 << 20;
     checking = 1'b1;
+    start_check = "blocks before the first point";
     for (int round = 0; round < 3; round++) begin
       for (int n = 0; n < LANES; n++) begin
         phy_skew_bits[n] = $urandom_range(31, 0);
       end
       disturb(8'h01);
       judge_bits(1'b1);
+      point_from[0] = next_block(0);
       links[0].losing = 1'b1;
       links[0].add_data(28);
       links[0].add_kind(KIND_EIEOS);
@@ -3237,6 +3685,70 @@ module rtmr_top_tb;
     finish_checks(200.0);
     report_lanes();
     case_verdict("eieos_header");
+  endtask
+
+  // An x8 link in training whose far end sends single EIEOS, one every 32 TS1. One member receives
+  // an EIEOS with an invalid sync header, on lanes 3, 0 and 7 in turn. That block reads as data on
+  // its lane and as an EIEOS on the others: no skew error, no stop or restart, and it leaves as
+  // received on every lane. The retimer rewrite is off, because the hit lane descrambles the TS1
+  // after it with the running key until the next EIEOS, and their rewrite would act on other bits
+  task automatic run_eieos_single_header();
+    training_fields fields = new();
+    string check = "single EIEOS with an invalid header";
+    int restarts [LANES] = '{default: 0};
+    int lanes [3] = '{3, 0, 7};
+    int hit [3] = '{default: 0};
+    case_begins();
+    set_all_periods(1.000, 0.941, 1.000);
+    retimer_rules::rewrite_enable = 1'b0;
+    map.start = 8'h01;
+    power_up();
+    configure(1'b1);
+    build_links(1'b1);
+    links[0].script.delete();
+    links[0].losing = 1'b1;
+    links[0].add_training(KIND_TS1, 28, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].add_training(KIND_TS1, 24, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].losing = 1'b0;
+    links[0].add_training(KIND_TS1, 32, fields);
+    links[0].add_kind(KIND_EIEOS);
+    checking = 1'b1;
+    wake_lanes(8'hFF);
+    wait_delivery(20, 3000.0);
+    lockstep_idle = 1'b1;
+    for (int t = 0; t < LANES; t++) begin
+      restarts[t] = monitor[t].relocks;
+    end
+    watch_from_now();
+    skew_check = check;
+    for (int round = 0; round < 3; round++) begin
+      links[0].add_training(KIND_TS1, 32, fields);
+      hit[round] = next_block(0);
+      links[0].add_kind(KIND_EIEOS);
+      source[lanes[round]].header_errors[hit[round]] = (round == 1) ? 2'b11 : 2'b00;
+    end
+    links[0].add_training(KIND_TS1, 32, fields);
+    links[0].add_kind(KIND_EIEOS);
+    links[0].add_training(KIND_TS1, 8, fields);
+    while (links[0].script.size() > 0) begin
+      #20;
+    end
+    #200;
+    watching = 1'b0;
+    skew_check = "";
+
+    foreach (hit[round]) begin
+      expect_forwarded(8'hFF, hit[round], check);
+    end
+    expect_no_restart(8'hFF, restarts, check);
+    bench_report::expect_true(seen_stop == 8'h00, check, $sformatf("tx_idle rose on tx lanes %02h", seen_stop));
+    bench_report::expect_true(seen_unlock == 8'h00, check, $sformatf("mgmt_lane_lock fell on lanes %02h", seen_unlock));
+    bench_report::expect_true(mgmt_link_training[0] == 1'b1, "bench", "link 0 not in training");
+    finish_checks(200.0);
+    report_lanes();
+    case_verdict("eieos_single_header");
   endtask
 
   // One member of a running x8 link loses block lock on four invalid headers in a row and locks
@@ -3551,7 +4063,10 @@ module rtmr_top_tb;
     lockstep_idle = 1'b0;
     watching = 1'b0;
     skew_check = "";
+    start_check = "";
     for (int n = 0; n < LANES; n++) begin
+      point_from[n] = 0;
+      start_words[n] = -1;
       wake_request[n] = 1'b0;
       if (source[n] != null) begin
         source[n].quiet = 1'b1;
@@ -3612,11 +4127,16 @@ module rtmr_top_tb;
       "sris": run_sris();
       "skew": run_skew();
       "resets": run_resets();
+      "core_reset_status": run_core_reset_status();
+      "transmit_reset": run_transmit_reset();
       "idle": run_idle();
       "training": run_training();
       "errors": run_errors();
       "polarity": run_polarity();
       "ring": run_ring();
+      "ring_status": run_ring_status();
+      "lane_number_writes": run_lane_number_writes();
+      "map_moves_lane": run_map_moves_lane();
       "eieos_pair": run_eieos_pair();
       "partial_idle": run_partial_idle();
       "capture": run_capture();
@@ -3632,6 +4152,7 @@ module rtmr_top_tb;
       "reform_x1": run_reform_x1();
       "header_twice": run_header_twice();
       "eieos_header": run_eieos_header();
+      "eieos_single_header": run_eieos_single_header();
       "deskew_stall": run_deskew_stall();
       "drain_end": run_drain_end();
       "drain_header": run_drain_header();
