@@ -117,10 +117,15 @@ reason = "the ring reset clears the receive side of the header error handshake t
 
 [[crossing]]
 scheme = "reset"
-from = ["core_reset_n", "tx_reset_n", "u_rx_elastic.write_run", "u_tx_elastic.write_run"]
-to = ["u_rx_elastic.u_*_seen.*", "u_tx_elastic.u_*_seen.*"]
+from = ["core_reset_n", "u_rx_elastic.write_run"]
+to = ["u_rx_elastic.u_*_seen.*"]
 modes = ["func"]
-reason = "each elastic buffer side sees the other side's reset and run state through a reset synchronizer, asserted at once and released through two flops"
+reason = "each side of the receive elastic buffer sees the other side's reset and run state through a reset synchronizer, asserted at once and released through two flops, whose output only clears that side's run register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_elastic.read_ready", "u_tx_elastic.read_run", "u_tx_elastic.write_run"]
+reason = "levels of the transmit buffer's restart handshake, each held until the other side answers and acted on alone through a two-flop synchronizer"
 
 # unread inputs
 [[allow]]
