@@ -26,7 +26,7 @@ set_output_delay {*}$edge -min -25 [get_ports scan_out*]
 # held words into the tester port
 # The held-word bounds of the functional file start at the stores alone; in shift the last flop
 # of a chain may be such a store, and its path to scan_out is timed by the tester budget above.
-set held [get_cells {u_rx_elastic.entry* u_tx_elastic.memory* u_ring_station.core_offer* u_ring_station.rx_offer* u_ring_station.error_transfer*}]
+set held [get_cells {u_rx_elastic.entry* u_tx_elastic.memory* u_ring_station.core_offer* u_ring_station.rx_offer*}]
 set_false_path -from $held -to [get_ports scan_out*]
 
 # root mux selects

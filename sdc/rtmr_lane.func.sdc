@@ -108,11 +108,6 @@ set held [get_cells {u_ring_station.core_offer* u_ring_station.rx_offer*}]
 set_max_delay 700 -ignore_clock_latency -from $held
 set_false_path -hold -from $held -to [get_cells {u_ring_station.core_lane_number* u_ring_station.rx_lane_number* u_ring_station.rx_polarity_*}]
 
-# header error count carried back to the ring side
-set held [get_cells u_ring_station.error_transfer*]
-set_max_delay 700 -ignore_clock_latency -from $held
-set_false_path -hold -from $held -to [get_cells u_ring_station.error_count*]
-
 # shift inputs of the scan flops
 # scan_en is held at 0 in this mode, so no flop takes its SI pin and the chains are timed in mode scan.
 # A chain may pass from one clock tree to another through a lockup latch, so each SI keeps the crossing

@@ -73,18 +73,18 @@ output_ns = [-0.025, 2.5]
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_elastic.u_write_pointer.gray", "u_rx_elastic.u_read_pointer.gray", "u_tx_elastic.u_write_pointer.gray", "u_tx_elastic.u_read_pointer.gray"]
-reason = "elastic buffer pointers in Gray code, one bit changing per step, each bit through a two-flop synchronizer"
+from = ["u_rx_elastic.u_write_pointer.gray", "u_rx_elastic.u_read_pointer.gray", "u_tx_elastic.u_write_pointer.gray", "u_tx_elastic.u_read_pointer.gray", "u_ring_station.error_gray"]
+reason = "elastic buffer pointers and the header error count in Gray code, one bit changing per step, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_station.core_request", "u_ring_station.core_ack", "u_ring_station.rx_request", "u_ring_station.rx_ack", "u_ring_station.error_request", "u_ring_station.error_ack"]
+from = ["u_ring_station.core_request", "u_ring_station.core_ack", "u_ring_station.rx_request", "u_ring_station.rx_ack"]
 reason = "requests and acknowledges of the ring station's four-phase handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["training", "u_idle_control.rx_active", "u_rx_reset_sync.second", "u_rx_align.lock", "u_rx_polarity.polarity_inverted"]
-reason = "levels that are acted on one bit at a time: training, receive activity, receive reset and lane status"
+from = ["training", "u_idle_control.rx_active", "u_rx_reset_sync.second", "u_ring_station.u_ring_reset_seen.second", "u_rx_align.lock", "u_rx_polarity.polarity_inverted"]
+reason = "levels that are acted on one bit at a time: training, receive activity, receive reset, the receive side's view of the ring reset and lane status"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,7 +98,7 @@ reason = "elastic buffer words, read only at addresses that the synchronized wri
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_station.core_offer", "u_ring_station.rx_offer", "u_ring_station.error_transfer"]
+from = ["u_ring_station.core_offer", "u_ring_station.rx_offer"]
 reason = "values held by the sending side of a handshake and taken only on the synchronized request"
 
 [[crossing]]
@@ -113,7 +113,7 @@ scheme = "reset"
 from = ["ring_reset_n"]
 to = ["u_ring_station.u_ring_reset_seen.*"]
 modes = ["func"]
-reason = "the ring reset clears the receive side of the header error handshake through a reset synchronizer on rx_clk, whose output is used only as that clear"
+reason = "the ring reset clears the receive side's header error count through a reset synchronizer on rx_clk, whose output is used in its own domain only as that clear, and is seen back on ring_clk through a two-flop synchronizer listed above"
 
 [[crossing]]
 scheme = "reset"

@@ -93,22 +93,23 @@ module lane_ring_station (
   assign inverted_seen = status_seen[1] && !rx_idle_seen;
   assign block_lock_seen = status_seen[0] && !rx_idle_seen;
 
-  // Header errors are batched in the receive domain and handed over by toggle handshake. The
-  // receive reset leaves the handshake alone, so that a batch in flight or pending when it comes
-  // is handed over once the clock runs again. The ring reset clears the receive side instead, and
-  // the ring side takes the request toggle as it stands while in reset, so that a receive side
-  // not yet cleared sends nothing but an empty batch.
+  // Header errors are counted in the receive domain, and the count crosses in Gray code, so
+  // that the ring side sees every header counted without further receive clock edges. The PHY
+  // may stop the clock as soon as it asserts the receive reset, which leaves the count alone.
+  // The ring side adds the steps that it sees as 4-bit differences. These are exact because a
+  // header comes at most once a block, so no more than 3 arrive in one ring cycle.
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
+    logic [3:0] binary;
+    binary[3] = gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
   logic       ring_reset_seen_n;
-  logic [7:0] error_pending;
-  logic [7:0] error_transfer;
-  logic       error_request;
-  logic       error_ack;
-  logic       error_ack_seen;
-  logic       error_request_seen;
-  logic       error_accept;
-  logic [7:0] error_arriving;
-  logic [8:0] error_sum;
-  logic [7:0] error_count;
+  logic [3:0] error_total_next;
+  logic [3:0] error_gray;
 
   rtmr_reset_sync u_ring_reset_seen (
     .clk(rx_clk),
@@ -116,49 +117,56 @@ module lane_ring_station (
     .rst_out_n(ring_reset_seen_n)
   );
 
-  rtmr_sync u_error_ack_sync (
-    .clk(rx_clk),
-    .d(error_ack),
-    .q(error_ack_seen)
-  );
+  assign error_total_next = gray_to_binary(error_gray) + 4'h1;
 
   always_ff @(posedge rx_clk) begin
     if (!ring_reset_seen_n) begin
-      error_pending <= 8'h0;
-      error_transfer <= 8'h0;
-      error_request <= 1'b0;
-    end else if (error_request == error_ack_seen) begin
-      if ((error_pending != 8'h0) || rx_header_error) begin
-        error_transfer <= (error_pending == 8'hFF) ? 8'hFF : error_pending + {7'h0, rx_header_error};
-        error_pending <= 8'h0;
-        error_request <= !error_request;
-      end
-    end else if (rx_header_error && (error_pending != 8'hFF)) begin
-      error_pending <= error_pending + 8'h1;
+      error_gray <= 4'h0;
+    end else if (rx_header_error) begin
+      error_gray <= error_total_next ^ (error_total_next >> 1);
     end
   end
 
-  rtmr_sync u_error_request_sync (
+  // The ring reset clears the receive count, at the first edge after a restart if the clock is
+  // stopped. That clear steps more than one bit, so the ring side counts from zero only once
+  // two samples in a row show the receive side out of the ring reset.
+  logic [3:0] error_gray_seen;
+  logic [3:0] error_total_seen;
+  logic [3:0] error_total_taken;
+  logic       error_cleared_seen;
+  logic       error_cleared_last;
+  logic       error_running;
+  logic [3:0] error_arriving;
+  logic [8:0] error_sum;
+  logic [7:0] error_count;
+
+  rtmr_sync #(.WIDTH(4)) u_error_gray_sync (
     .clk(ring_clk),
-    .d(error_request),
-    .q(error_request_seen)
+    .d(error_gray),
+    .q(error_gray_seen)
   );
 
-  // the transfer register is stable while the toggles differ
-  assign error_accept = error_request_seen != error_ack;
-  assign error_arriving = error_accept ? error_transfer : 8'h0;
-  assign error_sum = {1'b0, error_count} + {1'b0, error_arriving};
+  rtmr_sync u_error_cleared_sync (
+    .clk(ring_clk),
+    .d(ring_reset_seen_n),
+    .q(error_cleared_seen)
+  );
+
+  assign error_total_seen = gray_to_binary(error_gray_seen);
+  assign error_running = error_cleared_seen && error_cleared_last;
+  assign error_arriving = error_running ? error_total_seen - error_total_taken : 4'h0;
+  assign error_sum = {1'b0, error_count} + {5'h0, error_arriving};
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      error_ack <= error_request_seen;
+      error_cleared_last <= 1'b0;
+      error_total_taken <= 4'h0;
       error_count <= 8'h0;
     end else begin
-      if (error_accept) begin
-        error_ack <= !error_ack;
-      end
+      error_cleared_last <= error_cleared_seen;
+      error_total_taken <= error_running ? error_total_seen : 4'h0;
       if (register_write && (command_address == ADDRESS_ERROR_COUNT)) begin
-        error_count <= error_arriving;
+        error_count <= {4'h0, error_arriving};
       end else begin
         error_count <= error_sum[8] ? 8'hFF : error_sum[7:0];
       end
