@@ -174,9 +174,11 @@ module rtmr_lane_tb;
     end
   endfunction
 
-  function automatic bit findable(expected_t entry);
-    return !entry.resync && entry.word[38:36] != KIND_SKP && entry.word[38:36] != KIND_EIEOS
-           && entry.word[38:36] != KIND_EIOS;
+  // Every SKP begins with the same word, so a SKP is found again only as the block right after
+  // an EIEOS, which the lane delivers whatever its kind.
+  function automatic bit findable(expected_t entry, int mode);
+    bit [2:0] kind = entry.word[38:36];
+    return !entry.resync && kind != KIND_EIEOS && kind != KIND_EIOS && (kind != KIND_SKP || mode == 2);
   endfunction
 
   // a later mark sets the rule for the words after it
@@ -187,7 +189,7 @@ module rtmr_lane_tb;
         mode = rx.expected[i].after_eieos ? 2 : 1;
         continue;
       end
-      if (findable(rx.expected[i]) && rx.expected[i].word === word) begin
+      if (findable(rx.expected[i], mode) && rx.expected[i].word === word) begin
         if (mode == 2) begin
           if (i == 0 || rx.expected[i - 1].word[38:36] != KIND_EIEOS || word[41:39] != 0
               || last_word[38:36] != KIND_EIEOS || last_word[41:39] != 3) begin
