@@ -34,21 +34,16 @@
     "data": [],
     "plusargs": [
       "+test=workload +lane=5 +seed=9",
-      "+test=receive +lane=5 +seed=1",
+      "+test=receive +lane=5 +seed=1 +then=skp_lost:6:13",
       "+test=receive +lane=10 +seed=2 +invert=1",
-      "+test=errors +lane=4 +seed=10",
+      "+test=errors +lane=4 +seed=10 +then=skp_error:3:12",
       "+test=polarity +lane=3 +seed=3",
       "+test=overflow +lane=1 +seed=4 +core_ns=1.5",
       "+test=transmit +lane=6 +seed=5",
-      "+test=skp_close +lane=0 +seed=11",
-      "+test=idle +lane=2 +seed=6",
-      "+test=resets +lane=7 +seed=7",
-      "+test=ring +lane=4 +seed=8",
-      "+test=skp_error +lane=3 +seed=12",
-      "+test=skp_lost +lane=6 +seed=13",
-      "+test=count_eios +lane=1 +seed=14",
-      "+test=count_noise +lane=5 +seed=15",
-      "+test=lane_change +lane=2 +seed=16"
+      "+test=skp_close +lane=0 +seed=11 +then=lane_change:2:16",
+      "+test=idle +lane=2 +seed=6 +then=count_eios:1:14",
+      "+test=resets +lane=7 +seed=7 +then=count_noise:5:15",
+      "+test=ring +lane=4 +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

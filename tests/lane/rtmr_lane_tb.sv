@@ -89,7 +89,9 @@ module rtmr_lane_tb;
   int    seed = 1;
   bit    invert = 1'b0;
 
-  initial begin
+  bit    clocks_held = 1'b0;
+
+  function automatic void read_arguments();
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("lane=%d", lane_number));
     void'($value$plusargs("seed=%d", seed));
@@ -99,32 +101,69 @@ module rtmr_lane_tb;
     void'($value$plusargs("core_ns=%f", core_period));
     void'($value$plusargs("rx_ns=%f", rx_period));
     void'($value$plusargs("tx_ns=%f", tx_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+  endfunction
+
+  // a restart holds every clock low, and they start again with the phases of time zero
+  initial begin
+    read_arguments();
+    forever begin
+      wait (!clocks_held);
+      while (!clocks_held) begin
+        #(core_period / 2.0);
+        core_clk = clocks_held ? 1'b0 : ~core_clk;
+      end
+    end
   end
 
   // the PHY stops its clock low in electrical idle
   initial begin
-    #0.3;
     forever begin
-      #(rx_period / 2.0);
-      if (rx_running || rx_clk) begin
-        rx_clk = ~rx_clk;
+      wait (!clocks_held);
+      #0.3;
+      while (!clocks_held) begin
+        #(rx_period / 2.0);
+        if (clocks_held) begin
+          rx_clk = 1'b0;
+        end else if (rx_running || rx_clk) begin
+          rx_clk = ~rx_clk;
+        end
       end
     end
   end
 
   initial begin
-    #0.1;
-    forever #(tx_period / 2.0) tx_clk = ~tx_clk;
+    forever begin
+      wait (!clocks_held);
+      #0.1;
+      while (!clocks_held) begin
+        #(tx_period / 2.0);
+        tx_clk = clocks_held ? 1'b0 : ~tx_clk;
+      end
+    end
   end
 
-  always #5.0 ring_clk = ~ring_clk;
+  initial begin
+    forever begin
+      wait (!clocks_held);
+      while (!clocks_held) begin
+        #5.0;
+        ring_clk = clocks_held ? 1'b0 : ~ring_clk;
+      end
+    end
+  end
+
+  // each scenario has 150 us
+  realtime watchdog_until = 150us;
 
   initial begin
-    #150us;
-    bench_report::fail("watchdog", "bench did not finish");
-    $display("BENCH FAIL");
-    $finish;
+    forever begin
+      #1us;
+      if ($realtime > watchdog_until) begin
+        bench_report::fail("watchdog", {"bench did not finish ", test});
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
   end
 
   // receive PHY
@@ -1808,8 +1847,11 @@ module rtmr_lane_tb;
     bench_report::expect_true(tx_starts == 17, "transmit", $sformatf("%0d starts", tx_starts));
   endtask
 
-  initial begin
-    rx.invert = invert;
+  task automatic run_scenario();
+    int checks = bench_report::checks;
+    int errors = bench_report::errors;
+    $display("%0.1f ns: run %s lane %0d seed %0d", $realtime, test, lane_number, seed);
+    watchdog_until = $realtime + 150us;
     case (test)
       "receive": test_receive();
       "errors": test_errors();
@@ -1828,9 +1870,151 @@ module rtmr_lane_tb;
       "lane_change": test_lane_change();
       default: bench_report::fail("bench", {"no test ", test});
     endcase
-
     $display("%s lane %0d seed %0d: %0d words checked, %0d skipped while finding the stream again, %0d blocks sent",
              test, lane_number, seed, words_checked, words_skipped, tx.sent_blocks);
+    $display("%0.1f ns: run %s ends: %0d checks, %0d errors", $realtime, test, bench_report::checks - checks,
+             bench_report::errors - errors);
+  endtask
+
+  // Between scenarios of one simulation every reset is asserted, the clocks are held low and
+  // the bench is rebuilt as at time zero. The clocks then start again with the periods and phases
+  // of time zero, so that the next scenario starts as it would alone. A block cut by the transmit
+  // reset is not judged.
+  task automatic restart(real run_core_period, real run_rx_period, real run_tx_period);
+    feeding = 1'b0;
+    forwarding = 1'b0;
+    follow_idle = 1'b0;
+    skp_control = 1'b0;
+    write_queue.delete();
+    tx.cut_unknown = 1'b1;
+    wait_core(4);
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    rx_running = 1'b1;
+    core_tx_lane = '0;
+    core_link_idle = 1'b0;
+    core_training = 1'b0;
+    skp_add = 1'b0;
+    skp_drop = 1'b0;
+    skp_start = 1'b0;
+    skp_stop = 1'b0;
+    skp_gate_en = 1'b0;
+    ring_in_data = '0;
+    ring_in_frame = 1'b0;
+
+    // the synchronous resets take effect on running clocks
+    #200ns;
+    clocks_held = 1'b1;
+    #20ns;
+    core_period = run_core_period;
+    rx_period = run_rx_period;
+    tx_period = run_tx_period;
+
+    // receive side
+    rx = new();
+    rx.invert = invert;
+    rx_data = '0;
+    rx_bits_sent = 0;
+    feed_errors = 1'b0;
+    feed_plain = 1'b0;
+    feed_since_error = 0;
+    words_checked = 0;
+    words_skipped = 0;
+    resync_mode = 0;
+    gap_mode = 1'b0;
+    gaps = 0;
+    last_word = '0;
+    first_read_cycle = -1;
+    wake_cycle = -1;
+    word_rule = "lane word";
+
+    // transmit side
+    tx = new();
+    core_tx_word = '0;
+    pacing = 1'b1;
+    write_budget = -1;
+    forward_armed = 1'b0;
+    forward_hold = 1'b0;
+    capturing = 1'b0;
+    building = '0;
+    building_words = 0;
+    words_written = 0;
+    tx_starts = 0;
+    tx_stops = 0;
+    tx_eios_stops = 0;
+    tx_words = 0;
+    tx_first = 0;
+    tx_last = 0;
+
+    // ring and monitors
+    ring_seen.delete();
+    lane_number_reg = '0;
+    polarity_reg = 2'b10;
+    ring_run_bytes = 0;
+    wake_rises.delete();
+    eios_seen = 0;
+    wake_before = 1'b0;
+    core_held = 1'b0;
+    transmit_held = 1'b0;
+    fill_words.delete();
+    fill_seen.delete();
+    idle_countdown = 0;
+    awake_countdown = 0;
+    wake_last = 1'b0;
+    clocks_held = 1'b0;
+  endtask
+
+  // +then= names further scenarios, separated by commas, each as NAME, which takes the run's
+  // lane number and seed, or as NAME:LANE:SEED
+  function automatic void split_list(string list, byte separator, ref string items [$]);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == separator) begin
+        if (i > from) begin
+          items.push_back(list.substr(from, i - 1));
+        end
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    string then_list;
+    string more [$];
+    int    run_lane;
+    int    run_seed;
+    real   run_core_period;
+    real   run_rx_period;
+    real   run_tx_period;
+
+    // read here too, so that the order of the initial blocks does not matter
+    read_arguments();
+    if ($value$plusargs("then=%s", then_list)) begin
+      split_list(then_list, ",", more);
+    end
+    run_lane = lane_number;
+    run_seed = seed;
+    run_core_period = core_period;
+    run_rx_period = rx_period;
+    run_tx_period = tx_period;
+
+    rx.invert = invert;
+    run_scenario();
+    foreach (more[i]) begin
+      string fields [$];
+      restart(run_core_period, run_rx_period, run_tx_period);
+      split_list(more[i], ":", fields);
+      test = fields[0];
+      lane_number = (fields.size() > 1) ? fields[1].atoi() : run_lane;
+      seed = (fields.size() > 2) ? fields[2].atoi() : run_seed;
+      if (fields.size() == 2 || fields.size() > 3) begin
+        bench_report::fail("bench", {"a scenario is NAME or NAME:LANE:SEED, not ", more[i]});
+      end
+      run_scenario();
+    end
+
     $display("%0d checks, %0d errors", bench_report::checks, bench_report::errors);
     if (bench_report::errors == 0 && bench_report::checks > 0) begin
       $display("BENCH PASS");
