@@ -2005,6 +2005,7 @@ module rtmr_lane_tb;
     foreach (more[i]) begin
       string fields [$];
       restart(run_core_period, run_rx_period, run_tx_period);
+      fields.delete();
       split_list(more[i], ":", fields);
       test = fields[0];
       lane_number = (fields.size() > 1) ? fields[1].atoi() : run_lane;
