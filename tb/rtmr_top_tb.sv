@@ -2513,7 +2513,9 @@ module rtmr_top_tb;
         taken ? "status of a frame a station takes" : "status of a frame no station takes",
         $sformatf("frame to station %0d with status %02h leaves with status %02h", frames[i].station, status[i], frames[i].reply[3]));
     end
-    bench_report::expect_true(frames[0].reply == '{8'h1A, 8'h5D, 8'h10, 8'hDA}, "status of a frame no station takes",
+    bench_report::expect_true(frames[0].reply[0] == 8'h1A && frames[0].reply[1] == 8'h5D
+                              && frames[0].reply[2] == 8'h10 && frames[0].reply[3] == 8'hDA,
+      "status of a frame no station takes",
       $sformatf("frame 23 5D 10 DB leaves as %02h %02h %02h %02h", frames[0].reply[0], frames[0].reply[1], frames[0].reply[2], frames[0].reply[3]));
   endtask
 
