@@ -56,12 +56,20 @@ Both elastic buffers pass Gray-coded pointers through two-flop synchronizers.
 ``ELASTIC_DEPTH`` is any even value from 16 to 48, so the pointers use a Gray
 sequence of even length rather than a power of two. The lane is built at 48,
 the depth that brings it nearest the planned cell count in the first
-synthesis. Each side sees the other side's reset through a synchronizer.
-While either side is in reset both pointers are held at zero, the read side
-shows no word, the write side accepts none, and the two sides restart together
-once both are out of reset. The receive buffer is read whenever it holds a
-word. The transmit buffer is read one word per ``tx_clk`` cycle while its read
-side runs.
+synthesis. In the receive buffer each side sees the other side's reset through
+a reset synchronizer. The transmit buffer restarts through a handshake of three
+levels, ``read_ready`` and ``read_run`` from the read side and ``write_run``
+from the write side, each held until the other side answers and each passed
+through a two-flop synchronizer. The read side is ready once it has seen the
+write side closed since its own reset, and runs while it sees the write side
+open. The write side opens once it sees the read side ready, stopped and with
+its pointer cleared, and closes when it sees the read side no longer ready. A
+reset of either side, however short, therefore passes through both domains
+before the pointers move again. In both buffers, while either side is in reset
+or restarting, both pointers are held at zero, the read side shows no word and
+the write side accepts none. The write side restarts first once both sides are
+out of reset. The receive buffer is read whenever it holds a word. The transmit
+buffer is read one word per ``tx_clk`` cycle while its read side runs.
 
 Deskew
 ~~~~~~
@@ -301,9 +309,13 @@ that EIEOS, as after every EIEOS. An EIEOS found in the inverse pattern reads as
 a data block in the applied polarity and is not delivered.
 
 While locked, a counter is incremented at every invalid sync header and cleared
-after 16 consecutive valid headers. Lock is lost when the counter reaches 4,
-and also when a SKP ordered set holds no ``E1`` in symbol 0 of its second to
-sixth word (a SKP longer than 24 symbols or with ``E1`` out of place). Lock is
+after 16 consecutive valid headers. Lock is lost when the counter reaches 4.
+A SKP ordered set ends at the first word after its first whose symbol 0 reads
+``E1``, and at its sixth word at the latest. Lock is also lost when that sixth
+word holds no ``E1`` in symbol 0 (a SKP longer than 24 symbols, or one whose
+``E1`` arrived corrupted). Every word before the one that ends the SKP must
+read ``AA`` in all four symbols. Any other value, except ``E1`` in symbol 0,
+makes the SKP malformed without moving its end, so the framing is kept. Lock is
 also dropped, without an error, after the last word of an EIOS in which every
 symbol reads ``66``, and a malformed EIOS keeps lock. A block with an invalid
 header is delivered as a data block with error bit 0 set and its header as
@@ -408,15 +420,21 @@ alignment. A SKP, TS1 or TS2 start read on one member must be read on every
 member in the same read, and a difference is a skew error that re-forms the
 link. A start with an invalid sync header (error bit 0) counts as any kind in
 this check. It also meets an alignment point of the other members in the same
-read, although it is never an alignment point itself. Right after an EIEOS
-such a start may be the second EIEOS of a pair or the point itself, so the
-start after it is taken as a start with bit 0 too, and neither is a point on
-that lane. Other kinds may differ
+read, although it is never an alignment point itself. Such a start may be an
+EIEOS, single or the second of a pair, so the start after it may be the point
+itself. The start after any start with bit 0 is therefore taken as a start
+with bit 0 too, and neither is a point on that lane. Other kinds may differ
 between members. An EIOS on some members ends them at run time, and an EIEOS
-whose sync header arrived invalid reads as a data block on that lane only. That
-block is forwarded as a data block on its lane and as an EIEOS on the others,
-without a re-form. Both scramblers of the lane treat it as data, so its bits
-leave as they arrived, and the second EIEOS of the pair seeds them again.
+whose sync header arrived invalid, single or one of a pair, reads as a data
+block on that lane only. That block is forwarded as a data block on its lane
+and as an EIEOS on the others, without a skew error or a re-form. Both
+scramblers of the lane treat it as data, so its bits leave as they arrived.
+When that EIEOS is the first of a pair, the second seeds them again.
+Otherwise they run on unseeded until the next EIEOS, so the lane descrambles
+its TS1 and TS2 wrongly in that time, and the tracker reads them wrongly when
+the lane is its source lane. With ``CONTROL`` bit 0 set, the rewrite then
+inverts bit 4 or bit 5 of their symbol 5, or neither, as the wrong bits select,
+instead of setting the right one.
 
 SKP grouping
 ~~~~~~~~~~~~
@@ -463,23 +481,36 @@ the next block. Stop wins over start in the same cycle, and a start while
 running is ignored.
 
 ``top_skp_group`` stops every awake member of a running link on one edge when
-any of them reports near empty, and when the core side asks for a re-form. It
-starts all members on one edge once the link is stopped, the drain period is
-over and no member reports below the low mark. It counts the drain as over 32
-``tx_clk`` cycles after the stop, by which time every member has discarded its
-words. A near empty stop is reported back to the core side, and a re-form that
-starts on the core side sends a stop to the members, one toggle per transmit
-lane each way. A re-form that arrives while the link is stopped stops its
-members again, because they may already keep words of the alignment point that
-the core side has just given up.
+any of them reports near empty, when an idle member wakes, and when the core
+side asks for a re-form. It starts all members on one edge once the link is
+stopped, the drain period is over and no member reports below the low mark. It
+counts the drain as over 32 ``tx_clk`` cycles after the stop. A member that
+held more than about 30 words at depth 48 is still discarding then, but its
+fill already reads below the low mark at every depth from 16 to 48, so the
+start waits until the drain is over and the buffers have refilled. A near
+empty stop is reported back to the core side, and a re-form that starts on the
+core side sends a stop to the members, one toggle per transmit lane each way. A
+re-form that arrives while the link is stopped stops its members again, because
+they may already keep words of the alignment point that the core side has just
+given up.
+
+A lane's ``skp_`` input registers run on its gated transmit clock, so a pulse
+counts only when the lane's gate enable was high in that cycle and the one
+before. Every link map write reaches ``top_skp_group`` with the group widths
+of the new map. It therefore switches its per-lane outputs to the new groups
+one cycle late, on a registered copy of the widths, and holds every group
+register in its reset state for two cycles. The first of them opens every gate,
+and the second sends a stop to every lane, which reaches the lanes in the
+second ``tx_clk`` cycle after the write arrives. A lane that moves into a new
+link therefore drains and starts with the link's other members.
 
 A link re-forms after a near empty stop, a link map write, a skew error, a
 core or transmit reset, a receive reset of a member without an EIOS before it
 (a reset after a malformed EIOS counts as after an EIOS, see `Error bits`_),
-and when an idle lane rejoins.
-The deskew then sends the link nothing for 64 core cycles (the drain period,
-which covers the crossing, the 2-cycle loop and 48 words of drain), discards
-each member's words up to its next alignment point, and forwards from there.
+and when an idle member wakes. The deskew then sends the link nothing for 64
+core cycles (the drain period, which covers the crossing, the 2-cycle loop and
+48 words of drain), discards each member's words up to its next alignment
+point, and forwards from there.
 Words that the deskew read up to the re-form are not written into the transmit
 buffers, and the stop is sent 5 core cycles after the re-form, so that every
 member's read side sees the last word written before it drains. The drain
@@ -495,29 +526,47 @@ lost block lock in an x8 link is handled the same way. Its link runs dry, the
 near empty flag stops every member, and the link restarts together once the
 lane has locked again.
 
+A transmit reset clears the stop toggles and every transmit buffer, so the core
+side sees the transmit side's reset level itself, through a two-flop
+synchronizer, and holds every link in its re-form until the release. The drain
+period follows the release and outlasts the reopening of every member's write
+side, so the members of each link start together from its next alignment point,
+on one edge.
+
 After a re-form the transmitted bits are exact from the first alignment point
 when that point follows an EIEOS, because both scramblers were just seeded.
 When the point is a SKP ordered set they are exact again from the next EIEOS.
 The running lanes of a link send electrical idle for the drain period and the
-refill when an idle lane rejoins.
+refill when an idle member wakes.
 
 Idle entry, exit and wake
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The EIOS is forwarded whole. After its last word the transmit read side stops
-by itself. The top closes a transmit lane's gate once its source lane is idle
-and the lane has reported near empty for 8 ``tx_clk`` cycles, so that the last
-words have left the scrambler and serializer and ``tx_idle`` is high before
-the clock stops. ``lane_idle_control`` closes the lane's core
-gate while ``core_link_idle`` is high. From the fourth cycle in which
+by itself. Once every member of a stopped link is idle, ``top_skp_group``
+empties the members and then closes their gates. It sends one more stop when
+every member has been idle and near empty for 8 ``tx_clk`` cycles. A link that
+has not started since its last stop can hold more than the near empty level,
+so the same stop is also sent 8 cycles after every member is idle and at least
+32 cycles have passed since that stop. The stop discards any words left in the
+buffers, written after the EIOS or while the link had not started, so none of
+them leaves at the next wake. Once every member has again been near empty for
+8 cycles, the top closes the gates, so that the last words have left the
+scrambler and serializer and ``tx_idle`` is high before the clock stops. The
+gates therefore close about 17 ``tx_clk`` cycles after the members drain, and
+no earlier than about 49 cycles after the last stop for a link that has not
+started since. ``lane_idle_control`` closes the lane's core gate once
+``core_link_idle`` is high and the lane has drained (see the *Interface*
+document, section Core side). From the fourth cycle in which
 ``core_link_idle`` is high, ``core_tx_word`` carries no valid word, so that no
 word waits in the lane's input register when the gate closes, to be written when
 it opens again. The last word of the EIOS reaches the lane in the first or
 second of those cycles. In electrical idle the receive PHY stops
 the recovered clock and asserts the receive reset. While the synchronized
 receive reset is seen, ``lane_idle_control`` opens the core gate until the read
-side of the receive buffer has cleared. The same rule keeps the transmit gate
-open while the transmit read side clears after a core reset.
+side of the receive buffer has cleared. The lane likewise keeps its transmit
+gate open while the transmit read side is held by its buffer's restart
+handshake, so that the read pointer takes its reset.
 
 On exit the PHY restarts the clock and releases the reset. The first word
 written into the receive buffer raises ``core_wake`` from ungated core logic.
@@ -869,7 +918,9 @@ Resets
 synchronized once by ``rtmr_reset_sync`` next to their pins, and reach the top's
 logic and every lane as synchronous resets through pipelines of equal depth
 (two stages in the top and the lane's input register), so all eight lanes leave
-reset on the same edge. Each lane synchronizes its own ``rx_rst_n``. The raw
+reset on the same edge. ``core_rst_n`` also reaches a second synchronizer on
+``ring_clk``, which holds the ring side of the status handshake in reset with
+the core domain. Each lane synchronizes its own ``rx_rst_n``. The raw
 resets reach only the synchronizers, and every other flop has a synchronous
 reset because no ASAP7 scan flop has an asynchronous one. The release timing
 seen at the ports is given in the *Interface* document.
@@ -889,12 +940,14 @@ rx       The lane's aligner, descrambler, parser and receive write side
 core     Every receive buffer read side, the deskew, crossbar, trackers and
          every transmit buffer write side reset. Both buffers of every lane
          empty. The receive sides keep lock and their words are dropped. The
-         transmit read sides run dry and stop. ``mgmt_`` outputs read 0. After
-         the release the link map is taken again and every link re-forms.
+         transmit read sides stop once they see their write sides closed.
+         ``mgmt_`` outputs and ``LINK_STATUS_n`` read 0. After the release the
+         link map is taken again and every link re-forms.
 tx       Transmit read sides, scramblers, serializers and ``top_skp_group``
          reset. ``tx_idle`` is high and ``tx_data`` is 0. Every transmit buffer
          empties. Receive, deskew and trackers run on and words for the
-         transmit lanes are dropped. After the release every link re-forms.
+         transmit lanes are dropped. The core side holds every link in its
+         re-form until the release, and then every link re-forms.
 ring     Every ring register returns to its reset value and frames in the
          ring are lost. The other domains keep the values they took and run
          on. They take the reset values at their own next release, or a new
