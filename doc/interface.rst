@@ -255,7 +255,12 @@ Core side
 was read from the receive buffer. The lane reads whenever the buffer holds a
 word and its read side runs. ``core_rx_lane`` is ``LANE_NUMBER`` as taken by the
 core domain. ``core_rx_idle`` is the lane's receive reset synchronized into
-``core_clk``.
+``core_clk``. The lane's own reset synchronizer asserts at once, even while the
+receive clock is stopped, and a two-flop synchronizer and the output register
+follow it. ``core_rx_idle`` therefore rises on the third ``core_clk`` edge after
+``rx_rst_n`` falls, and falls on the third after the lane's synchronizer
+releases the reset on the second ``rx_clk`` edge after ``rx_rst_n`` rises. In
+silicon either can be one edge later.
 
 ``core_wake`` is high while the lane's ungated core logic sees words written
 into the receive buffer. The write activity is stretched to 4 ``rx_clk`` cycles
@@ -275,23 +280,35 @@ lane wakes in any cycle in which ``core_wake`` is high.
 
 ``core_tx_word`` is written into the transmit buffer when its valid bit is set.
 The top writes the member lanes of a link in the same cycle. Words are ignored
-while the transmit write side is in reset or sees the read side in reset.
+while the transmit write side is closed, which is during the core reset and
+from the time the write side sees the read side's reset until the buffer's
+restart handshake opens it again (see the *Specification*, section Elastic
+buffers).
 ``core_tx_lane`` seeds the transmit scrambler. The scrambler loads the seed
-while the read side passes no word, so at every start, and after every EIEOS,
-and a change of ``core_tx_lane`` reaches it at its next load. A load on one of
-the first six ``tx_clk`` edges after the ``core_clk`` edge at which
-``core_tx_lane`` changes takes the old or the new number, and every later load
-takes the new one. Only edges on which the lane's transmit root gate is open
-count. The transmit side reads error bit 2 of the first word of a block and no
-other error bit. With bit 2 set, a SKP ordered set is sent without an added or
-dropped word, and the read side does not stop after an EIOS.
+while the read side passes no word, so at every start, and after every EIEOS.
+The lane samples ``core_tx_lane`` on ``core_clk`` and passes it to ``tx_clk``
+through a two-flop synchronizer as plain binary, and takes a new number only
+when two samples in a row agree. A load on one of the first five ``tx_clk``
+edges after the ``core_clk`` edge at which the lane samples a new value of
+``core_tx_lane`` takes the old or the new number, never a mix of the two, and
+every later load takes the new one. Only edges on which the lane's transmit
+root gate is open count. The transmit side reads error bit 2 of the first word
+of a block and no other error bit. With bit 2 set, a SKP ordered set is sent
+without an added or dropped word, and the read side does not stop after an
+EIOS.
 
 ``core_link_idle`` is high when the lane's receive lane is idle and the receive
 lane selected by its transmit lane is idle, or belongs to no formed link. The
-lane closes its core gate while ``core_link_idle`` is high, with three
-exceptions. The gate is open during the core reset, while the synchronized
-receive reset is seen and the receive read side has not yet cleared, and from
-a rise of ``core_wake`` until ``core_link_idle`` falls. ``core_tx_word`` carries no
+lane's core gate is open while ``core_link_idle`` is low. It closes once
+``core_link_idle`` is high and the lane has drained, which is in the fourth
+cycle in a row in which the lane sees ``core_link_idle`` high, its receive
+buffer empty, no receive activity and no valid word in its transmit input
+register, with its receive read side started if the lane has woken. A rise of
+``core_wake`` opens the gate, which then stays open until the lane has drained
+again, whether ``core_link_idle`` falls or not. The gate is also open during
+the core reset, for 4 cycles after the synchronized receive reset is first
+seen, so that the receive read side clears, and while the transmit write side
+is closed. ``core_tx_word`` carries no
 valid word from the fourth cycle in which ``core_link_idle`` is high, so that no word
 is held at the lane's input while its gate is closed. ``core_training`` is the
 training state of the link that the lane's receive lane belongs to, and
@@ -331,14 +348,17 @@ read side after the drain has found the buffer empty, so no word may be written
 in that time. ``skp_start`` must not come before the drain is over, because a
 start ends it and the words not yet discarded are then sent. The top sends it
 at least 32 ``tx_clk`` cycles after ``skp_stop``, and only while no member
-reports below the low mark. These cycles count only while the transmit root
-gate is open.
+reports below the low mark. A member still draining at that time reads below
+the low mark at every depth from 16 to 48, so the start waits for the end of
+its drain. These cycles count only while the transmit root gate is open.
 
 ``skp_gate_en`` opens the transmit root gate. The lane also keeps the gate open
-while its ungated transmit logic sees the write side in reset and the read side
-has not yet cleared. The top closes the gate of a transmit lane whose source
-lane is idle once the lane reports near empty, and opens it when the source
-lane wakes.
+during the transmit reset and while its transmit read side is held by the
+buffer's restart handshake, so that the read pointer takes its reset. When
+every member of a stopped link is idle, the top sends the members one more
+``skp_stop``, which empties their buffers, and then closes their gates. The
+*Specification*, section Idle entry, exit and wake, gives the timing. The top
+opens the gates again when a member's source lane wakes.
 
 Register ring
 -------------
@@ -395,7 +415,10 @@ re-forms every link, even with the same value. ``LINK_REVERSE`` bits and
 ``LINK_DEST_n`` of lanes that start no link are kept and have no effect.
 
 ``LINK_STATUS_n`` holds the ``mgmt_`` values of link ``n`` and reads 0x00 when no
-formed link starts at lane ``n``. Its reset value is 0x00.
+formed link starts at lane ``n``. Its reset value is 0x00. The ring side of the
+status copy is held in reset with the core domain, so ``LINK_STATUS_n`` reads
+0x00 from the second ``ring_clk`` edge after ``core_rst_n`` falls until the first
+copy taken after the core domain's release.
 
 =====  ==============  =========================================
 bits   field           value
@@ -421,11 +444,17 @@ address    name              type   reset   meaning
 =========  ================  =====  ======  ===========================================
 
 While the receive reset is asserted, ``LANE_STATUS`` bit 0 reads 0 and bit 2
-reads 1. Bit 1 is the
-applied inversion, which is ``POLARITY`` bit 0 exclusive-or the flip found by
-automatic detection. Bit 2 is the lane's receive reset. ``ERROR_COUNT`` counts
-every invalid sync header while the lane holds block lock, stops at 0xFF, and
-keeps its value through a receive reset. Ring reset clears it. ``LANE_NUMBER``
+reads 1. The station sees the lane's synchronized receive reset through a
+two-flop synchronizer on ``ring_clk``, so both follow the reset and its release
+by up to two ``ring_clk`` cycles. Bit 1 is the applied inversion, which is
+``POLARITY`` bit 0 exclusive-or the flip found by automatic detection. Bit 2 is
+the lane's receive reset. ``ERROR_COUNT`` counts every invalid sync header
+while the lane holds block lock, stops at 0xFF, and keeps its value through a
+receive reset. The receive domain keeps a 4-bit Gray count of the headers,
+which ``ERROR_COUNT`` follows through a two-flop synchronizer without a further
+``rx_clk`` edge, so a header counted just before the PHY stops the receive
+clock still reaches ``ERROR_COUNT``, within four ``ring_clk`` cycles. A ring reset clears ``ERROR_COUNT`` and the receive
+domain's count. ``LANE_NUMBER``
 and ``POLARITY`` are taken by the receive domain at every release of its reset,
 and ``LANE_NUMBER`` by the core domain at every release of the core reset. The
 detected flip is cleared by a receive reset and by any write of ``POLARITY``.
@@ -470,7 +499,8 @@ idle entry and ``core_wake`` in     The wake wins and the lane stays awake.
 one cycle
 reset of one side of an elastic    Both pointers are held at zero, the read side shows no word,
 buffer                             the write side accepts none and the words held are discarded.
-                                   Both sides restart together once both are out of reset.
+                                   Both sides restart once both are out of reset, the write side
+                                   first.
 a word for a full deskew buffer    The word is written when the buffer is read or discarded in
                                    that cycle. Otherwise it is not written, and the link
                                    re-forms with the skew error.
