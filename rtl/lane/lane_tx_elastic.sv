@@ -92,7 +92,9 @@ module lane_tx_elastic #(
   // pointer cleared, and closes when the read side is no longer ready. The read side, after its
   // own reset, is ready only once it has seen the write side closed, and runs while the write
   // side is open. Either reset therefore passes a closed write side and a stopped read side
-  // through both domains before the pointers move again, however short it is.
+  // through both domains before the pointers move again, however short it is. The write pointer
+  // clears only once the read side is seen stopped, and the write side opens only once it reads
+  // zero, because its jump to zero is no Gray step and a running read side must never see it.
   logic                    read_ready;
   logic                    read_ready_seen;
   logic                    read_run_seen;
@@ -128,13 +130,13 @@ module lane_tx_elastic #(
     if (!core_reset_n) begin
       write_run <= 1'b0;
     end else begin
-      write_run <= read_ready_seen && (write_run || (!read_run_seen && read_gray_seen == '0));
+      write_run <= read_ready_seen && (write_run || (!read_run_seen && read_gray_seen == '0 && write_gray == '0));
     end
   end
 
   // the gate stays open while the write side does not run, so the gated pointer takes its reset
   assign write_hold = !write_run;
-  assign write_rst_n = core_reset_n && write_run;
+  assign write_rst_n = write_run || read_run_seen;
   assign write_full = read_gray_seen == write_gray_ahead;
   assign write_enable = write_run && write_valid && !write_full;
 
