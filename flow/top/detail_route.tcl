@@ -21,8 +21,10 @@ if {$antenna_faults > 0} {
 }
 check_wiring
 
-# the last hold and setup repair, on extracted wires, with the router after each round
-repair_routed_timing -extract_args "-ext_model_file $rcx_rules" -hold_margin 2
+# The last hold and setup repair, on extracted wires, with the router after each round. It keeps
+# 25 ps of setup in hand, because the flat timing refers the port budgets to a top register near
+# the mean arrival, which can capture up to 23 ps earlier than the pin that the top's own timing picks.
+repair_routed_timing -extract_args "-ext_model_file $rcx_rules" -setup_margin 25 -hold_margin 2
 set antenna_faults [check_antennas -report_file $out_dir/5_2_route.antenna]
 if {$antenna_faults > 0} {
   error "$antenna_faults nets break the antenna rules after repair, see $out_dir/5_2_route.antenna"
