@@ -128,14 +128,16 @@ module lane_ring_station (
   end
 
   // The ring reset clears the receive count, at the first edge after a restart if the clock is
-  // stopped. That clear steps more than one bit, so the ring side counts from zero only once
-  // two samples in a row show the receive side out of the ring reset.
+  // stopped. That clear steps more than one bit, so the ring side counts only once two samples
+  // in a row show the receive side out of the ring reset, and it takes the count it sees then
+  // as its starting point, so that a receive count that no clear reached is never added.
   logic [3:0] error_gray_seen;
   logic [3:0] error_total_seen;
   logic [3:0] error_total_taken;
   logic       error_cleared_seen;
   logic       error_cleared_last;
   logic       error_running;
+  logic       error_started;
   logic [3:0] error_arriving;
   logic [8:0] error_sum;
   logic [7:0] error_count;
@@ -154,16 +156,18 @@ module lane_ring_station (
 
   assign error_total_seen = gray_to_binary(error_gray_seen);
   assign error_running = error_cleared_seen && error_cleared_last;
-  assign error_arriving = error_running ? error_total_seen - error_total_taken : 4'h0;
+  assign error_arriving = (error_running && error_started) ? error_total_seen - error_total_taken : 4'h0;
   assign error_sum = {1'b0, error_count} + {5'h0, error_arriving};
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       error_cleared_last <= 1'b0;
+      error_started <= 1'b0;
       error_total_taken <= 4'h0;
       error_count <= 8'h0;
     end else begin
       error_cleared_last <= error_cleared_seen;
+      error_started <= error_running;
       error_total_taken <= error_running ? error_total_seen : 4'h0;
       if (register_write && (command_address == ADDRESS_ERROR_COUNT)) begin
         error_count <= {4'h0, error_arriving};
