@@ -87,7 +87,7 @@ def cell_kind(cell):
         return "scan_flop"
     if base.startswith("DLL") or base.startswith("DHL"):
         return "latch"
-    if base.startswith("INV"):
+    if base.startswith("INV") or base.startswith("CKINV"):
         return "inverter"
     if base.startswith("BUF") or base.startswith("HB"):
         return "buffer"
