@@ -67,7 +67,7 @@ set_output_delay {*}$edge -max 5000 $outputs
 set_output_delay {*}$edge -min -20 $outputs
 
 # asynchronous inputs
-# rx_rst_n reaches only reset synchronizers, the lane's own and the receive read side's, which time its release
+# rx_rst_n reaches only reset synchronizers, which time its release
 set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 

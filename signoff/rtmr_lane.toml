@@ -83,8 +83,8 @@ reason = "requests and acknowledges of the ring station's four-phase handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["training", "u_idle_control.rx_active", "u_rx_reset_sync.second", "u_ring_station.u_ring_reset_seen.second", "u_rx_align.lock", "u_rx_polarity.polarity_inverted"]
-reason = "levels that are acted on one bit at a time: training, receive activity, receive reset, the receive side's view of the ring reset and lane status"
+from = ["training", "u_idle_control.rx_active", "u_ring_station.u_ring_reset_seen.second", "u_rx_align.lock", "u_rx_polarity.polarity_inverted"]
+reason = "levels that are acted on one bit at a time: training, receive activity, the receive side's view of the ring reset and lane status"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -104,9 +104,9 @@ reason = "values held by the sending side of a handshake and taken only on the s
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
-to = ["u_rx_reset_sync.*", "u_rx_elastic.u_write_reset_seen.*"]
+to = ["u_rx_reset_sync.*", "u_rx_elastic.u_write_reset_seen.*", "u_idle_control.u_rx_reset_seen.*", "u_ring_station.u_rx_reset_seen.*"]
 modes = ["func"]
-reason = "the receive reset from the PHY is asynchronous and reaches two reset synchronizers, the lane's own and the receive read side's view, whose outputs are used only as resets in their own clock domains (the view only clears the read side's run register). The core and ring sides take the lane's synchronized reset through the two-flop synchronizers listed above."
+reason = "the receive reset from the PHY is asynchronous and reaches only reset synchronizers: the lane's own and the receive read side's view, whose outputs are used only as resets in their own clock domains (the view only clears the read side's run register), and one on core_clk and one on ring_clk, each of whose outputs passes a two-flop synchronizer before any use, so the core and ring sides see the reset with no receive clock running"
 
 [[crossing]]
 scheme = "reset"

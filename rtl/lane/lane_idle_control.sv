@@ -1,6 +1,7 @@
 module lane_idle_control (
   input  logic rx_clk,
   input  logic rx_reset_n,
+  input  logic rx_pin_rst_n,
   input  logic rx_word_valid,
 
   input  logic core_clk,
@@ -38,18 +39,25 @@ module lane_idle_control (
     end
   end
 
-  // Receive reset and activity in ungated core logic. The reset is taken from the lane's reset
-  // synchronizer, which asserts at once even while the PHY holds the clock stopped, and passes a
-  // two-flop synchronizer because it is used as data here: an assertion between two edges could
-  // otherwise reach one register of the one-shot below and not the other.
+  // Receive reset and activity in ungated core logic. The receive reset pin is taken by a reset
+  // synchronizer on core_clk, which asserts at once and needs no receive clock, and its output
+  // passes a two-flop synchronizer because it is used as data here: an assertion between two edges
+  // could otherwise reach one register of the one-shot below and not the other.
+  logic rx_pin_running;
   logic rx_running_seen;
   logic rx_reset_seen;
   logic rx_active_seen;
   logic rx_activity;
 
+  rtmr_reset_sync u_rx_reset_seen (
+    .clk(core_clk),
+    .rst_in_n(rx_pin_rst_n),
+    .rst_out_n(rx_pin_running)
+  );
+
   rtmr_sync u_rx_idle_sync (
     .clk(core_clk),
-    .d(rx_reset_n),
+    .d(rx_pin_running),
     .q(rx_running_seen)
   );
 

@@ -8,6 +8,7 @@ module lane_ring_station (
 
   input  logic       rx_clk,
   input  logic       rx_reset_n,
+  input  logic       rx_pin_rst_n,
   output logic       rx_config_valid,
   output logic [2:0] rx_lane_number,
   output logic       rx_polarity_invert,
@@ -80,12 +81,20 @@ module lane_ring_station (
     .q(status_seen)
   );
 
-  // The receive reset is taken from the lane's reset synchronizer, which asserts at once even
-  // while the PHY holds the clock stopped, and it passes a two-flop synchronizer because it is
-  // used as data. Idle masks lock and inversion.
+  // The receive reset pin is taken by a reset synchronizer on ring_clk, which asserts at once and
+  // needs no receive clock, and its output passes a two-flop synchronizer because it is used as
+  // data. Idle masks lock and inversion.
+  logic rx_pin_running;
+
+  rtmr_reset_sync u_rx_reset_seen (
+    .clk(ring_clk),
+    .rst_in_n(rx_pin_rst_n),
+    .rst_out_n(rx_pin_running)
+  );
+
   rtmr_sync u_rx_idle_sync (
     .clk(ring_clk),
-    .d(rx_reset_n),
+    .d(rx_pin_running),
     .q(rx_running_seen)
   );
 

@@ -204,6 +204,7 @@ module rtmr_lane #(
     .ring_out_frame(ring_out_frame),
     .rx_clk(rx_clk_root),
     .rx_reset_n(rx_reset_n),
+    .rx_pin_rst_n(rx_rst_n),
     .rx_config_valid(rx_config_valid),
     .rx_lane_number(rx_lane_number),
     .rx_polarity_invert(rx_polarity_invert),
@@ -344,6 +345,7 @@ module rtmr_lane #(
   lane_idle_control u_idle_control (
     .rx_clk(rx_clk_root),
     .rx_reset_n(rx_reset_n),
+    .rx_pin_rst_n(rx_rst_n),
     .rx_word_valid(lane_word[W_VALID]),
     .core_clk(core_clk_free),
     .core_reset_n(core_reset_n),

@@ -29,7 +29,7 @@ module lane_idle_control_tb;
   );
 
   lane_idle_control dut (
-    .rx_clk, .rx_reset_n, .rx_word_valid,
+    .rx_clk, .rx_reset_n, .rx_pin_rst_n(rx_rst_n), .rx_word_valid,
     .core_clk, .core_reset_n, .link_idle, .rx_empty, .tx_word_valid, .tx_write_hold,
     .gate_enable, .read_enable, .wake, .rx_idle);
 
