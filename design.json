@@ -54,7 +54,7 @@
       "+test=training +then=drain_end,lane_number_writes",
       "+test=errors +then=malformed_idle,malformed_wake,malformed_partial,malformed_live,header_starts,malformed_pair",
       "+test=polarity +then=eieos_header,eieos_single_header",
-      "+test=ring +then=reform_header,reform_x1,ring_status",
+      "+test=ring +then=reform_header,reform_x1,ring_status,status_release",
       "+test=eieos_pair +then=header_twice",
       "+test=partial_idle +then=capture,drain_header"
     ]

@@ -41,9 +41,9 @@
       "+test=overflow +lane=1 +seed=4 +core_ns=1.5",
       "+test=transmit +lane=6 +seed=5",
       "+test=skp_close +lane=0 +seed=11 +then=lane_change:2:16",
-      "+test=idle +lane=2 +seed=6 +then=count_eios:1:14",
+      "+test=idle +lane=2 +seed=6 +then=count_eios:1:14,idle_stop:3:18",
       "+test=resets +lane=7 +seed=7 +then=count_noise:5:15",
-      "+test=ring +lane=4 +seed=8"
+      "+test=ring +lane=4 +seed=8 +then=status_release"
     ]
   },
   "spec": "doc/plan.rst",

@@ -254,13 +254,13 @@ Core side
 ``core_rx_word`` has the valid bit set in exactly the cycles in which a word
 was read from the receive buffer. The lane reads whenever the buffer holds a
 word and its read side runs. ``core_rx_lane`` is ``LANE_NUMBER`` as taken by the
-core domain. ``core_rx_idle`` is the lane's receive reset synchronized into
-``core_clk``. The lane's own reset synchronizer asserts at once, even while the
-receive clock is stopped, and a two-flop synchronizer and the output register
-follow it. ``core_rx_idle`` therefore rises on the third ``core_clk`` edge after
-``rx_rst_n`` falls, and falls on the third after the lane's synchronizer
-releases the reset on the second ``rx_clk`` edge after ``rx_rst_n`` rises. In
-silicon either can be one edge later.
+core domain. ``core_rx_idle`` is the receive reset synchronized into
+``core_clk``. A reset synchronizer on ``core_clk`` takes ``rx_rst_n``, asserts
+at once, even while the receive clock is stopped, and releases on the second
+``core_clk`` edge after ``rx_rst_n`` rises, and a two-flop synchronizer and the
+output register follow it. ``core_rx_idle`` therefore rises on the third
+``core_clk`` edge after ``rx_rst_n`` falls, and falls on the fifth after it
+rises. In silicon either can be one edge later.
 
 ``core_wake`` is high while the lane's ungated core logic sees words written
 into the receive buffer. The write activity is stretched to 4 ``rx_clk`` cycles
@@ -444,9 +444,14 @@ address    name              type   reset   meaning
 =========  ================  =====  ======  ===========================================
 
 While the receive reset is asserted, ``LANE_STATUS`` bit 0 reads 0 and bit 2
-reads 1. The station sees the lane's synchronized receive reset through a
-two-flop synchronizer on ``ring_clk``, so both follow the reset and its release
-by up to two ``ring_clk`` cycles. Bit 1 is the applied inversion, which is
+reads 1. The station sees ``rx_rst_n`` through a reset synchronizer and a
+two-flop synchronizer on ``ring_clk``, so both follow the reset by up to two
+``ring_clk`` cycles. After the release, a read whose data byte the station
+takes on the fourth ``ring_clk`` edge after ``rx_rst_n`` rises, or earlier,
+still reads the reset values, and one taken on the fifth edge or later reads
+the lane; in silicon the release can be seen one edge later. A lane's station
+takes the data byte on the edge after the one that samples it at its
+``ring_in_data``. Bit 1 is the applied inversion, which is
 ``POLARITY`` bit 0 exclusive-or the flip found by automatic detection. Bit 2 is
 the lane's receive reset. ``ERROR_COUNT`` counts every invalid sync header
 while the lane holds block lock, stops at 0xFF, and keeps its value through a

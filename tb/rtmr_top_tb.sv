@@ -2519,6 +2519,43 @@ module rtmr_top_tb;
       $sformatf("frame 23 5D 10 DB leaves as %02h %02h %02h %02h", frames[0].reply[0], frames[0].reply[1], frames[0].reply[2], frames[0].reply[3]));
   endtask
 
+  // LANE_STATUS bit 2 at the release of the receive reset (Interface, Lane registers): a read whose
+  // data byte the lane's station takes on the fourth ring_clk edge after rx_rst_n rises reads
+  // receive idle, one taken on the fifth reads it released. Each lane's PHY starts its clock and
+  // releases the reset 1 ns after a ring_clk edge, and a read is posted so that the byte reaches
+  // the lane's station on the chosen edge: the top samples the data byte on the fourth edge after
+  // the one that takes the frame from the bench, station 0 takes one cycle and each lane two, so
+  // lane n's station takes it 6 + 2n edges after the posting edge. The fifth edge comes first, so
+  // that the fourth is tried on a synchronizer that has been released once.
+  task automatic run_status_release();
+    int edges [2] = '{5, 4};
+    set_all_periods(0.995, 0.941, 1.000);
+    power_up();
+    for (int n = 0; n < LANES; n++) begin
+      rx_running[n] = 1'b1;
+      repeat (20) @(posedge rx_clk[n]);
+      foreach (edges[k]) begin
+        ring_frame frame;
+        bit [7:0] want = (edges[k] <= 4) ? 8'h04 : 8'h00;
+        ring_drain();
+        @(posedge ring_clk);
+        #1.0;
+        frame = ring_post(n + 1, 1'b0, 8'h08, 8'h00);
+        repeat (6 + 2 * n - edges[k]) @(posedge ring_clk);
+        #1.0;
+        rx_rst_n[n] = 1'b1;
+        ring_wait(frame);
+        bench_report::expect_true(frame.done && (frame.reply[2] & 8'h04) == want, "receive idle at the release",
+          $sformatf("lane %0d LANE_STATUS taken on ring_clk edge %0d after rx_rst_n rose reads %02h, expected bit 2 %0d",
+                    n, edges[k], frame.reply[2], want[2]));
+        rx_rst_n[n] = 1'b0;
+        repeat (4) @(posedge ring_clk);
+      end
+      @(negedge rx_clk[n]);
+      rx_running[n] = 1'b0;
+    end
+  endtask
+
   // An x8 link in training, with an EIEOS every 32 TS1, and 40 writes of lane 5's LANE_NUMBER, 100
   // to 400 ns apart, each with a new value. Each side takes the new seed at its next load, so lane
   // 5's bits may differ from the second-to-last EIEOS sent before a write up to the second EIEOS
@@ -4137,6 +4174,7 @@ module rtmr_top_tb;
       "polarity": run_polarity();
       "ring": run_ring();
       "ring_status": run_ring_status();
+      "status_release": run_status_release();
       "lane_number_writes": run_lane_number_writes();
       "map_moves_lane": run_map_moves_lane();
       "eieos_pair": run_eieos_pair();

@@ -1847,6 +1847,83 @@ module rtmr_lane_tb;
     bench_report::expect_true(tx_starts == 17, "transmit", $sformatf("%0d starts", tx_starts));
   endtask
 
+  // LANE_STATUS bit 2 at the release of the receive reset (Interface, Lane registers): a read whose
+  // data byte the station takes on the fourth ring_clk edge after rx_rst_n rises reads receive
+  // idle, one taken on the fifth or sixth reads it released. The PHY releases the reset 1 ns after
+  // a ring_clk edge with its clock running. The lane samples a byte on the edge after the bench
+  // drives it and takes the data byte into its output register one edge later, so a frame started
+  // right after the release has its data byte taken on the fourth edge. The fifth edge comes
+  // first, so that the fourth is tried on a synchronizer that has been released once.
+  task automatic test_status_release();
+    int edges [3] = '{5, 4, 6};
+    bit [7:0] value;
+
+    void'($urandom(seed));
+    release_ring();
+    release_core();
+    release_transmit();
+    rx_running = 1'b1;
+    foreach (edges[k]) begin
+      bit [7:0] frame [$] = '{8'h00, {1'b0, 7'h08}, 8'($urandom), 8'($urandom) & 8'hFE};
+      bit [7:0] data_out [$];
+      rx.receive_reset(int'(lane_number_reg));
+      repeat (20) @(negedge rx_clk);
+      @(posedge ring_clk);
+      #1ns;
+      rx_rst_n = 1'b1;
+      repeat (edges[k] - 4) @(posedge ring_clk);
+      ring_frames(frame, data_out);
+      value = (data_out.size() > 0) ? data_out[0] : 8'hXX;
+      bench_report::expect_true(value[2] === (edges[k] <= 4), "receive idle at the release",
+        $sformatf("LANE_STATUS taken on ring_clk edge %0d after rx_rst_n rose reads %02h, expected bit 2 %0d",
+                  edges[k], value, edges[k] <= 4));
+      @(negedge rx_clk);
+      rx_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+    end
+  endtask
+
+  // Receive PHY contract: the PHY may stop its clock at the falling edge at which it asserts the
+  // reset, 17 cycles after the last bit of an EIOS, so that no receive clock edge clears the write
+  // pointer until the clock starts again. Each round feeds a different amount of traffic, so the
+  // write pointer stands away from zero in most rounds. The lane must read as idle with core_wake
+  // low, and every word of the streams after the restarts must arrive.
+  task automatic test_idle_stop();
+    longint eios_end;
+    bring_up(2'b00);
+    for (int round = 0; round < 3; round++) begin
+      $display("%0.1f ns: round %0d: the PHY stops its clock as it asserts the receive reset", $realtime, round);
+      wake_rises.delete();
+      start_stream();
+      feeding = 1'b1;
+      #((600 + 170 * round + $urandom % 100) * 1ns);
+      eios_seen = 0;
+      feeding = 1'b0;
+      rx.push(ordered_set(KIND_EIOS));
+      eios_end = rx_bits_sent + rx.wire_bits.size();
+      rx.push_bits(32 * 40);
+      while (eios_seen == 0) @(negedge core_clk);
+      wait_core(2);
+      core_link_idle = 1'b1;
+      while (rx_bits_sent < eios_end) @(negedge rx_clk);
+      repeat (17) @(negedge rx_clk);
+      rx_rst_n = 1'b0;
+      rx_running = 1'b0;
+      wait_core(100);
+      bench_report::expect_true(core_rx_idle === 1'b1, "idle with the clock stopped",
+        "core_rx_idle low with the receive reset asserted");
+      bench_report::expect_true(core_wake === 1'b0, "idle with the clock stopped",
+        "core_wake high 100 core cycles after the receive reset, with the link idle and the receive clock stopped");
+      release_receive();
+      wait_core(10);
+      core_link_idle = 1'b0;
+    end
+    start_stream();
+    push_traffic(20);
+    end_stream();
+    expect_stream_done("idle with the clock stopped");
+  endtask
+
   task automatic run_scenario();
     int checks = bench_report::checks;
     int errors = bench_report::errors;
@@ -1862,6 +1939,8 @@ module rtmr_lane_tb;
       "idle": test_idle();
       "resets": test_resets();
       "ring": test_ring();
+      "status_release": test_status_release();
+      "idle_stop": test_idle_stop();
       "workload": test_workload();
       "skp_error": test_skp_error();
       "skp_lost": test_skp_lost();
