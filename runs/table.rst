@@ -38,6 +38,16 @@ lane, cells recovered       lane   routed, filled     +64.3     0          +10.7
 top, on that lane           top    routed, filled     +4.4      0          +5.8       0         0      3464        --
 top, two-mode lane views    top    routed, filled     +3.1      0          +7.4       0         0      3445        --
 top ECO, deskew patch       top    routed, filled     -558.6    -34002     +8.4       --        0      --          --
+lane, repaired RTL          lane   routed, filled     +73.8     0          +8.0       0         0      3756        58.0%
+top, repaired RTL           top    global route       +12.5     0          +5.4       0         --     --          --
+top, repaired RTL           top    routed, filled     +15.2     0          +7.0       0         0      3671        --
+top, 25 ps setup in hand    top    routed, filled     +30.8     0          +7.0       0         0      3672        --
+lane, ring count baseline   lane   routed, filled     +56.0     0          +9.9       0         0      3769        58.0%
+top, on that lane           top    global route       +21.1     0          +6.9       0         --     --          --
+top, on that lane           top    routed, filled     +27.1     0          +7.7       0         0      3674        --
+lane, pin reset views       lane   routed, filled     +60.0     0          +7.1       0         0      3749        57.9%
+top, on that lane           top    global route       -162.6    -631       +3.7       0         --     --          --
+top, on that lane           top    routed, filled     +34.1     0          +8.4       0         0      3658        --
 ==========================  =====  =================  ========  =========  =========  ========  =====  ==========  ===========
 
 WNS and TNS are the worst and the sum over the clocks' own path groups. Two ends outside them,
