@@ -1,12 +1,13 @@
 Functional ECO of the top
 =========================
 
-Release 1.2 of ``rtmr_top`` is the frozen design. Its RTL, testbench, constraints and flow
-scripts stay as they are, so that make still builds release 1.2's routed database. The first
-functional change of the top (``rtmr_top_eco1``) corrects three cases of the deskew, which the
-specification's *Deskew and tolerated lane-to-lane skew* and *Error bits* sections now decide.
-It is a patch on a copy of the sources and a scripted stage on the frozen routed database. The
-lanes do not change.
+The first functional change of the top (``rtmr_top_eco1``) corrects three cases of the deskew,
+which the specification's *Deskew and tolerated lane-to-lane skew* and *Error bits* sections
+decide. It was made on release 1.2 of ``rtmr_top`` as a patch on a copy of the sources and a
+scripted stage on release 1.2's routed database, which build at commit 8cc0b2e (``make
+eco-final`` there). The change is part of the sources since, and both levels are laid out from
+them. The patches in ``eco/``, the stage's scripts (``flow/eco.mk``, ``flow/top/eco*.tcl``) and
+its sign-off configuration stay in the tree for that commit and are not built.
 
 Cases
 -----

@@ -60,39 +60,35 @@ constraints read.
 Figures
 -------
 
-The outline, supply, insertion, scan and open-item figures below come from the release build of
-commit 8cc0b2e (release 1.3), in which the lane and release 1.2's top were rebuilt from their RTL
-in an empty build folder and the block handed off is the top after its first functional ECO,
-``rtmr_top_eco1``, built by the ECO stage on release 1.2's routed top and judged whole under the
-release bars (run records *Releases* and *Functional ECO 1 of the top*). The ECO keeps the
-outline, pins, pin order, placement and clock tree of release 1.2, so the pin places and the
-port budgets' mean arrivals are those of the earlier build of commit 4fa3a76 and are marked so.
-``make handoff`` writes the clock tables again for the current layouts into
-``build/handoff/reports/``, and the pin table follows from the two LEF views.
+The outline, pin, supply, insertion, port budget, scan and open-item figures below come from
+the layouts of the sources of commit 24ad6e7, on which one ``make signoff`` with ``--record`` judged both levels
+and ran the project's measurements (run record *Layout of the repaired RTL*). ``make handoff``
+writes the clock tables again for the current layouts into ``build/handoff/reports/``, and the pin
+table follows from the two LEF views.
 
 Outline and pins
 ----------------
 
-The block is 423.360 um by 169.290 um. The lanes are 48.276 um by 143.100 um, in orientation
+The block is 422.496 um by 169.020 um. The lanes are 48.222 um by 142.830 um, in orientation
 R0, in a row along the south edge with lane 0 at the west, at a pitch of 52.272 um. The top's
-logic and the SRAMs fill the band above them, from 145.26 um to the north edge. Five rows of
+logic and the SRAMs fill the band above them, from 144.99 um to the north edge. Five rows of
 the 2.16 um south margin under each lane hold the block's buffers of the PHY ports, each next to
 its pin. Every signal pin
 is on the die boundary.
 
 ==============================================  =====  =====  =====================================
-pins                                            edge   layer  place (baseline)
+pins                                            edge   layer  place
 ==============================================  =====  =====  =====================================
 ``rx_clk_N``, ``rx_rst_n_N``, ``rx_data_N``     south  M5     under the west half of lane N, straight
                                                               under the lane's own pins
 ``tx_data_N``, ``tx_idle_N``                    south  M5     under the east half of lane N
-``core_clk``, ``tx_clk``                        north  M5     x = 210.636 um and 217.356 um
-``ring_*``, ``mgmt_*``, ``scan_*``,             west   M4     y = 145.5 um to 165.8 um
+``core_clk``, ``tx_clk``                        north  M5     x = 216.108 um and 202.860 um
+``ring_*``, ``mgmt_*``, ``scan_*``,             west   M4     y = 145.1 um to 167.9 um
 ``core_rst_n``, ``tx_rst_n``, ``ring_rst_n``
 ==============================================  =====  =====  =====================================
 
-The PHY pins of a lane sit over that lane's PHY macro: receive pins of lane 0 from x = 18.78 um,
-transmit pins of lane 7 up to x = 408.20 um. Each ``rx_data_N`` and ``tx_data_N`` bus is in bit
+The PHY pins of a lane sit over that lane's PHY macro: receive pins of lane 0 from x = 12.59 um,
+transmit pins of lane 7 up to x = 399.61 um. Each ``rx_data_N`` and ``tx_data_N`` bus is in bit
 order.
 
 Supplies and power grid
@@ -113,15 +109,15 @@ the block leaves of the 3%:
 ======================================  ======  =========================================
 share                                   budget  measured
 ======================================  ======  =========================================
-lane, fed at the M8 drop points         1%      0.735% on VDD and 0.725% on VSS, run
-                                                *Lane sign-off*
-top, fed at its M9 pins                 2%      1.750% on VDD and 1.517% on VSS, ECO top
-                                                in run *Releases*, Release 1.3
-left for the chip grid                  0.25%   0.515% on VDD and 0.758% on VSS
+lane, fed at the M8 drop points         1%      0.763% on VDD and 0.734% on VSS, lane
+                                                sign-off of that build
+top, fed at its M9 pins                 2%      1.869% on VDD and 1.446% on VSS, top
+                                                sign-off of that build
+left for the chip grid                  0.25%   0.368% on VDD and 0.820% on VSS
 ======================================  ======  =========================================
 
-The chip grid may add ``3% - lane - top`` on each rail, which leaves 3.6 mV on VDD and 5.3 mV on
-VSS at 0.7 V. The top's figure counts each lane at its own run's 12.47 mW, fed in at the middle of
+The chip grid may add ``3% - lane - top`` on each rail, which leaves 2.6 mV on VDD and 5.7 mV on
+VSS at 0.7 V. The top's figure counts each lane at its own run's 12.43 mW, fed in at the middle of
 each of its M5 supply pins, and each SRAM at 2 mW. The block's current comes up through the M9
 stripes alone, so the chip's bumps or straps should land on every one of them along the band
 and over the lanes. Fed every 50 um along a pin, the drop along the M9 stripe itself is about
@@ -137,15 +133,15 @@ and without common path credit, so the spread includes the derate.
 =============  ==============  ===========  ===========  ==========
 clock          from            SS (ps)      FF (ps)      limit (ps)
 =============  ==============  ===========  ===========  ==========
-``rx_clk``     lane pin        up to 205.4  up to 124.0  350
-``core_clk``   block pin       up to 470.1  up to 274.3  595
-``tx_clk``     block pin       up to 445.2  up to 257.7  595
+``rx_clk``     lane pin        up to 204.5  up to 122.9  350
+``core_clk``   block pin       up to 466.7  up to 272.9  595
+``tx_clk``     block pin       up to 449.3  up to 260.4  595
 =============  ==============  ===========  ===========  ==========
 
 The figures are the latest register clock pin arrival over the top and the eight lanes, from the
-flat timing of the release build on the ECO top (``make eco-checks``). Skew is at most 14.1 ps
-within a lane on every clock, 61.0 ps on ``core_clk`` within the top (40.0 ps at FF), and
-83.7 ps on ``core_clk`` and 34.9 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
+flat timing of that build (``make measure``). Skew is at most 11.9 ps within a lane on every
+clock (7.4 ps at FF), 63.7 ps on ``core_clk`` within the top (43.0 ps at FF), and 72.9 ps on
+``core_clk`` and 28.5 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
 muxes' inputs with the lanes' ``scan_clk`` pins, so in shift the lanes' registers are clocked
 after the top's, and the lanes' chain inputs keep 90 ps of hold for that. The eight branch enable registers of the top
 are ungated and padded into the tree once, at the clock tree stage, to the middle of the top's
@@ -187,7 +183,7 @@ chain ports carry nothing in ``func`` and are bounded there at 7,500 ps with no 
 input is constrained with a ``BUFx2_ASAP7_75t_L`` driver and every output with 5 fF.
 
 The transmit PHY and the management receiver are planned to match the 595 ps insertion of
-``tx_clk`` and ``core_clk``. The measured means are about 190 ps (``tx_clk``) and 205 ps
+``tx_clk`` and ``core_clk``. The measured means are about 190 ps (``tx_clk``) and 195 ps
 (``core_clk``) lower at SS, so the outputs change that much earlier than such a receiver
 expects. The chip's hold check at the PHY and at the management receiver must use the measured
 arrival.
@@ -220,22 +216,20 @@ inverts, since the kit's scan flop has only ``QN``, so a chain's polarity follow
 ======  ======  ========  ==============
 chain   flops   polarity  lockup latches
 ======  ======  ========  ==============
-4N      1,392   direct    0
+4N      1,393   inverted  0
 4N + 1  1,393   inverted  2
 4N + 2  1,393   inverted  0
 4N + 3  1,393   inverted  1
-32      1,123   inverted  3
-33      1,128   direct    3
-34      1,082   direct    2
-35      1,016   direct    2
+32      1,093   inverted  3
+33      1,093   inverted  3
+34      1,093   inverted  2
+35      1,094   direct    2
 ======  ======  ========  ==============
 
 A lockup latch stands wherever a chain passes from one clock tree to another. Reset
 synchronizers and the first stages of other synchronizers are not on the chains. The longest
-chain takes 1,393 shift cycles, 13.9 us at 100 MHz. The top's chains include the 336 registers
-that the ECO adds, each placed in the chain ahead of the nearest frozen scan flop on its clock
-leaf. The figures are from the scan shift simulation of the routed netlists of the release build,
-the ECO top's for chains 32 to 35, which shifted every chain without a mismatch. The tester holds every reset pin during shift.
+chain takes 1,393 shift cycles, 13.9 us at 100 MHz. The figures are from the scan shift
+simulation of the routed netlists of that build, which shifted every chain without a mismatch. The tester holds every reset pin during shift.
 
 Register ring
 -------------
@@ -261,23 +255,18 @@ and pins, or the band must be placed again.
 Open items
 ----------
 
-The lane is signed off under the release bars. The block, the ECO top, is not: these items are
-open at release 1.3, each with its figure, and the pending list of the sign-off configuration
-holds every one with its cause.
+The lane is signed off (SIGNOFF PASS, 27 checks). The block is not: its sign-off passes 28 of 29
+checks and ``mutants`` is open, and the pending list of its configuration holds the item with its
+cause.
 
 ===============================  ====================================================================
 item                             figure and cause
 ===============================  ====================================================================
-setup at SS in func              -131.0 ps on 31 endpoints, in the link controllers' new cones,
-                                 whose changed nets are routed round the SRAMs; three attempts
-                                 missed it, and flat timing reads -128.2 ps on the same path
-slew at SS                       45 pins over the 320 ps limit (worst 391.7 ps), on frozen nets
-                                 that the ECO's route took up again; none at TT or FF
-mutants, top                     25 of 30 caught, 26 needed; control draw 16 of 20 passes; four
-                                 survivors are release 1.2's own, which no case the specification
-                                 defines at the ports separates, and the fifth moves the deskew's
-                                 full flag only past the tolerated skew
-ECO size                         6,774 cells added against the ECO's own goal of 6,700
+mutants, top                     25 of 30 caught, 26 needed; control draw 14 of 20 passes; four
+                                 survivors are those of earlier draws, which no case the
+                                 specification defines at the ports separates; the fifth releases
+                                 a lane's status one ``ring_clk`` cycle early, and the benches of
+                                 commit c092996 catch it, but sign-off has not been run with them
 SRAM views                       typical timing only and no layout, so the block's Liberty and GDS
                                  are estimates
 ===============================  ====================================================================
