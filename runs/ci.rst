@@ -218,3 +218,19 @@ in 1,932 s (32 minutes)::
     14 passed, 0 failed, 1932 s in all
 
 The ECO step ends long before the two sign-off runs, so the lane's chain still sets the time.
+
+CI's own run of commit b3eb0aa took 1,918 s (32 minutes) and failed one step. The top's sign-off
+step caught 26 of the 30 mutants of its general draw with the benches of commit c092996, so the
+pending row that had listed the draw as open held nothing that fails, and sign-off fails a row that
+holds nothing::
+
+    ci-signoff-lane        pass   1917 s  ended 16:18:46
+    ci-signoff-top         FAIL   1729 s  ended 16:15:38
+    lane-views             pass     55 s  ended 15:50:09
+    check-guards           pass     38 s  ended 15:50:47
+    signoff-early-top-views pass     59 s  ended 15:51:46
+    signoff-early-top      pass     73 s  ended 15:48:07
+    12 passed, 1 failed, 1917 s in all
+
+The row is removed. The four survivors of the general draw are 3, 11, 17 and 27, those of the
+earlier draws. The lane's flow chain ended within 5 minutes, so the two sign-off runs set CI's time.
