@@ -61,8 +61,9 @@ Figures
 -------
 
 The outline, pin, supply, insertion, port budget, scan and open-item figures below come from
-the layouts of the sources of commit 24ad6e7, on which one ``make signoff`` with ``--record`` judged both levels
-and ran the project's measurements (run record *Layout of the repaired RTL*). ``make handoff``
+the layouts of the sources of commit 24ad6e7, on which ``make signoff`` with ``--record`` judged
+both levels and ran the project's measurements, the second time with the benches of commit c092996
+(run record *Layout of the repaired RTL*). ``make handoff``
 writes the clock tables again for the current layouts into ``build/handoff/reports/``, and the pin
 table follows from the two LEF views.
 
@@ -255,18 +256,15 @@ and pins, or the band must be placed again.
 Open items
 ----------
 
-The lane is signed off (SIGNOFF PASS, 27 checks). The block is not: its sign-off passes 28 of 29
-checks and ``mutants`` is open, and the pending list of its configuration holds the item with its
-cause.
+Both levels are signed off: the lane with SIGNOFF PASS on 27 checks, the block with SIGNOFF PASS
+on 29. What an integrator should still know:
 
 ===============================  ====================================================================
 item                             figure and cause
 ===============================  ====================================================================
-mutants, top                     25 of 30 caught, 26 needed; control draw 14 of 20 passes; four
-                                 survivors are those of earlier draws, which no case the
-                                 specification defines at the ports separates; the fifth releases
-                                 a lane's status one ``ring_clk`` cycle early, and the benches of
-                                 commit c092996 catch it, but sign-off has not been run with them
+mutants, top                     26 of 30 caught, 26 needed; control draw 14 of 20; the four
+                                 survivors have undecided proofs, and no case the specification
+                                 defines separates them at the ports
 SRAM views                       typical timing only and no layout, so the block's Liberty and GDS
                                  are estimates
 ===============================  ====================================================================

@@ -109,12 +109,41 @@ Commit c092996 states the release timing in the *Interface* and checks it in bot
 fail under mutants 24 (top) and 13 (lane) at seeds 1 and 2 (1 to 3 for the lane) with
 ``LANE_STATUS taken on ring_clk edge 4 after rx_rst_n rose reads 00, expected bit 2 1``, and pass
 with no mutant. The lane's new ``idle_stop`` run passes and does not catch mutant 0. A whole
-sign-off with these benches has not been run, so the top's mutants check stays open.
+sign-off with these benches then followed (below).
+
+Sign-off with the benches of c092996
+------------------------------------
+
+The same layout, rebuilt from an empty build folder with identical figures, was signed off again
+with the benches of commit c092996 and without the pending row of the top's mutant draw, by
+``make signoff SIGNOFF_FLAGS=--record THREADS=15 CHECK_THREADS=3 SYNTH_OPTIONS=threads=4``
+(77 minutes)::
+
+    SIGNOFF PASS rtmr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rtmr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the table above are unchanged, and ``runs/signoff.csv`` was written again with the
+same values. The mutant draws changed:
+
+=====================  ==========================================  ==========================================
+draw                   lane                                        top
+=====================  ==========================================  ==========================================
+general                29 of 30 (26 needed)                        26 of 30 (26 needed)
+control                20 of 20                                    14 of 20
+survivors, general     0                                           3, 11, 17, 27
+=====================  ==========================================  ==========================================
+
+The runs ``status_release`` caught 24 (top) and 13 (lane). The survivors that remain are those of
+the earlier draws: at the lane, 0 changes only the core clock gate's enable; at the top, 3 is a
+deskew's full flag constant, 11 the SKP keep term of ``link_skp_keep``, 17 lane 6's clock gate
+core-reset term and 27 branch 2's enable stuck at 1. The control draw's survivors at the top are
+95, 100, 101, 103, 104 and 106.
 
 Project checks
 --------------
 
-``make project-checks`` ran beside the sign-off runs with three threads.
+``make project-checks`` ran beside each of the two sign-off runs with three threads, with the
+same results both times.
 
 =====================  =====================================================================
 check                  result

@@ -189,3 +189,19 @@ top cells, synthesized / placed    about 14,000        17,338 / 25,024
 standard-cell power, workload      none                165.7 mW
 bench throughput                   at least 7.99       8.0 words per ns
 =================================  ==================  =================
+
+Repaired RTL, benches of c092996
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=15 CHECK_THREADS=3 SYNTH_OPTIONS=threads=4`` on the
+layout of the sources of commit 24ad6e7, with the benches of commit c092996 (run record *Layout of
+the repaired RTL*). Excerpt of the top's report::
+
+    PASS  slack        42 of 42 items passed       setup +31.7 ps, hold +8.1 ps
+    PASS  ir           2 of 2 items passed         1.8694% VDD, 1.4457% VSS (at most 2)
+    PASS  coverage     3 of 3 items passed         lines 99.678%, branches 99.504%
+    PASS  mutants      2 of 2 items passed
+            all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+            control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+    PASS  goals        2 of 2 items passed         8 words per ns, die 71,410 um2
+    SIGNOFF PASS rtmr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
