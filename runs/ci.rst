@@ -234,3 +234,17 @@ holds nothing::
 
 The row is removed. The four survivors of the general draw are 3, 11, 17 and 27, those of the
 earlier draws. The lane's flow chain ended within 5 minutes, so the two sign-off runs set CI's time.
+
+A fresh clone of commit eef35c2, which drops that row, ran ``.ci/run`` with an empty ``HOME`` and
+only ``PATH`` on this machine's 15 cores (lane sign-off 7 threads, top 5, flow 3), otherwise idle.
+Every step passed, in 2,067 s (34 minutes)::
+
+    ci-signoff-lane        pass   2067 s  ended 18:27:53
+    ci-signoff-top         pass   1949 s  ended 18:25:55
+    lane-views             pass     66 s  ended 17:57:23
+    check-guards           pass     41 s  ended 17:58:04
+    signoff-early-top-views pass     57 s  ended 17:59:01
+    signoff-early-top      pass    108 s  ended 17:55:21
+    13 passed, 0 failed, 2067 s in all
+
+The top's step caught 26 of 30 mutants again, so its mutant check passes with no pending row.
