@@ -138,3 +138,32 @@ top SDC func, scan         902,519       routed
 
 The views were not read back in a fresh session, and the block's Liberty carries the ECO top's
 setup miss at SS as it stands.
+
+Release 1.4
+-----------
+
+The block's views are again the top's own flow's: GDS merged with the lanes', netlist and SPEF
+from its final stage, abstract, Liberty and SDC written from its final database. ``make handoff``
+ran as the last step of ``make release`` in the working checkout at commit 042b3d4, after both
+levels were judged under the release bars. It wrote the 18 views, four of them estimates, with the
+manifest naming commit 042b3d4, merged 849 timing groups on ``scan_clk`` into each of the block's
+three Liberty views, and rejected the damaged copy on its missing lane scan SDC and its empty top
+GDS, in under a minute:
+
+=========================  ============  ====================================
+view                       bytes         state
+=========================  ============  ====================================
+lane GDS                   29,515,000    routed
+top GDS                    77,214,256    estimate, SRAM without layout
+top LEF abstract           111,969       routed
+top Liberty SS, TT, FF     2,489,970     estimate, SRAM typical timing only
+                           2,491,407
+                           2,392,576
+top netlist, with lane     6,468,048     routed
+top SPEF                   24,429,019    routed
+top SDC func, scan         904,997       routed
+                           621,502
+=========================  ============  ====================================
+
+The views were not read back in a fresh session.
+

@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 hands off both levels as laid out from the sources of commit 24ad6e7, the repaired
+RTL (run records *RTL repairs of both levels* and *Layout of the repaired RTL*), judged with the
+benches of commit c092996. The ECO top of release 1.3 is no longer built. One ``make release
+THREADS=15 CHECK_THREADS=3 SYNTH_OPTIONS=threads=4`` ran in the working checkout at commit
+042b3d4 with no local change, from 18:28 to 19:40 (72 minutes). Its build folder had been filled
+from empty by ``make lane-final lane-views top-final`` on the same sources earlier in the day, so
+no stage was redone; the record check below compares that build's figures with the committed
+record.
+
+==========================================  ========  ==========================================
+step                                        ended     verdict
+==========================================  ========  ==========================================
+lane sign-off, ``--release``                19:05:49  **SIGNOFF PASS**, 28 passed
+top sign-off, ``--release``                 19:39:30  **SIGNOFF PASS**, 30 passed
+project checks (measure, measure-bad,       before    pass; every bad case rejected
+simtests, latency, latency-bad)             19:06
+``make handoff``                            19:40:20  18 views, 4 of them estimates; a damaged
+                                                      copy rejected
+==========================================  ========  ==========================================
+
+Under the release bars each level also passed its ``record`` check (16 of 16 figures equal to
+``runs/signoff.csv``), and the top its ``levels`` check on the lane's own run. The figures are
+those of the table in *Layout of the repaired RTL*: lane setup +61.5 ps and hold +6.2 ps, top
++31.7 ps and +8.1 ps; IR drop 0.763% at the lane and 1.869% at the top; mutants 29 of 30 at the
+lane and 26 of 30 at the top. The pending list holds no row of a failing check; its rows are
+listed weaknesses and CI's time.
+
 Release 1.3
 -----------
 
