@@ -121,9 +121,9 @@ These were found by probes and by reasoning while the repairs were made, and are
 
 - In training with the retimer rewrite on, a single EIEOS whose header arrived invalid leaves
   its lane's descrambler unseeded until the next EIEOS, so the TS1 up to then leave with symbol 5
-  rewritten on wrongly descrambled bits (19 block mismatches in the probe). The specification
-  states no outcome for this case, and ``eieos_single_header`` runs with the rewrite off. It is
-  listed in ``signoff/pending`` (``eieos-single-rewrite``).
+  rewritten on wrongly descrambled bits (19 block mismatches in the probe). This is the case that
+  the specification's *Deskew alignment* section describes, and ``eieos_single_header`` runs with
+  the rewrite off. It is listed in ``signoff/pending`` (``eieos-single-rewrite``).
 - With the rewrite on, a LANE_NUMBER that differs from the far end's lane number makes the TS1
   and TS2 rewrites act on wrongly descrambled bits outside the write windows too.
   ``lane_number_writes`` runs with the rewrite off.
