@@ -47,7 +47,7 @@
     "plusargs": [
       "+test=workload",
       "+test=links +then=map_moves_lane",
-      "+test=sris +then=deskew_stall",
+      "+test=sris +then=deskew_stall,late_rejoin",
       "+test=skew +then=deskew_full,deskew_stale",
       "+test=resets +then=core_reset_status,transmit_reset",
       "+test=idle +then=stale_inside",

@@ -3847,6 +3847,128 @@ module rtmr_top_tb;
     case_verdict("deskew_stall");
   endtask
 
+  // data with a SKP every 17 to 37 blocks, as in L0
+  function automatic void add_skp_traffic(int blocks);
+    int count = 0;
+    while (count < blocks) begin
+      int gap = $urandom_range(36, 16);
+      links[0].add_data(gap);
+      links[0].add_skp();
+      count += gap + 1;
+    end
+  endfunction
+
+  // One member of a running x8 link, 10 to 20 words later than the others and so inside the
+  // tolerance, loses block lock on four invalid headers, one every other block. The link leaves
+  // it out with the skew error and stops on near empty. The member locks again on a single
+  // EIEOS, and only data and SKP ordered sets follow for about 10 us, so at every later point
+  // the other members are read before the late member holds its copy. The link must still
+  // re-form with every member: each transmit lane starts once, all on one edge at one point,
+  // and the skew error falls. A start at a SKP is exact only from the next EIEOS, which ends
+  // the round.
+  task automatic run_late_rejoin();
+    int lanes [2] = '{5, 2};
+    int late [2] = '{10, 17};
+    string check = "late rejoin";
+    case_begins();
+    watchdog_ns = $realtime + 40000.0;
+    set_all_periods(0.995, 0.941, 1.000);
+    phy_in_step();
+    map.start = 8'h01;
+    power_up();
+    configure(1'b1);
+    build_links(1'b0);
+    links[0].skp_interval = 27;
+    checking = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      int lane = lanes[round];
+      int first = 0;
+      int relock = 0;
+      int window_end = 0;
+      int point = 0;
+      realtime locked_at = -1.0;
+      realtime started_at = -1.0;
+      bench_report::shown = 0;
+
+      // the late lane trails every other member by late to late + 3 words
+      for (int n = 0; n < LANES; n++) begin
+        phy_skew_bits[n] = (n == lane) ? 32 * (late[round] + 3) : $urandom_range(96, 0);
+      end
+      links[0].script.delete();
+      links[0].wake_gap = 24 + (late[round] + 3) / 4 + 4;
+      links[0].add_wake_sequence(1'b0);
+      mark_delivery();
+      wake_lanes(8'hFF);
+      wait_delivery(40, 3000.0);
+      lockstep_idle = 1'b1;
+      #150;
+      bench_report::expect_true(!mgmt_skew_error[0], check,
+        $sformatf("mgmt_skew_error bit 0 set with lane %0d %0d words late, before any invalid header", lane, late[round]));
+
+      // lock loss, left out, relock, then data and SKP only
+      watch_from_now();
+      disturb(8'h01);
+      start_check = check;
+      links[0].add_data(4);
+      first = next_block(0);
+      links[0].add_data(8);
+      for (int i = 0; i < 4; i++) begin
+        source[lane].header_errors[first + 2 * i] = (i % 2 == 0) ? 2'b11 : 2'b00;
+      end
+      add_skp_traffic(120);
+      relock = next_block(0);
+      links[0].add_kind(KIND_EIEOS);
+      point_from[0] = relock + 1;
+      add_skp_traffic(2400);
+      window_end = next_block(0);
+      links[0].add_recovery(2);
+      point = next_block(0);
+      links[0].add_data(8);
+
+      // judged when the window's last block has left lane 0, before the EIEOS that ends it
+      while (source[0].next_index <= window_end) begin
+        #10;
+        if (locked_at < 0.0 && seen_unlock[lane] && mgmt_lane_lock[lane]) begin
+          locked_at = $realtime;
+        end
+        if (started_at < 0.0 && seen_start != 0) begin
+          started_at = $realtime;
+        end
+      end
+      $display("  round %0d: lane %0d %0d words late locks again at %0.0f ns, transmit starts on lanes %02h %0s, mgmt_skew_error %02h at %0.0f ns",
+               round, lane, late[round], locked_at, seen_start, (started_at < 0.0) ? "never" : $sformatf("at %0.0f ns", started_at),
+               mgmt_skew_error, $realtime);
+      bench_report::expect_true(seen_unlock[lane] && locked_at >= 0.0, check, $sformatf("lane %0d did not lose block lock and lock again", lane));
+      bench_report::expect_true(seen_skew[0], check, $sformatf("mgmt_skew_error bit 0 never rose with lane %0d out of lock", lane));
+      bench_report::expect_true(seen_stop == 8'hFF, check, $sformatf("tx_idle rose only on tx lanes %02h", seen_stop));
+      for (int t = 0; t < LANES; t++) begin
+        bench_report::expect_true(start_count[t] == 1, check,
+          $sformatf("tx lane %0d started %0d times since the invalid headers on lane %0d, once expected", t, start_count[t], lane));
+      end
+      expect_common_start(8'h01, check);
+      bench_report::expect_true(!mgmt_skew_error[0], check,
+        $sformatf("mgmt_skew_error bit 0 still set %0.0f ns after lane %0d locked again", $realtime - locked_at, lane));
+      expect_lock(8'hFF, "after the relock");
+
+      // exact again from the EIEOS after the window
+      while (links[0].script.size() > 0) begin
+        #20;
+      end
+      #100;
+      watching = 1'b0;
+      start_check = "";
+      strict(8'h01);
+      expect_forwarded(8'hFF, point, check);
+      #200;
+      bench_report::expect_true(!mgmt_skew_error[0], check, "mgmt_skew_error bit 0 set at the end of the round");
+      expect_lock(8'hFF, "at the end of the round");
+      idle_links(8'hFF);
+      finish_checks(150.0);
+    end
+    report_lanes();
+    case_verdict("late_rejoin");
+  endtask
+
   // time at which lane n puts the bit at the position on the wire, from the words it has sent,
   // with the bits of a word spread over its cycle
   function automatic realtime wire_time(int n, longint position);
@@ -4194,6 +4316,7 @@ module rtmr_top_tb;
       "eieos_header": run_eieos_header();
       "eieos_single_header": run_eieos_single_header();
       "deskew_stall": run_deskew_stall();
+      "late_rejoin": run_late_rejoin();
       "drain_end": run_drain_end();
       "drain_header": run_drain_header();
       "stale_inside": run_stale_inside();
