@@ -626,7 +626,11 @@ bit    cause                         handling in the top
 Bits 1 and 3 mark a gap in the lane's word stream, and the existing alignment
 rules catch it. A lane that gives no words holds up the link's read until the
 other members fill. It is then left out with the skew error and rejoins through
-a re-form at a later alignment point. A lane that has lost words reaches its
+a re-form at a later alignment point. A member that was left out, for any
+reason, asks for that re-form at the next alignment point that it holds. When
+it holds the point in the read in which the other members meet theirs, it is
+read there and asks at once. Otherwise, as when it is later than they are, it
+asks once its buffer is full at the point. A lane that has lost words reaches its
 next alignment point before the other members. The read stops there, and the
 member whose buffer is full first decides. When it is that lane, the skew error
 is raised and the members that did not reach the point are left out. When it is

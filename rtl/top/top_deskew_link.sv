@@ -95,9 +95,11 @@ module top_deskew_link
 
   assign overrun_any = (member & overrun) != 8'd0;
 
-  // a lane that was left out joins again only through a re-form, which starts every member's
-  // transmit side together
-  assign rejoin = rendezvous && (read & excluded) != 8'd0;
+  // A member that was left out joins again only through a re-form, which starts every member's
+  // transmit side together. It asks for one at its next alignment point: when it is read at a
+  // rendezvous, having held its point in time, and when it holds its point until its buffer is
+  // full while the joined members read on, because it is later than they are.
+  assign rejoin = (rendezvous && (read & excluded) != 8'd0) || (holder_late & excluded) != 8'd0;
 
   // A map write, a stop of the transmit side on near empty, a member that enters receive reset
   // without an EIOS or leaves it, a skew error and a kind mismatch re-form the link. A running
@@ -116,8 +118,8 @@ module top_deskew_link
   // members that wake a little apart form the link together.
   // lane groups are registered, so only the lanes' flags lie before the read decision.
   // A lane that once missed a rendezvous is no longer waited for, so a lane beyond the
-  // tolerance cannot stall the link at every marker. It joins again at a rendezvous where
-  // it holds its marker in time.
+  // tolerance cannot stall the link at every marker. It joins again through the re-form that
+  // it asks for at its next marker (see rejoin).
   always_comb begin
     active_next = '0;
     for (int lane = START; lane <= LAST; lane++) begin
