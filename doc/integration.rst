@@ -61,9 +61,9 @@ Figures
 -------
 
 The outline, pin, supply, insertion, port budget, scan and open-item figures below come from
-the layouts of the sources of commit 24ad6e7, on which ``make signoff`` with ``--record`` judged
-both levels and ran the project's measurements, the second time with the benches of commit c092996
-(run record *Layout of the repaired RTL*). ``make handoff``
+the layouts of the sources of commit 4227cf2, on which ``make signoff`` with ``--record`` judged
+both levels and ran the project's measurements (run record *Rejoin of a late member*).
+``make handoff``
 writes the clock tables again for the current layouts into ``build/handoff/reports/``, and the pin
 table follows from the two LEF views.
 
@@ -112,12 +112,12 @@ share                                   budget  measured
 ======================================  ======  =========================================
 lane, fed at the M8 drop points         1%      0.763% on VDD and 0.734% on VSS, lane
                                                 sign-off of that build
-top, fed at its M9 pins                 2%      1.869% on VDD and 1.446% on VSS, top
+top, fed at its M9 pins                 2%      1.760% on VDD and 1.446% on VSS, top
                                                 sign-off of that build
-left for the chip grid                  0.25%   0.368% on VDD and 0.820% on VSS
+left for the chip grid                  0.25%   0.477% on VDD and 0.820% on VSS
 ======================================  ======  =========================================
 
-The chip grid may add ``3% - lane - top`` on each rail, which leaves 2.6 mV on VDD and 5.7 mV on
+The chip grid may add ``3% - lane - top`` on each rail, which leaves 3.3 mV on VDD and 5.7 mV on
 VSS at 0.7 V. The top's figure counts each lane at its own run's 12.43 mW, fed in at the middle of
 each of its M5 supply pins, and each SRAM at 2 mW. The block's current comes up through the M9
 stripes alone, so the chip's bumps or straps should land on every one of them along the band
@@ -135,14 +135,14 @@ and without common path credit, so the spread includes the derate.
 clock          from            SS (ps)      FF (ps)      limit (ps)
 =============  ==============  ===========  ===========  ==========
 ``rx_clk``     lane pin        up to 204.5  up to 122.9  350
-``core_clk``   block pin       up to 466.7  up to 272.9  595
-``tx_clk``     block pin       up to 449.3  up to 260.4  595
+``core_clk``   block pin       up to 468.8  up to 276.3  595
+``tx_clk``     block pin       up to 438.2  up to 254.6  595
 =============  ==============  ===========  ===========  ==========
 
 The figures are the latest register clock pin arrival over the top and the eight lanes, from the
 flat timing of that build (``make measure``). Skew is at most 11.9 ps within a lane on every
-clock (7.4 ps at FF), 63.7 ps on ``core_clk`` within the top (43.0 ps at FF), and 72.9 ps on
-``core_clk`` and 28.5 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
+clock (7.4 ps at FF), 56.9 ps on ``core_clk`` within the top (35.6 ps at FF), and 67.9 ps on
+``core_clk`` and 23.6 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
 muxes' inputs with the lanes' ``scan_clk`` pins, so in shift the lanes' registers are clocked
 after the top's, and the lanes' chain inputs keep 90 ps of hold for that. The eight branch enable registers of the top
 are ungated and padded into the tree once, at the clock tree stage, to the middle of the top's
@@ -157,19 +157,19 @@ the clock pin. The constraints take that mean from the routed tree, over the clo
 level's own registers (a lane's registers are not seen at the top), and refer each delay to the
 register pin nearest it.
 
-=============================  ========  ===========  ===========  ===========  ================================
+=============================  ========  ===========  ===========  ===========  =================================================
 ports                          clock     budget       mean SS      mean FF      reference in the block's SDC
-=============================  ========  ===========  ===========  ===========  ================================
+=============================  ========  ===========  ===========  ===========  =================================================
 ``rx_data_N``                  rx_clk_N  input 400    0 (pin)      0 (pin)      the ``rx_clk_N`` pin
-``tx_data_N``, ``tx_idle_N``   tx_clk    output 400   403.6        224.1        ``u_skp_group.g_group[1].hold[5]``
-``mgmt_*``                     core_clk  output 470   388.1        221.0        ``g_rewrite[4].u_rewrite.rewrite_word[40]``
-``ring_in_*``, ``ring_out_*``  ring_clk  5,000 each   467.4        284.2        ``u_core_config_send.hold[60]``
+``tx_data_N``, ``tx_idle_N``   tx_clk    output 400   396.4        227.1        ``u_skp_group.gate[7]``
+``mgmt_*``                     core_clk  output 470   397.7        235.6        ``u_crossbar.g_destination[6].word_register[24]``
+``ring_in_*``, ``ring_out_*``  ring_clk  5,000 each   448.3        286.4        ``u_core_config_send.hold[60]``
                                          way
 ``scan_in``, ``scan_out``      scan_clk  2,500 each   mode scan
                                          way; 7,500
                                          bound in
                                          func
-=============================  ========  ===========  ===========  ===========  ================================
+=============================  ========  ===========  ===========  ===========  =================================================
 
 Budgets and means are in ps. The top has no register on a receive clock, so the block's receive
 budget counts from the ``rx_clk_N`` pin. The lane's own constraints count 430 ps on receive and
@@ -184,7 +184,7 @@ chain ports carry nothing in ``func`` and are bounded there at 7,500 ps with no 
 input is constrained with a ``BUFx2_ASAP7_75t_L`` driver and every output with 5 fF.
 
 The transmit PHY and the management receiver are planned to match the 595 ps insertion of
-``tx_clk`` and ``core_clk``. The measured means are about 190 ps (``tx_clk``) and 195 ps
+``tx_clk`` and ``core_clk``. The measured means are about 199 ps (``tx_clk``) and 197 ps
 (``core_clk``) lower at SS, so the outputs change that much earlier than such a receiver
 expects. The chip's hold check at the PHY and at the management receiver must use the measured
 arrival.

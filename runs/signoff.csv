@@ -14,19 +14,19 @@ rtmr_lane,synth_cells,20693
 rtmr_lane,timed_endpoints,17068
 rtmr_lane,wire_length_um,108056
 rtmr_top,bench_words_per_ns,8
-rtmr_top,cell_area_um2,3658.08
+rtmr_top,cell_area_um2,3620.14
 rtmr_top,core_area_um2,70477.7
 rtmr_top,die_area_um2,71410.3
-rtmr_top,excepted_endpoints,13936
+rtmr_top,excepted_endpoints,13935
 rtmr_top,exceptions,24
-rtmr_top,hold_slack_ns,0.008135
+rtmr_top,hold_slack_ns,0.00646
 rtmr_top,max_delays_ns,8.2
 rtmr_top,period_ns,0.941
-rtmr_top,power_mw,166.448
-rtmr_top,setup_slack_ns,0.031692
-rtmr_top,synth_cells,19191
+rtmr_top,power_mw,166.64
+rtmr_top,setup_slack_ns,0.055186
+rtmr_top,synth_cells,19217
 rtmr_top,timed_endpoints,15603
-rtmr_top,wire_length_um,351949
+rtmr_top,wire_length_um,355338
 rtmr_top_eco1,bench_words_per_ns,8
 rtmr_top_eco1,cell_area_um2,3706.66
 rtmr_top_eco1,core_area_um2,70736.3

@@ -130,3 +130,18 @@ lane's report::
             control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
     PASS  goals        1 of 1 items passed         die 6,887.5 um2
     SIGNOFF PASS rtmr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Rejoin repair
+-------------
+
+The same run as the top's of that name, on the unchanged lane (run record *Rejoin of a late
+member*). Excerpt of the lane's report::
+
+    PASS  slack        36 of 36 items passed       setup +61.5 ps, hold +6.2 ps
+    PASS  ir           2 of 2 items passed         0.763% VDD, 0.73443% VSS (at most 1)
+    PASS  coverage     3 of 3 items passed         lines 99.747%, branches 99.437%
+    PASS  mutants      2 of 2 items passed
+            all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 2 set aside)
+            control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    PASS  goals        1 of 1 items passed         die 6,887.5 um2
+    SIGNOFF PASS rtmr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

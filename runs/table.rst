@@ -48,6 +48,8 @@ top, on that lane           top    routed, filled     +27.1     0          +7.7 
 lane, pin reset views       lane   routed, filled     +60.0     0          +7.1       0         0      3749        57.9%
 top, on that lane           top    global route       -162.6    -631       +3.7       0         --     --          --
 top, on that lane           top    routed, filled     +34.1     0          +8.4       0         0      3658        --
+top, rejoin repair          top    global route       -50.6     -160       +6.9       0         --     --          --
+top, rejoin repair          top    routed, filled     +32.1     0          +7.5       0         0      3620        --
 ==========================  =====  =================  ========  =========  =========  ========  =====  ==========  ===========
 
 WNS and TNS are the worst and the sum over the clocks' own path groups. Two ends outside them,
