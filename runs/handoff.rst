@@ -167,3 +167,28 @@ top SDC func, scan         904,997       routed
 
 The views were not read back in a fresh session.
 
+
+Rejoin repair
+-------------
+
+``make handoff`` ran on its own in the working checkout at commit e5b3a92, on the layouts of the
+rejoin repair (run record *Rejoin of a late member*), outside a release. It wrote the 18 views,
+four of them estimates, with the manifest naming commit e5b3a92, and rejected the damaged copy on
+its missing lane scan SDC and its empty top GDS, in under a minute. The lane's views are those of
+release 1.4. The top's changed:
+
+=========================  ============  ====================================
+view                       bytes         state
+=========================  ============  ====================================
+top GDS                    77,383,684    estimate, SRAM without layout
+top LEF abstract           111,967       routed
+top Liberty SS, TT, FF     2,526,639     estimate, SRAM typical timing only
+                           2,506,431
+                           2,401,961
+top netlist, with lane     6,414,574     routed
+top SPEF                   24,373,524    routed
+top SDC func, scan         907,529       routed
+                           594,222
+=========================  ============  ====================================
+
+The views were not read back in a fresh session, and no release has been made of them.
