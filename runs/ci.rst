@@ -248,3 +248,20 @@ Every step passed, in 2,067 s (34 minutes)::
     13 passed, 0 failed, 2067 s in all
 
 The top's step caught 26 of 30 mutants again, so its mutant check passes with no pending row.
+
+CI's own run of commit 50e7ab7 passed every step in 1,985 s (33 minutes).
+
+A fresh clone of commit e5b3a92, with the bench scenario ``late_rejoin`` and the rejoin repair of
+the deskew, ran ``.ci/run`` in the same way (empty ``HOME``, only ``PATH``, lane sign-off 7
+threads, top 5, flow 3) on an otherwise idle machine. Every step passed, in 2,117 s (35 minutes)::
+
+    ci-signoff-lane        pass   2116 s  ended 23:45:24
+    ci-signoff-top         pass   2047 s  ended 23:44:15
+    lane-views             pass     62 s  ended 23:13:52
+    check-guards           pass     39 s  ended 23:14:31
+    signoff-early-top-views pass     59 s  ended 23:15:30
+    signoff-early-top      pass     80 s  ended 23:11:32
+    13 passed, 0 failed, 2116 s in all
+
+The new scenario adds about 4 s to each run of the top's bench line that holds it, which the
+top's mutant draw repeats, so the top's step took 98 s longer than at commit eef35c2.
