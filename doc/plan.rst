@@ -213,21 +213,41 @@ depth  headroom  offset, G = 37      offset, G = 75      longest gap at
 48     14 words  93,140 ppm          45,950 ppm          689 blocks
 =====  ========  ==================  ==================  ======================
 
-The transmit chain's unit testbench confirms the table within a word. A depth
-holds an offset while no gap between SKP ordered sets that can take the change
-is longer than ``H / (4.0625 x e)`` blocks, which the last column gives at
-5,000 ppm. Whether a schedule keeps to that depends on how many SKP ordered sets
-in a row cannot take the change. With a SKP ordered set every 24 blocks, ``n``
-of them in a row make a gap of ``24n + 23`` blocks. At 5,000 ppm depth 16 then
-rides through one (47 blocks) but not two (71 blocks), and depth 18 through
-three (95 blocks) but not four (119 blocks). With one every 38 blocks the gap
-is ``38n + 37`` blocks, and at 5,000 ppm depth 16 rides through none, depth 18
-through one, depth 20 through two and depth 24 through five. Depths 16 and 18
-therefore do not hold the full SRIS offset when SKP ordered sets of 8 to 24
-symbols come at random. At these two depths the low side binds, because
-``H_low`` is the smaller headroom. Where every SKP ordered set can take the
-change, the one-word-per-SKP rate binds before the depth does at every depth,
-so the tolerated sustained offset is 6,480 ppm at the SRIS interval and 663 ppm
+The transmit chain's unit testbench confirms the table within a word. The
+table counts from the high mark, which holds once the SKP ordered sets have
+brought the fill down to it. After a start the fill lies 3 to 5 words above the
+low mark, which is above the high mark at every depth below 24, and at the top
+of that range below depth 40. Until the SKP ordered sets have taken it down,
+one word each, the headroom above it is::
+
+    H_start = (D - 3) - (D/2 + 3) - 3 = D/2 - 9
+
+That is no word at depths 16 and 18, so these depths can lose a word in the
+first gap after a start at offsets under 5,000 ppm. It is one word at depth 20,
+three at depth 24 and seven at depth 32, below the table's headroom, and 15 at
+depth 48, above it. In the unit testbench reading begins at a fill of 10 words
+at depth 16, 11 at depth 18 and 12 at depth 20, 4 words above the low mark. Its
+writer keeps an even pace, and at 5,000 ppm the fill rose by 1 to 2 words and
+lost no word before the first SKP ordered set, with first gaps of 30 to 80
+blocks, so it does not reach the bound (run record *Transmit headroom after a
+start*).
+
+Once the fill is down to the high mark, a depth holds an offset while no gap
+between SKP ordered sets that can take the change is longer than
+``H / (4.0625 x e)`` blocks, which the last column gives at 5,000 ppm. Whether a
+schedule keeps to that depends on how many SKP ordered sets in a row cannot
+take the change. With a SKP ordered set every 24 blocks, ``n`` of them in a row
+make a gap of ``24n + 23`` blocks. At 5,000 ppm depth 16 then rides through one
+(47 blocks) but not two (71 blocks), and depth 18 through three (95 blocks) but
+not four (119 blocks). With one every 38 blocks the gap is ``38n + 37`` blocks,
+and at 5,000 ppm depth 16 rides through none, depth 18 through one, depth 20
+through two and depth 24 through five. In the gaps right after a start, depths
+16 and 18 are sure to ride through none. Depths 16 and 18 therefore do not hold
+the full SRIS offset when SKP ordered sets of 8 to 24 symbols come at random.
+Once the fill is down, the low side binds at these two depths, because
+``H_low`` is the smaller headroom, and right after a start the high side does.
+Where every SKP ordered set can take the change, the one-word-per-SKP rate
+binds before the depth does at every depth, so the tolerated sustained offset is 6,480 ppm at the SRIS interval and 663 ppm
 at the 370-block interval of a common reference clock.
 
 Deskew and tolerated lane-to-lane skew
