@@ -36,7 +36,7 @@
       "+test=workload +lane=5 +seed=9",
       "+test=receive +lane=5 +seed=1 +then=skp_lost:6:13",
       "+test=receive +lane=10 +seed=2 +invert=1",
-      "+test=errors +lane=4 +seed=10 +then=skp_error:3:12",
+      "+test=errors +lane=4 +seed=10 +then=skp_error:3:12,skp_relock:2:19,header_relock:6:20",
       "+test=polarity +lane=3 +seed=3",
       "+test=overflow +lane=1 +seed=4 +core_ns=1.5",
       "+test=transmit +lane=6 +seed=5",

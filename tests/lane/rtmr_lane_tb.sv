@@ -1661,6 +1661,175 @@ module rtmr_lane_tb;
     expect_stream_done(word_rule);
   endtask
 
+  // error bit 1 around a relock, watched from before the loss until the stream after it
+  bit    relock_watch = 1'b0;
+  int    relock_eieos = 0;
+  bit    relock_first_error = 1'b0;
+  int    relock_later = 0;
+  string relock_stray = "";
+
+  always @(negedge core_clk) begin
+    bit eieos_start;
+    if (relock_watch && core_rst_n && core_rx_word[35] === 1'b1) begin
+      eieos_start = core_rx_word[38:36] == KIND_EIEOS && core_rx_word[41:39] == 0;
+      relock_eieos += eieos_start;
+      if (eieos_start && relock_eieos == 1) begin
+        relock_first_error = core_rx_word[43];
+      end else if (core_rx_word[43] === 1'b1) begin
+        if (relock_later == 0) begin
+          relock_stray = $sformatf("%s, after %0d EIEOS", describe(core_rx_word), relock_eieos - eieos_start);
+        end
+        relock_later++;
+      end
+    end
+  end
+
+  task automatic expect_relock(string name);
+    bench_report::expect_true(relock_eieos == 2, name,
+      $sformatf("%0d EIEOS delivered, expected the one that takes lock and the one after it", relock_eieos));
+    bench_report::expect_true(relock_first_error, name, "error bit 1 clear on the first word of the EIEOS that takes lock");
+    bench_report::expect_true(relock_later == 0, name,
+      $sformatf("%0d later words with error bit 1, the first %s", relock_later, relock_stray));
+    relock_eieos = 0;
+    relock_first_error = 1'b0;
+    relock_later = 0;
+    relock_stray = "";
+  endtask
+
+  // a word that the lane reads at a place where the bench put no word boundary
+  function automatic expected_t wire_word(int position, bit [1:0] header, bit [2:0] kind, int index, bit [31:0] key,
+                                          int block);
+    expected_t entry = '0;
+    for (int b = 0; b < 32; b++) begin
+      entry.word[b] = rx.wire_bits[position + b] ^ rx.invert ^ key[b];
+    end
+    entry.word[33:32] = header;
+    entry.word[34] = (index == 0);
+    entry.word[35] = 1'b1;
+    entry.word[38:36] = kind;
+    entry.word[41:39] = 3'(index);
+    entry.optional = 1'b1;
+    entry.loose = 1'b1;
+    entry.block = block;
+    return entry;
+  endfunction
+
+  // A 12-symbol SKP whose E1 reads AA is cut short by an EIEOS, a second EIEOS and TS2 blocks
+  // follow. The lane reads the SKP for six words, the last three from the first EIEOS, and loses
+  // lock at the sixth as it finds that EIEOS at its own offset. The SKP header takes each even or
+  // each odd bit offset of the word in turn.
+  task automatic test_skp_relock();
+    bring_up({1'b0, invert});
+    start_stream();
+    feed_plain = 1'b1;
+    feeding = 1'b1;
+    wait_stream();
+    word_rule = "Block lock, error bit 1 on the first word after lock is regained";
+    relock_watch = 1'b1;
+
+    for (int round = 0; round < 16; round++) begin
+      block_t skp = skp_block(12);
+      int     phase = int'((rx_bits_sent + rx.wire_bits.size()) % 32);
+      int     target = phase % 2 + 2 * round;
+      int     blocks = 4 + ((target - phase + 32) % 32) / 2;
+      int     first;
+      int     tail;
+      skp.plain[8 * 8 +: 8] = SYM_SKP;
+      skp.malformed = 1'b1;
+      $display("%0.1f ns: TS1 blocks, a SKP at bit offset %0d whose E1 reads AA, two EIEOS, TS2 blocks", $realtime,
+               (phase + 2 * blocks) % 32);
+      for (int i = 0; i < blocks; i++) rx.push(ordered_set(KIND_TS1));
+      rx.push(skp, 1'b1);
+      first = rx.expected.size();
+      tail = rx.wire_bits.size();
+      rx.push(ordered_set(KIND_EIEOS));
+      rx.push(ordered_set(KIND_EIEOS));
+      for (int i = 0; i < 8; i++) rx.push(ordered_set(KIND_TS2));
+
+      // words 3 to 5 of the SKP as the lane reads them, if they get through before the lock block
+      for (int j = 3; j < 6; j++) begin
+        rx.expected.insert(first + j - 3,
+          wire_word(tail + 32 * (j - 3), SYNC_ORDERED_SET, KIND_SKP, j, '0, rx.expected[first - 1].block));
+      end
+
+      wait_stream();
+      expect_relock("Block lock, error bit 1 once after a SKP cut short by an EIEOS");
+    end
+    relock_watch = 1'b0;
+    end_stream();
+    expect_stream_done(word_rule);
+  endtask
+
+  // The third of three invalid headers starts a block that is cut short by an EIEOS, so that the
+  // place where the lane looks for the next header falls into a run of that EIEOS. The lane reads
+  // a fourth invalid header there and loses lock, while the EIEOS search completes at another bit
+  // offset. Each round moves the EIEOS to another distance from that header, with the header on
+  // two equal bits, so that the search completes before, with or after the fourth header.
+  task automatic test_header_relock();
+    int distances [$];
+    for (int distance = 34; distance < 96; distance++) begin
+      if (distance != 64 && distance != 65) distances.push_back(distance);
+    end
+    distances.shuffle();
+
+    bring_up({1'b0, invert});
+    start_stream();
+    feed_plain = 1'b1;
+    feeding = 1'b1;
+    wait_stream();
+    word_rule = "Block lock, error bit 1 on the first word after lock is regained";
+    relock_watch = 1'b1;
+
+    foreach (distances[round]) begin
+      int        distance = distances[round];
+      int        blocks = 2 + $urandom % 8;
+      bit        whole [130];
+      int        start;
+      int        first;
+      int        third;
+      bit [1:0]  header;
+      bit [31:0] key;
+      scrambler  probe = new(0);
+      $display("%0.1f ns: three invalid headers, the third block cut short by an EIEOS %0d bits before the fourth header",
+               $realtime, distance);
+      for (int i = 0; i < blocks; i++) rx.push(ordered_set(KIND_TS1));
+      rx.push(data_block(2'b00));
+      rx.push(data_block(2'b11));
+      rx.push(data_block(2'b00));
+      start = rx.wire_bits.size() - 130;
+      first = rx.expected.size() - 4;
+      third = rx.expected[first].block;
+      for (int b = 0; b < 130; b++) whole[b] = rx.wire_bits[start + b];
+      repeat (distance) void'(rx.wire_bits.pop_back());
+
+      // the fourth header lies in the EIEOS, which takes lock again; the key runs on over it
+      probe.state = rx.lfsr.state;
+      for (int s = 0; s < 4; s++) key[8 * s +: 8] = probe.next_key();
+      rx.locked = 1'b0;
+      rx.lock_error = 1'b1;
+      rx.push(ordered_set(KIND_EIEOS));
+      rx.push(ordered_set(KIND_EIEOS));
+      for (int i = 0; i < 8; i++) rx.push(ordered_set(KIND_TS2));
+
+      // words of the cut block carry EIEOS bits past the cut, and the lock block may overtake them
+      for (int j = 0; j < 4; j++) begin
+        bit [31:0] change;
+        for (int b = 0; b < 32; b++) change[b] = whole[2 + 32 * j + b] ^ rx.wire_bits[start + 2 + 32 * j + b];
+        rx.expected[first + j].word[31:0] ^= change;
+        rx.expected[first + j].optional = 1'b1;
+        rx.expected[first + j].loose = (change != 0);
+      end
+      header = {rx.wire_bits[start + 131], rx.wire_bits[start + 130]} ^ {2{rx.invert}};
+      rx.expected.insert(first + 4, wire_word(start + 132, header, KIND_DATA, 0, key, third));
+
+      wait_stream();
+      expect_relock("Block lock, error bit 1 once after the fourth invalid header meets an EIEOS");
+    end
+    relock_watch = 1'b0;
+    end_stream();
+    expect_stream_done(word_rule);
+  endtask
+
   // the top's idle rule for the lane's own link: idle after an EIOS or in the receive reset,
   // awake a few cycles after core_wake rises
   bit follow_idle = 1'b0;
@@ -1944,6 +2113,8 @@ module rtmr_lane_tb;
       "workload": test_workload();
       "skp_error": test_skp_error();
       "skp_lost": test_skp_lost();
+      "skp_relock": test_skp_relock();
+      "header_relock": test_header_relock();
       "count_eios": test_count_eios();
       "count_noise": test_count_noise();
       "lane_change": test_lane_change();
@@ -2042,6 +2213,11 @@ module rtmr_lane_tb;
     idle_countdown = 0;
     awake_countdown = 0;
     wake_last = 1'b0;
+    relock_watch = 1'b0;
+    relock_eieos = 0;
+    relock_first_error = 1'b0;
+    relock_later = 0;
+    relock_stray = "";
     clocks_held = 1'b0;
   endtask
 
