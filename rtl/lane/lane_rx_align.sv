@@ -275,9 +275,13 @@ module lane_rx_align (
         lock <= 1'b0;
       end
 
-      if ((acquire && lock && !lock_block_sent) || lose || skp_long) begin
+      // the lock block reports a loss of its own cycle through lock_block_lost, so it clears
+      // the pending loss ahead of any new one
+      if (lock_block) begin
+        lost_pending <= 1'b0;
+      end else if ((acquire && lock && !lock_block_sent) || lose || skp_long) begin
         lost_pending <= 1'b1;
-      end else if (emit || lock_block) begin
+      end else if (emit) begin
         lost_pending <= 1'b0;
       end
 
