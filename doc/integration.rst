@@ -61,8 +61,9 @@ Figures
 -------
 
 The outline, pin, supply, insertion, port budget, scan and open-item figures below come from
-the layouts of the sources of commit 4227cf2, on which ``make signoff`` with ``--record`` judged
-both levels and ran the project's measurements (run record *Rejoin of a late member*).
+the layouts of the sources of commit 9fceac8, on which ``make signoff`` with ``--record`` judged
+both levels and ran the project's measurements (run record *Error bit 1 after a relock in the
+cycle of the loss*).
 ``make handoff``
 writes the clock tables again for the current layouts into ``build/handoff/reports/``, and the pin
 table follows from the two LEF views.
@@ -110,15 +111,15 @@ the block leaves of the 3%:
 ======================================  ======  =========================================
 share                                   budget  measured
 ======================================  ======  =========================================
-lane, fed at the M8 drop points         1%      0.763% on VDD and 0.734% on VSS, lane
+lane, fed at the M8 drop points         1%      0.735% on VDD and 0.728% on VSS, lane
                                                 sign-off of that build
-top, fed at its M9 pins                 2%      1.760% on VDD and 1.446% on VSS, top
+top, fed at its M9 pins                 2%      1.774% on VDD and 1.458% on VSS, top
                                                 sign-off of that build
-left for the chip grid                  0.25%   0.477% on VDD and 0.820% on VSS
+left for the chip grid                  0.25%   0.491% on VDD and 0.814% on VSS
 ======================================  ======  =========================================
 
-The chip grid may add ``3% - lane - top`` on each rail, which leaves 3.3 mV on VDD and 5.7 mV on
-VSS at 0.7 V. The top's figure counts each lane at its own run's 12.43 mW, fed in at the middle of
+The chip grid may add ``3% - lane - top`` on each rail, which leaves 3.4 mV on VDD and 5.7 mV on
+VSS at 0.7 V. The top's figure counts each lane at its own run's 12.53 mW, fed in at the middle of
 each of its M5 supply pins, and each SRAM at 2 mW. The block's current comes up through the M9
 stripes alone, so the chip's bumps or straps should land on every one of them along the band
 and over the lanes. Fed every 50 um along a pin, the drop along the M9 stripe itself is about
@@ -134,15 +135,15 @@ and without common path credit, so the spread includes the derate.
 =============  ==============  ===========  ===========  ==========
 clock          from            SS (ps)      FF (ps)      limit (ps)
 =============  ==============  ===========  ===========  ==========
-``rx_clk``     lane pin        up to 204.5  up to 122.9  350
-``core_clk``   block pin       up to 468.8  up to 276.3  595
-``tx_clk``     block pin       up to 438.2  up to 254.6  595
+``rx_clk``     lane pin        up to 204.0  up to 122.4  350
+``core_clk``   block pin       up to 459.5  up to 266.4  595
+``tx_clk``     block pin       up to 460.4  up to 265.7  595
 =============  ==============  ===========  ===========  ==========
 
 The figures are the latest register clock pin arrival over the top and the eight lanes, from the
-flat timing of that build (``make measure``). Skew is at most 11.9 ps within a lane on every
-clock (7.4 ps at FF), 56.9 ps on ``core_clk`` within the top (35.6 ps at FF), and 67.9 ps on
-``core_clk`` and 23.6 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
+flat timing of that build (``make measure``). Skew is at most 13.0 ps within a lane on every
+clock (9.7 ps at FF), 69.1 ps on ``core_clk`` within the top (47.2 ps at FF), and 81.0 ps on
+``core_clk`` and 15.2 ps on ``tx_clk`` across partitions at SS. The ``scan_clk`` tree balances the root
 muxes' inputs with the lanes' ``scan_clk`` pins, so in shift the lanes' registers are clocked
 after the top's, and the lanes' chain inputs keep 90 ps of hold for that. The eight branch enable registers of the top
 are ungated and padded into the tree once, at the clock tree stage, to the middle of the top's
@@ -161,9 +162,9 @@ register pin nearest it.
 ports                          clock     budget       mean SS      mean FF      reference in the block's SDC
 =============================  ========  ===========  ===========  ===========  =================================================
 ``rx_data_N``                  rx_clk_N  input 400    0 (pin)      0 (pin)      the ``rx_clk_N`` pin
-``tx_data_N``, ``tx_idle_N``   tx_clk    output 400   396.4        227.1        ``u_skp_group.gate[7]``
-``mgmt_*``                     core_clk  output 470   397.7        235.6        ``u_crossbar.g_destination[6].word_register[24]``
-``ring_in_*``, ``ring_out_*``  ring_clk  5,000 each   448.3        286.4        ``u_core_config_send.hold[60]``
+``tx_data_N``, ``tx_idle_N``   tx_clk    output 400   424.8        241.1        ``u_skp_group.start[2]``
+``mgmt_*``                     core_clk  output 470   387.2        228.3        ``g_deskew[4].u_deskew.source_data[7]``
+``ring_in_*``, ``ring_out_*``  ring_clk  5,000 each   439.3        279.9        ``u_ring.link_destination[7]``
                                          way
 ``scan_in``, ``scan_out``      scan_clk  2,500 each   mode scan
                                          way; 7,500
@@ -173,7 +174,7 @@ ports                          clock     budget       mean SS      mean FF      
 
 Budgets and means are in ps. The top has no register on a receive clock, so the block's receive
 budget counts from the ``rx_clk_N`` pin. The lane's own constraints count 430 ps on receive and
-440 ps on transmit from the mean arrival at the lane's registers (200.5 ps at SS and 119.9 ps at
+440 ps on transmit from the mean arrival at the lane's registers (203.0 ps at SS and 120.8 ps at
 FF on ``rx_clk``), the block's 400 ps plus the port buffer in the south margin and its wires, and
 the lane is closed to them. The block's Liberty views carry the
 lane's setup and hold arcs of ``rx_data_N`` against ``rx_clk_N`` and are the contract for the
@@ -184,7 +185,7 @@ chain ports carry nothing in ``func`` and are bounded there at 7,500 ps with no 
 input is constrained with a ``BUFx2_ASAP7_75t_L`` driver and every output with 5 fF.
 
 The transmit PHY and the management receiver are planned to match the 595 ps insertion of
-``tx_clk`` and ``core_clk``. The measured means are about 199 ps (``tx_clk``) and 197 ps
+``tx_clk`` and ``core_clk``. The measured means are about 170 ps (``tx_clk``) and 208 ps
 (``core_clk``) lower at SS, so the outputs change that much earlier than such a receiver
 expects. The chip's hold check at the PHY and at the management receiver must use the measured
 arrival.

@@ -145,3 +145,21 @@ member*). Excerpt of the lane's report::
             control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
     PASS  goals        1 of 1 items passed         die 6,887.5 um2
     SIGNOFF PASS rtmr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Relock error bit repair
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=15 CHECK_THREADS=3 SYNTH_OPTIONS=threads=4`` on the
+lane laid out again from the sources of commit 9fceac8, with ``skp_relock`` and ``header_relock``
+on the errors line of the run list (run record *Error bit 1 after a relock in the cycle of the
+loss*). Excerpt of the lane's report::
+
+    PASS  slack        36 of 36 items passed       setup +54.6 ps (func, SS), hold +9.9 ps (scan, FF)
+    PASS  bench        18 of 18 items passed       errors line with skp_relock and header_relock
+    PASS  coverage     3 of 3 items passed         lines 99.748%, branches 99.438%
+    PASS  ir           2 of 2 items passed         0.735% VDD, 0.72771% VSS (at most 1)
+    PASS  mutants      2 of 2 items passed
+            all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 2 set aside)
+            control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    PASS  goals        1 of 1 items passed         die 6,887.5 um2
+    SIGNOFF PASS rtmr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

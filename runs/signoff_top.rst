@@ -224,3 +224,22 @@ top's report::
             control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
     PASS  goals        2 of 2 items passed         8 words per ns, die 71,410 um2
     SIGNOFF PASS rtmr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Relock error bit repair
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=15 CHECK_THREADS=3 SYNTH_OPTIONS=threads=4`` on the
+top laid out again on the lane of commit 9fceac8 (run record *Error bit 1 after a relock in the
+cycle of the loss*). Excerpt of the top's report::
+
+    PASS  slack        42 of 42 items passed       setup +32.5 ps (func, SS), hold +7.3 ps (scan, FF)
+    PASS  bench        26 of 26 items passed       words_per_ns 8
+    PASS  coverage     3 of 3 items passed         lines 99.678%, branches 99.505%
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        13 of 13 items passed       167.2 mW
+    PASS  ir           2 of 2 items passed         1.7739% VDD, 1.4576% VSS (at most 2)
+    PASS  mutants      2 of 2 items passed
+            all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+            control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+    PASS  goals        2 of 2 items passed         8 words per ns, die 71,410 um2
+    SIGNOFF PASS rtmr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

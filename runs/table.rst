@@ -50,6 +50,10 @@ top, on that lane           top    global route       -162.6    -631       +3.7 
 top, on that lane           top    routed, filled     +34.1     0          +8.4       0         0      3658        --
 top, rejoin repair          top    global route       -50.6     -160       +6.9       0         --     --          --
 top, rejoin repair          top    routed, filled     +32.1     0          +7.5       0         0      3620        --
+lane, relock error bit      lane   global route       +55.3     0          +9.8       0         --     --          --
+lane, relock error bit      lane   routed, filled     +54.6     0          +8.6       0         0      3757        58.0%
+top, on that lane           top    global route       -113.6    -376       +6.5       0         --     --          --
+top, on that lane           top    routed, filled     +33.0     0          +7.5       0         0      3625        --
 ==========================  =====  =================  ========  =========  =========  ========  =====  ==========  ===========
 
 WNS and TNS are the worst and the sum over the clocks' own path groups. Two ends outside them,
