@@ -192,3 +192,38 @@ top SDC func, scan         907,529       routed
 =========================  ============  ====================================
 
 The views were not read back in a fresh session, and no release has been made of them.
+
+Relock repair
+-------------
+
+``make handoff`` wrote the 18 views, four of them estimates, from the layouts of the relock
+repair (run record *Error bit 1 after a relock in the cycle of the loss*), outside a release, in
+47 seconds, with only document changes uncommitted on top of commit 9fceac8. Run again at commit
+6286d4e, which holds those documents, it found every view up to date and wrote the manifest
+naming that commit. Both runs rejected the damaged copy on its missing lane scan SDC and its
+empty top GDS. Both levels' views changed:
+
+=========================  ============  ====================================
+view                       bytes         state
+=========================  ============  ====================================
+lane GDS                   29,744,108    routed
+lane LEF abstract          35,005        routed
+lane Liberty SS, TT, FF    853,743       routed
+                           840,908
+                           850,687
+lane netlist               3,103,923     routed
+lane SPEF                  17,061,163    routed
+lane SDC func, scan        1,370,665     routed
+                           830,471
+top GDS                    77,446,286    estimate, SRAM without layout
+top LEF abstract           111,938       routed
+top Liberty SS, TT, FF     2,725,146     estimate, SRAM typical timing only
+                           2,634,204
+                           2,521,856
+top netlist, with lane     6,441,068     routed
+top SPEF                   24,276,301    routed
+top SDC func, scan         905,525       routed
+                           624,230
+=========================  ============  ====================================
+
+The views were not read back in a fresh session, and no release has been made of them.
