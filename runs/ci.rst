@@ -265,3 +265,21 @@ threads, top 5, flow 3) on an otherwise idle machine. Every step passed, in 2,11
 
 The new scenario adds about 4 s to each run of the top's bench line that holds it, which the
 top's mutant draw repeats, so the top's step took 98 s longer than at commit eef35c2.
+
+A fresh clone of commit c338e3f, with the lane scenarios ``skp_relock`` and ``header_relock`` and
+the relock repair of the aligner, ran ``.ci/run`` in the same way (empty ``HOME``, only ``PATH``,
+lane sign-off 7 threads, top 5, flow 3) on an otherwise idle machine. Every step passed, in
+2,477 s (41 minutes)::
+
+    ci-signoff-lane        pass   2477 s  ended 04:42:05
+    ci-signoff-top         pass   2221 s  ended 04:37:49
+    lane-views             pass     68 s  ended 04:05:05
+    check-guards           pass     46 s  ended 04:05:51
+    signoff-early-top-views pass     73 s  ended 04:07:04
+    signoff-early-top      pass    101 s  ended 04:02:35
+    13 passed, 0 failed, 2477 s in all
+
+The lane's errors line now simulates 17.4 us, against 3.3 us before. Inside the lane's step the
+bench check ended at 970 s and the mutant draw at 1,028 s, and the coverage check, which runs the
+lines once more with coverage built in, ended last at 2,476 s, so the lane's step took 361 s
+longer than at commit e5b3a92.
